@@ -54,7 +54,8 @@ Ports
    * - ``strap_stop_id``
      - in
      - 5
-     - This bridge's stop on the global ring; stable from before ``rst_n`` is released
+     - This bridge's stop on the global ring, an even number (home agents sit on
+       the odd stops); stable from before ``rst_n`` is released
    * - ``gr_eb_in_*``, ``gr_eb_out_*``
      - in, out
      - 452 each
@@ -124,7 +125,11 @@ The bridge sends every message the shorter way.
 
 While ``rst_n`` is low, and until the filter has been cleared after it (256
 cycles), the stop ejects and injects nothing. Messages keep passing through
-from the first cycle after ``rst_n`` rises.
+from the first cycle after the ring domain leaves reset.
+
+Each reset pin is released into its domain by a synchronizer, so a domain
+leaves reset on the second rising edge of its clock after the pin rises. In
+this page, the first cycle after a reset ends is the cycle after that edge.
 
 Messages
 --------
@@ -171,7 +176,11 @@ Every message starts with the same 20-bit header. A line address has 38 bits
    * - 21
      - Unique
      - data
-   * - 23:22
+   * - 22
+     - Snoop data: 1 when the transaction number is a ``SNP``'s number, 0 when
+       it is the bridge's entry
+     - data
+   * - 23
      - Reserved, sent as 0
      - data
    * - 279:24
@@ -283,7 +292,8 @@ Writeback
 ~~~~~~~~~
 
 1. The core sends ``WB`` (line address, tag) and then two ``WBDAT`` flits with
-   the same tag, one for each half, on the same direction. A flit that finds no
+   the same tag, one for each half, on the same direction and each in a later
+   cycle than the ``WB``. A flit that finds no
    free staging slot circulates and is taken later, in any order.
 2. The bridge sends ``WB`` to the home with its entry number, and then both
    flits with that number. The home may see the flits before the ``WB`` and
@@ -292,7 +302,7 @@ Writeback
    sent to the home it sends ``WBACK`` with the core's tag to the core. The
    writeback is posted: the bridge does not wait for the home.
 4. The home answers ``WBACK`` with the bridge's entry number. The bridge
-   counts and discards it.
+   discards it.
 
 Clean evict
 ~~~~~~~~~~~
@@ -324,8 +334,8 @@ A fill that finds its set full (all eight ways valid) evicts one valid way that
 no open transaction is using, chosen at random. The bridge sends ``BINV`` to
 every core in the victim's presence vector, with 34 or 35 (32 plus its entry
 number), and the cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
-the victim's home with the ``BINV`` entry number, then both flits, and counts
-and discards the home's ``WBACK``. A core may receive ``BINV`` for a line that
+the victim's home with the ``BINV`` entry number, then both flits, and discards
+the home's ``WBACK``. A core may receive ``BINV`` for a line that
 it has already evicted, and must answer it.
 
 Ordering and conflicts
@@ -341,7 +351,10 @@ Ordering and conflicts
        invalidates that core
    * - ``SNP`` for a line whose ``RD`` has not yet been answered
      - Order is free: the snoop proceeds and misses or hits on the other
-       cores; the home orders it against its own answer
+       cores. The bridge orders a snoop against a fill only once the
+       ``FILL`` data has reached it, so a home must not send ``SNP`` for a
+       line while its ``FILL`` of that line to this bridge is still on the
+       ring
    * - ``SNP`` for a line under back-invalidation
      - The snoop waits until the back-invalidation ends, then misses
    * - ``SNP`` that arrives while a fill chooses that line as victim
@@ -365,6 +378,23 @@ Ordering and conflicts
      - Order is free
    * - Flits of one line
      - Order is free; each carries its half
+   * - Messages from the bridge to a core
+     - The core takes every one on arrival and never lets one circulate,
+       so a core sees ``FILL``, ``SINV`` and ``BINV`` in the order the bridge
+       sent them on one direction
+   * - Messages from the bridge to a home
+     - The home takes every one on arrival, in order, so a ``WB`` reaches the
+       home before a later ``SRSP`` for the same line
+   * - ``SACK`` and an earlier request of the same core
+     - The request is taken first, also when both arrive in the same cycle
+   * - ``SNP`` for a line with a ``WB`` whose request has not yet left the
+       bridge
+     - The snoop waits until every such ``WB`` request has been sent, and an
+       ``SRSP`` is never sent ahead of one
+   * - ``SNP`` for a line whose ``FILL`` flit could not be taken and
+       circulates
+     - The snoop waits as if the data had reached the bridge, so it cannot
+       overtake that ``FILL``
 
 Registers
 ---------
@@ -428,7 +458,16 @@ Error codes: 1 ``HASH`` write refused, 2 unmapped offset, 3 write to a
 read-only register, 4 ring message with an unexpected opcode, tag or entry
 number, 5 ``SACK`` with dirty 1 for a line that no core held unique. Every
 error gets an ERROR response (codes 1 to 3) or is dropped (codes 4 and 5), and
-is logged.
+is logged. The log is in the ring domain, so an access refused while the ring
+domain is not ready is not logged. For codes 1 to 3, ``ERROR_INFO`` bits 7:0
+hold the byte offset of the access.
+
+Events and errors reach the counters and the log two ring cycles after they
+happen. A counter clear drops the events of its own cycle, and an error in the
+cycle of an ``ERROR_CLEAR`` is logged as the first error after it. An access to
+a ring-domain register takes four wait states or more, and ``ID`` takes none.
+Because an access to ``STATUS`` before the filter is cleared gets ERROR, bit
+17 is always read as 1.
 
 Bank hash
 ~~~~~~~~~

@@ -282,19 +282,17 @@ module bluebell_rb
   logic [TRACKER_ENTRIES-1:0] read_open;
   logic [TRACKER_ENTRIES-1:0] fill_done;
   logic [TRACKER_ENTRIES-1:0] data_expected;
+  logic [TRACKER_ENTRIES-1:0][4:0] entry_dest;
+  logic [TRACKER_ENTRIES-1:0][5:0] entry_txn;
   logic [1:0] fill_arrived_v;
   logic [1:0][5:0] fill_arrived_entry;
   logic [1:0] fill_arrived_unique;
+  logic [1:0] fill_refused_v;
+  logic [1:0][5:0] fill_refused_entry;
   logic [1:0] fill_sent_v;
   logic [1:0][5:0] fill_sent_entry;
-  logic [3:0] pair_free;
   logic [1:0] flit_sent_v;
   logic [1:0][5:0] flit_sent_entry;
-  logic claim_v;
-  logic [1:0] claim_pair;
-  logic [5:0] claim_entry;
-  logic [4:0] claim_dest;
-  logic [5:0] claim_txn;
 
   // status, events and errors
   logic tracker_empty;
@@ -628,19 +626,17 @@ module bluebell_rb
     .fill_arrived_v(fill_arrived_v),
     .fill_arrived_entry(fill_arrived_entry),
     .fill_arrived_unique(fill_arrived_unique),
+    .fill_refused_v(fill_refused_v),
+    .fill_refused_entry(fill_refused_entry),
     .fill_sent_v(fill_sent_v),
     .fill_sent_entry(fill_sent_entry),
     .read_open(read_open),
     .fill_done(fill_done),
-    .pair_free(pair_free),
     .flit_sent_v(flit_sent_v),
     .flit_sent_entry(flit_sent_entry),
-    .claim_v(claim_v),
-    .claim_pair(claim_pair),
-    .claim_entry(claim_entry),
-    .claim_dest(claim_dest),
-    .claim_txn(claim_txn),
     .data_expected(data_expected),
+    .entry_dest(entry_dest),
+    .entry_txn(entry_txn),
     .tracker_empty(tracker_empty),
     .open_entries(open_entries),
     .event_lookup(event_lookup),
@@ -727,6 +723,8 @@ module bluebell_rb
     .fill_arrived_v(fill_arrived_v),
     .fill_arrived_entry(fill_arrived_entry),
     .fill_arrived_unique(fill_arrived_unique),
+    .fill_refused_v(fill_refused_v),
+    .fill_refused_entry(fill_refused_entry),
     .fill_sent_v(fill_sent_v),
     .fill_sent_entry(fill_sent_entry),
     .error_v(inbound_error_v),
@@ -742,13 +740,9 @@ module bluebell_rb
     .rst(rst),
     .scan_en(scan_en),
     .stop_id(strap_stop_id),
-    .claim_v(claim_v),
-    .claim_pair(claim_pair),
-    .claim_entry(claim_entry),
-    .claim_dest(claim_dest),
-    .claim_txn(claim_txn),
     .data_expected(data_expected),
-    .pair_free(pair_free),
+    .entry_dest(entry_dest),
+    .entry_txn(entry_txn),
     .cw_eject_v(cr_cw_eject_dat_v),
     .cw_eject(cr_cw_eject_dat),
     .cw_eject_ready(cr_cw_eject_dat_ready),

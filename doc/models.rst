@@ -1,0 +1,439 @@
+Protocol models
+===============
+
+Two Murphi models check the coherence protocol of the bridge. The message
+model runs the protocol of the interface specification between two cores, the
+bridge and one home, with every message delivered after an arbitrary delay
+except where an ordering rule below holds. The pipeline model runs the filter
+lookup pipeline cycle by cycle, with its tables, stalls and bypasses. Both are
+checked with Rumur, at the smallest size at which requests collide.
+
+Running the models
+------------------
+
+You need the Debian package ``rumur``. The build does not install it, so run
+``apt-get install -y rumur`` once. Then run::
+
+    make model
+
+Each run translates a model to C, compiles it with ``cc -O2 -mcx16`` and
+checks it with two threads and a limit of five minutes. Everything goes to
+``build/model/``: the generated C, the verifiers and one log per run. The
+target fails when a run finds an error, misses a cover point or runs out of
+time, and prints the first line of the error. The full trace is in the log.
+
+The three runs measured on the project machine are below. The times are for
+the check alone. Translating and compiling the three models takes about one
+more minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Check time
+   * - ``messages``
+     - 2 cores with 1 tag each, 2 lines, 1 way, 1 snoop entry, 1
+       back-invalidation entry, 1 staging pair
+     - 2,860,314
+     - 86 s
+   * - ``messages_one_core``
+     - 1 core with 2 tags, otherwise as above
+     - 2,324,604
+     - 42 s
+   * - ``pipeline``
+     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 2 reads, 2 snoop
+       entries, 2 back-invalidation entries, write buffer of 4 rows, snoop
+       queue of 2
+     - 660,994
+     - 38 s
+
+The ``messages_one_core`` run is the message model with ``CORE_COUNT`` set to
+1 and ``TAG_COUNT`` set to 2 by ``sed``. The order of one core's requests
+needs a core with two requests open, and this is the only such size that fits
+the limit. Two cores with two tags each were still growing past 8 million
+states after four minutes.
+
+To see a counterexample, set one of the constants that the sections below
+name and run, for example::
+
+    make model-trace MODEL=pipeline SET=VICTIM_HISTORY=3
+
+The target prints the failed check and the rules of the trace, and succeeds
+when the model fails.
+
+Message model
+-------------
+
+The file ``model/messages.m`` holds these agents.
+
+* Cores with a cache state per line (invalid, shared, exclusive, modified),
+  tags, and a queue of requests and ``SACK`` messages toward the bridge. A
+  core reads, evicts clean, writes back, writes an owned line, and answers
+  ``SINV`` and ``BINV``.
+* The bridge with a filter of one set, the cluster entries, the reserved
+  snoop and back-invalidation entries, the snoop queue and the staging pairs.
+  Lookups are single steps here, in the order that the tracker lets them
+  happen.
+* One home for both lines. It answers ``RD`` with ``FILL``, snoops the
+  cluster first when the cluster holds the line unique, takes writebacks at
+  any time, and stands for every other cluster: it may snoop the cluster and
+  write the line at any time.
+
+Data is kept as a freshness bit on every copy, in the caches, in flight and in
+memory, so that every write marks all other copies stale.
+
+The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failing condition
+   * - Ownership
+     - Two cores hold a line with one of them exclusive or modified, or a core
+       holds a line that the home counts as absent, or a core owns a line
+       that the home did not grant unique
+   * - Data
+     - A core holds stale data, the home serves stale data, or a writeback or
+       snoop answer carries stale data
+   * - Inclusion
+     - A core holds a line that has no presence bit and no snoop or
+       back-invalidation entry waiting for that core, or owns a line whose
+       filter entry is not unique
+   * - Unexpected message
+     - Any message that its receiver does not expect in its state, such as a
+       ``FILL`` for no open read or a ``SACK`` dirty for a line that was not
+       unique (error code 5)
+   * - Deadlock
+     - At any point the cores and the home may stop starting work. From then
+       on every open transaction must end, and a state in which nothing can
+       happen before that is a deadlock
+   * - Cover
+     - A snoop hits a dirty line, a back-invalidation finds a dirty line, a
+       snoop waits behind a fill, a fill lookup waits behind a
+       back-invalidation, and a snoop crosses a writeback
+
+The model leaves out the following.
+
+* A second home and the second global direction.
+* The two halves of a ``FILL`` or ``WBDAT``. Each travels as one message, so
+  the rule that at most one fill flit goes out before the lookup is checked
+  only by the bench.
+* The home's ``WBACK`` to the bridge, the error log, counters and reset.
+* Snoop queue overflow, since at most two snoops are open.
+* A second writeback with the same entry number while the home still receives
+  the first one. The model holds it back instead.
+* The reserved entries and staging pairs beyond one each.
+
+Pipeline model
+--------------
+
+The file ``model/pipeline.m`` holds one bank with one set of two ways: the
+SRAM row, a write buffer of four rows, the lookups in cycles 3, 4 and 5, the
+result register, the pending victims and the recent fills. It also holds the
+tracker's tables: reads, clean evicts and writebacks that want a ``CLEAR``
+lookup, the snoop queue, two snoop entries and two back-invalidation
+entries. Each step of the clock rule is one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - What the model does
+   * - 2
+     - The arbiter picks one candidate or none, after the address match and
+       stall against the tracker as it stood at the start of the cycle, and
+       only while ``bank_ready`` holds. A fill takes the busy-way mask of
+       reads whose fill is recorded.
+   * - 3
+     - The address flops drive the SRAM. The macro samples the address at the
+       end of the cycle.
+   * - 4
+     - The data read is captured at the end of the cycle. A write buffer
+       drain can use the port at that edge when no lookup is in cycle 3.
+   * - 5
+     - The row is the newest write buffer row, else a row written since the
+       read, else the row read. Compare, pending victim replay, victim choice
+       among valid ways outside the busy mask and the recent fills, new row
+       into the write buffer.
+   * - 6
+     - The tracker takes the result at the end of the cycle, so that an entry
+       it creates is seen by the match from cycle 7.
+
+Reads, evictions, snoops and the end of reads and reserved entries arrive
+nondeterministically, at most one in a cycle. The checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failing condition
+   * - Stale row
+     - The row that a lookup uses in cycle 5 differs from the newest row of
+       the set
+   * - Snoop miss
+     - A snoop misses a line that the core still holds (design review R2)
+   * - Victim
+     - A victim way has a read whose fill is done and whose data has not all
+       gone to the core (design review R6)
+   * - Inclusion
+     - The core holds a line that the newest row does not record and that no
+       reserved entry or result in cycle 6 covers
+   * - Deadlock
+     - From every state, a state with no open lookup and no open entry can
+       still be reached
+   * - Cover
+     - A lookup uses a row written after its read, a snoop replays on a
+       pending victim, a fill takes a victim, and three lookups are in the
+       pipe at once
+
+The model leaves out the following.
+
+* A second core, so the presence vector has one bit and a fill never hits a
+  way that another core holds. The message model covers those outcomes.
+* The unique bit, the hash and every set but one.
+* The second snoop queue, and the ``SRSP`` that cannot be queued.
+* More than one outside event in a cycle.
+* Fairness: a lookup that can replay forever while another path ends it is
+  not reported.
+
+Rules the protocol needs
+------------------------
+
+Each rule below is a constant of a model, set as shown in the checked
+protocol. Set otherwise, it gives the counterexample of the same name further
+down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Rule
+     - Where it is kept
+   * - ``SNP_AFTER_FILL``
+     - A ``SNP`` that the home sends after a ``FILL`` for the same line reaches
+       the bridge after that ``FILL``
+     - The home sends them in that order on one direction, and the bridge takes
+       every ``FILL`` for an open read without letting it circulate
+   * - ``SRSP_AFTER_WB``
+     - The home takes a writeback request before a later ``SRSP`` of the same
+       line, and finishes a snoop only after every writeback of that line it
+       has taken
+     - The home takes the bridge's messages in order, and the bridge sends a
+       ``WB`` request before any later ``SRSP`` of the line
+   * - ``WB_AFTER_WB``
+     - Two writebacks with the same entry number reach the home in order,
+       flits included
+     - In-order delivery to the home, or no reuse of the number before the
+       home's ``WBACK``
+   * - ``SINV_AFTER_FILL``
+     - A ``SINV`` or ``BINV`` reaches a core after the ``FILL`` flits that the
+       bridge sent to it before
+     - The cores take every message from the bridge without letting it
+       circulate
+   * - ``SACK_AFTER_REQUEST``
+     - The bridge takes a core's ``SACK`` after that core's earlier requests
+     - Neither circulates, and a request and a ``SACK`` ejected in one cycle
+       are taken request first
+   * - ``SNOOP_WAITS_FOR_WB``
+     - A snoop lookup, and a snoop entry's ``SRSP``, wait while a writeback
+       entry of the line has not sent its ``WB`` request
+     - Tracker match, and the ``WB`` request goes out without waiting for a
+       staging pair
+   * - ``FILL_WAITS_FOR_CLEAR``
+     - A fill lookup waits while a writeback or clean evict of the same line
+       has not done its ``CLEAR`` lookup
+     - Tracker match
+   * - ``VICTIM_HISTORY`` = 4
+     - The bank replays a lookup that matches a victim chosen in the last 4
+       cycles
+     - Filter bank
+   * - ``FILL_HISTORY`` = 4
+     - The bank never takes as victim a way that a fill wrote in the last 4
+       cycles
+     - Filter bank
+   * - ``BYPASS_WRITTEN_ROW``
+     - The lookup in cycle 5 also sees a row that the write buffer drained
+       after its read
+     - Filter bank
+
+Decisions
+---------
+
+The specification left these points open. The models take them as follows.
+
+* The home is serialized per line. It answers a cluster ``RD`` with a snoop of
+  the cluster when the cluster holds the line unique, grants unique only when
+  no one else holds the line, takes writebacks at any time and never sends a
+  second ``SNP`` for a line before the ``SRSP``.
+* "The snoop waits until the core has both flits" is kept as "until the
+  bridge has sent both flits", which is enough only with
+  ``SINV_AFTER_FILL``.
+* A ``WB`` request does not wait for a staging pair. With the pair claimed
+  first, a snoop entry for a unique line that holds the only free pair waits
+  for a ``WB`` request that waits for a pair, and the bridge stops.
+* A ``WBDAT`` flit from a core reaches the bridge after its ``WB`` request has
+  allocated its entry. The core sends each flit in a later cycle than the
+  ``WB``, but the entry is allocated only in cycle 2 of the request path, so a
+  flit one or two cycles behind finds the entry free and is dropped with error
+  code 4. The outbound staging must treat such a flit as not ready, or count a
+  ``WB`` that is still in the ejection queue as expecting data.
+* A ``WBDAT`` flit to the home carries either the ``SNP`` number or the
+  bridge's entry number, and nothing in its header says which. The models take
+  the two as different. The specification must reserve a header bit or keep
+  the two numbers apart.
+* The SRAM samples its address at the end of cycle 3 and a drain may write at
+  the end of cycle 4, which is why the row written since the read must be
+  bypassed.
+* Tracker entries created from a result are seen by the address match from
+  cycle 7, and a read's fill is in the busy-way mask from cycle 7.
+
+Counterexamples
+---------------
+
+Each counterexample below is a directed bench test. Lines are A, B and C,
+which share one set.
+
+**SNP overtakes FILL** (``SNP_AFTER_FILL``, message model)
+
+1. Core 0 sends ``RD`` A. The home answers both ``FILL`` flits, shared, and
+   then sends ``SNP`` A for another cluster.
+2. The ``SNP`` reaches the bridge before the flits. The lookup misses and the
+   bridge answers ``SRSP`` hit 0.
+3. The flits arrive, the fill lookup records core 0 and core 0 installs A.
+4. The home lets the other cluster write A. Core 0 keeps a stale copy.
+
+Test: deliver the ``FILL`` flits and the ``SNP`` in one cycle and in
+consecutive cycles, with the inbound ejection queue full. The snoop must wait
+and then hit core 0.
+
+**SRSP overtakes WB at the home** (``SRSP_AFTER_WB``, message model)
+
+1. Core 1 reads A unique and writes it.
+2. Core 1 writes back A. The bridge sends ``WB`` A and does the ``CLEAR``
+   lookup.
+3. The home snoops A. The lookup misses and the bridge answers ``SRSP`` hit 0.
+4. The ``SRSP`` reaches the home before the ``WB``, and the home serves the
+   old data.
+
+Test: check that the bridge's ``WB`` leaves on the global ring before the
+``SRSP`` and on the same direction, with the request lane busy.
+
+**Entry number reused** (``WB_AFTER_WB``, message model)
+
+1. Core 1 owns A and B modified. It writes back A with tag 0. The bridge sends
+   ``WB`` A and both flits, frees the entry and answers ``WBACK``.
+2. Core 1 writes back B with tag 0 at once. The home sees a second ``WB`` with
+   the same source and number while the flits of the first may still
+   circulate, and cannot tell which flits belong to which.
+
+Test: two writebacks on one tag back to back, with the home holding the first
+flits. Check the order of the six messages at the home.
+
+**BINV overtakes the last FILL flit** (``SINV_AFTER_FILL``, message model)
+
+1. Core 1 sends ``RD`` A and core 0 sends ``RD`` B. The home answers both.
+2. The fill lookup of A records core 1, and the bridge sends both flits to
+   core 1, which ends the read.
+3. The fill lookup of B finds the set full and takes A as victim, since A no
+   longer has an open read. The bridge sends ``BINV`` A to core 1.
+4. The ``BINV`` reaches core 1 before the last flit. Core 1 answers ``SACK``
+   dirty 0, then installs A, which the filter no longer holds.
+
+A snoop that waits until both flits are sent fails the same way with
+``SINV``.
+
+Test: the bench core checks that no ``SINV`` or ``BINV`` arrives while a fill
+to it is incomplete, with the victim or snoop lookup in the cycle after the
+last flit is granted.
+
+**SACK overtakes WB at the bridge** (``SACK_AFTER_REQUEST``, message model)
+
+1. Core 0 reads A unique and writes it. Core 1 sends ``RD`` A, and the home
+   snoops the cluster.
+2. Core 0 writes back A, then gets ``SINV`` A and answers ``SACK`` dirty 0.
+3. Taken first, the ``SACK`` ends the snoop with ``SRSP`` hit 1 dirty 0, and
+   the home fills core 1 with the old data.
+
+Test: core 0 sends ``WB`` and ``SACK`` in one cycle. The ``SRSP`` must wait
+for the ``WB`` request to leave.
+
+**SRSP before the bridge's own WB** (``SNOOP_WAITS_FOR_WB``, message model)
+
+1. Core 1 owns A modified and writes it back. The bridge does the ``CLEAR``
+   lookup while the ``WB`` request still waits to be injected.
+2. ``SNP`` A misses and its ``SRSP`` hit 0 leaves first. The home serves the
+   old data.
+
+Test: fill the staging pairs, then a writeback and a snoop of its line.
+
+**Late CLEAR of another core** (``FILL_WAITS_FOR_CLEAR``, message model)
+
+1. Core 0 reads A unique, writes it and writes it back. Core 1 sends ``RD``
+   A.
+2. The home takes the writeback and fills core 1 unique, while core 0's
+   ``CLEAR`` lookup has not run.
+3. The fill lookup hits the way that still shows core 0 and records unique 0,
+   while core 1 installs A exclusive.
+4. A later snoop finds A not unique and claims no pair, so core 1's dirty
+   ``SACK`` raises error code 5 and its data is lost.
+
+Test: hold back the ``CLEAR`` candidate (bank not ready) while the fill
+arrives.
+
+**Late CLEAR of the same core** (``FILL_WAITS_FOR_CLEAR``, one-core run and
+pipeline model)
+
+1. Core 0 holds A shared, sends ``CE`` A with tag 0 and ``RD`` A with tag 1.
+2. The fill lookup goes before the ``CLEAR`` lookup, and the ``CLEAR`` then
+   removes core 0's new presence bit. Core 0 holds A untracked.
+
+Test: the design review's R3 case, with the fill data arriving in the cycle
+after the ``CE``.
+
+**Snoop after a short pending victim history** (``VICTIM_HISTORY`` = 2 or 3,
+pipeline model)
+
+1. The core holds A in way 0, and ``SNP`` A waits in the snoop queue.
+2. A fill of B, issued in cycle T, takes way 1. A fill of C, issued in cycle
+   T + 1, finds the set full in cycle T + 4 and takes A as victim.
+3. The snoop is issued in cycle T + 4 or T + 5, the fill's cycles 5 and 6,
+   before the ``BINV`` entry exists. It compares three or four cycles after
+   the victim was chosen. With 2 or 3 cycles of history it misses, and
+   ``SRSP`` hit 0 goes out while the core still holds A.
+
+The architecture keeps a victim pending only in cycles 5 and 6. Four cycles
+are needed, and are enough.
+
+Test: the design review's R2 test, with the snoop issued in each cycle from
+T + 2 to T + 5.
+
+**Victim with an open read** (``FILL_HISTORY`` = 0 or 3, pipeline model)
+
+1. The core holds A in way 0.
+2. A fill of B, issued in cycle T, takes way 1 in cycle T + 3, and its read
+   stays open. The tracker records the fill at the end of cycle T + 4.
+3. A fill of C, issued in cycle T + 1 with an empty busy-way mask, finds the
+   set full in cycle T + 4 and takes way 1 as victim. The ``BINV`` for B can
+   reach the core before its data.
+
+The busy-way mask alone does not close design review R6 for two fills back to
+back. Four cycles of recent fills are needed, and are enough.
+
+Test: the design review's R6 test, with the second fill issued one to four
+cycles after the first, and the victim forced to the first fill's way.
+
+**Row drained after the read** (``BYPASS_WRITTEN_ROW``, pipeline model)
+
+1. A fill compares in cycle T, and its row enters the write buffer at the end
+   of the cycle.
+2. A snoop issued in cycle T - 1 samples the SRAM at the end of cycle T, its
+   cycle 3, before that row is written. The buffer drains at the end of cycle
+   T + 1, when no lookup is in cycle 3.
+3. In cycle T + 2 the snoop compares with an empty buffer and a stale row
+   read. Only the written-row register holds the fill's row.
+
+Test: the interface specification's case of two lookups of one set, issued
+two cycles apart with nothing issued after them.

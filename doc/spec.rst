@@ -1,0 +1,1439 @@
+Bluebell-RB specification
+=========================
+
+Bluebell-RB joins one four-core cluster to the chip's global ring and keeps an
+inclusive snoop filter of the cluster's four 256 KB L2 caches. The chip has 16
+of these bridges. Each one is a stop on the bidirectional cluster ring (stop 4,
+between cores 3 and 0) and a stop on the bidirectional 32-stop global ring. It
+forwards the cluster's reads and writebacks to their home agents, returns fill
+data to the cores, and lets a global snoop into the cluster only when the filter
+shows that a core may hold the line.
+
+The block is one flat design, ``bluebell_rb``, on ASAP7 at 900 MHz (1.111 ns)
+at the SS corner. It holds about 62,000 cells (a hand count, see
+`Area check`_), eight 256x256 filter SRAMs and four 64x64 buffer SRAMs. You
+find its ports, messages, transactions and registers in doc/interface.rst. This
+page tells you how the block is built: its units and their interfaces, the
+lookup pipeline, the tracker, clocks and resets, the floorplan, and the sizes
+and margins derived from them.
+
+The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
+*T* - 4 divisible by 4. Each core may use *K* = (*T* - 4) / 4 tags. The RTL
+default is 32. The throughput arithmetic in `Tracker size`_ shows that 32
+entries fall short of the workload target and that 44 is the fewest that meet
+it.
+
+How the block works
+-------------------
+
+A core's request (``RD``, ``WB`` or ``CE``) reaches the bridge on the cluster
+ring and is written at once into tracker entry 4 + *c* x *K* + *t*, where *c* is
+the core and *t* its tag. Because a core never opens a tag that is already open,
+that entry is always free, so a cluster request never waits and never
+circulates. A read is sent to its home at once, without waiting for the filter.
+When the home's first ``FILL`` flit arrives, the tracker asks for a filter
+lookup that records the core in the line's entry. The flits go to the core
+through the inbound buffer, and the second one leaves only after that lookup.
+
+A writeback is forwarded to the home with its two data flits, which the
+outbound staging slots carry from the cluster ring to the global ring. A
+writeback or clean evict clears the core's presence bit with a lookup, and the
+bridge then acknowledges it to the core. Writebacks are posted, so the bridge
+does not wait for the home.
+
+A global snoop waits in a two-deep queue for its direction and is looked up. On
+a miss the bridge answers at once. On a hit it removes the line from the filter,
+invalidates every core in the presence vector, collects their acknowledgments,
+forwards dirty data, and then answers. When a fill finds its set full, the bank
+evicts a random valid way that no open read is using, and the bridge
+back-invalidates that line in the cores.
+
+One lookup enters the filter per cycle. The eight banks are chosen by a hash of
+the line address, so under uniformly hashed addresses the bridge sustains one
+lookup and one data flit per direction per cycle.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Count
+     - Clock
+     - Contents
+   * - ``gr_eb``, ``gr_wb``, ``cr_cw``, ``cr_ccw``
+     - ``ring_stop``
+     - 4
+     - ``clk``
+     - 452 input and 452 output port flops, eject decode, injection grant,
+       output multiplexer
+   * - ``bank[0..7]``
+     - ``filter_bank`` with ``filter_sram``
+     - 8
+     - ``clk``
+     - one ``fakeram7_256x256``, address flops, read register, eight tag
+       comparators, write buffer with bypass, victim choice, recent list
+   * - ``lookup``
+     - ``lookup_arbiter``
+     - 1
+     - ``clk``
+     - candidate choice, bank hash, address match and stall, busy-way mask
+   * - ``tracker``
+     - ``tracker``
+     - 1
+     - ``clk``
+     - *T* entries, two snoop queues, injection registers for the request,
+       snoop and acknowledge lanes
+   * - ``inbound``
+     - ``inbound_buffer`` with four ``buffer_sram``
+     - 1
+     - ``clk``
+     - four ``fakeregfile_64x64`` side by side (32 lines), two-entry ejection
+       queue per global direction, two cluster data injection registers
+   * - ``staging``
+     - ``outbound_staging``
+     - 1
+     - ``clk``
+     - 8 flit slots of 280 bits, grouped as 4 pairs
+   * - ``ahb``
+     - ``ahb_slave``
+     - 1
+     - ``hclk``
+     - AHB-Lite slave, ``ID`` register, requesting side of the handshake
+   * - ``registers``
+     - ``config_regs``
+     - 1
+     - ``clk``
+     - ``CONTROL``, ``HASH``, ``STATUS``, error log, eight event counters,
+       answering side of the handshake
+
+Two ``clock_mux`` wrappers select ``scan_clk`` at the ``clk`` and ``hclk``
+roots. Two ``reset_synchronizer`` wrappers turn ``rst_n`` into ``rst`` and
+``hresetn`` into ``hrst``. Every crossing between the domains goes through the
+``synchronizer`` wrapper. Every wide register that loads under an enable sits
+behind a ``clock_gate`` wrapper with at most 64 flops.
+
+Every ring-domain module has ``clk`` and ``rst`` (active high, synchronous, from
+the reset synchronizer), and every module with clock gates has ``scan_en``,
+which drives the gates' test enable. The tables below omit these. Widths are 38
+for a line, 27 for a tag and 6 for an entry number.
+
+Ring stop
+~~~~~~~~~
+
+A ring stop passes every lane from its input port flop to its output port flop
+in one cycle. Each lane *L* (``req``, ``snp``, ``ack``, ``dat``) has an eject
+interface toward the consumer and an inject interface from the producer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``stop_id``
+     - in
+     - 5
+     - This stop's number (``strap_stop_id`` on the global ring, 4 on the
+       cluster ring)
+   * - ``ring_ready``
+     - in
+     - 1
+     - The ring domain is out of reset and every bank has cleared its sets
+   * - ``in_L``, ``in_L_v``
+     - in
+     - W, 1
+     - Port-side input of lane *L*, captured in the input port flop
+   * - ``out_L``, ``out_L_v``
+     - out
+     - W, 1
+     - Output port flop of lane *L*
+   * - ``eject_L_v``
+     - out
+     - 1
+     - Input flop valid, destination equal to ``stop_id``, and ``ring_ready``
+   * - ``eject_L``
+     - out
+     - W
+     - Input flop payload
+   * - ``eject_L_ready``
+     - in
+     - 1
+     - The consumer takes the message this cycle. It may be combinational,
+       from registers and ``eject_L`` only.
+   * - ``inject_L_v``, ``inject_L``
+     - in
+     - 1, W
+     - A message waiting to enter lane *L*. The producer holds both steady
+       until granted and never makes the valid bit depend on the grant.
+   * - ``inject_L_grant``
+     - out
+     - 1
+     - Combinational grant. The message enters the output flop at the end of
+       this cycle.
+   * - ``circulated``
+     - out
+     - 3
+     - Messages for this stop that were offered and not taken this cycle
+
+A slot is empty for injection when its input flop is not valid or its message
+was taken. The stop grants at most two lanes per cycle, round robin among the
+lanes that have a message waiting and an empty slot. After a cycle whose last
+grant went to lane *k*, the search starts at lane *k* + 1 in the order request,
+snoop, acknowledge, data. The output flop takes the injected message if
+granted, else the passing message, else it is not valid. No grant is given, and
+no message is ejected, while ``ring_ready`` is 0.
+
+Filter bank
+~~~~~~~~~~~
+
+Each bank holds the sets whose bank number is its parameter ``BANK_INDEX``
+(0 to 7). A row of the SRAM is one set of eight 32-bit ways. Way *w* occupies
+row bits 32\ *w* + 31 to 32\ *w*, with presence in bits 3:0, unique in bit 4 and
+the tag in bits 31:5. A way is valid while its presence is not zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``issue_v``
+     - in
+     - 1
+     - A lookup enters the banks this cycle (cycle 2)
+   * - ``issue_bank``
+     - in
+     - 3
+     - Bank that captures the lookup
+   * - ``issue_kind``
+     - in
+     - 2
+     - ``LOOKUP_FILL``, ``LOOKUP_CLEAR`` or ``LOOKUP_SNOOP``
+   * - ``issue_line``
+     - in
+     - 38
+     - Line address
+   * - ``issue_core``
+     - in
+     - 2
+     - Core whose presence bit a FILL sets or a CLEAR clears
+   * - ``issue_unique``
+     - in
+     - 1
+     - Unique bit that the home granted with the fill
+   * - ``issue_busy_ways``
+     - in
+     - 8
+     - Ways of this set that a FILL must not evict
+   * - ``issue_id``
+     - in
+     - 6
+     - Entry number for FILL and CLEAR, 62 for the eastbound snoop queue and
+       63 for the westbound one
+   * - ``bank_ready``
+     - out
+     - 1
+     - Registered. The write buffer has a free row for every lookup in cycles 3
+       to 5 plus one more, and the clear after reset is done.
+   * - ``init_done``
+     - out
+     - 1
+     - All 256 sets have been written to zero since reset
+   * - ``backinv_available``, ``snoop_available``
+     - in
+     - 1, 1
+     - From the tracker, used at cycle 5. Each already counts a result that the
+       tracker takes this cycle.
+   * - ``hash_mask``
+     - in
+     - 27
+     - ``HASH`` register, used to rebuild a victim's line bits 10:8
+   * - ``result_*``
+     - out
+     - 
+     - Registered at the end of cycle 5 (see below). All zero when
+       ``result_v`` is 0, so the tracker ORs the eight banks.
+   * - ``valid_count``
+     - out
+     - 12
+     - Ways of this bank whose presence is not zero
+
+The result fields are ``result_v``, ``result_kind[1:0]``, ``result_id[5:0]``,
+``result_line[37:0]``, ``result_core[1:0]``, ``result_replay``,
+``result_hit``, ``result_way[2:0]``, ``result_presence[3:0]`` and
+``result_unique`` (the way before the update), ``result_victim_v``,
+``result_victim_line[37:0]``, ``result_victim_presence[3:0]`` and
+``result_victim_unique``. A victim's line is rebuilt from its tag, the set, and
+bits 10:8 = ``BANK_INDEX`` XOR the fold of (tag AND ``hash_mask``).
+
+``filter_sram`` wraps the macro's pins ``clk``, ``ce_in``, ``we_in``,
+``addr_in[7:0]``, ``wd_in[255:0]`` and ``rd_out[255:0]``. The macro has one port,
+so a cycle either reads or writes. Note that the platform's behavioral model of
+this macro ORs written data into the row and returns unknown data after a cycle
+with ``ce_in`` low. The bench therefore uses a corrected model, and the read
+register loads only in the cycle after a read.
+
+The outcome at cycle 5 follows from the kind and from whether the line hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Hit
+     - Miss
+   * - FILL
+     - The core's presence bit is set. Unique becomes ``issue_unique``, or 0 if
+       another core is present.
+     - The line takes the lowest way whose presence is 0. In a full set the
+       victim is a valid way that is neither in ``issue_busy_ways`` nor filled
+       in the last four cycles (see `Recent list`_), chosen by a 16-bit LFSR.
+       The lookup replays if no way qualifies or ``backinv_available`` is 0.
+   * - CLEAR
+     - The core's presence bit is cleared, and unique with it when presence
+       becomes 0.
+     - Nothing changes.
+   * - SNOOP
+     - The lookup replays if ``snoop_available`` is 0. Otherwise the whole way
+       is cleared.
+     - Nothing changes.
+
+A lookup that matches a line in the recent list replays whatever its kind.
+
+A replay changes nothing in the bank. A FILL, a CLEAR hit and a SNOOP hit each
+write their new row into the write buffer.
+
+Lookup arbiter and tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker holds *T* entries. Entries 0 and 1 serve global snoops that hit,
+entries 2 and 3 serve back-invalidations, and entries 4 to *T* - 1 serve cluster
+transactions. The lookup arbiter reads the tracker's entries and snoop queues
+and drives the ``issue_*`` inputs of every bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ring stop ejects
+     - in
+     - 
+     - Cluster ``req`` (``RD``, ``WB``, ``CE``, always ready), cluster ``ack``
+       (``SACK``, always ready), global ``snp`` (``SNP``, ready while its
+       queue has room), global ``ack`` (home ``WBACK``, always ready, taken and
+       discarded). Anything else on a request, snoop or acknowledge lane is
+       taken, dropped and logged with code 4.
+   * - ring stop injects
+     - out
+     - 
+     - One injection register per lane and direction. Used are the global
+       request lanes (``RD``, ``WB``), the global acknowledge lanes (``SRSP``),
+       the cluster snoop lanes (``SINV``, ``BINV``) and the cluster acknowledge
+       lanes (``WBACK``, ``CEACK``).
+   * - ``fill_arrived_v``, ``fill_arrived_entry``, ``fill_arrived_unique``
+     - in
+     - 2, 2x6, 2
+     - From the inbound buffer, a ``FILL`` flit was accepted (up to two per
+       cycle)
+   * - ``fill_sent_v``, ``fill_sent_entry``
+     - in
+     - 2, 2x6
+     - From the inbound buffer, a ``FILL`` flit was granted onto the cluster
+       ring
+   * - ``read_open``
+     - out
+     - *T*
+     - The entry is a read awaiting data
+   * - ``fill_done``
+     - out
+     - *T*
+     - The entry's fill lookup has completed
+   * - ``pair_free``
+     - in
+     - 4
+     - Registered, from staging. The pair is not reserved. Its slots may still
+       hold writeback flits, which drain on their own.
+   * - ``flit_sent_v``, ``flit_sent_entry``
+     - in
+     - 2, 2x6
+     - From staging, a ``WBDAT`` flit was granted onto the global ring
+   * - ``claim_v``, ``claim_reserve``, ``claim_pair``, ``claim_entry``,
+       ``claim_dest``, ``claim_txn``
+     - out
+     - 1, 1, 2, 6, 5, 6
+     - Registers with staging where an entry's flits go and which transaction
+       number they carry. With ``claim_reserve`` 1 the entry (a snoop or
+       back-invalidation entry) also reserves ``claim_pair``.
+   * - ``data_expected``
+     - out
+     - *T*
+     - The entry may still receive ``WBDAT`` flits. It is 1 for an open
+       writeback, including in the cycle its ``WB`` is ejected, and for a snoop
+       or back-invalidation entry that sent ``SINV`` or ``BINV`` to a unique
+       line.
+   * - ``backinv_available``, ``snoop_available``
+     - out
+     - 1, 1
+     - A back-invalidation entry or a snoop entry is free, counting one freed
+       or taken this cycle
+   * - ``tracker_empty``, ``open_entries``
+     - out
+     - 1, 6
+     - For ``STATUS``
+   * - events, errors
+     - out
+     - 
+     - See `Configuration`_
+
+Inbound buffer
+~~~~~~~~~~~~~~
+
+The inbound buffer carries ``FILL`` flits from the global ring to the cores. Its
+line slot for core *c* and read tag *t* is *c* x 8 + *t*, and the flit of half
+*h* goes to buffer row 2 x slot + *h*. Four ``fakeregfile_64x64`` macros side by
+side form the 256-bit rows, one ``buffer_sram`` wrapper each, with one read port
+and one write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - global ``dat`` ejects
+     - in
+     - 
+     - From ``gr_eb`` and ``gr_wb``. Ready if ``read_open`` is set for the
+       flit's entry and that direction's two-entry ejection queue has room. A
+       ``FILL`` for an entry that is not an open read, or any other opcode, is
+       taken, dropped and logged with code 4.
+   * - cluster ``dat`` injects
+     - out
+     - 
+     - To ``cr_cw`` for cores 0 and 1 and to ``cr_ccw`` for cores 2 and 3, one
+       injection register each
+   * - ``read_open``, ``fill_done``
+     - in
+     - *T*, *T*
+     - From the tracker
+   * - ``fill_arrived_*``, ``fill_sent_*``
+     - out
+     - 
+     - To the tracker, on acceptance and on grant
+
+Each cycle the buffer moves the flits at the heads of the two ejection queues.
+A flit that its entry may send now goes straight into the free cluster injection
+register of its core's direction (cut through). Otherwise one of them is written
+into its row. The buffer reads one row per cycle for a flit whose entry has
+``fill_done``.
+At most one flit of an entry leaves before ``fill_done``, so the second flit
+that a core receives always follows its fill lookup. A flit to a core carries
+the core's tag, the half, the unique bit, source 4 and the core as destination.
+The slot and the core's tag follow from the entry number by a fixed table.
+
+Outbound staging
+~~~~~~~~~~~~~~~~
+
+Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
+slots of 280-bit flops, grouped as pairs 0 to 3. A flit from core *src* with
+transaction number *txn* belongs to entry *txn*\[1:0] when *txn*\[5] is set, and
+to entry 4 + *src* x *K* + *txn* otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - cluster ``dat`` ejects
+     - in
+     - 
+     - From ``cr_cw`` and ``cr_ccw``
+   * - global ``dat`` injects
+     - out
+     - 
+     - To ``gr_eb`` and ``gr_wb``, toward the entry's destination the shorter
+       way, with source ``strap_stop_id``, opcode ``WBDAT``, the registered
+       transaction number and the flit's half
+   * - ``claim_*``, ``data_expected``
+     - in
+     - 
+     - From the tracker
+   * - ``pair_free``, ``flit_sent_*``
+     - out
+     - 
+     - To the tracker
+
+A flit is taken as follows:
+
+* A flit of a reserving entry (a snoop or back-invalidation entry) goes into its
+  pair's slot for its half. It is not ready while that slot still holds a
+  writeback flit from before the reservation.
+* A flit of a writeback goes into any empty slot of a pair that is not
+  reserved. It is not ready while no such slot is empty, and then it
+  circulates. Two flits in one cycle need two such slots.
+* A flit whose entry has ``data_expected`` 0 is taken, dropped and logged with
+  code 4.
+
+The tracker reserves only pairs 0 to 2, and it may reserve a pair whose slots
+still hold writeback flits. A reservation therefore never waits for writeback
+flits to stop arriving. Pair 3 always takes writeback flits, so the slots that
+writeback flits need always drain to the global ring (see
+`Outbound staging size`_).
+
+Configuration
+~~~~~~~~~~~~~
+
+``ahb_slave`` runs on ``hclk`` and answers ``ID`` itself. For every other offset
+it holds the offset, the write flag and the write data in registers without
+reset, raises a request, and waits. ``config_regs`` sees the rising request
+through a two-flop synchronizer, performs the access, holds the read data and
+the response, and raises an acknowledge. The slave sees the acknowledge through
+its own synchronizer, ends the data phase with OKAY or ERROR, and lowers the
+request. The register side then lowers the acknowledge. An access to a
+ring-domain register takes four to five ``hclk`` cycles of wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``valid_count_total``
+     - in
+     - 15
+     - Sum of the eight banks' ``valid_count``
+   * - ``tracker_empty``, ``open_entries``, ``ring_ready``
+     - in
+     - 1, 6, 1
+     - For ``STATUS``
+   * - ``event_lookup``, ``event_replay``
+     - in
+     - 1, 1
+     - Completed lookups and replays this cycle (counters 0 and 3)
+   * - ``event_inbound``, ``event_outbound``
+     - in
+     - 2, 2
+     - Flits granted onto the cluster ring and onto the global ring (counters 1
+       and 2)
+   * - ``event_backinv``
+     - in
+     - 2
+     - ``BINV`` messages sent (counter 4)
+   * - ``event_snoop_hit``, ``event_snoop_miss``
+     - in
+     - 1, 1
+     - Counters 5 and 6
+   * - ``event_circulation``
+     - in
+     - 5
+     - Sum of the four stops' ``circulated`` (counter 7)
+   * - ``error_v``, ``error_code``, ``error_info``
+     - in
+     - 1, 4, 20
+     - At most one error per cycle. The top level picks one when several units
+       report together.
+   * - ``hash_mask``
+     - out
+     - 27
+     - ``HASH`` register
+
+You can write ``HASH`` only while ``valid_count_total`` is 0 and
+``tracker_empty`` is 1. Otherwise the access gets ERROR and code 1 is logged.
+
+Lookup pipeline
+---------------
+
+Every lookup passes the same cycles. Cycle 0 is the cycle in which the message
+that starts it sits in a ring input port flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - What happens
+   * - 0
+     - ring stop, tracker, inbound buffer
+     - The message is ejected. A cluster request is written into its entry, a
+       ``SNP`` into its snoop queue, and a ``FILL`` flit into the inbound
+       ejection queue, which reports it to the tracker.
+   * - 1
+     - lookup arbiter
+     - The arbiter chooses one candidate in rotating order among those that
+       are not in flight and whose bank was ready, and loads its line, kind,
+       core, bank and id into the candidate register.
+   * - 2
+     - lookup arbiter, tracker
+     - The candidate's line is compared with every entry, the busy-way mask is
+       formed and ``bank_ready`` is checked. Unless the candidate stalls, the
+       ``issue_*`` signals reach the banks and the chosen bank captures them
+       in its address flops.
+   * - 3
+     - filter bank
+     - The address flops drive the SRAM, which reads the set at the end of the
+       cycle.
+   * - 4
+     - filter bank
+     - The row arrives 218 ps after the edge (240 ps with the 10% derate, an
+       estimate from the typical-only SRAM model) and is captured in the read
+       register.
+   * - 5
+     - filter bank
+     - Bypass, compare of the eight ways, outcome, victim choice, new row into
+       the write buffer, recent list, result register.
+   * - 6
+     - tracker
+     - The tracker takes the result. It records the way of a fill and sets
+       ``fill_done``, opens a back-invalidation or snoop entry, or chooses the
+       ``SRSP`` for a snoop miss. A candidate is offered again after a replay.
+   * - 7
+     - tracker, ring stop
+     - Messages chosen in cycle 6 wait in their injection registers and are
+       granted when their lane has an empty slot.
+   * - 8
+     - ring stop
+     - The first message of the outcome is on an output port.
+
+The candidates are the heads of the two snoop queues, the entries that want a
+CLEAR (an accepted ``WB`` or ``CE``) and the entries that want a FILL (first
+``FILL`` flit accepted). A candidate is not offered while its lookup is in the
+candidate register or in cycles 3 to 6. Only the head of a snoop queue is a
+candidate. Two snoops of one line come from its one home and so through the same
+queue, and the second is matched only after the first one's result, so they are
+looked up in arrival order.
+
+Write-buffer bypass
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM has a single port, so the bank reads in cycle 3 and writes the new row
+later. The write buffer holds four rows. The head row drains through the address
+flops in any cycle in which no lookup was sent to the bank, and it stays in
+the buffer until the cycle after the SRAM has written it. At cycle 5 the bypass
+replaces the read register by the newest row of the same set found in the write
+buffer, so a lookup sees every update that its SRAM read missed. Two lookups of
+one set in consecutive cycles therefore need no special case, because the
+second takes the first one's row from the write buffer.
+
+After reset each bank writes zero rows to all 256 sets (256 cycles) through the
+same path and then raises ``init_done``.
+
+Recent list
+~~~~~~~~~~~
+
+The tracker's address match in cycle 2 sees a new back-invalidation or snoop
+entry only from cycle 7 of the lookup that created it, and sees the way that a
+fill recorded only from that fill's cycle 7. A later lookup compared in cycles 6
+to 9 of that lookup was matched in its cycles 3 to 6, before the tracker held
+anything about it. Each bank therefore keeps a recent list of
+the last four cycles' outcomes.
+
+For each compare at cycle 5 the bank records, for four cycles:
+
+* the set and tag of a line that it removed, which is a victim or a snoop hit,
+  and
+* the set and way that a FILL wrote, whether it hit or allocated.
+
+A lookup at cycle 5 whose line matches a removed line replays. It is matched
+again in cycle 2, where it now sees the new entry and stalls. A FILL does not
+choose a recorded way of its own set as victim.
+
+The architecture plan held the pending victim in cycles 5 to 6 only. That
+window assumed that a lookup is matched in the same cycle as it is compared.
+A global snoop whose compare falls in cycles 6 to 9 of the fill (one to four
+cycles after the victim's compare) was matched in cycles 3 to 6, saw no
+back-invalidation entry, and would miss a line that a core still holds dirty.
+The same window lets a fill pass a snoop hit of its line, and lets a fill evict
+a way filled a cycle before (rows R2, R14 and R15 of
+doc/design_review.rst).
+
+Busy-way mask
+~~~~~~~~~~~~~
+
+A way whose line has an open read must not be evicted, or the back-invalidation
+could overtake the fill data and the core would install a line that the filter
+no longer tracks. In cycle 2 the arbiter ORs the recorded ways of every open read
+whose fill lookup is done and whose line has the same bank and set. The bank adds
+the ways in its recent list. A read keeps its entry, and so its way stays busy,
+until its last flit has been granted onto the cluster ring.
+
+Stalls and replays
+~~~~~~~~~~~~~~~~~~
+
+A stall happens in cycle 2. The candidate is not sent this cycle and is offered
+again in a later cycle. A replay happens in cycle 5. The bank changes nothing,
+returns ``result_replay``, and the candidate is offered again after cycle 6.
+Replays are counted in counter 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cycle
+     - Condition
+   * - stall
+     - 2
+     - The candidate's bank is not ready
+   * - stall
+     - 2
+     - SNOOP, and an entry of the same line is a read whose data has arrived, a
+       back-invalidation entry or a snoop entry
+   * - stall
+     - 2
+     - FILL, and an entry of the same line is a back-invalidation entry, a snoop
+       entry, or an entry still waiting for the result of its CLEAR
+   * - replay
+     - 5
+     - FILL needs a victim and no way qualifies, or ``backinv_available`` is 0
+   * - replay
+     - 5
+     - SNOOP hit and ``snoop_available`` is 0
+   * - replay
+     - 5
+     - The line matches a removed line in the bank's recent list
+   * - replay
+     - 6
+     - SNOOP miss whose ``SRSP`` cannot enter its injection register this cycle
+
+A CLEAR never stalls. A FILL stalls behind a CLEAR of the same line, so that a
+core's ``CE`` or ``WB`` of a line always clears its bit before the same core's
+next read of that line sets it again, however fast the home answers.
+
+Tracker entries
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Opened by
+     - Life
+     - Freed when
+   * - read (4 to *T* - 1)
+     - ``RD`` ejected, cycle 0
+     - ``RD`` to the home with the entry number. First ``FILL`` flit accepted,
+       then FILL lookup (replayed until done). Way recorded, ``fill_done`` set.
+       If the result has a victim, a back-invalidation entry opens.
+     - the second flit is granted onto the cluster ring
+   * - writeback (4 to *T* - 1)
+     - ``WB`` ejected, cycle 0
+     - Destination registered with staging. ``WB`` to the home with the entry
+       number. CLEAR lookup. Both flits granted onto the global ring.
+       ``WBACK`` with the core's tag.
+     - ``WBACK`` is granted
+   * - clean evict (4 to *T* - 1)
+     - ``CE`` ejected, cycle 0
+     - CLEAR lookup, then ``CEACK`` with the core's tag
+     - ``CEACK`` is granted
+   * - snoop (0, 1)
+     - SNOOP hit, cycle 6
+     - If the line is unique, a pair is reserved for data to the ``SNP``'s
+       source with the ``SNP``'s number. ``SINV`` (32 + entry) to each present
+       core. ``SACK`` collected from each. If one is dirty, both flits granted.
+       ``SRSP`` with hit 1 and the dirty bit.
+     - ``SRSP`` is granted
+   * - back-invalidation (2, 3)
+     - FILL result with a victim, cycle 6
+     - If the victim is unique, a pair is reserved for data to the victim's home
+       with the entry number. ``BINV`` (32 + entry) to each present core.
+       ``SACK`` collected from each. If one is dirty, ``WB`` with the entry
+       number to the victim's home and both flits granted.
+     - the last ``SACK`` is in, or both flits are granted if dirty
+
+A snoop miss opens no entry. The tracker chooses its ``SRSP`` (hit 0, dirty 0)
+in cycle 6. Only pairs 0 to 2 can be reserved, so when all four reserved
+entries hold unique lines, the last one waits for a released pair before it
+sends its ``SINV`` or ``BINV``. An entry that reserved a pair releases it when
+every ``SACK`` is in and none was dirty, or when both flits have been sent.
+The home's ``WBACK`` for a writeback or a dirty back-invalidation is taken and
+discarded whenever it arrives, even after the entry has been reused.
+
+Reserved entries and deadlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries 0 to 3 are never used by cluster transactions, and each cluster entry
+belongs to one tag of one core. A tracker full of reads therefore still has
+both back-invalidation entries and both snoop entries. A fill that needs a
+victim replays until a back-invalidation entry is free. That entry frees on the
+cores' ``SACK`` answers, which cores always give and the bridge always takes,
+and for dirty data on flits that go into a reserved pair and drain to the global
+ring. No step of a reserved entry waits on a cluster entry, so the fill
+eventually proceeds and the reads complete. Snoop entries depend on the same
+steps and on nothing else.
+
+Staging keeps pair 3 for writeback flits. Writeback flits that find no free
+slot circulate, and those slots drain to the global ring whatever the cluster
+ring does, so the circulating flits are taken in bounded time and the cores'
+own flits, including those of a snoop's dirty answer, find empty slots on the
+cluster ring. The architecture plan reserved a pair for each writeback when its
+request arrived. That can deadlock. If a core has all four pairs reserved for
+writebacks whose flits it has not yet sent, and another core's unreserved flits
+fill every slot of the lane, neither set of flits can ever move (row R16).
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Root
+     - Clocks
+   * - ``clk``
+     - 1.111 ns
+     - ``clock_mux`` at the inner corner of the L
+     - ring stops, banks and SRAMs, tracker, arbiter, buffers, staging,
+       ``config_regs``
+   * - ``hclk``
+     - 5.0 ns
+     - ``clock_mux`` next to the AHB pins
+     - ``ahb_slave``
+   * - ``scan_clk``
+     - 10.0 ns
+     - second input of both muxes
+     - both trees in ``shift`` mode
+
+``clk`` and ``hclk`` are asynchronous. Each crossing is a two-flop synchronizer
+(the request, the acknowledge, ``ring_ready`` and the ring reset status toward
+``hclk``), or held data that one of them qualifies (offset, write data, read data
+and response). The SDC bounds each with ``set_max_delay -ignore_clock_latency``
+of one ring period, so that held data settles before the synchronized request
+is seen, and with ``set_false_path -hold``. It declares no clock groups. No port
+is on a divided clock. The SRAM clock pins are leaves of the ``clk`` tree.
+
+The tree must meet 80 ps skew and 350 ps insertion at every corner, and the
+port registers must lie within 30 ps of the mean arrival. Uncertainty is 33 ps
+for setup and 8 ps for hold on every clock.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through a two-flop reset
+synchronizer. Its output falls just after the second rising edge of its clock
+after the pin rises, and this edge is where the reset ends. Every other flop
+uses the synchronous reset from it, because the ASAP7 scan flops have no
+asynchronous reset. Valid bits, states and counters are reset. Wide payload
+registers are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What is reset
+     - What keeps running
+     - Ports while in reset
+   * - ``rst_n``
+     - Every ring-domain flop with a reset, which covers the port flop valid
+       bits, tracker, snoop queues, bank pipelines, write buffers, recent
+       lists, staging and buffer state, ``CONTROL`` (1), ``HASH`` (0), the
+       error log and the counters. After release each bank clears its 256
+       sets, and ``ring_ready`` rises 256 cycles later.
+     - The AHB side. ``ID`` answers. An access to any other register gets ERROR
+       and changes nothing until ``STATUS`` bit 17 has reached ``hclk``.
+     - Ring ports take nothing while ``rst`` is 1. Messages pass through from
+       the end of ``rst``, but nothing is ejected or injected until
+       ``ring_ready`` is 1.
+   * - ``hresetn``
+     - The AHB slave's state, its request and its view of the acknowledge
+     - The whole ring domain, with every register and every transaction
+     - ``ahb_hreadyout`` is 1 and no transfer is captured while ``hrst`` is 1
+
+``rst_n`` is the reset of the whole ring domain. When you assert it, every stop
+of both rings and the cluster's caches are reset with it, so clearing the port
+flops' valid bits loses no traffic that matters and the filter starts empty. A
+reset of this bridge alone, with traffic passing on the rings, is not supported.
+
+A reset of either side in the middle of an access leaves the handshake clean.
+The slave's request resets to 0, and it starts a new access only after it has
+seen the acknowledge low. The register side's record of the request resets to
+1, so a request left high by the slave after a ring reset is not taken as a new
+one. An access cut off by ``hresetn`` was either performed by the register side
+or not started. An access cut off by ``rst_n`` ends with ERROR, and the ring
+reset clears whatever it had written.
+
+An access whose address phase is driven in the first cycle after the reset
+ends, and so sampled at the third ``hclk`` edge after ``hresetn`` rises, is
+served normally, and so is any later one. An address phase sampled at the first
+or second edge meets a slave still in reset and is not captured. The bench
+counts the first cycle after a reset from the end of the synchronized reset, for
+``rst_n`` as for ``hresetn`` (row R21). The same holds for ring messages, which
+are captured from the third ``clk`` edge after ``rst_n`` rises.
+
+Test modes and scan
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - SDC
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``, ``hclk``
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on both trees, 100 MHz
+     - ``constraints/shift.sdc``
+
+Full scan uses SDFH flops, whose only output is QN, so the chains invert. The
+flops are stitched by location after placement into 16 chains. Chains 0 to 14
+hold the ring-domain flops, about 1,770 each on the hand count, with lengths
+within 10% of each other. Chain 15 holds the AHB-domain flops, about 120. The
+reset synchronizers and the handshake synchronizers stay off the chains, and no
+chain ends on a synchronizer's first stage. During shift both reset pins are
+held high. The synchronous reset sits on the D side of each flop, which the scan
+multiplexer bypasses.
+
+Clock gates are ICG cells behind ``clock_gate``, each with at most 64 flops. The
+enable comes from a flop or from simple logic, because the ICG latches it while
+the clock is low. The test enable is ``scan_en``, so every gated flop shifts.
+The port flops of the ring stops load every cycle and have no gate.
+
+Floorplan
+---------
+
+The outline is an L. Its northeast notch, 35% of the width by 40% of the height,
+holds the cluster's power-management controller, and the block has no metal
+there. The first cut is 320 x 255 um, with the notch at x >= 208 um and
+y >= 153 um. It stays until RTL freeze and is then replaced by the outline that
+gives 48% utilization from the synthesized area. Utilization counts standard
+cells, taps and macros over the L-shaped core area at global placement, before
+the clock tree and repair. It is the project's own figure, because the sign-off
+tool counts the bounding box.
+
+::
+
+   y=255 +----+------------------------------+..........................+
+         |scan| row 1: banks 4 to 7           |  notch (power-management |
+         |    | two facing pairs              |  controller, no metal)   |
+   y=153 |    +------------------------------+C--+-----------------------+
+         |west| row 2: banks 0 to 3           |AHB| hub: tracker, arbiter, |
+         |port| two facing pairs              +---+ buffer SRAMs, staging, |
+   y=75  |flop+----------------------------------+ global eject/inject,  |
+         |    |     global corridor, 45 um       | east port flops        |
+   y=30  +----+----------------------+-----------+------------------------+
+         |        spare              |    cluster ring stops              |
+   y=0   +---------------------------+------------ cr_ pins -------------+
+        x=0  18                     140         205 208                  320
+         C  clk, scan_clk and rst_n at the inner corner of the L
+
+The drawing is not to scale. Row 2 spans y 75 to 159 and row 1 y 165 to 249, so
+row 2 reaches 6 um above the notch's lower edge, west of the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (um)
+     - Contents
+   * - bank array
+     - x 18 to 205, y 75 to 253
+     - Eight banks in two rows of two facing pairs, 6 um between rows and
+       between pairs. In each pair the west macro is MY and the east one R0,
+       so both pin edges face the channel between them, which holds the two
+       banks' logic. The 256-bit buses stay in the channel. Only the lookup and
+       result buses leave it.
+   * - west strip
+     - x 0 to 18, y 30 to 130
+     - ``gr_eb`` input and ``gr_wb`` output port flops, next to their pins
+   * - global corridor
+     - x 18 to 205, y 30 to 75
+     - the 904 pass-through wires of the global ring, on M4 and M6, with
+       their repeaters
+   * - hub
+     - x 205 to 320, y 30 to 153
+     - tracker, arbiter, global eject and inject, the four buffer SRAMs in a
+       column with their pins facing the logic, staging, and the ``gr_eb``
+       output and ``gr_wb`` input port flops at the east edge
+   * - AHB corner
+     - x 205 to 235, y 125 to 153
+     - ``ahb_slave``, the synchronizers and ``config_regs``
+   * - cluster band
+     - x 140 to 320, y 0 to 30
+     - both cluster ring stops under the hub, each lane's input and output bits
+       interleaved so that pass-through wires stay short
+   * - spare
+     - x 0 to 140, y 0 to 30
+     - repeaters and filler only, no flops
+
+The ``gr_eb`` output flops sit at the northeast corner of the hub, just below
+the north-facing edge under the notch, in the order of their pins, so that B0
+can move their pins onto that edge with short wires.
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4 and M6, and pins on the north and south
+edges use M5 and M7, each at two tracks' pitch. That gives about 18 pins per um
+of edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span (um)
+     - Pins
+     - Edge length needed (um)
+   * - west, x = 0
+     - y 30 to 130
+     - ``gr_eb_in_*``, ``gr_wb_out_*`` (904)
+     - 50
+   * - west, x = 0
+     - y 140 to 200
+     - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34)
+     - 2
+   * - east, x = 320
+     - y 30 to 153
+     - ``gr_eb_out_*`` just below the notch, ``gr_wb_in_*`` below them (904)
+     - 50
+   * - south, y = 0
+     - x 140 to 320
+     - every ``cr_*`` port (1,808)
+     - 100
+   * - north, y = 255
+     - x 185 to 208
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``strap_stop_id`` (121)
+     - 7
+   * - north-facing, y = 153
+     - x 208 to 215
+     - ``clk``, ``scan_clk``, ``rst_n`` (3), and ``gr_eb_out_*`` in B0 (452)
+       over x 215 to 320
+     - 25 in B0
+
+The AHB wires cross row 1 on M5 and M7, which the macros leave free, and the
+2 ns budget allows their length. The clock root at the inner corner shortens
+the longest clock path by about 90 um against a root on the north edge.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's
+supply pins, with VDD and VSS alternating every 20 um. No metal is above M7.
+Each macro joins the grid through M5 straps over its M4 supply stripes.
+
+The static drop is judged with feed points where the chip's M8 straps cross the
+block's M7 straps. The chip's straps are assumed on the same 20 um alternating
+pitch, so each net has a feed every 40 um in both directions. The analysis adds
+7 mW to each 256x256 macro and 2 mW to each 64x64 macro.
+
+Drops of nested levels add, so the limit is shared out. The 3% per rail is this
+block's own share, from the M8 crossings to the cells. The chip's grid above M8
+has its own share, outside this block. Within the block the 3% is split as
+follows, so that the grid script can size each level on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the supply
+   * - M7 straps and the vias from M8 and to M6
+     - 0.5%
+   * - M6 and M5 straps and their vias
+     - 1.0%
+   * - M2 and M1 rails and the via stacks down from M5
+     - 1.5%
+   * - block total, per rail
+     - 3.0%
+
+Area check
+~~~~~~~~~~
+
+The first cut has an L-shaped area of 320 x 255 - 112 x 102 = 70,176 um\ :sup:`2`.
+The macros take 8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`. At 48%
+that leaves 10,400 um\ :sup:`2` for standard cells.
+
+A hand count for *T* = 32, with SDFHx1 flops of 0.3645 um\ :sup:`2`, gives the
+following. All figures are estimates to be replaced by synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cell area (um\ :sup:`2`)
+   * - ring stops (4)
+     - 3,616
+     - 1,900
+   * - filter banks (8), each with a four-row write buffer
+     - 14,400
+     - 12,000
+   * - tracker and arbiter
+     - 3,800
+     - 3,700
+   * - inbound buffer logic
+     - 1,800
+     - 1,200
+   * - outbound staging
+     - 2,500
+     - 2,400
+   * - configuration
+     - 500
+     - 600
+   * - repeaters, hold buffers, clock tree, clock gates, taps
+     - 
+     - 1,800
+   * - total
+     - about 26,600
+     - about 23,600
+
+That is about 62,000 cells, above the estimate of 50,000 and within the ceiling
+of 100,000, and more than twice the cell area that the first cut holds at 48%.
+The outline at RTL freeze will need about 98,000 um\ :sup:`2`. The bank channel
+is the tightest spot. One bank's logic is about 1,500 um\ :sup:`2`, so a pair
+needs 3,000 um\ :sup:`2` in a 24 x 84 um channel of 2,016 um\ :sup:`2`. At 65%
+local density the channel must be about 55 um wide. A write buffer of two rows
+would save about 4,200 flops and bring the channel to about 44 um. The freeze
+outline takes its channel width from the synthesized bank area, keeps row 1 west
+of the notch, and is checked again against the clock insertion limit (row R18).
+
+Derived sizes and margins
+-------------------------
+
+Bench model for throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Throughput is measured at saturation. The bench's cores and homes always have
+more work ready than the bridge can take, addresses are uniformly random, and
+the figures count completed lookups, inbound flits (global ejection to cluster
+injection) and outbound flits (cluster ejection to global injection) per 1,000
+cycles after the first 2,000. The targets are 990 of each.
+
+Each global hop costs two cycles (stop and link). The mean shortest path on 32
+stops is 8 hops (about *N*/4, Intel Ring Interconnect, section 4), so a round
+trip is 32 cycles and the home answers 36 cycles after a request leaves the
+block. Its first ``FILL`` flit is on ``gr_*_in`` 36 cycles after the ``RD`` was
+on ``gr_*_out``, and the second follows in the next cycle. A cluster hop also
+costs two cycles. Cores 0 and 3 are one hop from the bridge and cores 1 and 2
+two, so a message takes 3 cycles on average each way, and a core reuses a tag
+one cycle after its response arrives. The workload keeps the filter below full,
+so few fills need a victim.
+
+Request latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - -1
+     - ``RD`` on ``cr_*_in``
+   * - 0
+     - In the input port flop, ejected and written into its entry. The
+       direction to its home is computed.
+   * - 1
+     - Chosen among the entries waiting to send, loaded into the request
+       injection register of that direction
+   * - 2
+     - Granted by the global stop, loaded into the output port flop
+   * - 3
+     - ``RD`` on ``gr_*_out``
+
+The latency is 4 cycles against a limit of 8 when nothing else waits. A ``WB``
+takes the same path. A snoop miss answers in 9 cycles (``SNP`` on ``gr_*_in``
+in cycle -1, ``SRSP`` on ``gr_*_out`` in cycle 8). A ``FILL`` flit that cuts
+through reaches ``cr_*_out`` 4 cycles after ``gr_*_in``.
+
+Tracker size
+~~~~~~~~~~~~
+
+A read holds its entry from cycle 0 to cycle 49.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0 to 3
+     - ``RD`` accepted and sent, on ``gr_*_out`` in cycle 3
+   * - 39, 40
+     - ``FILL`` flits on ``gr_*_in``
+   * - 40
+     - First flit accepted into the inbound queue
+   * - 41
+     - FILL lookup candidate chosen, first flit cut through to the cluster
+       injection register, second flit accepted
+   * - 42
+     - FILL lookup sent to its bank, first flit granted, second flit written to
+       its row
+   * - 46
+     - Result at the tracker, ``fill_done`` set
+   * - 47, 48
+     - Second flit read from the buffer into the cluster injection register
+   * - 49
+     - Second flit granted, entry freed
+
+A writeback holds its entry from cycle 0 to cycle 7. Its CLEAR reaches the bank
+in cycle 2, its flits are granted in cycles 2 and 3, the result comes in cycle
+6, and the ``WBACK`` is granted in cycle 7. These are 50 and 8 cycles, against
+46 and 8 in the architecture plan. The plan left out the two cycles between the
+first flit and the FILL lookup and the four cycles from the result to the second
+flit's grant.
+
+Each entry belongs to one tag, and the core cannot reuse the tag before the
+response has reached it, so what Little's law must count is the tag's whole
+round trip. From request on ``cr_*_in`` to the next request on the same tag a
+read takes 51 + 7 = 58 cycles and a writeback 9 + 7 = 16 cycles (3 cycles out,
+1 to turn around, 3 back). A workload of equal reads and writebacks then
+carries, with 28 cluster entries (*T* = 32):
+
+* counting the entries alone, 28 / (50 + 8) = 0.483 reads and writebacks per
+  cycle, or 966 flits per 1,000 cycles each way, and
+* counting the tags' round trips, 28 / (58 + 16) = 0.378, or 757 flits per 1,000
+  cycles each way.
+
+The target of 0.495 per cycle needs 0.495 x 74 = 36.6 tags. With *K* = 9
+(*T* = 40) there are 36 tags, which give 973 flits per 1,000 cycles. With
+*K* = 10 (*T* = 44) there are 40 tags, so 44 entries are the fewest that meet
+the target. Reads may use only tags 0 to 7, 32 tags in all, and they need
+0.495 x 58 = 28.7 of them. The writebacks need 0.495 x 16 = 7.9 tags of the 11
+left. With 44 entries the single lookup per cycle becomes the binding limit at
+1,000 lookups per 1,000 cycles, so stalls and replays may cost at most 1% of
+the cycles. Counting the entries alone, *T* = 36 would suffice. The plan's
+figure of 32 rests on 46 cycles and leaves out the trip to the core. The
+workload run prints the tracker occupancy, so that you can check this
+arithmetic against the bench (row R13).
+
+Inbound buffer size
+~~~~~~~~~~~~~~~~~~~
+
+A line slot belongs to each core's read tag 0 to 7, so 4 x 8 = 32 slots and 64
+rows of 256 bits cover every read that can be open. A ``FILL`` flit for an open
+read always has a row, so it circulates only when its direction's ejection
+queue is full. A slot is in use from cycle 40 to 49 of its read, so at the
+target about 0.495 x 10 = 5 slots are busy. The static mapping, not the
+occupancy, sets the size.
+
+The write port takes one flit per cycle. Every second flit of a line is written
+(0.5 per cycle), and so is a first flit that finds no free cluster injection
+register. A second flit ejected in the same cycle waits in its direction's
+two-entry queue. With the write port about half busy, a full queue, and so a
+circulating ``FILL``, is rare.
+
+Outbound staging size
+~~~~~~~~~~~~~~~~~~~~~
+
+Writeback flits arrive at 0.99 per cycle. A slot is busy from the cycle after it
+takes a flit until the global stop grants it, one cycle at least and two to
+three when the global data lanes carry passing traffic. Writebacks therefore
+keep two to four slots busy. Snoop and back-invalidation entries reserve at most
+three pairs, and only while a ``SINV`` or ``BINV`` to a unique line is
+outstanding. Pair 3 is never reserved, so at least two slots always serve
+writebacks, and those drain at one flit per cycle. Eight slots cover both.
+
+Global corridor
+~~~~~~~~~~~~~~~
+
+The corridor carries the 452 eastbound wires from the west strip to the hub and
+the 452 westbound wires back, 904 in all. The tracks come from the ASAP7
+technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks in 45 um
+     - Less straps
+   * - M4
+     - 0.048
+     - 937
+     - 937 (no straps)
+   * - M6
+     - 0.064
+     - 703
+     - 578 (two 0.288 um straps every 4.32 um block 12 of 67.5 tracks)
+   * - M2
+     - 0.036
+     - 1,250
+     - not counted (rails every 0.27 um, cell pins, twice the resistance of M4)
+
+M4 and M6 give 1,515 tracks. After the router's 25% reserve, 1,136 are usable,
+232 more than the 904 wires. A 30 um corridor gives only 758 (row R10). The
+narrowest corridor that fits is 904 / 0.75 / 33.7 tracks per um = 36 um, so 45 um
+leaves 9 um of margin.
+
+This count assumes that M4 loses no tracks to the via stacks that join the M2
+rails to the M5 straps. If each stack blocks two M4 tracks at every rail, M4
+keeps 64% of its tracks and the corridor gives (600 + 578) x 0.75 = 884 usable
+tracks, 20 short. The macros block only M1 to M4, so M6 over row 2 adds
+84 x 12.8 x 0.75 = 806 usable tracks, of which the row's lookup and result buses
+take about 470. The rest covers the shortfall (row R19).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. A port path
+gets the period less the external delay, and from that it loses 33 ps of setup
+uncertainty, about 30 ps of flop setup (SDFHx1 at SS), up to 30 ps because its
+register may be clocked that much before the mean, and about 15 ps of clock
+derate on the unshared part of the tree. The 5% derate on cells and nets then
+applies to what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period less external delay (ps)
+     - After uncertainty, setup, offset and clock derate (ps)
+     - Path delay before the 5% derate (ps)
+   * - ``gr_*`` in A0
+     - 1,111 - 500 = 611
+     - 503
+     - 479
+   * - ``gr_*`` in B0
+     - 1,111 - 610 = 501
+     - 393
+     - 374
+   * - ``cr_*``
+     - 1,111 - 400 = 711
+     - 603
+     - 574
+   * - ``ahb_*``
+     - 5,000 - 2,000 = 3,000
+     - 2,892
+     - 2,754
+
+For an output the path starts at the register's clock pin and includes its
+clock-to-output delay, about 60 ps at SS. Every global port path is designed
+from A0 on to 360 ps before derate, which meets B0 with 14 ps to spare. The
+architecture plan's 400 ps would miss B0 by 26 ps (row R20).
+
+Inputs have no minimum delay in the requirements, so they are held with a
+minimum of 0. At the FF corner a port path must then exceed the flop's hold
+time, the 8 ps hold uncertainty and the register's offset after the mean, about
+15 to 45 ps in all. A path from the pin to a flop placed beside it is shorter,
+so each input bit that needs it gets a hold buffer, at most 1,808 in all. Each
+costs about 15 ps at SS, which the targets above include.
+
+The pass-through path is the longest one-cycle path. From a ``gr_eb`` input
+flop in the west strip to its output flop at the east edge it runs about
+390 um. With repeaters on M4 and M6 (about 0.35 ps/um at SS, an estimate) the
+wire takes about 135 ps, the eject decode and the output multiplexer about
+100 ps, and clock-to-output, setup and uncertainty about 125 ps, so it uses
+about 360 of the 1,111 ps.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The root is at the inner corner, (208, 153). The farthest flops are the lowest
+port flops of the west strip, near (9, 31), 199 + 122 = 321 um away. The bank
+channels are at most 255 um away and the cluster band 220 um.
+
+Assume a fixed part of about 180 ps at SS for the root multiplexer, four buffer
+levels, the clock gate and the leaf net. The range behind row R12 (320 to 390 ps
+for 455 um) then implies 0.31 to 0.46 ps/um for the trunk. For 321 um this gives
+an insertion of 280 to 330 ps against 350 ps. The near flops get delay on their
+branches to keep the skew within 80 ps. These figures are estimates, and the
+clock-tree run replaces them (row R12).
+
+B0
+--
+
+B0 is an ECO script on A0's routed database. Both global budgets tighten to
+610 ps, so a global port path has 501 ps, and the ``gr_eb_out_*`` pins (452)
+move to the north-facing edge below the notch. The ECO has these limits:
+
+* The clock tree is frozen. No clock cell is added, moved or resized.
+* A flop that moves stays on its leaf, and the skew and insertion limits still
+  hold.
+* The SRAMs and every other pin stay in place.
+* At most 2,500 cells are added or moved.
+* The result is equivalent to the unchanged RTL.
+
+A0 is built so that B0 stays within these limits. The ``gr_eb`` output flops sit
+in pin order at the northeast corner of the hub, under the new pin positions,
+and every global port path already meets the B0 budget (see `Port budgets`_).
+The ECO moves the 452 pins, reroutes their nets, and at most adds or resizes one
+buffer on each, about 450 cells. Any setup or hold repair comes on top, within
+the 2,500.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide, and ``make model`` runs them. ``model/messages.m`` models the messages
+of doc/interface.rst, with circulation and the tracker's entries, and treats a
+message that a state does not expect as an error. ``model/pipeline.m`` models
+the lookup pipeline cycle by cycle, with the bank row, the write buffer, the
+recent list, the busy-way mask and the tracker's match, and with only the stalls
+and bypasses that this page states. Both check ownership, data, order and
+deadlock. Each counterexample becomes a bench scenario in tests/cases/.
+
+Differences from the architecture plan
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Specification
+     - Reason
+   * - Ejection queues in each ring stop, and a tracker allocation with an
+       address match for each cluster request
+     - A cluster request is written straight into entry 4 + *c* x *K* + *t*.
+       Ring stops have no queues, and each consumer decides whether it is
+       ready.
+     - The per-core tag limit already gives every request its entry, so no
+       queue or allocation is needed, a request never circulates, and it
+       leaves in 4 cycles.
+   * - Pending victim held in cycles 5 to 6
+     - Recent list held for four cycles after the compare, covering victims,
+       snoop hits and filled ways
+     - The match precedes the compare by three cycles (`Recent list`_)
+   * - Staging reserved by each writeback request
+     - Staging reserved for dirty snoop and back-invalidation data before the
+       ``SINV`` or ``BINV``, pair 3 never reserved, writeback flits in any free
+       unreserved slot
+     - Reservation by the writeback request can deadlock the cluster ring, and
+       dirty snoop data must never wait behind writebacks
+   * - Read entry held about 46 cycles, 32 entries
+     - 50 cycles at the bridge, 58 for the tag's round trip, 44 entries needed
+     - `Tracker size`_
+   * - FILL stalls only against back-invalidation and snoop entries
+     - A FILL also stalls against an entry of the same line waiting for its
+       CLEAR
+     - Keeps a core's ``CE`` or ``WB`` ahead of its next read of the line
+   * - 24 um channel per bank pair, 320 x 255 um outline
+     - Channel width and outline from the synthesized area at RTL freeze
+     - `Area check`_
+   * - Global port paths designed to 400 ps
+     - 360 ps before derate
+     - `Port budgets`_
+   * - Lookup arbiter, bank hash and address match in cycle 2
+     - Candidate chosen in cycle 1 into a candidate register, match and
+       ``issue_*`` in cycle 2
+     - A choice among up to 46 candidates, a 38-bit multiplexer, the match over
+       every entry and the wires to eight banks do not fit in one cycle
+
+References
+----------
+
+* Intel Ring Interconnect, section 4 (bidirectional paths and hop count), for
+  the mean of about *N*/4 hops that sets the home latency, and section 5
+  (arbitration and in-flight priority), for the rule that traffic on the ring
+  goes before injection.
+* Preliminary Study on On-Chip Interconnect Architecture for Multi-Core
+  Processors, section 4.1, for the hierarchical ring
+  of local rings joined to a global ring, which this bridge implements for one
+  cluster.

@@ -1,0 +1,319 @@
+Bluebell-RB verification
+========================
+
+The top-level testbench, ``bluebell_tb``, checks ``bluebell_rb`` at its ports
+against the interface specification. It stands the design once, as ``dut``,
+with its default parameters (``TRACKER_ENTRIES`` = 32), and surrounds it with
+the rest of both rings: four cores with cache models on the cluster ring, 31
+other stops on the global ring with a home agent on every odd stop, and an
+AHB-Lite master. A reference model in SystemVerilog follows every message
+that crosses the ports and stops the run at the first disagreement. The bench
+uses no DPI, writes no file and reaches no signal inside ``dut``.
+
+Running the bench
+-----------------
+
+The bench is run by the sign-off command from the project's root::
+
+   signoff run signoff/bluebell_rb.toml --only design,bench
+
+You can also build it with Verilator alone. List ``rtl/bluebell_pkg.sv``
+first, then the other RTL files and the SRAM and clock-gate models, then the
+bench files in this order: ``tb/bench_pkg.sv``, ``tb/ring_segment.sv``,
+``tb/port_monitor.sv``, ``tb/reference_model.sv``, ``tb/core_agent.sv``,
+``tb/home_agent.sv``, ``tb/bench_env.sv``, ``tb/scenario_runner.sv`` and
+``tb/bluebell_tb.sv``::
+
+   verilator --binary --timing --timescale 1ns/1ps --top-module bluebell_tb FILES
+   obj_dir/Vbluebell_tb +test=workload +period_ns=1.111
+
+Run the simulation from the project's root, because the race runs read their
+scenarios from ``tests/cases``. The last line of a run is ``BENCH PASS``, or
+``BENCH FAIL`` with the number of errors and the first of them. The first 20
+errors are printed as they happen, with the cycle.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, from the table below (default ``workload``)
+   * - ``+case=NAME``
+     - The scenario ``tests/cases/NAME.case`` for ``+test=case``
+   * - ``+period_ns=P``
+     - Ring clock period in ns (default 1.111); ``hclk`` is 5.0 ns and
+       ``scan_clk`` 10 ns
+   * - ``+flit_gap=N``
+     - Cycles between a core's ``WB`` and its first ``WBDAT`` in the workload
+       (default 1)
+   * - ``+trace_from=A +trace_to=B``
+     - Print every valid slot at the ring ports from cycle A to cycle B
+
+Surroundings
+------------
+
+The bridge takes two cycles: a message driven on an input port in cycle *n*
+must be on the matching output port in cycle *n* + 2 (the next cycle but one).
+On the cluster ring every hop costs two cycles, a link register and the stop's
+register, as in the throughput model of the specification, so a message that
+comes round reaches the bridge again 11 cycles after it left. The global ring
+has its full 32 stops, but each hop costs one cycle instead of the chip's two,
+so that every home can answer at exactly 36 cycles. A message that comes round
+the global ring reaches the bridge again 33 cycles after it left.
+
+.. list-table:: Bench stops
+   :header-rows: 1
+
+   * - Stop
+     - Behaviour
+   * - Cores 0 to 3
+     - Tags 0 to 6. Each core sends ``RD``, ``WB`` with its two ``WBDAT``
+       flits (the flits only after the ``WB`` has left, halves in random or
+       reverse order) and ``CE``, installs a line when both ``FILL`` halves
+       are in, and answers ``SINV`` and ``BINV`` with ``SACK`` and, when it
+       held the line dirty, both halves.
+   * - Home agents (odd stops)
+     - Answer a ``RD`` with two ``FILL`` flits whose first half is on
+       ``gr_*_in`` 36 cycles after the ``RD`` was on ``gr_*_out``, when the
+       ring is free. They grant unique when no other core holds or reads the
+       line, check every writeback and snoop response, and send ``SNP`` in the
+       runs that need them, never while their ``FILL`` of that line is still
+       on the ring.
+   * - Every stop
+     - Also sources and sinks filler messages (opcode 15) that cross the
+       bridge on lanes chosen by the run, to load the pass-through paths.
+
+Data are a function of line and version. Word 0 of each half is the version,
+words 1 and 2 hold the line address and the half, and words 3 to 7 are a hash
+of all three, so any misplaced or stale flit is caught. Every write in a core
+makes a new version, and a home stores the version that each writeback or
+dirty snoop brings.
+
+The bridge sits at global stop 6, so its home agents lie 1 to 15 stops away
+and no message of the bridge meets the tie at 16 stops.
+
+The bench's stops are reset with ``rst_n`` and leave reset with the ring
+domain, on the second rising edge of ``clk`` after ``rst_n`` rises. The first
+cycle after that edge is the first in which they drive messages.
+
+What is checked
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Check
+   * - Pass-through
+     - Every message for another stop is on the matching output exactly two
+       cycles after it was driven, unchanged. An output slot that does not
+       pass a message carries an injection from the bridge or nothing. No more
+       than two injections leave one direction in a cycle. Fillers reach their
+       stops intact.
+   * - Reset
+     - While ``rst_n`` is low every output valid is low. Messages pass from the
+       first cycle after the ring domain leaves reset. Nothing is taken in the
+       256 cycles of the filter clear, and nothing is injected before the first
+       message is taken. Cluster requests never circulate once the filter is
+       cleared.
+   * - Routing
+     - Global messages go the shorter way with ties eastbound, cluster messages
+       go clockwise to cores 0 and 1 and counterclockwise to cores 2 and 3,
+       ``RD`` and ``WB`` go to the line's home and snoop data and ``SRSP`` to
+       the snooping home. Reserved bits are sent as zero.
+   * - Transactions
+     - A forwarded ``RD`` or ``WB`` carries entry 4 + core x 7 + tag of an
+       open request for that line. ``FILL`` data and unique bit reach the core
+       as the home sent them. ``WBACK`` follows both flits, ``CEACK`` follows
+       the ``CE``. A home receives exactly two halves of the core's latest
+       version for each writeback.
+   * - Filter inclusion
+     - A ``SNP`` must send ``SINV`` to every core that had the line before the
+       snoop was taken, and to a core whose ``FILL`` data reached the bridge
+       first. ``SINV`` or ``BINV`` go only to cores that may still be present.
+       No core gets an invalidation between the two halves of its own fill.
+       ``SRSP`` follows every ``SACK`` and both dirty halves, and its hit and
+       dirty bits match them. A ``BINV`` reaches every core that holds the
+       victim. A home has the newest dirty data when an ``SRSP`` reaches it.
+       Forty cycles after a fill, no set owes more than eight lines.
+   * - Quiet bridge
+     - With no traffic, ``STATUS`` counts exactly the lines that the cores
+       hold, the tracker is empty and no error is logged. Snooping every held
+       line then sends ``SINV`` to exactly its holders, and the filter ends
+       empty. ``COUNTER0``, ``1``, ``2``, ``4``, ``5``, ``6`` and ``7`` equal
+       the bench's own counts. Completed lookups are counted as one per fill,
+       ``WB``, ``CE`` and snoop.
+   * - Registers
+     - Reset values, read-only and unmapped offsets, the ``HASH`` write rule,
+       the error log with its code, count, saturation and detail, counters
+       stopped, running and cleared, and ERROR responses in two cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``test=workload``
+     - Saturates the bridge for 6,000 cycles: every core keeps all seven tags
+       busy with reads of uniformly random lines and writebacks, in equal
+       numbers, with fillers on the lanes that the bridge does not inject.
+       Prints the throughput figures, then drains.
+   * - ``test=latency``
+     - Sixteen single reads on an idle bridge, four from each core, toward
+       both directions. Fails above 8 cycles.
+   * - ``test=ring_reset``
+     - Random traffic with snoops and fillers, then ``rst_n`` alone during an
+       AHB read of a ring-domain register. Checks ERROR during the reset,
+       fillers on the inputs from the first cycle after the reset ends, the
+       same clear time as at power-up, a ``SNP`` and a ``CE`` taken in the
+       first cycle after the clear, a ``STATUS`` read starting in the first
+       ``hclk`` cycle after the clear, and reset register values.
+   * - ``test=ahb_reset``
+     - Random ring traffic while ``hresetn`` alone is asserted eight times in
+       the address or data phase of reads and writes. The access in the first
+       ``hclk`` cycle after each release must complete with the right data,
+       and ring-domain registers keep their values.
+   * - ``test=registers``
+     - Every register rule of the interface specification, including error
+       codes 1 to 5 and the saturation of the error count.
+   * - ``test=inject_order``
+     - Blocks three lanes of one direction with fillers until each has a
+       backlog, after priming the last granted lane to each of three values,
+       and checks the first grants after release against the round-robin rule
+       (``cr_cw`` and ``gr_eb``).
+   * - ``test=full_filter``
+     - Every core at its seven-transaction limit on 14 lines, 10 of them in
+       one set and 4 in another under a non-zero hash, with two lines that all
+       cores share, random writes, evictions and snoops. Produces hundreds of
+       back-invalidations and replays.
+   * - ``test=staging``
+     - Blocks both global data lanes while all 28 tags write back, so that
+       ``WBDAT`` flits circulate with the staging slots full, first with
+       halves in reverse order and then in random order with clean evicts.
+       Blocks the eastbound acknowledge lane so that snoops circulate too.
+   * - ``test=case +case=r2_snoop_victim``
+     - A ``SNP`` of a dirty line on each of 13 cycles around the fill that
+       evicts it (design review finding R2).
+   * - ``test=case +case=r6_two_fills``
+     - Two fills to one full set, the second 1 to 8 cycles after the first,
+       whose second half is held back (R6).
+   * - ``test=case +case=ce_binv``
+     - A ``CE``, then a ``WB``, of a line crossing the ``BINV`` that a fill
+       sends for it.
+   * - ``test=case +case=snoop_fill``
+     - A ``SNP`` on each of the cycles after the ``FILL`` data of its line has
+       reached the bridge and while it goes on to the core, with and without
+       another core sharing the line.
+
+Every run ends with the quiet-bridge checks and has a watchdog of 200 us of
+simulated time, and another that stops it when core transactions are open and
+the bridge has injected nothing for 3,000 cycles.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``lookups_per_kcycle``
+     - Fills completed (second ``FILL`` half on ``cr_*_out``) plus ``WBACK``
+       and ``CEACK`` sent, per 1,000 cycles, from cycle 2,000 of the workload
+       to its end
+   * - ``inbound_flits_per_kcycle``
+     - ``FILL`` flits on ``cr_*_out`` per 1,000 cycles, same window
+   * - ``outbound_flits_per_kcycle``
+     - ``WBDAT`` flits on ``gr_*_out`` per 1,000 cycles, same window
+   * - ``tracker_occupancy_mean``
+     - Mean number of core transactions between their request on ``cr_*_in``
+       and their response on ``cr_*_out``, same window
+   * - ``request_latency_cycles``
+     - Largest number of cycles from a core's ``RD`` on ``cr_*_in`` to the
+       ``RD`` on ``gr_*_out``, on an idle bridge
+
+The workload run also prints the mean time that reads and writebacks hold the
+bridge, and the mean of ``STATUS`` bits 29:24 sampled over AHB.
+
+Scenario files
+--------------
+
+A scenario in ``tests/cases`` is a list of commands, one a line, with ``#``
+starting a comment. Lines ``L0``, ``L1`` and so on lie in the bank and set
+chosen with ``set``. A block between ``repeat NAME FIRST LAST`` and ``end``
+runs once for each value, with ``$NAME`` replaced by it. Offsets are relative
+to the last ``mark`` and name the cycle in which a message is on the bridge's
+input port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``hash VALUE``
+     - ``HASH`` register value written before the scenario starts
+   * - ``set BANK SET``
+     - Bank and set of the named lines
+   * - ``read CORE TAG LINE [hold]``
+     - The core reads the line; with ``hold`` the home keeps its answer
+   * - ``answer LINE both|half0|half1 [at OFFSET]``
+     - The home releases a held answer
+   * - ``write CORE LINE``
+     - The core writes a line that it holds unique
+   * - ``evict CORE TAG LINE [at OFFSET]``
+     - The core sends ``WB`` (dirty) or ``CE`` (clean)
+   * - ``snoop LINE [at OFFSET] [exact]``
+     - The line's home sends ``SNP``; ``exact`` checks the ``SINV`` set
+       against the holders
+   * - ``mark DELAY``
+     - Sets the reference cycle DELAY cycles ahead
+   * - ``wait N``, ``wait until OFFSET``
+     - Waits
+   * - ``settle``, ``drain``
+     - Waits until all traffic has ended; ``drain`` first evicts every line
+   * - ``expect holds CORE LINE 0|1``
+     - Checks a core's cache
+   * - ``expect backinv N``
+     - Checks the number of ``BINV`` messages since the mark
+   * - ``report``, ``print TEXT``
+     - Prints the back-invalidations, snoop hits and misses since the mark
+
+Interpretations
+---------------
+
+Where the interface specification leaves room, the bench takes these readings.
+
+* A writeback's flits, and the core's ``WBACK``, may leave before the ``WB``
+  request, because a home may see the flits first. A home matches writebacks
+  with one entry number in the order in which they reach it. The workload and
+  random runs print how often each happens.
+* The same holds for the ``WB`` of a dirty back-invalidation, and its entry
+  may be reused once both flits have left.
+* A ``SNP`` must hit a core whose first ``FILL`` flit was on ``gr_*_in`` in an
+  earlier cycle than the ``SNP``. The same cycle is order-free.
+* An AHB access in the first ``hclk`` cycle after the filter clear may get
+  ERROR. One four ``hclk`` cycles later must not.
+* The output slots of the cycle in which ``rst_n`` falls are not compared.
+* An access in the first ``hclk`` cycle after ``hresetn`` rises, not after the
+  AHB side leaves reset, must be served normally.
+
+Limits
+------
+
+The bench does not check the following.
+
+* Which way a fill evicts, beyond that no way with an open read is chosen and
+  that a set never owes more than eight lines. The LFSR is not modelled.
+* ``COUNTER3`` (replayed lookups), which is printed only.
+* Scan, ``test_mode`` and clock gating behaviour, which other checks cover.
+* Other values of ``TRACKER_ENTRIES`` or of the stop number, and the
+  eastbound tie, which no home at an odd stop can meet from an even one.
+* Homes that keep coherence between the cluster and the rest of the chip. A
+  home grants unique only when no other core of the cluster has the line, and
+  the bench never writes a line that another core shares.
+* Whether ``FILL`` flits circulate. They may by the interface specification,
+  and the count is printed.

@@ -1,0 +1,549 @@
+// Inbound data buffer
+
+module inbound_buffer
+  import bluebell_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  // global data ejection
+  input  logic eb_eject_v,
+  input  logic [DAT_W-1:0] eb_eject,
+  output logic eb_eject_ready,
+  input  logic wb_eject_v,
+  input  logic [DAT_W-1:0] wb_eject,
+  output logic wb_eject_ready,
+
+  // cluster data injection
+  output logic cw_inject_v,
+  output logic [DAT_W-1:0] cw_inject,
+  input  logic cw_inject_grant,
+  output logic ccw_inject_v,
+  output logic [DAT_W-1:0] ccw_inject,
+  input  logic ccw_inject_grant,
+
+  // tracker
+  input  logic [TRACKER_ENTRIES-1:0] read_open,
+  input  logic [TRACKER_ENTRIES-1:0] fill_done,
+  output logic [1:0] fill_arrived_v,
+  output logic [1:0][5:0] fill_arrived_entry,
+  output logic [1:0] fill_arrived_unique,
+  output logic [1:0] fill_refused_v,
+  output logic [1:0][5:0] fill_refused_entry,
+  output logic [1:0] fill_sent_v,
+  output logic [1:0][5:0] fill_sent_entry,
+
+  // errors
+  output logic error_v,
+  output logic [3:0] error_code,
+  output logic [19:0] error_info
+);
+
+  localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / CORES;
+  localparam int SLOTS = BUFFER_LINES;
+  localparam int ROWS = 2 * BUFFER_LINES;
+  localparam int FLIT_W = DATA_W + 7;
+  localparam int GATE_GROUPS = (FLIT_W + 63) / 64;
+  localparam int SRAM_BANKS = DATA_W / 64;
+
+  // Stored flit: slot in 4:0, half in 5, unique in 6, data above.
+  localparam int FLIT_HALF = 5;
+  localparam int FLIT_UNIQUE = 6;
+  localparam int FLIT_DATA_LO = 7;
+
+  // map an entry to its line slot, bit 5 marks a read entry
+  function automatic logic [5:0] slot_of_entry(input logic [5:0] entry);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int core = 0; core < CORES; core++) begin
+      for (int tag = 0; tag < READ_TAGS_PER_CORE; tag++) begin
+        if (tag < TAGS_PER_CORE && entry == 6'(RESERVED_ENTRIES + core * TAGS_PER_CORE + tag)) begin
+          result = {1'b1, 2'(core), 3'(tag)};
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // map a line slot back to its entry
+  function automatic logic [5:0] entry_of_slot(input logic [4:0] slot);
+    return 6'(RESERVED_ENTRIES) + 6'(slot[4:3]) * 6'(TAGS_PER_CORE) + 6'(slot[2:0]);
+  endfunction
+
+  // keep the lowest set row, with prefix ORs for a short path
+  function automatic logic [SLOTS-1:0] lowest_row(input logic [SLOTS-1:0] rows);
+    logic [SLOTS-1:0] seen;
+    seen = rows;
+    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
+      seen = seen | (seen << shift);
+    end
+    return rows & ~(seen << 1);
+  endfunction
+
+  // encode a one-hot row
+  function automatic logic [4:0] row_index(input logic [SLOTS-1:0] onehot);
+    logic [4:0] index;
+    for (int b = 0; b < 5; b++) begin
+      logic [SLOTS-1:0] mask;
+      for (int row = 0; row < SLOTS; row++) begin
+        mask[row] = row[b];
+      end
+      index[b] = |(onehot & mask);
+    end
+    return index;
+  endfunction
+
+  // mark rows at or above a pointer
+  function automatic logic [SLOTS-1:0] rows_from(input logic [4:0] pointer);
+    logic [SLOTS-1:0] rows;
+    for (int row = 0; row < SLOTS; row++) begin
+      rows[row] = 5'(row) >= pointer;
+    end
+    return rows;
+  endfunction
+
+  // build the cluster FILL flit
+  function automatic logic [DAT_W-1:0] fill_flit(input logic [FLIT_W-1:0] flit);
+    logic [DAT_W-1:0] result;
+    result = '0;
+    result[DEST_HI:DEST_LO] = {3'b000, flit[4:3]};
+    result[SRC_HI:SRC_LO] = BRIDGE_CLUSTER_STOP;
+    result[OP_HI:OP_LO] = OP_FILL;
+    result[TXN_HI:TXN_LO] = {3'b000, flit[2:0]};
+    result[DAT_HALF] = flit[FLIT_HALF];
+    result[DAT_UNIQUE] = flit[FLIT_UNIQUE];
+    result[DAT_W-1:DAT_DATA_LO] = flit[FLIT_W-1:FLIT_DATA_LO];
+    return result;
+  endfunction
+
+  logic [63:0] read_open_wide;
+  logic [SLOTS-1:0] fill_done_slot;
+
+  // Global directions are indexed 0 eastbound, 1 westbound.
+  logic [1:0] eject_v;
+  logic [1:0][DAT_W-1:0] eject_message;
+  logic [1:0][5:0] eject_entry;
+  logic [1:0][5:0] eject_slot;
+  logic [1:0][FLIT_W-1:0] arriving_flit;
+  logic [1:0] expected;
+  logic [1:0] queue_room;
+  logic [1:0] accept;
+  logic [1:0] drop;
+
+  logic [1:0][1:0] queue_valid;
+  logic [1:0] queue_write_pointer;
+  logic [1:0] queue_read_pointer;
+  logic [1:0][1:0] queue_load;
+  logic [FLIT_W-1:0] queue_flit [2][2];
+
+  logic [1:0] head_v;
+  logic [1:0][FLIT_W-1:0] head_flit;
+  logic [1:0][4:0] head_slot;
+  logic [1:0] head_direction;
+  logic [1:0] head_eligible;
+  logic [1:0] want_cut;
+  logic [1:0] cut;
+  logic [1:0] want_write;
+  logic [1:0] write;
+  logic [1:0] pop;
+  logic write_priority;
+
+  logic [ROWS-1:0] stored;
+  logic [ROWS-1:0] row_unique;
+  logic [SLOTS-1:0] one_out;
+  logic [SLOTS-1:0] eligible;
+
+  logic sram_write;
+  logic [5:0] sram_write_row;
+  logic [DATA_W-1:0] sram_write_data;
+  logic [DATA_W-1:0] sram_read_data;
+
+  // Rows of a direction are indexed by slot bits 3:0 and half.
+  logic [1:0][SLOTS-1:0] read_candidate;
+  logic [1:0][SLOTS-1:0] read_candidate_upper;
+  logic [1:0][SLOTS-1:0] read_pick;
+  logic [1:0][4:0] read_pointer;
+  logic [1:0] read_any;
+  logic read_turn;
+  logic read_issue;
+  logic [5:0] read_row;
+  logic read_direction;
+
+  logic written_v;
+  logic [5:0] written_row;
+  logic written_unique;
+
+  logic inflight_v;
+  logic inflight_direction;
+  logic [5:0] inflight_row;
+
+  // Cluster directions are indexed 0 clockwise (cores 0, 1), 1 counterclockwise.
+  logic [1:0][1:0] inject_valid;
+  logic [1:0] inject_write_pointer;
+  logic [1:0] inject_read_pointer;
+  logic [1:0][1:0] reserved;
+  logic [1:0] inflight_to;
+  logic [1:0] read_to;
+  logic [1:0] read_room;
+  logic [1:0] queue_pressed;
+  logic [1:0] cut_room;
+  logic [1:0] cut_to;
+  logic [1:0] head_for;
+  logic [1:0][FLIT_W-1:0] cut_flit;
+  logic [FLIT_W-1:0] returning_flit;
+  logic [1:0][1:0] inject_load;
+  logic [1:0][1:0] push;
+  logic [1:0][1:0][FLIT_W-1:0] loading_flit;
+  logic [FLIT_W-1:0] inject_flit [2][2];
+  logic [1:0][FLIT_W-1:0] presented_flit;
+  logic [1:0] inject_v;
+  logic [1:0] grant;
+
+  // widen tracker state for lookup by entry
+  assign read_open_wide = 64'(read_open);
+
+  // map fill_done onto line slots
+  for (genvar core = 0; core < CORES; core++) begin : gen_fill_done_core
+    for (genvar tag = 0; tag < READ_TAGS_PER_CORE; tag++) begin : gen_fill_done_tag
+      if (tag < TAGS_PER_CORE) begin : gen_read_tag
+        assign fill_done_slot[core * READ_TAGS_PER_CORE + tag] = fill_done[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
+      end else begin : gen_unused_tag
+        assign fill_done_slot[core * READ_TAGS_PER_CORE + tag] = 1'b0;
+      end
+    end
+  end
+
+  // decode global ejects
+  assign eject_v = {wb_eject_v, eb_eject_v};
+  assign eject_message = {wb_eject, eb_eject};
+
+  for (genvar g = 0; g < 2; g++) begin : gen_eject
+    assign eject_entry[g] = eject_message[g][TXN_HI:TXN_LO];
+    assign eject_slot[g] = slot_of_entry(eject_entry[g]);
+    assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && eject_slot[g][5] && read_open_wide[eject_entry[g]];
+    assign queue_room[g] = ~(queue_valid[g][0] & queue_valid[g][1]);
+    assign accept[g] = eject_v[g] & expected[g] & queue_room[g];
+    assign drop[g] = eject_v[g] & ~expected[g];
+
+    assign arriving_flit[g][4:0] = eject_slot[g][4:0];
+    assign arriving_flit[g][FLIT_HALF] = eject_message[g][DAT_HALF];
+    assign arriving_flit[g][FLIT_UNIQUE] = eject_message[g][DAT_UNIQUE];
+    assign arriving_flit[g][FLIT_W-1:FLIT_DATA_LO] = eject_message[g][DAT_W-1:DAT_DATA_LO];
+  end
+
+  // Take an unexpected message and drop it, so it never circulates.
+  assign eb_eject_ready = ~expected[0] | queue_room[0];
+  assign wb_eject_ready = ~expected[1] | queue_room[1];
+
+  // ejection queues
+  for (genvar g = 0; g < 2; g++) begin : gen_queue
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      // Clock any offered flit into a free entry, because valid marks the real ones.
+      assign queue_load[g][e] = eject_v[g] & (queue_write_pointer[g] == 1'(e)) & ~queue_valid[g][e];
+
+      for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
+        localparam int LO = group * 64;
+        localparam int HI = (LO + 64 < FLIT_W ? LO + 64 : FLIT_W) - 1;
+        logic gated_clk;
+        logic [HI-LO:0] bits;
+
+        clock_gate gate (
+          .clk(clk),
+          .enable(queue_load[g][e]),
+          .test_enable(scan_en),
+          .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          bits <= arriving_flit[g][HI:LO];
+        end
+
+        assign queue_flit[g][e][HI:LO] = bits;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_valid[g] <= 2'b00;
+        queue_write_pointer[g] <= 1'b0;
+        queue_read_pointer[g] <= 1'b0;
+      end else begin
+        if (accept[g]) begin
+          queue_valid[g][queue_write_pointer[g]] <= 1'b1;
+          queue_write_pointer[g] <= ~queue_write_pointer[g];
+        end
+        if (pop[g]) begin
+          queue_valid[g][queue_read_pointer[g]] <= 1'b0;
+          queue_read_pointer[g] <= ~queue_read_pointer[g];
+        end
+      end
+    end
+
+    assign head_v[g] = queue_valid[g][queue_read_pointer[g]];
+    assign head_flit[g] = queue_flit[g][queue_read_pointer[g]];
+    assign head_slot[g] = head_flit[g][4:0];
+    assign head_direction[g] = head_slot[g][4];
+  end
+
+  // allow one flit of a line out before its fill lookup
+  assign eligible = ~one_out | fill_done_slot;
+
+  // count injection entries held or promised
+  for (genvar x = 0; x < 2; x++) begin : gen_room
+    assign inflight_to[x] = inflight_v & (inflight_direction == 1'(x));
+    assign reserved[x] = 2'(inject_valid[x][0]) + 2'(inject_valid[x][1]) + 2'(inflight_to[x]);
+    assign read_room[x] = reserved[x] < 2'd2;
+  end
+
+  // Hold reads off a direction that a full queue's head is waiting for, so the head can cut through.
+  for (genvar x = 0; x < 2; x++) begin : gen_pressed
+    assign queue_pressed[x] = (~queue_room[0] & (head_direction[0] == 1'(x))) | (~queue_room[1] & (head_direction[1] == 1'(x)));
+  end
+
+  // pick a stored row round-robin within each direction
+  for (genvar x = 0; x < 2; x++) begin : gen_read_pick
+    for (genvar row = 0; row < SLOTS; row++) begin : gen_candidate
+      assign read_candidate[x][row] = stored[x*SLOTS + row] & eligible[(x*SLOTS + row) / 2] & read_room[x] & ~queue_pressed[x];
+    end
+
+    assign read_candidate_upper[x] = read_candidate[x] & rows_from(read_pointer[x]);
+    assign read_pick[x] = (|read_candidate_upper[x]) ? lowest_row(read_candidate_upper[x]) : lowest_row(read_candidate[x]);
+    assign read_any[x] = |read_candidate[x];
+  end
+
+  // alternate directions when both have a row
+  assign read_issue = |read_any;
+  assign read_direction = (read_any[0] & read_any[1]) ? read_turn : read_any[1];
+  assign read_row = {read_direction, row_index(read_pick[read_direction])};
+
+  // Reserve injection entries for the read first, then let queue heads cut through.
+  for (genvar x = 0; x < 2; x++) begin : gen_cut_room
+    assign read_to[x] = read_issue & (read_direction == 1'(x));
+    assign cut_room[x] = (reserved[x] + 2'(read_to[x])) < 2'd2;
+  end
+
+  // Keep a head in the queue while its other half is stored, so one cycle never commits two flits of a slot.
+  for (genvar g = 0; g < 2; g++) begin : gen_head
+    assign head_eligible[g] = eligible[head_slot[g]] & ~stored[{head_slot[g], 1'b0}] & ~stored[{head_slot[g], 1'b1}];
+    assign want_cut[g] = head_v[g] & head_eligible[g] & cut_room[head_direction[g]];
+  end
+
+  assign cut[0] = want_cut[0];
+  assign cut[1] = want_cut[1] & ~(cut[0] & (head_direction[0] == head_direction[1]));
+
+  // share the write port between the heads
+  assign want_write = head_v & ~cut;
+  assign write[0] = want_write[0] & (~want_write[1] | ~write_priority);
+  assign write[1] = want_write[1] & (~want_write[0] | write_priority);
+  assign pop = cut | write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_priority <= 1'b0;
+    end else if (want_write[0] & want_write[1]) begin
+      write_priority <= ~write_priority;
+    end
+  end
+
+  assign sram_write = |write;
+  assign sram_write_row = write[0] ? {head_slot[0], head_flit[0][FLIT_HALF]} : {head_slot[1], head_flit[1][FLIT_HALF]};
+  assign sram_write_data = write[0] ? head_flit[0][FLIT_W-1:FLIT_DATA_LO] : head_flit[1][FLIT_W-1:FLIT_DATA_LO];
+
+  // buffer SRAMs
+  for (genvar bank = 0; bank < SRAM_BANKS; bank++) begin : gen_sram
+    buffer_sram sram (
+      .clk(clk),
+      .read_enable(read_issue),
+      .read_address(read_row),
+      .read_data(sram_read_data[bank*64 +: 64]),
+      .write_enable(sram_write),
+      .write_address(sram_write_row),
+      .write_data(sram_write_data[bank*64 +: 64])
+    );
+  end
+
+  // Mark a row stored a cycle after its write, which keeps the row decode off the write path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_v <= 1'b0;
+    end else begin
+      written_v <= sram_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_row <= sram_write_row;
+    written_unique <= write[0] ? head_flit[0][FLIT_UNIQUE] : head_flit[1][FLIT_UNIQUE];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored <= '0;
+    end else begin
+      if (read_issue) begin
+        stored[read_row] <= 1'b0;
+      end
+      if (written_v) begin
+        stored[written_row] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (written_v) begin
+      row_unique[written_row] <= written_unique;
+    end
+  end
+
+  // Toggle a slot's flag on each flit committed to an injection register. One cycle never commits two flits of a slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      one_out <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if ((read_issue && read_row[5:1] == 5'(slot)) || (cut[0] && head_slot[0] == 5'(slot)) || (cut[1] && head_slot[1] == 5'(slot))) begin
+          one_out[slot] <= ~one_out[slot];
+        end
+      end
+    end
+  end
+
+  // advance the read pointers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer <= '0;
+      read_turn <= 1'b0;
+    end else if (read_issue) begin
+      read_pointer[read_direction] <= read_row[4:0] + 5'd1;
+      read_turn <= ~read_direction;
+    end
+  end
+
+  // remember the read in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight_v <= 1'b0;
+    end else begin
+      inflight_v <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      inflight_direction <= read_direction;
+      inflight_row <= read_row;
+    end
+  end
+
+  // cluster injection registers
+  assign grant = {ccw_inject_grant, cw_inject_grant};
+
+  assign returning_flit = {sram_read_data, row_unique[inflight_row], inflight_row[0], inflight_row[5:1]};
+
+  // Load the returning read before a cut-through flit when both arrive together.
+  for (genvar x = 0; x < 2; x++) begin : gen_inject
+    assign cut_to[x] = (cut[0] & (head_direction[0] == 1'(x))) | (cut[1] & (head_direction[1] == 1'(x)));
+    assign head_for[x] = (head_v[0] & (head_direction[0] == 1'(x))) | (head_v[1] & (head_direction[1] == 1'(x)));
+    assign cut_flit[x] = (cut[0] & (head_direction[0] == 1'(x))) ? head_flit[0] : head_flit[1];
+
+    for (genvar e = 0; e < 2; e++) begin : gen_entry
+      logic first;
+
+      assign first = inject_write_pointer[x] == 1'(e);
+      assign loading_flit[x][e] = (first & inflight_to[x]) ? returning_flit : cut_flit[x];
+      assign push[x][e] = first ? (inflight_to[x] | cut_to[x]) : (inflight_to[x] & cut_to[x]);
+
+      // Clock a free entry whenever a flit could arrive for it, because valid marks the real one.
+      assign inject_load[x][e] = (inflight_to[x] | head_for[x]) & ~inject_valid[x][e];
+
+      for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
+        localparam int LO = group * 64;
+        localparam int HI = (LO + 64 < FLIT_W ? LO + 64 : FLIT_W) - 1;
+        logic gated_clk;
+        logic [HI-LO:0] bits;
+
+        clock_gate gate (
+          .clk(clk),
+          .enable(inject_load[x][e]),
+          .test_enable(scan_en),
+          .gated_clk(gated_clk)
+        );
+
+        always_ff @(posedge gated_clk) begin
+          bits <= loading_flit[x][e][HI:LO];
+        end
+
+        assign inject_flit[x][e][HI:LO] = bits;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        inject_valid[x] <= 2'b00;
+        inject_write_pointer[x] <= 1'b0;
+        inject_read_pointer[x] <= 1'b0;
+      end else begin
+        for (int e = 0; e < 2; e++) begin
+          if (push[x][e]) begin
+            inject_valid[x][e] <= 1'b1;
+          end else if (inject_v[x] && grant[x] && inject_read_pointer[x] == 1'(e)) begin
+            inject_valid[x][e] <= 1'b0;
+          end
+        end
+        if (push[x][0] ^ push[x][1]) begin
+          inject_write_pointer[x] <= ~inject_write_pointer[x];
+        end
+        if (inject_v[x] & grant[x]) begin
+          inject_read_pointer[x] <= ~inject_read_pointer[x];
+        end
+      end
+    end
+
+    assign inject_v[x] = inject_valid[x][inject_read_pointer[x]];
+    assign presented_flit[x] = inject_flit[x][inject_read_pointer[x]];
+  end
+
+  assign cw_inject_v = inject_v[0];
+  assign ccw_inject_v = inject_v[1];
+  assign cw_inject = fill_flit(presented_flit[0]);
+  assign ccw_inject = fill_flit(presented_flit[1]);
+
+  // report arrivals and sends
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_arrived_v <= 2'b00;
+      fill_refused_v <= 2'b00;
+      fill_sent_v <= 2'b00;
+    end else begin
+      fill_arrived_v <= accept;
+      fill_refused_v <= eject_v & expected & ~queue_room;
+      fill_sent_v <= inject_v & grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_arrived_entry <= eject_entry;
+    fill_refused_entry <= eject_entry;
+    fill_arrived_unique <= {eject_message[1][DAT_UNIQUE], eject_message[0][DAT_UNIQUE]};
+    fill_sent_entry <= {entry_of_slot(presented_flit[1][4:0]), entry_of_slot(presented_flit[0][4:0])};
+  end
+
+  // report dropped messages, eastbound first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_v <= 1'b0;
+    end else begin
+      error_v <= |drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_info <= drop[0] ? eject_message[0][19:0] : eject_message[1][19:0];
+  end
+
+  assign error_code = 4'd4;
+
+endmodule

@@ -1,0 +1,261 @@
+// Outbound data staging
+
+module outbound_staging
+  import bluebell_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [4:0] stop_id,
+
+  // entries from the tracker
+  input  logic [TRACKER_ENTRIES-1:0] data_expected,
+  input  logic [TRACKER_ENTRIES-1:0][4:0] entry_dest,
+  input  logic [TRACKER_ENTRIES-1:0][5:0] entry_txn,
+
+  // cluster data ejection
+  input  logic cw_eject_v,
+  input  logic [DAT_W-1:0] cw_eject,
+  output logic cw_eject_ready,
+  input  logic ccw_eject_v,
+  input  logic [DAT_W-1:0] ccw_eject,
+  output logic ccw_eject_ready,
+
+  // global data injection
+  output logic eb_inject_v,
+  output logic [DAT_W-1:0] eb_inject,
+  input  logic eb_inject_grant,
+  output logic wb_inject_v,
+  output logic [DAT_W-1:0] wb_inject,
+  input  logic wb_inject_grant,
+
+  // sent flits
+  output logic [1:0] flit_sent_v,
+  output logic [1:0][5:0] flit_sent_entry,
+
+  // errors
+  output logic error_v,
+  output logic [3:0] error_code,
+  output logic [19:0] error_info
+);
+
+  localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / CORES;
+  localparam int SLOTS = 8;
+  localparam int GATE_GROUPS = DATA_W / 64;
+
+  // find the first set slot at or after a start
+  function automatic logic [2:0] first_slot(input logic [SLOTS-1:0] slots, input logic [2:0] start);
+    logic [2:0] result;
+    logic found;
+    logic [2:0] slot;
+    result = start;
+    found = 1'b0;
+    for (int step = 0; step < SLOTS; step++) begin
+      slot = start + 3'(step);
+      if (slots[slot] && !found) begin
+        result = slot;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // one-hot of the lowest set bit
+  function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] slots);
+    return slots & (~slots + SLOTS'(1));
+  endfunction
+
+  // slot state
+  logic [SLOTS-1:0] full;
+  logic [SLOTS-1:0] slot_load;
+  logic [SLOTS-1:0] slot_granted;
+  logic [DATA_W-1:0] slot_data [SLOTS];
+  logic [5:0] slot_entry [SLOTS];
+  logic [4:0] slot_dest [SLOTS];
+  logic [5:0] slot_txn [SLOTS];
+  logic [SLOTS-1:0] slot_half;
+  logic [SLOTS-1:0] slot_snoop;
+  logic [SLOTS-1:0] slot_east;
+
+  // Cluster sources are indexed 0 clockwise, 1 counterclockwise.
+  logic [1:0] eject_v;
+  logic [1:0][DAT_W-1:0] eject_message;
+  logic [1:0][4:0] eject_source;
+  logic [1:0][5:0] eject_txn;
+  logic [1:0] eject_wbdat;
+  logic [1:0] eject_known;
+  logic [1:0][5:0] eject_entry;
+  logic [1:0] expected;
+  logic [1:0][SLOTS-1:0] accept_slot;
+  logic [1:0] can_take;
+  logic [1:0] take;
+  logic [1:0] drop;
+
+  // Global directions are indexed 0 eastbound, 1 westbound.
+  logic [1:0] present_v;
+  logic [1:0][2:0] present_slot;
+  logic [1:0][2:0] pick_start;
+  logic [1:0][SLOTS-1:0] candidate;
+  logic [1:0][2:0] pick;
+  logic [1:0] grant;
+  logic [1:0] sending;
+  logic [1:0][DAT_W-1:0] inject_message;
+
+  // decode cluster ejects
+  assign eject_v = {ccw_eject_v, cw_eject_v};
+  assign eject_message = {ccw_eject, cw_eject};
+
+  for (genvar c = 0; c < 2; c++) begin : gen_eject
+    assign eject_source[c] = eject_message[c][SRC_HI:SRC_LO];
+    assign eject_txn[c] = eject_message[c][TXN_HI:TXN_LO];
+    assign eject_wbdat[c] = eject_message[c][OP_HI:OP_LO] == OP_WBDAT && eject_source[c] < 5'(CORES);
+
+    // Number 32 + entry answers a snoop or back-invalidation, a smaller one is the core's tag.
+    always_comb begin
+      if (eject_txn[c][5]) begin
+        eject_known[c] = eject_txn[c][4:2] == 3'b000;
+        eject_entry[c] = {4'b0000, eject_txn[c][1:0]};
+      end else begin
+        eject_known[c] = eject_txn[c] < 6'(TAGS_PER_CORE);
+        eject_entry[c] = 6'(RESERVED_ENTRIES) + 6'(eject_source[c][1:0]) * 6'(TAGS_PER_CORE) + eject_txn[c];
+      end
+    end
+
+    assign expected[c] = eject_wbdat[c] && eject_known[c] && data_expected[eject_entry[c]];
+  end
+
+  // Give the clockwise flit the lowest free slot and the counterclockwise one the next.
+  assign accept_slot[0] = lowest(~full);
+  assign accept_slot[1] = lowest(~full & ~(accept_slot[0] & {SLOTS{eject_v[0] & expected[0]}}));
+  assign can_take[0] = |accept_slot[0];
+  assign can_take[1] = |accept_slot[1];
+  assign take = eject_v & expected & can_take;
+
+  // Take and drop an unexpected flit. Hold back an expected flit with no free slot, so it circulates.
+  assign cw_eject_ready = can_take[0] | ~expected[0];
+  assign ccw_eject_ready = can_take[1] | ~expected[1];
+  assign drop = eject_v & ~expected;
+
+  // staging slots
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
+    logic [DATA_W-1:0] arriving;
+    logic from_ccw;
+
+    // Clock every free slot when a flit is offered, because full marks the real one.
+    assign slot_load[s] = !full[s] && (eject_v[0] || eject_v[1]);
+    assign from_ccw = take[1] && accept_slot[1][s];
+    assign arriving = from_ccw ? eject_message[1][DAT_W-1:DAT_DATA_LO] : eject_message[0][DAT_W-1:DAT_DATA_LO];
+
+    for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
+      logic gated_clk;
+      logic [63:0] bits;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(slot_load[s]),
+        .test_enable(scan_en),
+        .gated_clk(gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        bits <= arriving[group*64 +: 64];
+      end
+
+      assign slot_data[s][group*64 +: 64] = bits;
+    end
+
+    // record where the flit goes
+    always_ff @(posedge clk) begin
+      if ((take[0] && accept_slot[0][s]) || from_ccw) begin
+        slot_entry[s] <= eject_entry[from_ccw];
+        slot_dest[s] <= entry_dest[eject_entry[from_ccw]];
+        slot_txn[s] <= entry_txn[eject_entry[from_ccw]];
+        slot_half[s] <= eject_message[from_ccw][DAT_HALF];
+        slot_snoop[s] <= eject_entry[from_ccw] < 6'(BACKINV_ENTRY_FIRST);
+        slot_east[s] <= go_east(stop_id, entry_dest[eject_entry[from_ccw]]);
+      end
+    end
+
+    // fill and empty
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        full[s] <= 1'b0;
+      end else if (slot_granted[s]) begin
+        full[s] <= 1'b0;
+      end else if ((take[0] && accept_slot[0][s]) || from_ccw) begin
+        full[s] <= 1'b1;
+      end
+    end
+  end
+
+  // present one slot per global direction
+  assign grant = {wb_inject_grant, eb_inject_grant};
+  assign sending = present_v & grant;
+
+  for (genvar y = 0; y < 2; y++) begin : gen_present
+    for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
+      assign candidate[y][s] = full[s] & (slot_east[s] == (y == 0)) & ~(present_v[y] & (present_slot[y] == 3'(s)));
+    end
+
+    assign pick[y] = first_slot(candidate[y], pick_start[y]);
+
+    // Switch to the next slot in the cycle of the grant, so a direction sends every cycle.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        present_v[y] <= 1'b0;
+        pick_start[y] <= 3'd0;
+      end else if (!present_v[y] || grant[y]) begin
+        present_v[y] <= |candidate[y];
+        if (|candidate[y]) begin
+          present_slot[y] <= pick[y];
+          pick_start[y] <= pick[y] + 3'd1;
+        end
+      end
+    end
+
+    // build the WBDAT flit
+    assign inject_message[y] = {slot_data[present_slot[y]], 1'b0, slot_snoop[present_slot[y]], 1'b0,
+        slot_half[present_slot[y]], slot_txn[present_slot[y]], OP_WBDAT, stop_id, slot_dest[present_slot[y]]};
+  end
+
+  assign eb_inject_v = present_v[0];
+  assign wb_inject_v = present_v[1];
+  assign eb_inject = inject_message[0];
+  assign wb_inject = inject_message[1];
+
+  // free granted slots
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_granted
+    assign slot_granted[s] = (sending[0] & (present_slot[0] == 3'(s))) | (sending[1] & (present_slot[1] == 3'(s)));
+  end
+
+  // report sent flits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_sent_v <= 2'b00;
+    end else begin
+      flit_sent_v <= sending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit_sent_entry <= {slot_entry[present_slot[1]], slot_entry[present_slot[0]]};
+  end
+
+  // report dropped flits, clockwise first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_v <= 1'b0;
+    end else begin
+      error_v <= |drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_info <= drop[0] ? eject_message[0][19:0] : eject_message[1][19:0];
+  end
+
+  assign error_code = 4'd4;
+
+endmodule

@@ -1,0 +1,1070 @@
+// Transaction tracker
+
+module tracker
+  import bluebell_pkg::*;
+#(
+  parameter int TRACKER_ENTRIES = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  logic [4:0] stop_id,
+  input  logic [TAG_W-1:0] hash_mask,
+
+  // cluster ring clockwise ejects
+  input  logic [REQ_W-1:0] cr_cw_eject_req,
+  input  logic cr_cw_eject_req_v,
+  output logic cr_cw_eject_req_ready,
+  input  logic [SNP_W-1:0] cr_cw_eject_snp,
+  input  logic cr_cw_eject_snp_v,
+  output logic cr_cw_eject_snp_ready,
+  input  logic [ACK_W-1:0] cr_cw_eject_ack,
+  input  logic cr_cw_eject_ack_v,
+  output logic cr_cw_eject_ack_ready,
+
+  // cluster ring counterclockwise ejects
+  input  logic [REQ_W-1:0] cr_ccw_eject_req,
+  input  logic cr_ccw_eject_req_v,
+  output logic cr_ccw_eject_req_ready,
+  input  logic [SNP_W-1:0] cr_ccw_eject_snp,
+  input  logic cr_ccw_eject_snp_v,
+  output logic cr_ccw_eject_snp_ready,
+  input  logic [ACK_W-1:0] cr_ccw_eject_ack,
+  input  logic cr_ccw_eject_ack_v,
+  output logic cr_ccw_eject_ack_ready,
+
+  // global ring eastbound ejects
+  input  logic [REQ_W-1:0] gr_eb_eject_req,
+  input  logic gr_eb_eject_req_v,
+  output logic gr_eb_eject_req_ready,
+  input  logic [SNP_W-1:0] gr_eb_eject_snp,
+  input  logic gr_eb_eject_snp_v,
+  output logic gr_eb_eject_snp_ready,
+  input  logic [ACK_W-1:0] gr_eb_eject_ack,
+  input  logic gr_eb_eject_ack_v,
+  output logic gr_eb_eject_ack_ready,
+
+  // global ring westbound ejects
+  input  logic [REQ_W-1:0] gr_wb_eject_req,
+  input  logic gr_wb_eject_req_v,
+  output logic gr_wb_eject_req_ready,
+  input  logic [SNP_W-1:0] gr_wb_eject_snp,
+  input  logic gr_wb_eject_snp_v,
+  output logic gr_wb_eject_snp_ready,
+  input  logic [ACK_W-1:0] gr_wb_eject_ack,
+  input  logic gr_wb_eject_ack_v,
+  output logic gr_wb_eject_ack_ready,
+
+  // global ring injection
+  output logic [REQ_W-1:0] gr_eb_inject_req,
+  output logic gr_eb_inject_req_v,
+  input  logic gr_eb_inject_req_grant,
+  output logic [ACK_W-1:0] gr_eb_inject_ack,
+  output logic gr_eb_inject_ack_v,
+  input  logic gr_eb_inject_ack_grant,
+  output logic [REQ_W-1:0] gr_wb_inject_req,
+  output logic gr_wb_inject_req_v,
+  input  logic gr_wb_inject_req_grant,
+  output logic [ACK_W-1:0] gr_wb_inject_ack,
+  output logic gr_wb_inject_ack_v,
+  input  logic gr_wb_inject_ack_grant,
+
+  // cluster ring injection
+  output logic [SNP_W-1:0] cr_cw_inject_snp,
+  output logic cr_cw_inject_snp_v,
+  input  logic cr_cw_inject_snp_grant,
+  output logic [ACK_W-1:0] cr_cw_inject_ack,
+  output logic cr_cw_inject_ack_v,
+  input  logic cr_cw_inject_ack_grant,
+  output logic [SNP_W-1:0] cr_ccw_inject_snp,
+  output logic cr_ccw_inject_snp_v,
+  input  logic cr_ccw_inject_snp_grant,
+  output logic [ACK_W-1:0] cr_ccw_inject_ack,
+  output logic cr_ccw_inject_ack_v,
+  input  logic cr_ccw_inject_ack_grant,
+
+  // filter bank issue
+  input  logic [BANKS-1:0] bank_ready,
+  output logic issue_v,
+  output logic [2:0] issue_bank,
+  output logic [1:0] issue_kind,
+  output logic [LINE_W-1:0] issue_line,
+  output logic [1:0] issue_core,
+  output logic issue_unique,
+  output logic [WAYS-1:0] issue_busy_ways,
+  output logic [5:0] issue_id,
+
+  // filter bank results
+  input  logic [BANKS-1:0] result_v,
+  input  logic [BANKS-1:0][1:0] result_kind,
+  input  logic [BANKS-1:0][5:0] result_id,
+  input  logic [BANKS-1:0] result_replay,
+  input  logic [BANKS-1:0] result_hit,
+  input  logic [BANKS-1:0][2:0] result_way,
+  input  logic [BANKS-1:0][3:0] result_presence,
+  input  logic [BANKS-1:0] result_unique,
+  input  logic [BANKS-1:0] result_victim_v,
+  input  logic [BANKS-1:0][LINE_W-1:0] result_victim_line,
+  input  logic [BANKS-1:0][3:0] result_victim_presence,
+  input  logic [BANKS-1:0] result_victim_unique,
+  output logic backinv_available,
+  output logic snoop_available,
+
+  // inbound buffer
+  input  logic [1:0] fill_arrived_v,
+  input  logic [1:0][5:0] fill_arrived_entry,
+  input  logic [1:0] fill_arrived_unique,
+  input  logic [1:0] fill_refused_v,
+  input  logic [1:0][5:0] fill_refused_entry,
+  input  logic [1:0] fill_sent_v,
+  input  logic [1:0][5:0] fill_sent_entry,
+  output logic [TRACKER_ENTRIES-1:0] read_open,
+  output logic [TRACKER_ENTRIES-1:0] fill_done,
+
+  // outbound staging
+  input  logic [1:0] flit_sent_v,
+  input  logic [1:0][5:0] flit_sent_entry,
+  output logic [TRACKER_ENTRIES-1:0] data_expected,
+  output logic [TRACKER_ENTRIES-1:0][4:0] entry_dest,
+  output logic [TRACKER_ENTRIES-1:0][5:0] entry_txn,
+
+  // status, events and errors
+  output logic tracker_empty,
+  output logic [5:0] open_entries,
+  output logic event_lookup,
+  output logic event_replay,
+  output logic [1:0] event_backinv,
+  output logic event_snoop_hit,
+  output logic event_snoop_miss,
+  output logic error_v,
+  output logic [3:0] error_code,
+  output logic [19:0] error_info
+);
+
+  localparam int T = TRACKER_ENTRIES;
+  localparam int K = (T - RESERVED_ENTRIES) / CORES;
+  localparam int TAG_BITS = $clog2(K);
+  localparam int CLUSTER_SIDE = 2 * K;
+  localparam int REQUEST_SLOT_W = 1 + 6 + LINE_W;
+  localparam int SNOOP_SLOT_W = 2 + 2 + LINE_W;
+  localparam int SRSP_SLOT_W = 5 + 6 + 1 + 1;
+  localparam int ANSWER_SLOT_W = 2 + 1 + TAG_BITS;
+  localparam int ERROR_SOURCES = 12;
+  localparam logic [3:0] ERROR_UNEXPECTED = 4'd4;
+  localparam logic [3:0] ERROR_DIRTY = 4'd5;
+
+  // Directions are indexed 0 for eastbound or clockwise, 1 for westbound or
+  // counterclockwise. Cores 0 and 1 reach the bridge counterclockwise.
+
+  // eject lanes as arrays
+  logic [1:0] cluster_req_v;
+  logic [1:0][REQ_W-1:0] cluster_req;
+  logic [1:0] cluster_snp_v;
+  logic [1:0][SNP_W-1:0] cluster_snp;
+  logic [1:0] cluster_ack_v;
+  logic [1:0][ACK_W-1:0] cluster_ack;
+  logic [1:0] global_req_v;
+  logic [1:0][REQ_W-1:0] global_req;
+  logic [1:0] global_snp_v;
+  logic [1:0][SNP_W-1:0] global_snp;
+  logic [1:0] global_ack_v;
+  logic [1:0][ACK_W-1:0] global_ack;
+
+  // cluster requests, one cycle after ejection
+  logic [1:0] request_v;
+  logic [1:0][4:0] request_source;
+  logic [1:0][3:0] request_opcode;
+  logic [1:0][5:0] request_txn;
+  logic [1:0][LINE_W-1:0] request_line;
+  logic [1:0] request_form;
+  logic [1:0][2:0] request_bank;
+  logic [1:0] request_east;
+  logic [1:0] request_taken;
+
+  // entries
+  logic [T-1:0] entry_busy;
+  logic [T-1:0][LINE_W-1:0] entry_line;
+  logic [T-1:0][2:0] entry_bank;
+  logic [T-1:0][2:0] entry_way;
+  logic [T-1:0] entry_east;
+  logic [T-1:0] entry_read;
+  logic [T-1:0] entry_clean_evict;
+  logic [T-1:0] entry_unique;
+  logic [T-1:0] allocate;
+  logic [T-1:0] lookup_request;
+  logic [T-1:0] snoop_block;
+  logic [T-1:0] fill_block;
+  logic [T-1:0] fill_in_flight;
+  logic [T-1:0] way_busy;
+  logic [T-1:0] request_want;
+  logic [T-1:0] request_sent;
+  logic [T-1:0] answer_want;
+  logic [T-1:0] answer_sent;
+  logic [T-1:0] lookup_started;
+  logic [T-1:0] entry_data_expected;
+  logic [T-1:0] request_data_expected;
+
+  // reserved entries
+  logic [RESERVED_ENTRIES-1:0] reserved_allocate;
+  logic [RESERVED_ENTRIES-1:0][3:0] message_want;
+  logic [RESERVED_ENTRIES-1:0][3:0] message_sent;
+  logic [RESERVED_ENTRIES-1:0][3:0] sack_expected;
+  logic [RESERVED_ENTRIES-1:0][3:0] sack_v;
+  logic [RESERVED_ENTRIES-1:0][3:0] sack_dirty;
+  logic [RESERVED_ENTRIES-1:0] response_want;
+  logic [RESERVED_ENTRIES-1:0] response_sent;
+  logic [RESERVED_ENTRIES-1:0] reserved_dirty;
+  logic [RESERVED_ENTRIES-1:0] reserved_unique;
+
+  // snoop queues
+  logic [1:0] queue_push;
+  logic [1:0] queue_full;
+  logic [1:0] queue_empty;
+  logic [1:0] queue_request;
+  logic [1:0][LINE_W-1:0] queue_line;
+  logic [1:0][2:0] queue_bank;
+  logic [1:0][4:0] queue_source;
+  logic [1:0][5:0] queue_txn;
+  logic [1:0] queue_east;
+  logic [1:0] queue_ended;
+  logic [1:0] queue_pop;
+
+  // merged lookup result
+  logic any_v;
+  logic [1:0] any_kind;
+  logic [5:0] any_id;
+  logic any_replay;
+  logic any_hit;
+  logic [2:0] any_way;
+  logic [3:0] any_presence;
+  logic any_unique;
+  logic any_victim_v;
+  logic [LINE_W-1:0] any_victim_line;
+  logic [3:0] any_victim_presence;
+  logic any_victim_unique;
+  logic result_fill_due;
+  logic result_snoop_due;
+  logic snoop_hit;
+  logic snoop_miss;
+  logic miss_loaded;
+  logic victim_taken;
+  logic victim_east;
+  logic head_queue;
+  logic [LINE_W-1:0] head_line;
+  logic [4:0] head_source;
+  logic [5:0] head_txn;
+  logic head_east;
+
+  // injection
+  logic [1:0][T-1:0] home_offer;
+  logic [1:0][T-1:0] home_pick;
+  logic [1:0][REQUEST_SLOT_W-1:0] home_data;
+  logic [1:0] home_loaded;
+  logic [1:0] home_v;
+  logic [1:0][REQUEST_SLOT_W-1:0] home_message;
+  logic [1:0] home_grant;
+  logic [1:0] writeback_registered;
+  logic [1:0] writeback_granted;
+  logic [T-1:0] writeback_granted_entry;
+  logic [T-1:0] writeback_unsent;
+  logic [1:0] srsp_blocked;
+  logic [1:0][7:0] core_offer;
+  logic [1:0][7:0] core_pick;
+  logic [1:0][SNOOP_SLOT_W-1:0] core_data;
+  logic [1:0] core_loaded;
+  logic [1:0] core_v;
+  logic [1:0][SNOOP_SLOT_W-1:0] core_message;
+  logic [1:0] core_grant;
+  logic [1:0][1:0] srsp_offer;
+  logic [1:0][1:0] srsp_pick;
+  logic [1:0] srsp_entry_offer;
+  logic [1:0] srsp_miss_offer;
+  logic [1:0][SRSP_SLOT_W-1:0] srsp_data;
+  logic [1:0] srsp_loaded;
+  logic [1:0] srsp_v;
+  logic [1:0][SRSP_SLOT_W-1:0] srsp_message;
+  logic [1:0] srsp_grant;
+  logic [1:0][CLUSTER_SIDE-1:0] answer_offer;
+  logic [1:0][CLUSTER_SIDE-1:0] answer_pick;
+  logic [1:0][ANSWER_SLOT_W-1:0] answer_data;
+  logic [1:0] answer_loaded;
+  logic [1:0] answer_v;
+  logic [1:0][ANSWER_SLOT_W-1:0] answer_message;
+  logic [1:0] answer_grant;
+  logic [1:0] core_backinv;
+
+  // entry decoders
+  logic [1:0][T-1:0] arrived_select;
+  logic [1:0][T-1:0] refused_select;
+  logic [1:0][T-1:0] fill_sent_select;
+  logic [1:0][T-1:0] flit_sent_select;
+  logic [T-1:0] result_select;
+
+  // errors
+  logic [1:0] ack_form;
+  logic [1:0] ack_taken;
+  logic [1:0] ack_dirty_refused;
+  logic [ERROR_SOURCES-1:0] error_flag;
+  logic [ERROR_SOURCES-1:0][3:0] error_code_of;
+  logic [ERROR_SOURCES-1:0][19:0] error_info_of;
+  logic [3:0] error_code_next;
+  logic [19:0] error_info_next;
+
+  // status
+  logic [5:0] busy_count;
+
+  // Core of a cluster entry
+  function automatic logic [1:0] core_of(input int e);
+    return 2'((e - RESERVED_ENTRIES) / K);
+  endfunction
+
+  // Tag of a cluster entry
+  function automatic logic [5:0] tag_of(input int e);
+    return 6'((e - RESERVED_ENTRIES) % K);
+  endfunction
+
+  // Direction on which a core reaches the bridge
+  function automatic int arrival_of(input logic [1:0] core);
+    return (core < 2) ? 1 : 0;
+  endfunction
+
+  // gather eject lanes
+  assign cluster_req_v = {cr_ccw_eject_req_v, cr_cw_eject_req_v};
+  assign cluster_req = {cr_ccw_eject_req, cr_cw_eject_req};
+  assign cluster_snp_v = {cr_ccw_eject_snp_v, cr_cw_eject_snp_v};
+  assign cluster_snp = {cr_ccw_eject_snp, cr_cw_eject_snp};
+  assign cluster_ack_v = {cr_ccw_eject_ack_v, cr_cw_eject_ack_v};
+  assign cluster_ack = {cr_ccw_eject_ack, cr_cw_eject_ack};
+  assign global_req_v = {gr_wb_eject_req_v, gr_eb_eject_req_v};
+  assign global_req = {gr_wb_eject_req, gr_eb_eject_req};
+  assign global_snp_v = {gr_wb_eject_snp_v, gr_eb_eject_snp_v};
+  assign global_snp = {gr_wb_eject_snp, gr_eb_eject_snp};
+  assign global_ack_v = {gr_wb_eject_ack_v, gr_eb_eject_ack_v};
+  assign global_ack = {gr_wb_eject_ack, gr_eb_eject_ack};
+
+  // Take every message on these lanes and drop unexpected ones
+  assign cr_cw_eject_req_ready = 1'b1;
+  assign cr_ccw_eject_req_ready = 1'b1;
+  assign cr_cw_eject_snp_ready = 1'b1;
+  assign cr_ccw_eject_snp_ready = 1'b1;
+  assign cr_cw_eject_ack_ready = 1'b1;
+  assign cr_ccw_eject_ack_ready = 1'b1;
+  assign gr_eb_eject_req_ready = 1'b1;
+  assign gr_wb_eject_req_ready = 1'b1;
+  assign gr_eb_eject_ack_ready = 1'b1;
+  assign gr_wb_eject_ack_ready = 1'b1;
+
+  // Register cluster requests. Decoding them a cycle later keeps the entry
+  // clock-gate enables on flop outputs.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_v <= '0;
+    end else begin
+      request_v <= cluster_req_v;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      request_source[d] <= cluster_req[d][SRC_HI:SRC_LO];
+      request_opcode[d] <= cluster_req[d][OP_HI:OP_LO];
+      request_txn[d] <= cluster_req[d][TXN_HI:TXN_LO];
+      request_line[d] <= cluster_req[d][ADDR_HI:ADDR_LO];
+    end
+  end
+
+  // check form and precompute bank and home direction
+  for (genvar d = 0; d < 2; d++) begin : request_decode
+    logic source_ok;
+    logic opcode_ok;
+    logic tag_ok;
+
+    assign source_ok = request_source[d][4:2] == 3'd0 && request_source[d][1] == (d == 0);
+    assign opcode_ok = request_opcode[d] == OP_RD || request_opcode[d] == OP_WB || request_opcode[d] == OP_CE;
+    assign tag_ok = request_txn[d] < 6'(K) && (request_opcode[d] != OP_RD || request_txn[d] < 6'(READ_TAGS_PER_CORE));
+    assign request_form[d] = source_ok && opcode_ok && tag_ok;
+    assign request_bank[d] = bank_of(request_line[d], hash_mask);
+    assign request_east[d] = go_east(stop_id, home_stop(request_line[d]));
+  end
+
+  // Decode entry numbers once for all entries
+  for (genvar k = 0; k < 2; k++) begin : event_decode
+    assign arrived_select[k] = fill_arrived_v[k] ? (T'(1) << fill_arrived_entry[k]) : '0;
+    assign refused_select[k] = fill_refused_v[k] ? (T'(1) << fill_refused_entry[k]) : '0;
+    assign fill_sent_select[k] = fill_sent_v[k] ? (T'(1) << fill_sent_entry[k]) : '0;
+    assign flit_sent_select[k] = flit_sent_v[k] ? (T'(1) << flit_sent_entry[k]) : '0;
+  end
+
+  assign result_select = (any_v && any_kind != LOOKUP_SNOOP) ? (T'(1) << any_id) : '0;
+
+  // Reserved entries: snoops at 0 and 1, back-invalidations at 2 and 3
+  for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : reserved
+    localparam bit BACKINV = r >= BACKINV_ENTRY_FIRST;
+    logic [1:0] flits;
+
+    assign flits = 2'(flit_sent_select[0][r]) + 2'(flit_sent_select[1][r]);
+
+    invalidation_entry #(
+      .ENTRY_INDEX(r),
+      .BACKINV(BACKINV)
+    ) entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .allocate(reserved_allocate[r]),
+      .allocate_line(BACKINV ? any_victim_line : head_line),
+      .allocate_presence(BACKINV ? any_victim_presence : any_presence),
+      .allocate_unique(BACKINV ? any_victim_unique : any_unique),
+      .allocate_source(head_source),
+      .allocate_txn(head_txn),
+      .allocate_east(BACKINV ? victim_east : head_east),
+      .message_sent(message_sent[r]),
+      .sack_v(sack_v[r]),
+      .sack_dirty(sack_dirty[r]),
+      .flit_sent(flits),
+      .response_sent(response_sent[r]),
+      .busy(entry_busy[r]),
+      .line(entry_line[r]),
+      .line_unique(entry_unique[r]),
+      .east(entry_east[r]),
+      .destination(entry_dest[r]),
+      .txn(entry_txn[r]),
+      .dirty(reserved_dirty[r]),
+      .message_want(message_want[r]),
+      .sack_expected(sack_expected[r]),
+      .response_want(response_want[r]),
+      .data_expected(entry_data_expected[r])
+    );
+
+    assign allocate[r] = reserved_allocate[r];
+    assign entry_bank[r] = '0;
+    assign entry_way[r] = '0;
+    assign entry_read[r] = 1'b0;
+    assign entry_clean_evict[r] = 1'b0;
+    assign lookup_request[r] = (r < 2) ? queue_request[r % 2] : 1'b0;
+    assign snoop_block[r] = entry_busy[r];
+    assign fill_block[r] = entry_busy[r];
+    assign fill_in_flight[r] = 1'b0;
+    assign way_busy[r] = 1'b0;
+    assign request_want[r] = BACKINV ? response_want[r] : 1'b0;
+    assign answer_want[r] = 1'b0;
+    assign request_data_expected[r] = 1'b0;
+    assign read_open[r] = 1'b0;
+    assign fill_done[r] = 1'b0;
+    assign response_sent[r] = BACKINV ? request_sent[r] : (srsp_loaded[0] && srsp_entry_offer[0] && srsp_pick[0][r % 2]) || (srsp_loaded[1] && srsp_entry_offer[1] && srsp_pick[1][r % 2]);
+  end
+
+  // Cluster entries: core c, tag t at 4 + c*K + t
+  for (genvar e = RESERVED_ENTRIES; e < T; e++) begin : cluster
+    localparam int D = arrival_of(core_of(e));
+    logic target;
+    logic [1:0] arrived;
+    logic arrived_unique;
+    logic [1:0] fills;
+    logic [1:0] flits;
+    logic ended;
+
+    // decode the request aimed at this entry
+    assign target = request_source[D][1:0] == core_of(e) && request_txn[D] == tag_of(e);
+    assign allocate[e] = request_v[D] && request_form[D] && target && !entry_busy[e];
+
+    // Cover a writeback still in the request register, because its first
+    // flit can reach staging one cycle after the WB itself.
+    assign request_data_expected[e] = allocate[e] && request_opcode[D] == OP_WB;
+
+    // count data flits for this entry
+    assign arrived = 2'(arrived_select[0][e]) + 2'(arrived_select[1][e]);
+    assign arrived_unique = (arrived_select[0][e] && fill_arrived_unique[0]) || (arrived_select[1][e] && fill_arrived_unique[1]);
+    assign fills = 2'(fill_sent_select[0][e]) + 2'(fill_sent_select[1][e]);
+    assign flits = 2'(flit_sent_select[0][e]) + 2'(flit_sent_select[1][e]);
+
+    // lookup results for this entry
+    assign ended = result_select[e];
+
+    cluster_entry entry (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .allocate(allocate[e]),
+      .allocate_opcode(request_opcode[D]),
+      .allocate_line(request_line[D]),
+      .allocate_bank(request_bank[D]),
+      .allocate_east(request_east[D]),
+      .fill_arrived(arrived),
+      .fill_arrived_unique(arrived_unique),
+      .fill_refused(refused_select[0][e] || refused_select[1][e]),
+      .fill_sent(fills),
+      .flit_sent(flits),
+      .lookup_started(lookup_started[e]),
+      .lookup_ended(ended),
+      .lookup_completed(ended && !any_replay),
+      .lookup_way(any_way),
+      .request_sent(request_sent[e]),
+      .writeback_granted(writeback_granted_entry[e]),
+      .answer_sent(answer_sent[e]),
+      .busy(entry_busy[e]),
+      .is_read(entry_read[e]),
+      .is_clean_evict(entry_clean_evict[e]),
+      .line(entry_line[e]),
+      .bank(entry_bank[e]),
+      .east(entry_east[e]),
+      .fill_unique(entry_unique[e]),
+      .way(entry_way[e]),
+      .lookup_request(lookup_request[e]),
+      .request_want(request_want[e]),
+      .answer_want(answer_want[e]),
+      .read_open(read_open[e]),
+      .fill_done(fill_done[e]),
+      .data_expected(entry_data_expected[e]),
+      .snoop_block(snoop_block[e]),
+      .fill_block(fill_block[e]),
+      .way_busy(way_busy[e]),
+      .fill_in_flight(fill_in_flight[e]),
+      .writeback_unsent(writeback_unsent[e])
+    );
+
+    // Take the home from the request register until the entry holds the line
+    assign entry_dest[e] = request_data_expected[e] ? home_stop(request_line[D]) : home_stop(entry_line[e]);
+    assign entry_txn[e] = 6'(e);
+  end
+
+  // note requests taken
+  for (genvar d = 0; d < 2; d++) begin : request_accept
+    always_comb begin
+      request_taken[d] = 1'b0;
+      for (int e = RESERVED_ENTRIES; e < T; e++) begin
+        if (arrival_of(core_of(e)) == d) begin
+          request_taken[d] = request_taken[d] | allocate[e];
+        end
+      end
+    end
+  end
+
+  assign data_expected = entry_data_expected | request_data_expected;
+
+  // Global snoop queues
+  for (genvar q = 0; q < 2; q++) begin : snoops
+    logic is_snoop;
+
+    assign is_snoop = global_snp[q][OP_HI:OP_LO] == OP_SNP;
+    assign queue_push[q] = global_snp_v[q] && is_snoop && !queue_full[q];
+
+    snoop_queue queue (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .stop_id(stop_id),
+      .hash_mask(hash_mask),
+      .push(queue_push[q]),
+      .push_message(global_snp[q]),
+      .full(queue_full[q]),
+      .empty(queue_empty[q]),
+      .head_request(queue_request[q]),
+      .head_line(queue_line[q]),
+      .head_bank(queue_bank[q]),
+      .head_source(queue_source[q]),
+      .head_txn(queue_txn[q]),
+      .head_east(queue_east[q]),
+      .lookup_started(lookup_started[q]),
+      .lookup_ended(queue_ended[q]),
+      .pop(queue_pop[q])
+    );
+  end
+
+  // Hold back a snoop only when its queue is full
+  assign gr_eb_eject_snp_ready = gr_eb_eject_snp[OP_HI:OP_LO] != OP_SNP || !queue_full[0];
+  assign gr_wb_eject_snp_ready = gr_wb_eject_snp[OP_HI:OP_LO] != OP_SNP || !queue_full[1];
+
+  // Lookup arbiter and address match
+  lookup_arbiter #(
+    .TRACKER_ENTRIES(T)
+  ) arbiter (
+    .clk(clk),
+    .rst(rst),
+    .lookup_request(lookup_request),
+    .lookup_fill(entry_read),
+    .lookup_unique(entry_unique),
+    .queue_line(queue_line),
+    .queue_bank(queue_bank),
+    .entry_line(entry_line),
+    .entry_bank(entry_bank),
+    .entry_way(entry_way),
+    .snoop_block(snoop_block),
+    .fill_block(fill_block),
+    .fill_in_flight(fill_in_flight),
+    .way_busy(way_busy),
+    .bank_ready(bank_ready),
+    .issue_v(issue_v),
+    .issue_bank(issue_bank),
+    .issue_kind(issue_kind),
+    .issue_line(issue_line),
+    .issue_core(issue_core),
+    .issue_unique(issue_unique),
+    .issue_busy_ways(issue_busy_ways),
+    .issue_id(issue_id),
+    .lookup_started(lookup_started),
+    .result_fill_due(result_fill_due),
+    .result_snoop_due(result_snoop_due)
+  );
+
+  // Merge bank results. A bank drives zeros when its result is not valid.
+  always_comb begin
+    any_v = 1'b0;
+    any_kind = '0;
+    any_id = '0;
+    any_replay = 1'b0;
+    any_hit = 1'b0;
+    any_way = '0;
+    any_presence = '0;
+    any_unique = 1'b0;
+    any_victim_v = 1'b0;
+    any_victim_line = '0;
+    any_victim_presence = '0;
+    any_victim_unique = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      any_v = any_v | result_v[b];
+      any_kind = any_kind | result_kind[b];
+      any_id = any_id | result_id[b];
+      any_replay = any_replay | result_replay[b];
+      any_hit = any_hit | result_hit[b];
+      any_way = any_way | result_way[b];
+      any_presence = any_presence | result_presence[b];
+      any_unique = any_unique | result_unique[b];
+      any_victim_v = any_victim_v | result_victim_v[b];
+      any_victim_line = any_victim_line | result_victim_line[b];
+      any_victim_presence = any_victim_presence | result_victim_presence[b];
+      any_victim_unique = any_victim_unique | result_victim_unique[b];
+    end
+  end
+
+  // route snoop results
+  assign head_queue = any_id[0];
+  assign head_line = queue_line[head_queue];
+  assign head_source = queue_source[head_queue];
+  assign head_txn = queue_txn[head_queue];
+  assign head_east = queue_east[head_queue];
+  assign snoop_hit = any_v && any_kind == LOOKUP_SNOOP && !any_replay && any_hit;
+  assign snoop_miss = any_v && any_kind == LOOKUP_SNOOP && !any_replay && !any_hit;
+  assign miss_loaded = (srsp_loaded[0] && !srsp_entry_offer[0]) || (srsp_loaded[1] && !srsp_entry_offer[1]);
+
+  // A miss whose SRSP finds no room stays at the queue head and is looked up
+  // again, since the bank changed nothing for it.
+  for (genvar q = 0; q < 2; q++) begin : snoop_results
+    assign queue_ended[q] = any_v && any_kind == LOOKUP_SNOOP && head_queue == 1'(q);
+    assign queue_pop[q] = queue_ended[q] && (snoop_hit || miss_loaded);
+  end
+
+  // allocate snoop and back-invalidation entries
+  assign victim_taken = any_v && any_kind == LOOKUP_FILL && !any_replay && any_victim_v;
+  assign victim_east = go_east(stop_id, home_stop(any_victim_line));
+  assign reserved_allocate[0] = snoop_hit && !entry_busy[0];
+  assign reserved_allocate[1] = snoop_hit && entry_busy[0] && !entry_busy[1];
+  assign reserved_allocate[2] = victim_taken && !entry_busy[2];
+  assign reserved_allocate[3] = victim_taken && entry_busy[2] && !entry_busy[3];
+
+  // Report room for a result two cycles ahead. Counting the lookup now in
+  // cycle 6 as taking an entry, whatever its outcome, keeps this on flops.
+  assign backinv_available = (!entry_busy[2] && !entry_busy[3]) || ((!entry_busy[2] || !entry_busy[3]) && !result_fill_due);
+  assign snoop_available = (!entry_busy[0] && !entry_busy[1]) || ((!entry_busy[0] || !entry_busy[1]) && !result_snoop_due);
+
+  // Collect SACKs from the cores
+  assign reserved_unique = entry_unique[RESERVED_ENTRIES-1:0];
+
+  for (genvar d = 0; d < 2; d++) begin : sack_decode
+    assign ack_form[d] = cluster_ack[d][OP_HI:OP_LO] == OP_SACK && cluster_ack[d][TXN_HI:TXN_LO + 2] == 4'b1000 && cluster_ack[d][SRC_HI:SRC_LO + 2] == 3'd0 && cluster_ack[d][SRC_LO + 1] == (d == 0);
+  end
+
+  for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : sack_entries
+    for (genvar c = 0; c < CORES; c++) begin : sack_cores
+      localparam int D = arrival_of(c);
+
+      assign sack_v[r][c] = cluster_ack_v[D] && ack_form[D] && cluster_ack[D][SRC_LO +: 2] == 2'(c) && cluster_ack[D][TXN_LO +: 2] == 2'(r) && sack_expected[r][c];
+      assign sack_dirty[r][c] = cluster_ack[D][ACK_DIRTY] && entry_unique[r];
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : sack_check
+    logic [1:0] entry_of;
+
+    assign entry_of = cluster_ack[d][TXN_LO +: 2];
+    assign ack_taken[d] = (d == 0) ? |{sack_v[0][3:2], sack_v[1][3:2], sack_v[2][3:2], sack_v[3][3:2]} : |{sack_v[0][1:0], sack_v[1][1:0], sack_v[2][1:0], sack_v[3][1:0]};
+    assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && !reserved_unique[entry_of];
+  end
+
+  // Requests to the home: RD, WB, and the WB of a dirty back-invalidation
+  for (genvar d = 0; d < 2; d++) begin : home_inject
+    logic is_read;
+    logic [5:0] txn;
+    logic [LINE_W-1:0] line;
+
+    assign home_offer[d] = request_want & ((d == 0) ? entry_east : ~entry_east);
+
+    round_robin_arbiter #(
+      .WIDTH(T)
+    ) picker (
+      .clk(clk),
+      .rst(rst),
+      .request(home_offer[d]),
+      .advance(home_loaded[d]),
+      .grant(home_pick[d])
+    );
+
+    always_comb begin
+      is_read = 1'b0;
+      txn = '0;
+      line = '0;
+      for (int e = 0; e < T; e++) begin
+        is_read = is_read | (home_pick[d][e] & entry_read[e]);
+        txn = txn | ({6{home_pick[d][e]}} & 6'(e));
+        line = line | ({LINE_W{home_pick[d][e]}} & entry_line[e]);
+      end
+    end
+
+    assign home_data[d] = {is_read, txn, line};
+
+    inject_queue #(
+      .WIDTH(REQUEST_SLOT_W),
+      .GATED(1'b1)
+    ) injection (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .offer(|home_offer[d]),
+      .offer_data(home_data[d]),
+      .grant(home_grant[d]),
+      .loaded(home_loaded[d]),
+      .message_v(home_v[d]),
+      .message(home_message[d])
+    );
+  end
+
+  assign request_sent = ({T{home_loaded[0]}} & home_pick[0]) | ({T{home_loaded[1]}} & home_pick[1]);
+
+  // spot WB requests in the request register and at their grant
+  for (genvar d = 0; d < 2; d++) begin : writeback_track
+    assign writeback_registered[d] = request_v[d] && request_opcode[d] == OP_WB;
+    assign writeback_granted[d] = home_grant[d] && !home_message[d][REQUEST_SLOT_W-1];
+  end
+
+  assign writeback_unsent[RESERVED_ENTRIES-1:0] = '0;
+
+  // name the entry whose WB request the ring takes
+  always_comb begin
+    writeback_granted_entry = '0;
+    for (int d = 0; d < 2; d++) begin
+      if (writeback_granted[d]) begin
+        writeback_granted_entry[home_message[d][REQUEST_SLOT_W-2 -: 6]] = 1'b1;
+      end
+    end
+  end
+
+  // An ending snoop entry holds its SRSP while a WB of its line has not left.
+  // The compare uses the low 16 line bits, so a false match only delays it.
+  for (genvar r = 0; r < 2; r++) begin : srsp_block
+    logic [T-1:0] same_line;
+    logic [1:0] same_request;
+
+    for (genvar e = 0; e < T; e++) begin : compare
+      assign same_line[e] = writeback_unsent[e] && entry_line[e][15:0] == entry_line[r][15:0];
+    end
+
+    for (genvar d = 0; d < 2; d++) begin : compare_request
+      assign same_request[d] = writeback_registered[d] && request_line[d][15:0] == entry_line[r][15:0];
+    end
+
+    assign srsp_blocked[r] = |same_line || |same_request;
+  end
+
+  // SINV and BINV to the cores. Entry r, core c is offer bit 2r + c % 2.
+  for (genvar d = 0; d < 2; d++) begin : core_inject
+    logic [1:0] core;
+    logic [1:0] entry;
+    logic [LINE_W-1:0] line;
+
+    for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : offers
+      assign core_offer[d][2*r +: 2] = message_want[r][2*d +: 2];
+      assign message_sent[r][2*d +: 2] = core_loaded[d] ? core_pick[d][2*r +: 2] : 2'b00;
+    end
+
+    round_robin_arbiter #(
+      .WIDTH(8)
+    ) picker (
+      .clk(clk),
+      .rst(rst),
+      .request(core_offer[d]),
+      .advance(core_loaded[d]),
+      .grant(core_pick[d])
+    );
+
+    always_comb begin
+      core = '0;
+      entry = '0;
+      line = '0;
+      for (int i = 0; i < 8; i++) begin
+        core = core | ({2{core_pick[d][i]}} & 2'(2 * d + i % 2));
+        entry = entry | ({2{core_pick[d][i]}} & 2'(i / 2));
+        line = line | ({LINE_W{core_pick[d][i]}} & entry_line[i / 2]);
+      end
+    end
+
+    assign core_data[d] = {core, entry, line};
+
+    inject_queue #(
+      .WIDTH(SNOOP_SLOT_W),
+      .GATED(1'b1)
+    ) injection (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .offer(|core_offer[d]),
+      .offer_data(core_data[d]),
+      .grant(core_grant[d]),
+      .loaded(core_loaded[d]),
+      .message_v(core_v[d]),
+      .message(core_message[d])
+    );
+  end
+
+  // SRSP to the home. An ending snoop entry goes before a new miss, so that
+  // a stream of misses cannot hold an entry open. A miss that cannot load
+  // replays.
+  for (genvar d = 0; d < 2; d++) begin : srsp_inject
+    assign srsp_offer[d] = response_want[1:0] & ~srsp_blocked & ((d == 0) ? entry_east[1:0] : ~entry_east[1:0]);
+    assign srsp_entry_offer[d] = |srsp_offer[d];
+    assign srsp_miss_offer[d] = snoop_miss && head_east == (d == 0);
+
+    round_robin_arbiter #(
+      .WIDTH(2)
+    ) picker (
+      .clk(clk),
+      .rst(rst),
+      .request(srsp_offer[d]),
+      .advance(srsp_loaded[d] && srsp_entry_offer[d]),
+      .grant(srsp_pick[d])
+    );
+
+    always_comb begin
+      if (srsp_entry_offer[d]) begin
+        srsp_data[d] = srsp_pick[d][0] ? {entry_dest[0], entry_txn[0], 1'b1, reserved_dirty[0]} : {entry_dest[1], entry_txn[1], 1'b1, reserved_dirty[1]};
+      end else begin
+        srsp_data[d] = {head_source, head_txn, 1'b0, 1'b0};
+      end
+    end
+
+    inject_queue #(
+      .WIDTH(SRSP_SLOT_W),
+      .GATED(1'b0)
+    ) injection (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .offer(srsp_entry_offer[d] || srsp_miss_offer[d]),
+      .offer_data(srsp_data[d]),
+      .grant(srsp_grant[d]),
+      .loaded(srsp_loaded[d]),
+      .message_v(srsp_v[d]),
+      .message(srsp_message[d])
+    );
+  end
+
+  // WBACK and CEACK to the cores. Clockwise serves cores 0 and 1.
+  for (genvar d = 0; d < 2; d++) begin : answer_inject
+    localparam int FIRST = RESERVED_ENTRIES + d * CLUSTER_SIDE;
+    logic [1:0] core;
+    logic clean_evict;
+    logic [TAG_BITS-1:0] tag;
+
+    assign answer_offer[d] = answer_want[FIRST +: CLUSTER_SIDE];
+
+    round_robin_arbiter #(
+      .WIDTH(CLUSTER_SIDE)
+    ) picker (
+      .clk(clk),
+      .rst(rst),
+      .request(answer_offer[d]),
+      .advance(answer_loaded[d]),
+      .grant(answer_pick[d])
+    );
+
+    always_comb begin
+      core = '0;
+      clean_evict = 1'b0;
+      tag = '0;
+      for (int i = 0; i < CLUSTER_SIDE; i++) begin
+        core = core | ({2{answer_pick[d][i]}} & core_of(FIRST + i));
+        clean_evict = clean_evict | (answer_pick[d][i] & entry_clean_evict[FIRST + i]);
+        tag = tag | ({TAG_BITS{answer_pick[d][i]}} & TAG_BITS'(tag_of(FIRST + i)));
+      end
+    end
+
+    assign answer_data[d] = {core, clean_evict, tag};
+
+    inject_queue #(
+      .WIDTH(ANSWER_SLOT_W),
+      .GATED(1'b0)
+    ) injection (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .offer(|answer_offer[d]),
+      .offer_data(answer_data[d]),
+      .grant(answer_grant[d]),
+      .loaded(answer_loaded[d]),
+      .message_v(answer_v[d]),
+      .message(answer_message[d])
+    );
+
+    assign answer_sent[FIRST +: CLUSTER_SIDE] = answer_loaded[d] ? answer_pick[d] : '0;
+  end
+
+  assign answer_sent[RESERVED_ENTRIES-1:0] = '0;
+
+  // connect grants
+  assign home_grant = {gr_wb_inject_req_grant, gr_eb_inject_req_grant};
+  assign srsp_grant = {gr_wb_inject_ack_grant, gr_eb_inject_ack_grant};
+  assign core_grant = {cr_ccw_inject_snp_grant, cr_cw_inject_snp_grant};
+  assign answer_grant = {cr_ccw_inject_ack_grant, cr_cw_inject_ack_grant};
+
+  // build messages
+  for (genvar d = 0; d < 2; d++) begin : messages
+    logic [REQ_W-1:0] home;
+    logic [SNP_W-1:0] snoop;
+    logic [ACK_W-1:0] srsp;
+    logic [ACK_W-1:0] answer;
+    logic home_read;
+    logic [5:0] home_txn;
+    logic [LINE_W-1:0] home_line;
+    logic [1:0] snoop_core;
+    logic [1:0] snoop_entry;
+    logic [LINE_W-1:0] snoop_line;
+    logic [4:0] srsp_dest;
+    logic [5:0] srsp_txn;
+    logic srsp_hit;
+    logic srsp_dirty;
+    logic [1:0] answer_core;
+    logic answer_clean_evict;
+    logic [TAG_BITS-1:0] answer_tag;
+
+    assign {home_read, home_txn, home_line} = home_message[d];
+    assign {snoop_core, snoop_entry, snoop_line} = core_message[d];
+    assign {srsp_dest, srsp_txn, srsp_hit, srsp_dirty} = srsp_message[d];
+    assign {answer_core, answer_clean_evict, answer_tag} = answer_message[d];
+    assign core_backinv[d] = snoop_entry[1];
+
+    assign home = {14'd0, home_line, home_txn, home_read ? OP_RD : OP_WB, stop_id, home_stop(home_line)};
+    assign snoop = {14'd0, snoop_line, 4'b1000, snoop_entry, snoop_entry[1] ? OP_BINV : OP_SINV, BRIDGE_CLUSTER_STOP, 3'd0, snoop_core};
+    assign srsp = {2'd0, srsp_hit, srsp_dirty, srsp_txn, OP_SRSP, stop_id, srsp_dest};
+    assign answer = {4'd0, 6'(answer_tag), answer_clean_evict ? OP_CEACK : OP_WBACK, BRIDGE_CLUSTER_STOP, 3'd0, answer_core};
+
+    if (d == 0) begin : eastbound
+      assign gr_eb_inject_req = home;
+      assign gr_eb_inject_ack = srsp;
+      assign cr_cw_inject_snp = snoop;
+      assign cr_cw_inject_ack = answer;
+    end else begin : westbound
+      assign gr_wb_inject_req = home;
+      assign gr_wb_inject_ack = srsp;
+      assign cr_ccw_inject_snp = snoop;
+      assign cr_ccw_inject_ack = answer;
+    end
+  end
+
+  assign {gr_wb_inject_req_v, gr_eb_inject_req_v} = home_v;
+  assign {gr_wb_inject_ack_v, gr_eb_inject_ack_v} = srsp_v;
+  assign {cr_ccw_inject_snp_v, cr_cw_inject_snp_v} = core_v;
+  assign {cr_ccw_inject_ack_v, cr_cw_inject_ack_v} = answer_v;
+
+  // Errors: take the first of this cycle in a fixed order
+  for (genvar d = 0; d < 2; d++) begin : error_sources
+    assign error_flag[d] = request_v[d] && !request_taken[d];
+    assign error_code_of[d] = ERROR_UNEXPECTED;
+    assign error_info_of[d] = {request_txn[d], request_opcode[d], request_source[d], BRIDGE_CLUSTER_STOP};
+
+    assign error_flag[2 + d] = cluster_ack_v[d] && (!ack_taken[d] || ack_dirty_refused[d]);
+    assign error_code_of[2 + d] = ack_taken[d] ? ERROR_DIRTY : ERROR_UNEXPECTED;
+    assign error_info_of[2 + d] = cluster_ack[d][19:0];
+
+    assign error_flag[4 + d] = cluster_snp_v[d];
+    assign error_code_of[4 + d] = ERROR_UNEXPECTED;
+    assign error_info_of[4 + d] = cluster_snp[d][19:0];
+
+    assign error_flag[6 + d] = global_req_v[d];
+    assign error_code_of[6 + d] = ERROR_UNEXPECTED;
+    assign error_info_of[6 + d] = global_req[d][19:0];
+
+    assign error_flag[8 + d] = global_snp_v[d] && global_snp[d][OP_HI:OP_LO] != OP_SNP;
+    assign error_code_of[8 + d] = ERROR_UNEXPECTED;
+    assign error_info_of[8 + d] = global_snp[d][19:0];
+
+    assign error_flag[10 + d] = global_ack_v[d] && global_ack[d][OP_HI:OP_LO] != OP_WBACK;
+    assign error_code_of[10 + d] = ERROR_UNEXPECTED;
+    assign error_info_of[10 + d] = global_ack[d][19:0];
+  end
+
+  always_comb begin
+    error_code_next = '0;
+    error_info_next = '0;
+    for (int i = ERROR_SOURCES - 1; i >= 0; i--) begin
+      if (error_flag[i]) begin
+        error_code_next = error_code_of[i];
+        error_info_next = error_info_of[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_v <= 1'b0;
+    end else begin
+      error_v <= |error_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_code <= error_code_next;
+    error_info <= error_info_next;
+  end
+
+  // register events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_lookup <= 1'b0;
+      event_replay <= 1'b0;
+      event_backinv <= '0;
+      event_snoop_hit <= 1'b0;
+      event_snoop_miss <= 1'b0;
+    end else begin
+      event_lookup <= any_v && !any_replay && !(snoop_miss && !miss_loaded);
+      event_replay <= any_v && (any_replay || (snoop_miss && !miss_loaded));
+      event_backinv <= 2'(core_v[0] && core_grant[0] && core_backinv[0]) + 2'(core_v[1] && core_grant[1] && core_backinv[1]);
+      event_snoop_hit <= snoop_hit;
+      event_snoop_miss <= snoop_miss && miss_loaded;
+    end
+  end
+
+  // count busy entries by a tree of adders
+  always_comb begin
+    logic [T-1:0][5:0] partial;
+    for (int e = 0; e < T; e++) begin
+      partial[e] = 6'(entry_busy[e]);
+    end
+    for (int width = 1; width < T; width = width * 2) begin
+      for (int e = 0; e + width < T; e = e + 2 * width) begin
+        partial[e] = partial[e] + partial[e + width];
+      end
+    end
+    busy_count = partial[0];
+  end
+
+  // register status
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tracker_empty <= 1'b1;
+      open_entries <= '0;
+    end else begin
+      tracker_empty <= entry_busy == '0 && queue_empty == 2'b11 && request_v == 2'b00;
+      open_entries <= busy_count;
+    end
+  end
+
+endmodule

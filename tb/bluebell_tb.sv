@@ -1,0 +1,1217 @@
+// Bluebell-RB testbench
+
+module bluebell_tb;
+
+  import bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam bit [4:0] STOP_ID = 5'd6;
+  localparam real HCLK_PERIOD = 5.0;
+  localparam real SCAN_PERIOD = 10.0;
+
+  // clocks and resets
+  logic clk;
+  logic hclk;
+  logic scan_clk;
+  logic rst_n;
+  logic hresetn;
+  real clk_period;
+
+  // ring ports, by direction
+  logic [71:0] in_req [DIRECTIONS];
+  logic in_req_v [DIRECTIONS];
+  logic [71:0] in_snp [DIRECTIONS];
+  logic in_snp_v [DIRECTIONS];
+  logic [23:0] in_ack [DIRECTIONS];
+  logic in_ack_v [DIRECTIONS];
+  logic [279:0] in_dat [DIRECTIONS];
+  logic in_dat_v [DIRECTIONS];
+  logic [71:0] out_req [DIRECTIONS];
+  logic out_req_v [DIRECTIONS];
+  logic [71:0] out_snp [DIRECTIONS];
+  logic out_snp_v [DIRECTIONS];
+  logic [23:0] out_ack [DIRECTIONS];
+  logic out_ack_v [DIRECTIONS];
+  logic [279:0] out_dat [DIRECTIONS];
+  logic out_dat_v [DIRECTIONS];
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [31:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [15:0] scan_out;
+
+  bench_env env;
+  scenario_runner scenario;
+  string test_name;
+
+  // design
+  bluebell_rb dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_clk(scan_clk),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .strap_stop_id(STOP_ID),
+    .gr_eb_in_req(in_req[DIR_EB]),
+    .gr_eb_in_req_v(in_req_v[DIR_EB]),
+    .gr_eb_in_snp(in_snp[DIR_EB]),
+    .gr_eb_in_snp_v(in_snp_v[DIR_EB]),
+    .gr_eb_in_ack(in_ack[DIR_EB]),
+    .gr_eb_in_ack_v(in_ack_v[DIR_EB]),
+    .gr_eb_in_dat(in_dat[DIR_EB]),
+    .gr_eb_in_dat_v(in_dat_v[DIR_EB]),
+    .gr_eb_out_req(out_req[DIR_EB]),
+    .gr_eb_out_req_v(out_req_v[DIR_EB]),
+    .gr_eb_out_snp(out_snp[DIR_EB]),
+    .gr_eb_out_snp_v(out_snp_v[DIR_EB]),
+    .gr_eb_out_ack(out_ack[DIR_EB]),
+    .gr_eb_out_ack_v(out_ack_v[DIR_EB]),
+    .gr_eb_out_dat(out_dat[DIR_EB]),
+    .gr_eb_out_dat_v(out_dat_v[DIR_EB]),
+    .gr_wb_in_req(in_req[DIR_WB]),
+    .gr_wb_in_req_v(in_req_v[DIR_WB]),
+    .gr_wb_in_snp(in_snp[DIR_WB]),
+    .gr_wb_in_snp_v(in_snp_v[DIR_WB]),
+    .gr_wb_in_ack(in_ack[DIR_WB]),
+    .gr_wb_in_ack_v(in_ack_v[DIR_WB]),
+    .gr_wb_in_dat(in_dat[DIR_WB]),
+    .gr_wb_in_dat_v(in_dat_v[DIR_WB]),
+    .gr_wb_out_req(out_req[DIR_WB]),
+    .gr_wb_out_req_v(out_req_v[DIR_WB]),
+    .gr_wb_out_snp(out_snp[DIR_WB]),
+    .gr_wb_out_snp_v(out_snp_v[DIR_WB]),
+    .gr_wb_out_ack(out_ack[DIR_WB]),
+    .gr_wb_out_ack_v(out_ack_v[DIR_WB]),
+    .gr_wb_out_dat(out_dat[DIR_WB]),
+    .gr_wb_out_dat_v(out_dat_v[DIR_WB]),
+    .cr_cw_in_req(in_req[DIR_CW]),
+    .cr_cw_in_req_v(in_req_v[DIR_CW]),
+    .cr_cw_in_snp(in_snp[DIR_CW]),
+    .cr_cw_in_snp_v(in_snp_v[DIR_CW]),
+    .cr_cw_in_ack(in_ack[DIR_CW]),
+    .cr_cw_in_ack_v(in_ack_v[DIR_CW]),
+    .cr_cw_in_dat(in_dat[DIR_CW]),
+    .cr_cw_in_dat_v(in_dat_v[DIR_CW]),
+    .cr_cw_out_req(out_req[DIR_CW]),
+    .cr_cw_out_req_v(out_req_v[DIR_CW]),
+    .cr_cw_out_snp(out_snp[DIR_CW]),
+    .cr_cw_out_snp_v(out_snp_v[DIR_CW]),
+    .cr_cw_out_ack(out_ack[DIR_CW]),
+    .cr_cw_out_ack_v(out_ack_v[DIR_CW]),
+    .cr_cw_out_dat(out_dat[DIR_CW]),
+    .cr_cw_out_dat_v(out_dat_v[DIR_CW]),
+    .cr_ccw_in_req(in_req[DIR_CCW]),
+    .cr_ccw_in_req_v(in_req_v[DIR_CCW]),
+    .cr_ccw_in_snp(in_snp[DIR_CCW]),
+    .cr_ccw_in_snp_v(in_snp_v[DIR_CCW]),
+    .cr_ccw_in_ack(in_ack[DIR_CCW]),
+    .cr_ccw_in_ack_v(in_ack_v[DIR_CCW]),
+    .cr_ccw_in_dat(in_dat[DIR_CCW]),
+    .cr_ccw_in_dat_v(in_dat_v[DIR_CCW]),
+    .cr_ccw_out_req(out_req[DIR_CCW]),
+    .cr_ccw_out_req_v(out_req_v[DIR_CCW]),
+    .cr_ccw_out_snp(out_snp[DIR_CCW]),
+    .cr_ccw_out_snp_v(out_snp_v[DIR_CCW]),
+    .cr_ccw_out_ack(out_ack[DIR_CCW]),
+    .cr_ccw_out_ack_v(out_ack_v[DIR_CCW]),
+    .cr_ccw_out_dat(out_dat[DIR_CCW]),
+    .cr_ccw_out_dat_v(out_dat_v[DIR_CCW]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(3'b000),
+    .ahb_hprot(4'b0011),
+    .ahb_hmastlock(1'b0),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // clocks
+  initial begin
+    clk_period = 1.111;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ring side, one step per ring clock
+  always @(posedge clk) begin
+    if (env != null) begin
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        env.out_ports[d][LANE_REQ].v = out_req_v[d] === 1'b1;
+        env.out_ports[d][LANE_REQ].p = {208'h0, out_req[d]};
+        env.out_ports[d][LANE_SNP].v = out_snp_v[d] === 1'b1;
+        env.out_ports[d][LANE_SNP].p = {208'h0, out_snp[d]};
+        env.out_ports[d][LANE_ACK].v = out_ack_v[d] === 1'b1;
+        env.out_ports[d][LANE_ACK].p = {256'h0, out_ack[d]};
+        env.out_ports[d][LANE_DAT].v = out_dat_v[d] === 1'b1;
+        env.out_ports[d][LANE_DAT].p = out_dat[d];
+      end
+      env.step(rst_n === 1'b1);
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        in_req_v[d] <= env.in_ports[d][LANE_REQ].v;
+        in_req[d] <= env.in_ports[d][LANE_REQ].p[71:0];
+        in_snp_v[d] <= env.in_ports[d][LANE_SNP].v;
+        in_snp[d] <= env.in_ports[d][LANE_SNP].p[71:0];
+        in_ack_v[d] <= env.in_ports[d][LANE_ACK].v;
+        in_ack[d] <= env.in_ports[d][LANE_ACK].p[23:0];
+        in_dat_v[d] <= env.in_ports[d][LANE_DAT].v;
+        in_dat[d] <= env.in_ports[d][LANE_DAT].p;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (env != null) begin
+      env.reset_fell_at = cycle;
+    end
+  end
+
+  // AHB-Lite master ---------------------------------------------------------
+
+  localparam int AHB_IDLE = 0;
+  localparam int AHB_ADDRESS = 1;
+  localparam int AHB_DATA = 2;
+
+  int ahb_state;
+  bit ahb_go;
+  bit ahb_done;
+  bit ahb_request_write;
+  bit [7:0] ahb_request_offset;
+  bit [31:0] ahb_request_data;
+  bit [31:0] ahb_result_data;
+  bit ahb_result_error;
+  bit ahb_result_cut;
+  bit ahb_error_first;
+  int ahb_waits;
+
+  // Run one transfer at a time; a reset of the master cuts the transfer off
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 1'b0;
+      ahb_haddr <= '0;
+      ahb_hsize <= 3'b010;
+      ahb_hwdata <= '0;
+      if (ahb_state != AHB_IDLE) begin
+        ahb_result_cut = 1'b1;
+        ahb_done = 1'b1;
+      end
+      ahb_state = AHB_IDLE;
+    end else begin
+      case (ahb_state)
+        AHB_IDLE: begin
+          if (ahb_go && !ahb_done) begin
+            ahb_hsel <= 1'b1;
+            ahb_htrans <= 2'b10;
+            ahb_hwrite <= ahb_request_write;
+            ahb_haddr <= {24'h0, ahb_request_offset};
+            ahb_hsize <= 3'b010;
+            ahb_result_cut = 1'b0;
+            ahb_waits = 0;
+            ahb_state = AHB_ADDRESS;
+          end
+        end
+        AHB_ADDRESS: begin
+          if (ahb_hreadyout === 1'b1) begin
+            ahb_hsel <= 1'b0;
+            ahb_htrans <= 2'b00;
+            ahb_hwdata <= ahb_request_data;
+            ahb_error_first = 1'b0;
+            ahb_state = AHB_DATA;
+          end
+        end
+        default: begin
+          if (ahb_hreadyout === 1'b1) begin
+            ahb_result_data = ahb_hrdata;
+            ahb_result_error = ahb_hresp === 1'b1;
+            if (ahb_result_error && !ahb_error_first) begin
+              report_error($sformatf("AHB ERROR response to offset %h lacks its first cycle with hreadyout low",
+                                     ahb_request_offset));
+            end
+            ahb_done = 1'b1;
+            ahb_state = AHB_IDLE;
+          end else begin
+            ahb_error_first = ahb_hresp === 1'b1;
+            ahb_waits++;
+            if (ahb_waits > 400) begin
+              report_error($sformatf("AHB transfer to offset %h never completed", ahb_request_offset));
+              ahb_done = 1'b1;
+              ahb_result_cut = 1'b1;
+              ahb_state = AHB_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic ahb_access(input bit write, input bit [7:0] offset, input bit [31:0] value, output bit [31:0] data,
+                            output bit error, output bit cut);
+    ahb_request_write = write;
+    ahb_request_offset = offset;
+    ahb_request_data = value;
+    ahb_done = 1'b0;
+    ahb_go = 1'b1;
+    while (!ahb_done) begin
+      @(negedge hclk);
+    end
+    ahb_go = 1'b0;
+    data = ahb_result_data;
+    error = ahb_result_error;
+    cut = ahb_result_cut;
+  endtask
+
+  task automatic read_reg(input bit [7:0] offset, output bit [31:0] data);
+    bit error;
+    bit cut;
+    ahb_access(1'b0, offset, 32'h0, data, error, cut);
+    if (error || cut) begin
+      report_error($sformatf("AHB read of offset %h got %s", offset, cut ? "cut off" : "ERROR"));
+    end
+  endtask
+
+  task automatic write_reg(input bit [7:0] offset, input bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    bit cut;
+    ahb_access(1'b1, offset, value, data, error, cut);
+    if (error || cut) begin
+      report_error($sformatf("AHB write of %h to offset %h got %s", value, offset, cut ? "cut off" : "ERROR"));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input bit [7:0] offset, input bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    bit cut;
+    ahb_access(write, offset, value, data, error, cut);
+    if (!error) begin
+      report_error($sformatf("AHB %s of offset %h got OKAY, expected ERROR", write ? "write" : "read", offset));
+    end
+  endtask
+
+  task automatic expect_reg(input bit [7:0] offset, input bit [31:0] mask, input bit [31:0] want, input string what);
+    bit [31:0] data;
+    read_reg(offset, data);
+    if ((data & mask) != (want & mask)) begin
+      report_error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, offset, data, want, mask));
+    end
+  endtask
+
+  // common steps ------------------------------------------------------------
+
+  task automatic wait_cycles(input int n);
+    repeat (n) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_settled(input int limit, input string what);
+    int waited;
+    waited = 0;
+    env.quiet_cycles = 0;
+    while (!env.settled()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        report_error($sformatf("%s: bench traffic did not finish within %0d cycles, busy:%s", what, limit,
+                               env.busy_parts()));
+        finish();
+      end
+    end
+  endtask
+
+  // Send clean evicts from cores 2 and 3, more than the clockwise ring holds, so that one reaches the
+  // bridge in every cycle until it takes them
+  task automatic start_probe();
+    for (int t = 0; t < 6; t++) begin
+      env.cores[2].evict(t, env.cores[2].random_line());
+      env.cores[3].evict(t, env.cores[3].random_line());
+    end
+  endtask
+
+  // Release rst_n mid-cycle and wait until the bench's stops have left reset with the bridge
+  task automatic release_ring_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (env.released != 2'b11) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Reset both domains, then wait for the filter clear with a probe stream
+  task automatic bring_up();
+    bit [31:0] data;
+    bit error;
+    bit cut;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(12);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    release_ring_reset();
+    $display("cycle %0d: resets released", cycle);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after reset");
+    ahb_access(1'b0, REG_STATUS, 32'h0, data, error, cut);
+    if (!error) begin
+      report_error($sformatf("STATUS read %0d cycles after the reset ended got OKAY, expected ERROR during the clear",
+                             cycle - env.rise_cycle));
+    end
+    while (cycle < env.rise_cycle + 8) begin
+      @(negedge clk);
+    end
+    start_probe();
+    while (!env.ready_seen) begin
+      @(negedge clk);
+      if (cycle > env.rise_cycle + 600) begin
+        report_error("bridge took no message within 600 cycles of leaving reset");
+        finish();
+      end
+    end
+    wait_settled(500, "bring-up");
+    wait_ring_registers();
+    expect_reg(REG_STATUS, 32'h3F03_7FFF, 32'h0003_0000, "STATUS after reset");
+    expect_reg(REG_CONTROL, 32'h0000_0003, 32'h1, "CONTROL after reset");
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, 32'h0, "HASH after reset");
+    expect_reg(REG_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ERROR_LOG after reset");
+    $display("cycle %0d: bridge ready, filter cleared %0d cycles after the ring domain left reset", cycle,
+             env.ready_delay);
+  endtask
+
+  // Poll STATUS until the ring-domain registers answer
+  task automatic wait_ring_registers();
+    bit [31:0] data;
+    bit error;
+    bit cut;
+    for (int i = 0; i < 40; i++) begin
+      ahb_access(1'b0, REG_STATUS, 32'h0, data, error, cut);
+      if (!error && !cut) begin
+        if (!data[17]) begin
+          report_error("STATUS answered OKAY with the filter-cleared bit low");
+        end
+        return;
+      end
+    end
+    report_error("ring-domain registers still answer ERROR long after the filter clear");
+  endtask
+
+  task automatic set_hash(input bit [26:0] value);
+    write_reg(REG_HASH, {5'h0, value});
+    env.model.set_hash(value);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, {5'h0, value}, "HASH after write");
+  endtask
+
+  // Compare the event counters with the bench's own counts on a quiet bridge
+  task automatic check_counters(input string what);
+    bit [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      read_reg(REG_COUNTER0 + 8'(4 * i), value);
+      if (i == CNT_REPLAY) begin
+        $display("cycle %0d: COUNTER3 (replayed lookups) = %0d", cycle, value);
+        continue;
+      end
+      if (longint'(value) != env.model.counted[i]) begin
+        report_error($sformatf("%s: COUNTER%0d reads %0d, the bench counted %0d", what, i, value,
+                               env.model.counted[i]));
+      end
+    end
+  endtask
+
+  // Check STATUS, counters and the error log on a quiet bridge, optionally after snooping every held line
+  task automatic final_checks(input bit sweep, input bit errors_allowed);
+    bit [31:0] status;
+    bit [31:0] log;
+    int remaining;
+    env.mode = bench_env::MODE_IDLE;
+    wait_settled(4000, "final drain");
+    read_reg(REG_STATUS, status);
+    if (status[14:0] != 15'(env.model.lines_held()) || !status[16] || !status[17] || status[29:24] != 0) begin
+      report_error($sformatf("quiet STATUS %h: %0d valid entries (cores hold %0d lines), tracker empty %0d, open %0d",
+                             status, status[14:0], env.model.lines_held(), status[16], status[29:24]));
+    end
+    if (sweep) begin
+      $display("cycle %0d: snooping %0d held lines and some that no core holds", cycle, env.model.lines_held());
+      env.swept.delete();
+      env.sweep_misses(6);
+      remaining = env.sweep_step();
+      while (remaining != 0) begin
+        wait_cycles(20);
+        remaining = env.sweep_step();
+      end
+      wait_settled(4000, "snoop sweep");
+      expect_reg(REG_STATUS, 32'h3F01_7FFF, 32'h0001_0000, "STATUS after the sweep");
+    end
+    check_counters("quiet bridge");
+    read_reg(REG_ERROR_LOG, log);
+    if (log[31] && !errors_allowed) begin
+      bit [31:0] info;
+      read_reg(REG_ERROR_INFO, info);
+      report_error($sformatf("bridge logged error code %0d (count %0d), info %h", log[3:0], log[15:8], info));
+    end
+    env.clear_fillers();
+    wait_cycles(80);
+    if (env.fillers_in_flight() != 0) begin
+      report_error($sformatf("%0d filler messages never reached their stops", env.fillers_in_flight()));
+    end
+    env.model.settle_backinv();
+  endtask
+
+  task automatic finish();
+    $display("cycle %0d: %0d injections, %0d circulations (%0d WBDAT, %0d FILL, %0d SNP), %0d fillers delivered",
+             cycle, env.monitors[0].injections + env.monitors[1].injections + env.monitors[2].injections +
+             env.monitors[3].injections, env.circulations, env.wbdat_circulations, env.fill_circulations,
+             env.snoop_circulations, env.rings[0].fillers_delivered + env.rings[1].fillers_delivered +
+             env.rings[2].fillers_delivered + env.rings[3].fillers_delivered);
+    $display("cycle %0d: %0d writebacks sent a flit before their WB request, %0d were acknowledged to the core first",
+             cycle, env.model.flits_before_request, env.model.acks_before_request);
+    $display("cycle %0d: %0d times a home held two writebacks with one number, %0d unexpected messages taken", cycle,
+             env.reused_numbers(), env.unexpected_taken);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  // Fill every tag of every core with reads of random lines and wait for them
+  task automatic fill_caches(input int lines_per_core);
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < lines_per_core; t++) begin
+        env.cores[c].read(t, env.cores[c].random_line());
+      end
+    end
+    wait_settled(2000, "cache fill");
+  endtask
+
+  // Give a random line whose home lies in a direction
+  function automatic line_t line_toward(bit east);
+    line_t line;
+    line = env.cores[0].random_line();
+    while (goes_east(STOP_ID, home_of(line)) != east) begin
+      line = env.cores[0].random_line();
+    end
+    return line;
+  endfunction
+
+
+
+  // tests -------------------------------------------------------------------
+
+  // Saturate the bridge with reads and writebacks of random lines and measure its throughput
+  task automatic test_workload();
+    bit [31:0] status;
+    longint start;
+    longint stop;
+    longint span;
+    longint status_sum;
+    int status_samples;
+    longint lookups;
+    longint inbound;
+    longint outbound;
+    longint occupancy;
+    int gap;
+    bring_up();
+    gap = 1;
+    void'($value$plusargs("flit_gap=%d", gap));
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].flit_gap = gap;
+    end
+    env.set_fillers(DIR_EB, LANE_SNP, 20);
+    env.set_fillers(DIR_WB, LANE_SNP, 20);
+    env.set_fillers(DIR_CW, LANE_REQ, 15);
+    env.set_fillers(DIR_CCW, LANE_REQ, 15);
+    start = cycle;
+    env.model.window_start = start + 2000;
+    env.mode = bench_env::MODE_WORKLOAD;
+    status_sum = 0;
+    status_samples = 0;
+    while (cycle < start + 6000) begin
+      read_reg(REG_STATUS, status);
+      if (cycle >= start + 2000) begin
+        status_sum += status[29:24];
+        status_samples++;
+      end
+      if ((cycle - start) % 1000 < 160) begin
+        $display("cycle %0d: %0d reads and %0d writebacks finished, %0d tracker entries open", cycle,
+                 env.model.fills_done, env.model.counted[CNT_LOOKUP] - env.model.fills_done,
+                 env.model.open_transactions);
+      end
+      wait_cycles(150);
+    end
+    stop = cycle;
+    span = stop - env.model.window_start;
+    lookups = env.model.window_lookups;
+    inbound = env.model.window_inbound;
+    outbound = env.model.window_outbound;
+    occupancy = env.model.occupancy_sum / (env.model.occupancy_cycles == 0 ? 1 : env.model.occupancy_cycles);
+    env.model.window_start = -1;
+    $display("measured over %0d cycles: %0d lookups, %0d inbound flits, %0d outbound flits", span, lookups, inbound,
+             outbound);
+    $display("FIGURE lookups_per_kcycle %0d", lookups * 1000 / span);
+    $display("FIGURE inbound_flits_per_kcycle %0d", inbound * 1000 / span);
+    $display("FIGURE outbound_flits_per_kcycle %0d", outbound * 1000 / span);
+    $display("FIGURE tracker_occupancy_mean %0d", occupancy);
+    $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d, clean evict %0d",
+             env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
+             env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1),
+             env.model.hold_sum[OP_CE] / (env.model.hold_count[OP_CE] + 1));
+    $display("STATUS open tracker entries averaged %0.1f over %0d samples", real'(status_sum) / status_samples,
+             status_samples);
+    env.mode = bench_env::MODE_DRAIN;
+    wait_settled(4000, "workload drain");
+    final_checks(1'b0, 1'b0);
+  endtask
+
+  // Time single reads from every core to the global ring on an idle bridge
+  task automatic test_latency();
+    bring_up();
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        env.cores[c].read(i, line_toward(i % 2 == 0));
+        wait_settled(400, "latency read");
+        $display("cycle %0d: core %0d read to the %s: %0d cycles from cr_*_in to gr_*_out", cycle, c,
+                 i % 2 == 0 ? "east" : "west", env.model.latency_last);
+        wait_cycles(10);
+      end
+    end
+    $display("request latency over %0d reads: mean %0.2f, max %0d cycles", env.model.latency_count,
+             real'(env.model.latency_sum) / env.model.latency_count, env.model.latency_max);
+    $display("FIGURE request_latency_cycles %0d", env.model.latency_max);
+    if (env.model.latency_max > 8) begin
+      report_error($sformatf("request latency %0d cycles exceeds 8", env.model.latency_max));
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Give each core a pool of lines spread over the homes and start random traffic on them
+  task automatic start_pool_traffic(input int lines_per_core, input int snoop_per_mille);
+    env.snoop_lines.delete();
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].pool.delete();
+      env.cores[c].write_percent = 50;
+      for (int i = 0; i < lines_per_core; i++) begin
+        line_t line;
+        line = env.cores[0].random_line();
+        env.cores[c].pool.push_back(line);
+        env.snoop_lines.push_back(line);
+      end
+    end
+    env.snoop_percent = snoop_per_mille;
+    env.mode = bench_env::MODE_POOL;
+  endtask
+
+  // Reset the ring domain alone in mid-traffic, with a message and an access right after the clear
+  task automatic test_ring_reset();
+    longint first_delay;
+    longint snoops_before;
+    longint arrival;
+    line_t line;
+    bit [31:0] data;
+    bit error;
+    bit cut;
+    bring_up();
+    first_delay = env.ready_delay;
+    set_hash(27'h2A5_1C3);
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.set_fillers(DIR_EB, lane, 15);
+      env.set_fillers(DIR_WB, lane, 15);
+      env.set_fillers(DIR_CCW, lane, 10);
+    end
+    start_pool_traffic(16, 20);
+    wait_cycles(1500);
+    $display("cycle %0d: %0d tracker entries open, asserting rst_n during a COUNTER0 read", cycle,
+             env.model.open_transactions);
+    fork
+      begin
+        ahb_access(1'b0, REG_COUNTER0, 32'h0, data, error, cut);
+        $display("cycle %0d: COUNTER0 read across the reset ended with %s", cycle,
+                 cut ? "cut off" : error ? "ERROR" : "OKAY");
+      end
+      begin
+        @(posedge hclk);
+        @(posedge hclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    env.mode = bench_env::MODE_IDLE;
+    wait_cycles(4);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during the ring reset");
+    expect_error(1'b0, REG_STATUS, 32'h0);
+    expect_error(1'b1, REG_CONTROL, 32'h0);
+    wait_cycles(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    env.rings[DIR_EB].block_lane[LANE_SNP] = 1;
+    env.rings[DIR_CCW].block_lane[LANE_ACK] = 1;
+    $display("cycle %0d: rst_n released; fillers reach the inputs from the first cycle after the reset ends", cycle);
+    wait_cycles(4);
+    env.rings[DIR_EB].block_lane[LANE_SNP] = 0;
+    env.rings[DIR_CCW].block_lane[LANE_ACK] = 0;
+    wait_cycles(7);
+    start_probe();
+    line = env.cores[0].random_line();
+    arrival = env.rise_cycle + first_delay;
+    snoops_before = env.snoop_circulations;
+    void'(env.home_of_line(line).snoop(line, arrival, 1'b1));
+    while (cycle < arrival) begin
+      @(negedge clk);
+    end
+    ahb_access(1'b0, REG_STATUS, 32'h0, data, error, cut);
+    $display("cycle %0d: STATUS read started in the first hclk cycle after the clear: %s, %h", cycle,
+             error ? "ERROR" : "OKAY", data);
+    if (!error && !data[17]) begin
+      report_error("STATUS answered OKAY after the clear with the filter-cleared bit low");
+    end
+    if (error) begin
+      repeat (4) begin
+        @(negedge hclk);
+      end
+      expect_reg(REG_STATUS, 32'h0002_0000, 32'h0002_0000, "STATUS four hclk cycles later");
+    end
+    wait_settled(1000, "after ring reset");
+    if (env.ready_delay != first_delay) begin
+      report_error($sformatf("filter clear took %0d cycles after this reset, %0d after power-up", env.ready_delay,
+                             first_delay));
+    end
+    if (env.snoop_circulations != snoops_before) begin
+      report_error("SNP that arrived in the first cycle after the clear circulated");
+    end
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, 32'h0, "HASH after the ring reset");
+    expect_reg(REG_CONTROL, 32'h0000_0003, 32'h1, "CONTROL after the ring reset");
+    check_counters("after the ring reset");
+    start_pool_traffic(16, 20);
+    wait_cycles(1500);
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Reset the AHB side alone in the middle of accesses while ring traffic runs
+  task automatic test_ahb_reset();
+    bit [31:0] data;
+    bit [31:0] previous;
+    bit error;
+    bit cut;
+    bit [7:0] offsets[4];
+    bit writes[4];
+    bring_up();
+    set_hash(27'h135_79BD);
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.set_fillers(DIR_EB, lane, 10);
+      env.set_fillers(DIR_WB, lane, 10);
+    end
+    start_pool_traffic(16, 20);
+    offsets = '{REG_COUNTER0, REG_CONTROL, REG_ERROR_CLEAR, REG_ID};
+    writes = '{1'b0, 1'b1, 1'b1, 1'b0};
+    for (int k = 0; k < 8; k++) begin
+      wait_cycles(300);
+      read_reg(REG_COUNTER0, previous);
+      fork
+        begin
+          ahb_access(writes[k % 4], offsets[k % 4], 32'h1, data, error, cut);
+        end
+        begin
+          repeat (1 + k / 4 + k % 3) begin
+            @(posedge hclk);
+          end
+          #1.3;
+          hresetn = 1'b0;
+        end
+      join
+      $display("cycle %0d: hresetn asserted during a %s of offset %h, the access was %s", cycle,
+               writes[k % 4] ? "write" : "read", offsets[k % 4], cut ? "cut off" : "complete");
+      repeat (3) begin
+        @(posedge hclk);
+      end
+      fork
+        begin
+          @(negedge hclk);
+          hresetn = 1'b1;
+        end
+        begin
+          ahb_access(1'b0, (k % 2 == 0) ? REG_HASH : REG_ID, 32'h0, data, error, cut);
+        end
+      join
+      if (error || cut) begin
+        report_error("access in the first hclk cycle after hresetn rose did not complete normally");
+      end else if (k % 2 == 0 && data != 32'h0135_79BD) begin
+        report_error($sformatf("HASH reads %h after hresetn, expected it kept", data));
+      end else if (k % 2 == 1 && data != ID_VALUE) begin
+        report_error($sformatf("ID reads %h in the first access after hresetn", data));
+      end
+      read_reg(REG_CONTROL, data);
+      if (data[0] != 1'b1) begin
+        write_reg(REG_CONTROL, 32'h1);
+      end
+      read_reg(REG_COUNTER0, data);
+      if (data < previous) begin
+        report_error($sformatf("COUNTER0 went from %0d to %0d across hresetn", previous, data));
+      end
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Check every register, the HASH write rule, the error log and the counters
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] previous[8];
+    line_t shared_line;
+    payload_t odd;
+    bring_up();
+    $display("cycle %0d: read-only, unmapped and ERROR_LOG", cycle);
+    expect_reg(REG_ERROR_CLEAR, 32'hFFFF_FFFF, 32'h0, "ERROR_CLEAR read");
+    expect_error(1'b1, REG_STATUS, 32'h1234);
+    expect_error(1'b1, REG_ID, 32'h1);
+    expect_error(1'b1, REG_COUNTER0 + 8'h0C, 32'h1);
+    expect_error(1'b0, 8'h1C, 32'h0);
+    expect_error(1'b1, 8'h40, 32'h0);
+    expect_error(1'b0, 8'hFC, 32'h0);
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0603, "ERROR_LOG after six errors");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {24'h0, REG_STATUS}, "ERROR_INFO of the first error");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+    expect_reg(REG_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ERROR_LOG after ERROR_CLEAR");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, 32'h0, "ERROR_INFO after ERROR_CLEAR");
+    expect_error(1'b0, 8'h24 + 8'h20, 32'h0);
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0102, "ERROR_LOG after an unmapped read");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, 32'h44, "ERROR_INFO of the unmapped read");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+
+    $display("cycle %0d: HASH on an empty filter", cycle);
+    write_reg(REG_HASH, 32'hFFFF_FFFF);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, 32'h07FF_FFFF, "HASH keeps bits 26:0");
+    set_hash(27'h4C3_A517);
+    expect_reg(REG_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ERROR_LOG after accepted HASH writes");
+
+    $display("cycle %0d: counters stopped, running and cleared", cycle);
+    write_reg(REG_CONTROL, 32'h0);
+    expect_reg(REG_CONTROL, 32'h3, 32'h0, "CONTROL stopped");
+    for (int i = 0; i < 8; i++) begin
+      read_reg(REG_COUNTER0 + 8'(4 * i), previous[i]);
+    end
+    env.model.counting = 0;
+    fill_caches(2);
+    for (int i = 0; i < 8; i++) begin
+      if (i != CNT_REPLAY) begin
+        expect_reg(REG_COUNTER0 + 8'(4 * i), 32'hFFFF_FFFF, previous[i], "stopped counter");
+      end
+    end
+    write_reg(REG_CONTROL, 32'h3);
+    expect_reg(REG_CONTROL, 32'h3, 32'h1, "CONTROL after clearing");
+    env.model.clear_counts();
+    env.model.counting = 1;
+    for (int i = 0; i < 8; i++) begin
+      if (i != CNT_REPLAY) begin
+        expect_reg(REG_COUNTER0 + 8'(4 * i), 32'hFFFF_FFFF, 32'h0, "cleared counter");
+      end
+    end
+
+    $display("cycle %0d: HASH refused while the filter holds lines", cycle);
+    expect_error(1'b1, REG_HASH, 32'h0000_0001);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, 32'h04C3_A517, "HASH after a refused write");
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0101, "ERROR_LOG after a refused HASH write");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {24'h0, REG_HASH}, "ERROR_INFO of the refused HASH write");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+
+    $display("cycle %0d: traffic for every counter", cycle);
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 50;
+      for (int t = 0; t < 3; t++) begin
+        env.cores[c].read(t, line_in_set(3'd6, 8'h21, 27'(c * 27'h1111 + t * 27'h222 + 27'h15), 27'h4C3_A517));
+      end
+    end
+    wait_settled(2000, "set overflow");
+    for (int i = 0; i < 4; i++) begin
+      line_t line;
+      line = env.cores[0].random_line();
+      void'(env.home_of_line(line).snoop(line, 0, 1'b1));
+    end
+    for (int c = 0; c < 2; c++) begin
+      line_t line;
+      line = env.cores[c].cache_order[0];
+      void'(env.home_of_line(line).snoop(line, 0, 1'b1));
+    end
+    env.cores[2].evict(0, env.cores[2].cache_order[0]);
+    env.cores[3].evict(0, env.cores[3].cache_order[0]);
+    wait_settled(2000, "counter traffic");
+    if (env.model.backinv_messages == 0) begin
+      report_error("twelve lines in one set caused no back-invalidation");
+    end
+    check_counters("after directed traffic");
+
+    $display("cycle %0d: HASH accepted again once the filter is empty", cycle);
+    env.mode = bench_env::MODE_DRAIN;
+    wait_settled(2000, "drain before the HASH write");
+    env.mode = bench_env::MODE_IDLE;
+    expect_reg(REG_STATUS, 32'h0001_7FFF, 32'h0001_0000, "STATUS of an empty filter");
+    set_hash(27'h0);
+
+    $display("cycle %0d: error count saturates", cycle);
+    for (int i = 0; i < 260; i++) begin
+      bit error;
+      bit cut;
+      ahb_access(1'b0, 8'h1C, 32'h0, data, error, cut);
+    end
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_FF02, "ERROR_LOG after 260 errors");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+
+    $display("cycle %0d: ring message with an unexpected opcode", cycle);
+    begin
+      home_agent home;
+      home = env.homes[7];
+      odd = make_request(STOP_ID, 5'd7, OP_CE, 6'd9, line_t'(38'h12_3456_789A));
+      home.ring.send(home.position, LANE_REQ, odd, 0);
+    end
+    wait_cycles(60);
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0104, "ERROR_LOG after an unexpected ring message");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {12'h0, odd[19:0]}, "ERROR_INFO of the unexpected message");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+    final_checks(1'b1, 1'b0);
+
+    $display("cycle %0d: dirty SACK for a line that no core held unique", cycle);
+    shared_line = env.cores[0].random_line();
+    env.home_of_line(shared_line).force_unique = 0;
+    env.cores[0].read(1, shared_line);
+    env.cores[2].read(1, shared_line);
+    wait_settled(1000, "shared reads");
+    env.cores[0].cache[shared_line].dirty = 1;
+    env.model.ignored_line = shared_line;
+    env.model.ignore_line = 1;
+    void'(env.home_of_line(shared_line).snoop(shared_line, 0, 1'b0));
+    wait_cycles(200);
+    expect_reg(REG_ERROR_LOG, 32'h8000_000F, 32'h8000_0005, "ERROR_LOG after a dirty SACK for a shared line");
+    read_reg(REG_ERROR_INFO, data);
+    if (data[13:10] != OP_SACK || data[9:5] != 5'd0) begin
+      report_error($sformatf("ERROR_INFO %h is not the header of core 0's SACK", data));
+    end
+  endtask
+
+  // Make one message on a lane the last that a direction grants before the block
+  task automatic prime_lane(input int direction, input int lane);
+    line_t line;
+    if (direction == DIR_CW) begin
+      if (lane == LANE_ACK) begin
+        env.cores[0].evict(6, env.cores[0].cache_order[0]);
+      end else if (lane == LANE_SNP) begin
+        line = env.cores[1].cache_order[0];
+        void'(env.home_of_line(line).snoop(line, 0, 1'b0));
+      end else begin
+        env.cores[0].read(6, env.cores[0].random_line());
+      end
+    end else begin
+      if (lane == LANE_ACK) begin
+        line = line_toward(1'b1);
+        void'(env.home_of_line(line).snoop(line, 0, 1'b0));
+      end else if (lane == LANE_REQ) begin
+        env.cores[1].read(6, line_toward(1'b1));
+      end else begin
+        env.cores[0].evict(6, env.cores[0].cache_order[0]);
+      end
+    end
+    wait_settled(1000, "injection priming");
+    if (env.monitors[direction].last_lane != lane || !env.monitors[direction].last_known) begin
+      report_error($sformatf("%s: priming left lane %s as the last granted, not %s", direction_name(direction),
+                             lane_name(env.monitors[direction].last_lane), lane_name(lane)));
+    end
+  endtask
+
+  // Block three lanes of a direction, build a backlog on each, and check the grants when the slots free
+  task automatic injection_episode(input int direction, input int prime);
+    prime_lane(direction, prime);
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.rings[direction].block_lane[lane] = (direction == DIR_EB) ? lane != LANE_SNP : lane != LANE_REQ;
+    end
+    wait_cycles(4);
+    if (direction == DIR_CW) begin
+      for (int c = 0; c < 2; c++) begin
+        line_t line;
+        env.cores[c].evict(3, env.cores[c].cache_order[0]);
+        env.cores[c].evict(4, env.cores[c].cache_order[0]);
+        env.cores[c].read(5, env.cores[c].random_line());
+        if (env.cores[c].cache_order.size() != 0) begin
+          line = env.cores[c].cache_order[0];
+          void'(env.home_of_line(line).snoop(line, 0, 1'b0));
+        end
+      end
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        env.cores[c].evict(3, env.cores[c].cache_order[0]);
+        env.cores[c].read(4, line_toward(1'b1));
+      end
+      for (int i = 0; i < 3; i++) begin
+        line_t line;
+        line = line_toward(1'b1);
+        void'(env.home_of_line(line).snoop(line, 0, 1'b0));
+      end
+    end
+    wait_cycles(150);
+    env.expect_waiting[direction] = direction == DIR_EB ? 4'b1101 : 4'b1110;
+    env.order_check_at = cycle + 3 + env.rings[direction].links;
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.rings[direction].block_lane[lane] = 0;
+    end
+    wait_cycles(26);
+    env.expect_waiting[direction] = '0;
+    wait_settled(2000, "injection episode");
+    $display("cycle %0d: %s episode after lane %s done, %0d exact order checks so far", cycle,
+             direction_name(direction), lane_name(prime), env.order_checks);
+  endtask
+
+  task automatic test_inject_order();
+    int primes[3];
+    bring_up();
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 0;
+    end
+    primes = '{LANE_ACK, LANE_SNP, LANE_DAT};
+    for (int episode = 0; episode < 3; episode++) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int t = 0; t < 3; t++) begin
+          env.cores[c].read(t, env.cores[c].random_line());
+        end
+      end
+      wait_settled(1000, "injection setup");
+      injection_episode(DIR_CW, primes[episode]);
+      env.mode = bench_env::MODE_DRAIN;
+      wait_settled(1000, "injection drain");
+      env.mode = bench_env::MODE_IDLE;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 100;
+    end
+    primes = '{LANE_ACK, LANE_REQ, LANE_DAT};
+    for (int episode = 0; episode < 3; episode++) begin
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < 3; t++) begin
+          env.cores[c].read(t, line_toward(1'b1));
+        end
+      end
+      wait_settled(1000, "injection setup");
+      injection_episode(DIR_EB, primes[episode]);
+      env.mode = bench_env::MODE_DRAIN;
+      wait_settled(1000, "injection drain");
+      env.mode = bench_env::MODE_IDLE;
+    end
+    if (env.order_checks != 6) begin
+      report_error($sformatf("only %0d of 6 injection-order checks could be made", env.order_checks));
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Overflow two sets from every core at its transaction limit, with snoops, so back-invalidations race
+  task automatic test_full_filter();
+    bit [26:0] hash;
+    hash = 27'h5A3_C21;
+    bring_up();
+    set_hash(hash);
+    env.snoop_lines.delete();
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].pool.delete();
+      env.cores[c].write_percent = 50;
+      env.cores[c].evict_percent = 15;
+      for (int i = 0; i < 12; i++) begin
+        line_t line;
+        if (i < 8) begin
+          line = line_in_set(3'd5, 8'h3C, 27'(c * 27'h1111 + i * 27'h0222 + 27'h55), hash);
+        end else begin
+          line = line_in_set(3'd2, 8'hA7, 27'(c * 27'h1111 + i * 27'h0222 + 27'h55), hash);
+        end
+        env.cores[c].pool.push_back(line);
+        env.snoop_lines.push_back(line);
+      end
+    end
+
+    // Lines that every core reads and none writes, so that entries have several cores present
+    for (int i = 0; i < 2; i++) begin
+      line_t line;
+      line = line_in_set(3'd5, 8'h3C, 27'(27'h7_7000 + i * 27'h0246), hash);
+      env.snoop_lines.push_back(line);
+      for (int c = 0; c < CORES; c++) begin
+        env.cores[c].pool.push_back(line);
+        env.cores[c].read_only[line] = 1;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.set_fillers(DIR_EB, lane, 10);
+      env.set_fillers(DIR_WB, lane, 10);
+    end
+    env.set_fillers(DIR_CW, LANE_REQ, 10);
+    env.snoop_percent = 25;
+    env.mode = bench_env::MODE_POOL;
+    for (int part = 0; part < 8; part++) begin
+      wait_cycles(500);
+      $display("cycle %0d: %0d core tags open, %0d BINV, %0d snoop hits, %0d misses", cycle, env.open_core_tags(),
+               env.model.backinv_messages, env.model.snoop_hits, env.model.snoop_misses);
+    end
+    if (env.model.backinv_messages == 0) begin
+      report_error("the full sets caused no back-invalidation");
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Fill the staging slots so that WBDAT flits circulate, halves in reverse and random order
+  task automatic test_staging();
+    bring_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CORES; c++) begin
+        env.cores[c].write_percent = (round == 0) ? 100 : 60;
+        env.cores[c].reverse_halves = round == 0;
+        env.cores[c].flit_gap = 1 + round;
+      end
+      fill_caches(TAGS_PER_CORE);
+      env.rings[DIR_EB].block_lane[LANE_DAT] = 1;
+      env.rings[DIR_WB].block_lane[LANE_DAT] = 1;
+      env.rings[DIR_EB].block_lane[LANE_ACK] = 1;
+      env.mode = bench_env::MODE_DRAIN;
+      for (int i = 0; i < 8; i++) begin
+        line_t line;
+        line = line_toward(1'b1);
+        void'(env.home_of_line(line).snoop(line, 0, 1'b1));
+      end
+      wait_cycles(300);
+      $display("cycle %0d: global data lanes blocked, %0d WBDAT and %0d SNP circulations so far", cycle,
+               env.wbdat_circulations, env.snoop_circulations);
+      env.rings[DIR_EB].block_lane[LANE_DAT] = 0;
+      env.rings[DIR_WB].block_lane[LANE_DAT] = 0;
+      env.rings[DIR_EB].block_lane[LANE_ACK] = 0;
+      wait_settled(3000, "staging drain");
+      env.mode = bench_env::MODE_IDLE;
+    end
+    if (env.wbdat_circulations == 0) begin
+      report_error("no WBDAT flit circulated with the staging slots full");
+    end
+    if (env.snoop_circulations == 0) begin
+      report_error("no SNP circulated with the snoop queues full");
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Run a race scenario from tests/cases
+  task automatic test_case();
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      report_error("test=case needs +case=NAME");
+      return;
+    end
+    bring_up();
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 0;
+      env.cores[c].random_halves = 1;
+    end
+    scenario = new(env, {"tests/cases/", name, ".case"});
+    if (scenario.hash != 0) begin
+      set_hash(scenario.hash);
+    end
+    @(negedge clk);
+    env.scenario = scenario;
+    while (!scenario.done) begin
+      @(negedge clk);
+    end
+    env.scenario = null;
+    $display("cycle %0d: scenario %s finished", cycle, name);
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // test selection and watchdog
+  initial begin
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_go = 1'b0;
+    ahb_done = 1'b0;
+    ahb_state = AHB_IDLE;
+    ahb_request_write = 1'b0;
+    ahb_request_offset = '0;
+    ahb_request_data = '0;
+    ahb_result_data = '0;
+    ahb_result_error = 1'b0;
+    ahb_result_cut = 1'b0;
+    ahb_error_first = 1'b0;
+    ahb_waits = 0;
+    scenario = null;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      in_req_v[d] = 1'b0;
+      in_snp_v[d] = 1'b0;
+      in_ack_v[d] = 1'b0;
+      in_dat_v[d] = 1'b0;
+      in_req[d] = '0;
+      in_snp[d] = '0;
+      in_ack[d] = '0;
+      in_dat[d] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    cycle = 0;
+    error_count = 0;
+    env = new(STOP_ID);
+    $display("test %s, ring clock period %0.3f ns", test_name, clk_period);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ring_reset": test_ring_reset();
+      "ahb_reset": test_ahb_reset();
+      "registers": test_registers();
+      "inject_order": test_inject_order();
+      "full_filter": test_full_filter();
+      "staging": test_staging();
+      "case": test_case();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+  // Stop a run that hangs or that stops making progress
+  initial begin
+    #(200_000.0);
+    report_error("watchdog: run exceeded 200 us of simulated time");
+    finish();
+  end
+
+  always @(negedge clk) begin
+    if (env != null && rst_n === 1'b1 && env.open_core_tags() != 0 && cycle - env.last_progress > 3000) begin
+      report_error("watchdog: core transactions open and no bridge traffic for 3,000 cycles");
+      finish();
+    end
+  end
+
+endmodule

@@ -1,0 +1,355 @@
+// Core with an L2 cache model
+
+import bench_pkg::*;
+
+class core_agent;
+
+  typedef struct {
+    bit is_unique;
+    bit dirty;
+    int unsigned version;
+  } copy_t;
+
+  typedef struct {
+    bit [3:0] kind;
+    line_t line;
+    bit [1:0] halves;
+    bit is_unique;
+    int unsigned version;
+  } tag_t;
+
+  // flits that leave only after their request or answer has left
+  typedef struct {
+    int lane;
+    payload_t trigger;
+    payload_t flits[2];
+    int gap;
+  } gated_t;
+
+  int id;
+  reference_model model;
+  ring_segment ring;
+  int position;
+
+  copy_t cache[line_t];
+  line_t cache_order[$];
+  tag_t tags[8];
+  gated_t gated[$];
+
+  // traffic policy
+  int tag_limit;
+  int flit_gap;
+  bit reverse_halves;
+  bit random_halves;
+  line_t pool[$];
+  bit read_only[line_t];
+  int write_percent;
+  int evict_percent;
+  longint reads_sent;
+  longint evictions_sent;
+  int capacity;
+
+  function new(int id, reference_model model, ring_segment ring);
+    this.id = id;
+    this.model = model;
+    this.ring = ring;
+    position = ring.position_of(id);
+    tag_limit = TAGS_PER_CORE;
+    flit_gap = 1;
+    capacity = 24;
+    write_percent = 100;
+    evict_percent = 40;
+    random_halves = 1;
+    reverse_halves = 0;
+    reset();
+  endfunction
+
+  // Lose every line and open tag, as the ring-domain reset does
+  function void reset();
+    cache.delete();
+    cache_order.delete();
+    for (int t = 0; t < 8; t++) begin
+      tags[t] = '{default: 0};
+    end
+    gated.delete();
+    reads_sent = 0;
+    evictions_sent = 0;
+    pool.delete();
+    read_only.delete();
+  endfunction
+
+  function int free_tag();
+    for (int t = 0; t < tag_limit; t++) begin
+      if (tags[t].kind == 0) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  function int open_tags();
+    int n;
+    n = 0;
+    for (int t = 0; t < 8; t++) begin
+      if (tags[t].kind != 0) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function bit idle();
+    return open_tags() == 0 && gated.size() == 0 && ring.queued(position, LANE_REQ) == 0 &&
+           ring.queued(position, LANE_ACK) == 0 && ring.queued(position, LANE_DAT) == 0;
+  endfunction
+
+  function bit holds(line_t line);
+    return cache.exists(line);
+  endfunction
+
+  function bit reading(line_t line);
+    for (int t = 0; t < 8; t++) begin
+      if (tags[t].kind != 0 && tags[t].line == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // requests ----------------------------------------------------------------
+
+  function void read(int tag, line_t line, longint not_before = 0);
+    payload_t p;
+    tags[tag] = '{default: 0};
+    tags[tag].kind = OP_RD;
+    tags[tag].line = line;
+    p = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_RD, 6'(tag), line);
+    model.core_request(id, tag, OP_RD, line, 0);
+    ring.send(position, LANE_REQ, p, not_before);
+    reads_sent++;
+  endfunction
+
+  // Evict a line: a writeback with both halves if dirty, else a clean evict
+  function void evict(int tag, line_t line, longint not_before = 0);
+    payload_t p;
+    copy_t copy;
+    bit [3:0] op;
+    if (!cache.exists(line)) begin
+      copy = '{default: 0};
+    end else begin
+      copy = cache[line];
+    end
+    op = copy.dirty ? OP_WB : OP_CE;
+    forget(line);
+    tags[tag] = '{default: 0};
+    tags[tag].kind = op;
+    tags[tag].line = line;
+    tags[tag].version = copy.version;
+    p = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(id), op, 6'(tag), line);
+    model.core_request(id, tag, op, line, copy.version);
+    ring.send(position, LANE_REQ, p, not_before);
+    if (copy.dirty) begin
+      gate_flits(LANE_REQ, p, 6'(tag), line, copy.version);
+    end
+    evictions_sent++;
+  endfunction
+
+  function void write(line_t line);
+    int unsigned version;
+    if (!cache.exists(line)) begin
+      report_error($sformatf("bench: core %0d writes line %h that it does not hold", id, line));
+      return;
+    end
+    if (!cache[line].is_unique) begin
+      report_error($sformatf("bench: core %0d writes line %h that it does not hold unique", id, line));
+      return;
+    end
+    version = model.new_version();
+    cache[line].dirty = 1;
+    cache[line].version = version;
+    model.core_wrote(id, line, version);
+  endfunction
+
+  function void forget(line_t line);
+    cache.delete(line);
+    foreach (cache_order[i]) begin
+      if (cache_order[i] == line) begin
+        cache_order.delete(i);
+        break;
+      end
+    end
+  endfunction
+
+  // Hold both data halves until the message that must go first has left
+  function void gate_flits(int lane, payload_t trigger, bit [5:0] txn, line_t line, int unsigned version);
+    gated_t g;
+    bit first_half;
+    first_half = reverse_halves ? 1'b1 : (random_halves ? 1'($urandom_range(0, 1)) : 1'b0);
+    g.lane = lane;
+    g.trigger = lane_mask(lane, trigger);
+    g.flits[0] = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_WBDAT, txn, first_half, 1'b0,
+                           line_data(line, version, first_half));
+    g.flits[1] = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_WBDAT, txn, !first_half, 1'b0,
+                           line_data(line, version, !first_half));
+    g.gap = flit_gap;
+    gated.push_back(g);
+  endfunction
+
+  // Release gated flits once the ring reports their request injected
+  function void injected(int lane, payload_t p);
+    foreach (gated[i]) begin
+      if (gated[i].lane == lane && gated[i].trigger == p) begin
+        ring.send(position, LANE_DAT, gated[i].flits[0], cycle + gated[i].gap);
+        ring.send(position, LANE_DAT, gated[i].flits[1], cycle + gated[i].gap);
+        gated.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // messages from the bridge --------------------------------------------------
+
+  function void receive(payload_t p);
+    bit [3:0] op;
+    int tag;
+    op = msg_op(p);
+    tag = msg_txn(p);
+    if (msg_src(p) != BRIDGE_CLUSTER_STOP) begin
+      report_error($sformatf("core %0d received %s from stop %0d", id, describe(p), msg_src(p)));
+      return;
+    end
+    case (op)
+      OP_FILL: receive_fill(p);
+      OP_WBACK, OP_CEACK: begin
+        if (tag >= 8 || tags[tag].kind != (op == OP_WBACK ? OP_WB : OP_CE)) begin
+          report_error($sformatf("core %0d received %s for a tag that is not open for it", id, describe(p)));
+          return;
+        end
+        tags[tag].kind = 0;
+        model.core_tag_closed(id, tag);
+      end
+      OP_SINV, OP_BINV: receive_invalidation(p);
+      default: report_error($sformatf("core %0d received %s", id, describe(p)));
+    endcase
+  endfunction
+
+  function void receive_fill(payload_t p);
+    int tag;
+    bit half;
+    copy_t copy;
+    tag = msg_txn(p);
+    half = msg_bit20(p);
+    if (tag >= 8 || tags[tag].kind != OP_RD || tags[tag].halves[half]) begin
+      report_error($sformatf("core %0d received %s for no open read half", id, describe(p)));
+      return;
+    end
+    tags[tag].halves[half] = 1;
+    tags[tag].is_unique = msg_bit21(p);
+    tags[tag].version = data_version(msg_data(p));
+    if (tags[tag].halves != 2'b11) begin
+      return;
+    end
+    copy.is_unique = tags[tag].is_unique;
+    copy.dirty = 0;
+    copy.version = tags[tag].version;
+    cache[tags[tag].line] = copy;
+    cache_order.push_back(tags[tag].line);
+    model.core_fill_done(id, tag, tags[tag].line, copy.is_unique);
+    model.core_tag_closed(id, tag);
+    tags[tag].kind = 0;
+    if (copy.is_unique && !read_only.exists(tags[tag].line) && int'($urandom_range(0, 99)) < write_percent) begin
+      write(tags[tag].line);
+    end
+  endfunction
+
+  function void receive_invalidation(payload_t p);
+    line_t line;
+    bit dirty;
+    int unsigned version;
+    payload_t answer;
+    line = msg_line(p);
+    dirty = 0;
+    version = 0;
+    if (cache.exists(line)) begin
+      dirty = cache[line].dirty;
+      version = cache[line].version;
+      forget(line);
+    end
+    model.core_invalidated(id, line);
+    answer = make_ack(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_SACK, msg_txn(p), 1'b0, dirty);
+    ring.send(position, LANE_ACK, answer, 0);
+    if (dirty) begin
+      model.dirty_answer(msg_txn(p), line, version);
+      gate_flits(LANE_ACK, answer, msg_txn(p), line, version);
+    end
+  endfunction
+
+  // generated traffic -------------------------------------------------------
+
+  function line_t random_line();
+    return {$urandom, $urandom};
+  endfunction
+
+  // Keep every tag busy, with as many writebacks as reads
+  function void workload_step();
+    int tag;
+    tag = free_tag();
+    while (tag >= 0) begin
+      if (evictions_sent < reads_sent && cache_order.size() != 0 || cache_order.size() >= capacity) begin
+        evict(tag, cache_order[0]);
+      end else begin
+        line_t line;
+        line = random_line();
+        while (cache.exists(line) || model.holders_of(line, -1) != 0) begin
+          line = random_line();
+        end
+        read(tag, line);
+      end
+      tag = free_tag();
+    end
+  endfunction
+
+  // Read, write and evict lines of a small pool at random, every tag busy
+  function void pool_step();
+    int tag;
+    int choice;
+    tag = free_tag();
+    if (tag < 0 || pool.size() == 0) begin
+      return;
+    end
+    choice = $urandom_range(0, 99);
+    if (choice < 15 && cache_order.size() != 0) begin
+      line_t line;
+      line = cache_order[$urandom_range(0, cache_order.size() - 1)];
+      if (cache[line].is_unique && !cache[line].dirty && !read_only.exists(line)) begin
+        write(line);
+      end
+      return;
+    end
+    if (choice < 15 + evict_percent && cache_order.size() != 0) begin
+      line_t line;
+      line = cache_order[$urandom_range(0, cache_order.size() - 1)];
+      evict(tag, line);
+      return;
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      line_t line;
+      line = pool[$urandom_range(0, pool.size() - 1)];
+      if (!cache.exists(line) && !reading(line)) begin
+        read(tag, line);
+        return;
+      end
+    end
+  endfunction
+
+  // Evict every line that is held, one per free tag
+  function void drain_step();
+    int tag;
+    tag = free_tag();
+    while (tag >= 0 && cache_order.size() != 0) begin
+      evict(tag, cache_order[0]);
+      tag = free_tag();
+    end
+  endfunction
+
+endclass
