@@ -3,13 +3,16 @@ Bluebell-RB design review
 
 The architecture plan was reviewed before design work by reviewers who had only
 the requirements and the plan. Each finding below has its failing case, its
-severity, the fix now in doc/spec.rst (or the reason for none), and the test or
-run that covers it. Rows R1 to R12 come from that review. Rows R13 to R24 were
-found while the specification was written, by working its cases and budgets
-through step by step.
+severity, the fix now in the specification (Bluebell-RB specification) or the
+reason for none, and the test or run that covers it. Rows R1 to R12 come from
+that review, and rows R13 to R24 were found while the specification was written,
+by working its cases and budgets through step by step. Rows R25 to R31 come from
+counterexamples of the protocol models and from bench failures, and each of them
+changed the design.
 
-Bench runs are started with ``+test=NAME`` and read their scenarios from
-tests/cases/. ``make model`` runs the Murphi models.
+You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
+``tests/cases/NAME.case`` given by ``+case=NAME``. ``make model`` checks
+``model/messages.m`` and ``model/pipeline.m``.
 
 .. list-table::
    :header-rows: 1
@@ -33,11 +36,10 @@ tests/cases/. ``make model`` runs the Murphi models.
        V matched in the next cycles finds no tracker entry, sees the fill's row
        through the bypass, misses, and the home uses stale data.
      - serious
-     - The bank's recent list replays every lookup of a removed line for four
-       cycles after the compare, until the back-invalidation entry is visible
-       to the match. The plan's two cycles were too few.
-     - ``test=races`` (snoop in each cycle of the window),
-       ``model/pipeline.m``
+     - The bank keeps each victim for four cycles after the compare and
+       replays every lookup of it, until the back-invalidation entry is
+       visible to the match. The plan's two cycles were too few.
+     - ``test=case +case=r2_snoop_victim``, ``model/pipeline.m``
    * - R3
      - A ``CE`` that circulated reached the bridge after the same core's next
        ``RD`` of the line and cleared the bit the fill had set. A writeback's
@@ -46,8 +48,8 @@ tests/cases/. ``make model`` runs the Murphi models.
      - Each core tag owns a tracker entry, so cluster requests never circulate
        and stay in order. The ``WB`` request goes first, and each flit carries
        its half and transaction number.
-     - ``model/messages.m``, ``test=circulation`` (staging full, flits in
-       reverse order)
+     - ``model/messages.m``, ``test=staging`` (flits in reverse order with the
+       slots full)
    * - R4
      - Reads filled every tracker entry. The first fill into a full set needed
        an entry for its back-invalidation, none could free, and the bridge
@@ -62,7 +64,7 @@ tests/cases/. ``make model`` runs the Murphi models.
      - serious
      - The bench's home answers in 36 cycles, writebacks are posted, and the
        specification derives the count (see R13).
-     - ``test=workload`` (prints tracker occupancy)
+     - ``test=workload``
    * - R6
      - Fill Y into a full set chose the way of fill X, whose data had not yet
        reached core 1. The ``BINV`` overtook the data, and core 1 installed a
@@ -70,8 +72,7 @@ tests/cases/. ``make model`` runs the Murphi models.
      - serious
      - Each lookup carries a busy-way mask, and a read keeps its entry until
        its last flit is granted (see R14).
-     - ``test=races`` (two fills into one full set),
-       ``model/pipeline.m``
+     - ``test=case +case=r6_two_fills``, ``model/pipeline.m``
    * - R7
      - ``rst_n`` asserted for this bridge alone cleared its port flops and
        deleted other stops' traffic.
@@ -79,7 +80,7 @@ tests/cases/. ``make model`` runs the Murphi models.
      - None in the design. ``rst_n`` is the reset of the whole ring domain,
        with every stop and the cluster's caches, and the AHB side keeps
        running.
-     - ``test=ring_reset`` (mid-traffic, access in the first cycle after)
+     - ``test=ring_reset``
    * - R8
      - A ``HASH`` write moved lines to other banks while the caches held them,
        so later snoops missed.
@@ -92,14 +93,14 @@ tests/cases/. ``make model`` runs the Murphi models.
        each other.
      - minor
      - The 10% rule covers the 15 ring chains only.
-     - scan shift simulation through every chain, after stitching
+     - scan shift simulation through every chain (planned, after stitching)
    * - R10
      - A 30 um corridor gave about 758 usable tracks for 904 global wires, and
        spread ``cr_`` pins sent 1,090 bits east along a second strip.
      - serious
      - Corridor 45 um (1,136 usable tracks), ``cr_`` pins under the hub,
        first-cut outline 320 x 255 um.
-     - placement run record in runs/ (overflow, congestion)
+     - placement run record ``runs/place-a0.rst`` (overflow, congestion)
    * - R11
      - The lookup grant, the tracker allocation and the inbound write port
        each ran at exactly one per cycle, so their queues drifted and flits
@@ -115,60 +116,65 @@ tests/cases/. ``make model`` runs the Murphi models.
      - serious
      - ``clk``, ``scan_clk`` and ``rst_n`` enter at the inner corner of the L
        (321 um, estimate 280 to 330 ps).
-     - clock-tree run (planned, next stage)
+     - clock-tree run (planned)
    * - R13
-     - A read holds its entry 50 cycles, not 46, and a tag is bound to its
-       entry for its whole round trip (58 cycles for a read, 16 for a
-       writeback). With 28 cluster entries the bridge carries 0.378 reads and
-       writebacks per cycle, 757 flits per 1,000 cycles against 990.
+     - A tag is bound to its entry for its whole round trip, which the
+       workload run measures at 64 cycles for a read and 19 for a writeback.
+       The bridge carries 701 flits per 1,000 cycles with 28 tags (*T* = 32)
+       and 948 with 40 tags (*T* = 44), against 990. An earlier run at 44
+       entries gave 797, before the bench's cores used tags 8 and 9.
      - serious
-     - ``TRACKER_ENTRIES`` = 44 (*K* = 10), the fewest that meet the target.
-       The RTL default of 32 falls short.
+     - ``TRACKER_ENTRIES`` = 44 (*K* = 10). Not yet met: the tags against
+       their round trip limit the rate, and reads, which only tags 0 to 7
+       carry, bind first.
      - ``test=workload``
    * - R14
      - Fills F1 and F2 to one full set reach cycle 2 in consecutive cycles. F2's
        busy-way mask is formed before F1's way is recorded, so F2 may evict
        the way F1 has just filled, which is R6's failure again.
      - serious
-     - The recent list keeps each filled way for four cycles, and a fill
-       never evicts it.
-     - ``test=races`` (two fills back to back), ``model/pipeline.m``
+     - A FILL stalls in cycle 2 while another FILL to the same bank and set is
+       in cycles 3 to 6, so the first way is in the mask before the second
+       chooses a victim.
+     - ``test=case +case=r6_two_fills`` (second fill 1 to 8 cycles after the
+       first). ``model/pipeline.m`` checks a history of filled ways instead.
    * - R15
      - A ``SNP`` hits line L and removes it. A read of L whose first flit
        arrived one cycle after the snoop's match has its fill lookup compared
        two cycles later, misses and allocates L before the snoop entry ends.
      - minor
-     - The recent list also keeps lines removed by snoop hits, so the fill
-       replays and then waits for the snoop entry.
-     - ``test=races``, ``model/pipeline.m``
+     - The bank also keeps lines removed by snoop hits for four cycles, so
+       the fill replays and then waits for the snoop entry.
+     - ``test=full_filter`` (random traffic only)
    * - R16
      - Staging reserved a pair for each writeback request. Core 1 has four
        writebacks holding all pairs and has not yet sent their flits. Core 0's
-       unreserved flits fill every slot of the counterclockwise data lane and
-       circulate. Core 1 can never inject, and no pair ever frees.
+       flits without a pair fill every slot of the counterclockwise data lane
+       and circulate. Core 1 can never inject, and no pair ever frees.
      - serious
-     - Writeback flits take any free slot that is not reserved. Only snoop and
-       back-invalidation entries reserve a pair, and pair 3 is never
-       reserved.
-     - ``test=circulation``, ``model/messages.m``
+     - No slot is reserved. A flit whose entry expects data takes any free
+       slot, two per cycle at most, and circulates when none is free. Full
+       slots drain to the global ring whatever the cluster ring does.
+     - ``test=staging``
    * - R17
      - Core 0 sends ``CE`` for A and then ``RD`` for A. If the home answers
        before the ``CE``'s CLEAR has reached the bank, the fill sets core 0's bit
        and the late CLEAR clears it. A later ``SNP`` for A misses.
      - serious
      - A FILL stalls while an entry of the same line waits for its CLEAR.
-     - ``test=races``, ``model/pipeline.m``
+     - ``model/messages.m``, ``model/pipeline.m``, ``test=full_filter``
    * - R18
-     - One bank's logic is about 1,500 um\ :sup:`2` (hand count), so a pair
-       needs 3,000 um\ :sup:`2` in a 24 x 84 um channel of 2,016
-       um\ :sup:`2`. The whole design needs about 23,600 um\ :sup:`2` of cells,
-       where the first cut holds 10,400 um\ :sup:`2` at 48%.
+     - Synthesis at 32 entries gives 102,109 cells and 37,102 um\ :sup:`2`
+       with the macros, against an estimate of about 50,000 cells, and the
+       banks take about 46,000 of them. Placed on the first cut, the design
+       fills 61% of the L-shaped core, with a worst setup slack of -18 ps
+       (TNS -364 ps) at SS.
      - serious
-     - The channels (about 55 um) and the outline (about 98,000 um\ :sup:`2`)
-       come from the synthesized area at RTL freeze. Row 1 must stay west of
-       the notch, and a wider outline moves the farthest flop from the clock
-       root, so the insertion estimate is redone with it.
-     - placement run record in runs/
+     - The outline is resized at RTL freeze to 48% (a core of about
+       87,900 um\ :sup:`2` for this netlist), with bank channels from the
+       synthesized bank area. The cell count stays above the ceiling of
+       100,000.
+     - ``runs/place-a0.rst``
    * - R19
      - If the via stacks from the M2 rails to the M5 straps block two M4
        tracks at each rail, the 45 um corridor gives 884 usable tracks for
@@ -176,7 +182,7 @@ tests/cases/. ``make model`` runs the Murphi models.
      - minor
      - M6 over row 2, which the macros leave free, adds about 340 usable
        tracks beyond the row's own buses.
-     - placement run record in runs/ (overflow in the corridor)
+     - ``runs/place-a0.rst`` (overflow in the corridor)
    * - R20
      - A global port path designed to 400 ps meets A0 but misses B0's 501 ps
        after uncertainty, setup, register offset, clock derate and the 5%
@@ -190,18 +196,19 @@ tests/cases/. ``make model`` runs the Murphi models.
        reset is still asserted, so the access is lost. Ring messages in the
        first cycle after ``rst_n`` rises are lost alike.
      - minor
-     - A reset ends on the second edge after its pin rises. The first access
-       or message after a reset is the one driven in the cycle after that
-       edge.
+     - A domain leaves reset on the second edge of its clock after its pin
+       rises. The first access or message after a reset is the one driven in
+       the cycle after that edge.
      - ``test=ahb_reset``, ``test=ring_reset``
    * - R22
      - A core sends ``WB`` and its first ``WBDAT`` in the same cycle on two
        lanes. The flit finds no open writeback and is dropped with code 4, and
        the writeback waits forever for it.
      - serious
-     - ``data_expected`` is also set in the cycle in which the ``WB`` is
-       ejected.
-     - ``test=races``
+     - A core sends each ``WBDAT`` in a later cycle than its ``WB``, and
+       ``data_expected`` covers a ``WB`` from the cycle in which it is in the
+       request register.
+     - ``test=workload`` (flits one cycle after the ``WB``), ``test=staging``
    * - R23
      - With an odd ``strap_stop_id``, a line whose home is this stop is sent
        around the whole ring to the bridge itself, dropped with code 4, and
@@ -216,3 +223,65 @@ tests/cases/. ``make model`` runs the Murphi models.
      - minor
      - The bench uses a corrected model of the macro.
      - every bench run
+   * - R25
+     - Core 1 writes back modified A. The CLEAR of A runs while the ``WB``
+       request still waits for the global request lane. ``SNP`` A misses, and
+       its ``SRSP`` with hit 0 reaches the home first, which serves old data.
+     - serious
+     - A SNOOP lookup stalls on every writeback entry of its line whose ``WB``
+       request the global ring has not yet granted.
+     - ``model/messages.m``, ``test=full_filter``
+   * - R26
+     - Core 0 sends ``WB`` A and answers ``SINV`` A with ``SACK`` dirty 0 in
+       the same or the next cycle. The ``SACK`` is taken at ejection and the
+       ``WB`` a cycle later, so the snoop entry sends ``SRSP`` with hit 1 and
+       dirty 0 ahead of the ``WB``, and the home serves old data.
+     - serious
+     - A snoop entry holds its ``SRSP`` while a ``WB`` of its line is in the
+       request register or not yet granted. The compare uses line bits 15:0,
+       so a false match only delays the ``SRSP``.
+     - ``model/messages.m``, ``test=full_filter``
+   * - R27
+     - Both flits of a writeback are granted while its ``WB`` request still
+       waits for the request lane. The ``WBACK`` frees the tag, the core writes
+       back again on it, and the home holds two writebacks with one entry
+       number.
+     - serious
+     - The ``WBACK`` goes to the core only after the ``WB`` request has been
+       granted.
+     - ``model/messages.m``, every bench run (the homes count writebacks
+       that share a number)
+   * - R28
+     - The inbound ejection queue is full and refuses a ``FILL`` flit of A,
+       which circulates. The home's later ``SNP`` A finds no arrived data and
+       misses, and the core then installs A, which the filter does not track.
+     - serious
+     - A refused ``FILL`` flit marks its read as seen, so a SNOOP of the line
+       stalls as if the data had arrived.
+     - ``test=case +case=snoop_fill`` for accepted flits. No run forces a
+       refused flit ahead of its snoop.
+   * - R29
+     - A home sends ``SNP`` A while its ``FILL`` of A to this bridge is still
+       on the ring. The snoop arrives first, misses, and the core installs A
+       after another cluster has written it.
+     - serious
+     - None in the design. A home sends no ``SNP`` for a line while its
+       ``FILL`` of that line is on the ring (integration rule).
+     - ``model/messages.m``, ``test=case +case=snoop_fill``
+   * - R30
+     - A home takes an ``SRSP`` for A before an earlier ``WB`` of A from the
+       same bridge, or sends a second ``SNP`` A before the first one's
+       ``SRSP``, and serves old data.
+     - serious
+     - None in the design. A home takes every bridge message on arrival and
+       serializes its snoops per line (integration rule).
+     - ``model/messages.m``, the bench's home agents
+   * - R31
+     - A core lets the last ``FILL`` flit of A circulate and receives ``BINV``
+       A first. It answers clean, then installs A, which the filter no longer
+       holds.
+     - serious
+     - None in the design. A core takes every bridge message on arrival
+       (integration rule).
+     - ``model/messages.m``, ``test=case +case=r6_two_fills`` (the bench core
+       checks that no invalidation falls between the halves of its fill)

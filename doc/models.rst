@@ -6,7 +6,9 @@ model runs the protocol of the interface specification between two cores, the
 bridge and one home, with every message delivered after an arbitrary delay
 except where an ordering rule below holds. The pipeline model runs the filter
 lookup pipeline cycle by cycle, with its tables, stalls and bypasses. Both are
-checked with Rumur, at the smallest size at which requests collide.
+checked with Rumur, at the smallest size at which requests collide. Both were
+written before the RTL, which departs from them in staging and in how two fills
+of one set are kept apart (see `Differences from the RTL`_).
 
 Running the models
 ------------------
@@ -73,9 +75,10 @@ The file ``model/messages.m`` holds these agents.
   core reads, evicts clean, writes back, writes an owned line, and answers
   ``SINV`` and ``BINV``.
 * The bridge with a filter of one set, the cluster entries, the reserved
-  snoop and back-invalidation entries, the snoop queue and the staging pairs.
-  Lookups are single steps here, in the order that the tracker lets them
-  happen.
+  snoop and back-invalidation entries, the snoop queue and one staging pair,
+  which a writeback or a snoop or back-invalidation entry of a unique line
+  claims before it takes data. Lookups are single steps here, in the order that
+  the tracker lets them happen.
 * One home for both lines. It answers ``RD`` with ``FILL``, snoops the
   cluster first when the cluster holds the line unique, takes writebacks at
   any time, and stands for every other cluster: it may snoop the cluster and
@@ -215,19 +218,21 @@ down.
    * - ``SNP_AFTER_FILL``
      - A ``SNP`` that the home sends after a ``FILL`` for the same line reaches
        the bridge after that ``FILL``
-     - The home sends them in that order on one direction, and the bridge takes
-       every ``FILL`` for an open read without letting it circulate
+     - The home sends no ``SNP`` for a line while its ``FILL`` of the line is
+       on the ring, and a ``FILL`` flit that the bridge refuses stalls later
+       snoops of the line as an accepted one does
    * - ``SRSP_AFTER_WB``
      - The home takes a writeback request before a later ``SRSP`` of the same
        line, and finishes a snoop only after every writeback of that line it
        has taken
-     - The home takes the bridge's messages in order, and the bridge sends a
-       ``WB`` request before any later ``SRSP`` of the line
+     - The home takes every bridge message on arrival, and the bridge lets no
+       ``SRSP`` of the line leave before the global ring has granted the
+       ``WB`` request
    * - ``WB_AFTER_WB``
      - Two writebacks with the same entry number reach the home in order,
        flits included
-     - In-order delivery to the home, or no reuse of the number before the
-       home's ``WBACK``
+     - The bridge sends ``WBACK`` to the core only after the ``WB`` request
+       and both flits have been granted, and the home takes them on arrival
    * - ``SINV_AFTER_FILL``
      - A ``SINV`` or ``BINV`` reaches a core after the ``FILL`` flits that the
        bridge sent to it before
@@ -240,8 +245,8 @@ down.
    * - ``SNOOP_WAITS_FOR_WB``
      - A snoop lookup, and a snoop entry's ``SRSP``, wait while a writeback
        entry of the line has not sent its ``WB`` request
-     - Tracker match, and the ``WB`` request goes out without waiting for a
-       staging pair
+     - Tracker match against writebacks whose ``WB`` request is not yet
+       granted, and the snoop entry's ``SRSP`` hold
    * - ``FILL_WAITS_FOR_CLEAR``
      - A fill lookup waits while a writeback or clean evict of the same line
        has not done its ``CLEAR`` lookup
@@ -249,11 +254,12 @@ down.
    * - ``VICTIM_HISTORY`` = 4
      - The bank replays a lookup that matches a victim chosen in the last 4
        cycles
-     - Filter bank
+     - Filter bank, whose history also holds lines removed by snoop hits
    * - ``FILL_HISTORY`` = 4
      - The bank never takes as victim a way that a fill wrote in the last 4
        cycles
-     - Filter bank
+     - Not in the RTL, which stalls a FILL instead (see `Differences from the
+       RTL`_)
    * - ``BYPASS_WRITTEN_ROW``
      - The lookup in cycle 5 also sees a row that the write buffer drained
        after its read
@@ -262,39 +268,73 @@ down.
 Decisions
 ---------
 
-The specification left these points open. The models take them as follows.
+The specification left these points open. The models take them as follows, and
+the RTL now does the same.
 
 * The home is serialized per line. It answers a cluster ``RD`` with a snoop of
   the cluster when the cluster holds the line unique, grants unique only when
   no one else holds the line, takes writebacks at any time and never sends a
-  second ``SNP`` for a line before the ``SRSP``.
+  second ``SNP`` for a line before the ``SRSP``. The specification lists this
+  among the rules for the surroundings.
 * "The snoop waits until the core has both flits" is kept as "until the
   bridge has sent both flits", which is enough only with
   ``SINV_AFTER_FILL``.
-* A ``WB`` request does not wait for a staging pair. With the pair claimed
-  first, a snoop entry for a unique line that holds the only free pair waits
-  for a ``WB`` request that waits for a pair, and the bridge stops.
-* A ``WBDAT`` flit from a core reaches the bridge after its ``WB`` request has
-  allocated its entry. The core sends each flit in a later cycle than the
-  ``WB``, but the entry is allocated only in cycle 2 of the request path, so a
-  flit one or two cycles behind finds the entry free and is dropped with error
-  code 4. The outbound staging must treat such a flit as not ready, or count a
-  ``WB`` that is still in the ejection queue as expecting data.
+* A ``WB`` request does not wait for staging. In the model, with the pair
+  claimed first, a snoop entry for a unique line that holds the only free pair
+  waits for a ``WB`` request that waits for a pair, and the bridge stops. The
+  RTL has no claims at all.
+* A ``WBDAT`` flit must find its writeback expecting data. The core sends each
+  flit in a later cycle than the ``WB``, and the RTL sets ``data_expected``
+  from the cycle in which the ``WB`` is in the request register.
 * A ``WBDAT`` flit to the home carries either the ``SNP`` number or the
-  bridge's entry number, and nothing in its header says which. The models take
-  the two as different. The specification must reserve a header bit or keep
-  the two numbers apart.
+  bridge's entry number. The models keep the two apart, and the RTL marks snoop
+  data with data header bit 22.
 * The SRAM samples its address at the end of cycle 3 and a drain may write at
   the end of cycle 4, which is why the row written since the read must be
   bypassed.
 * Tracker entries created from a result are seen by the address match from
   cycle 7, and a read's fill is in the busy-way mask from cycle 7.
 
+Differences from the RTL
+------------------------
+
+The models were written for the architecture plan and have not been brought up
+to the RTL in two places. What follows is not model-checked.
+
+**Staging.** The message model still has one staging pair, which a writeback
+claims when its entry opens and a snoop or back-invalidation entry of a unique
+line claims before its data, and it takes a writeback's data only after the
+``WB`` request and the claim. The RTL has eight free slots with no claims. A
+flit whose entry expects data takes any free slot, and with none free it
+circulates. This leaves unchecked:
+
+* freedom from deadlock between staging and the cluster data lane, which rests
+  on ``test=staging`` and on the argument in Bluebell-RB specification, section
+  Reserved entries and deadlock,
+* that dirty snoop and back-invalidation data, which now compete with
+  writeback flits for slots and can circulate, are always taken in the end,
+* a home that receives a writeback's flits before its ``WB`` request, which
+  the RTL allows (119 writebacks in the 32-entry workload run), and
+* the order of a back-invalidation's ``WB`` against a later ``SRSP`` of its
+  line. The model takes that ``WB`` as sent when it enters the channel to the
+  home. The RTL frees the back-invalidation entry when the ``WB`` enters its
+  injection queue, before the ring grants it, and holds an ``SRSP`` only for
+  the ``WB`` of a writeback entry.
+
+**Two fills of one set.** The pipeline model keeps the ways that fills wrote in
+the last four cycles (``FILL_HISTORY``) and never takes one as victim. The RTL
+has no such history. A FILL stalls in cycle 2 while another FILL to the same
+bank and set is in cycles 3 to 6, and the first fill's way enters the busy-way
+mask from its cycle 7. The stall is checked only by
+``test=case +case=r6_two_fills``. The RTL's history also holds lines removed
+by snoop hits, and the model's holds victims only, so the model does not check
+design review row R15.
+
 Counterexamples
 ---------------
 
-Each counterexample below is a directed bench test. Lines are A, B and C,
-which share one set.
+Each counterexample below ends with the bench run that covers it and its row
+in the design review. Lines are A, B and C, which share one set.
 
 **SNP overtakes FILL** (``SNP_AFTER_FILL``, message model)
 
@@ -305,9 +345,8 @@ which share one set.
 3. The flits arrive, the fill lookup records core 0 and core 0 installs A.
 4. The home lets the other cluster write A. Core 0 keeps a stale copy.
 
-Test: deliver the ``FILL`` flits and the ``SNP`` in one cycle and in
-consecutive cycles, with the inbound ejection queue full. The snoop must wait
-and then hit core 0.
+Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). No run delivers
+the snoop while the inbound ejection queue refuses the flit.
 
 **SRSP overtakes WB at the home** (``SRSP_AFTER_WB``, message model)
 
@@ -318,8 +357,8 @@ and then hit core 0.
 4. The ``SRSP`` reaches the home before the ``WB``, and the home serves the
    old data.
 
-Test: check that the bridge's ``WB`` leaves on the global ring before the
-``SRSP`` and on the same direction, with the request lane busy.
+Covered by the bench's home agents, which check for the newest dirty data when
+an ``SRSP`` arrives, in ``test=full_filter`` (row R30).
 
 **Entry number reused** (``WB_AFTER_WB``, message model)
 
@@ -329,8 +368,8 @@ Test: check that the bridge's ``WB`` leaves on the global ring before the
    the same source and number while the flits of the first may still
    circulate, and cannot tell which flits belong to which.
 
-Test: two writebacks on one tag back to back, with the home holding the first
-flits. Check the order of the six messages at the home.
+Covered by every bench run, in which the homes count writebacks that share a
+number (row R27).
 
 **BINV overtakes the last FILL flit** (``SINV_AFTER_FILL``, message model)
 
@@ -345,9 +384,9 @@ flits. Check the order of the six messages at the home.
 A snoop that waits until both flits are sent fails the same way with
 ``SINV``.
 
-Test: the bench core checks that no ``SINV`` or ``BINV`` arrives while a fill
-to it is incomplete, with the victim or snoop lookup in the cycle after the
-last flit is granted.
+Covered by the bench core's check that no ``SINV`` or ``BINV`` falls between
+the halves of its fill, in ``test=case +case=r6_two_fills`` and
+``test=full_filter`` (row R31).
 
 **SACK overtakes WB at the bridge** (``SACK_AFTER_REQUEST``, message model)
 
@@ -357,8 +396,7 @@ last flit is granted.
 3. Taken first, the ``SACK`` ends the snoop with ``SRSP`` hit 1 dirty 0, and
    the home fills core 1 with the old data.
 
-Test: core 0 sends ``WB`` and ``SACK`` in one cycle. The ``SRSP`` must wait
-for the ``WB`` request to leave.
+Covered by ``test=full_filter``, in random traffic only (row R26).
 
 **SRSP before the bridge's own WB** (``SNOOP_WAITS_FOR_WB``, message model)
 
@@ -367,7 +405,7 @@ for the ``WB`` request to leave.
 2. ``SNP`` A misses and its ``SRSP`` hit 0 leaves first. The home serves the
    old data.
 
-Test: fill the staging pairs, then a writeback and a snoop of its line.
+Covered by ``test=full_filter``, in random traffic only (row R25).
 
 **Late CLEAR of another core** (``FILL_WAITS_FOR_CLEAR``, message model)
 
@@ -377,11 +415,10 @@ Test: fill the staging pairs, then a writeback and a snoop of its line.
    ``CLEAR`` lookup has not run.
 3. The fill lookup hits the way that still shows core 0 and records unique 0,
    while core 1 installs A exclusive.
-4. A later snoop finds A not unique and claims no pair, so core 1's dirty
+4. A later snoop finds A not unique and expects no data, so core 1's dirty
    ``SACK`` raises error code 5 and its data is lost.
 
-Test: hold back the ``CLEAR`` candidate (bank not ready) while the fill
-arrives.
+Covered by ``test=full_filter``, in random traffic only (row R17).
 
 **Late CLEAR of the same core** (``FILL_WAITS_FOR_CLEAR``, one-core run and
 pipeline model)
@@ -390,8 +427,7 @@ pipeline model)
 2. The fill lookup goes before the ``CLEAR`` lookup, and the ``CLEAR`` then
    removes core 0's new presence bit. Core 0 holds A untracked.
 
-Test: the design review's R3 case, with the fill data arriving in the cycle
-after the ``CE``.
+Covered by ``test=full_filter``, in random traffic only (rows R3 and R17).
 
 **Snoop after a short pending victim history** (``VICTIM_HISTORY`` = 2 or 3,
 pipeline model)
@@ -407,8 +443,8 @@ pipeline model)
 The architecture keeps a victim pending only in cycles 5 and 6. Four cycles
 are needed, and are enough.
 
-Test: the design review's R2 test, with the snoop issued in each cycle from
-T + 2 to T + 5.
+Covered by ``test=case +case=r2_snoop_victim``, with the snoop on each of 13
+cycles around the fill (row R2).
 
 **Victim with an open read** (``FILL_HISTORY`` = 0 or 3, pipeline model)
 
@@ -422,8 +458,9 @@ T + 2 to T + 5.
 The busy-way mask alone does not close design review R6 for two fills back to
 back. Four cycles of recent fills are needed, and are enough.
 
-Test: the design review's R6 test, with the second fill issued one to four
-cycles after the first, and the victim forced to the first fill's way.
+Covered by ``test=case +case=r6_two_fills``, with the second fill 1 to 8
+cycles after the first (rows R6 and R14). The RTL stalls the second fill
+instead of keeping a history of filled ways.
 
 **Row drained after the read** (``BYPASS_WRITTEN_ROW``, pipeline model)
 
@@ -435,5 +472,5 @@ cycles after the first, and the victim forced to the first fill's way.
 3. In cycle T + 2 the snoop compares with an empty buffer and a stale row
    read. Only the written-row register holds the fill's row.
 
-Test: the interface specification's case of two lookups of one set, issued
-two cycles apart with nothing issued after them.
+Covered by ``test=case +case=r6_two_fills`` and ``test=full_filter``, whose
+lookups of one set fall a few cycles apart, without aiming at this cycle.

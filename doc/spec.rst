@@ -10,36 +10,37 @@ data to the cores, and lets a global snoop into the cluster only when the filter
 shows that a core may hold the line.
 
 The block is one flat design, ``bluebell_rb``, on ASAP7 at 900 MHz (1.111 ns)
-at the SS corner. It holds about 62,000 cells (a hand count, see
-`Area check`_), eight 256x256 filter SRAMs and four 64x64 buffer SRAMs. You
-find its ports, messages, transactions and registers in doc/interface.rst. This
-page tells you how the block is built: its units and their interfaces, the
-lookup pipeline, the tracker, clocks and resets, the floorplan, and the sizes
-and margins derived from them.
+at the SS corner, with eight 256x256 filter SRAMs and four 64x64 buffer SRAMs.
+Synthesis at 32 tracker entries gives 102,109 cells (see `Area check`_). Its
+ports, messages, transactions and registers are in the interface specification
+(Bluebell-RB interface), and rows R1 to R31 named here are those of the design
+review (Bluebell-RB design review).
 
 The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
-*T* - 4 divisible by 4. Each core may use *K* = (*T* - 4) / 4 tags. The RTL
-default is 32. The throughput arithmetic in `Tracker size`_ shows that 32
-entries fall short of the workload target and that 44 is the fewest that meet
-it.
+*T* - 4 divisible by 4. Each core may use *K* = (*T* - 4) / 4 tags, and reads
+only tags 0 to 7. The RTL default is 44 (*K* = 10). At 44 entries the bridge
+does not yet reach the workload goal of 990 flits per 1,000 cycles (see
+`Tracker size`_).
 
 How the block works
 -------------------
 
 A core's request (``RD``, ``WB`` or ``CE``) reaches the bridge on the cluster
-ring and is written at once into tracker entry 4 + *c* x *K* + *t*, where *c* is
-the core and *t* its tag. Because a core never opens a tag that is already open,
-that entry is always free, so a cluster request never waits and never
-circulates. A read is sent to its home at once, without waiting for the filter.
+ring, spends one cycle in the request register of its direction, and is written
+into tracker entry 4 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
+Because a core never opens a tag that is already open, that entry is always
+free, so a cluster request is never refused and never circulates. A read is
+sent to its home at once, without waiting for the filter.
 When the home's first ``FILL`` flit arrives, the tracker asks for a filter
 lookup that records the core in the line's entry. The flits go to the core
 through the inbound buffer, and the second one leaves only after that lookup.
 
 A writeback is forwarded to the home with its two data flits, which the
 outbound staging slots carry from the cluster ring to the global ring. A
-writeback or clean evict clears the core's presence bit with a lookup, and the
-bridge then acknowledges it to the core. Writebacks are posted, so the bridge
-does not wait for the home.
+writeback or clean evict clears the core's presence bit with a lookup. The
+bridge acknowledges a clean evict after that lookup, and a writeback once its
+``WB`` request has also been granted onto the global ring and both flits have
+been sent. Writebacks are posted, so the bridge does not wait for the home.
 
 A global snoop waits in a two-deep queue for its direction and is looked up. On
 a miss the bridge answers at once. On a hit it removes the line from the filter,
@@ -49,8 +50,8 @@ evicts a random valid way that no open read is using, and the bridge
 back-invalidates that line in the cores.
 
 One lookup enters the filter per cycle. The eight banks are chosen by a hash of
-the line address, so under uniformly hashed addresses the bridge sustains one
-lookup and one data flit per direction per cycle.
+the line address, so that under uniformly hashed addresses the bridge can
+sustain one lookup and one data flit per direction per cycle.
 
 Units
 -----
@@ -74,18 +75,20 @@ Units
      - 8
      - ``clk``
      - one ``fakeram7_256x256``, address flops, read register, eight tag
-       comparators, write buffer with bypass, victim choice, recent list
+       comparators, four-row write buffer with bypass, victim choice,
+       removed-line history
    * - ``lookup``
      - ``lookup_arbiter``
      - 1
      - ``clk``
-     - candidate choice, bank hash, address match and stall, busy-way mask
+     - candidate choice, address match and stalls, busy-way mask
    * - ``tracker``
      - ``tracker``
      - 1
      - ``clk``
-     - *T* entries, two snoop queues, injection registers for the request,
-       snoop and acknowledge lanes
+     - *T* entries, two snoop queues, a request register per cluster
+       direction, two-entry injection queues for the request, snoop and
+       acknowledge lanes
    * - ``inbound``
      - ``inbound_buffer`` with four ``buffer_sram``
      - 1
@@ -96,7 +99,7 @@ Units
      - ``outbound_staging``
      - 1
      - ``clk``
-     - 8 flit slots of 280 bits, grouped as 4 pairs
+     - 8 free flit slots of 280 bits
    * - ``ahb``
      - ``ahb_slave``
      - 1
@@ -180,12 +183,10 @@ interface toward the consumer and an inject interface from the producer.
      - Messages for this stop that were offered and not taken this cycle
 
 A slot is empty for injection when its input flop is not valid or its message
-was taken. The stop grants at most two lanes per cycle, round robin among the
-lanes that have a message waiting and an empty slot. After a cycle whose last
-grant went to lane *k*, the search starts at lane *k* + 1 in the order request,
-snoop, acknowledge, data. The output flop takes the injected message if
-granted, else the passing message, else it is not valid. No grant is given, and
-no message is ejected, while ``ring_ready`` is 0.
+was taken, and the two grants per cycle follow the round-robin rule of the
+interface specification (section Rings). The output flop takes the injected
+message if granted, else the passing message, else it is not valid. No grant is
+given, and no message is ejected, while ``ring_ready`` is 0.
 
 Filter bank
 ~~~~~~~~~~~
@@ -233,8 +234,8 @@ the tag in bits 31:5. A way is valid while its presence is not zero.
    * - ``issue_id``
      - in
      - 6
-     - Entry number for FILL and CLEAR, 62 for the eastbound snoop queue and
-       63 for the westbound one
+     - Entry number for FILL and CLEAR, 0 for the eastbound snoop queue and
+       1 for the westbound one
    * - ``bank_ready``
      - out
      - 1
@@ -290,9 +291,9 @@ The outcome at cycle 5 follows from the kind and from whether the line hits.
      - The core's presence bit is set. Unique becomes ``issue_unique``, or 0 if
        another core is present.
      - The line takes the lowest way whose presence is 0. In a full set the
-       victim is a valid way that is neither in ``issue_busy_ways`` nor filled
-       in the last four cycles (see `Recent list`_), chosen by a 16-bit LFSR.
-       The lookup replays if no way qualifies or ``backinv_available`` is 0.
+       victim is the first way outside ``issue_busy_ways`` at or after a
+       start that an 8-bit LFSR gives. The lookup replays if no way qualifies
+       or ``backinv_available`` is 0.
    * - CLEAR
      - The core's presence bit is cleared, and unique with it when presence
        becomes 0.
@@ -302,7 +303,8 @@ The outcome at cycle 5 follows from the kind and from whether the line hits.
        is cleared.
      - Nothing changes.
 
-A lookup that matches a line in the recent list replays whatever its kind.
+A lookup whose line is in the bank's removed-line history (see
+`Removed-line history`_) replays whatever its kind.
 
 A replay changes nothing in the bank. A FILL, a CLEAR hit and a SNOOP hit each
 write their new row into the write buffer.
@@ -333,15 +335,20 @@ and drives the ``issue_*`` inputs of every bank.
    * - ring stop injects
      - out
      - 
-     - One injection register per lane and direction. Used are the global
-       request lanes (``RD``, ``WB``), the global acknowledge lanes (``SRSP``),
-       the cluster snoop lanes (``SINV``, ``BINV``) and the cluster acknowledge
-       lanes (``WBACK``, ``CEACK``).
+     - One two-entry injection queue per lane and direction. Used are the
+       global request lanes (``RD``, ``WB``), the global acknowledge lanes
+       (``SRSP``), the cluster snoop lanes (``SINV``, ``BINV``) and the cluster
+       acknowledge lanes (``WBACK``, ``CEACK``).
    * - ``fill_arrived_v``, ``fill_arrived_entry``, ``fill_arrived_unique``
      - in
      - 2, 2x6, 2
      - From the inbound buffer, a ``FILL`` flit was accepted (up to two per
        cycle)
+   * - ``fill_refused_v``, ``fill_refused_entry``
+     - in
+     - 2, 2x6
+     - From the inbound buffer, a ``FILL`` flit for an open read was not
+       taken and circulates
    * - ``fill_sent_v``, ``fill_sent_entry``
      - in
      - 2, 2x6
@@ -355,29 +362,25 @@ and drives the ``issue_*`` inputs of every bank.
      - out
      - *T*
      - The entry's fill lookup has completed
-   * - ``pair_free``
-     - in
-     - 4
-     - Registered, from staging. The pair is not reserved. Its slots may still
-       hold writeback flits, which drain on their own.
    * - ``flit_sent_v``, ``flit_sent_entry``
      - in
      - 2, 2x6
      - From staging, a ``WBDAT`` flit was granted onto the global ring
-   * - ``claim_v``, ``claim_reserve``, ``claim_pair``, ``claim_entry``,
-       ``claim_dest``, ``claim_txn``
+   * - ``entry_dest``, ``entry_txn``
      - out
-     - 1, 1, 2, 6, 5, 6
-     - Registers with staging where an entry's flits go and which transaction
-       number they carry. With ``claim_reserve`` 1 the entry (a snoop or
-       back-invalidation entry) also reserves ``claim_pair``.
+     - *T* x 5, *T* x 6
+     - Where an entry's flits go and the transaction number they carry: the
+       line's home and the entry number for a writeback, the ``SNP``'s source
+       and number for a snoop entry, and the victim's home and the entry
+       number for a back-invalidation entry
    * - ``data_expected``
      - out
      - *T*
-     - The entry may still receive ``WBDAT`` flits. It is 1 for an open
-       writeback, including in the cycle its ``WB`` is ejected, and for a snoop
-       or back-invalidation entry that sent ``SINV`` or ``BINV`` to a unique
-       line.
+     - The entry may still receive ``WBDAT`` flits. For a writeback it is 1
+       from the cycle in which its ``WB`` is in the request register until
+       both flits are sent. For a snoop or back-invalidation entry of a unique
+       line it is 1 from allocation until both flits are sent, or until every
+       ``SACK`` is in and none was dirty.
    * - ``backinv_available``, ``snoop_available``
      - out
      - 1, 1
@@ -424,10 +427,10 @@ and one write port.
      - in
      - *T*, *T*
      - From the tracker
-   * - ``fill_arrived_*``, ``fill_sent_*``
+   * - ``fill_arrived_*``, ``fill_refused_*``, ``fill_sent_*``
      - out
      - 
-     - To the tracker, on acceptance and on grant
+     - To the tracker, on acceptance, on refusal and on grant
 
 Each cycle the buffer moves the flits at the heads of the two ejection queues.
 A flit that its entry may send now goes straight into the free cluster injection
@@ -443,9 +446,9 @@ Outbound staging
 ~~~~~~~~~~~~~~~~
 
 Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
-slots of 280-bit flops, grouped as pairs 0 to 3. A flit from core *src* with
-transaction number *txn* belongs to entry *txn*\[1:0] when *txn*\[5] is set, and
-to entry 4 + *src* x *K* + *txn* otherwise.
+free slots of 280-bit flops. No slot is reserved or claimed. A flit from core
+*src* with transaction number *txn* belongs to entry *txn*\[1:0] when
+*txn*\[5] is set, and to entry 4 + *src* x *K* + *txn* otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -461,34 +464,28 @@ to entry 4 + *src* x *K* + *txn* otherwise.
    * - global ``dat`` injects
      - out
      - 
-     - To ``gr_eb`` and ``gr_wb``, toward the entry's destination the shorter
-       way, with source ``strap_stop_id``, opcode ``WBDAT``, the registered
-       transaction number and the flit's half
-   * - ``claim_*``, ``data_expected``
+     - To ``gr_eb`` and ``gr_wb``
+   * - ``data_expected``, ``entry_dest``, ``entry_txn``
      - in
      - 
      - From the tracker
-   * - ``pair_free``, ``flit_sent_*``
+   * - ``flit_sent_*``
      - out
      - 
      - To the tracker
 
-A flit is taken as follows:
+A flit whose entry has ``data_expected`` set takes the lowest free slot, the
+clockwise flit first, so two flits can be taken in one cycle. With no free slot
+it is not ready and circulates. A flit whose entry has ``data_expected`` 0, or
+that is not a ``WBDAT`` from a core, is taken, dropped and logged with code 4.
 
-* A flit of a reserving entry (a snoop or back-invalidation entry) goes into its
-  pair's slot for its half. It is not ready while that slot still holds a
-  writeback flit from before the reservation.
-* A flit of a writeback goes into any empty slot of a pair that is not
-  reserved. It is not ready while no such slot is empty, and then it
-  circulates. Two flits in one cycle need two such slots.
-* A flit whose entry has ``data_expected`` 0 is taken, dropped and logged with
-  code 4.
-
-The tracker reserves only pairs 0 to 2, and it may reserve a pair whose slots
-still hold writeback flits. A reservation therefore never waits for writeback
-flits to stop arriving. Pair 3 always takes writeback flits, so the slots that
-writeback flits need always drain to the global ring (see
-`Outbound staging size`_).
+A slot records the entry's ``entry_dest`` and ``entry_txn``, the half, and
+whether the entry is a snoop entry, which sets data header bit 22. Each global
+direction presents one full slot for its side, chosen round robin, and moves to
+the next one in the cycle of the grant, so it can send a flit every cycle. The
+flit carries source ``strap_stop_id`` and opcode ``WBDAT``. Because the slots
+drain to the global ring whatever the cluster ring does, a full staging area
+always empties (see `Reserved entries and deadlock`_).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -554,8 +551,12 @@ You can write ``HASH`` only while ``valid_count_total`` is 0 and
 Lookup pipeline
 ---------------
 
-Every lookup passes the same cycles. Cycle 0 is the cycle in which the message
-that starts it sits in a ring input port flop.
+Every lookup passes the same cycles, counted from the cycle in which the
+arbiter chooses it (cycle 1). A ``SNP`` can be chosen in the cycle after it is
+ejected into its snoop queue. A CLEAR (an accepted ``WB`` or ``CE``) and a FILL
+(first ``FILL`` flit accepted) can be chosen two cycles after their message was
+in the ring input port flop, because the request passes the request register
+and the inbound buffer reports a flit one cycle after it takes it.
 
 .. list-table::
    :header-rows: 1
@@ -563,16 +564,11 @@ that starts it sits in a ring input port flop.
    * - Cycle
      - Unit
      - What happens
-   * - 0
-     - ring stop, tracker, inbound buffer
-     - The message is ejected. A cluster request is written into its entry, a
-       ``SNP`` into its snoop queue, and a ``FILL`` flit into the inbound
-       ejection queue, which reports it to the tracker.
    * - 1
      - lookup arbiter
      - The arbiter chooses one candidate in rotating order among those that
-       are not in flight and whose bank was ready, and loads its line, kind,
-       core, bank and id into the candidate register.
+       are not in flight, and loads its line, kind, core, bank and id into the
+       candidate register.
    * - 2
      - lookup arbiter, tracker
      - The candidate's line is compared with every entry, the busy-way mask is
@@ -591,7 +587,7 @@ that starts it sits in a ring input port flop.
    * - 5
      - filter bank
      - Bypass, compare of the eight ways, outcome, victim choice, new row into
-       the write buffer, recent list, result register.
+       the write buffer, result register.
    * - 6
      - tracker
      - The tracker takes the result. It records the way of a fill and sets
@@ -599,19 +595,18 @@ that starts it sits in a ring input port flop.
        ``SRSP`` for a snoop miss. A candidate is offered again after a replay.
    * - 7
      - tracker, ring stop
-     - Messages chosen in cycle 6 wait in their injection registers and are
+     - Messages chosen in cycle 6 wait in their injection queues and are
        granted when their lane has an empty slot.
    * - 8
      - ring stop
      - The first message of the outcome is on an output port.
 
-The candidates are the heads of the two snoop queues, the entries that want a
-CLEAR (an accepted ``WB`` or ``CE``) and the entries that want a FILL (first
-``FILL`` flit accepted). A candidate is not offered while its lookup is in the
-candidate register or in cycles 3 to 6. Only the head of a snoop queue is a
-candidate. Two snoops of one line come from its one home and so through the same
-queue, and the second is matched only after the first one's result, so they are
-looked up in arrival order.
+A candidate is not offered while its lookup is in the candidate register or in
+cycles 3 to 6. The arbiter does not look at ``bank_ready`` when it chooses, so
+a candidate whose bank is not ready stalls in cycle 2. Only the head of a snoop
+queue is a candidate. Two snoops of one line come from its one home, which
+sends them one at a time, and so through the same queue, so they are looked up
+in arrival order.
 
 Write-buffer bypass
 ~~~~~~~~~~~~~~~~~~~
@@ -628,34 +623,22 @@ second takes the first one's row from the write buffer.
 After reset each bank writes zero rows to all 256 sets (256 cycles) through the
 same path and then raises ``init_done``.
 
-Recent list
-~~~~~~~~~~~
+Removed-line history
+~~~~~~~~~~~~~~~~~~~~
 
 The tracker's address match in cycle 2 sees a new back-invalidation or snoop
-entry only from cycle 7 of the lookup that created it, and sees the way that a
-fill recorded only from that fill's cycle 7. A later lookup compared in cycles 6
-to 9 of that lookup was matched in its cycles 3 to 6, before the tracker held
-anything about it. Each bank therefore keeps a recent list of
-the last four cycles' outcomes.
+entry only from cycle 7 of the lookup that created it. A later lookup compared
+in cycles 6 to 9 of that lookup was matched in its cycles 3 to 6, before the
+tracker held anything about it. Each bank therefore keeps the set and tag of
+every line that a compare removed, a victim or a snoop hit, for four cycles
+(the result register and a three-deep history). A lookup at cycle 5 whose line
+matches one of them replays. It is matched again in cycle 2, where it now sees
+the new entry and stalls.
 
-For each compare at cycle 5 the bank records, for four cycles:
-
-* the set and tag of a line that it removed, which is a victim or a snoop hit,
-  and
-* the set and way that a FILL wrote, whether it hit or allocated.
-
-A lookup at cycle 5 whose line matches a removed line replays. It is matched
-again in cycle 2, where it now sees the new entry and stalls. A FILL does not
-choose a recorded way of its own set as victim.
-
-The architecture plan held the pending victim in cycles 5 to 6 only. That
-window assumed that a lookup is matched in the same cycle as it is compared.
-A global snoop whose compare falls in cycles 6 to 9 of the fill (one to four
-cycles after the victim's compare) was matched in cycles 3 to 6, saw no
-back-invalidation entry, and would miss a line that a core still holds dirty.
-The same window lets a fill pass a snoop hit of its line, and lets a fill evict
-a way filled a cycle before (rows R2, R14 and R15 of
-doc/design_review.rst).
+The architecture plan held the pending victim in cycles 5 to 6 only. A global
+snoop compared one to four cycles after the victim's compare would then miss a
+line that a core still holds dirty, and a fill compared just after a snoop hit
+of its line would allocate the line again (rows R2 and R15).
 
 Busy-way mask
 ~~~~~~~~~~~~~
@@ -663,9 +646,13 @@ Busy-way mask
 A way whose line has an open read must not be evicted, or the back-invalidation
 could overtake the fill data and the core would install a line that the filter
 no longer tracks. In cycle 2 the arbiter ORs the recorded ways of every open read
-whose fill lookup is done and whose line has the same bank and set. The bank adds
-the ways in its recent list. A read keeps its entry, and so its way stays busy,
-until its last flit has been granted onto the cluster ring.
+whose fill lookup is done and whose line has the same bank and set. A read keeps
+its entry, and so its way stays busy, until its last flit has been granted onto
+the cluster ring.
+
+A fill's way is recorded only from cycle 7 of its lookup. A second FILL to the
+same bank and set therefore stalls while the first is in cycles 3 to 6, so that
+it never chooses the first one's way as victim.
 
 Stalls and replays
 ~~~~~~~~~~~~~~~~~~
@@ -686,12 +673,16 @@ Replays are counted in counter 3.
      - The candidate's bank is not ready
    * - stall
      - 2
-     - SNOOP, and an entry of the same line is a read whose data has arrived, a
-       back-invalidation entry or a snoop entry
+     - SNOOP, and an entry of the same line is a snoop or back-invalidation
+       entry, a read whose first ``FILL`` flit has been accepted or refused, or
+       a writeback whose ``WB`` request the global ring has not yet granted
    * - stall
      - 2
-     - FILL, and an entry of the same line is a back-invalidation entry, a snoop
-       entry, or an entry still waiting for the result of its CLEAR
+     - FILL, and an entry of the same line is a snoop or back-invalidation
+       entry, or a writeback or clean evict whose CLEAR has not completed
+   * - stall
+     - 2
+     - FILL, and another FILL to the same bank and set is in cycles 3 to 6
    * - replay
      - 5
      - FILL needs a victim and no way qualifies, or ``backinv_available`` is 0
@@ -700,14 +691,22 @@ Replays are counted in counter 3.
      - SNOOP hit and ``snoop_available`` is 0
    * - replay
      - 5
-     - The line matches a removed line in the bank's recent list
+     - The line is in the bank's removed-line history
    * - replay
      - 6
-     - SNOOP miss whose ``SRSP`` cannot enter its injection register this cycle
+     - SNOOP miss whose ``SRSP`` cannot enter its injection queue this cycle
 
-A CLEAR never stalls. A FILL stalls behind a CLEAR of the same line, so that a
-core's ``CE`` or ``WB`` of a line always clears its bit before the same core's
-next read of that line sets it again, however fast the home answers.
+A CLEAR never stalls. The rules come from the protocol models and from bench
+failures, each with its row in the design review:
+
+* A refused ``FILL`` flit circulates, and a ``SNP`` that its home sent after it
+  could overtake it, so a refusal stalls snoops of the line as an accepted flit
+  does.
+* A ``WB`` stalls snoops of its line until the global ring has granted its
+  request, so that no ``SRSP`` for the line reaches the home ahead of it.
+* A FILL stalls behind a CLEAR of the same line, so that a core's ``CE`` or
+  ``WB`` of a line always clears its bit before the same core's next read of
+  that line sets it again, however fast the home answers.
 
 Tracker entries
 ---------------
@@ -720,42 +719,42 @@ Tracker entries
      - Life
      - Freed when
    * - read (4 to *T* - 1)
-     - ``RD`` ejected, cycle 0
+     - ``RD`` in the request register
      - ``RD`` to the home with the entry number. First ``FILL`` flit accepted,
        then FILL lookup (replayed until done). Way recorded, ``fill_done`` set.
        If the result has a victim, a back-invalidation entry opens.
      - the second flit is granted onto the cluster ring
    * - writeback (4 to *T* - 1)
-     - ``WB`` ejected, cycle 0
-     - Destination registered with staging. ``WB`` to the home with the entry
-       number. CLEAR lookup. Both flits granted onto the global ring.
-       ``WBACK`` with the core's tag.
-     - ``WBACK`` is granted
+     - ``WB`` in the request register
+     - ``WB`` to the home with the entry number. CLEAR lookup. Both flits
+       granted onto the global ring. ``WBACK`` with the core's tag once the
+       ``WB`` request has been granted as well.
+     - ``WBACK`` enters its injection queue
    * - clean evict (4 to *T* - 1)
-     - ``CE`` ejected, cycle 0
+     - ``CE`` in the request register
      - CLEAR lookup, then ``CEACK`` with the core's tag
-     - ``CEACK`` is granted
+     - ``CEACK`` enters its injection queue
    * - snoop (0, 1)
      - SNOOP hit, cycle 6
-     - If the line is unique, a pair is reserved for data to the ``SNP``'s
-       source with the ``SNP``'s number. ``SINV`` (32 + entry) to each present
-       core. ``SACK`` collected from each. If one is dirty, both flits granted.
-       ``SRSP`` with hit 1 and the dirty bit.
-     - ``SRSP`` is granted
+     - ``SINV`` (32 + entry) to each present core. ``SACK`` collected from
+       each. If one is dirty, both flits granted to the ``SNP``'s source with
+       the ``SNP``'s number. ``SRSP`` with hit 1 and the dirty bit.
+     - ``SRSP`` enters its injection queue
    * - back-invalidation (2, 3)
      - FILL result with a victim, cycle 6
-     - If the victim is unique, a pair is reserved for data to the victim's home
-       with the entry number. ``BINV`` (32 + entry) to each present core.
-       ``SACK`` collected from each. If one is dirty, ``WB`` with the entry
-       number to the victim's home and both flits granted.
-     - the last ``SACK`` is in, or both flits are granted if dirty
+     - ``BINV`` (32 + entry) to each present core. ``SACK`` collected from
+       each. If one is dirty, ``WB`` with the entry number to the victim's home
+       and both flits granted.
+     - the last ``SACK`` is in, or, if dirty, the ``WB`` has entered its
+       injection queue and both flits are granted
 
 A snoop miss opens no entry. The tracker chooses its ``SRSP`` (hit 0, dirty 0)
-in cycle 6. Only pairs 0 to 2 can be reserved, so when all four reserved
-entries hold unique lines, the last one waits for a released pair before it
-sends its ``SINV`` or ``BINV``. An entry that reserved a pair releases it when
-every ``SACK`` is in and none was dirty, or when both flits have been sent.
-The home's ``WBACK`` for a writeback or a dirty back-invalidation is taken and
+in cycle 6. A snoop entry holds its ``SRSP`` while a ``WB`` of its line is in
+the request register or has not been granted onto the global ring. This compare
+uses line bits 15:0 only, so a false match only delays the ``SRSP``. It covers
+a core that sends ``WB`` just before its ``SACK`` for the same line, because the
+``SACK`` is taken in the cycle of ejection and the ``WB`` a cycle later. The
+home's ``WBACK`` for a writeback or a dirty back-invalidation is taken and
 discarded whenever it arrives, even after the entry has been reused.
 
 Reserved entries and deadlock
@@ -766,19 +765,53 @@ belongs to one tag of one core. A tracker full of reads therefore still has
 both back-invalidation entries and both snoop entries. A fill that needs a
 victim replays until a back-invalidation entry is free. That entry frees on the
 cores' ``SACK`` answers, which cores always give and the bridge always takes,
-and for dirty data on flits that go into a reserved pair and drain to the global
-ring. No step of a reserved entry waits on a cluster entry, so the fill
-eventually proceeds and the reads complete. Snoop entries depend on the same
-steps and on nothing else.
+and for dirty data on flits that pass through staging to the global ring. No
+step of a reserved entry waits on a cluster entry, so the fill eventually
+proceeds and the reads complete. Snoop entries depend on the same steps and on
+nothing else.
 
-Staging keeps pair 3 for writeback flits. Writeback flits that find no free
-slot circulate, and those slots drain to the global ring whatever the cluster
-ring does, so the circulating flits are taken in bounded time and the cores'
-own flits, including those of a snoop's dirty answer, find empty slots on the
-cluster ring. The architecture plan reserved a pair for each writeback when its
-request arrived. That can deadlock. If a core has all four pairs reserved for
-writebacks whose flits it has not yet sent, and another core's unreserved flits
-fill every slot of the lane, neither set of flits can ever move (row R16).
+Staging holds no slot for a flit that has not arrived. Every full slot drains
+to the global ring whatever the cluster ring does, so a flit that circulates
+finds a free slot once the global data lanes have room. A circulating flit has
+no priority over a new one, so its wait is bounded by the global lanes' drain
+rate and not by a fixed number of passes. The plan reserved a pair of slots for
+each writeback when its request arrived, and that deadlocks. Flits without a
+pair circulate and fill every slot of the cluster data lane, and the core that
+holds the pairs can then no longer inject its own flits (row R16).
+Dirty snoop and back-invalidation data take free slots like any other flit, and
+data header bit 22 tells the home which kind of number a flit carries.
+
+What the bridge needs from its surroundings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering rules above hold only if the cores and homes keep the rules
+below. The design review gives the failing case of each (rows R22, R23 and R29
+to R31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - A core takes every message from the bridge on arrival
+     - A ``SINV`` or ``BINV`` must not overtake a ``FILL`` flit that the
+       bridge sent to the same core earlier
+   * - A home takes every message from the bridge on arrival, and sends a
+       second ``SNP`` for a line only after the ``SRSP`` of the first
+     - A ``WB`` granted before an ``SRSP`` of its line must reach the home
+       first. The protocol models check snoops only with a home that
+       serializes them per line.
+   * - A home sends no ``SNP`` for a line while its ``FILL`` of that line to
+       this bridge is still on the ring
+     - The bridge orders a snoop against a fill only once the ``FILL`` flit
+       has reached it
+   * - A core sends each ``WBDAT`` flit in a later cycle than its ``WB``
+     - ``data_expected`` rises in the cycle in which the ``WB`` is in the
+       request register, so a flit in the cycle of the ``WB`` is dropped
+   * - ``strap_stop_id`` is even
+     - Homes sit on odd stops. A line whose home is this stop would go round
+       the whole ring back to the bridge, be dropped with code 4, and its read
+       would never complete.
 
 Clocks, resets and test
 -----------------------
@@ -838,8 +871,8 @@ registers are not.
      - Ports while in reset
    * - ``rst_n``
      - Every ring-domain flop with a reset, which covers the port flop valid
-       bits, tracker, snoop queues, bank pipelines, write buffers, recent
-       lists, staging and buffer state, ``CONTROL`` (1), ``HASH`` (0), the
+       bits, tracker, snoop queues, bank pipelines, write buffers, removed-line
+       histories, staging and buffer state, ``CONTROL`` (1), ``HASH`` (0), the
        error log and the counters. After release each bank clears its 256
        sets, and ``ring_ready`` rises 256 cycles later.
      - The AHB side. ``ID`` answers. An access to any other register gets ERROR
@@ -852,10 +885,9 @@ registers are not.
      - The whole ring domain, with every register and every transaction
      - ``ahb_hreadyout`` is 1 and no transfer is captured while ``hrst`` is 1
 
-``rst_n`` is the reset of the whole ring domain. When you assert it, every stop
-of both rings and the cluster's caches are reset with it, so clearing the port
-flops' valid bits loses no traffic that matters and the filter starts empty. A
-reset of this bridge alone, with traffic passing on the rings, is not supported.
+``rst_n`` is the reset of the whole ring domain, with every stop of both rings
+and the cluster's caches (interface specification, section Resets). A reset of
+this bridge alone, with traffic passing on the rings, is not supported.
 
 A reset of either side in the middle of an access leaves the handshake clean.
 The slave's request resets to 0, and it starts a new access only after it has
@@ -897,10 +929,10 @@ Test modes and scan
 
 Full scan uses SDFH flops, whose only output is QN, so the chains invert. The
 flops are stitched by location after placement into 16 chains. Chains 0 to 14
-hold the ring-domain flops, about 1,770 each on the hand count, with lengths
-within 10% of each other. Chain 15 holds the AHB-domain flops, about 120. The
-reset synchronizers and the handshake synchronizers stay off the chains, and no
-chain ends on a synchronizer's first stage. During shift both reset pins are
+hold the ring-domain flops, with lengths within 10% of each other, and chain 15
+holds the AHB-domain flops. The reset synchronizers and the handshake
+synchronizers stay off the chains, and no chain ends on a synchronizer's first
+stage. During shift both reset pins are
 held high. The synchronous reset sits on the D side of each flop, which the scan
 multiplexer bypasses.
 
@@ -1058,53 +1090,40 @@ follows, so that the grid script can size each level on its own.
 Area check
 ~~~~~~~~~~
 
-The first cut has an L-shaped area of 320 x 255 - 112 x 102 = 70,176 um\ :sup:`2`.
-The macros take 8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`. At 48%
-that leaves 10,400 um\ :sup:`2` for standard cells.
+The first cut has an L-shaped area of 320 x 255 - 112 x 102 = 70,176 um\ :sup:`2`,
+and its placement core is 69,136 um\ :sup:`2`. The macros take
+8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`.
 
-A hand count for *T* = 32, with SDFHx1 flops of 0.3645 um\ :sup:`2`, gives the
-following. All figures are estimates to be replaced by synthesis.
-
-.. list-table::
+.. list-table:: ORFS synthesis and placement at *T* = 32 on the first cut
    :header-rows: 1
 
-   * - Unit
-     - Flops
-     - Cell area (um\ :sup:`2`)
-   * - ring stops (4)
-     - 3,616
-     - 1,900
-   * - filter banks (8), each with a four-row write buffer
-     - 14,400
-     - 12,000
-   * - tracker and arbiter
-     - 3,800
-     - 3,700
-   * - inbound buffer logic
-     - 1,800
-     - 1,200
-   * - outbound staging
-     - 2,500
-     - 2,400
-   * - configuration
-     - 500
-     - 600
-   * - repeaters, hold buffers, clock tree, clock gates, taps
-     - 
-     - 1,800
-   * - total
-     - about 26,600
-     - about 23,600
+   * - Figure
+     - Value
+   * - Cells after synthesis, macros included
+     - 102,109
+   * - Cells of the eight filter banks
+     - about 46,000
+   * - Area after synthesis, macros included
+     - 37,102 um\ :sup:`2`
+   * - Cells and taps after detailed placement
+     - 18,913 um\ :sup:`2`
+   * - Utilization of the L-shaped core after detailed placement
+     - 61%
+   * - Worst setup slack at SS after detailed placement
+     - -18 ps (TNS -364 ps)
 
-That is about 62,000 cells, above the estimate of 50,000 and within the ceiling
-of 100,000, and more than twice the cell area that the first cut holds at 48%.
-The outline at RTL freeze will need about 98,000 um\ :sup:`2`. The bank channel
-is the tightest spot. One bank's logic is about 1,500 um\ :sup:`2`, so a pair
-needs 3,000 um\ :sup:`2` in a 24 x 84 um channel of 2,016 um\ :sup:`2`. At 65%
-local density the channel must be about 55 um wide. A write buffer of two rows
-would save about 4,200 flops and bring the channel to about 44 um. The freeze
-outline takes its channel width from the synthesized bank area, keeps row 1 west
-of the notch, and is checked again against the clock insertion limit (row R18).
+The estimate was about 50,000 cells. The banks take about 46,000 cells for
+their write buffers of four 256-bit rows, their read registers, and the
+five-way bypass that chooses the row for cycle 5 among the read register and
+the four buffer rows. The count is above the sign-off ceiling of 100,000
+cells, and the netlist at 44 entries is larger.
+
+The outline will be resized at RTL freeze to reach 48% utilization. For the
+placed 32-entry netlist that takes a core of (18,913 + 23,280) / 0.48 =
+87,900 um\ :sup:`2`, 27% more than the first cut, or about 360 x 290 um with
+the same proportions. The freeze outline takes its size and the bank channel
+width from the 44-entry netlist, keeps row 1 west of the notch, and is checked
+again against the clock insertion limit (row R18).
 
 Derived sizes and margins
 -------------------------
@@ -1112,21 +1131,16 @@ Derived sizes and margins
 Bench model for throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Throughput is measured at saturation. The bench's cores and homes always have
-more work ready than the bridge can take, addresses are uniformly random, and
-the figures count completed lookups, inbound flits (global ejection to cluster
-injection) and outbound flits (cluster ejection to global injection) per 1,000
-cycles after the first 2,000. The targets are 990 of each.
+Throughput is measured at saturation by the bench run ``test=workload``. Its
+cores keep every tag busy with reads and writebacks of uniformly random lines in
+equal numbers, and it counts completed lookups, inbound flits and outbound flits
+per 1,000 cycles after the first 2,000. The goal is 990 of each.
 
 Each global hop costs two cycles (stop and link). The mean shortest path on 32
 stops is 8 hops (about *N*/4, Intel Ring Interconnect, section 4), so a round
 trip is 32 cycles and the home answers 36 cycles after a request leaves the
-block. Its first ``FILL`` flit is on ``gr_*_in`` 36 cycles after the ``RD`` was
-on ``gr_*_out``, and the second follows in the next cycle. A cluster hop also
-costs two cycles. Cores 0 and 3 are one hop from the bridge and cores 1 and 2
-two, so a message takes 3 cycles on average each way, and a core reuses a tag
-one cycle after its response arrives. The workload keeps the filter below full,
-so few fills need a victim.
+block. A cluster hop also costs two cycles, so a message takes 3 cycles on
+average between a core and the bridge.
 
 Request latency
 ~~~~~~~~~~~~~~~
@@ -1139,107 +1153,97 @@ Request latency
    * - -1
      - ``RD`` on ``cr_*_in``
    * - 0
-     - In the input port flop, ejected and written into its entry. The
-       direction to its home is computed.
+     - In the input port flop, ejected into the request register
    * - 1
-     - Chosen among the entries waiting to send, loaded into the request
-       injection register of that direction
+     - Written into its entry, with the direction to its home
    * - 2
-     - Granted by the global stop, loaded into the output port flop
+     - Chosen among the entries waiting to send, loaded into the request
+       injection queue of that direction
    * - 3
+     - Granted by the global stop, loaded into the output port flop
+   * - 4
      - ``RD`` on ``gr_*_out``
 
-The latency is 4 cycles against a limit of 8 when nothing else waits. A ``WB``
-takes the same path. A snoop miss answers in 9 cycles (``SNP`` on ``gr_*_in``
-in cycle -1, ``SRSP`` on ``gr_*_out`` in cycle 8). A ``FILL`` flit that cuts
-through reaches ``cr_*_out`` 4 cycles after ``gr_*_in``.
+The latency is 5 cycles against a limit of 8 when nothing else waits, and
+``test=latency`` measures 5. A ``WB`` takes the same path. A snoop miss
+answers in 9 cycles (``SNP`` on ``gr_*_in`` in cycle -1, ``SRSP`` on
+``gr_*_out`` in cycle 8). A ``FILL`` flit that cuts through reaches
+``cr_*_out`` 4 cycles after ``gr_*_in``.
 
 Tracker size
 ~~~~~~~~~~~~
 
-A read holds its entry from cycle 0 to cycle 49.
+Each cluster entry belongs to one tag, and a core cannot reuse a tag before the
+response has reached it. Little's law must therefore count the tag's whole
+round trip, from a request on ``cr_*_in`` to the next request on the same tag.
+With reads and writebacks in equal numbers, the goal of 990 flits per 1,000
+cycles each way is 0.99 transactions per cycle, so the tags in use must be
+0.99 times the mean round trip. The plan took 58 cycles for a read and 16 for a
+writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
+40 tags).
 
-.. list-table::
+.. list-table:: Bench run ``test=workload``
    :header-rows: 1
 
-   * - Cycle
-     - Step
-   * - 0 to 3
-     - ``RD`` accepted and sent, on ``gr_*_out`` in cycle 3
-   * - 39, 40
-     - ``FILL`` flits on ``gr_*_in``
-   * - 40
-     - First flit accepted into the inbound queue
-   * - 41
-     - FILL lookup candidate chosen, first flit cut through to the cluster
-       injection register, second flit accepted
-   * - 42
-     - FILL lookup sent to its bank, first flit granted, second flit written to
-       its row
-   * - 46
-     - Result at the tracker, ``fill_done`` set
-   * - 47, 48
-     - Second flit read from the buffer into the cluster injection register
-   * - 49
-     - Second flit granted, entry freed
+   * - Entries
+     - Tags
+     - Flits per 1,000 cycles each way
+     - Mean round trip (cycles)
+   * - 32
+     - 28
+     - 701
+     - 28 / 0.701 = 40
+   * - 44
+     - 32 in use
+     - 797
+     - 
+   * - 44
+     - 40
+     - 948
+     - 41.5 (read 64, writeback 19)
 
-A writeback holds its entry from cycle 0 to cycle 7. Its CLEAR reaches the bank
-in cycle 2, its flits are granted in cycles 2 and 3, the result comes in cycle
-6, and the ``WBACK`` is granted in cycle 7. These are 50 and 8 cycles, against
-46 and 8 in the architecture plan. The plan left out the two cycles between the
-first flit and the FILL lookup and the four cycles from the result to the second
-flit's grant.
+The 797 was measured before the bench's cores could use more than eight tags
+each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
+in use, each core keeps every one of them open all the time, and the same run
+gives 948 to 951 over three seeds.
 
-Each entry belongs to one tag, and the core cannot reuse the tag before the
-response has reached it, so what Little's law must count is the tag's whole
-round trip. From request on ``cr_*_in`` to the next request on the same tag a
-read takes 51 + 7 = 58 cycles and a writeback 9 + 7 = 16 cycles (3 cycles out,
-1 to turn around, 3 back). A workload of equal reads and writebacks then
-carries, with 28 cluster entries (*T* = 32):
+The goal is not met at 44 entries. The limit is the number of tags against
+their round trip, which is longer than planned: a read holds its tag for 64
+cycles, not 58. At a mean of 41.5 cycles the goal needs 0.99 x 41.5 = 41.1
+tags, one more than 44 entries give, and 40 tags carry at most 40 / 41.5 =
+0.964 transactions per cycle, or 964 flits per 1,000 cycles.
 
-* counting the entries alone, 28 / (50 + 8) = 0.483 reads and writebacks per
-  cycle, or 966 flits per 1,000 cycles each way, and
-* counting the tags' round trips, 28 / (58 + 16) = 0.378, or 757 flits per 1,000
-  cycles each way.
-
-The target of 0.495 per cycle needs 0.495 x 74 = 36.6 tags. With *K* = 9
-(*T* = 40) there are 36 tags, which give 973 flits per 1,000 cycles. With
-*K* = 10 (*T* = 44) there are 40 tags, so 44 entries are the fewest that meet
-the target. Reads may use only tags 0 to 7, 32 tags in all, and they need
-0.495 x 58 = 28.7 of them. The writebacks need 0.495 x 16 = 7.9 tags of the 11
-left. With 44 entries the single lookup per cycle becomes the binding limit at
-1,000 lookups per 1,000 cycles, so stalls and replays may cost at most 1% of
-the cycles. Counting the entries alone, *T* = 36 would suffice. The plan's
-figure of 32 rests on 46 cycles and leaves out the trip to the core. The
-workload run prints the tracker occupancy, so that you can check this
-arithmetic against the bench (row R13).
+Reads bind first. They may use only tags 0 to 7, 32 tags in all, and at 0.495
+reads per cycle and 64 cycles they need 31.7 of them. More entries add only
+writeback tags. At *T* = 48 (44 tags) the tags carry 44 / 41.5 = 1.06
+transactions per cycle, but reads stay at most 32 / 64 = 0.5 per cycle, or
+1,000 flits per 1,000 cycles, 1% above the goal. The single lookup per cycle
+is then 99% busy, so stalls and replays may cost at most 1% of the cycles. The
+same run at 48 entries is the next measurement (row R13).
 
 Inbound buffer size
 ~~~~~~~~~~~~~~~~~~~
 
 A line slot belongs to each core's read tag 0 to 7, so 4 x 8 = 32 slots and 64
-rows of 256 bits cover every read that can be open. A ``FILL`` flit for an open
-read always has a row, so it circulates only when its direction's ejection
-queue is full. A slot is in use from cycle 40 to 49 of its read, so at the
-target about 0.495 x 10 = 5 slots are busy. The static mapping, not the
+rows of 256 bits cover every read that can be open, whatever *K* is. A ``FILL``
+flit for an open read always has a row, so it circulates only when its
+direction's two-entry ejection queue is full. The static mapping, not the
 occupancy, sets the size.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
 register. A second flit ejected in the same cycle waits in its direction's
-two-entry queue. With the write port about half busy, a full queue, and so a
-circulating ``FILL``, is rare.
+ejection queue. The workload run prints how many ``FILL`` flits circulated.
 
 Outbound staging size
 ~~~~~~~~~~~~~~~~~~~~~
 
-Writeback flits arrive at 0.99 per cycle. A slot is busy from the cycle after it
-takes a flit until the global stop grants it, one cycle at least and two to
-three when the global data lanes carry passing traffic. Writebacks therefore
-keep two to four slots busy. Snoop and back-invalidation entries reserve at most
-three pairs, and only while a ``SINV`` or ``BINV`` to a unique line is
-outstanding. Pair 3 is never reserved, so at least two slots always serve
-writebacks, and those drain at one flit per cycle. Eight slots cover both.
+Writeback flits arrive at up to 0.99 per cycle. A slot is busy from the cycle
+after it takes a flit until the global stop grants it, one cycle at least and
+two to three when the global data lanes carry passing traffic. Writebacks
+therefore keep two to four slots busy, and dirty snoop and back-invalidation
+data share the same slots. Eight slots cover both. ``test=staging`` blocks both
+global data lanes so that the slots fill and flits circulate.
 
 Global corridor
 ~~~~~~~~~~~~~~~
@@ -1371,14 +1375,13 @@ the 2,500.
 Protocol models
 ---------------
 
-Two Murphi models check the protocol at the smallest size at which requests
-collide, and ``make model`` runs them. ``model/messages.m`` models the messages
-of doc/interface.rst, with circulation and the tracker's entries, and treats a
-message that a state does not expect as an error. ``model/pipeline.m`` models
-the lookup pipeline cycle by cycle, with the bank row, the write buffer, the
-recent list, the busy-way mask and the tracker's match, and with only the stalls
-and bypasses that this page states. Both check ownership, data, order and
-deadlock. Each counterexample becomes a bench scenario in tests/cases/.
+Two Murphi models, ``model/messages.m`` and ``model/pipeline.m``, check the
+protocol at the smallest size at which requests collide, and ``make model``
+runs them. Their counterexamples are behind the stall and replay rules, the
+tracker entries and the rules for the surroundings on this page, and each has a
+covering bench run in the design review. The models differ from the RTL in
+staging and in how two fills of one set are kept apart, and Protocol models,
+section Differences from the RTL, says what that leaves unchecked.
 
 Differences from the architecture plan
 --------------------------------------
@@ -1396,27 +1399,28 @@ Differences from the architecture plan
        ready.
      - The per-core tag limit already gives every request its entry, so no
        queue or allocation is needed, a request never circulates, and it
-       leaves in 4 cycles.
+       leaves in 5 cycles (one in the request register).
    * - Pending victim held in cycles 5 to 6
-     - Recent list held for four cycles after the compare, covering victims,
-       snoop hits and filled ways
-     - The match precedes the compare by three cycles (`Recent list`_)
+     - Victims and snoop hits held for four cycles after the compare, and a
+       FILL stalled while another FILL to its set is in flight
+     - The match precedes the compare by three cycles
+       (`Removed-line history`_, `Busy-way mask`_)
    * - Staging reserved by each writeback request
-     - Staging reserved for dirty snoop and back-invalidation data before the
-       ``SINV`` or ``BINV``, pair 3 never reserved, writeback flits in any free
-       unreserved slot
-     - Reservation by the writeback request can deadlock the cluster ring, and
-       dirty snoop data must never wait behind writebacks
+     - Eight free slots, none reserved, and a flit with no free slot circulates
+     - Reservation by the writeback request deadlocks the cluster ring
+       (`Reserved entries and deadlock`_)
    * - Read entry held about 46 cycles, 32 entries
-     - 50 cycles at the bridge, 58 for the tag's round trip, 44 entries needed
+     - 64 cycles measured for a read tag's round trip, 44 entries, goal not
+       yet met
      - `Tracker size`_
    * - FILL stalls only against back-invalidation and snoop entries
      - A FILL also stalls against an entry of the same line waiting for its
        CLEAR
      - Keeps a core's ``CE`` or ``WB`` ahead of its next read of the line
    * - 24 um channel per bank pair, 320 x 255 um outline
-     - Channel width and outline from the synthesized area at RTL freeze
-     - `Area check`_
+     - Outline resized at RTL freeze to 48% utilization, channel width from the
+       synthesized bank area
+     - 61% on the first cut (`Area check`_)
    * - Global port paths designed to 400 ps
      - 360 ps before derate
      - `Port budgets`_

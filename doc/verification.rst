@@ -3,12 +3,18 @@ Bluebell-RB verification
 
 The top-level testbench, ``bluebell_tb``, checks ``bluebell_rb`` at its ports
 against the interface specification. It stands the design once, as ``dut``,
-with its default parameters (``TRACKER_ENTRIES`` = 32), and surrounds it with
-the rest of both rings: four cores with cache models on the cluster ring, 31
-other stops on the global ring with a home agent on every odd stop, and an
-AHB-Lite master. A reference model in SystemVerilog follows every message
+with its default parameters, and surrounds it with the rest of both rings: four
+cores with cache models on the cluster ring, 31 other stops on the global ring
+with a home agent on every odd stop, and an AHB-Lite master. A reference model in SystemVerilog follows every message
 that crosses the ports and stops the run at the first disagreement. The bench
 uses no DPI, writes no file and reaches no signal inside ``dut``.
+
+The bench cannot read the design's parameter, so ``tb/bench_pkg.sv`` repeats
+it as ``TRACKER_ENTRIES`` (44), and the two must agree. Every per-tag array and
+loop is sized by ``TAGS_PER_CORE`` (*K* = (``TRACKER_ENTRIES`` - 4) / 4, 10 at
+44 entries), and reads are limited to ``READ_TAGS``, the lower of *K* and 8.
+The bench works for any *K* from 5 to 11 (24 to 48 entries) and fails a run
+outside that range.
 
 Running the bench
 -----------------
@@ -68,10 +74,11 @@ the global ring reaches the bridge again 33 cycles after it left.
    * - Stop
      - Behaviour
    * - Cores 0 to 3
-     - Tags 0 to 6. Each core sends ``RD``, ``WB`` with its two ``WBDAT``
-       flits (the flits only after the ``WB`` has left, halves in random or
-       reverse order) and ``CE``, installs a line when both ``FILL`` halves
-       are in, and answers ``SINV`` and ``BINV`` with ``SACK`` and, when it
+     - Tags 0 to *K* - 1. A ``RD`` uses only tags 0 to 7, and a ``WB`` or
+       ``CE`` takes a tag above 7 first. Each core sends ``RD``, ``WB`` with
+       its two ``WBDAT`` flits (the flits only after the ``WB`` has left,
+       halves in random or reverse order) and ``CE``, installs a line when
+       both ``FILL`` halves are in, and answers ``SINV`` and ``BINV`` with ``SACK`` and, when it
        held the line dirty, both halves.
    * - Home agents (odd stops)
      - Answer a ``RD`` with two ``FILL`` flits whose first half is on
@@ -123,7 +130,7 @@ What is checked
        ``RD`` and ``WB`` go to the line's home and snoop data and ``SRSP`` to
        the snooping home. Reserved bits are sent as zero.
    * - Transactions
-     - A forwarded ``RD`` or ``WB`` carries entry 4 + core x 7 + tag of an
+     - A forwarded ``RD`` or ``WB`` carries entry 4 + core x *K* + tag of an
        open request for that line. ``FILL`` data and unique bit reach the core
        as the home sent them. ``WBACK`` follows both flits, ``CEACK`` follows
        the ``CE``. A home receives exactly two halves of the core's latest
@@ -158,10 +165,13 @@ Runs
    * - Run
      - What it does
    * - ``test=workload``
-     - Saturates the bridge for 6,000 cycles: every core keeps all seven tags
-       busy with reads of uniformly random lines and writebacks, in equal
-       numbers, with fillers on the lanes that the bridge does not inject.
-       Prints the throughput figures, then drains.
+     - Saturates the bridge for 6,000 cycles with reads of uniformly random
+       lines and writebacks, in equal numbers, with fillers on the lanes that
+       the bridge does not inject. A core reopens every tag in the cycle that
+       it closes. Tags above 7 write back the oldest held line, and the read
+       tags read while the core holds at most four lines and write back
+       otherwise, so that a tag above 7 always finds a line. Prints the
+       throughput figures, then drains.
    * - ``test=latency``
      - Sixteen single reads on an idle bridge, four from each core, toward
        both directions. Fails above 8 cycles.
@@ -186,12 +196,13 @@ Runs
        and checks the first grants after release against the round-robin rule
        (``cr_cw`` and ``gr_eb``).
    * - ``test=full_filter``
-     - Every core at its seven-transaction limit on 14 lines, 10 of them in
+     - Every core at its tag limit on 14 lines, 10 of them in
        one set and 4 in another under a non-zero hash, with two lines that all
        cores share, random writes, evictions and snoops. Produces hundreds of
        back-invalidations and replays.
    * - ``test=staging``
-     - Blocks both global data lanes while all 28 tags write back, so that
+     - Fills every core with *K* lines, in rounds of at most eight reads, then
+       blocks both global data lanes while every tag writes back, so that
        ``WBDAT`` flits circulate with the staging slots full, first with
        halves in reverse order and then in random order with clean evicts.
        Blocks the eastbound acknowledge lane so that snoops circulate too.
@@ -232,12 +243,57 @@ Figures
    * - ``tracker_occupancy_mean``
      - Mean number of core transactions between their request on ``cr_*_in``
        and their response on ``cr_*_out``, same window
+   * - ``core_tags_open_mean``
+     - Mean number of open tags per core, from the cycle in which the core
+       makes its request to the cycle in which it has the response, sampled
+       at the end of every cycle of the same window
    * - ``request_latency_cycles``
      - Largest number of cycles from a core's ``RD`` on ``cr_*_in`` to the
        ``RD`` on ``gr_*_out``, on an idle bridge
 
-The workload run also prints the mean time that reads and writebacks hold the
+The workload run also prints the open tags of each core and how many of them
+are reads, the reads and writebacks completed in the window, the mean time that
+a tag stays open for each, the mean time that reads and writebacks hold the
 bridge, and the mean of ``STATUS`` bits 29:24 sampled over AHB.
+
+When ``core_tags_open_mean`` equals *K*, the tags limit the rate, and the
+lookups per cycle are about 8 x *K* / (*R* + *W*), where *R* and *W* are the
+times that a tag stays open for a read and a writeback. When the read tags are
+full instead (8 open reads per core), the limit is 64 / *R*. The table gives
+the figures of the sign-off bench run at each size, with ``TRACKER_ENTRIES``
+changed in a copy for 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries
+     - Lookups per 1,000 cycles
+     - Open tags per core
+     - Open reads per core
+     - *R*, *W* (cycles)
+     - ``FILL`` circulations
+   * - 44
+     - 948
+     - 10.00 of 10
+     - 7.65 of 8
+     - 64, 19
+     - 194
+   * - 48
+     - 963
+     - 10.44 of 11
+     - 8.00 of 8
+     - 66, 20
+     - 224
+
+At 44 entries every tag is open, and at 48 every read tag is, so the tag round
+trip sets the rate at both sizes. On an idle bridge *R* is 59 and *W* is 17,
+which would allow more than one lookup per cycle. Under load a read takes 5
+cycles longer at 44 entries and 7 at 48. About 2.3 of them are ``FILL`` flits
+that the bridge does not take and that come round the global ring 33 cycles
+later. Each of these flits arrives in a train of ``FILL`` flits on its
+direction, while fewer than 20 fills wait at the bridge. One to two cycles are
+spent on the cluster request lane behind other cores and fillers, and the rest
+waiting for the lookup and for injection into the cluster ring.
 
 Scenario files
 --------------
@@ -259,13 +315,14 @@ input port.
    * - ``set BANK SET``
      - Bank and set of the named lines
    * - ``read CORE TAG LINE [hold]``
-     - The core reads the line; with ``hold`` the home keeps its answer
+     - The core reads the line, with a tag below 8 and below *K*; with
+       ``hold`` the home keeps its answer
    * - ``answer LINE both|half0|half1 [at OFFSET]``
      - The home releases a held answer
    * - ``write CORE LINE``
      - The core writes a line that it holds unique
    * - ``evict CORE TAG LINE [at OFFSET]``
-     - The core sends ``WB`` (dirty) or ``CE`` (clean)
+     - The core sends ``WB`` (dirty) or ``CE`` (clean), with a tag below *K*
    * - ``snoop LINE [at OFFSET] [exact]``
      - The line's home sends ``SNP``; ``exact`` checks the ``SINV`` set
        against the holders
@@ -310,8 +367,10 @@ The bench does not check the following.
   that a set never owes more than eight lines. The LFSR is not modelled.
 * ``COUNTER3`` (replayed lookups), which is printed only.
 * Scan, ``test_mode`` and clock gating behaviour, which other checks cover.
-* Other values of ``TRACKER_ENTRIES`` or of the stop number, and the
-  eastbound tie, which no home at an odd stop can meet from an even one.
+* Any ``TRACKER_ENTRIES`` but the one that the package and the RTL share in a
+  build. Another size from 24 to 48 is run by changing both in a copy.
+* Other values of the stop number, and the eastbound tie, which no home at an
+  odd stop can meet from an even one.
 * Homes that keep coherence between the cluster and the rest of the chip. A
   home grants unique only when no other core of the cluster has the line, and
   the bench never writes a line that another core shares.

@@ -3,7 +3,7 @@
 module bluebell_rb
   import bluebell_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 48
 ) (
   // clocks and resets
   input  logic clk,

@@ -44,6 +44,8 @@ module inbound_buffer
 
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / CORES;
   localparam int SLOTS = BUFFER_LINES;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_POINTER_W = $clog2(QUEUE_DEPTH);
   localparam int ROWS = 2 * BUFFER_LINES;
   localparam int FLIT_W = DATA_W + 7;
   localparam int GATE_GROUPS = (FLIT_W + 63) / 64;
@@ -133,11 +135,11 @@ module inbound_buffer
   logic [1:0] accept;
   logic [1:0] drop;
 
-  logic [1:0][1:0] queue_valid;
-  logic [1:0] queue_write_pointer;
-  logic [1:0] queue_read_pointer;
-  logic [1:0][1:0] queue_load;
-  logic [FLIT_W-1:0] queue_flit [2][2];
+  logic [1:0][QUEUE_DEPTH-1:0] queue_valid;
+  logic [1:0][QUEUE_POINTER_W-1:0] queue_write_pointer;
+  logic [1:0][QUEUE_POINTER_W-1:0] queue_read_pointer;
+  logic [1:0][QUEUE_DEPTH-1:0] queue_load;
+  logic [FLIT_W-1:0] queue_flit [2][QUEUE_DEPTH];
 
   logic [1:0] head_v;
   logic [1:0][FLIT_W-1:0] head_flit;
@@ -224,7 +226,7 @@ module inbound_buffer
     assign eject_entry[g] = eject_message[g][TXN_HI:TXN_LO];
     assign eject_slot[g] = slot_of_entry(eject_entry[g]);
     assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && eject_slot[g][5] && read_open_wide[eject_entry[g]];
-    assign queue_room[g] = ~(queue_valid[g][0] & queue_valid[g][1]);
+    assign queue_room[g] = ~&queue_valid[g];
     assign accept[g] = eject_v[g] & expected[g] & queue_room[g];
     assign drop[g] = eject_v[g] & ~expected[g];
 
@@ -240,9 +242,9 @@ module inbound_buffer
 
   // ejection queues
   for (genvar g = 0; g < 2; g++) begin : gen_queue
-    for (genvar e = 0; e < 2; e++) begin : gen_entry
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_entry
       // Clock any offered flit into a free entry, because valid marks the real ones.
-      assign queue_load[g][e] = eject_v[g] & (queue_write_pointer[g] == 1'(e)) & ~queue_valid[g][e];
+      assign queue_load[g][e] = eject_v[g] & (queue_write_pointer[g] == QUEUE_POINTER_W'(e)) & ~queue_valid[g][e];
 
       for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
         localparam int LO = group * 64;
@@ -267,17 +269,17 @@ module inbound_buffer
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        queue_valid[g] <= 2'b00;
-        queue_write_pointer[g] <= 1'b0;
-        queue_read_pointer[g] <= 1'b0;
+        queue_valid[g] <= '0;
+        queue_write_pointer[g] <= '0;
+        queue_read_pointer[g] <= '0;
       end else begin
         if (accept[g]) begin
           queue_valid[g][queue_write_pointer[g]] <= 1'b1;
-          queue_write_pointer[g] <= ~queue_write_pointer[g];
+          queue_write_pointer[g] <= queue_write_pointer[g] + QUEUE_POINTER_W'(1);
         end
         if (pop[g]) begin
           queue_valid[g][queue_read_pointer[g]] <= 1'b0;
-          queue_read_pointer[g] <= ~queue_read_pointer[g];
+          queue_read_pointer[g] <= queue_read_pointer[g] + QUEUE_POINTER_W'(1);
         end
       end
     end

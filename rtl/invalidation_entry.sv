@@ -25,6 +25,7 @@ module invalidation_entry
   input  logic [3:0] sack_dirty,
   input  logic [1:0] flit_sent,
   input  logic response_sent,
+  input  logic writeback_granted,
 
   // state
   output logic busy,
@@ -45,6 +46,7 @@ module invalidation_entry
   logic [3:0] message_pending;
   logic [3:0] sack_pending;
   logic response_done;
+  logic writeback_left;
   logic [1:0] flits;
   logic sacks_done;
   logic flits_done;
@@ -55,8 +57,10 @@ module invalidation_entry
   assign flits_done = flits == 2'd2;
 
   // A snoop entry ends with its SRSP. A back-invalidation ends on its last
-  // SACK, or after its WB and both flits when a core answered dirty.
-  assign finished = BACKINV ? (sacks_done && (!dirty || (response_done && flits_done))) : response_sent;
+  // SACK, or when a core answered dirty, once the ring has taken its WB and
+  // both flits. Its snoop stall lasts until then, so no SRSP of the victim
+  // line can reach the home ahead of the WB.
+  assign finished = BACKINV ? (sacks_done && (!dirty || (response_done && writeback_left && flits_done))) : response_sent;
 
   // update state
   always_ff @(posedge clk) begin
@@ -66,6 +70,7 @@ module invalidation_entry
       sack_pending <= 4'd0;
       dirty <= 1'b0;
       response_done <= 1'b0;
+      writeback_left <= 1'b0;
       flits <= 2'd0;
     end else if (allocate) begin
       busy <= 1'b1;
@@ -73,6 +78,7 @@ module invalidation_entry
       sack_pending <= allocate_presence;
       dirty <= 1'b0;
       response_done <= 1'b0;
+      writeback_left <= 1'b0;
       flits <= 2'd0;
     end else begin
       if (finished) begin
@@ -85,6 +91,9 @@ module invalidation_entry
       end
       if (response_sent) begin
         response_done <= 1'b1;
+      end
+      if (writeback_granted) begin
+        writeback_left <= 1'b1;
       end
       flits <= flits + flit_sent;
     end

@@ -179,9 +179,6 @@ module lookup_arbiter
   assign fill_pending = fill_in_flight | ((cycle3_kind == LOOKUP_FILL) ? lookup_started : '0);
   assign set_stall = candidate_fill && |(set_equal & fill_pending);
 
-  // Hold every snoop while any WB request is still to be granted. A snoop
-  // that misses meanwhile would answer ahead of that WB at the home.
-
   // collect busy ways of open reads in the same set
   always_comb begin
     issue_busy_ways = '0;

@@ -43,6 +43,7 @@ module outbound_staging
 
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / CORES;
   localparam int SLOTS = 8;
+  localparam int TAG_SLOTS = 16;
   localparam int GATE_GROUPS = DATA_W / 64;
 
   // find the first set slot at or after a start
@@ -67,6 +68,9 @@ module outbound_staging
     return slots & (~slots + SLOTS'(1));
   endfunction
 
+  logic [63:0] data_expected_wide;
+  logic [CORES*TAG_SLOTS-1:0] data_expected_tag;
+
   // slot state
   logic [SLOTS-1:0] full;
   logic [SLOTS-1:0] slot_load;
@@ -85,9 +89,13 @@ module outbound_staging
   logic [1:0][4:0] eject_source;
   logic [1:0][5:0] eject_txn;
   logic [1:0] eject_wbdat;
-  logic [1:0] eject_known;
   logic [1:0][5:0] eject_entry;
+  logic [1:0] snoop_expected;
+  logic [1:0] core_expected;
   logic [1:0] expected;
+  logic [1:0][4:0] source_dest;
+  logic [1:0][5:0] source_txn;
+  logic [1:0] source_east;
   logic [1:0][SLOTS-1:0] accept_slot;
   logic [1:0] can_take;
   logic [1:0] take;
@@ -103,6 +111,19 @@ module outbound_staging
   logic [1:0] sending;
   logic [1:0][DAT_W-1:0] inject_message;
 
+  assign data_expected_wide = 64'(data_expected);
+
+  // map data_expected onto core and tag
+  for (genvar core = 0; core < CORES; core++) begin : gen_expected_core
+    for (genvar tag = 0; tag < TAG_SLOTS; tag++) begin : gen_expected_tag
+      if (tag < TAGS_PER_CORE) begin : gen_tag
+        assign data_expected_tag[core * TAG_SLOTS + tag] = data_expected[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
+      end else begin : gen_unused_tag
+        assign data_expected_tag[core * TAG_SLOTS + tag] = 1'b0;
+      end
+    end
+  end
+
   // decode cluster ejects
   assign eject_v = {ccw_eject_v, cw_eject_v};
   assign eject_message = {ccw_eject, cw_eject};
@@ -115,15 +136,19 @@ module outbound_staging
     // Number 32 + entry answers a snoop or back-invalidation, a smaller one is the core's tag.
     always_comb begin
       if (eject_txn[c][5]) begin
-        eject_known[c] = eject_txn[c][4:2] == 3'b000;
         eject_entry[c] = {4'b0000, eject_txn[c][1:0]};
       end else begin
-        eject_known[c] = eject_txn[c] < 6'(TAGS_PER_CORE);
         eject_entry[c] = 6'(RESERVED_ENTRIES) + 6'(eject_source[c][1:0]) * 6'(TAGS_PER_CORE) + eject_txn[c];
       end
     end
 
-    assign expected[c] = eject_wbdat[c] && eject_known[c] && data_expected[eject_entry[c]];
+    // Look up data_expected by the flit's own fields, which keeps entry arithmetic off the ready path.
+    assign snoop_expected[c] = eject_txn[c][4:2] == 3'b000 && data_expected_wide[{4'b0000, eject_txn[c][1:0]}];
+    assign core_expected[c] = eject_txn[c][4] == 1'b0 && data_expected_tag[{eject_source[c][1:0], eject_txn[c][3:0]}];
+    assign expected[c] = eject_wbdat[c] && (eject_txn[c][5] ? snoop_expected[c] : core_expected[c]);
+    assign source_dest[c] = entry_dest[eject_entry[c]];
+    assign source_txn[c] = entry_txn[eject_entry[c]];
+    assign source_east[c] = go_east(stop_id, source_dest[c]);
   end
 
   // Give the clockwise flit the lowest free slot and the counterclockwise one the next.
@@ -170,11 +195,11 @@ module outbound_staging
     always_ff @(posedge clk) begin
       if ((take[0] && accept_slot[0][s]) || from_ccw) begin
         slot_entry[s] <= eject_entry[from_ccw];
-        slot_dest[s] <= entry_dest[eject_entry[from_ccw]];
-        slot_txn[s] <= entry_txn[eject_entry[from_ccw]];
+        slot_dest[s] <= from_ccw ? source_dest[1] : source_dest[0];
+        slot_txn[s] <= from_ccw ? source_txn[1] : source_txn[0];
         slot_half[s] <= eject_message[from_ccw][DAT_HALF];
         slot_snoop[s] <= eject_entry[from_ccw] < 6'(BACKINV_ENTRY_FIRST);
-        slot_east[s] <= go_east(stop_id, entry_dest[eject_entry[from_ccw]]);
+        slot_east[s] <= from_ccw ? source_east[1] : source_east[0];
       end
     end
 

@@ -423,6 +423,7 @@ module tracker
       .sack_dirty(sack_dirty[r]),
       .flit_sent(flits),
       .response_sent(response_sent[r]),
+      .writeback_granted(writeback_granted_entry[r]),
       .busy(entry_busy[r]),
       .line(entry_line[r]),
       .line_unique(entry_unique[r]),

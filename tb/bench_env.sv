@@ -48,6 +48,11 @@ class bench_env;
   int quiet_cycles;
   longint unexpected_taken;
 
+  // open core tags and open reads, summed over the cycles of the measurement window
+  longint tag_sum[CORES];
+  longint read_sum;
+  longint tag_samples;
+
   // injection order check
   bit [LANES-1:0] expect_waiting[DIRECTIONS];
   longint order_check_at;
@@ -103,6 +108,11 @@ class bench_env;
     snoop_circulations = 0;
     quiet_cycles = 0;
     unexpected_taken = 0;
+    for (int c = 0; c < CORES; c++) begin
+      tag_sum[c] = 0;
+    end
+    read_sum = 0;
+    tag_samples = 0;
     order_checks = 0;
     for (int d = 0; d < DIRECTIONS; d++) begin
       expect_waiting[d] = '0;
@@ -192,6 +202,7 @@ class bench_env;
     end
     trace_ports();
     model.sample_occupancy();
+    sample_tags();
     model.run_population_checks();
     if (!quiet()) begin
       quiet_cycles = 0;
@@ -469,6 +480,18 @@ class bench_env;
 
   function bit settled();
     return quiet_cycles >= 12;
+  endfunction
+
+  // Sample after the cores have made their requests, so that a tag closed and reopened in one cycle counts as open
+  function void sample_tags();
+    if (!model.in_window()) begin
+      return;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      tag_sum[c] += cores[c].open_tags();
+      read_sum += cores[c].open_reads();
+    end
+    tag_samples++;
   endfunction
 
   function int open_core_tags();

@@ -3,8 +3,9 @@
 package bench_pkg;
 
   // sizes under test
-  localparam int TRACKER_ENTRIES = 32;
+  localparam int TRACKER_ENTRIES = 48;
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - 4) / 4;
+  localparam int READ_TAGS = (TAGS_PER_CORE < 8) ? TAGS_PER_CORE : 8;
   localparam int CORES = 4;
   localparam int GLOBAL_STOPS = 32;
   localparam int CLUSTER_STOPS = 5;

@@ -361,12 +361,17 @@ module bluebell_tb;
     end
   endtask
 
-  // Send clean evicts from cores 2 and 3, more than the clockwise ring holds, so that one reaches the
-  // bridge in every cycle until it takes them
+  // Send clean evicts from every core, so that one reaches the bridge in every cycle until it takes them.
+  // Twelve fill the clockwise ring, which holds eleven. With five tags a direction keeps one empty slot,
+  // so cores 0 and 1 start five cycles later to put the counterclockwise gap at another cycle.
   task automatic start_probe();
-    for (int t = 0; t < 6; t++) begin
+    int count;
+    count = (TAGS_PER_CORE < 6) ? TAGS_PER_CORE : 6;
+    for (int t = 0; t < count; t++) begin
       env.cores[2].evict(t, env.cores[2].random_line());
       env.cores[3].evict(t, env.cores[3].random_line());
+      env.cores[0].evict(t, env.cores[0].random_line(), cycle + 5);
+      env.cores[1].evict(t, env.cores[1].random_line(), cycle + 5);
     end
   endtask
 
@@ -514,14 +519,24 @@ module bluebell_tb;
     $finish;
   endtask
 
-  // Fill every tag of every core with reads of random lines and wait for them
+  // Read random lines into every core, in rounds of at most one read per read tag, and wait for them
   task automatic fill_caches(input int lines_per_core);
-    for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < lines_per_core; t++) begin
-        env.cores[c].read(t, env.cores[c].random_line());
+    int done;
+    done = 0;
+    while (done < lines_per_core) begin
+      int round;
+      round = lines_per_core - done;
+      if (round > READ_TAGS) begin
+        round = READ_TAGS;
       end
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < round; t++) begin
+          env.cores[c].read(t, env.cores[c].random_line());
+        end
+      end
+      wait_settled(2000, "cache fill");
+      done += round;
     end
-    wait_settled(2000, "cache fill");
   endtask
 
   // Give a random line whose home lies in a direction
@@ -534,7 +549,18 @@ module bluebell_tb;
     return line;
   endfunction
 
-
+  // Give the mean number of cycles that the cores' tags stay open for one kind of request, in the window
+  function automatic longint open_mean(int kind);
+    longint sum;
+    longint count;
+    sum = 0;
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      sum += env.cores[c].open_sum[kind];
+      count += env.cores[c].open_count[kind];
+    end
+    return sum / (count == 0 ? 1 : count);
+  endfunction
 
   // tests -------------------------------------------------------------------
 
@@ -550,6 +576,7 @@ module bluebell_tb;
     longint inbound;
     longint outbound;
     longint occupancy;
+    longint open_tags;
     int gap;
     bring_up();
     gap = 1;
@@ -592,6 +619,19 @@ module bluebell_tb;
     $display("FIGURE inbound_flits_per_kcycle %0d", inbound * 1000 / span);
     $display("FIGURE outbound_flits_per_kcycle %0d", outbound * 1000 / span);
     $display("FIGURE tracker_occupancy_mean %0d", occupancy);
+    open_tags = 0;
+    for (int c = 0; c < CORES; c++) begin
+      open_tags += env.tag_sum[c];
+    end
+    $display("FIGURE core_tags_open_mean %0.2f", real'(open_tags) / (CORES * env.tag_samples));
+    $display("open tags of cores 0 to 3: %0.2f %0.2f %0.2f %0.2f of %0d, reads %0.2f per core of %0d read tags",
+             real'(env.tag_sum[0]) / env.tag_samples, real'(env.tag_sum[1]) / env.tag_samples,
+             real'(env.tag_sum[2]) / env.tag_samples, real'(env.tag_sum[3]) / env.tag_samples, TAGS_PER_CORE,
+             real'(env.read_sum) / (CORES * env.tag_samples), READ_TAGS);
+    $display("%0d reads, %0d writebacks and %0d clean evicts finished in the window", env.model.hold_count[OP_RD],
+             env.model.hold_count[OP_WB], env.model.hold_count[OP_CE]);
+    $display("mean cycles that a core's tag stays open: read %0d, writeback %0d", open_mean(OP_RD),
+             open_mean(OP_WB));
     $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d, clean evict %0d",
              env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
              env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1),
@@ -931,21 +971,21 @@ module bluebell_tb;
     line_t line;
     if (direction == DIR_CW) begin
       if (lane == LANE_ACK) begin
-        env.cores[0].evict(6, env.cores[0].cache_order[0]);
+        env.cores[0].evict(READ_TAGS - 1, env.cores[0].cache_order[0]);
       end else if (lane == LANE_SNP) begin
         line = env.cores[1].cache_order[0];
         void'(env.home_of_line(line).snoop(line, 0, 1'b0));
       end else begin
-        env.cores[0].read(6, env.cores[0].random_line());
+        env.cores[0].read(READ_TAGS - 1, env.cores[0].random_line());
       end
     end else begin
       if (lane == LANE_ACK) begin
         line = line_toward(1'b1);
         void'(env.home_of_line(line).snoop(line, 0, 1'b0));
       end else if (lane == LANE_REQ) begin
-        env.cores[1].read(6, line_toward(1'b1));
+        env.cores[1].read(READ_TAGS - 1, line_toward(1'b1));
       end else begin
-        env.cores[0].evict(6, env.cores[0].cache_order[0]);
+        env.cores[0].evict(READ_TAGS - 1, env.cores[0].cache_order[0]);
       end
     end
     wait_settled(1000, "injection priming");
@@ -957,6 +997,8 @@ module bluebell_tb;
 
   // Block three lanes of a direction, build a backlog on each, and check the grants when the slots free
   task automatic injection_episode(input int direction, input int prime);
+    int first;
+    first = READ_TAGS - 4;
     prime_lane(direction, prime);
     for (int lane = 0; lane < LANES; lane++) begin
       env.rings[direction].block_lane[lane] = (direction == DIR_EB) ? lane != LANE_SNP : lane != LANE_REQ;
@@ -965,9 +1007,9 @@ module bluebell_tb;
     if (direction == DIR_CW) begin
       for (int c = 0; c < 2; c++) begin
         line_t line;
-        env.cores[c].evict(3, env.cores[c].cache_order[0]);
-        env.cores[c].evict(4, env.cores[c].cache_order[0]);
-        env.cores[c].read(5, env.cores[c].random_line());
+        env.cores[c].evict(first, env.cores[c].cache_order[0]);
+        env.cores[c].evict(first + 1, env.cores[c].cache_order[0]);
+        env.cores[c].read(first + 2, env.cores[c].random_line());
         if (env.cores[c].cache_order.size() != 0) begin
           line = env.cores[c].cache_order[0];
           void'(env.home_of_line(line).snoop(line, 0, 1'b0));
@@ -975,8 +1017,8 @@ module bluebell_tb;
       end
     end else begin
       for (int c = 0; c < CORES; c++) begin
-        env.cores[c].evict(3, env.cores[c].cache_order[0]);
-        env.cores[c].read(4, line_toward(1'b1));
+        env.cores[c].evict(first, env.cores[c].cache_order[0]);
+        env.cores[c].read(first + 1, line_toward(1'b1));
       end
       for (int i = 0; i < 3; i++) begin
         line_t line;
@@ -1184,7 +1226,10 @@ module bluebell_tb;
     cycle = 0;
     error_count = 0;
     env = new(STOP_ID);
-    $display("test %s, ring clock period %0.3f ns", test_name, clk_period);
+    $display("test %s, ring clock period %0.3f ns, %0d tags per core", test_name, clk_period, TAGS_PER_CORE);
+    if (TAGS_PER_CORE < 5 || TAGS_PER_CORE > 11) begin
+      report_error($sformatf("the bench supports 5 to 11 tags per core, not %0d", TAGS_PER_CORE));
+    end
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();

@@ -16,6 +16,7 @@ class core_agent;
     bit [1:0] halves;
     bit is_unique;
     int unsigned version;
+    longint opened_at;
   } tag_t;
 
   // flits that leave only after their request or answer has left
@@ -33,7 +34,7 @@ class core_agent;
 
   copy_t cache[line_t];
   line_t cache_order[$];
-  tag_t tags[8];
+  tag_t tags[TAGS_PER_CORE];
   gated_t gated[$];
 
   // traffic policy
@@ -45,9 +46,11 @@ class core_agent;
   bit read_only[line_t];
   int write_percent;
   int evict_percent;
-  longint reads_sent;
-  longint evictions_sent;
-  int capacity;
+  int stock;
+
+  // cycles from a request's creation to its response, by opcode, in the measurement window
+  longint open_sum[4];
+  longint open_count[4];
 
   function new(int id, reference_model model, ring_segment ring);
     this.id = id;
@@ -56,7 +59,7 @@ class core_agent;
     position = ring.position_of(id);
     tag_limit = TAGS_PER_CORE;
     flit_gap = 1;
-    capacity = 24;
+    stock = 4;
     write_percent = 100;
     evict_percent = 40;
     random_halves = 1;
@@ -68,18 +71,29 @@ class core_agent;
   function void reset();
     cache.delete();
     cache_order.delete();
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TAGS_PER_CORE; t++) begin
       tags[t] = '{default: 0};
     end
     gated.delete();
-    reads_sent = 0;
-    evictions_sent = 0;
+    for (int i = 0; i < 4; i++) begin
+      open_sum[i] = 0;
+      open_count[i] = 0;
+    end
     pool.delete();
     read_only.delete();
   endfunction
 
-  function int free_tag();
-    for (int t = 0; t < tag_limit; t++) begin
+  // Give the lowest free tag that a request may use. A WB or CE takes a tag beyond the read tags first, to
+  // leave the read tags to reads.
+  function int free_tag(bit [3:0] kind);
+    if (kind != OP_RD) begin
+      for (int t = READ_TAGS; t < tag_limit; t++) begin
+        if (tags[t].kind == 0) begin
+          return t;
+        end
+      end
+    end
+    for (int t = 0; t < tag_limit && t < READ_TAGS; t++) begin
       if (tags[t].kind == 0) begin
         return t;
       end
@@ -87,11 +101,30 @@ class core_agent;
     return -1;
   endfunction
 
+  function bit tag_usable(int tag, bit [3:0] kind);
+    if (tag < 0 || tag >= TAGS_PER_CORE || kind == OP_RD && tag >= READ_TAGS) begin
+      report_error($sformatf("bench: core %0d sends %s with tag %0d, which it may not use", id, op_name(kind), tag));
+      return 0;
+    end
+    return 1;
+  endfunction
+
   function int open_tags();
     int n;
     n = 0;
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TAGS_PER_CORE; t++) begin
       if (tags[t].kind != 0) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  function int open_reads();
+    int n;
+    n = 0;
+    for (int t = 0; t < READ_TAGS; t++) begin
+      if (tags[t].kind == OP_RD) begin
         n++;
       end
     end
@@ -108,7 +141,7 @@ class core_agent;
   endfunction
 
   function bit reading(line_t line);
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TAGS_PER_CORE; t++) begin
       if (tags[t].kind != 0 && tags[t].line == line) begin
         return 1;
       end
@@ -120,13 +153,16 @@ class core_agent;
 
   function void read(int tag, line_t line, longint not_before = 0);
     payload_t p;
+    if (!tag_usable(tag, OP_RD)) begin
+      return;
+    end
     tags[tag] = '{default: 0};
     tags[tag].kind = OP_RD;
     tags[tag].line = line;
+    tags[tag].opened_at = cycle;
     p = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_RD, 6'(tag), line);
     model.core_request(id, tag, OP_RD, line, 0);
     ring.send(position, LANE_REQ, p, not_before);
-    reads_sent++;
   endfunction
 
   // Evict a line: a writeback with both halves if dirty, else a clean evict
@@ -140,10 +176,14 @@ class core_agent;
       copy = cache[line];
     end
     op = copy.dirty ? OP_WB : OP_CE;
+    if (!tag_usable(tag, op)) begin
+      return;
+    end
     forget(line);
     tags[tag] = '{default: 0};
     tags[tag].kind = op;
     tags[tag].line = line;
+    tags[tag].opened_at = cycle;
     tags[tag].version = copy.version;
     p = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(id), op, 6'(tag), line);
     model.core_request(id, tag, op, line, copy.version);
@@ -151,7 +191,6 @@ class core_agent;
     if (copy.dirty) begin
       gate_flits(LANE_REQ, p, 6'(tag), line, copy.version);
     end
-    evictions_sent++;
   endfunction
 
   function void write(line_t line);
@@ -221,16 +260,24 @@ class core_agent;
     case (op)
       OP_FILL: receive_fill(p);
       OP_WBACK, OP_CEACK: begin
-        if (tag >= 8 || tags[tag].kind != (op == OP_WBACK ? OP_WB : OP_CE)) begin
+        if (tag >= TAGS_PER_CORE || tags[tag].kind != (op == OP_WBACK ? OP_WB : OP_CE)) begin
           report_error($sformatf("core %0d received %s for a tag that is not open for it", id, describe(p)));
           return;
         end
-        tags[tag].kind = 0;
-        model.core_tag_closed(id, tag);
+        close_tag(tag);
       end
       OP_SINV, OP_BINV: receive_invalidation(p);
       default: report_error($sformatf("core %0d received %s", id, describe(p)));
     endcase
+  endfunction
+
+  function void close_tag(int tag);
+    if (model.in_window()) begin
+      open_sum[tags[tag].kind] += cycle - tags[tag].opened_at;
+      open_count[tags[tag].kind]++;
+    end
+    tags[tag].kind = 0;
+    model.core_tag_closed(id, tag);
   endfunction
 
   function void receive_fill(payload_t p);
@@ -239,7 +286,7 @@ class core_agent;
     copy_t copy;
     tag = msg_txn(p);
     half = msg_bit20(p);
-    if (tag >= 8 || tags[tag].kind != OP_RD || tags[tag].halves[half]) begin
+    if (tag >= TAGS_PER_CORE || tags[tag].kind != OP_RD || tags[tag].halves[half]) begin
       report_error($sformatf("core %0d received %s for no open read half", id, describe(p)));
       return;
     end
@@ -255,8 +302,7 @@ class core_agent;
     cache[tags[tag].line] = copy;
     cache_order.push_back(tags[tag].line);
     model.core_fill_done(id, tag, tags[tag].line, copy.is_unique);
-    model.core_tag_closed(id, tag);
-    tags[tag].kind = 0;
+    close_tag(tag);
     if (copy.is_unique && !read_only.exists(tags[tag].line) && int'($urandom_range(0, 99)) < write_percent) begin
       write(tags[tag].line);
     end
@@ -290,12 +336,21 @@ class core_agent;
     return {$urandom, $urandom};
   endfunction
 
-  // Keep every tag busy, with as many writebacks as reads
+  // Keep every tag busy, with as many writebacks as reads. The tags beyond the read tags evict the oldest
+  // lines, and the read tags read new lines while the cache holds no more than its stock. The stock keeps a
+  // line ready for a tag that a RD cannot use.
   function void workload_step();
     int tag;
-    tag = free_tag();
+    tag = free_tag(OP_WB);
+    while (tag >= READ_TAGS && cache_order.size() != 0) begin
+      evict(tag, cache_order[0]);
+      tag = free_tag(OP_WB);
+    end
+
+    // read, or evict the lines above the stock
+    tag = free_tag(OP_RD);
     while (tag >= 0) begin
-      if (evictions_sent < reads_sent && cache_order.size() != 0 || cache_order.size() >= capacity) begin
+      if (cache_order.size() > stock) begin
         evict(tag, cache_order[0]);
       end else begin
         line_t line;
@@ -305,7 +360,7 @@ class core_agent;
         end
         read(tag, line);
       end
-      tag = free_tag();
+      tag = free_tag(OP_RD);
     end
   endfunction
 
@@ -313,7 +368,8 @@ class core_agent;
   function void pool_step();
     int tag;
     int choice;
-    tag = free_tag();
+    int read_tag;
+    tag = free_tag(OP_WB);
     if (tag < 0 || pool.size() == 0) begin
       return;
     end
@@ -332,11 +388,20 @@ class core_agent;
       evict(tag, line);
       return;
     end
+
+    // Evict instead when only tags beyond the read tags are free
+    read_tag = free_tag(OP_RD);
+    if (read_tag < 0) begin
+      if (cache_order.size() != 0) begin
+        evict(tag, cache_order[$urandom_range(0, cache_order.size() - 1)]);
+      end
+      return;
+    end
     for (int attempt = 0; attempt < 4; attempt++) begin
       line_t line;
       line = pool[$urandom_range(0, pool.size() - 1)];
       if (!cache.exists(line) && !reading(line)) begin
-        read(tag, line);
+        read(read_tag, line);
         return;
       end
     end
@@ -345,10 +410,10 @@ class core_agent;
   // Evict every line that is held, one per free tag
   function void drain_step();
     int tag;
-    tag = free_tag();
+    tag = free_tag(OP_WB);
     while (tag >= 0 && cache_order.size() != 0) begin
       evict(tag, cache_order[0]);
-      tag = free_tag();
+      tag = free_tag(OP_WB);
     end
   endfunction
 

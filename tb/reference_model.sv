@@ -97,7 +97,7 @@ class reference_model;
   population_check_t population_checks[$];
   bit ignore_line;
   line_t ignored_line;
-  transaction_t transactions[CORES][8];
+  transaction_t transactions[CORES][TAGS_PER_CORE];
   snoop_t snoops[bit [10:0]];
   bit [10:0] snoop_order[$];
   backinv_t backinv[2];
@@ -169,7 +169,7 @@ class reference_model;
   function void reset();
     holders.delete();
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         transactions[c][t] = '{default: 0};
       end
     end
@@ -818,7 +818,7 @@ class reference_model;
     transaction_t t;
     tag = msg_txn(p);
     half = msg_bit20(p);
-    if (tag >= 8 || transactions[core][tag].kind != OP_RD || !transactions[core][tag].answered ||
+    if (tag >= TAGS_PER_CORE || transactions[core][tag].kind != OP_RD || !transactions[core][tag].answered ||
         transactions[core][tag].halves_to_core[half]) begin
       report_error($sformatf("bridge sent %s, which matches no open read half", describe(p)));
       return;
@@ -853,7 +853,7 @@ class reference_model;
     holder_t h;
     transaction_t t;
     tag = msg_txn(p);
-    if (tag >= 8 || transactions[core][tag].kind != (msg_op(p) == OP_WBACK ? OP_WB : OP_CE) ||
+    if (tag >= TAGS_PER_CORE || transactions[core][tag].kind != (msg_op(p) == OP_WBACK ? OP_WB : OP_CE) ||
         !transactions[core][tag].taken || transactions[core][tag].responded) begin
       report_error($sformatf("bridge sent %s, which matches no open request", describe(p)));
       return;
@@ -901,7 +901,7 @@ class reference_model;
     end
     pending_invalidation[{2'(core), 6'(txn)}] = line;
     h = get(core, line);
-    for (int t = 0; t < 8; t++) begin
+    for (int t = 0; t < TAGS_PER_CORE; t++) begin
       if (transactions[core][t].kind == OP_RD && transactions[core][t].line == line &&
           (h.filled || transactions[core][t].halves_to_core != 0)) begin
         report_error($sformatf("bridge sent %s to core %0d while its read of the line had fill data in flight",
@@ -1078,7 +1078,7 @@ class reference_model;
   // Tell whether a home's FILL of a line may still be on its way to the bridge
   function bit fill_on_ring(line_t line);
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < 8; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         if (transactions[c][t].kind == OP_RD && transactions[c][t].line == line &&
             transactions[c][t].answered && transactions[c][t].halves_taken != 2'b11) begin
           return 1;
