@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/bluebell_rb.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all help bench function early signoff model ci clean
+.PHONY: all help bench function early ci clean
 
 all: place
 
@@ -17,7 +17,7 @@ help:
 	@echo "make floorplan  L-shaped floorplan, macros, pins, power grid"
 	@echo "make place      taps, scan swap, global and detailed placement"
 	@echo "make flow-ci    the flow through global placement, with its checks"
-	@echo "make early      signoff --early on the placed database"
+	@echo "make early      signoff --early on the globally placed database"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 
@@ -31,8 +31,8 @@ function:
 -include flow/flow.mk
 -include model/model.mk
 
-early: $(PLACE_ODB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out $(SIGNOFF_OUT)/early
+early: build/flow/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
 
 ci:
 	scripts/ci.sh

@@ -26,7 +26,7 @@ step() {
 step function signoff run signoff/bluebell_rb.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 step flow make flow-ci
 step early make early
-step floorplan make check-floorplan
+step floorplan-check-test make flow-check-test
 
 echo "CI took $SECONDS s"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,101 @@
+# Implementation flow through placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+FLOW_THREADS := 4
+
+# Keep DFFHQx4 and DFFLQx4, which have no scan twin, out of synthesis.
+# The platform overwrites DONT_USE_CELLS unless it comes from make's command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/base
+ORFS_OBJECTS = $(FLOW_BUILD)/orfs/objects/asap7/bluebell_rb/base
+OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS)
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+# Inputs of each stage, each key chained to the one before
+KEY_synth = $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc
+KEY_floorplan = $(FLOW_BUILD)/keys/synth.key $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl
+KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
+KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
+KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
+KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(PROJECT_DIR)/constraints/func.sdc
+
+.PHONY: synth floorplan place flow-ci flow-check-test FORCE
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_4_pdn.odb
+place: $(FLOW_BUILD)/3_place.odb
+
+# Work out each key after the one before it
+$(FLOW_BUILD)/keys/floorplan.key: $(FLOW_BUILD)/keys/synth.key
+$(FLOW_BUILD)/keys/macros.key: $(FLOW_BUILD)/keys/floorplan.key
+$(FLOW_BUILD)/keys/pins.key: $(FLOW_BUILD)/keys/macros.key
+$(FLOW_BUILD)/keys/pdn.key: $(FLOW_BUILD)/keys/pins.key
+$(FLOW_BUILD)/keys/place.key: $(FLOW_BUILD)/keys/pdn.key
+
+# Hash the inputs of a stage, and touch its key only when the hash changes
+# Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
+# takes the cells kept out of synthesis instead.
+$(FLOW_BUILD)/keys/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(KEY_$*); do echo "$$(basename $$file) $$(sha256sum < $$file)"; done; \
+	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Flow: inputs of $* changed"; fi
+
+# Synthesize
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/keys/synth.key
+	@echo "Flow: synthesis"
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Keep the resolved flow settings for the later stages
+$(FLOW_BUILD)/vars.tcl: $(FLOW_BUILD)/keys/floorplan.key
+	$(ORFS) vars
+	cp $(ORFS_OBJECTS)/vars.tcl $@
+
+# Floorplan, macros, pins and power grid
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/keys/floorplan.key $(FLOW_BUILD)/1_synth.odb $(FLOW_BUILD)/vars.tcl
+	@echo "Flow: floorplan"
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_1_floorplan.log $(FLOW_DIR)/floorplan.tcl
+
+$(FLOW_BUILD)/2_2_macros.odb: $(FLOW_BUILD)/keys/macros.key $(FLOW_BUILD)/2_1_floorplan.odb
+	@echo "Flow: macros"
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_2_macros.log $(FLOW_DIR)/macros.tcl
+
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/keys/pins.key $(FLOW_BUILD)/2_2_macros.odb
+	@echo "Flow: pins"
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_3_pins.log $(FLOW_DIR)/pins.tcl
+
+$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/keys/pdn.key $(FLOW_BUILD)/2_3_pins.odb
+	@echo "Flow: power grid"
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/2_4_pdn.log $(FLOW_DIR)/pdn.tcl
+
+# Placement
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2_4_pdn.odb
+	@echo "Flow: placement"
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log $(FLOW_DIR)/place.tcl
+
+# Run through global placement for CI, which stops on unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supply pins
+$(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2_4_pdn.odb
+	@echo "Flow: global placement"
+	PLACE_STOP=global $(OPENROAD) -log $(FLOW_BUILD)/logs/3_1_global_place.log $(FLOW_DIR)/place.tcl
+
+flow-ci: $(FLOW_BUILD)/3_1_global_place.odb
+	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_BUILD)/3_1_global_place.odb
+
+# Show that the floorplan check fails on a copy with one bank turned away from its channel
+flow-check-test: $(FLOW_BUILD)/3_1_global_place.odb
+	$(OPENROAD) $(PROJECT_DIR)/tests/cases/turn_bank.tcl
+	! openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_BUILD)/tests/turned_bank.odb \
+	  > $(FLOW_BUILD)/tests/turned_bank.log
+	grep "FAIL" $(FLOW_BUILD)/tests/turned_bank.log
+	grep -q "FAIL  8 filter banks" $(FLOW_BUILD)/tests/turned_bank.log
+	@echo "Floorplan check failed on the turned bank, as it should"
