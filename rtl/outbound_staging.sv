@@ -151,9 +151,12 @@ module outbound_staging
     assign source_east[c] = go_east(stop_id, source_dest[c]);
   end
 
-  // Give the clockwise flit the lowest free slot and the counterclockwise one the next.
+  // Give the clockwise flit the lowest free slot and the counterclockwise one
+  // the next, whether or not the clockwise one takes its slot. The data
+  // select of every slot then follows from the full bits alone, which keeps
+  // the eject decode off the 256-bit select.
   assign accept_slot[0] = lowest(~full);
-  assign accept_slot[1] = lowest(~full & ~(accept_slot[0] & {SLOTS{eject_v[0] & expected[0]}}));
+  assign accept_slot[1] = lowest(~full & ~accept_slot[0]);
   assign can_take[0] = |accept_slot[0];
   assign can_take[1] = |accept_slot[1];
   assign take = eject_v & expected & can_take;
@@ -170,7 +173,7 @@ module outbound_staging
 
     // Clock every free slot when a flit is offered, because full marks the real one.
     assign slot_load[s] = !full[s] && (eject_v[0] || eject_v[1]);
-    assign from_ccw = take[1] && accept_slot[1][s];
+    assign from_ccw = accept_slot[1][s];
     assign arriving = from_ccw ? eject_message[1][DAT_W-1:DAT_DATA_LO] : eject_message[0][DAT_W-1:DAT_DATA_LO];
 
     for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
@@ -193,7 +196,7 @@ module outbound_staging
 
     // record where the flit goes
     always_ff @(posedge clk) begin
-      if ((take[0] && accept_slot[0][s]) || from_ccw) begin
+      if ((take[0] && accept_slot[0][s]) || (take[1] && from_ccw)) begin
         slot_entry[s] <= eject_entry[from_ccw];
         slot_dest[s] <= from_ccw ? source_dest[1] : source_dest[0];
         slot_txn[s] <= from_ccw ? source_txn[1] : source_txn[0];
@@ -209,7 +212,7 @@ module outbound_staging
         full[s] <= 1'b0;
       end else if (slot_granted[s]) begin
         full[s] <= 1'b0;
-      end else if ((take[0] && accept_slot[0][s]) || from_ccw) begin
+      end else if ((take[0] && accept_slot[0][s]) || (take[1] && from_ccw)) begin
         full[s] <= 1'b1;
       end
     end
