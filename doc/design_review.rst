@@ -121,12 +121,15 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - A tag is bound to its entry for its whole round trip, which the
        workload run measures at 64 cycles for a read and 19 for a writeback.
        The bridge carries 701 flits per 1,000 cycles with 28 tags (*T* = 32)
-       and 948 with 40 tags (*T* = 44), against 990. An earlier run at 44
-       entries gave 797, before the bench's cores used tags 8 and 9.
+       948 with 40 tags (*T* = 44) and 963 with 44 (*T* = 48), against 990.
+       At 48 entries every read tag is open, so the 32 read tags cap reads,
+       and ``FILL`` flits that met a full two-entry ejection queue
+       circulated 33 cycles.
      - serious
-     - ``TRACKER_ENTRIES`` = 44 (*K* = 10). Not yet met: the tags against
-       their round trip limit the rate, and reads, which only tags 0 to 7
-       carry, bind first.
+     - ``TRACKER_ENTRIES`` = 48 (*K* = 11) and four-entry inbound ejection
+       queues, 988 per 1,000 cycles. Not yet met: a read's buffer slot
+       is fixed by its tag, which caps reads at 32 in flight; the slot is to
+       be taken when the first ``FILL`` flit arrives.
      - ``test=workload``
    * - R14
      - Fills F1 and F2 to one full set reach cycle 2 in consecutive cycles. F2's

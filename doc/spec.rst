@@ -18,7 +18,8 @@ review (Bluebell-RB design review).
 
 The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
 *T* - 4 divisible by 4. Each core may use *K* = (*T* - 4) / 4 tags, and reads
-only tags 0 to 7. The RTL default is 44 (*K* = 10). At 44 entries the bridge
+only tags 0 to 7. The RTL default is 48 (*K* = 11), the largest accepted
+value, because the workload needs every read tag. At 48 entries the bridge
 does not yet reach the workload goal of 990 flits per 1,000 cycles (see
 `Tracker size`_).
 
@@ -93,7 +94,7 @@ Units
      - ``inbound_buffer`` with four ``buffer_sram``
      - 1
      - ``clk``
-     - four ``fakeregfile_64x64`` side by side (32 lines), two-entry ejection
+     - four ``fakeregfile_64x64`` side by side (32 lines), four-entry ejection
        queue per global direction, two cluster data injection registers
    * - ``staging``
      - ``outbound_staging``
@@ -415,7 +416,7 @@ and one write port.
      - in
      - 
      - From ``gr_eb`` and ``gr_wb``. Ready if ``read_open`` is set for the
-       flit's entry and that direction's two-entry ejection queue has room. A
+       flit's entry and that direction's four-entry ejection queue has room. A
        ``FILL`` for an entry that is not an open read, or any other opcode, is
        taken, dropped and logged with code 4.
    * - cluster ``dat`` injects
@@ -1094,29 +1095,38 @@ The first cut has an L-shaped area of 320 x 255 - 112 x 102 = 70,176 um\ :sup:`2
 and its placement core is 69,136 um\ :sup:`2`. The macros take
 8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`.
 
-.. list-table:: ORFS synthesis and placement at *T* = 32 on the first cut
+.. list-table:: ORFS synthesis and placement on the first cut
    :header-rows: 1
 
    * - Figure
-     - Value
+     - *T* = 32
+     - *T* = 48 (run place-a0)
    * - Cells after synthesis, macros included
      - 102,109
+     - 133,536
    * - Cells of the eight filter banks
+     - about 46,000
      - about 46,000
    * - Area after synthesis, macros included
      - 37,102 um\ :sup:`2`
+     - 40,930 um\ :sup:`2`
    * - Cells and taps after detailed placement
      - 18,913 um\ :sup:`2`
+     - 21,101 um\ :sup:`2`
    * - Utilization of the L-shaped core after detailed placement
      - 61%
+     - 64.2%
    * - Worst setup slack at SS after detailed placement
      - -18 ps (TNS -364 ps)
+     - +13.7 ps (TNS 0)
 
 The estimate was about 50,000 cells. The banks take about 46,000 cells for
 their write buffers of four 256-bit rows, their read registers, and the
 five-way bypass that chooses the row for cycle 5 among the read register and
-the four buffer rows. The count is above the sign-off ceiling of 100,000
-cells, and the netlist at 44 entries is larger.
+the four buffer rows. About one cell in six is the inverter behind a flop,
+because the scan flops have only an inverted output. The count at 48 entries
+is above the planned ceiling of 100,000 cells and within the 150,000 that the
+synthesized netlist may hold.
 
 The outline will be resized at RTL freeze to reach 48% utilization. For the
 placed 32-entry netlist that takes a core of (18,913 + 23,280) / 0.48 =
@@ -1201,6 +1211,14 @@ writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
      - 40
      - 948
      - 41.5 (read 64, writeback 19)
+   * - 48
+     - 44, of which 32 read tags
+     - 963
+     - read 66, writeback 20
+   * - 48, four-entry inbound ejection queues
+     - 44, of which 32 read tags
+     - 988
+     - read about 65
 
 The 797 was measured before the bench's cores could use more than eight tags
 each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
@@ -1219,7 +1237,13 @@ writeback tags. At *T* = 48 (44 tags) the tags carry 44 / 41.5 = 1.06
 transactions per cycle, but reads stay at most 32 / 64 = 0.5 per cycle, or
 1,000 flits per 1,000 cycles, 1% above the goal. The single lookup per cycle
 is then 99% busy, so stalls and replays may cost at most 1% of the cycles. The
-same run at 48 entries is the next measurement (row R13).
+run at 48 entries confirmed it: all 32 read tags stay open, and reads stop at
+32 in flight. It also showed ``FILL`` flits turned away by a full two-entry
+ejection queue of the inbound buffer, each of which came back 33 cycles later
+and lengthened its read. Four-entry queues cut those circulations from 224 to
+16 a run. The remaining gap to 990 is the read cap. It goes once a read takes
+a buffer line slot when its first ``FILL`` flit arrives, instead of a slot
+fixed by its tag.
 
 Inbound buffer size
 ~~~~~~~~~~~~~~~~~~~
@@ -1227,7 +1251,7 @@ Inbound buffer size
 A line slot belongs to each core's read tag 0 to 7, so 4 x 8 = 32 slots and 64
 rows of 256 bits cover every read that can be open, whatever *K* is. A ``FILL``
 flit for an open read always has a row, so it circulates only when its
-direction's two-entry ejection queue is full. The static mapping, not the
+direction's four-entry ejection queue is full. The static mapping, not the
 occupancy, sets the size.
 
 The write port takes one flit per cycle. Every second flit of a line is written

@@ -10,9 +10,9 @@ that crosses the ports and stops the run at the first disagreement. The bench
 uses no DPI, writes no file and reaches no signal inside ``dut``.
 
 The bench cannot read the design's parameter, so ``tb/bench_pkg.sv`` repeats
-it as ``TRACKER_ENTRIES`` (44), and the two must agree. Every per-tag array and
-loop is sized by ``TAGS_PER_CORE`` (*K* = (``TRACKER_ENTRIES`` - 4) / 4, 10 at
-44 entries), and reads are limited to ``READ_TAGS``, the lower of *K* and 8.
+it as ``TRACKER_ENTRIES`` (48), and the two must agree. Every per-tag array and
+loop is sized by ``TAGS_PER_CORE`` (*K* = (``TRACKER_ENTRIES`` - 4) / 4, 11 at
+48 entries), and reads are limited to ``READ_TAGS``, the lower of *K* and 8.
 The bench works for any *K* from 5 to 11 (24 to 48 entries) and fails a run
 outside that range.
 
@@ -140,8 +140,10 @@ What is checked
        snoop was taken, and to a core whose ``FILL`` data reached the bridge
        first. ``SINV`` or ``BINV`` go only to cores that may still be present.
        No core gets an invalidation between the two halves of its own fill.
-       ``SRSP`` follows every ``SACK`` and both dirty halves, and its hit and
-       dirty bits match them. A ``BINV`` reaches every core that holds the
+       A core that a hitting snoop passes over cannot finish a fill of that
+       line before the last ``SACK`` of the snoop is in, because the fill's
+       lookup waits for the snoop's entry. ``SRSP`` follows every ``SACK``
+       and both dirty halves, and its hit and dirty bits match them. A ``BINV`` reaches every core that holds the
        victim. A home has the newest dirty data when an ``SRSP`` reaches it.
        Forty cycles after a fill, no set owes more than eight lines.
    * - Quiet bridge
@@ -155,6 +157,13 @@ What is checked
      - Reset values, read-only and unmapped offsets, the ``HASH`` write rule,
        the error log with its code, count, saturation and detail, counters
        stopped, running and cleared, and ERROR responses in two cycles.
+   * - Dropped messages
+     - A cluster message that no core may send is dropped, answered with
+       nothing and logged with code 4 and its header, one error each: a
+       ``RD`` on a tag above 7, a request lane message with another opcode, a
+       request on the wrong direction for its core, a ``WBDAT`` with no
+       writeback or invalidation open, and a request on a tag that is open.
+       The open transaction then ends normally.
 
 Runs
 ----
@@ -189,7 +198,10 @@ Runs
        and ring-domain registers keep their values.
    * - ``test=registers``
      - Every register rule of the interface specification, including error
-       codes 1 to 5 and the saturation of the error count.
+       codes 1 to 5 and the saturation of the error count. Sends the dropped
+       messages from every core, the ``WBDAT`` flits on every tag and the
+       reused tags on every read tag. Code 5 is also checked after a ``CE``
+       that leaves two cores sharing the line, in every way of every bank.
    * - ``test=inject_order``
      - Blocks three lanes of one direction with fillers until each has a
        backlog, after priming the last granted lane to each of three values,
@@ -203,22 +215,30 @@ Runs
    * - ``test=staging``
      - Fills every core with *K* lines, in rounds of at most eight reads, then
        blocks both global data lanes while every tag writes back, so that
-       ``WBDAT`` flits circulate with the staging slots full, first with
-       halves in reverse order and then in random order with clean evicts.
-       Blocks the eastbound acknowledge lane so that snoops circulate too.
+       ``WBDAT`` flits circulate with the staging slots full, with halves in
+       reverse order and in random order with clean evicts. Blocks the
+       eastbound acknowledge lane so that snoops circulate too. Each of the
+       eight rounds puts its lines in one bank, so that the lookups follow each
+       other there, and snoops every line afterwards, which must miss.
    * - ``test=case +case=r2_snoop_victim``
      - A ``SNP`` of a dirty line on each of 13 cycles around the fill that
        evicts it (design review finding R2).
    * - ``test=case +case=r6_two_fills``
      - Two fills to one full set, the second 1 to 8 cycles after the first,
-       whose second half is held back (R6).
+       whose second half is held back (R6). Then, in every bank, one line
+       read by three cores, once for each core left out, snooped exactly, and
+       eighteen evictions from a set whose other six ways hold open reads,
+       then twelve with seven, after which every line that was read is
+       snooped exactly.
    * - ``test=case +case=ce_binv``
      - A ``CE``, then a ``WB``, of a line crossing the ``BINV`` that a fill
        sends for it.
    * - ``test=case +case=snoop_fill``
      - A ``SNP`` on each of the cycles after the ``FILL`` data of its line has
        reached the bridge and while it goes on to the core, with and without
-       another core sharing the line.
+       another core sharing the line, then for every core and read tag. Then,
+       in every bank, a ``FILL`` 1 to 4 cycles behind a ``SNP`` of its line,
+       which another core answers 40 cycles late.
 
 Every run ends with the quiet-bridge checks and has a watchdog of 200 us of
 simulated time, and another that stops it when core transactions are open and
@@ -284,6 +304,12 @@ changed in a copy for 48.
      - 8.00 of 8
      - 66, 20
      - 224
+   * - 48, four-entry inbound ejection queues
+     - 988
+     - 10.57 of 11
+     - 8.00 of 8
+     - about 65, 20
+     - 16
 
 At 44 entries every tag is open, and at 48 every read tag is, so the tag round
 trip sets the rate at both sizes. On an idle bridge *R* is 59 and *W* is 17,
@@ -293,7 +319,9 @@ that the bridge does not take and that come round the global ring 33 cycles
 later. Each of these flits arrives in a train of ``FILL`` flits on its
 direction, while fewer than 20 fills wait at the bridge. One to two cycles are
 spent on the cluster request lane behind other cores and fillers, and the rest
-waiting for the lookup and for injection into the cluster ring.
+waiting for the lookup and for injection into the cluster ring. The inbound
+buffer's ejection queues were then deepened from two to four flits, which
+removed most of those circulations (last row).
 
 Scenario files
 --------------
@@ -301,9 +329,10 @@ Scenario files
 A scenario in ``tests/cases`` is a list of commands, one a line, with ``#``
 starting a comment. Lines ``L0``, ``L1`` and so on lie in the bank and set
 chosen with ``set``. A block between ``repeat NAME FIRST LAST`` and ``end``
-runs once for each value, with ``$NAME`` replaced by it. Offsets are relative
-to the last ``mark`` and name the cycle in which a message is on the bridge's
-input port.
+runs once for each value, with ``$NAME`` replaced by it, and blocks nest
+three deep. Offsets are relative to the last ``mark`` and name the cycle in
+which a message is on the bridge's input port. Numbers, line names and
+offsets may be sums of products, such as ``L2+$c`` or ``$b*60+$d``.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +350,9 @@ input port.
      - The home releases a held answer
    * - ``write CORE LINE``
      - The core writes a line that it holds unique
+   * - ``delay CORE CYCLES``
+     - The core answers ``SINV`` and ``BINV`` that many cycles late (0:
+       at once)
    * - ``evict CORE TAG LINE [at OFFSET]``
      - The core sends ``WB`` (dirty) or ``CE`` (clean), with a tag below *K*
    * - ``snoop LINE [at OFFSET] [exact]``
@@ -363,8 +395,11 @@ Limits
 
 The bench does not check the following.
 
-* Which way a fill evicts, beyond that no way with an open read is chosen and
-  that a set never owes more than eight lines. The LFSR is not modelled.
+* Which way a fill evicts, beyond that no way with an open read is chosen,
+  that the ``BINV`` names a line that its cores held, and that a set never
+  owes more than eight lines. The LFSR is not modelled.
+* The order in which stored ``FILL`` flits of different transactions leave,
+  which the interface specification leaves free.
 * ``COUNTER3`` (replayed lookups), which is printed only.
 * Scan, ``test_mode`` and clock gating behaviour, which other checks cover.
 * Any ``TRACKER_ENTRIES`` but the one that the package and the RTL share in a

@@ -51,6 +51,7 @@ module bluebell_tb;
 
   bench_env env;
   scenario_runner scenario;
+  line_t filled_lines[$];
   string test_name;
 
   // design
@@ -519,10 +520,12 @@ module bluebell_tb;
     $finish;
   endtask
 
-  // Read random lines into every core, in rounds of at most one read per read tag, and wait for them
-  task automatic fill_caches(input int lines_per_core);
+  // Read random lines into every core, in rounds of at most one read per read tag, and wait for them.
+  // With a bank given, every line falls in that bank, so that its lookups follow each other there.
+  task automatic fill_caches(input int lines_per_core, input int bank = -1);
     int done;
     done = 0;
+    filled_lines.delete();
     while (done < lines_per_core) begin
       int round;
       round = lines_per_core - done;
@@ -531,12 +534,32 @@ module bluebell_tb;
       end
       for (int c = 0; c < CORES; c++) begin
         for (int t = 0; t < round; t++) begin
-          env.cores[c].read(t, env.cores[c].random_line());
+          line_t line;
+          line = env.cores[c].random_line();
+          if (bank >= 0) begin
+            line = line_in_set(3'(bank), line[7:0], line[37:11], env.model.hash);
+          end
+          filled_lines.push_back(line);
+          env.cores[c].read(t, line);
         end
       end
       wait_settled(2000, "cache fill");
       done += round;
     end
+  endtask
+
+  // Snoop each line once, as fast as the homes have numbers free, and wait for the answers
+  task automatic snoop_every(input line_t lines[$], input string what);
+    int next;
+    next = 0;
+    while (next < lines.size()) begin
+      if (env.home_of_line(lines[next]).snoop(lines[next], 0, 1'b1)) begin
+        next++;
+      end else begin
+        wait_cycles(10);
+      end
+    end
+    wait_settled(2000, what);
   endtask
 
   // Give a random line whose home lies in a direction
@@ -946,6 +969,7 @@ module bluebell_tb;
     expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0104, "ERROR_LOG after an unexpected ring message");
     expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {12'h0, odd[19:0]}, "ERROR_INFO of the unexpected message");
     write_reg(REG_ERROR_CLEAR, 32'h0);
+    refused_messages();
     final_checks(1'b1, 1'b0);
 
     $display("cycle %0d: dirty SACK for a line that no core held unique", cycle);
@@ -963,6 +987,160 @@ module bluebell_tb;
     read_reg(REG_ERROR_INFO, data);
     if (data[13:10] != OP_SACK || data[9:5] != 5'd0) begin
       report_error($sformatf("ERROR_INFO %h is not the header of core 0's SACK", data));
+    end
+    wait_settled(1000, "dirty SACK for a shared line");
+
+    // A clean evict that leaves two cores present keeps the line shared. Eight lines take every way of a set,
+    // and each logs code 5 for its SACK and code 4 for each of the two flits that follow it.
+    $display("cycle %0d: dirty SACKs after clean evicts from shared lines, in every way of every bank", cycle);
+    for (int b = 0; b < 8; b++) begin
+      line_t lines[WAYS];
+      bit [7:0] set;
+      set = 8'($urandom);
+      write_reg(REG_ERROR_CLEAR, 32'h0);
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = line_in_set(3'(b), set, 27'($urandom), env.model.hash);
+        env.home_of_line(lines[w]).force_unique = 0;
+        env.cores[0].read(w, lines[w]);
+        env.cores[2].read(w, lines[w]);
+        env.cores[3].read(w, lines[w]);
+      end
+      wait_settled(1000, "shared reads");
+      for (int w = 0; w < WAYS; w++) begin
+        env.cores[2].evict(env.cores[2].free_tag(OP_CE), lines[w]);
+      end
+      wait_settled(1000, "clean evicts of shared lines");
+      for (int w = 0; w < WAYS; w++) begin
+        env.cores[0].cache[lines[w]].dirty = 1;
+        env.model.ignored_line = lines[w];
+        void'(env.home_of_line(lines[w]).snoop(lines[w], 0, 1'b0));
+        wait_settled(1000, "snoop of a shared line");
+        env.home_of_line(lines[w]).force_unique = -1;
+      end
+      expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, {16'h8000, 8'(3 * WAYS), 8'h05},
+                 $sformatf("ERROR_LOG after dirty SACKs for shared lines in bank %0d", b));
+    end
+  endtask
+
+  // Put one message on a ring at a stop and wait until the bridge has had it, so that no two errors share a cycle
+  task automatic send_stray(input int direction, input int stop, input int lane, input payload_t message);
+    ring_segment ring;
+    ring = env.rings[direction];
+    ring.send(ring.position_of(stop), lane, message, 0);
+    wait_cycles(16);
+  endtask
+
+  // Check that a group of messages was dropped and logged with code 4, then clear the log
+  task automatic expect_dropped(input int count, input payload_t first, input string what);
+    wait_cycles(8);
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, {16'h8000, 8'(count), 8'h04}, what);
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {12'h0, first[19:0]}, {what, ": ERROR_INFO"});
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+  endtask
+
+  // Send cluster messages that no core may send, each of which the bridge must drop with code 4
+  task automatic refused_messages();
+    payload_t message;
+    payload_t first;
+    line_t lines[CORES][READ_TAGS];
+    bit [3:0] opcodes[4];
+    int count;
+
+    $display("cycle %0d: RD with a tag above the read tags", cycle);
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = READ_TAGS; t < 16; t++) begin
+        message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_RD, 6'(t), env.cores[c].random_line());
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(cluster_direction_from_core(c), c, LANE_REQ, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "RD with a tag above the read tags");
+
+    $display("cycle %0d: request lane messages with other opcodes", cycle);
+    opcodes = '{4'd0, OP_SNP, OP_SACK, OP_WBDAT};
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      foreach (opcodes[i]) begin
+        message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), opcodes[i], 6'(i), env.cores[c].random_line());
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(cluster_direction_from_core(c), c, LANE_REQ, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "request lane messages with other opcodes");
+
+    $display("cycle %0d: requests on the wrong direction for their core", cycle);
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_CE, 6'(c), env.cores[c].random_line());
+      if (count == 0) begin
+        first = message;
+      end
+      send_stray(cluster_direction_to_core(c), c, LANE_REQ, message);
+      count++;
+    end
+    expect_dropped(count, first, "requests on the wrong direction");
+
+    $display("cycle %0d: WBDAT flits with no writeback or invalidation open", cycle);
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE + 4; t++) begin
+        int number;
+        number = (t < TAGS_PER_CORE) ? t : 32 + t - TAGS_PER_CORE;
+        message = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_WBDAT, 6'(number), 1'(t), 1'b0,
+                            line_data(env.cores[c].random_line(), 1, 1'(t)));
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(cluster_direction_from_core(c), c, LANE_DAT, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "WBDAT flits with nothing open");
+
+    // Reads whose homes hold the answer keep every read tag open while a clean evict reuses it
+    $display("cycle %0d: requests on tags that are already open", cycle);
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < READ_TAGS; t++) begin
+        lines[c][t] = env.cores[c].random_line();
+        env.home_of_line(lines[c][t]).hold_lines[lines[c][t]] = 1;
+        env.cores[c].read(t, lines[c][t]);
+      end
+    end
+    wait_cycles(80);
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < READ_TAGS; t++) begin
+        message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_CE, 6'(t), env.cores[c].random_line());
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(cluster_direction_from_core(c), c, LANE_REQ, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "requests on open tags");
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < READ_TAGS; t++) begin
+        home_agent home;
+        home = env.home_of_line(lines[c][t]);
+        void'(home.release_answer(lines[c][t], 2'b11, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
+      end
+    end
+    wait_settled(2000, "reads on reused tags");
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < READ_TAGS; t++) begin
+        if (!env.cores[c].holds(lines[c][t])) begin
+          report_error($sformatf("core %0d lost its read of line %h on tag %0d to a request on the open tag", c,
+                                 lines[c][t], t));
+        end
+      end
     end
   endtask
 
@@ -1131,16 +1309,16 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
-  // Fill the staging slots so that WBDAT flits circulate, halves in reverse and random order
+  // Fill the staging slots so that WBDAT flits circulate, halves in reverse and random order, each round in one bank
   task automatic test_staging();
     bring_up();
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 8; round++) begin
       for (int c = 0; c < CORES; c++) begin
-        env.cores[c].write_percent = (round == 0) ? 100 : 60;
-        env.cores[c].reverse_halves = round == 0;
-        env.cores[c].flit_gap = 1 + round;
+        env.cores[c].write_percent = (round % 2 == 0) ? 100 : 60;
+        env.cores[c].reverse_halves = round % 2 == 0;
+        env.cores[c].flit_gap = 1 + round % 2;
       end
-      fill_caches(TAGS_PER_CORE);
+      fill_caches(TAGS_PER_CORE, round);
       env.rings[DIR_EB].block_lane[LANE_DAT] = 1;
       env.rings[DIR_WB].block_lane[LANE_DAT] = 1;
       env.rings[DIR_EB].block_lane[LANE_ACK] = 1;
@@ -1158,6 +1336,7 @@ module bluebell_tb;
       env.rings[DIR_EB].block_lane[LANE_ACK] = 0;
       wait_settled(3000, "staging drain");
       env.mode = bench_env::MODE_IDLE;
+      snoop_every(filled_lines, "snoops of the lines written back");
     end
     if (env.wbdat_circulations == 0) begin
       report_error("no WBDAT flit circulated with the staging slots full");

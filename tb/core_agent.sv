@@ -47,6 +47,7 @@ class core_agent;
   int write_percent;
   int evict_percent;
   int stock;
+  int answer_delay;
 
   // cycles from a request's creation to its response, by opcode, in the measurement window
   longint open_sum[4];
@@ -64,6 +65,7 @@ class core_agent;
     evict_percent = 40;
     random_halves = 1;
     reverse_halves = 0;
+    answer_delay = 0;
     reset();
   endfunction
 
@@ -323,7 +325,7 @@ class core_agent;
     end
     model.core_invalidated(id, line);
     answer = make_ack(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_SACK, msg_txn(p), 1'b0, dirty);
-    ring.send(position, LANE_ACK, answer, 0);
+    ring.send(position, LANE_ACK, answer, (answer_delay == 0) ? 0 : cycle + answer_delay);
     if (dirty) begin
       model.dirty_answer(msg_txn(p), line, version);
       gate_flits(LANE_ACK, answer, msg_txn(p), line, version);

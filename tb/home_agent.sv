@@ -340,6 +340,7 @@ class home_agent;
     dirty = model.snoop_dirty(stop, 6'(number), line, version);
     if (model.ignored(line)) begin
       drop_halves(number);
+      model.snoops.delete({stop, 6'(number)});
       number_busy[number] = 0;
       return;
     end

@@ -52,6 +52,7 @@ class reference_model;
     bit [3:0] must;
     bit [3:0] sinv;
     bit [3:0] sacked;
+    longint last_sack_at;
     bit dirty;
     int unsigned dirty_version;
     bit [5:0] txn;
@@ -491,6 +492,7 @@ class reference_model;
         return;
       end
       snoops[snoop_key].sacked[core] = 1;
+      snoops[snoop_key].last_sack_at = event_at;
       if (msg_bit20(p)) begin
         snoops[snoop_key].dirty = 1;
       end
@@ -760,6 +762,16 @@ class reference_model;
     if ((s.must & ~s.sinv) != 0) begin
       report_error($sformatf("snoop of line %h missed cores %b that hold it (SINV went to %b)", s.line,
                              s.must & ~s.sinv, s.sinv));
+    end
+    // A fill lookup of the line waits while the snoop's entry is open, so a core that the snoop
+    // passed over cannot finish its fill before the last SACK is in.
+    for (int c = 0; c < CORES; c++) begin
+      holder_t h;
+      h = get(c, s.line);
+      if (s.sinv != 0 && !s.sinv[c] && h.state == HELD && h.held_at > s.taken_at && h.held_at < s.last_sack_at) begin
+        report_error($sformatf("core %0d filled line %h at cycle %0d, while a snoop that passed it over was open", c,
+                               s.line, h.held_at));
+      end
     end
     if (s.expect_exact && s.sinv != s.exact_cores) begin
       report_error($sformatf("snoop of line %h on a quiet bridge sent SINV to cores %b, but cores %b hold it",

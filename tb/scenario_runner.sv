@@ -88,17 +88,19 @@ class scenario_runner;
     return result;
   endfunction
 
-  // Read the file, expanding repeat blocks
+  // Read the file, expanding repeat blocks, which nest up to three deep. The lines of open blocks
+  // wait in one queue, each block from its own start.
   function void parse(string path);
     int file;
     string text;
     string words[$];
-    string block[$];
-    string block_origin[$];
-    string variable;
-    int from;
-    int to;
-    bit in_block;
+    string pending[$];
+    string pending_origin[$];
+    int start[3];
+    string variable[3];
+    int from[3];
+    int to[3];
+    int depth;
     int number;
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -106,7 +108,7 @@ class scenario_runner;
       done = 1;
       return;
     end
-    in_block = 0;
+    depth = 0;
     number = 0;
     hash = '0;
     bank = 0;
@@ -120,29 +122,48 @@ class scenario_runner;
         continue;
       end
       if (words[0] == "repeat") begin
-        if (words.size() != 4 || in_block) begin
-          report_error($sformatf("%s: repeat needs a name, a first and a last value, and cannot nest", origin));
+        if (words.size() != 4 || depth == 3) begin
+          report_error($sformatf("%s: repeat needs a name, a first and a last value, and nests three deep at most",
+                                 origin));
           continue;
         end
-        variable = words[1];
-        from = evaluate(words[2]);
-        to = evaluate(words[3]);
-        in_block = 1;
-        block.delete();
-        block_origin.delete();
+        start[depth] = pending.size();
+        variable[depth] = words[1];
+        from[depth] = evaluate(words[2]);
+        to[depth] = evaluate(words[3]);
+        depth++;
       end else if (words[0] == "end") begin
-        for (int value = from; value <= to; value++) begin
-          foreach (block[i]) begin
-            commands.push_back(substitute(block[i], variable, value));
-            origins.push_back($sformatf("%s (%s = %0d)", block_origin[i], variable, value));
+        string body[$];
+        string body_origin[$];
+        if (depth == 0) begin
+          report_error($sformatf("%s: end without repeat", origin));
+          continue;
+        end
+        depth--;
+        while (pending.size() > start[depth]) begin
+          body.push_front(pending.pop_back());
+          body_origin.push_front(pending_origin.pop_back());
+        end
+        for (int value = from[depth]; value <= to[depth]; value++) begin
+          for (int i = 0; i < body.size(); i++) begin
+            string line;
+            string where;
+            line = substitute(body[i], variable[depth], value);
+            where = $sformatf("%s (%s = %0d)", body_origin[i], variable[depth], value);
+            if (depth == 0) begin
+              commands.push_back(line);
+              origins.push_back(where);
+            end else begin
+              pending.push_back(line);
+              pending_origin.push_back(where);
+            end
           end
         end
-        in_block = 0;
       end else if (words[0] == "hash") begin
         hash = 27'(evaluate(words[1]));
-      end else if (in_block) begin
-        block.push_back(text);
-        block_origin.push_back(origin);
+      end else if (depth != 0) begin
+        pending.push_back(text);
+        pending_origin.push_back(origin);
       end else begin
         commands.push_back(text);
         origins.push_back(origin);
@@ -152,32 +173,35 @@ class scenario_runner;
     $display("scenario %s: %0d steps", path, commands.size());
   endfunction
 
-  // Evaluate a sum such as 12, -3, 0x40 or -3+2
+  // Evaluate a sum of products such as 12, -3, 0x40, 4*10+2 or -3+2
   function int evaluate(string text);
     int total;
+    int product;
     int term;
     int sign;
-    int i;
     if (text.len() > 2 && text.substr(0, 1) == "0x") begin
       return int'(text.substr(2, text.len() - 1).atohex());
     end
     total = 0;
     sign = 1;
+    product = 1;
     term = 0;
-    i = 0;
-    while (i < text.len()) begin
+    for (int i = 0; i < text.len(); i++) begin
       byte ch;
       ch = text[i];
       if (ch == "+" || ch == "-") begin
-        total += sign * term;
+        total += sign * product * term;
+        product = 1;
         term = 0;
         sign = (ch == "-") ? -1 : 1;
+      end else if (ch == "*") begin
+        product *= term;
+        term = 0;
       end else if (ch >= "0" && ch <= "9") begin
         term = term * 10 + int'(ch - "0");
       end
-      i++;
     end
-    return total + sign * term;
+    return total + sign * product * term;
   endfunction
 
   // Name lines L0, L1, ... in the chosen set; their tags spread them over the homes
@@ -309,6 +333,10 @@ class scenario_runner;
         env.home_of_line(line).hold_lines[line] = 1;
       end
       env.cores[core].read(tag, line);
+      return 1;
+    end
+    if (op == "delay") begin
+      env.cores[evaluate(words[1])].answer_delay = evaluate(words[2]);
       return 1;
     end
     if (op == "write") begin

@@ -1,0 +1,81 @@
+Runs
+====
+
+Every flow run that decided something, at the SS corner with 5% OCV, 10% on the
+SRAMs and 33 ps setup uncertainty, ideal clocks. Slack is in ps, area is the
+synthesized standard-cell and macro area. Overflow is the first global-route
+pass's total; no run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Utilization
+   * - place-32
+     - 32 entries, before the ordering fixes
+     - legalized global placement
+     - 101,903
+     - 36,979
+     - +27
+     - 0
+     - not run
+     - not run
+     - none
+     - 57.8%
+   * - place-44
+     - 44 entries
+     - detailed placement
+     - 126,604
+     - 39,969
+     - -30.3
+     - -717
+     - +10.4
+     - 35,627
+     - none
+     - 62.8%
+   * - ci-48
+     - 48 entries, four-entry ejection queues (439bc96)
+     - global placement
+     - 131,290
+     - 40,625
+     - -76.9
+     - -27,304
+     - not run
+     - not run
+     - none
+     - 63.8%
+   * - place-48
+     - same as ci-48
+     - detailed placement
+     - 131,290
+     - 40,625
+     - -74.2
+     - -22,952
+     - +10.3
+     - not kept
+     - none
+     - 63.8%
+   * - place-a0
+     - staging select from the full bits (d753acd)
+     - detailed placement
+     - 133,536
+     - 40,930
+     - +13.7
+     - 0
+     - +10.4
+     - 41,775
+     - none
+     - 64.2%
+
+Records: ``place-a0.rst`` (placement of the trial netlist and the layout
+picture), ``workload-tracker-size.rst`` (tracker size and inbound queues) and
+``mutants-1.rst`` (the first mutant run).
