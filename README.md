@@ -30,10 +30,10 @@ outline.
 | SLVT share | <= 35% of cells | 5.9% after placement | `runs/place-a0.rst`, commit d753acd |
 | Utilization of the L-shaped core | 48% starting | 64.2% on the 320 x 255 um first cut (outline is resized at RTL freeze) | `runs/place-a0.rst`, commit d753acd |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply (floorplan check) | `scripts/check_floorplan.py` |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit FILL_BENCH |
-| Filter lookups per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit FILL_BENCH |
-| Inbound flits per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit FILL_BENCH |
-| Outbound flits per 1,000 cycles | >= 990 | 989 | bench `test=workload`, commit FILL_BENCH |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit b9c3f11 |
+| Filter lookups per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit b9c3f11 |
+| Inbound flits per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit b9c3f11 |
+| Outbound flits per 1,000 cycles | >= 990 | 989 | bench `test=workload`, commit b9c3f11 |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 133,536 after synthesis (40,930 um2 with the macros) | `runs/place-a0.rst`, commit d753acd |
 | IR drop | <= 3% per rail | not measured yet | open |
 
