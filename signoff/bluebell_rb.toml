@@ -44,3 +44,9 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# code that only scan reaches
+[[coverage.exclude]]
+module = "clock_mux"
+text = ["test_mode ? test_clk"]
+reason = "test_mode is held at 0 in functional mode, so the clock root selects scan_clk only in scan shift, which the scan shift simulation covers"

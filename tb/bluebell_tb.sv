@@ -785,6 +785,7 @@ module bluebell_tb;
     expect_reg(REG_HASH, 32'hFFFF_FFFF, 32'h0, "HASH after the ring reset");
     expect_reg(REG_CONTROL, 32'h0000_0003, 32'h1, "CONTROL after the ring reset");
     check_counters("after the ring reset");
+    ring_reset_during_accesses();
     start_pool_traffic(16, 20);
     wait_cycles(1500);
     final_checks(1'b1, 1'b0);
@@ -970,6 +971,7 @@ module bluebell_tb;
     expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, {12'h0, odd[19:0]}, "ERROR_INFO of the unexpected message");
     write_reg(REG_ERROR_CLEAR, 32'h0);
     refused_messages();
+    refused_global_messages();
     final_checks(1'b1, 1'b0);
 
     $display("cycle %0d: dirty SACK for a line that no core held unique", cycle);
@@ -1142,6 +1144,105 @@ module bluebell_tb;
         end
       end
     end
+  endtask
+
+  // Give the home next to the bridge whose messages arrive on a global direction
+  function automatic bit [4:0] neighbor_home(int direction);
+    return (direction == DIR_EB) ? STOP_ID - 5'd1 : STOP_ID + 5'd1;
+  endfunction
+
+  // Send global messages that no home sends to the bridge, from both sides, each of which the bridge must drop
+  // with code 4
+  task automatic refused_global_messages();
+    payload_t message;
+    payload_t first;
+    bit [5:0] entries[5];
+    int count;
+
+    $display("cycle %0d: global requests, snoop lane messages other than SNP, acknowledges other than WBACK", cycle);
+    count = 0;
+    for (int d = DIR_EB; d <= DIR_WB; d++) begin
+      bit [4:0] home;
+      home = neighbor_home(d);
+      message = make_request(STOP_ID, home, OP_RD, 6'd5, env.cores[0].random_line());
+      if (count == 0) begin
+        first = message;
+      end
+      send_stray(d, home, LANE_REQ, message);
+      message = make_request(STOP_ID, home, OP_SINV, 6'd33, env.cores[0].random_line());
+      send_stray(d, home, LANE_SNP, message);
+      message = make_ack(STOP_ID, home, OP_SRSP, 6'd7, 1'b1, 1'b0);
+      send_stray(d, home, LANE_ACK, message);
+      count += 3;
+    end
+    expect_dropped(count, first, "global messages that no home sends to the bridge");
+
+    // Entry 63 lies beyond the tracker. With more than eight tags, the last tag of core 1 is not a read tag.
+    $display("cycle %0d: global data flits that match no open read", cycle);
+    entries = '{6'd2, 6'(entry_of(1, TAGS_PER_CORE - 1)), 6'(entry_of(2, 3)), 6'd63, 6'(entry_of(3, 0))};
+    count = 0;
+    for (int d = DIR_EB; d <= DIR_WB; d++) begin
+      bit [4:0] home;
+      home = neighbor_home(d);
+      foreach (entries[i]) begin
+        bit [3:0] opcode;
+        opcode = (i == 4) ? OP_WBDAT : OP_FILL;
+        message = make_data(STOP_ID, home, opcode, entries[i], 1'(i), 1'b0,
+                            line_data(env.cores[0].random_line(), 1, 1'(i)));
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(d, home, LANE_DAT, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "global data flits with no open read");
+  endtask
+
+  // Reset the ring domain in each hclk cycle of a CONTROL write and the read that follows it. Every access must
+  // end, a read that completes must see the write, and the first access after the clear must complete normally.
+  task automatic ring_reset_during_accesses();
+    for (int k = 0; k < 14; k++) begin
+      bit [31:0] data;
+      bit write_error;
+      bit write_cut;
+      bit read_error;
+      bit read_cut;
+
+      // start the pair and reset k hclk cycles in
+      fork
+        begin
+          ahb_access(1'b1, REG_CONTROL, 32'h0, data, write_error, write_cut);
+          ahb_access(1'b0, REG_CONTROL, 32'h0, data, read_error, read_cut);
+        end
+        begin
+          repeat (k) begin
+            @(posedge hclk);
+          end
+          @(negedge clk);
+          rst_n = 1'b0;
+        end
+      join
+      $display("cycle %0d: rst_n fell %0d hclk cycles into a CONTROL write and read: write %s, read %s", cycle, k,
+               write_error ? "ERROR" : "OKAY", read_error ? "ERROR" : "OKAY");
+
+      // check the pair
+      if (write_cut || read_cut) begin
+        report_error($sformatf("CONTROL write or read cut off by a ring reset %0d hclk cycles in", k));
+      end
+      if (!read_error && (write_error || data[0] != 1'b0)) begin
+        report_error($sformatf("CONTROL read %h with the write before it %s", data, write_error ? "refused" : "done"));
+      end
+
+      // release and wait for the clear
+      wait_cycles(8);
+      release_ring_reset();
+      wait_ring_registers();
+      expect_reg(REG_CONTROL, 32'h0000_0003, 32'h1, "CONTROL after a ring reset during an access");
+    end
+
+    // Restart the progress watchdog, which counts these idle resets against the traffic that follows
+    env.last_progress = cycle;
   endtask
 
   // Make one message on a lane the last that a direction grants before the block
