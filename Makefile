@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG := signoff/bluebell_rb.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: all help bench function early ci clean
+.PHONY: all help bench function early signoff ci clean
 
 all: place
 
@@ -18,6 +18,13 @@ help:
 	@echo "make place      taps, scan swap, global and detailed placement"
 	@echo "make flow-ci    the flow through global placement, with its checks"
 	@echo "make early      signoff --early on the globally placed database"
+	@echo "make cts        clock tree, with the SRAM clock pins hung on the register tree"
+	@echo "make grt        global route"
+	@echo "make route      detailed route and filler"
+	@echo "make final      final database, netlist and GDS"
+	@echo "make signoff    the whole sign-off run on the final database"
+	@echo "make sim-reset  four-state reset simulation of the RTL (Icarus)"
+	@echo "make sim-scan   scan shift through every chain (NETLIST=path)"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 
@@ -30,6 +37,10 @@ function:
 
 -include flow/flow.mk
 -include model/model.mk
+-include sim/sim.mk
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bluebell_rb
 
 early: build/flow/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early

@@ -22,26 +22,26 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-export DIE_AREA = 0 0 320 255
-export CORE_AREA = 1.08 1.08 318.87 253.8
-export NOTCH_AREA = 208 153 320 255
+export DIE_AREA = 0 0 364 300
+export CORE_AREA = 1.08 1.08 362.88 298.89
+export NOTCH_AREA = 236.6 180 364 300
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Macros
-export BANK_ARRAY_AREA = 18 75 205 253
+export BANK_ARRAY_AREA = 21 118 214 298
 export BANK_CHANNEL = 24
 export BANK_ROW_SPACING = 6
-export BUFFER_COLUMN_AREA = 258 32 266.36 151
+export BUFFER_COLUMN_AREA = 300 40 308.36 176
 export MACRO_ROW_HALO = 2
 
 # Pins
-export GLOBAL_WEST_PINS = 20 110
-export SCAN_PINS = 114 122
-export GLOBAL_EAST_PINS = 62 152
-export CLUSTER_PINS = 140.5 319.5
-export AHB_PINS = 185.5 207.5
-export CLOCK_PINS = 208.5 211.5
+export GLOBAL_WEST_PINS = 24 116
+export SCAN_PINS = 120 130
+export GLOBAL_EAST_PINS = 70 178
+export CLUSTER_PINS = 160.5 363.5
+export AHB_PINS = 211.5 235.5
+export CLOCK_PINS = 237.1 240.6
 
 # Power grid
 export RAIL_PITCH = 0.54
@@ -49,6 +49,9 @@ export STRAP_PITCH = 5.4
 export TOP_STRAP_PITCH = 20
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export TAP_DISTANCE = 25
 export UTILIZATION_TARGET = 48
+
+# Clock tree, routing and finishing, kept apart so that a change there reruns only the later stages
+include $(PROJECT_DIR)/flow/config_tree_route.mk

@@ -5,6 +5,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 RTL_DIR ?= $(PROJECT_DIR)/rtl
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 FLOW_THREADS := 4
+ROUTE_THREADS := 8
 
 # Keep DFFHQx4 and DFFLQx4, which have no scan twin, out of synthesis.
 # The platform overwrites DONT_USE_CELLS unless it comes from make's command line.
@@ -14,6 +15,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/base
 ORFS_OBJECTS = $(FLOW_BUILD)/orfs/objects/asap7/bluebell_rb/base
+ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  FLOW_SDC=$(PROJECT_DIR)/constraints/func.sdc
 OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
@@ -23,13 +27,22 @@ KEY_floorplan = $(FLOW_BUILD)/keys/synth.key $(FLOW_DIR)/config.mk $(FLOW_DIR)/f
 KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
-KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(PROJECT_DIR)/constraints/func.sdc
+KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
+KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/config_tree_route.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl \
+  $(PROJECT_DIR)/constraints/flow_test_controls.sdc
+KEY_grt = $(FLOW_BUILD)/keys/cts.key
+KEY_route = $(FLOW_BUILD)/keys/grt.key
+KEY_final = $(FLOW_BUILD)/keys/route.key
 
-.PHONY: synth floorplan place flow-ci flow-check-test FORCE
+.PHONY: synth floorplan place cts grt route final flow-ci flow-check-test FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/final/final.gds
 
 # Work out each key after the one before it
 $(FLOW_BUILD)/keys/floorplan.key: $(FLOW_BUILD)/keys/synth.key
@@ -37,6 +50,10 @@ $(FLOW_BUILD)/keys/macros.key: $(FLOW_BUILD)/keys/floorplan.key
 $(FLOW_BUILD)/keys/pins.key: $(FLOW_BUILD)/keys/macros.key
 $(FLOW_BUILD)/keys/pdn.key: $(FLOW_BUILD)/keys/pins.key
 $(FLOW_BUILD)/keys/place.key: $(FLOW_BUILD)/keys/pdn.key
+$(FLOW_BUILD)/keys/cts.key: $(FLOW_BUILD)/keys/place.key
+$(FLOW_BUILD)/keys/grt.key: $(FLOW_BUILD)/keys/cts.key
+$(FLOW_BUILD)/keys/route.key: $(FLOW_BUILD)/keys/grt.key
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/route.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -82,6 +99,38 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2_4_pdn.od
 	@echo "Flow: placement"
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log $(FLOW_DIR)/place.tcl
 
+# Clock tree, routing and finishing by the ORFS stage scripts, from the placed database
+# Each stage reads its predecessor from the ORFS results folder, so the placed database and the constraints are
+# copied there first.
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/keys/cts.key $(FLOW_BUILD)/3_place.odb
+	@echo "Flow: clock tree"
+	mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/[3456]_*
+	cp $(FLOW_BUILD)/3_place.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(PROJECT_DIR)/constraints/func.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS_LATE) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/keys/grt.key $(FLOW_BUILD)/4_cts.odb
+	@echo "Flow: global route"
+	$(ORFS_LATE) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/keys/route.key $(FLOW_BUILD)/5_1_grt.odb
+	@echo "Flow: detailed route and filler"
+	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/5_route.odb
+	@echo "Flow: final report and GDS"
+	$(ORFS_LATE) do-finish do-gds
+	mkdir -p $(@D) $(FLOW_BUILD)/synth
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/final.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/final.sdc
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth/1_synth.v
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
 # Run through global placement for CI, which stops on unconstrained endpoints, constraints that match nothing,
 # illegal macros and unconnected supply pins
 $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2_4_pdn.odb
@@ -90,6 +139,8 @@ $(FLOW_BUILD)/3_1_global_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2
 
 flow-ci: $(FLOW_BUILD)/3_1_global_place.odb
 	openroad -python -exit $(PROJECT_DIR)/scripts/check_floorplan.py $(FLOW_BUILD)/3_1_global_place.odb
+	echo 'read_db $(FLOW_BUILD)/3_1_global_place.odb; write_verilog $(FLOW_BUILD)/3_1_global_place.v' > $(FLOW_BUILD)/write_netlist.tcl
+	$(OPENROAD) $(FLOW_BUILD)/write_netlist.tcl
 
 # Show that the floorplan check fails on a copy with one bank turned away from its channel
 flow-check-test: $(FLOW_BUILD)/3_1_global_place.odb

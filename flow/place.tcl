@@ -47,13 +47,11 @@ foreach inst [$block getInsts] {
 }
 
 # Swap the other flops for scan flops of like drive, enabled by scan_en
-# odb's swapMaster refuses masters with other pins, so each flop is made again under its own name.
+# odb's swapMaster refuses masters with other pins, so each flop is made again under its own name. The scan inputs
+# stay open until the chains are stitched by location after global placement.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_port [lindex $::env(TIELO_CELL_AND_PORT) 1]
 set swapped 0
 set kept 0
-set tie_nets {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![regexp $flop_pattern [[$inst getMaster] getName] -> drive flavor]} {
     continue
@@ -70,14 +68,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     continue
   }
 
-  # Tie the scan inputs low, one tie cell for every 64 flops, until the chains are stitched
-  if {$swapped % 64 == 0} {
-    set tie_name scan_tie_[expr {$swapped / 64}]
-    set tie_net [odb::dbNet_create $block ${tie_name}_net]
-    [[odb::dbInst_create $block $tie_master $tie_name] findITerm $tie_port] connect $tie_net
-    lappend tie_nets ${tie_name}_net
-  }
-
   set connections [lmap iterm [$inst getITerms] {
     if {[$iterm getNet] eq "NULL"} {
       continue
@@ -90,7 +80,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     [$scan_flop findITerm [lindex $connection 0]] connect [lindex $connection 1]
   }
   [$scan_flop findITerm SE] connect $scan_enable
-  [$scan_flop findITerm SI] connect $tie_net
   incr swapped
 }
 puts "Scan: swapped $swapped flops for SDFH, kept $kept synchronizer flops in [llength $synchronizers] wrappers"
@@ -104,12 +93,6 @@ if {[regexp {\[WARNING STA-\d+\][^\n]*} [utl::teeStringEnd] warning]} {
 }
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_touch [get_nets $tie_nets]
-
-# Stop on an endpoint that no constraint reaches
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
-  error "check_setup found unconstrained logic"
-}
 
 # Free the test controls, so that their nets are buffered like any other and shift paths can be repaired later
 # Sign-off holds them by case analysis in each mode, but a constant net is skipped by repair.
@@ -123,6 +106,16 @@ buffer_ports
 set start [clock seconds]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 puts "Placement: global placement took [expr {[clock seconds] - $start}] s"
+
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] scan.tcl]
+stitch_scan_chains 15
+source [file join [file dirname $::env(SDC_FILE)] flow_scan.sdc]
+
+# Stop on an endpoint that no constraint reaches, now that every scan input is driven
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
+  error "check_setup found unconstrained logic"
+}
 
 # Legalize, so that no cell is left in the notch or over a macro
 # Timing-driven repair can leave buffers deep inside the notch, so legalization may move a cell up to 150 um.

@@ -16,8 +16,8 @@ PIN_GROUPS = [
     ("global westbound outputs", ["gr_wb_out_*"], "west", None),
     ("global eastbound outputs", ["gr_eb_out_*"], "east", None),
     ("global westbound inputs", ["gr_wb_in_*"], "east", None),
-    ("cluster ring", ["cr_*"], "south", (140, 320)),
-    ("AHB-Lite, hclk, hresetn and straps", ["ahb_*", "hclk", "hresetn", "strap_*"], "north", (185, 208)),
+    ("cluster ring", ["cr_*"], "south", (160, 364)),
+    ("AHB-Lite, hclk, hresetn and straps", ["ahb_*", "hclk", "hresetn", "strap_*"], "north", (211, 236)),
     ("ring clock, shift clock and ring reset", ["clk", "scan_clk", "rst_n"], "inner corner", None),
     ("test ports", ["test_mode", "scan_en", "scan_in*", "scan_out*"], "west", None),
 ]
@@ -157,6 +157,44 @@ def main():
     wrappers = {name.rpartition(".first_stage")[0] for name in plain if ".first_stage" in name}
     loose = [name for name in plain if name.rpartition(".")[0] not in wrappers]
     judge(not loose, f"every flop outside the {len(wrappers)} synchronizers is a scan flop", loose)
+
+    # Scan chains, traced back from each scan output
+    def driver(net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm.getInst()
+        return None
+
+    chains = {}
+    broken = []
+    for index in range(16):
+        bterm = block.findBTerm(f"scan_out[{index}]")
+        net = bterm.getNet() if bterm else None
+        flops = []
+        while net is not None and not any(term.getName() == f"scan_in[{index}]" for term in net.getBTerms()):
+            inst = driver(net)
+            if inst is None:
+                net = None
+            elif inst.getMaster().getName().startswith("SDFH"):
+                flops.append(inst)
+                net = inst.findITerm("SI").getNet()
+            elif inst.getMaster().getName().startswith(("BUF", "HB")) and len(flops) < 100000:
+                net = inst.findITerm("A").getNet()
+            else:
+                net = None
+        if net is None:
+            broken.append(f"chain {index}")
+        chains[index] = flops
+    judge(not broken, "16 chains traced from scan_out to scan_in", broken)
+    scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    on_chains = sum(len(flops) for flops in chains.values())
+    judge(on_chains == scan_flops, f"{on_chains} of {scan_flops} scan flops on the chains")
+    ring = [len(chains[index]) for index in range(15)]
+    judge(min(ring) > 0 and max(ring) <= 1.1 * min(ring), f"ring chains of {min(ring)} to {max(ring)} flops, within 10%")
+    ahb = [inst.getName() for inst in chains[15] if not inst.getName().startswith(("u_ahb_slave.", "u_config_regs.ahb_"))]
+    judge(chains[15] and len(chains[15]) < min(ring), f"AHB chain of {len(chains[15])} flops, shorter than the ring chains")
+    ends = [chain[0].getName() for chain in chains.values() if chain and "first_stage" in chain[0].getName()]
+    judge(not ends, "no chain ends on a synchronizer's first stage", ends)
 
     # Routing layers
     tech = database.getTech()

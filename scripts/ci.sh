@@ -23,8 +23,12 @@ step() {
   fi
 }
 
-step function signoff run signoff/bluebell_rb.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/bluebell_rb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step reset-x make sim-reset
+step reset-x-test make sim-reset-test
+step scan-shift-test make sim-scan-test
 step flow make flow-ci
+step scan-shift make sim-scan NETLIST=build/flow/3_1_global_place.v
 step early make early
 step floorplan-check-test make flow-check-test
 
