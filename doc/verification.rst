@@ -190,7 +190,10 @@ Runs
        fillers on the inputs from the first cycle after the reset ends, the
        same clear time as at power-up, a ``SNP`` and a ``CE`` taken in the
        first cycle after the clear, a ``STATUS`` read starting in the first
-       ``hclk`` cycle after the clear, and reset register values.
+       ``hclk`` cycle after the clear, and reset register values. Then drops
+       ``rst_n`` at 14 ``hclk`` offsets into a ``CONTROL`` write and read, and
+       checks that no access is cut off, that an OKAY read sees the write and
+       that ``CONTROL`` returns to its reset value.
    * - ``test=ahb_reset``
      - Random ring traffic while ``hresetn`` alone is asserted eight times in
        the address or data phase of reads and writes. The access in the first
@@ -202,6 +205,9 @@ Runs
        messages from every core, the ``WBDAT`` flits on every tag and the
        reused tags on every read tag. Code 5 is also checked after a ``CE``
        that leaves two cores sharing the line, in every way of every bank.
+       From the homes on both sides it sends an ``RD``, an ``SINV`` and an
+       ``SRSP``, which no home sends to the bridge, and five data flits that
+       match no open read, and checks code 4 and ``ERROR_INFO``.
    * - ``test=inject_order``
      - Blocks three lanes of one direction with fillers until each has a
        backlog, after priming the last granted lane to each of three values,
@@ -389,6 +395,124 @@ Where the interface specification leaves room, the bench takes these readings.
 * The output slots of the cycle in which ``rst_n`` falls are not compared.
 * An access in the first ``hclk`` cycle after ``hresetn`` rises, not after the
   AHB side leaves reset, must be served normally.
+
+Reset and scan simulations
+--------------------------
+
+Two scripts cover what the bench cannot see. One simulates the RTL in four
+states through a reset, and the other shifts patterns through the scan chains
+of a stitched netlist. Each prints its progress and one line for every check,
+ends with ``N passed, M failed``, and exits with a non-zero status when a check
+fails. Their output goes to ``build/sim``.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make sim-reset`` builds ``bluebell_rb`` with Icarus (``-g2012``) from the
+files in ``design.json``, the SRAM models named in the sign-off configuration
+and the platform model of ``ICGx1_ASAP7_75t_L``. It then resets both domains
+with idle inputs. ``rst_n`` and ``hresetn`` are low from time 0 and rise at
+60.3 ns and 61.7 ns, between clock edges, and the run goes on for 600 ring
+cycles, well past the filter clear. The valid inputs, ``test_mode``,
+``scan_en`` and ``ahb_hsel`` are 0, ``ahb_htrans`` is IDLE, ``ahb_hready`` is 1
+and ``strap_stop_id`` is 6. Every other input is driven unknown, because the
+interface leaves it free while the block is idle. These are the ring payloads,
+the AHB address, control and write data, and ``scan_in``.
+
+Each output is sampled at the falling edges of its own clock, from the second
+rising edge after its reset pin falls to the end of the run. It is judged
+twice, once while the pin is low and once after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Unknown allowed
+   * - ``*_out_*_v``, ``ahb_hreadyout``, ``ahb_hresp``, ``scan_out``
+     - Never
+   * - ``*_out_req``, ``*_out_snp``, ``*_out_ack``, ``*_out_dat``
+     - While the valid bit of the lane is 0 (interface specification, section
+       Ports)
+   * - ``ahb_hrdata``
+     - Outside the data phase of a read, as AHB-Lite allows
+
+The check also fails when the RTL does not build, or when Icarus connects a
+port at a width other than its own. Icarus 13 passes a package constant that a
+wildcard import brings in to a port as a single bit, and the upper bits of the
+port then read Z. Name such a constant with its package, as in
+``bluebell_pkg::BRIDGE_CLUSTER_STOP``.
+
+The platform model of ``fakeram7_256x256`` ORs a written word into the old
+row, so the clear after reset would leave every unknown bit unknown. The script
+writes the word itself, as sign-off does. It also removes the specify blocks of
+the platform models, because Icarus cannot read all of them.
+
+Note that Icarus resolves an ``if`` or a ``case`` on an unknown value to one
+branch. A state register without a reset can therefore still give defined
+outputs, as in ``ahb_slave``, whose ``case`` on the state drives 0 by default.
+The check finds an unknown value that reaches an output, not every flop that
+lacks a reset.
+
+``make sim-reset-test`` runs the same check with
+``tests/cases/ring_stop_unreset.sv`` in place of ``ring_stop``. That copy
+leaves the round-robin start out of the reset. The target passes only when the
+RTL builds and the check reports the output valid bits unknown after reset.
+
+Scan shift
+~~~~~~~~~~
+
+``make sim-scan NETLIST=path`` checks a flat Verilog netlist with its chains
+stitched. The script follows each chain back from ``scan_out[i]`` to
+``scan_in[i]`` through scan flops, buffers, inverters and assignments, and
+counts the flops. It then simulates the whole netlist with ``test_mode`` and
+``scan_en`` at 1, both reset pins high and ``scan_clk`` at 100 MHz. ``clk`` and
+``hclk`` keep running, so a clock mux that passes the wrong clock also breaks
+the shift. Every chain gets its own 256-bit random pattern. A chain of *L*
+flops must return each bit at ``scan_out`` *L* cycles after it entered,
+inverted once for every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - Models
+     - A cell of the netlist has no model
+   * - Scan ports
+     - ``scan_in`` or ``scan_out`` does not have 16 bits
+   * - Trace of each chain
+     - The path back from ``scan_out[i]`` reaches anything but a scan flop, a
+       buffer, an inverter or ``scan_in[i]``
+   * - Flops on chains
+     - A scan flop is on no chain
+   * - Shift of each chain
+     - A bit of the pattern is lost, early, late, or inverted against the
+       number of flops
+
+An inverter on a chain is listed by the trace and then fails the shift, because
+the expected bit counts only the flops.
+
+The combinational cells use the platform's Verilog models, renamed for the L
+and SL flavours and without their specify blocks. The sequential cells (SDFH,
+DFFHQN, DFFASRHQN, ICG and the latches) keep the platform's pins but get a
+behavioural body from ``scripts/sim_models.py``. The platform builds them from
+UDPs that change their outputs outside the nonblocking region, and in a
+zero-delay run a flop on a long clock branch could then take its neighbour's
+new value. The SRAMs use the same models as the reset check.
+
+The default simulator is Icarus. On the placed netlist of run place-a1
+(152,671 instances, 27,277 scan flops in 15 chains of 1,813 and one of 82) it
+takes about 3 minutes, and it starts every flop unknown, so a flop that never
+shifts gives a wrong bit in every cycle. Verilator
+(``SCAN_SIMULATOR=verilator``) took about 6.5 minutes on the same netlist,
+nearly all of it to build with two jobs. CI shifts the chains of the globally
+placed netlist, ``build/flow/3_1_global_place.v``.
+
+``make sim-scan-test`` runs the check on ``tests/cases/scan_chains_faulty.v``,
+a small netlist with four chains, a clock mux, a clock gate, a hold buffer and
+an assigned output. Chain 2 has an inverter between two flops, and in chain 3
+the scan input of a flop is tied low. The target passes only when chains 0 and
+1 pass, chain 2 fails with every bit inverted, and the trace of chain 3 fails.
 
 Limits
 ------
