@@ -395,6 +395,15 @@ Ordering and conflicts
        circulates
      - The snoop waits as if the data had reached the bridge, so it cannot
        overtake that ``FILL``
+   * - ``SNP`` from a home that answers the bridge's ``RD`` of the line only
+       after the ``SRSP``
+     - The snoop is answered without the ``FILL``. A home that has sent one
+       ``FILL`` flit of a read sends the other without waiting for an
+       ``SRSP``, because a snoop of the line waits for both
+   * - ``SINV`` or ``BINV`` for a line that the core writes back first
+     - The core may hold its ``SACK`` until its ``WB`` has its ``WBACK``, and
+       then answers dirty 0. The bridge completes the ``WB`` without waiting
+       for the ``SACK``
 
 Registers
 ---------

@@ -46,7 +46,8 @@ errors are printed as they happen, with the cycle.
    * - ``+test=NAME``
      - The run, from the table below (default ``workload``)
    * - ``+case=NAME``
-     - The scenario ``tests/cases/NAME.case`` for ``+test=case``
+     - The scenario ``tests/cases/NAME.case`` for ``+test=case``, or several
+       names with commas between them, run one after the other
    * - ``+period_ns=P``
      - Ring clock period in ns (default 1.111); ``hclk`` is 5.0 ns and
        ``scan_clk`` 10 ns
@@ -146,6 +147,21 @@ What is checked
        and both dirty halves, and its hit and dirty bits match them. A ``BINV`` reaches every core that holds the
        victim. A home has the newest dirty data when an ``SRSP`` reaches it.
        Forty cycles after a fill, no set owes more than eight lines.
+   * - Data
+     - When an ``SRSP`` reaches its home, the home holds every version of the
+       line that a core wrote before the bridge took the ``SNP``, or has a
+       ``WB`` request of the line whose flits are still on their way. A home
+       answers a ``RD`` with no older version than the newest one whose
+       transfer the bridge had finished before the core sent the ``RD``: a
+       ``WB`` whose ``WBACK`` had reached the core, dirty snoop data whose
+       ``SRSP`` had left, or a dirty back-invalidation whose ``WB`` and both
+       flits had left. Once traffic has ended, the newest version of every
+       line that a core wrote is in a core or at the line's home.
+   * - Progress
+     - A run fails when core transactions or snoops are open and the bridge
+       has taken or sent nothing for 3,000 cycles. A scenario fails when it
+       does not settle within 3,000 cycles, or waits more than 2,000 cycles
+       for an ``SRSP`` or for a core's tag to close.
    * - Quiet bridge
      - With no traffic, ``STATUS`` counts exactly the lines that the cores
        hold, the tracker is empty and no error is logged. Snooping every held
@@ -220,29 +236,81 @@ Runs
        eastbound acknowledge lane so that snoops circulate too. Each of the
        eight rounds puts its lines in one bank, so that the lookups follow each
        other there, and snoops every line afterwards, which must miss.
-   * - ``test=case +case=r2_snoop_victim``
+   * - ``test=full_caches``
+     - The workload of ``test=workload`` measured from full caches and a full
+       filter. Each core first reads 4,096 lines, the size of its L2 cache,
+       two in each of the 2,048 sets, so that the filter fills without an
+       eviction while the homes answer at once. The homes then answer in 36
+       cycles again, and each core reads random lines while its cache and
+       its open reads leave room and evicts its oldest line otherwise. The
+       figures are measured over 4,000 cycles after 1,500 cycles of this.
+       Checks the quiet bridge without draining.
+   * - ``test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill``
+     - The four scenarios below, one after the other.
+   * - ``test=case +case=review2_snoop_open_read,review2_dirty_backinv,``
+       ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits``
+     - The five scenarios below, one after the other.
+   * - ``test=case +case=review2_refused_messages``
+     - A home and a core that let the bridge's messages pass, against the
+       interface specification (see `Open results`_).
+   * - ``r2_snoop_victim``
      - A ``SNP`` of a dirty line on each of 13 cycles around the fill that
        evicts it (design review finding R2).
-   * - ``test=case +case=r6_two_fills``
+   * - ``r6_two_fills``
      - Two fills to one full set, the second 1 to 8 cycles after the first,
        whose second half is held back (R6). Then, in every bank, one line
        read by three cores, once for each core left out, snooped exactly, and
        eighteen evictions from a set whose other six ways hold open reads,
        then twelve with seven, after which every line that was read is
        snooped exactly.
-   * - ``test=case +case=ce_binv``
+   * - ``ce_binv``
      - A ``CE``, then a ``WB``, of a line crossing the ``BINV`` that a fill
        sends for it.
-   * - ``test=case +case=snoop_fill``
+   * - ``snoop_fill``
      - A ``SNP`` on each of the cycles after the ``FILL`` data of its line has
        reached the bridge and while it goes on to the core, with and without
        another core sharing the line, then for every core and read tag. Then,
        in every bank, a ``FILL`` 1 to 4 cycles behind a ``SNP`` of its line,
        which another core answers 40 cycles late.
+   * - ``review2_snoop_open_read``
+     - A home that answers the bridge's ``RD`` of a line only after the
+       ``SRSP`` of its ``SNP`` of that line, as a home does that serves
+       another cluster's request first. The ``SNP`` arrives on 12 cycles from
+       before the ``RD`` reaches the home to long after, once with two other
+       cores sharing the line and once with none.
+   * - ``review2_dirty_backinv``
+     - A fill evicts a line that core 0 holds dirty. Core 0 first writes the
+       line back on a tag of its own and answers the ``BINV`` only after its
+       ``WBACK``, with the flits right behind the ``WB`` or 24 cycles later.
+       Then core 0 answers dirty itself, 30 cycles late. A ``SNP`` of the line
+       arrives on five cycles of each, and the home must end with core 0's
+       data.
+   * - ``review2_writeback_order``
+     - Core 0 writes a line back while the westbound request lane, and then
+       the westbound data lane, is blocked for 10 to 70 cycles. Core 1 reads
+       the line as soon as core 0 has its ``WBACK`` and must get core 0's data.
+   * - ``review2_victim_snoop``
+     - A ``SNP`` of a dirty victim on each of 23 cycles around the fill that
+       evicts it, with the ``BINV`` answered 30 cycles late, then the same
+       on 9 cycles for a clean victim that two cores share.
+   * - ``review2_writeback_flits``
+     - Core 0 opens four writebacks and holds their flits back 40 cycles while
+       core 1, whose messages pass core 0's stop, sends eleven writebacks with
+       their flits back to back. In the second pass both global data lanes
+       are blocked for 150 cycles, so that staging fills, core 1's flits
+       circulate on the counterclockwise data lane and core 0 and the fills
+       to core 2 wait for a free slot. Every line's home lies west of the
+       bridge, so that the fills free no slot that the flits could take.
+   * - ``review2_refused_messages``
+     - The home of a line lets core 0's ``WB`` of it pass once, and core 1
+       reads the line as soon as core 0 has its ``WBACK``. Then core 0 lets
+       the last ``FILL`` flit of a line pass once, and a ``SNP`` of the line
+       follows 0 to 8 cycles after that flit reached the bridge.
 
-Every run ends with the quiet-bridge checks and has a watchdog of 200 us of
-simulated time, and another that stops it when core transactions are open and
-the bridge has injected nothing for 3,000 cycles.
+Every run ends with the quiet-bridge checks, and a ``test=case`` run makes them
+after each of its scenarios. Every run has a watchdog of 200 us of simulated
+time, and another that stops it when core transactions or snoops are open and
+the bridge has taken and sent nothing for 3,000 cycles.
 
 Figures
 -------
@@ -270,6 +338,12 @@ Figures
    * - ``request_latency_cycles``
      - Largest number of cycles from a core's ``RD`` on ``cr_*_in`` to the
        ``RD`` on ``gr_*_out``, on an idle bridge
+   * - ``full_lookups_per_kcycle``, ``full_inbound_flits_per_kcycle``,
+       ``full_outbound_flits_per_kcycle``
+     - As ``lookups_per_kcycle`` and the two flit figures, measured by
+       ``test=full_caches`` over its window of full caches
+   * - ``full_evictions_per_kcycle``
+     - Lines back-invalidated per 1,000 cycles in the same window
 
 The workload run also prints the open tags of each core and how many of them
 are reads, the reads and writebacks completed in the window, the mean time that
@@ -323,6 +397,35 @@ waiting for the lookup and for injection into the cluster ring. The inbound
 buffer's ejection queues were then deepened from two to four flits, which
 removed most of those circulations (last row).
 
+``test=full_caches`` measures the same workload once the filter holds an
+entry for every line of the four caches. Almost every set is then full, so
+nearly every fill must evict a line, and the two back-invalidation entries
+set the rate.
+
+.. list-table:: ``test=full_caches`` at 48 entries, three seeds
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lookups per 1,000 cycles
+     - 101 to 106
+   * - Inbound and outbound flits per 1,000 cycles
+     - 197 to 202, 201 to 210
+   * - Fills that evict a line
+     - 98 to 99 in 100
+   * - Mean time from ``RD`` on ``cr_*_in`` to the second ``FILL`` half on
+       ``cr_*_out``
+     - 302 to 320 cycles
+   * - Mean time from a ``BINV`` on ``cr_*_out`` to the end of its
+       back-invalidation
+     - 12 cycles
+
+Each back-invalidation entry thus serves about one eviction every 20 cycles:
+the 12 above, the cycles from the fill's compare to the ``BINV``, and the
+cycles before the next fill that replayed for want of an entry is compared
+again. Two entries then carry about 0.1 evictions per cycle, against the 0.5
+that the goal of 990 inbound flits per 1,000 cycles needs.
+
 Scenario files
 --------------
 
@@ -368,6 +471,30 @@ offsets may be sums of products, such as ``L2+$c`` or ``$b*60+$d``.
      - Checks a core's cache
    * - ``expect backinv N``
      - Checks the number of ``BINV`` messages since the mark
+   * - ``expect home LINE``
+     - Checks that the line's home holds the newest version that a core wrote
+   * - ``expect version CORE LINE``
+     - Checks that the core holds the newest version that a core wrote
+   * - ``wait srsp LINE``
+     - Waits until the line's home has the ``SRSP`` of its ``SNP``, and fails
+       after 2,000 cycles
+   * - ``wait closed CORE TAG``
+     - Waits until the core has the response for the tag, and fails after
+       2,000 cycles
+   * - ``respond CORE writeback|sack``
+     - With ``writeback``, the core answers an ``SINV`` or ``BINV`` of a line
+       that it holds dirty by writing the line back on a free tag, and sends
+       its ``SACK`` (dirty 0) once that tag has its ``WBACK``. With ``sack``
+       it answers at once, as by default.
+   * - ``gap CORE CYCLES``
+     - Cycles between the core's ``WB`` leaving and its flits
+   * - ``block DIRECTION LANE 0|1``
+     - Fills every slot of a lane that reaches the bridge, so that the bridge
+       cannot inject on it (``gr_eb``, ``gr_wb``, ``cr_cw``, ``cr_ccw``;
+       ``req``, ``snp``, ``ack``, ``dat``)
+   * - ``refuse home LINE LANE N``, ``refuse core CORE LANE N``
+     - The line's home, or the core, lets its next N messages on the lane
+       pass, against the interface specification
    * - ``report``, ``print TEXT``
      - Prints the back-invalidations, snoop hits and misses since the mark
 
@@ -389,6 +516,28 @@ Where the interface specification leaves room, the bench takes these readings.
 * The output slots of the cycle in which ``rst_n`` falls are not compared.
 * An access in the first ``hclk`` cycle after ``hresetn`` rises, not after the
   AHB side leaves reset, must be served normally.
+* A home may answer a ``RD`` of a line after the ``SRSP`` of its own ``SNP`` of
+  that line, and the bridge must answer that ``SNP`` without the ``FILL``. A
+  home that has sent one ``FILL`` flit sends the other without waiting for an
+  ``SRSP`` (interface specification, section Ordering and conflicts).
+* A core may hold its ``SACK`` for a line that it is writing back until that
+  ``WB`` has its ``WBACK`` (same section).
+
+Open results
+------------
+
+Two results on the current RTL are open.
+
+* ``test=case +case=review2_refused_messages`` fails. A ``WB`` that the home
+  turned away comes round the global ring after core 1's ``RD`` of the line,
+  which gets the old data, and an ``SINV`` reaches core 0 ahead of the
+  ``FILL`` flit that it let pass, so core 0 installs a line that the filter no
+  longer holds. The interface specification rules both cases out by requiring
+  homes and cores to take every message from the bridge on arrival. The run
+  stays until that rule is confirmed, and is then removed, or until the bridge
+  keeps these orders with homes and cores that may refuse.
+* ``test=full_caches`` passes its checks but gives about 200 inbound flits per
+  1,000 cycles, against 990 (see `Figures`_).
 
 Limits
 ------

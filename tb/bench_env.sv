@@ -10,6 +10,7 @@ class bench_env;
   localparam int MODE_WORKLOAD = 1;
   localparam int MODE_POOL = 2;
   localparam int MODE_DRAIN = 3;
+  localparam int MODE_FULL = 4;
 
   bit [4:0] me;
   ring_segment rings[DIRECTIONS];
@@ -414,6 +415,7 @@ class bench_env;
         MODE_WORKLOAD: cores[c].workload_step();
         MODE_POOL: cores[c].pool_step();
         MODE_DRAIN: cores[c].drain_step();
+        MODE_FULL: cores[c].full_step();
         default: ;
       endcase
     end
@@ -550,6 +552,32 @@ class bench_env;
       end
     end
     return remaining;
+  endfunction
+
+  // Check that the newest version of every written line is in a core or at its home, once traffic has ended
+  function void check_memory();
+    int lost;
+    lost = 0;
+    foreach (model.newest_written[line]) begin
+      bit in_core;
+      if (model.ignored(line)) begin
+        continue;
+      end
+      in_core = 0;
+      for (int c = 0; c < CORES; c++) begin
+        if (cores[c].holds(line) && cores[c].cache[line].version == model.newest_written[line]) begin
+          in_core = 1;
+        end
+      end
+      if (!in_core && home_of_line(line).memory_version(line) != model.newest_written[line]) begin
+        lost++;
+        report_error($sformatf("line %h: no core holds version %0d, the newest written, and home %0d has version %0d",
+                               line, model.newest_written[line], home_of(line),
+                               home_of_line(line).memory_version(line)));
+      end
+    end
+    $display("cycle %0d: %0d written lines checked against the cores and homes, %0d with lost data", cycle,
+             model.newest_written.num(), lost);
   endfunction
 
   // Snoop lines that no core holds, which must miss

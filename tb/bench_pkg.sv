@@ -11,6 +11,10 @@ package bench_pkg;
   localparam int CLUSTER_STOPS = 5;
   localparam int BRIDGE_CLUSTER_STOP = 4;
   localparam int WAYS = 8;
+  localparam int FILTER_ENTRIES = 16384;
+
+  // lines of one core's 256 KB L2 cache
+  localparam int CACHE_LINES = 4096;
 
   // lanes in ring order
   localparam int LANES = 4;

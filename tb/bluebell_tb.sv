@@ -500,6 +500,7 @@ module bluebell_tb;
       report_error($sformatf("%0d filler messages never reached their stops", env.fillers_in_flight()));
     end
     env.model.settle_backinv();
+    env.check_memory();
   endtask
 
   task automatic finish();
@@ -663,6 +664,93 @@ module bluebell_tb;
              status_samples);
     env.mode = bench_env::MODE_DRAIN;
     wait_settled(4000, "workload drain");
+    final_checks(1'b0, 1'b0);
+  endtask
+
+  // Run the workload from full caches and a full filter. Each core first reads CACHE_LINES lines, two in every
+  // set, so that the filter fills without a single eviction while the homes answer at once. Then the homes
+  // answer in 36 cycles again, and every core reads random lines and evicts its oldest ones at its capacity.
+  task automatic test_full_caches();
+    bit [31:0] status;
+    longint start;
+    longint span;
+    longint fills;
+    int sets;
+    bring_up();
+    sets = FILTER_ENTRIES / WAYS;
+    for (int c = 0; c < CORES; c++) begin
+      for (int k = 0; k < CACHE_LINES; k++) begin
+        bit [10:0] slot;
+        bit [26:0] tag;
+        slot = 11'(k % sets);
+        tag = {2'(c), 1'(k / sets), 24'($urandom)};
+        env.cores[c].prefill.push_back(line_in_set(slot[10:8], slot[7:0], tag, env.model.hash));
+      end
+      env.cores[c].capacity = CACHE_LINES;
+      env.cores[c].prefill_only = 1;
+    end
+    for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
+      env.homes[s].round_trip = 0;
+    end
+    env.set_fillers(DIR_EB, LANE_SNP, 20);
+    env.set_fillers(DIR_WB, LANE_SNP, 20);
+    env.set_fillers(DIR_CW, LANE_REQ, 15);
+    env.set_fillers(DIR_CCW, LANE_REQ, 15);
+    start = cycle;
+    $display("cycle %0d: filling %0d lines into every core, two per set from each", cycle, CACHE_LINES);
+    env.mode = bench_env::MODE_FULL;
+    while (env.open_core_tags() != 0 || env.cores[0].prefill.size() + env.cores[1].prefill.size() +
+           env.cores[2].prefill.size() + env.cores[3].prefill.size() != 0) begin
+      wait_cycles(100);
+      if ((cycle - start) % 4000 < 100) begin
+        $display("cycle %0d: cores hold %0d lines, %0d fills and %0d back-invalidated lines so far", cycle,
+                 env.model.lines_held(), env.model.fills_done, env.model.victims);
+      end
+      if (cycle - start > 60000) begin
+        report_error("the caches did not fill within 60,000 cycles");
+        finish();
+      end
+    end
+    read_reg(REG_STATUS, status);
+    $display("cycle %0d: caches full after %0d cycles with %0d lines, STATUS counts %0d valid entries, %0d evicted",
+             cycle, cycle - start, env.model.lines_held(), status[14:0], env.model.victims);
+    if (status[14:0] != 15'(FILTER_ENTRIES)) begin
+      report_error($sformatf("STATUS counts %0d valid entries with the filter full, expected %0d", status[14:0],
+                             FILTER_ENTRIES));
+    end
+
+    // random lines from here on, with the workload's home latency
+    for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
+      env.homes[s].round_trip = 36;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].prefill_only = 0;
+    end
+    start = cycle + 1500;
+    env.model.window_start = start;
+    while (cycle < start + 4000) begin
+      wait_cycles(500);
+      $display("cycle %0d: cores hold %0d lines, %0d tracker entries open, %0d back-invalidated lines so far", cycle,
+               env.model.lines_held(), env.model.open_transactions, env.model.victims);
+    end
+    span = cycle - start;
+    fills = env.model.hold_count[OP_RD];
+    env.model.window_start = -1;
+    $display("measured over %0d cycles from full caches: %0d lookups, %0d inbound flits, %0d outbound flits", span,
+             env.model.window_lookups, env.model.window_inbound, env.model.window_outbound);
+    $display("%0d fills, %0d of them evicting a line (%0d per 100), %0d writebacks, %0d BINV messages",
+             fills, env.model.window_victims, env.model.window_victims * 100 / (fills == 0 ? 1 : fills),
+             env.model.hold_count[OP_WB], env.model.window_backinv_messages);
+    $display("FIGURE full_lookups_per_kcycle %0d", env.model.window_lookups * 1000 / span);
+    $display("FIGURE full_inbound_flits_per_kcycle %0d", env.model.window_inbound * 1000 / span);
+    $display("FIGURE full_outbound_flits_per_kcycle %0d", env.model.window_outbound * 1000 / span);
+    $display("FIGURE full_evictions_per_kcycle %0d", env.model.window_victims * 1000 / span);
+    $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d",
+             env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
+             env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1));
+    $display("mean cycles from a BINV on cr_*_out to the end of its back-invalidation: %0d over %0d",
+             env.model.backinv_time_sum / (env.model.backinv_time_count == 0 ? 1 : env.model.backinv_time_count),
+             env.model.backinv_time_count);
     final_checks(1'b0, 1'b0);
   endtask
 
@@ -1347,30 +1435,53 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
-  // Run a race scenario from tests/cases
+  // Run race scenarios from tests/cases one after the other, each from the cores' default behaviour and
+  // each followed by the quiet-bridge checks
   task automatic test_case();
+    string list;
+    string names[$];
     string name;
-    if (!$value$plusargs("case=%s", name)) begin
-      report_error("test=case needs +case=NAME");
+    if (!$value$plusargs("case=%s", list)) begin
+      report_error("test=case needs +case=NAME or +case=NAME,NAME,...");
       return;
     end
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (name.len() != 0) begin
+          names.push_back(name);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(list[i])};
+      end
+    end
     bring_up();
-    for (int c = 0; c < CORES; c++) begin
-      env.cores[c].write_percent = 0;
-      env.cores[c].random_halves = 1;
-    end
-    scenario = new(env, {"tests/cases/", name, ".case"});
-    if (scenario.hash != 0) begin
-      set_hash(scenario.hash);
-    end
-    @(negedge clk);
-    env.scenario = scenario;
-    while (!scenario.done) begin
+    foreach (names[i]) begin
+      for (int c = 0; c < CORES; c++) begin
+        env.cores[c].write_percent = 0;
+        env.cores[c].random_halves = 1;
+        env.cores[c].reverse_halves = 0;
+        env.cores[c].flit_gap = 1;
+        env.cores[c].answer_delay = 0;
+        env.cores[c].writeback_first = 0;
+      end
+      for (int d = 0; d < DIRECTIONS; d++) begin
+        env.rings[d].refusals.delete();
+      end
+      scenario = new(env, {"tests/cases/", names[i], ".case"});
+      if (scenario.hash != env.model.hash) begin
+        set_hash(scenario.hash);
+      end
       @(negedge clk);
+      env.scenario = scenario;
+      while (!scenario.done) begin
+        @(negedge clk);
+      end
+      env.scenario = null;
+      $display("cycle %0d: scenario %s finished, %0d errors so far", cycle, names[i], error_count);
+      final_checks(1'b1, 1'b0);
     end
-    env.scenario = null;
-    $display("cycle %0d: scenario %s finished", cycle, name);
-    final_checks(1'b1, 1'b0);
   endtask
 
   // test selection and watchdog
@@ -1418,6 +1529,7 @@ module bluebell_tb;
       "inject_order": test_inject_order();
       "full_filter": test_full_filter();
       "staging": test_staging();
+      "full_caches": test_full_caches();
       "case": test_case();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
@@ -1432,8 +1544,10 @@ module bluebell_tb;
   end
 
   always @(negedge clk) begin
-    if (env != null && rst_n === 1'b1 && env.open_core_tags() != 0 && cycle - env.last_progress > 3000) begin
-      report_error("watchdog: core transactions open and no bridge traffic for 3,000 cycles");
+    if (env != null && rst_n === 1'b1 && (env.open_core_tags() != 0 || env.model.open_work() != 0) &&
+        cycle - env.last_progress > 3000) begin
+      report_error($sformatf("watchdog: core transactions or snoops open and no bridge traffic for %s, busy:%s",
+                             "3,000 cycles", env.busy_parts()));
       finish();
     end
   end

@@ -48,6 +48,13 @@ class core_agent;
   int evict_percent;
   int stock;
   int answer_delay;
+  bit writeback_first;
+  payload_t answers_after[int];
+
+  // full-cache traffic
+  int capacity;
+  line_t prefill[$];
+  bit prefill_only;
 
   // cycles from a request's creation to its response, by opcode, in the measurement window
   longint open_sum[4];
@@ -66,6 +73,9 @@ class core_agent;
     random_halves = 1;
     reverse_halves = 0;
     answer_delay = 0;
+    writeback_first = 0;
+    capacity = CACHE_LINES;
+    prefill_only = 0;
     reset();
   endfunction
 
@@ -83,6 +93,8 @@ class core_agent;
     end
     pool.delete();
     read_only.delete();
+    answers_after.delete();
+    prefill.delete();
   endfunction
 
   // Give the lowest free tag that a request may use. A WB or CE takes a tag beyond the read tags first, to
@@ -134,7 +146,7 @@ class core_agent;
   endfunction
 
   function bit idle();
-    return open_tags() == 0 && gated.size() == 0 && ring.queued(position, LANE_REQ) == 0 &&
+    return open_tags() == 0 && gated.size() == 0 && answers_after.num() == 0 && ring.queued(position, LANE_REQ) == 0 &&
            ring.queued(position, LANE_ACK) == 0 && ring.queued(position, LANE_DAT) == 0;
   endfunction
 
@@ -280,6 +292,10 @@ class core_agent;
     end
     tags[tag].kind = 0;
     model.core_tag_closed(id, tag);
+    if (answers_after.exists(tag)) begin
+      ring.send(position, LANE_ACK, answers_after[tag], (answer_delay == 0) ? 0 : cycle + answer_delay);
+      answers_after.delete(tag);
+    end
   endfunction
 
   function void receive_fill(payload_t p);
@@ -318,6 +334,19 @@ class core_agent;
     line = msg_line(p);
     dirty = 0;
     version = 0;
+
+    // Write a dirty line back first and answer clean once the WBACK is in
+    if (writeback_first && cache.exists(line) && cache[line].dirty && free_tag(OP_WB) >= 0) begin
+      int tag;
+      tag = free_tag(OP_WB);
+      $display("cycle %0d: core %0d writes line %h back on tag %0d before it answers %s", cycle, id, line, tag,
+               op_name(msg_op(p)));
+      evict(tag, line);
+      model.core_invalidated(id, line);
+      answers_after[tag] = make_ack(5'(BRIDGE_CLUSTER_STOP), 5'(id), OP_SACK, msg_txn(p), 1'b0, 1'b0);
+      return;
+    end
+
     if (cache.exists(line)) begin
       dirty = cache[line].dirty;
       version = cache[line].version;
@@ -406,6 +435,51 @@ class core_agent;
         read(read_tag, line);
         return;
       end
+    end
+  endfunction
+
+  // Tell whether the cache and its open reads take every line of its capacity
+  function bit cache_full();
+    return cache_order.size() + open_reads() >= capacity;
+  endfunction
+
+  function line_t unused_line();
+    line_t line;
+    line = random_line();
+    while (cache.exists(line) || model.holders_of(line, -1) != 0) begin
+      line = random_line();
+    end
+    return line;
+  endfunction
+
+  // Read the prefill lines on the read tags, and then keep a full cache: the tags beyond the read tags evict
+  // the oldest line while the cache is full, and the read tags read new lines while it has room and evict
+  // otherwise, so that reads and evictions balance.
+  function void full_step();
+    int tag;
+    if (prefill_only) begin
+      tag = free_tag(OP_RD);
+      while (tag >= 0 && prefill.size() != 0) begin
+        read(tag, prefill.pop_front());
+        tag = free_tag(OP_RD);
+      end
+      return;
+    end
+    tag = free_tag(OP_WB);
+    while (tag >= READ_TAGS && cache_full() && cache_order.size() != 0) begin
+      evict(tag, cache_order[0]);
+      tag = free_tag(OP_WB);
+    end
+    tag = free_tag(OP_RD);
+    while (tag >= 0) begin
+      if (!cache_full()) begin
+        read(tag, unused_line());
+      end else if (cache_order.size() != 0) begin
+        evict(tag, cache_order[0]);
+      end else begin
+        break;
+      end
+      tag = free_tag(OP_RD);
     end
   endfunction
 

@@ -188,6 +188,27 @@ class home_agent;
     return halves[{6'(number), 1'(part)}].size();
   endfunction
 
+  // Tell whether a WB request for a line has arrived and still waits for its data
+  function bit writeback_pending(line_t line);
+    foreach (requests[n]) begin
+      foreach (requests[n][i]) begin
+        if (requests[n][i] == line) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function bit snooping(line_t line);
+    for (int n = 48; n < 64; n++) begin
+      if (number_busy[n] && snoop_line_of[n] == line) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function int pending_parts();
     int n;
     n = 0;
@@ -362,7 +383,7 @@ class home_agent;
       report_error($sformatf("home %0d received data for clean snoop %0d", stop, number));
     end
     drop_halves(number);
-    model.snoop_response_at_home({stop, 6'(number)}, memory_version(line));
+    model.snoop_response_at_home({stop, 6'(number)}, memory_version(line), writeback_pending(line));
     number_busy[number] = 0;
   endfunction
 

@@ -41,6 +41,7 @@ class reference_model;
     int unsigned version;
     bit responded;
     bit order_reported;
+    int unsigned floor_version;
   } transaction_t;
 
   // a global snoop, by home stop and number
@@ -63,6 +64,7 @@ class reference_model;
     bit hit;
     bit expect_exact;
     bit [3:0] exact_cores;
+    int unsigned required_version;
   } snoop_t;
 
   // a back-invalidation, by its entry
@@ -107,6 +109,11 @@ class reference_model;
   bit [26:0] hash;
   int unsigned next_version;
 
+  // Versions of a line: the newest that a core wrote, and the newest whose transfer to the home the bridge
+  // has finished (WBACK to the core, dirty SRSP, or a dirty back-invalidation's WB and both halves).
+  int unsigned newest_written[line_t];
+  int unsigned settled[line_t];
+
   // counts since the counters were last cleared, as the bridge should have them
   longint counted[8];
   bit counting;
@@ -139,6 +146,11 @@ class reference_model;
   longint snoop_hits;
   longint snoop_misses;
   longint fills_done;
+  longint victims;
+  longint window_victims;
+  longint backinv_time_sum;
+  longint backinv_time_count;
+  longint window_backinv_messages;
 
   function new();
     window_start = -1;
@@ -155,6 +167,11 @@ class reference_model;
     snoop_hits = 0;
     snoop_misses = 0;
     fills_done = 0;
+    victims = 0;
+    window_victims = 0;
+    backinv_time_sum = 0;
+    backinv_time_count = 0;
+    window_backinv_messages = 0;
     flits_before_request = 0;
     acks_before_request = 0;
     event_at = 0;
@@ -183,6 +200,8 @@ class reference_model;
     population_checks.delete();
     writebacks_in_flight.delete();
     writebacks_unsent.delete();
+    newest_written.delete();
+    settled.delete();
     ignore_line = 0;
     hash = '0;
     for (int i = 0; i < 8; i++) begin
@@ -260,6 +279,26 @@ class reference_model;
     return next_version;
   endfunction
 
+  function int unsigned newest_version(line_t line);
+    if (!newest_written.exists(line)) begin
+      return 0;
+    end
+    return newest_written[line];
+  endfunction
+
+  function int unsigned settled_version(line_t line);
+    if (!settled.exists(line)) begin
+      return 0;
+    end
+    return settled[line];
+  endfunction
+
+  function void settle(line_t line, int unsigned version);
+    if (version > settled_version(line)) begin
+      settled[line] = version;
+    end
+  endfunction
+
   function int holders_of(line_t line, int except_core);
     int n;
     n = 0;
@@ -298,6 +337,9 @@ class reference_model;
     t.line = line;
     t.sent_at = event_at;
     t.version = version;
+    if (op == OP_RD) begin
+      t.floor_version = settled_version(line);
+    end
     transactions[core][tag] = t;
     h = get(core, line);
     if (op == OP_RD) begin
@@ -318,6 +360,9 @@ class reference_model;
     h.dirty = 1;
     h.version = version;
     put(core, line, h);
+    if (version > newest_version(line)) begin
+      newest_written[line] = version;
+    end
   endfunction
 
   // A core that evicts a line while a snoop is open takes itself out of that snoop.
@@ -458,6 +503,7 @@ class reference_model;
     s = snoops[k];
     s.taken = 1;
     s.taken_at = event_at;
+    s.required_version = newest_version(s.line);
     for (int c = 0; c < CORES; c++) begin
       holder_t h;
       h = get(c, s.line);
@@ -759,6 +805,9 @@ class reference_model;
     if (s.dirty && s.halves != 2'b11) begin
       report_error($sformatf("SRSP for line %h sent before both dirty halves (%b)", s.line, s.halves));
     end
+    if (s.dirty && dirty) begin
+      settle(s.line, s.dirty_version);
+    end
     if ((s.must & ~s.sinv) != 0) begin
       report_error($sformatf("snoop of line %h missed cores %b that hold it (SINV went to %b)", s.line,
                              s.must & ~s.sinv, s.sinv));
@@ -780,13 +829,19 @@ class reference_model;
     snoops[snoop_key] = s;
   endfunction
 
-  // Check an SRSP where the home receives it: the home must have the newest data by then
-  function void snoop_response_at_home(bit [10:0] snoop_key, int unsigned memory_version);
+  // Check an SRSP where the home receives it: the home must have the newest data by then, or a WB request of
+  // the line whose data is still on its way. Every version written before the bridge took the SNP counts.
+  function void snoop_response_at_home(bit [10:0] snoop_key, int unsigned memory_version, bit writeback_pending);
     snoop_t s;
     if (!snoops.exists(snoop_key)) begin
       return;
     end
     s = snoops[snoop_key];
+    if (memory_version < s.required_version && !writeback_pending) begin
+      report_error({$sformatf("SRSP for line %h reached home %0d with version %0d there and no WB on its way, ",
+                              s.line, snoop_key[10:6], memory_version),
+                    $sformatf("but a core wrote version %0d before the snoop was taken", s.required_version)});
+    end
     for (int c = 0; c < CORES; c++) begin
       if (s.owed[c] && memory_version < s.owed_version[c]) begin
         report_error($sformatf("SRSP for line %h reached home %0d before core %0d's dirty version %0d (home has %0d)",
@@ -879,6 +934,9 @@ class reference_model;
       writebacks_unsent[entry_of(core, tag)].push_back('{t.line, t.version});
       acks_before_request++;
     end
+    if (t.kind == OP_WB) begin
+      settle(t.line, t.version);
+    end
     t.responded = 1;
     transactions[core][tag] = t;
     open_transactions--;
@@ -943,6 +1001,9 @@ class reference_model;
       which = txn - 34;
       count(CNT_BINV);
       backinv_messages++;
+      if (in_window()) begin
+        window_backinv_messages++;
+      end
       if (backinv[which].open && backinv[which].line != line) begin
         if (!backinv_answered(which)) begin
           report_error($sformatf("bridge reused back-invalidation number %0d for line %h before line %h was done",
@@ -973,6 +1034,10 @@ class reference_model;
 
   function void open_backinv(int which, line_t line);
     backinv_t g;
+    victims++;
+    if (in_window()) begin
+      window_victims++;
+    end
     g = '{default: 0};
     g.open = 1;
     g.line = line;
@@ -1004,6 +1069,13 @@ class reference_model;
     end
     if (backinv[which].dirty && !backinv[which].wb_seen) begin
       writebacks_unsent[2 + which].push_back('{backinv[which].line, backinv[which].dirty_version});
+    end
+    if (backinv[which].dirty && backinv[which].wb_seen && backinv[which].halves == 2'b11) begin
+      settle(backinv[which].line, backinv[which].dirty_version);
+    end
+    if (in_window()) begin
+      backinv_time_sum += event_at - backinv[which].first_at;
+      backinv_time_count++;
     end
     backinv[which].open = 0;
   endfunction
@@ -1066,6 +1138,11 @@ class reference_model;
     transactions[core][tag].answered = 1;
     transactions[core][tag].answer_version = version;
     transactions[core][tag].answer_unique = is_unique;
+    if (version < transactions[core][tag].floor_version) begin
+      report_error({$sformatf("home answered core %0d's read of line %h with version %0d, ", core, line, version),
+                    $sformatf("but version %0d had been written back before the read was sent",
+                              transactions[core][tag].floor_version)});
+    end
   endfunction
 
   // Give the version a home must receive for the oldest writeback with this entry number

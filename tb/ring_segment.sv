@@ -28,6 +28,9 @@ class ring_segment;
   event_t ejected[$];
   event_t injected[$];
 
+  // messages that a stop lets pass instead of taking, by position and lane
+  int refusals[int];
+
   // filler traffic
   int filler_percent[LANES];
   bit block_lane[LANES];
@@ -68,6 +71,19 @@ class ring_segment;
     ejected.delete();
     injected.delete();
     filler_sent.delete();
+    refusals.delete();
+  endfunction
+
+  // Let the next messages for a stop on a lane pass it, as a stop whose queue is full does
+  function void refuse(int position, int lane, int count);
+    refusals[position*LANES + lane] = count;
+  endfunction
+
+  function bit refusing(int position, int lane);
+    if (!refusals.exists(position*LANES + lane)) begin
+      return 0;
+    end
+    return refusals[position*LANES + lane] != 0;
   endfunction
 
   function int position_of(int stop);
@@ -165,7 +181,11 @@ class ring_segment;
         event_t e;
         s = (i == 1) ? from_bridge[lane] : slot[(i-1)*LANES + lane];
         if (k != 0) begin
-          if (s.v && msg_dest(s.p) == 5'(stop_at[k])) begin
+          if (s.v && msg_dest(s.p) == 5'(stop_at[k]) && msg_op(s.p) != OP_FILLER && refusing(k, lane)) begin
+            refusals[k*LANES + lane]--;
+            $display("cycle %0d: stop %0d lets %s pass on %s", now, stop_at[k], describe(s.p),
+                     direction_name(direction));
+          end else if (s.v && msg_dest(s.p) == 5'(stop_at[k])) begin
             if (msg_op(s.p) == OP_FILLER) begin
               take_filler(lane, s.p);
             end else begin

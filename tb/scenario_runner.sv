@@ -23,6 +23,14 @@ class scenario_runner;
   longint quiet_deadline;
   bit drain_after;
 
+  // a wait for an SRSP at a home or for a core's tag to close
+  string waiting_for;
+  string waiting_text;
+  line_t waiting_line;
+  int waiting_core;
+  int waiting_tag;
+  longint condition_deadline;
+
   // outcome since the last mark
   longint mark_backinv;
   longint mark_hits;
@@ -39,6 +47,7 @@ class scenario_runner;
     waiting_quiet = 0;
     quiet_deadline = 0;
     drain_after = 0;
+    waiting_for = "";
     mark_backinv = 0;
     mark_hits = 0;
     mark_misses = 0;
@@ -246,6 +255,17 @@ class scenario_runner;
     if (cycle < wait_until) begin
       return;
     end
+    if (waiting_for != "") begin
+      if (!condition_met()) begin
+        if (cycle > condition_deadline) begin
+          fail($sformatf("no progress: still waiting for %s after 2,000 cycles, busy:%s", waiting_text,
+                         env.busy_parts()));
+          done = 1;
+        end
+        return;
+      end
+      waiting_for = "";
+    end
     if (waiting_quiet) begin
       if (!env.settled()) begin
         if (cycle > quiet_deadline) begin
@@ -268,6 +288,33 @@ class scenario_runner;
       end
     end
     done = 1;
+  endfunction
+
+  function bit condition_met();
+    if (waiting_for == "srsp") begin
+      return !env.home_of_line(waiting_line).snooping(waiting_line);
+    end
+    return env.cores[waiting_core].tags[waiting_tag].kind == 0;
+  endfunction
+
+  function int lane_named(string word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (word == lane_name(lane)) begin
+        return lane;
+      end
+    end
+    fail($sformatf("unknown lane %s", word));
+    return LANE_REQ;
+  endfunction
+
+  function int direction_named(string word);
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      if (word == direction_name(d)) begin
+        return d;
+      end
+    end
+    fail($sformatf("unknown direction %s", word));
+    return DIR_EB;
   endfunction
 
   // Carry out one command; give 0 when the scenario must wait
@@ -299,6 +346,17 @@ class scenario_runner;
     if (op == "wait") begin
       if (words[1] == "until") begin
         wait_until = mark + evaluate(words[2]);
+      end else if (words[1] == "srsp") begin
+        waiting_for = "srsp";
+        waiting_line = line_named(words[2]);
+        waiting_text = $sformatf("the SRSP of line %h at its home", waiting_line);
+        condition_deadline = cycle + 2000;
+      end else if (words[1] == "closed") begin
+        waiting_for = "closed";
+        waiting_core = evaluate(words[2]);
+        waiting_tag = evaluate(words[3]);
+        waiting_text = $sformatf("core %0d to close tag %0d", waiting_core, waiting_tag);
+        condition_deadline = cycle + 2000;
       end else begin
         wait_until = cycle + evaluate(words[1]);
       end
@@ -337,6 +395,34 @@ class scenario_runner;
     end
     if (op == "delay") begin
       env.cores[evaluate(words[1])].answer_delay = evaluate(words[2]);
+      return 1;
+    end
+    if (op == "respond") begin
+      env.cores[evaluate(words[1])].writeback_first = words[2] == "writeback";
+      return 1;
+    end
+    if (op == "gap") begin
+      env.cores[evaluate(words[1])].flit_gap = evaluate(words[2]);
+      return 1;
+    end
+    if (op == "block") begin
+      env.rings[direction_named(words[1])].block_lane[lane_named(words[2])] = 1'(evaluate(words[3]));
+      return 1;
+    end
+    if (op == "refuse") begin
+      if (words[1] == "home") begin
+        bit [4:0] stop;
+        ring_segment ring;
+        stop = home_of(line_named(words[2]));
+        ring = env.rings[goes_east(env.me, stop) ? DIR_EB : DIR_WB];
+        ring.refuse(ring.position_of(stop), lane_named(words[3]), evaluate(words[4]));
+      end else begin
+        core_agent agent;
+        ring_segment ring;
+        agent = env.cores[evaluate(words[2])];
+        ring = env.rings[cluster_direction_to_core(agent.id)];
+        ring.refuse(ring.position_of(agent.id), lane_named(words[3]), evaluate(words[4]));
+      end
       return 1;
     end
     if (op == "write") begin
@@ -413,6 +499,26 @@ class scenario_runner;
         want = 1'(evaluate(words[4]));
         if (env.cores[core].holds(line) != want) begin
           fail($sformatf("core %0d %s line %h", core, want ? "does not hold" : "still holds", line));
+        end
+      end else if (words[1] == "home") begin
+        line_t line;
+        int unsigned version;
+        line = line_named(words[2]);
+        version = env.home_of_line(line).memory_version(line);
+        if (version != env.model.newest_version(line)) begin
+          fail($sformatf("home %0d has version %0d of line %h, the newest written is %0d", home_of(line), version,
+                         line, env.model.newest_version(line)));
+        end
+      end else if (words[1] == "version") begin
+        int core;
+        line_t line;
+        core = evaluate(words[2]);
+        line = line_named(words[3]);
+        if (!env.cores[core].holds(line)) begin
+          fail($sformatf("core %0d does not hold line %h", core, line));
+        end else if (env.cores[core].cache[line].version != env.model.newest_version(line)) begin
+          fail($sformatf("core %0d holds version %0d of line %h, the newest written is %0d", core,
+                         env.cores[core].cache[line].version, line, env.model.newest_version(line)));
         end
       end else if (words[1] == "backinv") begin
         longint seen;
