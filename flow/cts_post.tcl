@@ -73,7 +73,6 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname $::env(FLOW_SDC)] flow_scan.sdc]
-source [file join [file dirname $::env(FLOW_SDC)] flow_test_controls.sdc]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max

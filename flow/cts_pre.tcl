@@ -21,4 +21,3 @@ set_wire_rc -clock -layer M5
 # Free the scan enable, so that shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 source [file join [file dirname $::env(FLOW_SDC)] flow_scan.sdc]
-source [file join [file dirname $::env(FLOW_SDC)] flow_test_controls.sdc]

@@ -97,6 +97,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Free the test controls, so that their nets are buffered like any other and shift paths can be repaired later
 # Sign-off holds them by case analysis in each mode, but a constant net is skipped by repair.
 unset_case_analysis [get_ports {test_mode scan_en}]
+source [file join [file dirname $::env(SDC_FILE)] flow_scan.sdc]
 
 # Buffer the ports
 remove_buffers
@@ -110,7 +111,6 @@ puts "Placement: global placement took [expr {[clock seconds] - $start}] s"
 # Stitch the scan chains by location
 source [file join [file dirname [info script]] scan.tcl]
 stitch_scan_chains 15
-source [file join [file dirname $::env(SDC_FILE)] flow_scan.sdc]
 
 # Stop on an endpoint that no constraint reaches, now that every scan input is driven
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay]} {
