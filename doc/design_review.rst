@@ -8,7 +8,9 @@ reason for none, and the test or run that covers it. Rows R1 to R12 come from
 that review, and rows R13 to R24 were found while the specification was written,
 by working its cases and budgets through step by step. Rows R25 to R31 come from
 counterexamples of the protocol models and from bench failures, and each of them
-changed the design.
+changed the design. Rows R32 onward come from a second review of the plan, which
+worked its cases through by hand. Only the cases that held for the plan are
+listed.
 
 You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
 ``tests/cases/NAME.case`` given by ``+case=NAME``. ``make model`` checks
@@ -55,8 +57,8 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        an entry for its back-invalidation, none could free, and the bridge
        stopped.
      - serious
-     - Entries 0 and 1 serve snoop hits and 2 and 3 back-invalidations. They
-       free on core answers alone.
+     - Entries 0 and 1 serve snoop hits and 2 to 7 back-invalidations (two
+       until R32). They free on core answers alone.
      - ``test=full_filter``, ``model/messages.m``, ``model/pipeline.m``
    * - R5
      - The tracker was sized for a 16-cycle home. At 36 cycles, 32 entries
@@ -288,3 +290,16 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        (integration rule).
      - ``model/messages.m``, ``test=case +case=r6_two_fills`` (the bench core
        checks that no invalidation falls between the halves of its fill)
+   * - R32
+     - Once the four L2 caches are full, about 45% of fills find their set
+       full, 0.22 back-invalidations per cycle at 0.5 fills per cycle. Each
+       holds its entry about 12 cycles, so 2.7 entries are busy on average and
+       two hold fills to about 0.37 per cycle. The workload run measures a
+       filter that is far from full and does not see it.
+     - serious
+     - Six back-invalidation entries (2 to 7), so entries 0 to 7 are reserved
+       and *K* falls to 10 at *T* = 48. The workload run drops from 988 to 964
+       flits per 1,000 cycles, which is the lost writeback tag.
+     - ``test=full_filter`` for function. A trial with the sets held full gave
+       764 inbound flits per 1,000 cycles with two entries and 1,004 with six.
+       The bench has no full-filter throughput run yet.

@@ -227,7 +227,7 @@ Opcodes
      - ``BINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (34 or 35)
+     - 32 + bridge's entry (34 to 39)
    * - 7
      - ``SACK``
      - acknowledge
@@ -264,10 +264,10 @@ Transactions
 ------------
 
 A core names each transaction with a tag. With ``TRACKER_ENTRIES`` = *T*, each
-core may use tags 0 to *K* - 1, where *K* = (*T* - 4) / 4 (7 for *T* = 32), and
+core may use tags 0 to *K* - 1, where *K* = (*T* - 8) / 4 (10 for *T* = 48), and
 a ``RD`` may use only tags 0 to 7. A tag is open from the core's request until
 the bridge's response reaches the core, and a core never opens a tag that is
-already open. Tag *t* of core *c* always uses tracker entry 4 + *c* x *K* + *t*,
+already open. Tag *t* of core *c* always uses tracker entry 8 + *c* x *K* + *t*,
 so a cluster request is always accepted as soon as it reaches the bridge and
 never circulates.
 
@@ -332,7 +332,7 @@ Back-invalidation
 
 A fill that finds its set full (all eight ways valid) evicts one valid way that
 no open transaction is using, chosen at random. The bridge sends ``BINV`` to
-every core in the victim's presence vector, with 34 or 35 (32 plus its entry
+every core in the victim's presence vector, with 34 to 39 (32 plus its entry
 number), and the cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
 the victim's home with the ``BINV`` entry number, then both flits, and discards
 the home's ``WBACK``. A core may receive ``BINV`` for a line that

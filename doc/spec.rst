@@ -17,8 +17,8 @@ ports, messages, transactions and registers are in the interface specification
 review (Bluebell-RB design review).
 
 The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
-*T* - 4 divisible by 4. Each core may use *K* = (*T* - 4) / 4 tags, and reads
-only tags 0 to 7. The RTL default is 48 (*K* = 11), the largest accepted
+*T* - 8 divisible by 4. Each core may use *K* = (*T* - 8) / 4 tags, and reads
+only tags 0 to 7. The RTL default is 48 (*K* = 10), the largest accepted
 value, because the workload needs every read tag. At 48 entries the bridge
 does not yet reach the workload goal of 990 flits per 1,000 cycles (see
 `Tracker size`_).
@@ -28,7 +28,7 @@ How the block works
 
 A core's request (``RD``, ``WB`` or ``CE``) reaches the bridge on the cluster
 ring, spends one cycle in the request register of its direction, and is written
-into tracker entry 4 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
+into tracker entry 8 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
 Because a core never opens a tag that is already open, that entry is always
 free, so a cluster request is never refused and never circulates. A read is
 sent to its home at once, without waiting for the filter.
@@ -314,7 +314,7 @@ Lookup arbiter and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tracker holds *T* entries. Entries 0 and 1 serve global snoops that hit,
-entries 2 and 3 serve back-invalidations, and entries 4 to *T* - 1 serve cluster
+entries 2 to 7 serve back-invalidations, and entries 8 to *T* - 1 serve cluster
 transactions. The lookup arbiter reads the tracker's entries and snoop queues
 and drives the ``issue_*`` inputs of every bank.
 
@@ -719,19 +719,19 @@ Tracker entries
      - Opened by
      - Life
      - Freed when
-   * - read (4 to *T* - 1)
+   * - read (8 to *T* - 1)
      - ``RD`` in the request register
      - ``RD`` to the home with the entry number. First ``FILL`` flit accepted,
        then FILL lookup (replayed until done). Way recorded, ``fill_done`` set.
        If the result has a victim, a back-invalidation entry opens.
      - the second flit is granted onto the cluster ring
-   * - writeback (4 to *T* - 1)
+   * - writeback (8 to *T* - 1)
      - ``WB`` in the request register
      - ``WB`` to the home with the entry number. CLEAR lookup. Both flits
        granted onto the global ring. ``WBACK`` with the core's tag once the
        ``WB`` request has been granted as well.
      - ``WBACK`` enters its injection queue
-   * - clean evict (4 to *T* - 1)
+   * - clean evict (8 to *T* - 1)
      - ``CE`` in the request register
      - CLEAR lookup, then ``CEACK`` with the core's tag
      - ``CEACK`` enters its injection queue
@@ -741,7 +741,7 @@ Tracker entries
        each. If one is dirty, both flits granted to the ``SNP``'s source with
        the ``SNP``'s number. ``SRSP`` with hit 1 and the dirty bit.
      - ``SRSP`` enters its injection queue
-   * - back-invalidation (2, 3)
+   * - back-invalidation (2 to 7)
      - FILL result with a victim, cycle 6
      - ``BINV`` (32 + entry) to each present core. ``SACK`` collected from
        each. If one is dirty, ``WB`` with the entry number to the victim's home
@@ -761,10 +761,11 @@ discarded whenever it arrives, even after the entry has been reused.
 Reserved entries and deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entries 0 to 3 are never used by cluster transactions, and each cluster entry
+Entries 0 to 7 are never used by cluster transactions, and each cluster entry
 belongs to one tag of one core. A tracker full of reads therefore still has
-both back-invalidation entries and both snoop entries. A fill that needs a
-victim replays until a back-invalidation entry is free. That entry frees on the
+every back-invalidation entry and both snoop entries. A fill that needs a
+victim replays until a back-invalidation entry is free, and the tracker gives
+it the lowest free one. That entry frees on the
 cores' ``SACK`` answers, which cores always give and the bridge always takes,
 and for dirty data on flits that pass through staging to the global ring. No
 step of a reserved entry waits on a cluster entry, so the fill eventually
@@ -1219,6 +1220,10 @@ writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
      - 44, of which 32 read tags
      - 988
      - read about 65
+   * - 48, six back-invalidation entries
+     - 40, of which 32 read tags
+     - 964
+     - read 63, writeback 20
 
 The 797 was measured before the bench's cores could use more than eight tags
 each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
@@ -1244,6 +1249,31 @@ and lengthened its read. Four-entry queues cut those circulations from 224 to
 16 a run. The remaining gap to 990 is the read cap. It goes once a read takes
 a buffer line slot when its first ``FILL`` flit arrives, instead of a slot
 fixed by its tag.
+
+The last row gives up one writeback tag per core for four more
+back-invalidation entries (see `Back-invalidation entries`_). With 40 tags and
+a mean round trip of 41.5 cycles the tags carry at most 964 flits per 1,000
+cycles, and the run gives 964.
+
+Back-invalidation entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run keeps only a few lines in each core, so its filter is far
+from full and it sees almost no back-invalidations. Once the four L2 caches are
+full, the filter holds about as many lines as it has ways, and the hash spreads
+them unevenly over the sets. Balancing fills against evictions, about 45% of
+fills then find their set full, which at 0.5 fills per cycle is 0.22
+back-invalidations per cycle. An entry is held from cycle 6 of its fill until
+the last ``SACK``, about 12 cycles when a core takes 4 cycles to answer, so 2.7
+entries are busy on average. With two entries, as in the plan, fills replay
+until one frees and fall to about 0.37 per cycle, or 740 inbound flits per
+1,000 cycles. These figures are estimates.
+
+Six entries cover the mean with room for bursts. A trial of the workload with
+its lines confined to 32 sets, and each core holding 56 lines, keeps those sets
+full. It gave 764 inbound flits per 1,000 cycles and 1,414 replays with two
+entries, and 1,004 flits and 51 replays with six. The bench has no such run
+yet, so this figure is not checked on every landing.
 
 Inbound buffer size
 ~~~~~~~~~~~~~~~~~~~
@@ -1418,7 +1448,7 @@ Differences from the architecture plan
      - Reason
    * - Ejection queues in each ring stop, and a tracker allocation with an
        address match for each cluster request
-     - A cluster request is written straight into entry 4 + *c* x *K* + *t*.
+     - A cluster request is written straight into entry 8 + *c* x *K* + *t*.
        Ring stops have no queues, and each consumer decides whether it is
        ready.
      - The per-core tag limit already gives every request its entry, so no
@@ -1433,6 +1463,11 @@ Differences from the architecture plan
      - Eight free slots, none reserved, and a flit with no free slot circulates
      - Reservation by the writeback request deadlocks the cluster ring
        (`Reserved entries and deadlock`_)
+   * - Four reserved entries, two of them for back-invalidations
+     - Eight reserved entries, six of them for back-invalidations, and
+       *K* = 10 at *T* = 48
+     - Two entries hold fills to about 0.37 per cycle once the caches are full
+       (`Back-invalidation entries`_)
    * - Read entry held about 46 cycles, 32 entries
      - 64 cycles measured for a read tag's round trip, 44 entries, goal not
        yet met

@@ -70,8 +70,14 @@ package bluebell_pkg;
 
   // reserved tracker entries
   localparam int SNOOP_ENTRY_FIRST = 0;
+  localparam int SNOOP_ENTRIES = 2;
   localparam int BACKINV_ENTRY_FIRST = 2;
-  localparam int RESERVED_ENTRIES = 4;
+  localparam int BACKINV_ENTRIES = 6;
+  localparam int RESERVED_ENTRIES = 8;
+  localparam int RESERVED_W = 3;
+
+  // top bits of a SINV or BINV number, which is 32 + entry
+  localparam logic [5-RESERVED_W:0] INVALIDATION_PREFIX = 1 << (5 - RESERVED_W);
 
   // lookup kinds
   localparam logic [1:0] LOOKUP_FILL = 2'd0;

@@ -43,7 +43,7 @@ module lookup_arbiter
 
   localparam int T = TRACKER_ENTRIES;
   localparam int K = (T - RESERVED_ENTRIES) / CORES;
-  localparam logic [T-1:0] BACKINV_ENTRIES = T'(4'b1100);
+  localparam logic [T-1:0] BACKINV_MASK = ((T'(1) << RESERVED_ENTRIES) - T'(1)) & ~((T'(1) << BACKINV_ENTRY_FIRST) - T'(1));
 
   logic [T-1:0] offer;
   logic [T-1:0] pick;
@@ -90,7 +90,7 @@ module lookup_arbiter
   // Cycle 1: pick the candidate for the next cycle. The candidate now in
   // cycle 2 and the lookup now in cycle 3 have no in-flight flag yet, so they
   // are masked here.
-  assign offer = lookup_request & ~candidate_onehot & ~lookup_started & ~BACKINV_ENTRIES;
+  assign offer = lookup_request & ~candidate_onehot & ~lookup_started & ~BACKINV_MASK;
   assign pick_v = |offer;
 
   round_robin_arbiter #(

@@ -136,14 +136,14 @@ module outbound_staging
     // Number 32 + entry answers a snoop or back-invalidation, a smaller one is the core's tag.
     always_comb begin
       if (eject_txn[c][5]) begin
-        eject_entry[c] = {4'b0000, eject_txn[c][1:0]};
+        eject_entry[c] = 6'(eject_txn[c][RESERVED_W-1:0]);
       end else begin
         eject_entry[c] = 6'(RESERVED_ENTRIES) + 6'(eject_source[c][1:0]) * 6'(TAGS_PER_CORE) + eject_txn[c];
       end
     end
 
     // Look up data_expected by the flit's own fields, which keeps entry arithmetic off the ready path.
-    assign snoop_expected[c] = eject_txn[c][4:2] == 3'b000 && data_expected_wide[{4'b0000, eject_txn[c][1:0]}];
+    assign snoop_expected[c] = eject_txn[c][4:RESERVED_W] == '0 && data_expected_wide[6'(eject_txn[c][RESERVED_W-1:0])];
     assign core_expected[c] = eject_txn[c][4] == 1'b0 && data_expected_tag[{eject_source[c][1:0], eject_txn[c][3:0]}];
     assign expected[c] = eject_wbdat[c] && (eject_txn[c][5] ? snoop_expected[c] : core_expected[c]);
     assign source_dest[c] = entry_dest[eject_entry[c]];

@@ -146,7 +146,8 @@ module tracker
   localparam int TAG_BITS = $clog2(K);
   localparam int CLUSTER_SIDE = 2 * K;
   localparam int REQUEST_SLOT_W = 1 + 6 + LINE_W;
-  localparam int SNOOP_SLOT_W = 2 + 2 + LINE_W;
+  localparam int SNOOP_SLOT_W = 2 + RESERVED_W + LINE_W;
+  localparam int CORE_OFFERS = 2 * RESERVED_ENTRIES;
   localparam int SRSP_SLOT_W = 5 + 6 + 1 + 1;
   localparam int ANSWER_SLOT_W = 2 + 1 + TAG_BITS;
   localparam int ERROR_SOURCES = 12;
@@ -242,6 +243,8 @@ module tracker
   logic [LINE_W-1:0] any_victim_line;
   logic [3:0] any_victim_presence;
   logic any_victim_unique;
+  logic [BACKINV_ENTRIES-1:0] backinv_free;
+  logic [BACKINV_ENTRIES-1:0] backinv_first;
   logic result_fill_due;
   logic result_snoop_due;
   logic snoop_hit;
@@ -268,8 +271,8 @@ module tracker
   logic [T-1:0] writeback_granted_entry;
   logic [T-1:0] writeback_unsent;
   logic [1:0] srsp_blocked;
-  logic [1:0][7:0] core_offer;
-  logic [1:0][7:0] core_pick;
+  logic [1:0][CORE_OFFERS-1:0] core_offer;
+  logic [1:0][CORE_OFFERS-1:0] core_pick;
   logic [1:0][SNOOP_SLOT_W-1:0] core_data;
   logic [1:0] core_loaded;
   logic [1:0] core_v;
@@ -660,35 +663,46 @@ module tracker
   assign victim_east = go_east(stop_id, home_stop(any_victim_line));
   assign reserved_allocate[0] = snoop_hit && !entry_busy[0];
   assign reserved_allocate[1] = snoop_hit && entry_busy[0] && !entry_busy[1];
-  assign reserved_allocate[2] = victim_taken && !entry_busy[2];
-  assign reserved_allocate[3] = victim_taken && entry_busy[2] && !entry_busy[3];
+  assign backinv_free = ~entry_busy[BACKINV_ENTRY_FIRST +: BACKINV_ENTRIES];
+  assign backinv_first = backinv_free & (~backinv_free + BACKINV_ENTRIES'(1));
+  assign reserved_allocate[RESERVED_ENTRIES-1:BACKINV_ENTRY_FIRST] = victim_taken ? backinv_first : '0;
 
   // Report room for a result two cycles ahead. Counting the lookup now in
   // cycle 6 as taking an entry, whatever its outcome, keeps this on flops.
-  assign backinv_available = (!entry_busy[2] && !entry_busy[3]) || ((!entry_busy[2] || !entry_busy[3]) && !result_fill_due);
+  assign backinv_available = (backinv_free & ~backinv_first) != '0 || (backinv_free != '0 && !result_fill_due);
   assign snoop_available = (!entry_busy[0] && !entry_busy[1]) || ((!entry_busy[0] || !entry_busy[1]) && !result_snoop_due);
 
   // Collect SACKs from the cores
   assign reserved_unique = entry_unique[RESERVED_ENTRIES-1:0];
 
   for (genvar d = 0; d < 2; d++) begin : sack_decode
-    assign ack_form[d] = cluster_ack[d][OP_HI:OP_LO] == OP_SACK && cluster_ack[d][TXN_HI:TXN_LO + 2] == 4'b1000 && cluster_ack[d][SRC_HI:SRC_LO + 2] == 3'd0 && cluster_ack[d][SRC_LO + 1] == (d == 0);
+    assign ack_form[d] = cluster_ack[d][OP_HI:OP_LO] == OP_SACK && cluster_ack[d][TXN_HI:TXN_LO + RESERVED_W] == INVALIDATION_PREFIX && cluster_ack[d][SRC_HI:SRC_LO + 2] == 3'd0 && cluster_ack[d][SRC_LO + 1] == (d == 0);
   end
 
   for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : sack_entries
     for (genvar c = 0; c < CORES; c++) begin : sack_cores
       localparam int D = arrival_of(c);
 
-      assign sack_v[r][c] = cluster_ack_v[D] && ack_form[D] && cluster_ack[D][SRC_LO +: 2] == 2'(c) && cluster_ack[D][TXN_LO +: 2] == 2'(r) && sack_expected[r][c];
+      assign sack_v[r][c] = cluster_ack_v[D] && ack_form[D] && cluster_ack[D][SRC_LO +: 2] == 2'(c) && cluster_ack[D][TXN_LO +: RESERVED_W] == RESERVED_W'(r) && sack_expected[r][c];
       assign sack_dirty[r][c] = cluster_ack[D][ACK_DIRTY] && entry_unique[r];
     end
   end
 
   for (genvar d = 0; d < 2; d++) begin : sack_check
-    logic [1:0] entry_of;
+    logic [RESERVED_W-1:0] entry_of;
+    logic taken;
 
-    assign entry_of = cluster_ack[d][TXN_LO +: 2];
-    assign ack_taken[d] = (d == 0) ? |{sack_v[0][3:2], sack_v[1][3:2], sack_v[2][3:2], sack_v[3][3:2]} : |{sack_v[0][1:0], sack_v[1][1:0], sack_v[2][1:0], sack_v[3][1:0]};
+    assign entry_of = cluster_ack[d][TXN_LO +: RESERVED_W];
+
+    // Clockwise SACKs come from cores 2 and 3
+    always_comb begin
+      taken = 1'b0;
+      for (int r = 0; r < RESERVED_ENTRIES; r++) begin
+        taken = taken | sack_v[r][2 * (1 - d)] | sack_v[r][2 * (1 - d) + 1];
+      end
+    end
+
+    assign ack_taken[d] = taken;
     assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && !reserved_unique[entry_of];
   end
 
@@ -779,7 +793,7 @@ module tracker
   // SINV and BINV to the cores. Entry r, core c is offer bit 2r + c % 2.
   for (genvar d = 0; d < 2; d++) begin : core_inject
     logic [1:0] core;
-    logic [1:0] entry;
+    logic [RESERVED_W-1:0] entry;
     logic [LINE_W-1:0] line;
 
     for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : offers
@@ -788,7 +802,7 @@ module tracker
     end
 
     round_robin_arbiter #(
-      .WIDTH(8)
+      .WIDTH(CORE_OFFERS)
     ) picker (
       .clk(clk),
       .rst(rst),
@@ -801,9 +815,9 @@ module tracker
       core = '0;
       entry = '0;
       line = '0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < CORE_OFFERS; i++) begin
         core = core | ({2{core_pick[d][i]}} & 2'(2 * d + i % 2));
-        entry = entry | ({2{core_pick[d][i]}} & 2'(i / 2));
+        entry = entry | ({RESERVED_W{core_pick[d][i]}} & RESERVED_W'(i / 2));
         line = line | ({LINE_W{core_pick[d][i]}} & entry_line[i / 2]);
       end
     end
@@ -936,7 +950,7 @@ module tracker
     logic [5:0] home_txn;
     logic [LINE_W-1:0] home_line;
     logic [1:0] snoop_core;
-    logic [1:0] snoop_entry;
+    logic [RESERVED_W-1:0] snoop_entry;
     logic [LINE_W-1:0] snoop_line;
     logic [4:0] srsp_dest;
     logic [5:0] srsp_txn;
@@ -950,10 +964,10 @@ module tracker
     assign {snoop_core, snoop_entry, snoop_line} = core_message[d];
     assign {srsp_dest, srsp_txn, srsp_hit, srsp_dirty} = srsp_message[d];
     assign {answer_core, answer_clean_evict, answer_tag} = answer_message[d];
-    assign core_backinv[d] = snoop_entry[1];
+    assign core_backinv[d] = snoop_entry >= RESERVED_W'(BACKINV_ENTRY_FIRST);
 
     assign home = {14'd0, home_line, home_txn, home_read ? OP_RD : OP_WB, stop_id, home_stop(home_line)};
-    assign snoop = {14'd0, snoop_line, 4'b1000, snoop_entry, snoop_entry[1] ? OP_BINV : OP_SINV, BRIDGE_CLUSTER_STOP, 3'd0, snoop_core};
+    assign snoop = {14'd0, snoop_line, INVALIDATION_PREFIX, snoop_entry, core_backinv[d] ? OP_BINV : OP_SINV, BRIDGE_CLUSTER_STOP, 3'd0, snoop_core};
     assign srsp = {2'd0, srsp_hit, srsp_dirty, srsp_txn, OP_SRSP, stop_id, srsp_dest};
     assign answer = {4'd0, 6'(answer_tag), answer_clean_evict ? OP_CEACK : OP_WBACK, BRIDGE_CLUSTER_STOP, 3'd0, answer_core};
 

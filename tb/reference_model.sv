@@ -101,7 +101,7 @@ class reference_model;
   transaction_t transactions[CORES][TAGS_PER_CORE];
   snoop_t snoops[bit [10:0]];
   bit [10:0] snoop_order[$];
-  backinv_t backinv[2];
+  backinv_t backinv[BACKINV_ENTRIES];
   line_t pending_invalidation[bit [7:0]];
   line_t set_members[bit [10:0]][$];
   bit [26:0] hash;
@@ -176,8 +176,9 @@ class reference_model;
     end
     snoops.delete();
     snoop_order.delete();
-    backinv[0] = '{default: 0};
-    backinv[1] = '{default: 0};
+    foreach (backinv[which]) begin
+      backinv[which] = '{default: 0};
+    end
     pending_invalidation.delete();
     set_members.delete();
     population_checks.delete();
@@ -277,11 +278,11 @@ class reference_model;
   function bit entry_owner(int entry, output int core, output int tag);
     core = -1;
     tag = -1;
-    if (entry < 4 || entry >= 4 + CORES * TAGS_PER_CORE) begin
+    if (entry < RESERVED_ENTRIES || entry >= RESERVED_ENTRIES + CORES * TAGS_PER_CORE) begin
       return 0;
     end
-    core = (entry - 4) / TAGS_PER_CORE;
-    tag = (entry - 4) % TAGS_PER_CORE;
+    core = (entry - RESERVED_ENTRIES) / TAGS_PER_CORE;
+    tag = (entry - RESERVED_ENTRIES) % TAGS_PER_CORE;
     return 1;
   endfunction
 
@@ -486,7 +487,7 @@ class reference_model;
     if (ignored(line)) begin
       return;
     end
-    if (txn == 32 || txn == 33) begin
+    if (is_snoop_number(txn)) begin
       bit [10:0] snoop_key;
       if (!find_active_snoop(line, snoop_key)) begin
         return;
@@ -496,24 +497,24 @@ class reference_model;
       if (msg_bit20(p)) begin
         snoops[snoop_key].dirty = 1;
       end
-    end else if (txn == 34 || txn == 35) begin
-      backinv[txn - 34].sacked[core] = 1;
+    end else if (is_backinv_number(txn)) begin
+      backinv[txn - 32 - BACKINV_FIRST].sacked[core] = 1;
       if (msg_bit20(p)) begin
-        backinv[txn - 34].dirty = 1;
+        backinv[txn - 32 - BACKINV_FIRST].dirty = 1;
       end
-      close_backinv_if_done(txn - 34);
+      close_backinv_if_done(txn - 32 - BACKINV_FIRST);
     end
   endfunction
 
   // A core answering dirty reports the version it gives up
   function void dirty_answer(int txn, line_t line, int unsigned version);
-    if (txn == 32 || txn == 33) begin
+    if (is_snoop_number(txn)) begin
       bit [10:0] snoop_key;
       if (find_active_snoop(line, snoop_key)) begin
         snoops[snoop_key].dirty_version = version;
       end
-    end else if (txn == 34 || txn == 35) begin
-      backinv[txn - 34].dirty_version = version;
+    end else if (is_backinv_number(txn)) begin
+      backinv[txn - 32 - BACKINV_FIRST].dirty_version = version;
     end
   endfunction
 
@@ -624,17 +625,18 @@ class reference_model;
       report_error($sformatf("bridge sent %s to stop %0d instead of the home %0d", describe(p), msg_dest(p),
                              home_of(line)));
     end
-    if (entry == 2 || entry == 3) begin
+    if (is_backinv_entry(entry)) begin
       if (take_unsent(entry, line, msg_dest(p))) begin
         return;
       end
-      if (!backinv[entry - 2].open || backinv[entry - 2].line != line || !backinv[entry - 2].dirty ||
-          backinv[entry - 2].wb_seen) begin
+      if (!backinv[entry - BACKINV_FIRST].open || backinv[entry - BACKINV_FIRST].line != line ||
+          !backinv[entry - BACKINV_FIRST].dirty || backinv[entry - BACKINV_FIRST].wb_seen) begin
         report_error($sformatf("bridge sent %s, which matches no back-invalidation with dirty data", describe(p)));
         return;
       end
-      backinv[entry - 2].wb_seen = 1;
-      writebacks_in_flight[{msg_dest(p), 6'(entry)}].push_back('{line, backinv[entry - 2].dirty_version});
+      backinv[entry - BACKINV_FIRST].wb_seen = 1;
+      writebacks_in_flight[{msg_dest(p), 6'(entry)}].push_back('{line, backinv[entry - BACKINV_FIRST].dirty_version});
+      close_backinv_if_done(entry - BACKINV_FIRST);
       return;
     end
     if (take_unsent(entry, line, msg_dest(p))) begin
@@ -681,17 +683,19 @@ class reference_model;
       check_data(p, snoops[snoop_key].line, snoops[snoop_key].dirty_version, "snoop data");
       return;
     end
-    if (entry == 2 || entry == 3) begin
-      if (!backinv[entry - 2].open || !backinv[entry - 2].dirty || backinv[entry - 2].halves[half]) begin
+    if (is_backinv_entry(entry)) begin
+      if (!backinv[entry - BACKINV_FIRST].open || !backinv[entry - BACKINV_FIRST].dirty ||
+          backinv[entry - BACKINV_FIRST].halves[half]) begin
         report_error($sformatf("bridge sent %s, which matches no dirty back-invalidation", describe(p)));
         return;
       end
-      if (msg_dest(p) != home_of(backinv[entry - 2].line)) begin
+      if (msg_dest(p) != home_of(backinv[entry - BACKINV_FIRST].line)) begin
         report_error($sformatf("bridge sent %s away from the victim's home", describe(p)));
       end
-      backinv[entry - 2].halves[half] = 1;
-      check_data(p, backinv[entry - 2].line, backinv[entry - 2].dirty_version, "back-invalidation data");
-      close_backinv_if_done(entry - 2);
+      backinv[entry - BACKINV_FIRST].halves[half] = 1;
+      check_data(p, backinv[entry - BACKINV_FIRST].line, backinv[entry - BACKINV_FIRST].dirty_version,
+                 "back-invalidation data");
+      close_backinv_if_done(entry - BACKINV_FIRST);
       return;
     end
     if (!entry_owner(entry, core, tag) || transactions[core][tag].kind != OP_WB ||
@@ -904,7 +908,7 @@ class reference_model;
     op = msg_op(p);
     txn = msg_txn(p);
     line = msg_line(p);
-    if (op == OP_SINV && txn != 32 && txn != 33 || op == OP_BINV && txn != 34 && txn != 35) begin
+    if (op == OP_SINV && !is_snoop_number(txn) || op == OP_BINV && !is_backinv_number(txn)) begin
       report_error($sformatf("bridge sent %s with a number outside its range", describe(p)));
       return;
     end
@@ -940,7 +944,7 @@ class reference_model;
       snoops[snoop_key].txn = txn;
     end else begin
       int which;
-      which = txn - 34;
+      which = txn - 32 - BACKINV_FIRST;
       count(CNT_BINV);
       backinv_messages++;
       if (backinv[which].open && backinv[which].line != line) begin
@@ -1003,14 +1007,14 @@ class reference_model;
                              backinv[which].line, backinv[which].must & ~backinv[which].sent, backinv[which].sent));
     end
     if (backinv[which].dirty && !backinv[which].wb_seen) begin
-      writebacks_unsent[2 + which].push_back('{backinv[which].line, backinv[which].dirty_version});
+      writebacks_unsent[BACKINV_FIRST + which].push_back('{backinv[which].line, backinv[which].dirty_version});
     end
     backinv[which].open = 0;
   endfunction
 
   // Close back-invalidations whose cores have all answered clean, at the end of a run
   function void settle_backinv();
-    for (int which = 0; which < 2; which++) begin
+    for (int which = 0; which < BACKINV_ENTRIES; which++) begin
       if (backinv[which].open) begin
         if (backinv[which].sacked != backinv[which].sent || backinv[which].dirty && !(backinv[which].wb_seen &&
                                                                           backinv[which].halves == 2'b11)) begin
@@ -1121,7 +1125,7 @@ class reference_model;
     foreach (snoops[k]) begin
       n++;
     end
-    for (int which = 0; which < 2; which++) begin
+    for (int which = 0; which < BACKINV_ENTRIES; which++) begin
       if (backinv[which].open && (!backinv_answered(which) || backinv[which].dirty && !backinv[which].wb_seen)) begin
         n++;
       end
