@@ -270,8 +270,11 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        on the ring. The snoop arrives first, misses, and the core installs A
        after another cluster has written it.
      - serious
-     - None in the design. A home sends no ``SNP`` for a line while its
-       ``FILL`` of that line is on the ring (integration rule).
+     - None in the design. A home injects ``SNP`` for a line no earlier than
+       the first ``FILL`` flit of each read of that line from this bridge that
+       it answered before the snoop (integration rule). The home needs no
+       acknowledgement for this, because both messages go the same way round
+       and arrive in the order of injection.
      - ``model/messages.m``, ``test=case +case=snoop_fill``
    * - R30
      - A home takes an ``SRSP`` for A before an earlier ``WB`` of A from the
@@ -303,3 +306,15 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - ``test=full_filter`` for function. A trial with the sets held full gave
        764 inbound flits per 1,000 cycles with two entries and 1,004 with six.
        The bench has no full-filter throughput run yet.
+   * - R33
+     - A fill evicts V, dirty in core 0, at its compare in cycle 5, and the
+       plan drops the pending victim in cycle 6, when V's back-invalidation
+       entry is written. The match sees that entry only from cycle 7, so a
+       ``SNP`` of V matched in cycles 4 to 6 compares in cycles 7 to 9, sees
+       the fill's row through the bypass, and misses.
+     - serious
+     - None needed beyond R2. Worked against the RTL, the removed-line history
+       holds V for compares in cycles 6 to 9 of the fill, and a lookup matched
+       from cycle 7 on stalls on the new entry.
+     - ``test=case +case=r2_snoop_victim`` (the snoop arrives from four cycles
+       before to eight cycles after the fill data)

@@ -315,7 +315,9 @@ Global snoop
 
 1. A home sends ``SNP`` (line address, its own number) to the bridge. Snoops
    may circulate when the bridge's two snoop queues (one for each direction,
-   two deep) are full.
+   two deep) are full. A home that has answered a read of the line from this
+   bridge injects the ``SNP`` no earlier than the first ``FILL`` flit of that
+   answer. It needs no acknowledgement from the bridge for this.
 2. The bridge looks the line up. On a miss it answers ``SRSP`` with hit 0 and
    dirty 0, and nothing enters the cluster.
 3. On a hit the bridge removes the line's entry from the filter and sends
@@ -349,12 +351,15 @@ Ordering and conflicts
    * - ``SNP`` for a line whose ``FILL`` data has reached the bridge
      - The snoop waits until the core has both flits, then hits and
        invalidates that core
-   * - ``SNP`` for a line whose ``RD`` has not yet been answered
-     - Order is free: the snoop proceeds and misses or hits on the other
-       cores. The bridge orders a snoop against a fill only once the
-       ``FILL`` data has reached it, so a home must not send ``SNP`` for a
-       line while its ``FILL`` of that line to this bridge is still on the
-       ring
+   * - ``SNP`` for a line whose ``RD`` is open and none of whose ``FILL``
+       flits has reached the bridge
+     - The snoop does not wait for the read. It misses, or hits on the cores
+       that hold the line, and the read is ordered after it
+   * - ``SNP`` injected by the home in the same cycle as, or later than, the
+       first ``FILL`` flit of a read of that line from this bridge
+     - Both take the same way round and every lane moves one stop per cycle,
+       so the flit reaches the bridge first or in the same cycle. The snoop
+       waits for that read as in the first row
    * - ``SNP`` for a line under back-invalidation
      - The snoop waits until the back-invalidation ends, then misses
    * - ``SNP`` that arrives while a fill chooses that line as victim

@@ -803,10 +803,14 @@ to R31).
      - A ``WB`` granted before an ``SRSP`` of its line must reach the home
        first. The protocol models check snoops only with a home that
        serializes them per line.
-   * - A home sends no ``SNP`` for a line while its ``FILL`` of that line to
-       this bridge is still on the ring
-     - The bridge orders a snoop against a fill only once the ``FILL`` flit
-       has reached it
+   * - A home injects ``SNP`` for a line no earlier than the first ``FILL``
+       flit of each read of that line from this bridge that it answered
+       before the snoop
+     - The flit then reaches the bridge first or in the same cycle, because
+       both go the same way round, and the snoop waits for that read. A
+       snoop that arrives before any ``FILL`` flit of an open read is
+       answered at once, so a home that serves another cluster first never
+       waits on this bridge's read
    * - A core sends each ``WBDAT`` flit in a later cycle than its ``WB``
      - ``data_expected`` rises in the cycle in which the ``WB`` is in the
        request register, so a flit in the cycle of the ``WB`` is dropped
