@@ -318,3 +318,42 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        from cycle 7 on stalls on the new entry.
      - ``test=case +case=r2_snoop_victim`` (the snoop arrives from four cycles
        before to eight cycles after the fill data)
+   * - R34
+     - A fill evicts V while core 0 holds it dirty. In the plan the
+       back-invalidation ends on ``SACK`` answers alone, and the data has no
+       path but an ordinary writeback. If the core writes back first, the
+       ``WB`` matches V's entry and stalls while that entry waits for the
+       ``SACK``. If it answers first, V leaves the filter and the tracker while
+       the only good copy is still in the core.
+     - serious
+     - None needed beyond the design as it stands. A core that answers dirty
+       sends its flits with the ``BINV`` number through free staging slots,
+       and the entry sends ``WB`` itself and ends only once the ``WB`` and both
+       flits are on the ring, with snoops of V stalled until then. A cluster
+       request never stalls, so an ordinary ``WB`` sent before the ``SACK``
+       goes ahead, and the ``SACK`` then answers clean.
+     - ``test=case +case=ce_binv`` (a writeback crossing the ``BINV``),
+       ``test=full_filter``, ``model/messages.m``
+   * - R35
+     - A writeback request that finds the home's queue full circulates, and
+       another core's later ``RD`` of the line reaches the home first and gets
+       old data. A ``FILL`` flit that circulates past its core lets a later
+       ``SINV`` of the line arrive first.
+     - serious
+     - None in the design. Homes and cores take every bridge message on
+       arrival (R30, R31), so one direction delivers in injection order. A
+       home serves no read and finishes no snoop of a line until the flits of
+       every ``WB`` of it that it has taken are in, and it snoops the bridge
+       for a ``RD`` of a line that it records the bridge as holding unique
+       (integration rules).
+     - ``model/messages.m`` (rules ``SRSP_AFTER_WB`` and
+       ``SINV_AFTER_FILL``). The bench's homes and cores take every message on
+       arrival, so no run can show the failure.
+   * - R36
+     - Staging slots reserved by writeback requests fill up before their
+       flits arrive, other flits circulate and fill the cluster data lane, and
+       the core that holds the reservations can no longer inject.
+     - serious
+     - None needed beyond R16. No slot is reserved, and full slots drain to
+       the global ring whatever the cluster ring does.
+     - ``test=staging``

@@ -280,7 +280,9 @@ Read
    after the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
 3. The home answers with two ``FILL`` flits (half 0 and half 1, in either
    order), each with the bridge's entry number and the unique bit that it
-   grants.
+   grants. A home that records this bridge as holding the line unique snoops
+   the bridge first, because the bridge forwards a ``RD`` without a filter
+   lookup and another core of the cluster may hold the line modified.
 4. The bridge does the filter lookup that records the core in the line's
    entry, and sends both flits to the core with the core's tag, the half and
    the unique bit. The second flit that the core receives is always sent after
@@ -297,7 +299,9 @@ Writeback
    free staging slot circulates and is taken later, in any order.
 2. The bridge sends ``WB`` to the home with its entry number, and then both
    flits with that number. The home may see the flits before the ``WB`` and
-   must match them by source stop and transaction number.
+   must match them by source stop and transaction number. It may also see
+   them after a later ``RD`` or ``SRSP`` of the line, so it serves no read of
+   the line and finishes no snoop of it until both flits have arrived.
 3. The bridge clears the core's presence bit, and once both flits have been
    sent to the home it sends ``WBACK`` with the core's tag to the core. The
    writeback is posted: the bridge does not wait for the home.

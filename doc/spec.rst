@@ -803,6 +803,18 @@ to R31).
      - A ``WB`` granted before an ``SRSP`` of its line must reach the home
        first. The protocol models check snoops only with a home that
        serializes them per line.
+   * - A home that has taken a ``WB`` of a line serves no read of it and
+       finishes no snoop of it until both flits of that ``WB`` have arrived
+     - The flits leave through staging on the data lane and may reach the
+       home after a later ``RD`` or ``SRSP`` of the line. A writeback entry
+       and a dirty back-invalidation entry end once their ``WB`` and flits
+       are on the ring, not when the home has them.
+   * - A home that records this bridge as holding a line unique snoops the
+       bridge before it answers a ``RD`` of that line from the bridge
+     - The bridge forwards a ``RD`` without a filter lookup, so a read by one
+       core can reach the home ahead of another core's ``WB`` of the line.
+       The snoop then waits at the bridge until that ``WB`` request has left
+       (see `Stalls and replays`_).
    * - A home injects ``SNP`` for a line no earlier than the first ``FILL``
        flit of each read of that line from this bridge that it answered
        before the snoop
