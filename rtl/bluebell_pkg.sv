@@ -71,10 +71,10 @@ package bluebell_pkg;
   // reserved tracker entries
   localparam int SNOOP_ENTRY_FIRST = 0;
   localparam int SNOOP_ENTRIES = 2;
-  localparam int BACKINV_ENTRY_FIRST = 2;
+  localparam int BACKINV_ENTRY_FIRST = SNOOP_ENTRY_FIRST + SNOOP_ENTRIES;
   localparam int BACKINV_ENTRIES = 6;
-  localparam int RESERVED_ENTRIES = 8;
-  localparam int RESERVED_W = 3;
+  localparam int RESERVED_ENTRIES = BACKINV_ENTRY_FIRST + BACKINV_ENTRIES;
+  localparam int RESERVED_W = $clog2(RESERVED_ENTRIES);
 
   // top bits of a SINV or BINV number, which is 32 + entry
   localparam logic [5-RESERVED_W:0] INVALIDATION_PREFIX = 1 << (5 - RESERVED_W);
