@@ -131,7 +131,8 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - ``TRACKER_ENTRIES`` = 48 (*K* = 11) and four-entry inbound ejection
        queues, 988 per 1,000 cycles. Not yet met: a read's buffer slot
        is fixed by its tag, which caps reads at 32 in flight; the slot is to
-       be taken when the first ``FILL`` flit arrives.
+       be taken when the first ``FILL`` flit arrives. R32 later moved one
+       writeback tag per core to back-invalidations (*K* = 10, 964).
      - ``test=workload``
    * - R14
      - Fills F1 and F2 to one full set reach cycle 2 in consecutive cycles. F2's
