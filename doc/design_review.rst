@@ -8,7 +8,9 @@ reason for none, and the test or run that covers it. Rows R1 to R12 come from
 that review, and rows R13 to R24 were found while the specification was written,
 by working its cases and budgets through step by step. Rows R25 to R31 come from
 counterexamples of the protocol models and from bench failures, and each of them
-changed the design.
+changed the design. Rows R32 onward come from a second review of the plan, which
+worked its cases through by hand. Only the cases that held for the plan are
+listed.
 
 You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
 ``tests/cases/NAME.case`` given by ``+case=NAME``. ``make model`` checks
@@ -55,8 +57,8 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        an entry for its back-invalidation, none could free, and the bridge
        stopped.
      - serious
-     - Entries 0 and 1 serve snoop hits and 2 and 3 back-invalidations. They
-       free on core answers alone.
+     - Entries 0 and 1 serve snoop hits and 2 to 7 back-invalidations (two
+       until R32). They free on core answers alone.
      - ``test=full_filter``, ``model/messages.m``, ``model/pipeline.m``
    * - R5
      - The tracker was sized for a 16-cycle home. At 36 cycles, 32 entries
@@ -129,7 +131,8 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - ``TRACKER_ENTRIES`` = 48 (*K* = 11) and four-entry inbound ejection
        queues, 988 per 1,000 cycles. Not yet met: a read's buffer slot
        is fixed by its tag, which caps reads at 32 in flight; the slot is to
-       be taken when the first ``FILL`` flit arrives.
+       be taken when the first ``FILL`` flit arrives. R32 later moved one
+       writeback tag per core to back-invalidations (*K* = 10, 964).
      - ``test=workload``
    * - R14
      - Fills F1 and F2 to one full set reach cycle 2 in consecutive cycles. F2's
@@ -268,8 +271,11 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        on the ring. The snoop arrives first, misses, and the core installs A
        after another cluster has written it.
      - serious
-     - None in the design. A home sends no ``SNP`` for a line while its
-       ``FILL`` of that line is on the ring (integration rule).
+     - None in the design. A home injects ``SNP`` for a line no earlier than
+       the first ``FILL`` flit of each read of that line from this bridge that
+       it answered before the snoop (integration rule). The home needs no
+       acknowledgement for this, because both messages go the same way round
+       and arrive in the order of injection.
      - ``model/messages.m``, ``test=case +case=snoop_fill``
    * - R30
      - A home takes an ``SRSP`` for A before an earlier ``WB`` of A from the
@@ -288,3 +294,67 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        (integration rule).
      - ``model/messages.m``, ``test=case +case=r6_two_fills`` (the bench core
        checks that no invalidation falls between the halves of its fill)
+   * - R32
+     - Once the four L2 caches are full, about 45% of fills find their set
+       full, 0.22 back-invalidations per cycle at 0.5 fills per cycle. Each
+       holds its entry about 12 cycles, so 2.7 entries are busy on average and
+       two hold fills to about 0.37 per cycle. The workload run measures a
+       filter that is far from full and does not see it.
+     - serious
+     - Six back-invalidation entries (2 to 7), so entries 0 to 7 are reserved
+       and *K* falls to 10 at *T* = 48. The workload run drops from 988 to 964
+       flits per 1,000 cycles, which is the lost writeback tag.
+     - ``test=full_filter`` for function. A trial with the sets held full gave
+       764 inbound flits per 1,000 cycles with two entries and 1,004 with six.
+       The bench has no full-filter throughput run yet.
+   * - R33
+     - A fill evicts V, dirty in core 0, at its compare in cycle 5, and the
+       plan drops the pending victim in cycle 6, when V's back-invalidation
+       entry is written. The match sees that entry only from cycle 7, so a
+       ``SNP`` of V matched in cycles 4 to 6 compares in cycles 7 to 9, sees
+       the fill's row through the bypass, and misses.
+     - serious
+     - None needed beyond R2. Worked against the RTL, the removed-line history
+       holds V for compares in cycles 6 to 9 of the fill, and a lookup matched
+       from cycle 7 on stalls on the new entry.
+     - ``test=case +case=r2_snoop_victim`` (the snoop arrives from four cycles
+       before to eight cycles after the fill data)
+   * - R34
+     - A fill evicts V while core 0 holds it dirty. In the plan the
+       back-invalidation ends on ``SACK`` answers alone, and the data has no
+       path but an ordinary writeback. If the core writes back first, the
+       ``WB`` matches V's entry and stalls while that entry waits for the
+       ``SACK``. If it answers first, V leaves the filter and the tracker while
+       the only good copy is still in the core.
+     - serious
+     - None needed beyond the design as it stands. A core that answers dirty
+       sends its flits with the ``BINV`` number through free staging slots,
+       and the entry sends ``WB`` itself and ends only once the ``WB`` and both
+       flits are on the ring, with snoops of V stalled until then. A cluster
+       request never stalls, so an ordinary ``WB`` sent before the ``SACK``
+       goes ahead, and the ``SACK`` then answers clean.
+     - ``test=case +case=ce_binv`` (a writeback crossing the ``BINV``),
+       ``test=full_filter``, ``model/messages.m``
+   * - R35
+     - A writeback request that finds the home's queue full circulates, and
+       another core's later ``RD`` of the line reaches the home first and gets
+       old data. A ``FILL`` flit that circulates past its core lets a later
+       ``SINV`` of the line arrive first.
+     - serious
+     - None in the design. Homes and cores take every bridge message on
+       arrival (R30, R31), so one direction delivers in injection order. A
+       home serves no read and finishes no snoop of a line until the flits of
+       every ``WB`` of it that it has taken are in, and it snoops the bridge
+       for a ``RD`` of a line that it records the bridge as holding unique
+       (integration rules).
+     - ``model/messages.m`` (rules ``SRSP_AFTER_WB`` and
+       ``SINV_AFTER_FILL``). The bench's homes and cores take every message on
+       arrival, so no run can show the failure.
+   * - R36
+     - Staging slots reserved by writeback requests fill up before their
+       flits arrive, other flits circulate and fill the cluster data lane, and
+       the core that holds the reservations can no longer inject.
+     - serious
+     - None needed beyond R16. No slot is reserved, and full slots drain to
+       the global ring whatever the cluster ring does.
+     - ``test=staging``

@@ -227,7 +227,7 @@ Opcodes
      - ``BINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (34 or 35)
+     - 32 + bridge's entry (34 to 39)
    * - 7
      - ``SACK``
      - acknowledge
@@ -264,10 +264,10 @@ Transactions
 ------------
 
 A core names each transaction with a tag. With ``TRACKER_ENTRIES`` = *T*, each
-core may use tags 0 to *K* - 1, where *K* = (*T* - 4) / 4 (7 for *T* = 32), and
+core may use tags 0 to *K* - 1, where *K* = (*T* - 8) / 4 (10 for *T* = 48), and
 a ``RD`` may use only tags 0 to 7. A tag is open from the core's request until
 the bridge's response reaches the core, and a core never opens a tag that is
-already open. Tag *t* of core *c* always uses tracker entry 4 + *c* x *K* + *t*,
+already open. Tag *t* of core *c* always uses tracker entry 8 + *c* x *K* + *t*,
 so a cluster request is always accepted as soon as it reaches the bridge and
 never circulates.
 
@@ -280,7 +280,9 @@ Read
    after the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
 3. The home answers with two ``FILL`` flits (half 0 and half 1, in either
    order), each with the bridge's entry number and the unique bit that it
-   grants.
+   grants. A home that records this bridge as holding the line unique snoops
+   the bridge first, because the bridge forwards a ``RD`` without a filter
+   lookup and another core of the cluster may hold the line modified.
 4. The bridge does the filter lookup that records the core in the line's
    entry, and sends both flits to the core with the core's tag, the half and
    the unique bit. The second flit that the core receives is always sent after
@@ -297,7 +299,9 @@ Writeback
    free staging slot circulates and is taken later, in any order.
 2. The bridge sends ``WB`` to the home with its entry number, and then both
    flits with that number. The home may see the flits before the ``WB`` and
-   must match them by source stop and transaction number.
+   must match them by source stop and transaction number. It may also see
+   them after a later ``RD`` or ``SRSP`` of the line, so it serves no read of
+   the line and finishes no snoop of it until both flits have arrived.
 3. The bridge clears the core's presence bit, and once both flits have been
    sent to the home it sends ``WBACK`` with the core's tag to the core. The
    writeback is posted: the bridge does not wait for the home.
@@ -315,7 +319,9 @@ Global snoop
 
 1. A home sends ``SNP`` (line address, its own number) to the bridge. Snoops
    may circulate when the bridge's two snoop queues (one for each direction,
-   two deep) are full.
+   two deep) are full. A home that has answered a read of the line from this
+   bridge injects the ``SNP`` no earlier than the first ``FILL`` flit of that
+   answer. It needs no acknowledgement from the bridge for this.
 2. The bridge looks the line up. On a miss it answers ``SRSP`` with hit 0 and
    dirty 0, and nothing enters the cluster.
 3. On a hit the bridge removes the line's entry from the filter and sends
@@ -332,7 +338,7 @@ Back-invalidation
 
 A fill that finds its set full (all eight ways valid) evicts one valid way that
 no open transaction is using, chosen at random. The bridge sends ``BINV`` to
-every core in the victim's presence vector, with 34 or 35 (32 plus its entry
+every core in the victim's presence vector, with 34 to 39 (32 plus its entry
 number), and the cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
 the victim's home with the ``BINV`` entry number, then both flits, and discards
 the home's ``WBACK``. A core may receive ``BINV`` for a line that
@@ -349,12 +355,15 @@ Ordering and conflicts
    * - ``SNP`` for a line whose ``FILL`` data has reached the bridge
      - The snoop waits until the core has both flits, then hits and
        invalidates that core
-   * - ``SNP`` for a line whose ``RD`` has not yet been answered
-     - Order is free: the snoop proceeds and misses or hits on the other
-       cores. The bridge orders a snoop against a fill only once the
-       ``FILL`` data has reached it, so a home must not send ``SNP`` for a
-       line while its ``FILL`` of that line to this bridge is still on the
-       ring
+   * - ``SNP`` for a line whose ``RD`` is open and none of whose ``FILL``
+       flits has reached the bridge
+     - The snoop does not wait for the read. It misses, or hits on the cores
+       that hold the line, and the read is ordered after it
+   * - ``SNP`` injected by the home in the same cycle as, or later than, the
+       first ``FILL`` flit of a read of that line from this bridge
+     - Both take the same way round and every lane moves one stop per cycle,
+       so the flit reaches the bridge first or in the same cycle. The snoop
+       waits for that read as in the first row
    * - ``SNP`` for a line under back-invalidation
      - The snoop waits until the back-invalidation ends, then misses
    * - ``SNP`` that arrives while a fill chooses that line as victim
