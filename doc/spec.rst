@@ -962,33 +962,33 @@ The port flops of the ring stops load every cycle and have no gate.
 Floorplan
 ---------
 
-The outline is an L. Its northeast notch, 35% of the width by 40% of the height,
-holds the cluster's power-management controller, and the block has no metal
-there. The first cut is 320 x 255 um, with the notch at x >= 208 um and
-y >= 153 um. It stays until RTL freeze and is then replaced by the outline that
-gives 48% utilization from the synthesized area. Utilization counts standard
-cells, taps and macros over the L-shaped core area at global placement, before
-the clock tree and repair. It is the project's own figure, because the sign-off
-tool counts the bounding box.
+The outline is an L, 364 x 300 um. Its northeast notch, 35% of the width by 40%
+of the height (x >= 236.6 um, y >= 180 um), holds the cluster's
+power-management controller, and the block has no metal there. The first cut
+was 320 x 255 um with the notch at (208, 153). It was replaced by this outline
+from the measured area (`Area check`_), so that standard cells, taps and macros
+take 48% of the L-shaped core at global placement, before the clock tree and
+repair. This is the project's own figure, because the sign-off tool counts the
+bounding box.
 
 ::
 
-   y=255 +----+------------------------------+..........................+
-         |scan| row 1: banks 4 to 7           |  notch (power-management |
-         |    | two facing pairs              |  controller, no metal)   |
-   y=153 |    +------------------------------+C--+-----------------------+
-         |west| row 2: banks 0 to 3           |AHB| hub: tracker, arbiter, |
-         |port| two facing pairs              +---+ buffer SRAMs, staging, |
-   y=75  |flop+----------------------------------+ global eject/inject,  |
-         |    |     global corridor, 45 um       | east port flops        |
-   y=30  +----+----------------------+-----------+------------------------+
-         |        spare              |    cluster ring stops              |
-   y=0   +---------------------------+------------ cr_ pins -------------+
-        x=0  18                     140         205 208                  320
+   y=300 +----+--------------------------------+.........................+
+         |scan| row 1: banks 4 to 7             |  notch (power-management|
+         |    | two facing pairs                |  controller, no metal)  |
+   y=180 |    |                                 +C------------------------+
+         |west| row 2: banks 0 to 3             |  hub: tracker, arbiter,  |
+         |port| two facing pairs    AHB corner  |  buffer SRAMs, staging,  |
+   y=118 |flop+---------------------------------+  global eject/inject,   |
+         |    |     global corridor, 84 um          east port flops        |
+   y=34  +----+--------------------+-----------------------------------------+
+         |        spare            |    cluster ring stops                   |
+   y=0   +-------------------------+------------- cr_ pins -----------------+
+        x=0  21                   160       214 236.6                      364
          C  clk, scan_clk and rst_n at the inner corner of the L
 
-The drawing is not to scale. Row 2 spans y 75 to 159 and row 1 y 165 to 249, so
-row 2 reaches 6 um above the notch's lower edge, west of the notch.
+The drawing is not to scale. Row 2 spans y 118 to 202 and row 1 y 208 to 292,
+so both rows lie west of the notch.
 
 .. list-table::
    :header-rows: 1
@@ -997,38 +997,43 @@ row 2 reaches 6 um above the notch's lower edge, west of the notch.
      - Place (um)
      - Contents
    * - bank array
-     - x 18 to 205, y 75 to 253
+     - x 21 to 214, y 118 to 298
      - Eight banks in two rows of two facing pairs, 6 um between rows and
-       between pairs. In each pair the west macro is MY and the east one R0,
-       so both pin edges face the channel between them, which holds the two
-       banks' logic. The 256-bit buses stay in the channel. Only the lookup and
-       result buses leave it.
+       12 um between pairs. In each pair the west macro is MY and the east one
+       R0, so both pin edges face the 24 um channel between them, which holds
+       the two banks' logic. The 256-bit buses stay in the channel. Only the
+       lookup and result buses leave it.
    * - west strip
-     - x 0 to 18, y 30 to 130
+     - x 0 to 21, y 34 to 130
      - ``gr_eb`` input and ``gr_wb`` output port flops, next to their pins
    * - global corridor
-     - x 18 to 205, y 30 to 75
+     - x 21 to 214, y 34 to 118
      - the 904 pass-through wires of the global ring, on M4 and M6, with
        their repeaters
    * - hub
-     - x 205 to 320, y 30 to 153
+     - x 214 to 364, y 34 to 180
      - tracker, arbiter, global eject and inject, the four buffer SRAMs in a
-       column with their pins facing the logic, staging, and the ``gr_eb``
-       output and ``gr_wb`` input port flops at the east edge
+       column at x 300 with 8 um between them and their pins facing west,
+       staging, and the ``gr_eb`` output and ``gr_wb`` input port flops at the
+       east edge. Its west part, 22 um wide beside the bank array, carries the
+       wires between the banks and the tracker.
    * - AHB corner
-     - x 205 to 235, y 125 to 153
+     - x 214 to 237, y 150 to 180
      - ``ahb_slave``, the synchronizers and ``config_regs``
    * - cluster band
-     - x 140 to 320, y 0 to 30
+     - x 160 to 364, y 0 to 34
      - both cluster ring stops under the hub, each lane's input and output bits
        interleaved so that pass-through wires stay short
    * - spare
-     - x 0 to 140, y 0 to 30
+     - x 0 to 160, y 0 to 34
      - repeaters and filler only, no flops
 
+The placer is free within these regions. They are the plan that the macro and
+pin positions follow, not fences.
+
 The ``gr_eb`` output flops sit at the northeast corner of the hub, just below
-the north-facing edge under the notch, in the order of their pins, so that B0
-can move their pins onto that edge with short wires.
+the north-facing edge under the notch, so that B0 can move their pins onto that
+edge with short wires.
 
 Pins
 ~~~~
@@ -1045,29 +1050,29 @@ of edge.
      - Pins
      - Edge length needed (um)
    * - west, x = 0
-     - y 30 to 130
+     - y 24 to 116
      - ``gr_eb_in_*``, ``gr_wb_out_*`` (904)
      - 50
    * - west, x = 0
-     - y 140 to 200
+     - y 120 to 130
      - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en`` (34)
      - 2
-   * - east, x = 320
-     - y 30 to 153
+   * - east, x = 364
+     - y 70 to 178
      - ``gr_eb_out_*`` just below the notch, ``gr_wb_in_*`` below them (904)
      - 50
    * - south, y = 0
-     - x 140 to 320
+     - x 160 to 364
      - every ``cr_*`` port (1,808)
      - 100
-   * - north, y = 255
-     - x 185 to 208
+   * - north, y = 300
+     - x 211 to 236
      - ``ahb_*``, ``hclk``, ``hresetn``, ``strap_stop_id`` (121)
      - 7
-   * - north-facing, y = 153
-     - x 208 to 215
+   * - north-facing, y = 180
+     - x 237 to 241
      - ``clk``, ``scan_clk``, ``rst_n`` (3), and ``gr_eb_out_*`` in B0 (452)
-       over x 215 to 320
+       over x 241 to 364
      - 25 in B0
 
 The AHB wires cross row 1 on M5 and M7, which the macros leave free, and the

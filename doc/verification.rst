@@ -298,7 +298,7 @@ Runs
        on 9 cycles for a clean victim that two cores share.
    * - ``review2_writeback_flits``
      - Core 0 opens four writebacks and holds their flits back 40 cycles while
-       core 1, whose messages pass core 0's stop, sends eleven writebacks with
+       core 1, whose messages pass core 0's stop, sends ten writebacks with
        their flits back to back. In the second pass both global data lanes
        are blocked for 150 cycles, so that staging fills, core 1's flits
        circulate on the counterclockwise data lane and core 0 and the fills

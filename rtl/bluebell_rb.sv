@@ -428,7 +428,7 @@ module bluebell_rb
   ring_stop u_cr_cw (
     .clk(ring_clk),
     .rst(rst),
-    .stop_id(BRIDGE_CLUSTER_STOP),
+    .stop_id(bluebell_pkg::BRIDGE_CLUSTER_STOP),
     .ring_ready(ring_ready),
     .in_req(cr_cw_in_req),
     .in_req_v(cr_cw_in_req_v),
@@ -476,7 +476,7 @@ module bluebell_rb
   ring_stop u_cr_ccw (
     .clk(ring_clk),
     .rst(rst),
-    .stop_id(BRIDGE_CLUSTER_STOP),
+    .stop_id(bluebell_pkg::BRIDGE_CLUSTER_STOP),
     .ring_ready(ring_ready),
     .in_req(cr_ccw_in_req),
     .in_req_v(cr_ccw_in_req_v),

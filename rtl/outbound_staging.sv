@@ -200,7 +200,7 @@ module outbound_staging
         slot_entry[s] <= eject_entry[from_ccw];
         slot_dest[s] <= from_ccw ? source_dest[1] : source_dest[0];
         slot_txn[s] <= from_ccw ? source_txn[1] : source_txn[0];
-        slot_half[s] <= eject_message[from_ccw][DAT_HALF];
+        slot_half[s] <= from_ccw ? eject_message[1][DAT_HALF] : eject_message[0][DAT_HALF];
         slot_snoop[s] <= eject_entry[from_ccw] < 6'(BACKINV_ENTRY_FIRST);
         slot_east[s] <= from_ccw ? source_east[1] : source_east[0];
       end

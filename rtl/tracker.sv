@@ -268,6 +268,7 @@ module tracker
   logic [1:0] home_grant;
   logic [1:0] writeback_registered;
   logic [1:0] writeback_granted;
+  logic [1:0][5:0] writeback_granted_slot;
   logic [T-1:0] writeback_granted_entry;
   logic [T-1:0] writeback_unsent;
   logic [1:0] srsp_blocked;
@@ -368,12 +369,14 @@ module tracker
   end
 
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
-      request_source[d] <= cluster_req[d][SRC_HI:SRC_LO];
-      request_opcode[d] <= cluster_req[d][OP_HI:OP_LO];
-      request_txn[d] <= cluster_req[d][TXN_HI:TXN_LO];
-      request_line[d] <= cluster_req[d][ADDR_HI:ADDR_LO];
-    end
+    request_source[0] <= cluster_req[0][SRC_HI:SRC_LO];
+    request_opcode[0] <= cluster_req[0][OP_HI:OP_LO];
+    request_txn[0] <= cluster_req[0][TXN_HI:TXN_LO];
+    request_line[0] <= cluster_req[0][ADDR_HI:ADDR_LO];
+    request_source[1] <= cluster_req[1][SRC_HI:SRC_LO];
+    request_opcode[1] <= cluster_req[1][OP_HI:OP_LO];
+    request_txn[1] <= cluster_req[1][TXN_HI:TXN_LO];
+    request_line[1] <= cluster_req[1][ADDR_HI:ADDR_LO];
   end
 
   // check form and precompute bank and home direction
@@ -690,19 +693,16 @@ module tracker
 
   for (genvar d = 0; d < 2; d++) begin : sack_check
     logic [RESERVED_W-1:0] entry_of;
-    logic taken;
+    logic [RESERVED_ENTRIES-1:0] taken_by;
 
     assign entry_of = cluster_ack[d][TXN_LO +: RESERVED_W];
 
     // Clockwise SACKs come from cores 2 and 3
-    always_comb begin
-      taken = 1'b0;
-      for (int r = 0; r < RESERVED_ENTRIES; r++) begin
-        taken = taken | sack_v[r][2 * (1 - d)] | sack_v[r][2 * (1 - d) + 1];
-      end
+    for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : sack_taken
+      assign taken_by[r] = sack_v[r][2 * (1 - d)] | sack_v[r][2 * (1 - d) + 1];
     end
 
-    assign ack_taken[d] = taken;
+    assign ack_taken[d] = |taken_by;
     assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && !reserved_unique[entry_of];
   end
 
@@ -759,6 +759,7 @@ module tracker
   for (genvar d = 0; d < 2; d++) begin : writeback_track
     assign writeback_registered[d] = request_v[d] && request_opcode[d] == OP_WB;
     assign writeback_granted[d] = home_grant[d] && !home_message[d][REQUEST_SLOT_W-1];
+    assign writeback_granted_slot[d] = home_message[d][REQUEST_SLOT_W-2 -: 6];
   end
 
   assign writeback_unsent[RESERVED_ENTRIES-1:0] = '0;
@@ -768,7 +769,7 @@ module tracker
     writeback_granted_entry = '0;
     for (int d = 0; d < 2; d++) begin
       if (writeback_granted[d]) begin
-        writeback_granted_entry[home_message[d][REQUEST_SLOT_W-2 -: 6]] = 1'b1;
+        writeback_granted_entry[writeback_granted_slot[d]] = 1'b1;
       end
     end
   end
