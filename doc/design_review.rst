@@ -304,9 +304,10 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - Six back-invalidation entries (2 to 7), so entries 0 to 7 are reserved
        and *K* falls to 10 at *T* = 48. The workload run drops from 988 to 964
        flits per 1,000 cycles, which is the lost writeback tag.
-     - ``test=full_filter`` for function. A trial with the sets held full gave
-       764 inbound flits per 1,000 cycles with two entries and 1,004 with six.
-       The bench has no full-filter throughput run yet.
+     - ``test=full_caches``: from full caches, 197 inbound flits per 1,000
+       cycles with two entries and 603 with six, against 990, so the case is
+       still open (listed in ``signoff/pending``). Nearly every fill evicts a
+       line there, not 45%. ``test=full_filter`` for function.
    * - R33
      - A fill evicts V, dirty in core 0, at its compare in cycle 5, and the
        plan drops the pending victim in cycle 6, when V's back-invalidation
@@ -318,7 +319,8 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        holds V for compares in cycles 6 to 9 of the fill, and a lookup matched
        from cycle 7 on stalls on the new entry.
      - ``test=case +case=r2_snoop_victim`` (the snoop arrives from four cycles
-       before to eight cycles after the fill data)
+       before to eight cycles after the fill data), ``review2_victim_snoop``
+       (23 offsets, dirty and shared clean victims)
    * - R34
      - A fill evicts V while core 0 holds it dirty. In the plan the
        back-invalidation ends on ``SACK`` answers alone, and the data has no
@@ -334,6 +336,7 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        request never stalls, so an ordinary ``WB`` sent before the ``SACK``
        goes ahead, and the ``SACK`` then answers clean.
      - ``test=case +case=ce_binv`` (a writeback crossing the ``BINV``),
+       ``review2_dirty_backinv`` (the core writes back before it answers),
        ``test=full_filter``, ``model/messages.m``
    * - R35
      - A writeback request that finds the home's queue full circulates, and
@@ -348,8 +351,9 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        for a ``RD`` of a line that it records the bridge as holding unique
        (integration rules).
      - ``model/messages.m`` (rules ``SRSP_AFTER_WB`` and
-       ``SINV_AFTER_FILL``). The bench's homes and cores take every message on
-       arrival, so no run can show the failure.
+       ``SINV_AFTER_FILL``), ``review2_writeback_order``. The scenario
+       ``review2_refused_messages`` breaks the rule and fails, which shows that
+       the rule carries the ordering; it is not in the run list.
    * - R36
      - Staging slots reserved by writeback requests fill up before their
        flits arrive, other flits circulate and fill the cluster data lane, and
@@ -357,4 +361,16 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - serious
      - None needed beyond R16. No slot is reserved, and full slots drain to
        the global ring whatever the cluster ring does.
-     - ``test=staging``
+     - ``test=staging``, ``review2_writeback_flits``
+   * - R37
+     - Clusters X and Y share A and both ask for it unique. The home serves
+       Y's read first and snoops X, where the snoop matches X's open read of A
+       and waits for its last fill flit. The home cannot serve X's read before
+       Y's is done, which needs X's answer, so both clusters hang.
+     - serious
+     - None needed. A snoop stalls only on a read whose data has arrived or
+       been refused, so it passes a read that still waits for data and is
+       answered from the filter. R29 keeps the home from snooping ahead of a
+       fill it has sent.
+     - ``review2_snoop_open_read`` (a home that holds the bridge's read until
+       its own snoop is answered, 12 arrival times, hit and miss)
