@@ -33,7 +33,7 @@ check-clock-tree-test:
 	log=$(CHECKS_BUILD)/tests/crowded_leaf.log; \
 	grep "^FAIL" $$log; \
 	grep "^FAIL  insertion delay" $$log | grep -qF "$$flop/" && \
-	grep -q "^FAIL  skew" $$log && \
+	grep "^FAIL  skew" $$log | grep -qF "$$flop/" && \
 	grep "^FAIL  .* port registers within" $$log | grep -qF "$$flop/" && \
 	grep -q "^FAIL  .* drive more than 64 flops, the most 65 on" $$log
 	@echo "Clock tree check failed on the crowded leaf and the late port register, as it should"

@@ -132,8 +132,9 @@ puts [format "      flops from %.0f to %.0f ps, SRAM clock pins from %.0f to %.0
 # Judge insertion delay and skew
 judge [expr {$latest <= 350}] [format "insertion delay %.0f ps at %s, limit 350 ps (latest %s)" \
   $latest $corner [get_full_name $latest_pin]] clock_tree_insertion_$suffix
-judge [expr {$latest - $earliest <= 80}] [format "skew %.0f ps at %s, limit 80 ps (earliest %.0f ps at %s)" \
-  [expr {$latest - $earliest}] $corner $earliest [get_full_name $earliest_pin]] clock_tree_skew_$suffix
+judge [expr {$latest - $earliest <= 80}] [format "skew %.0f ps at %s, limit 80 ps (from %.0f ps at %s to the latest %s)" \
+  [expr {$latest - $earliest}] $corner $earliest [get_full_name $earliest_pin] [get_full_name $latest_pin]] \
+  clock_tree_skew_$suffix
 puts [format "      with the 5%% derates, latest late arrival %.0f ps and earliest early arrival %.0f ps" \
   $late_latest $early_earliest]
 
