@@ -25,6 +25,8 @@ help:
 	@echo "make signoff    the whole sign-off run on the final database"
 	@echo "make sim-reset  four-state reset simulation of the RTL (Icarus)"
 	@echo "make sim-scan   scan shift through every chain (NETLIST=path)"
+	@echo "make check-clock-tree DB=...  skew, insertion and leaf checks of the clock tree, a session a corner"
+	@echo "make check-cells DB=...       SLVT share of the standard cells"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 
@@ -38,6 +40,7 @@ function:
 -include flow/flow.mk
 -include model/model.mk
 -include sim/sim.mk
+-include flow/checks.mk
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bluebell_rb

@@ -16,8 +16,9 @@ set ahb_chain_clock [at_mean_arrival hclk]
 set_input_delay {*}$ahb_chain_clock 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ahb_chain_clock 0 [get_ports {scan_out[15]}]
 
-# Leave the test controls untimed
+# Bound the test controls by the shift period
 # Both sign-off modes hold scan_en and test_mode by case analysis, so their own delays are never timed there. Timed
-# against clk, the scan_en fanout would be repaired as a 1.1 ns path.
+# against clk, the scan_en fanout would be repaired as a 1.1 ns path. A bound rather than a false path keeps every
+# scan enable pin constrained for check_setup.
 set_input_delay {*}$ring_chain_clock 0 [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]

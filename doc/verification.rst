@@ -665,6 +665,108 @@ an assigned output. Chain 2 has an inverter between two flops, and in chain 3
 the scan input of a flop is tied low. The target passes only when chains 0 and
 1 pass, chain 2 fails with every bit inverted, and the trace of chain 3 fails.
 
+Clock tree and cell checks
+--------------------------
+
+Two scripts of the project judge layout targets that the sign-off command
+does not measure. ``scripts/check_clock_tree.tcl`` holds the ``clk`` tree to its
+skew, insertion and leaf limits, and ``scripts/check_cells.py`` holds the
+standard cells to the SLVT limit. You run both from the project's root on a
+database with a built tree::
+
+   make check-clock-tree DB=build/flow/4_cts.odb CORNERS="SS TT FF"
+   make check-cells DB=build/flow/4_cts.odb
+
+Each item is printed as ``ok``, ``FAIL`` or ``OPEN``, and the run ends with
+``N passed, M failed`` and a non-zero exit status when an item failed. An item
+whose key stands in ``signoff/pending`` prints ``OPEN`` and does not fail the
+run.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree check runs ``openroad`` once for each corner, because the
+timer mixes corners when several are loaded in one session. Each session
+reads the database, the LVT and SLVT libraries of its corner and the typical
+views of the two SRAMs, which stand in at every corner. It then reads
+``constraints/func.sdc`` with ``clock_tree_built`` set, so the clocks are
+propagated. When you give ``SPEF_DIR``, the parasitics of corner ``SS`` are
+read from ``SPEF_DIR/SS.spef`` and so on, as sign-off writes them. Without it
+they are estimated from placement with the platform's RC and clock wires on
+M5, and the output says so. These estimates are only a guide to the routed
+figures.
+
+An arrival is the rising clock edge at a register clock pin, taken midway
+between its early and late arrival. With the equal 5% derates of the SDC this
+is the arrival without derate. The registers are every flop of ``clk`` and
+every clock pin of the SRAMs. The arrival counts from the clock's edge at its
+source, so it includes the SDC's ``BUFx2`` driver on the ``clk`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - Key in ``signoff/pending``
+   * - Insertion delay
+     - The latest arrival is at most 350 ps.
+     - ``clock_tree_insertion_ss``, ``_tt``, ``_ff``
+   * - Skew
+     - The latest arrival less the earliest is at most 80 ps.
+     - ``clock_tree_skew_ss``, ``_tt``, ``_ff``
+   * - Port registers
+     - Every flop that captures from a ``gr_*`` or ``cr_*`` input, or
+       launches to such an output, is within 30 ps of the mean arrival of
+       these flops.
+     - ``clock_tree_port_registers_ss``, ``_tt``, ``_ff``
+   * - Gated leaves
+     - Every net that a clock gate drives, directly or through clock buffers
+       and inverters, drives at most 64 registers.
+     - ``clock_tree_gated_leaves``
+
+The output also gives the range of the flops and of the SRAM clock pins, the
+derated extremes, the mean over all registers, and the timer's own
+``report_clock_skew``. That report counts clock gates as registers and adds
+uncertainty and derates, so its figure is larger than the skew judged here.
+
+Cells
+~~~~~
+
+The cell check reads the database alone. It leaves out the macros and every
+cell whose master has the LEF class ``CORE SPACER``, ``CORE WELLTAP``,
+``CORE ANTENNACELL`` or ``ENDCAP``, which in ASAP7 are the taps, fillers and
+decaps. Every other instance is a standard cell, tie cells, clock buffers and
+clock gates included. A cell is SLVT when its master's name ends in ``_SL``.
+The SLVT share of the standard cells must be at most 35%
+(``cells_slvt_share``). The output also gives the count of standard cells by
+flavour, of physical-only cells and of macros.
+
+Tests of the checks
+~~~~~~~~~~~~~~~~~~~
+
+Each check is shown to fail on a copy of the database that breaks its rule.
+Both tests take ``DB`` as the checks do, and pass only when the check fails.
+The clock tree test sets ``PENDING=/dev/null``, so that an open item of the
+design cannot turn its failures into ``OPEN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Copy
+     - Passes when
+   * - ``check-clock-tree-test``
+     - ``tests/cases/crowded_leaf.tcl`` moves the nearest other flops onto the
+       gated leaf net with the most flops until it has 65, and routes the
+       clock of the flop behind ``gr_eb_in_req[0]`` through eight
+       ``HB4xp67`` delay cells. The check runs at ``TEST_CORNER`` (``SS``).
+     - Insertion and port registers fail on the delayed flop, skew fails,
+       and the gated leaves fail with 65 flops on one net.
+   * - ``check-cells-test``
+     - ``tests/cases/slvt_cells.tcl`` swaps every second LVT standard cell to
+       its SLVT twin, about half of the cells.
+     - The SLVT share fails.
+
 Limits
 ------
 
