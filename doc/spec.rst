@@ -1113,34 +1113,37 @@ follows, so that the grid script can size each level on its own.
 Area check
 ~~~~~~~~~~
 
-The first cut has an L-shaped area of 320 x 255 - 112 x 102 = 70,176 um\ :sup:`2`,
-and its placement core is 69,136 um\ :sup:`2`. The macros take
-8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`.
+The macros take 8 x 33.25 x 84 + 4 x 8.36 x 28 = 23,280 um\ :sup:`2`. The
+outline is sized from the standard cells, taps and macros at global placement
+of the frozen RTL (`RTL freeze`_).
 
-.. list-table:: ORFS synthesis and placement on the first cut
+.. list-table:: ORFS synthesis and global placement
    :header-rows: 1
 
    * - Figure
-     - *T* = 32
-     - *T* = 48 (run place-a0)
+     - *T* = 32, first cut
+     - *T* = 48, first cut (run place-a0)
+     - Frozen RTL, 364 x 300 um (run freeze)
    * - Cells after synthesis, macros included
      - 102,109
      - 133,536
-   * - Cells of the eight filter banks
-     - about 46,000
-     - about 46,000
+     - 132,673
    * - Area after synthesis, macros included
      - 37,102 um\ :sup:`2`
      - 40,930 um\ :sup:`2`
-   * - Cells and taps after detailed placement
+     - 40,742 um\ :sup:`2`
+   * - Standard cells and taps at global placement
      - 18,913 um\ :sup:`2`
      - 21,101 um\ :sup:`2`
-   * - Utilization of the L-shaped core after detailed placement
+     - 21,008 um\ :sup:`2`
+   * - L-shaped placement core
+     - 69,136 um\ :sup:`2`
+     - 69,136 um\ :sup:`2`
+     - 92,734 um\ :sup:`2`
+   * - Utilization of the L-shaped core
      - 61%
      - 64.2%
-   * - Worst setup slack at SS after detailed placement
-     - -18 ps (TNS -364 ps)
-     - +13.7 ps (TNS 0)
+     - 47.8%
 
 The estimate was about 50,000 cells. The banks take about 46,000 cells for
 their write buffers of four 256-bit rows, their read registers, and the
@@ -1150,12 +1153,22 @@ because the scan flops have only an inverted output. The count at 48 entries
 is above the planned ceiling of 100,000 cells and within the 150,000 that the
 synthesized netlist may hold.
 
-The outline will be resized at RTL freeze to reach 48% utilization. For the
-placed 32-entry netlist that takes a core of (18,913 + 23,280) / 0.48 =
-87,900 um\ :sup:`2`, 27% more than the first cut, or about 360 x 290 um with
-the same proportions. The freeze outline takes its size and the bank channel
-width from the 44-entry netlist, keeps row 1 west of the notch, and is checked
-again against the clock insertion limit (row R18).
+At 48% the cells, taps and macros need a core of 44,288 / 0.48 =
+92,270 um\ :sup:`2`. The outline keeps the first cut's proportions and the
+notch's 35% by 40%: 364 x 300 um less the 127.4 x 120 um notch gives
+94,512 um\ :sup:`2`, and the core, 1.08 um inside the die, 92,734 um\ :sup:`2`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7039fd9. From then on an RTL change needs a reason
+from a report, a review or a failing test, and its commit gives that reason.
+At freeze the synthesized netlist has 132,673 cells, with 40,742 um\ :sup:`2`
+of standard cells and macros. At global placement the standard cells and taps
+take 21,008 um\ :sup:`2` and the macros 23,280 um\ :sup:`2`, which is 47.8% of
+the 92,734 um\ :sup:`2` L-shaped core of the 364 x 300 um outline (run freeze,
+the flow through global placement on that commit). The outline and its notch
+are held by goals in the sign-off configuration.
 
 Derived sizes and margins
 -------------------------
@@ -1415,16 +1428,19 @@ about 360 of the 1,111 ps.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The root is at the inner corner, (208, 153). The farthest flops are the lowest
-port flops of the west strip, near (9, 31), 199 + 122 = 321 um away. The bank
-channels are at most 255 um away and the cluster band 220 um.
+The root is at the inner corner, (238, 180). The farthest flops are the lowest
+port flops of the west strip, near (10, 35), 228 + 145 = 373 um away. The bank
+channels are at most 300 um away and the cluster band 250 um.
 
 Assume a fixed part of about 180 ps at SS for the root multiplexer, four buffer
 levels, the clock gate and the leaf net. The range behind row R12 (320 to 390 ps
-for 455 um) then implies 0.31 to 0.46 ps/um for the trunk. For 321 um this gives
-an insertion of 280 to 330 ps against 350 ps. The near flops get delay on their
-branches to keep the skew within 80 ps. These figures are estimates, and the
-clock-tree run replaces them (row R12).
+for 455 um) then implies 0.31 to 0.46 ps/um for the trunk. For 373 um this gives
+an insertion of 295 to 350 ps against 350 ps, so the outline leaves no margin
+for a trunk slower than the estimate. The near flops get delay on their
+branches to keep the skew within 80 ps. The first tree (run a1) measured about
+360 to 660 ps at SS, far above this estimate, because the tree builder
+balanced the ungated flops against the clock-gate pins rather than the flops
+behind them.
 
 B0
 --
@@ -1498,9 +1514,8 @@ Differences from the architecture plan
        CLEAR
      - Keeps a core's ``CE`` or ``WB`` ahead of its next read of the line
    * - 24 um channel per bank pair, 320 x 255 um outline
-     - Outline resized at RTL freeze to 48% utilization, channel width from the
-       synthesized bank area
-     - 61% on the first cut (`Area check`_)
+     - 364 x 300 um outline from the frozen RTL's area, 24 um channels
+     - 47.8% at global placement (`Area check`_)
    * - Global port paths designed to 400 ps
      - 360 ps before derate
      - `Port budgets`_

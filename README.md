@@ -10,52 +10,56 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![Placed A0 layout on the first-cut outline](runs/place-a0.png)
+![A0 placement on the 364 x 300 um outline (run a1)](runs/a1.png)
 
-**Status: not signed off.** The full-size trial netlist is placed at 900 MHz
-with positive setup slack at SS. Clock tree, routing, GDS and the whole
-sign-off run are the next stage, and the RTL is not frozen. Every open item is
-listed in `signoff/pending`: the workload figures (988 against 990), one
-mutant short of the bar (25 of 30), and the utilization of the first-cut
-outline.
+**Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
+outline of 364 x 300 um gives 47.8% utilization with its measured area. The
+first pass to GDS (run a1, on the RTL before the last changes) exposed a clock
+tree far from its skew and insertion limits, so setup and hold are unrepaired
+there. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off (placed: within 5%, -55 ps) | WNS +13.7 ps, TNS 0 after detailed placement (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
-| Hold at FF | >= 0 | not measured yet (after the clock tree) | open |
-| Clock skew, insertion | <= 80 ps, <= 350 ps | not measured yet (clock tree is the next stage) | open |
-| Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps | `runs/place-a0.rst`, commit d753acd |
-| SLVT share | <= 35% of cells | 5.9% after placement | `runs/place-a0.rst`, commit d753acd |
-| Utilization of the L-shaped core | 48% starting | 64.2% on the 320 x 255 um first cut (outline is resized at RTL freeze) | `runs/place-a0.rst`, commit d753acd |
-| Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply (floorplan check) | `scripts/check_floorplan.py` |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit b9c3f11 |
-| Filter lookups per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit b9c3f11 |
-| Inbound flits per 1,000 cycles | >= 990 | 988 | bench `test=workload`, commit b9c3f11 |
-| Outbound flits per 1,000 cycles | >= 990 | 989 | bench `test=workload`, commit b9c3f11 |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 133,536 after synthesis (40,930 um2 with the macros) | `runs/place-a0.rst`, commit d753acd |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -129 ps after the first clock tree, unrepaired (+13.7 ps at placement with ideal clocks, place-a0) | `runs/a1.rst` |
+| Hold at FF | >= 0 | 17,409 endpoints failing after the first tree at SS, unrepaired | `runs/a1.rst` |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 214 / 170 / 145 ps and 608 / 469 / 391 ps at SS / TT / FF (first tree, estimated parasitics) | `make check-clock-tree`, `runs/a1.rst` |
+| Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
+| SLVT share | <= 35% of cells | 6.2% after the first tree | `make check-cells`, `runs/a1.rst` |
+| Utilization of the L-shaped core | 48% starting | 47.8% at global placement of the frozen RTL, 364 x 300 um | run freeze, `doc/spec.rst` (RTL freeze) |
+| Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit 7039fd9 |
+| Filter lookups per 1,000 cycles | >= 990 | 964 (310 from full caches) | bench `test=workload` (`test=full_caches`), commit 7039fd9 |
+| Inbound flits per 1,000 cycles | >= 990 | 964 (603 from full caches) | bench, commit 7039fd9 |
+| Outbound flits per 1,000 cycles | >= 990 | 963 (610 from full caches) | bench, commit 7039fd9 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 7039fd9 |
+| Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit 5b4e143 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros) | run freeze, commit 7039fd9 |
 | IR drop | <= 3% per rail | not measured yet | open |
 
 ## Using the repository
 
 The project needs these tools, as installed on the ASAP7 machine: the
 `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME` (with `openroad` and
-`yosys`, which has `read_slang` built in), Verilator 5, Icarus Verilog,
+`yosys`, which has `read_slang` built in), Verilator 5, Icarus Verilog 13,
 KLayout, and `rumur` (Debian package) for the protocol models. `build/` holds
 every result and is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, testbench and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, and the floorplan check |
-| `make bench` | The testbench alone (twelve runs, about 90 s with the build) |
-| `make synth`, `make floorplan`, `make place` | The flow stages; each stage reruns only when the content of its inputs changes |
+| `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
+| `make bench` | The testbench alone (eleven runs, about 2 minutes with the build) |
+| `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
+| `make cts`, `make grt`, `make route`, `make final` | Clock tree, global route, detailed route with filler, final database and GDS |
+| `make signoff` | The whole sign-off run on the final database |
+| `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
+| `make check-clock-tree DB=...`, `make check-cells DB=...` | Skew, insertion, port registers and gated leaves of the clock tree at each corner; SLVT share |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean checkout with an empty HOME, the flow
-through global placement took 20.5 minutes, `signoff --early` 6 minutes and the
-floorplan test 10 seconds; the function step with mutants takes about 9
-minutes, so CI takes about 36 minutes on this machine.
+The test command is `make ci`. It takes about 50 minutes on this machine: the
+flow through global placement about 20, the function checks about 15,
+`signoff --early` about 7 and the scan shift about 3.
 
 ## Layout of the repository
 
@@ -65,9 +69,9 @@ minutes, so CI takes about 36 minutes on this machine.
 | `models/` | Simulation model of the buffer SRAM with the 1R1W ports of its LEF |
 | `tb/`, `tests/cases/` | Self-checking testbench, reference model and race scenarios |
 | `model/` | Murphi models of the messages and of the lookup pipeline |
-| `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to placement |
+| `constraints/` | SDC for the `func` and `shift` modes, and the scan-port constraints that only the flow reads |
+| `flow/` | ORFS settings, the Tcl stages from floorplan to placement with scan stitching, and the clock-tree hooks |
 | `signoff/` | Sign-off configuration, locked limits and the open items |
-| `scripts/` | CI steps and the floorplan check |
+| `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, and the IR feed points |
 | `doc/` | Specification, interface, design review, verification guide and model notes |
 | `runs/` | Run table, run records and the layout picture |
