@@ -46,7 +46,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bluebell_rb
 
 early: build/flow/3_1_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
 
 ci:
 	scripts/ci.sh

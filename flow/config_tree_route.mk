@@ -6,6 +6,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Repair the worst 5% of the violating endpoints: the first tree left 3,874 of them, and repairing all of them
+# left TNS near -98 ns after a quarter of an hour.
+export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
@@ -17,7 +20,13 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets
 
 # Routing
+# ASAP7 has no antenna rules. Repair after global routing is left to the closing ECO on the routed database, since
+# each pass over 140,000 cells takes longer than the route itself.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

@@ -23,7 +23,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/bluebell_rb.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+step function signoff run signoff/bluebell_rb.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 step reset-x make sim-reset
 step reset-x-test make sim-reset-test
 step scan-shift-test make sim-scan-test
