@@ -51,6 +51,24 @@ set_input_delay {*}$ahb_clock -min 0 [get_ports -filter "direction == input" ahb
 set_output_delay {*}$ahb_clock -max 2000 [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$ahb_clock -min 0 [get_ports -filter "direction == output" ahb_*]
 
+# Scan chain ends
+# scan_en holds every scan flop on its functional input here, so scan_in reaches no flop. The last flop of each chain
+# still drives its scan_out. The chain ends have no functional budget, so each gets half a period of its chain's clock.
+set ring_chain_inputs {}
+set ring_chain_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend ring_chain_inputs "scan_in\[$chain\]"
+  lappend ring_chain_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$ring_clock -max 555 [get_ports $ring_chain_inputs]
+set_input_delay {*}$ring_clock -min 0 [get_ports $ring_chain_inputs]
+set_output_delay {*}$ring_clock -max 555 [get_ports $ring_chain_outputs]
+set_output_delay {*}$ring_clock -min 0 [get_ports $ring_chain_outputs]
+set_input_delay {*}$ahb_clock -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_clock -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_clock -min 0 [get_ports {scan_out[15]}]
+
 # AHB request into the ring domain
 # The request is a level that reaches the ring domain through a two-flop synchronizer, and the offset and write data
 # are held steady while it is high, so these paths to the flops and clock gate enables of the ring side are bounded

@@ -96,6 +96,25 @@ the tree went to routing unrepaired, as saved before repair
 5% TNS repair in ``flow/config_tree_route.mk`` and a tree balanced at the
 flops.
 
+Global route (grt-a1)
+---------------------
+
+Global routing of the unrepaired tree took 15.6 minutes at 8 threads, most of
+it in pin access, and ended without overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2495063        778229           31.19%             0 /  0 /  0
+   M3             3291842       1090140           33.12%             0 /  0 /  0
+   M4             2527445        623445           24.67%             0 /  0 /  0
+   M6             2250771        403034           17.91%             0 /  0 /  0
+   Total         15788095       3235798           20.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2128449 um
+
+Repair after global routing and antenna repair were left out
+(``SKIP_INCREMENTAL_REPAIR``, ``SKIP_ANTENNA_REPAIR``): ASAP7 has no antenna
+rules, and a repair pass over 146,000 instances would have taken longer than
+the route.
+
 Still open
 ----------
 

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every flow run that decided something, at the SS corner with 5% OCV, 10% on the
-SRAMs and 33 ps setup uncertainty, ideal clocks. Slack is in ps, area is the
-synthesized standard-cell and macro area. Overflow is the first global-route
-pass's total; no run has reached detailed routing, so no DRC count exists yet.
+SRAMs and 33 ps setup uncertainty. Slack is in ps, with ideal clocks up to
+placement and propagated clocks after the tree. Area is the synthesized
+standard-cell and macro area. Overflow is the first global-route pass's total
+at placement, and the final total at global route.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +76,53 @@ pass's total; no run has reached detailed routing, so no DRC count exists yet.
      - 41,775
      - none
      - 64.2%
+   * - place-a1
+     - as place-a0, 364 x 300 um outline, scan stitched (0eaa5ff)
+     - detailed placement
+     - 133,536
+     - 40,930
+     - -3,920 (scan enable chain)
+     - -44,775,516
+     - +10.3
+     - 1,728
+     - none
+     - 47.9%
+   * - cts-a1
+     - as place-a1
+     - clock tree, repair stopped
+     - 146,104 placed
+     - 40,930
+     - -129
+     - -100,008
+     - -130 (17,409 endpoints)
+     - not run
+     - none
+     - 47.9%
+   * - grt-a1
+     - as place-a1
+     - global route, no repair
+     - 146,104 placed
+     - 40,930
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - none
+     - 47.9%
+   * - freeze
+     - frozen RTL (7039fd9)
+     - global placement
+     - 132,673
+     - 40,742
+     - -11,923 (scan enable, unbuffered)
+     - -81,512
+     - not run
+     - not run
+     - none
+     - 47.8%
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
-picture), ``workload-tracker-size.rst`` (tracker size and inbound queues) and
-``mutants-1.rst`` (the first mutant run).
+picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
+``mutants-1.rst`` (the first mutant run), ``a1.rst`` (the first pass through
+the clock tree and routing on the 364 x 300 um outline) and
+``cts-study-1.rst`` (four trial trees and the diagnosis of the first one).
