@@ -84,9 +84,10 @@ placement parasitics::
 
 The worst hold path runs from a gated write-buffer flop of bank 7 (clock at
 417 ps) to that bank's SRAM (clock at 650 ps, 50 ps hold) and misses by
-130 ps. After the tree, 17,409 endpoints failed hold and 3,874 failed setup
-(worst -129 ps, at the ring stops' output flops, the banks' write-buffer rows
-and the inbound buffer's injection registers).
+130 ps. After the tree, hold failed at 6,239 endpoints at SS and 9,175 at FF
+(worst -121 ps at FF), 17,409 in the repair's count over both corners, and
+setup at 3,874 (worst -129 ps, at the ring stops' output flops, the banks'
+write-buffer rows and the inbound buffer's injection registers).
 
 Repair of all setup endpoints left TNS near -98 ns after a quarter of an hour,
 and hold repair added about 500 buffers in 4 minutes against 17,409

@@ -23,7 +23,7 @@ there. Every open item is listed in `signoff/pending`.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -129 ps after the first clock tree, unrepaired (+13.7 ps at placement with ideal clocks, place-a0) | `runs/a1.rst` |
-| Hold at FF | >= 0 | 17,409 endpoints failing after the first tree at SS, unrepaired | `runs/a1.rst` |
+| Hold at FF | >= 0 | -121 ps, 9,175 endpoints failing after the first tree, unrepaired (-130 ps at SS) | `runs/cts-study-1.rst` |
 | Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 214 / 170 / 145 ps and 608 / 469 / 391 ps at SS / TT / FF (first tree, estimated parasitics) | `make check-clock-tree`, `runs/a1.rst` |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 6.2% after the first tree | `make check-cells`, `runs/a1.rst` |
