@@ -138,7 +138,9 @@ SRAM row, a write buffer of four rows, the lookups in cycles 3, 4 and 5, the
 result register, the pending victims and the recent fills. It also holds the
 tracker's tables: reads, clean evicts and writebacks that want a ``CLEAR``
 lookup, the snoop queue, two snoop entries and two back-invalidation
-entries. Each step of the clock rule is one cycle.
+entries. The RTL has six back-invalidation entries, so the model holds fewer
+than the design and finds any race that needs only two. Each step of the
+clock rule is one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +220,10 @@ down.
    * - ``SNP_AFTER_FILL``
      - A ``SNP`` that the home sends after a ``FILL`` for the same line reaches
        the bridge after that ``FILL``
-     - The home sends no ``SNP`` for a line while its ``FILL`` of the line is
-       on the ring, and a ``FILL`` flit that the bridge refuses stalls later
-       snoops of the line as an accepted one does
+     - The home injects no ``SNP`` for a line earlier than the first ``FILL``
+       flit of each read of the line that it answered before, and a ``FILL``
+       flit that the bridge refuses stalls later snoops of the line as an
+       accepted one does
    * - ``SRSP_AFTER_WB``
      - The home takes a writeback request before a later ``SRSP`` of the same
        line, and finishes a snoop only after every writeback of that line it

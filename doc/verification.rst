@@ -402,10 +402,12 @@ removed most of those circulations (last row).
 
 ``test=full_caches`` measures the same workload once the filter holds an
 entry for every line of the four caches. Almost every set is then full, so
-nearly every fill must evict a line, and the two back-invalidation entries
-set the rate.
+nearly every fill must evict a line, and the back-invalidation entries set
+the rate. The table gives the figures with the two entries of the first RTL.
+With six entries (commit 7039fd9) the run gives 310 lookups and 603 inbound
+and 610 outbound flits per 1,000 cycles.
 
-.. list-table:: ``test=full_caches`` at 48 entries, three seeds
+.. list-table:: ``test=full_caches`` at 48 entries with two back-invalidation entries, three seeds
    :header-rows: 1
 
    * - Figure
@@ -426,8 +428,9 @@ set the rate.
 Each back-invalidation entry thus serves about one eviction every 20 cycles:
 the 12 above, the cycles from the fill's compare to the ``BINV``, and the
 cycles before the next fill that replayed for want of an entry is compared
-again. Two entries then carry about 0.1 evictions per cycle, against the 0.5
-that the goal of 990 inbound flits per 1,000 cycles needs.
+again. Two entries then carry about 0.1 evictions per cycle, and six about
+0.3, against the 0.5 that the goal of 990 inbound flits per 1,000 cycles
+needs.
 
 Scenario files
 --------------
