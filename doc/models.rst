@@ -138,8 +138,8 @@ SRAM row, a write buffer of four rows, the lookups in cycles 3, 4 and 5, the
 result register, the pending victims and the recent fills. It also holds the
 tracker's tables: reads, clean evicts and writebacks that want a ``CLEAR``
 lookup, the snoop queue, two snoop entries and two back-invalidation
-entries. The RTL has six back-invalidation entries, so the model holds fewer
-than the design and finds any race that needs only two. Each step of the
+entries. The RTL has six back-invalidation entries. The model keeps two, so it
+covers only the races in which at most two of them take part. Each step of the
 clock rule is one cycle.
 
 .. list-table::
