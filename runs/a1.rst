@@ -1,8 +1,9 @@
 A1: first pass to GDS
 =====================
 
-The first pass took the trial netlist from placement through the clock tree,
-routing and GDS, to see every class of violation. Its RTL is that of commit
+The first pass took the trial netlist from placement through the clock tree
+and global routing into detailed routing, to see every class of violation.
+It did not reach GDS. Its RTL is that of commit
 d753acd, before the six back-invalidation entries and the Icarus rewrites.
 Placement ran from commit 0eaa5ff at 4 threads, the later stages with the ORFS
 stage scripts at 8 threads, at SS with 5% OCV, 10% on the SRAMs and 33 ps
@@ -116,6 +117,27 @@ Repair after global routing and antenna repair were left out
 rules, and a repair pass over 146,000 instances would have taken longer than
 the route.
 
+Detailed route (route-a1)
+-------------------------
+
+Detailed routing started from the global route at 8 threads. Its pin access
+took 16 minutes, and its first iteration was slow and dense::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:07:23, memory = 19323.20 (MB).
+       Completing 30% with 24141 violations.
+       elapsed time = 00:25:43, memory = 27548.09 (MB).
+       Completing 60% with 45663 violations.
+       elapsed time = 01:12:34, memory = 31564.79 (MB).
+
+At that rate the first iteration alone takes about two hours, and the later
+ones could not end within the session, so the run was stopped after 80
+minutes. No routed database, filler, GDS or sign-off run exists for a1. The
+next pass routes the frozen RTL once the tree is rebuilt, and should reach
+detailed routing with the run's time in hand: on this machine 146,000
+instances need about two hours of first iteration and 32 GB.
+
 Still open
 ----------
 
@@ -123,3 +145,4 @@ Still open
   350 ps.
 * Setup (worst -129 ps) and hold (17,409 endpoints) unrepaired.
 * The scan enable is a chain of buffers, about 5.7 ns at SS.
+* No routed database, GDS or whole sign-off run.

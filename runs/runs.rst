@@ -109,6 +109,17 @@ at placement, and the final total at global route.
      - 0
      - none
      - 47.9%
+   * - route-a1
+     - as place-a1
+     - detailed route, stopped at 60% of the first iteration
+     - 146,104 placed
+     - 40,930
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 45,663 (first iteration, partial)
+     - 47.9%
    * - freeze
      - frozen RTL (7039fd9)
      - global placement
