@@ -14,9 +14,11 @@ the cluster's power-management controller.
 
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
-first pass to GDS (run a1, on the RTL before the last changes) exposed a clock
-tree far from its skew and insertion limits, so setup and hold are unrepaired
-there. Every open item is listed in `signoff/pending`.
+first pass (run a1, on the RTL before the last changes) went through the clock
+tree and global routing without overflow into detailed routing, which could
+not finish within its session, so no GDS or whole sign-off run exists yet. Its
+clock tree is far from the skew and insertion limits, and setup and hold are
+unrepaired there. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
