@@ -135,7 +135,8 @@ What follows
 ------------
 
 Options of the tree builder alone will not reach 80 ps and 350 ps, because the
-shape of the tree around the clock gates sets the figures. The next tree keeps
+shape of the tree around the clock gates sets the figures (study 2 tried the
+structure below). The next tree keeps
 three changes that each mended a measured fault (the multiplexer at the pin
 with its own buffer, one buffer for each SRAM clock pin, and a stronger clock
 gate), and builds one register tree with the gates on it, capping the gate
