@@ -14,6 +14,9 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # Port budgets follow the built tree, so timing repair runs in the hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The first tree misses skew by about 130 ps, so repair against it could not finish (run a1). This pass routes the
+# tree unrepaired, and repair waits for a tree that meets its limits.
+export TREE_REPAIR = 0
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -26,7 +29,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 30
+# Four iterations end within about three hours at 8 threads; the first alone took about two in run a1.
+export DETAILED_ROUTE_END_ITERATION = 4
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

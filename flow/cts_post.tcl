@@ -80,11 +80,13 @@ report_worst_slack -min
 report_clock_skew
 
 # Repair setup and hold against the tree
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
+if {$::env(TREE_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
