@@ -31,7 +31,7 @@ KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tc
 KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/config_tree_route.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
 KEY_grt = $(FLOW_BUILD)/keys/cts.key
 KEY_route = $(FLOW_BUILD)/keys/grt.key
-KEY_final = $(FLOW_BUILD)/keys/route.key
+KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
 
 .PHONY: synth floorplan place cts grt route final flow-ci flow-check-test FORCE
 
@@ -129,6 +129,7 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/5_rout
 	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/final.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth/1_synth.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_draw.log $(FLOW_DIR)/draw.tcl
 
 # Run through global placement for CI, which stops on unconstrained endpoints, constraints that match nothing,
 # illegal macros and unconnected supply pins
