@@ -22,15 +22,19 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets
 
-# Routing
+# Global route
 # ASAP7 has no antenna rules. Repair after global routing is left to the closing ECO on the routed database, since
 # each pass over 140,000 cells takes longer than the route itself.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route
+# The first iteration took 81 minutes and the second was on course for three hours (run a2), so this pass stops
+# after the first (the router counts from 0) and leaves the rest to a repair route on the routed database.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Four iterations end within about three hours at 8 threads; the first alone took about two in run a1.
-export DETAILED_ROUTE_END_ITERATION = 4
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

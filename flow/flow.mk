@@ -28,8 +28,8 @@ KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
-KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/config_tree_route.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
-KEY_grt = $(FLOW_BUILD)/keys/cts.key
+KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
+KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
 
@@ -56,11 +56,17 @@ $(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/route.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
-# takes the cells kept out of synthesis instead.
+# takes the cells kept out of synthesis instead. Each later stage takes its own section of config_tree_route.mk, so
+# that a routing setting does not rebuild the clock tree.
+SECTION_cts = 1,/^\# Global route/
+SECTION_grt = /^\# Global route/,/^\# Detailed route/
+SECTION_route = /^\# Detailed route/,/^\# Finishing/
+SECTION_final = /^\# Finishing/,$$
 $(FLOW_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(KEY_$*); do echo "$$(basename $$file) $$(sha256sum < $$file)"; done; \
-	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; } | sha256sum > $@.new
+	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; \
+	   if [ -n '$(SECTION_$*)' ]; then sed -n '$(SECTION_$*)p' $(FLOW_DIR)/config_tree_route.mk; fi; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Flow: inputs of $* changed"; fi
 
 # Synthesize
