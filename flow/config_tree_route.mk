@@ -25,7 +25,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 # Global route
 # ASAP7 has no antenna rules. Repair after global routing is left to the closing ECO on the routed database, since
 # each pass over 140,000 cells takes longer than the route itself.
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1

@@ -29,7 +29,7 @@ KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
 KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
-KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl
+KEY_grt = $(FLOW_BUILD)/keys/cts.key
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
 
