@@ -1,0 +1,389 @@
+# Clock tree
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set start [clock seconds]
+set_thread_count 4
+
+# Report progress with the time taken so far
+proc progress {text} {
+  puts [format "Clock tree (%4d s): %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+# Read the slow libraries and the placed database
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*]] {
+  if {![string match *FAKE* $file]} {
+    read_liberty $file
+  }
+}
+read_liberty $library_dir/fakeram7_256x256.lib
+read_liberty $library_dir/fakeregfile_64x64.lib
+read_db $::env(PLACED_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+progress "read [$block getName] from $::env(PLACED_DB)"
+
+# Read the constraints with the scan enable free, as the flow does from the tree on
+source $project/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+source $project/constraints/flow_scan.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Return the centre of an instance in database units
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Return the net on the output pin of an instance
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Return the input pins on a net
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Create a placed cell centred on a point
+proc add_cell {master_name name x y} {
+  set master [$::db findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Put a buffer in front of a list of input pins, which leave their net for the buffer's own
+proc add_buffer {master_name name x y pins} {
+  set buffer [add_cell $master_name $name $x $y]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Follow a clock port through its mux cells to the net that fans out to the registers
+proc clock_root {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set cells {}
+  while {[llength [loads $net]] == 1} {
+    lappend cells [[lindex [loads $net] 0] getInst]
+    set net [output_net [lindex $cells end]]
+  }
+  return [list $cells $net]
+}
+
+# Move the ring clock mux to the clk pin
+# Every cell of the clk tree is SLVT, which takes about a sixth off each stage for a few hundred cells of the SLVT
+# share.
+lassign [clock_root clk] mux_cells root_net
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach inst $mux_cells {
+  $inst swapMaster [$db findMaster [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight]}]
+}
+progress "moved [llength $mux_cells] mux cells to the clk pin, root net [$root_net getName] with\
+  [llength [loads $root_net]] loads"
+
+# Sort the loads of the root into clock gates, SRAM clock pins and flops
+set gates {}
+set sram_pins {}
+set flops {}
+foreach iterm [loads $root_net] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend flops [list $iterm {*}[center $inst]]
+  }
+}
+progress "found [llength $gates] clock gates, [llength $sram_pins] SRAM clock pins and [llength $flops] ungated flops"
+
+# Split a list of {pin x y} items at the median of its wider side until no group holds more than limit
+proc split_group {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set middle [expr {[llength $items] / 2}]
+  return [concat [split_group [lrange $items 0 [expr {$middle - 1}]] $limit] \
+    [split_group [lrange $items $middle end] $limit]]
+}
+
+# Group items by squares of a size, and split a crowded square
+proc group_items {items size limit} {
+  set squares {}
+  foreach item $items {
+    lassign $item pin x y
+    dict lappend squares [list [expr {$x / int($size * $::dbu)}] [expr {$y / int($size * $::dbu)}]] $item
+  }
+  set groups {}
+  dict for {square members} $squares {
+    lappend groups {*}[split_group $members $limit]
+  }
+  return $groups
+}
+
+# Drive each group of items from one buffer at its centre, and return the buffers as the items of the next level
+proc drive_groups {groups master prefix} {
+  set next {}
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set buffer [add_buffer $master ${prefix}_[incr index] $x $y [lmap item $group {lindex $item 0}]]
+    lappend next [list [$buffer findITerm A] $x $y]
+  }
+  return $next
+}
+
+# Gated nets
+# A gate moves to the median of its flops and drives them through one buffer beside it, which keeps the clock slew
+# low and makes the delay below every gate about equal. A net wider than 80 um half perimeter has its gate at its
+# centre instead, with one strong buffer beside it that drives a buffer for each square of 40 um, because a single
+# buffer left 357 ps of slew at the far end of the widest net. Such a gate has one stage more, so it hangs one level
+# higher, on its region's net.
+set gated_flops {}
+set units {}
+set early_units {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set pins [loads $net]
+  set items [lmap iterm $pins {list $iterm {*}[center [$iterm getInst]]}]
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
+  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+  dict set gated_flops $gate $pins
+
+  # split a wide net
+  if {$width + $height > 80} {
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+    set squares [drive_groups [group_items $items 40 24] BUFx16f_ASAP7_75t_SL clkgate_[$gate getId]]
+    set buffer [add_buffer BUFx24_ASAP7_75t_SL clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y \
+      [lmap item $squares {lindex $item 0}]]
+    [$buffer findITerm A] connect $net
+    lappend early_units [list [$gate findITerm CLK] [expr {$x - [$master getWidth] / 2}] $y]
+    continue
+  }
+
+  # size one buffer by the load of the flops and a Steiner length
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set y [lindex $ys [expr {[llength $ys] / 2}]]
+  set wire [expr {0.75 * sqrt([llength $pins] * $width * $height) + ($width + $height) / 2}]
+  set load [expr {0.46 * [llength $pins] + 0.17 * $wire}]
+  if {$load > 30} {
+    set buffer_master BUFx24_ASAP7_75t_SL
+  } elseif {$load > 12} {
+    set buffer_master BUFx16f_ASAP7_75t_SL
+  } else {
+    set buffer_master BUFx12f_ASAP7_75t_SL
+  }
+
+  # upsize and move the gate, then buffer its net
+  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
+  set buffer [add_buffer $buffer_master clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y $pins]
+  [$buffer findITerm A] connect $net
+  lappend units [list [$gate findITerm CLK] [expr {$x - [$master getWidth] / 2}] $y]
+}
+progress "moved, upsized and buffered [dict size $gated_flops] clock gates, [llength $early_units] of them wide"
+
+# Leaf buffers
+# Each drives up to 32 ungated flops within a square of 20 um, and two levels of buffers above it match the clock
+# gate and its buffer below a tap.
+set leaves [drive_groups [group_items $flops 20 32] BUFx16f_ASAP7_75t_SL clkleaf]
+lappend units {*}[drive_groups [group_items $leaves 40 6] BUFx16f_ASAP7_75t_SL clkgroup]
+progress "drove [llength $flops] ungated flops from [llength $leaves] leaf buffers"
+
+# SRAM clock pins
+# Each gets a buffer beside the pin and one more in front of it, so that it sits two buffers below a tap.
+set index 0
+foreach iterm $sram_pins {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+  # step out of the macro from its nearest edge
+  set gaps [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] \
+    [expr {[$macro yMax] - $y}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set step [expr {3 * $dbu}]
+  switch $side {
+    0 { set x [expr {[$macro xMin] - $step}] }
+    1 { set x [expr {[$macro xMax] + $step}] }
+    2 { set y [expr {[$macro yMin] - $step}] }
+    3 { set y [expr {[$macro yMax] + $step}] }
+  }
+  set buffer [add_buffer BUFx16f_ASAP7_75t_SL clksram_[incr index] $x $y [list $iterm]]
+  set feeder [add_buffer BUFx12f_ASAP7_75t_SL clksram_feed_$index $x $y [list [$buffer findITerm A]]]
+  lappend units [list [$feeder findITerm A] $x $y]
+}
+progress "buffered [llength $sram_pins] SRAM clock pins at the pin"
+
+# Return the items inside a box
+proc inside {items x0 y0 x1 y1} {
+  return [lmap item $items {
+    lassign $item pin x y
+    expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 ? $item : [continue]}
+  }]
+}
+# Trunk
+# An H-tree from the centre of the core reaches every region over the same length of wire. Each node holds one
+# buffer for each of its two branches, so that no buffer drives a fork of two long wires. Nodes sit at the centre,
+# at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has one buffer for its taps,
+# which serve squares of 40 um, and one for its wide gates. The eighths carry no buffer, since their wires are short.
+proc build_node {x0 y0 x1 y1 level} {
+  global units early_units
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {$level == 4} {
+    set region [incr ::region_count]
+    set items {}
+    set tap_units [inside $units $x0 $y0 $x1 $y1]
+    if {[llength $tap_units]} {
+      set taps [drive_groups [group_items $tap_units 40 12] BUFx24_ASAP7_75t_SL clktap_$region]
+      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_$region $x $y [lmap item $taps {lindex $item 0}]]
+      lappend items [list [$buffer findITerm A] $x $y]
+    }
+
+    # drive the wide gates from a buffer of their own, so that their wires do not slow the taps
+    set gate_units [inside $early_units $x0 $y0 $x1 $y1]
+    if {[llength $gate_units]} {
+      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_gates_$region $x $y \
+        [lmap item $gate_units {lindex $item 0}]]
+      lappend items [list [$buffer findITerm A] $x $y]
+    }
+    return $items
+  }
+
+  # split across the longer side first, then alternate
+  if {$level % 2 == 0} {
+    set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  set items {}
+  foreach half $halves {
+    set below [build_node {*}$half [expr {$level + 1}]]
+    if {$level == 3 || ![llength $below]} {
+      lappend items {*}$below
+      continue
+    }
+    set buffer [add_buffer BUFx24_ASAP7_75t_SL clktrunk_$level\_[incr ::trunk_count] $x $y \
+      [lmap item $below {lindex $item 0}]]
+    lappend items [list [$buffer findITerm A] $x $y]
+  }
+  return $items
+}
+set trunk_count 0
+set region_count 0
+set core [$block getCoreArea]
+set centre [build_node [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}] 0]
+progress "[llength $units] units under taps and [llength $early_units] on the region nets of an H-tree of\
+  $trunk_count branch buffers"
+
+# Root
+# The root buffer sits at the pin and drives the two branch buffers at the centre of the H-tree.
+set root_buffer [add_buffer BUFx24_ASAP7_75t_SL clkroot $pin_x [expr {$pin_y - 3 * $dbu}] \
+  [lmap item $centre {lindex $item 0}]]
+[$root_buffer findITerm A] connect $root_net
+if {[llength [loads $root_net]] != 1} {
+  error "the root net keeps [llength [loads $root_net]] loads besides the root buffer"
+}
+
+# Build the hclk tree through its own mux
+# The tree builder finds no net whose name has escaped brackets, so the hclk nets get plain names first.
+lassign [clock_root hclk] ahb_mux_cells ahb_root_net
+set tree_nets [list $ahb_root_net]
+foreach iterm [loads $ahb_root_net] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+  }
+}
+$ahb_root_net rename hclk_root
+set index 0
+foreach net [lrange $tree_nets 1 end] {
+  $net rename hclk_gated_[incr index]
+}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+set_propagated_clock [all_clocks]
+progress "built the hclk tree"
+
+# Legalize the tree
+detailed_placement
+check_placement
+estimate_parasitics -placement
+progress "legalized the tree"
+
+write_db $::env(TREE_DB)
+progress "wrote $::env(TREE_DB)"
+
+# Return the clock arrival at a pin, midway between early and late
+proc arrival {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# Report the arrival of each pin class
+set gated_pins {}
+dict for {gate pins} $gated_flops {
+  lappend gated_pins {*}$pins
+}
+set gate_pins [lmap gate $gates {$gate findITerm CLK}]
+foreach {name pins} [list ungated [lmap item $flops {lindex $item 0}] gated $gated_pins "clock gate" $gate_pins \
+  SRAM $sram_pins] {
+  set times {}
+  set unclocked 0
+  foreach iterm $pins {
+    set time [arrival $iterm]
+    if {abs($time) < 1e6} {
+      lappend times $time
+    } else {
+      incr unclocked
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  progress [format "%s pins: %d from %.0f to %.0f ps, mean %.0f ps, %d without a clock arrival" $name [llength $pins] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $unclocked]
+}
