@@ -300,8 +300,8 @@ registers within 23 ps, and skew and insertion pass at TT and FF.
 **c10.** To bring the clock slew under 60 ps at TT, the nets from 60 to 80 um
 were split too (216 wide gates in all), and the wide gates of each region were
 grouped six to a BUFx24 at their centre. The flop clock pins over 60 ps at TT
-fell from 521 to 61 (worst 68 ps), but the 56 buffers for the wide gates loaded
-the branch nets of the H-tree, so the ungated flops rose to 325 to 407 ps, skew
+fell from 521 to 61 (worst 68 ps), but the buffers for the wide gates (69 region
+buffers against 25 in c9) loaded the branch nets of the H-tree, so the ungated flops rose to 325 to 407 ps, skew
 to 118 ps and the port registers to 42 ps from their mean. The change was not
 kept.
 
