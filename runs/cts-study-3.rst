@@ -10,7 +10,7 @@ at SS, TT and FF, one corner a session. The pin classes, the clock slew and the
 worst slack and failing endpoints were read at SS, TT and FF in sessions of their
 own, after sourcing the constraints as ``flow/cts_post.tcl`` does. A latency is
 the midpoint of early and late at the clock pin, as the check takes it. The
-trials are named c1 to c10, and their scripts and databases stayed in a scratch
+trials are named c1 to c11, and their scripts and databases stayed in a scratch
 folder. Trial c9 is the one that the script builds.
 
 You run the stage on a copy of the placed database::
@@ -124,6 +124,12 @@ Trials
      - 307 / 356 / 425
      - 240 / 292 / 353
      - 326 / 345 / 381
+   * - c11
+     - c9 with each single gate buffer at the centre of its flops
+     - 303 / 350 / 372
+     - 323 / 357 / 385
+     - 250 / 293 / 319
+     - 325 / 337 / 358
 
 .. list-table:: The clock tree check and timing at SS, before repair
    :header-rows: 1
@@ -182,6 +188,12 @@ Trials
      - 42
      - -167 (2,786)
      - -95 (2,583)
+   * - c11
+     - 385
+     - 82
+     - 24
+     - -177 (1,890)
+     - -54 (1,986)
 
 Trial c9 at the other corners:
 
@@ -305,6 +317,12 @@ buffers against 25 in c9) loaded the branch nets of the H-tree, so the ungated f
 to 118 ps and the port registers to 42 ps from their mean. The change was not
 kept.
 
+**c11.** The single buffer of a narrower gated net moved from the median of its
+flops to the centre of their bounding box, to shorten the wire to the far flops.
+Latency did not change, but the flop clock pins over 60 ps at TT rose from 521
+to 1,382 (worst 129 ps), because most flops of such a net lie close together
+near the median. The change was not kept.
+
 Still open
 ----------
 
@@ -318,6 +336,7 @@ Still open
   45 gated nets with a single BUFx24 (worst 100 ps), and on 75 gate clock pins
   (worst 112 ps). Splitting more nets cures the slew (c10), but its extra
   buffers must then hang below the regions, not beside them on the trunk.
+  Moving the buffer to the centre of the net makes it worse (c11).
 * Before repair, setup fails by 173 ps at SS on 1,804 endpoints. The worst path
   runs 1,123 ps from ``u_tracker.arbiter.issue_line[3]`` (clock at 387 ps late)
   to ``g_bank[7].u_bank.sram_write``, the earliest flop. Hold fails by 66 ps at
