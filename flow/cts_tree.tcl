@@ -170,15 +170,32 @@ proc drive_groups {groups master prefix} {
   return $next
 }
 
+# Size a buffer for a list of {pin x y} items by the load of the flops and a Steiner length
+proc buffer_size {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  set wire [expr {0.75 * sqrt([llength $items] * $width * $height) + ($width + $height) / 2}]
+  set load [expr {0.46 * [llength $items] + 0.17 * $wire}]
+  if {$load > 30} {
+    return BUFx24_ASAP7_75t_SL
+  } elseif {$load > 12} {
+    return BUFx16f_ASAP7_75t_SL
+  }
+  return BUFx12f_ASAP7_75t_SL
+}
+
 # Gated nets
-# A gate moves to the median of its flops and drives them through one buffer beside it, which keeps the clock slew
-# low and makes the delay below every gate about equal. A net wider than 80 um half perimeter has its gate at its
-# centre instead, with one strong buffer beside it that drives a buffer for each square of 40 um, because a single
-# buffer left 357 ps of slew at the far end of the widest net. Such a gate has one stage more, so it hangs one level
-# higher, on its region's net.
+# A gate moves to the median of its flops and drives them through one buffer, or two for a large net, which keeps
+# the clock slew low and makes the delay below every gate about equal. A net wider than 80 um half perimeter has its
+# gate at its centre instead, with one strong buffer beside it that drives a buffer for each square of 40 um, because
+# a single buffer left 357 ps of slew at the far end of the widest net. Such a gate has one stage more, so it hangs
+# one level higher, on its region's net.
 set gated_flops {}
 set units {}
 set early_units {}
+set split_count 0
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   set pins [loads $net]
@@ -204,28 +221,37 @@ foreach gate $gates {
     continue
   }
 
-  # size one buffer by the load of the flops and a Steiner length
+  # upsize and move the gate to the median of its flops
   set x [lindex $xs [expr {[llength $xs] / 2}]]
   set y [lindex $ys [expr {[llength $ys] / 2}]]
-  set wire [expr {0.75 * sqrt([llength $pins] * $width * $height) + ($width + $height) / 2}]
-  set load [expr {0.46 * [llength $pins] + 0.17 * $wire}]
-  if {$load > 30} {
-    set buffer_master BUFx24_ASAP7_75t_SL
-  } elseif {$load > 12} {
-    set buffer_master BUFx16f_ASAP7_75t_SL
-  } else {
-    set buffer_master BUFx12f_ASAP7_75t_SL
-  }
-
-  # upsize and move the gate, then buffer its net
   $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   set master [$gate getMaster]
   $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-  set buffer [add_buffer $buffer_master clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y $pins]
-  [$buffer findITerm A] connect $net
   lappend units [list [$gate findITerm CLK] [expr {$x - [$master getWidth] / 2}] $y]
+
+  # buffer the net, in two halves where one BUFx24 would not do
+  # A single BUFx24 left up to 101 ps of clock slew at SS on nets of 64 flops, so such a net gets a buffer at the
+  # median of each half of its flops, both driven by the gate. A buffer for each square of 20 um took the slew to
+  # 34 ps but made the gate drive long wires, and the latest gated flop 13 ps later.
+  if {[buffer_size $items] eq "BUFx24_ASAP7_75t_SL"} {
+    set index 0
+    foreach half [split_group $items [expr {([llength $items] + 1) / 2}]] {
+      set half_xs [lsort -integer [lmap item $half {lindex $item 1}]]
+      set half_ys [lsort -integer [lmap item $half {lindex $item 2}]]
+      set half_x [lindex $half_xs [expr {[llength $half_xs] / 2}]]
+      set half_y [lindex $half_ys [expr {[llength $half_ys] / 2}]]
+      set buffer [add_buffer [buffer_size $half] clkgate_buffer_[$gate getId]_[incr index] $half_x $half_y \
+        [lmap item $half {lindex $item 0}]]
+      [$buffer findITerm A] connect $net
+    }
+    incr split_count
+    continue
+  }
+  set buffer [add_buffer [buffer_size $items] clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y $pins]
+  [$buffer findITerm A] connect $net
 }
-progress "moved, upsized and buffered [dict size $gated_flops] clock gates, [llength $early_units] of them wide"
+progress "moved, upsized and buffered [dict size $gated_flops] clock gates, [llength $early_units] of them wide and\
+  $split_count in halves"
 
 # Leaf buffers
 # Each drives up to 32 ungated flops within a square of 20 um, and two levels of buffers above it match the clock
@@ -271,7 +297,8 @@ proc inside {items x0 y0 x1 y1} {
 # An H-tree from the centre of the core reaches every region over the same length of wire. Each node holds one
 # buffer for each of its two branches, so that no buffer drives a fork of two long wires. Nodes sit at the centre,
 # at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has one buffer for its taps,
-# which serve squares of 40 um, and one for its wide gates. The eighths carry no buffer, since their wires are short.
+# which serve squares of 40 um, and one for every six of its wide gates. The eighths carry no buffer, since their
+# wires are short.
 proc build_node {x0 y0 x1 y1 level} {
   global units early_units
   set x [expr {($x0 + $x1) / 2}]
@@ -286,11 +313,15 @@ proc build_node {x0 y0 x1 y1 level} {
       lappend items [list [$buffer findITerm A] $x $y]
     }
 
-    # drive the wide gates from a buffer of their own, so that their wires do not slow the taps
+    # drive the wide gates from buffers of their own, so that their wires do not slow the taps
+    # One buffer left up to 114 ps of clock slew at SS on a region's 21 wide gates, so they are split at the median
+    # into groups of up to six. The group buffers stay at the centre of the region, because buffers at the centres
+    # of their groups loaded the branch nets and made the ungated flops 25 ps later.
     set gate_units [inside $early_units $x0 $y0 $x1 $y1]
-    if {[llength $gate_units]} {
-      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_gates_$region $x $y \
-        [lmap item $gate_units {lindex $item 0}]]
+    set index 0
+    foreach group [expr {[llength $gate_units] ? [split_group $gate_units 6] : {}}] {
+      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_gates_${region}_[incr index] $x $y \
+        [lmap item $group {lindex $item 0}]]
       lappend items [list [$buffer findITerm A] $x $y]
     }
     return $items
