@@ -11,7 +11,8 @@ every flop, SRAM and clock gate clock pin, and the worst slack were read at each
 corner in sessions of their own, after sourcing the constraints as
 ``flow/cts_post.tcl`` does. The trials are named d1 to d4, and their scripts,
 databases and logs stayed in a scratch folder. Trial d3 is the one that the
-script now builds.
+script now builds, and a fresh run of the committed script gave the same
+latency by class at SS as the trial.
 
 You run the stage as before::
 
@@ -157,7 +158,7 @@ No SRAM clock pin and no ungated flop exceeds 60 ps in any trial measured.
      - -175 (2,181)
      - -59 (2,332)
    * - d4
-     - 410 / 102 (from the measuring session)
+     - 410 / 102 / 28
      - not run
      - not run
      - -175 (2,107)
@@ -203,8 +204,8 @@ drove several buffers over the whole net, and the latest gated flop moved to
    u_inbound_buffer.gen_queue\[0\].gen_entry\[3\].gen_group\[2\].gate.u_icg/CLK ICGx4_ASAP7_75t_SL in 311.5 slew 26.0
    clkgate_buffer_125011_4/A                              BUFx16f_ASAP7_75t_SL     in  380.9 slew 119.6
 
-The change was not kept. For d4 the measuring session ran at SS only, and the
-check was not run, to leave time for the repair runs.
+The change was not kept. For d4 the measuring session and the check ran at SS
+only, to leave time for the repair runs.
 
 **Insertion at SS.** No trial recovered the SS insertion. The chain to the
 latest ungated flop of d1 shows where the time goes::
