@@ -42,6 +42,19 @@ def overlaps(box, area, dbu):
     return box.xMin() < right and box.xMax() > left and box.yMin() < top and box.yMax() > bottom
 
 
+def wire_reaches(wire, area, dbu):
+    """Whether a routed wire has a point inside an area given in microns."""
+    left, bottom, right, top = (round(value * dbu) for value in area)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            if left < x < right and bottom < y < top:
+                return True
+    return False
+
+
 def listed():
     """Keys of the project's own open items in signoff/pending."""
     if not PENDING.exists():
@@ -76,7 +89,9 @@ def main():
     left, bottom, right, top = (round(value * dbu) for value in notch)
     notch_area = max(0, min(right, core.xMax()) - max(left, core.xMin())) * max(0, min(top, core.yMax()) - max(bottom, core.yMin()))
     core_area = (core.dx() * core.dy() - notch_area) / dbu**2
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu**2
+    # Filler and decap cells fill the rows after routing, so they count as free area
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER") / dbu**2
     utilization = 100 * used / core_area
     target = flow["UTILIZATION_TARGET"][0]
     judge(abs(utilization - target) <= 2, f"utilization {utilization:.1f}% of the L-shaped core ({used:.0f} of {core_area:.0f} um2), "
@@ -93,7 +108,7 @@ def main():
     straps = [net.getName() for net in block.getNets() for swire in net.getSWires()
               for box in swire.getWires() if overlaps(box, notch, dbu)]
     judge(not straps, "no strap in the notch", straps)
-    wires = [net.getName() for net in block.getNets() if net.getWire() and overlaps(net.getWire().getBBox(), notch, dbu)]
+    wires = [net.getName() for net in block.getNets() if net.getWire() and wire_reaches(net.getWire(), notch, dbu)]
     judge(not wires, "no signal wire in the notch", wires)
     placement_blocked = any(not blockage.isSoft() and overlaps(blockage.getBBox(), notch, dbu)
                             and blockage.getBBox().xMin() <= left and blockage.getBBox().yMin() <= bottom
