@@ -22,7 +22,7 @@ help:
 	@echo "make grt        global route"
 	@echo "make route      detailed route and filler"
 	@echo "make final      final database, netlist and GDS"
-	@echo "make signoff    the whole sign-off run on the final database"
+	@echo "make signoff    the whole sign-off run and the own checks on the final database (SIGNOFF_FLAGS=--record to renew runs/signoff.csv)"
 	@echo "make sim-reset  four-state reset simulation of the RTL (Icarus)"
 	@echo "make sim-scan   scan shift through every chain (NETLIST=path)"
 	@echo "make check-clock-tree DB=...  skew, insertion and leaf checks of the clock tree, a session a corner"
@@ -42,8 +42,19 @@ function:
 -include sim/sim.mk
 -include flow/checks.mk
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bluebell_rb
+# Sign off the final database, then run the own checks on it with sign-off's parasitics
+# Every step runs even when one before it fails, and the target fails if any did.
+FINAL := build/flow/final
+signoff: $(FINAL)/final.gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb || failed=1; \
+	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb || failed=1; \
+	$(MAKE) --no-print-directory check-clock-tree DB=$(FINAL)/final.odb SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb/parasitics \
+	  CHECKS_BUILD=$(abspath build/checks/final) || failed=1; \
+	$(MAKE) --no-print-directory check-cells DB=$(FINAL)/final.odb || failed=1; \
+	$(MAKE) --no-print-directory sim-scan NETLIST=$(FINAL)/final.v || failed=1; \
+	$(MAKE) --no-print-directory sim-reset || failed=1; \
+	exit $$failed
 
 early: build/flow/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
