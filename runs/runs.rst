@@ -131,6 +131,50 @@ at placement, and the final total at global route.
      - not run
      - none
      - 47.8%
+   * - place-a2
+     - frozen RTL (7039fd9), flow of commit 236e2a2
+     - detailed placement
+     - 132,673
+     - 40,742
+     - -71.0
+     - -54,206 (test mode bound included)
+     - +10.3
+     - 1,939
+     - none
+     - 47.8%
+   * - cts-a2
+     - as place-a2
+     - clock tree, unrepaired
+     - 146,128 placed
+     - 40,742
+     - -188
+     - not reported
+     - -130
+     - not run
+     - none
+     - 47.8%
+   * - grt-a2
+     - as place-a2
+     - global route
+     - 146,128 placed
+     - 40,742
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - none
+     - 47.8%
+   * - route-a2
+     - as place-a2, flow of commit d92be4d
+     - detailed route (first iteration only), filler, GDS, whole sign-off
+     - 146,128 placed
+     - 40,742
+     - -250 (sign-off, func, SS)
+     - -668,600 (9,543 endpoints)
+     - -134 at SS, -112 at FF (9,073 endpoints)
+     - 0
+     - 89,440 (router); 4,310 shorts (sign-off LVS)
+     - 49.0%
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -139,5 +183,6 @@ the clock tree and routing on the 364 x 300 um outline) and
 ``cts-study-1.rst`` (four trial trees and the diagnosis of the first one),
 ``cts-study-2.rst`` (one register tree with the clock gates hung on it),
 ``cts-study-3.rst`` (the scripted H-tree of ``flow/cts_tree.tcl`` on the frozen
-RTL) and ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
-on it).
+RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
+on it) and ``a2.rst`` (the first pass of the frozen RTL to GDS and its whole
+sign-off run, with excerpts of the reports in ``a2-signoff.txt``).

@@ -10,25 +10,27 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0 placement on the 364 x 300 um outline (run a1)](runs/a1.png)
+![A0 after detailed routing (run a2)](runs/a2.png)
 
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
-first pass (run a1, on the RTL before the last changes) went through the clock
-tree and global routing without overflow into detailed routing, which could
-not finish within its session, so no GDS or whole sign-off run exists yet. Its
-clock tree is far from the skew and insertion limits, and setup and hold are
-unrepaired there. Every open item is listed in `signoff/pending`.
+first pass of the frozen RTL (run a2) reached a routed database and GDS, and
+the whole sign-off ran on it in both modes (`runs/a2.rst`). It went to
+routing with the stock clock tree unrepaired and stopped detailed routing
+after its first iteration, so skew, insertion, setup, hold, routing shorts
+and DRC are open. The testbench, coverage, mutants, gate-level simulation,
+equivalence, crossings, structure, placement, grid, macros and power pass.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -129 ps after the first clock tree, unrepaired (+13.7 ps at placement with ideal clocks, place-a0) | `runs/a1.rst` |
-| Hold at FF | >= 0 | -121 ps, 9,175 endpoints failing after the first tree, unrepaired (-130 ps at SS) | `runs/cts-study-1.rst` |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 214 / 170 / 145 ps and 608 / 469 / 391 ps at SS / TT / FF (first tree, estimated parasitics) | `make check-clock-tree`, `runs/a1.rst` |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -250 ps, 9,543 endpoints (sign-off, unrepaired stock tree, route stopped after its first iteration) | `runs/a2.rst`, run signoff-a2 |
+| Hold at FF | >= 0 | -112 ps, 9,073 endpoints (-134 ps at SS), unrepaired | `runs/a2.rst`, run signoff-a2 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 239 / 173 / 138 ps and 605 / 448 / 363 ps at SS / TT / FF (stock tree, routed, sign-off parasitics); the scripted tree of study 4 gave 89 / 77 / 72 ps and 397 / 332 / 300 ps before routing | `make check-clock-tree`, `runs/a2.rst`, `runs/cts-study-4.rst` |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
-| SLVT share | <= 35% of cells | 6.2% after the first tree | `make check-cells`, `runs/a1.rst` |
+| SLVT share | <= 35% of cells | 6.7% (routed, run a2) | `make check-cells`, `runs/a2.rst` |
 | Utilization of the L-shaped core | 48% starting | 47.8% at global placement of the frozen RTL, 364 x 300 um | run freeze, `doc/spec.rst` (RTL freeze) |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit 7039fd9 |
@@ -38,7 +40,7 @@ unrepaired there. Every open item is listed in `signoff/pending`.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 7039fd9 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit 5b4e143 |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros) | run freeze, commit 7039fd9 |
-| IR drop | <= 3% per rail | not measured yet | open |
+| IR drop | <= 3% per rail | see run signoff-a2 | `runs/a2.rst` |
 
 ## Using the repository
 
