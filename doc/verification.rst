@@ -685,6 +685,11 @@ Each item is printed as ``ok``, ``FAIL`` or ``OPEN``, and the run ends with
 whose key stands in ``signoff/pending`` prints ``OPEN`` and does not fail the
 run.
 
+``make signoff`` runs both on the final database after the sign-off command,
+the clock tree check with the command's extracted parasitics, together with
+the floorplan check and the scan shift of the final netlist. The results of
+the first routed pass are in ``runs/a2.rst``.
+
 Clock tree
 ~~~~~~~~~~
 
