@@ -170,20 +170,45 @@ proc drive_groups {groups master prefix} {
   return $next
 }
 
-# Size a buffer for a list of {pin x y} items by the load of the flops and a Steiner length
-proc buffer_size {items} {
+# Estimate the load of a list of {pin x y} flop items from their pins and a Steiner length
+proc flop_load {items} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
   set wire [expr {0.75 * sqrt([llength $items] * $width * $height) + ($width + $height) / 2}]
-  set load [expr {0.46 * [llength $items] + 0.17 * $wire}]
+  return [expr {0.46 * [llength $items] + 0.17 * $wire}]
+}
+
+# Size a buffer for a list of {pin x y} items by their estimated load
+proc buffer_size {items} {
+  set load [flop_load $items]
   if {$load > 30} {
     return BUFx24_ASAP7_75t_SL
   } elseif {$load > 12} {
     return BUFx16f_ASAP7_75t_SL
   }
   return BUFx12f_ASAP7_75t_SL
+}
+
+# Split a list of {pin x y} items in two across its wider side, at the cut where the larger estimated load is least
+proc split_even {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set best {}
+  set best_load 0
+  for {set cut 1} {$cut < [llength $items]} {incr cut} {
+    set parts [list [lrange $items 0 [expr {$cut - 1}]] [lrange $items $cut end]]
+    set load [tcl::mathfunc::max [flop_load [lindex $parts 0]] [flop_load [lindex $parts 1]]]
+    if {$best eq "" || $load < $best_load} {
+      set best $parts
+      set best_load $load
+    }
+  }
+  return $best
 }
 
 # Gated nets
@@ -232,10 +257,11 @@ foreach gate $gates {
   # buffer the net, in two halves where one BUFx24 would not do
   # A single BUFx24 left up to 101 ps of clock slew at SS on nets of 64 flops, so such a net gets a buffer at the
   # median of each half of its flops, both driven by the gate. A buffer for each square of 20 um took the slew to
-  # 34 ps but made the gate drive long wires, and the latest gated flop 13 ps later.
+  # 34 ps but made the gate drive long wires, and the latest gated flop 13 ps later. The halves are cut where their
+  # estimated loads come closest, because halves of equal count left 81 ps on a widely spread half of 32 flops.
   if {[buffer_size $items] eq "BUFx24_ASAP7_75t_SL"} {
     set index 0
-    foreach half [split_group $items [expr {([llength $items] + 1) / 2}]] {
+    foreach half [split_even $items] {
       set half_xs [lsort -integer [lmap item $half {lindex $item 1}]]
       set half_ys [lsort -integer [lmap item $half {lindex $item 2}]]
       set half_x [lindex $half_xs [expr {[llength $half_xs] / 2}]]

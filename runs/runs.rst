@@ -139,5 +139,6 @@ the clock tree and routing on the 364 x 300 um outline) and
 ``cts-study-1.rst`` (four trial trees and the diagnosis of the first one),
 ``cts-study-2.rst`` (one register tree with the clock gates hung on it),
 ``cts-study-3.rst`` (the scripted H-tree of ``flow/cts_tree.tcl`` on the frozen
-RTL) and ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
-on it).
+RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
+on it) and ``cts-study-5.rst`` (trees with a stage fewer below the region
+buffer, and the gated nets cut by load).
