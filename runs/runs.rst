@@ -184,5 +184,7 @@ the clock tree and routing on the 364 x 300 um outline) and
 ``cts-study-2.rst`` (one register tree with the clock gates hung on it),
 ``cts-study-3.rst`` (the scripted H-tree of ``flow/cts_tree.tcl`` on the frozen
 RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
-on it) and ``a2.rst`` (the first pass of the frozen RTL to GDS and its whole
-sign-off run, with excerpts of the reports in ``a2-signoff.txt``).
+on it), ``cts-study-5.rst`` (trees with a stage fewer below the region
+buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
+frozen RTL to GDS and its whole sign-off run, with excerpts of the reports in
+``a2-signoff.txt``).
