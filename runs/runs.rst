@@ -179,7 +179,7 @@ at placement, and the final total at global route.
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
 ``mutants-1.rst`` (the first mutant run), ``a1.rst`` (the first pass through
-the clock tree and routing on the 364 x 300 um outline) and
+the clock tree and routing on the 364 x 300 um outline),
 ``cts-study-1.rst`` (four trial trees and the diagnosis of the first one),
 ``cts-study-2.rst`` (one register tree with the clock gates hung on it),
 ``cts-study-3.rst`` (the scripted H-tree of ``flow/cts_tree.tcl`` on the frozen
