@@ -19,7 +19,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Keep each state machine's encoding, so that the sign-off check against the RTL pairs its state registers. With
+# recoding, the AHB slave's six states became one-hot and 71 of its registers failed that check (run a2).
+export SYNTH_ARGS = -noabc -nofsm
 
 # Floorplan
 export DIE_AREA = 0 0 364 300
