@@ -116,6 +116,15 @@ GDS and synthesized netlist at 10 jobs, in both modes (``func`` and
 ``shift``) at SS, TT and FF. The short excerpt of its output is in
 ``a2-signoff.txt``, and every miss is a row of ``signoff/pending``.
 
+The run had not ended when this record was written. The timing audit behind
+the sdc, constrained and exceptions checks times the paths of each of the
+about 3,800 ports, once before and once after the exceptions, with the
+extracted parasitics loaded. It took about 50 ports a minute at SS in each
+mode, so it needs about three hours, against nine minutes for the same
+checks in ``signoff --early`` without parasitics. The routing, ir, clocks,
+goals and record checks had not reported either. The table lists the checks
+that had.
+
 .. list-table::
    :header-rows: 1
 

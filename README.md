@@ -15,7 +15,7 @@ the cluster's power-management controller.
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
 first pass of the frozen RTL (run a2) reached a routed database and GDS, and
-the whole sign-off ran on it in both modes (`runs/a2.rst`). It went to
+the whole sign-off run started on it in both modes (`runs/a2.rst`); 27 of its checks had reported when the record was written, and its timing audit and the routing, IR, clock, goal and record checks had not. It went to
 routing with the stock clock tree unrepaired and stopped detailed routing
 after its first iteration, so skew, insertion, setup, hold, routing shorts
 and DRC are open. The testbench, coverage, mutants, gate-level simulation,
@@ -39,7 +39,7 @@ Every open item is listed in `signoff/pending`.
 | Outbound flits per 1,000 cycles | >= 990 | 963 (610 from full caches) | bench, commit 7039fd9 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 7039fd9 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit 5b4e143 |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros) | run freeze, commit 7039fd9 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros); 131,007 with state encodings kept | run freeze, commit 7039fd9; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | see run signoff-a2 | `runs/a2.rst` |
 
 ## Using the repository
