@@ -118,12 +118,11 @@ GDS and synthesized netlist at 10 jobs, in both modes (``func`` and
 
 The run had not ended when this record was written. The timing audit behind
 the sdc, constrained and exceptions checks times the paths of each of the
-about 3,800 ports, once before and once after the exceptions, with the
-extracted parasitics loaded. It took about 50 ports a minute at SS in each
-mode, so it needs about three hours, against nine minutes for the same
-checks in ``signoff --early`` without parasitics. The routing, ir, clocks,
-goals and record checks had not reported either. The table lists the checks
-that had.
+3,719 ports, once before and once after the exceptions, with the extracted
+parasitics loaded, and took 136 minutes at SS in each mode, against nine
+minutes for the same checks in ``signoff --early`` without parasitics. The
+routing, ir, goals and record checks had not reported. The table lists the
+checks that had.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +136,12 @@ that had.
    * - placement, grid, macros, power, parasitics, corners
      - pass
      -
+   * - sdc, constrained, exceptions
+     - pass (after 136 minutes of timing audit)
+     -
+   * - clocks
+     - port registers 61 ps from their mean at SS (limit 55.6), clock slew 170 ps at TT on 375 pins (limit 60)
+     - the stock tree, and leaves left long by the unfinished route
    * - rtl
      - 2 outputs and 71 registers of the AHB slave differ
      - synthesis recoded its state machine one-hot
