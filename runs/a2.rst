@@ -121,7 +121,7 @@ the sdc, constrained and exceptions checks times the paths of each of the
 3,719 ports, once before and once after the exceptions, with the extracted
 parasitics loaded, and took 136 minutes at SS in each mode, against nine
 minutes for the same checks in ``signoff --early`` without parasitics. The
-routing, ir, goals and record checks had not reported. The table lists the
+routing, ir, levels, goals, faults and record checks had not reported. The table lists the
 checks that had.
 
 .. list-table::

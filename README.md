@@ -15,7 +15,7 @@ the cluster's power-management controller.
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
 first pass of the frozen RTL (run a2) reached a routed database and GDS, and
-the whole sign-off run started on it in both modes (`runs/a2.rst`); 31 of its checks had reported when the record was written, and the routing, IR, goal and record checks had not. It went to
+the whole sign-off run started on it in both modes (`runs/a2.rst`); 28 of its 34 checks had reported when the record was written, and routing, ir, levels, goals, faults and record had not. It went to
 routing with the stock clock tree unrepaired and stopped detailed routing
 after its first iteration, so skew, insertion, setup, hold, routing shorts
 and DRC are open. The testbench, coverage, mutants, gate-level simulation,
