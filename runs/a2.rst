@@ -121,7 +121,7 @@ the sdc, constrained and exceptions checks times the paths of each of the
 3,719 ports, once before and once after the exceptions, with the extracted
 parasitics loaded, and took 136 minutes at SS in each mode, against nine
 minutes for the same checks in ``signoff --early`` without parasitics. The
-routing, ir, levels, goals, faults and record checks had not reported. The table lists the
+routing, levels, goals, faults and record checks had not reported. The table lists the
 checks that had.
 
 .. list-table::
@@ -142,6 +142,9 @@ checks that had.
    * - clocks
      - port registers 61 ps from their mean at SS (limit 55.6), clock slew 170 ps at TT on 375 pins (limit 60)
      - the stock tree, and leaves left long by the unfinished route
+   * - ir
+     - 3.66% on VDD and 4.00% on VSS (limit 3%), worst at the buffer SRAMs
+     - the grid over the buffer column is too sparse for the feed points
    * - rtl
      - 2 outputs and 71 registers of the AHB slave differ
      - synthesis recoded its state machine one-hot

@@ -15,10 +15,10 @@ the cluster's power-management controller.
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
 first pass of the frozen RTL (run a2) reached a routed database and GDS, and
-the whole sign-off run started on it in both modes (`runs/a2.rst`); 28 of its 34 checks had reported when the record was written, and routing, ir, levels, goals, faults and record had not. It went to
+the whole sign-off run started on it in both modes (`runs/a2.rst`); 29 of its 34 checks had reported when the record was written, and routing, levels, goals, faults and record had not. It went to
 routing with the stock clock tree unrepaired and stopped detailed routing
 after its first iteration, so skew, insertion, setup, hold, routing shorts
-and DRC are open. The testbench, coverage, mutants, gate-level simulation,
+and DRC are open, and IR drop misses its limit at the buffer SRAMs. The testbench, coverage, mutants, gate-level simulation,
 equivalence, crossings, structure, placement, grid, macros and power pass.
 Every open item is listed in `signoff/pending`.
 
@@ -40,7 +40,7 @@ Every open item is listed in `signoff/pending`.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 7039fd9 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit 5b4e143 |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros); 131,007 with state encodings kept | run freeze, commit 7039fd9; commit 6b3a5b7 |
-| IR drop | <= 3% per rail | see run signoff-a2 | `runs/a2.rst` |
+| IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS, worst at the buffer SRAMs (sign-off, feed points at the M8 crossings) | `runs/a2.rst`, run signoff-a2 |
 
 ## Using the repository
 
