@@ -12,15 +12,7 @@ export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# Port budgets follow the built tree, so timing repair runs in the hook after the SDC is read again.
-export SKIP_CTS_REPAIR_TIMING = 1
-# The first tree misses skew by about 130 ps, so repair against it could not finish (run a1). This pass routes the
-# tree unrepaired, and repair waits for a tree that meets its limits.
-export TREE_REPAIR = 0
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -repair_clock_nets
+# flow/cts_tree.tcl builds the tree, and flow/cts_repair.tcl repairs timing on it.
 
 # Global route
 # ASAP7 has no antenna rules. Repair after global routing is left to the closing ECO on the routed database, since
@@ -28,6 +20,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 
 # Detailed route
 # The first iteration took 81 minutes and the second was on course for three hours (run a2), so this pass stops

@@ -28,8 +28,8 @@ KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
-KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl
-KEY_grt = $(FLOW_BUILD)/keys/cts.key
+KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl
+KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
 
@@ -104,16 +104,19 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/keys/place.key $(FLOW_BUILD)/2_4_pdn.od
 	@echo "Flow: placement"
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/3_place.log $(FLOW_DIR)/place.tcl
 
-# Clock tree, routing and finishing by the ORFS stage scripts, from the placed database
-# Each stage reads its predecessor from the ORFS results folder, so the placed database and the constraints are
-# copied there first.
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/keys/cts.key $(FLOW_BUILD)/3_place.odb
+# Clock tree and its repair
+$(FLOW_BUILD)/4_1_cts_tree.odb: $(FLOW_BUILD)/keys/cts.key $(FLOW_BUILD)/3_place.odb
 	@echo "Flow: clock tree"
+	PLACED_DB=$(FLOW_BUILD)/3_place.odb TREE_DB=$@ $(OPENROAD) -log $(FLOW_BUILD)/logs/4_1_cts_tree.log \
+	  $(FLOW_DIR)/cts_tree.tcl
+
+# Routing and finishing by the ORFS stage scripts, which read each stage's predecessor from the ORFS results folder
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_cts_tree.odb
+	@echo "Flow: timing repair on the clock tree"
 	mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/[3456]_*
-	cp $(FLOW_BUILD)/3_place.odb $(ORFS_RESULTS)/3_place.odb
-	cp $(PROJECT_DIR)/constraints/func.sdc $(ORFS_RESULTS)/3_place.sdc
-	$(ORFS_LATE) do-cts
+	TREE_DB=$< RESULTS_DIR=$(ORFS_RESULTS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/4_2_cts_repair.log $(FLOW_DIR)/cts_repair.tcl
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/keys/grt.key $(FLOW_BUILD)/4_cts.odb

@@ -72,7 +72,16 @@ proc stitch_chain {index flops} {
     }
   }
 
-  set previous $in_net
+  # Drive the chain from a buffer at the scan input pin
+  # Repair buffered only the inputs with long wires, and sign-off wants every input port to meet a buffer first.
+  set pin_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_buffered_$index]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation [$pin_box xMax] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+
   foreach flop $flops {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {

@@ -1,0 +1,74 @@
+# Clock tree repair
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set start [clock seconds]
+
+# Report progress with the time taken so far
+proc progress {text} {
+  puts [format "Repair (%4d s): %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+# Read the slow and fast libraries and the built tree
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${name}_nldm_*.lib*]] {
+    if {![string match *FAKE* $file]} {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner $corner $library_dir/fakeram7_256x256.lib
+  read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
+}
+read_db $::env(TREE_DB)
+set block [ord::get_db_block]
+progress "read $::env(TREE_DB)"
+
+# Count each port budget from the mean clock arrival of the built tree
+# The scan enable stays free, so that shift paths get hold repair.
+set ::clock_tree_built 1
+source $project/constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+source $project/constraints/flow_scan.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Keep the cells that synthesis may not use, but free the hold buffers
+# The HB cells add the most delay for their area, and hold repair on the study trees needed thousands of buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+
+# Report the worst slack over both corners and the failing endpoints
+proc summary {label} {
+  puts "Repair: $label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  puts "Repair: failing endpoints, setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+set cells_before [llength [$block getInsts]]
+summary "on the built tree"
+
+# Repair slew, capacitance and fanout, the scan enable among them
+repair_design
+progress "repaired the design with [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+
+# Repair setup on the worst twentieth of the failing endpoints, then hold with a margin
+repair_timing -setup -setup_margin 0 -repair_tns 5
+progress "repaired setup, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+repair_timing -hold -hold_margin 10
+progress "repaired hold, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+
+# Legalize the repaired placement
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+summary "after repair"
+report_clock_skew -digits 1
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+progress "wrote $::env(RESULTS_DIR)/4_cts.odb"
