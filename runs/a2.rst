@@ -111,18 +111,27 @@ the densest wiring in the corridor under the banks and along the south edge.
 Sign-off (signoff-a2)
 ---------------------
 
-``signoff run signoff/bluebell_rb.toml --record`` ran on the final database,
-GDS and synthesized netlist at 10 jobs, in both modes (``func`` and
-``shift``) at SS, TT and FF. The short excerpt of its output is in
-``a2-signoff.txt``, and every miss is a row of ``signoff/pending``.
+The first whole run, ``signoff run signoff/bluebell_rb.toml --record`` at 10
+jobs, had not ended when the session that started it closed: the timing audit
+behind the sdc, constrained and exceptions checks times the paths of each of
+the 3,719 ports twice with the extracted parasitics loaded, and took 136
+minutes at SS in each mode, against nine minutes for the same checks in
+``signoff --early`` without parasitics. The routing check then had to wait.
 
-The run had not ended when this record was written. The timing audit behind
-the sdc, constrained and exceptions checks times the paths of each of the
-3,719 ports, once before and once after the exceptions, with the extracted
-parasitics loaded, and took 136 minutes at SS in each mode, against nine
-minutes for the same checks in ``signoff --early`` without parasitics. The
-routing, levels, goals, faults and record checks had not reported. The table lists the
-checks that had.
+The second whole run, on the same final database, GDS and synthesized
+netlist, ran at 13 jobs and ended after 2 hours 45 minutes (9,857 s), in both
+modes (``func`` and ``shift``) at SS, TT and FF. It wrote its figures to
+``runs/signoff.csv``. The excerpt of its output is in ``a2-signoff.txt``, and
+the status and time of each check, taken from its report.json, in
+``a2-report.txt``::
+
+   SIGNOFF FAIL bluebell_rb (not signed off): 19 passed; failed: routing; open: rtl, ir, drc, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routing check had never reported before, so it had no row in
+``signoff/pending`` and made the verdict FAIL. It now has two rows, and every
+other miss matched its row. The levels, faults and record checks had nothing
+to judge: the design has no hardened block and no planted fault, and the
+record was written rather than compared.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +148,12 @@ checks that had.
    * - sdc, constrained, exceptions
      - pass (after 136 minutes of timing audit)
      -
+   * - routing
+     - no open net, 70,409 rule markers in 36 rule items (23,046 end-of-line keep-out on M2) and 13,834 shorts
+     - detailed routing stopped with 89,440 violations
+   * - goals
+     - 6 of the bench's workload goals miss (964 and 310 lookups per 1,000 cycles against 990)
+     - the read cap and the back-invalidation rate of the RTL, listed since the freeze
    * - clocks
      - port registers 61 ps from their mean at SS (limit 55.6), clock slew 170 ps at TT on 375 pins (limit 60)
      - the stock tree, and leaves left long by the unfinished route

@@ -173,7 +173,7 @@ at placement, and the final total at global route.
      - -668,600 (9,543 endpoints)
      - -134 at SS, -112 at FF (9,073 endpoints)
      - 0
-     - 89,440 (router); 4,310 shorts (sign-off LVS)
+     - 89,440 (router); 70,409 markers and 13,834 shorts (sign-off routing); 4,310 shorts (sign-off LVS)
      - 49.0%
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
@@ -186,5 +186,7 @@ the clock tree and routing on the 364 x 300 um outline),
 RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
 on it), ``cts-study-5.rst`` (trees with a stage fewer below the region
 buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
-frozen RTL to GDS and its whole sign-off run, with excerpts of the reports in
-``a2-signoff.txt``).
+frozen RTL to GDS and its whole sign-off run, with excerpts of its output in
+``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``signoff.csv``
+holds the figures that the whole run of a2 recorded (``signoff run --record``
+writes it).

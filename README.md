@@ -15,12 +15,15 @@ the cluster's power-management controller.
 **Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
 outline of 364 x 300 um gives 47.8% utilization with its measured area. The
 first pass of the frozen RTL (run a2) reached a routed database and GDS, and
-the whole sign-off run started on it in both modes (`runs/a2.rst`); 29 of its 34 checks had reported when the record was written, and routing, levels, goals, faults and record had not. It went to
+the whole sign-off run on it in both modes ended with SIGNOFF FAIL
+(`runs/a2.rst`, figures in `runs/signoff.csv`): the routing check, which had
+not reported before, failed unlisted, and it is now listed. The pass went to
 routing with the stock clock tree unrepaired and stopped detailed routing
-after its first iteration, so skew, insertion, setup, hold, routing shorts
-and DRC are open, and IR drop misses its limit at the buffer SRAMs. The testbench, coverage, mutants, gate-level simulation,
-equivalence, crossings, structure, placement, grid, macros and power pass.
-Every open item is listed in `signoff/pending`.
+after its first iteration, so skew, insertion, setup, hold, routing, LVS
+shorts and DRC are open, and IR drop misses its limit at the buffer SRAMs.
+The testbench, coverage, mutants, gate-level simulation, equivalence,
+crossings, structure, placement, grid, macros and power pass. Every open item
+is listed in `signoff/pending`.
 
 ## Targets and measured results
 
