@@ -1442,6 +1442,19 @@ branches to keep the skew within 80 ps. The first tree (run a1) measured about
 balanced the ungated flops against the clock-gate pins rather than the flops
 behind them.
 
+The tree is therefore built by ``flow/cts_tree.tcl``. The ring clock
+multiplexer sits at the ``clk`` pin, and a root buffer drives an H-tree from
+the centre of the core, with a buffer for each branch at the centre, the
+halves and the quarters, to the 16 regions of about 91 x 75 um. Each region
+buffer drives taps for squares of 40 um. Below a tap, every clock gate sits at
+the median of its flops and drives them through one or two buffers, and the
+ungated flops hang on leaf buffers of up to 32 flops in squares of 20 um under
+a group buffer, so that every flop is the same number of stages from the
+root. Each SRAM clock pin gets two buffers beside the macro. All clock cells
+are SLVT. On placement parasitics the tree gave 388 ps of insertion and 78 ps
+of skew at SS (run a3), and the root to a region buffer takes about 230 ps of
+that.
+
 B0
 --
 

@@ -176,6 +176,40 @@ at placement, and the final total at global route.
      - 89,440 (router); 70,409 markers and 13,834 shorts (sign-off routing); 4,310 shorts (sign-off LVS)
      - 49.0%
 
+   * - place-a3
+     - frozen RTL (7039fd9) synthesized with ``-nofsm``, flow of commit 094512e
+     - detailed placement
+     - 131,007
+     - 40,632
+     - -90.4
+     - -67,069 (test mode bound included)
+     - +10.4
+     - 1,695
+     - none
+     - 47.7%
+   * - cts-a3
+     - as place-a3
+     - scripted clock tree, repair of setup and hold in both corners
+     - 14,167 cells added by repair
+     - 40,632
+     - +1.0 (SS and FF)
+     - 0
+     - -14.3 (44 endpoints)
+     - not run
+     - none
+     - 50.0%
+   * - grt-a3
+     - as place-a3
+     - global route
+     - as cts-a3
+     - 40,632
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - none
+     - 50.0%
+
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
 ``mutants-1.rst`` (the first mutant run), ``a1.rst`` (the first pass through
@@ -187,6 +221,7 @@ RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
 on it), ``cts-study-5.rst`` (trees with a stage fewer below the region
 buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
 frozen RTL to GDS and its whole sign-off run, with excerpts of its output in
-``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``signoff.csv``
-holds the figures that the whole run of a2 recorded (``signoff run --record``
-writes it).
+``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``a3.rst`` is the
+pass with the scripted tree and timing repair, up to global route.
+``signoff.csv`` holds the figures that the whole run of a2 recorded
+(``signoff run --record`` writes it).
