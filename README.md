@@ -23,15 +23,17 @@ after its first iteration, so skew, insertion, setup, hold, routing, LVS
 shorts and DRC are open, and IR drop misses its limit at the buffer SRAMs.
 The testbench, coverage, mutants, gate-level simulation, equivalence,
 crossings, structure, placement, grid, macros and power pass. Every open item
-is listed in `signoff/pending`.
+is listed in `signoff/pending`. The next pass (run a3, `runs/a3.rst`) builds
+the project's own clock tree and repairs setup and hold on it before routing,
+and reached global route without overflow.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -250 ps, 9,543 endpoints (sign-off, unrepaired stock tree, route stopped after its first iteration) | `runs/a2.rst`, run signoff-a2 |
-| Hold at FF | >= 0 | -112 ps, 9,073 endpoints (-134 ps at SS), unrepaired | `runs/a2.rst`, run signoff-a2 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 239 / 173 / 138 ps and 605 / 448 / 363 ps at SS / TT / FF (stock tree, routed, sign-off parasitics); the scripted tree of study 5 gave 88 / 74 / 68 ps and 396 / 329 / 296 ps on the placed database, before repair | `make check-clock-tree`, `runs/a2.rst`, `runs/cts-study-5.rst` |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -250 ps, 9,543 endpoints (sign-off of a2: unrepaired stock tree, route stopped after its first iteration); +1.0 ps after repair on the scripted tree of a3 (placement parasitics, SS and FF) | `runs/a2.rst`, run signoff-a2; `runs/a3.rst` |
+| Hold at FF | >= 0 | -112 ps, 9,073 endpoints (-134 ps at SS), unrepaired (sign-off of a2); -14.3 ps, 44 endpoints after repair in a3 (placement parasitics) | `runs/a2.rst`, run signoff-a2; `runs/a3.rst` |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 239 / 173 / 138 ps and 605 / 448 / 363 ps at SS / TT / FF (stock tree of a2, routed, sign-off parasitics); 78 / 67 / 62 ps and 388 / 325 / 293 ps with the scripted tree of a3 after repair (placement parasitics) | `make check-clock-tree`, `runs/a2.rst`, `runs/a3.rst` |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 6.7% (routed, run a2) | `make check-cells`, `runs/a2.rst` |
 | Utilization of the L-shaped core | 48% starting | 47.8% at global placement of the frozen RTL, 364 x 300 um | run freeze, `doc/spec.rst` (RTL freeze) |
