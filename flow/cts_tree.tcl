@@ -70,7 +70,9 @@ proc add_cell {master_name name x y} {
 # Put a buffer in front of a list of input pins, which leave their net for the buffer's own
 proc add_buffer {master_name name x y pins} {
   set buffer [add_cell $master_name $name $x $y]
-  set net [odb::dbNet_create $::block $name]
+
+  # give the net a name of its own, since a Verilog netlist cannot hold a net and an instance of one name
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $pins {
     $iterm disconnect
