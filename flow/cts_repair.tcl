@@ -52,8 +52,15 @@ proc summary {label} {
 set cells_before [llength [$block getInsts]]
 summary "on the built tree"
 
-# Repair slew, capacitance and fanout, the scan enable among them
-repair_design
+# Repair slew, capacitance and fanout with the test mode free, the scan enable among them
+# Repair skips a constant net, and the test mode net to both clock multiplexers at the clk pin reached 891 ps of slew
+# at SS at sign-off (run a3). Sign-off's extracted loads on hold buffers came out up to 26% above these estimates.
+proc repair_rules {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 30
+  set_case_analysis 0 [get_ports test_mode]
+}
+repair_rules
 progress "repaired the design with [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 
 # Repair setup on the worst twentieth of the failing endpoints, then hold with a margin
@@ -61,6 +68,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 5
 progress "repaired setup, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 repair_timing -hold -hold_margin 10
 progress "repaired hold, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+repair_rules
+progress "repaired the design again, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 
 # Legalize the repaired placement
 detailed_placement

@@ -7,10 +7,10 @@ tree, timing repair in both corners and global routing. It changes three
 things that the sign-off run of a2 pointed at: the stock tree, which missed
 skew by 160 ps and went to routing unrepaired; global routing with no track
 left to the detailed router; and the three scan inputs that met a flop with
-no buffer. The pass stopped at global route, because detailed routing takes
-more than the time that was left once the whole sign-off run of a2 had ended.
-Every figure below comes from placement parasitics, with clock wires estimated
-on M5.
+no buffer. It then went through the first iteration of detailed routing,
+filler and GDS, and four checks of the sign-off command ran on the result.
+Figures up to global route come from placement parasitics, with clock wires
+estimated on M5.
 
 Placement (place-a3)
 --------------------
@@ -113,11 +113,108 @@ The project's floorplan and scan check passed 28 of 28 items on the global
 route database, with 50.0% utilization once the tree and the hold buffers are
 counted (47.7% at placement).
 
+Detailed route and finishing (route-a3)
+---------------------------------------
+
+The first iteration of detailed routing, at 8 threads, took 34 minutes
+against 81 in a2 and left 55,152 violations against 89,440, with a peak of
+39.7 GB. The stage took 42 minutes with pin access::
+
+   [INFO DRT-0199]   Number of violations = 55152.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   5551    221   1799     36    461     37     97     38    379      9      4
+   eolKeepOut           0  18202      0   2503      0    960      0     51      0     27      0      3
+
+It laid 1.90 m of wire and 1.85 million vias. Filler and the final stage
+took 10 minutes more, and the GDS is 248 MB.
+
+.. image:: a3.png
+
+The picture is drawn as for a2 and shows the same arrangement.
+
+Checks on the final database
+----------------------------
+
+``scripts/check_floorplan.py`` passed 27 of 28 items, with 50.0%
+utilization. It found a signal wire in the notch (net ``_027709_``), which the
+unfinished route left across the obstruction there. ``make check-cells``
+counted 8.6% SLVT cells (13,277 of 155,032), against 35%.
+
+``make sim-scan`` on ``final.v`` stopped before simulating: Icarus found 1,752
+nets declared with the names of instances::
+
+   final.v:497978: error: 'clktrunk_1_3' has already been declared in this scope.
+
+``flow/cts_tree.tcl`` gave each new net the name of the buffer that drives it,
+which the database allows and a Verilog netlist does not. Each net now takes
+the buffer's name with ``_out``. A tree built again from the a3 placement had
+no such name and the same arrivals at every pin class. The database of this
+pass still has the fault.
+
+Sign-off checks on the final database (signoff-a3)
+--------------------------------------------------
+
+``signoff run signoff/bluebell_rb.toml --only parasitics,slack,clocks,electrical``
+ran at 12 jobs with its own output folder. The clocks check waits for the
+timing audit, which took 136 minutes a mode in a2, so the run was stopped
+after the other three had reported (15 minutes). Its output is in
+``a3-signoff.txt``.
+
+The 1,752 misnamed clock nets got no parasitics, so the parasitics check
+failed, and slack on paths through them is optimistic. With that caution:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - a2 (whole run)
+     - a3 (this run)
+   * - Setup at SS, func
+     - -250 ps, 9,543 endpoints
+     - -156 ps, 2,249 endpoints
+   * - Hold at FF, func
+     - -112 ps, 9,073 endpoints
+     - -50 ps, 17 endpoints
+   * - Hold at SS, shift
+     - -134 ps, 6,478 endpoints
+     - -135 ps, 370 endpoints (902 at FF)
+   * - Output hold at FF, shift
+     - -16 ps, 12 endpoints
+     - none
+   * - Output setup at SS, func
+     - none
+     - -15 ps at ``scan_out[10]``, 2 endpoints
+   * - Slew at SS
+     - 307 pins, worst 570 ps at clock-gate SE pins
+     - 256 pins, worst 891 ps at the test mode inputs of both clock multiplexers
+   * - Capacitance
+     - none
+     - 6 hold buffers, worst 29.0 fF against 23.0
+   * - Scan inputs without a buffer
+     - 3
+     - none
+
+The worst hold paths in shift mode run from ``clk`` registers to ``hclk``
+registers (``u_config_regs.access_read_data`` to ``u_ahb_slave.ahb_hrdata``).
+In shift mode ``scan_clk`` clocks both trees, and the ring tree is about 220 ps
+later than the AHB tree, while the flow repairs hold with the functional
+constraints only, where these paths are asynchronous. Placing the clock
+multiplexers at the ``clk`` pin left the test mode net to them long, and
+repair skipped it because it is held constant. The repair stage now frees
+the test mode for design-rule repair (its slew came to 76 ps in a trial on
+the repaired database) and repeats design-rule repair after hold repair, with
+margins for the gap between estimated and extracted loads.
+
 What is open
 ------------
 
-- Detailed routing, filler, GDS and a sign-off run of this pass.
+- A pass with the renamed clock nets and the repair changes, through routing
+  and a whole sign-off run.
+- Convergence of detailed routing: the first iteration leaves 55,152
+  violations.
 - Insertion at SS (388 ps against 350) and the port-register spread at SS
   (34 ps against 30), on estimated parasitics.
-- 44 hold endpoints that repair left, worst -14.3 ps.
+- Hold in shift mode between the ring and AHB domains, which needs the AHB
+  tree's latency matched to the ring tree's or repair with the shift
+  constraints.
 - IR drop at the buffer SRAMs: the grid is unchanged from a2.

@@ -210,6 +210,18 @@ at placement, and the final total at global route.
      - none
      - 50.0%
 
+   * - route-a3
+     - as place-a3
+     - detailed route (first iteration only), filler, GDS, four sign-off checks
+     - 155,032 standard cells placed
+     - 40,632
+     - -156 (sign-off, func, SS; 1,752 clock nets without parasitics)
+     - -59,850 (2,249 endpoints)
+     - -50 at FF in func (17 endpoints), -135 at SS in shift (370 endpoints)
+     - 0
+     - 55,152 (router)
+     - 50.0%
+
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
 ``mutants-1.rst`` (the first mutant run), ``a1.rst`` (the first pass through
@@ -222,6 +234,7 @@ on it), ``cts-study-5.rst`` (trees with a stage fewer below the region
 buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
 frozen RTL to GDS and its whole sign-off run, with excerpts of its output in
 ``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``a3.rst`` is the
-pass with the scripted tree and timing repair, up to global route.
+pass with the scripted tree and timing repair, with the output of its sign-off
+checks in ``a3-signoff.txt``.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
