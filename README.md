@@ -24,8 +24,12 @@ shorts and DRC are open, and IR drop misses its limit at the buffer SRAMs.
 The testbench, coverage, mutants, gate-level simulation, equivalence,
 crossings, structure, placement, grid, macros and power pass. Every open item
 is listed in `signoff/pending`. The next pass (run a3, `runs/a3.rst`) builds
-the project's own clock tree and repairs setup and hold on it before routing,
-and reached global route without overflow.
+the project's own clock tree and repairs setup and hold on it before routing.
+Its first detailed-route iteration left 55,152 violations in 34 minutes (a2:
+89,440 in 81), and sign-off's slack check on it gave -156 ps of setup at SS
+and -50 ps of hold at FF in functional mode. Its netlist gave 1,752 clock nets
+the names of instances. The flow no longer does that, and the next pass
+rebuilds the tree before a whole sign-off run.
 
 ## Targets and measured results
 
