@@ -205,11 +205,26 @@ the test mode for design-rule repair (its slew came to 76 ps in a trial on
 the repaired database) and repeats design-rule repair after hold repair, with
 margins for the gap between estimated and extracted loads.
 
+Tree and repair again (cts-a4)
+------------------------------
+
+The tree and the repair stage ran again from the a3 placement with the
+renamed clock nets and the new design-rule repair (commit 2abc22f). The tree
+gave the same arrivals at every pin class. Design-rule repair with the test
+mode free and the margins found 72 slew violations and added 89 buffers, and
+the repeat after hold repair added none. The stage took 40 minutes::
+
+   [INFO RSZ-0032] Inserted 14027 hold buffers.
+   Repair (2259 s): repaired the design again, 14143 new cells
+   Repair: failing endpoints, setup 0, hold 44
+
+Setup (+1.0 ps) and hold (-14.3 ps, 44 endpoints) came out as in cts-a3. The
+pass stopped there, at the end of the session.
+
 What is open
 ------------
 
-- A pass with the renamed clock nets and the repair changes, through routing
-  and a whole sign-off run.
+- Global and detailed routing of cts-a4, and a whole sign-off run of it.
 - Convergence of detailed routing: the first iteration leaves 55,152
   violations.
 - Insertion at SS (388 ps against 350) and the port-register spread at SS

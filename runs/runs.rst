@@ -222,6 +222,18 @@ at placement, and the final total at global route.
      - 55,152 (router)
      - 50.0%
 
+   * - cts-a4
+     - as place-a3, flow of commit 2abc22f
+     - clock tree and repair again, with renamed nets and design-rule repair of the test mode
+     - 14,143 cells added by repair
+     - 40,632
+     - +1.0 (SS and FF)
+     - 0
+     - -14.3 (44 endpoints)
+     - not run
+     - none
+     - not measured
+
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
 ``mutants-1.rst`` (the first mutant run), ``a1.rst`` (the first pass through
