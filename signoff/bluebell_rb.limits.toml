@@ -83,3 +83,8 @@ min = 990
 [[goal]]
 figure = "bench_request_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 364 x 300 um bounding box, L-shaped with the 35% x 40% notch, 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 109200.0
