@@ -27,6 +27,8 @@ help:
 	@echo "make sim-scan   scan shift through every chain (NETLIST=path)"
 	@echo "make check-clock-tree DB=...  skew, insertion and leaf checks of the clock tree, a session a corner"
 	@echo "make check-cells DB=...       SLVT share of the standard cells"
+	@echo "make route-map DB=... REPORT=... IMAGE=...  router or congestion markers by floorplan region, and their picture"
+	@echo "make hold-classes DB=...      hold buffers by the class of path that they repair"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 

@@ -8,7 +8,7 @@ SPEF_DIR ?=
 TEST_CORNER ?= SS
 CHECKS_OPENROAD = env QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2
 
-.PHONY: check-clock-tree check-clock-tree-test check-cells check-cells-test
+.PHONY: check-clock-tree check-clock-tree-test check-cells check-cells-test route-map hold-classes
 
 # Check the tree one corner a session, with sign-off's parasitics from SPEF_DIR/CORNER.spef when given
 check-clock-tree:
@@ -51,3 +51,14 @@ check-cells-test:
 	  > $(CHECKS_BUILD)/tests/slvt_cells.log
 	grep "^FAIL  SLVT share" $(CHECKS_BUILD)/tests/slvt_cells.log
 	@echo "Cell check failed on the swapped cells, as it should"
+
+# Count router or congestion markers by floorplan region, layer and kind, and draw them as a heat map
+REPORT ?= $(CHECKS_PROJECT)/build/flow/orfs/reports/asap7/bluebell_rb/base/5_route_drc.rpt
+IMAGE ?= $(CHECKS_BUILD)/route_map.png
+route-map:
+	@mkdir -p $(CHECKS_BUILD)
+	openroad -python -exit $(CHECKS_PROJECT)/scripts/route_map.py $(abspath $(DB)) $(abspath $(REPORT)) $(abspath $(IMAGE))
+
+# Count hold buffers by the class of path that they repair
+hold-classes:
+	openroad -python -exit $(CHECKS_PROJECT)/scripts/hold_classes.py $(abspath $(DB))
