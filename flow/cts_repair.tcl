@@ -24,6 +24,12 @@ read_db $::env(TREE_DB)
 set block [ord::get_db_block]
 progress "read $::env(TREE_DB)"
 
+# Restitch the scan chains by clock leaf
+source $project/flow/scan_order.tcl
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+order_scan_chains $chains [expr {10 * [$block getDbUnitsPerMicron]}]
+progress "restitched $chains scan chains"
+
 # Count each port budget from the mean clock arrival of the built tree
 # The scan enable stays free, so that shift paths get hold repair.
 set ::clock_tree_built 1
