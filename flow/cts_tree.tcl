@@ -399,6 +399,14 @@ foreach iterm [loads $ahb_root_net] {
     lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
   }
 }
+set ahb_flop_pins {}
+foreach net $tree_nets {
+  foreach iterm [loads $net] {
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ahb_flop_pins [$iterm getName]
+    }
+  }
+}
 $ahb_root_net rename hclk_root
 set index 0
 foreach net [lrange $tree_nets 1 end] {
@@ -408,6 +416,132 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf BU
   -buf_list {BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 set_propagated_clock [all_clocks]
 progress "built the hclk tree"
+
+# Shift clock
+# The shift clock's gate with the test mode feeds both clock muxes. Placed by the data flow and buffered by design
+# repair, it left 434 ps of slew at the AHB mux, and in shift mode the AHB flops came 220 ps after the ring flops
+# (hold -135 ps at SS in run a3). The gate moves to the scan_clk pin beside the ring mux, and a buffer chain takes
+# its output to the AHB mux.
+proc strip_buffers {net} {
+  set removed 0
+  while {1} {
+    set buffers [lsearch -all -inline -glob [lmap iterm [loads $net] {[[$iterm getInst] getMaster] getName}] BUF*]
+    if {$buffers eq {}} {
+      return $removed
+    }
+    foreach iterm [loads $net] {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set after [output_net $inst]
+      foreach load [loads $after] {
+        $load disconnect
+        $load connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $after
+      incr removed
+    }
+  }
+}
+set scan_net [[$block findBTerm scan_clk] getNet]
+set removed [strip_buffers $scan_net]
+if {[llength [loads $scan_net]] != 1} {
+  error "scan_clk reaches [llength [loads $scan_net]] cells, expected its gate with the test mode"
+}
+set shift_gate [[lindex [loads $scan_net] 0] getInst]
+set shift_net [output_net $shift_gate]
+incr removed [strip_buffers $shift_net]
+set ring_mux [lindex $mux_cells end]
+set ahb_mux [lindex $ahb_mux_cells end]
+set shift_loads [lmap iterm [loads $shift_net] {[$iterm getInst] getName}]
+if {[lsort $shift_loads] ne [lsort [list [$ring_mux getName] [$ahb_mux getName]]]} {
+  error "the shift clock gate drives $shift_loads, expected the two clock muxes"
+}
+$shift_gate swapMaster [$db findMaster [regsub {_ASAP7_75t_L$} [[$shift_gate getMaster] getName] _ASAP7_75t_SL]]
+set scan_box [[$block findBTerm scan_clk] getBBox]
+set scan_x [expr {([$scan_box xMin] + [$scan_box xMax]) / 2}]
+set scan_y [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]
+$shift_gate setLocation [expr {$scan_x - [[$shift_gate getMaster] getWidth] / 2}] \
+  [expr {$scan_y - 2 * [[$shift_gate getMaster] getHeight]}]
+$shift_gate setPlacementStatus PLACED
+
+# Lay the chain to the AHB mux along an L, west first to stay out of the notch, one strong buffer every 40 um
+lassign [center $ahb_mux] ahb_x ahb_y
+foreach iterm [loads $shift_net] {
+  if {[$iterm getInst] eq $ahb_mux} {
+    set ahb_pin $iterm
+  }
+}
+set length [expr {abs($ahb_x - $scan_x) + abs($ahb_y - $scan_y)}]
+set stages [expr {max(1, int(ceil($length / (40.0 * $dbu))))}]
+set target $ahb_pin
+for {set stage $stages} {$stage >= 1} {incr stage -1} {
+  set along [expr {$length * ($stage - 0.5) / $stages}]
+  set leg [expr {abs($ahb_x - $scan_x)}]
+  if {$along <= $leg} {
+    set x [expr {int($scan_x + ($ahb_x > $scan_x ? $along : -$along))}]
+    set y $scan_y
+  } else {
+    set x $ahb_x
+    set y [expr {int($scan_y + ($ahb_y > $scan_y ? 1 : -1) * ($along - $leg))}]
+  }
+  set buffer [add_buffer BUFx12f_ASAP7_75t_SL shift_clock_chain_$stage $x $y [list $target]]
+  [$buffer findITerm A] connect $shift_net
+  set target [$buffer findITerm A]
+}
+progress "moved the shift clock gate to the scan_clk pin, removed $removed buffers, and drove the AHB mux through\
+  $stages buffers over [format %.0f [expr {$length / double($dbu)}]] um"
+
+# Balance the AHB tree against the ring tree in shift mode
+# Both trees take scan_clk in shift mode, and the AHB tree is much the shorter. Buffers after the AHB mux bring the
+# mean arrival of its flops up to that of the ring flops, so that paths between the two domains need no hold repair in
+# shift mode. The same buffers delay hclk in functional mode, where its 2 ns port budgets leave room.
+create_clock -name shift_balance -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+proc mean_arrival {names} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [get_property [sta::find_pin $name] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $names]}]
+}
+set ring_sample [lmap item [lrange $flops 0 499] {[lindex $item 0] getName}]
+proc add_balance_buffers {count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set mux_net [output_net $::ahb_mux]
+    set step [incr ::balance_step]
+    lassign [center $::ahb_mux] x y
+    set buffer [add_buffer BUFx12f_ASAP7_75t_SL shift_balance_$step $x [expr {$y - $step * 270}] [loads $mux_net]]
+    [$buffer findITerm A] connect $mux_net
+  }
+  estimate_parasitics -placement
+  return [list [mean_arrival $::ahb_flop_pins] [mean_arrival $::ring_sample]]
+}
+
+# Measure the second buffer of the chain, since the first also unloads the mux, add as many as the gap needs, then
+# step by one until the AHB flops are within 10 ps
+set balance_step 0
+lassign [add_balance_buffers 1] first_arrival ring_arrival
+lassign [add_balance_buffers 1] ahb_arrival ring_arrival
+set per_buffer [expr {max($ahb_arrival - $first_arrival, 5.0)}]
+set more [expr {int(($ring_arrival - $ahb_arrival - 10) / $per_buffer)}]
+if {$more > 0} {
+  lassign [add_balance_buffers [expr {min($more, 30)}]] ahb_arrival ring_arrival
+}
+while {$ahb_arrival < $ring_arrival - 10 && $balance_step < 40} {
+  lassign [add_balance_buffers 1] ahb_arrival ring_arrival
+}
+set step $balance_step
+if {$ahb_arrival < $ring_arrival - 10} {
+  error [format "AHB flops still %.0f ps before the ring flops in shift mode after %d buffers" \
+    [expr {$ring_arrival - $ahb_arrival}] $step]
+}
+set_case_analysis 0 [get_ports test_mode]
+progress [format "added %d buffers after the AHB mux: shift mode mean arrival %.0f ps at the AHB flops and %.0f ps at\
+  500 ring flops" $step $ahb_arrival $ring_arrival]
 
 # Legalize the tree
 detailed_placement

@@ -11,7 +11,6 @@ import odb
 # Regions of the floorplan that the macros do not define, in microns (Bluebell-RB specification, Floorplan)
 WEST_STRIP_RIGHT = 21.0
 BANK_ARRAY_RIGHT = 214.0
-CORRIDOR = (21.0, 34.0, 214.0, 118.0)
 AHB_CORNER = (214.0, 150.0, 237.0, 180.0)
 CLUSTER_BAND_TOP = 34.0
 SPARE_RIGHT = 160.0
@@ -78,7 +77,7 @@ def classify(x, y, layout):
         return "cluster band" if x >= SPARE_RIGHT else "spare band"
     if x < WEST_STRIP_RIGHT:
         return "west strip"
-    if inside(x, y, CORRIDOR):
+    if inside(x, y, layout["corridor"]):
         return "global corridor"
     if inside(x, y, AHB_CORNER):
         return "AHB corner"
@@ -176,7 +175,8 @@ def main():
     if not obstructions:
         sys.exit("FAIL  no obstruction over the notch")
     notch = (min(box.xMin() for box in obstructions) / dbu, min(box.yMin() for box in obstructions) / dbu)
-    layout = {"die": (die.xMax() / dbu, die.yMax() / dbu), "banks": banks, "buffers": buffers,
+    corridor = (WEST_STRIP_RIGHT, CLUSTER_BAND_TOP, BANK_ARRAY_RIGHT, min(box[1] for box in banks))
+    layout = {"die": (die.xMax() / dbu, die.yMax() / dbu), "banks": banks, "buffers": buffers, "corridor": corridor,
               "buffer column": column, "channels": bank_channels(banks), "notch": notch}
     print(f"Route map: {len(banks)} banks, {len(layout['channels'])} channels, buffer column x {column[0]:.1f} to "
           f"{column[2]:.1f}, notch from ({notch[0]:.1f}, {notch[1]:.1f})")
