@@ -7,9 +7,12 @@ FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
 FLOW_THREADS := 4
 ROUTE_THREADS := 8
 
-# Keep DFFHQx4 and DFFLQx4, which have no scan twin, out of synthesis.
+# Keep DFFHQx4 and DFFLQx4, which have no scan twin, out of synthesis, and AO221 and AO32x1, whose pins the detailed
+# router reaches badly: in the first iteration of run a3, 1.65 markers lay on each AO221x1 and 0.72 on each AO32x1,
+# against 0.39 on a scan flop and 0.2 on an AO21x1.
 # The platform overwrites DONT_USE_CELLS unless it comes from make's command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* AO221x*_ASAP7_75t_* \
+  AO32x1_ASAP7_75t_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'

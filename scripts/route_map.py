@@ -143,6 +143,32 @@ def draw(path, markers, layout, tile=2.0, scale=3):
     print(f"Route map: drew {path} ({columns} x {rows} tiles of {tile} um, full red at {peak} markers a tile)")
 
 
+def by_master(block, markers, dbu):
+    """Markers per cell of each master, found by the cell under each marker."""
+    rows = defaultdict(list)
+    cells = Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        name = re.sub(r"_ASAP7_75t_\w+$", "", master.getName())
+        cells[name] += 1
+        box = inst.getBBox()
+        for column in range(box.xMin() // 5000, box.xMax() // 5000 + 1):
+            rows[(box.yMin() // 270, column)].append((box.xMin(), box.xMax(), box.yMin(), box.yMax(), name))
+    hits = Counter()
+    for _, _, x, y in markers:
+        x, y = round(x * dbu), round(y * dbu)
+        for left, right, bottom, top, name in rows.get((y // 270, x // 5000), []):
+            if left <= x <= right and bottom <= y <= top:
+                hits[name] += 1
+                break
+    print("\nMasters by markers per cell (200 cells or more)\n")
+    ranked = sorted((name for name in hits if cells[name] >= 200), key=lambda name: -hits[name] / cells[name])
+    for name in ranked[:12]:
+        print(f"   {name:20s} {hits[name]:7,d} markers on {cells[name]:7,d} cells, {hits[name] / cells[name]:.2f} a cell")
+
+
 def table(title, counts, columns, total):
     """Print one RST list table of counts by region."""
     print(f"\n{title}\n")
@@ -227,6 +253,7 @@ def main():
         print(f"   * - {region}\n     - {area[region]:,.0f}\n     - {100 * count / max(area[region], 1):.1f}\n"
               f"     - {cells[region]:,}\n     - {holds[region]:,}\n     - {100 * cell_area[region] / max(area[region], 1):.1f}")
     print(f"\nRoute map: {sum(cells.values()):,} cells, {sum(holds.values()):,} hold buffers")
+    by_master(block, markers, dbu)
     if len(sys.argv) > 3:
         draw(sys.argv[3], markers, layout)
 
