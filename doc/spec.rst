@@ -976,18 +976,19 @@ bounding box.
    y=300 +----+--------------------------------+.........................+
          |scan| row 1: banks 4 to 7             |  notch (power-management|
          |    | two facing pairs                |  controller, no metal)  |
+   y=208 |    | bank logic between the rows      |                         |
    y=180 |    |                                 +C------------------------+
          |west| row 2: banks 0 to 3             |  hub: tracker, arbiter,  |
          |port| two facing pairs    AHB corner  |  buffer SRAMs, staging,  |
-   y=118 |flop+---------------------------------+  global eject/inject,   |
-         |    |     global corridor, 84 um          east port flops        |
+   y=100 |flop+---------------------------------+  global eject/inject,   |
+         |    |     global corridor, 66 um          east port flops        |
    y=34  +----+--------------------+-----------------------------------------+
          |        spare            |    cluster ring stops                   |
    y=0   +-------------------------+------------- cr_ pins -----------------+
         x=0  21                   160       214 236.6                      364
          C  clk, scan_clk and rst_n at the inner corner of the L
 
-The drawing is not to scale. Row 2 spans y 118 to 202 and row 1 y 208 to 292,
+The drawing is not to scale. Row 2 spans y 100 to 184 and row 1 y 208 to 292,
 so both rows lie west of the notch.
 
 .. list-table::
@@ -997,17 +998,19 @@ so both rows lie west of the notch.
      - Place (um)
      - Contents
    * - bank array
-     - x 21 to 214, y 118 to 298
-     - Eight banks in two rows of two facing pairs, 6 um between rows and
-       12 um between pairs. In each pair the west macro is MY and the east one
-       R0, so both pin edges face the 24 um channel between them, which holds
-       the two banks' logic. The 256-bit buses stay in the channel. Only the
-       lookup and result buses leave it.
+     - x 21 to 214, y 100 to 298
+     - Eight banks in two rows of two facing pairs, 24 um between rows and
+       the pairs' backs abutting. In each pair the west macro is MY and the
+       east one R0, so both pin edges face the 30 um channel between them.
+       Two banks' logic (about 2,500 um2) needs about 4,600 um2 at the
+       placement density of 0.55, almost twice a channel's 26 x 84 um of rows,
+       so the rest of it sits in the 24 um band between the rows and at the
+       channels' ends. Only the lookup and result buses leave the array.
    * - west strip
      - x 0 to 21, y 34 to 130
      - ``gr_eb`` input and ``gr_wb`` output port flops, next to their pins
    * - global corridor
-     - x 21 to 214, y 34 to 118
+     - x 21 to 214, y 34 to 100
      - the 904 pass-through wires of the global ring, on M4 and M6, with
        their repeaters
    * - hub
@@ -1527,7 +1530,9 @@ Differences from the architecture plan
        CLEAR
      - Keeps a core's ``CE`` or ``WB`` ahead of its next read of the line
    * - 24 um channel per bank pair, 320 x 255 um outline
-     - 364 x 300 um outline from the frozen RTL's area, 24 um channels
+     - 364 x 300 um outline from the frozen RTL's area, 30 um channels and a
+       24 um band between the bank rows, since the channels held only part of
+       the banks' logic (``runs/route-study.rst``)
      - 47.8% at global placement (`Area check`_)
    * - Global port paths designed to 400 ps
      - 360 ps before derate

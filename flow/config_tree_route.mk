@@ -23,10 +23,9 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 
 # Detailed route
-# The first iteration took 81 minutes and the second was on course for three hours (run a2), so this pass stops
-# after the first (the router counts from 0) and leaves the rest to a repair route on the routed database.
+# The router runs to convergence. Run a2 stopped it after its first iteration (89,440 violations), which left shorts
+# that no sign-off could pass.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION = 0
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
