@@ -49,6 +49,10 @@ export CLOCK_PINS = 237.1 240.6
 export RAIL_PITCH = 0.54
 export STRAP_PITCH = 5.4
 export TOP_STRAP_PITCH = 20
+# Reinforcement over the buffer SRAM column: extra M7 straps on each side of every strap, and M6 rows at half pitch
+export COLUMN_STRAPS = 3
+export COLUMN_GRID_MARGIN = 9
+export COLUMN_GRID_END = 4
 
 # Placement
 export PLACE_DENSITY = 0.55
