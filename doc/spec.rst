@@ -1083,13 +1083,70 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's
-supply pins, with VDD and VSS alternating every 20 um. No metal is above M7.
-Each macro joins the grid through M5 straps over its M4 supply stripes.
+supply pins. No metal is above M7. Each macro joins the grid through M5 straps
+over its M4 supply stripes. Over the buffer SRAM column the grid is reinforced
+with extra M7 straps and M6 rows, which are not pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch a net (um)
+     - Where
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+     - every row
+   * - M5 straps
+     - 0.12
+     - 5.4
+     - core, and over every macro's M4 supply stripes
+   * - M6 straps
+     - 0.288
+     - 5.4, and 2.7 over the buffer column
+     - core
+   * - M7 straps (pins)
+     - 0.544
+     - 20, VDD and VSS 10 um apart
+     - core
+   * - M7 straps (not pins)
+     - 0.544
+     - six more beside each pin strap, 0.64 um apart
+     - buffer column only
+
+The buffer column reinforcement covers the SRAMs' area (``BUFFER_COLUMN_AREA``)
+widened by ``COLUMN_GRID_MARGIN`` (9 um) east and west and by
+``COLUMN_GRID_END`` (4 um, half the gap between SRAMs) north and south. It
+takes three pin straps (VDD at x = 293.08 and 313.08 um, VSS at 303.08 um),
+each of which becomes a bundle of seven straps (``COLUMN_STRAPS`` = 3 on each
+side), and adds an M6 row of each net halfway between the core rows. Every new
+strap has a via to every row of its net, and every new row a via to every M5
+strap of its net below it. The reinforcement takes over half of M7 over x 291
+to 315 um, and doubles the share of M6 taken by supply there (from 11% to 21%).
+In B0 the north-facing edge loses its M7 pin places over x 291 to 315 um, and
+M5 places remain.
+
+Feed points
+^^^^^^^^^^^
 
 The static drop is judged with feed points where the chip's M8 straps cross the
-block's M7 straps. The chip's straps are assumed on the same 20 um alternating
-pitch, so each net has a feed every 40 um in both directions. The analysis adds
-7 mW to each 256x256 macro and 2 mW to each 64x64 macro.
+block's M7 supply pins. The chip's straps are assumed to run east to west,
+VDD and VSS alternating every 20 um, so each net has a feed every 20 um in x
+and every 40 um in y. Only the pins are fed, since the chip grid reaches no
+other shape of the block. ``scripts/feed_points.py`` writes the points into the
+``[power]`` section of ``signoff/bluebell_rb.toml``. The reinforcement leaves
+them unchanged (108 on VSS, 126 on VDD).
+
+The analysis adds 7 mW to each 256x256 macro and 2 mW to each 64x64 macro, on
+top of the power that the macro's Liberty view gives for the workload. In the
+whole sign-off run of run a2 that came to 9.6 mW for each bank and 7.0 mW for
+each buffer SRAM, 105.0 mW of the 151.7 mW in all. Each buffer SRAM therefore
+draws 10 mA from each rail over 234 um\ :sup:`2`, about twenty times the
+block's mean current density.
+
+Budget
+^^^^^^
 
 Drops of nested levels add, so the limit is shared out. The 3% per rail is this
 block's own share, from the M8 crossings to the cells. The chip's grid above M8
@@ -1101,14 +1158,120 @@ follows, so that the grid script can size each level on its own.
 
    * - Level
      - Share of the supply
-   * - M7 straps and the vias from M8 and to M6
+     - At 0.7 V
+   * - A: M7 straps and the vias from M8 and to M6
      - 0.5%
-   * - M6 and M5 straps and their vias
+     - 3.5 mV
+   * - B: M6 and M5 straps and their vias
      - 1.0%
-   * - M2 and M1 rails and the via stacks down from M5
+     - 7.0 mV
+   * - C: M2 and M1 rails and the via stacks down from M5 (for a macro, the
+       M4 vias and its own stripes)
      - 1.5%
+     - 10.5 mV
    * - block total, per rail
      - 3.0%
+     - 21.0 mV
+
+Sizing
+^^^^^^
+
+M7 is at its widest legal width (0.544 um), so a level that needs more M7 gets
+more straps. A strap between feeds 40 um apart is 0.401 x 40 / 0.544 = 29.5
+ohm. At the block's mean density (about 150 mW over 92,000 um\ :sup:`2`) each
+such segment carries about 1.9 mA, and a uniformly loaded segment fed at both
+ends drops I x R / 8, about 7 mV or 1%. Over the buffer column a segment of the
+VSS strap carries one SRAM's 10 mA, so level A there is several times its
+share. The estimate below gave 15.8 mV on VSS (4.5 times the share), so the
+column's straps become bundles of seven, tied every 2.7 um through the M6 rows.
+That brought level A to 9.1 mV on VSS and 4.5 mV on VDD, still over its share,
+because the chip feeds each bundle at one point on its centre strap and the
+current reaches the other six through the M6 rows. The total meets the limit
+with 0.7% to spare, and level A at the column remains an open item.
+
+VDD has no pin strap over the column, so each SRAM's VDD current crosses about
+7.3 um of M6 from the straps at x = 293.08 and 313.08 um. An M6 strap of 0.288
+um is 1.32 ohm/um, or 9.6 ohm over that distance, and with five rows an SRAM
+each row carries about 1 mA, so level B on VDD came to 12.7 mV against 7.0. The
+rows at half pitch halve that path's resistance, and level B on VDD fell to 6.3
+mV. Level C at the SRAMs came to 4.7 mV on VSS and 5.1 mV on VDD, within 10.5
+mV, so the macro grid's M5 straps stay as they are.
+
+Elsewhere level A is over its share too (5 to 8 mV at the banks and in the
+cells away from the column), but the total there is below 10 mV (1.4%). That
+grid is left unchanged, to keep M7 free for the pins of the north and south
+edges. By the segment figure above, meeting the split there would take two or
+three M7 straps a net every 20 um.
+
+Estimate
+^^^^^^^^
+
+The figures below are estimates for sizing, not a sign-off result. They come
+from OpenROAD's ``analyze_power_grid`` on the placed database of run a3, with
+the grid rebuilt by ``flow/pdn.tcl`` (before: commit 115356e, after: commit
+abf335a), run as sign-off runs it: the layer resistances of the extraction
+rules, the feed points above, 9.6 mW on each bank and 7.0 mW on each buffer
+SRAM, and the remaining 46.7 mW spread over the standard cells by area. The
+levels are found by running the analysis again with level A and then levels A
+and B made ideal. Only a whole sign-off run on a routed database gives the
+block's figure, and run a2's was 4.00% on VSS and 3.66% on VDD.
+
+.. list-table:: Worst static drop, estimate on the placed database of run a3 (mV)
+   :header-rows: 1
+
+   * - Place
+     - VSS before
+     - VSS after
+     - VDD before
+     - VDD after
+   * - buffer SRAMs, worst
+     - 26.3 (3.76%)
+     - 16.3 (2.33%)
+     - 24.7 (3.53%)
+     - 15.8 (2.26%)
+   * - cells beside the column
+     - 18.5
+     - 10.1
+     - 11.1
+     - 6.3
+   * - cells elsewhere
+     - 9.9
+     - 9.4
+     - 6.9
+     - 6.9
+   * - banks
+     - 9.2
+     - 9.2
+     - 8.1
+     - 8.1
+
+.. list-table:: Levels at the worst buffer SRAM of each case, estimate (mV)
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VSS before
+     - VSS after
+     - VDD before
+     - VDD after
+   * - A
+     - 3.5
+     - 15.8
+     - 9.1
+     - 6.9
+     - 4.5
+   * - B
+     - 7.0
+     - 5.9
+     - 2.5
+     - 12.7
+     - 6.3
+   * - C
+     - 10.5
+     - 4.7
+     - 4.7
+     - 5.1
+     - 5.1
 
 Area check
 ~~~~~~~~~~
