@@ -316,6 +316,7 @@ class bench_env;
     end
     if (lane == LANE_DAT && msg_op(p) == OP_FILL) begin
       fill_circulations++;
+      model.fill_refused(p);
     end
     if (lane == LANE_DAT && msg_op(p) == OP_WBDAT) begin
       wbdat_circulations++;

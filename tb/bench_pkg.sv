@@ -4,12 +4,12 @@ package bench_pkg;
 
   // sizes under test
   localparam int TRACKER_ENTRIES = 48;
-  localparam int SNOOP_ENTRIES = 2;
-  localparam int BACKINV_ENTRIES = 6;
-  localparam int BACKINV_FIRST = SNOOP_ENTRIES;
-  localparam int RESERVED_ENTRIES = SNOOP_ENTRIES + BACKINV_ENTRIES;
+  localparam int SNOOP_ENTRIES = 4;
+  localparam int RESERVED_ENTRIES = SNOOP_ENTRIES;
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / 4;
-  localparam int READ_TAGS = (TAGS_PER_CORE < 8) ? TAGS_PER_CORE : 8;
+  localparam int RECORDS = 16;
+  localparam int RECORD_FIRST = 48;
+  localparam int LINE_SLOTS = 32;
   localparam int CORES = 4;
   localparam int GLOBAL_STOPS = 32;
   localparam int CLUSTER_STOPS = 5;
@@ -285,17 +285,13 @@ package bench_pkg;
     return RESERVED_ENTRIES + core * TAGS_PER_CORE + tag;
   endfunction
 
-  // reserved entries by bridge entry number, and by SINV or BINV number (32 + entry)
-  function automatic bit is_backinv_entry(int entry);
-    return entry >= BACKINV_FIRST && entry < RESERVED_ENTRIES;
-  endfunction
-
+  // SINV numbers (32 + snoop entry) and back-invalidation record numbers
   function automatic bit is_snoop_number(int txn);
     return txn >= 32 && txn < 32 + SNOOP_ENTRIES;
   endfunction
 
-  function automatic bit is_backinv_number(int txn);
-    return is_backinv_entry(txn - 32);
+  function automatic bit is_record_number(int txn);
+    return txn >= RECORD_FIRST && txn < RECORD_FIRST + RECORDS;
   endfunction
 
   function automatic string op_name(bit [3:0] op);

@@ -521,7 +521,7 @@ module bluebell_tb;
     $finish;
   endtask
 
-  // Read random lines into every core, in rounds of at most one read per read tag, and wait for them.
+  // Read random lines into every core, in rounds of at most one read per tag, and wait for them.
   // With a bank given, every line falls in that bank, so that its lookups follow each other there.
   task automatic fill_caches(input int lines_per_core, input int bank = -1);
     int done;
@@ -530,8 +530,8 @@ module bluebell_tb;
     while (done < lines_per_core) begin
       int round;
       round = lines_per_core - done;
-      if (round > READ_TAGS) begin
-        round = READ_TAGS;
+      if (round > TAGS_PER_CORE) begin
+        round = TAGS_PER_CORE;
       end
       for (int c = 0; c < CORES; c++) begin
         for (int t = 0; t < round; t++) begin
@@ -573,6 +573,16 @@ module bluebell_tb;
     return line;
   endfunction
 
+  // Give a random line whose home's FILL flits arrive on the eastbound or the westbound input
+  function automatic line_t line_arriving(bit east);
+    line_t line;
+    line = env.cores[0].random_line();
+    while (goes_east(home_of(line), STOP_ID) != east) begin
+      line = env.cores[0].random_line();
+    end
+    return line;
+  endfunction
+
   // Give the mean number of cycles that the cores' tags stay open for one kind of request, in the window
   function automatic longint open_mean(int kind);
     longint sum;
@@ -585,6 +595,27 @@ module bluebell_tb;
     end
     return sum / (count == 0 ? 1 : count);
   endfunction
+
+  // Print what the line slots and back-invalidation records did in the measurement window, with a prefix for
+  // the figures
+  task automatic report_mechanisms(input string prefix, input longint replays, input longint span);
+    reference_model m;
+    longint samples;
+    m = env.model;
+    samples = (m.window_samples == 0) ? 1 : m.window_samples;
+    $display("reads holding a line slot (first flit taken, second not yet on cr_*_out): mean %0.1f, max %0d of %0d",
+             real'(m.window_slot_sum) / samples, m.window_slot_max, LINE_SLOTS);
+    $display("FILL flits refused: %0d first flits (no slot or a full ejection queue), %0d second flits",
+             m.window_first_refusals, m.window_second_refusals);
+    $display("back-invalidation records busy (first BINV out to last SACK in): mean %0.1f, max %0d of %0d, all busy in %0d cycles",
+             real'(m.window_record_sum) / samples, m.window_record_max, RECORDS, m.window_records_full);
+    $display("replayed lookups (COUNTER3): %0d, %0d per 1,000 cycles", replays, replays * 1000 / span);
+    $display("FIGURE %sfirst_flits_refused %0d", prefix, m.window_first_refusals);
+    $display("FIGURE %sline_slots_busy_max %0d", prefix, m.window_slot_max);
+    $display("FIGURE %srecords_busy_max %0d", prefix, m.window_record_max);
+    $display("FIGURE %srecords_all_busy_cycles %0d", prefix, m.window_records_full);
+    $display("FIGURE %sreplays_per_kcycle %0d", prefix, replays * 1000 / span);
+  endtask
 
   // tests -------------------------------------------------------------------
 
@@ -601,6 +632,9 @@ module bluebell_tb;
     longint outbound;
     longint occupancy;
     longint open_tags;
+    bit [31:0] replays_start;
+    bit [31:0] replays_stop;
+    bit window_open;
     int gap;
     bring_up();
     gap = 1;
@@ -617,7 +651,13 @@ module bluebell_tb;
     env.mode = bench_env::MODE_WORKLOAD;
     status_sum = 0;
     status_samples = 0;
+    window_open = 0;
+    replays_start = 0;
     while (cycle < start + 6000) begin
+      if (cycle >= start + 2000 && !window_open) begin
+        read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_start);
+        window_open = 1;
+      end
       read_reg(REG_STATUS, status);
       if (cycle >= start + 2000) begin
         status_sum += status[29:24];
@@ -630,6 +670,7 @@ module bluebell_tb;
       end
       wait_cycles(150);
     end
+    read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_stop);
     stop = cycle;
     span = stop - env.model.window_start;
     lookups = env.model.window_lookups;
@@ -648,10 +689,10 @@ module bluebell_tb;
       open_tags += env.tag_sum[c];
     end
     $display("FIGURE core_tags_open_mean %0.2f", real'(open_tags) / (CORES * env.tag_samples));
-    $display("open tags of cores 0 to 3: %0.2f %0.2f %0.2f %0.2f of %0d, reads %0.2f per core of %0d read tags",
+    $display("open tags of cores 0 to 3: %0.2f %0.2f %0.2f %0.2f of %0d, reads %0.2f per core of %0d tags",
              real'(env.tag_sum[0]) / env.tag_samples, real'(env.tag_sum[1]) / env.tag_samples,
              real'(env.tag_sum[2]) / env.tag_samples, real'(env.tag_sum[3]) / env.tag_samples, TAGS_PER_CORE,
-             real'(env.read_sum) / (CORES * env.tag_samples), READ_TAGS);
+             real'(env.read_sum) / (CORES * env.tag_samples), TAGS_PER_CORE);
     $display("%0d reads, %0d writebacks and %0d clean evicts finished in the window", env.model.hold_count[OP_RD],
              env.model.hold_count[OP_WB], env.model.hold_count[OP_CE]);
     $display("mean cycles that a core's tag stays open: read %0d, writeback %0d", open_mean(OP_RD),
@@ -662,6 +703,7 @@ module bluebell_tb;
              env.model.hold_sum[OP_CE] / (env.model.hold_count[OP_CE] + 1));
     $display("STATUS open tracker entries averaged %0.1f over %0d samples", real'(status_sum) / status_samples,
              status_samples);
+    report_mechanisms("", longint'(replays_stop - replays_start), span);
     env.mode = bench_env::MODE_DRAIN;
     wait_settled(4000, "workload drain");
     final_checks(1'b0, 1'b0);
@@ -675,6 +717,8 @@ module bluebell_tb;
     longint start;
     longint span;
     longint fills;
+    bit [31:0] replays_start;
+    bit [31:0] replays_stop;
     int sets;
     bring_up();
     sets = FILTER_ENTRIES / WAYS;
@@ -728,11 +772,17 @@ module bluebell_tb;
     end
     start = cycle + 1500;
     env.model.window_start = start;
+    env.model.clear_window();
+    while (cycle < start) begin
+      @(negedge clk);
+    end
+    read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_start);
     while (cycle < start + 4000) begin
       wait_cycles(500);
       $display("cycle %0d: cores hold %0d lines, %0d tracker entries open, %0d back-invalidated lines so far", cycle,
                env.model.lines_held(), env.model.open_transactions, env.model.victims);
     end
+    read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_stop);
     span = cycle - start;
     fills = env.model.hold_count[OP_RD];
     env.model.window_start = -1;
@@ -751,6 +801,7 @@ module bluebell_tb;
     $display("mean cycles from a BINV on cr_*_out to the end of its back-invalidation: %0d over %0d",
              env.model.backinv_time_sum / (env.model.backinv_time_count == 0 ? 1 : env.model.backinv_time_count),
              env.model.backinv_time_count);
+    report_mechanisms("full_", longint'(replays_stop - replays_start), span);
     final_checks(1'b0, 1'b0);
   endtask
 
@@ -1097,7 +1148,7 @@ module bluebell_tb;
       end
       wait_settled(1000, "shared reads");
       for (int w = 0; w < WAYS; w++) begin
-        env.cores[2].evict(env.cores[2].free_tag(OP_CE), lines[w]);
+        env.cores[2].evict(env.cores[2].free_tag(), lines[w]);
       end
       wait_settled(1000, "clean evicts of shared lines");
       for (int w = 0; w < WAYS; w++) begin
@@ -1132,14 +1183,14 @@ module bluebell_tb;
   task automatic refused_messages();
     payload_t message;
     payload_t first;
-    line_t lines[CORES][READ_TAGS];
+    line_t lines[CORES][TAGS_PER_CORE];
     bit [3:0] opcodes[4];
     int count;
 
-    $display("cycle %0d: RD with a tag above the read tags", cycle);
+    $display("cycle %0d: RD with a tag above the core's tags", cycle);
     count = 0;
     for (int c = 0; c < CORES; c++) begin
-      for (int t = READ_TAGS; t < 16; t++) begin
+      for (int t = TAGS_PER_CORE; t < 16; t++) begin
         message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_RD, 6'(t), env.cores[c].random_line());
         if (count == 0) begin
           first = message;
@@ -1148,7 +1199,7 @@ module bluebell_tb;
         count++;
       end
     end
-    expect_dropped(count, first, "RD with a tag above the read tags");
+    expect_dropped(count, first, "RD with a tag above the core's tags");
 
     $display("cycle %0d: request lane messages with other opcodes", cycle);
     opcodes = '{4'd0, OP_SNP, OP_SACK, OP_WBDAT};
@@ -1177,14 +1228,16 @@ module bluebell_tb;
     end
     expect_dropped(count, first, "requests on the wrong direction");
 
+    // Tags, snoop numbers and record numbers with nothing open, then the numbers that name nothing at all
     $display("cycle %0d: WBDAT flits with no writeback or invalidation open", cycle);
     count = 0;
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < TAGS_PER_CORE + 4; t++) begin
-        int number;
-        number = (t < TAGS_PER_CORE) ? t : 32 + t - TAGS_PER_CORE;
-        message = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_WBDAT, 6'(number), 1'(t), 1'b0,
-                            line_data(env.cores[c].random_line(), 1, 1'(t)));
+      for (int number = 0; number < 64; number++) begin
+        if (!(number < TAGS_PER_CORE || is_snoop_number(number) || is_record_number(number))) begin
+          continue;
+        end
+        message = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_WBDAT, 6'(number), 1'(number), 1'b0,
+                            line_data(env.cores[c].random_line(), 1, 1'(number)));
         if (count == 0) begin
           first = message;
         end
@@ -1194,10 +1247,28 @@ module bluebell_tb;
     end
     expect_dropped(count, first, "WBDAT flits with nothing open");
 
-    // Reads whose homes hold the answer keep every read tag open while a clean evict reuses it
+    $display("cycle %0d: WBDAT flits with numbers that are neither a tag, a SINV nor a BINV number", cycle);
+    count = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int number = 0; number < 64; number++) begin
+        if (number < TAGS_PER_CORE || is_snoop_number(number) || is_record_number(number) || (number + c) % 3 != 0) begin
+          continue;
+        end
+        message = make_data(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_WBDAT, 6'(number), 1'(number), 1'b0,
+                            line_data(env.cores[c].random_line(), 1, 1'(number)));
+        if (count == 0) begin
+          first = message;
+        end
+        send_stray(cluster_direction_from_core(c), c, LANE_DAT, message);
+        count++;
+      end
+    end
+    expect_dropped(count, first, "WBDAT flits with numbers that name nothing");
+
+    // Reads whose homes hold the answer keep every tag open while a clean evict reuses it
     $display("cycle %0d: requests on tags that are already open", cycle);
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < READ_TAGS; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         lines[c][t] = env.cores[c].random_line();
         env.home_of_line(lines[c][t]).hold_lines[lines[c][t]] = 1;
         env.cores[c].read(t, lines[c][t]);
@@ -1206,7 +1277,7 @@ module bluebell_tb;
     wait_cycles(80);
     count = 0;
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < READ_TAGS; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         message = make_request(5'(BRIDGE_CLUSTER_STOP), 5'(c), OP_CE, 6'(t), env.cores[c].random_line());
         if (count == 0) begin
           first = message;
@@ -1217,7 +1288,7 @@ module bluebell_tb;
     end
     expect_dropped(count, first, "requests on open tags");
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < READ_TAGS; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         home_agent home;
         home = env.home_of_line(lines[c][t]);
         void'(home.release_answer(lines[c][t], 2'b11, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
@@ -1225,7 +1296,7 @@ module bluebell_tb;
     end
     wait_settled(2000, "reads on reused tags");
     for (int c = 0; c < CORES; c++) begin
-      for (int t = 0; t < READ_TAGS; t++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
         if (!env.cores[c].holds(lines[c][t])) begin
           report_error($sformatf("core %0d lost its read of line %h on tag %0d to a request on the open tag", c,
                                  lines[c][t], t));
@@ -1265,7 +1336,7 @@ module bluebell_tb;
     end
     expect_dropped(count, first, "global messages that no home sends to the bridge");
 
-    // Entry 63 lies beyond the tracker. With more than eight tags, the last tag of core 1 is not a read tag.
+    // Entry 2 serves snoops and 63 is a record, neither of which a FILL names. Core 1's last tag has no read open.
     $display("cycle %0d: global data flits that match no open read", cycle);
     entries = '{6'd2, 6'(entry_of(1, TAGS_PER_CORE - 1)), 6'(entry_of(2, 3)), 6'd63, 6'(entry_of(3, 0))};
     count = 0;
@@ -1338,21 +1409,21 @@ module bluebell_tb;
     line_t line;
     if (direction == DIR_CW) begin
       if (lane == LANE_ACK) begin
-        env.cores[0].evict(READ_TAGS - 1, env.cores[0].cache_order[0]);
+        env.cores[0].evict(TAGS_PER_CORE - 1, env.cores[0].cache_order[0]);
       end else if (lane == LANE_SNP) begin
         line = env.cores[1].cache_order[0];
         void'(env.home_of_line(line).snoop(line, 0, 1'b0));
       end else begin
-        env.cores[0].read(READ_TAGS - 1, env.cores[0].random_line());
+        env.cores[0].read(TAGS_PER_CORE - 1, env.cores[0].random_line());
       end
     end else begin
       if (lane == LANE_ACK) begin
         line = line_toward(1'b1);
         void'(env.home_of_line(line).snoop(line, 0, 1'b0));
       end else if (lane == LANE_REQ) begin
-        env.cores[1].read(READ_TAGS - 1, line_toward(1'b1));
+        env.cores[1].read(TAGS_PER_CORE - 1, line_toward(1'b1));
       end else begin
-        env.cores[0].evict(READ_TAGS - 1, env.cores[0].cache_order[0]);
+        env.cores[0].evict(TAGS_PER_CORE - 1, env.cores[0].cache_order[0]);
       end
     end
     wait_settled(1000, "injection priming");
@@ -1365,7 +1436,7 @@ module bluebell_tb;
   // Block three lanes of a direction, build a backlog on each, and check the grants when the slots free
   task automatic injection_episode(input int direction, input int prime);
     int first;
-    first = READ_TAGS - 4;
+    first = TAGS_PER_CORE - 4;
     prime_lane(direction, prime);
     for (int lane = 0; lane < LANES; lane++) begin
       env.rings[direction].block_lane[lane] = (direction == DIR_EB) ? lane != LANE_SNP : lane != LANE_REQ;
@@ -1536,6 +1607,226 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // Open a read on every tag with the answers held, send the first flit of each from one side, and count the
+  // reads that the bridge takes. Then send the second flits one at a time so that the slots free and the
+  // refused first flits are taken as they come round.
+  task automatic slots_episode(input bit east);
+    line_t lines[CORES][TAGS_PER_CORE];
+    bit second_sent[CORES][TAGS_PER_CORE];
+    longint first_refused;
+    longint second_refused;
+    int holding;
+    int expected;
+    int remaining;
+    $display("cycle %0d: %0d reads whose first FILL flits arrive %s", cycle, CORES * TAGS_PER_CORE,
+             east ? "eastbound" : "westbound");
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
+        lines[c][t] = line_arriving(east);
+        second_sent[c][t] = 0;
+        env.home_of_line(lines[c][t]).hold_lines[lines[c][t]] = 1;
+        env.cores[c].read(t, lines[c][t]);
+      end
+    end
+    wait_cycles(120);
+
+    // send every first flit, one a cycle
+    first_refused = env.model.first_flit_refusals;
+    second_refused = env.model.second_flit_refusals;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
+        home_agent home;
+        home = env.home_of_line(lines[c][t]);
+        void'(home.release_answer(lines[c][t], 2'b01,
+                                  cycle + 4 + c * TAGS_PER_CORE + t + home.ring.cycles_to_bridge(home.position)));
+      end
+    end
+    wait_cycles(400);
+
+    // count the reads that hold a slot
+    holding = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
+        if (env.model.transactions[c][t].halves_taken != 2'b00) begin
+          holding++;
+        end
+      end
+    end
+    expected = east ? LINE_SLOTS : LINE_SLOTS - 1;
+    $display("cycle %0d: %0d reads hold a line slot, %0d first flits refused so far", cycle, holding,
+             env.model.first_flit_refusals - first_refused);
+    if (holding != expected) begin
+      report_error($sformatf("%0d %s first flits took a line slot with every slot free at the start, expected %0d",
+                             holding, east ? "eastbound" : "westbound", expected));
+    end
+    if (env.model.first_flit_refusals == first_refused) begin
+      report_error("no first FILL flit was refused with every line slot busy");
+    end
+
+    // send the second flits eight cycles apart, each for a read that holds a slot
+    remaining = CORES * TAGS_PER_CORE;
+    while (remaining != 0) begin
+      bit sent;
+      sent = 0;
+      for (int c = 0; c < CORES && !sent; c++) begin
+        for (int t = 0; t < TAGS_PER_CORE && !sent; t++) begin
+          if (!second_sent[c][t] && env.model.transactions[c][t].halves_taken == 2'b01) begin
+            home_agent home;
+            home = env.home_of_line(lines[c][t]);
+            void'(home.release_answer(lines[c][t], 2'b10, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
+            second_sent[c][t] = 1;
+            remaining--;
+            sent = 1;
+          end
+        end
+      end
+      wait_cycles(8);
+      if (env.last_progress < cycle - 1000) begin
+        report_error($sformatf("%0d second flits still unsent, and no first flit has been taken for 1,000 cycles",
+                               remaining));
+        break;
+      end
+    end
+    wait_settled(2000, "reads through the line slots");
+    if (env.model.second_flit_refusals != second_refused) begin
+      report_error($sformatf("%0d second FILL flits were refused, although their reads held a slot",
+                             env.model.second_flit_refusals - second_refused));
+    end
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
+        if (!env.cores[c].holds(lines[c][t])) begin
+          report_error($sformatf("core %0d did not receive line %h on tag %0d", c, lines[c][t], t));
+        end
+      end
+    end
+    env.mode = bench_env::MODE_DRAIN;
+    wait_settled(2000, "slot episode drain");
+    env.mode = bench_env::MODE_IDLE;
+  endtask
+
+  // Count the records with a BINV out and a SACK still to come
+  function automatic int records_waiting();
+    int n;
+    n = 0;
+    foreach (env.model.backinv[which]) begin
+      if (env.model.backinv[which].open && env.model.backinv[which].sacked != env.model.backinv[which].sent) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Fill 17 sets of one bank, make the cores slow to answer, and read one more line into each set, so that the
+  // 17th victim finds every record busy. While the records wait, read and snoop lines whose bits 15:0 match
+  // two victims but which lie in another bank.
+  task automatic records_episode(input bit [26:0] hash);
+    line_t lines[$];
+    line_t extra[17];
+    line_t victim;
+    line_t partial_read;
+    line_t partial_snoop;
+    bit numbers[int];
+    int done;
+    longint binv_before;
+    $display("cycle %0d: 17 full sets of bank 3, then one more fill into each with the cores slow to answer", cycle);
+    for (int set = 0; set < 17; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        lines.push_back(line_in_set(3'd3, 8'(8'h40 + set), 27'($urandom), hash));
+      end
+    end
+    while (lines.size() != 0) begin
+      for (int i = 0; i < CORES * TAGS_PER_CORE && lines.size() != 0; i++) begin
+        env.cores[i % CORES].read(i / CORES, lines.pop_front());
+      end
+      wait_settled(2000, "set fill");
+    end
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].answer_delay = 600;
+    end
+    binv_before = env.model.backinv_messages;
+    for (int set = 0; set < 17; set++) begin
+      extra[set] = line_in_set(3'd3, 8'(8'h40 + set), 27'($urandom), hash);
+      env.cores[set % CORES].read(set / CORES, extra[set]);
+    end
+    wait_cycles(400);
+
+    // 16 records are busy and the 17th fill waits for one
+    done = 0;
+    foreach (extra[set]) begin
+      if (env.cores[set % CORES].holds(extra[set])) begin
+        done++;
+      end
+    end
+    $display("cycle %0d: %0d of 17 evicting fills done, %0d records wait for SACKs, %0d BINV sent", cycle, done,
+             records_waiting(), env.model.backinv_messages - binv_before);
+    if (done != RECORDS) begin
+      report_error($sformatf("%0d of 17 evicting fills finished while the cores held every SACK, expected %0d", done,
+                             RECORDS));
+    end
+    if (records_waiting() != RECORDS) begin
+      report_error($sformatf("%0d back-invalidation records wait for SACKs, expected all %0d", records_waiting(),
+                             RECORDS));
+    end
+    foreach (env.model.backinv[which]) begin
+      if (env.model.backinv[which].open) begin
+        numbers[which] = 1;
+      end
+    end
+    if (numbers.num() != RECORDS) begin
+      report_error($sformatf("BINV used %0d different numbers, expected %0d to %0d", numbers.num(), RECORD_FIRST,
+                             RECORD_FIRST + RECORDS - 1));
+    end
+
+    // bits 15:0 of two victims, with line bit 17 or 18 changed, which the hash turns into another bank
+    victim = env.model.backinv[0].line;
+    partial_read = victim ^ (38'd1 << 17);
+    victim = env.model.backinv[1].line;
+    partial_snoop = victim ^ (38'd1 << 18);
+    $display("cycle %0d: read of line %h and snoop of line %h, which match two busy records in bits 15:0", cycle,
+             partial_read, partial_snoop);
+    env.cores[0].read(TAGS_PER_CORE - 1, partial_read);
+    void'(env.home_of_line(partial_snoop).snoop(partial_snoop, 0, 1'b0));
+    wait_cycles(150);
+    if (env.cores[0].holds(partial_read)) begin
+      report_error($sformatf("read of line %h finished while a record with the same line bits 15:0 was busy",
+                             partial_read));
+    end
+    if (!env.home_of_line(partial_snoop).snooping(partial_snoop)) begin
+      report_error($sformatf("snoop of line %h was answered while a record with the same line bits 15:0 was busy",
+                             partial_snoop));
+    end
+    wait_settled(3000, "evicting fills");
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].answer_delay = 0;
+    end
+    done = 0;
+    foreach (extra[set]) begin
+      if (env.cores[set % CORES].holds(extra[set])) begin
+        done++;
+      end
+    end
+    if (done != 17 || !env.cores[0].holds(partial_read)) begin
+      report_error($sformatf("%0d of 17 evicting fills finished after the SACKs, partial-match read done %0d", done,
+                             env.cores[0].holds(partial_read)));
+    end
+    $display("cycle %0d: every fill done, %0d BINV sent", cycle, env.model.backinv_messages - binv_before);
+  endtask
+
+  // Line slots and back-invalidation records at their limits
+  task automatic test_capacity();
+    bit [26:0] hash;
+    hash = 27'h1C0;
+    bring_up();
+    set_hash(hash);
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 0;
+    end
+    slots_episode(1'b1);
+    slots_episode(1'b0);
+    records_episode(hash);
+    final_checks(1'b1, 1'b0);
+  endtask
+
   // Run race scenarios from tests/cases one after the other, each from the cores' default behaviour and
   // each followed by the quiet-bridge checks
   task automatic test_case();
@@ -1631,6 +1922,7 @@ module bluebell_tb;
       "full_filter": test_full_filter();
       "staging": test_staging();
       "full_caches": test_full_caches();
+      "capacity": test_capacity();
       "case": test_case();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase

@@ -97,17 +97,9 @@ class core_agent;
     prefill.delete();
   endfunction
 
-  // Give the lowest free tag that a request may use. A WB or CE takes a tag beyond the read tags first, to
-  // leave the read tags to reads.
-  function int free_tag(bit [3:0] kind);
-    if (kind != OP_RD) begin
-      for (int t = READ_TAGS; t < tag_limit; t++) begin
-        if (tags[t].kind == 0) begin
-          return t;
-        end
-      end
-    end
-    for (int t = 0; t < tag_limit && t < READ_TAGS; t++) begin
+  // Give the lowest free tag; every tag may carry any request
+  function int free_tag();
+    for (int t = 0; t < tag_limit; t++) begin
       if (tags[t].kind == 0) begin
         return t;
       end
@@ -116,7 +108,7 @@ class core_agent;
   endfunction
 
   function bit tag_usable(int tag, bit [3:0] kind);
-    if (tag < 0 || tag >= TAGS_PER_CORE || kind == OP_RD && tag >= READ_TAGS) begin
+    if (tag < 0 || tag >= TAGS_PER_CORE) begin
       report_error($sformatf("bench: core %0d sends %s with tag %0d, which it may not use", id, op_name(kind), tag));
       return 0;
     end
@@ -137,7 +129,7 @@ class core_agent;
   function int open_reads();
     int n;
     n = 0;
-    for (int t = 0; t < READ_TAGS; t++) begin
+    for (int t = 0; t < TAGS_PER_CORE; t++) begin
       if (tags[t].kind == OP_RD) begin
         n++;
       end
@@ -336,9 +328,9 @@ class core_agent;
     version = 0;
 
     // Write a dirty line back first and answer clean once the WBACK is in
-    if (writeback_first && cache.exists(line) && cache[line].dirty && free_tag(OP_WB) >= 0) begin
+    if (writeback_first && cache.exists(line) && cache[line].dirty && free_tag() >= 0) begin
       int tag;
-      tag = free_tag(OP_WB);
+      tag = free_tag();
       $display("cycle %0d: core %0d writes line %h back on tag %0d before it answers %s", cycle, id, line, tag,
                op_name(msg_op(p)));
       evict(tag, line);
@@ -367,19 +359,11 @@ class core_agent;
     return {$urandom, $urandom};
   endfunction
 
-  // Keep every tag busy, with as many writebacks as reads. The tags beyond the read tags evict the oldest
-  // lines, and the read tags read new lines while the cache holds no more than its stock. The stock keeps a
-  // line ready for a tag that a RD cannot use.
+  // Keep every tag busy, with as many writebacks as reads. A free tag evicts the oldest line while the cache
+  // holds more than its stock, and reads a new line otherwise.
   function void workload_step();
     int tag;
-    tag = free_tag(OP_WB);
-    while (tag >= READ_TAGS && cache_order.size() != 0) begin
-      evict(tag, cache_order[0]);
-      tag = free_tag(OP_WB);
-    end
-
-    // read, or evict the lines above the stock
-    tag = free_tag(OP_RD);
+    tag = free_tag();
     while (tag >= 0) begin
       if (cache_order.size() > stock) begin
         evict(tag, cache_order[0]);
@@ -391,7 +375,7 @@ class core_agent;
         end
         read(tag, line);
       end
-      tag = free_tag(OP_RD);
+      tag = free_tag();
     end
   endfunction
 
@@ -399,8 +383,7 @@ class core_agent;
   function void pool_step();
     int tag;
     int choice;
-    int read_tag;
-    tag = free_tag(OP_WB);
+    tag = free_tag();
     if (tag < 0 || pool.size() == 0) begin
       return;
     end
@@ -419,20 +402,11 @@ class core_agent;
       evict(tag, line);
       return;
     end
-
-    // Evict instead when only tags beyond the read tags are free
-    read_tag = free_tag(OP_RD);
-    if (read_tag < 0) begin
-      if (cache_order.size() != 0) begin
-        evict(tag, cache_order[$urandom_range(0, cache_order.size() - 1)]);
-      end
-      return;
-    end
     for (int attempt = 0; attempt < 4; attempt++) begin
       line_t line;
       line = pool[$urandom_range(0, pool.size() - 1)];
       if (!cache.exists(line) && !reading(line)) begin
-        read(read_tag, line);
+        read(tag, line);
         return;
       end
     end
@@ -452,25 +426,19 @@ class core_agent;
     return line;
   endfunction
 
-  // Read the prefill lines on the read tags, and then keep a full cache: the tags beyond the read tags evict
-  // the oldest line while the cache is full, and the read tags read new lines while it has room and evict
-  // otherwise, so that reads and evictions balance.
+  // Read the prefill lines, and then keep a full cache: a free tag reads a new line while the cache has room
+  // and evicts the oldest line otherwise, so that reads and evictions balance.
   function void full_step();
     int tag;
     if (prefill_only) begin
-      tag = free_tag(OP_RD);
+      tag = free_tag();
       while (tag >= 0 && prefill.size() != 0) begin
         read(tag, prefill.pop_front());
-        tag = free_tag(OP_RD);
+        tag = free_tag();
       end
       return;
     end
-    tag = free_tag(OP_WB);
-    while (tag >= READ_TAGS && cache_full() && cache_order.size() != 0) begin
-      evict(tag, cache_order[0]);
-      tag = free_tag(OP_WB);
-    end
-    tag = free_tag(OP_RD);
+    tag = free_tag();
     while (tag >= 0) begin
       if (!cache_full()) begin
         read(tag, unused_line());
@@ -479,17 +447,17 @@ class core_agent;
       end else begin
         break;
       end
-      tag = free_tag(OP_RD);
+      tag = free_tag();
     end
   endfunction
 
   // Evict every line that is held, one per free tag
   function void drain_step();
     int tag;
-    tag = free_tag(OP_WB);
+    tag = free_tag();
     while (tag >= 0 && cache_order.size() != 0) begin
       evict(tag, cache_order[0]);
-      tag = free_tag(OP_WB);
+      tag = free_tag();
     end
   endfunction
 

@@ -21,7 +21,7 @@ class home_agent;
 
   int unsigned memory[line_t];
   line_t requests[int][$];
-  bit [255:0] halves[bit [6:0]][$];
+  bit [255:0] halves[bit [7:0]][$];
   longint reused_numbers;
   answer_t held[$];
   bit number_busy[64];
@@ -174,18 +174,18 @@ class home_agent;
     return 0;
   endfunction
 
-  // Tell how many requests (part 2) or halves (0, 1) of a number are waiting
-  function int waiting(int number, int part);
+  // Tell how many requests (part 2) or halves (0, 1) of a number are waiting, snoop data apart
+  function int waiting(int number, int part, bit snoop = 0);
     if (part == 2) begin
       if (!requests.exists(number)) begin
         return 0;
       end
       return requests[number].size();
     end
-    if (!halves.exists({6'(number), 1'(part)})) begin
+    if (!halves.exists({snoop, 6'(number), 1'(part)})) begin
       return 0;
     end
-    return halves[{6'(number), 1'(part)}].size();
+    return halves[{snoop, 6'(number), 1'(part)}].size();
   endfunction
 
   // Tell whether a WB request for a line has arrived and still waits for its data
@@ -235,21 +235,29 @@ class home_agent;
     finish_writeback(number);
   endfunction
 
-  // Two writebacks with one number can be in flight to a home at once; match them in order
+  // Two writebacks with one number can be in flight to a home at once; match them in order. Header bit 22
+  // tells snoop data from writeback data, because the home's snoop numbers and the bridge's record numbers
+  // are both 48 to 63.
   function void receive_data(payload_t p);
     int number;
     bit half;
+    bit snoop;
     number = msg_txn(p);
     half = msg_bit20(p);
-    if (waiting(number, half) != 0) begin
-      if (number >= 48 && number_busy[number]) begin
+    snoop = p[22];
+    if (snoop && !number_busy[number]) begin
+      report_error($sformatf("home %0d received snoop data %s for no snoop of its own", stop, describe(p)));
+      return;
+    end
+    if (waiting(number, half, snoop) != 0) begin
+      if (snoop) begin
         report_error($sformatf("home %0d received half %0d twice for snoop %0d", stop, half, number));
       end else begin
         reused_numbers++;
       end
     end
-    halves[{6'(number), half}].push_back(msg_data(p));
-    if (!(number >= 48 && number_busy[number])) begin
+    halves[{snoop, 6'(number), half}].push_back(msg_data(p));
+    if (!snoop) begin
       finish_writeback(number);
     end
   endfunction
@@ -263,8 +271,8 @@ class home_agent;
       return;
     end
     line = requests[number].pop_front();
-    data[0] = halves[{6'(number), 1'b0}].pop_front();
-    data[1] = halves[{6'(number), 1'b1}].pop_front();
+    data[0] = halves[{1'b0, 6'(number), 1'b0}].pop_front();
+    data[1] = halves[{1'b0, 6'(number), 1'b1}].pop_front();
     if (!model.expected_writeback(stop, number, line, version)) begin
       report_error($sformatf("home %0d got a writeback of line %h with number %0d that no core made", stop, line,
                              number));
@@ -344,8 +352,8 @@ class home_agent;
   endfunction
 
   function void drop_halves(int number);
-    halves.delete({6'(number), 1'b0});
-    halves.delete({6'(number), 1'b1});
+    halves.delete({1'b1, 6'(number), 1'b0});
+    halves.delete({1'b1, 6'(number), 1'b1});
   endfunction
 
   function void receive_snoop_response(payload_t p);
@@ -366,12 +374,12 @@ class home_agent;
       return;
     end
     if (msg_bit20(p)) begin
-      if (waiting(number, 0) == 0 || waiting(number, 1) == 0) begin
+      if (waiting(number, 0, 1'b1) == 0 || waiting(number, 1, 1'b1) == 0) begin
         report_error($sformatf("home %0d received dirty SRSP for line %h before both data halves", stop, line));
       end else begin
         for (int half = 0; half < 2; half++) begin
           bit [255:0] data;
-          data = halves[{6'(number), 1'(half)}][0];
+          data = halves[{1'b1, 6'(number), 1'(half)}][0];
           if (data != line_data(line, version, 1'(half))) begin
             report_error($sformatf("home %0d: snoop data of line %h half %0d has version %0d, expected %0d", stop,
                                    line, half, data_version(data), version));
@@ -379,7 +387,7 @@ class home_agent;
         end
         store(line, version);
       end
-    end else if (waiting(number, 0) != 0 || waiting(number, 1) != 0) begin
+    end else if (waiting(number, 0, 1'b1) != 0 || waiting(number, 1, 1'b1) != 0) begin
       report_error($sformatf("home %0d received data for clean snoop %0d", stop, number));
     end
     drop_halves(number);

@@ -36,6 +36,7 @@ class reference_model;
     int unsigned answer_version;
     bit answer_unique;
     bit [1:0] halves_taken;
+    longint first_taken_at;
     bit [1:0] halves_to_core;
     bit [1:0] halves_to_home;
     int unsigned version;
@@ -67,11 +68,12 @@ class reference_model;
     int unsigned required_version;
   } snoop_t;
 
-  // a back-invalidation, by its entry
+  // a back-invalidation, by its record
   typedef struct {
     bit open;
     line_t line;
     longint first_at;
+    longint last_sack_at;
     bit [3:0] must;
     bit [3:0] sent;
     bit [3:0] sacked;
@@ -85,6 +87,13 @@ class reference_model;
     line_t line;
     longint due;
   } population_check_t;
+
+  // a finished back-invalidation: busy at least from its first BINV out to its last SACK in
+  typedef struct {
+    line_t line;
+    longint started;
+    longint ended;
+  } record_span_t;
 
   // time of the event being reported: the port cycle for bridge ports, else the current cycle
   longint event_at;
@@ -103,7 +112,8 @@ class reference_model;
   transaction_t transactions[CORES][TAGS_PER_CORE];
   snoop_t snoops[bit [10:0]];
   bit [10:0] snoop_order[$];
-  backinv_t backinv[BACKINV_ENTRIES];
+  backinv_t backinv[RECORDS];
+  record_span_t record_history[$];
   line_t pending_invalidation[bit [7:0]];
   line_t set_members[bit [10:0]][$];
   bit [26:0] hash;
@@ -152,6 +162,21 @@ class reference_model;
   longint backinv_time_count;
   longint window_backinv_messages;
 
+  // line slots and back-invalidation records as seen at the ports
+  int reads_in_slots;
+  int reads_in_slots_max;
+  longint window_slot_sum;
+  int window_slot_max;
+  longint window_record_sum;
+  int window_record_max;
+  longint window_records_full;
+  longint window_samples;
+  longint first_flit_refusals;
+  longint second_flit_refusals;
+  longint window_first_refusals;
+  longint window_second_refusals;
+  longint partial_waits;
+
   function new();
     window_start = -1;
     window_lookups = 0;
@@ -172,6 +197,11 @@ class reference_model;
     backinv_time_sum = 0;
     backinv_time_count = 0;
     window_backinv_messages = 0;
+    reads_in_slots_max = 0;
+    first_flit_refusals = 0;
+    second_flit_refusals = 0;
+    partial_waits = 0;
+    clear_window();
     flits_before_request = 0;
     acks_before_request = 0;
     event_at = 0;
@@ -196,6 +226,8 @@ class reference_model;
     foreach (backinv[which]) begin
       backinv[which] = '{default: 0};
     end
+    record_history.delete();
+    reads_in_slots = 0;
     pending_invalidation.delete();
     set_members.delete();
     population_checks.delete();
@@ -210,6 +242,17 @@ class reference_model;
     end
     counting = 1;
     open_transactions = 0;
+  endfunction
+
+  function void clear_window();
+    window_slot_sum = 0;
+    window_slot_max = 0;
+    window_record_sum = 0;
+    window_record_max = 0;
+    window_records_full = 0;
+    window_samples = 0;
+    window_first_refusals = 0;
+    window_second_refusals = 0;
   endfunction
 
   function void clear_counts();
@@ -484,6 +527,9 @@ class reference_model;
     if (transactions[core][tag].kind != OP_RD) begin
       return;
     end
+    if (transactions[core][tag].halves_taken == 2'b00) begin
+      took_first_flit(core, tag);
+    end
     transactions[core][tag].halves_taken[msg_bit20(p)] = 1;
     h = get(core, transactions[core][tag].line);
     if (h.state == READING && !h.filled) begin
@@ -491,6 +537,62 @@ class reference_model;
       h.filled_at = event_at;
       begin_possible(h);
       put(core, transactions[core][tag].line, h);
+    end
+  endfunction
+
+  // A read holds a line slot from its first flit until its second leaves the slot. The bench sees the second
+  // flit only on cr_*_out, after up to two injection registers, a row read and a cycle of its own, so it
+  // allows four reads more than the slots.
+  function void took_first_flit(int core, int tag);
+    if (reads_in_slots >= LINE_SLOTS + 4) begin
+      report_error($sformatf("bridge took the first FILL flit of core %0d tag %0d with %0d reads already holding a slot",
+                             core, tag, reads_in_slots));
+    end
+    transactions[core][tag].first_taken_at = event_at;
+    reads_in_slots++;
+    if (reads_in_slots > reads_in_slots_max) begin
+      reads_in_slots_max = reads_in_slots;
+    end
+  endfunction
+
+  // Tell whether a FILL flit that circulated is its read's first, which needs a free line slot
+  function void fill_refused(payload_t p);
+    int core;
+    int tag;
+    bit first;
+    first = 1;
+    if (entry_owner(msg_txn(p), core, tag)) begin
+      first = transactions[core][tag].kind != OP_RD || transactions[core][tag].halves_taken == 2'b00;
+    end
+    if (first) begin
+      first_flit_refusals++;
+      if (in_window()) begin
+        window_first_refusals++;
+      end
+    end else begin
+      second_flit_refusals++;
+      if (in_window()) begin
+        window_second_refusals++;
+      end
+    end
+  endfunction
+
+  // A lookup of a line whose bits 15:0 match a busy record waits until that record ends. Report a lookup
+  // that started after a record's first BINV and whose result left before that record's last SACK came in.
+  function void check_record_wait(line_t line, longint started, longint ended, string what);
+    foreach (backinv[which]) begin
+      if (backinv[which].open && backinv[which].line[15:0] == line[15:0] && backinv[which].first_at <= started &&
+          backinv[which].sacked != backinv[which].sent) begin
+        report_error($sformatf("%s of line %h finished while the back-invalidation of line %h (number %0d) waits for SACKs",
+                               what, line, backinv[which].line, RECORD_FIRST + which));
+      end
+    end
+    foreach (record_history[i]) begin
+      if (record_history[i].line[15:0] == line[15:0] && record_history[i].started <= started &&
+          ended <= record_history[i].ended) begin
+        report_error($sformatf("%s of line %h finished at cycle %0d, before the back-invalidation of line %h ended at %0d",
+                               what, line, ended, record_history[i].line, record_history[i].ended));
+      end
     end
   endfunction
 
@@ -543,12 +645,13 @@ class reference_model;
       if (msg_bit20(p)) begin
         snoops[snoop_key].dirty = 1;
       end
-    end else if (is_backinv_number(txn)) begin
-      backinv[txn - 32 - BACKINV_FIRST].sacked[core] = 1;
+    end else if (is_record_number(txn)) begin
+      backinv[txn - RECORD_FIRST].sacked[core] = 1;
+      backinv[txn - RECORD_FIRST].last_sack_at = event_at;
       if (msg_bit20(p)) begin
-        backinv[txn - 32 - BACKINV_FIRST].dirty = 1;
+        backinv[txn - RECORD_FIRST].dirty = 1;
       end
-      close_backinv_if_done(txn - 32 - BACKINV_FIRST);
+      close_backinv_if_done(txn - RECORD_FIRST);
     end
   endfunction
 
@@ -559,8 +662,8 @@ class reference_model;
       if (find_active_snoop(line, snoop_key)) begin
         snoops[snoop_key].dirty_version = version;
       end
-    end else if (is_backinv_number(txn)) begin
-      backinv[txn - 32 - BACKINV_FIRST].dirty_version = version;
+    end else if (is_record_number(txn)) begin
+      backinv[txn - RECORD_FIRST].dirty_version = version;
     end
   endfunction
 
@@ -671,18 +774,18 @@ class reference_model;
       report_error($sformatf("bridge sent %s to stop %0d instead of the home %0d", describe(p), msg_dest(p),
                              home_of(line)));
     end
-    if (is_backinv_entry(entry)) begin
+    if (is_record_number(entry)) begin
       if (take_unsent(entry, line, msg_dest(p))) begin
         return;
       end
-      if (!backinv[entry - BACKINV_FIRST].open || backinv[entry - BACKINV_FIRST].line != line ||
-          !backinv[entry - BACKINV_FIRST].dirty || backinv[entry - BACKINV_FIRST].wb_seen) begin
+      if (!backinv[entry - RECORD_FIRST].open || backinv[entry - RECORD_FIRST].line != line ||
+          !backinv[entry - RECORD_FIRST].dirty || backinv[entry - RECORD_FIRST].wb_seen) begin
         report_error($sformatf("bridge sent %s, which matches no back-invalidation with dirty data", describe(p)));
         return;
       end
-      backinv[entry - BACKINV_FIRST].wb_seen = 1;
-      writebacks_in_flight[{msg_dest(p), 6'(entry)}].push_back('{line, backinv[entry - BACKINV_FIRST].dirty_version});
-      close_backinv_if_done(entry - BACKINV_FIRST);
+      backinv[entry - RECORD_FIRST].wb_seen = 1;
+      writebacks_in_flight[{msg_dest(p), 6'(entry)}].push_back('{line, backinv[entry - RECORD_FIRST].dirty_version});
+      close_backinv_if_done(entry - RECORD_FIRST);
       return;
     end
     if (take_unsent(entry, line, msg_dest(p))) begin
@@ -714,10 +817,13 @@ class reference_model;
     if (in_window()) begin
       window_outbound++;
     end
-    if (p[22] != open_snoop(snoop_key)) begin
-      report_error($sformatf("bridge sent %s with snoop data bit %0d", describe(p), p[22]));
+    // Header bit 22 alone tells snoop data from writeback data, since record numbers and the homes' snoop
+    // numbers overlap
+    if (p[22] && !open_snoop(snoop_key)) begin
+      report_error($sformatf("bridge sent %s with the snoop data bit set, but no such snoop is open", describe(p)));
+      return;
     end
-    if (open_snoop(snoop_key)) begin
+    if (p[22]) begin
       if (ignored(snoops[snoop_key].line)) begin
         return;
       end
@@ -729,19 +835,19 @@ class reference_model;
       check_data(p, snoops[snoop_key].line, snoops[snoop_key].dirty_version, "snoop data");
       return;
     end
-    if (is_backinv_entry(entry)) begin
-      if (!backinv[entry - BACKINV_FIRST].open || !backinv[entry - BACKINV_FIRST].dirty ||
-          backinv[entry - BACKINV_FIRST].halves[half]) begin
+    if (is_record_number(entry)) begin
+      if (!backinv[entry - RECORD_FIRST].open || !backinv[entry - RECORD_FIRST].dirty ||
+          backinv[entry - RECORD_FIRST].halves[half]) begin
         report_error($sformatf("bridge sent %s, which matches no dirty back-invalidation", describe(p)));
         return;
       end
-      if (msg_dest(p) != home_of(backinv[entry - BACKINV_FIRST].line)) begin
+      if (msg_dest(p) != home_of(backinv[entry - RECORD_FIRST].line)) begin
         report_error($sformatf("bridge sent %s away from the victim's home", describe(p)));
       end
-      backinv[entry - BACKINV_FIRST].halves[half] = 1;
-      check_data(p, backinv[entry - BACKINV_FIRST].line, backinv[entry - BACKINV_FIRST].dirty_version,
+      backinv[entry - RECORD_FIRST].halves[half] = 1;
+      check_data(p, backinv[entry - RECORD_FIRST].line, backinv[entry - RECORD_FIRST].dirty_version,
                  "back-invalidation data");
-      close_backinv_if_done(entry - BACKINV_FIRST);
+      close_backinv_if_done(entry - RECORD_FIRST);
       return;
     end
     if (!entry_owner(entry, core, tag) || transactions[core][tag].kind != OP_WB ||
@@ -784,6 +890,7 @@ class reference_model;
     s = snoops[snoop_key];
     s.responded = 1;
     s.hit = hit;
+    check_record_wait(s.line, s.taken_at, event_at, "snoop");
     if (ignored(s.line)) begin
       snoops[snoop_key] = s;
       return;
@@ -906,6 +1013,8 @@ class reference_model;
       window_inbound++;
     end
     if (t.halves_to_core == 2'b11) begin
+      check_record_wait(t.line, t.first_taken_at, event_at, "fill");
+      reads_in_slots--;
       count(CNT_LOOKUP);
       t.responded = 1;
       open_transactions--;
@@ -966,7 +1075,7 @@ class reference_model;
     op = msg_op(p);
     txn = msg_txn(p);
     line = msg_line(p);
-    if (op == OP_SINV && !is_snoop_number(txn) || op == OP_BINV && !is_backinv_number(txn)) begin
+    if (op == OP_SINV && !is_snoop_number(txn) || op == OP_BINV && !is_record_number(txn)) begin
       report_error($sformatf("bridge sent %s with a number outside its range", describe(p)));
       return;
     end
@@ -1002,7 +1111,7 @@ class reference_model;
       snoops[snoop_key].txn = txn;
     end else begin
       int which;
-      which = txn - 32 - BACKINV_FIRST;
+      which = txn - RECORD_FIRST;
       count(CNT_BINV);
       backinv_messages++;
       if (in_window()) begin
@@ -1072,7 +1181,7 @@ class reference_model;
                              backinv[which].line, backinv[which].must & ~backinv[which].sent, backinv[which].sent));
     end
     if (backinv[which].dirty && !backinv[which].wb_seen) begin
-      writebacks_unsent[BACKINV_FIRST + which].push_back('{backinv[which].line, backinv[which].dirty_version});
+      writebacks_unsent[RECORD_FIRST + which].push_back('{backinv[which].line, backinv[which].dirty_version});
     end
     if (backinv[which].dirty && backinv[which].wb_seen && backinv[which].halves == 2'b11) begin
       settle(backinv[which].line, backinv[which].dirty_version);
@@ -1081,12 +1190,18 @@ class reference_model;
       backinv_time_sum += event_at - backinv[which].first_at;
       backinv_time_count++;
     end
+    if (backinv[which].sent != 0 && backinv[which].sacked == backinv[which].sent) begin
+      record_history.push_back('{backinv[which].line, backinv[which].first_at, backinv[which].last_sack_at});
+    end
+    while (record_history.size() != 0 && record_history[0].ended < cycle - 4000) begin
+      void'(record_history.pop_front());
+    end
     backinv[which].open = 0;
   endfunction
 
   // Close back-invalidations whose cores have all answered clean, at the end of a run
   function void settle_backinv();
-    for (int which = 0; which < BACKINV_ENTRIES; which++) begin
+    for (int which = 0; which < RECORDS; which++) begin
       if (backinv[which].open) begin
         if (backinv[which].sacked != backinv[which].sent || backinv[which].dirty && !(backinv[which].wb_seen &&
                                                                           backinv[which].halves == 2'b11)) begin
@@ -1189,9 +1304,29 @@ class reference_model;
   // figures -----------------------------------------------------------------
 
   function void sample_occupancy();
-    if (in_window()) begin
-      occupancy_sum += open_transactions;
-      occupancy_cycles++;
+    int records_busy;
+    if (!in_window()) begin
+      return;
+    end
+    occupancy_sum += open_transactions;
+    occupancy_cycles++;
+    records_busy = 0;
+    foreach (backinv[which]) begin
+      if (backinv[which].open && backinv[which].sacked != backinv[which].sent) begin
+        records_busy++;
+      end
+    end
+    window_samples++;
+    window_record_sum += records_busy;
+    if (records_busy > window_record_max) begin
+      window_record_max = records_busy;
+    end
+    if (records_busy == RECORDS) begin
+      window_records_full++;
+    end
+    window_slot_sum += reads_in_slots;
+    if (reads_in_slots > window_slot_max) begin
+      window_slot_max = reads_in_slots;
     end
   endfunction
 
@@ -1202,7 +1337,7 @@ class reference_model;
     foreach (snoops[k]) begin
       n++;
     end
-    for (int which = 0; which < BACKINV_ENTRIES; which++) begin
+    for (int which = 0; which < RECORDS; which++) begin
       if (backinv[which].open && (!backinv_answered(which) || backinv[which].dirty && !backinv[which].wb_seen)) begin
         n++;
       end

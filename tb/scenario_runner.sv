@@ -379,8 +379,8 @@ class scenario_runner;
       core = evaluate(words[1]);
       tag = evaluate(words[2]);
       line = line_named(words[3]);
-      if (tag < 0 || tag >= READ_TAGS) begin
-        fail($sformatf("tag %0d is not a read tag (0 to %0d)", tag, READ_TAGS - 1));
+      if (tag < 0 || tag >= TAGS_PER_CORE) begin
+        fail($sformatf("tag %0d is beyond the core's tags (0 to %0d)", tag, TAGS_PER_CORE - 1));
         return 1;
       end
       if (env.cores[core].tags[tag].kind != 0) begin
