@@ -6,11 +6,12 @@ const
   TAG_COUNT: 1;
   WAY_COUNT: 1;
   SNOOP_ENTRIES: 1;
-  BINV_ENTRIES: 1;
+  RECORD_COUNT: 1;
   PAIR_COUNT: 1;
+  LINE_SLOTS: 1;
 
-  -- A core has at most its requests and one SACK per reserved entry on the way to the bridge
-  QUEUE_LENGTH: TAG_COUNT + SNOOP_ENTRIES + BINV_ENTRIES;
+  -- A core has at most its requests and one SACK per snoop entry or record on the way to the bridge
+  QUEUE_LENGTH: TAG_COUNT + SNOOP_ENTRIES + RECORD_COUNT;
 
   -- Ordering rules
   -- Coherence needs every one of them. Set one to false to get its counterexample.
@@ -21,6 +22,7 @@ const
   SACK_AFTER_REQUEST: true;
   SNOOP_WAITS_FOR_WB: true;
   FILL_WAITS_FOR_CLEAR: true;
+  REFUSED_FILL_STALLS_SNOOP: true;
 
 type
   Core: scalarset(CORE_COUNT);
@@ -28,9 +30,10 @@ type
   Tag: 0..TAG_COUNT-1;
   Way: 0..WAY_COUNT-1;
   SnoopIndex: 0..SNOOP_ENTRIES-1;
-  BinvIndex: 0..BINV_ENTRIES-1;
-  -- Number of a snoop or back-invalidation entry in a SACK
+  RecordIndex: 0..RECORD_COUNT-1;
+  -- Number of a snoop entry or back-invalidation record in a SACK
   ReservedIndex: 0..1;
+  SlotCount: 0..LINE_SLOTS;
   PairCount: 0..PAIR_COUNT;
   QueueIndex: 0..QUEUE_LENGTH-1;
   QueueCount: 0..QUEUE_LENGTH;
@@ -81,11 +84,11 @@ type
     queued: QueueCount;
     writebackData: array [Tag] of LineData;
     snoopData: array [SnoopIndex] of LineData;
-    binvData: array [BinvIndex] of LineData;
+    binvData: array [RecordIndex] of LineData;
     fill: array [Tag] of Fill;
     ack: array [Tag] of boolean;
     sinv: array [SnoopIndex] of boolean;
-    binv: array [BinvIndex] of boolean;
+    binv: array [RecordIndex] of boolean;
   end;
 
   FilterWay: record
@@ -98,6 +101,7 @@ type
     kind: EntryKind;
     line: Line;
     arrived: boolean;
+    refused: boolean;
     fillDone: boolean;
     unique: boolean;
     fresh: boolean;
@@ -142,16 +146,20 @@ var
   ways: array [Way] of FilterWay;
   entries: array [Core] of array [Tag] of Entry;
   snoops: array [SnoopIndex] of ReservedEntry;
-  binvs: array [BinvIndex] of ReservedEntry;
+  records: array [RecordIndex] of ReservedEntry;
   snoopQueue: array [0..1] of Line;
   snoopQueued: 0..2;
   pairsFree: PairCount;
+  slotsBusy: SlotCount;
+
+  -- The two lines have equal address bits 15:0, so that a record of either stalls lookups of both
+  linesAlias: boolean;
 
   readToHome: array [Core] of array [Tag] of LineMessage;
   writebackToHome: array [Core] of array [Tag] of LineMessage;
   writebackDataToHome: array [Core] of array [Tag] of LineData;
-  binvWritebackToHome: array [BinvIndex] of LineMessage;
-  binvDataToHome: array [BinvIndex] of LineData;
+  recordWritebackToHome: array [RecordIndex] of LineMessage;
+  recordDataToHome: array [RecordIndex] of LineData;
   responseToHome: array [Line] of SnoopResponse;
   snoopDataToHome: array [Line] of LineData;
   fillToBridge: array [Core] of array [Tag] of Fill;
@@ -255,15 +263,22 @@ begin
   return exists i: SnoopIndex do snoops[i].active & snoops[i].line = a end;
 end;
 
-function BinvActive(a: Line): boolean;
+function RecordActive(a: Line): boolean;
 begin
-  return exists i: BinvIndex do binvs[i].active & binvs[i].line = a end;
+  return exists i: RecordIndex do records[i].active & records[i].line = a end;
+end;
+
+-- The tracker compares records on line bits 15:0 only
+function RecordMatch(a: Line): boolean;
+begin
+  return exists i: RecordIndex do records[i].active & (records[i].line = a | linesAlias) end;
 end;
 
 function ReadWithData(a: Line): boolean;
 begin
   return exists c: Core do exists t: Tag do
-    entries[c][t].kind = ENTRY_READ & entries[c][t].line = a & entries[c][t].arrived
+    entries[c][t].kind = ENTRY_READ & entries[c][t].line = a
+    & (entries[c][t].arrived | (REFUSED_FILL_STALLS_SNOOP & entries[c][t].refused))
   end end;
 end;
 
@@ -296,13 +311,22 @@ begin
   end end;
 end;
 
+-- A fill that the bridge has not yet seen once; a SNP sent after it cannot arrive first
+function FillUnseen(a: Line): boolean;
+begin
+  return exists c: Core do exists t: Tag do
+    fillToBridge[c][t].valid & entries[c][t].kind = ENTRY_READ & entries[c][t].line = a
+    & !entries[c][t].refused
+  end end;
+end;
+
 function WritebackInFlight(a: Line): boolean;
 begin
   return (exists c: Core do exists t: Tag do
             writebackToHome[c][t].valid & writebackToHome[c][t].line = a
           end end)
-       | (exists i: BinvIndex do
-            binvWritebackToHome[i].valid & binvWritebackToHome[i].line = a
+       | (exists i: RecordIndex do
+            recordWritebackToHome[i].valid & recordWritebackToHome[i].line = a
           end);
 end;
 
@@ -325,9 +349,9 @@ begin
   return writebackToHome[c][t].valid | writebackDataToHome[c][t].valid;
 end;
 
-function BinvSlotBusy(i: BinvIndex): boolean;
+function RecordNumberBusy(i: RecordIndex): boolean;
 begin
-  return binvWritebackToHome[i].valid | binvDataToHome[i].valid;
+  return recordWritebackToHome[i].valid | recordDataToHome[i].valid;
 end;
 
 -- Mark every other copy of a line stale after a write
@@ -364,15 +388,15 @@ begin
         cores[c].snoopData[i].fresh := false;
       end;
     end;
-    for i: BinvIndex do
-      if binvs[i].active & binvs[i].line = a & cores[c].binvData[i].valid then
+    for i: RecordIndex do
+      if records[i].active & records[i].line = a & cores[c].binvData[i].valid then
         cores[c].binvData[i].fresh := false;
       end;
     end;
   end;
-  for i: BinvIndex do
-    if binvWritebackToHome[i].valid & binvWritebackToHome[i].line = a & binvDataToHome[i].valid then
-      binvDataToHome[i].fresh := false;
+  for i: RecordIndex do
+    if recordWritebackToHome[i].valid & recordWritebackToHome[i].line = a & recordDataToHome[i].valid then
+      recordDataToHome[i].fresh := false;
     end;
   end;
   if snoopDataToHome[a].valid then
@@ -434,13 +458,13 @@ begin
 end;
 
 -- End a back-invalidation once every core has answered and any data is sent
-procedure EndBinv(i: BinvIndex);
+procedure FinishRecord(i: RecordIndex);
 begin
-  if !(exists c: Core do binvs[i].pending[c] end) & (!binvs[i].dirty | binvs[i].dataSent) then
-    if binvs[i].claimed then
+  if !(exists c: Core do records[i].pending[c] end) & (!records[i].dirty | records[i].dataSent) then
+    if records[i].claimed then
       pairsFree := pairsFree + 1;
     end;
-    FreeReserved(binvs[i]);
+    FreeReserved(records[i]);
   end;
 end;
 
@@ -599,16 +623,16 @@ ruleset c: Core; i: SnoopIndex do
   end;
 end;
 
-ruleset c: Core; i: BinvIndex do
+ruleset c: Core; i: RecordIndex do
   rule "core takes BINV"
-    cores[c].binv[i] & (!SINV_AFTER_FILL | !CoreFillInFlight(c, binvs[i].line))
+    cores[c].binv[i] & (!SINV_AFTER_FILL | !CoreFillInFlight(c, records[i].line))
   ==>
   begin
-    if !binvs[i].active | !binvs[i].pending[c] then
-      error "BINV with no back-invalidation entry waiting for it";
+    if !records[i].active | !records[i].pending[c] then
+      error "BINV with no back-invalidation record waiting for it";
     end;
     cores[c].binv[i] := false;
-    Invalidate(c, binvs[i].line, false, i);
+    Invalidate(c, records[i].line, false, i);
   end;
 end;
 
@@ -635,6 +659,7 @@ ruleset c: Core; q: QueueIndex do
       if r.kind = REQUEST_RD then
         entries[c][r.tag].kind := ENTRY_READ;
         entries[c][r.tag].arrived := false;
+        entries[c][r.tag].refused := false;
         entries[c][r.tag].fillDone := false;
         SetLineMessage(readToHome[c][r.tag], r.line);
       elsif r.kind = REQUEST_WB then
@@ -661,17 +686,17 @@ ruleset c: Core; q: QueueIndex do
         snoops[r.index].dirty := true;
       end;
     else
-      if !binvs[r.index].active | !binvs[r.index].pending[c] then
-        error "SACK with no back-invalidation entry waiting for it";
+      if !records[r.index].active | !records[r.index].pending[c] then
+        error "SACK with no back-invalidation record waiting for it";
       end;
-      binvs[r.index].pending[c] := false;
+      records[r.index].pending[c] := false;
       if r.dirty then
-        if !binvs[r.index].unique then
+        if !records[r.index].unique then
           error "SACK dirty for a line that no core held unique";
         end;
-        binvs[r.index].dirty := true;
+        records[r.index].dirty := true;
       end;
-      EndBinv(r.index);
+      FinishRecord(r.index);
     end;
   end;
 end;
@@ -739,17 +764,30 @@ end;
 
 ruleset c: Core; t: Tag do
 
-  rule "bridge takes a fill"
-    fillToBridge[c][t].valid
+  rule "bridge takes a fill into a line slot"
+    fillToBridge[c][t].valid & slotsBusy < LINE_SLOTS
   ==>
   begin
     if entries[c][t].kind != ENTRY_READ | entries[c][t].arrived then
       error "FILL for an entry with no open read";
     end;
+    slotsBusy := slotsBusy + 1;
     entries[c][t].arrived := true;
     entries[c][t].unique := fillToBridge[c][t].unique;
     entries[c][t].fresh := fillToBridge[c][t].fresh;
     ClearFill(fillToBridge[c][t]);
+  end;
+
+  -- A first flit is refused for want of a line slot or for a full ejection queue. It circulates and comes
+  -- back, and the read stays marked as refused.
+  rule "bridge refuses a fill"
+    fillToBridge[c][t].valid & !entries[c][t].refused
+  ==>
+  begin
+    if entries[c][t].kind != ENTRY_READ | entries[c][t].arrived then
+      error "FILL for an entry with no open read";
+    end;
+    entries[c][t].refused := true;
   end;
 
   rule "bridge sends the fill to the core"
@@ -757,6 +795,7 @@ ruleset c: Core; t: Tag do
   ==>
   begin
     assert !cores[c].fill[t].valid "fill sent twice";
+    slotsBusy := slotsBusy - 1;
     cores[c].fill[t].valid := true;
     cores[c].fill[t].unique := entries[c][t].unique;
     cores[c].fill[t].fresh := entries[c][t].fresh;
@@ -768,7 +807,7 @@ end;
 function FillReady(c: Core; t: Tag): boolean;
 begin
   return entries[c][t].kind = ENTRY_READ & entries[c][t].arrived & !entries[c][t].fillDone
-       & !SnoopActive(entries[c][t].line) & !BinvActive(entries[c][t].line)
+       & !SnoopActive(entries[c][t].line) & !RecordMatch(entries[c][t].line)
        & (!FILL_WAITS_FOR_CLEAR | !ClearPending(entries[c][t].line));
 end;
 
@@ -804,20 +843,20 @@ ruleset c: Core; t: Tag do
 end;
 
 -- FILL lookup that evicts a victim
-ruleset c: Core; t: Tag; w: Way; i: BinvIndex do
+ruleset c: Core; t: Tag; w: Way; i: RecordIndex do
   rule "bridge does a FILL lookup with a victim"
     FillReady(c, t) & !Hit(entries[c][t].line) & (forall v: Way do WayValid(v) end)
-    & !WayBusy(w) & !binvs[i].active
+    & !WayBusy(w) & !records[i].active
   ==>
   begin
-    binvs[i].active := true;
-    binvs[i].line := ways[w].line;
-    binvs[i].pending := ways[w].presence;
-    binvs[i].unique := ways[w].unique;
-    binvs[i].claimed := false;
-    binvs[i].dirty := false;
-    binvs[i].dataSent := false;
-    binvs[i].writebackSent := false;
+    records[i].active := true;
+    records[i].line := ways[w].line;
+    records[i].pending := ways[w].presence;
+    records[i].unique := ways[w].unique;
+    records[i].claimed := false;
+    records[i].dirty := false;
+    records[i].dataSent := false;
+    records[i].writebackSent := false;
     for d: Core do
       if ways[w].presence[d] then
         assert !cores[d].binv[i] "BINV sent twice";
@@ -848,13 +887,13 @@ end;
 function SnoopReady(): boolean;
 begin
   return snoopQueued > 0
-       & !ReadWithData(snoopQueue[0]) & !BinvActive(snoopQueue[0]) & !SnoopActive(snoopQueue[0])
+       & !ReadWithData(snoopQueue[0]) & !RecordMatch(snoopQueue[0]) & !SnoopActive(snoopQueue[0])
        & (!SNOOP_WAITS_FOR_WB | !WritebackUnsent(snoopQueue[0]));
 end;
 
 ruleset a: Line do
   rule "bridge takes SNP"
-    snoopToBridge[a] & snoopQueued < 2 & (!SNP_AFTER_FILL | !FillInFlight(a))
+    snoopToBridge[a] & snoopQueued < 2 & (!SNP_AFTER_FILL | !FillUnseen(a))
   ==>
   begin
     snoopToBridge[a] := false;
@@ -949,43 +988,43 @@ end;
 
 -- Bridge back-invalidations
 
-ruleset i: BinvIndex do
+ruleset i: RecordIndex do
 
-  rule "back-invalidation entry claims a pair"
-    binvs[i].active & binvs[i].unique & !binvs[i].claimed & pairsFree > 0
+  rule "back-invalidation record claims a pair"
+    records[i].active & records[i].unique & !records[i].claimed & pairsFree > 0
   ==>
   begin
     pairsFree := pairsFree - 1;
-    binvs[i].claimed := true;
+    records[i].claimed := true;
   end;
 
-  rule "back-invalidation entry sends WB"
-    binvs[i].active & binvs[i].dirty & !binvs[i].writebackSent
-    & (!WB_AFTER_WB | !BinvSlotBusy(i))
+  rule "back-invalidation record sends WB"
+    records[i].active & records[i].dirty & !records[i].writebackSent
+    & (!WB_AFTER_WB | !RecordNumberBusy(i))
   ==>
   begin
-    if BinvSlotBusy(i) then
+    if RecordNumberBusy(i) then
       error "WB reuses an entry number before the home has its previous writeback";
     end;
-    binvs[i].writebackSent := true;
-    SetLineMessage(binvWritebackToHome[i], binvs[i].line);
+    records[i].writebackSent := true;
+    SetLineMessage(recordWritebackToHome[i], records[i].line);
   end;
 
 end;
 
-ruleset c: Core; i: BinvIndex do
-  rule "back-invalidation entry takes data"
+ruleset c: Core; i: RecordIndex do
+  rule "back-invalidation record takes data"
     cores[c].binvData[i].valid
-    & (!binvs[i].active | (binvs[i].claimed & binvs[i].writebackSent))
+    & (!records[i].active | (records[i].claimed & records[i].writebackSent))
   ==>
   begin
-    if !binvs[i].active | !binvs[i].unique then
-      error "WBDAT for a back-invalidation entry that expects no data";
+    if !records[i].active | !records[i].unique then
+      error "WBDAT for a back-invalidation record that expects no data";
     end;
-    SetData(binvDataToHome[i], cores[c].binvData[i].fresh);
+    SetData(recordDataToHome[i], cores[c].binvData[i].fresh);
     ClearData(cores[c].binvData[i]);
-    binvs[i].dataSent := true;
-    EndBinv(i);
+    records[i].dataSent := true;
+    FinishRecord(i);
   end;
 end;
 
@@ -1006,18 +1045,18 @@ ruleset c: Core; t: Tag do
   end;
 end;
 
-ruleset i: BinvIndex do
+ruleset i: RecordIndex do
   rule "home completes a back-invalidation writeback"
-    binvWritebackToHome[i].valid & binvDataToHome[i].valid
+    recordWritebackToHome[i].valid & recordDataToHome[i].valid
   ==>
   var a: Line;
   begin
-    a := binvWritebackToHome[i].line;
-    assert binvDataToHome[i].fresh "writeback data is not the latest";
+    a := recordWritebackToHome[i].line;
+    assert recordDataToHome[i].fresh "writeback data is not the latest";
     homeLines[a].fresh := true;
     homeLines[a].directory := HOME_INVALID;
-    ClearLineMessage(binvWritebackToHome[i]);
-    ClearData(binvDataToHome[i]);
+    ClearLineMessage(recordWritebackToHome[i]);
+    ClearData(recordDataToHome[i]);
   end;
 end;
 
@@ -1103,10 +1142,13 @@ ruleset a: Line do
   end;
 end;
 
--- Start
+-- Start, once with lines that differ in bits 15:0 and once with lines that share them
 
+ruleset shared: boolean do
 startstate
 begin
+  linesAlias := shared;
+  slotsBusy := 0;
   for c: Core do
     undefine cores[c];
     for a: Line do
@@ -1128,7 +1170,7 @@ begin
       ClearData(cores[c].snoopData[i]);
       cores[c].sinv[i] := false;
     end;
-    for i: BinvIndex do
+    for i: RecordIndex do
       ClearData(cores[c].binvData[i]);
       cores[c].binv[i] := false;
     end;
@@ -1140,10 +1182,10 @@ begin
   for i: SnoopIndex do
     FreeReserved(snoops[i]);
   end;
-  for i: BinvIndex do
-    FreeReserved(binvs[i]);
-    ClearLineMessage(binvWritebackToHome[i]);
-    ClearData(binvDataToHome[i]);
+  for i: RecordIndex do
+    FreeReserved(records[i]);
+    ClearLineMessage(recordWritebackToHome[i]);
+    ClearData(recordDataToHome[i]);
   end;
   undefine snoopQueue;
   snoopQueued := 0;
@@ -1159,6 +1201,7 @@ begin
     homeLines[a].directory := HOME_INVALID;
     HomeIdle(a);
   end;
+end;
 end;
 
 -- Ownership
@@ -1188,7 +1231,7 @@ invariant "filter includes every copy"
     Valid(cores[c].lines[a].state)
     -> ((exists w: Way do WayHolds(w, a) & ways[w].presence[c] end)
         | (exists i: SnoopIndex do snoops[i].active & snoops[i].line = a & snoops[i].pending[c] end)
-        | (exists i: BinvIndex do binvs[i].active & binvs[i].line = a & binvs[i].pending[c] end))
+        | (exists i: RecordIndex do records[i].active & records[i].line = a & records[i].pending[c] end))
   end end;
 
 invariant "filter marks every unique copy"
@@ -1198,10 +1241,14 @@ invariant "filter marks every unique copy"
         | (exists i: SnoopIndex do
              snoops[i].active & snoops[i].line = a & snoops[i].pending[c] & snoops[i].unique
            end)
-        | (exists i: BinvIndex do
-             binvs[i].active & binvs[i].line = a & binvs[i].pending[c] & binvs[i].unique
+        | (exists i: RecordIndex do
+             records[i].active & records[i].line = a & records[i].pending[c] & records[i].unique
            end))
   end end;
+
+invariant "line slots are held by reads with data"
+  slotsBusy = 0
+  | exists c: Core do exists t: Tag do entries[c][t].kind = ENTRY_READ & entries[c][t].arrived end end;
 
 invariant "filter holds each line once"
   forall v: Way do forall w: Way do
@@ -1220,7 +1267,7 @@ begin
                end)
           end)
        & (forall i: SnoopIndex do !snoops[i].active end)
-       & (forall i: BinvIndex do !binvs[i].active & !binvWritebackToHome[i].valid end)
+       & (forall i: RecordIndex do !records[i].active & !recordWritebackToHome[i].valid end)
        & (forall a: Line do homeLines[a].busy = HOME_IDLE end)
        & snoopQueued = 0;
 end;
@@ -1246,7 +1293,7 @@ cover "snoop hits a dirty line"
   exists i: SnoopIndex do snoops[i].active & snoops[i].dirty end;
 
 cover "back-invalidation of a dirty line"
-  exists i: BinvIndex do binvs[i].active & binvs[i].dirty end;
+  exists i: RecordIndex do records[i].active & records[i].dirty end;
 
 cover "snoop waits behind a fill"
   snoopQueued > 0 & ReadWithData(snoopQueue[0]);
@@ -1254,8 +1301,26 @@ cover "snoop waits behind a fill"
 cover "fill lookup waits behind a back-invalidation"
   exists c: Core do exists t: Tag do
     entries[c][t].kind = ENTRY_READ & entries[c][t].arrived & !entries[c][t].fillDone
-    & BinvActive(entries[c][t].line)
+    & RecordActive(entries[c][t].line)
   end end;
+
+cover "fill waits for a line slot"
+  slotsBusy = LINE_SLOTS & exists c: Core do exists t: Tag do fillToBridge[c][t].valid end end;
+
+cover "snoop waits behind a refused fill"
+  snoopQueued > 0
+  & exists c: Core do exists t: Tag do
+      entries[c][t].kind = ENTRY_READ & entries[c][t].line = snoopQueue[0] & entries[c][t].refused
+      & !entries[c][t].arrived
+    end end;
+
+cover "lookup waits behind a record of the other line"
+  linesAlias & exists i: RecordIndex do records[i].active end
+  & ((snoopQueued > 0 & !RecordActive(snoopQueue[0]))
+     | exists c: Core do exists t: Tag do
+         entries[c][t].kind = ENTRY_READ & entries[c][t].arrived & !entries[c][t].fillDone
+         & !RecordActive(entries[c][t].line)
+       end end);
 
 cover "snoop crosses a writeback"
   exists a: Line do homeLines[a].busy != HOME_IDLE & WritebackInFlight(a) end;

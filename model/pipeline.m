@@ -6,7 +6,8 @@ const
   LINE_COUNT: 3;
   WAY_COUNT: 2;
   SNOOP_ENTRIES: 2;
-  BINV_ENTRIES: 2;
+  RECORD_COUNT: 2;
+  LINE_SLOTS: 1;
   WRITE_BUFFER_DEPTH: 4;
   SNOOP_QUEUE_DEPTH: 2;
 
@@ -27,7 +28,7 @@ type
   Way: 0..WAY_COUNT-1;
   ReadSlot: 0..READS_PER_CORE-1;
   SnoopIndex: 0..SNOOP_ENTRIES-1;
-  BinvIndex: 0..BINV_ENTRIES-1;
+  RecordIndex: 0..RECORD_COUNT-1;
   BufferIndex: 0..WRITE_BUFFER_DEPTH-1;
   BufferCount: 0..WRITE_BUFFER_DEPTH;
   QueueIndex: 0..SNOOP_QUEUE_DEPTH-1;
@@ -38,7 +39,7 @@ type
 
   LookupKind: enum { LOOKUP_FILL, LOOKUP_CLEAR, LOOKUP_SNOOP };
   Pick: enum { PICK_NONE, PICK_FILL, PICK_CLEAR, PICK_SNOOP };
-  ReadState: enum { READ_NONE, READ_DATA, READ_LOOKUP, READ_FILLED };
+  ReadState: enum { READ_NONE, READ_REFUSED, READ_DATA, READ_LOOKUP, READ_FILLED };
   ClearState: enum { CLEAR_NONE, CLEAR_WANTED, CLEAR_LOOKUP };
 
   FilterWay: record
@@ -99,6 +100,14 @@ type
     presence: array [Core] of boolean;
   end;
 
+  -- A record's line may share bits 15:0 with every other line, and then stalls their lookups too
+  RecordEntry: record
+    active: boolean;
+    line: Line;
+    presence: array [Core] of boolean;
+    aliased: boolean;
+  end;
+
 var
   -- Bank
   sram: Row;
@@ -118,7 +127,7 @@ var
   snoopQueued: QueueCount;
   snoopInFlight: boolean;
   snoops: array [SnoopIndex] of ReservedEntry;
-  binvs: array [BinvIndex] of ReservedEntry;
+  records: array [RecordIndex] of RecordEntry;
 
   -- Lines the cores hold
   holds: array [Core] of array [Line] of boolean;
@@ -229,6 +238,16 @@ begin
   end;
 end;
 
+procedure FreeRecord(var r: RecordEntry);
+begin
+  r.active := false;
+  undefine r.line;
+  undefine r.aliased;
+  for c: Core do
+    r.presence[c] := false;
+  end;
+end;
+
 -- Tracker
 
 function SnoopActive(a: Line): boolean;
@@ -236,9 +255,24 @@ begin
   return exists i: SnoopIndex do snoops[i].active & snoops[i].line = a end;
 end;
 
-function BinvActive(a: Line): boolean;
+-- The tracker compares records on line bits 15:0 only
+function RecordMatch(a: Line): boolean;
 begin
-  return exists i: BinvIndex do binvs[i].active & binvs[i].line = a end;
+  return exists i: RecordIndex do records[i].active & (records[i].line = a | records[i].aliased) end;
+end;
+
+function SlotsBusy(): 0..CORE_COUNT*READS_PER_CORE;
+var n: 0..CORE_COUNT*READS_PER_CORE;
+begin
+  n := 0;
+  for c: Core do
+    for r: ReadSlot do
+      if reads[c][r].state != READ_NONE & reads[c][r].state != READ_REFUSED then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
 end;
 
 function ReadWithData(a: Line): boolean;
@@ -274,12 +308,12 @@ begin
   return buffered + InPipe() + 1 <= WRITE_BUFFER_DEPTH;
 end;
 
-function FreeBinvs(): 0..BINV_ENTRIES;
-var n: 0..BINV_ENTRIES;
+function FreeRecords(): 0..RECORD_COUNT;
+var n: 0..RECORD_COUNT;
 begin
   n := 0;
-  for i: BinvIndex do
-    if !binvs[i].active then n := n + 1; end;
+  for i: RecordIndex do
+    if !records[i].active then n := n + 1; end;
   end;
   return n;
 end;
@@ -298,9 +332,9 @@ end;
 function BackinvAvailable(): boolean;
 begin
   if result.valid & result.victimValid then
-    return FreeBinvs() > 1;
+    return FreeRecords() > 1;
   else
-    return FreeBinvs() > 0;
+    return FreeRecords() > 0;
   end;
 end;
 
@@ -317,7 +351,7 @@ end;
 function FillCandidate(c: Core; r: ReadSlot): boolean;
 begin
   return reads[c][r].state = READ_DATA
-       & !BinvActive(reads[c][r].line) & !SnoopActive(reads[c][r].line)
+       & !RecordMatch(reads[c][r].line) & !SnoopActive(reads[c][r].line)
        & (!FILL_WAITS_FOR_CLEAR | !ClearPending(reads[c][r].line));
 end;
 
@@ -336,7 +370,7 @@ end;
 function SnoopCandidate(): boolean;
 begin
   return snoopQueued > 0 & !snoopInFlight
-       & !ReadWithData(snoopQueue[0]) & !BinvActive(snoopQueue[0]) & !SnoopActive(snoopQueue[0]);
+       & !ReadWithData(snoopQueue[0]) & !RecordMatch(snoopQueue[0]) & !SnoopActive(snoopQueue[0]);
 end;
 
 -- Victim choice at cycle 5
@@ -375,8 +409,22 @@ ruleset c: Core; r: ReadSlot; a: Line do
   ==>
   begin
     eventTaken := true;
-    reads[c][r].state := READ_DATA;
+    if SlotsBusy() < LINE_SLOTS then
+      reads[c][r].state := READ_DATA;
+    else
+      reads[c][r].state := READ_REFUSED;
+    end;
     reads[c][r].line := a;
+  end;
+end;
+
+ruleset c: Core; r: ReadSlot do
+  rule "refused fill data comes round to a free line slot"
+    !eventTaken & reads[c][r].state = READ_REFUSED & SlotsBusy() < LINE_SLOTS
+  ==>
+  begin
+    eventTaken := true;
+    reads[c][r].state := READ_DATA;
   end;
 end;
 
@@ -432,24 +480,24 @@ ruleset i: SnoopIndex do
   end;
 end;
 
-ruleset i: BinvIndex do
-  rule "back-invalidation entry ends"
-    !eventTaken & binvs[i].active
+ruleset i: RecordIndex do
+  rule "back-invalidation record ends"
+    !eventTaken & records[i].active
   ==>
   begin
     eventTaken := true;
     for c: Core do
-      if binvs[i].presence[c] then
-        holds[c][binvs[i].line] := false;
+      if records[i].presence[c] then
+        holds[c][records[i].line] := false;
       end;
     end;
-    FreeReserved(binvs[i]);
+    FreeRecord(records[i]);
   end;
 end;
 
 -- Clock
 
-ruleset pick: Pick; c: Core; r: ReadSlot; v: Way do
+ruleset pick: Pick; c: Core; r: ReadSlot; v: Way; aliased: boolean do
   rule "clock"
     (pick = PICK_NONE
      | (pick = PICK_FILL & FillCandidate(c, r) & BankReady())
@@ -457,6 +505,7 @@ ruleset pick: Pick; c: Core; r: ReadSlot; v: Way do
      | (pick = PICK_SNOOP & SnoopCandidate() & BankReady()))
     & (NeedsVictim() -> Evictable(BypassRow(), v))
     & (!NeedsVictim() -> v = 0)
+    & ((result.valid & result.victimValid) | !aliased)
   ==>
   var row: Row;
       next: Result;
@@ -603,15 +652,16 @@ ruleset pick: Pick; c: Core; r: ReadSlot; v: Way do
         end;
         if result.victimValid then
           done := false;
-          for i: BinvIndex do
-            if !done & !binvs[i].active then
-              binvs[i].active := true;
-              binvs[i].line := result.victimLine;
-              binvs[i].presence := result.victimPresence;
+          for i: RecordIndex do
+            if !done & !records[i].active then
+              records[i].active := true;
+              records[i].line := result.victimLine;
+              records[i].presence := result.victimPresence;
+              records[i].aliased := aliased;
               done := true;
             end;
           end;
-          assert done "no back-invalidation entry for a victim";
+          assert done "no back-invalidation record for a victim";
         end;
       elsif result.kind = LOOKUP_CLEAR then
         if result.replay then
@@ -736,8 +786,8 @@ begin
   for i: SnoopIndex do
     FreeReserved(snoops[i]);
   end;
-  for i: BinvIndex do
-    FreeReserved(binvs[i]);
+  for i: RecordIndex do
+    FreeRecord(records[i]);
   end;
 end;
 
@@ -748,7 +798,7 @@ invariant "filter includes every line a core holds"
     holds[c][a]
     -> (Recorded(a, c)
         | (exists i: SnoopIndex do snoops[i].active & snoops[i].line = a & snoops[i].presence[c] end)
-        | (exists i: BinvIndex do binvs[i].active & binvs[i].line = a & binvs[i].presence[c] end)
+        | (exists i: RecordIndex do records[i].active & records[i].line = a & records[i].presence[c] end)
         | (result.valid & result.kind = LOOKUP_SNOOP & !result.replay & result.hit
            & result.line = a & result.presence[c])
         | (result.valid & result.victimValid & result.victimLine = a & result.victimPresence[c]))
@@ -768,6 +818,16 @@ cover "lookup replays on a pending victim"
 cover "fill takes a victim"
   result.valid & result.victimValid;
 
+cover "first fill data refused for want of a line slot"
+  exists c: Core do exists r: ReadSlot do reads[c][r].state = READ_REFUSED end end;
+
+cover "lookup waits behind a record of another line"
+  exists i: RecordIndex do records[i].active & records[i].aliased end
+  & exists c: Core do exists r: ReadSlot do
+      reads[c][r].state = READ_DATA & !(exists k: RecordIndex do records[k].active & records[k].line = reads[c][r].line end)
+      & RecordMatch(reads[c][r].line)
+    end end;
+
 cover "two lookups of one set back to back"
   stage4.valid & stage5.valid & stage3.valid;
 
@@ -779,4 +839,4 @@ liveness "every lookup ends"
    end)
   & snoopQueued = 0 & !stage3.valid & !stage4.valid & !stage5.valid & !result.valid
   & (forall i: SnoopIndex do !snoops[i].active end)
-  & (forall i: BinvIndex do !binvs[i].active end);
+  & (forall i: RecordIndex do !records[i].active end);

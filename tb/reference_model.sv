@@ -175,7 +175,7 @@ class reference_model;
   longint second_flit_refusals;
   longint window_first_refusals;
   longint window_second_refusals;
-  longint partial_waits;
+  bit refused_lines[line_t];
 
   function new();
     window_start = -1;
@@ -200,7 +200,6 @@ class reference_model;
     reads_in_slots_max = 0;
     first_flit_refusals = 0;
     second_flit_refusals = 0;
-    partial_waits = 0;
     clear_window();
     flits_before_request = 0;
     acks_before_request = 0;
@@ -227,6 +226,7 @@ class reference_model;
       backinv[which] = '{default: 0};
     end
     record_history.delete();
+    refused_lines.delete();
     reads_in_slots = 0;
     pending_invalidation.delete();
     set_members.delete();
@@ -563,6 +563,9 @@ class reference_model;
     first = 1;
     if (entry_owner(msg_txn(p), core, tag)) begin
       first = transactions[core][tag].kind != OP_RD || transactions[core][tag].halves_taken == 2'b00;
+      if (transactions[core][tag].kind == OP_RD) begin
+        refused_lines[transactions[core][tag].line] = 1;
+      end
     end
     if (first) begin
       first_flit_refusals++;

@@ -213,13 +213,17 @@ class scenario_runner;
     return total + sign * product * term;
   endfunction
 
-  // Name lines L0, L1, ... in the chosen set; their tags spread them over the homes
+  // Name lines L0, L1, ... in the chosen set, and S0, S1, ... one in each of the sets after it; their tags
+  // spread them over the homes
   function line_t line_named(string word);
     int n;
     if (word.len() > 2 && word.substr(0, 1) == "0x") begin
       return line_t'(word.substr(2, word.len() - 1).atohex());
     end
     n = evaluate(word.substr(1, word.len() - 1));
+    if (word[0] == "S") begin
+      return line_in_set(3'(bank), 8'(set_index + 1 + n), 27'(n * 27'h1234 + 27'h2000), hash);
+    end
     return line_in_set(3'(bank), 8'(set_index), 27'(n * 27'h123 + 27'h40), hash);
   endfunction
 
@@ -519,6 +523,12 @@ class scenario_runner;
         end else if (env.cores[core].cache[line].version != env.model.newest_version(line)) begin
           fail($sformatf("core %0d holds version %0d of line %h, the newest written is %0d", core,
                          env.cores[core].cache[line].version, line, env.model.newest_version(line)));
+        end
+      end else if (words[1] == "refused") begin
+        line_t line;
+        line = line_named(words[2]);
+        if (!env.model.refused_lines.exists(line)) begin
+          fail($sformatf("no FILL flit of line %h circulated", line));
         end
       end else if (words[1] == "backinv") begin
         longint seen;
