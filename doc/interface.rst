@@ -178,7 +178,7 @@ Every message starts with the same 20-bit header. A line address has 38 bits
      - data
    * - 22
      - Snoop data: 1 when the transaction number is a ``SNP``'s number, 0 when
-       it is the bridge's entry
+       it is the bridge's entry or record number
      - data
    * - 23
      - Reserved, sent as 0
@@ -207,7 +207,7 @@ Opcodes
      - ``WB``
      - request
      - core to bridge, bridge to home
-     - core's tag; bridge's entry
+     - core's tag; bridge's entry or record number
    * - 3
      - ``CE``
      - request
@@ -222,12 +222,12 @@ Opcodes
      - ``SINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (32 or 33)
+     - 32 + bridge's snoop entry (32 to 35)
    * - 6
      - ``BINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (34 to 39)
+     - bridge's record number (48 to 63)
    * - 7
      - ``SACK``
      - acknowledge
@@ -242,7 +242,7 @@ Opcodes
      - ``WBACK``
      - acknowledge
      - bridge to core, home to bridge
-     - core's tag; bridge's entry
+     - core's tag; bridge's entry or record number
    * - 10
      - ``CEACK``
      - acknowledge
@@ -257,19 +257,21 @@ Opcodes
      - ``WBDAT``
      - data
      - core to bridge, bridge to home
-     - core's tag or the ``SINV``/``BINV`` number; bridge's entry or the
-       ``SNP``'s number
+     - core's tag or the ``SINV``/``BINV`` number; bridge's entry or record
+       number, or the ``SNP``'s number
 
 Transactions
 ------------
 
 A core names each transaction with a tag. With ``TRACKER_ENTRIES`` = *T*, each
-core may use tags 0 to *K* - 1, where *K* = (*T* - 8) / 4 (10 for *T* = 48), and
-a ``RD`` may use only tags 0 to 7. A tag is open from the core's request until
-the bridge's response reaches the core, and a core never opens a tag that is
-already open. Tag *t* of core *c* always uses tracker entry 8 + *c* x *K* + *t*,
-so a cluster request is always accepted as soon as it reaches the bridge and
-never circulates.
+core may use tags 0 to *K* - 1 for any request, where *K* = (*T* - 4) / 4 (11
+for *T* = 48). A tag is open from the core's request until the bridge's
+response reaches the core, and a core never opens a tag that is already open.
+Tag *t* of core *c* always uses tracker entry 4 + *c* x *K* + *t*, so a cluster
+request is always accepted as soon as it reaches the bridge and never
+circulates. Entries 0 to 3 serve snoops, and the bridge's 16 back-invalidation
+records are numbered 48 to 63, so no two open transactions of the bridge share
+a number at a home.
 
 Read
 ~~~~
@@ -283,9 +285,11 @@ Read
    grants. A home that records this bridge as holding the line unique snoops
    the bridge first, because the bridge forwards a ``RD`` without a filter
    lookup and another core of the cluster may hold the line modified.
-4. The bridge does the filter lookup that records the core in the line's
-   entry, and sends both flits to the core with the core's tag, the half and
-   the unique bit. The second flit that the core receives is always sent after
+4. The bridge holds the flits in one of its 32 line slots, which the read
+   takes at its first flit and gives up once the second is on its way to the
+   core. It does the filter lookup that records the core in the line's entry,
+   and sends both flits to the core with the core's tag, the half and the
+   unique bit. The second flit that the core receives is always sent after
    that lookup.
 5. The transaction ends when the core has both flits. There is no other
    response.
@@ -337,12 +341,14 @@ Back-invalidation
 ~~~~~~~~~~~~~~~~~
 
 A fill that finds its set full (all eight ways valid) evicts one valid way that
-no open transaction is using, chosen at random. The bridge sends ``BINV`` to
-every core in the victim's presence vector, with 34 to 39 (32 plus its entry
-number), and the cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
-the victim's home with the ``BINV`` entry number, then both flits, and discards
-the home's ``WBACK``. A core may receive ``BINV`` for a line that
-it has already evicted, and must answer it.
+no open transaction is using, chosen at random, and takes one of the bridge's
+16 back-invalidation records for it. The bridge sends ``BINV`` to every core in
+the victim's presence vector, with the record's number (48 to 63), and the
+cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
+the victim's home with the record's number, then both flits, and discards the
+home's ``WBACK``. A core may receive ``BINV`` for a line that it has already
+evicted, and must answer it. The read whose fill chose the victim does not wait
+for the back-invalidation, and its core may use the tag again at once.
 
 Ordering and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -367,15 +373,28 @@ Ordering and conflicts
    * - ``SNP`` for a line under back-invalidation
      - The snoop waits until the back-invalidation ends, then misses
    * - ``SNP`` that arrives while a fill chooses that line as victim
-     - The snoop waits (replays) until the ``BINV`` entry exists, then waits
-       for it as above
+     - The snoop waits (replays) until the back-invalidation record exists,
+       then waits for it as above
+   * - ``SNP`` or ``FILL`` lookup for a line whose address bits 15:0 equal
+       those of a line under back-invalidation
+     - The lookup waits until that back-invalidation ends, as for the same
+       line. Only the delay can be seen at the ports.
    * - Two ``SNP`` for one line
      - Taken in arrival order, one at a time
    * - ``FILL`` lookup for a line under back-invalidation or snoop
-     - The lookup waits until that entry ends
+     - The lookup waits until that record or entry ends
    * - Two fills into one set
      - A way with an open read is never chosen as victim; the second fill
        takes another way or waits
+   * - Fills that need a victim while all 16 records are busy
+     - The lookup replays until a record is free. The read's second flit
+       leaves only after it, and its first may already have left.
+   * - First ``FILL`` flits of reads while all 32 line slots are busy
+     - The flit circulates and is taken when it comes round and a slot is
+       free. An eastbound flit may take the last free slot and a westbound one
+       needs two. A ``SNP`` of the line waits as for any circulating
+       ``FILL``. A flit of a read that already holds a slot is never refused
+       for want of one.
    * - ``CE`` or ``WB`` for a line under ``SINV`` or ``BINV``
      - Order is free; both clear the core's bit, and the core answers the
        ``SINV`` or ``BINV`` as for a line it no longer holds
@@ -386,7 +405,9 @@ Ordering and conflicts
    * - Responses to different cores, or of different transactions
      - Order is free
    * - Flits of one line
-     - Order is free; each carries its half
+     - Order is free; each carries its half. The home sends both the same
+       way round, so they never reach the bridge on both directions in the
+       same cycle
    * - Messages from the bridge to a core
      - The core takes every one on arrival and never lets one circulate,
        so a core sees ``FILL``, ``SINV`` and ``BINV`` in the order the bridge
@@ -446,8 +467,10 @@ access to a ring-domain register gets an ERROR response and changes nothing.
    * - 0x0C
      - ``STATUS``
      - RO
-     - Bits 14:0: valid filter entries. Bit 16: tracker empty. Bit 17: filter
-       cleared after reset. Bits 29:24: open tracker entries
+     - Bits 14:0: valid filter entries. Bit 16: tracker empty (no open entry
+       or record and no snoop waiting). Bit 17: filter cleared after reset.
+       Bits 29:24: open tracker entries (snoop and cluster entries, records
+       not counted)
    * - 0x10
      - ``ERROR_LOG``
      - RO
@@ -473,7 +496,7 @@ ring), 2 outbound flits (cluster ring to global ring), 3 replayed lookups, 4
 for this stop that could not be taken).
 
 Error codes: 1 ``HASH`` write refused, 2 unmapped offset, 3 write to a
-read-only register, 4 ring message with an unexpected opcode, tag or entry
+read-only register, 4 ring message with an unexpected opcode, tag, entry or record
 number, 5 ``SACK`` with dirty 1 for a line that no core held unique. Every
 error gets an ERROR response (codes 1 to 3) or is dropped (codes 4 and 5), and
 is logged. The log is in the ring domain, so an access refused while the ring

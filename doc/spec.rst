@@ -16,25 +16,26 @@ ports, messages, transactions and registers are in the interface specification
 (Bluebell-RB interface), and rows R1 to R31 named here are those of the design
 review (Bluebell-RB design review).
 
-The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
-*T* - 8 divisible by 4. Each core may use *K* = (*T* - 8) / 4 tags, and reads
-only tags 0 to 7. The RTL default is 48 (*K* = 10), the largest accepted
-value, because the workload needs every read tag. At 48 entries the bridge
-does not yet reach the workload goal of 990 flits per 1,000 cycles (see
-`Tracker size`_).
+The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 in
+steps of 4. Four entries serve global snoops, and each core may use
+*K* = (*T* - 4) / 4 tags for any request. The RTL default is 48 (*K* = 11),
+the largest accepted value, because the workload needs about 41 tags (see
+`Tracker size`_). Back-invalidations use 16 records of their own, which are
+not tracker entries and do not change with *T*.
 
 How the block works
 -------------------
 
 A core's request (``RD``, ``WB`` or ``CE``) reaches the bridge on the cluster
 ring, spends one cycle in the request register of its direction, and is written
-into tracker entry 8 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
+into tracker entry 4 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
 Because a core never opens a tag that is already open, that entry is always
 free, so a cluster request is never refused and never circulates. A read is
 sent to its home at once, without waiting for the filter.
-When the home's first ``FILL`` flit arrives, the tracker asks for a filter
-lookup that records the core in the line's entry. The flits go to the core
-through the inbound buffer, and the second one leaves only after that lookup.
+When the home's first ``FILL`` flit arrives, the read takes one of the inbound
+buffer's 32 line slots, and the tracker asks for a filter lookup that records
+the core in the line's entry. The flits go to the core through that slot, and
+the second one leaves only after the lookup.
 
 A writeback is forwarded to the home with its two data flits, which the
 outbound staging slots carry from the cluster ring to the global ring. A
@@ -48,7 +49,8 @@ a miss the bridge answers at once. On a hit it removes the line from the filter,
 invalidates every core in the presence vector, collects their acknowledgments,
 forwards dirty data, and then answers. When a fill finds its set full, the bank
 evicts a random valid way that no open read is using, and the bridge
-back-invalidates that line in the cores.
+back-invalidates that line in the cores with one of its 16 back-invalidation
+records.
 
 One lookup enters the filter per cycle. The eight banks are chosen by a hash of
 the line address, so that under uniformly hashed addresses the bridge can
@@ -87,15 +89,16 @@ Units
      - ``tracker``
      - 1
      - ``clk``
-     - *T* entries, two snoop queues, a request register per cluster
-       direction, two-entry injection queues for the request, snoop and
-       acknowledge lanes
+     - *T* entries, 16 back-invalidation records, two snoop queues, a request
+       register per cluster direction, two-entry injection queues for the
+       request, snoop and acknowledge lanes
    * - ``inbound``
      - ``inbound_buffer`` with four ``buffer_sram``
      - 1
      - ``clk``
-     - four ``fakeregfile_64x64`` side by side (32 lines), four-entry ejection
-       queue per global direction, two cluster data injection registers
+     - four ``fakeregfile_64x64`` side by side (32 line slots), slot
+       registers, four-entry ejection queue per global direction, two cluster
+       data injection registers
    * - ``staging``
      - ``outbound_staging``
      - 1
@@ -313,10 +316,12 @@ write their new row into the write buffer.
 Lookup arbiter and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker holds *T* entries. Entries 0 and 1 serve global snoops that hit,
-entries 2 to 7 serve back-invalidations, and entries 8 to *T* - 1 serve cluster
-transactions. The lookup arbiter reads the tracker's entries and snoop queues
-and drives the ``issue_*`` inputs of every bank.
+The tracker holds *T* entries. Entries 0 to 3 serve global snoops that hit,
+and entries 4 to *T* - 1 serve cluster transactions. Beside the entries it
+holds 16 back-invalidation records, which messages number 48 to 63. Every
+number that the bridge gives a home (0 to *T* - 1 and 48 to 63) therefore names
+one entry or one record. The lookup arbiter reads the tracker's entries,
+records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +354,8 @@ and drives the ``issue_*`` inputs of every bank.
      - in
      - 2, 2x6
      - From the inbound buffer, a ``FILL`` flit for an open read was not
-       taken and circulates
+       taken and circulates, for a full ejection queue or for want of a line
+       slot
    * - ``fill_sent_v``, ``fill_sent_entry``
      - in
      - 2, 2x6
@@ -359,38 +365,40 @@ and drives the ``issue_*`` inputs of every bank.
      - out
      - *T*
      - The entry is a read awaiting data
-   * - ``fill_done``
+   * - ``fill_done_v``, ``fill_done_entry``
      - out
-     - *T*
-     - The entry's fill lookup has completed
+     - 1, 6
+     - The entry's fill lookup completed this cycle (cycle 6)
    * - ``flit_sent_v``, ``flit_sent_entry``
      - in
      - 2, 2x6
-     - From staging, a ``WBDAT`` flit was granted onto the global ring
+     - From staging, a ``WBDAT`` flit of this entry or record number was
+       granted onto the global ring
    * - ``entry_dest``, ``entry_txn``
      - out
-     - *T* x 5, *T* x 6
-     - Where an entry's flits go and the transaction number they carry: the
-       line's home and the entry number for a writeback, the ``SNP``'s source
-       and number for a snoop entry, and the victim's home and the entry
-       number for a back-invalidation entry
+     - 64 x 5, 64 x 6
+     - By number (entries 0 to *T* - 1, records 48 to 63), where the flits go
+       and the transaction number they carry: the line's home and the entry
+       number for a writeback, the ``SNP``'s source and number for a snoop
+       entry, and the victim's home and the record's number for a record
    * - ``data_expected``
      - out
-     - *T*
-     - The entry may still receive ``WBDAT`` flits. For a writeback it is 1
-       from the cycle in which its ``WB`` is in the request register until
-       both flits are sent. For a snoop or back-invalidation entry of a unique
-       line it is 1 from allocation until both flits are sent, or until every
-       ``SACK`` is in and none was dirty.
+     - 64
+     - By number, the entry or record may still receive ``WBDAT`` flits. For
+       a writeback it is 1 from the cycle in which its ``WB`` is in the
+       request register until both flits are sent. For a snoop entry or a
+       record of a unique line it is 1 from allocation until both flits are
+       sent, or until every ``SACK`` is in and none was dirty.
    * - ``backinv_available``, ``snoop_available``
      - out
      - 1, 1
-     - A back-invalidation entry or a snoop entry is free, counting one freed
-       or taken this cycle
+     - A back-invalidation record or a snoop entry is free, counting one
+       freed or taken this cycle
    * - ``tracker_empty``, ``open_entries``
      - out
      - 1, 6
-     - For ``STATUS``
+     - For ``STATUS``. Empty means no entry, record, queued snoop or
+       registered request. The count is of entries alone.
    * - events, errors
      - out
      - 
@@ -399,11 +407,13 @@ and drives the ``issue_*`` inputs of every bank.
 Inbound buffer
 ~~~~~~~~~~~~~~
 
-The inbound buffer carries ``FILL`` flits from the global ring to the cores. Its
-line slot for core *c* and read tag *t* is *c* x 8 + *t*, and the flit of half
-*h* goes to buffer row 2 x slot + *h*. Four ``fakeregfile_64x64`` macros side by
-side form the 256-bit rows, one ``buffer_sram`` wrapper each, with one read port
-and one write port.
+The inbound buffer carries ``FILL`` flits from the global ring to the cores. It
+has 32 line slots, and the flit of half *h* in slot *s* goes to buffer row
+2 x *s* + *h*. Four ``fakeregfile_64x64`` macros side by side form the 256-bit
+rows, one ``buffer_sram`` wrapper each, with one read port and one write port.
+A read takes a slot when its first ``FILL`` flit is accepted, whatever its tag,
+and keeps it until its second flit leaves the slot for a cluster injection
+register.
 
 .. list-table::
    :header-rows: 1
@@ -416,40 +426,57 @@ and one write port.
      - in
      - 
      - From ``gr_eb`` and ``gr_wb``. Ready if ``read_open`` is set for the
-       flit's entry and that direction's four-entry ejection queue has room. A
-       ``FILL`` for an entry that is not an open read, or any other opcode, is
-       taken, dropped and logged with code 4.
+       flit's entry, that direction's four-entry ejection queue has room, and
+       the flit has a line slot (see below). A ``FILL`` for an entry that is
+       not an open read, or any other opcode, is taken, dropped and logged
+       with code 4.
    * - cluster ``dat`` injects
      - out
      - 
      - To ``cr_cw`` for cores 0 and 1 and to ``cr_ccw`` for cores 2 and 3, one
        injection register each
-   * - ``read_open``, ``fill_done``
+   * - ``read_open``, ``fill_done_v``, ``fill_done_entry``
      - in
-     - *T*, *T*
+     - *T*, 1, 6
      - From the tracker
    * - ``fill_arrived_*``, ``fill_refused_*``, ``fill_sent_*``
      - out
      - 
      - To the tracker, on acceptance, on refusal and on grant
 
+Each slot has a busy bit, the entry number of its read, a done bit and a bit
+that marks one flit gone. A ``FILL`` flit whose entry matches a busy slot's
+entry number uses that slot. Any other expected flit is a first flit and needs
+a free slot. The eastbound side takes the lowest free slot and the westbound
+side the highest, so that each side decides from the slot registers and its
+own flit alone. An eastbound first flit is ready while one slot is free, and a
+westbound one while two are free. A first flit without a slot is refused,
+reported on ``fill_refused_*`` and circulates, as a flit refused for a full
+ejection queue does. Both flits of a read come the same way round (see `What
+the bridge needs from its surroundings`_), so the second one always sees the
+slot that the first one took.
+
 Each cycle the buffer moves the flits at the heads of the two ejection queues.
-A flit that its entry may send now goes straight into the free cluster injection
+A flit that its read may send now goes straight into the free cluster injection
 register of its core's direction (cut through). Otherwise one of them is written
-into its row. The buffer reads one row per cycle for a flit whose entry has
-``fill_done``.
-At most one flit of an entry leaves before ``fill_done``, so the second flit
-that a core receives always follows its fill lookup. A flit to a core carries
-the core's tag, the half, the unique bit, source 4 and the core as destination.
-The slot and the core's tag follow from the entry number by a fixed table.
+into its row. The buffer reads one row per cycle for a flit whose slot is done.
+A slot becomes done in the cycle after ``fill_done_v`` names its entry. At most
+one flit of a slot leaves before that, so the second flit that a core receives
+always follows its fill lookup. A flit leaves its slot when it cuts through or
+when its row is read, and the slot is free from the cycle after its second flit
+leaves. That flit carries its own core and tag from then on. A flit to a core carries the core's tag, the half,
+the unique bit, source 4 and the core as destination. The core and tag follow
+from the entry number by a fixed table when the flit is accepted.
 
 Outbound staging
 ~~~~~~~~~~~~~~~~
 
 Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
 free slots of 280-bit flops. No slot is reserved or claimed. A flit from core
-*src* with transaction number *txn* belongs to entry *txn*\[1:0] when
-*txn*\[5] is set, and to entry 4 + *src* x *K* + *txn* otherwise.
+*src* with transaction number *txn* belongs to record number *txn* when *txn*
+is 48 to 63, to snoop entry *txn* - 32 when *txn* is 32 to 35, and to entry
+4 + *src* x *K* + *txn* when *txn* is below *K*. Any other number is
+unexpected.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +507,8 @@ clockwise flit first, so two flits can be taken in one cycle. With no free slot
 it is not ready and circulates. A flit whose entry has ``data_expected`` 0, or
 that is not a ``WBDAT`` from a core, is taken, dropped and logged with code 4.
 
-A slot records the entry's ``entry_dest`` and ``entry_txn``, the half, and
-whether the entry is a snoop entry, which sets data header bit 22. Each global
+A slot records the number's ``entry_dest`` and ``entry_txn``, the half, and
+whether the number is a snoop entry's, which sets data header bit 22. Each global
 direction presents one full slot for its side, chosen round robin, and moves to
 the next one in the cycle of the grant, so it can send a flit every cycle. The
 flit carries source ``strap_stop_id`` and opcode ``WBDAT``. Because the slots
@@ -592,8 +619,9 @@ and the inbound buffer reports a flit one cycle after it takes it.
    * - 6
      - tracker
      - The tracker takes the result. It records the way of a fill and sets
-       ``fill_done``, opens a back-invalidation or snoop entry, or chooses the
-       ``SRSP`` for a snoop miss. A candidate is offered again after a replay.
+       ``fill_done_v``, opens a back-invalidation record or a snoop entry, or
+       chooses the ``SRSP`` for a snoop miss. A candidate is offered again
+       after a replay.
    * - 7
      - tracker, ring stop
      - Messages chosen in cycle 6 wait in their injection queues and are
@@ -627,8 +655,8 @@ same path and then raises ``init_done``.
 Removed-line history
 ~~~~~~~~~~~~~~~~~~~~
 
-The tracker's address match in cycle 2 sees a new back-invalidation or snoop
-entry only from cycle 7 of the lookup that created it. A later lookup compared
+The tracker's address match in cycle 2 sees a new back-invalidation record or
+snoop entry only from cycle 7 of the lookup that created it. A later lookup compared
 in cycles 6 to 9 of that lookup was matched in its cycles 3 to 6, before the
 tracker held anything about it. Each bank therefore keeps the set and tag of
 every line that a compare removed, a victim or a snoop hit, for four cycles
@@ -674,13 +702,17 @@ Replays are counted in counter 3.
      - The candidate's bank is not ready
    * - stall
      - 2
-     - SNOOP, and an entry of the same line is a snoop or back-invalidation
-       entry, a read whose first ``FILL`` flit has been accepted or refused, or
-       a writeback whose ``WB`` request the global ring has not yet granted
+     - SNOOP, and an entry of the same line is a snoop entry, a read whose
+       first ``FILL`` flit has been accepted or refused, or a writeback whose
+       ``WB`` request the global ring has not yet granted
    * - stall
      - 2
-     - FILL, and an entry of the same line is a snoop or back-invalidation
-       entry, or a writeback or clean evict whose CLEAR has not completed
+     - FILL, and an entry of the same line is a snoop entry, or a writeback
+       or clean evict whose CLEAR has not completed
+   * - stall
+     - 2
+     - SNOOP or FILL, and a busy back-invalidation record has the same line
+       bits 15:0
    * - stall
      - 2
      - FILL, and another FILL to the same bank and set is in cycles 3 to 6
@@ -697,7 +729,10 @@ Replays are counted in counter 3.
      - 6
      - SNOOP miss whose ``SRSP`` cannot enter its injection queue this cycle
 
-A CLEAR never stalls. The rules come from the protocol models and from bench
+A CLEAR never stalls. A record is compared on line bits 15:0 only, so that the
+16 records add 16-bit comparators to the match rather than 38-bit ones. A false
+match only holds a snoop or a fill until that record ends, and a record never
+waits on a lookup. The rules come from the protocol models and from bench
 failures, each with its row in the design review:
 
 * A refused ``FILL`` flit circulates, and a ``SNP`` that its home sent after it
@@ -719,33 +754,34 @@ Tracker entries
      - Opened by
      - Life
      - Freed when
-   * - read (8 to *T* - 1)
+   * - read (4 to *T* - 1)
      - ``RD`` in the request register
-     - ``RD`` to the home with the entry number. First ``FILL`` flit accepted,
-       then FILL lookup (replayed until done). Way recorded, ``fill_done`` set.
-       If the result has a victim, a back-invalidation entry opens.
+     - ``RD`` to the home with the entry number. First ``FILL`` flit accepted
+       into a line slot, then FILL lookup (replayed until done). Way recorded,
+       ``fill_done_v`` given. If the result has a victim, a back-invalidation
+       record opens, and the read goes on without waiting for it.
      - the second flit is granted onto the cluster ring
-   * - writeback (8 to *T* - 1)
+   * - writeback (4 to *T* - 1)
      - ``WB`` in the request register
      - ``WB`` to the home with the entry number. CLEAR lookup. Both flits
        granted onto the global ring. ``WBACK`` with the core's tag once the
        ``WB`` request has been granted as well.
      - ``WBACK`` enters its injection queue
-   * - clean evict (8 to *T* - 1)
+   * - clean evict (4 to *T* - 1)
      - ``CE`` in the request register
      - CLEAR lookup, then ``CEACK`` with the core's tag
      - ``CEACK`` enters its injection queue
-   * - snoop (0, 1)
+   * - snoop (0 to 3)
      - SNOOP hit, cycle 6
      - ``SINV`` (32 + entry) to each present core. ``SACK`` collected from
        each. If one is dirty, both flits granted to the ``SNP``'s source with
        the ``SNP``'s number. ``SRSP`` with hit 1 and the dirty bit.
      - ``SRSP`` enters its injection queue
-   * - back-invalidation (2 to 7)
+   * - back-invalidation record (48 to 63)
      - FILL result with a victim, cycle 6
-     - ``BINV`` (32 + entry) to each present core. ``SACK`` collected from
-       each. If one is dirty, ``WB`` with the entry number to the victim's home
-       and both flits granted.
+     - ``BINV`` (the record's number) to each present core. ``SACK``
+       collected from each. If one is dirty, ``WB`` with the record's number
+       to the victim's home and both flits granted.
      - the last ``SACK`` is in, or, if dirty, the ``WB`` has entered its
        injection queue and both flits are granted
 
@@ -756,21 +792,35 @@ uses line bits 15:0 only, so a false match only delays the ``SRSP``. It covers
 a core that sends ``WB`` just before its ``SACK`` for the same line, because the
 ``SACK`` is taken in the cycle of ejection and the ``WB`` a cycle later. The
 home's ``WBACK`` for a writeback or a dirty back-invalidation is taken and
-discarded whenever it arrives, even after the entry has been reused.
+discarded whenever it arrives, even after the entry or record has been reused.
+
+A record holds the victim's line, its unique bit, the cores still to be sent
+``BINV``, the cores still to answer, the dirty bit and the progress of its
+``WB`` and flits. It has no link to the read whose fill chose the victim, so
+that read's entry frees and its tag can be used again while the record is
+still busy. The tracker gives a victim the lowest free record.
 
 Reserved entries and deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entries 0 to 7 are never used by cluster transactions, and each cluster entry
-belongs to one tag of one core. A tracker full of reads therefore still has
-every back-invalidation entry and both snoop entries. A fill that needs a
-victim replays until a back-invalidation entry is free, and the tracker gives
-it the lowest free one. That entry frees on the
-cores' ``SACK`` answers, which cores always give and the bridge always takes,
-and for dirty data on flits that pass through staging to the global ring. No
-step of a reserved entry waits on a cluster entry, so the fill eventually
-proceeds and the reads complete. Snoop entries depend on the same steps and on
-nothing else.
+Entries 0 to 3 are never used by cluster transactions, each cluster entry
+belongs to one tag of one core, and the back-invalidation records belong to no
+transaction. A tracker full of reads therefore still has every snoop entry and
+every record. A fill that needs a victim replays until a record is free. A
+record frees on the cores' ``SACK`` answers, which cores always give and the
+bridge always takes, and for dirty data on flits that pass through staging to
+the global ring. No step of a record waits on a cluster entry, a line slot or a
+lookup, so the fill eventually proceeds and the reads complete. Snoop entries
+depend on the same steps and on nothing else. A lookup stalled by a false match
+on a record's line bits 15:0 waits only for that record to end.
+
+A line slot is held from a read's first ``FILL`` flit until its second flit
+leaves the slot for a cluster injection register. The second flit always has
+its row,
+the home sends it without waiting for anything from the bridge, the fill
+lookup waits only on records, snoop entries and clears as above, and the cores
+take every flit. Every busy slot therefore frees. A first flit that finds no
+free slot circulates, and nothing that holds a slot waits for it.
 
 Staging holds no slot for a flit that has not arrived. Every full slot drains
 to the global ring whatever the cluster ring does, so a flit that circulates
@@ -807,7 +857,7 @@ to R31).
        finishes no snoop of it until both flits of that ``WB`` have arrived
      - The flits leave through staging on the data lane and may reach the
        home after a later ``RD`` or ``SRSP`` of the line. A writeback entry
-       and a dirty back-invalidation entry end once their ``WB`` and flits
+       and a dirty back-invalidation record end once their ``WB`` and flits
        are on the ring, not when the home has them.
    * - A home that records this bridge as holding a line unique snoops the
        bridge before it answers a ``RD`` of that line from the bridge
@@ -823,6 +873,11 @@ to R31).
        snoop that arrives before any ``FILL`` flit of an open read is
        answered at once, so a home that serves another cluster first never
        waits on this bridge's read
+   * - A home sends both ``FILL`` flits of a read the same way round, as the
+       ring's shorter-way rule gives
+     - The second flit finds the read's line slot by its entry number. A
+       first flit on each direction in the same cycle would take two slots,
+       and the read's second slot would never free.
    * - A core sends each ``WBDAT`` flit in a later cycle than its ``WB``
      - ``data_expected`` rises in the cycle in which the ``WB`` is in the
        request register, so a flit in the cycle of the ``WB`` is dropped
@@ -1170,6 +1225,11 @@ the 92,734 um\ :sup:`2` L-shaped core of the 364 x 300 um outline (run freeze,
 the flow through global placement on that commit). The outline and its notch
 are held by goals in the sign-off configuration.
 
+The back-invalidation records and the line slots taken at a read's first flit
+came after freeze, because the bench's workload and full-cache runs missed the
+throughput goals (`Tracker size`_). They change the area figures above, which
+have not been measured again.
+
 Derived sizes and margins
 -------------------------
 
@@ -1270,53 +1330,74 @@ cycles, not 58. At a mean of 41.5 cycles the goal needs 0.99 x 41.5 = 41.1
 tags, one more than 44 entries give, and 40 tags carry at most 40 / 41.5 =
 0.964 transactions per cycle, or 964 flits per 1,000 cycles.
 
-Reads bind first. They may use only tags 0 to 7, 32 tags in all, and at 0.495
-reads per cycle and 64 cycles they need 31.7 of them. More entries add only
-writeback tags. At *T* = 48 (44 tags) the tags carry 44 / 41.5 = 1.06
-transactions per cycle, but reads stay at most 32 / 64 = 0.5 per cycle, or
-1,000 flits per 1,000 cycles, 1% above the goal. The single lookup per cycle
-is then 99% busy, so stalls and replays may cost at most 1% of the cycles. The
-run at 48 entries confirmed it: all 32 read tags stay open, and reads stop at
-32 in flight. It also showed ``FILL`` flits turned away by a full two-entry
-ejection queue of the inbound buffer, each of which came back 33 cycles later
-and lengthened its read. Four-entry queues cut those circulations from 224 to
-16 a run. The remaining gap to 990 is the read cap. It goes once a read takes
-a buffer line slot when its first ``FILL`` flit arrives, instead of a slot
-fixed by its tag.
+Up to commit 7039fd9 reads bound first. Each read tag owned one of the inbound
+buffer's 32 line slots, so reads could use only tags 0 to 7, and at 0.495 reads
+per cycle and 64 cycles they needed 31.7 of those 32 tags. More entries added
+only writeback tags. The runs at 48 entries showed all 32 read tags open and
+reads stopping at 32 in flight. They also showed ``FILL`` flits turned away by
+a full two-entry ejection queue of the inbound buffer, each of which came back
+33 cycles later and lengthened its read. Four-entry queues cut those
+circulations from 224 to 16 a run. The row with six back-invalidation entries
+gave up one writeback tag per core for four more of them, and at 40 tags and
+41.5 cycles the run gave the 964 that the tags carry.
 
-The last row gives up one writeback tag per core for four more
-back-invalidation entries (see `Back-invalidation entries`_). With 40 tags and
-a mean round trip of 41.5 cycles the tags carry at most 964 flits per 1,000
-cycles, and the run gives 964.
+Both limits are now removed. A read takes a line slot at its first ``FILL``
+flit, so any tag can read, and back-invalidations use records beside the
+entries, so only the four snoop entries are reserved. At *T* = 48 each core has
+*K* = 11 tags, 44 in all, which carry 44 / 41.5 = 1.06 transactions per cycle.
+The single lookup per cycle is then the limit. It is 99% busy at the goal, so
+stalls and replays may cost at most 1% of the cycles. These figures are
+estimates until the bench's cores read on every tag.
 
-Back-invalidation entries
+Back-invalidation records
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload run keeps only a few lines in each core, so its filter is far
 from full and it sees almost no back-invalidations. Once the four L2 caches are
-full, the filter holds about as many lines as it has ways, and the hash spreads
-them unevenly over the sets. Balancing fills against evictions, about 45% of
-fills then find their set full, which at 0.5 fills per cycle is 0.22
-back-invalidations per cycle. An entry is held from cycle 6 of its fill until
-the last ``SACK``, about 12 cycles when a core takes 4 cycles to answer, so 2.7
-entries are busy on average. With two entries, as in the plan, fills replay
-until one frees and fall to about 0.37 per cycle, or 740 inbound flits per
-1,000 cycles. These figures are estimates.
+full, nearly every fill evicts a line. The bench run ``test=full_caches`` at
+commit 7039fd9 gave 296 evictions per 1,000 cycles against 305 fills, and a
+mean of 12 cycles from a ``BINV`` on ``cr_*_out`` to the end of its
+back-invalidation, because the bench's cores answer at once. A record is held
+from cycle 6 of its fill, about 3 cycles before its first ``BINV`` leaves, and
+``backinv_available`` counts it two cycles early, so a record is busy for
+about 17 cycles. At the goal of 0.495 fills per cycle, 0.49 evictions per
+cycle keep 0.49 x 17 = 8.3 records busy on average.
 
-Six entries cover the mean with room for bursts. A trial of the workload with
-its lines confined to 32 sets, and each core holding 56 lines, keeps those sets
-full. It gave 764 inbound flits per 1,000 cycles and 1,414 replays with two
-entries, and 1,004 flits and 51 replays with six. The bench has no such run
-yet, so this figure is not checked on every landing.
+Fills that find every record busy replay, and each replay takes a lookup that
+the goal cannot spare. Taking evictions as random arrivals, the Erlang loss
+formula gives the share of them that find no record: 41% with six, 0.6% with
+16 and 0.02% with 20. The six entries of commit 7039fd9 held the run to 310
+lookups per 1,000 cycles with 4,110 replays. Sixteen records bring the replays
+to about 0.003 per cycle. These figures are estimates until measured.
+
+Sixteen is also the most that the 6-bit transaction number allows. The
+numbers 48 to 63 are apart from every entry number that a home sees (0 to 47)
+and from the core tags and ``SINV`` numbers that a core sees. Each record adds
+about 60 flops (the 38-bit line and its state), about 960 in all, and a
+comparator of 16 line bits in cycle 2. The entries' 38-bit comparators still
+set the depth of the match, and its OR grows from 48 to 64 inputs.
+
+Two other designs were weighed. A record in every cluster entry, so that a
+fill waits only for its own entry's last eviction, needs 44 ``BINV`` numbers
+where 28 are left, and its dirty ``WB`` would carry the entry's number while
+the tag is in use again for another ``WB``, which the home could not tell
+apart. It also costs 44 records where 16 suffice. More reserved entries take
+tags from the workload: 16 back-invalidation entries at *T* = 48 would leave
+28 tags, which carry 0.67 transactions per cycle. A shorter life is not
+available either, because most of the 17 cycles is the cluster ring's round
+trip to the cores.
 
 Inbound buffer size
 ~~~~~~~~~~~~~~~~~~~
 
-A line slot belongs to each core's read tag 0 to 7, so 4 x 8 = 32 slots and 64
-rows of 256 bits cover every read that can be open, whatever *K* is. A ``FILL``
-flit for an open read always has a row, so it circulates only when its
-direction's four-entry ejection queue is full. The static mapping, not the
-occupancy, sets the size.
+A line slot is busy from the first ``FILL`` flit of a read until its second
+flit leaves it. That covers the report to the tracker, the wait for the lookup,
+cycles 1 to 6 of the fill lookup and the read of the row, about 17 cycles under
+the workload (estimate). At 0.495 reads per cycle
+about 8.4 slots are busy on average, so 32 slots leave room for bursts and for
+fills that wait on a record. The 64 rows of the four macros set the 32 slots.
+The bench counts ``FILL`` circulations, which include first flits refused for
+want of a slot.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
@@ -1498,7 +1579,7 @@ Differences from the architecture plan
      - Reason
    * - Ejection queues in each ring stop, and a tracker allocation with an
        address match for each cluster request
-     - A cluster request is written straight into entry 8 + *c* x *K* + *t*.
+     - A cluster request is written straight into entry 4 + *c* x *K* + *t*.
        Ring stops have no queues, and each consumer decides whether it is
        ready.
      - The per-core tag limit already gives every request its entry, so no
@@ -1514,13 +1595,14 @@ Differences from the architecture plan
      - Reservation by the writeback request deadlocks the cluster ring
        (`Reserved entries and deadlock`_)
    * - Four reserved entries, two of them for back-invalidations
-     - Eight reserved entries, six of them for back-invalidations, and
-       *K* = 10 at *T* = 48
-     - Two entries hold fills to about 0.37 per cycle once the caches are full
-       (`Back-invalidation entries`_)
+     - Four reserved entries, all for global snoops, 16 back-invalidation
+       records beside the entries, and *K* = 11 at *T* = 48
+     - Two back-invalidation entries hold fills to about 0.37 per cycle once
+       the caches are full, and reserved entries take tags from the workload
+       (`Back-invalidation records`_)
    * - Read entry held about 46 cycles, 32 entries
-     - 64 cycles measured for a read tag's round trip, 44 entries, goal not
-       yet met
+     - 64 cycles measured for a read tag's round trip, 48 entries, and a
+       line slot taken at a read's first ``FILL`` flit
      - `Tracker size`_
    * - FILL stalls only against back-invalidation and snoop entries
      - A FILL also stalls against an entry of the same line waiting for its
