@@ -68,16 +68,23 @@ package bluebell_pkg;
   localparam int WAY_TAG_LO = 5;
   localparam int WAY_TAG_HI = 31;
 
-  // reserved tracker entries
-  localparam int SNOOP_ENTRY_FIRST = 0;
-  localparam int SNOOP_ENTRIES = 2;
-  localparam int BACKINV_ENTRY_FIRST = SNOOP_ENTRY_FIRST + SNOOP_ENTRIES;
-  localparam int BACKINV_ENTRIES = 6;
-  localparam int RESERVED_ENTRIES = BACKINV_ENTRY_FIRST + BACKINV_ENTRIES;
-  localparam int RESERVED_W = $clog2(RESERVED_ENTRIES);
+  // snoop entries, the only reserved tracker entries
+  localparam int SNOOP_ENTRIES = 4;
+  localparam int SNOOP_W = $clog2(SNOOP_ENTRIES);
+  localparam int RESERVED_ENTRIES = SNOOP_ENTRIES;
 
-  // top bits of a SINV or BINV number, which is 32 + entry
-  localparam logic [5-RESERVED_W:0] INVALIDATION_PREFIX = 1 << (5 - RESERVED_W);
+  // back-invalidation records, numbered 48 to 63 in messages
+  localparam int BACKINV_RECORDS = 16;
+  localparam int RECORD_W = $clog2(BACKINV_RECORDS);
+  localparam int RECORD_FIRST_NUMBER = 48;
+  localparam int NUMBERS = 64;
+
+  // A record is matched on these low line bits only.
+  localparam int RECORD_MATCH_W = 16;
+
+  // top bits of a SINV number (32 + entry) and of a BINV number (48 + record)
+  localparam logic [5-SNOOP_W:0] SINV_PREFIX = 1 << (5 - SNOOP_W);
+  localparam logic [5-RECORD_W:0] BINV_PREFIX = (6 - RECORD_W)'(RECORD_FIRST_NUMBER >> RECORD_W);
 
   // lookup kinds
   localparam logic [1:0] LOOKUP_FILL = 2'd0;
@@ -86,7 +93,6 @@ package bluebell_pkg;
 
   // inbound buffer
   localparam int BUFFER_LINES = 32;
-  localparam int READ_TAGS_PER_CORE = 8;
 
   // home stop of a line: odd global stops
   function automatic logic [4:0] home_stop(input logic [LINE_W-1:0] line);

@@ -280,10 +280,11 @@ module bluebell_rb
 
   // data path wiring
   logic [TRACKER_ENTRIES-1:0] read_open;
-  logic [TRACKER_ENTRIES-1:0] fill_done;
-  logic [TRACKER_ENTRIES-1:0] data_expected;
-  logic [TRACKER_ENTRIES-1:0][4:0] entry_dest;
-  logic [TRACKER_ENTRIES-1:0][5:0] entry_txn;
+  logic fill_done_v;
+  logic [5:0] fill_done_entry;
+  logic [NUMBERS-1:0] data_expected;
+  logic [NUMBERS-1:0][4:0] entry_dest;
+  logic [NUMBERS-1:0][5:0] entry_txn;
   logic [1:0] fill_arrived_v;
   logic [1:0][5:0] fill_arrived_entry;
   logic [1:0] fill_arrived_unique;
@@ -631,7 +632,8 @@ module bluebell_rb
     .fill_sent_v(fill_sent_v),
     .fill_sent_entry(fill_sent_entry),
     .read_open(read_open),
-    .fill_done(fill_done),
+    .fill_done_v(fill_done_v),
+    .fill_done_entry(fill_done_entry),
     .flit_sent_v(flit_sent_v),
     .flit_sent_entry(flit_sent_entry),
     .data_expected(data_expected),
@@ -719,7 +721,8 @@ module bluebell_rb
     .ccw_inject(cr_ccw_inject_dat),
     .ccw_inject_grant(cr_ccw_inject_dat_grant),
     .read_open(read_open),
-    .fill_done(fill_done),
+    .fill_done_v(fill_done_v),
+    .fill_done_entry(fill_done_entry),
     .fill_arrived_v(fill_arrived_v),
     .fill_arrived_entry(fill_arrived_entry),
     .fill_arrived_unique(fill_arrived_unique),

@@ -49,7 +49,6 @@ module cluster_entry
 
   // views for the data units and the address match
   output logic read_open,
-  output logic fill_done,
   output logic data_expected,
   output logic snoop_block,
   output logic fill_block,
@@ -157,7 +156,6 @@ module cluster_entry
 
   // derive views for the data units and the match
   assign read_open = busy && is_read && !request_pending && arrived != 2'd2;
-  assign fill_done = busy && is_read && lookup_done;
   assign data_expected = busy && !is_read && !is_clean_evict && sent != 2'd2;
   // A refused FILL flit circulates, and a SNP that its home sent after it
   // could overtake it, so a refusal blocks snoops as an arrival does.

@@ -27,7 +27,8 @@ module inbound_buffer
 
   // tracker
   input  logic [TRACKER_ENTRIES-1:0] read_open,
-  input  logic [TRACKER_ENTRIES-1:0] fill_done,
+  input  logic fill_done_v,
+  input  logic [5:0] fill_done_entry,
   output logic [1:0] fill_arrived_v,
   output logic [1:0][5:0] fill_arrived_entry,
   output logic [1:0] fill_arrived_unique,
@@ -47,50 +48,64 @@ module inbound_buffer
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_POINTER_W = $clog2(QUEUE_DEPTH);
   localparam int ROWS = 2 * BUFFER_LINES;
-  localparam int FLIT_W = DATA_W + 7;
+  localparam int FLIT_W = DATA_W + 13;
   localparam int GATE_GROUPS = (FLIT_W + 63) / 64;
   localparam int SRAM_BANKS = DATA_W / 64;
 
-  // Stored flit: slot in 4:0, half in 5, unique in 6, data above.
-  localparam int FLIT_HALF = 5;
-  localparam int FLIT_UNIQUE = 6;
-  localparam int FLIT_DATA_LO = 7;
+  // Stored flit: slot in 4:0, core in 6:5, tag in 10:7, half in 11, unique
+  // in 12, data above.
+  localparam int FLIT_CORE_LO = 5;
+  localparam int FLIT_TAG_LO = 7;
+  localparam int FLIT_HALF = 11;
+  localparam int FLIT_UNIQUE = 12;
+  localparam int FLIT_DATA_LO = 13;
 
-  // map an entry to its line slot, bit 5 marks a read entry
-  function automatic logic [5:0] slot_of_entry(input logic [5:0] entry);
-    logic [5:0] result;
-    result = 6'd0;
-    for (int core = 0; core < CORES; core++) begin
-      for (int tag = 0; tag < READ_TAGS_PER_CORE; tag++) begin
-        if (tag < TAGS_PER_CORE && entry == 6'(RESERVED_ENTRIES + core * TAGS_PER_CORE + tag)) begin
-          result = {1'b1, 2'(core), 3'(tag)};
-        end
+  // split a cluster entry into its core and tag
+  function automatic logic [5:0] core_tag_of(input logic [5:0] entry);
+    logic [1:0] core;
+    logic [3:0] tag;
+    core = '0;
+    tag = 4'(entry - 6'(RESERVED_ENTRIES));
+    for (int c = 1; c < CORES; c++) begin
+      if (entry >= 6'(RESERVED_ENTRIES + c * TAGS_PER_CORE)) begin
+        core = 2'(c);
+        tag = 4'(entry - 6'(RESERVED_ENTRIES + c * TAGS_PER_CORE));
       end
     end
-    return result;
+    return {tag, core};
   endfunction
 
-  // map a line slot back to its entry
-  function automatic logic [5:0] entry_of_slot(input logic [4:0] slot);
-    return 6'(RESERVED_ENTRIES) + 6'(slot[4:3]) * 6'(TAGS_PER_CORE) + 6'(slot[2:0]);
+  // join a core and tag into their cluster entry
+  function automatic logic [5:0] entry_of(input logic [1:0] core, input logic [3:0] tag);
+    return 6'(RESERVED_ENTRIES) + 6'(core) * 6'(TAGS_PER_CORE) + 6'(tag);
+  endfunction
+
+  // keep the highest set bit of a slot vector
+  function automatic logic [SLOTS-1:0] highest_slot(input logic [SLOTS-1:0] slots);
+    logic [SLOTS-1:0] seen;
+    seen = slots;
+    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
+      seen = seen | (seen >> shift);
+    end
+    return slots & ~(seen >> 1);
   endfunction
 
   // keep the lowest set row, with prefix ORs for a short path
-  function automatic logic [SLOTS-1:0] lowest_row(input logic [SLOTS-1:0] rows);
-    logic [SLOTS-1:0] seen;
+  function automatic logic [ROWS-1:0] lowest_row(input logic [ROWS-1:0] rows);
+    logic [ROWS-1:0] seen;
     seen = rows;
-    for (int shift = 1; shift < SLOTS; shift = shift * 2) begin
+    for (int shift = 1; shift < ROWS; shift = shift * 2) begin
       seen = seen | (seen << shift);
     end
     return rows & ~(seen << 1);
   endfunction
 
-  // encode a one-hot row
-  function automatic logic [4:0] row_index(input logic [SLOTS-1:0] onehot);
-    logic [4:0] index;
-    for (int b = 0; b < 5; b++) begin
-      logic [SLOTS-1:0] mask;
-      for (int row = 0; row < SLOTS; row++) begin
+  // encode a one-hot row or slot
+  function automatic logic [5:0] row_index(input logic [ROWS-1:0] onehot);
+    logic [5:0] index;
+    for (int b = 0; b < 6; b++) begin
+      logic [ROWS-1:0] mask;
+      for (int row = 0; row < ROWS; row++) begin
         mask[row] = row[b];
       end
       index[b] = |(onehot & mask);
@@ -99,10 +114,10 @@ module inbound_buffer
   endfunction
 
   // mark rows at or above a pointer
-  function automatic logic [SLOTS-1:0] rows_from(input logic [4:0] pointer);
-    logic [SLOTS-1:0] rows;
-    for (int row = 0; row < SLOTS; row++) begin
-      rows[row] = 5'(row) >= pointer;
+  function automatic logic [ROWS-1:0] rows_from(input logic [5:0] pointer);
+    logic [ROWS-1:0] rows;
+    for (int row = 0; row < ROWS; row++) begin
+      rows[row] = 6'(row) >= pointer;
     end
     return rows;
   endfunction
@@ -111,10 +126,10 @@ module inbound_buffer
   function automatic logic [DAT_W-1:0] fill_flit(input logic [FLIT_W-1:0] flit);
     logic [DAT_W-1:0] result;
     result = '0;
-    result[DEST_HI:DEST_LO] = {3'b000, flit[4:3]};
+    result[DEST_HI:DEST_LO] = {3'b000, flit[FLIT_CORE_LO +: 2]};
     result[SRC_HI:SRC_LO] = BRIDGE_CLUSTER_STOP;
     result[OP_HI:OP_LO] = OP_FILL;
-    result[TXN_HI:TXN_LO] = {3'b000, flit[2:0]};
+    result[TXN_HI:TXN_LO] = {2'b00, flit[FLIT_TAG_LO +: 4]};
     result[DAT_HALF] = flit[FLIT_HALF];
     result[DAT_UNIQUE] = flit[FLIT_UNIQUE];
     result[DAT_W-1:DAT_DATA_LO] = flit[FLIT_W-1:FLIT_DATA_LO];
@@ -122,17 +137,33 @@ module inbound_buffer
   endfunction
 
   logic [63:0] read_open_wide;
-  logic [SLOTS-1:0] fill_done_slot;
+
+  // line slots
+  logic [SLOTS-1:0] slot_busy;
+  logic [5:0] slot_entry [SLOTS];
+  logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_west;
+  logic [SLOTS-1:0] free_lowest;
+  logic [SLOTS-1:0] free_highest;
+  logic [1:0] slot_free;
+  logic [1:0][SLOTS-1:0] slot_match;
+  logic [1:0] slot_known;
+  logic [1:0] has_slot;
+  logic [1:0][SLOTS-1:0] chosen_slot;
+  logic [1:0] allocate;
+  logic [SLOTS-1:0] leaving;
 
   // Global directions are indexed 0 eastbound, 1 westbound.
   logic [1:0] eject_v;
   logic [1:0][DAT_W-1:0] eject_message;
   logic [1:0][5:0] eject_entry;
-  logic [1:0][5:0] eject_slot;
+  logic [1:0][4:0] eject_slot;
+  logic [1:0][5:0] eject_core_tag;
   logic [1:0][FLIT_W-1:0] arriving_flit;
   logic [1:0] expected;
   logic [1:0] queue_room;
   logic [1:0] accept;
+  logic [1:0] refuse;
   logic [1:0] drop;
 
   logic [1:0][QUEUE_DEPTH-1:0] queue_valid;
@@ -163,11 +194,10 @@ module inbound_buffer
   logic [DATA_W-1:0] sram_write_data;
   logic [DATA_W-1:0] sram_read_data;
 
-  // Rows of a direction are indexed by slot bits 3:0 and half.
-  logic [1:0][SLOTS-1:0] read_candidate;
-  logic [1:0][SLOTS-1:0] read_candidate_upper;
-  logic [1:0][SLOTS-1:0] read_pick;
-  logic [1:0][4:0] read_pointer;
+  logic [1:0][ROWS-1:0] read_candidate;
+  logic [1:0][ROWS-1:0] read_candidate_upper;
+  logic [1:0][ROWS-1:0] read_pick;
+  logic [1:0][5:0] read_pointer;
   logic [1:0] read_any;
   logic read_turn;
   logic read_issue;
@@ -181,6 +211,7 @@ module inbound_buffer
   logic inflight_v;
   logic inflight_direction;
   logic [5:0] inflight_row;
+  logic [5:0] inflight_entry;
 
   // Cluster directions are indexed 0 clockwise (cores 0, 1), 1 counterclockwise.
   logic [1:0][1:0] inject_valid;
@@ -207,38 +238,83 @@ module inbound_buffer
   // widen tracker state for lookup by entry
   assign read_open_wide = 64'(read_open);
 
-  // map fill_done onto line slots
-  for (genvar core = 0; core < CORES; core++) begin : gen_fill_done_core
-    for (genvar tag = 0; tag < READ_TAGS_PER_CORE; tag++) begin : gen_fill_done_tag
-      if (tag < TAGS_PER_CORE) begin : gen_read_tag
-        assign fill_done_slot[core * READ_TAGS_PER_CORE + tag] = fill_done[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
-      end else begin : gen_unused_tag
-        assign fill_done_slot[core * READ_TAGS_PER_CORE + tag] = 1'b0;
-      end
-    end
-  end
+  // Find each flit's line slot. A second flit matches the slot of its entry.
+  // A first flit takes the lowest free slot eastbound and the highest
+  // westbound, and westbound waits for two free slots, so that neither side
+  // depends on the other's flit.
+  assign free_lowest = ~slot_busy & (slot_busy + SLOTS'(1));
+  assign free_highest = highest_slot(~slot_busy);
+  assign slot_free[0] = ~&slot_busy;
+  assign slot_free[1] = (~slot_busy & ~free_lowest) != '0;
 
   // decode global ejects
   assign eject_v = {wb_eject_v, eb_eject_v};
   assign eject_message = {wb_eject, eb_eject};
 
   for (genvar g = 0; g < 2; g++) begin : gen_eject
-    assign eject_entry[g] = eject_message[g][TXN_HI:TXN_LO];
-    assign eject_slot[g] = slot_of_entry(eject_entry[g]);
-    assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && eject_slot[g][5] && read_open_wide[eject_entry[g]];
-    assign queue_room[g] = ~&queue_valid[g];
-    assign accept[g] = eject_v[g] & expected[g] & queue_room[g];
-    assign drop[g] = eject_v[g] & ~expected[g];
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_match
+      assign slot_match[g][slot] = slot_busy[slot] & (slot_entry[slot] == eject_entry[g]);
+    end
 
-    assign arriving_flit[g][4:0] = eject_slot[g][4:0];
+    assign eject_entry[g] = eject_message[g][TXN_HI:TXN_LO];
+    assign eject_core_tag[g] = core_tag_of(eject_entry[g]);
+    assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && read_open_wide[eject_entry[g]];
+    assign queue_room[g] = ~&queue_valid[g];
+    assign slot_known[g] = |slot_match[g];
+    assign has_slot[g] = slot_known[g] | slot_free[g];
+    assign accept[g] = eject_v[g] & expected[g] & queue_room[g] & has_slot[g];
+    assign refuse[g] = eject_v[g] & expected[g] & ~(queue_room[g] & has_slot[g]);
+    assign drop[g] = eject_v[g] & ~expected[g];
+    assign allocate[g] = accept[g] & ~slot_known[g];
+    assign chosen_slot[g] = slot_known[g] ? slot_match[g] : ((g == 0) ? free_lowest : free_highest);
+    assign eject_slot[g] = 5'(row_index(ROWS'(chosen_slot[g])));
+
+    assign arriving_flit[g][4:0] = eject_slot[g];
+    assign arriving_flit[g][FLIT_CORE_LO +: 2] = eject_core_tag[g][1:0];
+    assign arriving_flit[g][FLIT_TAG_LO +: 4] = eject_core_tag[g][5:2];
     assign arriving_flit[g][FLIT_HALF] = eject_message[g][DAT_HALF];
     assign arriving_flit[g][FLIT_UNIQUE] = eject_message[g][DAT_UNIQUE];
     assign arriving_flit[g][FLIT_W-1:FLIT_DATA_LO] = eject_message[g][DAT_W-1:DAT_DATA_LO];
   end
 
   // Take an unexpected message and drop it, so it never circulates.
-  assign eb_eject_ready = ~expected[0] | queue_room[0];
-  assign wb_eject_ready = ~expected[1] | queue_room[1];
+  assign eb_eject_ready = ~expected[0] | (queue_room[0] & has_slot[0]);
+  assign wb_eject_ready = ~expected[1] | (queue_room[1] & has_slot[1]);
+
+  // Take, finish and free line slots. A slot frees when its second flit
+  // leaves, by a read of its row or by cutting through.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+    logic taken_east;
+    logic taken_west;
+
+    assign taken_east = allocate[0] & free_lowest[slot];
+    assign taken_west = allocate[1] & free_highest[slot];
+    assign leaving[slot] = (read_issue && read_row[5:1] == 5'(slot)) || (cut[0] && head_slot[0] == 5'(slot)) || (cut[1] && head_slot[1] == 5'(slot));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_busy[slot] <= 1'b0;
+        slot_done[slot] <= 1'b0;
+      end else if (taken_east || taken_west) begin
+        slot_busy[slot] <= 1'b1;
+        slot_done[slot] <= 1'b0;
+      end else begin
+        if (leaving[slot] && one_out[slot]) begin
+          slot_busy[slot] <= 1'b0;
+        end
+        if (fill_done_v && slot_busy[slot] && slot_entry[slot] == fill_done_entry) begin
+          slot_done[slot] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (taken_east || taken_west) begin
+        slot_entry[slot] <= taken_east ? eject_entry[0] : eject_entry[1];
+        slot_west[slot] <= taken_east ? eject_core_tag[0][1] : eject_core_tag[1][1];
+      end
+    end
+  end
 
   // ejection queues
   for (genvar g = 0; g < 2; g++) begin : gen_queue
@@ -287,11 +363,11 @@ module inbound_buffer
     assign head_v[g] = queue_valid[g][queue_read_pointer[g]];
     assign head_flit[g] = queue_flit[g][queue_read_pointer[g]];
     assign head_slot[g] = head_flit[g][4:0];
-    assign head_direction[g] = head_slot[g][4];
+    assign head_direction[g] = head_flit[g][FLIT_CORE_LO + 1];
   end
 
   // allow one flit of a line out before its fill lookup
-  assign eligible = ~one_out | fill_done_slot;
+  assign eligible = ~one_out | slot_done;
 
   // count injection entries held or promised
   for (genvar x = 0; x < 2; x++) begin : gen_room
@@ -305,10 +381,11 @@ module inbound_buffer
     assign queue_pressed[x] = (~queue_room[0] & (head_direction[0] == 1'(x))) | (~queue_room[1] & (head_direction[1] == 1'(x)));
   end
 
-  // pick a stored row round-robin within each direction
+  // Pick a stored row round-robin within each cluster direction. A slot's
+  // rows go to cores 2 and 3 counterclockwise.
   for (genvar x = 0; x < 2; x++) begin : gen_read_pick
-    for (genvar row = 0; row < SLOTS; row++) begin : gen_candidate
-      assign read_candidate[x][row] = stored[x*SLOTS + row] & eligible[(x*SLOTS + row) / 2] & read_room[x] & ~queue_pressed[x];
+    for (genvar row = 0; row < ROWS; row++) begin : gen_candidate
+      assign read_candidate[x][row] = stored[row] & eligible[row / 2] & (slot_west[row / 2] == 1'(x)) & read_room[x] & ~queue_pressed[x];
     end
 
     assign read_candidate_upper[x] = read_candidate[x] & rows_from(read_pointer[x]);
@@ -319,7 +396,7 @@ module inbound_buffer
   // alternate directions when both have a row
   assign read_issue = |read_any;
   assign read_direction = (read_any[0] & read_any[1]) ? read_turn : read_any[1];
-  assign read_row = {read_direction, row_index(read_pick[read_direction])};
+  assign read_row = row_index(read_pick[read_direction]);
 
   // Reserve injection entries for the read first, then let queue heads cut through.
   for (genvar x = 0; x < 2; x++) begin : gen_cut_room
@@ -405,11 +482,7 @@ module inbound_buffer
     if (rst) begin
       one_out <= '0;
     end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if ((read_issue && read_row[5:1] == 5'(slot)) || (cut[0] && head_slot[0] == 5'(slot)) || (cut[1] && head_slot[1] == 5'(slot))) begin
-          one_out[slot] <= ~one_out[slot];
-        end
-      end
+      one_out <= one_out ^ leaving;
     end
   end
 
@@ -419,7 +492,7 @@ module inbound_buffer
       read_pointer <= '0;
       read_turn <= 1'b0;
     end else if (read_issue) begin
-      read_pointer[read_direction] <= read_row[4:0] + 5'd1;
+      read_pointer[read_direction] <= read_row + 6'd1;
       read_turn <= ~read_direction;
     end
   end
@@ -437,13 +510,14 @@ module inbound_buffer
     if (read_issue) begin
       inflight_direction <= read_direction;
       inflight_row <= read_row;
+      inflight_entry <= slot_entry[read_row[5:1]];
     end
   end
 
   // cluster injection registers
   assign grant = {ccw_inject_grant, cw_inject_grant};
 
-  assign returning_flit = {sram_read_data, row_unique[inflight_row], inflight_row[0], inflight_row[5:1]};
+  assign returning_flit = {sram_read_data, row_unique[inflight_row], inflight_row[0], core_tag_of(inflight_entry), inflight_row[5:1]};
 
   // Load the returning read before a cut-through flit when both arrive together.
   for (genvar x = 0; x < 2; x++) begin : gen_inject
@@ -521,7 +595,7 @@ module inbound_buffer
       fill_sent_v <= 2'b00;
     end else begin
       fill_arrived_v <= accept;
-      fill_refused_v <= eject_v & expected & ~queue_room;
+      fill_refused_v <= refuse;
       fill_sent_v <= inject_v & grant;
     end
   end
@@ -530,7 +604,8 @@ module inbound_buffer
     fill_arrived_entry <= eject_entry;
     fill_refused_entry <= eject_entry;
     fill_arrived_unique <= {eject_message[1][DAT_UNIQUE], eject_message[0][DAT_UNIQUE]};
-    fill_sent_entry <= {entry_of_slot(presented_flit[1][4:0]), entry_of_slot(presented_flit[0][4:0])};
+    fill_sent_entry[0] <= entry_of(presented_flit[0][FLIT_CORE_LO +: 2], presented_flit[0][FLIT_TAG_LO +: 4]);
+    fill_sent_entry[1] <= entry_of(presented_flit[1][FLIT_CORE_LO +: 2], presented_flit[1][FLIT_TAG_LO +: 4]);
   end
 
   // report dropped messages, eastbound first

@@ -3,7 +3,7 @@
 module invalidation_entry
   import bluebell_pkg::*;
 #(
-  parameter int ENTRY_INDEX = 0,
+  parameter int NUMBER = 0,
   parameter bit BACKINV = 1'b0
 ) (
   input  logic clk,
@@ -116,7 +116,7 @@ module invalidation_entry
       end
 
       assign destination = home_stop(line);
-      assign txn = 6'(ENTRY_INDEX);
+      assign txn = 6'(NUMBER);
     end else begin : snoop
       always_ff @(posedge gated_clk) begin
         line <= allocate_line;

@@ -24,6 +24,10 @@ module lookup_arbiter
   input  logic [TRACKER_ENTRIES-1:0] fill_in_flight,
   input  logic [TRACKER_ENTRIES-1:0] way_busy,
 
+  // back-invalidation records, by their low line bits
+  input  logic [BACKINV_RECORDS-1:0] record_busy,
+  input  logic [BACKINV_RECORDS-1:0][RECORD_MATCH_W-1:0] record_line,
+
   // filter banks
   input  logic [BANKS-1:0] bank_ready,
   output logic issue_v,
@@ -43,7 +47,6 @@ module lookup_arbiter
 
   localparam int T = TRACKER_ENTRIES;
   localparam int K = (T - RESERVED_ENTRIES) / CORES;
-  localparam logic [T-1:0] BACKINV_MASK = ((T'(1) << RESERVED_ENTRIES) - T'(1)) & ~((T'(1) << BACKINV_ENTRY_FIRST) - T'(1));
 
   logic [T-1:0] offer;
   logic [T-1:0] pick;
@@ -73,6 +76,8 @@ module lookup_arbiter
   logic [T-1:0] line_equal;
   logic [T-1:0] set_equal;
   logic [T-1:0] block;
+  logic [BACKINV_RECORDS-1:0] record_equal;
+  logic record_stall;
   logic [T-1:0] fill_pending;
   logic address_stall;
   logic set_stall;
@@ -90,7 +95,7 @@ module lookup_arbiter
   // Cycle 1: pick the candidate for the next cycle. The candidate now in
   // cycle 2 and the lookup now in cycle 3 have no in-flight flag yet, so they
   // are masked here.
-  assign offer = lookup_request & ~candidate_onehot & ~lookup_started & ~BACKINV_MASK;
+  assign offer = lookup_request & ~candidate_onehot & ~lookup_started;
   assign pick_v = |offer;
 
   round_robin_arbiter #(
@@ -174,6 +179,13 @@ module lookup_arbiter
   assign block = candidate_snoop ? snoop_block : (candidate_fill ? fill_block : '0);
   assign address_stall = |(line_equal & block);
 
+  // A false match on the low line bits only delays the lookup until the record ends.
+  for (genvar r = 0; r < BACKINV_RECORDS; r++) begin : record_match
+    assign record_equal[r] = record_line[r] == candidate_line[RECORD_MATCH_W-1:0];
+  end
+
+  assign record_stall = (candidate_snoop || candidate_fill) && |(record_equal & record_busy);
+
   // A fill still in flight has no way recorded yet, so a second fill to the
   // same set waits for its result rather than risk evicting that way.
   assign fill_pending = fill_in_flight | ((cycle3_kind == LOOKUP_FILL) ? lookup_started : '0);
@@ -188,7 +200,7 @@ module lookup_arbiter
   end
 
   // drive the issue bus
-  assign issue_v = candidate_v && !address_stall && !set_stall && bank_ready[candidate_bank];
+  assign issue_v = candidate_v && !address_stall && !record_stall && !set_stall && bank_ready[candidate_bank];
   assign issue_bank = candidate_bank;
   assign issue_kind = candidate_kind;
   assign issue_line = candidate_line;

@@ -11,9 +11,9 @@ module outbound_staging
   input  logic [4:0] stop_id,
 
   // entries from the tracker
-  input  logic [TRACKER_ENTRIES-1:0] data_expected,
-  input  logic [TRACKER_ENTRIES-1:0][4:0] entry_dest,
-  input  logic [TRACKER_ENTRIES-1:0][5:0] entry_txn,
+  input  logic [NUMBERS-1:0] data_expected,
+  input  logic [NUMBERS-1:0][4:0] entry_dest,
+  input  logic [NUMBERS-1:0][5:0] entry_txn,
 
   // cluster data ejection
   input  logic cw_eject_v,
@@ -68,7 +68,6 @@ module outbound_staging
     return slots & (~slots + SLOTS'(1));
   endfunction
 
-  logic [63:0] data_expected_wide;
   logic [CORES*TAG_SLOTS-1:0] data_expected_tag;
 
   // slot state
@@ -90,6 +89,7 @@ module outbound_staging
   logic [1:0][5:0] eject_txn;
   logic [1:0] eject_wbdat;
   logic [1:0][5:0] eject_entry;
+  logic [1:0][5:0] invalidation_number;
   logic [1:0] snoop_expected;
   logic [1:0] core_expected;
   logic [1:0] expected;
@@ -111,8 +111,6 @@ module outbound_staging
   logic [1:0] sending;
   logic [1:0][DAT_W-1:0] inject_message;
 
-  assign data_expected_wide = 64'(data_expected);
-
   // map data_expected onto core and tag
   for (genvar core = 0; core < CORES; core++) begin : gen_expected_core
     for (genvar tag = 0; tag < TAG_SLOTS; tag++) begin : gen_expected_tag
@@ -133,17 +131,20 @@ module outbound_staging
     assign eject_txn[c] = eject_message[c][TXN_HI:TXN_LO];
     assign eject_wbdat[c] = eject_message[c][OP_HI:OP_LO] == OP_WBDAT && eject_source[c] < 5'(CORES);
 
-    // Number 32 + entry answers a snoop or back-invalidation, a smaller one is the core's tag.
+    // Number 48 + record answers a back-invalidation and 32 + entry a snoop.
+    // A number below 32 is the core's tag.
+    assign invalidation_number[c] = eject_txn[c][4] ? eject_txn[c] : 6'(eject_txn[c][SNOOP_W-1:0]);
+
     always_comb begin
       if (eject_txn[c][5]) begin
-        eject_entry[c] = 6'(eject_txn[c][RESERVED_W-1:0]);
+        eject_entry[c] = invalidation_number[c];
       end else begin
         eject_entry[c] = 6'(RESERVED_ENTRIES) + 6'(eject_source[c][1:0]) * 6'(TAGS_PER_CORE) + eject_txn[c];
       end
     end
 
     // Look up data_expected by the flit's own fields, which keeps entry arithmetic off the ready path.
-    assign snoop_expected[c] = eject_txn[c][4:RESERVED_W] == '0 && data_expected_wide[6'(eject_txn[c][RESERVED_W-1:0])];
+    assign snoop_expected[c] = (eject_txn[c][4] || eject_txn[c][3:SNOOP_W] == '0) && data_expected[invalidation_number[c]];
     assign core_expected[c] = eject_txn[c][4] == 1'b0 && data_expected_tag[{eject_source[c][1:0], eject_txn[c][3:0]}];
     assign expected[c] = eject_wbdat[c] && (eject_txn[c][5] ? snoop_expected[c] : core_expected[c]);
     assign source_dest[c] = entry_dest[eject_entry[c]];
@@ -201,7 +202,7 @@ module outbound_staging
         slot_dest[s] <= from_ccw ? source_dest[1] : source_dest[0];
         slot_txn[s] <= from_ccw ? source_txn[1] : source_txn[0];
         slot_half[s] <= from_ccw ? eject_message[1][DAT_HALF] : eject_message[0][DAT_HALF];
-        slot_snoop[s] <= eject_entry[from_ccw] < 6'(BACKINV_ENTRY_FIRST);
+        slot_snoop[s] <= eject_entry[from_ccw] < 6'(SNOOP_ENTRIES);
         slot_east[s] <= from_ccw ? source_east[1] : source_east[0];
       end
     end

@@ -119,14 +119,15 @@ module tracker
   input  logic [1:0] fill_sent_v,
   input  logic [1:0][5:0] fill_sent_entry,
   output logic [TRACKER_ENTRIES-1:0] read_open,
-  output logic [TRACKER_ENTRIES-1:0] fill_done,
+  output logic fill_done_v,
+  output logic [5:0] fill_done_entry,
 
   // outbound staging
   input  logic [1:0] flit_sent_v,
   input  logic [1:0][5:0] flit_sent_entry,
-  output logic [TRACKER_ENTRIES-1:0] data_expected,
-  output logic [TRACKER_ENTRIES-1:0][4:0] entry_dest,
-  output logic [TRACKER_ENTRIES-1:0][5:0] entry_txn,
+  output logic [NUMBERS-1:0] data_expected,
+  output logic [NUMBERS-1:0][4:0] entry_dest,
+  output logic [NUMBERS-1:0][5:0] entry_txn,
 
   // status, events and errors
   output logic tracker_empty,
@@ -146,8 +147,10 @@ module tracker
   localparam int TAG_BITS = $clog2(K);
   localparam int CLUSTER_SIDE = 2 * K;
   localparam int REQUEST_SLOT_W = 1 + 6 + LINE_W;
-  localparam int SNOOP_SLOT_W = 2 + RESERVED_W + LINE_W;
-  localparam int CORE_OFFERS = 2 * RESERVED_ENTRIES;
+  localparam int INVALIDATIONS = SNOOP_ENTRIES + BACKINV_RECORDS;
+  localparam int HOME_OFFERS = T + BACKINV_RECORDS;
+  localparam int SNOOP_SLOT_W = 2 + 6 + LINE_W;
+  localparam int CORE_OFFERS = 2 * INVALIDATIONS;
   localparam int SRSP_SLOT_W = 5 + 6 + 1 + 1;
   localparam int ANSWER_SLOT_W = 2 + 1 + TAG_BITS;
   localparam int ERROR_SOURCES = 12;
@@ -202,20 +205,32 @@ module tracker
   logic [T-1:0] answer_want;
   logic [T-1:0] answer_sent;
   logic [T-1:0] lookup_started;
-  logic [T-1:0] entry_data_expected;
+  logic [T-1:RESERVED_ENTRIES] entry_data_expected;
   logic [T-1:0] request_data_expected;
 
-  // reserved entries
-  logic [RESERVED_ENTRIES-1:0] reserved_allocate;
-  logic [RESERVED_ENTRIES-1:0][3:0] message_want;
-  logic [RESERVED_ENTRIES-1:0][3:0] message_sent;
-  logic [RESERVED_ENTRIES-1:0][3:0] sack_expected;
-  logic [RESERVED_ENTRIES-1:0][3:0] sack_v;
-  logic [RESERVED_ENTRIES-1:0][3:0] sack_dirty;
-  logic [RESERVED_ENTRIES-1:0] response_want;
-  logic [RESERVED_ENTRIES-1:0] response_sent;
-  logic [RESERVED_ENTRIES-1:0] reserved_dirty;
-  logic [RESERVED_ENTRIES-1:0] reserved_unique;
+  // snoop entries and back-invalidation records, in that order
+  logic [INVALIDATIONS-1:0] invalidation_allocate;
+  logic [INVALIDATIONS-1:0] invalidation_busy;
+  logic [INVALIDATIONS-1:0][LINE_W-1:0] invalidation_line;
+  logic [INVALIDATIONS-1:0] invalidation_unique;
+  logic [INVALIDATIONS-1:0] invalidation_east;
+  logic [INVALIDATIONS-1:0] invalidation_dirty;
+  logic [INVALIDATIONS-1:0][3:0] message_want;
+  logic [INVALIDATIONS-1:0][3:0] message_sent;
+  logic [INVALIDATIONS-1:0][3:0] sack_expected;
+  logic [INVALIDATIONS-1:0][3:0] sack_v;
+  logic [INVALIDATIONS-1:0][3:0] sack_dirty;
+  logic [INVALIDATIONS-1:0] response_want;
+  logic [INVALIDATIONS-1:0] response_sent;
+  logic [BACKINV_RECORDS-1:0] record_busy;
+  logic [BACKINV_RECORDS-1:0][RECORD_MATCH_W-1:0] record_match_line;
+  logic [BACKINV_RECORDS-1:0] record_request_sent;
+
+  // views by number: entries 0 to T - 1, records 48 to 63
+  logic [NUMBERS-1:0] number_data_expected;
+  logic [NUMBERS-1:0][4:0] number_dest;
+  logic [NUMBERS-1:0][5:0] number_txn;
+  logic [NUMBERS-1:0] writeback_granted_number;
 
   // snoop queues
   logic [1:0] queue_push;
@@ -243,8 +258,10 @@ module tracker
   logic [LINE_W-1:0] any_victim_line;
   logic [3:0] any_victim_presence;
   logic any_victim_unique;
-  logic [BACKINV_ENTRIES-1:0] backinv_free;
-  logic [BACKINV_ENTRIES-1:0] backinv_first;
+  logic [BACKINV_RECORDS-1:0] backinv_free;
+  logic [BACKINV_RECORDS-1:0] backinv_first;
+  logic [SNOOP_ENTRIES-1:0] snoop_free;
+  logic [SNOOP_ENTRIES-1:0] snoop_first;
   logic result_fill_due;
   logic result_snoop_due;
   logic snoop_hit;
@@ -259,8 +276,8 @@ module tracker
   logic head_east;
 
   // injection
-  logic [1:0][T-1:0] home_offer;
-  logic [1:0][T-1:0] home_pick;
+  logic [1:0][HOME_OFFERS-1:0] home_offer;
+  logic [1:0][HOME_OFFERS-1:0] home_pick;
   logic [1:0][REQUEST_SLOT_W-1:0] home_data;
   logic [1:0] home_loaded;
   logic [1:0] home_v;
@@ -269,9 +286,8 @@ module tracker
   logic [1:0] writeback_registered;
   logic [1:0] writeback_granted;
   logic [1:0][5:0] writeback_granted_slot;
-  logic [T-1:0] writeback_granted_entry;
   logic [T-1:0] writeback_unsent;
-  logic [1:0] srsp_blocked;
+  logic [SNOOP_ENTRIES-1:0] srsp_blocked;
   logic [1:0][CORE_OFFERS-1:0] core_offer;
   logic [1:0][CORE_OFFERS-1:0] core_pick;
   logic [1:0][SNOOP_SLOT_W-1:0] core_data;
@@ -279,8 +295,8 @@ module tracker
   logic [1:0] core_v;
   logic [1:0][SNOOP_SLOT_W-1:0] core_message;
   logic [1:0] core_grant;
-  logic [1:0][1:0] srsp_offer;
-  logic [1:0][1:0] srsp_pick;
+  logic [1:0][SNOOP_ENTRIES-1:0] srsp_offer;
+  logic [1:0][SNOOP_ENTRIES-1:0] srsp_pick;
   logic [1:0] srsp_entry_offer;
   logic [1:0] srsp_miss_offer;
   logic [1:0][SRSP_SLOT_W-1:0] srsp_data;
@@ -301,7 +317,7 @@ module tracker
   logic [1:0][T-1:0] arrived_select;
   logic [1:0][T-1:0] refused_select;
   logic [1:0][T-1:0] fill_sent_select;
-  logic [1:0][T-1:0] flit_sent_select;
+  logic [1:0][NUMBERS-1:0] flit_sent_select;
   logic [T-1:0] result_select;
 
   // errors
@@ -325,6 +341,16 @@ module tracker
   // Tag of a cluster entry
   function automatic logic [5:0] tag_of(input int e);
     return 6'((e - RESERVED_ENTRIES) % K);
+  endfunction
+
+  // Number of a snoop entry or record in the views by number
+  function automatic int number_of(input int v);
+    return (v < SNOOP_ENTRIES) ? v : RECORD_FIRST_NUMBER + v - SNOOP_ENTRIES;
+  endfunction
+
+  // Number of a SINV (32 + entry) or BINV (48 + record)
+  function automatic logic [5:0] message_number_of(input int v);
+    return (v < SNOOP_ENTRIES) ? {SINV_PREFIX, SNOOP_W'(v)} : {BINV_PREFIX, RECORD_W'(v - SNOOP_ENTRIES)};
   endfunction
 
   // Direction on which a core reaches the bridge
@@ -387,7 +413,7 @@ module tracker
 
     assign source_ok = request_source[d][4:2] == 3'd0 && request_source[d][1] == (d == 0);
     assign opcode_ok = request_opcode[d] == OP_RD || request_opcode[d] == OP_WB || request_opcode[d] == OP_CE;
-    assign tag_ok = request_txn[d] < 6'(K) && (request_opcode[d] != OP_RD || request_txn[d] < 6'(READ_TAGS_PER_CORE));
+    assign tag_ok = request_txn[d] < 6'(K);
     assign request_form[d] = source_ok && opcode_ok && tag_ok;
     assign request_bank[d] = bank_of(request_line[d], hash_mask);
     assign request_east[d] = go_east(stop_id, home_stop(request_line[d]));
@@ -398,52 +424,60 @@ module tracker
     assign arrived_select[k] = fill_arrived_v[k] ? (T'(1) << fill_arrived_entry[k]) : '0;
     assign refused_select[k] = fill_refused_v[k] ? (T'(1) << fill_refused_entry[k]) : '0;
     assign fill_sent_select[k] = fill_sent_v[k] ? (T'(1) << fill_sent_entry[k]) : '0;
-    assign flit_sent_select[k] = flit_sent_v[k] ? (T'(1) << flit_sent_entry[k]) : '0;
+    assign flit_sent_select[k] = flit_sent_v[k] ? (NUMBERS'(1) << flit_sent_entry[k]) : '0;
   end
 
   assign result_select = (any_v && any_kind != LOOKUP_SNOOP) ? (T'(1) << any_id) : '0;
 
-  // Reserved entries: snoops at 0 and 1, back-invalidations at 2 and 3
-  for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : reserved
-    localparam bit BACKINV = r >= BACKINV_ENTRY_FIRST;
+  // Snoop entries at 0 to 3, then the back-invalidation records
+  for (genvar v = 0; v < INVALIDATIONS; v++) begin : invalidation
+    localparam bit BACKINV = v >= SNOOP_ENTRIES;
+    localparam int N = number_of(v);
     logic [1:0] flits;
 
-    assign flits = 2'(flit_sent_select[0][r]) + 2'(flit_sent_select[1][r]);
+    assign flits = 2'(flit_sent_select[0][N]) + 2'(flit_sent_select[1][N]);
 
     invalidation_entry #(
-      .ENTRY_INDEX(r),
+      .NUMBER(N),
       .BACKINV(BACKINV)
     ) entry (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .allocate(reserved_allocate[r]),
+      .allocate(invalidation_allocate[v]),
       .allocate_line(BACKINV ? any_victim_line : head_line),
       .allocate_presence(BACKINV ? any_victim_presence : any_presence),
       .allocate_unique(BACKINV ? any_victim_unique : any_unique),
       .allocate_source(head_source),
       .allocate_txn(head_txn),
       .allocate_east(BACKINV ? victim_east : head_east),
-      .message_sent(message_sent[r]),
-      .sack_v(sack_v[r]),
-      .sack_dirty(sack_dirty[r]),
+      .message_sent(message_sent[v]),
+      .sack_v(sack_v[v]),
+      .sack_dirty(sack_dirty[v]),
       .flit_sent(flits),
-      .response_sent(response_sent[r]),
-      .writeback_granted(writeback_granted_entry[r]),
-      .busy(entry_busy[r]),
-      .line(entry_line[r]),
-      .line_unique(entry_unique[r]),
-      .east(entry_east[r]),
-      .destination(entry_dest[r]),
-      .txn(entry_txn[r]),
-      .dirty(reserved_dirty[r]),
-      .message_want(message_want[r]),
-      .sack_expected(sack_expected[r]),
-      .response_want(response_want[r]),
-      .data_expected(entry_data_expected[r])
+      .response_sent(response_sent[v]),
+      .writeback_granted(writeback_granted_number[N]),
+      .busy(invalidation_busy[v]),
+      .line(invalidation_line[v]),
+      .line_unique(invalidation_unique[v]),
+      .east(invalidation_east[v]),
+      .destination(number_dest[N]),
+      .txn(number_txn[N]),
+      .dirty(invalidation_dirty[v]),
+      .message_want(message_want[v]),
+      .sack_expected(sack_expected[v]),
+      .response_want(response_want[v]),
+      .data_expected(number_data_expected[N])
     );
+  end
 
-    assign allocate[r] = reserved_allocate[r];
+  // snoop entries as tracker entries
+  for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : reserved
+    assign allocate[r] = invalidation_allocate[r];
+    assign entry_busy[r] = invalidation_busy[r];
+    assign entry_line[r] = invalidation_line[r];
+    assign entry_unique[r] = invalidation_unique[r];
+    assign entry_east[r] = invalidation_east[r];
     assign entry_bank[r] = '0;
     assign entry_way[r] = '0;
     assign entry_read[r] = 1'b0;
@@ -453,12 +487,25 @@ module tracker
     assign fill_block[r] = entry_busy[r];
     assign fill_in_flight[r] = 1'b0;
     assign way_busy[r] = 1'b0;
-    assign request_want[r] = BACKINV ? response_want[r] : 1'b0;
+    assign request_want[r] = 1'b0;
     assign answer_want[r] = 1'b0;
     assign request_data_expected[r] = 1'b0;
     assign read_open[r] = 1'b0;
-    assign fill_done[r] = 1'b0;
-    assign response_sent[r] = BACKINV ? request_sent[r] : (srsp_loaded[0] && srsp_entry_offer[0] && srsp_pick[0][r % 2]) || (srsp_loaded[1] && srsp_entry_offer[1] && srsp_pick[1][r % 2]);
+    assign response_sent[r] = (srsp_loaded[0] && srsp_entry_offer[0] && srsp_pick[0][r]) || (srsp_loaded[1] && srsp_entry_offer[1] && srsp_pick[1][r]);
+  end
+
+  // back-invalidation records
+  for (genvar r = 0; r < BACKINV_RECORDS; r++) begin : records
+    assign record_busy[r] = invalidation_busy[SNOOP_ENTRIES + r];
+    assign record_match_line[r] = invalidation_line[SNOOP_ENTRIES + r][RECORD_MATCH_W-1:0];
+    assign response_sent[SNOOP_ENTRIES + r] = record_request_sent[r];
+  end
+
+  // tie off numbers between the entries and the records
+  for (genvar n = T; n < RECORD_FIRST_NUMBER; n++) begin : unused_numbers
+    assign number_data_expected[n] = 1'b0;
+    assign number_dest[n] = '0;
+    assign number_txn[n] = '0;
   end
 
   // Cluster entries: core c, tag t at 4 + c*K + t
@@ -507,7 +554,7 @@ module tracker
       .lookup_completed(ended && !any_replay),
       .lookup_way(any_way),
       .request_sent(request_sent[e]),
-      .writeback_granted(writeback_granted_entry[e]),
+      .writeback_granted(writeback_granted_number[e]),
       .answer_sent(answer_sent[e]),
       .busy(entry_busy[e]),
       .is_read(entry_read[e]),
@@ -521,7 +568,6 @@ module tracker
       .request_want(request_want[e]),
       .answer_want(answer_want[e]),
       .read_open(read_open[e]),
-      .fill_done(fill_done[e]),
       .data_expected(entry_data_expected[e]),
       .snoop_block(snoop_block[e]),
       .fill_block(fill_block[e]),
@@ -531,8 +577,9 @@ module tracker
     );
 
     // Take the home from the request register until the entry holds the line
-    assign entry_dest[e] = request_data_expected[e] ? home_stop(request_line[D]) : home_stop(entry_line[e]);
-    assign entry_txn[e] = 6'(e);
+    assign number_data_expected[e] = entry_data_expected[e] | request_data_expected[e];
+    assign number_dest[e] = request_data_expected[e] ? home_stop(request_line[D]) : home_stop(entry_line[e]);
+    assign number_txn[e] = 6'(e);
   end
 
   // note requests taken
@@ -547,7 +594,9 @@ module tracker
     end
   end
 
-  assign data_expected = entry_data_expected | request_data_expected;
+  assign data_expected = number_data_expected;
+  assign entry_dest = number_dest;
+  assign entry_txn = number_txn;
 
   // Global snoop queues
   for (genvar q = 0; q < 2; q++) begin : snoops
@@ -600,6 +649,8 @@ module tracker
     .fill_block(fill_block),
     .fill_in_flight(fill_in_flight),
     .way_busy(way_busy),
+    .record_busy(record_busy),
+    .record_line(record_match_line),
     .bank_ready(bank_ready),
     .issue_v(issue_v),
     .issue_bank(issue_bank),
@@ -661,61 +712,66 @@ module tracker
     assign queue_pop[q] = queue_ended[q] && (snoop_hit || miss_loaded);
   end
 
-  // allocate snoop and back-invalidation entries
+  // mark fill lookups done for the inbound buffer
+  assign fill_done_v = any_v && any_kind == LOOKUP_FILL && !any_replay;
+  assign fill_done_entry = any_id;
+
+  // give a snoop hit the lowest free snoop entry and a victim the lowest free record
   assign victim_taken = any_v && any_kind == LOOKUP_FILL && !any_replay && any_victim_v;
   assign victim_east = go_east(stop_id, home_stop(any_victim_line));
-  assign reserved_allocate[0] = snoop_hit && !entry_busy[0];
-  assign reserved_allocate[1] = snoop_hit && entry_busy[0] && !entry_busy[1];
-  assign backinv_free = ~entry_busy[BACKINV_ENTRY_FIRST +: BACKINV_ENTRIES];
-  assign backinv_first = backinv_free & (~backinv_free + BACKINV_ENTRIES'(1));
-  assign reserved_allocate[RESERVED_ENTRIES-1:BACKINV_ENTRY_FIRST] = victim_taken ? backinv_first : '0;
+  assign snoop_free = ~invalidation_busy[SNOOP_ENTRIES-1:0];
+  assign snoop_first = snoop_free & (~snoop_free + SNOOP_ENTRIES'(1));
+  assign backinv_free = ~record_busy;
+  assign backinv_first = backinv_free & (~backinv_free + BACKINV_RECORDS'(1));
+  assign invalidation_allocate[SNOOP_ENTRIES-1:0] = snoop_hit ? snoop_first : '0;
+  assign invalidation_allocate[INVALIDATIONS-1:SNOOP_ENTRIES] = victim_taken ? backinv_first : '0;
 
   // Report room for a result two cycles ahead. Counting the lookup now in
   // cycle 6 as taking an entry, whatever its outcome, keeps this on flops.
   assign backinv_available = (backinv_free & ~backinv_first) != '0 || (backinv_free != '0 && !result_fill_due);
-  assign snoop_available = (!entry_busy[0] && !entry_busy[1]) || ((!entry_busy[0] || !entry_busy[1]) && !result_snoop_due);
+  assign snoop_available = (snoop_free & ~snoop_first) != '0 || (snoop_free != '0 && !result_snoop_due);
 
   // Collect SACKs from the cores
-  assign reserved_unique = entry_unique[RESERVED_ENTRIES-1:0];
-
   for (genvar d = 0; d < 2; d++) begin : sack_decode
-    assign ack_form[d] = cluster_ack[d][OP_HI:OP_LO] == OP_SACK && cluster_ack[d][TXN_HI:TXN_LO + RESERVED_W] == INVALIDATION_PREFIX && cluster_ack[d][SRC_HI:SRC_LO + 2] == 3'd0 && cluster_ack[d][SRC_LO + 1] == (d == 0);
+    assign ack_form[d] = cluster_ack[d][OP_HI:OP_LO] == OP_SACK && cluster_ack[d][TXN_HI] && cluster_ack[d][SRC_HI:SRC_LO + 2] == 3'd0 && cluster_ack[d][SRC_LO + 1] == (d == 0);
   end
 
-  for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : sack_entries
+  for (genvar v = 0; v < INVALIDATIONS; v++) begin : sack_entries
     for (genvar c = 0; c < CORES; c++) begin : sack_cores
       localparam int D = arrival_of(c);
 
-      assign sack_v[r][c] = cluster_ack_v[D] && ack_form[D] && cluster_ack[D][SRC_LO +: 2] == 2'(c) && cluster_ack[D][TXN_LO +: RESERVED_W] == RESERVED_W'(r) && sack_expected[r][c];
-      assign sack_dirty[r][c] = cluster_ack[D][ACK_DIRTY] && entry_unique[r];
+      assign sack_v[v][c] = cluster_ack_v[D] && ack_form[D] && cluster_ack[D][SRC_LO +: 2] == 2'(c) && cluster_ack[D][TXN_HI:TXN_LO] == message_number_of(v) && sack_expected[v][c];
+      assign sack_dirty[v][c] = cluster_ack[D][ACK_DIRTY] && invalidation_unique[v];
     end
   end
 
   for (genvar d = 0; d < 2; d++) begin : sack_check
-    logic [RESERVED_W-1:0] entry_of;
-    logic [RESERVED_ENTRIES-1:0] taken_by;
-
-    assign entry_of = cluster_ack[d][TXN_LO +: RESERVED_W];
+    logic [INVALIDATIONS-1:0] taken_by;
 
     // Clockwise SACKs come from cores 2 and 3
-    for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : sack_taken
-      assign taken_by[r] = sack_v[r][2 * (1 - d)] | sack_v[r][2 * (1 - d) + 1];
+    for (genvar v = 0; v < INVALIDATIONS; v++) begin : sack_taken
+      assign taken_by[v] = sack_v[v][2 * (1 - d)] | sack_v[v][2 * (1 - d) + 1];
     end
 
     assign ack_taken[d] = |taken_by;
-    assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && !reserved_unique[entry_of];
+    assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && (taken_by & invalidation_unique) == '0;
   end
 
-  // Requests to the home: RD, WB, and the WB of a dirty back-invalidation
+  // Requests to the home: RD, WB, and the WB of a dirty record at offer T + record
   for (genvar d = 0; d < 2; d++) begin : home_inject
     logic is_read;
     logic [5:0] txn;
     logic [LINE_W-1:0] line;
+    logic [BACKINV_RECORDS-1:0] record_want;
+    logic [BACKINV_RECORDS-1:0] record_east;
 
-    assign home_offer[d] = request_want & ((d == 0) ? entry_east : ~entry_east);
+    assign record_want = response_want[INVALIDATIONS-1:SNOOP_ENTRIES];
+    assign record_east = invalidation_east[INVALIDATIONS-1:SNOOP_ENTRIES];
+    assign home_offer[d][T-1:0] = request_want & ((d == 0) ? entry_east : ~entry_east);
+    assign home_offer[d][HOME_OFFERS-1:T] = record_want & ((d == 0) ? record_east : ~record_east);
 
     round_robin_arbiter #(
-      .WIDTH(T)
+      .WIDTH(HOME_OFFERS)
     ) picker (
       .clk(clk),
       .rst(rst),
@@ -732,6 +788,10 @@ module tracker
         is_read = is_read | (home_pick[d][e] & entry_read[e]);
         txn = txn | ({6{home_pick[d][e]}} & 6'(e));
         line = line | ({LINE_W{home_pick[d][e]}} & entry_line[e]);
+      end
+      for (int r = 0; r < BACKINV_RECORDS; r++) begin
+        txn = txn | ({6{home_pick[d][T + r]}} & 6'(RECORD_FIRST_NUMBER + r));
+        line = line | ({LINE_W{home_pick[d][T + r]}} & invalidation_line[SNOOP_ENTRIES + r]);
       end
     end
 
@@ -753,7 +813,8 @@ module tracker
     );
   end
 
-  assign request_sent = ({T{home_loaded[0]}} & home_pick[0]) | ({T{home_loaded[1]}} & home_pick[1]);
+  assign request_sent = ({T{home_loaded[0]}} & home_pick[0][T-1:0]) | ({T{home_loaded[1]}} & home_pick[1][T-1:0]);
+  assign record_request_sent = ({BACKINV_RECORDS{home_loaded[0]}} & home_pick[0][HOME_OFFERS-1:T]) | ({BACKINV_RECORDS{home_loaded[1]}} & home_pick[1][HOME_OFFERS-1:T]);
 
   // spot WB requests in the request register and at their grant
   for (genvar d = 0; d < 2; d++) begin : writeback_track
@@ -764,19 +825,19 @@ module tracker
 
   assign writeback_unsent[RESERVED_ENTRIES-1:0] = '0;
 
-  // name the entry whose WB request the ring takes
+  // name the entry or record whose WB request the ring takes
   always_comb begin
-    writeback_granted_entry = '0;
+    writeback_granted_number = '0;
     for (int d = 0; d < 2; d++) begin
       if (writeback_granted[d]) begin
-        writeback_granted_entry[writeback_granted_slot[d]] = 1'b1;
+        writeback_granted_number[writeback_granted_slot[d]] = 1'b1;
       end
     end
   end
 
   // An ending snoop entry holds its SRSP while a WB of its line has not left.
   // The compare uses the low 16 line bits, so a false match only delays it.
-  for (genvar r = 0; r < 2; r++) begin : srsp_block
+  for (genvar r = 0; r < SNOOP_ENTRIES; r++) begin : srsp_block
     logic [T-1:0] same_line;
     logic [1:0] same_request;
 
@@ -791,15 +852,16 @@ module tracker
     assign srsp_blocked[r] = |same_line || |same_request;
   end
 
-  // SINV and BINV to the cores. Entry r, core c is offer bit 2r + c % 2.
+  // SINV and BINV to the cores. Snoop entry or record v, core c is offer bit
+  // 2v + c % 2.
   for (genvar d = 0; d < 2; d++) begin : core_inject
     logic [1:0] core;
-    logic [RESERVED_W-1:0] entry;
+    logic [5:0] number;
     logic [LINE_W-1:0] line;
 
-    for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : offers
-      assign core_offer[d][2*r +: 2] = message_want[r][2*d +: 2];
-      assign message_sent[r][2*d +: 2] = core_loaded[d] ? core_pick[d][2*r +: 2] : 2'b00;
+    for (genvar v = 0; v < INVALIDATIONS; v++) begin : offers
+      assign core_offer[d][2*v +: 2] = message_want[v][2*d +: 2];
+      assign message_sent[v][2*d +: 2] = core_loaded[d] ? core_pick[d][2*v +: 2] : 2'b00;
     end
 
     round_robin_arbiter #(
@@ -814,16 +876,16 @@ module tracker
 
     always_comb begin
       core = '0;
-      entry = '0;
+      number = '0;
       line = '0;
       for (int i = 0; i < CORE_OFFERS; i++) begin
         core = core | ({2{core_pick[d][i]}} & 2'(2 * d + i % 2));
-        entry = entry | ({RESERVED_W{core_pick[d][i]}} & RESERVED_W'(i / 2));
-        line = line | ({LINE_W{core_pick[d][i]}} & entry_line[i / 2]);
+        number = number | ({6{core_pick[d][i]}} & message_number_of(i / 2));
+        line = line | ({LINE_W{core_pick[d][i]}} & invalidation_line[i / 2]);
       end
     end
 
-    assign core_data[d] = {core, entry, line};
+    assign core_data[d] = {core, number, line};
 
     inject_queue #(
       .WIDTH(SNOOP_SLOT_W),
@@ -845,12 +907,16 @@ module tracker
   // a stream of misses cannot hold an entry open. A miss that cannot load
   // replays.
   for (genvar d = 0; d < 2; d++) begin : srsp_inject
-    assign srsp_offer[d] = response_want[1:0] & ~srsp_blocked & ((d == 0) ? entry_east[1:0] : ~entry_east[1:0]);
+    logic [4:0] entry_dest_picked;
+    logic [5:0] entry_txn_picked;
+    logic entry_dirty_picked;
+
+    assign srsp_offer[d] = response_want[SNOOP_ENTRIES-1:0] & ~srsp_blocked & ((d == 0) ? entry_east[SNOOP_ENTRIES-1:0] : ~entry_east[SNOOP_ENTRIES-1:0]);
     assign srsp_entry_offer[d] = |srsp_offer[d];
     assign srsp_miss_offer[d] = snoop_miss && head_east == (d == 0);
 
     round_robin_arbiter #(
-      .WIDTH(2)
+      .WIDTH(SNOOP_ENTRIES)
     ) picker (
       .clk(clk),
       .rst(rst),
@@ -860,12 +926,17 @@ module tracker
     );
 
     always_comb begin
-      if (srsp_entry_offer[d]) begin
-        srsp_data[d] = srsp_pick[d][0] ? {entry_dest[0], entry_txn[0], 1'b1, reserved_dirty[0]} : {entry_dest[1], entry_txn[1], 1'b1, reserved_dirty[1]};
-      end else begin
-        srsp_data[d] = {head_source, head_txn, 1'b0, 1'b0};
+      entry_dest_picked = '0;
+      entry_txn_picked = '0;
+      entry_dirty_picked = 1'b0;
+      for (int r = 0; r < SNOOP_ENTRIES; r++) begin
+        entry_dest_picked = entry_dest_picked | ({5{srsp_pick[d][r]}} & number_dest[r]);
+        entry_txn_picked = entry_txn_picked | ({6{srsp_pick[d][r]}} & number_txn[r]);
+        entry_dirty_picked = entry_dirty_picked | (srsp_pick[d][r] & invalidation_dirty[r]);
       end
     end
+
+    assign srsp_data[d] = srsp_entry_offer[d] ? {entry_dest_picked, entry_txn_picked, 1'b1, entry_dirty_picked} : {head_source, head_txn, 1'b0, 1'b0};
 
     inject_queue #(
       .WIDTH(SRSP_SLOT_W),
@@ -951,7 +1022,7 @@ module tracker
     logic [5:0] home_txn;
     logic [LINE_W-1:0] home_line;
     logic [1:0] snoop_core;
-    logic [RESERVED_W-1:0] snoop_entry;
+    logic [5:0] snoop_number;
     logic [LINE_W-1:0] snoop_line;
     logic [4:0] srsp_dest;
     logic [5:0] srsp_txn;
@@ -962,13 +1033,14 @@ module tracker
     logic [TAG_BITS-1:0] answer_tag;
 
     assign {home_read, home_txn, home_line} = home_message[d];
-    assign {snoop_core, snoop_entry, snoop_line} = core_message[d];
+    assign {snoop_core, snoop_number, snoop_line} = core_message[d];
     assign {srsp_dest, srsp_txn, srsp_hit, srsp_dirty} = srsp_message[d];
     assign {answer_core, answer_clean_evict, answer_tag} = answer_message[d];
-    assign core_backinv[d] = snoop_entry >= RESERVED_W'(BACKINV_ENTRY_FIRST);
+    // BINV numbers (48 to 63) have bit 4 set, SINV numbers (32 to 35) do not
+    assign core_backinv[d] = snoop_number[4];
 
     assign home = {14'd0, home_line, home_txn, home_read ? OP_RD : OP_WB, stop_id, home_stop(home_line)};
-    assign snoop = {14'd0, snoop_line, INVALIDATION_PREFIX, snoop_entry, core_backinv[d] ? OP_BINV : OP_SINV, BRIDGE_CLUSTER_STOP, 3'd0, snoop_core};
+    assign snoop = {14'd0, snoop_line, snoop_number, core_backinv[d] ? OP_BINV : OP_SINV, BRIDGE_CLUSTER_STOP, 3'd0, snoop_core};
     assign srsp = {2'd0, srsp_hit, srsp_dirty, srsp_txn, OP_SRSP, stop_id, srsp_dest};
     assign answer = {4'd0, 6'(answer_tag), answer_clean_evict ? OP_CEACK : OP_WBACK, BRIDGE_CLUSTER_STOP, 3'd0, answer_core};
 
@@ -1078,7 +1150,7 @@ module tracker
       tracker_empty <= 1'b1;
       open_entries <= '0;
     end else begin
-      tracker_empty <= entry_busy == '0 && queue_empty == 2'b11 && request_v == 2'b00;
+      tracker_empty <= entry_busy == '0 && record_busy == '0 && queue_empty == 2'b11 && request_v == 2'b00;
       open_entries <= busy_count;
     end
   end
