@@ -8,7 +8,9 @@ except where an ordering rule below holds. The pipeline model runs the filter
 lookup pipeline cycle by cycle, with its tables, stalls and bypasses. Both are
 checked with Rumur, at the smallest size at which requests collide. Both were
 written before the RTL, which departs from them in staging and in how two fills
-of one set are kept apart (see `Differences from the RTL`_).
+of one set are kept apart (see `Differences from the RTL`_). Both were brought
+to the line slots that a read takes at its first ``FILL`` flit and to the
+back-invalidation records before the RTL of that change was read.
 
 Running the models
 ------------------
@@ -19,7 +21,7 @@ You need the Debian package ``rumur``. The build does not install it, so run
     make model
 
 Each run translates a model to C, compiles it with ``cc -O2 -mcx16`` and
-checks it with two threads and a limit of five minutes. Everything goes to
+checks it with four threads and a limit of five minutes. Everything goes to
 ``build/model/``: the generated C, the verifiers and one log per run. The
 target fails when a run finds an error, misses a cover point or runs out of
 time, and prints the first line of the error. The full trace is in the log.
@@ -74,11 +76,14 @@ The file ``model/messages.m`` holds these agents.
   tags, and a queue of requests and ``SACK`` messages toward the bridge. A
   core reads, evicts clean, writes back, writes an owned line, and answers
   ``SINV`` and ``BINV``.
-* The bridge with a filter of one set, the cluster entries, the reserved
-  snoop and back-invalidation entries, the snoop queue and one staging pair,
-  which a writeback or a snoop or back-invalidation entry of a unique line
-  claims before it takes data. Lookups are single steps here, in the order that
-  the tracker lets them happen.
+* The bridge with a filter of one set, the cluster entries, the snoop entry,
+  the back-invalidation record, the snoop queue, one line slot and one staging
+  pair, which a writeback or a snoop entry or record of a unique line claims
+  before it takes data. A ``FILL`` takes the line slot when the bridge accepts
+  it and frees it when the bridge sends the data to the core. The bridge may
+  refuse a ``FILL`` at any time, for want of the slot or for a full ejection
+  queue, and the refused ``FILL`` comes round again. Lookups are single steps
+  here, in the order that the tracker lets them happen.
 * One home for both lines. It answers ``RD`` with ``FILL``, snoops the
   cluster first when the cluster holds the line unique, takes writebacks at
   any time, and stands for every other cluster: it may snoop the cluster and
@@ -86,6 +91,11 @@ The file ``model/messages.m`` holds these agents.
 
 Data is kept as a freshness bit on every copy, in the caches, in flight and in
 memory, so that every write marks all other copies stale.
+
+The model starts twice, once with two lines that differ in address bits 15:0
+and once with two lines that share them. In the second start a busy record of
+either line stalls the ``SNOOP`` and ``FILL`` lookups of both, as the tracker's
+16-bit compare of records does.
 
 The checks are these.
 
@@ -102,9 +112,11 @@ The checks are these.
      - A core holds stale data, the home serves stale data, or a writeback or
        snoop answer carries stale data
    * - Inclusion
-     - A core holds a line that has no presence bit and no snoop or
-       back-invalidation entry waiting for that core, or owns a line whose
+     - A core holds a line that has no presence bit and no snoop entry or
+       back-invalidation record waiting for that core, or owns a line whose
        filter entry is not unique
+   * - Line slot
+     - The slot is busy while no read holds ``FILL`` data
    * - Unexpected message
      - Any message that its receiver does not expect in its state, such as a
        ``FILL`` for no open read or a ``SACK`` dirty for a line that was not
@@ -116,19 +128,27 @@ The checks are these.
    * - Cover
      - A snoop hits a dirty line, a back-invalidation finds a dirty line, a
        snoop waits behind a fill, a fill lookup waits behind a
-       back-invalidation, and a snoop crosses a writeback
+       back-invalidation, a ``FILL`` waits for the line slot, a snoop waits
+       behind a refused ``FILL``, a lookup waits behind a record of the other
+       line, and a snoop crosses a writeback
 
 The model leaves out the following.
 
 * A second home and the second global direction.
 * The two halves of a ``FILL`` or ``WBDAT``. Each travels as one message, so
   the rule that at most one fill flit goes out before the lookup is checked
-  only by the bench.
+  only by the bench. For the same reason the model has no second flit that
+  finds its read's slot by entry number, no westbound side that needs two
+  free slots, and no requirement that both flits of a read come the same way
+  round. The bench's ``test=capacity`` covers these.
 * The home's ``WBACK`` to the bridge, the error log, counters and reset.
 * Snoop queue overflow, since at most two snoops are open.
 * A second writeback with the same entry number while the home still receives
   the first one. The model holds it back instead.
-* The reserved entries and staging pairs beyond one each.
+* The snoop entries, records, line slots and staging pairs beyond one each,
+  and the choice of the lowest free record.
+* Lines that share bits 15:0 with some lines but not with others, which needs
+  three lines.
 
 Pipeline model
 --------------
@@ -136,11 +156,19 @@ Pipeline model
 The file ``model/pipeline.m`` holds one bank with one set of two ways: the
 SRAM row, a write buffer of four rows, the lookups in cycles 3, 4 and 5, the
 result register, the pending victims and the recent fills. It also holds the
-tracker's tables: reads, clean evicts and writebacks that want a ``CLEAR``
-lookup, the snoop queue, two snoop entries and two back-invalidation
-entries. The RTL has six back-invalidation entries. The model keeps two, so it
-covers only the races in which at most two of them take part. Each step of the
-clock rule is one cycle.
+tracker's tables: three reads, clean evicts and writebacks that want a
+``CLEAR`` lookup, the snoop queue, two snoop entries and two back-invalidation
+records, and two line slots. The RTL has 16 records and 32 slots. The model
+keeps two of each, the fewest with which two fills can be in the pipe while a
+third read's data is refused, so it covers only the races in which at most two
+records take part. Each step of the clock rule is one cycle.
+
+Fill data that arrives while both slots are busy is refused and comes round
+later, when a slot is free. A read holds its slot until its last flit leaves.
+A record is created in cycle 6 with a flag, chosen either way, that says
+whether its line shares bits 15:0 with every other line. A record with the
+flag set stalls the ``SNOOP`` and ``FILL`` lookups of every line in cycle 2,
+and one without it stalls those of its own line.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +195,9 @@ clock rule is one cycle.
      - The tracker takes the result at the end of the cycle, so that an entry
        it creates is seen by the match from cycle 7.
 
-Reads, evictions, snoops and the end of reads and reserved entries arrive
-nondeterministically, at most one in a cycle. The checks are these.
+Reads, evictions, snoops, refused data coming round and the end of reads,
+snoop entries and records arrive nondeterministically, at most one in a cycle.
+The checks are these.
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +214,15 @@ nondeterministically, at most one in a cycle. The checks are these.
        gone to the core (design review R6)
    * - Inclusion
      - The core holds a line that the newest row does not record and that no
-       reserved entry or result in cycle 6 covers
+       snoop entry, record or result in cycle 6 covers
    * - Deadlock
-     - From every state, a state with no open lookup and no open entry can
-       still be reached
+     - From every state, a state with no open lookup, no open entry and no
+       open record can still be reached
    * - Cover
      - A lookup uses a row written after its read, a snoop replays on a
-       pending victim, a fill takes a victim, and three lookups are in the
-       pipe at once
+       pending victim, a fill takes a victim, fill data is refused for want of
+       a slot, a fill waits behind a record of another line, and three lookups
+       are in the pipe at once
 
 The model leaves out the following.
 
@@ -200,7 +230,10 @@ The model leaves out the following.
   way that another core holds. The message model covers those outcomes.
 * The unique bit, the hash and every set but one.
 * The second snoop queue, and the ``SRSP`` that cannot be queued.
-* More than one outside event in a cycle.
+* More than one outside event in a cycle, so first flits never arrive on both
+  global directions in one cycle.
+* Lines that share bits 15:0 with some lines but not with others. A record
+  matches its own line or every line.
 * Fairness: a lookup that can replay forever while another path ends it is
   not reported.
 
@@ -254,6 +287,11 @@ down.
      - A fill lookup waits while a writeback or clean evict of the same line
        has not done its ``CLEAR`` lookup
      - Tracker match
+   * - ``REFUSED_FILL_STALLS_SNOOP``
+     - A snoop lookup waits while a read of the line has had its first
+       ``FILL`` refused, as it does once the ``FILL`` is accepted
+     - The inbound buffer reports a refused first flit on ``fill_refused_*``,
+       and the tracker stalls a ``SNOOP`` against that read
    * - ``VICTIM_HISTORY`` = 4
      - The bank replays a lookup that matches a victim chosen in the last 4
        cycles
@@ -297,6 +335,13 @@ the RTL now does the same.
   bypassed.
 * Tracker entries created from a result are seen by the address match from
   cycle 7, and a read's fill is in the busy-way mask from cycle 7.
+* A refused ``FILL`` may be refused again each time it comes round, so a
+  ``SNP`` injected behind it can reach the bridge first. The models let the
+  bridge refuse any ``FILL`` at any time, for a full ejection queue as well as
+  for want of a line slot.
+* The partial compare of records on line bits 15:0 only delays a lookup. The
+  models check this with lines that share those bits and with lines that do
+  not.
 
 Differences from the RTL
 ------------------------
@@ -305,7 +350,7 @@ The models were written for the architecture plan and have not been brought up
 to the RTL in two places. What follows is not model-checked.
 
 **Staging.** The message model still has one staging pair, which a writeback
-claims when its entry opens and a snoop or back-invalidation entry of a unique
+claims when its entry opens and a snoop entry or back-invalidation record of a unique
 line claims before its data, and it takes a writeback's data only after the
 ``WB`` request and the claim. The RTL has eight free slots with no claims. A
 flit whose entry expects data takes any free slot, and with none free it
@@ -320,7 +365,7 @@ circulates. This leaves unchecked:
   the RTL allows (119 writebacks in the 32-entry workload run), and
 * the order of a back-invalidation's ``WB`` against a later ``SRSP`` of its
   line. The model takes that ``WB`` as sent when it enters the channel to the
-  home. The RTL frees the back-invalidation entry when the ``WB`` enters its
+  home. The RTL frees the back-invalidation record when the ``WB`` enters its
   injection queue, before the ring grants it, and holds an ``SRSP`` only for
   the ``WB`` of a writeback entry.
 
@@ -348,8 +393,9 @@ in the design review. Lines are A, B and C, which share one set.
 3. The flits arrive, the fill lookup records core 0 and core 0 installs A.
 4. The home lets the other cluster write A. Core 0 keeps a stale copy.
 
-Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). No run delivers
-the snoop while the inbound ejection queue refuses the flit.
+Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). The scenario
+``snoop_refused_fill`` delivers the snoop while the flit circulates for want of
+a line slot. No run does so for a full ejection queue.
 
 **SRSP overtakes WB at the home** (``SRSP_AFTER_WB``, message model)
 
@@ -432,6 +478,24 @@ pipeline model)
 
 Covered by ``test=full_filter``, in random traffic only (rows R3 and R17).
 
+**SNP passes a refused FILL** (``REFUSED_FILL_STALLS_SNOOP``, message model)
+
+1. Core 1 sends ``RD`` A. The home answers it unique.
+2. The bridge refuses the ``FILL``, which goes round the ring again. Another
+   cluster's request makes the home send ``SNP`` A, which reaches the bridge
+   before the ``FILL`` comes back.
+3. The snoop lookup misses, and the bridge answers ``SRSP`` hit 0.
+4. The ``FILL`` comes round and is accepted. The fill lookup records core 1,
+   which installs A exclusive while the home counts the cluster as holding no
+   copy.
+
+Line slots make this more likely than the full ejection queues alone did,
+because a first flit now circulates whenever all 32 slots are busy. Covered by
+``test=case +case=snoop_refused_fill``, in which 33 reads take every slot, the
+first flit of a read of the line comes westbound and is refused, and the
+``SNP`` arrives 12 cycles behind it. The core must hold no copy once its read
+and the ``SRSP`` are done.
+
 **Snoop after a short pending victim history** (``VICTIM_HISTORY`` = 2 or 3,
 pipeline model)
 
@@ -439,7 +503,7 @@ pipeline model)
 2. A fill of B, issued in cycle T, takes way 1. A fill of C, issued in cycle
    T + 1, finds the set full in cycle T + 4 and takes A as victim.
 3. The snoop is issued in cycle T + 4 or T + 5, the fill's cycles 5 and 6,
-   before the ``BINV`` entry exists. It compares three or four cycles after
+   before the back-invalidation record exists. It compares three or four cycles after
    the victim was chosen. With 2 or 3 cycles of history it misses, and
    ``SRSP`` hit 0 goes out while the core still holds A.
 

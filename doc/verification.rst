@@ -12,9 +12,11 @@ uses no DPI, writes no file and reaches no signal inside ``dut``.
 The bench cannot read the design's parameter, so ``tb/bench_pkg.sv`` repeats
 it as ``TRACKER_ENTRIES`` (48), and the two must agree. Every per-tag array and
 loop is sized by ``TAGS_PER_CORE`` (*K* = (``TRACKER_ENTRIES`` - 4) / 4, 11 at
-48 entries), and reads are limited to ``READ_TAGS``, the lower of *K* and 8.
-The bench works for any *K* from 5 to 11 (24 to 48 entries) and fails a run
-outside that range.
+48 entries), and every tag may carry a read. The package also holds the four
+snoop entries (``SINV`` numbers 32 to 35), the 16 back-invalidation records
+(numbers 48 to 63) and the 32 line slots of the inbound buffer, none of which
+change with *K*. The bench works for any *K* from 5 to 11 (24 to 48 entries)
+and fails a run outside that range.
 
 Running the bench
 -----------------
@@ -75,19 +77,21 @@ the global ring reaches the bridge again 33 cycles after it left.
    * - Stop
      - Behaviour
    * - Cores 0 to 3
-     - Tags 0 to *K* - 1. A ``RD`` uses only tags 0 to 7, and a ``WB`` or
-       ``CE`` takes a tag above 7 first. Each core sends ``RD``, ``WB`` with
+     - Tags 0 to *K* - 1, each taken lowest first for any request. Each core
+       sends ``RD``, ``WB`` with
        its two ``WBDAT`` flits (the flits only after the ``WB`` has left,
        halves in random or reverse order) and ``CE``, installs a line when
        both ``FILL`` halves are in, and answers ``SINV`` and ``BINV`` with ``SACK`` and, when it
        held the line dirty, both halves.
    * - Home agents (odd stops)
-     - Answer a ``RD`` with two ``FILL`` flits whose first half is on
-       ``gr_*_in`` 36 cycles after the ``RD`` was on ``gr_*_out``, when the
-       ring is free. They grant unique when no other core holds or reads the
-       line, check every writeback and snoop response, and send ``SNP`` in the
-       runs that need them, never while their ``FILL`` of that line is still
-       on the ring.
+     - Answer a ``RD`` with two ``FILL`` flits, both on the home's own way
+       round, whose first half is on ``gr_*_in`` 36 cycles after the ``RD``
+       was on ``gr_*_out``, when the ring is free. They grant unique when no
+       other core holds or reads the line, check every writeback and snoop
+       response, and send ``SNP`` in the runs that need them, never while
+       their ``FILL`` of that line is still on the ring. A home numbers its
+       snoops 48 to 63, the numbers of the bridge's records, and tells snoop
+       data from writeback data by data header bit 22 alone.
    * - Every stop
      - Also sources and sinks filler messages (opcode 15) that cross the
        bridge on lanes chosen by the run, to load the pass-through paths.
@@ -135,7 +139,23 @@ What is checked
        open request for that line. ``FILL`` data and unique bit reach the core
        as the home sent them. ``WBACK`` follows both flits, ``CEACK`` follows
        the ``CE``. A home receives exactly two halves of the core's latest
-       version for each writeback.
+       version for each writeback. Data header bit 22 is set on every flit to
+       a home that carries a ``SNP``'s number and on no other.
+   * - Line slots
+     - The bridge never takes the first ``FILL`` flit of a read while more
+       than 35 reads have had a first flit taken and not yet their second flit
+       on ``cr_*_out``. The 32 slots allow for up to four flits that have left
+       their slot and are not yet on the port. ``test=capacity`` checks the
+       exact counts.
+   * - Back-invalidation records
+     - ``BINV`` carries a number from 48 to 63, and a number is not used for
+       a second line before every core has answered the first. A ``WB`` and
+       its flits with a record's number go to the victim's home with the data
+       of the core that answered dirty. A fill whose first flit was taken
+       after the first ``BINV`` of a record, and whose line has the record's
+       line bits 15:0, must not send its second flit before that record's
+       last ``SACK`` is in. The same holds for a ``SNP`` taken after the first
+       ``BINV`` and its ``SRSP``.
    * - Filter inclusion
      - A ``SNP`` must send ``SINV`` to every core that had the line before the
        snoop was taken, and to a core whose ``FILL`` data reached the bridge
@@ -176,10 +196,11 @@ What is checked
    * - Dropped messages
      - A cluster message that no core may send is dropped, answered with
        nothing and logged with code 4 and its header, one error each: a
-       ``RD`` on a tag above 7, a request lane message with another opcode, a
-       request on the wrong direction for its core, a ``WBDAT`` with no
-       writeback or invalidation open, and a request on a tag that is open.
-       The open transaction then ends normally.
+       ``RD`` on a tag of *K* or more, a request lane message with another
+       opcode, a request on the wrong direction for its core, a ``WBDAT``
+       with a tag, ``SINV`` number or record number that has nothing open, a
+       ``WBDAT`` with a number that is none of these, and a request on a tag
+       that is open. The open transaction then ends normally.
 
 Runs
 ----
@@ -193,10 +214,10 @@ Runs
      - Saturates the bridge for 6,000 cycles with reads of uniformly random
        lines and writebacks, in equal numbers, with fillers on the lanes that
        the bridge does not inject. A core reopens every tag in the cycle that
-       it closes. Tags above 7 write back the oldest held line, and the read
-       tags read while the core holds at most four lines and write back
-       otherwise, so that a tag above 7 always finds a line. Prints the
-       throughput figures, then drains.
+       it closes. A free tag writes back the oldest held line while the core
+       holds more than four lines and reads a new line otherwise. Prints the
+       throughput figures and those of the line slots and records, then
+       drains.
    * - ``test=latency``
      - Sixteen single reads on an idle bridge, four from each core, toward
        both directions. Fails above 8 cycles.
@@ -218,8 +239,9 @@ Runs
    * - ``test=registers``
      - Every register rule of the interface specification, including error
        codes 1 to 5 and the saturation of the error count. Sends the dropped
-       messages from every core, the ``WBDAT`` flits on every tag and the
-       reused tags on every read tag. Code 5 is also checked after a ``CE``
+       messages from every core, the ``WBDAT`` flits on every tag, ``SINV``
+       and record number and on a third of the other numbers, and the reused
+       tags on every tag. Code 5 is also checked after a ``CE``
        that leaves two cores sharing the line, in every way of every bank.
        From the homes on both sides it sends an ``RD``, an ``SINV`` and an
        ``SRSP``, which no home sends to the bridge, and five data flits that
@@ -235,7 +257,7 @@ Runs
        cores share, random writes, evictions and snoops. Produces hundreds of
        back-invalidations and replays.
    * - ``test=staging``
-     - Fills every core with *K* lines, in rounds of at most eight reads, then
+     - Fills every core with *K* lines, in one round of *K* reads, then
        blocks both global data lanes while every tag writes back, so that
        ``WBDAT`` flits circulate with the staging slots full, with halves in
        reverse order and in random order with clean evicts. Blocks the
@@ -251,8 +273,23 @@ Runs
        its open reads leave room and evicts its oldest line otherwise. The
        figures are measured over 4,000 cycles after 1,500 cycles of this.
        Checks the quiet bridge without draining.
-   * - ``test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill``
-     - The four scenarios below, one after the other.
+   * - ``test=capacity``
+     - Line slots and records at their limits, under a hash that folds line
+       bits 17 to 19 into the bank. First, reads on all 44 tags whose homes
+       hold the answers send their first ``FILL`` flits, all eastbound. After
+       400 cycles exactly 32 reads must hold a slot. The second flits are then
+       sent one every 8 cycles, to reads that hold a slot, and none of them
+       may be refused. The same follows westbound, where 31 must hold a slot.
+       Then 17 sets of one bank are filled, the cores answer ``SINV`` and
+       ``BINV`` 600 cycles late, and one more line is read into each set.
+       After 400 cycles exactly 16 of the 17 fills must be done, with 16
+       records waiting for ``SACK`` messages. A read and a ``SNP`` of two lines
+       that share bits 15:0 with two victims, but lie in other banks, must
+       still be open after 150 more cycles, and every fill must end once the
+       ``SACK`` messages are in.
+   * - ``test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill,``
+       ``snoop_refused_fill``
+     - The five scenarios below, one after the other.
    * - ``test=case +case=review2_snoop_open_read,review2_dirty_backinv,``
        ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits``
      - The five scenarios below, one after the other.
@@ -272,9 +309,15 @@ Runs
    * - ``snoop_fill``
      - A ``SNP`` on each of the cycles after the ``FILL`` data of its line has
        reached the bridge and while it goes on to the core, with and without
-       another core sharing the line, then for every core and read tag. Then,
+       another core sharing the line, then for every core and tag. Then,
        in every bank, a ``FILL`` 1 to 4 cycles behind a ``SNP`` of its line,
        which another core answers 40 cycles late.
+   * - ``snoop_refused_fill``
+     - Reads of 33 lines take every line slot with their first flits, the
+       first flit of a read of another line comes westbound and is refused,
+       and a ``SNP`` of that line arrives 12 cycles behind it. Once the slots
+       free, the read must finish before the snoop, which then invalidates
+       the reading core.
    * - ``review2_snoop_open_read``
      - A home that answers the bridge's ``RD`` of a line only after the
        ``SRSP`` of its ``SNP`` of that line, as a home does that serves
@@ -347,18 +390,37 @@ Figures
        ``test=full_caches`` over its window of full caches
    * - ``full_evictions_per_kcycle``
      - Lines back-invalidated per 1,000 cycles in the same window
+   * - ``first_flits_refused``
+     - First ``FILL`` flits of reads that circulated, for want of a line slot
+       or for a full ejection queue, in the window
+   * - ``line_slots_busy_max``
+     - Most reads at once with a first flit taken and the second not yet on
+       ``cr_*_out``, in the window. This is up to four more than the slots
+       that the bridge holds.
+   * - ``records_busy_max``, ``records_all_busy_cycles``
+     - Most records at once with a ``BINV`` out and a ``SACK`` still to come,
+       and the cycles in which all 16 were so, in the window. A record is
+       busy from cycle 6 of its fill, a few cycles before its first ``BINV``,
+       so these are lower bounds.
+   * - ``replays_per_kcycle``
+     - Replayed lookups (``COUNTER3``, read over AHB at both ends of the
+       window) per 1,000 cycles. A fill that finds every record busy replays,
+       and so do the other causes of the specification.
 
-The workload run also prints the open tags of each core and how many of them
-are reads, the reads and writebacks completed in the window, the mean time that
-a tag stays open for each, the mean time that reads and writebacks hold the
-bridge, and the mean of ``STATUS`` bits 29:24 sampled over AHB.
+The figures of ``test=full_caches`` from ``first_flits_refused`` on carry the
+prefix ``full_``. The workload run also prints the open tags of each core and
+how many of them are reads, the reads and writebacks completed in the window,
+the mean time that a tag stays open for each, the mean time that reads and
+writebacks hold the bridge, and the mean of ``STATUS`` bits 29:24 sampled over
+AHB. Both runs print the second ``FILL`` flits that circulated, which only a
+full ejection queue can refuse, and the mean number of busy slots and records.
 
 When ``core_tags_open_mean`` equals *K*, the tags limit the rate, and the
 lookups per cycle are about 8 x *K* / (*R* + *W*), where *R* and *W* are the
-times that a tag stays open for a read and a writeback. When the read tags are
-full instead (8 open reads per core), the limit is 64 / *R*. The table gives
-the figures of the sign-off bench run at each size, with ``TRACKER_ENTRIES``
-changed in a copy for 48.
+times that a tag stays open for a read and a writeback. Up to commit 7039fd9
+each read tag owned one of the 32 line slots, so reads could use only tags 0
+to 7 and the limit was 64 / *R* once they were all open. The table gives the
+figures of the sign-off bench run at each step.
 
 .. list-table::
    :header-rows: 1
@@ -387,57 +449,72 @@ changed in a copy for 48.
      - 8.00 of 8
      - about 65, 20
      - 16
+   * - 48, 4 snoop entries and *K* = 11, line slots taken at the first
+       ``FILL`` flit (merge commit 0a3c66d)
+     - 993
+     - 11.00 of 11
+     - 8.23 of 11
+     - 66, 22
+     - 24
 
-At 44 entries every tag is open, and at 48 every read tag is, so the tag round
-trip sets the rate at both sizes. On an idle bridge *R* is 59 and *W* is 17,
-which would allow more than one lookup per cycle. Under load a read takes 5
-cycles longer at 44 entries and 7 at 48. About 2.3 of them are ``FILL`` flits
-that the bridge does not take and that come round the global ring 33 cycles
-later. Each of these flits arrives in a train of ``FILL`` flits on its
-direction, while fewer than 20 fills wait at the bridge. One to two cycles are
-spent on the cluster request lane behind other cores and fillers, and the rest
-waiting for the lookup and for injection into the cluster ring. The inbound
-buffer's ejection queues were then deepened from two to four flits, which
-removed most of those circulations (last row).
+In the last row every tag is open and 8 x 11 / 88 gives 1.0 lookups per cycle.
+The run gives 993 lookups, 992 inbound and 992 outbound flits per 1,000
+cycles. At most 13 reads held a line slot at once (7.5 on average), one first
+flit and five second flits circulated in the window, and no record was used.
 
 ``test=full_caches`` measures the same workload once the filter holds an
 entry for every line of the four caches. Almost every set is then full, so
-nearly every fill must evict a line, and the back-invalidation entries set
-the rate. The table gives the figures with the two entries of the first RTL.
-With six entries (commit 7039fd9) the run gives 310 lookups and 603 inbound
-and 610 outbound flits per 1,000 cycles.
+nearly every fill must evict a line. With two back-invalidation entries, as in
+the first RTL, the run gave 101 to 106 lookups and 197 to 202 inbound flits per
+1,000 cycles over three seeds, and with six (commit 7039fd9) 310 lookups and
+603 inbound and 610 outbound flits. Each entry served about one eviction every
+20 cycles. The 16 records of merge commit 0a3c66d give the figures below.
 
-.. list-table:: ``test=full_caches`` at 48 entries with two back-invalidation entries, three seeds
+.. list-table:: ``test=full_caches`` at 48 entries with 16 records, merge commit 0a3c66d
    :header-rows: 1
 
    * - Figure
      - Value
    * - Lookups per 1,000 cycles
-     - 101 to 106
+     - 650
    * - Inbound and outbound flits per 1,000 cycles
-     - 197 to 202, 201 to 210
+     - 1,273, 1,272
    * - Fills that evict a line
-     - 98 to 99 in 100
+     - 2,524 of 2,584 (97 in 100), 621 per 1,000 cycles
    * - Mean time from ``RD`` on ``cr_*_in`` to the second ``FILL`` half on
        ``cr_*_out``
-     - 302 to 320 cycles
+     - 62 cycles
    * - Mean time from a ``BINV`` on ``cr_*_out`` to the end of its
        back-invalidation
-     - 12 cycles
+     - 14 cycles
+   * - Records busy, mean and most
+     - 5.0 and 10 of 16, never all 16
+   * - Replayed lookups
+     - 22 per 1,000 cycles
+   * - First and second ``FILL`` flits that circulated in the window
+     - 123 and 187
+   * - Reads holding a line slot, mean and most
+     - 11.1 and 20 of 32
 
-Each back-invalidation entry thus serves about one eviction every 20 cycles:
-the 12 above, the cycles from the fill's compare to the ``BINV``, and the
-cycles before the next fill that replayed for want of an entry is compared
-again. Two entries then carry about 0.1 evictions per cycle, and six about
-0.3, against the 0.5 that the goal of 990 inbound flits per 1,000 cycles
-needs.
+The flit figures meet the goal of 990, and the lookups do not. Because almost
+every fill back-invalidates a line, the cores' caches have room after each
+fill and the cores write back only 58 lines in the window, so nearly every
+lookup is a fill. The 44 tags then carry 44 reads in flight, and at about 69
+cycles from one read of a tag to the next they give 0.64 fills per cycle, each
+with two inbound flits and, for the dirty victim, two outbound ones. The lookups figure counts fills, ``WB`` and ``CE``,
+and no back-invalidation, so it cannot reach 990 in this run while the reads
+take more than 44 cycles. The second flits that circulated were refused by a
+full ejection queue, since a read that holds a slot is never refused for want
+of one. At 1.27 flits per cycle into the buffer its single write port is busy
+more often than in the workload.
 
 Scenario files
 --------------
 
 A scenario in ``tests/cases`` is a list of commands, one a line, with ``#``
 starting a comment. Lines ``L0``, ``L1`` and so on lie in the bank and set
-chosen with ``set``. A block between ``repeat NAME FIRST LAST`` and ``end``
+chosen with ``set``, and lines ``S0``, ``S1`` and so on lie one in each of the
+sets that follow it in that bank. A block between ``repeat NAME FIRST LAST`` and ``end``
 runs once for each value, with ``$NAME`` replaced by it, and blocks nest
 three deep. Offsets are relative to the last ``mark`` and name the cycle in
 which a message is on the bridge's input port. Numbers, line names and
@@ -453,8 +530,8 @@ offsets may be sums of products, such as ``L2+$c`` or ``$b*60+$d``.
    * - ``set BANK SET``
      - Bank and set of the named lines
    * - ``read CORE TAG LINE [hold]``
-     - The core reads the line, with a tag below 8 and below *K*; with
-       ``hold`` the home keeps its answer
+     - The core reads the line, with a tag below *K*; with ``hold`` the home
+       keeps its answer
    * - ``answer LINE both|half0|half1 [at OFFSET]``
      - The home releases a held answer
    * - ``write CORE LINE``
@@ -477,6 +554,8 @@ offsets may be sums of products, such as ``L2+$c`` or ``$b*60+$d``.
      - Checks a core's cache
    * - ``expect backinv N``
      - Checks the number of ``BINV`` messages since the mark
+   * - ``expect refused LINE``
+     - Checks that a ``FILL`` flit of a read of the line has circulated
    * - ``expect home LINE``
      - Checks that the line's home holds the newest version that a core wrote
    * - ``expect version CORE LINE``
@@ -513,8 +592,17 @@ Where the interface specification leaves room, the bench takes these readings.
   request, because a home may see the flits first. A home matches writebacks
   with one entry number in the order in which they reach it. The workload and
   random runs print how often each happens.
-* The same holds for the ``WB`` of a dirty back-invalidation, and its entry
+* The same holds for the ``WB`` of a dirty back-invalidation, and its record
   may be reused once both flits have left.
+* A home's own ``SNP`` numbers may equal the bridge's record numbers. Data
+  header bit 22 alone tells the home which transaction a ``WBDAT`` belongs to.
+* A lookup that waits for a record with the same line bits 15:0 is checked only
+  where the wait is certain at the ports: the fill's first flit, or the
+  ``SNP``, was taken after the record's first ``BINV``, and the second flit,
+  or the ``SRSP``, left before the record's last ``SACK`` was in.
+* The number of busy line slots is seen only up to the flits that have left a
+  slot and are not yet on ``cr_*_out``, two injection registers, a row read
+  and the bench's own cycle.
 * A ``SNP`` must hit a core whose first ``FILL`` flit was on ``gr_*_in`` in an
   earlier cycle than the ``SNP``. The same cycle is order-free.
 * An AHB access in the first ``hclk`` cycle after the filter clear may get
@@ -547,8 +635,10 @@ Two results on the current RTL are open.
   read was sent``. A bridge that keeps these orders with homes and cores that
   may refuse needs a fill acknowledgment from the core, which the protocol
   does not have.
-* ``test=full_caches`` passes its checks but gives about 200 inbound flits per
-  1,000 cycles, against 990 (see `Figures`_).
+  The scenario gives the same result on merge commit 0a3c66d.
+* ``test=full_caches`` passes its checks and gives 1,273 inbound and 1,272
+  outbound flits per 1,000 cycles, but 650 lookups against 990, because
+  nearly every lookup is then a fill (see `Figures`_).
 
 Reset and scan simulations
 --------------------------
@@ -785,7 +875,14 @@ The bench does not check the following.
   owes more than eight lines. The LFSR is not modelled.
 * The order in which stored ``FILL`` flits of different transactions leave,
   which the interface specification leaves free.
-* ``COUNTER3`` (replayed lookups), which is printed only.
+* ``COUNTER3`` (replayed lookups), which is printed only, and the replays of
+  a fill for want of a record, which the ports do not show apart from other
+  replays.
+* Which record a victim takes. The specification gives the lowest free one,
+  and the bench checks only that 16 different numbers are in use when all
+  records are busy.
+* That a first ``FILL`` flit is refused only for want of a slot or for a full
+  ejection queue, beyond the exact counts of ``test=capacity``.
 * Scan, ``test_mode`` and clock gating behaviour, which other checks cover.
 * Any ``TRACKER_ENTRIES`` but the one that the package and the RTL share in a
   build. Another size from 24 to 48 is run by changing both in a copy.
@@ -794,5 +891,6 @@ The bench does not check the following.
 * Homes that keep coherence between the cluster and the rest of the chip. A
   home grants unique only when no other core of the cluster has the line, and
   the bench never writes a line that another core shares.
-* Whether ``FILL`` flits circulate. They may by the interface specification,
-  and the count is printed.
+* Whether ``FILL`` flits circulate, outside ``test=capacity``. They may by the
+  interface specification, and the counts of first and second flits are
+  printed.

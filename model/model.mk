@@ -3,7 +3,7 @@
 MODEL_OUT := build/model
 MODEL_LIMIT := 300
 MODEL_RUNS := messages messages_one_core pipeline
-RUMUR_FLAGS := --threads 2 --pack-state off --deadlock-detection stuck
+RUMUR_FLAGS := --threads 4 --pack-state off --deadlock-detection stuck
 
 # The second message run trades a core for a second tag, so that one core's requests can overlap
 MODEL_ONE_CORE := -e 's/^  CORE_COUNT: 2;/  CORE_COUNT: 1;/' -e 's/^  TAG_COUNT: 1;/  TAG_COUNT: 2;/'
