@@ -12,10 +12,10 @@ uses no DPI, writes no file and reaches no signal inside ``dut``.
 The bench cannot read the design's parameter, so ``tb/bench_pkg.sv`` repeats
 it as ``TRACKER_ENTRIES`` (48), and the two must agree. Every per-tag array and
 loop is sized by ``TAGS_PER_CORE`` (*K* = (``TRACKER_ENTRIES`` - 4) / 4, 11 at
-48 entries), and every tag may carry a read. The package also holds the four
-snoop entries (``SINV`` numbers 32 to 35), the 16 back-invalidation records
-(numbers 48 to 63) and the 32 line slots of the inbound buffer, none of which
-change with *K*. The bench works for any *K* from 5 to 11 (24 to 48 entries)
+48 entries), and every tag may carry a read. The package also holds the two
+snoop entries (``SINV`` numbers 32 and 33), the four entries below the first
+cluster entry, the 16 back-invalidation records (numbers 48 to 63) and the 32
+line slots of the inbound buffer, none of which change with *K*. The bench works for any *K* from 5 to 11 (24 to 48 entries)
 and fails a run outside that range.
 
 Running the bench

@@ -4,8 +4,8 @@ package bench_pkg;
 
   // sizes under test
   localparam int TRACKER_ENTRIES = 48;
-  localparam int SNOOP_ENTRIES = 4;
-  localparam int RESERVED_ENTRIES = SNOOP_ENTRIES;
+  localparam int SNOOP_ENTRIES = 2;
+  localparam int RESERVED_ENTRIES = 4;
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / 4;
   localparam int RECORDS = 16;
   localparam int RECORD_FIRST = 48;
