@@ -178,7 +178,9 @@ Every message starts with the same 20-bit header. A line address has 38 bits
      - data
    * - 22
      - Snoop data: 1 when the transaction number is a ``SNP``'s number, 0 when
-       it is the bridge's entry or record number
+       it is the bridge's entry or record number. The bridge uses all 64
+       numbers, so a home must tell its own ``SNP`` numbers from the bridge's
+       by this bit.
      - data
    * - 23
      - Reserved, sent as 0
