@@ -224,7 +224,7 @@ Opcodes
      - ``SINV``
      - snoop
      - bridge to core
-     - 32 + bridge's snoop entry (32 to 35)
+     - 32 + bridge's snoop entry (32 or 33)
    * - 6
      - ``BINV``
      - snoop
@@ -271,7 +271,7 @@ for *T* = 48). A tag is open from the core's request until the bridge's
 response reaches the core, and a core never opens a tag that is already open.
 Tag *t* of core *c* always uses tracker entry 4 + *c* x *K* + *t*, so a cluster
 request is always accepted as soon as it reaches the bridge and never
-circulates. Entries 0 to 3 serve snoops, and the bridge's 16 back-invalidation
+circulates. Entries 0 and 1 serve snoops, and the bridge's 16 back-invalidation
 records are numbered 48 to 63, so no two open transactions of the bridge share
 a number at a home.
 

@@ -17,8 +17,8 @@ ports, messages, transactions and registers are in the interface specification
 review (Bluebell-RB design review).
 
 The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 in
-steps of 4. Four entries serve global snoops, and each core may use
-*K* = (*T* - 4) / 4 tags for any request. The RTL default is 48 (*K* = 11),
+steps of 4. Entries 0 and 1 serve global snoops, entries 2 and 3 are not
+built, and each core may use *K* = (*T* - 4) / 4 tags for any request. The RTL default is 48 (*K* = 11),
 the largest accepted value, because the workload needs about 41 tags (see
 `Tracker size`_). Back-invalidations use 16 records of their own, which are
 not tracker entries and do not change with *T*.
@@ -316,8 +316,11 @@ write their new row into the write buffer.
 Lookup arbiter and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tracker holds *T* entries. Entries 0 to 3 serve global snoops that hit,
-and entries 4 to *T* - 1 serve cluster transactions. Beside the entries it
+The tracker holds *T* entries. Entries 0 and 1 serve global snoops that hit,
+and entries 4 to *T* - 1 serve cluster transactions. Entries 2 and 3 are not
+built. They keep *K* whole at every accepted *T*, and two more snoop entries
+would each need another compare of 16 line bits with every entry for the
+``SRSP`` hold (about 2,000 cells each, an estimate). Beside the entries the tracker
 holds 16 back-invalidation records, which messages number 48 to 63. Every
 number that the bridge gives a home (0 to *T* - 1 and 48 to 63) therefore names
 one entry or one record. The lookup arbiter reads the tracker's entries,
@@ -474,7 +477,7 @@ Outbound staging
 Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
 free slots of 280-bit flops. No slot is reserved or claimed. A flit from core
 *src* with transaction number *txn* belongs to record number *txn* when *txn*
-is 48 to 63, to snoop entry *txn* - 32 when *txn* is 32 to 35, and to entry
+is 48 to 63, to snoop entry *txn* - 32 when *txn* is 32 or 33, and to entry
 4 + *src* x *K* + *txn* when *txn* is below *K*. Any other number is
 unexpected.
 
@@ -771,7 +774,7 @@ Tracker entries
      - ``CE`` in the request register
      - CLEAR lookup, then ``CEACK`` with the core's tag
      - ``CEACK`` enters its injection queue
-   * - snoop (0 to 3)
+   * - snoop (0, 1)
      - SNOOP hit, cycle 6
      - ``SINV`` (32 + entry) to each present core. ``SACK`` collected from
        each. If one is dirty, both flits granted to the ``SNP``'s source with
@@ -1343,7 +1346,7 @@ gave up one writeback tag per core for four more of them, and at 40 tags and
 
 Both limits are now removed. A read takes a line slot at its first ``FILL``
 flit, so any tag can read, and back-invalidations use records beside the
-entries, so only the four snoop entries are reserved. At *T* = 48 each core has
+entries, so only four entries are reserved. At *T* = 48 each core has
 *K* = 11 tags, 44 in all, which carry 44 / 41.5 = 1.06 transactions per cycle.
 The single lookup per cycle is then the limit. It is 99% busy at the goal, so
 stalls and replays may cost at most 1% of the cycles. These figures are
@@ -1379,7 +1382,7 @@ set the depth of the match, and its OR grows from 48 to 64 inputs.
 
 Two other designs were weighed. A record in every cluster entry, so that a
 fill waits only for its own entry's last eviction, needs 44 ``BINV`` numbers
-where 28 are left, and its dirty ``WB`` would carry the entry's number while
+where 30 are left, and its dirty ``WB`` would carry the entry's number while
 the tag is in use again for another ``WB``, which the home could not tell
 apart. It also costs 44 records where 16 suffice. More reserved entries take
 tags from the workload: 16 back-invalidation entries at *T* = 48 would leave
@@ -1595,8 +1598,9 @@ Differences from the architecture plan
      - Reservation by the writeback request deadlocks the cluster ring
        (`Reserved entries and deadlock`_)
    * - Four reserved entries, two of them for back-invalidations
-     - Four reserved entries, all for global snoops, 16 back-invalidation
-       records beside the entries, and *K* = 11 at *T* = 48
+     - Four reserved entries, two of them for global snoops and two not
+       built, 16 back-invalidation records beside the entries, and *K* = 11
+       at *T* = 48
      - Two back-invalidation entries hold fills to about 0.37 per cycle once
        the caches are full, and reserved entries take tags from the workload
        (`Back-invalidation records`_)
