@@ -68,10 +68,11 @@ package bluebell_pkg;
   localparam int WAY_TAG_LO = 5;
   localparam int WAY_TAG_HI = 31;
 
-  // snoop entries, the only reserved tracker entries
-  localparam int SNOOP_ENTRIES = 4;
+  // Reserved tracker entries: snoops at 0 and 1. Entries 2 and 3 are not
+  // built, which keeps the tags of a core whole at every accepted size.
+  localparam int SNOOP_ENTRIES = 2;
   localparam int SNOOP_W = $clog2(SNOOP_ENTRIES);
-  localparam int RESERVED_ENTRIES = SNOOP_ENTRIES;
+  localparam int RESERVED_ENTRIES = 4;
 
   // back-invalidation records, numbered 48 to 63 in messages
   localparam int BACKINV_RECORDS = 16;

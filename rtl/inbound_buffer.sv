@@ -194,12 +194,12 @@ module inbound_buffer
   logic [DATA_W-1:0] sram_write_data;
   logic [DATA_W-1:0] sram_read_data;
 
-  logic [1:0][ROWS-1:0] read_candidate;
-  logic [1:0][ROWS-1:0] read_candidate_upper;
-  logic [1:0][ROWS-1:0] read_pick;
-  logic [1:0][5:0] read_pointer;
-  logic [1:0] read_any;
-  logic read_turn;
+  logic [1:0] read_open_to;
+  logic [ROWS-1:0] row_west;
+  logic [ROWS-1:0] read_candidate;
+  logic [ROWS-1:0] read_candidate_upper;
+  logic [ROWS-1:0] read_pick;
+  logic [5:0] read_pointer;
   logic read_issue;
   logic [5:0] read_row;
   logic read_direction;
@@ -381,22 +381,20 @@ module inbound_buffer
     assign queue_pressed[x] = (~queue_room[0] & (head_direction[0] == 1'(x))) | (~queue_room[1] & (head_direction[1] == 1'(x)));
   end
 
-  // Pick a stored row round-robin within each cluster direction. A slot's
-  // rows go to cores 2 and 3 counterclockwise.
-  for (genvar x = 0; x < 2; x++) begin : gen_read_pick
-    for (genvar row = 0; row < ROWS; row++) begin : gen_candidate
-      assign read_candidate[x][row] = stored[row] & eligible[row / 2] & (slot_west[row / 2] == 1'(x)) & read_room[x] & ~queue_pressed[x];
-    end
+  // Pick a stored row round-robin over both cluster directions. The rows of
+  // a slot for core 2 or 3 go counterclockwise.
+  assign read_open_to = read_room & ~queue_pressed;
 
-    assign read_candidate_upper[x] = read_candidate[x] & rows_from(read_pointer[x]);
-    assign read_pick[x] = (|read_candidate_upper[x]) ? lowest_row(read_candidate_upper[x]) : lowest_row(read_candidate[x]);
-    assign read_any[x] = |read_candidate[x];
+  for (genvar row = 0; row < ROWS; row++) begin : gen_candidate
+    assign row_west[row] = slot_west[row / 2];
+    assign read_candidate[row] = stored[row] & eligible[row / 2] & read_open_to[row_west[row]];
   end
 
-  // alternate directions when both have a row
-  assign read_issue = |read_any;
-  assign read_direction = (read_any[0] & read_any[1]) ? read_turn : read_any[1];
-  assign read_row = row_index(read_pick[read_direction]);
+  assign read_candidate_upper = read_candidate & rows_from(read_pointer);
+  assign read_pick = (|read_candidate_upper) ? lowest_row(read_candidate_upper) : lowest_row(read_candidate);
+  assign read_issue = |read_candidate;
+  assign read_row = row_index(read_pick);
+  assign read_direction = |(read_pick & row_west);
 
   // Reserve injection entries for the read first, then let queue heads cut through.
   for (genvar x = 0; x < 2; x++) begin : gen_cut_room
@@ -486,14 +484,12 @@ module inbound_buffer
     end
   end
 
-  // advance the read pointers
+  // advance the read pointer
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
-      read_turn <= 1'b0;
     end else if (read_issue) begin
-      read_pointer[read_direction] <= read_row + 6'd1;
-      read_turn <= ~read_direction;
+      read_pointer <= read_row + 6'd1;
     end
   end
 

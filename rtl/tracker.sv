@@ -148,7 +148,7 @@ module tracker
   localparam int CLUSTER_SIDE = 2 * K;
   localparam int REQUEST_SLOT_W = 1 + 6 + LINE_W;
   localparam int INVALIDATIONS = SNOOP_ENTRIES + BACKINV_RECORDS;
-  localparam int HOME_OFFERS = T + BACKINV_RECORDS;
+  localparam int HOME_OFFERS = T + 1;
   localparam int SNOOP_SLOT_W = 2 + 6 + LINE_W;
   localparam int CORE_OFFERS = 2 * INVALIDATIONS;
   localparam int SRSP_SLOT_W = 5 + 6 + 1 + 1;
@@ -225,6 +225,11 @@ module tracker
   logic [BACKINV_RECORDS-1:0] record_busy;
   logic [BACKINV_RECORDS-1:0][RECORD_MATCH_W-1:0] record_match_line;
   logic [BACKINV_RECORDS-1:0] record_request_sent;
+  logic [BACKINV_RECORDS-1:0] record_want;
+  logic [BACKINV_RECORDS-1:0] record_pick;
+  logic [LINE_W-1:0] record_pick_line;
+  logic [RECORD_W-1:0] record_pick_index;
+  logic record_pick_east;
 
   // views by number: entries 0 to T - 1, records 48 to 63
   logic [NUMBERS-1:0] number_data_expected;
@@ -471,13 +476,26 @@ module tracker
     );
   end
 
-  // snoop entries as tracker entries
+  // snoop entries as tracker entries, and the two entries not built
   for (genvar r = 0; r < RESERVED_ENTRIES; r++) begin : reserved
-    assign allocate[r] = invalidation_allocate[r];
-    assign entry_busy[r] = invalidation_busy[r];
-    assign entry_line[r] = invalidation_line[r];
-    assign entry_unique[r] = invalidation_unique[r];
-    assign entry_east[r] = invalidation_east[r];
+    if (r < SNOOP_ENTRIES) begin : snoop
+      assign allocate[r] = invalidation_allocate[r];
+      assign entry_busy[r] = invalidation_busy[r];
+      assign entry_line[r] = invalidation_line[r];
+      assign entry_unique[r] = invalidation_unique[r];
+      assign entry_east[r] = invalidation_east[r];
+      assign response_sent[r] = (srsp_loaded[0] && srsp_entry_offer[0] && srsp_pick[0][r]) || (srsp_loaded[1] && srsp_entry_offer[1] && srsp_pick[1][r]);
+    end else begin : unused
+      assign allocate[r] = 1'b0;
+      assign entry_busy[r] = 1'b0;
+      assign entry_line[r] = '0;
+      assign entry_unique[r] = 1'b0;
+      assign entry_east[r] = 1'b0;
+      assign number_data_expected[r] = 1'b0;
+      assign number_dest[r] = '0;
+      assign number_txn[r] = '0;
+    end
+
     assign entry_bank[r] = '0;
     assign entry_way[r] = '0;
     assign entry_read[r] = 1'b0;
@@ -491,7 +509,6 @@ module tracker
     assign answer_want[r] = 1'b0;
     assign request_data_expected[r] = 1'b0;
     assign read_open[r] = 1'b0;
-    assign response_sent[r] = (srsp_loaded[0] && srsp_entry_offer[0] && srsp_pick[0][r]) || (srsp_loaded[1] && srsp_entry_offer[1] && srsp_pick[1][r]);
   end
 
   // back-invalidation records
@@ -757,18 +774,30 @@ module tracker
     assign ack_dirty_refused[d] = ack_taken[d] && cluster_ack[d][ACK_DIRTY] && (taken_by & invalidation_unique) == '0;
   end
 
-  // Requests to the home: RD, WB, and the WB of a dirty record at offer T + record
+  // Offer the WB of one dirty record at a time, the lowest first. Both
+  // directions share its line select.
+  assign record_want = response_want[INVALIDATIONS-1:SNOOP_ENTRIES];
+  assign record_pick = record_want & (~record_want + BACKINV_RECORDS'(1));
+
+  always_comb begin
+    record_pick_line = '0;
+    record_pick_index = '0;
+    record_pick_east = 1'b0;
+    for (int r = 0; r < BACKINV_RECORDS; r++) begin
+      record_pick_line = record_pick_line | ({LINE_W{record_pick[r]}} & invalidation_line[SNOOP_ENTRIES + r]);
+      record_pick_index = record_pick_index | ({RECORD_W{record_pick[r]}} & RECORD_W'(r));
+      record_pick_east = record_pick_east | (record_pick[r] & invalidation_east[SNOOP_ENTRIES + r]);
+    end
+  end
+
+  // Requests to the home: RD and WB of the entries, and a record's WB at offer T
   for (genvar d = 0; d < 2; d++) begin : home_inject
     logic is_read;
     logic [5:0] txn;
     logic [LINE_W-1:0] line;
-    logic [BACKINV_RECORDS-1:0] record_want;
-    logic [BACKINV_RECORDS-1:0] record_east;
 
-    assign record_want = response_want[INVALIDATIONS-1:SNOOP_ENTRIES];
-    assign record_east = invalidation_east[INVALIDATIONS-1:SNOOP_ENTRIES];
     assign home_offer[d][T-1:0] = request_want & ((d == 0) ? entry_east : ~entry_east);
-    assign home_offer[d][HOME_OFFERS-1:T] = record_want & ((d == 0) ? record_east : ~record_east);
+    assign home_offer[d][T] = record_want != '0 && record_pick_east == (d == 0);
 
     round_robin_arbiter #(
       .WIDTH(HOME_OFFERS)
@@ -782,16 +811,12 @@ module tracker
 
     always_comb begin
       is_read = 1'b0;
-      txn = '0;
-      line = '0;
+      txn = {6{home_pick[d][T]}} & {BINV_PREFIX, record_pick_index};
+      line = {LINE_W{home_pick[d][T]}} & record_pick_line;
       for (int e = 0; e < T; e++) begin
         is_read = is_read | (home_pick[d][e] & entry_read[e]);
         txn = txn | ({6{home_pick[d][e]}} & 6'(e));
         line = line | ({LINE_W{home_pick[d][e]}} & entry_line[e]);
-      end
-      for (int r = 0; r < BACKINV_RECORDS; r++) begin
-        txn = txn | ({6{home_pick[d][T + r]}} & 6'(RECORD_FIRST_NUMBER + r));
-        line = line | ({LINE_W{home_pick[d][T + r]}} & invalidation_line[SNOOP_ENTRIES + r]);
       end
     end
 
@@ -814,7 +839,7 @@ module tracker
   end
 
   assign request_sent = ({T{home_loaded[0]}} & home_pick[0][T-1:0]) | ({T{home_loaded[1]}} & home_pick[1][T-1:0]);
-  assign record_request_sent = ({BACKINV_RECORDS{home_loaded[0]}} & home_pick[0][HOME_OFFERS-1:T]) | ({BACKINV_RECORDS{home_loaded[1]}} & home_pick[1][HOME_OFFERS-1:T]);
+  assign record_request_sent = ((home_loaded[0] && home_pick[0][T]) || (home_loaded[1] && home_pick[1][T])) ? record_pick : '0;
 
   // spot WB requests in the request register and at their grant
   for (genvar d = 0; d < 2; d++) begin : writeback_track
@@ -878,11 +903,12 @@ module tracker
       core = '0;
       number = '0;
       line = '0;
-      for (int i = 0; i < CORE_OFFERS; i++) begin
-        core = core | ({2{core_pick[d][i]}} & 2'(2 * d + i % 2));
-        number = number | ({6{core_pick[d][i]}} & message_number_of(i / 2));
-        line = line | ({LINE_W{core_pick[d][i]}} & invalidation_line[i / 2]);
+      for (int v = 0; v < INVALIDATIONS; v++) begin
+        core = core | ({2{core_pick[d][2*v + 1]}} & 2'd1);
+        number = number | ({6{core_pick[d][2*v] | core_pick[d][2*v + 1]}} & message_number_of(v));
+        line = line | ({LINE_W{core_pick[d][2*v] | core_pick[d][2*v + 1]}} & invalidation_line[v]);
       end
+      core[1] = d == 1;
     end
 
     assign core_data[d] = {core, number, line};
