@@ -8,9 +8,10 @@ reason for none, and the test or run that covers it. Rows R1 to R12 come from
 that review, and rows R13 to R24 were found while the specification was written,
 by working its cases and budgets through step by step. Rows R25 to R31 come from
 counterexamples of the protocol models and from bench failures, and each of them
-changed the design. Rows R32 onward come from a second review of the plan, which
+changed the design. Rows R32 to R37 come from a second review of the plan, which
 worked its cases through by hand. Only the cases that held for the plan are
-listed.
+listed. Row R38 comes from a counterexample of the message model once reads
+took a line slot at their first ``FILL`` flit.
 
 You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
 ``tests/cases/NAME.case`` given by ``+case=NAME``. ``make model`` checks
@@ -374,3 +375,16 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        fill it has sent.
      - ``review2_snoop_open_read`` (a home that holds the bridge's read until
        its own snoop is answered, 12 arrival times, hit and miss)
+   * - R38
+     - Core 1 reads A, and all 32 line slots are busy, so the first ``FILL``
+       flit of A is refused and goes round the ring. The home's ``SNP`` of A,
+       sent behind the flit, reaches the bridge first, misses, and is answered
+       hit 0. The flit comes back and core 1 installs A, which the home counts
+       as absent from the cluster.
+     - serious
+     - None needed beyond R28. The inbound buffer reports every refused first
+       flit, whether for want of a slot or for a full ejection queue, and a
+       ``SNOOP`` stalls on a read whose first flit was accepted or refused.
+     - ``test=case +case=snoop_refused_fill`` (33 reads take the slots, the
+       ``SNP`` arrives 12 cycles behind the refused flit), ``model/messages.m``
+       (rule ``REFUSED_FILL_STALLS_SNOOP``)
