@@ -449,18 +449,18 @@ figures of the sign-off bench run at each step.
      - 8.00 of 8
      - about 65, 20
      - 16
-   * - 48, 4 snoop entries and *K* = 11, line slots taken at the first
-       ``FILL`` flit (merge commit 0a3c66d)
+   * - 48, *K* = 11, line slots taken at the first ``FILL`` flit (merge
+       commit b3f857d)
      - 993
      - 11.00 of 11
-     - 8.23 of 11
+     - 8.19 of 11
      - 66, 22
-     - 24
+     - 23
 
 In the last row every tag is open and 8 x 11 / 88 gives 1.0 lookups per cycle.
-The run gives 993 lookups, 992 inbound and 992 outbound flits per 1,000
-cycles. At most 13 reads held a line slot at once (7.5 on average), one first
-flit and five second flits circulated in the window, and no record was used.
+The run gives 993 lookups, 991 inbound and 993 outbound flits per 1,000
+cycles. At most 13 reads held a line slot at once (7.3 on average), one first
+flit and four second flits circulated in the window, and no record was used.
 
 ``test=full_caches`` measures the same workload once the filter holds an
 entry for every line of the four caches. Almost every set is then full, so
@@ -468,37 +468,38 @@ nearly every fill must evict a line. With two back-invalidation entries, as in
 the first RTL, the run gave 101 to 106 lookups and 197 to 202 inbound flits per
 1,000 cycles over three seeds, and with six (commit 7039fd9) 310 lookups and
 603 inbound and 610 outbound flits. Each entry served about one eviction every
-20 cycles. The 16 records of merge commit 0a3c66d give the figures below.
+20 cycles. The 16 records of merge commit b3f857d give the figures below.
 
-.. list-table:: ``test=full_caches`` at 48 entries with 16 records, merge commit 0a3c66d
+.. list-table:: ``test=full_caches`` at 48 entries with 16 records, merge commit b3f857d
    :header-rows: 1
 
    * - Figure
      - Value
    * - Lookups per 1,000 cycles
-     - 650
+     - 655
    * - Inbound and outbound flits per 1,000 cycles
-     - 1,273, 1,272
+     - 1,277, 1,289
    * - Fills that evict a line
-     - 2,524 of 2,584 (97 in 100), 621 per 1,000 cycles
+     - 2,547 of 2,594 (98 in 100), 627 per 1,000 cycles
    * - Mean time from ``RD`` on ``cr_*_in`` to the second ``FILL`` half on
        ``cr_*_out``
-     - 62 cycles
+     - 61 cycles
    * - Mean time from a ``BINV`` on ``cr_*_out`` to the end of its
        back-invalidation
-     - 14 cycles
+     - 16 cycles
    * - Records busy, mean and most
-     - 5.0 and 10 of 16, never all 16
+     - 5.1 and 10 of 16, never all 16
    * - Replayed lookups
-     - 22 per 1,000 cycles
+     - 72 per 1,000 cycles, none of them for want of a record, since the
+       records were never all busy
    * - First and second ``FILL`` flits that circulated in the window
-     - 123 and 187
+     - 147 and 162
    * - Reads holding a line slot, mean and most
-     - 11.1 and 20 of 32
+     - 11.2 and 23 of 32
 
 The flit figures meet the goal of 990, and the lookups do not. Because almost
 every fill back-invalidates a line, the cores' caches have room after each
-fill and the cores write back only 58 lines in the window, so nearly every
+fill and the cores write back only 70 lines in the window, so nearly every
 lookup is a fill. The 44 tags then carry 44 reads in flight, and at about 69
 cycles from one read of a tag to the next they give 0.64 fills per cycle, each
 with two inbound flits and, for the dirty victim, two outbound ones. The lookups figure counts fills, ``WB`` and ``CE``,
@@ -635,9 +636,9 @@ Two results on the current RTL are open.
   read was sent``. A bridge that keeps these orders with homes and cores that
   may refuse needs a fill acknowledgment from the core, which the protocol
   does not have.
-  The scenario gives the same result on merge commit 0a3c66d.
-* ``test=full_caches`` passes its checks and gives 1,273 inbound and 1,272
-  outbound flits per 1,000 cycles, but 650 lookups against 990, because
+  The scenario gives the same result on merge commit b3f857d.
+* ``test=full_caches`` passes its checks and gives 1,277 inbound and 1,289
+  outbound flits per 1,000 cycles, but 655 lookups against 990, because
   nearly every lookup is then a fill (see `Figures`_).
 
 Reset and scan simulations
