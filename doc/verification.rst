@@ -142,11 +142,11 @@ What is checked
        version for each writeback. Data header bit 22 is set on every flit to
        a home that carries a ``SNP``'s number and on no other.
    * - Line slots
-     - The bridge never takes the first ``FILL`` flit of a read while more
-       than 35 reads have had a first flit taken and not yet their second flit
-       on ``cr_*_out``. The 32 slots allow for up to four flits that have left
-       their slot and are not yet on the port. ``test=capacity`` checks the
-       exact counts.
+     - The bridge never takes the first ``FILL`` flit of a read while 36 or
+       more reads have had a first flit taken and not yet their second flit on
+       ``cr_*_out``. The margin of four over the 32 slots covers flits that
+       have left their slot and are not yet on the port. ``test=capacity``
+       checks the exact counts.
    * - Back-invalidation records
      - ``BINV`` carries a number from 48 to 63, and a number is not used for
        a second line before every core has answered the first. A ``WB`` and

@@ -1726,8 +1726,10 @@ module bluebell_tb;
     line_t partial_read;
     line_t partial_snoop;
     bit numbers[int];
+    bit [31:0] status;
     int done;
     longint binv_before;
+    longint binv_cycle;
     $display("cycle %0d: 17 full sets of bank 3, then one more fill into each with the cores slow to answer", cycle);
     for (int set = 0; set < 17; set++) begin
       for (int way = 0; way < WAYS; way++) begin
@@ -1748,6 +1750,7 @@ module bluebell_tb;
       extra[set] = line_in_set(3'd3, 8'(8'h40 + set), 27'($urandom), hash);
       env.cores[set % CORES].read(set / CORES, extra[set]);
     end
+    binv_cycle = cycle;
     wait_cycles(400);
 
     // 16 records are busy and the 17th fill waits for one
@@ -1777,6 +1780,13 @@ module bluebell_tb;
                              RECORD_FIRST + RECORDS - 1));
     end
 
+    // STATUS counts the waiting fill's entry and no record, and shows the tracker busy
+    read_reg(REG_STATUS, status);
+    if (status[29:24] != 1 || status[16]) begin
+      report_error($sformatf("STATUS %h with 16 records busy and one read open: %0d open entries, tracker empty %0d",
+                             status, status[29:24], status[16]));
+    end
+
     // bits 15:0 of two victims, with line bit 17 or 18 changed, which the hash turns into another bank
     victim = env.model.backinv[0].line;
     partial_read = victim ^ (38'd1 << 17);
@@ -1794,6 +1804,31 @@ module bluebell_tb;
     if (!env.home_of_line(partial_snoop).snooping(partial_snoop)) begin
       report_error($sformatf("snoop of line %h was answered while a record with the same line bits 15:0 was busy",
                              partial_snoop));
+    end
+
+    // wait for every read, then check STATUS while the last record still waits for its SACK
+    done = 0;
+    while (done < 17 && cycle < binv_cycle + 2000) begin
+      wait_cycles(10);
+      done = 0;
+      foreach (extra[set]) begin
+        if (env.cores[set % CORES].holds(extra[set])) begin
+          done++;
+        end
+      end
+    end
+    while (!env.cores[0].holds(partial_read) && cycle < binv_cycle + 2000) begin
+      wait_cycles(10);
+    end
+    if (records_waiting() == 0) begin
+      report_error("every record ended before STATUS could be read with a record alone busy");
+    end else begin
+      read_reg(REG_STATUS, status);
+      $display("cycle %0d: STATUS %h with %0d records busy and every read done", cycle, status, records_waiting());
+      if (status[29:24] != 0 || status[16]) begin
+        report_error($sformatf("STATUS %h with records busy and no read open: %0d open entries, tracker empty %0d",
+                               status, status[29:24], status[16]));
+      end
     end
     wait_settled(3000, "evicting fills");
     for (int c = 0; c < CORES; c++) begin
