@@ -26,9 +26,9 @@ checks it with four threads and a limit of five minutes. Everything goes to
 target fails when a run finds an error, misses a cover point or runs out of
 time, and prints the first line of the error. The full trace is in the log.
 
-The three runs measured on the project machine are below. The times are for
-the check alone. Translating and compiling the three models takes about one
-more minute.
+The three runs below were measured with ``make model`` on commit 18dca9d, on
+the project machine while other jobs ran. The times are for the check alone.
+Translating and compiling the three models takes about one more minute.
 
 .. list-table::
    :header-rows: 1
@@ -39,19 +39,23 @@ more minute.
      - Check time
    * - ``messages``
      - 2 cores with 1 tag each, 2 lines, 1 way, 1 snoop entry, 1
-       back-invalidation entry, 1 staging pair
-     - 2,860,314
-     - 86 s
+       back-invalidation record, 1 line slot, 1 staging pair, both starts
+     - 5,027,454
+     - 70 s
    * - ``messages_one_core``
      - 1 core with 2 tags, otherwise as above
-     - 2,324,604
-     - 42 s
+     - 4,024,248
+     - 30 s
    * - ``pipeline``
-     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 2 reads, 2 snoop
-       entries, 2 back-invalidation entries, write buffer of 4 rows, snoop
-       queue of 2
-     - 660,994
-     - 38 s
+     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 3 reads, 2 line slots,
+       2 snoop entries, 2 back-invalidation records, write buffer of 4 rows,
+       snoop queue of 2
+     - 2,368,340
+     - 191 s
+
+The pipeline run is the closest to the limit. With two reads and one slot it
+took 27 s, but two fills could then never be in the pipe together, which the
+counterexample of ``FILL_HISTORY`` needs.
 
 The ``messages_one_core`` run is the message model with ``CORE_COUNT`` set to
 1 and ``TAG_COUNT`` set to 2 by ``sed``. The order of one core's requests
