@@ -584,6 +584,35 @@ offsets may be sums of products, such as ``L2+$c`` or ``$b*60+$d``.
    * - ``report``, ``print TEXT``
      - Prints the back-invalidations, snoop hits and misses since the mark
 
+Checks seen to fail
+-------------------
+
+Each check added for the line slots and records was run once on a copy of the
+RTL of commit 18dca9d with one line changed, and failed as below. The copies
+are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - First error
+   * - ``inbound_buffer``: ``slot_free[0]`` tied to 1, so an eastbound first
+       flit always finds a slot
+     - ``test=capacity``
+     - the bridge took a first ``FILL`` flit with 36 reads already holding a
+       slot
+   * - ``lookup_arbiter``: ``record_stall`` tied to 0
+     - ``test=capacity``
+     - the snoop of a line that shares bits 15:0 with a busy record finished
+       before that record's last ``SACK``
+   * - ``cluster_entry``: a refused first flit no longer blocks snoops
+     - ``snoop_refused_fill``
+     - core 1 still holds the line after the ``SRSP``
+   * - ``outbound_staging``: data header bit 22 also set for record numbers
+     - ``test=full_filter``
+     - a ``WBDAT`` with the snoop data bit set and no such snoop open
+
 Interpretations
 ---------------
 
