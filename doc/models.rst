@@ -332,8 +332,9 @@ the RTL now does the same.
   flit in a later cycle than the ``WB``, and the RTL sets ``data_expected``
   from the cycle in which the ``WB`` is in the request register.
 * A ``WBDAT`` flit to the home carries either the ``SNP`` number or the
-  bridge's entry number. The models keep the two apart, and the RTL marks snoop
-  data with data header bit 22.
+  bridge's entry or record number. The models keep them apart, and the RTL
+  marks snoop data with data header bit 22, which a home needs because its
+  ``SNP`` numbers may equal record numbers.
 * The SRAM samples its address at the end of cycle 3 and a drain may write at
   the end of cycle 4, which is why the row written since the read must be
   bypassed.
