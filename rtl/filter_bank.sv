@@ -284,9 +284,11 @@ module filter_bank
     end
   end
 
-  // Follow the row that stage 5 buffers now when it is for the same set
+  // Follow the row that stage 5 leaves in the tail entry when it is for the same set
+  // The select must not wait for the stage 5 outcome, so the tail entry is followed whether or not it
+  // is allocated. An entry that is not allocated holds the unchanged row, which is the set's content.
   logic follow_stage5;
-  assign follow_stage5 = buffer_allocate && stage5_line[SET_W-1:0] == stage4_line[SET_W-1:0];
+  assign follow_stage5 = stage5_valid && stage5_line[SET_W-1:0] == stage4_line[SET_W-1:0];
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < BUFFER_ENTRIES; entry++) begin
@@ -397,30 +399,49 @@ module filter_bank
 
   // Decide replay and whether the row changes
   logic need_victim;
+  logic victim_blocked;
+  logic hit_kept;
   logic replay;
 
+  assign victim_blocked = stage5_victim_none || !backinv_available;
+  assign hit_kept = pending_victim || (!is_fill && !is_clear && !snoop_available);
   assign need_victim = is_fill && !hit_any && !any_free;
   assign replay = pending_victim
-      || (need_victim && (stage5_victim_none || !backinv_available))
+      || (need_victim && victim_blocked)
       || (!is_fill && !is_clear && hit_any && !snoop_available);
   assign buffer_allocate = stage5_valid && !replay && (is_fill || hit_any);
 
-  // Build the new row
-  // A replayed or unchanged lookup still writes its row into the free tail entry, but the entry is
-  // not marked valid, so the data written there is never used.
+  // Build the row that stage 5 leaves
+  // A replay keeps the merged row. The replay terms that do not depend on the row are applied to the
+  // hit value and to the allocated way, so the row does not wait for the whole replay decision.
+  // The tail entry loads this row on every lookup but is marked valid only when the row changes.
   logic [ROW_W-1:0] new_row;
   logic [ENTRY_W-1:0] allocate_value;
   logic [WAYS-1:0][ENTRY_W-1:0] hit_value;
   logic [WAYS-1:0][PRESENCE_W-1:0] fill_presence;
   logic [WAYS-1:0][PRESENCE_W-1:0] clear_presence;
+  logic [WAYS-1:0] allocate_target;
 
   assign allocate_value = {stage5_tag, stage5_unique, core_bit};
+
+  always_comb begin
+    allocate_target = '0;
+    if (is_fill && !hit_any && !pending_victim) begin
+      if (any_free) begin
+        allocate_target = first_free;
+      end else if (!victim_blocked) begin
+        allocate_target = stage5_victim;
+      end
+    end
+  end
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       fill_presence[way] = way_presence[way] | core_bit;
       clear_presence[way] = way_presence[way] & ~core_bit;
-      if (is_fill) begin
+      if (hit_kept) begin
+        hit_value[way] = merged_row[way*ENTRY_W +: ENTRY_W];
+      end else if (is_fill) begin
         hit_value[way] = {way_tag[way], stage5_unique && clear_presence[way] == '0, fill_presence[way]};
       end else if (is_clear) begin
         hit_value[way] = {way_tag[way], way_unique[way] && clear_presence[way] != '0, clear_presence[way]};
@@ -429,7 +450,7 @@ module filter_bank
       end
       if (way_hit[way]) begin
         new_row[way*ENTRY_W +: ENTRY_W] = hit_value[way];
-      end else if (fill_target[way]) begin
+      end else if (allocate_target[way]) begin
         new_row[way*ENTRY_W +: ENTRY_W] = allocate_value;
       end else begin
         new_row[way*ENTRY_W +: ENTRY_W] = merged_row[way*ENTRY_W +: ENTRY_W];
