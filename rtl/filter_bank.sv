@@ -413,8 +413,8 @@ module filter_bank
 
   // Build the row that stage 5 leaves
   // A replay keeps the merged row. The replay terms that do not depend on the row are applied to the
-  // hit value and to the allocated way, so the row does not wait for the whole replay decision.
-  // The tail entry loads this row on every lookup but is marked valid only when the row changes.
+  // hit and to the allocated way, so the row does not wait for the whole replay decision.
+  // The tail entry loads this row on every lookup and is marked valid only when the lookup allocates.
   logic [ROW_W-1:0] new_row;
   logic [ENTRY_W-1:0] allocate_value;
   logic [WAYS-1:0][ENTRY_W-1:0] hit_value;
@@ -439,16 +439,14 @@ module filter_bank
     for (int way = 0; way < WAYS; way++) begin
       fill_presence[way] = way_presence[way] | core_bit;
       clear_presence[way] = way_presence[way] & ~core_bit;
-      if (hit_kept) begin
-        hit_value[way] = merged_row[way*ENTRY_W +: ENTRY_W];
-      end else if (is_fill) begin
+      if (is_fill) begin
         hit_value[way] = {way_tag[way], stage5_unique && clear_presence[way] == '0, fill_presence[way]};
       end else if (is_clear) begin
         hit_value[way] = {way_tag[way], way_unique[way] && clear_presence[way] != '0, clear_presence[way]};
       end else begin
         hit_value[way] = '0;
       end
-      if (way_hit[way]) begin
+      if (way_hit[way] && !hit_kept) begin
         new_row[way*ENTRY_W +: ENTRY_W] = hit_value[way];
       end else if (allocate_target[way]) begin
         new_row[way*ENTRY_W +: ENTRY_W] = allocate_value;
