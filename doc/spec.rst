@@ -584,11 +584,11 @@ and the inbound buffer reports a flit one cycle after it takes it.
      - filter bank
      - The row arrives 218 ps after the edge (240 ps with the 10% derate, an
        estimate from the typical-only SRAM model) and is captured in the read
-       register.
+       register. The row source for cycle 5 is chosen and registered.
    * - 5
      - filter bank
-     - Bypass, compare of the eight ways, outcome, victim choice, new row into
-       the write buffer, result register.
+     - Bypass, compare of the eight ways, outcome, victim choice, row into the
+       tail of the write buffer, result register.
    * - 6
      - tracker
      - The tracker takes the result. It records the way of a fill and sets
@@ -617,9 +617,34 @@ later. The write buffer holds four rows. The head row drains through the address
 flops in any cycle in which no lookup was sent to the bank, and it stays in
 the buffer until the cycle after the SRAM has written it. At cycle 5 the bypass
 replaces the read register by the newest row of the same set found in the write
-buffer, so a lookup sees every update that its SRAM read missed. Two lookups of
-one set in consecutive cycles therefore need no special case, because the
-second takes the first one's row from the write buffer.
+buffer, so a lookup sees every update that its SRAM read missed.
+
+The row source is chosen in cycle 4 and held in a one-hot register (the read
+register or one of the four buffer rows), so the merge in cycle 5 starts from
+registers. The first rule that applies gives the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition in cycle 4
+     - Row source in cycle 5
+   * - The lookup in cycle 5 is for the same set
+     - The tail row, as the lookup in cycle 5 leaves it
+   * - The write buffer holds a row of the set, other than one that the SRAM
+       wrote in the previous cycle
+     - The newest such row
+   * - Otherwise
+     - The read register
+
+Every lookup in cycle 5 loads the row that it leaves into the tail row of the
+buffer. The row is marked valid, and the tail advances, only for a FILL or a
+CLEAR or SNOOP hit that does not replay. Any other lookup leaves the merged row
+as it was, and that row is the set's current content, so the first rule does
+not wait for the hit and replay decision of cycle 5. For the same reason, the
+replay terms that do not depend on the row (the removed-line history,
+``backinv_available`` with the victim choice, and ``snoop_available``) act
+directly on the selects of the hit way and the allocated way. Two lookups of
+one set in consecutive cycles therefore need no special case.
 
 After reset each bank writes zero rows to all 256 sets (256 cycles) through the
 same path and then raises ``init_done``.
