@@ -291,8 +291,9 @@ Runs
        ``snoop_refused_fill``
      - The five scenarios below, one after the other.
    * - ``test=case +case=review2_snoop_open_read,review2_dirty_backinv,``
-       ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits``
-     - The five scenarios below, one after the other.
+       ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits,``
+       ``snoop_replay_set``
+     - The six scenarios below, one after the other.
    * - ``r2_snoop_victim``
      - A ``SNP`` of a dirty line on each of 13 cycles around the fill that
        evicts it (design review finding R2).
@@ -347,6 +348,16 @@ Runs
        circulate on the counterclockwise data lane and core 0 and the fills
        to core 2 wait for a free slot. Every line's home lies west of the
        bridge, so that the fills free no slot that the flits could take.
+   * - ``snoop_replay_set``
+     - Core 0 holds two lines of a set and answers ``SINV`` 300 cycles late,
+       so that both snoop entries stay busy and a ``SNP`` of a third line of
+       the set, which cores 1 and 3 share, hits and replays about 50 times.
+       Meanwhile the first ``FILL`` flit of a fourth line of the set arrives,
+       and then a ``CE`` of a line of the set, on 12 cycles each. On some of
+       them the FILL or CLEAR lookup follows a replay in the next cycle. The
+       snoop must then still send ``SINV`` to exactly cores 1 and 3, and a
+       later ``SNP`` of the filled line must hit its core and one of the
+       evicted line must miss.
    * - ``review2_refused_messages``
      - The home of a line lets core 0's ``WB`` of it pass once, and core 1
        reads the line as soon as core 0 has its ``WBACK``. Then core 0 lets
@@ -612,6 +623,14 @@ are not kept.
    * - ``outbound_staging``: data header bit 22 also set for record numbers
      - ``test=full_filter``
      - a ``WBDAT`` with the snoop data bit set and no such snoop open
+
+The scenario ``snoop_replay_set`` was run on a copy of merge commit 3d0394d in
+which ``filter_bank`` lets a replayed SNOOP hit clear its way in the row that
+it leaves (the condition that keeps the row tied to 0). It failed in both
+halves, on offsets 2 and 8, where the FILL or CLEAR lookup follows a replay
+in the next cycle. The first error was ``snoop of line 0000143344 missed cores
+1010 that hold it (SINV went to 0000)``. The replay loop is six cycles long, so
+each half meets the hazard twice in its 12 offsets.
 
 Interpretations
 ---------------
