@@ -288,8 +288,8 @@ Runs
        still be open after 150 more cycles, and every fill must end once the
        ``SACK`` messages are in.
    * - ``test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill,``
-       ``snoop_refused_fill``
-     - The five scenarios below, one after the other.
+       ``snoop_refused_fill,bank_burst``
+     - The six scenarios below, one after the other.
    * - ``test=case +case=review2_snoop_open_read,review2_dirty_backinv,``
        ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits,``
        ``snoop_replay_set``
@@ -319,6 +319,11 @@ Runs
        and a ``SNP`` of that line arrives 12 cycles behind it. Once the slots
        free, the read must finish before the snoop, which then invalidates
        the reading core.
+   * - ``bank_burst``
+     - The first ``FILL`` flits of 16 reads, each in another set of one bank,
+       arrive one a cycle, so that 16 fill lookups that each write a row
+       follow each other in that bank and the write buffer fills. An exact
+       ``SNP`` of every line must then find its core.
    * - ``review2_snoop_open_read``
      - A home that answers the bridge's ``RD`` of a line only after the
        ``SRSP`` of its ``SNP`` of that line, as a home does that serves
@@ -631,6 +636,12 @@ halves, on offsets 2 and 8, where the FILL or CLEAR lookup follows a replay
 in the next cycle. The first error was ``snoop of line 0000143344 missed cores
 1010 that hold it (SINV went to 0000)``. The replay loop is six cycles long, so
 each half meets the hazard twice in its 12 offsets.
+
+The scenario ``bank_burst`` was run on a copy of merge commit 3d0394d in which
+``filter_bank`` counts only the buffer rows that the SRAM wrote in the previous
+cycle as held, so that ``bank_ready`` stays high with the write buffer full. It
+failed with ``snoop of line 0003d82516 missed cores 0010 that hold it (SINV
+went to 0000)`` and four more lines lost in the same way.
 
 Interpretations
 ---------------
