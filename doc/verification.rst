@@ -292,8 +292,8 @@ Runs
      - The six scenarios below, one after the other.
    * - ``test=case +case=review2_snoop_open_read,review2_dirty_backinv,``
        ``review2_writeback_order,review2_victim_snoop,review2_writeback_flits,``
-       ``snoop_replay_set``
-     - The six scenarios below, one after the other.
+       ``snoop_replay_set,record_writeback_stall``
+     - The seven scenarios below, one after the other.
    * - ``r2_snoop_victim``
      - A ``SNP`` of a dirty line on each of 13 cycles around the fill that
        evicts it (design review finding R2).
@@ -320,10 +320,10 @@ Runs
        free, the read must finish before the snoop, which then invalidates
        the reading core.
    * - ``bank_burst``
-     - The first ``FILL`` flits of 16 reads, each in another set of one bank,
-       arrive one a cycle, so that 16 fill lookups that each write a row
-       follow each other in that bank and the write buffer fills. An exact
-       ``SNP`` of every line must then find its core.
+     - In each bank in turn, the first ``FILL`` flits of 16 reads, each in
+       another set, arrive one a cycle, so that 16 fill lookups that each
+       write a row follow each other in that bank and the write buffer fills.
+       An exact ``SNP`` of every line must then find its core.
    * - ``review2_snoop_open_read``
      - A home that answers the bridge's ``RD`` of a line only after the
        ``SRSP`` of its ``SNP`` of that line, as a home does that serves
@@ -363,6 +363,13 @@ Runs
        snoop must then still send ``SINV`` to exactly cores 1 and 3, and a
        later ``SNP`` of the filled line must hit its core and one of the
        evicted line must miss.
+   * - ``record_writeback_stall``
+     - A fill evicts a line that core 0 holds dirty while the westbound
+       request lane toward the line's home is blocked. Core 0 answers the
+       ``BINV`` dirty at once, so the record's flits leave while its ``WB``
+       waits. A ``SNP`` of the line arrives on one of five cycles, and the
+       lane is released 40 to 120 cycles later. The home must end with core
+       0's data.
    * - ``review2_refused_messages``
      - The home of a line lets core 0's ``WB`` of it pass once, and core 1
        reads the line as soon as core 0 has its ``WBACK``. Then core 0 lets
@@ -641,7 +648,15 @@ The scenario ``bank_burst`` was run on a copy of merge commit 3d0394d in which
 ``filter_bank`` counts only the buffer rows that the SRAM wrote in the previous
 cycle as held, so that ``bank_ready`` stays high with the write buffer full. It
 failed with ``snoop of line 0003d82516 missed cores 0010 that hold it (SINV
-went to 0000)`` and four more lines lost in the same way.
+went to 0000)`` and four more lines lost in the same way. That run had the
+scenario in bank 5 alone, and the sign-off draw puts the fault in bank 6, so
+the scenario now runs in every bank.
+
+The scenario ``record_writeback_stall`` was run on a copy of commit 800cd82 in
+which ``invalidation_entry`` lets a dirty record end without waiting for the
+grant of its ``WB``. It failed on four of its five passes with ``SRSP for line
+0000020235 reached home 1 with version 2 there and no WB on its way, but a core
+wrote version 3 before the snoop was taken``.
 
 Interpretations
 ---------------
