@@ -646,11 +646,15 @@ each half meets the hazard twice in its 12 offsets.
 
 The scenario ``bank_burst`` was run on a copy of merge commit 3d0394d in which
 ``filter_bank`` counts only the buffer rows that the SRAM wrote in the previous
-cycle as held, so that ``bank_ready`` stays high with the write buffer full. It
-failed with ``snoop of line 0003d82516 missed cores 0010 that hold it (SINV
-went to 0000)`` and four more lines lost in the same way. That run had the
-scenario in bank 5 alone, and the sign-off draw puts the fault in bank 6, so
-the scenario now runs in every bank.
+cycle as held, for all four rows, so that ``bank_ready`` stays high with the
+write buffer full. It failed with ``snoop of line 0003d82516 missed cores 0010
+that hold it (SINV went to 0000)`` and four more lines lost in the same way.
+The sign-off mutant at the same place inverts the term of one row only, which
+makes the count one low, and it still survives with the scenario in every
+bank. So do copies that invert the term of any one of the four rows. The
+``bank_ready`` margin of one row appears to absorb that error in this
+scenario, and no run yet shows whether a one-row error can overflow the
+buffer.
 
 The scenario ``record_writeback_stall`` was run on a copy of commit 800cd82 in
 which ``invalidation_entry`` lets a dirty record end without waiting for the
