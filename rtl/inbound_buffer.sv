@@ -137,6 +137,8 @@ module inbound_buffer
   endfunction
 
   logic [63:0] read_open_wide;
+  logic [63:0] holds_slot_wide;
+  logic [1:0][63:0] entry_ready;
 
   // line slots
   logic [SLOTS-1:0] slot_busy;
@@ -152,6 +154,11 @@ module inbound_buffer
   logic [1:0][SLOTS-1:0] chosen_slot;
   logic [1:0] allocate;
   logic [SLOTS-1:0] leaving;
+  logic [TRACKER_ENTRIES-1:0] holds_slot;
+  logic [TRACKER_ENTRIES-1:0] slot_taken_by;
+  logic [TRACKER_ENTRIES-1:0] slot_given_up_by;
+  logic [5:0] read_entry;
+  logic [1:0][5:0] cut_entry;
 
   // Global directions are indexed 0 eastbound, 1 westbound.
   logic [1:0] eject_v;
@@ -235,8 +242,9 @@ module inbound_buffer
   logic [1:0] inject_v;
   logic [1:0] grant;
 
-  // widen tracker state for lookup by entry
+  // widen entry state for lookup by entry
   assign read_open_wide = 64'(read_open);
+  assign holds_slot_wide = 64'(holds_slot);
 
   // Find each flit's line slot. A second flit matches the slot of its entry.
   // A first flit takes the lowest free slot eastbound and the highest
@@ -260,7 +268,7 @@ module inbound_buffer
     assign eject_core_tag[g] = core_tag_of(eject_entry[g]);
     assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && read_open_wide[eject_entry[g]];
     assign queue_room[g] = ~&queue_valid[g];
-    assign slot_known[g] = |slot_match[g];
+    assign slot_known[g] = holds_slot_wide[eject_entry[g]];
     assign has_slot[g] = slot_known[g] | slot_free[g];
     assign accept[g] = eject_v[g] & expected[g] & queue_room[g] & has_slot[g];
     assign refuse[g] = eject_v[g] & expected[g] & ~(queue_room[g] & has_slot[g]);
@@ -277,9 +285,15 @@ module inbound_buffer
     assign arriving_flit[g][FLIT_W-1:FLIT_DATA_LO] = eject_message[g][DAT_W-1:DAT_DATA_LO];
   end
 
-  // Take an unexpected message and drop it, so it never circulates.
-  assign eb_eject_ready = ~expected[0] | (queue_room[0] & has_slot[0]);
-  assign wb_eject_ready = ~expected[1] | (queue_room[1] & has_slot[1]);
+  // Take an unexpected message and drop it, so it never circulates. The
+  // ready of each entry is formed ahead of its select by the ejected entry,
+  // because the ring's grant waits on it.
+  for (genvar g = 0; g < 2; g++) begin : gen_ready
+    assign entry_ready[g] = ~read_open_wide | ({64{queue_room[g]}} & holds_slot_wide);
+  end
+
+  assign eb_eject_ready = eb_eject[OP_HI:OP_LO] != OP_FILL || entry_ready[0][eject_entry[0]] || (queue_room[0] && slot_free[0]);
+  assign wb_eject_ready = wb_eject[OP_HI:OP_LO] != OP_FILL || entry_ready[1][eject_entry[1]] || (queue_room[1] && slot_free[1]);
 
   // Take, finish and free line slots. A slot frees when its second flit
   // leaves, by a read of its row or by cutting through.
@@ -313,6 +327,26 @@ module inbound_buffer
         slot_entry[slot] <= taken_east ? eject_entry[0] : eject_entry[1];
         slot_west[slot] <= taken_east ? eject_core_tag[0][1] : eject_core_tag[1][1];
       end
+    end
+  end
+
+  // Keep a bit for each entry that holds a slot. Its select by the ejected
+  // entry runs beside that of read_open, which keeps the 32 slot compares off
+  // the ring's ready path.
+  assign read_entry = slot_entry[read_row[5:1]];
+  assign cut_entry[0] = entry_of(head_flit[0][FLIT_CORE_LO +: 2], head_flit[0][FLIT_TAG_LO +: 4]);
+  assign cut_entry[1] = entry_of(head_flit[1][FLIT_CORE_LO +: 2], head_flit[1][FLIT_TAG_LO +: 4]);
+
+  for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : gen_holds
+    assign slot_taken_by[e] = (allocate[0] && eject_entry[0] == 6'(e)) || (allocate[1] && eject_entry[1] == 6'(e));
+    assign slot_given_up_by[e] = (read_issue && one_out[read_row[5:1]] && read_entry == 6'(e)) || (cut[0] && one_out[head_slot[0]] && cut_entry[0] == 6'(e)) || (cut[1] && one_out[head_slot[1]] && cut_entry[1] == 6'(e));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holds_slot <= '0;
+    end else begin
+      holds_slot <= (holds_slot & ~slot_given_up_by) | slot_taken_by;
     end
   end
 
@@ -506,7 +540,7 @@ module inbound_buffer
     if (read_issue) begin
       inflight_direction <= read_direction;
       inflight_row <= read_row;
-      inflight_entry <= slot_entry[read_row[5:1]];
+      inflight_entry <= read_entry;
     end
   end
 

@@ -90,6 +90,8 @@ module outbound_staging
   logic [1:0] eject_wbdat;
   logic [1:0][5:0] eject_entry;
   logic [1:0][5:0] invalidation_number;
+  logic [SNOOP_ENTRIES-1:0] snoop_data_expected;
+  logic [BACKINV_RECORDS-1:0] record_data_expected;
   logic [1:0] snoop_expected;
   logic [1:0] core_expected;
   logic [1:0] expected;
@@ -122,6 +124,10 @@ module outbound_staging
     end
   end
 
+  // data_expected of the snoop entries and records
+  assign snoop_data_expected = data_expected[SNOOP_ENTRIES-1:0];
+  assign record_data_expected = data_expected[RECORD_FIRST_NUMBER +: BACKINV_RECORDS];
+
   // decode cluster ejects
   assign eject_v = {ccw_eject_v, cw_eject_v};
   assign eject_message = {ccw_eject, cw_eject};
@@ -144,7 +150,9 @@ module outbound_staging
     end
 
     // Look up data_expected by the flit's own fields, which keeps entry arithmetic off the ready path.
-    assign snoop_expected[c] = (eject_txn[c][4] || eject_txn[c][3:SNOOP_W] == '0) && data_expected[invalidation_number[c]];
+    // Snoop and record numbers select only among their own bits, so the
+    // cluster entries' allocate never reaches the ready through them.
+    assign snoop_expected[c] = eject_txn[c][4] ? record_data_expected[eject_txn[c][RECORD_W-1:0]] : (eject_txn[c][3:SNOOP_W] == '0 && snoop_data_expected[eject_txn[c][SNOOP_W-1:0]]);
     assign core_expected[c] = eject_txn[c][4] == 1'b0 && data_expected_tag[{eject_source[c][1:0], eject_txn[c][3:0]}];
     assign expected[c] = eject_wbdat[c] && (eject_txn[c][5] ? snoop_expected[c] : core_expected[c]);
     assign source_dest[c] = entry_dest[eject_entry[c]];
