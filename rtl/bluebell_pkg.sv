@@ -80,7 +80,9 @@ package bluebell_pkg;
   localparam int RECORD_FIRST_NUMBER = 48;
   localparam int NUMBERS = 64;
 
-  // A record is matched on these low line bits only.
+  // A record is matched on line bits 23:8 only. The set index bits already
+  // drive every entry's line and set compares, so they are left out.
+  localparam int RECORD_MATCH_LO = 8;
   localparam int RECORD_MATCH_W = 16;
 
   // top bits of a SINV number (32 + entry) and of a BINV number (48 + record)

@@ -24,7 +24,7 @@ module lookup_arbiter
   input  logic [TRACKER_ENTRIES-1:0] fill_in_flight,
   input  logic [TRACKER_ENTRIES-1:0] way_busy,
 
-  // back-invalidation records, by their low line bits
+  // back-invalidation records, by part of their line
   input  logic [BACKINV_RECORDS-1:0] record_busy,
   input  logic [BACKINV_RECORDS-1:0][RECORD_MATCH_W-1:0] record_line,
 
@@ -179,9 +179,9 @@ module lookup_arbiter
   assign block = candidate_snoop ? snoop_block : (candidate_fill ? fill_block : '0);
   assign address_stall = |(line_equal & block);
 
-  // A false match on the low line bits only delays the lookup until the record ends.
+  // A false match on part of the line only delays the lookup until the record ends.
   for (genvar r = 0; r < BACKINV_RECORDS; r++) begin : record_match
-    assign record_equal[r] = record_line[r] == candidate_line[RECORD_MATCH_W-1:0];
+    assign record_equal[r] = record_line[r] == candidate_line[RECORD_MATCH_LO +: RECORD_MATCH_W];
   end
 
   assign record_stall = (candidate_snoop || candidate_fill) && |(record_equal & record_busy);

@@ -514,7 +514,7 @@ module tracker
   // back-invalidation records
   for (genvar r = 0; r < BACKINV_RECORDS; r++) begin : records
     assign record_busy[r] = invalidation_busy[SNOOP_ENTRIES + r];
-    assign record_match_line[r] = invalidation_line[SNOOP_ENTRIES + r][RECORD_MATCH_W-1:0];
+    assign record_match_line[r] = invalidation_line[SNOOP_ENTRIES + r][RECORD_MATCH_LO +: RECORD_MATCH_W];
     assign response_sent[SNOOP_ENTRIES + r] = record_request_sent[r];
   end
 
