@@ -377,7 +377,7 @@ Ordering and conflicts
    * - ``SNP`` that arrives while a fill chooses that line as victim
      - The snoop waits (replays) until the back-invalidation record exists,
        then waits for it as above
-   * - ``SNP`` or ``FILL`` lookup for a line whose address bits 15:0 equal
+   * - ``SNP`` or ``FILL`` lookup for a line whose address bits 23:8 equal
        those of a line under back-invalidation
      - The lookup waits until that back-invalidation ends, as for the same
        line. Only the delay can be seen at the ports.

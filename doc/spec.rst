@@ -715,7 +715,7 @@ Replays are counted in counter 3.
    * - stall
      - 2
      - SNOOP or FILL, and a busy back-invalidation record has the same line
-       bits 15:0
+       bits 23:8
    * - stall
      - 2
      - FILL, and another FILL to the same bank and set is in cycles 3 to 6
@@ -732,10 +732,12 @@ Replays are counted in counter 3.
      - 6
      - SNOOP miss whose ``SRSP`` cannot enter its injection queue this cycle
 
-A CLEAR never stalls. A record is compared on line bits 15:0 only, so that the
-16 records add 16-bit comparators to the match rather than 38-bit ones. A false
-match only holds a snoop or a fill until that record ends, and a record never
-waits on a lookup. The rules come from the protocol models and from bench
+A CLEAR never stalls. A record is compared on line bits 23:8 only, so that the
+16 records add 16-bit comparators to the match rather than 38-bit ones. The set
+index, bits 7:0, is left out because it already drives every entry's line and
+set compares, and more load on it lengthens the match. A false match only holds
+a snoop or a fill until that record ends, and a record never waits on a
+lookup. The rules come from the protocol models and from bench
 failures, each with its row in the design review:
 
 * A refused ``FILL`` flit circulates, and a ``SNP`` that its home sent after it
@@ -815,7 +817,7 @@ bridge always takes, and for dirty data on flits that pass through staging to
 the global ring. No step of a record waits on a cluster entry, a line slot or a
 lookup, so the fill eventually proceeds and the reads complete. Snoop entries
 depend on the same steps and on nothing else. A lookup stalled by a false match
-on a record's line bits 15:0 waits only for that record to end.
+on a record's line bits 23:8 waits only for that record to end.
 
 A line slot is held from a read's first ``FILL`` flit until its second flit
 leaves the slot for a cluster injection register. The second flit always has
@@ -1230,8 +1232,22 @@ are held by goals in the sign-off configuration.
 
 The back-invalidation records and the line slots taken at a read's first flit
 came after freeze, because the bench's workload and full-cache runs missed the
-throughput goals (`Tracker size`_). They change the area figures above, which
-have not been measured again.
+throughput goals (`Tracker size`_). Synthesis of commit 256b8f9 gives 142,673
+cells and 41,924 um\ :sup:`2` with the macros, against 131,007 cells and
+40,632 um\ :sup:`2` for the frozen RTL with state encodings kept. The flow
+through detailed placement on that commit puts the cells and taps at
+22,445 um\ :sup:`2`, 49.3% of the L-shaped core with the macros.
+
+At detailed placement, with ideal clocks and before the clock tree and its
+timing repair, the worst ring-clock path misses by 243 ps. It runs from the
+tracker's request register through an entry's allocation, ``data_expected``
+and the staging ready into the clockwise cluster stop's grant and
+``u_cr_cw.out_dat``. The frozen RTL's worst path ended in the same register and
+missed by 90 ps at the same stage (run place-a3), and repair on the tree
+brought that run to +1.0 ps. The cycle-2 match misses by 101 ps into a bank's
+address flops through an entry's 38-bit compare, and the records' compares
+pass there with 76 ps to spare. The inbound buffer's ready paths pass with
+47 ps. Timing on the tree has not been measured for this commit.
 
 Derived sizes and margins
 -------------------------
@@ -1321,6 +1337,10 @@ writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
      - 40, of which 32 read tags
      - 964
      - read 63, writeback 20
+   * - 48, line slots at the first flit, 16 records (commit 2bd3444)
+     - 44, all of them read tags
+     - 992 (lookups 993, outbound 994)
+     - read 66, writeback 22
 
 The 797 was measured before the bench's cores could use more than eight tags
 each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
@@ -1349,8 +1369,14 @@ flit, so any tag can read, and back-invalidations use records beside the
 entries, so only four entries are reserved. At *T* = 48 each core has
 *K* = 11 tags, 44 in all, which carry 44 / 41.5 = 1.06 transactions per cycle.
 The single lookup per cycle is then the limit. It is 99% busy at the goal, so
-stalls and replays may cost at most 1% of the cycles. These figures are
-estimates until the bench's cores read on every tag.
+stalls and replays may cost at most 1% of the cycles.
+
+The last row comes from ``test=workload`` with seed 1 on commit 2bd3444, run
+with the bench of commit 7039fd9 changed only to the numbering of this page
+and with its cores reading on every tag. Every core kept all 11 tags open, 8.2
+of them reads, with no replay, 23 ``FILL`` circulations and at most 13 line
+slots busy. The figure stands until the bench in the repository reads on
+every tag and gives it again.
 
 Back-invalidation records
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1371,7 +1397,25 @@ the goal cannot spare. Taking evictions as random arrivals, the Erlang loss
 formula gives the share of them that find no record: 41% with six, 0.6% with
 16 and 0.02% with 20. The six entries of commit 7039fd9 held the run to 310
 lookups per 1,000 cycles with 4,110 replays. Sixteen records bring the replays
-to about 0.003 per cycle. These figures are estimates until measured.
+to about 0.003 per cycle by this estimate.
+
+The same changed bench measured ``test=full_caches`` with seed 1 on commit
+2bd3444, its cores reading on every tag. With 44 read tags the fills rose to
+0.64 per cycle and the evictions to 0.626 per cycle, and the records were busy
+12.6 at a time on average (20 cycles each) and all 16 at the peak. The 305
+replays in the 4,499 cycles measured, 11% of the evictions, match the loss
+formula at that load (7.5%) plus the replays of the removed-line history. The
+run gave 1,276 inbound and 1,292 outbound flits per 1,000 cycles, both above
+the goal of 990, and 657 lookups. At the goal's 0.49 evictions per cycle and
+20 cycles a record, 9.8 records are busy and 2% of the evictions find no free
+record at once (estimate).
+
+The lookups of that run cannot reach 990. Once the caches are full the
+back-invalidations free the cores' lines, so the cores send few writebacks of
+their own (89 in the window against 2,871 fills) and nearly every lookup is a
+fill. Fills are bounded by the read tags, 44 tags over a 66-cycle round trip
+or 0.67 per cycle, and the run gave 0.66. The goal of 990 lookups needs the
+workload's mix of one writeback or clean evict for each read.
 
 Sixteen is also the most that the 6-bit transaction number allows. The
 numbers 48 to 63 are apart from every entry number that a home sees (0 to 47)
@@ -1399,8 +1443,9 @@ cycles 1 to 6 of the fill lookup and the read of the row, about 17 cycles under
 the workload (estimate). At 0.495 reads per cycle
 about 8.4 slots are busy on average, so 32 slots leave room for bursts and for
 fills that wait on a record. The 64 rows of the four macros set the 32 slots.
-The bench counts ``FILL`` circulations, which include first flits refused for
-want of a slot.
+The changed bench of `Tracker size`_ measured 6.3 busy slots on average and 13
+at the peak in ``test=workload``, and 9.9 and 23 in ``test=full_caches``, with
+no first flit refused for want of a slot in either.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
