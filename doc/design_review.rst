@@ -10,7 +10,9 @@ by working its cases and budgets through step by step. Rows R25 to R31 come from
 counterexamples of the protocol models and from bench failures, and each of them
 changed the design. Rows R32 onward come from a second review of the plan, which
 worked its cases through by hand. Only the cases that held for the plan are
-listed.
+listed. Rows R39 to R45 come from a review of the changed
+plan (line slots taken at a read's first flit and back-invalidation records),
+by a reviewer who had only the requirements and the plan.
 
 You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
 ``tests/cases/NAME.case`` given by ``+case=NAME``. ``make model`` checks
@@ -374,3 +376,77 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        fill it has sent.
      - ``review2_snoop_open_read`` (a home that holds the bridge's read until
        its own snoop is answered, 12 arrival times, hit and miss)
+   * - R39
+     - Record 48 holds dirty victim X. Both flits are granted and the record
+       frees while its ``WB`` still waits in the request injection queue. A
+       ``SNP`` of X stalled on the record then misses and its ``SRSP``, on the
+       free acknowledge lane, reaches the home ahead of the ``WB``. Reusing
+       record 48 for another dirty line of the same home sends four flits
+       numbered 48 before either ``WB``.
+     - serious
+     - A dirty record ends only when the global ring has granted its ``WB``
+       request and both flits, as a writeback entry does. The RTL already
+       waited for the grant, and the specification and interface now say
+       the same everywhere.
+     - No test yet. Needs a scenario that holds the global request lane busy
+       while a dirty back-invalidation's flits leave, with a ``SNP`` of the
+       victim waiting.
+   * - R40
+     - A first ``FILL`` flit refused for want of a line slot circulates. Slots
+       wait on fill lookups, lookups on dirty records, records on staging,
+       staging on the global data lane, and that lane fills with refused
+       first flits from three or more bridges, which deadlocks.
+     - serious
+     - A read takes one of 32 line-slot credits when its ``RD`` enters the
+       injection queue, and returns it when its slot frees. An ``RD`` waits
+       in its entry while fewer than two credits are free. No flit is refused
+       for want of a slot, and the slot test left the ready.
+     - Deadlock argument in the specification, section Reserved entries and
+       deadlock. No test yet reaches 31 credits in use; ``test=full_caches``
+       is the nearest.
+   * - R41
+     - With all slots busy, eastbound first flits keep taking each freed slot
+       while a refused westbound first flit circulates, and a ``SNP`` of its
+       line stalls without bound.
+     - moderate
+     - None needed. No first flit is refused for want of a slot after R40,
+       and credits are taken only with two free, so neither direction has
+       priority.
+     - Covered by the R40 fix. No test.
+   * - R42
+     - A record's 17-cycle life assumes cores that answer a ``BINV`` at once.
+       At 21 cycles 2.7% of evictions find no record, above the 1% stall
+       budget.
+     - moderate
+     - The specification states that the record count assumes cores that
+       answer within 3 cycles, gives the loss at longer answer times, and
+       keeps 16 records. Eighteen is the most that separate numbering allows
+       and still loses 1.8% at 23 cycles.
+     - ``test=full_caches`` with cores that answer at once. No run with
+       delayed answers yet.
+   * - R43
+     - ``SNP`` of W waits on a false match with a busy record while the
+       home's ``FILL`` of an open read of W arrives. The snoop then waits for
+       the read and hits, where it would otherwise have missed, but the
+       interface said only the delay could be seen.
+     - moderate
+     - The interface states that a snoop's outcome follows the state when
+       its lookup is finally taken, that a ``FILL`` arriving during any stall
+       orders the read first, and that the home must accept either outcome.
+     - No test yet. Needs a ``SNP`` stalled on a record with the same line
+       bits 23:8 while the read's ``FILL`` arrives.
+   * - R44
+     - The protocol models did not cover the records or the line slots.
+     - moderate
+     - The message model needs records reused at the lowest free number and
+       a request lane that can stall, and the pipeline model the credit pool.
+     - Not done yet. ``model/messages.m`` and ``model/pipeline.m`` still have
+       neither.
+   * - R45
+     - The record sizing counted 44 ``BINV`` numbers against 28 free ones,
+       taking the core tags as 0 to 31, and called 16 the most numbers
+       without saying that this holds for one number on both sides.
+     - minor
+     - Reworded. At the home only 2, 3 and 48 to 63 are free, and 16 holds
+       for one number at both the home and the cores.
+     - Specification, section Back-invalidation records.

@@ -280,16 +280,19 @@ Read
 
 1. The core sends ``RD`` (line address, tag) to stop 4.
 2. The bridge sends ``RD`` to the line's home with its own entry number as
-   the transaction number. The ``RD`` reaches ``gr_*_out`` at most 8 cycles
-   after the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
+   the transaction number once the read holds one of 32 line-slot credits.
+   A read without a credit waits in the bridge, and its core's request is
+   still taken at once. The ``RD`` reaches ``gr_*_out`` at most 8 cycles after
+   the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
 3. The home answers with two ``FILL`` flits (half 0 and half 1, in either
    order), each with the bridge's entry number and the unique bit that it
    grants. A home that records this bridge as holding the line unique snoops
    the bridge first, because the bridge forwards a ``RD`` without a filter
    lookup and another core of the cluster may hold the line modified.
 4. The bridge holds the flits in one of its 32 line slots, which the read
-   takes at its first flit and gives up once the second is on its way to the
-   core. It does the filter lookup that records the core in the line's entry,
+   takes at its first flit and gives up, with its credit, once the second is
+   on its way to the core. The credit guarantees the slot, so a ``FILL`` flit
+   is never refused for want of one. It does the filter lookup that records the core in the line's entry,
    and sends both flits to the core with the core's tag, the half and the
    unique bit. The second flit that the core receives is always sent after
    that lookup.
@@ -348,7 +351,10 @@ no open transaction is using, chosen at random, and takes one of the bridge's
 the victim's presence vector, with the record's number (48 to 63), and the
 cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
 the victim's home with the record's number, then both flits, and discards the
-home's ``WBACK``. A core may receive ``BINV`` for a line that it has already
+home's ``WBACK``. The record ends once the global ring has granted that ``WB``
+and both flits, and only then can its number be used again. A home therefore
+gets a record number's flits in the order of that number's ``WB`` requests,
+and a ``SNP`` of the victim waits until the ``WB`` has left. A core may receive ``BINV`` for a line that it has already
 evicted, and must answer it. The read whose fill chose the victim does not wait
 for the back-invalidation, and its core may use the tag again at once.
 
@@ -366,7 +372,12 @@ Ordering and conflicts
    * - ``SNP`` for a line whose ``RD`` is open and none of whose ``FILL``
        flits has reached the bridge
      - The snoop does not wait for the read. It misses, or hits on the cores
-       that hold the line, and the read is ordered after it
+       that hold the line, and the read is ordered after it. The outcome
+       follows the state in the cycle in which the snoop's lookup is finally
+       taken. A ``FILL`` flit of the read that arrives while the snoop is
+       stalled for any reason (a busy bank, a record, a false match, a full
+       queue) orders the read first, and the snoop then waits for it and
+       hits that core. The home must accept either outcome
    * - ``SNP`` injected by the home in the same cycle as, or later than, the
        first ``FILL`` flit of a read of that line from this bridge
      - Both take the same way round and every lane moves one stop per cycle,
@@ -380,7 +391,8 @@ Ordering and conflicts
    * - ``SNP`` or ``FILL`` lookup for a line whose address bits 23:8 equal
        those of a line under back-invalidation
      - The lookup waits until that back-invalidation ends, as for the same
-       line. Only the delay can be seen at the ports.
+       line. A ``FILL`` that arrives meanwhile can change a snoop's outcome,
+       as in the row on an open ``RD`` above.
    * - Two ``SNP`` for one line
      - Taken in arrival order, one at a time
    * - ``FILL`` lookup for a line under back-invalidation or snoop
@@ -391,12 +403,10 @@ Ordering and conflicts
    * - Fills that need a victim while all 16 records are busy
      - The lookup replays until a record is free. The read's second flit
        leaves only after it, and its first may already have left.
-   * - First ``FILL`` flits of reads while all 32 line slots are busy
-     - The flit circulates and is taken when it comes round and a slot is
-       free. An eastbound flit may take the last free slot and a westbound one
-       needs two. A ``SNP`` of the line waits as for any circulating
-       ``FILL``. A flit of a read that already holds a slot is never refused
-       for want of one.
+   * - Reads while 31 or 32 line-slot credits are taken
+     - The ``RD`` waits in the bridge until two credits are free, then goes to
+       its home. A ``SNP`` of the line does not wait for it. Every ``FILL``
+       flit of a read with an ``RD`` at its home finds a line slot.
    * - ``CE`` or ``WB`` for a line under ``SINV`` or ``BINV``
      - Order is free; both clear the core's bit, and the core answers the
        ``SINV`` or ``BINV`` as for a line it no longer holds

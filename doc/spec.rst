@@ -31,11 +31,12 @@ ring, spends one cycle in the request register of its direction, and is written
 into tracker entry 4 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
 Because a core never opens a tag that is already open, that entry is always
 free, so a cluster request is never refused and never circulates. A read is
-sent to its home at once, without waiting for the filter.
+sent to its home without waiting for the filter, as soon as it holds one of 32
+line-slot credits, which it keeps until its data has left the inbound buffer.
 When the home's first ``FILL`` flit arrives, the read takes one of the inbound
-buffer's 32 line slots, and the tracker asks for a filter lookup that records
-the core in the line's entry. The flits go to the core through that slot, and
-the second one leaves only after the lookup.
+buffer's 32 line slots, which its credit guarantees, and the tracker asks for
+a filter lookup that records the core in the line's entry. The flits go to the
+core through that slot, and the second one leaves only after the lookup.
 
 A writeback is forwarded to the home with its two data flits, which the
 outbound staging slots carry from the cluster ring to the global ring. A
@@ -91,7 +92,7 @@ Units
      - ``clk``
      - *T* entries, 16 back-invalidation records, two snoop queues, a request
        register per cluster direction, two-entry injection queues for the
-       request, snoop and acknowledge lanes
+       request, snoop and acknowledge lanes, the line-slot credit count
    * - ``inbound``
      - ``inbound_buffer`` with four ``buffer_sram``
      - 1
@@ -326,6 +327,14 @@ number that the bridge gives a home (0 to *T* - 1 and 48 to 63) therefore names
 one entry or one record. The lookup arbiter reads the tracker's entries,
 records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
+A read's ``RD`` is offered to its home's request lane only while at least two
+of the 32 line-slot credits are free. The credit is taken in the cycle in which
+the ``RD`` enters its injection queue and comes back in the cycle in which the
+read's line slot frees. Each direction can load one ``RD`` per cycle, and the
+threshold of two lets both do so without a priority between them. A read
+waiting for a credit stays in its entry, so the core's request is still
+accepted at once.
+
 .. list-table::
    :header-rows: 1
 
@@ -357,8 +366,12 @@ records and snoop queues and drives the ``issue_*`` inputs of every bank.
      - in
      - 2, 2x6
      - From the inbound buffer, a ``FILL`` flit for an open read was not
-       taken and circulates, for a full ejection queue or for want of a line
-       slot
+       taken for a full ejection queue and circulates
+   * - ``slots_freed``
+     - in
+     - 2
+     - From the inbound buffer, the number of line slots that free this cycle
+       (0 to 3), each returning one line-slot credit
    * - ``fill_sent_v``, ``fill_sent_entry``
      - in
      - 2, 2x6
@@ -416,7 +429,9 @@ has 32 line slots, and the flit of half *h* in slot *s* goes to buffer row
 rows, one ``buffer_sram`` wrapper each, with one read port and one write port.
 A read takes a slot when its first ``FILL`` flit is accepted, whatever its tag,
 and keeps it until its second flit leaves the slot for a cluster injection
-register.
+register. Every read with an ``RD`` at its home holds one of the tracker's 32
+line-slot credits until its slot frees, so a first flit always finds a free
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +444,9 @@ register.
      - in
      - 
      - From ``gr_eb`` and ``gr_wb``. Ready if ``read_open`` is set for the
-       flit's entry, that direction's four-entry ejection queue has room, and
-       the flit has a line slot (see below). A ``FILL`` for an entry that is
-       not an open read, or any other opcode, is taken, dropped and logged
-       with code 4.
+       flit's entry and that direction's four-entry ejection queue has room.
+       A ``FILL`` for an entry that is not an open read, or any other opcode,
+       is taken, dropped and logged with code 4.
    * - cluster ``dat`` injects
      - out
      - 
@@ -446,18 +460,22 @@ register.
      - out
      - 
      - To the tracker, on acceptance, on refusal and on grant
+   * - ``slots_freed``
+     - out
+     - 2
+     - To the tracker, the number of slots that free this cycle
 
 Each slot has a busy bit, the entry number of its read, a done bit and a bit
 that marks one flit gone. A ``FILL`` flit whose entry matches a busy slot's
-entry number uses that slot. Any other expected flit is a first flit and needs
-a free slot. The eastbound side takes the lowest free slot and the westbound
-side the highest, so that each side decides from the slot registers and its
-own flit alone. An eastbound first flit is ready while one slot is free, and a
-westbound one while two are free. A first flit without a slot is refused,
-reported on ``fill_refused_*`` and circulates, as a flit refused for a full
-ejection queue does. Both flits of a read come the same way round (see `What
-the bridge needs from its surroundings`_), so the second one always sees the
-slot that the first one took.
+entry number uses that slot. Any other expected flit is a first flit and takes
+a free slot, the lowest one eastbound and the highest one westbound, so that
+each side decides from the slot registers and its own flit alone. The slot
+test is not part of the ready. Two first flits in one cycle belong to two reads
+that hold credits and have no slot yet, so at least two slots are free and the
+lowest and highest differ. Both flits of a read come the same way round (see
+`What the bridge needs from its surroundings`_), so the second one always sees
+the slot that the first one took. The only refusal is for a full ejection
+queue. The flit is reported on ``fill_refused_*`` and circulates.
 
 Each cycle the buffer moves the flits at the heads of the two ejection queues.
 A flit that its read may send now goes straight into the free cluster injection
@@ -735,10 +753,13 @@ Replays are counted in counter 3.
 A CLEAR never stalls. A record is compared on line bits 23:8 only, so that the
 16 records add 16-bit comparators to the match rather than 38-bit ones. The set
 index, bits 7:0, is left out because it already drives every entry's line and
-set compares, and more load on it lengthens the match. A false match only holds
-a snoop or a fill until that record ends, and a record never waits on a
-lookup. The rules come from the protocol models and from bench
-failures, each with its row in the design review:
+set compares, and more load on it lengthens the match. A false match holds a
+snoop or a fill until that record ends, and a record never waits on a lookup.
+The stall can still change a snoop's outcome. Every lookup acts on the state
+at the cycle in which it is finally taken, so a ``FILL`` flit of an open read
+of the snooped line that arrives during any stall orders that read ahead of
+the snoop, which then waits for it and hits. The rules come from the protocol
+models and from bench failures, each with its row in the design review:
 
 * A refused ``FILL`` flit circulates, and a ``SNP`` that its home sent after it
   could overtake it, so a refusal stalls snoops of the line as an accepted flit
@@ -761,8 +782,9 @@ Tracker entries
      - Freed when
    * - read (4 to *T* - 1)
      - ``RD`` in the request register
-     - ``RD`` to the home with the entry number. First ``FILL`` flit accepted
-       into a line slot, then FILL lookup (replayed until done). Way recorded,
+     - Line-slot credit taken, ``RD`` to the home with the entry number.
+       First ``FILL`` flit accepted into a line slot, then FILL lookup
+       (replayed until done). Way recorded,
        ``fill_done_v`` given. If the result has a victim, a back-invalidation
        record opens, and the read goes on without waiting for it.
      - the second flit is granted onto the cluster ring
@@ -787,8 +809,8 @@ Tracker entries
      - ``BINV`` (the record's number) to each present core. ``SACK``
        collected from each. If one is dirty, ``WB`` with the record's number
        to the victim's home and both flits granted.
-     - the last ``SACK`` is in, or, if dirty, the ``WB`` has entered its
-       injection queue and both flits are granted
+     - the last ``SACK`` is in, or, if dirty, the global ring has granted
+       the ``WB`` request and both flits
 
 A snoop miss opens no entry. The tracker chooses its ``SRSP`` (hit 0, dirty 0)
 in cycle 6. A snoop entry holds its ``SRSP`` while a ``WB`` of its line is in
@@ -803,7 +825,11 @@ A record holds the victim's line, its unique bit, the cores still to be sent
 ``BINV``, the cores still to answer, the dirty bit and the progress of its
 ``WB`` and flits. It has no link to the read whose fill chose the victim, so
 that read's entry frees and its tag can be used again while the record is
-still busy. The tracker gives a victim the lowest free record.
+still busy. The tracker gives a victim the lowest free record. A dirty record
+ends only when the global ring has granted its ``WB`` request, as a writeback
+entry does. Until then it stalls snoops of its line, so a snoop that misses
+after it can never send its ``SRSP`` ahead of that ``WB``, and its number is
+not reused while a ``WB`` with that number is still waiting in the bridge.
 
 Reserved entries and deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,32 +837,61 @@ Reserved entries and deadlock
 Entries 0 to 3 are never used by cluster transactions, each cluster entry
 belongs to one tag of one core, and the back-invalidation records belong to no
 transaction. A tracker full of reads therefore still has every snoop entry and
-every record. A fill that needs a victim replays until a record is free. A
-record frees on the cores' ``SACK`` answers, which cores always give and the
-bridge always takes, and for dirty data on flits that pass through staging to
-the global ring. No step of a record waits on a cluster entry, a line slot or a
-lookup, so the fill eventually proceeds and the reads complete. Snoop entries
-depend on the same steps and on nothing else. A lookup stalled by a false match
-on a record's line bits 23:8 waits only for that record to end.
+every record. The argument below shows that every resource that one step
+waits for is freed by steps that wait only on resources further down the list,
+and that the last ones depend on the cores and homes alone.
 
-A line slot is held from a read's first ``FILL`` flit until its second flit
-leaves the slot for a cluster injection register. The second flit always has
-its row,
-the home sends it without waiting for anything from the bridge, the fill
-lookup waits only on records, snoop entries and clears as above, and the cores
-take every flit. Every busy slot therefore frees. A first flit that finds no
-free slot circulates, and nothing that holds a slot waits for it.
+1. Global data lanes. Homes take every flit on arrival. The inbound buffer
+   takes a ``FILL`` flit whenever its direction's ejection queue has room, and
+   that queue always drains, because every flit in it has its line slot and so
+   its row, or cuts through. A flit refused for a full queue is therefore
+   taken on a later pass, and no flit circulates on a global data lane for
+   want of anything but queue room.
+2. Outbound staging. Every full slot drains to the global ring by step 1,
+   whatever the cluster ring does, so a ``WBDAT`` flit that circulates on the
+   cluster data lane finds a free slot once the global data lanes have room.
+   Staging holds no slot for a flit that has not arrived.
+3. Cluster lanes. The cores take every message on arrival, and the bridge
+   always takes ``RD``, ``WB``, ``CE`` and ``SACK``. The cluster data
+   injection registers drain because the only other flits on the cluster data
+   lane are ``WBDAT`` flits, which staging takes by step 2.
+4. Records and snoop entries. A record waits for the cores' ``SACK`` answers,
+   and when one is dirty for its ``WB`` to be granted on a global request
+   lane and for both flits to pass through staging. A snoop entry waits for
+   the same steps and for its ``SRSP``. No step of either waits on a cluster
+   entry, a line slot, a credit or a lookup. A fill that needs a victim
+   replays until a record is free, so it proceeds.
+5. Line slots. A slot is held from a read's first ``FILL`` flit until its
+   second flit leaves the slot for a cluster injection register. The home
+   sends the second flit without waiting for the bridge, the fill lookup waits
+   only on records, snoop entries, clears and the other fills of its set,
+   which end by step 4 or without waiting, and the injection register drains
+   by step 3. Every busy slot therefore frees.
+6. Line-slot credits. A credit is held from a read's ``RD`` until its slot
+   frees. The home answers every ``RD`` with both flits, and the first flit
+   always finds a free slot, because every read without a slot still holds
+   its credit. Every credit therefore returns by step 5, and a read whose
+   ``RD`` waits for a credit waits only on other reads.
+7. Cluster entries. Each one waits on its ``RD`` or ``WB`` being sent
+   (credits by step 6, request lanes that homes drain), its lookup, its flits
+   and its answer, all of which end by the steps above.
 
-Staging holds no slot for a flit that has not arrived. Every full slot drains
-to the global ring whatever the cluster ring does, so a flit that circulates
-finds a free slot once the global data lanes have room. A circulating flit has
-no priority over a new one, so its wait is bounded by the global lanes' drain
-rate and not by a fixed number of passes. The plan reserved a pair of slots for
-each writeback when its request arrived, and that deadlocks. Flits without a
-pair circulate and fill every slot of the cluster data lane, and the core that
-holds the pairs can then no longer inject its own flits (row R16).
-Dirty snoop and back-invalidation data take free slots like any other flit, and
-data header bit 22 tells the home which kind of number a flit carries.
+No ``FILL`` flit is ever refused for want of a line slot. An earlier form of
+the plan took a slot only when the first flit arrived and refused a first flit
+without one. A refused flit then waited on slots, slots on fill lookups,
+lookups on dirty records, records on staging, and staging on global data
+lanes full of refused first flits, which closed a loop (row R40). The credit
+taken with the ``RD`` breaks that loop at step 1.
+
+A lookup stalled by a false match on a record's line bits 23:8 waits only for
+that record to end. A circulating ``WBDAT`` flit has no priority over a new
+one, so its wait is bounded by the global lanes' drain rate and not by a fixed
+number of passes. The plan reserved a pair of staging slots for each writeback
+when its request arrived, and that deadlocks. Flits without a pair circulate
+and fill every slot of the cluster data lane, and the core that holds the
+pairs can then no longer inject its own flits (row R16). Dirty snoop and
+back-invalidation data take free slots like any other flit, and data header
+bit 22 tells the home which kind of number a flit carries.
 
 What the bridge needs from its surroundings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -862,8 +917,9 @@ to R31).
        finishes no snoop of it until both flits of that ``WB`` have arrived
      - The flits leave through staging on the data lane and may reach the
        home after a later ``RD`` or ``SRSP`` of the line. A writeback entry
-       and a dirty back-invalidation record end once their ``WB`` and flits
-       are on the ring, not when the home has them.
+       and a dirty back-invalidation record end once the global ring has
+       granted their ``WB`` request and both flits, not when the home has
+       them.
    * - A home that records this bridge as holding a line unique snoops the
        bridge before it answers a ``RD`` of that line from the bridge
      - The bridge forwards a ``RD`` without a filter lookup, so a read by one
@@ -881,8 +937,8 @@ to R31).
    * - A home sends both ``FILL`` flits of a read the same way round, as the
        ring's shorter-way rule gives
      - The second flit finds the read's line slot by its entry number. A
-       first flit on each direction in the same cycle would take two slots,
-       and the read's second slot would never free.
+       first flit on each direction in the same cycle would take two slots
+       for one credit, and the read's second slot would never free.
    * - A core sends each ``WBDAT`` flit in a later cycle than its ``WB``
      - ``data_expected`` rises in the cycle in which the ``WB`` is in the
        request register, so a flit in the cycle of the ``WB`` is dropped
@@ -1417,16 +1473,30 @@ fill. Fills are bounded by the read tags, 44 tags over a 66-cycle round trip
 or 0.67 per cycle, and the run gave 0.66. The goal of 990 lookups needs the
 workload's mix of one writeback or clean evict for each read.
 
-Sixteen is also the most that the 6-bit transaction number allows. The
-numbers 48 to 63 are apart from every entry number that a home sees (0 to 47)
-and from the core tags and ``SINV`` numbers that a core sees. Each record adds
+The record count rests on how fast the cores answer a ``BINV``. The figures
+above assume a core that answers in the cycle after the ``BINV`` reaches it,
+as the bench's cores do. Each cycle of answer time adds a cycle to a record's
+life. With the loss formula at 0.49 evictions per cycle, 16 records turn away
+0.6% of the evictions at 17 cycles, 2.0% at 20, 2.7% at 21 and 4.4% at 23.
+Each refusal costs at least one lookup, so the 1% stall budget of `Tracker
+size`_ (about 2% of 0.49 evictions) holds for records of up to 20 cycles, that
+is for cores that answer a ``BINV`` within 3 cycles of its arrival. Slower
+cores cost lookups at full caches in proportion.
+
+More records are not worth their cost at this answer time. With one number
+for each record at both the home and the cores, 16 is the most that the 6-bit
+transaction number allows. A home sees entry numbers 0 to 47, of which 2 and
+3 are not built, and a core sees its tags 0 to 10 and ``SINV`` numbers 32 and
+33, so only 48 to 63 are free on both sides. Separate numbers at the home and
+at the cores would allow 18 records (numbers 2, 3 and 48 to 63 at the home),
+which at 23 cycles still turn away 1.8%. Each record adds
 about 60 flops (the 38-bit line and its state), about 960 in all, and a
 comparator of 16 line bits in cycle 2. The entries' 38-bit comparators still
 set the depth of the match, and its OR grows from 48 to 64 inputs.
 
 Two other designs were weighed. A record in every cluster entry, so that a
-fill waits only for its own entry's last eviction, needs 44 ``BINV`` numbers
-where 30 are left, and its dirty ``WB`` would carry the entry's number while
+fill waits only for its own entry's last eviction, needs 44 numbers at the home
+where 18 are left, and its dirty ``WB`` would carry the entry's number while
 the tag is in use again for another ``WB``, which the home could not tell
 apart. It also costs 44 records where 16 suffice. More reserved entries take
 tags from the workload: 16 back-invalidation entries at *T* = 48 would leave
@@ -1444,8 +1514,18 @@ the workload (estimate). At 0.495 reads per cycle
 about 8.4 slots are busy on average, so 32 slots leave room for bursts and for
 fills that wait on a record. The 64 rows of the four macros set the 32 slots.
 The changed bench of `Tracker size`_ measured 6.3 busy slots on average and 13
-at the peak in ``test=workload``, and 9.9 and 23 in ``test=full_caches``, with
-no first flit refused for want of a slot in either.
+at the peak in ``test=workload``, and 9.9 and 23 in ``test=full_caches`` (commit
+2bd3444).
+
+The credits are the tighter bound, because a credit is held from the ``RD``
+until the slot frees. That is the home round trip of about 36 cycles plus the
+slot's 17, about 53 cycles. At 0.495 reads per cycle about 26 of the 32
+credits are busy on average, and the loss formula gives 4% of reads that find
+fewer than two free and wait a few cycles (estimate). The 44 tags carry 1.06
+transactions per cycle at the measured round trip, which leaves room for that
+wait. Once the caches are full the fills rise above 0.6 per cycle, where
+32 / 53 = 0.60 reads per cycle is the most the credits carry, so
+``test=full_caches`` is bounded by the credits rather than by the tags.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
@@ -1651,7 +1731,8 @@ Differences from the architecture plan
        (`Back-invalidation records`_)
    * - Read entry held about 46 cycles, 32 entries
      - 64 cycles measured for a read tag's round trip, 48 entries, and a
-       line slot taken at a read's first ``FILL`` flit
+       line slot taken at a read's first ``FILL`` flit against one of 32
+       credits taken with its ``RD``
      - `Tracker size`_
    * - FILL stalls only against back-invalidation and snoop entries
      - A FILL also stalls against an entry of the same line waiting for its
