@@ -405,8 +405,11 @@ Ordering and conflicts
        leaves only after it, and its first may already have left.
    * - Reads while 31 or 32 line-slot credits are taken
      - The ``RD`` waits in the bridge until two credits are free, then goes to
-       its home. A ``SNP`` of the line does not wait for it. Every ``FILL``
-       flit of a read with an ``RD`` at its home finds a line slot.
+       its home. Reads of one direction alone therefore hold at most 31
+       credits, and 32 are reached only when both directions send an ``RD``
+       in the same cycle. A ``SNP`` of the line does not wait for a read
+       whose ``RD`` has not left. Every ``FILL`` flit of a read with an
+       ``RD`` at its home finds a line slot.
    * - ``CE`` or ``WB`` for a line under ``SINV`` or ``BINV``
      - Order is free; both clear the core's bit, and the core answers the
        ``SINV`` or ``BINV`` as for a line it no longer holds

@@ -329,7 +329,7 @@ records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
 A read's ``RD`` is offered to its home's request lane only while at least two
 of the 32 line-slot credits are free. The credit is taken in the cycle in which
-the ``RD`` enters its injection queue and comes back in the cycle in which the
+the ``RD`` enters its injection queue and comes back in the cycle after the
 read's line slot frees. Each direction can load one ``RD`` per cycle, and the
 threshold of two lets both do so without a priority between them. A read
 waiting for a credit stays in its entry, so the core's request is still
@@ -370,8 +370,8 @@ accepted at once.
    * - ``slots_freed``
      - in
      - 2
-     - From the inbound buffer, the number of line slots that free this cycle
-       (0 to 3), each returning one line-slot credit
+     - From the inbound buffer, the number of line slots freed at the last
+       clock edge (0 to 3), each returning one line-slot credit
    * - ``fill_sent_v``, ``fill_sent_entry``
      - in
      - 2, 2x6
@@ -463,7 +463,7 @@ slot.
    * - ``slots_freed``
      - out
      - 2
-     - To the tracker, the number of slots that free this cycle
+     - To the tracker, the number of slots freed at the last clock edge
 
 Each slot has a busy bit, the entry number of its read, a done bit and a bit
 that marks one flit gone. A ``FILL`` flit whose entry matches a busy slot's

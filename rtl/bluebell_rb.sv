@@ -289,6 +289,7 @@ module bluebell_rb
   logic [1:0][5:0] fill_arrived_entry;
   logic [1:0] fill_arrived_unique;
   logic [1:0] fill_refused_v;
+  logic [1:0] slots_freed;
   logic [1:0][5:0] fill_refused_entry;
   logic [1:0] fill_sent_v;
   logic [1:0][5:0] fill_sent_entry;
@@ -629,6 +630,7 @@ module bluebell_rb
     .fill_arrived_unique(fill_arrived_unique),
     .fill_refused_v(fill_refused_v),
     .fill_refused_entry(fill_refused_entry),
+    .slots_freed(slots_freed),
     .fill_sent_v(fill_sent_v),
     .fill_sent_entry(fill_sent_entry),
     .read_open(read_open),
@@ -728,6 +730,7 @@ module bluebell_rb
     .fill_arrived_unique(fill_arrived_unique),
     .fill_refused_v(fill_refused_v),
     .fill_refused_entry(fill_refused_entry),
+    .slots_freed(slots_freed),
     .fill_sent_v(fill_sent_v),
     .fill_sent_entry(fill_sent_entry),
     .error_v(inbound_error_v),

@@ -36,6 +36,7 @@ module inbound_buffer
   output logic [1:0][5:0] fill_refused_entry,
   output logic [1:0] fill_sent_v,
   output logic [1:0][5:0] fill_sent_entry,
+  output logic [1:0] slots_freed,
 
   // errors
   output logic error_v,
@@ -138,7 +139,6 @@ module inbound_buffer
 
   logic [63:0] read_open_wide;
   logic [63:0] holds_slot_wide;
-  logic [1:0][63:0] entry_ready;
 
   // line slots
   logic [SLOTS-1:0] slot_busy;
@@ -147,10 +147,8 @@ module inbound_buffer
   logic [SLOTS-1:0] slot_west;
   logic [SLOTS-1:0] free_lowest;
   logic [SLOTS-1:0] free_highest;
-  logic [1:0] slot_free;
   logic [1:0][SLOTS-1:0] slot_match;
   logic [1:0] slot_known;
-  logic [1:0] has_slot;
   logic [1:0][SLOTS-1:0] chosen_slot;
   logic [1:0] allocate;
   logic [SLOTS-1:0] leaving;
@@ -248,12 +246,10 @@ module inbound_buffer
 
   // Find each flit's line slot. A second flit matches the slot of its entry.
   // A first flit takes the lowest free slot eastbound and the highest
-  // westbound, and westbound waits for two free slots, so that neither side
-  // depends on the other's flit.
+  // westbound. The tracker's credits keep a free slot for every read whose
+  // first flit is still out, so two first flits always find two.
   assign free_lowest = ~slot_busy & (slot_busy + SLOTS'(1));
   assign free_highest = highest_slot(~slot_busy);
-  assign slot_free[0] = ~&slot_busy;
-  assign slot_free[1] = (~slot_busy & ~free_lowest) != '0;
 
   // decode global ejects
   assign eject_v = {wb_eject_v, eb_eject_v};
@@ -269,9 +265,8 @@ module inbound_buffer
     assign expected[g] = eject_message[g][OP_HI:OP_LO] == OP_FILL && read_open_wide[eject_entry[g]];
     assign queue_room[g] = ~&queue_valid[g];
     assign slot_known[g] = holds_slot_wide[eject_entry[g]];
-    assign has_slot[g] = slot_known[g] | slot_free[g];
-    assign accept[g] = eject_v[g] & expected[g] & queue_room[g] & has_slot[g];
-    assign refuse[g] = eject_v[g] & expected[g] & ~(queue_room[g] & has_slot[g]);
+    assign accept[g] = eject_v[g] & expected[g] & queue_room[g];
+    assign refuse[g] = eject_v[g] & expected[g] & ~queue_room[g];
     assign drop[g] = eject_v[g] & ~expected[g];
     assign allocate[g] = accept[g] & ~slot_known[g];
     assign chosen_slot[g] = slot_known[g] ? slot_match[g] : ((g == 0) ? free_lowest : free_highest);
@@ -285,15 +280,9 @@ module inbound_buffer
     assign arriving_flit[g][FLIT_W-1:FLIT_DATA_LO] = eject_message[g][DAT_W-1:DAT_DATA_LO];
   end
 
-  // Take an unexpected message and drop it, so it never circulates. The
-  // ready of each entry is formed ahead of its select by the ejected entry,
-  // because the ring's grant waits on it.
-  for (genvar g = 0; g < 2; g++) begin : gen_ready
-    assign entry_ready[g] = ~read_open_wide | ({64{queue_room[g]}} & holds_slot_wide);
-  end
-
-  assign eb_eject_ready = eb_eject[OP_HI:OP_LO] != OP_FILL || entry_ready[0][eject_entry[0]] || (queue_room[0] && slot_free[0]);
-  assign wb_eject_ready = wb_eject[OP_HI:OP_LO] != OP_FILL || entry_ready[1][eject_entry[1]] || (queue_room[1] && slot_free[1]);
+  // Take an unexpected message and drop it, so it never circulates
+  assign eb_eject_ready = eb_eject[OP_HI:OP_LO] != OP_FILL || !read_open_wide[eject_entry[0]] || queue_room[0];
+  assign wb_eject_ready = wb_eject[OP_HI:OP_LO] != OP_FILL || !read_open_wide[eject_entry[1]] || queue_room[1];
 
   // Take, finish and free line slots. A slot frees when its second flit
   // leaves, by a read of its row or by cutting through.
@@ -330,9 +319,8 @@ module inbound_buffer
     end
   end
 
-  // Keep a bit for each entry that holds a slot. Its select by the ejected
-  // entry runs beside that of read_open, which keeps the 32 slot compares off
-  // the ring's ready path.
+  // Keep a bit for each entry that holds a slot. A select by the ejected
+  // entry then tells a second flit from a first without the 32 slot compares.
   assign read_entry = slot_entry[read_row[5:1]];
   assign cut_entry[0] = entry_of(head_flit[0][FLIT_CORE_LO +: 2], head_flit[0][FLIT_TAG_LO +: 4]);
   assign cut_entry[1] = entry_of(head_flit[1][FLIT_CORE_LO +: 2], head_flit[1][FLIT_TAG_LO +: 4]);
@@ -617,16 +605,18 @@ module inbound_buffer
   assign cw_inject = fill_flit(presented_flit[0]);
   assign ccw_inject = fill_flit(presented_flit[1]);
 
-  // report arrivals and sends
+  // report arrivals, sends and freed slots
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_arrived_v <= 2'b00;
       fill_refused_v <= 2'b00;
       fill_sent_v <= 2'b00;
+      slots_freed <= 2'd0;
     end else begin
       fill_arrived_v <= accept;
       fill_refused_v <= refuse;
       fill_sent_v <= inject_v & grant;
+      slots_freed <= 2'(read_issue && one_out[read_row[5:1]]) + 2'(cut[0] && one_out[head_slot[0]]) + 2'(cut[1] && one_out[head_slot[1]]);
     end
   end
 

@@ -118,6 +118,7 @@ module tracker
   input  logic [1:0][5:0] fill_refused_entry,
   input  logic [1:0] fill_sent_v,
   input  logic [1:0][5:0] fill_sent_entry,
+  input  logic [1:0] slots_freed,
   output logic [TRACKER_ENTRIES-1:0] read_open,
   output logic fill_done_v,
   output logic [5:0] fill_done_entry,
@@ -288,6 +289,11 @@ module tracker
   logic [1:0] home_v;
   logic [1:0][REQUEST_SLOT_W-1:0] home_message;
   logic [1:0] home_grant;
+  logic [1:0] home_is_read;
+  logic [1:0] reads_sent;
+  logic [5:0] credits_taken;
+  logic [5:0] credits_taken_next;
+  logic credits_two_free;
   logic [1:0] writeback_registered;
   logic [1:0] writeback_granted;
   logic [1:0][5:0] writeback_granted_slot;
@@ -796,7 +802,7 @@ module tracker
     logic [5:0] txn;
     logic [LINE_W-1:0] line;
 
-    assign home_offer[d][T-1:0] = request_want & ((d == 0) ? entry_east : ~entry_east);
+    assign home_offer[d][T-1:0] = request_want & ((d == 0) ? entry_east : ~entry_east) & (~entry_read | {T{credits_two_free}});
     assign home_offer[d][T] = record_want != '0 && record_pick_east == (d == 0);
 
     round_robin_arbiter #(
@@ -821,6 +827,7 @@ module tracker
     end
 
     assign home_data[d] = {is_read, txn, line};
+    assign home_is_read[d] = is_read;
 
     inject_queue #(
       .WIDTH(REQUEST_SLOT_W),
@@ -840,6 +847,23 @@ module tracker
 
   assign request_sent = ({T{home_loaded[0]}} & home_pick[0][T-1:0]) | ({T{home_loaded[1]}} & home_pick[1][T-1:0]);
   assign record_request_sent = ((home_loaded[0] && home_pick[0][T]) || (home_loaded[1] && home_pick[1][T])) ? record_pick : '0;
+
+  // Count line-slot credits. A read takes one as its RD loads and returns it
+  // a cycle after its slot frees. Reads go only with two credits free, so
+  // both directions may load an RD in the same cycle and the inbound buffer
+  // always has a slot for every first FILL flit.
+  assign reads_sent = home_loaded & home_is_read;
+  assign credits_taken_next = credits_taken + 6'(reads_sent[0]) + 6'(reads_sent[1]) - 6'(slots_freed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_taken <= '0;
+      credits_two_free <= 1'b1;
+    end else begin
+      credits_taken <= credits_taken_next;
+      credits_two_free <= credits_taken_next <= 6'(BUFFER_LINES - 2);
+    end
+  end
 
   // spot WB requests in the request register and at their grant
   for (genvar d = 0; d < 2; d++) begin : writeback_track
