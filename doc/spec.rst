@@ -1397,6 +1397,10 @@ writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
      - 44, all of them read tags
      - 992 (lookups 993, outbound 994)
      - read 66, writeback 22
+   * - 48, line-slot credits taken with the ``RD`` (commit 9c25dc7)
+     - 44, all of them read tags
+     - 992 (lookups 993, outbound 993)
+     - read 66, writeback 22
 
 The 797 was measured before the bench's cores could use more than eight tags
 each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
@@ -1431,8 +1435,13 @@ The last row comes from ``test=workload`` with seed 1 on commit 2bd3444, run
 with the bench of commit 7039fd9 changed only to the numbering of this page
 and with its cores reading on every tag. Every core kept all 11 tags open, 8.2
 of them reads, with no replay, 23 ``FILL`` circulations and at most 13 line
-slots busy. The figure stands until the bench in the repository reads on
-every tag and gives it again.
+slots busy. The row for commit 9c25dc7 comes from ``test=workload`` with the
+testbench that follows this numbering (the bench of the verification branch at
+commit 8058cca), run outside the repository on that RTL. Every core again kept
+all 11 tags open, 8.2 of them reads, with no replay, two first flits refused
+for a full ejection queue and at most 13 line slots busy, so the credits cost
+the workload nothing that the run can see. The figures stand until the bench
+in the repository follows this numbering and gives them again.
 
 Back-invalidation records
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1466,11 +1475,20 @@ the goal of 990, and 657 lookups. At the goal's 0.49 evictions per cycle and
 20 cycles a record, 9.8 records are busy and 2% of the evictions find no free
 record at once (estimate).
 
+With the line-slot credits (commit 9c25dc7, the same bench as the last row of
+`Tracker size`_) the credits bound the fills at 0.60 per cycle, as `Inbound
+buffer size`_ derives. ``test=full_caches`` gave 1,200 inbound and 1,233
+outbound flits and 642 lookups per 1,000 cycles, with 574 evictions. The
+records were busy 4.7 at a time on average and 9 at the peak, counted from
+the first ``BINV`` to the last ``SACK``, and never all busy. The run replayed
+one lookup per 1,000 cycles, against 68 at commit 2bd3444.
+
 The lookups of that run cannot reach 990. Once the caches are full the
 back-invalidations free the cores' lines, so the cores send few writebacks of
 their own (89 in the window against 2,871 fills) and nearly every lookup is a
 fill. Fills are bounded by the read tags, 44 tags over a 66-cycle round trip
-or 0.67 per cycle, and the run gave 0.66. The goal of 990 lookups needs the
+or 0.67 per cycle, and the run at commit 2bd3444 gave 0.66. The credits now
+bound them lower, at 0.60. The goal of 990 lookups needs the
 workload's mix of one writeback or clean evict for each read.
 
 The record count rests on how fast the cores answer a ``BINV``. The figures
@@ -1525,7 +1543,11 @@ fewer than two free and wait a few cycles (estimate). The 44 tags carry 1.06
 transactions per cycle at the measured round trip, which leaves room for that
 wait. Once the caches are full the fills rise above 0.6 per cycle, where
 32 / 53 = 0.60 reads per cycle is the most the credits carry, so
-``test=full_caches`` is bounded by the credits rather than by the tags.
+``test=full_caches`` is bounded by the credits rather than by the tags. At
+commit 9c25dc7 (bench of `Tracker size`_) it gave 0.60 fills per cycle, and
+reads held a line slot 8.0 at a time on average and 14 at the peak. In
+``test=workload`` they held 7.4 and 13. The bench does not count busy
+credits, so the 26 above is not measured.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
