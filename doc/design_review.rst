@@ -402,8 +402,11 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        in its entry while fewer than two credits are free. No flit is refused
        for want of a slot, and the slot test left the ready.
      - Deadlock argument in the specification, section Reserved entries and
-       deadlock. No test yet reaches 31 credits in use; ``test=full_caches``
-       is the nearest.
+       deadlock. The bench's ``test=registers``, ``test=capacity`` and
+       ``snoop_refused_fill`` hold more than 32 reads at their homes and
+       still expect every ``RD`` to leave or a first flit to be refused, so
+       they fail on commit 9c25dc7 until they expect 31 ``RD`` to leave and
+       the rest to wait. No passing test yet reaches the credit limit.
    * - R41
      - With all slots busy, eastbound first flits keep taking each freed slot
        while a refused westbound first flit circulates, and a ``SNP`` of its

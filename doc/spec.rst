@@ -1292,7 +1292,10 @@ throughput goals (`Tracker size`_). Synthesis of commit 256b8f9 gives 142,673
 cells and 41,924 um\ :sup:`2` with the macros, against 131,007 cells and
 40,632 um\ :sup:`2` for the frozen RTL with state encodings kept. The flow
 through detailed placement on that commit puts the cells and taps at
-22,445 um\ :sup:`2`, 49.3% of the L-shaped core with the macros.
+22,445 um\ :sup:`2`, 49.3% of the L-shaped core with the macros. The
+line-slot credits of commit 9c25dc7 (a 6-bit count, its flag and a 2-bit
+report of freed slots) came later still, and neither synthesis nor placement
+has been run on them.
 
 At detailed placement, with ideal clocks and before the clock tree and its
 timing repair, the worst ring-clock path misses by 243 ps. It runs from the
