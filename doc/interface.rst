@@ -292,9 +292,9 @@ Read
 4. The bridge holds the flits in one of its 32 line slots, which the read
    takes at its first flit and gives up, with its credit, once the second is
    on its way to the core. The credit guarantees the slot, so a ``FILL`` flit
-   is never refused for want of one. It does the filter lookup that records the core in the line's entry,
-   and sends both flits to the core with the core's tag, the half and the
-   unique bit. The second flit that the core receives is always sent after
+   is never refused for want of one. The bridge does the filter lookup that
+   records the core in the line's entry, and sends both flits to the core with
+   the core's tag, the half and the unique bit. The second flit that the core receives is always sent after
    that lookup.
 5. The transaction ends when the core has both flits. There is no other
    response.
@@ -354,8 +354,8 @@ the victim's home with the record's number, then both flits, and discards the
 home's ``WBACK``. The record ends once the global ring has granted that ``WB``
 and both flits, and only then can its number be used again. A home therefore
 gets a record number's flits in the order of that number's ``WB`` requests,
-and a ``SNP`` of the victim waits until the ``WB`` has left. A core may receive ``BINV`` for a line that it has already
-evicted, and must answer it. The read whose fill chose the victim does not wait
+and a ``SNP`` of the victim waits until the ``WB`` has left. A core may receive
+``BINV`` for a line that it has already evicted, and must answer it. The read whose fill chose the victim does not wait
 for the back-invalidation, and its core may use the tag again at once.
 
 Ordering and conflicts
