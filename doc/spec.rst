@@ -1550,7 +1550,11 @@ wait. Once the caches are full the fills rise above 0.6 per cycle, where
 commit 9c25dc7 (bench of `Tracker size`_) it gave 0.60 fills per cycle, and
 reads held a line slot 8.0 at a time on average and 14 at the peak. In
 ``test=workload`` they held 7.4 and 13. The bench does not count busy
-credits, so the 26 above is not measured.
+credits. A count added to a copy of that RTL outside the repository, with
+seed 1, gave 23.0 credits busy on average and 32 at the peak in
+``test=workload``, with fewer than two free in 1.7% of the cycles, and 29.6
+and 32 in ``test=full_caches``, with fewer than two free in 65% of the cycles.
+Both runs ended with every credit returned.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
