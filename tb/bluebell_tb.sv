@@ -1287,11 +1287,15 @@ module bluebell_tb;
       end
     end
     expect_dropped(count, first, "requests on open tags");
+
+    // release the held answers. An RD still waiting for a line slot credit is answered when it arrives.
     for (int c = 0; c < CORES; c++) begin
       for (int t = 0; t < TAGS_PER_CORE; t++) begin
         home_agent home;
         home = env.home_of_line(lines[c][t]);
-        void'(home.release_answer(lines[c][t], 2'b11, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
+        if (!home.release_answer(lines[c][t], 2'b11, cycle + 4 + home.ring.cycles_to_bridge(home.position))) begin
+          home.hold_lines.delete(lines[c][t]);
+        end
       end
     end
     wait_settled(2000, "reads on reused tags");
@@ -1607,22 +1611,24 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
-  // Open a read on every tag with the answers held, send the first flit of each from one side, and count the
-  // reads that the bridge takes. Then send the second flits one at a time so that the slots free and the
-  // refused first flits are taken as they come round.
-  task automatic slots_episode(input bit east);
+  // Open a read on every tag with the answers held, from homes on one side (0 east, 1 west) or on both (2), and
+  // count the RD messages that leave. Then send the second flits one at a time so that the slots free, and
+  // answer each RD that a freed credit lets out.
+  task automatic slots_episode(input int side);
     line_t lines[CORES][TAGS_PER_CORE];
+    bit first_sent[CORES][TAGS_PER_CORE];
     bit second_sent[CORES][TAGS_PER_CORE];
     longint first_refused;
     longint second_refused;
+    int forwarded;
     int holding;
-    int expected;
     int remaining;
-    $display("cycle %0d: %0d reads whose first FILL flits arrive %s", cycle, CORES * TAGS_PER_CORE,
-             east ? "eastbound" : "westbound");
+    $display("cycle %0d: %0d reads whose FILL flits arrive %s", cycle, CORES * TAGS_PER_CORE,
+             side == 0 ? "eastbound" : side == 1 ? "westbound" : "from both sides");
     for (int c = 0; c < CORES; c++) begin
       for (int t = 0; t < TAGS_PER_CORE; t++) begin
-        lines[c][t] = line_arriving(east);
+        lines[c][t] = line_arriving(side == 2 ? 1'(t % 2) : side == 0);
+        first_sent[c][t] = 0;
         second_sent[c][t] = 0;
         env.home_of_line(lines[c][t]).hold_lines[lines[c][t]] = 1;
         env.cores[c].read(t, lines[c][t]);
@@ -1630,20 +1636,40 @@ module bluebell_tb;
     end
     wait_cycles(120);
 
-    // send every first flit, one a cycle
+    // count the RD messages that left. An RD takes a credit only while two are free, so the last one may
+    // leave alone or beside one from the other direction.
+    forwarded = 0;
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < TAGS_PER_CORE; t++) begin
+        if (env.model.transactions[c][t].forwarded) begin
+          forwarded++;
+        end
+      end
+    end
+    $display("cycle %0d: %0d RD messages sent, %0d wait for a line slot credit", cycle, forwarded,
+             CORES * TAGS_PER_CORE - forwarded);
+    if (forwarded != LINE_SLOTS - 1 && (side != 2 || forwarded != LINE_SLOTS)) begin
+      report_error($sformatf("%0d RD messages left with every line slot credit free at the start, expected %s",
+                             forwarded, side == 2 ? "31 or 32" : "31 from one side"));
+    end
+
+    // send the first flit of every read whose RD has reached its home, one a cycle
     first_refused = env.model.first_flit_refusals;
     second_refused = env.model.second_flit_refusals;
     for (int c = 0; c < CORES; c++) begin
       for (int t = 0; t < TAGS_PER_CORE; t++) begin
         home_agent home;
         home = env.home_of_line(lines[c][t]);
-        void'(home.release_answer(lines[c][t], 2'b01,
-                                  cycle + 4 + c * TAGS_PER_CORE + t + home.ring.cycles_to_bridge(home.position)));
+        if (home.holding(lines[c][t])) begin
+          void'(home.release_answer(lines[c][t], 2'b01,
+                                    cycle + 4 + c * TAGS_PER_CORE + t + home.ring.cycles_to_bridge(home.position)));
+          first_sent[c][t] = 1;
+        end
       end
     end
     wait_cycles(400);
 
-    // count the reads that hold a slot
+    // every first flit must have been taken into its slot
     holding = 0;
     for (int c = 0; c < CORES; c++) begin
       for (int t = 0; t < TAGS_PER_CORE; t++) begin
@@ -1652,27 +1678,26 @@ module bluebell_tb;
         end
       end
     end
-    expected = east ? LINE_SLOTS : LINE_SLOTS - 1;
-    $display("cycle %0d: %0d reads hold a line slot, %0d first flits refused so far", cycle, holding,
+    $display("cycle %0d: %0d reads hold a line slot, %0d first flits refused", cycle, holding,
              env.model.first_flit_refusals - first_refused);
-    if (holding != expected) begin
-      report_error($sformatf("%0d %s first flits took a line slot with every slot free at the start, expected %0d",
-                             holding, east ? "eastbound" : "westbound", expected));
-    end
-    if (env.model.first_flit_refusals == first_refused) begin
-      report_error("no first FILL flit was refused with every line slot busy");
+    if (holding != forwarded) begin
+      report_error($sformatf("%0d reads took their first FILL flit, expected all %0d whose RD left", holding,
+                             forwarded));
     end
 
-    // send the second flits eight cycles apart, each for a read that holds a slot
+    // send a second flit every eight cycles, and the first flit of each RD that a freed credit lets out
     remaining = CORES * TAGS_PER_CORE;
     while (remaining != 0) begin
       bit sent;
       sent = 0;
-      for (int c = 0; c < CORES && !sent; c++) begin
-        for (int t = 0; t < TAGS_PER_CORE && !sent; t++) begin
-          if (!second_sent[c][t] && env.model.transactions[c][t].halves_taken == 2'b01) begin
-            home_agent home;
-            home = env.home_of_line(lines[c][t]);
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < TAGS_PER_CORE; t++) begin
+          home_agent home;
+          home = env.home_of_line(lines[c][t]);
+          if (!first_sent[c][t] && home.holding(lines[c][t])) begin
+            void'(home.release_answer(lines[c][t], 2'b01, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
+            first_sent[c][t] = 1;
+          end else if (!sent && !second_sent[c][t] && env.model.transactions[c][t].halves_taken == 2'b01) begin
             void'(home.release_answer(lines[c][t], 2'b10, cycle + 4 + home.ring.cycles_to_bridge(home.position)));
             second_sent[c][t] = 1;
             remaining--;
@@ -1682,12 +1707,16 @@ module bluebell_tb;
       end
       wait_cycles(8);
       if (env.last_progress < cycle - 1000) begin
-        report_error($sformatf("%0d second flits still unsent, and no first flit has been taken for 1,000 cycles",
+        report_error($sformatf("%0d second flits still unsent, and the bridge has moved nothing for 1,000 cycles",
                                remaining));
         break;
       end
     end
     wait_settled(2000, "reads through the line slots");
+    if (env.model.first_flit_refusals != first_refused) begin
+      report_error($sformatf("%0d first FILL flits were refused, although every read holds a line slot credit",
+                             env.model.first_flit_refusals - first_refused));
+    end
     if (env.model.second_flit_refusals != second_refused) begin
       report_error($sformatf("%0d second FILL flits were refused, although their reads held a slot",
                              env.model.second_flit_refusals - second_refused));
@@ -1717,8 +1746,8 @@ module bluebell_tb;
   endfunction
 
   // Fill 17 sets of one bank, make the cores slow to answer, and read one more line into each set, so that the
-  // 17th victim finds every record busy. While the records wait, read and snoop lines whose bits 15:0 match
-  // two victims but which lie in another bank.
+  // 17th victim finds every record busy. While the records wait, read and snoop lines whose bits 23:8 match
+  // two victims in empty sets of the same bank, and answer a read of the snooped line while the snoop waits.
   task automatic records_episode(input bit [26:0] hash);
     line_t lines[$];
     line_t extra[17];
@@ -1787,26 +1816,37 @@ module bluebell_tb;
                              status, status[29:24], status[16]));
     end
 
-    // bits 15:0 of two victims, with line bit 17 or 18 changed, which the hash turns into another bank
+    // bits 23:8 of two victims, with set bit 7 or 6 changed, which gives an empty set of the same bank
     victim = env.model.backinv[0].line;
-    partial_read = victim ^ (38'd1 << 17);
+    partial_read = victim ^ (38'd1 << 7);
     victim = env.model.backinv[1].line;
-    partial_snoop = victim ^ (38'd1 << 18);
-    $display("cycle %0d: read of line %h and snoop of line %h, which match two busy records in bits 15:0", cycle,
+    partial_snoop = victim ^ (38'd1 << 6);
+    $display("cycle %0d: read of line %h and snoop of line %h, which match two busy records in bits 23:8", cycle,
              partial_read, partial_snoop);
     env.cores[0].read(TAGS_PER_CORE - 1, partial_read);
+
+    // core 1's read of the snooped line gets its data while the snoop waits, so the snoop must then hit core 1
+    env.home_of_line(partial_snoop).hold_lines[partial_snoop] = 1;
+    env.cores[1].read(TAGS_PER_CORE - 1, partial_snoop);
+    wait_cycles(20);
     void'(env.home_of_line(partial_snoop).snoop(partial_snoop, 0, 1'b0));
-    wait_cycles(150);
+    wait_cycles(20);
+    void'(env.home_of_line(partial_snoop).release_answer(partial_snoop, 2'b11, 0));
+    wait_cycles(100);
     if (env.cores[0].holds(partial_read)) begin
-      report_error($sformatf("read of line %h finished while a record with the same line bits 15:0 was busy",
+      report_error($sformatf("read of line %h finished while a record with the same line bits 23:8 was busy",
                              partial_read));
     end
     if (!env.home_of_line(partial_snoop).snooping(partial_snoop)) begin
-      report_error($sformatf("snoop of line %h was answered while a record with the same line bits 15:0 was busy",
+      report_error($sformatf("snoop of line %h was answered while a record with the same line bits 23:8 was busy",
                              partial_snoop));
     end
+    if (env.model.transactions[1][TAGS_PER_CORE - 1].halves_taken == 2'b00) begin
+      report_error($sformatf("no FILL flit of core 1's read of line %h was taken while its snoop waited", partial_snoop));
+    end
 
-    // wait for every read, then check STATUS while the last record still waits for its SACK
+    // wait for every read, then check STATUS while the last record still waits for its SACK. The snoop that
+    // hit core 1 may still hold its entry.
     done = 0;
     while (done < 17 && cycle < binv_cycle + 2000) begin
       wait_cycles(10);
@@ -1825,7 +1865,7 @@ module bluebell_tb;
     end else begin
       read_reg(REG_STATUS, status);
       $display("cycle %0d: STATUS %h with %0d records busy and every read done", cycle, status, records_waiting());
-      if (status[29:24] != 0 || status[16]) begin
+      if (status[29:24] > (env.home_of_line(partial_snoop).snooping(partial_snoop) ? 1 : 0) || status[16]) begin
         report_error($sformatf("STATUS %h with records busy and no read open: %0d open entries, tracker empty %0d",
                                status, status[29:24], status[16]));
       end
@@ -1844,6 +1884,10 @@ module bluebell_tb;
       report_error($sformatf("%0d of 17 evicting fills finished after the SACKs, partial-match read done %0d", done,
                              env.cores[0].holds(partial_read)));
     end
+    if (env.cores[1].tags[TAGS_PER_CORE - 1].kind != 0 || env.cores[1].holds(partial_snoop)) begin
+      report_error($sformatf("core 1's read of line %h, whose data came while its snoop waited, %s", partial_snoop,
+                             env.cores[1].holds(partial_snoop) ? "kept the line after the snoop" : "is still open"));
+    end
     $display("cycle %0d: every fill done, %0d BINV sent", cycle, env.model.backinv_messages - binv_before);
   endtask
 
@@ -1856,8 +1900,9 @@ module bluebell_tb;
     for (int c = 0; c < CORES; c++) begin
       env.cores[c].write_percent = 0;
     end
-    slots_episode(1'b1);
-    slots_episode(1'b0);
+    slots_episode(0);
+    slots_episode(1);
+    slots_episode(2);
     records_episode(hash);
     final_checks(1'b1, 1'b0);
   endtask

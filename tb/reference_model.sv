@@ -540,22 +540,26 @@ class reference_model;
     end
   endfunction
 
-  // A read holds a line slot from its first flit until its second leaves the slot. The bench sees the second
-  // flit only on cr_*_out, after up to two injection registers, a row read and a cycle of its own, so it
-  // allows four reads more than the slots.
   function void took_first_flit(int core, int tag);
+    transactions[core][tag].first_taken_at = event_at;
+  endfunction
+
+  // A read holds a line slot credit from its RD until its second flit leaves the slot. The bench sees the
+  // second flit only on cr_*_out, after up to two injection registers, a row read and a cycle of its own,
+  // so it allows four reads more than the slots.
+  function void took_credit(int core, int tag);
     if (reads_in_slots >= LINE_SLOTS + 4) begin
-      report_error($sformatf("bridge took the first FILL flit of core %0d tag %0d with %0d reads already holding a slot",
+      report_error($sformatf("bridge sent the RD of core %0d tag %0d with %0d reads already holding a line slot credit",
                              core, tag, reads_in_slots));
     end
-    transactions[core][tag].first_taken_at = event_at;
     reads_in_slots++;
     if (reads_in_slots > reads_in_slots_max) begin
       reads_in_slots_max = reads_in_slots;
     end
   endfunction
 
-  // Tell whether a FILL flit that circulated is its read's first, which needs a free line slot
+  // Tell whether a FILL flit that circulated is its read's first. Its read holds a slot credit, so only a full
+  // ejection queue refuses it.
   function void fill_refused(payload_t p);
     int core;
     int tag;
@@ -580,18 +584,18 @@ class reference_model;
     end
   endfunction
 
-  // A lookup of a line whose bits 15:0 match a busy record waits until that record ends. Report a lookup
+  // A lookup of a line whose bits 23:8 match a busy record waits until that record ends. Report a lookup
   // that started after a record's first BINV and whose result left before that record's last SACK came in.
   function void check_record_wait(line_t line, longint started, longint ended, string what);
     foreach (backinv[which]) begin
-      if (backinv[which].open && backinv[which].line[15:0] == line[15:0] && backinv[which].first_at <= started &&
+      if (backinv[which].open && backinv[which].line[23:8] == line[23:8] && backinv[which].first_at <= started &&
           backinv[which].sacked != backinv[which].sent) begin
         report_error($sformatf("%s of line %h finished while the back-invalidation of line %h (number %0d) waits for SACKs",
                                what, line, backinv[which].line, RECORD_FIRST + which));
       end
     end
     foreach (record_history[i]) begin
-      if (record_history[i].line[15:0] == line[15:0] && record_history[i].started <= started &&
+      if (record_history[i].line[23:8] == line[23:8] && record_history[i].started <= started &&
           ended <= record_history[i].ended) begin
         report_error($sformatf("%s of line %h finished at cycle %0d, before the back-invalidation of line %h ended at %0d",
                                what, line, ended, record_history[i].line, record_history[i].ended));
@@ -741,6 +745,7 @@ class reference_model;
     end
     transactions[core][tag].forwarded = 1;
     transactions[core][tag].forwarded_at = event_at;
+    took_credit(core, tag);
     latency = event_at - transactions[core][tag].taken_at;
     latency_last = latency;
     latency_count++;
@@ -1123,6 +1128,9 @@ class reference_model;
       if (backinv[which].open && backinv[which].line != line) begin
         if (!backinv_answered(which)) begin
           report_error($sformatf("bridge reused back-invalidation number %0d for line %h before line %h was done",
+                                 txn, line, backinv[which].line));
+        end else if (backinv[which].dirty && !backinv[which].wb_seen) begin
+          report_error($sformatf("bridge reused back-invalidation number %0d for line %h before the WB of line %h left",
                                  txn, line, backinv[which].line));
         end
         close_backinv(which);
