@@ -142,18 +142,19 @@ What is checked
        version for each writeback. Data header bit 22 is set on every flit to
        a home that carries a ``SNP``'s number and on no other.
    * - Line slots
-     - The bridge never takes the first ``FILL`` flit of a read while 36 or
-       more reads have had a first flit taken and not yet their second flit on
-       ``cr_*_out``. The margin of four over the 32 slots covers flits that
-       have left their slot and are not yet on the port. ``test=capacity``
-       checks the exact counts.
+     - The bridge never sends an ``RD`` while 36 or more reads have had their
+       ``RD`` on ``gr_*_out`` and not yet their second flit on ``cr_*_out``.
+       The margin of four over the 32 slot credits covers flits that have left
+       their slot and are not yet on the port. ``test=capacity`` checks the
+       exact counts and that no first flit is refused.
    * - Back-invalidation records
      - ``BINV`` carries a number from 48 to 63, and a number is not used for
-       a second line before every core has answered the first. A ``WB`` and
+       a second line before every core has answered the first and, for a
+       dirty line, its ``WB`` and both flits are on ``gr_*_out``. A ``WB`` and
        its flits with a record's number go to the victim's home with the data
        of the core that answered dirty. A fill whose first flit was taken
        after the first ``BINV`` of a record, and whose line has the record's
-       line bits 15:0, must not send its second flit before that record's
+       line bits 23:8, must not send its second flit before that record's
        last ``SACK`` is in. The same holds for a ``SNP`` taken after the first
        ``BINV`` and its ``SRSP``.
    * - Filter inclusion
@@ -241,7 +242,9 @@ Runs
        codes 1 to 5 and the saturation of the error count. Sends the dropped
        messages from every core, the ``WBDAT`` flits on every tag, ``SINV``
        and record number and on a third of the other numbers, and the reused
-       tags on every tag. Code 5 is also checked after a ``CE``
+       tags on every tag. For the reused tags every tag holds a read whose home
+       holds the answer, so 31 ``RD`` messages leave and the rest wait for a
+       credit. The homes answer those as they arrive. Code 5 is also checked after a ``CE``
        that leaves two cores sharing the line, in every way of every bank.
        From the homes on both sides it sends an ``RD``, an ``SINV`` and an
        ``SRSP``, which no home sends to the bridge, and five data flits that
@@ -273,20 +276,31 @@ Runs
        its open reads leave room and evicts its oldest line otherwise. The
        figures are measured over 4,000 cycles after 1,500 cycles of this.
        Checks the quiet bridge without draining.
+   * - ``test=full_caches +answer_delay=4``
+     - As above, but once the caches are full every core answers ``SINV`` and
+       ``BINV`` 4 cycles after they arrive. Its figures carry the prefix
+       ``full_late4_`` and have no goal.
    * - ``test=capacity``
-     - Line slots and records at their limits, under a hash that folds line
-       bits 17 to 19 into the bank. First, reads on all 44 tags whose homes
-       hold the answers send their first ``FILL`` flits, all eastbound. After
-       400 cycles exactly 32 reads must hold a slot. The second flits are then
-       sent one every 8 cycles, to reads that hold a slot, and none of them
-       may be refused. The same follows westbound, where 31 must hold a slot.
+     - Line slot credits and records at their limits, under a hash that folds
+       line bits 17 to 19 into the bank. First, all 44 tags read lines whose
+       homes hold the answers and lie east of the bridge. After 120 cycles
+       exactly 31 ``RD`` messages must have left, because an ``RD`` takes a
+       credit only while two are free. Their first flits then arrive one a
+       cycle, and after 400 cycles all 31 must be taken. The second flits
+       follow one every 8 cycles, and each ``RD`` that a freed credit lets out
+       is answered at once, until all 44 reads are done. No flit may be
+       refused. The same follows with homes west of the bridge, and then with
+       homes on both sides, where 31 or 32 ``RD`` messages may leave.
        Then 17 sets of one bank are filled, the cores answer ``SINV`` and
        ``BINV`` 600 cycles late, and one more line is read into each set.
        After 400 cycles exactly 16 of the 17 fills must be done, with 16
        records waiting for ``SACK`` messages. A read and a ``SNP`` of two lines
-       that share bits 15:0 with two victims, but lie in other banks, must
-       still be open after 150 more cycles, and every fill must end once the
-       ``SACK`` messages are in.
+       that share bits 23:8 with two victims, in empty sets of the same bank,
+       must still be open 140 cycles later, and every fill must end once the
+       ``SACK`` messages are in. Core 1 reads the snooped line before the
+       ``SNP`` arrives, and its home answers 20 cycles after the ``SNP``. A
+       ``FILL`` flit must be taken while the snoop waits, and the snoop must
+       then invalidate core 1.
    * - ``test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill,``
        ``snoop_refused_fill,bank_burst``
      - The six scenarios below, one after the other.
@@ -314,11 +328,12 @@ Runs
        in every bank, a ``FILL`` 1 to 4 cycles behind a ``SNP`` of its line,
        which another core answers 40 cycles late.
    * - ``snoop_refused_fill``
-     - Reads of 33 lines take every line slot with their first flits, the
-       first flit of a read of another line comes westbound and is refused,
-       and a ``SNP`` of that line arrives 12 cycles behind it. Once the slots
-       free, the read must finish before the snoop, which then invalidates
-       the reading core.
+     - The clockwise cluster data lane is blocked while 20 fills for cores 0
+       and 1 arrive two a cycle, one on each global direction, so that both
+       ejection queues fill. The first flit of another read comes westbound
+       and is refused, and a ``SNP`` of that line arrives 12 cycles behind it,
+       on five offsets. The read must finish before the snoop, which then
+       invalidates the reading core.
    * - ``bank_burst``
      - In each bank in turn, the first ``FILL`` flits of 16 reads, each in
        another set, arrive one a cycle, so that 16 fill lookups that each
@@ -414,12 +429,12 @@ Figures
    * - ``full_evictions_per_kcycle``
      - Lines back-invalidated per 1,000 cycles in the same window
    * - ``first_flits_refused``
-     - First ``FILL`` flits of reads that circulated, for want of a line slot
-       or for a full ejection queue, in the window
+     - First ``FILL`` flits of reads that circulated, in the window. Only a
+       full ejection queue can refuse one.
    * - ``line_slots_busy_max``
-     - Most reads at once with a first flit taken and the second not yet on
-       ``cr_*_out``, in the window. This is up to four more than the slots
-       that the bridge holds.
+     - Most reads at once with an ``RD`` on ``gr_*_out`` and the second flit
+       not yet on ``cr_*_out``, in the window. This is up to four more than
+       the credits that the bridge holds.
    * - ``records_busy_max``, ``records_all_busy_cycles``
      - Most records at once with a ``BINV`` out and a ``SACK`` still to come,
        and the cycles in which all 16 were so, in the window. A record is
@@ -479,11 +494,21 @@ figures of the sign-off bench run at each step.
      - 8.19 of 11
      - 66, 22
      - 23
+   * - 48, *K* = 11, line-slot credits taken at the ``RD`` (commit b1813a1)
+     - 993
+     - 11.00 of 11
+     - 8.21 of 11
+     - 66, 22
+     - 18
 
-In the last row every tag is open and 8 x 11 / 88 gives 1.0 lookups per cycle.
-The run gives 993 lookups, 991 inbound and 993 outbound flits per 1,000
-cycles. At most 13 reads held a line slot at once (7.3 on average), one first
-flit and four second flits circulated in the window, and no record was used.
+In the last two rows every tag is open and 8 x 11 / 88 gives 1.0 lookups per
+cycle. The run of commit b1813a1 gives 993 lookups, 992 inbound and 993
+outbound flits per 1,000 cycles. A credit is now held from the ``RD`` to the
+second flit, across the home's round trip, so 26.5 reads held one on average
+and all 32 at the peak, where b3f857d counted from the first flit and saw 7.3
+and 13. Reads then wait for a credit at times, but the lookups are unchanged.
+Two first flits and seven second flits circulated in the window, all for a
+full ejection queue, and no record was used.
 
 ``test=full_caches`` measures the same workload once the filter holds an
 entry for every line of the four caches. Almost every set is then full, so
@@ -491,46 +516,65 @@ nearly every fill must evict a line. With two back-invalidation entries, as in
 the first RTL, the run gave 101 to 106 lookups and 197 to 202 inbound flits per
 1,000 cycles over three seeds, and with six (commit 7039fd9) 310 lookups and
 603 inbound and 610 outbound flits. Each entry served about one eviction every
-20 cycles. The 16 records of merge commit b3f857d give the figures below.
+20 cycles. The table gives the 16 records of merge commit b3f857d and the
+line-slot credits of commit b1813a1.
 
-.. list-table:: ``test=full_caches`` at 48 entries with 16 records, merge commit b3f857d
+.. list-table:: ``test=full_caches`` at 48 entries with 16 records, seed 1
    :header-rows: 1
 
    * - Figure
-     - Value
+     - b3f857d
+     - b1813a1
    * - Lookups per 1,000 cycles
      - 655
+     - 642
    * - Inbound and outbound flits per 1,000 cycles
      - 1,277, 1,289
+     - 1,200, 1,233
    * - Fills that evict a line
      - 2,547 of 2,594 (98 in 100), 627 per 1,000 cycles
+     - 2,332 of 2,440 (95 in 100), 574 per 1,000 cycles
    * - Mean time from ``RD`` on ``cr_*_in`` to the second ``FILL`` half on
        ``cr_*_out``
      - 61 cycles
+     - 65 cycles
    * - Mean time from a ``BINV`` on ``cr_*_out`` to the end of its
        back-invalidation
      - 16 cycles
+     - 14 cycles
    * - Records busy, mean and most
      - 5.1 and 10 of 16, never all 16
-   * - Replayed lookups
-     - 72 per 1,000 cycles, none of them for want of a record, since the
-       records were never all busy
+     - 4.7 and 9 of 16, never all 16
+   * - Replayed lookups per 1,000 cycles
+     - 72
+     - 1
    * - First and second ``FILL`` flits that circulated in the window
      - 147 and 162
-   * - Reads holding a line slot, mean and most
+     - 14 and 12
+   * - Reads holding a line slot (b3f857d) or credit (b1813a1), mean and most
      - 11.2 and 23 of 32
+     - 30.8 and 32 of 32
 
 The flit figures meet the goal of 990, and the lookups do not. Because almost
 every fill back-invalidates a line, the cores' caches have room after each
-fill and the cores write back only 70 lines in the window, so nearly every
-lookup is a fill. The 44 tags then carry 44 reads in flight, and at about 69
-cycles from one read of a tag to the next they give 0.64 fills per cycle, each
-with two inbound flits and, for the dirty victim, two outbound ones. The lookups figure counts fills, ``WB`` and ``CE``,
-and no back-invalidation, so it cannot reach 990 in this run while the reads
-take more than 44 cycles. The second flits that circulated were refused by a
-full ejection queue, since a read that holds a slot is never refused for want
-of one. At 1.27 flits per cycle into the buffer its single write port is busy
-more often than in the workload.
+fill and the cores write back only 169 lines in the window, so nearly every
+lookup is a fill. In the run of b3f857d the 44 tags carried 44 reads in
+flight and gave 0.64 fills per cycle. With the credits at most 32 reads are in
+flight, which held the credits busy 30.8 at a time and the fills to 0.60 per
+cycle. The lookups figure counts fills, ``WB`` and ``CE``, and no
+back-invalidation, so it cannot reach 990 in this run. Every circulating flit
+was refused by a full ejection queue, since a read's credit guarantees its
+slot.
+
+The specification counts the records for cores that answer a ``BINV`` within 3
+cycles. The run ``test=full_caches +answer_delay=4`` of commit 8ff-LATE has its
+cores answer 4 cycles late instead. It gave 633 lookups, 1,196 inbound and
+1,230 outbound flits and 580 evictions per 1,000 cycles. A back-invalidation
+took 17 cycles from its ``BINV`` on ``cr_*_out`` against 14, and the records
+were busy 6.4 at a time and 11 at the peak, never all 16. Replays rose from 1
+to 17 per 1,000 cycles, none of them for want of a record since the records
+were never all busy. The credit count reached 33, one over the 32 credits,
+within the margin of four that the bench allows for its view of the ports.
 
 Scenario files
 --------------
@@ -671,11 +715,11 @@ Where the interface specification leaves room, the bench takes these readings.
   request, because a home may see the flits first. A home matches writebacks
   with one entry number in the order in which they reach it. The workload and
   random runs print how often each happens.
-* The same holds for the ``WB`` of a dirty back-invalidation, and its record
-  may be reused once both flits have left.
+* The flits of a dirty back-invalidation may also leave before its ``WB``,
+  but its record number is not reused before the ``WB`` has left too.
 * A home's own ``SNP`` numbers may equal the bridge's record numbers. Data
   header bit 22 alone tells the home which transaction a ``WBDAT`` belongs to.
-* A lookup that waits for a record with the same line bits 15:0 is checked only
+* A lookup that waits for a record with the same line bits 23:8 is checked only
   where the wait is certain at the ports: the fill's first flit, or the
   ``SNP``, was taken after the record's first ``BINV``, and the second flit,
   or the ``SRSP``, left before the record's last ``SACK`` was in.
@@ -714,10 +758,12 @@ Two results on the current RTL are open.
   read was sent``. A bridge that keeps these orders with homes and cores that
   may refuse needs a fill acknowledgment from the core, which the protocol
   does not have.
-  The scenario gives the same result on merge commit b3f857d.
-* ``test=full_caches`` passes its checks and gives 1,277 inbound and 1,289
-  outbound flits per 1,000 cycles, but 655 lookups against 990, because
-  nearly every lookup is then a fill (see `Figures`_).
+  The scenario gives the same result on merge commit b3f857d and on commit
+  b1813a1.
+* ``test=full_caches`` passes its checks and gives 1,200 inbound and 1,233
+  outbound flits per 1,000 cycles on commit b1813a1, but 642 lookups against
+  990, because nearly every lookup is then a fill and the line-slot credits
+  bound the fills at 0.60 per cycle (see `Figures`_).
 
 Reset and scan simulations
 --------------------------

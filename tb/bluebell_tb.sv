@@ -603,9 +603,9 @@ module bluebell_tb;
     longint samples;
     m = env.model;
     samples = (m.window_samples == 0) ? 1 : m.window_samples;
-    $display("reads holding a line slot (first flit taken, second not yet on cr_*_out): mean %0.1f, max %0d of %0d",
+    $display("reads holding a line slot credit (RD on gr_*_out, second flit not yet on cr_*_out): mean %0.1f, max %0d of %0d",
              real'(m.window_slot_sum) / samples, m.window_slot_max, LINE_SLOTS);
-    $display("FILL flits refused: %0d first flits (no slot or a full ejection queue), %0d second flits",
+    $display("FILL flits refused for a full ejection queue: %0d first flits, %0d second flits",
              m.window_first_refusals, m.window_second_refusals);
     $display("back-invalidation records busy (first BINV out to last SACK in): mean %0.1f, max %0d of %0d, all busy in %0d cycles",
              real'(m.window_record_sum) / samples, m.window_record_max, RECORDS, m.window_records_full);
@@ -720,6 +720,8 @@ module bluebell_tb;
     bit [31:0] replays_start;
     bit [31:0] replays_stop;
     int sets;
+    int answer_delay;
+    string prefix;
     bring_up();
     sets = FILTER_ENTRIES / WAYS;
     for (int c = 0; c < CORES; c++) begin
@@ -767,6 +769,17 @@ module bluebell_tb;
     for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
       env.homes[s].round_trip = 36;
     end
+
+    // let the cores answer SINV and BINV late if asked, and name the figures apart from the goals
+    answer_delay = 0;
+    prefix = "full_";
+    if ($value$plusargs("answer_delay=%d", answer_delay) && answer_delay != 0) begin
+      prefix = $sformatf("full_late%0d_", answer_delay);
+      $display("cycle %0d: cores answer SINV and BINV %0d cycles after they arrive", cycle, answer_delay);
+      for (int c = 0; c < CORES; c++) begin
+        env.cores[c].answer_delay = answer_delay;
+      end
+    end
     for (int c = 0; c < CORES; c++) begin
       env.cores[c].prefill_only = 0;
     end
@@ -791,17 +804,17 @@ module bluebell_tb;
     $display("%0d fills, %0d of them evicting a line (%0d per 100), %0d writebacks, %0d BINV messages",
              fills, env.model.window_victims, env.model.window_victims * 100 / (fills == 0 ? 1 : fills),
              env.model.hold_count[OP_WB], env.model.window_backinv_messages);
-    $display("FIGURE full_lookups_per_kcycle %0d", env.model.window_lookups * 1000 / span);
-    $display("FIGURE full_inbound_flits_per_kcycle %0d", env.model.window_inbound * 1000 / span);
-    $display("FIGURE full_outbound_flits_per_kcycle %0d", env.model.window_outbound * 1000 / span);
-    $display("FIGURE full_evictions_per_kcycle %0d", env.model.window_victims * 1000 / span);
+    $display("FIGURE %slookups_per_kcycle %0d", prefix, env.model.window_lookups * 1000 / span);
+    $display("FIGURE %sinbound_flits_per_kcycle %0d", prefix, env.model.window_inbound * 1000 / span);
+    $display("FIGURE %soutbound_flits_per_kcycle %0d", prefix, env.model.window_outbound * 1000 / span);
+    $display("FIGURE %sevictions_per_kcycle %0d", prefix, env.model.window_victims * 1000 / span);
     $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d",
              env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
              env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1));
     $display("mean cycles from a BINV on cr_*_out to the end of its back-invalidation: %0d over %0d",
              env.model.backinv_time_sum / (env.model.backinv_time_count == 0 ? 1 : env.model.backinv_time_count),
              env.model.backinv_time_count);
-    report_mechanisms("full_", longint'(replays_stop - replays_start), span);
+    report_mechanisms(prefix, longint'(replays_stop - replays_start), span);
     final_checks(1'b0, 1'b0);
   endtask
 
