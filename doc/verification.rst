@@ -275,11 +275,10 @@ Runs
        cycles again, and each core reads random lines while its cache and
        its open reads leave room and evicts its oldest line otherwise. The
        figures are measured over 4,000 cycles after 1,500 cycles of this.
-       Checks the quiet bridge without draining.
-   * - ``test=full_caches +answer_delay=4``
-     - As above, but once the caches are full every core answers ``SINV`` and
-       ``BINV`` 4 cycles after they arrive. Its figures carry the prefix
-       ``full_late4_`` and have no goal.
+       A second window follows in which every core answers ``SINV`` and
+       ``BINV`` 4 cycles after they arrive, and its figures carry the prefix
+       ``full_late4_`` and have no goal. Checks the quiet bridge without
+       draining.
    * - ``test=capacity``
      - Line slot credits and records at their limits, under a hash that folds
        line bits 17 to 19 into the bank. First, all 44 tags read lines whose

@@ -769,52 +769,51 @@ module bluebell_tb;
     for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
       env.homes[s].round_trip = 36;
     end
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].prefill_only = 0;
+    end
 
-    // let the cores answer SINV and BINV late if asked, and name the figures apart from the goals
-    answer_delay = 0;
-    prefix = "full_";
-    if ($value$plusargs("answer_delay=%d", answer_delay) && answer_delay != 0) begin
-      prefix = $sformatf("full_late%0d_", answer_delay);
+    // measure with cores that answer SINV and BINV at once, then with cores that answer 4 cycles late
+    for (int pass = 0; pass < 2; pass++) begin
+      answer_delay = 4 * pass;
+      prefix = (pass == 0) ? "full_" : "full_late4_";
       $display("cycle %0d: cores answer SINV and BINV %0d cycles after they arrive", cycle, answer_delay);
       for (int c = 0; c < CORES; c++) begin
         env.cores[c].answer_delay = answer_delay;
       end
+      env.model.clear_window();
+      start = cycle + 1500;
+      env.model.window_start = start;
+      while (cycle < start) begin
+        @(negedge clk);
+      end
+      read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_start);
+      while (cycle < start + 4000) begin
+        wait_cycles(500);
+        $display("cycle %0d: cores hold %0d lines, %0d tracker entries open, %0d back-invalidated lines so far", cycle,
+                 env.model.lines_held(), env.model.open_transactions, env.model.victims);
+      end
+      read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_stop);
+      span = cycle - start;
+      fills = env.model.hold_count[OP_RD];
+      env.model.window_start = -1;
+      $display("measured over %0d cycles from full caches: %0d lookups, %0d inbound flits, %0d outbound flits", span,
+               env.model.window_lookups, env.model.window_inbound, env.model.window_outbound);
+      $display("%0d fills, %0d of them evicting a line (%0d per 100), %0d writebacks, %0d BINV messages",
+               fills, env.model.window_victims, env.model.window_victims * 100 / (fills == 0 ? 1 : fills),
+               env.model.hold_count[OP_WB], env.model.window_backinv_messages);
+      $display("FIGURE %slookups_per_kcycle %0d", prefix, env.model.window_lookups * 1000 / span);
+      $display("FIGURE %sinbound_flits_per_kcycle %0d", prefix, env.model.window_inbound * 1000 / span);
+      $display("FIGURE %soutbound_flits_per_kcycle %0d", prefix, env.model.window_outbound * 1000 / span);
+      $display("FIGURE %sevictions_per_kcycle %0d", prefix, env.model.window_victims * 1000 / span);
+      $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d",
+               env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
+               env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1));
+      $display("mean cycles from a BINV on cr_*_out to the end of its back-invalidation: %0d over %0d",
+               env.model.backinv_time_sum / (env.model.backinv_time_count == 0 ? 1 : env.model.backinv_time_count),
+               env.model.backinv_time_count);
+      report_mechanisms(prefix, longint'(replays_stop - replays_start), span);
     end
-    for (int c = 0; c < CORES; c++) begin
-      env.cores[c].prefill_only = 0;
-    end
-    start = cycle + 1500;
-    env.model.window_start = start;
-    env.model.clear_window();
-    while (cycle < start) begin
-      @(negedge clk);
-    end
-    read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_start);
-    while (cycle < start + 4000) begin
-      wait_cycles(500);
-      $display("cycle %0d: cores hold %0d lines, %0d tracker entries open, %0d back-invalidated lines so far", cycle,
-               env.model.lines_held(), env.model.open_transactions, env.model.victims);
-    end
-    read_reg(REG_COUNTER0 + 8'(4 * CNT_REPLAY), replays_stop);
-    span = cycle - start;
-    fills = env.model.hold_count[OP_RD];
-    env.model.window_start = -1;
-    $display("measured over %0d cycles from full caches: %0d lookups, %0d inbound flits, %0d outbound flits", span,
-             env.model.window_lookups, env.model.window_inbound, env.model.window_outbound);
-    $display("%0d fills, %0d of them evicting a line (%0d per 100), %0d writebacks, %0d BINV messages",
-             fills, env.model.window_victims, env.model.window_victims * 100 / (fills == 0 ? 1 : fills),
-             env.model.hold_count[OP_WB], env.model.window_backinv_messages);
-    $display("FIGURE %slookups_per_kcycle %0d", prefix, env.model.window_lookups * 1000 / span);
-    $display("FIGURE %sinbound_flits_per_kcycle %0d", prefix, env.model.window_inbound * 1000 / span);
-    $display("FIGURE %soutbound_flits_per_kcycle %0d", prefix, env.model.window_outbound * 1000 / span);
-    $display("FIGURE %sevictions_per_kcycle %0d", prefix, env.model.window_victims * 1000 / span);
-    $display("mean cycles from request on cr_*_in to response on cr_*_out: read %0d, writeback %0d",
-             env.model.hold_sum[OP_RD] / (env.model.hold_count[OP_RD] + 1),
-             env.model.hold_sum[OP_WB] / (env.model.hold_count[OP_WB] + 1));
-    $display("mean cycles from a BINV on cr_*_out to the end of its back-invalidation: %0d over %0d",
-             env.model.backinv_time_sum / (env.model.backinv_time_count == 0 ? 1 : env.model.backinv_time_count),
-             env.model.backinv_time_count);
-    report_mechanisms(prefix, longint'(replays_stop - replays_start), span);
     final_checks(1'b0, 1'b0);
   endtask
 

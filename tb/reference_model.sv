@@ -245,6 +245,17 @@ class reference_model;
   endfunction
 
   function void clear_window();
+    window_lookups = 0;
+    window_inbound = 0;
+    window_outbound = 0;
+    window_victims = 0;
+    window_backinv_messages = 0;
+    backinv_time_sum = 0;
+    backinv_time_count = 0;
+    for (int i = 0; i < 4; i++) begin
+      hold_sum[i] = 0;
+      hold_count[i] = 0;
+    end
     window_slot_sum = 0;
     window_slot_max = 0;
     window_record_sum = 0;
