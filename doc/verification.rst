@@ -566,14 +566,14 @@ was refused by a full ejection queue, since a read's credit guarantees its
 slot.
 
 The specification counts the records for cores that answer a ``BINV`` within 3
-cycles. The run ``test=full_caches +answer_delay=4`` of commit 8ff-LATE has its
-cores answer 4 cycles late instead. It gave 633 lookups, 1,196 inbound and
-1,230 outbound flits and 580 evictions per 1,000 cycles. A back-invalidation
-took 17 cycles from its ``BINV`` on ``cr_*_out`` against 14, and the records
-were busy 6.4 at a time and 11 at the peak, never all 16. Replays rose from 1
-to 17 per 1,000 cycles, none of them for want of a record since the records
-were never all busy. The credit count reached 33, one over the 32 credits,
-within the margin of four that the bench allows for its view of the ports.
+cycles. The second window of ``test=full_caches`` at commit f17341b has the
+cores answer 4 cycles late instead. It gave 651 lookups, 1,204 inbound and
+1,215 outbound flits and 559 evictions per 1,000 cycles. A back-invalidation
+took 17 cycles from its ``BINV`` on ``cr_*_out`` against 14 in the first
+window, and the records were busy 6.2 at a time and 11 at the peak, never all
+16. Replays rose from 1 to 8 per 1,000 cycles, none of them for want of a
+record since the records were never all busy. The first window of that commit
+gave the figures of b1813a1 in the table above.
 
 Scenario files
 --------------
