@@ -8,9 +8,11 @@ except where an ordering rule below holds. The pipeline model runs the filter
 lookup pipeline cycle by cycle, with its tables, stalls and bypasses. Both are
 checked with Rumur, at the smallest size at which requests collide. Both were
 written before the RTL, which departs from them in staging and in how two fills
-of one set are kept apart (see `Differences from the RTL`_). Both were brought
-to the line slots that a read takes at its first ``FILL`` flit and to the
-back-invalidation records before the RTL of that change was read.
+of one set are kept apart (see `Differences from the RTL`_). Both follow the
+line slot credit that a read takes when its ``RD`` leaves, and the message
+model follows a back-invalidation record that frees only once the global ring
+has granted its ``WB``. Both changes were modelled from the specification
+before their RTL was read.
 
 Running the models
 ------------------
@@ -26,9 +28,10 @@ checks it with four threads and a limit of five minutes. Everything goes to
 target fails when a run finds an error, misses a cover point or runs out of
 time, and prints the first line of the error. The full trace is in the log.
 
-The three runs below were measured with ``make model`` on commit 18dca9d, on
-the project machine while other jobs ran. The times are for the check alone.
-Translating and compiling the three models takes about one more minute.
+The three runs below were measured with ``make model`` on commit f17341b and
+the models of this change, on the project machine while other jobs ran. The
+times are for the check alone. Translating and compiling the three models
+takes about one more minute.
 
 .. list-table::
    :header-rows: 1
@@ -39,19 +42,20 @@ Translating and compiling the three models takes about one more minute.
      - Check time
    * - ``messages``
      - 2 cores with 1 tag each, 2 lines, 1 way, 1 snoop entry, 1
-       back-invalidation record, 1 line slot, 1 staging pair, both starts
-     - 5,027,454
-     - 70 s
+       back-invalidation record, 1 line slot credit, 1 staging pair, both
+       starts
+     - 6,016,464
+     - 88 s
    * - ``messages_one_core``
      - 1 core with 2 tags, otherwise as above
-     - 4,024,248
-     - 30 s
+     - 4,803,402
+     - 43 s
    * - ``pipeline``
-     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 3 reads, 2 line slots,
-       2 snoop entries, 2 back-invalidation records, write buffer of 4 rows,
-       snoop queue of 2
-     - 2,368,340
-     - 191 s
+     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 3 reads, 2 line slot
+       credits, 2 snoop entries, 2 back-invalidation records, write buffer of
+       4 rows, snoop queue of 2
+     - 2,920,774
+     - 229 s
 
 The pipeline run is the closest to the limit. With two reads and one slot it
 took 27 s, but two fills could then never be in the pipe together, which the
@@ -81,13 +85,16 @@ The file ``model/messages.m`` holds these agents.
   core reads, evicts clean, writes back, writes an owned line, and answers
   ``SINV`` and ``BINV``.
 * The bridge with a filter of one set, the cluster entries, the snoop entry,
-  the back-invalidation record, the snoop queue, one line slot and one staging
-  pair, which a writeback or a snoop entry or record of a unique line claims
-  before it takes data. A ``FILL`` takes the line slot when the bridge accepts
-  it and frees it when the bridge sends the data to the core. The bridge may
-  refuse a ``FILL`` at any time, for want of the slot or for a full ejection
-  queue, and the refused ``FILL`` comes round again. Lookups are single steps
-  here, in the order that the tracker lets them happen.
+  the back-invalidation record, the snoop queue, one line slot credit and one
+  staging pair, which a writeback or a snoop entry or record of a unique line
+  claims before it takes data. A read's ``RD`` waits in its entry until the
+  credit is free, takes it as it leaves, and frees it when the bridge sends
+  the data to the core. The bridge may refuse a ``FILL`` at any time, which
+  stands for a full ejection queue, and the refused ``FILL`` comes round
+  again. A record's ``WB`` enters the request lane's injection queue and is
+  granted in a later step of its own, so the lane can stall it for any time.
+  The record is given the lowest free number. Lookups are single steps here,
+  in the order that the tracker lets them happen.
 * One home for both lines. It answers ``RD`` with ``FILL``, snoops the
   cluster first when the cluster holds the line unique, takes writebacks at
   any time, and stands for every other cluster: it may snoop the cluster and
@@ -96,7 +103,7 @@ The file ``model/messages.m`` holds these agents.
 Data is kept as a freshness bit on every copy, in the caches, in flight and in
 memory, so that every write marks all other copies stale.
 
-The model starts twice, once with two lines that differ in address bits 15:0
+The model starts twice, once with two lines that differ in address bits 23:8
 and once with two lines that share them. In the second start a busy record of
 either line stalls the ``SNOOP`` and ``FILL`` lookups of both, as the tracker's
 16-bit compare of records does.
@@ -119,8 +126,9 @@ The checks are these.
      - A core holds a line that has no presence bit and no snoop entry or
        back-invalidation record waiting for that core, or owns a line whose
        filter entry is not unique
-   * - Line slot
-     - The slot is busy while no read holds ``FILL`` data
+   * - Line slot credit
+     - The credits taken differ from the reads whose ``RD`` has left, or more
+       reads hold one than there are credits
    * - Unexpected message
      - Any message that its receiver does not expect in its state, such as a
        ``FILL`` for no open read or a ``SACK`` dirty for a line that was not
@@ -132,7 +140,7 @@ The checks are these.
    * - Cover
      - A snoop hits a dirty line, a back-invalidation finds a dirty line, a
        snoop waits behind a fill, a fill lookup waits behind a
-       back-invalidation, a ``FILL`` waits for the line slot, a snoop waits
+       back-invalidation, an ``RD`` waits for the line slot credit, a snoop waits
        behind a refused ``FILL``, a lookup waits behind a record of the other
        line, and a snoop crosses a writeback
 
@@ -149,9 +157,17 @@ The model leaves out the following.
 * Snoop queue overflow, since at most two snoops are open.
 * A second writeback with the same entry number while the home still receives
   the first one. The model holds it back instead.
-* The snoop entries, records, line slots and staging pairs beyond one each,
-  and the choice of the lowest free record.
-* Lines that share bits 15:0 with some lines but not with others, which needs
+* The snoop entries, records, line slot credits and staging pairs beyond one
+  each. With one way a second record is never needed, so the lowest free
+  number is always number 0. Reuse of that number while the home still
+  receives its last use is covered.
+* The rule that an ``RD`` is offered only while two credits are free. It lets
+  both global directions load an ``RD`` in one cycle, and the model has one
+  direction and one credit, which an ``RD`` takes while it is free.
+* The order of ``RD`` messages behind a record's ``WB`` in the request lane.
+  An ``RD`` goes to the home as soon as it has its credit, so the model also
+  lets it overtake a queued ``WB``.
+* Lines that share bits 23:8 with some lines but not with others, which needs
   three lines.
 
 Pipeline model
@@ -167,10 +183,13 @@ keeps two of each, the fewest with which two fills can be in the pipe while a
 third read's data is refused, so it covers only the races in which at most two
 records take part. Each step of the clock rule is one cycle.
 
-Fill data that arrives while both slots are busy is refused and comes round
-later, when a slot is free. A read holds its slot until its last flit leaves.
+A read takes one of the two slot credits when its ``RD`` leaves, and waits
+while none is free. Its first flit always finds its slot, and it holds the
+slot until its last flit leaves. A first flit refused for a full ejection queue
+is not modelled, because it stalls snoops as accepted data does and only
+delays the fill lookup, which the arbiter's free choice already covers.
 A record is created in cycle 6 with a flag, chosen either way, that says
-whether its line shares bits 15:0 with every other line. A record with the
+whether its line shares bits 23:8 with every other line. A record with the
 flag set stalls the ``SNOOP`` and ``FILL`` lookups of every line in cycle 2,
 and one without it stalls those of its own line.
 
@@ -224,9 +243,9 @@ The checks are these.
        open record can still be reached
    * - Cover
      - A lookup uses a row written after its read, a snoop replays on a
-       pending victim, a fill takes a victim, fill data is refused for want of
-       a slot, a fill waits behind a record of another line, and three lookups
-       are in the pipe at once
+       pending victim, a fill takes a victim, every slot credit is taken while
+       a read waits for its data, a fill waits behind a record of another
+       line, and three lookups are in the pipe at once
 
 The model leaves out the following.
 
@@ -236,7 +255,11 @@ The model leaves out the following.
 * The second snoop queue, and the ``SRSP`` that cannot be queued.
 * More than one outside event in a cycle, so first flits never arrive on both
   global directions in one cycle.
-* Lines that share bits 15:0 with some lines but not with others. A record
+* A first flit refused for a full ejection queue (see above).
+* The threshold of two free credits for an ``RD``. With two credits it would
+  keep a single read in flight, so an ``RD`` here takes a credit while one is
+  free.
+* Lines that share bits 23:8 with some lines but not with others. A record
   matches its own line or every line.
 * Fairness: a lookup that can replay forever while another path ends it is
   not reported.
@@ -305,6 +328,10 @@ down.
        cycles
      - Not in the RTL, which stalls a FILL instead (see `Differences from the
        RTL`_)
+   * - ``RECORD_FREES_AT_WB_GRANT``
+     - A back-invalidation record of a dirty line ends only once the global
+       ring has granted its ``WB``
+     - Tracker, which frees the record on the grant
    * - ``BYPASS_WRITTEN_ROW``
      - The lookup in cycle 5 also sees a row that the write buffer drained
        after its read
@@ -341,12 +368,13 @@ the RTL now does the same.
 * Tracker entries created from a result are seen by the address match from
   cycle 7, and a read's fill is in the busy-way mask from cycle 7.
 * A refused ``FILL`` may be refused again each time it comes round, so a
-  ``SNP`` injected behind it can reach the bridge first. The models let the
-  bridge refuse any ``FILL`` at any time, for a full ejection queue as well as
-  for want of a line slot.
-* The partial compare of records on line bits 15:0 only delays a lookup. The
-  models check this with lines that share those bits and with lines that do
-  not.
+  ``SNP`` injected behind it can reach the bridge first. The message model lets
+  the bridge refuse any ``FILL`` at any time. With slot credits only a full
+  ejection queue refuses one.
+* The partial compare of records on line bits 23:8 delays a lookup, and a
+  ``FILL`` that arrives meanwhile can change a snoop's outcome, which follows
+  the state when the lookup is finally taken. The models check both with
+  lines that share those bits and with lines that do not.
 
 Differences from the RTL
 ------------------------
@@ -366,13 +394,9 @@ circulates. This leaves unchecked:
   Reserved entries and deadlock,
 * that dirty snoop and back-invalidation data, which now compete with
   writeback flits for slots and can circulate, are always taken in the end,
-* a home that receives a writeback's flits before its ``WB`` request, which
-  the RTL allows (119 writebacks in the 32-entry workload run), and
-* the order of a back-invalidation's ``WB`` against a later ``SRSP`` of its
-  line. The model takes that ``WB`` as sent when it enters the channel to the
-  home. The RTL frees the back-invalidation record when the ``WB`` enters its
-  injection queue, before the ring grants it, and holds an ``SRSP`` only for
-  the ``WB`` of a writeback entry.
+* a home that receives a writeback entry's flits before its ``WB`` request,
+  which the RTL allows (119 writebacks in the 32-entry workload run). A
+  record's flits may reach the home first in the model too.
 
 **Two fills of one set.** The pipeline model keeps the ways that fills wrote in
 the last four cycles (``FILL_HISTORY``) and never takes one as victim. The RTL
@@ -399,8 +423,8 @@ in the design review. Lines are A, B and C, which share one set.
 4. The home lets the other cluster write A. Core 0 keeps a stale copy.
 
 Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). The scenario
-``snoop_refused_fill`` delivers the snoop while the flit circulates for want of
-a line slot. No run does so for a full ejection queue.
+``snoop_refused_fill`` delivers the snoop while the flit circulates after a
+full ejection queue refused it.
 
 **SRSP overtakes WB at the home** (``SRSP_AFTER_WB``, message model)
 
@@ -494,12 +518,30 @@ Covered by ``test=full_filter``, in random traffic only (rows R3 and R17).
    which installs A exclusive while the home counts the cluster as holding no
    copy.
 
-Line slots make this more likely than the full ejection queues alone did,
-because a first flit now circulates whenever all 32 slots are busy. Covered by
-``test=case +case=snoop_refused_fill``, in which 33 reads take every slot, the
-first flit of a read of the line comes westbound and is refused, and the
+Only a full ejection queue refuses a ``FILL`` flit, since a read holds its
+slot credit from its ``RD``. Covered by ``test=case +case=snoop_refused_fill``,
+in which 20 fills fill both ejection queues behind a blocked cluster data lane,
+the first flit of a read of the line comes westbound and is refused, and the
 ``SNP`` arrives 12 cycles behind it. The core must hold no copy once its read
 and the ``SRSP`` are done.
+
+**Record freed before its WB** (``RECORD_FREES_AT_WB_GRANT``, message model)
+
+1. Core 1 reads B unique and writes it. A fill of A takes B as victim, and the
+   bridge sends ``BINV`` B.
+2. Core 1 answers ``SACK`` dirty with its data. The record queues its ``WB``
+   and sends the data, and frees while the request lane still holds the
+   ``WB``.
+3. The home snoops B. No record stalls the lookup, which misses, and
+   ``SRSP`` hit 0 reaches the home ahead of the ``WB``. The home lets another
+   agent read its stale copy.
+
+Covered by ``test=case +case=record_writeback_stall``, which holds the
+request lane toward the victim's home while the record's flits leave and a
+``SNP`` of the victim waits, and by the bench's check that a record number is
+not reused before its ``WB`` has left (row R39). ``make model-trace
+MODEL=messages SET=RECORD_FREES_AT_WB_GRANT=false`` on commit f17341b found
+this trace in 20 s.
 
 **Snoop after a short pending victim history** (``VICTIM_HISTORY`` = 2 or 3,
 pipeline model)

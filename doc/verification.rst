@@ -705,6 +705,28 @@ grant of its ``WB``. It failed on four of its five passes with ``SRSP for line
 0000020235 reached home 1 with version 2 there and no WB on its way, but a core
 wrote version 3 before the snoop was taken``.
 
+The checks changed for the line-slot credits were run on copies of the RTL of
+commit b1813a1 with one line changed, and failed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Run
+     - First error
+   * - ``tracker``: an ``RD`` is offered while one credit is free
+     - ``test=capacity``
+     - ``32 RD messages left with every line slot credit free at the start,
+       expected 31 from one side``
+   * - ``cluster_entry``: a refused first flit no longer blocks snoops
+     - ``snoop_refused_fill``
+     - ``core 1 still holds line 0000005033`` on three of its five offsets
+   * - ``cluster_entry``: an accepted first flit no longer blocks snoops
+     - ``test=capacity``
+     - ``bridge sent SINV ... to core 1 while its read of the line had fill
+       data in flight``, then ``core 1's read of line 0938cd3d00, whose data
+       came while its snoop waited, kept the line after the snoop``
+
 Interpretations
 ---------------
 

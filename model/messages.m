@@ -23,6 +23,7 @@ const
   SNOOP_WAITS_FOR_WB: true;
   FILL_WAITS_FOR_CLEAR: true;
   REFUSED_FILL_STALLS_SNOOP: true;
+  RECORD_FREES_AT_WB_GRANT: true;
 
 type
   Core: scalarset(CORE_COUNT);
@@ -119,7 +120,8 @@ type
     claimed: boolean;
     dirty: boolean;
     dataSent: boolean;
-    writebackSent: boolean;
+    writebackQueued: boolean;
+    writebackGranted: boolean;
   end;
 
   LineMessage: record
@@ -152,12 +154,13 @@ var
   pairsFree: PairCount;
   slotsBusy: SlotCount;
 
-  -- The two lines have equal address bits 15:0, so that a record of either stalls lookups of both
+  -- The two lines have equal address bits 23:8, so that a record of either stalls lookups of both
   linesAlias: boolean;
 
   readToHome: array [Core] of array [Tag] of LineMessage;
   writebackToHome: array [Core] of array [Tag] of LineMessage;
   writebackDataToHome: array [Core] of array [Tag] of LineData;
+  recordWritebackQueued: array [RecordIndex] of LineMessage;
   recordWritebackToHome: array [RecordIndex] of LineMessage;
   recordDataToHome: array [RecordIndex] of LineData;
   responseToHome: array [Line] of SnoopResponse;
@@ -268,7 +271,7 @@ begin
   return exists i: RecordIndex do records[i].active & records[i].line = a end;
 end;
 
--- The tracker compares records on line bits 15:0 only
+-- The tracker compares records on line bits 23:8 only
 function RecordMatch(a: Line): boolean;
 begin
   return exists i: RecordIndex do records[i].active & (records[i].line = a | linesAlias) end;
@@ -349,9 +352,12 @@ begin
   return writebackToHome[c][t].valid | writebackDataToHome[c][t].valid;
 end;
 
-function RecordNumberBusy(i: RecordIndex): boolean;
+-- The home still holds a WB or flits of an earlier use of the record's number. Every message of one use
+-- is granted before the record frees, and the home takes messages in the order of their grants.
+function EarlierUseAtHome(i: RecordIndex): boolean;
 begin
-  return recordWritebackToHome[i].valid | recordDataToHome[i].valid;
+  return recordDataToHome[i].valid
+       | (recordWritebackToHome[i].valid & !(records[i].active & records[i].writebackGranted));
 end;
 
 -- Mark every other copy of a line stale after a write
@@ -460,7 +466,9 @@ end;
 -- End a back-invalidation once every core has answered and any data is sent
 procedure FinishRecord(i: RecordIndex);
 begin
-  if !(exists c: Core do records[i].pending[c] end) & (!records[i].dirty | records[i].dataSent) then
+  if !(exists c: Core do records[i].pending[c] end)
+     & (!records[i].dirty
+        | (records[i].dataSent & (records[i].writebackGranted | !RECORD_FREES_AT_WB_GRANT))) then
     if records[i].claimed then
       pairsFree := pairsFree + 1;
     end;
@@ -661,7 +669,7 @@ ruleset c: Core; q: QueueIndex do
         entries[c][r.tag].arrived := false;
         entries[c][r.tag].refused := false;
         entries[c][r.tag].fillDone := false;
-        SetLineMessage(readToHome[c][r.tag], r.line);
+        entries[c][r.tag].requestSent := false;
       elsif r.kind = REQUEST_WB then
         entries[c][r.tag].kind := ENTRY_WRITEBACK;
         entries[c][r.tag].requestSent := false;
@@ -764,22 +772,31 @@ end;
 
 ruleset c: Core; t: Tag do
 
-  rule "bridge takes a fill into a line slot"
-    fillToBridge[c][t].valid & slotsBusy < LINE_SLOTS
+  -- A read takes a line slot credit when its RD is sent and waits in its entry while none is free
+  rule "bridge sends RD with a line slot credit"
+    entries[c][t].kind = ENTRY_READ & !entries[c][t].requestSent & slotsBusy < LINE_SLOTS
   ==>
   begin
-    if entries[c][t].kind != ENTRY_READ | entries[c][t].arrived then
+    slotsBusy := slotsBusy + 1;
+    entries[c][t].requestSent := true;
+    SetLineMessage(readToHome[c][t], entries[c][t].line);
+  end;
+
+  rule "bridge takes a fill into its line slot"
+    fillToBridge[c][t].valid
+  ==>
+  begin
+    if entries[c][t].kind != ENTRY_READ | entries[c][t].arrived | !entries[c][t].requestSent then
       error "FILL for an entry with no open read";
     end;
-    slotsBusy := slotsBusy + 1;
     entries[c][t].arrived := true;
     entries[c][t].unique := fillToBridge[c][t].unique;
     entries[c][t].fresh := fillToBridge[c][t].fresh;
     ClearFill(fillToBridge[c][t]);
   end;
 
-  -- A first flit is refused for want of a line slot or for a full ejection queue. It circulates and comes
-  -- back, and the read stays marked as refused.
+  -- A first flit is refused only for a full ejection queue, since its read holds a slot credit. It
+  -- circulates and comes back, and the read stays marked as refused.
   rule "bridge refuses a fill"
     fillToBridge[c][t].valid & !entries[c][t].refused
   ==>
@@ -847,6 +864,7 @@ ruleset c: Core; t: Tag; w: Way; i: RecordIndex do
   rule "bridge does a FILL lookup with a victim"
     FillReady(c, t) & !Hit(entries[c][t].line) & (forall v: Way do WayValid(v) end)
     & !WayBusy(w) & !records[i].active
+    & (forall k: RecordIndex do k < i -> records[k].active end)
   ==>
   begin
     records[i].active := true;
@@ -856,7 +874,8 @@ ruleset c: Core; t: Tag; w: Way; i: RecordIndex do
     records[i].claimed := false;
     records[i].dirty := false;
     records[i].dataSent := false;
-    records[i].writebackSent := false;
+    records[i].writebackQueued := false;
+    records[i].writebackGranted := false;
     for d: Core do
       if ways[w].presence[d] then
         assert !cores[d].binv[i] "BINV sent twice";
@@ -998,24 +1017,36 @@ ruleset i: RecordIndex do
     records[i].claimed := true;
   end;
 
-  rule "back-invalidation record sends WB"
-    records[i].active & records[i].dirty & !records[i].writebackSent
-    & (!WB_AFTER_WB | !RecordNumberBusy(i))
+  rule "back-invalidation record queues WB"
+    records[i].active & records[i].dirty & !records[i].writebackQueued
   ==>
   begin
-    if RecordNumberBusy(i) then
+    records[i].writebackQueued := true;
+    SetLineMessage(recordWritebackQueued[i], records[i].line);
+  end;
+
+  -- The request lane may stay full for any time, so the grant is a step of its own
+  rule "request lane grants a record's WB"
+    recordWritebackQueued[i].valid & (!WB_AFTER_WB | !recordWritebackToHome[i].valid)
+  ==>
+  begin
+    if recordWritebackToHome[i].valid then
       error "WB reuses an entry number before the home has its previous writeback";
     end;
-    records[i].writebackSent := true;
-    SetLineMessage(recordWritebackToHome[i], records[i].line);
+    SetLineMessage(recordWritebackToHome[i], recordWritebackQueued[i].line);
+    ClearLineMessage(recordWritebackQueued[i]);
+    if records[i].active & records[i].writebackQueued then
+      records[i].writebackGranted := true;
+      FinishRecord(i);
+    end;
   end;
 
 end;
 
 ruleset c: Core; i: RecordIndex do
   rule "back-invalidation record takes data"
-    cores[c].binvData[i].valid
-    & (!records[i].active | (records[i].claimed & records[i].writebackSent))
+    cores[c].binvData[i].valid & !EarlierUseAtHome(i)
+    & (!records[i].active | (records[i].claimed & records[i].writebackQueued))
   ==>
   begin
     if !records[i].active | !records[i].unique then
@@ -1142,7 +1173,7 @@ ruleset a: Line do
   end;
 end;
 
--- Start, once with lines that differ in bits 15:0 and once with lines that share them
+-- Start, once with lines that differ in bits 23:8 and once with lines that share them
 
 ruleset shared: boolean do
 startstate
@@ -1184,6 +1215,7 @@ begin
   end;
   for i: RecordIndex do
     FreeReserved(records[i]);
+    ClearLineMessage(recordWritebackQueued[i]);
     ClearLineMessage(recordWritebackToHome[i]);
     ClearData(recordDataToHome[i]);
   end;
@@ -1246,9 +1278,23 @@ invariant "filter marks every unique copy"
            end))
   end end;
 
-invariant "line slots are held by reads with data"
-  slotsBusy = 0
-  | exists c: Core do exists t: Tag do entries[c][t].kind = ENTRY_READ & entries[c][t].arrived end end;
+function CreditsHeld(): SlotCount;
+var n: SlotCount;
+begin
+  n := 0;
+  for c: Core do
+    for t: Tag do
+      if entries[c][t].kind = ENTRY_READ & entries[c][t].requestSent then
+        assert n < LINE_SLOTS "more reads hold a line slot credit than there are slots";
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+invariant "line slot credits are held by reads whose RD is sent"
+  slotsBusy = CreditsHeld();
 
 invariant "filter holds each line once"
   forall v: Way do forall w: Way do
@@ -1267,7 +1313,9 @@ begin
                end)
           end)
        & (forall i: SnoopIndex do !snoops[i].active end)
-       & (forall i: RecordIndex do !records[i].active & !recordWritebackToHome[i].valid end)
+       & (forall i: RecordIndex do
+            !records[i].active & !recordWritebackQueued[i].valid & !recordWritebackToHome[i].valid
+          end)
        & (forall a: Line do homeLines[a].busy = HOME_IDLE end)
        & snoopQueued = 0;
 end;
@@ -1304,8 +1352,9 @@ cover "fill lookup waits behind a back-invalidation"
     & RecordActive(entries[c][t].line)
   end end;
 
-cover "fill waits for a line slot"
-  slotsBusy = LINE_SLOTS & exists c: Core do exists t: Tag do fillToBridge[c][t].valid end end;
+cover "RD waits for a line slot credit"
+  slotsBusy = LINE_SLOTS
+  & exists c: Core do exists t: Tag do entries[c][t].kind = ENTRY_READ & !entries[c][t].requestSent end end;
 
 cover "snoop waits behind a refused fill"
   snoopQueued > 0

@@ -39,7 +39,7 @@ type
 
   LookupKind: enum { LOOKUP_FILL, LOOKUP_CLEAR, LOOKUP_SNOOP };
   Pick: enum { PICK_NONE, PICK_FILL, PICK_CLEAR, PICK_SNOOP };
-  ReadState: enum { READ_NONE, READ_REFUSED, READ_DATA, READ_LOOKUP, READ_FILLED };
+  ReadState: enum { READ_NONE, READ_SENT, READ_DATA, READ_LOOKUP, READ_FILLED };
   ClearState: enum { CLEAR_NONE, CLEAR_WANTED, CLEAR_LOOKUP };
 
   FilterWay: record
@@ -100,7 +100,7 @@ type
     presence: array [Core] of boolean;
   end;
 
-  -- A record's line may share bits 15:0 with every other line, and then stalls their lookups too
+  -- A record's line may share bits 23:8 with every other line, and then stalls their lookups too
   RecordEntry: record
     active: boolean;
     line: Line;
@@ -255,19 +255,20 @@ begin
   return exists i: SnoopIndex do snoops[i].active & snoops[i].line = a end;
 end;
 
--- The tracker compares records on line bits 15:0 only
+-- The tracker compares records on line bits 23:8 only
 function RecordMatch(a: Line): boolean;
 begin
   return exists i: RecordIndex do records[i].active & (records[i].line = a | records[i].aliased) end;
 end;
 
+-- A read holds a line slot credit from its RD until its last flit has left
 function SlotsBusy(): 0..CORE_COUNT*READS_PER_CORE;
 var n: 0..CORE_COUNT*READS_PER_CORE;
 begin
   n := 0;
   for c: Core do
     for r: ReadSlot do
-      if reads[c][r].state != READ_NONE & reads[c][r].state != READ_REFUSED then
+      if reads[c][r].state != READ_NONE then
         n := n + 1;
       end;
     end;
@@ -278,7 +279,7 @@ end;
 function ReadWithData(a: Line): boolean;
 begin
   return exists c: Core do exists r: ReadSlot do
-    reads[c][r].state != READ_NONE & reads[c][r].line = a
+    reads[c][r].state != READ_NONE & reads[c][r].state != READ_SENT & reads[c][r].line = a
   end end;
 end;
 
@@ -403,24 +404,23 @@ end;
 -- Environment
 
 ruleset c: Core; r: ReadSlot; a: Line do
-  rule "fill data arrives for a read"
-    !eventTaken & reads[c][r].state = READ_NONE & !holds[c][a] & !SnoopOutstanding(a)
+  rule "RD leaves with a line slot credit"
+    !eventTaken & reads[c][r].state = READ_NONE & !holds[c][a] & SlotsBusy() < LINE_SLOTS
     & !(exists u: ReadSlot do reads[c][u].state != READ_NONE & reads[c][u].line = a end)
   ==>
   begin
     eventTaken := true;
-    if SlotsBusy() < LINE_SLOTS then
-      reads[c][r].state := READ_DATA;
-    else
-      reads[c][r].state := READ_REFUSED;
-    end;
+    reads[c][r].state := READ_SENT;
     reads[c][r].line := a;
   end;
 end;
 
+-- The first flit always has its slot. A flit refused for a full ejection queue stalls snoops of its line
+-- as an accepted one does, and its lookup comes later, which the free choice of the arbiter already
+-- covers, so the model takes every first flit.
 ruleset c: Core; r: ReadSlot do
-  rule "refused fill data comes round to a free line slot"
-    !eventTaken & reads[c][r].state = READ_REFUSED & SlotsBusy() < LINE_SLOTS
+  rule "fill data arrives for a read"
+    !eventTaken & reads[c][r].state = READ_SENT & !SnoopOutstanding(reads[c][r].line)
   ==>
   begin
     eventTaken := true;
@@ -818,8 +818,8 @@ cover "lookup replays on a pending victim"
 cover "fill takes a victim"
   result.valid & result.victimValid;
 
-cover "first fill data refused for want of a line slot"
-  exists c: Core do exists r: ReadSlot do reads[c][r].state = READ_REFUSED end end;
+cover "every line slot credit taken while a read waits for data"
+  SlotsBusy() = LINE_SLOTS & exists c: Core do exists r: ReadSlot do reads[c][r].state = READ_SENT end end;
 
 cover "lookup waits behind a record of another line"
   exists i: RecordIndex do records[i].active & records[i].aliased end
