@@ -178,7 +178,9 @@ Every message starts with the same 20-bit header. A line address has 38 bits
      - data
    * - 22
      - Snoop data: 1 when the transaction number is a ``SNP``'s number, 0 when
-       it is the bridge's entry
+       it is the bridge's entry or record number. The bridge uses all 64
+       numbers, so a home must tell its own ``SNP`` numbers from the bridge's
+       by this bit.
      - data
    * - 23
      - Reserved, sent as 0
@@ -207,7 +209,7 @@ Opcodes
      - ``WB``
      - request
      - core to bridge, bridge to home
-     - core's tag; bridge's entry
+     - core's tag; bridge's entry or record number
    * - 3
      - ``CE``
      - request
@@ -222,12 +224,12 @@ Opcodes
      - ``SINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (32 or 33)
+     - 32 + bridge's snoop entry (32 or 33)
    * - 6
      - ``BINV``
      - snoop
      - bridge to core
-     - 32 + bridge's entry (34 to 39)
+     - bridge's record number (48 to 63)
    * - 7
      - ``SACK``
      - acknowledge
@@ -242,7 +244,7 @@ Opcodes
      - ``WBACK``
      - acknowledge
      - bridge to core, home to bridge
-     - core's tag; bridge's entry
+     - core's tag; bridge's entry or record number
    * - 10
      - ``CEACK``
      - acknowledge
@@ -257,35 +259,42 @@ Opcodes
      - ``WBDAT``
      - data
      - core to bridge, bridge to home
-     - core's tag or the ``SINV``/``BINV`` number; bridge's entry or the
-       ``SNP``'s number
+     - core's tag or the ``SINV``/``BINV`` number; bridge's entry or record
+       number, or the ``SNP``'s number
 
 Transactions
 ------------
 
 A core names each transaction with a tag. With ``TRACKER_ENTRIES`` = *T*, each
-core may use tags 0 to *K* - 1, where *K* = (*T* - 8) / 4 (10 for *T* = 48), and
-a ``RD`` may use only tags 0 to 7. A tag is open from the core's request until
-the bridge's response reaches the core, and a core never opens a tag that is
-already open. Tag *t* of core *c* always uses tracker entry 8 + *c* x *K* + *t*,
-so a cluster request is always accepted as soon as it reaches the bridge and
-never circulates.
+core may use tags 0 to *K* - 1 for any request, where *K* = (*T* - 4) / 4 (11
+for *T* = 48). A tag is open from the core's request until the bridge's
+response reaches the core, and a core never opens a tag that is already open.
+Tag *t* of core *c* always uses tracker entry 4 + *c* x *K* + *t*, so a cluster
+request is always accepted as soon as it reaches the bridge and never
+circulates. Entries 0 and 1 serve snoops, and the bridge's 16 back-invalidation
+records are numbered 48 to 63, so no two open transactions of the bridge share
+a number at a home.
 
 Read
 ~~~~
 
 1. The core sends ``RD`` (line address, tag) to stop 4.
 2. The bridge sends ``RD`` to the line's home with its own entry number as
-   the transaction number. The ``RD`` reaches ``gr_*_out`` at most 8 cycles
-   after the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
+   the transaction number once the read holds one of 32 line-slot credits.
+   A read without a credit waits in the bridge, and its core's request is
+   still taken at once. The ``RD`` reaches ``gr_*_out`` at most 8 cycles after
+   the core's ``RD`` was on ``cr_*_in``, when nothing else is waiting.
 3. The home answers with two ``FILL`` flits (half 0 and half 1, in either
    order), each with the bridge's entry number and the unique bit that it
    grants. A home that records this bridge as holding the line unique snoops
    the bridge first, because the bridge forwards a ``RD`` without a filter
    lookup and another core of the cluster may hold the line modified.
-4. The bridge does the filter lookup that records the core in the line's
-   entry, and sends both flits to the core with the core's tag, the half and
-   the unique bit. The second flit that the core receives is always sent after
+4. The bridge holds the flits in one of its 32 line slots, which the read
+   takes at its first flit and gives up, with its credit, once the second is
+   on its way to the core. The credit guarantees the slot, so a ``FILL`` flit
+   is never refused for want of one. The bridge does the filter lookup that
+   records the core in the line's entry, and sends both flits to the core with
+   the core's tag, the half and the unique bit. The second flit that the core receives is always sent after
    that lookup.
 5. The transaction ends when the core has both flits. There is no other
    response.
@@ -337,12 +346,17 @@ Back-invalidation
 ~~~~~~~~~~~~~~~~~
 
 A fill that finds its set full (all eight ways valid) evicts one valid way that
-no open transaction is using, chosen at random. The bridge sends ``BINV`` to
-every core in the victim's presence vector, with 34 to 39 (32 plus its entry
-number), and the cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
-the victim's home with the ``BINV`` entry number, then both flits, and discards
-the home's ``WBACK``. A core may receive ``BINV`` for a line that
-it has already evicted, and must answer it.
+no open transaction is using, chosen at random, and takes one of the bridge's
+16 back-invalidation records for it. The bridge sends ``BINV`` to every core in
+the victim's presence vector, with the record's number (48 to 63), and the
+cores answer as for ``SINV``. If one answers dirty, the bridge sends ``WB`` to
+the victim's home with the record's number, then both flits, and discards the
+home's ``WBACK``. The record ends once the global ring has granted that ``WB``
+and both flits, and only then can its number be used again. A home therefore
+gets a record number's flits in the order of that number's ``WB`` requests,
+and a ``SNP`` of the victim waits until the ``WB`` has left. A core may receive
+``BINV`` for a line that it has already evicted, and must answer it. The read whose fill chose the victim does not wait
+for the back-invalidation, and its core may use the tag again at once.
 
 Ordering and conflicts
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +372,12 @@ Ordering and conflicts
    * - ``SNP`` for a line whose ``RD`` is open and none of whose ``FILL``
        flits has reached the bridge
      - The snoop does not wait for the read. It misses, or hits on the cores
-       that hold the line, and the read is ordered after it
+       that hold the line, and the read is ordered after it. The outcome
+       follows the state in the cycle in which the snoop's lookup is finally
+       taken. A ``FILL`` flit of the read that arrives while the snoop is
+       stalled for any reason (a busy bank, a record, a false match, a full
+       queue) orders the read first, and the snoop then waits for it and
+       hits that core. The home must accept either outcome
    * - ``SNP`` injected by the home in the same cycle as, or later than, the
        first ``FILL`` flit of a read of that line from this bridge
      - Both take the same way round and every lane moves one stop per cycle,
@@ -367,15 +386,30 @@ Ordering and conflicts
    * - ``SNP`` for a line under back-invalidation
      - The snoop waits until the back-invalidation ends, then misses
    * - ``SNP`` that arrives while a fill chooses that line as victim
-     - The snoop waits (replays) until the ``BINV`` entry exists, then waits
-       for it as above
+     - The snoop waits (replays) until the back-invalidation record exists,
+       then waits for it as above
+   * - ``SNP`` or ``FILL`` lookup for a line whose address bits 23:8 equal
+       those of a line under back-invalidation
+     - The lookup waits until that back-invalidation ends, as for the same
+       line. A ``FILL`` that arrives meanwhile can change a snoop's outcome,
+       as in the row on an open ``RD`` above.
    * - Two ``SNP`` for one line
      - Taken in arrival order, one at a time
    * - ``FILL`` lookup for a line under back-invalidation or snoop
-     - The lookup waits until that entry ends
+     - The lookup waits until that record or entry ends
    * - Two fills into one set
      - A way with an open read is never chosen as victim; the second fill
        takes another way or waits
+   * - Fills that need a victim while all 16 records are busy
+     - The lookup replays until a record is free. The read's second flit
+       leaves only after it, and its first may already have left.
+   * - Reads while 31 or 32 line-slot credits are taken
+     - The ``RD`` waits in the bridge until two credits are free, then goes to
+       its home. Reads of one direction alone therefore hold at most 31
+       credits, and 32 are reached only when both directions send an ``RD``
+       in the same cycle. A ``SNP`` of the line does not wait for a read
+       whose ``RD`` has not left. Every ``FILL`` flit of a read with an
+       ``RD`` at its home finds a line slot.
    * - ``CE`` or ``WB`` for a line under ``SINV`` or ``BINV``
      - Order is free; both clear the core's bit, and the core answers the
        ``SINV`` or ``BINV`` as for a line it no longer holds
@@ -386,7 +420,9 @@ Ordering and conflicts
    * - Responses to different cores, or of different transactions
      - Order is free
    * - Flits of one line
-     - Order is free; each carries its half
+     - Order is free; each carries its half. The home sends both the same
+       way round, so they never reach the bridge on both directions in the
+       same cycle
    * - Messages from the bridge to a core
      - The core takes every one on arrival and never lets one circulate,
        so a core sees ``FILL``, ``SINV`` and ``BINV`` in the order the bridge
@@ -446,8 +482,10 @@ access to a ring-domain register gets an ERROR response and changes nothing.
    * - 0x0C
      - ``STATUS``
      - RO
-     - Bits 14:0: valid filter entries. Bit 16: tracker empty. Bit 17: filter
-       cleared after reset. Bits 29:24: open tracker entries
+     - Bits 14:0: valid filter entries. Bit 16: tracker empty (no open entry
+       or record and no snoop waiting). Bit 17: filter cleared after reset.
+       Bits 29:24: open tracker entries (snoop and cluster entries, records
+       not counted)
    * - 0x10
      - ``ERROR_LOG``
      - RO
@@ -473,7 +511,7 @@ ring), 2 outbound flits (cluster ring to global ring), 3 replayed lookups, 4
 for this stop that could not be taken).
 
 Error codes: 1 ``HASH`` write refused, 2 unmapped offset, 3 write to a
-read-only register, 4 ring message with an unexpected opcode, tag or entry
+read-only register, 4 ring message with an unexpected opcode, tag, entry or record
 number, 5 ``SACK`` with dirty 1 for a line that no core held unique. Every
 error gets an ERROR response (codes 1 to 3) or is dropped (codes 4 and 5), and
 is logged. The log is in the ring domain, so an access refused while the ring

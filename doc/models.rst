@@ -8,7 +8,11 @@ except where an ordering rule below holds. The pipeline model runs the filter
 lookup pipeline cycle by cycle, with its tables, stalls and bypasses. Both are
 checked with Rumur, at the smallest size at which requests collide. Both were
 written before the RTL, which departs from them in staging and in how two fills
-of one set are kept apart (see `Differences from the RTL`_).
+of one set are kept apart (see `Differences from the RTL`_). Both follow the
+line slot credit that a read takes when its ``RD`` leaves, and the message
+model follows a back-invalidation record that frees only once the global ring
+has granted its ``WB``. Both changes were modelled from the specification
+before their RTL was read.
 
 Running the models
 ------------------
@@ -19,14 +23,15 @@ You need the Debian package ``rumur``. The build does not install it, so run
     make model
 
 Each run translates a model to C, compiles it with ``cc -O2 -mcx16`` and
-checks it with two threads and a limit of five minutes. Everything goes to
+checks it with four threads and a limit of five minutes. Everything goes to
 ``build/model/``: the generated C, the verifiers and one log per run. The
 target fails when a run finds an error, misses a cover point or runs out of
 time, and prints the first line of the error. The full trace is in the log.
 
-The three runs measured on the project machine are below. The times are for
-the check alone. Translating and compiling the three models takes about one
-more minute.
+The three runs below were measured with ``make model`` on commit f17341b and
+the models of this change, on the project machine while other jobs ran. The
+times are for the check alone. Translating and compiling the three models
+takes about one more minute.
 
 .. list-table::
    :header-rows: 1
@@ -37,19 +42,24 @@ more minute.
      - Check time
    * - ``messages``
      - 2 cores with 1 tag each, 2 lines, 1 way, 1 snoop entry, 1
-       back-invalidation entry, 1 staging pair
-     - 2,860,314
-     - 86 s
+       back-invalidation record, 1 line slot credit, 1 staging pair, both
+       starts
+     - 6,016,464
+     - 88 s
    * - ``messages_one_core``
      - 1 core with 2 tags, otherwise as above
-     - 2,324,604
-     - 42 s
+     - 4,803,402
+     - 43 s
    * - ``pipeline``
-     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 2 reads, 2 snoop
-       entries, 2 back-invalidation entries, write buffer of 4 rows, snoop
-       queue of 2
-     - 660,994
-     - 38 s
+     - 1 bank, 1 set of 2 ways, 3 lines, 1 core with 3 reads, 2 line slot
+       credits, 2 snoop entries, 2 back-invalidation records, write buffer of
+       4 rows, snoop queue of 2
+     - 2,920,774
+     - 229 s
+
+The pipeline run is the closest to the limit. With two reads and one slot it
+took 27 s, but two fills could then never be in the pipe together, which the
+counterexample of ``FILL_HISTORY`` needs.
 
 The ``messages_one_core`` run is the message model with ``CORE_COUNT`` set to
 1 and ``TAG_COUNT`` set to 2 by ``sed``. The order of one core's requests
@@ -74,11 +84,17 @@ The file ``model/messages.m`` holds these agents.
   tags, and a queue of requests and ``SACK`` messages toward the bridge. A
   core reads, evicts clean, writes back, writes an owned line, and answers
   ``SINV`` and ``BINV``.
-* The bridge with a filter of one set, the cluster entries, the reserved
-  snoop and back-invalidation entries, the snoop queue and one staging pair,
-  which a writeback or a snoop or back-invalidation entry of a unique line
-  claims before it takes data. Lookups are single steps here, in the order that
-  the tracker lets them happen.
+* The bridge with a filter of one set, the cluster entries, the snoop entry,
+  the back-invalidation record, the snoop queue, one line slot credit and one
+  staging pair, which a writeback or a snoop entry or record of a unique line
+  claims before it takes data. A read's ``RD`` waits in its entry until the
+  credit is free, takes it as it leaves, and frees it when the bridge sends
+  the data to the core. The bridge may refuse a ``FILL`` at any time, which
+  stands for a full ejection queue, and the refused ``FILL`` comes round
+  again. A record's ``WB`` enters the request lane's injection queue and is
+  granted in a later step of its own, so the lane can stall it for any time.
+  The record is given the lowest free number. Lookups are single steps here,
+  in the order that the tracker lets them happen.
 * One home for both lines. It answers ``RD`` with ``FILL``, snoops the
   cluster first when the cluster holds the line unique, takes writebacks at
   any time, and stands for every other cluster: it may snoop the cluster and
@@ -86,6 +102,11 @@ The file ``model/messages.m`` holds these agents.
 
 Data is kept as a freshness bit on every copy, in the caches, in flight and in
 memory, so that every write marks all other copies stale.
+
+The model starts twice, once with two lines that differ in address bits 23:8
+and once with two lines that share them. In the second start a busy record of
+either line stalls the ``SNOOP`` and ``FILL`` lookups of both, as the tracker's
+16-bit compare of records does.
 
 The checks are these.
 
@@ -102,9 +123,12 @@ The checks are these.
      - A core holds stale data, the home serves stale data, or a writeback or
        snoop answer carries stale data
    * - Inclusion
-     - A core holds a line that has no presence bit and no snoop or
-       back-invalidation entry waiting for that core, or owns a line whose
+     - A core holds a line that has no presence bit and no snoop entry or
+       back-invalidation record waiting for that core, or owns a line whose
        filter entry is not unique
+   * - Line slot credit
+     - The credits taken differ from the reads whose ``RD`` has left, or more
+       reads hold one than there are credits
    * - Unexpected message
      - Any message that its receiver does not expect in its state, such as a
        ``FILL`` for no open read or a ``SACK`` dirty for a line that was not
@@ -116,19 +140,35 @@ The checks are these.
    * - Cover
      - A snoop hits a dirty line, a back-invalidation finds a dirty line, a
        snoop waits behind a fill, a fill lookup waits behind a
-       back-invalidation, and a snoop crosses a writeback
+       back-invalidation, an ``RD`` waits for the line slot credit, a snoop waits
+       behind a refused ``FILL``, a lookup waits behind a record of the other
+       line, and a snoop crosses a writeback
 
 The model leaves out the following.
 
 * A second home and the second global direction.
 * The two halves of a ``FILL`` or ``WBDAT``. Each travels as one message, so
   the rule that at most one fill flit goes out before the lookup is checked
-  only by the bench.
+  only by the bench. For the same reason the model has no second flit that
+  finds its read's slot by entry number, no westbound side that needs two
+  free slots, and no requirement that both flits of a read come the same way
+  round. The bench's ``test=capacity`` covers these.
 * The home's ``WBACK`` to the bridge, the error log, counters and reset.
 * Snoop queue overflow, since at most two snoops are open.
 * A second writeback with the same entry number while the home still receives
   the first one. The model holds it back instead.
-* The reserved entries and staging pairs beyond one each.
+* The snoop entries, records, line slot credits and staging pairs beyond one
+  each. With one way a second record is never needed, so the lowest free
+  number is always number 0. Reuse of that number while the home still
+  receives its last use is covered.
+* The rule that an ``RD`` is offered only while two credits are free. It lets
+  both global directions load an ``RD`` in one cycle, and the model has one
+  direction and one credit, which an ``RD`` takes while it is free.
+* The order of ``RD`` messages behind a record's ``WB`` in the request lane.
+  An ``RD`` goes to the home as soon as it has its credit, so the model also
+  lets it overtake a queued ``WB``.
+* Lines that share bits 23:8 with some lines but not with others, which needs
+  three lines.
 
 Pipeline model
 --------------
@@ -136,11 +176,22 @@ Pipeline model
 The file ``model/pipeline.m`` holds one bank with one set of two ways: the
 SRAM row, a write buffer of four rows, the lookups in cycles 3, 4 and 5, the
 result register, the pending victims and the recent fills. It also holds the
-tracker's tables: reads, clean evicts and writebacks that want a ``CLEAR``
-lookup, the snoop queue, two snoop entries and two back-invalidation
-entries. The RTL has six back-invalidation entries. The model keeps two, so it
-covers only the races in which at most two of them take part. Each step of the
-clock rule is one cycle.
+tracker's tables: three reads, clean evicts and writebacks that want a
+``CLEAR`` lookup, the snoop queue, two snoop entries and two back-invalidation
+records, and two line slots. The RTL has 16 records and 32 slots. The model
+keeps two of each, the fewest with which two fills can be in the pipe while a
+third read's data is refused, so it covers only the races in which at most two
+records take part. Each step of the clock rule is one cycle.
+
+A read takes one of the two slot credits when its ``RD`` leaves, and waits
+while none is free. Its first flit always finds its slot, and it holds the
+slot until its last flit leaves. A first flit refused for a full ejection queue
+is not modelled, because it stalls snoops as accepted data does and only
+delays the fill lookup, which the arbiter's free choice already covers.
+A record is created in cycle 6 with a flag, chosen either way, that says
+whether its line shares bits 23:8 with every other line. A record with the
+flag set stalls the ``SNOOP`` and ``FILL`` lookups of every line in cycle 2,
+and one without it stalls those of its own line.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +218,9 @@ clock rule is one cycle.
      - The tracker takes the result at the end of the cycle, so that an entry
        it creates is seen by the match from cycle 7.
 
-Reads, evictions, snoops and the end of reads and reserved entries arrive
-nondeterministically, at most one in a cycle. The checks are these.
+Reads, evictions, snoops, refused data coming round and the end of reads,
+snoop entries and records arrive nondeterministically, at most one in a cycle.
+The checks are these.
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +237,15 @@ nondeterministically, at most one in a cycle. The checks are these.
        gone to the core (design review R6)
    * - Inclusion
      - The core holds a line that the newest row does not record and that no
-       reserved entry or result in cycle 6 covers
+       snoop entry, record or result in cycle 6 covers
    * - Deadlock
-     - From every state, a state with no open lookup and no open entry can
-       still be reached
+     - From every state, a state with no open lookup, no open entry and no
+       open record can still be reached
    * - Cover
      - A lookup uses a row written after its read, a snoop replays on a
-       pending victim, a fill takes a victim, and three lookups are in the
-       pipe at once
+       pending victim, a fill takes a victim, every slot credit is taken while
+       a read waits for its data, a fill waits behind a record of another
+       line, and three lookups are in the pipe at once
 
 The model leaves out the following.
 
@@ -200,7 +253,14 @@ The model leaves out the following.
   way that another core holds. The message model covers those outcomes.
 * The unique bit, the hash and every set but one.
 * The second snoop queue, and the ``SRSP`` that cannot be queued.
-* More than one outside event in a cycle.
+* More than one outside event in a cycle, so first flits never arrive on both
+  global directions in one cycle.
+* A first flit refused for a full ejection queue (see above).
+* The threshold of two free credits for an ``RD``. With two credits it would
+  keep a single read in flight, so an ``RD`` here takes a credit while one is
+  free.
+* Lines that share bits 23:8 with some lines but not with others. A record
+  matches its own line or every line.
 * Fairness: a lookup that can replay forever while another path ends it is
   not reported.
 
@@ -254,6 +314,11 @@ down.
      - A fill lookup waits while a writeback or clean evict of the same line
        has not done its ``CLEAR`` lookup
      - Tracker match
+   * - ``REFUSED_FILL_STALLS_SNOOP``
+     - A snoop lookup waits while a read of the line has had its first
+       ``FILL`` refused, as it does once the ``FILL`` is accepted
+     - The inbound buffer reports a refused first flit on ``fill_refused_*``,
+       and the tracker stalls a ``SNOOP`` against that read
    * - ``VICTIM_HISTORY`` = 4
      - The bank replays a lookup that matches a victim chosen in the last 4
        cycles
@@ -263,6 +328,10 @@ down.
        cycles
      - Not in the RTL, which stalls a FILL instead (see `Differences from the
        RTL`_)
+   * - ``RECORD_FREES_AT_WB_GRANT``
+     - A back-invalidation record of a dirty line ends only once the global
+       ring has granted its ``WB``
+     - Tracker, which frees the record on the grant
    * - ``BYPASS_WRITTEN_ROW``
      - The lookup in cycle 5 also sees a row that the write buffer drained
        after its read
@@ -290,13 +359,22 @@ the RTL now does the same.
   flit in a later cycle than the ``WB``, and the RTL sets ``data_expected``
   from the cycle in which the ``WB`` is in the request register.
 * A ``WBDAT`` flit to the home carries either the ``SNP`` number or the
-  bridge's entry number. The models keep the two apart, and the RTL marks snoop
-  data with data header bit 22.
+  bridge's entry or record number. The models keep them apart, and the RTL
+  marks snoop data with data header bit 22, which a home needs because its
+  ``SNP`` numbers may equal record numbers.
 * The SRAM samples its address at the end of cycle 3 and a drain may write at
   the end of cycle 4, which is why the row written since the read must be
   bypassed.
 * Tracker entries created from a result are seen by the address match from
   cycle 7, and a read's fill is in the busy-way mask from cycle 7.
+* A refused ``FILL`` may be refused again each time it comes round, so a
+  ``SNP`` injected behind it can reach the bridge first. The message model lets
+  the bridge refuse any ``FILL`` at any time. With slot credits only a full
+  ejection queue refuses one.
+* The partial compare of records on line bits 23:8 delays a lookup, and a
+  ``FILL`` that arrives meanwhile can change a snoop's outcome, which follows
+  the state when the lookup is finally taken. The models check both with
+  lines that share those bits and with lines that do not.
 
 Differences from the RTL
 ------------------------
@@ -305,7 +383,7 @@ The models were written for the architecture plan and have not been brought up
 to the RTL in two places. What follows is not model-checked.
 
 **Staging.** The message model still has one staging pair, which a writeback
-claims when its entry opens and a snoop or back-invalidation entry of a unique
+claims when its entry opens and a snoop entry or back-invalidation record of a unique
 line claims before its data, and it takes a writeback's data only after the
 ``WB`` request and the claim. The RTL has eight free slots with no claims. A
 flit whose entry expects data takes any free slot, and with none free it
@@ -316,13 +394,9 @@ circulates. This leaves unchecked:
   Reserved entries and deadlock,
 * that dirty snoop and back-invalidation data, which now compete with
   writeback flits for slots and can circulate, are always taken in the end,
-* a home that receives a writeback's flits before its ``WB`` request, which
-  the RTL allows (119 writebacks in the 32-entry workload run), and
-* the order of a back-invalidation's ``WB`` against a later ``SRSP`` of its
-  line. The model takes that ``WB`` as sent when it enters the channel to the
-  home. The RTL frees the back-invalidation entry when the ``WB`` enters its
-  injection queue, before the ring grants it, and holds an ``SRSP`` only for
-  the ``WB`` of a writeback entry.
+* a home that receives a writeback entry's flits before its ``WB`` request,
+  which the RTL allows (119 writebacks in the 32-entry workload run). A
+  record's flits may reach the home first in the model too.
 
 **Two fills of one set.** The pipeline model keeps the ways that fills wrote in
 the last four cycles (``FILL_HISTORY``) and never takes one as victim. The RTL
@@ -348,8 +422,9 @@ in the design review. Lines are A, B and C, which share one set.
 3. The flits arrive, the fill lookup records core 0 and core 0 installs A.
 4. The home lets the other cluster write A. Core 0 keeps a stale copy.
 
-Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). No run delivers
-the snoop while the inbound ejection queue refuses the flit.
+Covered by ``test=case +case=snoop_fill`` (rows R28 and R29). The scenario
+``snoop_refused_fill`` delivers the snoop while the flit circulates after a
+full ejection queue refused it.
 
 **SRSP overtakes WB at the home** (``SRSP_AFTER_WB``, message model)
 
@@ -432,6 +507,42 @@ pipeline model)
 
 Covered by ``test=full_filter``, in random traffic only (rows R3 and R17).
 
+**SNP passes a refused FILL** (``REFUSED_FILL_STALLS_SNOOP``, message model)
+
+1. Core 1 sends ``RD`` A. The home answers it unique.
+2. The bridge refuses the ``FILL``, which goes round the ring again. Another
+   cluster's request makes the home send ``SNP`` A, which reaches the bridge
+   before the ``FILL`` comes back.
+3. The snoop lookup misses, and the bridge answers ``SRSP`` hit 0.
+4. The ``FILL`` comes round and is accepted. The fill lookup records core 1,
+   which installs A exclusive while the home counts the cluster as holding no
+   copy.
+
+Only a full ejection queue refuses a ``FILL`` flit, since a read holds its
+slot credit from its ``RD``. Covered by ``test=case +case=snoop_refused_fill``,
+in which 20 fills fill both ejection queues behind a blocked cluster data lane,
+the first flit of a read of the line comes westbound and is refused, and the
+``SNP`` arrives 12 cycles behind it. The core must hold no copy once its read
+and the ``SRSP`` are done.
+
+**Record freed before its WB** (``RECORD_FREES_AT_WB_GRANT``, message model)
+
+1. Core 1 reads B unique and writes it. A fill of A takes B as victim, and the
+   bridge sends ``BINV`` B.
+2. Core 1 answers ``SACK`` dirty with its data. The record queues its ``WB``
+   and sends the data, and frees while the request lane still holds the
+   ``WB``.
+3. The home snoops B. No record stalls the lookup, which misses, and
+   ``SRSP`` hit 0 reaches the home ahead of the ``WB``. The home lets another
+   agent read its stale copy.
+
+Covered by ``test=case +case=record_writeback_stall``, which holds the
+request lane toward the victim's home while the record's flits leave and a
+``SNP`` of the victim waits, and by the bench's check that a record number is
+not reused before its ``WB`` has left (row R39). ``make model-trace
+MODEL=messages SET=RECORD_FREES_AT_WB_GRANT=false`` on commit f17341b found
+this trace in 20 s.
+
 **Snoop after a short pending victim history** (``VICTIM_HISTORY`` = 2 or 3,
 pipeline model)
 
@@ -439,7 +550,7 @@ pipeline model)
 2. A fill of B, issued in cycle T, takes way 1. A fill of C, issued in cycle
    T + 1, finds the set full in cycle T + 4 and takes A as victim.
 3. The snoop is issued in cycle T + 4 or T + 5, the fill's cycles 5 and 6,
-   before the ``BINV`` entry exists. It compares three or four cycles after
+   before the back-invalidation record exists. It compares three or four cycles after
    the victim was chosen. With 2 or 3 cycles of history it misses, and
    ``SRSP`` hit 0 goes out while the core still holds A.
 

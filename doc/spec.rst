@@ -16,25 +16,27 @@ ports, messages, transactions and registers are in the interface specification
 (Bluebell-RB interface), and rows R1 to R31 named here are those of the design
 review (Bluebell-RB design review).
 
-The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 with
-*T* - 8 divisible by 4. Each core may use *K* = (*T* - 8) / 4 tags, and reads
-only tags 0 to 7. The RTL default is 48 (*K* = 10), the largest accepted
-value, because the workload needs every read tag. At 48 entries the bridge
-does not yet reach the workload goal of 990 flits per 1,000 cycles (see
-`Tracker size`_).
+The sizing parameter is ``TRACKER_ENTRIES`` (*T*), accepted from 24 to 48 in
+steps of 4. Entries 0 and 1 serve global snoops, entries 2 and 3 are not
+built, and each core may use *K* = (*T* - 4) / 4 tags for any request. The RTL default is 48 (*K* = 11),
+the largest accepted value, because the workload needs about 41 tags (see
+`Tracker size`_). Back-invalidations use 16 records of their own, which are
+not tracker entries and do not change with *T*.
 
 How the block works
 -------------------
 
 A core's request (``RD``, ``WB`` or ``CE``) reaches the bridge on the cluster
 ring, spends one cycle in the request register of its direction, and is written
-into tracker entry 8 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
+into tracker entry 4 + *c* x *K* + *t*, where *c* is the core and *t* its tag.
 Because a core never opens a tag that is already open, that entry is always
 free, so a cluster request is never refused and never circulates. A read is
-sent to its home at once, without waiting for the filter.
-When the home's first ``FILL`` flit arrives, the tracker asks for a filter
-lookup that records the core in the line's entry. The flits go to the core
-through the inbound buffer, and the second one leaves only after that lookup.
+sent to its home without waiting for the filter, as soon as it holds one of 32
+line-slot credits, which it keeps until its data has left the inbound buffer.
+When the home's first ``FILL`` flit arrives, the read takes one of the inbound
+buffer's 32 line slots, which its credit guarantees, and the tracker asks for
+a filter lookup that records the core in the line's entry. The flits go to the
+core through that slot, and the second one leaves only after the lookup.
 
 A writeback is forwarded to the home with its two data flits, which the
 outbound staging slots carry from the cluster ring to the global ring. A
@@ -48,7 +50,8 @@ a miss the bridge answers at once. On a hit it removes the line from the filter,
 invalidates every core in the presence vector, collects their acknowledgments,
 forwards dirty data, and then answers. When a fill finds its set full, the bank
 evicts a random valid way that no open read is using, and the bridge
-back-invalidates that line in the cores.
+back-invalidates that line in the cores with one of its 16 back-invalidation
+records.
 
 One lookup enters the filter per cycle. The eight banks are chosen by a hash of
 the line address, so that under uniformly hashed addresses the bridge can
@@ -87,15 +90,16 @@ Units
      - ``tracker``
      - 1
      - ``clk``
-     - *T* entries, two snoop queues, a request register per cluster
-       direction, two-entry injection queues for the request, snoop and
-       acknowledge lanes
+     - *T* entries, 16 back-invalidation records, two snoop queues, a request
+       register per cluster direction, two-entry injection queues for the
+       request, snoop and acknowledge lanes, the line-slot credit count
    * - ``inbound``
      - ``inbound_buffer`` with four ``buffer_sram``
      - 1
      - ``clk``
-     - four ``fakeregfile_64x64`` side by side (32 lines), four-entry ejection
-       queue per global direction, two cluster data injection registers
+     - four ``fakeregfile_64x64`` side by side (32 line slots), slot
+       registers, four-entry ejection queue per global direction, two cluster
+       data injection registers
    * - ``staging``
      - ``outbound_staging``
      - 1
@@ -314,9 +318,22 @@ Lookup arbiter and tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tracker holds *T* entries. Entries 0 and 1 serve global snoops that hit,
-entries 2 to 7 serve back-invalidations, and entries 8 to *T* - 1 serve cluster
-transactions. The lookup arbiter reads the tracker's entries and snoop queues
-and drives the ``issue_*`` inputs of every bank.
+and entries 4 to *T* - 1 serve cluster transactions. Entries 2 and 3 are not
+built. They keep *K* whole at every accepted *T*, and two more snoop entries
+would each need another compare of 16 line bits with every entry for the
+``SRSP`` hold (about 2,000 cells each, an estimate). Beside the entries the tracker
+holds 16 back-invalidation records, which messages number 48 to 63. Every
+number that the bridge gives a home (0 to *T* - 1 and 48 to 63) therefore names
+one entry or one record. The lookup arbiter reads the tracker's entries,
+records and snoop queues and drives the ``issue_*`` inputs of every bank.
+
+A read's ``RD`` is offered to its home's request lane only while at least two
+of the 32 line-slot credits are free. The credit is taken in the cycle in which
+the ``RD`` enters its injection queue and comes back in the cycle after the
+read's line slot frees. Each direction can load one ``RD`` per cycle, and the
+threshold of two lets both do so without a priority between them. A read
+waiting for a credit stays in its entry, so the core's request is still
+accepted at once.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +366,12 @@ and drives the ``issue_*`` inputs of every bank.
      - in
      - 2, 2x6
      - From the inbound buffer, a ``FILL`` flit for an open read was not
-       taken and circulates
+       taken for a full ejection queue and circulates
+   * - ``slots_freed``
+     - in
+     - 2
+     - From the inbound buffer, the number of line slots freed at the last
+       clock edge (0 to 3), each returning one line-slot credit
    * - ``fill_sent_v``, ``fill_sent_entry``
      - in
      - 2, 2x6
@@ -359,38 +381,40 @@ and drives the ``issue_*`` inputs of every bank.
      - out
      - *T*
      - The entry is a read awaiting data
-   * - ``fill_done``
+   * - ``fill_done_v``, ``fill_done_entry``
      - out
-     - *T*
-     - The entry's fill lookup has completed
+     - 1, 6
+     - The entry's fill lookup completed this cycle (cycle 6)
    * - ``flit_sent_v``, ``flit_sent_entry``
      - in
      - 2, 2x6
-     - From staging, a ``WBDAT`` flit was granted onto the global ring
+     - From staging, a ``WBDAT`` flit of this entry or record number was
+       granted onto the global ring
    * - ``entry_dest``, ``entry_txn``
      - out
-     - *T* x 5, *T* x 6
-     - Where an entry's flits go and the transaction number they carry: the
-       line's home and the entry number for a writeback, the ``SNP``'s source
-       and number for a snoop entry, and the victim's home and the entry
-       number for a back-invalidation entry
+     - 64 x 5, 64 x 6
+     - By number (entries 0 to *T* - 1, records 48 to 63), where the flits go
+       and the transaction number they carry: the line's home and the entry
+       number for a writeback, the ``SNP``'s source and number for a snoop
+       entry, and the victim's home and the record's number for a record
    * - ``data_expected``
      - out
-     - *T*
-     - The entry may still receive ``WBDAT`` flits. For a writeback it is 1
-       from the cycle in which its ``WB`` is in the request register until
-       both flits are sent. For a snoop or back-invalidation entry of a unique
-       line it is 1 from allocation until both flits are sent, or until every
-       ``SACK`` is in and none was dirty.
+     - 64
+     - By number, the entry or record may still receive ``WBDAT`` flits. For
+       a writeback it is 1 from the cycle in which its ``WB`` is in the
+       request register until both flits are sent. For a snoop entry or a
+       record of a unique line it is 1 from allocation until both flits are
+       sent, or until every ``SACK`` is in and none was dirty.
    * - ``backinv_available``, ``snoop_available``
      - out
      - 1, 1
-     - A back-invalidation entry or a snoop entry is free, counting one freed
-       or taken this cycle
+     - A back-invalidation record or a snoop entry is free, counting one
+       freed or taken this cycle
    * - ``tracker_empty``, ``open_entries``
      - out
      - 1, 6
-     - For ``STATUS``
+     - For ``STATUS``. Empty means no entry, record, queued snoop or
+       registered request. The count is of entries alone.
    * - events, errors
      - out
      - 
@@ -399,11 +423,15 @@ and drives the ``issue_*`` inputs of every bank.
 Inbound buffer
 ~~~~~~~~~~~~~~
 
-The inbound buffer carries ``FILL`` flits from the global ring to the cores. Its
-line slot for core *c* and read tag *t* is *c* x 8 + *t*, and the flit of half
-*h* goes to buffer row 2 x slot + *h*. Four ``fakeregfile_64x64`` macros side by
-side form the 256-bit rows, one ``buffer_sram`` wrapper each, with one read port
-and one write port.
+The inbound buffer carries ``FILL`` flits from the global ring to the cores. It
+has 32 line slots, and the flit of half *h* in slot *s* goes to buffer row
+2 x *s* + *h*. Four ``fakeregfile_64x64`` macros side by side form the 256-bit
+rows, one ``buffer_sram`` wrapper each, with one read port and one write port.
+A read takes a slot when its first ``FILL`` flit is accepted, whatever its tag,
+and keeps it until its second flit leaves the slot for a cluster injection
+register. Every read with an ``RD`` at its home holds one of the tracker's 32
+line-slot credits until its slot frees, so a first flit always finds a free
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -416,40 +444,60 @@ and one write port.
      - in
      - 
      - From ``gr_eb`` and ``gr_wb``. Ready if ``read_open`` is set for the
-       flit's entry and that direction's four-entry ejection queue has room. A
-       ``FILL`` for an entry that is not an open read, or any other opcode, is
-       taken, dropped and logged with code 4.
+       flit's entry and that direction's four-entry ejection queue has room.
+       A ``FILL`` for an entry that is not an open read, or any other opcode,
+       is taken, dropped and logged with code 4.
    * - cluster ``dat`` injects
      - out
      - 
      - To ``cr_cw`` for cores 0 and 1 and to ``cr_ccw`` for cores 2 and 3, one
        injection register each
-   * - ``read_open``, ``fill_done``
+   * - ``read_open``, ``fill_done_v``, ``fill_done_entry``
      - in
-     - *T*, *T*
+     - *T*, 1, 6
      - From the tracker
    * - ``fill_arrived_*``, ``fill_refused_*``, ``fill_sent_*``
      - out
      - 
      - To the tracker, on acceptance, on refusal and on grant
+   * - ``slots_freed``
+     - out
+     - 2
+     - To the tracker, the number of slots freed at the last clock edge
+
+Each slot has a busy bit, the entry number of its read, a done bit and a bit
+that marks one flit gone. A ``FILL`` flit whose entry matches a busy slot's
+entry number uses that slot. Any other expected flit is a first flit and takes
+a free slot, the lowest one eastbound and the highest one westbound, so that
+each side decides from the slot registers and its own flit alone. The slot
+test is not part of the ready. Two first flits in one cycle belong to two reads
+that hold credits and have no slot yet, so at least two slots are free and the
+lowest and highest differ. Both flits of a read come the same way round (see
+`What the bridge needs from its surroundings`_), so the second one always sees
+the slot that the first one took. The only refusal is for a full ejection
+queue. The flit is reported on ``fill_refused_*`` and circulates.
 
 Each cycle the buffer moves the flits at the heads of the two ejection queues.
-A flit that its entry may send now goes straight into the free cluster injection
+A flit that its read may send now goes straight into the free cluster injection
 register of its core's direction (cut through). Otherwise one of them is written
-into its row. The buffer reads one row per cycle for a flit whose entry has
-``fill_done``.
-At most one flit of an entry leaves before ``fill_done``, so the second flit
-that a core receives always follows its fill lookup. A flit to a core carries
-the core's tag, the half, the unique bit, source 4 and the core as destination.
-The slot and the core's tag follow from the entry number by a fixed table.
+into its row. The buffer reads one row per cycle for a flit whose slot is done.
+A slot becomes done in the cycle after ``fill_done_v`` names its entry. At most
+one flit of a slot leaves before that, so the second flit that a core receives
+always follows its fill lookup. A flit leaves its slot when it cuts through or
+when its row is read, and the slot is free from the cycle after its second flit
+leaves. That flit carries its own core and tag from then on. A flit to a core carries the core's tag, the half,
+the unique bit, source 4 and the core as destination. The core and tag follow
+from the entry number by a fixed table when the flit is accepted.
 
 Outbound staging
 ~~~~~~~~~~~~~~~~
 
 Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
 free slots of 280-bit flops. No slot is reserved or claimed. A flit from core
-*src* with transaction number *txn* belongs to entry *txn*\[1:0] when
-*txn*\[5] is set, and to entry 4 + *src* x *K* + *txn* otherwise.
+*src* with transaction number *txn* belongs to record number *txn* when *txn*
+is 48 to 63, to snoop entry *txn* - 32 when *txn* is 32 or 33, and to entry
+4 + *src* x *K* + *txn* when *txn* is below *K*. Any other number is
+unexpected.
 
 .. list-table::
    :header-rows: 1
@@ -480,8 +528,8 @@ clockwise flit first, so two flits can be taken in one cycle. With no free slot
 it is not ready and circulates. A flit whose entry has ``data_expected`` 0, or
 that is not a ``WBDAT`` from a core, is taken, dropped and logged with code 4.
 
-A slot records the entry's ``entry_dest`` and ``entry_txn``, the half, and
-whether the entry is a snoop entry, which sets data header bit 22. Each global
+A slot records the number's ``entry_dest`` and ``entry_txn``, the half, and
+whether the number is a snoop entry's, which sets data header bit 22. Each global
 direction presents one full slot for its side, chosen round robin, and moves to
 the next one in the cycle of the grant, so it can send a flit every cycle. The
 flit carries source ``strap_stop_id`` and opcode ``WBDAT``. Because the slots
@@ -584,16 +632,17 @@ and the inbound buffer reports a flit one cycle after it takes it.
      - filter bank
      - The row arrives 218 ps after the edge (240 ps with the 10% derate, an
        estimate from the typical-only SRAM model) and is captured in the read
-       register.
+       register. The row source for cycle 5 is chosen and registered.
    * - 5
      - filter bank
-     - Bypass, compare of the eight ways, outcome, victim choice, new row into
-       the write buffer, result register.
+     - Bypass, compare of the eight ways, outcome, victim choice, row into the
+       tail of the write buffer, result register.
    * - 6
      - tracker
      - The tracker takes the result. It records the way of a fill and sets
-       ``fill_done``, opens a back-invalidation or snoop entry, or chooses the
-       ``SRSP`` for a snoop miss. A candidate is offered again after a replay.
+       ``fill_done_v``, opens a back-invalidation record or a snoop entry, or
+       chooses the ``SRSP`` for a snoop miss. A candidate is offered again
+       after a replay.
    * - 7
      - tracker, ring stop
      - Messages chosen in cycle 6 wait in their injection queues and are
@@ -617,9 +666,34 @@ later. The write buffer holds four rows. The head row drains through the address
 flops in any cycle in which no lookup was sent to the bank, and it stays in
 the buffer until the cycle after the SRAM has written it. At cycle 5 the bypass
 replaces the read register by the newest row of the same set found in the write
-buffer, so a lookup sees every update that its SRAM read missed. Two lookups of
-one set in consecutive cycles therefore need no special case, because the
-second takes the first one's row from the write buffer.
+buffer, so a lookup sees every update that its SRAM read missed.
+
+The row source is chosen in cycle 4 and held in a one-hot register (the read
+register or one of the four buffer rows), so the merge in cycle 5 starts from
+registers. The first rule that applies gives the source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition in cycle 4
+     - Row source in cycle 5
+   * - The lookup in cycle 5 is for the same set
+     - The tail row, as the lookup in cycle 5 leaves it
+   * - The write buffer holds a row of the set, other than one that the SRAM
+       wrote in the previous cycle
+     - The newest such row
+   * - Otherwise
+     - The read register
+
+Every lookup in cycle 5 loads the row that it leaves into the tail row of the
+buffer. The row is marked valid, and the tail advances, only for a FILL or a
+CLEAR or SNOOP hit that does not replay. Any other lookup leaves the merged row
+as it was, and that row is the set's current content, so the first rule does
+not wait for the hit and replay decision of cycle 5. For the same reason, the
+replay terms that do not depend on the row (the removed-line history,
+``backinv_available`` with the victim choice, and ``snoop_available``) act
+directly on the selects of the hit way and the allocated way. Two lookups of
+one set in consecutive cycles therefore need no special case.
 
 After reset each bank writes zero rows to all 256 sets (256 cycles) through the
 same path and then raises ``init_done``.
@@ -627,8 +701,8 @@ same path and then raises ``init_done``.
 Removed-line history
 ~~~~~~~~~~~~~~~~~~~~
 
-The tracker's address match in cycle 2 sees a new back-invalidation or snoop
-entry only from cycle 7 of the lookup that created it. A later lookup compared
+The tracker's address match in cycle 2 sees a new back-invalidation record or
+snoop entry only from cycle 7 of the lookup that created it. A later lookup compared
 in cycles 6 to 9 of that lookup was matched in its cycles 3 to 6, before the
 tracker held anything about it. Each bank therefore keeps the set and tag of
 every line that a compare removed, a victim or a snoop hit, for four cycles
@@ -674,13 +748,17 @@ Replays are counted in counter 3.
      - The candidate's bank is not ready
    * - stall
      - 2
-     - SNOOP, and an entry of the same line is a snoop or back-invalidation
-       entry, a read whose first ``FILL`` flit has been accepted or refused, or
-       a writeback whose ``WB`` request the global ring has not yet granted
+     - SNOOP, and an entry of the same line is a snoop entry, a read whose
+       first ``FILL`` flit has been accepted or refused, or a writeback whose
+       ``WB`` request the global ring has not yet granted
    * - stall
      - 2
-     - FILL, and an entry of the same line is a snoop or back-invalidation
-       entry, or a writeback or clean evict whose CLEAR has not completed
+     - FILL, and an entry of the same line is a snoop entry, or a writeback
+       or clean evict whose CLEAR has not completed
+   * - stall
+     - 2
+     - SNOOP or FILL, and a busy back-invalidation record has the same line
+       bits 23:8
    * - stall
      - 2
      - FILL, and another FILL to the same bank and set is in cycles 3 to 6
@@ -697,8 +775,16 @@ Replays are counted in counter 3.
      - 6
      - SNOOP miss whose ``SRSP`` cannot enter its injection queue this cycle
 
-A CLEAR never stalls. The rules come from the protocol models and from bench
-failures, each with its row in the design review:
+A CLEAR never stalls. A record is compared on line bits 23:8 only, so that the
+16 records add 16-bit comparators to the match rather than 38-bit ones. The set
+index, bits 7:0, is left out because it already drives every entry's line and
+set compares, and more load on it lengthens the match. A false match holds a
+snoop or a fill until that record ends, and a record never waits on a lookup.
+The stall can still change a snoop's outcome. Every lookup acts on the state
+at the cycle in which it is finally taken, so a ``FILL`` flit of an open read
+of the snooped line that arrives during any stall orders that read ahead of
+the snoop, which then waits for it and hits. The rules come from the protocol
+models and from bench failures, each with its row in the design review:
 
 * A refused ``FILL`` flit circulates, and a ``SNP`` that its home sent after it
   could overtake it, so a refusal stalls snoops of the line as an accepted flit
@@ -719,19 +805,21 @@ Tracker entries
      - Opened by
      - Life
      - Freed when
-   * - read (8 to *T* - 1)
+   * - read (4 to *T* - 1)
      - ``RD`` in the request register
-     - ``RD`` to the home with the entry number. First ``FILL`` flit accepted,
-       then FILL lookup (replayed until done). Way recorded, ``fill_done`` set.
-       If the result has a victim, a back-invalidation entry opens.
+     - Line-slot credit taken, ``RD`` to the home with the entry number.
+       First ``FILL`` flit accepted into a line slot, then FILL lookup
+       (replayed until done). Way recorded,
+       ``fill_done_v`` given. If the result has a victim, a back-invalidation
+       record opens, and the read goes on without waiting for it.
      - the second flit is granted onto the cluster ring
-   * - writeback (8 to *T* - 1)
+   * - writeback (4 to *T* - 1)
      - ``WB`` in the request register
      - ``WB`` to the home with the entry number. CLEAR lookup. Both flits
        granted onto the global ring. ``WBACK`` with the core's tag once the
        ``WB`` request has been granted as well.
      - ``WBACK`` enters its injection queue
-   * - clean evict (8 to *T* - 1)
+   * - clean evict (4 to *T* - 1)
      - ``CE`` in the request register
      - CLEAR lookup, then ``CEACK`` with the core's tag
      - ``CEACK`` enters its injection queue
@@ -741,13 +829,13 @@ Tracker entries
        each. If one is dirty, both flits granted to the ``SNP``'s source with
        the ``SNP``'s number. ``SRSP`` with hit 1 and the dirty bit.
      - ``SRSP`` enters its injection queue
-   * - back-invalidation (2 to 7)
+   * - back-invalidation record (48 to 63)
      - FILL result with a victim, cycle 6
-     - ``BINV`` (32 + entry) to each present core. ``SACK`` collected from
-       each. If one is dirty, ``WB`` with the entry number to the victim's home
-       and both flits granted.
-     - the last ``SACK`` is in, or, if dirty, the ``WB`` has entered its
-       injection queue and both flits are granted
+     - ``BINV`` (the record's number) to each present core. ``SACK``
+       collected from each. If one is dirty, ``WB`` with the record's number
+       to the victim's home and both flits granted.
+     - the last ``SACK`` is in, or, if dirty, the global ring has granted
+       the ``WB`` request and both flits
 
 A snoop miss opens no entry. The tracker chooses its ``SRSP`` (hit 0, dirty 0)
 in cycle 6. A snoop entry holds its ``SRSP`` while a ``WB`` of its line is in
@@ -756,32 +844,79 @@ uses line bits 15:0 only, so a false match only delays the ``SRSP``. It covers
 a core that sends ``WB`` just before its ``SACK`` for the same line, because the
 ``SACK`` is taken in the cycle of ejection and the ``WB`` a cycle later. The
 home's ``WBACK`` for a writeback or a dirty back-invalidation is taken and
-discarded whenever it arrives, even after the entry has been reused.
+discarded whenever it arrives, even after the entry or record has been reused.
+
+A record holds the victim's line, its unique bit, the cores still to be sent
+``BINV``, the cores still to answer, the dirty bit and the progress of its
+``WB`` and flits. It has no link to the read whose fill chose the victim, so
+that read's entry frees and its tag can be used again while the record is
+still busy. The tracker gives a victim the lowest free record. A dirty record
+ends only when the global ring has granted its ``WB`` request, as a writeback
+entry does. Until then it stalls snoops of its line, so a snoop that misses
+after it can never send its ``SRSP`` ahead of that ``WB``, and its number is
+not reused while a ``WB`` with that number is still waiting in the bridge.
 
 Reserved entries and deadlock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Entries 0 to 7 are never used by cluster transactions, and each cluster entry
-belongs to one tag of one core. A tracker full of reads therefore still has
-every back-invalidation entry and both snoop entries. A fill that needs a
-victim replays until a back-invalidation entry is free, and the tracker gives
-it the lowest free one. That entry frees on the
-cores' ``SACK`` answers, which cores always give and the bridge always takes,
-and for dirty data on flits that pass through staging to the global ring. No
-step of a reserved entry waits on a cluster entry, so the fill eventually
-proceeds and the reads complete. Snoop entries depend on the same steps and on
-nothing else.
+Entries 0 to 3 are never used by cluster transactions, each cluster entry
+belongs to one tag of one core, and the back-invalidation records belong to no
+transaction. A tracker full of reads therefore still has every snoop entry and
+every record. The argument below shows that every resource that one step
+waits for is freed by steps that wait only on resources further down the list,
+and that the last ones depend on the cores and homes alone.
 
-Staging holds no slot for a flit that has not arrived. Every full slot drains
-to the global ring whatever the cluster ring does, so a flit that circulates
-finds a free slot once the global data lanes have room. A circulating flit has
-no priority over a new one, so its wait is bounded by the global lanes' drain
-rate and not by a fixed number of passes. The plan reserved a pair of slots for
-each writeback when its request arrived, and that deadlocks. Flits without a
-pair circulate and fill every slot of the cluster data lane, and the core that
-holds the pairs can then no longer inject its own flits (row R16).
-Dirty snoop and back-invalidation data take free slots like any other flit, and
-data header bit 22 tells the home which kind of number a flit carries.
+1. Global data lanes. Homes take every flit on arrival. The inbound buffer
+   takes a ``FILL`` flit whenever its direction's ejection queue has room, and
+   that queue always drains, because every flit in it has its line slot and so
+   its row, or cuts through. A flit refused for a full queue is therefore
+   taken on a later pass, and no flit circulates on a global data lane for
+   want of anything but queue room.
+2. Outbound staging. Every full slot drains to the global ring by step 1,
+   whatever the cluster ring does, so a ``WBDAT`` flit that circulates on the
+   cluster data lane finds a free slot once the global data lanes have room.
+   Staging holds no slot for a flit that has not arrived.
+3. Cluster lanes. The cores take every message on arrival, and the bridge
+   always takes ``RD``, ``WB``, ``CE`` and ``SACK``. The cluster data
+   injection registers drain because the only other flits on the cluster data
+   lane are ``WBDAT`` flits, which staging takes by step 2.
+4. Records and snoop entries. A record waits for the cores' ``SACK`` answers,
+   and when one is dirty for its ``WB`` to be granted on a global request
+   lane and for both flits to pass through staging. A snoop entry waits for
+   the same steps and for its ``SRSP``. No step of either waits on a cluster
+   entry, a line slot, a credit or a lookup. A fill that needs a victim
+   replays until a record is free, so it proceeds.
+5. Line slots. A slot is held from a read's first ``FILL`` flit until its
+   second flit leaves the slot for a cluster injection register. The home
+   sends the second flit without waiting for the bridge, the fill lookup waits
+   only on records, snoop entries, clears and the other fills of its set,
+   which end by step 4 or without waiting, and the injection register drains
+   by step 3. Every busy slot therefore frees.
+6. Line-slot credits. A credit is held from a read's ``RD`` until its slot
+   frees. The home answers every ``RD`` with both flits, and the first flit
+   always finds a free slot, because every read without a slot still holds
+   its credit. Every credit therefore returns by step 5, and a read whose
+   ``RD`` waits for a credit waits only on other reads.
+7. Cluster entries. Each one waits on its ``RD`` or ``WB`` being sent
+   (credits by step 6, request lanes that homes drain), its lookup, its flits
+   and its answer, all of which end by the steps above.
+
+No ``FILL`` flit is ever refused for want of a line slot. An earlier form of
+the plan took a slot only when the first flit arrived and refused a first flit
+without one. A refused flit then waited on slots, slots on fill lookups,
+lookups on dirty records, records on staging, and staging on global data
+lanes full of refused first flits, which closed a loop (row R40). The credit
+taken with the ``RD`` breaks that loop at step 1.
+
+A lookup stalled by a false match on a record's line bits 23:8 waits only for
+that record to end. A circulating ``WBDAT`` flit has no priority over a new
+one, so its wait is bounded by the global lanes' drain rate and not by a fixed
+number of passes. The plan reserved a pair of staging slots for each writeback
+when its request arrived, and that deadlocks. Flits without a pair circulate
+and fill every slot of the cluster data lane, and the core that holds the
+pairs can then no longer inject its own flits (row R16). Dirty snoop and
+back-invalidation data take free slots like any other flit, and data header
+bit 22 tells the home which kind of number a flit carries.
 
 What the bridge needs from its surroundings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -807,8 +942,9 @@ to R31).
        finishes no snoop of it until both flits of that ``WB`` have arrived
      - The flits leave through staging on the data lane and may reach the
        home after a later ``RD`` or ``SRSP`` of the line. A writeback entry
-       and a dirty back-invalidation entry end once their ``WB`` and flits
-       are on the ring, not when the home has them.
+       and a dirty back-invalidation record end once the global ring has
+       granted their ``WB`` request and both flits, not when the home has
+       them.
    * - A home that records this bridge as holding a line unique snoops the
        bridge before it answers a ``RD`` of that line from the bridge
      - The bridge forwards a ``RD`` without a filter lookup, so a read by one
@@ -823,6 +959,11 @@ to R31).
        snoop that arrives before any ``FILL`` flit of an open read is
        answered at once, so a home that serves another cluster first never
        waits on this bridge's read
+   * - A home sends both ``FILL`` flits of a read the same way round, as the
+       ring's shorter-way rule gives
+     - The second flit finds the read's line slot by its entry number. A
+       first flit on each direction in the same cycle would take two slots
+       for one credit, and the read's second slot would never free.
    * - A core sends each ``WBDAT`` flit in a later cycle than its ``WB``
      - ``data_expected`` rises in the cycle in which the ``WB`` is in the
        request register, so a flit in the cycle of the ``WB`` is dropped
@@ -1336,6 +1477,28 @@ the 92,734 um\ :sup:`2` L-shaped core of the 364 x 300 um outline (run freeze,
 the flow through global placement on that commit). The outline and its notch
 are held by goals in the sign-off configuration.
 
+The back-invalidation records and the line slots taken at a read's first flit
+came after freeze, because the bench's workload and full-cache runs missed the
+throughput goals (`Tracker size`_). Synthesis of commit 256b8f9 gives 142,673
+cells and 41,924 um\ :sup:`2` with the macros, against 131,007 cells and
+40,632 um\ :sup:`2` for the frozen RTL with state encodings kept. The flow
+through detailed placement on that commit puts the cells and taps at
+22,445 um\ :sup:`2`, 49.3% of the L-shaped core with the macros. The
+line-slot credits of commit 9c25dc7 (a 6-bit count, its flag and a 2-bit
+report of freed slots) came later still, and neither synthesis nor placement
+has been run on them.
+
+At detailed placement, with ideal clocks and before the clock tree and its
+timing repair, the worst ring-clock path misses by 243 ps. It runs from the
+tracker's request register through an entry's allocation, ``data_expected``
+and the staging ready into the clockwise cluster stop's grant and
+``u_cr_cw.out_dat``. The frozen RTL's worst path ended in the same register and
+missed by 90 ps at the same stage (run place-a3), and repair on the tree
+brought that run to +1.0 ps. The cycle-2 match misses by 101 ps into a bank's
+address flops through an entry's 38-bit compare, and the records' compares
+pass there with 76 ps to spare. The inbound buffer's ready paths pass with
+47 ps. Timing on the tree has not been measured for this commit.
+
 Derived sizes and margins
 -------------------------
 
@@ -1424,6 +1587,14 @@ writeback, a mean of 37 cycles and 36.6 tags, which led to *K* = 10 (*T* = 44,
      - 40, of which 32 read tags
      - 964
      - read 63, writeback 20
+   * - 48, line slots at the first flit, 16 records (commit 2bd3444)
+     - 44, all of them read tags
+     - 992 (lookups 993, outbound 994)
+     - read 66, writeback 22
+   * - 48, line-slot credits taken with the ``RD`` (commit 9c25dc7)
+     - 44, all of them read tags
+     - 992 (lookups 993, outbound 993)
+     - read 66, writeback 22
 
 The 797 was measured before the bench's cores could use more than eight tags
 each, and at 40 cycles it is what 0.797 x 40 = 32 tags carry. With all ten tags
@@ -1436,53 +1607,145 @@ cycles, not 58. At a mean of 41.5 cycles the goal needs 0.99 x 41.5 = 41.1
 tags, one more than 44 entries give, and 40 tags carry at most 40 / 41.5 =
 0.964 transactions per cycle, or 964 flits per 1,000 cycles.
 
-Reads bind first. They may use only tags 0 to 7, 32 tags in all, and at 0.495
-reads per cycle and 64 cycles they need 31.7 of them. More entries add only
-writeback tags. At *T* = 48 (44 tags) the tags carry 44 / 41.5 = 1.06
-transactions per cycle, but reads stay at most 32 / 64 = 0.5 per cycle, or
-1,000 flits per 1,000 cycles, 1% above the goal. The single lookup per cycle
-is then 99% busy, so stalls and replays may cost at most 1% of the cycles. The
-run at 48 entries confirmed it: all 32 read tags stay open, and reads stop at
-32 in flight. It also showed ``FILL`` flits turned away by a full two-entry
-ejection queue of the inbound buffer, each of which came back 33 cycles later
-and lengthened its read. Four-entry queues cut those circulations from 224 to
-16 a run. The remaining gap to 990 is the read cap. It goes once a read takes
-a buffer line slot when its first ``FILL`` flit arrives, instead of a slot
-fixed by its tag.
+Up to commit 7039fd9 reads bound first. Each read tag owned one of the inbound
+buffer's 32 line slots, so reads could use only tags 0 to 7, and at 0.495 reads
+per cycle and 64 cycles they needed 31.7 of those 32 tags. More entries added
+only writeback tags. The runs at 48 entries showed all 32 read tags open and
+reads stopping at 32 in flight. They also showed ``FILL`` flits turned away by
+a full two-entry ejection queue of the inbound buffer, each of which came back
+33 cycles later and lengthened its read. Four-entry queues cut those
+circulations from 224 to 16 a run. The row with six back-invalidation entries
+gave up one writeback tag per core for four more of them, and at 40 tags and
+41.5 cycles the run gave the 964 that the tags carry.
 
-The last row gives up one writeback tag per core for four more
-back-invalidation entries (see `Back-invalidation entries`_). With 40 tags and
-a mean round trip of 41.5 cycles the tags carry at most 964 flits per 1,000
-cycles, and the run gives 964.
+Both limits are now removed. A read takes a line slot at its first ``FILL``
+flit, so any tag can read, and back-invalidations use records beside the
+entries, so only four entries are reserved. At *T* = 48 each core has
+*K* = 11 tags, 44 in all, which carry 44 / 41.5 = 1.06 transactions per cycle.
+The single lookup per cycle is then the limit. It is 99% busy at the goal, so
+stalls and replays may cost at most 1% of the cycles.
 
-Back-invalidation entries
+The last row comes from ``test=workload`` with seed 1 on commit 2bd3444, run
+with the bench of commit 7039fd9 changed only to the numbering of this page
+and with its cores reading on every tag. Every core kept all 11 tags open, 8.2
+of them reads, with no replay, 23 ``FILL`` circulations and at most 13 line
+slots busy. The row for commit 9c25dc7 comes from ``test=workload`` with the
+testbench that follows this numbering (the bench of the verification branch at
+commit 8058cca), run outside the repository on that RTL. Every core again kept
+all 11 tags open, 8.2 of them reads, with no replay, two first flits refused
+for a full ejection queue and at most 13 line slots busy, so the credits cost
+the workload nothing that the run can see. The figures stand until the bench
+in the repository follows this numbering and gives them again.
+
+Back-invalidation records
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload run keeps only a few lines in each core, so its filter is far
 from full and it sees almost no back-invalidations. Once the four L2 caches are
-full, the filter holds about as many lines as it has ways, and the hash spreads
-them unevenly over the sets. Balancing fills against evictions, about 45% of
-fills then find their set full, which at 0.5 fills per cycle is 0.22
-back-invalidations per cycle. An entry is held from cycle 6 of its fill until
-the last ``SACK``, about 12 cycles when a core takes 4 cycles to answer, so 2.7
-entries are busy on average. With two entries, as in the plan, fills replay
-until one frees and fall to about 0.37 per cycle, or 740 inbound flits per
-1,000 cycles. These figures are estimates.
+full, nearly every fill evicts a line. The bench run ``test=full_caches`` at
+commit 7039fd9 gave 296 evictions per 1,000 cycles against 305 fills, and a
+mean of 12 cycles from a ``BINV`` on ``cr_*_out`` to the end of its
+back-invalidation, because the bench's cores answer at once. A record is held
+from cycle 6 of its fill, about 3 cycles before its first ``BINV`` leaves, and
+``backinv_available`` counts it two cycles early, so a record is busy for
+about 17 cycles. At the goal of 0.495 fills per cycle, 0.49 evictions per
+cycle keep 0.49 x 17 = 8.3 records busy on average.
 
-Six entries cover the mean with room for bursts. A trial of the workload with
-its lines confined to 32 sets, and each core holding 56 lines, keeps those sets
-full. It gave 764 inbound flits per 1,000 cycles and 1,414 replays with two
-entries, and 1,004 flits and 51 replays with six. The bench has no such run
-yet, so this figure is not checked on every landing.
+Fills that find every record busy replay, and each replay takes a lookup that
+the goal cannot spare. Taking evictions as random arrivals, the Erlang loss
+formula gives the share of them that find no record: 41% with six, 0.6% with
+16 and 0.02% with 20. The six entries of commit 7039fd9 held the run to 310
+lookups per 1,000 cycles with 4,110 replays. Sixteen records bring the replays
+to about 0.003 per cycle by this estimate.
+
+The same changed bench measured ``test=full_caches`` with seed 1 on commit
+2bd3444, its cores reading on every tag. With 44 read tags the fills rose to
+0.64 per cycle and the evictions to 0.626 per cycle, and the records were busy
+12.6 at a time on average (20 cycles each) and all 16 at the peak. The 305
+replays in the 4,499 cycles measured, 11% of the evictions, match the loss
+formula at that load (7.5%) plus the replays of the removed-line history. The
+run gave 1,276 inbound and 1,292 outbound flits per 1,000 cycles, both above
+the goal of 990, and 657 lookups. At the goal's 0.49 evictions per cycle and
+20 cycles a record, 9.8 records are busy and 2% of the evictions find no free
+record at once (estimate).
+
+With the line-slot credits (commit 9c25dc7, the same bench as the last row of
+`Tracker size`_) the credits bound the fills at 0.60 per cycle, as `Inbound
+buffer size`_ derives. ``test=full_caches`` gave 1,200 inbound and 1,233
+outbound flits and 642 lookups per 1,000 cycles, with 574 evictions. The
+records were busy 4.7 at a time on average and 9 at the peak, counted from
+the first ``BINV`` to the last ``SACK``, and never all busy. The run replayed
+one lookup per 1,000 cycles, against 68 at commit 2bd3444.
+
+The lookups of that run cannot reach 990. Once the caches are full the
+back-invalidations free the cores' lines, so the cores send few writebacks of
+their own (89 in the window against 2,871 fills) and nearly every lookup is a
+fill. Fills are bounded by the read tags, 44 tags over a 66-cycle round trip
+or 0.67 per cycle, and the run at commit 2bd3444 gave 0.66. The credits now
+bound them lower, at 0.60. The goal of 990 lookups needs the
+workload's mix of one writeback or clean evict for each read.
+
+The record count rests on how fast the cores answer a ``BINV``. The figures
+above assume a core that answers in the cycle after the ``BINV`` reaches it,
+as the bench's cores do. Each cycle of answer time adds a cycle to a record's
+life. With the loss formula at 0.49 evictions per cycle, 16 records turn away
+0.6% of the evictions at 17 cycles, 2.0% at 20, 2.7% at 21 and 4.4% at 23.
+Each refusal costs at least one lookup, so the 1% stall budget of `Tracker
+size`_ (about 2% of 0.49 evictions) holds for records of up to 20 cycles, that
+is for cores that answer a ``BINV`` within 3 cycles of its arrival. Slower
+cores cost lookups at full caches in proportion.
+
+More records are not worth their cost at this answer time. With one number
+for each record at both the home and the cores, 16 is the most that the 6-bit
+transaction number allows. A home sees entry numbers 0 to 47, of which 2 and
+3 are not built, and a core sees its tags 0 to 10 and ``SINV`` numbers 32 and
+33, so only 48 to 63 are free on both sides. Separate numbers at the home and
+at the cores would allow 18 records (numbers 2, 3 and 48 to 63 at the home),
+which at 23 cycles still turn away 1.8%. Each record adds
+about 60 flops (the 38-bit line and its state), about 960 in all, and a
+comparator of 16 line bits in cycle 2. The entries' 38-bit comparators still
+set the depth of the match, and its OR grows from 48 to 64 inputs.
+
+Two other designs were weighed. A record in every cluster entry, so that a
+fill waits only for its own entry's last eviction, needs 44 numbers at the home
+where 18 are left, and its dirty ``WB`` would carry the entry's number while
+the tag is in use again for another ``WB``, which the home could not tell
+apart. It also costs 44 records where 16 suffice. More reserved entries take
+tags from the workload: 16 back-invalidation entries at *T* = 48 would leave
+28 tags, which carry 0.67 transactions per cycle. A shorter life is not
+available either, because most of the 17 cycles is the cluster ring's round
+trip to the cores.
 
 Inbound buffer size
 ~~~~~~~~~~~~~~~~~~~
 
-A line slot belongs to each core's read tag 0 to 7, so 4 x 8 = 32 slots and 64
-rows of 256 bits cover every read that can be open, whatever *K* is. A ``FILL``
-flit for an open read always has a row, so it circulates only when its
-direction's four-entry ejection queue is full. The static mapping, not the
-occupancy, sets the size.
+A line slot is busy from the first ``FILL`` flit of a read until its second
+flit leaves it. That covers the report to the tracker, the wait for the lookup,
+cycles 1 to 6 of the fill lookup and the read of the row, about 17 cycles under
+the workload (estimate). At 0.495 reads per cycle
+about 8.4 slots are busy on average, so 32 slots leave room for bursts and for
+fills that wait on a record. The 64 rows of the four macros set the 32 slots.
+The changed bench of `Tracker size`_ measured 6.3 busy slots on average and 13
+at the peak in ``test=workload``, and 9.9 and 23 in ``test=full_caches`` (commit
+2bd3444).
+
+The credits are the tighter bound, because a credit is held from the ``RD``
+until the slot frees. That is the home round trip of about 36 cycles plus the
+slot's 17, about 53 cycles. At 0.495 reads per cycle about 26 of the 32
+credits are busy on average, and the loss formula gives 4% of reads that find
+fewer than two free and wait a few cycles (estimate). The 44 tags carry 1.06
+transactions per cycle at the measured round trip, which leaves room for that
+wait. Once the caches are full the fills rise above 0.6 per cycle, where
+32 / 53 = 0.60 reads per cycle is the most the credits carry, so
+``test=full_caches`` is bounded by the credits rather than by the tags. At
+commit 9c25dc7 (bench of `Tracker size`_) it gave 0.60 fills per cycle, and
+reads held a line slot 8.0 at a time on average and 14 at the peak. In
+``test=workload`` they held 7.4 and 13. The bench does not count busy
+credits. A count added to a copy of that RTL outside the repository, with
+seed 1, gave 23.0 credits busy on average and 32 at the peak in
+``test=workload``, with fewer than two free in 1.7% of the cycles, and 29.6
+and 32 in ``test=full_caches``, with fewer than two free in 65% of the cycles.
+Both runs ended with every credit returned.
 
 The write port takes one flit per cycle. Every second flit of a line is written
 (0.5 per cycle), and so is a first flit that finds no free cluster injection
@@ -1664,7 +1927,7 @@ Differences from the architecture plan
      - Reason
    * - Ejection queues in each ring stop, and a tracker allocation with an
        address match for each cluster request
-     - A cluster request is written straight into entry 8 + *c* x *K* + *t*.
+     - A cluster request is written straight into entry 4 + *c* x *K* + *t*.
        Ring stops have no queues, and each consumer decides whether it is
        ready.
      - The per-core tag limit already gives every request its entry, so no
@@ -1680,13 +1943,16 @@ Differences from the architecture plan
      - Reservation by the writeback request deadlocks the cluster ring
        (`Reserved entries and deadlock`_)
    * - Four reserved entries, two of them for back-invalidations
-     - Eight reserved entries, six of them for back-invalidations, and
-       *K* = 10 at *T* = 48
-     - Two entries hold fills to about 0.37 per cycle once the caches are full
-       (`Back-invalidation entries`_)
+     - Four reserved entries, two of them for global snoops and two not
+       built, 16 back-invalidation records beside the entries, and *K* = 11
+       at *T* = 48
+     - Two back-invalidation entries hold fills to about 0.37 per cycle once
+       the caches are full, and reserved entries take tags from the workload
+       (`Back-invalidation records`_)
    * - Read entry held about 46 cycles, 32 entries
-     - 64 cycles measured for a read tag's round trip, 44 entries, goal not
-       yet met
+     - 64 cycles measured for a read tag's round trip, 48 entries, and a
+       line slot taken at a read's first ``FILL`` flit against one of 32
+       credits taken with its ``RD``
      - `Tracker size`_
    * - FILL stalls only against back-invalidation and snoop entries
      - A FILL also stalls against an entry of the same line waiting for its
