@@ -388,9 +388,10 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - None needed beyond R28. The inbound buffer reports every refused first
        flit, whether for want of a slot or for a full ejection queue, and a
        ``SNOOP`` stalls on a read whose first flit was accepted or refused.
-     - ``test=case +case=snoop_refused_fill`` (33 reads take the slots, the
-       ``SNP`` arrives 12 cycles behind the refused flit), ``model/messages.m``
-       (rule ``REFUSED_FILL_STALLS_SNOOP``)
+     - ``test=case +case=snoop_refused_fill`` (the first flit is refused by a
+       full ejection queue, since after R40 no flit is refused for want of a
+       slot, and the ``SNP`` arrives behind it), ``model/messages.m`` (rule
+       ``REFUSED_FILL_STALLS_SNOOP``)
    * - R39
      - Record 48 holds dirty victim X. Both flits are granted and the record
        frees while its ``WB`` still waits in the request injection queue. A
@@ -403,9 +404,10 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        request and both flits, as a writeback entry does. The RTL already
        waited for the grant, and the specification and interface now say
        the same everywhere.
-     - No test yet. Needs a scenario that holds the global request lane busy
-       while a dirty back-invalidation's flits leave, with a ``SNP`` of the
-       victim waiting.
+     - ``test=case +case=record_writeback_stall`` (the dirty record's flits
+       leave while its ``WB`` waits on a blocked ``gr_wb`` request lane, and a
+       ``SNP`` of the victim waits behind it), ``model/messages.m`` (with
+       ``RECORD_FREES_AT_WB_GRANT`` false it finds this case)
    * - R40
      - A first ``FILL`` flit refused for want of a line slot circulates. Slots
        wait on fill lookups, lookups on dirty records, records on staging,
@@ -417,11 +419,10 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        in its entry while fewer than two credits are free. No flit is refused
        for want of a slot, and the slot test left the ready.
      - Deadlock argument in the specification, section Reserved entries and
-       deadlock. The bench's ``test=registers``, ``test=capacity`` and
-       ``snoop_refused_fill`` hold more than 32 reads at their homes and
-       still expect every ``RD`` to leave or a first flit to be refused, so
-       they fail on commit 9c25dc7 until they expect 31 ``RD`` to leave and
-       the rest to wait. No passing test yet reaches the credit limit.
+       deadlock. ``test=capacity`` holds more than 32 reads and expects 31
+       ``RD`` to leave from one direction (31 or 32 from both), the rest to
+       wait, every first flit to be taken and none refused;
+       ``model/pipeline.m`` holds the credit pool.
    * - R41
      - With all slots busy, eastbound first flits keep taking each freed slot
        while a refused westbound first flit circulates, and a ``SNP`` of its
@@ -430,7 +431,7 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - None needed. No first flit is refused for want of a slot after R40,
        and credits are taken only with two free, so neither direction has
        priority.
-     - Covered by the R40 fix. No test.
+     - ``test=capacity`` (no first flit refused).
    * - R42
      - A record's 17-cycle life assumes cores that answer a ``BINV`` at once.
        At 21 cycles 2.7% of evictions find no record, above the 1% stall
@@ -440,8 +441,9 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
        answer within 3 cycles, gives the loss at longer answer times, and
        keeps 16 records. Eighteen is the most that separate numbering allows
        and still loses 1.8% at 23 cycles.
-     - ``test=full_caches`` with cores that answer at once. No run with
-       delayed answers yet.
+     - ``test=full_caches``, whose second window has every core answer
+       ``SINV`` and ``BINV`` 4 cycles late (651 lookups per 1,000 cycles
+       against 642, at most 11 records busy).
    * - R43
      - ``SNP`` of W waits on a false match with a busy record while the
        home's ``FILL`` of an open read of W arrives. The snoop then waits for
@@ -451,15 +453,17 @@ You start a bench run with ``+test=NAME``, and ``test=case`` reads the scenario
      - The interface states that a snoop's outcome follows the state when
        its lookup is finally taken, that a ``FILL`` arriving during any stall
        orders the read first, and that the home must accept either outcome.
-     - No test yet. Needs a ``SNP`` stalled on a record with the same line
-       bits 23:8 while the read's ``FILL`` arrives.
+     - ``test=capacity``, records episode: the ``SNP`` stalls on a record
+       with the same line bits 23:8 while the read's ``FILL`` arrives, and
+       must then hit.
    * - R44
      - The protocol models did not cover the records or the line slots.
      - moderate
      - The message model needs records reused at the lowest free number and
        a request lane that can stall, and the pipeline model the credit pool.
-     - Not done yet. ``model/messages.m`` and ``model/pipeline.m`` still have
-       neither.
+     - ``make model``: ``model/messages.m`` has records reused at the lowest
+       free number and a request lane that can stall, and
+       ``model/pipeline.m`` the credit pool taken at the ``RD``.
    * - R45
      - The record sizing counted 44 ``BINV`` numbers against 28 free ones,
        taking the core tags as 0 to 31, and called 16 the most numbers
