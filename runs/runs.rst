@@ -233,6 +233,61 @@ at placement, and the final total at global route.
      - not run
      - none
      - not measured
+   * - cts-a5
+     - as place-a3, flow of commit b6b1b98
+     - tree and repair with the scan chains ordered by clock leaf
+     - 5,704 cells added by repair (5,551 hold buffers)
+     - 40,632
+     - +0.4 (SS and FF)
+     - 0
+     - +9.5 (margin 10), 0 endpoints
+     - not run
+     - none
+     - not measured
+   * - grt-a5
+     - as place-a3
+     - global route of cts-a5
+     - as cts-a5
+     - 40,632
+     - not measured
+     - not measured
+     - not measured
+     - 0 (12 extra iterations, 13 min)
+     - none
+     - not measured
+   * - grt-adj
+     - as place-a3
+     - global route of cts-a4 with 60% of M2 and 45% of M3 left to the detailed router, stopped
+     - as cts-a4
+     - 40,632
+     - not measured
+     - not measured
+     - not measured
+     - not removed after 22 extra iterations (20 min)
+     - none
+     - not measured
+   * - place-a6
+     - as place-a3, floorplan of commit 7c1ef71
+     - placement with 30 um bank channels and 24 um between the bank rows
+     - 131,007 after synthesis
+     - 40,632
+     - -74.2
+     - not measured
+     - not measured
+     - 518
+     - none
+     - 47.6%
+   * - route-a6
+     - as place-a3, flow of commit 7c1ef71 (tree of 83d8836)
+     - tree, repair (6,601 hold buffers), global route (0 overflow, 8 extra iterations, 11 min, 2.09 m) and detailed route to convergence
+     - 6,745 cells added by repair
+     - 40,632
+     - -0.3 after repair (placement parasitics)
+     - -0.3
+     - +9.4, 0 endpoints
+     - 0
+     - 54,343 after the first iteration (36 min), 10,137 after the second (42 min); see ``route-study.rst``
+     - 47.6% at placement
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -247,6 +302,9 @@ buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
 frozen RTL to GDS and its whole sign-off run, with excerpts of its output in
 ``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``a3.rst`` is the
 pass with the scripted tree and timing repair, with the output of its sign-off
-checks in ``a3-signoff.txt``.
+checks in ``a3-signoff.txt``. ``route-study.rst`` maps the first detailed-route
+iteration's markers by region, layer and cell, answers the routability
+questions with data, and records the runs that followed from it (cts-a5 to
+route-a6).
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -10,46 +10,49 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0 after detailed routing (run a2)](runs/a2.png)
+![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
 
-**Status: not signed off.** The RTL is frozen at commit 7039fd9, and the
-outline of 364 x 300 um gives 47.8% utilization with its measured area. The
-first pass of the frozen RTL (run a2) reached a routed database and GDS, and
-the whole sign-off run on it in both modes ended with SIGNOFF FAIL
-(`runs/a2.rst`, figures in `runs/signoff.csv`): the routing check, which had
-not reported before, failed unlisted, and it is now listed. The pass went to
-routing with the stock clock tree unrepaired and stopped detailed routing
-after its first iteration, so skew, insertion, setup, hold, routing, LVS
-shorts and DRC are open, and IR drop misses its limit at the buffer SRAMs.
-The testbench, coverage, mutants, gate-level simulation, equivalence,
-crossings, structure, placement, grid, macros and power pass. Every open item
-is listed in `signoff/pending`. The next pass (run a3, `runs/a3.rst`) builds
-the project's own clock tree and repairs setup and hold on it before routing.
-Its first detailed-route iteration left 55,152 violations in 34 minutes (a2:
-89,440 in 81), and sign-off's slack check on it gave -156 ps of setup at SS
-and -50 ps of hold at FF in functional mode. Its netlist gave 1,752 clock nets
-the names of instances. The flow no longer does that, and the next pass
-rebuilds the tree before a whole sign-off run.
+**Status: not signed off.** The RTL was changed after its first freeze
+(commit 7039fd9) for the throughput goals and for the worst routed path, and
+is frozen again at commit 8f5e348. It adds 16 back-invalidation records beside
+the 48 tracker entries, lets reads use all 11 tags of a core with a pool of 32
+line-slot credits for the inbound buffer, and takes the filter bank's stage-5
+row source off the lookup's outcome. A review of the changed plan found seven
+faults, fixed before landing (`doc/design_review.rst`, rows R39 to R45). The
+bench now meets the workload goals and the full-cache flit goals. The
+full-cache lookup goal stays open (642 against 990) with its cause.
+
+The first pass that routed to convergence (run route-a6, `runs/route-study.rst`)
+took the first frozen netlist through the widened bank channels, the scan
+chains ordered by clock leaf, the shift-clock balance and global route to a
+detailed route with no violation after six iterations in 1 h 58 min. Sign-off
+checks on it passed LVS and parasitics and left setup (-153 ps at SS), hold
+(-81 ps at FF in shift), electrical slew, clock insertion (455 ps at SS) and
+skew open. DRC, the routing check, IR drop and the clock checks of sign-off
+were not finished on it. No pass of the new RTL has been routed yet. Every open
+item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -250 ps, 9,543 endpoints (sign-off of a2: unrepaired stock tree, route stopped after its first iteration); +1.0 ps after repair on the scripted tree of a3 (placement parasitics, SS and FF) | `runs/a2.rst`, run signoff-a2; `runs/a3.rst` |
-| Hold at FF | >= 0 | -112 ps, 9,073 endpoints (-134 ps at SS), unrepaired (sign-off of a2); -14.3 ps, 44 endpoints after repair in a3 (placement parasitics) | `runs/a2.rst`, run signoff-a2; `runs/a3.rst` |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 239 / 173 / 138 ps and 605 / 448 / 363 ps at SS / TT / FF (stock tree of a2, routed, sign-off parasitics); 78 / 67 / 62 ps and 388 / 325 / 293 ps with the scripted tree of a3 after repair (placement parasitics) | `make check-clock-tree`, `runs/a2.rst`, `runs/a3.rst` |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -153 ps, 2,987 of 57,352 endpoints (sign-off of route-a6: first frozen netlist, converged route, repair on placement parasitics only); -250 ps in a2 | `runs/route-study.rst`, run route-a6, commit 7c1ef71 |
+| Hold at SS, TT and FF in both modes | >= 0 | func -35 ps at FF (547 endpoints), shift -81 ps at FF (668), sign-off of route-a6; -134 ps in a2 | `runs/route-study.rst`, run route-a6 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 121 / 107 / 102 ps and 455 / 386 / 353 ps at SS / TT / FF (route-a6, sign-off parasitics); 90 and 398 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
+| Port registers within their mean arrival | <= 30 ps | 33 / 34 / 35 ps at SS / TT / FF (route-a6, routed); 27 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
-| SLVT share | <= 35% of cells | 6.7% (routed, run a2) | `make check-cells`, `runs/a2.rst` |
-| Utilization of the L-shaped core | 48% starting | 47.8% at global placement of the frozen RTL, 364 x 300 um | run freeze, `doc/spec.rst` (RTL freeze) |
+| SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
+| Utilization of the L-shaped core | 48% starting | see `doc/spec.rst`, RTL freeze, for the new RTL at global placement; 49.0% routed in route-a6 (first frozen netlist) | `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, commit 7039fd9 |
-| Filter lookups per 1,000 cycles | >= 990 | 964 (310 from full caches) | bench `test=workload` (`test=full_caches`), commit 7039fd9 |
-| Inbound flits per 1,000 cycles | >= 990 | 964 (603 from full caches) | bench, commit 7039fd9 |
-| Outbound flits per 1,000 cycles | >= 990 | 963 (610 from full caches) | bench, commit 7039fd9 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 26 of 30, 18 of 20 | `signoff --only mutants`, commit 7039fd9 |
-| Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit 5b4e143 |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 132,673 after synthesis (40,742 um2 with the macros); 131,007 with state encodings kept | run freeze, commit 7039fd9; commit 6b3a5b7 |
-| IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS, worst at the buffer SRAMs (sign-off, feed points at the M8 crossings) | `runs/a2.rst`, run signoff-a2 |
+| Detailed route | no violation | 0 after six iterations, 1 h 58 min, peak 39.9 GB at 8 threads (route-a6); LVS found no short | `runs/route-study.rst`, run route-a6 |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
+| Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
+| Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
+| Outbound flits per 1,000 cycles | >= 990 | 993 (1,233 from full caches) | bench, commit 00edb15 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
+| Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | see `doc/spec.rst`, RTL freeze; 131,007 for the first frozen RTL with state encodings kept | commit 8f5e348; commit 6b3a5b7 |
+| IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS at the buffer SRAMs (sign-off of a2); grid reinforced over the buffer SRAM column since, estimated at 2.26% and 2.33% (not a sign-off figure) | `runs/a2.rst`, run signoff-a2; `doc/spec.rst`, Power grid and IR drop |
 
 ## Using the repository
 
