@@ -1007,6 +1007,13 @@ of one ring period, so that held data settles before the synchronized request
 is seen, and with ``set_false_path -hold``. It declares no clock groups. No port
 is on a divided clock. The SRAM clock pins are leaves of the ``clk`` tree.
 
+In ``shift`` mode both trees take ``scan_clk``, and paths between the two
+domains are timed on one clock. The gate of ``scan_clk`` with ``test_mode`` sits
+at the ``scan_clk`` pin beside the ring mux, and buffers after the AHB mux delay
+the ``hclk`` tree until the mean arrival of its flops in ``shift`` mode matches
+that of the ring flops within 10 ps. The same delay on ``hclk`` in ``func`` mode
+costs nothing, since the AHB-Lite budgets leave 3 ns of the 5 ns period.
+
 The tree must meet 80 ps skew and 350 ps insertion at every corner, and the
 port registers must lie within 30 ps of the mean arrival. Uncertainty is 33 ps
 for setup and 8 ps for hold on every clock.
@@ -1089,7 +1096,10 @@ Test modes and scan
 Full scan uses SDFH flops, whose only output is QN, so the chains invert. The
 flops are stitched by location after placement into 16 chains. Chains 0 to 14
 hold the ring-domain flops, with lengths within 10% of each other, and chain 15
-holds the AHB-domain flops. The reset synchronizers and the handshake
+holds the AHB-domain flops. Once the clock tree is built, each chain keeps its
+flops but is stitched again so that the flops of one clock leaf follow each
+other, which leaves about 2,100 changes of leaf instead of 20,000 and spares
+most of the hold buffers on scan paths (``runs/route-study.rst``). The reset synchronizers and the handshake
 synchronizers stay off the chains, and no chain ends on a synchronizer's first
 stage. During shift both reset pins are
 held high. The synchronous reset sits on the D side of each flop, which the scan
