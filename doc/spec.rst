@@ -1495,8 +1495,17 @@ cells and 41,924 um\ :sup:`2` with the macros, against 131,007 cells and
 through detailed placement on that commit puts the cells and taps at
 22,445 um\ :sup:`2`, 49.3% of the L-shaped core with the macros. The
 line-slot credits of commit 9c25dc7 (a 6-bit count, its flag and a 2-bit
-report of freed slots) came later still, and neither synthesis nor placement
-has been run on them.
+report of freed slots) came later still, after a review of the changed plan
+(Bluebell-RB design review, rows R39 to R45), together with the filter bank's stage-5
+row source (commit 3e32539, for the worst routed path of run a3).
+
+The RTL is frozen again at commit 8f5e348, which merges all of these. Its
+synthesis, with AO221 and AO32x1 kept out for the detailed router, gives
+144,610 cells and 42,210 um\ :sup:`2` with the macros. At global placement
+the standard cells and taps take 22,680 um\ :sup:`2`, which with the macros
+is 49.6% of the L-shaped core, within the 2 points of the 48% target that
+the floorplan check allows (the CI run of commit 8f5e348 on a clean clone).
+The outline stays at 364 x 300 um.
 
 At detailed placement, with ideal clocks and before the clock tree and its
 timing repair, the worst ring-clock path misses by 243 ps. It runs from the

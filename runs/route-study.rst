@@ -362,6 +362,9 @@ off the lookup's outcome. Hold in shift mode fails from the AHB slave into the
 ring domain's synchronizers: the flow repairs hold in functional mode only,
 and balancing the trees' mean arrival in shift mode leaves the spread of each.
 The insertion grew by about 60 ps from the placement estimate to the routed
-wires. The routing check and the clock checks were still running when the run
-was stopped at the end of the session, and DRC, IR drop and the rest of the
-checks were not run on it.
+wires. The run was stopped after 88 minutes with the routing and clock checks
+unfinished: the clock check's timing audit had run single-threaded for over
+an hour, and the routing check was still splitting one tile of markers (M2
+spacing and end-of-line keep-out near y = 98 um, below the lower bank row's
+halo), so neither gave a result. DRC, IR drop and the rest of the checks were
+not run on it.

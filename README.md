@@ -42,7 +42,7 @@ item is listed in `signoff/pending`.
 | Port registers within their mean arrival | <= 30 ps | 33 / 34 / 35 ps at SS / TT / FF (route-a6, routed); 27 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
-| Utilization of the L-shaped core | 48% starting | see `doc/spec.rst`, RTL freeze, for the new RTL at global placement; 49.0% routed in route-a6 (first frozen netlist) | `scripts/check_floorplan.py`, run route-a6 |
+| Utilization of the L-shaped core | 48% starting | 49.6% at global placement of the RTL frozen at 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | CI run of commit 8f5e348; `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 after six iterations, 1 h 58 min, peak 39.9 GB at 8 threads (route-a6); LVS found no short | `runs/route-study.rst`, run route-a6 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
@@ -51,7 +51,7 @@ item is listed in `signoff/pending`.
 | Outbound flits per 1,000 cycles | >= 990 | 993 (1,233 from full caches) | bench, commit 00edb15 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | see `doc/spec.rst`, RTL freeze; 131,007 for the first frozen RTL with state encodings kept | commit 8f5e348; commit 6b3a5b7 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 144,610 after synthesis (42,210 um2 with the macros) for the RTL frozen at 8f5e348; 131,007 for the first frozen RTL | CI run of commit 8f5e348; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS at the buffer SRAMs (sign-off of a2); grid reinforced over the buffer SRAM column since, estimated at 2.26% and 2.33% (not a sign-off figure) | `runs/a2.rst`, run signoff-a2; `doc/spec.rst`, Power grid and IR drop |
 
 ## Using the repository
