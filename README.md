@@ -73,9 +73,10 @@ every result and is rebuilt from the committed files.
 | `make check-clock-tree DB=...`, `make check-cells DB=...` | Skew, insertion, port registers and gated leaves of the clock tree at each corner; SLVT share |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone with an empty HOME it took 29
-minutes on this machine (commit 75738ef): the function checks 11, the flow
-through global placement 11, the scan shift 2 and `signoff --early` 5.
+The test command is `make ci`. On a clean clone with an empty HOME it took 36
+minutes on this machine (commit 8f5e348): the function checks with mutants and
+coverage 14, the flow through global placement 14, the scan shift 2 and
+`signoff --early` 6.
 
 ## Layout of the repository
 
