@@ -282,11 +282,11 @@ at placement, and the final total at global route.
      - tree, repair (6,601 hold buffers), global route (0 overflow, 8 extra iterations, 11 min, 2.09 m) and detailed route to convergence
      - 6,745 cells added by repair
      - 40,632
-     - -0.3 after repair (placement parasitics)
-     - -0.3
-     - +9.4, 0 endpoints
+     - -153 (sign-off, SS); -0.3 after repair on placement parasitics
+     - -159,600 (sign-off, SS, 2,987 endpoints)
+     - -35 func, -81 shift (sign-off, FF)
      - 0
-     - 54,343 after the first iteration (36 min), 10,137 after the second (42 min); see ``route-study.rst``
+     - router: 0 after six iterations (54,343 after the first), 1 h 58 min; sign-off DRC not run, LVS no short; see ``route-study.rst``
      - 47.6% at placement
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
