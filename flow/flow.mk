@@ -31,8 +31,9 @@ KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
-KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/scan_order.tcl
-KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl
+KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/scan_order.tcl \
+  $(FLOW_DIR)/cts_shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
+KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
 
@@ -120,6 +121,8 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_cts_tree.odb
 	rm -f $(ORFS_RESULTS)/[3456]_*
 	TREE_DB=$< RESULTS_DIR=$(ORFS_RESULTS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/4_2_cts_repair.log $(FLOW_DIR)/cts_repair.tcl
+	REPAIRED_DB=$(ORFS_RESULTS)/4_cts.odb DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/4_3_shift_hold.log $(FLOW_DIR)/cts_shift_hold.tcl
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/keys/grt.key $(FLOW_BUILD)/4_cts.odb

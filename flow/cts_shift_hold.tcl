@@ -1,0 +1,56 @@
+# Shift-mode hold repair
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set start [clock seconds]
+
+proc progress {text} {
+  puts [format "Shift hold (%4d s): %s" [expr {[clock seconds] - $::start}] $text]
+}
+
+# Read the slow and fast libraries and the repaired tree
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${name}_nldm_*.lib*]] {
+    if {![string match *FAKE* $file]} {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner $corner $library_dir/fakeram7_256x256.lib
+  read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
+}
+read_db $::env(REPAIRED_DB)
+set block [ord::get_db_block]
+progress "read $::env(REPAIRED_DB)"
+
+# Time shift mode, in which both clock trees take scan_clk
+# The functional constraints make every path between clk and hclk a max delay without a hold check, so the repair of
+# functional mode leaves them alone. In shift mode they are timed within one clock, and run route-a6 left 668 of them
+# up to 81 ps short of hold at FF.
+set ::clock_tree_built 1
+source $project/constraints/shift.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+puts "Shift hold: failing endpoints [sta::endpoint_violation_count min]"
+
+# Repair hold with the same margin as functional mode
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10
+progress "repaired hold, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+puts "Shift hold: failing endpoints [sta::endpoint_violation_count min]"
+
+write_db $::env(REPAIRED_DB)
+progress "wrote $::env(REPAIRED_DB)"
