@@ -1903,6 +1903,14 @@ are SLVT. On placement parasitics the tree gave 388 ps of insertion and 78 ps
 of skew at SS (run a3), and the root to a region buffer takes about 230 ps of
 that.
 
+Routed on sign-off's parasitics, the same tree came 57 ps later (run
+route-a6), because its trunk and region nets ran mostly on M3 to M5, at 19 to
+36 ohm/um. Global routing therefore keeps every clock net that drives no
+register on M5 to M7, and gives the nets of the ``clk`` tree that drive only
+buffers, clock gates or the clock multiplexer and span more than 20 um a rule
+of double width and spacing. That covers the trunk, region and tap nets, 131
+nets in run route-a6.
+
 B0
 --
 

@@ -15,12 +15,13 @@ export SKIP_REPORT_METRICS = 1
 # flow/cts_tree.tcl builds the tree, and flow/cts_repair.tcl repairs timing on it.
 
 # Global route
-# ASAP7 has no antenna rules. Repair after global routing is left to the closing ECO on the routed database, since
-# each pass over 140,000 cells takes longer than the route itself.
+# ASAP7 has no antenna rules. Timing is repaired after routing by the closing ECO with sign-off's parasitics, since
+# setup repair on the tree of the current netlist took 30 minutes and a pass at global route would take as long.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 
 # Detailed route
 # The router runs to convergence. Run a2 stopped it after its first iteration (89,440 violations), which left shorts

@@ -3,4 +3,53 @@
 # Leave a quarter of the tracks on every layer to the detailed router
 # Run a2 used all of them, and its first detailed route iteration left 89,440 violations, 81% of them on M2 and M3.
 set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Keep the clock trunk on the upper layers
+# The router lays only clock nets that drive no register on the clock range. In run route-a6 the trunk and region
+# nets ran mostly on M3 to M5, at 19 to 36 ohm/um against 12 on M6 and M7, and the routed tree came 57 ps later than
+# its placement estimate at SS.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Give the long trunk nets double width and spacing
+# Each net of the clk tree that drives only buffers, clock gates or the clock multiplexer cells and spans more than 20 um
+# gets the rule, which halves its resistance.
+create_ndr -name clock_trunk -spacing *2 -width *2
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pending [list [[$block findBTerm clk] getNet]]
+set trunk_nets 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set next {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[$master isBlock] || ![regexp {^(BUF|INV|MUX|AND|AO)} [$master getName]]} {
+      set leaf 1
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend next [$output getNet]
+      }
+    }
+  }
+  if {$leaf} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {([$box dx] + [$box dy]) > 20 * $dbu} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+  lappend pending {*}$next
+}
+puts "Clock trunk: double width and spacing on $trunk_nets nets"
