@@ -29,6 +29,7 @@ help:
 	@echo "make check-cells DB=...       SLVT share of the standard cells"
 	@echo "make route-map DB=... REPORT=... IMAGE=...  router or congestion markers by floorplan region, and their picture"
 	@echo "make hold-classes DB=...      hold buffers by the class of path that they repair"
+	@echo "make views DB=... SPEF_DIR=... VIEWS=build/views/a0  hand-off views of a routed database"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 
@@ -43,6 +44,7 @@ function:
 -include model/model.mk
 -include sim/sim.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # Sign off the final database, then run the own checks on it with sign-off's parasitics
 # Every step runs even when one before it fails, and the target fails if any did.

@@ -1,0 +1,58 @@
+# Hand-off views
+
+VIEWS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS ?= build/views/a0
+VIEWS_DIR = $(abspath $(VIEWS))
+VIEWS_CORNERS := SS TT FF
+VIEWS_OPENROAD = env QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 4
+
+# Take the database from DB on the command line, or A0's final database, with its netlist and GDS beside it
+VIEWS_DB = $(abspath $(if $(filter command line,$(origin DB)),$(DB),$(VIEWS_PROJECT)/build/flow/final/final.odb))
+VIEWS_GDS = $(VIEWS_DB:.odb=.gds)
+VIEWS_SPEF_DIR = $(abspath $(or $(SPEF_DIR),$(VIEWS_PROJECT)/build/signoff/bluebell_rb/parasitics))
+VIEWS_SDC = $(VIEWS_PROJECT)/constraints
+
+VIEWS_FILES = $(VIEWS_DIR)/bluebell_rb.gds $(VIEWS_DIR)/bluebell_rb.lef $(VIEWS_DIR)/bluebell_rb.v \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bluebell_rb_$(corner).lib $(VIEWS_DIR)/bluebell_rb_$(corner).spef) \
+  $(VIEWS_DIR)/bluebell_rb_func.sdc $(VIEWS_DIR)/bluebell_rb_shift.sdc
+
+.PHONY: views
+
+views: $(VIEWS_FILES)
+	@{ echo "database $(VIEWS_DB)"; echo "parasitics $(VIEWS_SPEF_DIR)"; \
+	   echo "commit $$(git -C $(VIEWS_PROJECT) rev-parse --short HEAD)$$(git -C $(VIEWS_PROJECT) diff --quiet HEAD || echo ' with changes')"; \
+	   cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)) bluebell_rb.pg.v; } > $(VIEWS_DIR)/sources.txt
+	@echo "Views: $(VIEWS_DIR) from $(VIEWS_DB)"
+
+# Copy the GDS and sign-off's parasitics
+$(VIEWS_DIR)/bluebell_rb.gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/bluebell_rb_%.spef: $(VIEWS_SPEF_DIR)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Write the abstract and the netlists from the database
+$(VIEWS_DIR)/bluebell_rb.lef $(VIEWS_DIR)/bluebell_rb.v &: $(VIEWS_DB) $(VIEWS_PROJECT)/flow/views_layout.tcl
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_DB=$(VIEWS_DB) VIEWS_LEF=$(VIEWS_DIR)/bluebell_rb.lef VIEWS_NETLIST=$(VIEWS_DIR)/bluebell_rb.v \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/layout.log $(VIEWS_PROJECT)/flow/views_layout.tcl
+
+# Write each corner's timing model in a session of its own, and the functional SDC at SS
+# With several corners loaded, the fast model got the slow corner's clock-to-output.
+$(VIEWS_DIR)/bluebell_rb_%.lib: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/flow/views_timing.tcl \
+  $(VIEWS_SDC)/func_views.sdc $(VIEWS_SDC)/func.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$*.spef VIEWS_LIB=$@ \
+	  $(if $(filter SS,$*),VIEWS_SDC=$(VIEWS_DIR)/bluebell_rb_func.sdc) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/func_$*.log $(VIEWS_PROJECT)/flow/views_timing.tcl
+
+$(VIEWS_DIR)/bluebell_rb_func.sdc: $(VIEWS_DIR)/bluebell_rb_SS.lib
+	@test -f $@
+
+$(VIEWS_DIR)/bluebell_rb_shift.sdc: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_PROJECT)/flow/views_timing.tcl \
+  $(VIEWS_SDC)/shift_views.sdc $(VIEWS_SDC)/shift.sdc
+	@mkdir -p $(VIEWS_DIR)/logs
+	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=SS VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF_DIR)/SS.spef VIEWS_SDC=$@ \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/shift_SS.log $(VIEWS_PROJECT)/flow/views_timing.tcl
