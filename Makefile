@@ -30,6 +30,8 @@ help:
 	@echo "make route-map DB=... REPORT=... IMAGE=...  router or congestion markers by floorplan region, and their picture"
 	@echo "make hold-classes DB=...      hold buffers by the class of path that they repair"
 	@echo "make views DB=... SPEF_DIR=... VIEWS=build/views/a0  hand-off views of a routed database"
+	@echo "make views-check DB=... SPEF_DIR=... VIEWS=...        timing models against the flat timing, a session a corner"
+	@echo "make views-check-test DB=... SPEF_DIR=... VIEWS=...   the view check on a model from the functional SDC, which must fail"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 

@@ -16,7 +16,7 @@ VIEWS_FILES = $(VIEWS_DIR)/bluebell_rb.gds $(VIEWS_DIR)/bluebell_rb.lef $(VIEWS_
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bluebell_rb_$(corner).lib $(VIEWS_DIR)/bluebell_rb_$(corner).spef) \
   $(VIEWS_DIR)/bluebell_rb_func.sdc $(VIEWS_DIR)/bluebell_rb_shift.sdc
 
-.PHONY: views
+.PHONY: views views-check views-check-test
 
 views: $(VIEWS_FILES)
 	@{ echo "database $(VIEWS_DB)"; echo "parasitics $(VIEWS_SPEF_DIR)"; \
@@ -56,3 +56,26 @@ $(VIEWS_DIR)/bluebell_rb_shift.sdc: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/SS.spef $(VIEW
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=SS VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF_DIR)/SS.spef VIEWS_SDC=$@ \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_DIR)/logs/shift_SS.log $(VIEWS_PROJECT)/flow/views_timing.tcl
+
+# Time the ports of the flat block at each corner, and compare the models with it
+VIEWS_CHECK = $(VIEWS_DIR)/check
+views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bluebell_rb_$(corner).lib $(VIEWS_CHECK)/flat_$(corner).tsv)
+	python3 $(VIEWS_PROJECT)/scripts/check_views.py \
+	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_DIR)/bluebell_rb_$(corner).lib,$(VIEWS_CHECK)/flat_$(corner).tsv)
+
+$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/scripts/views_flat_timing.tcl \
+  $(VIEWS_SDC)/func.sdc
+	@mkdir -p $(@D)
+	DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_SPEF_DIR)/$*.spef FLAT_TIMING=$@ \
+	  $(VIEWS_OPENROAD) -log $(@D)/flat_$*.log $(VIEWS_PROJECT)/scripts/views_flat_timing.tcl
+
+# Show that the check fails on an SS model written from the functional SDC itself, with its drivers and loads
+views-check-test: $(VIEWS_CHECK)/flat_SS.tsv
+	@mkdir -p $(VIEWS_CHECK)/tests
+	DB=$(VIEWS_DB) SPEF=$(VIEWS_SPEF_DIR)/SS.spef TEST_LIB=$(VIEWS_CHECK)/tests/mode_sdc_SS.lib \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_CHECK)/tests/mode_sdc_SS.log $(VIEWS_PROJECT)/tests/cases/views_mode_sdc.tcl
+	! python3 $(VIEWS_PROJECT)/scripts/check_views.py SS=$(VIEWS_CHECK)/tests/mode_sdc_SS.lib,$< \
+	  > $(VIEWS_CHECK)/tests/mode_sdc_SS.txt
+	grep "^FAIL" $(VIEWS_CHECK)/tests/mode_sdc_SS.txt
+	grep -q "^FAIL  SS clock-to-output" $(VIEWS_CHECK)/tests/mode_sdc_SS.txt
+	@echo "View check failed on the model written from the functional SDC, as it should"

@@ -71,7 +71,8 @@ every result and is rebuilt from the committed files.
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
 | `make check-clock-tree DB=...`, `make check-cells DB=...` | Skew, insertion, port registers and gated leaves of the clock tree at each corner; SLVT share |
-| `make views DB=... SPEF_DIR=... VIEWS=...` | Hand-off views of a routed database: GDS, abstract, timing models at SS, TT and FF, netlists, parasitics and SDC by mode |
+| `make views DB=... SPEF_DIR=... VIEWS=...` | Hand-off views of a routed database: GDS, abstract, timing models at SS, TT and FF, netlists, parasitics and SDC by mode (`doc/integration.rst`) |
+| `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
 The test command is `make ci`. On a clean clone with an empty HOME it took 36
@@ -91,5 +92,5 @@ coverage 14, the flow through global placement 14, the scan shift 2 and
 | `flow/` | ORFS settings, the Tcl stages from floorplan to placement with scan stitching, and the clock-tree hooks |
 | `signoff/` | Sign-off configuration, locked limits and the open items |
 | `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, and the IR feed points |
-| `doc/` | Specification, interface, design review, verification guide and model notes |
+| `doc/` | Specification, interface, design review, verification guide, model notes and integration notes |
 | `runs/` | Run table, run records and the layout picture |
