@@ -306,5 +306,7 @@ checks in ``a3-signoff.txt``. ``route-study.rst`` maps the first detailed-route
 iteration's markers by region, layer and cell, answers the routability
 questions with data, and records the runs that followed from it (cts-a5 to
 route-a6).
+``views-a6.rst`` tries the hand-off views and their check on the database of
+route-a6.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
