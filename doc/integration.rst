@@ -218,8 +218,8 @@ own share. The analysis adds 7 mW to each 256x256 SRAM and 2 mW to each 64x64
 SRAM. In the whole sign-off run of run a2 the block drew 151.7 mW on the
 workload, 105.0 mW of it in the SRAMs with these additions, and dropped 3.66%
 on VDD and 4.00% on VSS. The grid over the buffer SRAMs has been reinforced since, and the drop of
-a routed database has not been signed off again (``doc/spec.rst``, Power grid
-and IR drop).
+a routed database has not been signed off again (Bluebell-RB specification,
+section Power grid and IR drop).
 
 Reset and scan
 --------------

@@ -24,6 +24,9 @@ views: $(VIEWS_FILES)
 	   cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)) bluebell_rb.pg.v; } > $(VIEWS_DIR)/sources.txt
 	@echo "Views: $(VIEWS_DIR) from $(VIEWS_DB)"
 
+# Take the database as written with its GDS, which is how the flow's final stage writes A0's
+$(VIEWS_DB): $(VIEWS_GDS)
+
 # Copy the GDS and sign-off's parasitics
 $(VIEWS_DIR)/bluebell_rb.gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)

@@ -75,7 +75,7 @@ and clock-to-output arc equalled the flat timing without derates to 0.01 ps::
          SS clock-to-output above the derated early arrival, which hides hold at the chip, ps: ahb +155.07 (ahb_hresp rise), cr +83.64 (cr_ccw_out_req[35] fall), gr +76.56 (gr_wb_out_req[59] fall), scan +41.68 (scan_out[13] rise)
 
 The figures that the check reports without judging them are the models'
-limits, and ``doc/integration.rst`` gives them for each corner as caveats. The
+limits, and the integration notes give them for each corner as caveats. The
 three flat sessions took 3.6 to 4.0 minutes each.
 
 ``make views-check-test`` wrote an SS model from ``constraints/func.sdc`` as it
