@@ -29,6 +29,9 @@ help:
 	@echo "make check-cells DB=...       SLVT share of the standard cells"
 	@echo "make route-map DB=... REPORT=... IMAGE=...  router or congestion markers by floorplan region, and their picture"
 	@echo "make hold-classes DB=...      hold buffers by the class of path that they repair"
+	@echo "make views DB=... SPEF_DIR=... VIEWS=build/views/a0  hand-off views of a routed database"
+	@echo "make views-check DB=... SPEF_DIR=... VIEWS=...        timing models against the flat timing, a session a corner"
+	@echo "make views-check-test DB=... SPEF_DIR=... VIEWS=...   the view check on a model from the functional SDC, which must fail"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make ci         what CI runs"
 
@@ -43,6 +46,7 @@ function:
 -include model/model.mk
 -include sim/sim.mk
 -include flow/checks.mk
+-include flow/views.mk
 
 # Sign off the final database, then run the own checks on it with sign-off's parasitics
 # Every step runs even when one before it fails, and the target fails if any did.
