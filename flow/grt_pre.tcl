@@ -13,9 +13,11 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # Give the long trunk nets double width and spacing
 # Each net of the clk tree that drives only buffers, clock gates or the clock multiplexer cells and spans more than 20 um
 # gets the rule, which halves its resistance.
-create_ndr -name clock_trunk -spacing *2 -width *2
-set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set block [ord::get_db_block]
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+  create_ndr -name clock_trunk -spacing *2 -width *2
+}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
 set dbu [$block getDbUnitsPerMicron]
 set pending [list [[$block findBTerm clk] getNet]]
 set trunk_nets 0
