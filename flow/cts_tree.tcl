@@ -10,14 +10,8 @@ proc progress {text} {
 }
 
 # Read the slow libraries and the placed database
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*]] {
-  if {![string match *FAKE* $file]} {
-    read_liberty $file
-  }
-}
-read_liberty $library_dir/fakeram7_256x256.lib
-read_liberty $library_dir/fakeregfile_64x64.lib
+source $project/flow/libraries.tcl
+read_libraries SS
 read_db $::env(PLACED_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]

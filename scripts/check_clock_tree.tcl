@@ -46,16 +46,8 @@ proc judge {ok text key} {
 
 # Read the database and the libraries of the corner
 read_db $::env(DB)
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
-  if {![string match *FAKE* $file]} {
-    read_liberty $file
-  }
-}
-
-# Use the SRAMs' typical views at every corner, since they have no other
-read_liberty $library_dir/fakeram7_256x256.lib
-read_liberty $library_dir/fakeregfile_64x64.lib
+source $project/flow/libraries.tcl
+read_libraries ${corner}
 progress "read the database and the $corner libraries"
 
 # Read the functional constraints with the tree built

@@ -11,14 +11,8 @@ proc progress {text} {
 
 # Read the database and the libraries of the corner
 read_db $::env(DB)
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib*]] {
-  if {![string match *FAKE* $file]} {
-    read_liberty $file
-  }
-}
-read_liberty $library_dir/fakeram7_256x256.lib
-read_liberty $library_dir/fakeregfile_64x64.lib
+source $project/flow/libraries.tcl
+read_libraries ${corner}
 progress "read $::env(DB) and the $corner libraries"
 
 # Source the functional constraints as sign-off reads them, without input drivers, keeping only the clock of each
