@@ -327,6 +327,13 @@ number that the bridge gives a home (0 to *T* - 1 and 48 to 63) therefore names
 one entry or one record. The lookup arbiter reads the tracker's entries,
 records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
+The form of a cluster request (source, opcode and tag) is checked as the ring
+stop ejects it, and each cluster entry registers whether the request entering
+the request register is its own. A ``WB`` flag is registered beside the
+opcode. An entry's allocation is then its registered bit and its own busy bit,
+because it reaches the cluster stops' grants through ``data_expected`` and the
+staging ready within the cycle.
+
 A read's ``RD`` is offered to its home's request lane only while at least two
 of the 32 line-slot credits are free. The credit is taken in the cycle in which
 the ``RD`` enters its injection queue and comes back in the cycle after the

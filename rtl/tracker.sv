@@ -181,10 +181,11 @@ module tracker
   logic [1:0][3:0] request_opcode;
   logic [1:0][5:0] request_txn;
   logic [1:0][LINE_W-1:0] request_line;
-  logic [1:0] request_form;
   logic [1:0][2:0] request_bank;
   logic [1:0] request_east;
   logic [1:0] request_taken;
+  logic [1:0] arriving_form;
+  logic [1:0] request_writeback;
 
   // entries
   logic [T-1:0] entry_busy;
@@ -395,8 +396,8 @@ module tracker
   assign gr_eb_eject_ack_ready = 1'b1;
   assign gr_wb_eject_ack_ready = 1'b1;
 
-  // Register cluster requests. Decoding them a cycle later keeps the entry
-  // clock-gate enables on flop outputs.
+  // Register cluster requests. The WB flag is kept beside the opcode because
+  // it reaches the staging ready through data_expected.
   always_ff @(posedge clk) begin
     if (rst) begin
       request_v <= '0;
@@ -414,18 +415,31 @@ module tracker
     request_opcode[1] <= cluster_req[1][OP_HI:OP_LO];
     request_txn[1] <= cluster_req[1][TXN_HI:TXN_LO];
     request_line[1] <= cluster_req[1][ADDR_HI:ADDR_LO];
+    request_writeback[0] <= cluster_req[0][OP_HI:OP_LO] == OP_WB;
+    request_writeback[1] <= cluster_req[1][OP_HI:OP_LO] == OP_WB;
   end
 
-  // check form and precompute bank and home direction
-  for (genvar d = 0; d < 2; d++) begin : request_decode
+  // Check the form of an ejected request before its register, so that each
+  // entry registers whether the request is its own.
+  for (genvar d = 0; d < 2; d++) begin : arriving_decode
+    logic [4:0] source;
+    logic [3:0] opcode;
+    logic [5:0] txn;
     logic source_ok;
     logic opcode_ok;
     logic tag_ok;
 
-    assign source_ok = request_source[d][4:2] == 3'd0 && request_source[d][1] == (d == 0);
-    assign opcode_ok = request_opcode[d] == OP_RD || request_opcode[d] == OP_WB || request_opcode[d] == OP_CE;
-    assign tag_ok = request_txn[d] < 6'(K);
-    assign request_form[d] = source_ok && opcode_ok && tag_ok;
+    assign source = cluster_req[d][SRC_HI:SRC_LO];
+    assign opcode = cluster_req[d][OP_HI:OP_LO];
+    assign txn = cluster_req[d][TXN_HI:TXN_LO];
+    assign source_ok = source[4:2] == 3'd0 && source[1] == (d == 0);
+    assign opcode_ok = opcode == OP_RD || opcode == OP_WB || opcode == OP_CE;
+    assign tag_ok = txn < 6'(K);
+    assign arriving_form[d] = cluster_req_v[d] && source_ok && opcode_ok && tag_ok;
+  end
+
+  // precompute bank and home direction
+  for (genvar d = 0; d < 2; d++) begin : request_decode
     assign request_bank[d] = bank_of(request_line[d], hash_mask);
     assign request_east[d] = go_east(stop_id, home_stop(request_line[d]));
   end
@@ -541,13 +555,22 @@ module tracker
     logic [1:0] flits;
     logic ended;
 
-    // decode the request aimed at this entry
-    assign target = request_source[D][1:0] == core_of(e) && request_txn[D] == tag_of(e);
-    assign allocate[e] = request_v[D] && request_form[D] && target && !entry_busy[e];
+    // Register whether the arriving request is aimed at this entry. Only the
+    // live busy bit is left after the register, because allocate reaches the
+    // cluster stops' grants through data_expected and the staging ready.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        target <= 1'b0;
+      end else begin
+        target <= arriving_form[D] && cluster_req[D][SRC_LO +: 2] == core_of(e) && cluster_req[D][TXN_HI:TXN_LO] == tag_of(e);
+      end
+    end
+
+    assign allocate[e] = target && !entry_busy[e];
 
     // Cover a writeback still in the request register, because its first
     // flit can reach staging one cycle after the WB itself.
-    assign request_data_expected[e] = allocate[e] && request_opcode[D] == OP_WB;
+    assign request_data_expected[e] = allocate[e] && request_writeback[D];
 
     // count data flits for this entry
     assign arrived = 2'(arrived_select[0][e]) + 2'(arrived_select[1][e]);
@@ -867,7 +890,7 @@ module tracker
 
   // spot WB requests in the request register and at their grant
   for (genvar d = 0; d < 2; d++) begin : writeback_track
-    assign writeback_registered[d] = request_v[d] && request_opcode[d] == OP_WB;
+    assign writeback_registered[d] = request_v[d] && request_writeback[d];
     assign writeback_granted[d] = home_grant[d] && !home_message[d][REQUEST_SLOT_W-1];
     assign writeback_granted_slot[d] = home_message[d][REQUEST_SLOT_W-2 -: 6];
   end
