@@ -63,9 +63,15 @@ module outbound_staging
     return result;
   endfunction
 
-  // one-hot of the lowest set bit
-  function automatic logic [SLOTS-1:0] lowest(input logic [SLOTS-1:0] slots);
-    return slots & (~slots + SLOTS'(1));
+  // Mark every slot that has a set slot below it. A parallel prefix keeps
+  // the eject ready at log2(SLOTS) levels, where the increment would ripple.
+  function automatic logic [SLOTS-1:0] below(input logic [SLOTS-1:0] slots);
+    logic [SLOTS-1:0] prefix;
+    prefix = slots << 1;
+    for (int distance = 1; distance < SLOTS; distance = distance * 2) begin
+      prefix = prefix | (prefix << distance);
+    end
+    return prefix;
   endfunction
 
   logic [CORES*TAG_SLOTS-1:0] data_expected_tag;
@@ -98,6 +104,8 @@ module outbound_staging
   logic [1:0][4:0] source_dest;
   logic [1:0][5:0] source_txn;
   logic [1:0] source_east;
+  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0] free_above;
   logic [1:0][SLOTS-1:0] accept_slot;
   logic [1:0] can_take;
   logic [1:0] take;
@@ -164,10 +172,12 @@ module outbound_staging
   // the next, whether or not the clockwise one takes its slot. The data
   // select of every slot then follows from the full bits alone, which keeps
   // the eject decode off the 256-bit select.
-  assign accept_slot[0] = lowest(~full);
-  assign accept_slot[1] = lowest(~full & ~accept_slot[0]);
-  assign can_take[0] = |accept_slot[0];
-  assign can_take[1] = |accept_slot[1];
+  assign free = ~full;
+  assign free_above = free & below(free);
+  assign accept_slot[0] = free & ~below(free);
+  assign accept_slot[1] = free_above & ~below(free_above);
+  assign can_take[0] = |free;
+  assign can_take[1] = |free_above;
   assign take = eject_v & expected & can_take;
 
   // Take and drop an unexpected flit. Hold back an expected flit with no free slot, so it circulates.
