@@ -496,6 +496,12 @@ leaves. That flit carries its own core and tag from then on. A flit to a core ca
 the unique bit, source 4 and the core as destination. The core and tag follow
 from the entry number by a fixed table when the flit is accepted.
 
+A read reserves its injection register ahead of the queue heads, so the room
+left for a cut-through flit depends on whether a row is read and in which
+direction. The buffer works that out from the stored rows alone, once for both
+directions open and once for each alone, and the free injection registers and
+the queue heads then select one result.
+
 Outbound staging
 ~~~~~~~~~~~~~~~~
 

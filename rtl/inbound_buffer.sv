@@ -204,6 +204,12 @@ module inbound_buffer
   logic [ROWS-1:0] read_candidate;
   logic [ROWS-1:0] read_candidate_upper;
   logic [ROWS-1:0] read_pick;
+  logic [SLOTS-1:0] read_slot;
+  logic [ROWS-1:0] row_ready;
+  logic [ROWS-1:0] ready_upper;
+  logic [ROWS-1:0] both_pick;
+  logic [1:0] direction_waiting;
+  logic both_west;
   logic [5:0] read_pointer;
   logic read_issue;
   logic [5:0] read_row;
@@ -292,7 +298,7 @@ module inbound_buffer
 
     assign taken_east = allocate[0] & free_lowest[slot];
     assign taken_west = allocate[1] & free_highest[slot];
-    assign leaving[slot] = (read_issue && read_row[5:1] == 5'(slot)) || (cut[0] && head_slot[0] == 5'(slot)) || (cut[1] && head_slot[1] == 5'(slot));
+    assign leaving[slot] = read_slot[slot] || (cut[0] && head_slot[0] == 5'(slot)) || (cut[1] && head_slot[1] == 5'(slot));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -327,7 +333,7 @@ module inbound_buffer
 
   for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : gen_holds
     assign slot_taken_by[e] = (allocate[0] && eject_entry[0] == 6'(e)) || (allocate[1] && eject_entry[1] == 6'(e));
-    assign slot_given_up_by[e] = (read_issue && one_out[read_row[5:1]] && read_entry == 6'(e)) || (cut[0] && one_out[head_slot[0]] && cut_entry[0] == 6'(e)) || (cut[1] && one_out[head_slot[1]] && cut_entry[1] == 6'(e));
+    assign slot_given_up_by[e] = ((read_slot & one_out) != '0 && read_entry == 6'(e)) || (cut[0] && one_out[head_slot[0]] && cut_entry[0] == 6'(e)) || (cut[1] && one_out[head_slot[1]] && cut_entry[1] == 6'(e));
   end
 
   always_ff @(posedge clk) begin
@@ -409,14 +415,30 @@ module inbound_buffer
 
   for (genvar row = 0; row < ROWS; row++) begin : gen_candidate
     assign row_west[row] = slot_west[row / 2];
-    assign read_candidate[row] = stored[row] & eligible[row / 2] & read_open_to[row_west[row]];
+    assign row_ready[row] = stored[row] & eligible[row / 2];
+    assign read_candidate[row] = row_ready[row] & read_open_to[row_west[row]];
   end
 
   assign read_candidate_upper = read_candidate & rows_from(read_pointer);
   assign read_pick = (|read_candidate_upper) ? lowest_row(read_candidate_upper) : lowest_row(read_candidate);
-  assign read_issue = |read_candidate;
   assign read_row = row_index(read_pick);
-  assign read_direction = |(read_pick & row_west);
+
+  // mark the slot of the read
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_read_slot
+    assign read_slot[slot] = read_pick[2 * slot] | read_pick[2 * slot + 1];
+  end
+
+  // Decide whether a row is read, and which way, from the rows alone for
+  // both directions open and for each alone, and let read_open_to select.
+  // read_open_to follows the queue heads, and the cut-through room waits on
+  // this decision.
+  assign direction_waiting[0] = |(row_ready & ~row_west);
+  assign direction_waiting[1] = |(row_ready & row_west);
+  assign ready_upper = row_ready & rows_from(read_pointer);
+  assign both_pick = (|ready_upper) ? lowest_row(ready_upper) : lowest_row(row_ready);
+  assign both_west = |(both_pick & row_west);
+  assign read_issue = |(read_open_to & direction_waiting);
+  assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
 
   // Reserve injection entries for the read first, then let queue heads cut through.
   for (genvar x = 0; x < 2; x++) begin : gen_cut_room
@@ -616,7 +638,7 @@ module inbound_buffer
       fill_arrived_v <= accept;
       fill_refused_v <= refuse;
       fill_sent_v <= inject_v & grant;
-      slots_freed <= 2'(read_issue && one_out[read_row[5:1]]) + 2'(cut[0] && one_out[head_slot[0]]) + 2'(cut[1] && one_out[head_slot[1]]);
+      slots_freed <= 2'((read_slot & one_out) != '0) + 2'(cut[0] && one_out[head_slot[0]]) + 2'(cut[1] && one_out[head_slot[1]]);
     end
   end
 
