@@ -1531,6 +1531,61 @@ address flops through an entry's 38-bit compare, and the records' compares
 pass there with 76 ps to spare. The inbound buffer's ready paths pass with
 47 ps. Timing on the tree has not been measured for this commit.
 
+Three changes after that freeze shorten the longest path classes without
+changing any cycle at the ports. Each cluster entry registers whether the
+arriving request is its own (commit 7765566), staging finds its free slots by
+a parallel prefix (commit 08afd7a), and the inbound buffer decides its read
+and direction from the stored rows (commit 94e6d05). The table gives the worst
+slack of each class and its depth in cells after the launching flop. Both
+netlists come from ``make synth`` and are timed in OpenSTA with ideal clocks,
+the SS libraries and the functional constraints, without wires, so every slack
+is larger than at placement. Syntheses that differ only outside a class move
+its slack by up to about 100 ps, because the mapper trades depth for area
+wherever a path meets the period, so the depth is the steadier figure.
+Synthesis of commit 94e6d05 gives 145,877 cells and 42,300 um\ :sup:`2` with
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - 8f5e348
+     - 94e6d05
+   * - Request register to the cluster stops' ``out_dat``
+     - 222.4 ps, 28 cells
+     - 378.7 ps, 21 cells
+   * - Any flop to the cluster stops' ``out_dat``
+     - 222.4 ps, 28 cells
+     - 345.5 ps, 22 cells
+   * - Request register to the staging slots
+     - 234.0 ps, 25 cells
+     - 380.7 ps, 21 cells
+   * - Global stops' input flop to their ``out_dat``
+     - 392.4 ps, 19 cells
+     - 341.8 ps, 22 cells
+   * - Ejection queue pointer to the buffer SRAMs' write pins
+     - 116.7 ps, 34 cells
+     - 195.7 ps, 24 cells
+   * - Ejection queue pointer to ``holds_slot``
+     - 186.9 ps, 34 cells
+     - 246.6 ps, 31 cells
+   * - Record dirty bit to the credit count
+     - 252.6 ps, 30 cells
+     - 300.7 ps, 27 cells
+   * - Bank ``init_done`` to the error log register
+     - 494.0 ps, 18 cells
+     - 477.7 ps, 19 cells
+   * - Worst ring-clock endpoint
+     - 116.7 ps
+     - 154.5 ps
+   * - Ring-clock endpoints under 200 ps and 300 ps
+     - 275 and 2,467
+     - 30 and 1,446
+
+The global stops' class was not changed. Its path runs from the flit's
+transaction number through the ``read_open`` select of the inbound buffer's
+ready into the stop's grant, and its difference lies within the spread above.
+
 Derived sizes and margins
 -------------------------
 
