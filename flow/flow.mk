@@ -34,9 +34,12 @@ KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tc
 KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/scan_order.tcl
 KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
-KEY_final = $(FLOW_BUILD)/keys/route.key $(FLOW_DIR)/draw.tcl
+KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
+KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
+  $(PROJECT_DIR)/constraints/shift.sdc
+KEY_final = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/draw.tcl
 
-.PHONY: synth floorplan place cts grt route final flow-ci flow-check-test FORCE
+.PHONY: synth floorplan place cts grt route pre-eco eco final flow-ci flow-check-test FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
@@ -44,6 +47,8 @@ place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
+pre-eco: $(FLOW_BUILD)/pre_eco/final.gds
+eco: $(FLOW_BUILD)/eco/3_route.odb
 final: $(FLOW_BUILD)/final/final.gds
 
 # Work out each key after the one before it
@@ -55,7 +60,9 @@ $(FLOW_BUILD)/keys/place.key: $(FLOW_BUILD)/keys/pdn.key
 $(FLOW_BUILD)/keys/cts.key: $(FLOW_BUILD)/keys/place.key
 $(FLOW_BUILD)/keys/grt.key: $(FLOW_BUILD)/keys/cts.key
 $(FLOW_BUILD)/keys/route.key: $(FLOW_BUILD)/keys/grt.key
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/route.key
+$(FLOW_BUILD)/keys/pre_eco.key: $(FLOW_BUILD)/keys/route.key
+$(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/keys/pre_eco.key
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -64,6 +71,7 @@ $(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/route.key
 SECTION_cts = 1,/^\# Global route/
 SECTION_grt = /^\# Global route/,/^\# Detailed route/
 SECTION_route = /^\# Detailed route/,/^\# Finishing/
+SECTION_pre_eco = /^\# Finishing/,$$
 SECTION_final = /^\# Finishing/,$$
 $(FLOW_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
@@ -132,8 +140,9 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/keys/route.key $(FLOW_BUILD)/5_1_grt.od
 	$(ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/5_route.odb
-	@echo "Flow: final report and GDS"
+# Finish the routed database as the router left it
+$(FLOW_BUILD)/pre_eco/final.gds: $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_BUILD)/5_route.odb
+	@echo "Flow: final database and GDS before the closing ECO"
 	$(ORFS_LATE) do-finish do-gds
 	mkdir -p $(@D) $(FLOW_BUILD)/synth
 	cp $(ORFS_RESULTS)/6_final.odb $(@D)/final.odb
@@ -141,6 +150,47 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/5_rout
 	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/final.sdc
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth/1_synth.v
 	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# Extract it as sign-off does, in a sign-off run of its own that reads these files
+$(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef: $(FLOW_BUILD)/pre_eco/final.gds
+	@echo "Flow: sign-off's parasitics of the routed database"
+	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -D final=$(FLOW_BUILD)/pre_eco --only parasitics \
+	  --out $(FLOW_BUILD)/pre_eco/signoff
+	test -s $@
+	test -s $(@D)/FF.spef
+
+# Closing ECO with sign-off's parasitics: functional mode, shift mode, then the route of what both changed
+ECO_RUN = env ECO_SPEF=$(FLOW_BUILD)/pre_eco/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/eco \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD)
+
+$(FLOW_BUILD)/eco/1_func.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef
+	@echo "Flow: closing ECO in functional mode"
+	mkdir -p $(@D)
+	ECO_STEP=func ECO_IN=$(FLOW_BUILD)/pre_eco/final.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_1_eco_func.log \
+	  $(FLOW_DIR)/eco.tcl
+
+$(FLOW_BUILD)/eco/2_shift.odb: $(FLOW_BUILD)/eco/1_func.odb
+	@echo "Flow: closing ECO in shift mode"
+	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_eco_shift.log $(FLOW_DIR)/eco.tcl
+
+$(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/eco/2_shift.odb
+	@echo "Flow: closing ECO route"
+	ECO_STEP=route ECO_IN=$< ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log $(FLOW_DIR)/eco.tcl
+
+# Finish the repaired database as a flow variant of its own, with the constraints of the routed one
+ORFS_ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/eco
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/3_route.odb
+	@echo "Flow: final database and GDS after the closing ECO"
+	mkdir -p $(ORFS_ECO_RESULTS)
+	rm -f $(ORFS_ECO_RESULTS)/[56]_*
+	cp $(FLOW_BUILD)/eco/3_route.odb $(ORFS_ECO_RESULTS)/5_route.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_ECO_RESULTS)/5_route.sdc
+	$(ORFS_LATE) FLOW_VARIANT=eco do-finish do-gds
+	mkdir -p $(@D)
+	cp $(ORFS_ECO_RESULTS)/6_final.odb $(@D)/final.odb
+	cp $(ORFS_ECO_RESULTS)/6_final.v $(@D)/final.v
+	cp $(ORFS_ECO_RESULTS)/6_final.sdc $(@D)/final.sdc
+	cp $(ORFS_ECO_RESULTS)/6_final.gds $@
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_draw.log $(FLOW_DIR)/draw.tcl
 
 # Run through global placement for CI, which stops on unconstrained endpoints, constraints that match nothing,

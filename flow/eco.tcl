@@ -1,0 +1,390 @@
+# Closing ECO on the routed database
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set start [clock seconds]
+set step $::env(ECO_STEP)
+
+# Report progress with the time taken so far
+proc progress {text} {
+  puts [format "ECO %s (%5d s): %s" $::step [expr {[clock seconds] - $::start}] $text]
+}
+
+# Detailed route, filler and supply connections
+# This last step reads only the edited database, since the router and the filler need no timing.
+if {$step eq "route"} {
+  read_db $::env(ECO_IN)
+  set block [ord::get_db_block]
+  progress "read $::env(ECO_IN)"
+
+  # Route the edited nets, with every other wire kept
+  # A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not touch, so such nets
+  # lose their wires as well and the route starts again, at most twice.
+  set_thread_count $::env(ROUTE_THREADS)
+  set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
+  set attempt 1
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set freed 0
+    foreach word [regexp -all -inline {[^\s,;:'"]+} $message] {
+      set net [$block findNet $word]
+      if {$net eq "NULL"} {
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if {$freed == 0} {
+      error "DRT-1231 named no routed net or pin: $message"
+    }
+    progress "the router stopped with DRT-1231, freed the wires of $freed more nets, attempt [incr attempt]"
+  }
+  progress "routed in $attempt attempts, [drt::detailed_route_num_drvs] violations left"
+  if {[drt::detailed_route_num_drvs] > 0} {
+    error "detailed route left [drt::detailed_route_num_drvs] violations"
+  }
+
+  # Fill with every spacer of the libraries, as the flow does
+  set fillers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] eq "CORE_SPACER"} {
+        lappend fillers [$master getName]
+      }
+    }
+  }
+  filler_placement $fillers
+  check_placement
+  global_connect
+  progress "placed [llength $fillers] filler masters and connected the supplies"
+
+  # Check that every signal net with two pins or more is routed
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && \
+      [$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  if {$open > 0} {
+    error "$open nets have no wire after the route"
+  }
+
+  write_db $::env(ECO_OUT)
+  progress "wrote $::env(ECO_OUT)"
+  exit
+}
+
+# Read the slow and fast libraries, as the clock tree repair does
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${name}_nldm_*.lib*]] {
+    if {![string match *FAKE* $file]} {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner $corner $library_dir/fakeram7_256x256.lib
+  read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"
+
+# Remove the filler before timing is read, since removing it later leaves the parasitics inconsistent (EST-0104)
+remove_fillers
+
+# Route the whole block globally
+# On a routed database the resizer builds its trees from global routes, and without them in the session it crashes
+# (signal 11 in GlobalRouter::addDirtyNet or getPinGridPositions). The database's own guides are not enough, since
+# some of them reach only one pin of their net (RSZ-0074).
+source $project/flow/grt_pre.tcl
+global_route -congestion_iterations 50 -allow_congestion
+progress "routed the block globally"
+
+# Read the mode's constraints as sign-off does, with the tree built and clocks propagated
+set ::clock_tree_built 1
+source $project/constraints/$step.sdc
+set_propagated_clock [all_clocks]
+
+# Estimate every net from its global route, then take sign-off's extracted parasitics over it
+# Nets that the resizer changes or tries are estimated again as it goes. Nets edited in an earlier round have lost their wires,
+# and their extracted parasitics no longer match their pins, so they are left out of the copy that is read and keep
+# their estimates. Editing a net outside the resizer after the extracted parasitics are read stops the next repair
+# with EST-0104.
+proc read_parasitics {corner file} {
+  set stale {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && \
+      [$net getITermCount] + [$net getBTermCount] > 1} {
+      dict set stale [$net getName] 1
+    }
+  }
+  if {$stale eq {}} {
+    read_spef -corner $corner $file
+    return 0
+  }
+
+  # copy the file without the stale nets' sections
+  set copy [file dirname $::env(ECO_OUT)]/[file rootname [file tail $file]]_$::step.spef
+  set in [open $file]
+  set out [open $copy w]
+  set skipped {}
+  set skipping 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} {
+      if {[dict exists $stale [string map {\\ {}} $name]]} {
+        dict set skipped $index 1
+      }
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> index]} {
+      set skipping [dict exists $skipped $index]
+    }
+    if {!$skipping} {
+      puts $out $line
+    }
+    if {$skipping && $line eq "*END"} {
+      set skipping 0
+    }
+  }
+  close $in
+  close $out
+  read_spef -corner $corner $copy
+  file delete $copy
+  return [dict size $skipped]
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -global_routing
+foreach {corner name} {slow SS fast FF} {
+  set stale [read_parasitics $corner $::env(ECO_SPEF)/$name.spef]
+}
+progress "read sign-off's parasitics at SS and FF without $stale nets that an earlier round edited"
+
+# Keep the cells that synthesis may not use, but free the hold buffers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+
+# Report the worst slack of each corner, the failing endpoints and the electrical misses
+proc summary {label} {
+  set figures {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      lappend figures [format %.1f [sta::worst_slack -corner $corner -$side]]
+    }
+  }
+  lassign $figures setup_slow hold_slow setup_fast hold_fast
+  puts [format "ECO %s: %s: setup %s ps at SS, %s at FF; hold %s ps at SS, %s at FF; failing endpoints %d setup,\
+    %d hold; pins over slew %d, over capacitance %d; %d instances" $::step $label $setup_slow $setup_fast $hold_slow \
+    $hold_fast [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [$::block getInsts]]]
+}
+
+# Record each instance's master, place and nets, to find afterwards what the repair changed
+proc instance_record {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus] $nets]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_record $inst]
+}
+summary "before"
+
+# Run a repair command, keeping out each net whose global route the resizer cannot follow
+# The resizer stops with RSZ-0074 on some nets whose route it finds reaching fewer pins than the net has. Such a net
+# is set dont_touch, and the command runs again. The nets are freed before the database is written.
+set kept_out {}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set held [$net getName] 1
+  }
+}
+proc repair {args} {
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* net '([^']+)'} $output -> name] || [llength $::kept_out] >= 50} {
+      error $message
+    }
+    set_dont_touch [get_nets $name]
+    lappend ::kept_out $name
+    progress "kept net $name out of $args (RSZ-0074)"
+  }
+}
+
+# Repair slew and capacitance with the test controls free
+# Sign-off judges the scan enable and test mode nets too, although both modes hold them constant, and the resizer
+# skips a constant net.
+proc repair_rules {} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair repair_design -slew_margin 20 -cap_margin 30
+  set_case_analysis [expr {$::step eq "shift"}] [get_ports {test_mode scan_en}]
+}
+
+# Return the slack of the worst path to a pin
+proc pin_slack {pin side} {
+  set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1]
+  if {$ends eq {}} {
+    return 1e30
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Legalize with every cell that the repair left alone locked
+# If a repaired cell finds no room among the locked ones, the legalizer runs again with every cell free.
+proc legalize {} {
+  set unlock {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before $name] && [$inst getPlacementStatus] eq "PLACED" && \
+      [lrange [dict get $::before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend unlock $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $unlock {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    progress "legalization with [llength $unlock] cells locked failed ($message), legalizing with every cell free"
+    detailed_placement
+  } else {
+    progress "legalized with [llength $unlock] cells locked"
+  }
+}
+
+# Put a hold buffer in front of each endpoint that repair_timing left failing (RSZ-0064)
+# The buffer goes only where setup has room for it at SS. insert_buffer needs the legalizer's grid, which only a
+# detailed placement builds in this session (signal 8 in Opendp::legalCellPos otherwise).
+set mended 0
+proc mend_hold {} {
+  set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  if {$ends ne {}} {
+    legalize
+  }
+  foreach end $ends {
+    set pin [$end pin]
+    if {[pin_slack $pin max] < 60 || [pin_slack $pin min] >= 0} {
+      continue
+    }
+    set name eco_${::step}_hold_[incr ::mended]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin -buffer_name $name -net_name ${name}_net
+  }
+}
+
+# Repair the mode
+set cells_before [llength [$block getInsts]]
+if {$step eq "func"} {
+  repair_rules
+  progress "repaired slew and capacitance, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+  repair repair_timing -setup -setup_margin 10 -repair_tns 100
+  summary "after setup repair"
+}
+repair repair_timing -hold -hold_margin 10
+progress "repaired hold, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+mend_hold
+progress "mended $mended endpoints that hold repair left"
+repair_rules
+summary "after repair"
+
+# Free the nets that a repair kept out
+if {$kept_out ne {}} {
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![dict exists $held [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  progress "[llength $kept_out] nets were kept out of repair: $kept_out"
+}
+
+# Follow the global route through legalization
+global_route -start_incremental
+
+# Legalize the repaired cells
+legalize
+check_placement -verbose
+
+# Find the nets whose pins changed or moved, mark each for the global router by detaching and joining one pin, and
+# free their wires
+proc touch_net {net} {
+  set iterms [$net getITerms]
+  if {$iterms eq {}} {
+    return
+  }
+  set iterm [lindex $iterms end]
+  foreach candidate $iterms {
+    if {[$candidate isInputSignal]} {
+      set iterm $candidate
+      break
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+set added 0
+set resized 0
+set moved 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [instance_record $inst]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex $now 0] ne [lindex [dict get $before $name] 0]} {
+    incr resized
+  } elseif {[lrange $now 1 2] ne [lrange [dict get $before $name] 1 2] || [lindex $now 4] ne \
+    [lindex [dict get $before $name] 4]} {
+    incr moved
+  } else {
+    dict unset before $name
+    continue
+  }
+  foreach net [lindex $now 4] {
+    dict set changed $net 1
+  }
+  dict unset before $name
+}
+set removed [dict size $before]
+dict for {name record} $before {
+  foreach net [lindex $record 4] {
+    dict set changed $net 1
+  }
+}
+set freed 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  touch_net $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+}
+progress "$added cells added, $resized resized, $moved moved or reconnected, $removed removed; freed the wires of $freed of\
+  [dict size $changed] changed nets"
+
+# Route the changed nets globally, and keep their guides for the detailed router
+global_route -end_incremental
+progress "routed the changed nets globally"
+
+write_db $::env(ECO_OUT)
+progress "wrote $::env(ECO_OUT)"
