@@ -294,7 +294,7 @@ set cells_before [llength [$block getInsts]]
 if {$step eq "func"} {
   repair_rules
   progress "repaired slew and capacitance, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
-  repair repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair repair_timing -setup -setup_margin 10 -repair_tns $::env(ECO_TNS_END_PERCENT)
   summary "after setup repair"
 }
 repair repair_timing -hold -hold_margin 10
@@ -321,8 +321,13 @@ global_route -start_incremental
 legalize
 check_placement -verbose
 
-# Find the nets whose pins changed or moved, mark each for the global router by detaching and joining one pin, and
-# free their wires
+# Find the nets whose pins changed or moved, mark each for the global router, and free their wires
+# A cell that changed only its threshold voltage keeps its pin shapes, so its nets keep their wires. A net is marked
+# by detaching one pin and joining it again, because the incremental global route writes guides only for the nets
+# that changed after it started.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(L|SL|R)$} $master {}]
+}
 proc touch_net {net} {
   set iterms [$net getITerms]
   if {$iterms eq {}} {
@@ -338,49 +343,61 @@ proc touch_net {net} {
   $iterm disconnect
   $iterm connect $net
 }
-set added 0
-set resized 0
-set moved 0
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [instance_record $inst]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex $now 0] ne [lindex [dict get $before $name] 0]} {
-    incr resized
-  } elseif {[lrange $now 1 2] ne [lrange [dict get $before $name] 1 2] || [lindex $now 4] ne \
-    [lindex [dict get $before $name] 4]} {
-    incr moved
-  } else {
-    dict unset before $name
-    continue
+proc free_changed_nets {} {
+  set counts [dict create added 0 resized 0 swapped 0 moved 0 removed 0 changed 0 freed 0]
+  set before $::before
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [instance_record $inst]
+    if {![dict exists $before $name]} {
+      dict incr counts added
+    } else {
+      set old [dict get $before $name]
+      dict unset before $name
+      if {[lindex $now 0] ne [lindex $old 0] && [footprint [lindex $now 0]] ne [footprint [lindex $old 0]]} {
+        dict incr counts resized
+      } elseif {[lrange $now 1 2] ne [lrange $old 1 2] || [lindex $now 4] ne [lindex $old 4]} {
+        dict incr counts moved
+      } else {
+        if {[lindex $now 0] ne [lindex $old 0]} {
+          dict incr counts swapped
+        }
+        continue
+      }
+    }
+    foreach net [lindex $now 4] {
+      dict set changed $net 1
+    }
   }
-  foreach net [lindex $now 4] {
-    dict set changed $net 1
+  dict set counts removed [dict size $before]
+  dict for {name record} $before {
+    foreach net [lindex $record 4] {
+      dict set changed $net 1
+    }
   }
-  dict unset before $name
+  dict set counts changed [dict size $changed]
+  foreach name [dict keys $changed] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    touch_net $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict incr counts freed
+    }
+  }
+  return $counts
 }
-set removed [dict size $before]
-dict for {name record} $before {
-  foreach net [lindex $record 4] {
-    dict set changed $net 1
-  }
+if {[catch {free_changed_nets} counts]} {
+  puts $::errorInfo
+  error "freeing the changed nets failed: $counts"
 }
-set freed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
-  }
-  touch_net $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr freed
-  }
+dict with counts {
+  progress "$added cells added, $resized resized, $swapped swapped to another threshold voltage, $moved moved or\
+    reconnected, $removed removed; freed the wires of $freed of $changed changed nets"
 }
-progress "$added cells added, $resized resized, $moved moved or reconnected, $removed removed; freed the wires of $freed of\
-  [dict size $changed] changed nets"
 
 # Route the changed nets globally, and keep their guides for the detailed router
 global_route -end_incremental

@@ -154,14 +154,16 @@ $(FLOW_BUILD)/pre_eco/final.gds: $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_BUILD)/5_
 # Extract it as sign-off does, in a sign-off run of its own that reads these files
 $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef: $(FLOW_BUILD)/pre_eco/final.gds
 	@echo "Flow: sign-off's parasitics of the routed database"
-	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -D final=$(FLOW_BUILD)/pre_eco --only parasitics \
+	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/pre_eco --only parasitics \
 	  --out $(FLOW_BUILD)/pre_eco/signoff
 	test -s $@
 	test -s $(@D)/FF.spef
 
 # Closing ECO with sign-off's parasitics: functional mode, shift mode, then the route of what both changed
+# Setup repair works through the given percentage of the failing endpoints, worst first.
+ECO_TNS_END_PERCENT ?= 100
 ECO_RUN = env ECO_SPEF=$(FLOW_BUILD)/pre_eco/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/eco \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD)
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ECO_TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) $(OPENROAD)
 
 $(FLOW_BUILD)/eco/1_func.odb: $(FLOW_BUILD)/keys/eco.key $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef
 	@echo "Flow: closing ECO in functional mode"
