@@ -100,13 +100,13 @@ progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"
 # Remove the filler before timing is read, since removing it later leaves the parasitics inconsistent (EST-0104)
 remove_fillers
 
-# Route the whole block globally
-# On a routed database the resizer builds its trees from global routes, and without them in the session it crashes
-# (signal 11 in GlobalRouter::addDirtyNet or getPinGridPositions). The database's own guides are not enough, since
-# some of them reach only one pin of their net (RSZ-0074).
+# Set up the global router with the database's guides
+# On a routed database the resizer builds its trees from global routes, and with the router not set up it crashes
+# (signal 11 in GlobalRouter::addDirtyNet or getPinGridPositions). Here global_route routes no net, since every net
+# has its wires, and takes the guides as routes.
 source $project/flow/grt_pre.tcl
-global_route -congestion_iterations 50 -allow_congestion
-progress "routed the block globally"
+global_route -allow_congestion
+progress "set up the global router with the guides of [expr {[grt::have_routes] ? {the routed nets} : {no net}}]"
 
 # Read the mode's constraints as sign-off does, with the tree built and clocks propagated
 set ::clock_tree_built 1
@@ -114,10 +114,10 @@ source $project/constraints/$step.sdc
 set_propagated_clock [all_clocks]
 
 # Estimate every net from its global route, then take sign-off's extracted parasitics over it
-# Nets that the resizer changes or tries are estimated again as it goes. Nets edited in an earlier round have lost their wires,
-# and their extracted parasitics no longer match their pins, so they are left out of the copy that is read and keep
-# their estimates. Editing a net outside the resizer after the extracted parasitics are read stops the next repair
-# with EST-0104.
+# Every net that the resizer changes or tries is estimated again from its global route. Nets edited in an earlier
+# round have lost their wires, and their extracted parasitics no longer match their pins, so they are left out of the
+# copy that is read and keep their estimates. Editing a net outside the resizer after the extracted parasitics are
+# read stops the next repair with EST-0104.
 proc read_parasitics {corner file} {
   set stale {}
   foreach net [$::block getNets] {
@@ -202,8 +202,8 @@ foreach inst [$block getInsts] {
 summary "before"
 
 # Run a repair command, keeping out each net whose global route the resizer cannot follow
-# The resizer stops with RSZ-0074 on some nets whose route it finds reaching fewer pins than the net has. Such a net
-# is set dont_touch, and the command runs again. The nets are freed before the database is written.
+# The resizer stops with RSZ-0074 on a net whose guides reach fewer pins than the net has. Such a net is set
+# dont_touch, and the command runs again. The nets are freed before the database is written.
 set kept_out {}
 set held {}
 foreach net [$block getNets] {
