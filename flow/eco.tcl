@@ -301,7 +301,13 @@ repair repair_timing -hold -hold_margin 10
 progress "repaired hold, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 mend_hold
 progress "mended $mended endpoints that hold repair left"
-repair_rules
+
+# Repair slew and capacitance again in functional mode only
+# The shift round adds only hold buffers, each in front of one load. On route-a6 a repair_design pass after them met
+# RSZ-0074 on 33 nets in turn, each costing a whole pass, before the session was stopped (run eco-a6).
+if {$step eq "func"} {
+  repair_rules
+}
 summary "after repair"
 
 # Free the nets that a repair kept out
