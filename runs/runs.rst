@@ -288,6 +288,17 @@ at placement, and the final total at global route.
      - 0
      - router: 0 after six iterations (54,343 after the first), 1 h 58 min; sign-off DRC not run, LVS no short; see ``route-study.rst``
      - 47.6% at placement
+   * - eco-a6
+     - route-a6's routed database, ECO of commit 79c1f12
+     - functional round of the closing ECO with sign-off's parasitics; shift round stopped at 581 s, route not run
+     - 1,897 cells added, 129 resized, 257 swapped to another threshold voltage
+     - not measured
+     - +10.1 in the ECO session (sign-off's parasitics and global-route estimates), not signed off
+     - 0 in the ECO session
+     - +10.0 func at FF in the ECO session; -78.9 shift at FF before the shift repair
+     - not run
+     - not run
+     - not measured
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -306,5 +317,6 @@ checks in ``a3-signoff.txt``. ``route-study.rst`` maps the first detailed-route
 iteration's markers by region, layer and cell, answers the routability
 questions with data, and records the runs that followed from it (cts-a5 to
 route-a6).
+``eco-a6.rst`` records the closing ECO on the routed database of route-a6.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
