@@ -22,12 +22,19 @@ if {$step eq "route"} {
   set_thread_count $::env(ROUTE_THREADS)
   set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
   set attempt 1
-  while {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match *DRT-1231* $message] || $attempt == 3} {
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set lines [regexp -all -inline {DRT-1231\][^\n]*} $output]
+    if {$lines eq {} || $attempt == 3} {
       error $message
     }
     set freed 0
-    foreach word [regexp -all -inline {[^\s,;:'"]+} $message] {
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} [join $lines " "]] {
       set net [$block findNet $word]
       if {$net eq "NULL"} {
         set iterm [$block findITerm $word]
@@ -41,13 +48,14 @@ if {$step eq "route"} {
       }
     }
     if {$freed == 0} {
-      error "DRT-1231 named no routed net or pin: $message"
+      error "DRT-1231 named no routed net or pin: $lines"
     }
     progress "the router stopped with DRT-1231, freed the wires of $freed more nets, attempt [incr attempt]"
   }
   progress "routed in $attempt attempts, [drt::detailed_route_num_drvs] violations left"
   if {[drt::detailed_route_num_drvs] > 0} {
-    error "detailed route left [drt::detailed_route_num_drvs] violations"
+    write_db [file rootname $::env(ECO_OUT)]_failed.odb
+    error "detailed route left [drt::detailed_route_num_drvs] violations, see [file rootname $::env(ECO_OUT)]_failed.odb"
   }
 
   # Fill with every spacer of the libraries, as the flow does
