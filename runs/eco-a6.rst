@@ -67,8 +67,10 @@ then met every functional target in the session::
     ECO func: after repair: setup 10.1 ps at SS, 220.3 at FF; hold 23.9 ps at SS, 10.0 at FF; failing endpoints 0 setup, 0 hold; pins over slew 0, over capacitance 0; 159860 instances
     ECO func ( 2146 s): 1897 cells added, 129 resized, 257 swapped to another threshold voltage, 3144 moved or reconnected, 2 removed; freed the wires of 7095 of 11322 changed nets
 
-Hold repair reports 67 buffers, but the instance count rose by 1,676 in that
-step. Legalization placed 2,307 cells with 146,164 locked, at most 18.9 um
+The tool line reads 67 hold buffers, but the repaired database holds 1,676 new
+HB4xp67 cells named ``hold*``. The other 221 new cells are 130 buffers from the
+slew repair (107 ``wire*`` and 23 ``load_slew*``) and 91 from the setup repair
+(90 ``rebuffer*`` and one ``split*``). Legalization placed 2,307 cells with 146,164 locked, at most 18.9 um
 from where the repair put them. The session took 35 min 56 s with a peak of
 7.6 GB.
 
