@@ -31,7 +31,7 @@ parasitics``), which reads the files through the ``final`` entry of
        hold (10 ps margin), slew and capacitance again
    * - ``shift``
      - ``constraints/shift.sdc``
-     - hold (10 ps margin), slew and capacitance again
+     - hold (10 ps margin)
    * - ``route``
      - none
      - detailed route of the freed nets (8 threads), filler, supply
@@ -70,8 +70,8 @@ then met every functional target in the session::
 The tool line reads 67 hold buffers, but the repaired database holds 1,676 new
 HB4xp67 cells named ``hold*``. The other 221 new cells are 130 buffers from the
 slew repair (107 ``wire*`` and 23 ``load_slew*``) and 91 from the setup repair
-(90 ``rebuffer*`` and one ``split*``). Legalization placed 2,307 cells with 146,164 locked, at most 18.9 um
-from where the repair put them. The session took 35 min 56 s with a peak of
+(90 ``rebuffer*`` and one ``split*``). Legalization placed 2,307 cells with
+146,164 locked, at most 18.9 um from where the repair put them. The session took 35 min 56 s with a peak of
 7.6 GB.
 
 .. list-table:: Functional round of eco-a6 (ps; failing endpoints in parentheses)
@@ -96,7 +96,7 @@ from where the repair put them. The session took 35 min 56 s with a peak of
    * - Hold, shift, FF
      - -80.7 (668)
      - not read in this session
-     - -78.9 (18), read by the shift session
+     - -78.9 (18 at SS and FF), read by the shift session
    * - Pins over the slew limit
      - 46 at SS, 51 at FF
      - 58 at SS and FF
@@ -110,11 +110,10 @@ The shift session read the repaired database with 8,924 freed nets left out of
 the SPEF, and found 18 endpoints failing hold at up to -78.9 ps at FF. The
 functional round's hold repair had therefore already mended most of the 668
 shift endpoints that sign-off listed, since the scan paths into the SI pins are
-timed in both modes. Hold repair added 23 cells in 321 s. The
-following slew pass then met RSZ-0074 on 33 nets in turn, and the session was
-stopped at 581 s, when the detailed route of the new netlist began and the
-memory rule of this machine allowed no session over 6 GB. Slew and capacitance
-are now repaired in the functional round only.
+timed in both modes. Hold repair added 23 cells in 321 s. The following slew
+pass then met RSZ-0074 on 33 nets in turn, a whole pass each, and the session
+was stopped at 581 s to free memory for the detailed route of the new netlist.
+Slew and capacitance are now repaired in the functional round only.
 
 Not run
 -------
@@ -151,6 +150,6 @@ Each of these stopped a trial session, and the script now works around it.
   after a legalization.
 * OpenROAD reads a sourced script as it runs, so editing ``flow/eco.tcl``
   during a session breaks it: two functional rounds on route-a6 stopped after
-  the repair, 31 and 33 minutes in, with ``wrong # args: extra words after "else"
-  clause`` and ``[ERROR STA-0341] incomplete command at end of file``. Trials
-  now run from a copy.
+  the repair, 31 and 33 minutes in, with ``wrong # args: extra words after
+  "else" clause`` and ``[ERROR STA-0341] incomplete command at end of file``.
+  Trials now run from a copy.
