@@ -90,17 +90,10 @@ if {$step eq "route"} {
 }
 
 # Read the slow and fast libraries, as the clock tree repair does
-set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $project/flow/libraries.tcl
 define_corners slow fast
-foreach {corner name} {slow SS fast FF} {
-  foreach file [lsort [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT}_${name}_nldm_*.lib*]] {
-    if {![string match *FAKE* $file]} {
-      read_liberty -corner $corner $file
-    }
-  }
-  read_liberty -corner $corner $library_dir/fakeram7_256x256.lib
-  read_liberty -corner $corner $library_dir/fakeregfile_64x64.lib
-}
+read_libraries SS slow
+read_libraries FF fast
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
 progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"

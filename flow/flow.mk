@@ -31,13 +31,13 @@ KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
-KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/scan_order.tcl \
-  $(FLOW_DIR)/cts_shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
+KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl \
+  $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/cts_shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
 KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
-KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
-  $(PROJECT_DIR)/constraints/shift.sdc
+KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/grt_pre.tcl \
+  $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_final = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/draw.tcl
 
 .PHONY: synth floorplan place cts grt route pre-eco eco final flow-ci flow-check-test FORCE
