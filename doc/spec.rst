@@ -1586,6 +1586,17 @@ The global stops' class was not changed. Its path runs from the flit's
 transaction number through the ``read_open`` select of the inbound buffer's
 ready into the stop's grant, and its difference lies within the spread above.
 
+The RTL is frozen again at commit 4fcd1e5, which merges the three. Through
+detailed placement (run place-a8 on that commit) the standard cells and taps
+take 22,704 um\ :sup:`2`, 49.6% of the L-shaped core with the macros. With
+ideal clocks the worst ring-clock path misses by 100 ps, against 206 ps for
+commit 8f5e348 at the same stage (run route-a7). The total negative slack,
+less the four bounds on the buffer SRAMs' write clocks that ideal clocks
+break, is -40.0 ns against -230.3 ns. The worst path now starts at
+the registered writeback flag of a request and ends in ``u_cr_cw.out_dat``
+through the staging's acceptance. Timing on the tree has not been measured for
+this commit.
+
 Derived sizes and margins
 -------------------------
 
