@@ -182,17 +182,6 @@ proc flop_load {items} {
   return [expr {0.46 * [llength $items] + 0.17 * $wire}]
 }
 
-# Size a buffer for a list of {pin x y} items by their estimated load
-proc buffer_size {items} {
-  set load [flop_load $items]
-  if {$load > 30} {
-    return BUFx24_ASAP7_75t_SL
-  } elseif {$load > 12} {
-    return BUFx16f_ASAP7_75t_SL
-  }
-  return BUFx12f_ASAP7_75t_SL
-}
-
 # Split a list of {pin x y} items in two across its wider side, at the cut where the larger estimated load is least
 proc split_even {items} {
   set xs [lmap item $items {lindex $item 1}]
@@ -213,83 +202,121 @@ proc split_even {items} {
   return $best
 }
 
+# Estimate the load of a list of {pin x y} tap units from their clock pins and a Steiner length
+proc unit_load {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($::dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+  set wire [expr {0.75 * sqrt([llength $items] * $width * $height) + ($width + $height) / 2}]
+  set pins 0.0
+  foreach item $items {
+    set pins [expr {$pins + ([[[lindex $item 0] getMTerm] getName] eq "CLK" ? 5.9 : 2.3)}]
+  }
+  return [expr {$pins + 0.17 * $wire}]
+}
+
+# Split a list of tap units in two at the best cut until each part's estimated load is at most limit
+proc split_units {items limit} {
+  if {[llength $items] < 2 || [unit_load $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -integer -index $axis $items]
+  set best {}
+  set best_load 0
+  for {set cut 1} {$cut < [llength $items]} {incr cut} {
+    set parts [list [lrange $items 0 [expr {$cut - 1}]] [lrange $items $cut end]]
+    set load [tcl::mathfunc::max [unit_load [lindex $parts 0]] [unit_load [lindex $parts 1]]]
+    if {$best eq "" || $load < $best_load} {
+      set best $parts
+      set best_load $load
+    }
+  }
+  set parts {}
+  foreach half $best {
+    lappend parts {*}[split_units $half $limit]
+  }
+  return $parts
+}
+
+# Split a list of {pin x y} items in two at the best cut until each part's estimated load is at most limit
+proc split_load {items limit} {
+  if {[llength $items] < 2 || [flop_load $items] <= $limit} {
+    return [list $items]
+  }
+  set parts {}
+  foreach half [split_even $items] {
+    lappend parts {*}[split_load $half $limit]
+  }
+  return $parts
+}
+
 # Gated nets
-# A gate moves to the median of its flops and drives them through one buffer, or two for a large net, which keeps
-# the clock slew low and makes the delay below every gate about equal. A net wider than 80 um half perimeter has its
-# gate at its centre instead, with one strong buffer beside it that drives a buffer for each square of 40 um, because
-# a single buffer left 357 ps of slew at the far end of the widest net. Such a gate has one stage more, so it hangs
-# one level higher, on its region's net.
+# Every gate is cloned once for each part of its flops and drives its part without a buffer. The flops are grouped by
+# squares of 40 um and cut where the estimated loads come closest until no part exceeds 33 fF, which an ICGx8DC
+# drives in about the delay and slew of a leaf buffer on 32 flops. A gate and its buffer took 80 ps at SS against
+# about 30 ps for the gate alone, and the wide nets lost their extra stage. The clones share the enable and scan
+# enable nets of their gate, so the enable of a widely spread net now reaches every part.
 set gated_flops {}
 set units {}
-set early_units {}
-set split_count 0
+set clone_count 0
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 foreach gate $gates {
   set net [[$gate findITerm GCLK] getNet]
   set pins [loads $net]
   set items [lmap iterm $pins {list $iterm {*}[center [$iterm getInst]]}]
-  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
-  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
-  set width [expr {([lindex $xs end] - [lindex $xs 0]) / double($dbu)}]
-  set height [expr {([lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
   dict set gated_flops $gate $pins
-
-  # split a wide net
-  if {$width + $height > 80} {
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-    set squares [drive_groups [group_items $items 40 24] BUFx16f_ASAP7_75t_SL clkgate_[$gate getId]]
-    set buffer [add_buffer BUFx24_ASAP7_75t_SL clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y \
-      [lmap item $squares {lindex $item 0}]]
-    [$buffer findITerm A] connect $net
-    lappend early_units [list [$gate findITerm CLK] [expr {$x - [$master getWidth] / 2}] $y]
-    continue
+  set parts {}
+  foreach square [group_items $items 40 [llength $items]] {
+    lappend parts {*}[split_load $square 33]
   }
 
-  # upsize and move the gate to the median of its flops
-  set x [lindex $xs [expr {[llength $xs] / 2}]]
-  set y [lindex $ys [expr {[llength $ys] / 2}]]
-  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
-  set master [$gate getMaster]
-  $gate setLocation [expr {$x - [$master getWidth]}] [expr {$y - [$master getHeight] / 2}]
-  lappend units [list [$gate findITerm CLK] [expr {$x - [$master getWidth] / 2}] $y]
-
-  # buffer the net, in two halves where one BUFx24 would not do
-  # A single BUFx24 left up to 101 ps of clock slew at SS on nets of 64 flops, so such a net gets a buffer at the
-  # median of each half of its flops, both driven by the gate. A buffer for each square of 20 um took the slew to
-  # 34 ps but made the gate drive long wires, and the latest gated flop 13 ps later. The halves are cut where their
-  # estimated loads come closest, because halves of equal count left 81 ps on a widely spread half of 32 flops.
-  if {[buffer_size $items] eq "BUFx24_ASAP7_75t_SL"} {
-    set index 0
-    foreach half [split_even $items] {
-      set half_xs [lsort -integer [lmap item $half {lindex $item 1}]]
-      set half_ys [lsort -integer [lmap item $half {lindex $item 2}]]
-      set half_x [lindex $half_xs [expr {[llength $half_xs] / 2}]]
-      set half_y [lindex $half_ys [expr {[llength $half_ys] / 2}]]
-      set buffer [add_buffer [buffer_size $half] clkgate_buffer_[$gate getId]_[incr index] $half_x $half_y \
-        [lmap item $half {lindex $item 0}]]
-      [$buffer findITerm A] connect $net
+  # keep the first part on the gate and give each other part a clone on a net of its own
+  set index 0
+  foreach part $parts {
+    if {$index == 0} {
+      set inst $gate
+      $inst swapMaster $gate_master
+    } else {
+      set inst [odb::dbInst_create $block $gate_master [$gate getName]_part$index]
+      foreach terminal {ENA SE} {
+        [$inst findITerm $terminal] connect [[$gate findITerm $terminal] getNet]
+      }
+      set part_net [odb::dbNet_create $block [$gate getName]_part${index}_out]
+      $part_net setSigType CLOCK
+      [$inst findITerm GCLK] connect $part_net
+      foreach item $part {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $part_net
+      }
+      incr clone_count
     }
-    incr split_count
-    continue
+    incr index
+
+    # place it at the median of its flops
+    set xs [lsort -integer [lmap item $part {lindex $item 1}]]
+    set ys [lsort -integer [lmap item $part {lindex $item 2}]]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    $inst setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    lappend units [list [$inst findITerm CLK] $x $y]
   }
-  set buffer [add_buffer [buffer_size $items] clkgate_buffer_[$gate getId] [expr {$x + $dbu}] $y $pins]
-  [$buffer findITerm A] connect $net
 }
-progress "moved, upsized and buffered [dict size $gated_flops] clock gates, [llength $early_units] of them wide and\
-  $split_count in halves"
+progress "placed [dict size $gated_flops] clock gates and $clone_count clones at their flops"
 
 # Leaf buffers
-# Each drives up to 32 ungated flops within a square of 20 um, and two levels of buffers above it match the clock
-# gate and its buffer below a tap.
+# Each drives up to 32 ungated flops within a square of 20 um and hangs on a tap, one stage like a gate.
 set leaves [drive_groups [group_items $flops 20 32] BUFx16f_ASAP7_75t_SL clkleaf]
-lappend units {*}[drive_groups [group_items $leaves 40 6] BUFx16f_ASAP7_75t_SL clkgroup]
+lappend units {*}$leaves
 progress "drove [llength $flops] ungated flops from [llength $leaves] leaf buffers"
 
 # SRAM clock pins
-# Each gets a buffer beside the pin and one more in front of it, so that it sits two buffers below a tap.
+# Each gets a buffer beside the pin, which hangs on a tap like a leaf buffer.
 set index 0
 foreach iterm $sram_pins {
   set macro [[$iterm getInst] getBBox]
@@ -309,8 +336,7 @@ foreach iterm $sram_pins {
     3 { set y [expr {[$macro yMax] + $step}] }
   }
   set buffer [add_buffer BUFx16f_ASAP7_75t_SL clksram_[incr index] $x $y [list $iterm]]
-  set feeder [add_buffer BUFx12f_ASAP7_75t_SL clksram_feed_$index $x $y [list [$buffer findITerm A]]]
-  lappend units [list [$feeder findITerm A] $x $y]
+  lappend units [list [$buffer findITerm A] $x $y]
 }
 progress "buffered [llength $sram_pins] SRAM clock pins at the pin"
 
@@ -324,11 +350,10 @@ proc inside {items x0 y0 x1 y1} {
 # Trunk
 # An H-tree from the centre of the core reaches every region over the same length of wire. Each node holds one
 # buffer for each of its two branches, so that no buffer drives a fork of two long wires. Nodes sit at the centre,
-# at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has one buffer for its taps,
-# which serve squares of 40 um, and one for every six of its wide gates. The eighths carry no buffer, since their
-# wires are short.
+# at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has one buffer for its taps. The
+# eighths carry no buffer, since their wires are short.
 proc build_node {x0 y0 x1 y1 level} {
-  global units early_units
+  global units
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   if {$level == 4} {
@@ -336,20 +361,10 @@ proc build_node {x0 y0 x1 y1 level} {
     set items {}
     set tap_units [inside $units $x0 $y0 $x1 $y1]
     if {[llength $tap_units]} {
-      set taps [drive_groups [group_items $tap_units 40 12] BUFx24_ASAP7_75t_SL clktap_$region]
+      # cut the taps by load, since a gate's clock pin takes 5.9 fF against 2.3 fF for a buffer
+      # Cut by count, up to 29 taps hung on one region buffer, and they saw up to 196 ps of clock slew at SS.
+      set taps [drive_groups [split_units $tap_units 90] BUFx24_ASAP7_75t_SL clktap_$region]
       set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_$region $x $y [lmap item $taps {lindex $item 0}]]
-      lappend items [list [$buffer findITerm A] $x $y]
-    }
-
-    # drive the wide gates from buffers of their own, so that their wires do not slow the taps
-    # One buffer left up to 114 ps of clock slew at SS on a region's 21 wide gates, so they are split at the median
-    # into groups of up to six. The group buffers stay at the centre of the region, because buffers at the centres
-    # of their groups loaded the branch nets and made the ungated flops 25 ps later.
-    set gate_units [inside $early_units $x0 $y0 $x1 $y1]
-    set index 0
-    foreach group [expr {[llength $gate_units] ? [split_group $gate_units 6] : {}}] {
-      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_gates_${region}_[incr index] $x $y \
-        [lmap item $group {lindex $item 0}]]
       lappend items [list [$buffer findITerm A] $x $y]
     }
     return $items
@@ -378,8 +393,7 @@ set trunk_count 0
 set region_count 0
 set core [$block getCoreArea]
 set centre [build_node [$core xMin] [$core yMin] [expr {[$core xMax] + 1}] [expr {[$core yMax] + 1}] 0]
-progress "[llength $units] units under taps and [llength $early_units] on the region nets of an H-tree of\
-  $trunk_count branch buffers"
+progress "[llength $units] units under taps of an H-tree of $trunk_count branch buffers"
 
 # Root
 # The root buffer sits at the pin and drives the two branch buffers at the centre of the H-tree.
