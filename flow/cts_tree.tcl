@@ -256,11 +256,12 @@ proc split_load {items limit} {
 }
 
 # Gated nets
-# Every gate is cloned once for each part of its flops and drives its part without a buffer. The flops are grouped by
-# squares of 40 um and cut where the estimated loads come closest until no part exceeds 33 fF, which an ICGx8DC
-# drives in about the delay and slew of a leaf buffer on 32 flops. A gate and its buffer took 80 ps at SS against
-# about 30 ps for the gate alone, and the wide nets lost their extra stage. The clones share the enable and scan
-# enable nets of their gate, so the enable of a widely spread net now reaches every part.
+# Every gate is cloned once for each part of its flops and drives its part without a buffer. A gate and its buffer
+# took 80 ps at SS against about 30 ps for the gate alone, and the wide nets lose their extra stage. The flops are
+# grouped by squares of 40 um and cut where the estimated loads come closest until no part exceeds 28 fF, which an
+# ICGx8DC drives in about the delay of a leaf buffer on 32 flops. Parts of up to 33 fF left 169 flop clock pins over
+# 60 ps of slew at SS on global-route parasitics, where the leaf nets run on M2 and M3. The clones share the enable
+# and scan enable nets of their gate, so the enable of a widely spread net now reaches every part.
 set gated_flops {}
 set units {}
 set clone_count 0
@@ -271,7 +272,7 @@ foreach gate $gates {
   dict set gated_flops $gate $pins
   set parts {}
   foreach square [group_items $items 40 [llength $items]] {
-    lappend parts {*}[split_load $square 33]
+    lappend parts {*}[split_load $square 28]
   }
 
   # keep the first part on the gate and give each other part a clone on a net of its own
@@ -349,12 +350,14 @@ proc inside {items x0 y0 x1 y1} {
     expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 ? $item : [continue]}
   }]
 }
+
 # Trunk
 # An H-tree from the centre of the core reaches every region over the same length of wire. Each node holds one
 # buffer for each of its two branches, so that no buffer drives a fork of two long wires. Nodes sit at the centre,
-# at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has one buffer for its taps. The
-# eighths carry no buffer, since their wires are short. The root and branch buffers are BUFx12f, which drive a branch
-# of about 20 fF some 7 ps sooner at SS than a BUFx24, whose larger output stage costs more than its drive saves.
+# at the halves and at the quarters. Each of the sixteen regions of about 91 x 75 um has a buffer for every eight of
+# its taps. The eighths carry no buffer, since their wires are short. The root and branch buffers are BUFx12f, which
+# drive a branch of about 20 fF some 7 ps sooner at SS than a BUFx24, whose larger output stage costs more than its
+# drive saves.
 proc build_node {x0 y0 x1 y1 level} {
   global units
   set x [expr {($x0 + $x1) / 2}]
@@ -365,10 +368,18 @@ proc build_node {x0 y0 x1 y1 level} {
     set tap_units [inside $units $x0 $y0 $x1 $y1]
     if {[llength $tap_units]} {
       # cut the taps by load, since a gate's clock pin takes 5.9 fF against 2.3 fF for a buffer
-      # Cut by count, up to 29 taps hung on one region buffer, and they saw up to 196 ps of clock slew at SS.
-      set taps [drive_groups [split_units $tap_units 90] BUFx24_ASAP7_75t_SL clktap_$region]
-      set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_$region $x $y [lmap item $taps {lindex $item 0}]]
-      lappend items [list [$buffer findITerm A] $x $y]
+      # Cut by count, up to 29 taps hung on one region buffer, and they saw up to 196 ps of clock slew at SS. Taps of
+      # up to 90 fF left 378 gate clock pins over 60 ps at SS on global-route parasitics, and 70 fF left 26.
+      set taps [drive_groups [split_units $tap_units 70] BUFx24_ASAP7_75t_SL clktap_$region]
+
+      # drive every eight taps from a buffer at the centre of the region
+      # Buffers at the centres of their taps made the branch nets longer, and the latest flop 40 ps later.
+      set index 0
+      foreach group [split_group $taps 8] {
+        set buffer [add_buffer BUFx24_ASAP7_75t_SL clkregion_${region}_[incr index] $x $y \
+          [lmap item $group {lindex $item 0}]]
+        lappend items [list [$buffer findITerm A] $x $y]
+      }
     }
     return $items
   }
