@@ -1893,15 +1893,27 @@ behind them.
 The tree is therefore built by ``flow/cts_tree.tcl``. The ring clock
 multiplexer sits at the ``clk`` pin, and a root buffer drives an H-tree from
 the centre of the core, with a buffer for each branch at the centre, the
-halves and the quarters, to the 16 regions of about 91 x 75 um. Each region
-buffer drives taps for squares of 40 um. Below a tap, every clock gate sits at
-the median of its flops and drives them through one or two buffers, and the
-ungated flops hang on leaf buffers of up to 32 flops in squares of 20 um under
-a group buffer, so that every flop is the same number of stages from the
-root. Each SRAM clock pin gets two buffers beside the macro. All clock cells
-are SLVT. On placement parasitics the tree gave 388 ps of insertion and 78 ps
-of skew at SS (run a3), and the root to a region buffer takes about 230 ps of
-that.
+halves and the quarters, to the 16 regions of about 91 x 75 um. The root and
+branch buffers are BUFx12f, which are faster than a BUFx24 on a branch of
+about 20 fF. Each region has a BUFx24 at its centre for every eight of its
+taps, and each tap drives up to 70 fF by estimate. Below a tap there is one
+cell: a clock gate, a leaf buffer or an SRAM clock buffer. Every clock gate is
+cloned once for each part of its flops, cut by squares of 40 um and by an
+estimated load of 28 fF, and each gate or clone sits at the centre of its part
+and drives it directly (an ICGx8DC, or an ICGx4 on a part of 12 fF or less).
+The clones share their gate's enable and scan enable. The ungated flops hang on
+leaf buffers of up to 32 flops in squares of 20 um, and each SRAM clock pin has
+one buffer beside the macro. Every flop is thus eight cells from the ``clk``
+pin. All clock cells are SLVT.
+
+The nets driven by the root, branch, region and tap buffers drive no
+register. Global routing must lay them on M5 to M7 with double width and
+spacing, because in run route-a6 they ran mostly on M2 to M5 and the routed
+tree came 57 ps later than its placement estimate at SS. Before repair and on the placement of run
+route-a6, the tree of commit f748ac6 gives 340 ps of insertion and 64 ps of
+skew at SS on placement parasitics. With global-route parasitics under that
+rule, the tree of the step before (commit df0e016, 342 ps and 67 ps on
+placement parasitics) read 291 ps and 48 ps (``runs/cts-study-6.rst``).
 
 B0
 --

@@ -298,7 +298,9 @@ the clock tree and routing on the 364 x 300 um outline),
 ``cts-study-3.rst`` (the scripted H-tree of ``flow/cts_tree.tcl`` on the frozen
 RTL), ``cts-study-4.rst`` (the clock slew of that tree and a timing repair
 on it), ``cts-study-5.rst`` (trees with a stage fewer below the region
-buffer, and the gated nets cut by load) and ``a2.rst`` (the first pass of the
+buffer, and the gated nets cut by load), ``cts-study-6.rst`` (where route-a6's
+clock time went, and the tree with cloned clock gates and a BUFx12f trunk) and
+``a2.rst`` (the first pass of the
 frozen RTL to GDS and its whole sign-off run, with excerpts of its output in
 ``a2-signoff.txt`` and of its report in ``a2-report.txt``). ``a3.rst`` is the
 pass with the scripted tree and timing repair, with the output of its sign-off
