@@ -315,39 +315,52 @@ gates, leaf buffers and SRAM buffers. With the rule on the 160 such nets over
 Timing repair
 -------------
 
-Timing before repair is about as before. At the start of repair on the tree
-of commit df0e016, on placement parasitics over SS and FF, the worst setup
-slack was -215 ps (1,605 failing endpoints, -74.3 ns in total) against -212 ps
-(1,424, -65.2 ns) for route-a6's tree, and the worst hold slack -63.5 ps
-(2,744, -62.1 ns) against -68.4 ps (2,878, -72.0 ns). The worst setup path at
-SS is new: an enable that now reaches the four parts of
-``u_outbound_staging.gen_slot[1].gen_group[3].u_gate`` through one NOR2x1
-with 62 fF and 768 ps of slew, which the design repair buffers.
+Timing before repair is about as before, as the table below shows. The worst
+setup path of commit df0e016 at SS is new: an enable that now reaches the four
+parts of ``u_outbound_staging.gen_slot[1].gen_group[3].u_gate`` through one
+NOR2x1 with 62 fF and 768 ps of slew, which the design repair buffers.
 
-``flow/cts_repair.tcl`` then ran on the tree of commit df0e016 as the flow runs
-it, in 24 minutes. On placement parasitics, over both corners:
+``flow/cts_repair.tcl`` then ran on the trees of commits df0e016 and f748ac6 as
+the flow runs it, in 24 and 22 minutes. On placement parasitics, over both
+corners:
 
 .. list-table::
    :header-rows: 1
 
-   * - After repair
+   * - Figure
      - route-a6's tree (run route-a6)
      - commit df0e016
-   * - Worst setup slack, failing endpoints
+     - commit f748ac6
+   * - Worst setup slack before repair, failing endpoints
+     - -212 ps, 1,424
+     - -215 ps, 1,605
+     - -207 ps, 1,461
+   * - Worst hold slack before repair, failing endpoints
+     - -68.4 ps, 2,878
+     - -63.5 ps, 2,744
+     - -63.7 ps, 2,505
+   * - Worst setup slack after repair, failing endpoints
      - -0.3 ps, 1
      - -1.9 ps, 3 (-3.8 ps in total)
-   * - Worst hold slack, failing endpoints
+     - +0.4 ps, 0
+   * - Worst hold slack after repair, failing endpoints
      - +9.4 ps, 0
      - +9.5 ps, 0
+     - +9.6 ps, 0
    * - New cells
      - 6,745
      - 7,898
+     - 7,199
    * - Changes of clock leaf along the scan chains after restitching
      - 2,127
      - 2,593
+     - 2,593
 
 The tree has more leaves (1,359 gate nets and 300 leaf nets), so the chains
-change leaf more often, and hold repair needed about 1,150 more buffers.
+change leaf more often, and hold repair needed 450 to 1,150 more buffers. On
+the repaired database of commit f748ac6 the clock tree check at SS read 339 ps
+of insertion, 64 ps of skew and the port registers within 23 ps, as before
+repair.
 
 Still open
 ----------
@@ -355,8 +368,6 @@ Still open
 * The tree has not been routed. Its sign-off insertion and skew are estimated
   from global route alone, which read 14 ps later and 28 ps wider than sign-off
   on route-a6's tree.
-* Repair left three setup endpoints failing by up to 1.9 ps on placement
-  parasitics.
 * Three flop clock pins of commit df0e016 exceed 60 ps of slew at TT on
   global-route parasitics (worst 61.3 ps at
   ``g_bank[4].u_bank.buffer_entry[2].row_group[3].stored[7]``). Commit f748ac6
@@ -365,6 +376,5 @@ Still open
 * The port registers of commit f748ac6 lie within 23 ps of their mean at SS on
   placement parasitics, against the limit of 30 ps, and routing added 6 ps to
   that figure on route-a6's tree.
-* Timing repair ran on commit df0e016 only, not on f748ac6.
 * No equivalence, scan shift or sign-off run was made on a netlist with the
   clones.
