@@ -17,7 +17,7 @@ two ways:
   that drives no register and spans more than 20 um routed on the clock layers
   M5 to M7 under a rule of double width and spacing (``create_ndr -spacing *2
   -width *2``). The trunk needs that rule and those layers from global route
-  on, and the figures in this column assume them.
+  on, and the figures read this way assume them.
 
 Stage reports walked the latest and earliest clock paths pin by pin. The trial
 scripts, databases and logs stayed in a scratch folder. Commits 6ebd973,
