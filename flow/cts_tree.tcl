@@ -300,13 +300,11 @@ foreach gate $gates {
     }
     incr index
 
-    # place it at the centre of its flops
-    # At the median, the gate of a part of 25 flops over 8 x 39 um sat 32 um from its farthest flop, which saw 69 ps
-    # of clock slew at SS on global-route parasitics.
+    # place it at the median of its flops
     set xs [lsort -integer [lmap item $part {lindex $item 1}]]
     set ys [lsort -integer [lmap item $part {lindex $item 2}]]
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
     $inst setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     lappend units [list [$inst findITerm CLK] $x $y]
