@@ -1899,8 +1899,9 @@ about 20 fF. Each region has a BUFx24 at its centre for every eight of its
 taps, and each tap drives up to 70 fF by estimate. Below a tap there is one
 cell: a clock gate, a leaf buffer or an SRAM clock buffer. Every clock gate is
 cloned once for each part of its flops, cut by squares of 40 um and by an
-estimated load of 28 fF, and each gate or clone sits at the centre of its part
-and drives it directly (an ICGx8DC, or an ICGx4 on a part of 12 fF or less).
+estimated load of 28 fF, and each gate or clone sits at the median of its
+part and drives it directly (an ICGx8DC, or an ICGx4 on a part of 12 fF or
+less).
 The clones share their gate's enable and scan enable. The ungated flops hang on
 leaf buffers of up to 32 flops in squares of 20 um, and each SRAM clock pin has
 one buffer beside the macro. Every flop is thus eight cells from the ``clk``
@@ -1909,11 +1910,10 @@ pin. All clock cells are SLVT.
 The nets driven by the root, branch, region and tap buffers drive no
 register. Global routing must lay them on M5 to M7 with double width and
 spacing, because in run route-a6 they ran mostly on M2 to M5 and the routed
-tree came 57 ps later than its placement estimate at SS. Before repair and on the placement of run
-route-a6, the tree of commit f748ac6 gives 340 ps of insertion and 64 ps of
-skew at SS on placement parasitics. With global-route parasitics under that
-rule, the tree of the step before (commit df0e016, 342 ps and 67 ps on
-placement parasitics) read 291 ps and 48 ps (``runs/cts-study-6.rst``).
+tree came 57 ps later than its placement estimate at SS. Before repair and on
+the placement of run route-a6, the tree of commit df0e016 gives 342 ps of
+insertion and 67 ps of skew at SS on placement parasitics, and 291 ps and 48 ps
+on global-route parasitics under that rule (``runs/cts-study-6.rst``).
 
 B0
 --

@@ -21,9 +21,10 @@ two ways:
 
 Stage reports walked the latest and earliest clock paths pin by pin. The trial
 scripts, databases and logs stayed in a scratch folder. Commits 6ebd973,
-1b1c76c, df0e016 and f748ac6 hold the kept steps, and a fresh build of each of
-the first three committed scripts gave the same latency by class at SS as its
-trial. Commit f748ac6 differs from its trial in a comment only.
+1b1c76c and df0e016 hold the kept steps, and a fresh build of each committed
+script gave the same latency by class at SS as its trial. Commit f748ac6 was a
+fourth step, which global routing showed to be worse, and commit 646676c
+reverts it.
 
 Where the time goes
 -------------------
@@ -154,14 +155,16 @@ What changed
 3. **Lighter parts and taps** (commit df0e016). Parts are cut at 28 fF and taps
    at 70 fF, and each region has a BUFx24 at its centre for every eight of its
    taps.
-4. **Gates at the centre of their parts** (commit f748ac6). At the median, the
-   gate of a part of 25 flops over 8 x 39 um sat 32 um from its farthest flop,
-   which saw the worst flop clock slew of df0e016 on global-route parasitics
-   (69 ps at SS, 61 ps at TT).
+4. **Gates at the centre of their parts** (commit f748ac6, reverted). At the
+   median, the gate of a part of 25 flops over 8 x 39 um sat 32 um from its
+   farthest flop, which saw the worst flop clock slew of df0e016 on
+   global-route parasitics (69 ps at SS, 61 ps at TT). Gates at the centres of
+   their parts looked better on placement parasitics but worse on global-route
+   parasitics (see the results), so the gates stay at the median.
 
 The tree now has 980 clones beside the 379 gates (one to nine parts a gate,
 three or four for most), of which 856 are ICGx8DC and 503 ICGx4, with 300 leaf
-buffers, 16 SRAM buffers, 177 taps, 26 region buffers and 15 root and branch
+buffers, 16 SRAM buffers, 174 taps, 26 region buffers and 15 root and branch
 buffers. Every flop is eight cells from the ``clk`` pin instead of nine.
 
 Trials
@@ -220,9 +223,9 @@ Trials
      - 341, 66
      - 
    * - h11
-     - h8 with each gate at the centre of its part (commit f748ac6)
+     - h8 with each gate at the centre of its part (commit f748ac6, reverted)
      - 340, 64
-     - stopped
+     - 294, 53
 
 In h1 the taps were cut by count, and up to 29 of them hung on one region
 buffer: the latest tap input saw 196 ps of clock slew at SS. Without the
@@ -250,12 +253,12 @@ takes about 75 ps off that tree's latest flop on global-route parasitics.
 Results
 -------
 
-``make check-clock-tree DB=...`` on the tree of commit f748ac6, before repair,
-on placement parasitics::
+``make check-clock-tree DB=...`` on the tree of commit df0e016, which the
+script builds, before repair, on placement parasitics::
 
-   ok    insertion delay 340 ps at SS, limit 350 ps (latest g_bank[6].u_bank.buffer_entry[3].row_group[0].stored[26]$_DFF_P_/CLK)
-   ok    skew 64 ps at SS, limit 80 ps (from 277 ps at g_bank[7].u_bank.sram_enable$_SDFF_PN0_/CLK to the latest ...)
-   ok    3616 port registers within 23 ps of their mean arrival 311 ps at SS, limit 30 ps (u_gr_wb.out_dat[82]$_DFF_P_/CLK)
+   ok    insertion delay 342 ps at SS, limit 350 ps (latest g_bank[6].u_bank.buffer_entry[1].row_group[0].stored[22]$_DFF_P_/CLK)
+   ok    skew 67 ps at SS, limit 80 ps (from 275 ps at g_bank[7].u_bank.sram_enable$_SDFF_PN0_/CLK to the latest ...)
+   ok    3616 port registers within 20 ps of their mean arrival 311 ps at SS, limit 30 ps (u_gr_wb.out_dat[122]$_DFF_P_/CLK)
    ok    0 of 1371 nets below 1361 clock gates drive more than 64 flops, the most 42 on u_tracker.core_inject\[0\]...
 
 .. list-table:: Before and after, before repair
@@ -285,15 +288,15 @@ on placement parasitics::
        FF (ps)
      - 394 and 122 / not read / not read
      - 291 and 48 / 242 and 50 / 210 and 45
-     - not read
+     - 294 and 53 / 234 and 44 / not read
    * - Flop clock pins over 60 ps of slew, global route, SS / TT / FF
      - 29 (worst 119 ps) / not read / not read
      - 29 / 3 / 5 (worst 69 / 61 / 64 ps)
-     - not read
+     - 40 / 17 / not read (worst 69 / 65 ps)
    * - Gate clock pins over 60 ps of slew, global route, SS / TT / FF
      - 0 / not read / not read
      - 18 / 0 / 0 (worst 65 / 59 / 59 ps)
-     - not read
+     - 21 / 0 / not read (worst 64 / 56 ps)
    * - Shift-mode balance buffers after the AHB mux
      - 14
      - 10
@@ -301,10 +304,10 @@ on placement parasitics::
 
 All columns were built from the same ``3_place.odb`` and checked the same way.
 Route-a6's own repaired database read 398 ps, 90 ps and 27 ps at SS on
-placement parasitics. The global routes of f748ac6 at SS and TT were stopped
-unfinished to free memory for another run, so its last step rests on placement
-parasitics alone. It moved the port registers 3 ps further from their mean,
-and routing added 6 ps to that figure on route-a6's tree.
+placement parasitics. Commit f748ac6 read better than df0e016 on placement
+parasitics but worse on global-route parasitics, with 17 flop clock pins over
+60 ps of slew at TT against 3, and its port registers lay 3 ps further from
+their mean. It was reverted, and the script builds the tree of df0e016.
 
 The nets that need the rule are the root net (``clkroot_out``), the branch
 nets (``clktrunk_*_out``), the region nets (``clkregion_*_out``) and the tap
@@ -368,13 +371,14 @@ Still open
 * The tree has not been routed. Its sign-off insertion and skew are estimated
   from global route alone, which read 14 ps later and 28 ps wider than sign-off
   on route-a6's tree.
-* Three flop clock pins of commit df0e016 exceed 60 ps of slew at TT on
-  global-route parasitics (worst 61.3 ps at
-  ``g_bank[4].u_bank.buffer_entry[2].row_group[3].stored[7]``). Commit f748ac6
-  moves the gates to the centres of their parts for this, and lowers the worst
-  flop clock slew on placement parasitics, but its global route did not finish.
-* The port registers of commit f748ac6 lie within 23 ps of their mean at SS on
-  placement parasitics, against the limit of 30 ps, and routing added 6 ps to
-  that figure on route-a6's tree.
+* Three flop clock pins of the tree exceed 60 ps of slew at TT on global-route
+  parasitics (worst 61.3 ps at
+  ``g_bank[4].u_bank.buffer_entry[2].row_group[3].stored[7]``), against the
+  limit of 60 ps. Moving the gates to the centres of their parts made it worse.
+* Repair on the tree left three setup endpoints failing by up to 1.9 ps on
+  placement parasitics.
+* The port registers lie within 20 ps of their mean at SS on placement
+  parasitics, against the limit of 30 ps, and routing added 6 ps to that figure
+  on route-a6's tree.
 * No equivalence, scan shift or sign-off run was made on a netlist with the
   clones.
