@@ -12,25 +12,35 @@ the cluster's power-management controller.
 
 ![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
 
-**Status: not signed off.** The RTL was changed after its first freeze
-(commit 7039fd9) for the throughput goals and for the worst routed path, and
-is frozen again at commit 8f5e348. It adds 16 back-invalidation records beside
-the 48 tracker entries, lets reads use all 11 tags of a core with a pool of 32
-line-slot credits for the inbound buffer, and takes the filter bank's stage-5
-row source off the lookup's outcome. A review of the changed plan found seven
-faults, fixed before landing (`doc/design_review.rst`, rows R39 to R45). The
-bench now meets the workload goals and the full-cache flit goals. The
-full-cache lookup goal stays open (642 against 990) with its cause.
+**Status: not signed off.** The RTL is frozen again at commit 4fcd1e5. After
+the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
+entries, a pool of 32 line-slot credits, the filter bank's stage-5 row source
+off the lookup's outcome; review rows R39 to R45 in `doc/design_review.rst`),
+three changes take the longest path classes out of the RTL without changing a
+cycle at the ports. At detailed placement the worst ring-clock path now misses
+by 100 ps with ideal clocks, against 206 ps (run place-a8). The bench meets
+the workload goals and the full-cache flit goals, and the full-cache lookup
+goal stays open (642 against 990) with its cause.
 
-The first pass that routed to convergence (run route-a6, `runs/route-study.rst`)
-took the first frozen netlist through the widened bank channels, the scan
-chains ordered by clock leaf, the shift-clock balance and global route to a
-detailed route with no violation after six iterations in 1 h 58 min. Sign-off
-checks on it passed LVS and parasitics and left setup (-153 ps at SS), hold
-(-81 ps at FF in shift), electrical slew, clock insertion (455 ps at SS) and
-skew open. DRC, the routing check, IR drop and the clock checks of sign-off
-were not finished on it. No pass of the new RTL has been routed yet. Every open
-item is listed in `signoff/pending`.
+The flow now repairs hold in shift mode on the tree, routes the clock trunk on
+M5 to M7 with double width and spacing, and ends in a closing ECO that repairs
+the routed database with sign-off's parasitics (`flow/eco.tcl`; on route-a6's
+database its functional round took setup from -153.5 to +10.1 ps and hold at FF
+from -35.4 to +10.0 ps, read in the ECO session, before its route). The clock
+tree clones each clock gate for every part of its flops and has one stage
+fewer: on route-a6's placement it estimates 342 ps of insertion and 67 ps of
+skew at SS before routing, and 291 ps and 48 ps on global-route parasitics
+(`runs/cts-study-6.rst`). Hand-off views and their check are in place
+(`doc/integration.rst`).
+
+The last database routed to convergence is still that of run route-a6 (first
+frozen netlist), whose sign-off checks left setup (-153 ps at SS), hold (-81 ps
+at FF in shift), electrical slew, clock insertion (455 ps at SS) and skew open.
+Run route-a7 took the netlist of 8f5e348 through global route (no overflow,
+-207 ps on its parasitics), and its detailed route was stopped by the
+out-of-memory killer in the first iteration (`runs/route-a7.rst`). No
+database of the RTL frozen at 4fcd1e5 has been routed yet. Every open item is
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -38,11 +48,11 @@ item is listed in `signoff/pending`.
 |---|---|---|---|
 | Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -153 ps, 2,987 of 57,352 endpoints (sign-off of route-a6: first frozen netlist, converged route, repair on placement parasitics only); -250 ps in a2 | `runs/route-study.rst`, run route-a6, commit 7c1ef71 |
 | Hold at SS, TT and FF in both modes | >= 0 | func -35 ps at FF (547 endpoints), shift -81 ps at FF (668), sign-off of route-a6; -134 ps in a2 | `runs/route-study.rst`, run route-a6 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 121 / 107 / 102 ps and 455 / 386 / 353 ps at SS / TT / FF (route-a6, sign-off parasitics); 90 and 398 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 121 / 107 / 102 ps and 455 / 386 / 353 ps at SS / TT / FF (route-a6, sign-off parasitics); the tree of commit df0e016 on route-a6's placement, not routed: 67 / 61 / 59 ps and 342 / 287 / 260 ps on placement parasitics, 48 and 291 ps at SS on global-route parasitics | `make check-clock-tree`, run route-a6; `runs/cts-study-6.rst` |
 | Port registers within their mean arrival | <= 30 ps | 33 / 34 / 35 ps at SS / TT / FF (route-a6, routed); 27 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
-| Utilization of the L-shaped core | 48% starting | 49.6% at global placement of the RTL frozen at 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | CI run of commit 8f5e348; `scripts/check_floorplan.py`, run route-a6 |
+| Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 after six iterations, 1 h 58 min, peak 39.9 GB at 8 threads (route-a6); LVS found no short | `runs/route-study.rst`, run route-a6 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
@@ -51,7 +61,7 @@ item is listed in `signoff/pending`.
 | Outbound flits per 1,000 cycles | >= 990 | 993 (1,233 from full caches) | bench, commit 00edb15 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 144,610 after synthesis (42,210 um2 with the macros) for the RTL frozen at 8f5e348; 131,007 for the first frozen RTL | CI run of commit 8f5e348; commit 6b3a5b7 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 145,877 after synthesis (42,300 um2 with the macros) for the RTL frozen at 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commit 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS at the buffer SRAMs (sign-off of a2); grid reinforced over the buffer SRAM column since, estimated at 2.26% and 2.33% (not a sign-off figure) | `runs/a2.rst`, run signoff-a2; `doc/spec.rst`, Power grid and IR drop |
 
 ## Using the repository
