@@ -299,6 +299,17 @@ at placement, and the final total at global route.
      - not run
      - not run
      - not measured
+   * - route-a7
+     - frozen at 8f5e348, flow of commit e65d9d0 (tree of route-a6, shift-hold repair, trunk rule)
+     - tree, repair (6,400 hold buffers, 257 for shift mode), global route (0 overflow, 13 min 44 s, 2.30 m); detailed route killed for memory at 90% of its first iteration
+     - 144,610 after synthesis, 6,850 added by repair
+     - 42,210
+     - -207.4 at global route; -77.2 after repair on placement parasitics
+     - -252,696 at global route (4,883 endpoints)
+     - -17.9 at global route (14 endpoints)
+     - 2,640 at placement, 0 at global route
+     - router: 48,895 at 90% of the first iteration, 42.7 GB when killed; see ``route-a7.rst``
+     - 49.6%
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -321,5 +332,6 @@ questions with data, and records the runs that followed from it (cts-a5 to
 route-a6).
 ``views-a6.rst`` tries the hand-off views and their check on the database of
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
+``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
