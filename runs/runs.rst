@@ -332,6 +332,7 @@ questions with data, and records the runs that followed from it (cts-a5 to
 route-a6).
 ``views-a6.rst`` tries the hand-off views and their check on the database of
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
-``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route.
+``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route, and
+``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

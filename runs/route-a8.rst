@@ -1,0 +1,118 @@
+Run route-a8: the RTL frozen at 4fcd1e5 with the tree of clock tree study 6
+===========================================================================
+
+Run route-a8 took the RTL frozen at commit 4fcd1e5 through the flow of commit
+7d0708e: the tree of clock tree study 6 (each clock gate cloned for every part
+of its flops, one stage fewer, BUFx12f on the trunk), hold repair in both
+modes on the tree, and global routing with the trunk rule. It ran at 4 threads
+up to the tree and 8 threads from global route on.
+
+Placement
+---------
+
+Synthesis gives 145,877 cells and 42,300 um\ :sup:`2` with the macros. At
+detailed placement the cells and taps take 22,704 um\ :sup:`2`, 49.6% of the
+L-shaped core with the macros, and the first global-route pass overflows on
+2,412 edges. With ideal clocks the worst ring-clock path misses by 100 ps, from
+the registered writeback flag of a request to ``u_cr_cw.out_dat[107]``
+(route-a7's netlist: 206 ps).
+
+Clock tree
+----------
+
+The tree clones 393 clock gates into 1,459 gates and drives 6,967 ungated
+flops from 351 leaf buffers under 1,826 units on the taps. On placement
+parasitics at SS, before repair, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Earliest
+     - Latest
+     - Mean
+     - Route-a7, latest and mean
+   * - ungated flops
+     - 6,967
+     - 284
+     - 330
+     - 310
+     - 386, 364
+   * - gated flops
+     - 21,501
+     - 280
+     - 335
+     - 310
+     - 451, 362
+   * - clock gates
+     - 393
+     - 261
+     - 305
+     - 284
+     - 338, 299
+   * - SRAM clock pins
+     - 16
+     - 294
+     - 334
+     - 313
+     - 356, 343
+
+Eleven buffers after the AHB mux bring the AHB flops to 354 ps in shift mode,
+against 363 ps for a sample of 500 ring flops.
+
+Repair on the tree
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Failing setup endpoints
+     - Hold WNS (ps)
+     - Cells added
+     - Time (s)
+   * - built tree
+     - -200.0
+     - 3,032
+     - -70.4 (3,017 endpoints)
+     - 0
+     - 17
+   * - design rules
+     -
+     -
+     -
+     - 388
+     - 309
+   * - setup, worst 5% of endpoints
+     - +0.1 in the repair's own count
+     - 0
+     -
+     - 38 (715 resized, 618 of them to another threshold voltage)
+     - 1,775
+   * - hold, 10 ps margin
+     -
+     -
+     -
+     - 7,533
+     - 563
+   * - after repair and legalization
+     - -0.5 (TNS -1.3 ps)
+     - 4
+     - +9.4
+     - 7,962
+     - 2,946
+   * - shift-mode hold
+     -
+     -
+     - -50.4 (325 endpoints) to +9.9
+     - 843
+     - 175
+
+Before repair the failing setup endpoints were led by one class: from a
+tracker entry's busy flop through its allocation, the expected data and the
+staging's acceptance into the cluster stops' ``out_dat`` and ``out_snp``
+(626 of the 3,000 worst), followed by the global eastbound stop's pass or
+eject choice (106). The live busy term is what remains of the first class of
+route-a7 after commit 7765566.
