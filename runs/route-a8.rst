@@ -116,3 +116,19 @@ staging's acceptance into the cluster stops' ``out_dat`` and ``out_snp``
 (626 of the 3,000 worst), followed by the global eastbound stop's pass or
 eject choice (106). The live busy term is what remains of the first class of
 route-a7 after commit 7765566.
+
+The clock tree check on the repaired tree, on placement parasitics
+(``make check-clock-tree DB=build/flow/4_cts.odb``), passes every item at every
+corner::
+
+   ok    insertion delay 334 ps at SS, limit 350 ps (latest g_bank[3].u_bank.stage5_line[12]$_DFF_P_/CLK)
+   ok    skew 55 ps at SS, limit 80 ps
+   ok    3616 port registers within 19 ps of their mean arrival 311 ps at SS, limit 30 ps
+   ok    insertion delay 278 ps at TT, limit 350 ps
+   ok    skew 51 ps at TT, limit 80 ps
+   ok    insertion delay 251 ps at FF, limit 350 ps
+   ok    skew 49 ps at FF, limit 80 ps
+
+No net below the 1,461 gates drives more than 64 flops (the most is 39). These
+are estimates before routing. The limits are judged with sign-off's
+parasitics of the routed database.
