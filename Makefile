@@ -25,6 +25,9 @@ help:
 	@echo "make eco        closing ECO with sign-off's parasitics of that database: functional round, shift round, route"
 	@echo "make final      final database, netlist and GDS after the closing ECO"
 	@echo "make signoff    the whole sign-off run and the own checks on the final database (SIGNOFF_FLAGS=--record to renew runs/signoff.csv)"
+	@echo "make b0         B0 by ECO on a copy of A0's final database: pins, port path repair, route, final database and GDS"
+	@echo "make signoff-b0 the B0 sign-off run and the own checks on B0's final database"
+	@echo "make check-b0 B0_START=... B0_FINAL=...  the ECO limits that sign-off's frozen figures leave out"
 	@echo "make sim-reset  four-state reset simulation of the RTL (Icarus)"
 	@echo "make sim-scan   scan shift through every chain (NETLIST=path)"
 	@echo "make check-clock-tree DB=...  skew, insertion and leaf checks of the clock tree, a session a corner"
@@ -45,6 +48,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 -include flow/flow.mk
+-include eco/b0.mk
 -include model/model.mk
 -include sim/sim.mk
 -include flow/checks.mk
