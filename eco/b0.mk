@@ -60,7 +60,8 @@ check-b0:
 	B0_PIN_EDGE=$(B0_PIN_EDGE) B0_PIN_SPAN='$(B0_PIN_SPAN)' openroad -python -exit $(PROJECT_DIR)/scripts/check_b0.py \
 	  $(abspath $(B0_START)) $(abspath $(B0_FINAL))
 
-# Show that the B0 check fails on a copy of the start database with an SRAM moved and 2,501 cells shifted
+# Show that the B0 check fails on a copy of the start database with an SRAM moved, 2,501 cells shifted and a register
+# moved onto another clock leaf
 check-b0-test:
 	@mkdir -p $(FLOW_BUILD)/tests
 	DB=$(abspath $(B0_START)) TEST_DB=$(FLOW_BUILD)/tests/b0_bad.odb $(OPENROAD) -log $(FLOW_BUILD)/tests/b0_bad_edit.log \
@@ -70,8 +71,9 @@ check-b0-test:
 	grep "^FAIL" $(FLOW_BUILD)/tests/b0_bad.log
 	grep -q "^FAIL  .* cells added, resized, moved or removed" $(FLOW_BUILD)/tests/b0_bad.log
 	grep -q "^FAIL  SRAMs in place" $(FLOW_BUILD)/tests/b0_bad.log
+	grep -q "^FAIL  .* moved registers on their clock leaves" $(FLOW_BUILD)/tests/b0_bad.log
 	grep -q "^FAIL  eastbound outputs" $(FLOW_BUILD)/tests/b0_bad.log
-	@echo "B0 check failed on the moved SRAM, the shifted cells and the unmoved pins, as it should"
+	@echo "B0 check failed on the moved SRAM, the shifted cells, the register on another leaf and the unmoved pins, as it should"
 
 # Sign off B0, then run the own checks on it with sign-off's parasitics
 signoff-b0: $(B0_OUT)/final.gds

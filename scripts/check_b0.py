@@ -72,7 +72,7 @@ def main():
             print(f"OPEN  {text} (listed in signoff/pending as {key})")
             opened.append(key)
             return
-        print(("ok    " if ok else "FAIL  ") + text + (f", such as {', '.join(examples[:3])}" if examples else ""))
+        print(("ok    " if ok else "FAIL  ") + text + (f", such as {', '.join(examples[:3])}" if examples and not ok else ""))
         results.append(bool(ok))
 
     _, start = read(sys.argv[1])

@@ -8,7 +8,9 @@ set site [[lindex [$block getRows] 0] getSite]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + [$site getHeight]}]
+    $inst setPlacementStatus LOCKED
     puts "Moved [$inst getName]"
     break
   }
@@ -28,6 +30,26 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Shifted $shifted cells by one site"
+
+# Hang a shifted register on the clock leaf of another register
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [set clock [$inst findITerm CLK]] ne "NULL" && [$clock getNet] ne "NULL"} {
+    lappend registers $inst
+  }
+}
+set first [lindex $registers 0]
+foreach other $registers {
+  set leaf [[$other findITerm CLK] getNet]
+  if {$leaf ne [[$first findITerm CLK] getNet]} {
+    break
+  }
+}
+lassign [$first getLocation] x y
+$first setLocation [expr {$x + [$site getWidth]}] $y
+[$first findITerm CLK] disconnect
+[$first findITerm CLK] connect $leaf
+puts "Moved [$first getName] onto the clock leaf [$leaf getName]"
 
 file mkdir [file dirname $::env(TEST_DB)]
 write_db $::env(TEST_DB)
