@@ -426,9 +426,11 @@ corner's parasitics afresh.
 B0
 --
 
-B0 is an ECO on A0's routed database and is not built yet. Its views are built
-as above from its own database and parasitics. This section is to be filled in
-when B0 is built.
+B0 is an ECO on A0's routed database, built by ``make b0`` into
+``build/flow/b0/final/``. It has not been built from A0's own database yet,
+only tried on the older database of run route-a6 (``runs/b0-a6.rst``). Its views
+are built as above from its own database and parasitics. The rows marked below
+are filled in when B0 is built.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +438,9 @@ when B0 is built.
    * - Item
      - B0
    * - ``gr_eb_out_*`` pins
-     - to be filled in: the north-facing edge below the notch, y = 180 um, over
-       x 241 to 364 um in the specification's plan
+     - the north-facing edge below the notch, y = 180 um, from x = 241 to
+       364 um, in A0's order from west to east, on M5 and M7 (M5 only over x 291
+       to 315 um)
    * - Global port budgets
      - 610 ps outside the block
    * - Insertion delay at each corner

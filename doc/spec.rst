@@ -2000,6 +2000,60 @@ The ECO moves the 452 pins, reroutes their nets, and at most adds or resizes one
 buffer on each, about 450 cells. Any setup or hold repair comes on top, within
 the 2,500.
 
+The ECO
+~~~~~~~
+
+``make b0`` builds B0 on a copy of A0's final database in ``build/flow/b0/``.
+The ECO session ``eco/b0.tcl`` reads sign-off's SS and FF parasitics of A0 for
+every net that it leaves alone, as the closing ECO does, and the functional
+constraints of B0 (``constraints/b0_func.sdc``, which takes A0's and sets the
+``gr_*`` delays to 610 ps). Shift mode keeps A0's constraints.
+
+The ``gr_eb_out_*`` pins keep A0's order, sorted by name with bus bits in
+numerical order, which is the order in which they climbed the east edge. They
+are spread evenly from west to east over the free places on y = 180 um between
+x = 241 and 364 um. A free place is every second track of M5 or M7 whose pin
+keeps the layer's spacing from every supply shape across it. That leaves out
+the M5 straps, the M7 straps and, over x 291 to 315 um, the M7 reinforcement of
+the buffer column. Each moved pin's net loses its wires and is routed again.
+
+Repair is held to the global port paths. A port path runs from a ``gr_`` input
+pin through its buffers to the first register, or back from a ``gr_`` output
+pin to its register. Every other instance is set dont_touch, and so is every net
+that has a load off the port paths, such as the scan input that shares an
+output flop's inverter with the port. Inside that scope the session repairs
+slew and capacitance, then setup and hold with 10 ps of margin, and legalizes
+the changed cells with every other cell locked. During the timing repair every
+failing endpoint off the port paths gets a false path of the session's own,
+because ``repair_timing`` gives up once its worst endpoint stops improving.
+These are removed after the repair and never written out. The closing ECO's route step
+then routes the freed nets, and the flow's finishing writes the netlist and
+GDS as the flow variant ``b0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Checked by
+   * - No clock cell added, moved or resized
+     - sign-off ``frozen`` (``clock_tree``)
+   * - Logic, outline and every other pin unchanged
+     - sign-off ``frozen`` (``logic``, ``outline``, ``pins`` but the moved ones)
+   * - At most 2,500 cells added, resized or moved
+     - the goal ``b0_cells_changed`` on sign-off's frozen figures, and
+       ``make check-b0``, which also counts threshold-voltage swaps and removed
+       cells
+   * - SRAMs in place, moved registers on their clock leaves, moved pins in
+       order on their edge
+     - ``make check-b0``
+   * - Skew and insertion at every corner
+     - ``make check-clock-tree`` on B0 with its sign-off parasitics
+   * - Equivalent to the unchanged RTL
+     - sign-off ``equiv`` and ``rtl`` on the B0 netlist
+
+``make signoff-b0`` runs sign-off with ``signoff/bluebell_rb_b0.toml`` and
+these own checks on B0's final database.
+
 Protocol models
 ---------------
 

@@ -299,6 +299,17 @@ at placement, and the final total at global route.
      - not run
      - not run
      - not measured
+   * - b0-a6
+     - route-a6's final database, B0 ECO of commit 281e8a1
+     - B0 ECO session with global-route estimates (pins moved, global port paths repaired); route not run
+     - 90 cells added, 16 resized or swapped, 1 moved
+     - not measured
+     - +11.3 on the global port paths in the ECO session (estimates), not signed off; -105.0 on the whole block, route-a6's own
+     - not measured
+     - +10.0 on the global port paths at FF in the ECO session
+     - not run
+     - not run
+     - not measured
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -319,5 +330,6 @@ questions with data, and records the runs that followed from it (cts-a5 to
 route-a6).
 ``views-a6.rst`` tries the hand-off views and their check on the database of
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
+``b0-a6.rst`` tries the B0 ECO on the same database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

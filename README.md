@@ -69,6 +69,7 @@ every result and is rebuilt from the committed files.
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
 | `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it (`flow/eco.tcl`), which repairs slew, setup and hold with those parasitics and routes what it changed |
+| `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
 | `make check-clock-tree DB=...`, `make check-cells DB=...` | Skew, insertion, port registers and gated leaves of the clock tree at each corner; SLVT share |
@@ -89,9 +90,10 @@ coverage 14, the flow through global placement 14, the scan shift 2 and
 | `models/` | Simulation model of the buffer SRAM with the 1R1W ports of its LEF |
 | `tb/`, `tests/cases/` | Self-checking testbench, reference model and race scenarios |
 | `model/` | Murphi models of the messages and of the lookup pipeline |
-| `constraints/` | SDC for the `func` and `shift` modes, the scan-port constraints that only the flow reads, and the modes without input drivers for the hand-off views |
+| `constraints/` | SDC for the `func` and `shift` modes, B0's `func` mode with the 610 ps global budgets, the scan-port constraints that only the flow reads, and the modes without input drivers for the hand-off views |
 | `flow/` | ORFS settings, the Tcl stages from floorplan to placement with scan stitching, and the clock-tree hooks |
-| `signoff/` | Sign-off configuration, locked limits and the open items |
+| `eco/` | The B0 ECO on A0's final database and its make rules |
+| `signoff/` | Sign-off configurations of A0 and B0, locked limits and the open items |
 | `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, and the IR feed points |
 | `doc/` | Specification, interface, design review, verification guide, model notes and integration notes |
 | `runs/` | Run table, run records and the layout picture |
