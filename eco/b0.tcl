@@ -248,7 +248,7 @@ progress "repaired slew and capacitance, [expr {[llength [$block getInsts]] - $c
 
 # Hide the failing endpoints off the port paths from the timing repair
 # repair_timing gives up once the worst endpoint stops improving, and an endpoint that the scope holds never does.
-# Failing paths that B0 did not change therefore get a false path of the session's own, which is reset after the
+# Failing paths that B0 did not change therefore get a false path of the session's own, which is removed after the
 # repair and is never written out.
 proc other_failures {side margin} {
   set pins {}
