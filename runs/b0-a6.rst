@@ -19,9 +19,9 @@ The ECO session ran from a copy of ``eco/b0.tcl`` as committed in 281e8a1, with
    B0_PIN_EDGE=180 B0_PIN_SPAN='241 364' openroad -threads 4 eco/b0.tcl
 
 ``ECO_SPEF`` was empty, so every net was timed on its estimate from the global
-route and not on sign-off's parasitics of route-a6. While another run's detailed
-route held 40 GB of the machine, a session had to stay under 6 GB. This one
-peaked at 5.5 GB. A first session that read the SPEF files reached 5.6 GB
+route and not on sign-off's parasitics of route-a6, because the session was
+kept under 6 GB while another run's detailed route held 40 GB of the machine.
+It peaked at 5.5 GB. A first session that read the SPEF files reached 5.6 GB
 before it had read both, and was stopped. The session took 9 min 19 s.
 
 The pin move found 1,243 free M5 places and 901 free M7 places on y = 180 um
@@ -114,14 +114,42 @@ signoff/bluebell_rb_b0.toml --only frozen -D final=... -D a0=...``) passed in
 SRAM moved, 2,501 cells shifted and a register on another clock leaf, as it
 should (2,503 cells, the SRAM, the register and all 452 pins).
 
+Route
+-----
+
+The closing ECO's route step (``flow/eco.tcl`` with ``ECO_STEP=route``, from
+commit 0579f76, 8 threads) was started twice on the ECO's database and stopped
+twice. The router assigned tracks to the guides of every net, not only to the
+freed ones, and its first iteration took memory as a full route does::
+
+   [INFO DRT-0184] Done with 691031 vertical wires in 13 frboxes and 508202 horizontal wires in 11 frboxes.
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:04, memory = 22940.95 (MB).
+
+The first attempt was stopped at 16 min 46 s with 38.9 GB resident, and the
+second by a memory guard at 38.3 GB with 2 GB of the machine left, so that the
+other runs on it kept their memory. A trial session then cleared the guides of
+the 150,092 nets that kept their wires, which left 745 nets to route. Track
+assignment shrank to 4,512 wires, but the first iteration took the same memory
+and found violations::
+
+   cleared the guides of 150092 routed nets, 745 nets to route
+   [INFO DRT-0184] Done with 2586 vertical wires in 13 frboxes and 1926 horizontal wires in 11 frboxes.
+       Completing 20% with 1958 violations.
+       elapsed time = 00:08:44, memory = 36479.95 (MB).
+
+It was stopped there at 37.3 GB. A detailed route of this block on this machine
+therefore needs about 40 GB at 8 threads however few nets change, as the full
+route of route-a6 did (39.9 GB), and it can run only while no other large run
+does. The same holds for the closing ECO's route step.
+
 Not run
 -------
 
-Sign-off's parasitics of route-a6 were not read, so no figure above is
-extracted. The shift mode of B0 is not repaired or timed by the ECO, and
-sign-off will show whether the moved nets or the hold buffers cost it. The
-clock-tree check, the goals, equivalence, the final files and a sign-off run of
-the result were not run.
+The detailed route did not finish, so the final files, the clock-tree check
+on routed parasitics, the goals, equivalence and a sign-off run of B0 were not
+run. The shift mode of B0 is not repaired or timed by the ECO, and sign-off
+will show whether the moved nets or the hold buffers cost it.
 
 On route-a6 the 452 ``gr_eb`` output flops lie between x = 148 and 360 um and
 y = 82 and 157 um (median 344 and 117 um), near their old pins on the east edge,

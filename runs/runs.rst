@@ -301,7 +301,7 @@ at placement, and the final total at global route.
      - not measured
    * - b0-a6
      - route-a6's final database, B0 ECO of commit 281e8a1
-     - B0 ECO session with global-route estimates (pins moved, global port paths repaired); route not run
+     - B0 ECO session with global-route estimates (pins moved, global port paths repaired); detailed route stopped twice at about 38 GB
      - 90 cells added, 16 resized or swapped, 1 moved
      - not measured
      - +11.3 on the global port paths in the ECO session (estimates), not signed off; -105.0 on the whole block, route-a6's own
