@@ -20,9 +20,24 @@ progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"
 remove_fillers
 
 # Set up the global router with the database's guides
+# The global route settings put the trunk rule on the clock trunk nets, which a database routed before that rule
+# lacks. Each net gets its own rule back, so that the ECO leaves the clock nets as A0 has them.
+set rules {}
+foreach net [$block getNets] {
+  dict set rules [$net getName] [$net getNonDefaultRule]
+}
 source $project/flow/grt_pre.tcl
 global_route -allow_congestion
-progress "set up the global router with the guides of [expr {[grt::have_routes] ? {the routed nets} : {no net}}]"
+set restored 0
+foreach net [$block getNets] {
+  set rule [dict get $rules [$net getName]]
+  if {[$net getNonDefaultRule] ne $rule} {
+    $net setNonDefaultRule $rule
+    incr restored
+  }
+}
+progress "set up the global router with the guides of [expr {[grt::have_routes] ? {the routed nets} : {no net}}],\
+  kept the rules of $restored nets as they were"
 
 # Read the B0 constraints with the tree built and clocks propagated
 set ::clock_tree_built 1
@@ -162,9 +177,10 @@ report_checks -path_delay max -corner slow -through [get_ports gr_*] -group_path
 
 # Keep the repair on the global port paths
 # A port path runs from a gr_ input pin through its buffers to the first register, or back from a gr_ output pin to
-# its register. Every other instance is held, and so is every net with a load off the port paths, such as the scan
-# input that shares an output flop's inverter with the port. The held ones are freed again before the database is
-# written.
+# its register. Every other instance is held, and so is every signal net with a load off the port paths, such as the
+# scan input that shares an output flop's inverter with the port. The supply nets stay free, since the resizer
+# disconnects a removed buffer's supply pins (ODB-0372 on a held VSS). The held ones are freed again before the
+# database is written.
 set scope {}
 set port_ends {}
 proc add_port_cone {net direction depth} {
@@ -229,7 +245,7 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
     dict set held_nets [$net getName] 1
-  } elseif {![dict exists $scope_nets [$net getName]]} {
+  } elseif {![dict exists $scope_nets [$net getName]] && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     $net setDoNotTouch 1
   }
 }
@@ -281,11 +297,12 @@ if {$hidden_hold ne {}} {
   set_false_path -hold -to $hidden_hold
 }
 repair repair_timing -hold -hold_margin 10
+mend_hold
 if {$hidden_hold ne {}} {
   unset_path_exceptions -hold -to $hidden_hold
 }
-progress "repaired hold with [llength $hidden_hold] failing endpoints off the port paths hidden,\
-  [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+progress "repaired hold with [llength $hidden_hold] failing endpoints off the port paths hidden and mended $mended\
+  that the repair left, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 summary "after repair"
 port_summary "after repair"
 
