@@ -2007,7 +2007,9 @@ The ECO
 The ECO session ``eco/b0.tcl`` reads sign-off's SS and FF parasitics of A0 for
 every net that it leaves alone, as the closing ECO does, and the functional
 constraints of B0 (``constraints/b0_func.sdc``, which takes A0's and sets the
-``gr_*`` delays to 610 ps). Shift mode keeps A0's constraints.
+``gr_*`` delays to 610 ps). Shift mode keeps A0's constraints. The session sets
+up the global router as the flow does, and then gives every net back the
+non-default rule that it had in A0, so that the clock nets stay as they are.
 
 The ``gr_eb_out_*`` pins keep A0's order, sorted by name with bus bits in
 numerical order, which is the order in which they climbed the east edge. They
@@ -2018,17 +2020,18 @@ the M5 straps, the M7 straps and, over x 291 to 315 um, the M7 reinforcement of
 the buffer column. Each moved pin's net loses its wires and is routed again.
 
 Repair is held to the global port paths. A port path runs from a ``gr_`` input
-pin through its buffers to the first register, or back from a ``gr_`` output
-pin to its register. Every other instance is set dont_touch, and so is every net
-that has a load off the port paths, such as the scan input that shares an
-output flop's inverter with the port. Inside that scope the session repairs
-slew and capacitance, then setup and hold with 10 ps of margin, and legalizes
-the changed cells with every other cell locked. During the timing repair every
+pin through its buffers to the first register, or back from a ``gr_`` output pin
+to its register. Every other instance is set dont_touch, and so is every signal
+net that has a load off the port paths, such as the scan input that shares an
+output flop's inverter with the port. Inside that scope the session repairs slew
+and capacitance, then setup and hold with 10 ps of margin, puts a hold buffer in
+front of each port endpoint that hold repair leaves failing, and legalizes the
+changed cells with every other cell locked. During the timing repair every
 failing endpoint off the port paths gets a false path of the session's own,
 because ``repair_timing`` gives up once its worst endpoint stops improving.
-These are removed after the repair and never written out. The closing ECO's route step
-then routes the freed nets, and the flow's finishing writes the netlist and
-GDS as the flow variant ``b0``.
+These are removed after the repair and never written out. The closing ECO's
+route step then routes the freed nets, and the flow's finishing writes the
+netlist and GDS as the flow variant ``b0``.
 
 .. list-table::
    :header-rows: 1
