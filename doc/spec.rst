@@ -2024,8 +2024,7 @@ pin through its buffers to the first register, or back from a ``gr_`` output pin
 to its register. Every other instance is set dont_touch, and so is every signal
 net that has a load off the port paths, such as the scan input that shares an
 output flop's inverter with the port. Inside that scope the session repairs slew
-and capacitance, then setup and hold with 10 ps of margin, puts a hold buffer in
-front of each port endpoint that hold repair leaves failing, and legalizes the
+and capacitance, then setup and hold with 10 ps of margin, and legalizes the
 changed cells with every other cell locked. During the timing repair every
 failing endpoint off the port paths gets a false path of the session's own,
 because ``repair_timing`` gives up once its worst endpoint stops improving.

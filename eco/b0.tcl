@@ -297,12 +297,11 @@ if {$hidden_hold ne {}} {
   set_false_path -hold -to $hidden_hold
 }
 repair repair_timing -hold -hold_margin 10
-mend_hold
 if {$hidden_hold ne {}} {
   unset_path_exceptions -hold -to $hidden_hold
 }
-progress "repaired hold with [llength $hidden_hold] failing endpoints off the port paths hidden and mended $mended\
-  that the repair left, [expr {[llength [$block getInsts]] - $cells_before}] new cells"
+progress "repaired hold with [llength $hidden_hold] failing endpoints off the port paths hidden,\
+  [expr {[llength [$block getInsts]] - $cells_before}] new cells"
 summary "after repair"
 port_summary "after repair"
 

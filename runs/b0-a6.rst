@@ -9,77 +9,49 @@ database holds the first frozen netlist (commit 7039fd9), older than the RTL
 frozen at commit 8f5e348, and has not had the closing ECO. Every figure on this
 page comes from that older netlist and none is a figure of B0.
 
-Run
----
+ECO session
+-----------
 
-The ECO session ran from a copy of ``eco/b0.tcl`` as committed in 281e8a1, with
-4 threads::
+The session ran from a copy of ``eco/b0.tcl`` as committed in fa38b4c, with 4
+threads and sign-off's SS and FF parasitics of route-a6, as ``make b0`` runs
+it::
 
-   ECO_IN=<route-a6>/flow/final/final.odb ECO_OUT=<run>/1_eco.odb ECO_SPEF= \
-   B0_PIN_EDGE=180 B0_PIN_SPAN='241 364' openroad -threads 4 eco/b0.tcl
+   ECO_IN=<route-a6>/flow/final/final.odb ECO_OUT=<run>/1_eco.odb \
+   ECO_SPEF=<route-a6>/signoff/a6/parasitics B0_PIN_EDGE=180 B0_PIN_SPAN='241 364' \
+   openroad -threads 4 eco/b0.tcl
 
-``ECO_SPEF`` was empty, so every net was timed on its estimate from the global
-route and not on sign-off's parasitics of route-a6, because the session was
-kept under 6 GB while another run's detailed route held 40 GB of the machine.
-It peaked at 5.5 GB. A first session that read the SPEF files reached 5.6 GB
-before it had read both, and was stopped. The session took 9 min 19 s.
+RESULT_TIME
 
 The pin move found 1,243 free M5 places and 901 free M7 places on y = 180 um
 between x = 241 and 364 um, beside 107 M5 and 36 M7 supply shapes, and spread
-the 452 pins over them. After the move, the failing global port paths were all
-westbound outputs on the west edge, whose pins do not move. They fail because
-the output budget tightens by 110 ps. The moved eastbound outputs all met::
+the 452 pins over them. After the move the ten worst global port paths were
+all westbound outputs on the west edge, whose pins do not move. They fail
+because the output budget tightens by 110 ps. The hold misses are route-a6's
+own on input paths, which the closing ECO repairs in A0::
 
-   ECO b0: after the pin move: global ports: setup -52.7 ps at SS (9 failing), hold 3.9 ps at FF (0 failing)
-   gr_wb_out_req[59] (output)            848.42  901.08  -52.66 (VIOLATED)
-   gr_wb_out_req[66] (output)            848.42  900.54  -52.12 (VIOLATED)
-   gr_wb_out_dat[240] (output)           848.42  889.70  -41.28 (VIOLATED)
+   ECO b0: after the pin move: global ports: setup -64.1 ps at SS (29 failing), hold -24.5 ps at FF (235 failing)
+   gr_wb_out_dat[240] (output)           886.22  950.34  -64.12 (VIOLATED)
+   gr_wb_out_req[66] (output)            886.22  932.83  -46.61 (VIOLATED)
+   gr_wb_out_dat[246] (output)           886.22  929.45  -43.23 (VIOLATED)
 
 Repair was held to 5,336 instances and 6,240 nets of the global port paths::
 
-   [INFO RSZ-0038] Inserted 9 buffers in 50 nets.
-   [INFO RSZ-0051] Resized 28 instances: 9 up, 1 up match, 0 down, 18 VT
-   ECO b0: after setup repair, with 2165 failing endpoints off the port paths hidden: global ports: setup 11.3 ps at SS (0 failing), hold 3.9 ps at FF (0 failing)
-   [INFO RSZ-0032] Inserted 81 hold buffers.
-   ECO b0: after repair: global ports: setup 11.3 ps at SS (0 failing), hold 10.0 ps at FF (0 failing)
-   ECO b0 (  549 s): 90 cells added, 4 resized, 12 swapped to another threshold voltage, 89 moved or reconnected, 0 removed; freed the wires of 89 of 274 changed nets
+RESULT_LINES
 
-The 81 hold buffers bring input paths that met hold by less than the 10 ps
-margin up to it. Legalization moved 106 cells by at most 3.4 um with 146,560
-cells locked.
-
-.. list-table:: ECO session on route-a6 (ps; failing endpoints in parentheses; global-route estimates)
-   :header-rows: 1
-
-   * - Figure
-     - After the pin move
-     - After repair
-   * - Global ports, setup at SS
-     - -52.7 (9)
-     - +11.3 (0)
-   * - Global ports, hold at FF
-     - +3.9 (0)
-     - +10.0 (0)
-   * - Whole block, setup at SS
-     - -105.0 (1,890)
-     - -105.0 (1,881)
-   * - Whole block, hold at FF
-     - -27.4 (86 at SS and FF)
-     - -27.4 (86)
-   * - Pins over the slew limit
-     - 58
-     - 55
+RESULT_TABLE
 
 The whole block's misses are route-a6's own, which the closing ECO repairs in
-A0. The B0 session leaves them alone.
+A0. The B0 session leaves them alone, and the figures after repair come from
+sign-off's parasitics on the nets that the ECO left alone and from global-route
+estimates on the ones that it changed.
 
-Cause and fix
--------------
+Earlier sessions and their fixes
+--------------------------------
 
 The first sessions let ``repair_timing`` see every endpoint, with everything
-off the port paths set dont_touch. It found 2,174 failing endpoints, worked
-on the worst one, a bank 3 write-buffer row that it could not touch, and stopped
-after 1,200 iterations with three ports still at -9.2 ps::
+off the port paths set dont_touch. On estimates it found 2,174 failing
+endpoints, worked on the worst one, a bank 3 write-buffer row that it could not
+touch, and stopped after 1,200 iterations with three ports still at -9.2 ps::
 
    [INFO RSZ-0094] Found 2174 endpoints with setup violations.
        final |       0 |      22 |        0 |      0 |     0 |    +0.0% | -104.954 |  -107201.5 |   -77563.7 |   2172 | g_bank\[3\].u_bank.buffer_entry\[2\].row_group\[1\].stored\[63\]$_DFF_P_/D
@@ -88,27 +60,40 @@ after 1,200 iterations with three ports still at -9.2 ps::
 The session now gives the failing endpoints off the port paths a false path of
 its own during each repair and removes it afterwards
 (``unset_path_exceptions``). The constraints for the final stage are written
-before that. The first sessions also counted the net from an output flop's
-inverter among the port paths, although it drives the next flop's scan input
-too, so hold repair could put buffers on scan paths. Such nets are now held.
+before that. Three more faults were found and fixed in the script:
+
+* The net from an output flop's inverter also drives the next flop's scan
+  input. It was counted among the port paths, so hold repair could put buffers
+  on scan paths. Such nets are now held.
+* Sourcing the global route settings put the clock trunk rule on 131 clock nets
+  of route-a6, which was routed before that rule existed, and the session wrote
+  them out so. The clock-tree check on placement estimates then read 345 ps of
+  insertion and 76 ps of skew at SS on the ECO's database, against 396 and 88 ps
+  on route-a6's own. Every net now gets its rule back.
+* With the supply nets held as well, a buffer removal stopped the session:
+  ``[ERROR ODB-0372] Attempt to disconnect iterm place31413/VSS of dont_touch
+  net VSS``. The supply nets now stay free.
+
+Sessions on global-route estimates alone, which stayed under 6 GB while
+another run's detailed route held 40 GB of the machine, gave port figures that
+the clock trunk rule above made too good, and are not used here.
 
 Checks on the result
 --------------------
 
-``make check-b0`` on the ECO's database against route-a6's final database::
+RESULT_CHECK
 
-   ok    106 cells added, resized, moved or removed, limit 2,500
-   ok    SRAMs in place (12 macros)
-   ok    0 moved registers on their clock leaves, farthest move 0.0 um
-   ok    eastbound outputs: 452 of 452 pins at y = 180 um, x 241 to 364 um, on M5 and M7 in pin order and clear of the supply
-
-Sign-off's frozen check on the same pair (``signoff run
-signoff/bluebell_rb_b0.toml --only frozen -D final=... -D a0=...``) passed in
-262 s::
+Sign-off's frozen check passed on the database of an earlier session (commit
+281e8a1, on estimates, 90 cells added, 16 resized, 1 moved) against
+route-a6's final database (``signoff run signoff/bluebell_rb_b0.toml --only
+frozen -D final=... -D a0=...``) in 262 s::
 
    PASS  frozen       5 of 5 items passed, 262 s
            note: pins: frozen.except allows 452 changes
    figures: cells_added=90 cells_removed=0 cells_resized=16 cells_moved=1 nets_rerouted=655
+
+Its clock_tree item passed with the trunk rule changed on 131 nets, so the
+check does not see a net's rule.
 
 ``make check-b0-test`` fails the check on a copy of route-a6's database with an
 SRAM moved, 2,501 cells shifted and a register on another clock leaf, as it
@@ -118,9 +103,10 @@ Route
 -----
 
 The closing ECO's route step (``flow/eco.tcl`` with ``ECO_STEP=route``, from
-commit 0579f76, 8 threads) was started twice on the ECO's database and stopped
-twice. The router assigned tracks to the guides of every net, not only to the
-freed ones, and its first iteration took memory as a full route does::
+commit 0579f76, 8 threads) was started twice on the database of an earlier
+session and stopped twice. The router assigned tracks to the guides of every
+net, not only to the freed ones, and its first iteration took memory as a full
+route does::
 
    [INFO DRT-0184] Done with 691031 vertical wires in 13 frboxes and 508202 horizontal wires in 11 frboxes.
        Completing 10% with 0 violations.
@@ -146,12 +132,11 @@ does. The same holds for the closing ECO's route step.
 Not run
 -------
 
-The detailed route did not finish, so the final files, the clock-tree check
-on routed parasitics, the goals, equivalence and a sign-off run of B0 were not
+The detailed route did not finish, so the final files, the clock-tree check on
+routed parasitics, the goals, equivalence and a sign-off run of B0 were not
 run. The shift mode of B0 is not repaired or timed by the ECO, and sign-off
 will show whether the moved nets or the hold buffers cost it.
 
 On route-a6 the 452 ``gr_eb`` output flops lie between x = 148 and 360 um and
 y = 82 and 157 um (median 344 and 117 um), near their old pins on the east edge,
-and not in pin order under the new pins as the specification plans for A0. The
-moved outputs met the B0 budget all the same, on estimates.
+and not in pin order under the new pins as the specification plans for A0.
