@@ -310,6 +310,17 @@ at placement, and the final total at global route.
      - 2,640 at placement, 0 at global route
      - router: 48,895 at 90% of the first iteration, 42.7 GB when killed; see ``route-a7.rst``
      - 49.6%
+   * - b0-a6
+     - route-a6's final database, B0 ECO of commit 281e8a1
+     - B0 ECO session with global-route estimates (pins moved, global port paths repaired); detailed route stopped twice at about 38 GB
+     - 90 cells added, 16 resized or swapped, 1 moved
+     - not measured
+     - +11.3 on the global port paths in the ECO session (estimates), not signed off; -105.0 on the whole block, route-a6's own
+     - not measured
+     - +10.0 on the global port paths at FF in the ECO session
+     - not run
+     - not run
+     - not measured
 
 Records: ``place-a0.rst`` (placement of the trial netlist and the layout
 picture), ``workload-tracker-size.rst`` (tracker size and inbound queues),
@@ -334,5 +345,6 @@ route-a6).
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route, and
 ``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6.
+``b0-a6.rst`` tries the B0 ECO on the same database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
