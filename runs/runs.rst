@@ -345,6 +345,6 @@ route-a6).
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route, and
 ``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6.
-``b0-a6.rst`` tries the B0 ECO on the same database.
+``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
