@@ -132,3 +132,63 @@ corner::
 No net below the 1,461 gates drives more than 64 flops (the most is 39). These
 are estimates before routing. The limits are judged with sign-off's
 parasitics of the routed database.
+
+Global route
+------------
+
+Global routing converged to no overflow in 14 min 4 s, with 2.38 m of wire and
+175 nets under the trunk rule. On its parasitics the setup slack fell far
+below the tree's estimate::
+
+   worst slack max -302.1
+   worst slack min -7.6
+   tns max -364420.7
+   Global route: failing endpoints, setup 4588, hold 18
+
+The worst endpoints are the request outputs of both global stops
+(``u_gr_eb.out_req[36]`` at -302 ps, ``u_gr_wb.out_req[6]`` at -296 ps). A
+global stop passes a flit from its input register at one edge to its output
+register at the other in one cycle, and its pass or eject choice sits between
+them. The placement spreads those registers across the block (at detailed
+placement and tree, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - x range (mean)
+     - y range (mean)
+   * - ``u_gr_eb.eject_dat``
+     - 280
+     - 65 to 334 (247)
+     - 29 to 84 (47)
+   * - ``u_gr_eb.out_dat``
+     - 281
+     - 316 to 361 (347)
+     - 39 to 146 (113)
+   * - ``u_gr_eb.out_req``
+     - 73
+     - 322 to 360 (349)
+     - 68 to 118 (90)
+   * - ``u_gr_wb.eject_dat``
+     - 280
+     - 232 to 361 (342)
+     - 62 to 105 (87)
+   * - ``u_gr_wb.out_dat``
+     - 281
+     - 178 to 337 (268)
+     - 51 to 99 (81)
+   * - ``u_gr_wb.out_req``
+     - 73
+     - 129 to 340 (211)
+     - 88 to 112 (98)
+
+The westbound output registers lie far from their pins on the west edge, and
+the eastbound input registers far from theirs, so each stop's one-cycle pass
+crosses most of the block's width between its registers, and its port paths
+carry the rest. The placement estimate hid that, since the tree's repair
+buffered the placement estimate of those wires. The cause is left to the next
+pass: the stop's pass or eject choice on a short cone from its own input
+registers (the second class of the RTL's path list), and the port registers
+held near their edges.
