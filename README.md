@@ -38,9 +38,13 @@ frozen netlist), whose sign-off checks left setup (-153 ps at SS), hold (-81 ps
 at FF in shift), electrical slew, clock insertion (455 ps at SS) and skew open.
 Run route-a7 took the netlist of 8f5e348 through global route (no overflow,
 -207 ps on its parasitics), and its detailed route was stopped by the
-out-of-memory killer in the first iteration (`runs/route-a7.rst`). No
-database of the RTL frozen at 4fcd1e5 has been routed yet. Every open item is
-listed in `signoff/pending`.
+out-of-memory killer in the first iteration (`runs/route-a7.rst`). Run
+route-a8 took the RTL frozen at 4fcd1e5 with the new tree through repair on the
+tree (-0.5 ps of setup on placement parasitics, insertion 334 ps and skew 55 ps
+at SS) and global route (no overflow), where its parasitics showed -302 ps at
+the global stops, whose one-cycle pass crosses the block
+(`runs/route-a8.rst`). No database of that RTL has been routed to the end yet.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
