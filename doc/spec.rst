@@ -193,6 +193,13 @@ interface specification (section Rings). The output flop takes the injected
 message if granted, else the passing message, else it is not valid. No grant is
 given, and no message is ejected, while ``ring_ready`` is 0.
 
+The ``dat`` lane's ready comes from the consumer's state late in the cycle,
+while the other lanes' readies are constant or follow from registers and the
+ejected message. The stop therefore works out the grants twice, once with the
+``dat`` slot held and once with it taken, and ``eject_dat_ready`` selects
+between them. Only that select and the output multiplexer's fanout then follow
+the ready.
+
 Filter bank
 ~~~~~~~~~~~
 

@@ -70,12 +70,13 @@ module ring_stop
   logic [LANES-1:0] offered;
   logic [LANES-1:0] ready;
   logic [LANES-1:0] taken;
-  logic [LANES-1:0] slot_empty;
+  logic [LANES-1:0] slot_empty_held;
+  logic [LANES-1:0] slot_empty_taken;
   logic [LANES-1:0] waiting;
-  logic [LANES-1:0] candidate;
+  logic [1:0][LANES-1:0] candidate;
   logic [LANES-1:0] grant;
-  logic [LANES-1:0][LANES-1:0] grant_from;
-  logic [LANES-1:0][1:0] last_from;
+  logic [1:0][LANES-1:0][LANES-1:0] grant_from;
+  logic [1:0][LANES-1:0][1:0] last_from;
   logic [1:0] search_start;
   logic [1:0] last_granted;
 
@@ -115,7 +116,6 @@ module ring_stop
 
   assign ready = {eject_dat_ready, eject_ack_ready, eject_snp_ready, eject_req_ready};
   assign taken = offered & ready;
-  assign slot_empty = ~valid_q | taken;
 
   // count circulations
   always_comb begin
@@ -127,35 +127,43 @@ module ring_stop
 
   // grant up to two lanes round-robin
   assign waiting = {inject_dat_v, inject_ack_v, inject_snp_v, inject_req_v};
-  assign candidate = waiting & slot_empty & {LANES{ring_ready}};
+
+  // The data lane's ready comes late from the consumer's state. Work out the
+  // grants both with its slot held and with it taken, and let the ready pick.
+  assign slot_empty_held = ~valid_q | (offered & {1'b0, ready[2:0]});
+  assign slot_empty_taken = slot_empty_held | {offered[3], 3'b000};
+  assign candidate[0] = waiting & slot_empty_held & {LANES{ring_ready}};
+  assign candidate[1] = waiting & slot_empty_taken & {LANES{ring_ready}};
 
   // Work out the grants for every start lane in parallel, so the registered start only selects.
-  for (genvar start = 0; start < LANES; start++) begin : gen_start
-    logic [LANES-1:0] grants;
-    logic [1:0] last;
+  for (genvar outcome = 0; outcome < 2; outcome++) begin : gen_outcome
+    for (genvar start = 0; start < LANES; start++) begin : gen_start
+      logic [LANES-1:0] grants;
+      logic [1:0] last;
 
-    always_comb begin
-      logic [1:0] lane;
-      logic [1:0] count;
-      grants = '0;
-      count = 2'd0;
-      last = 2'(start);
-      for (int step = 0; step < LANES; step++) begin
-        lane = 2'(start + step);
-        if (candidate[lane] && count != 2'd2) begin
-          grants[lane] = 1'b1;
-          count = count + 2'd1;
-          last = lane;
+      always_comb begin
+        logic [1:0] lane;
+        logic [1:0] count;
+        grants = '0;
+        count = 2'd0;
+        last = 2'(start);
+        for (int step = 0; step < LANES; step++) begin
+          lane = 2'(start + step);
+          if (candidate[outcome][lane] && count != 2'd2) begin
+            grants[lane] = 1'b1;
+            count = count + 2'd1;
+            last = lane;
+          end
         end
       end
-    end
 
-    assign grant_from[start] = grants;
-    assign last_from[start] = last;
+      assign grant_from[outcome][start] = grants;
+      assign last_from[outcome][start] = last;
+    end
   end
 
-  assign grant = grant_from[search_start];
-  assign last_granted = last_from[search_start];
+  assign grant = grant_from[eject_dat_ready][search_start];
+  assign last_granted = last_from[eject_dat_ready][search_start];
 
   always_ff @(posedge clk) begin
     if (rst) begin
