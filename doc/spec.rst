@@ -336,10 +336,11 @@ records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
 The form of a cluster request (source, opcode and tag) is checked as the ring
 stop ejects it, and each cluster entry registers whether the request entering
-the request register is its own. A ``WB`` flag is registered beside the
-opcode. An entry's allocation is then its registered bit and its own busy bit,
-because it reaches the cluster stops' grants through ``data_expected`` and the
-staging ready within the cycle.
+the request register is its own. An entry's allocation is then its registered
+bit and its own busy bit. Each entry also registers its ``data_expected`` a
+cycle ahead, from its own next state and from a ``WB`` for it entering the
+request register, because the staging ready reads ``data_expected`` and
+reaches the cluster stops' grants within the cycle.
 
 A read's ``RD`` is offered to its home's request lane only while at least two
 of the 32 line-slot credits are free. The credit is taken in the cycle in which
@@ -415,8 +416,8 @@ accepted at once.
      - out
      - 64
      - By number, the entry or record may still receive ``WBDAT`` flits. For
-       a writeback it is 1 from the cycle in which its ``WB`` is in the
-       request register until both flits are sent. For a snoop entry or a
+       a writeback it is registered, and 1 from the cycle in which its ``WB``
+       is in the request register until both flits are sent. For a snoop entry or a
        record of a unique line it is 1 from allocation until both flits are
        sent, or until every ``SACK`` is in and none was dirty.
    * - ``backinv_available``, ``snoop_available``

@@ -13,6 +13,7 @@ module cluster_entry
   input  logic [LINE_W-1:0] allocate_line,
   input  logic [2:0] allocate_bank,
   input  logic allocate_east,
+  input  logic writeback_arriving,
 
   // data flits, counted per cycle
   input  logic [1:0] fill_arrived,
@@ -65,6 +66,8 @@ module cluster_entry
   logic [1:0] sent;
   logic [1:0] sent_next;
   logic read_finished;
+  logic busy_next;
+  logic data_expected_next;
   logic gated_clk;
 
   // count flits sent to the core (read) or to the home (writeback)
@@ -156,7 +159,20 @@ module cluster_entry
 
   // derive views for the data units and the match
   assign read_open = busy && is_read && !request_pending && arrived != 2'd2;
-  assign data_expected = busy && !is_read && !is_clean_evict && sent != 2'd2;
+
+  // Register data_expected a cycle ahead, because the staging ready reads it
+  // and reaches the cluster stops' grants. A WB entering the request register
+  // counts already, since its first flit can reach staging a cycle after it.
+  assign busy_next = allocate || (busy && !read_finished && !answer_sent);
+  assign data_expected_next = allocate ? allocate_opcode == OP_WB : (busy_next && !is_read && !is_clean_evict && sent_next != 2'd2) || (writeback_arriving && !busy_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_expected <= 1'b0;
+    end else begin
+      data_expected <= data_expected_next;
+    end
+  end
   // A refused FILL flit circulates, and a SNP that its home sent after it
   // could overtake it, so a refusal blocks snoops as an arrival does.
   // A WB blocks snoops of its line until the ring takes its request, so that

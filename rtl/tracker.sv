@@ -207,8 +207,6 @@ module tracker
   logic [T-1:0] answer_want;
   logic [T-1:0] answer_sent;
   logic [T-1:0] lookup_started;
-  logic [T-1:RESERVED_ENTRIES] entry_data_expected;
-  logic [T-1:0] request_data_expected;
 
   // snoop entries and back-invalidation records, in that order
   logic [INVALIDATIONS-1:0] invalidation_allocate;
@@ -396,8 +394,7 @@ module tracker
   assign gr_eb_eject_ack_ready = 1'b1;
   assign gr_wb_eject_ack_ready = 1'b1;
 
-  // Register cluster requests. The WB flag is kept beside the opcode because
-  // it reaches the staging ready through data_expected.
+  // register cluster requests
   always_ff @(posedge clk) begin
     if (rst) begin
       request_v <= '0;
@@ -527,7 +524,6 @@ module tracker
     assign way_busy[r] = 1'b0;
     assign request_want[r] = 1'b0;
     assign answer_want[r] = 1'b0;
-    assign request_data_expected[r] = 1'b0;
     assign read_open[r] = 1'b0;
   end
 
@@ -548,6 +544,7 @@ module tracker
   // Cluster entries: core c, tag t at 4 + c*K + t
   for (genvar e = RESERVED_ENTRIES; e < T; e++) begin : cluster
     localparam int D = arrival_of(core_of(e));
+    logic target_next;
     logic target;
     logic [1:0] arrived;
     logic arrived_unique;
@@ -558,19 +555,17 @@ module tracker
     // Register whether the arriving request is aimed at this entry. Only the
     // live busy bit is left after the register, because allocate reaches the
     // cluster stops' grants through data_expected and the staging ready.
+    assign target_next = arriving_form[D] && cluster_req[D][SRC_LO +: 2] == core_of(e) && cluster_req[D][TXN_HI:TXN_LO] == tag_of(e);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         target <= 1'b0;
       end else begin
-        target <= arriving_form[D] && cluster_req[D][SRC_LO +: 2] == core_of(e) && cluster_req[D][TXN_HI:TXN_LO] == tag_of(e);
+        target <= target_next;
       end
     end
 
     assign allocate[e] = target && !entry_busy[e];
-
-    // Cover a writeback still in the request register, because its first
-    // flit can reach staging one cycle after the WB itself.
-    assign request_data_expected[e] = allocate[e] && request_writeback[D];
 
     // count data flits for this entry
     assign arrived = 2'(arrived_select[0][e]) + 2'(arrived_select[1][e]);
@@ -590,6 +585,7 @@ module tracker
       .allocate_line(request_line[D]),
       .allocate_bank(request_bank[D]),
       .allocate_east(request_east[D]),
+      .writeback_arriving(target_next && cluster_req[D][OP_HI:OP_LO] == OP_WB),
       .fill_arrived(arrived),
       .fill_arrived_unique(arrived_unique),
       .fill_refused(refused_select[0][e] || refused_select[1][e]),
@@ -614,7 +610,7 @@ module tracker
       .request_want(request_want[e]),
       .answer_want(answer_want[e]),
       .read_open(read_open[e]),
-      .data_expected(entry_data_expected[e]),
+      .data_expected(number_data_expected[e]),
       .snoop_block(snoop_block[e]),
       .fill_block(fill_block[e]),
       .way_busy(way_busy[e]),
@@ -623,8 +619,7 @@ module tracker
     );
 
     // Take the home from the request register until the entry holds the line
-    assign number_data_expected[e] = entry_data_expected[e] | request_data_expected[e];
-    assign number_dest[e] = request_data_expected[e] ? home_stop(request_line[D]) : home_stop(entry_line[e]);
+    assign number_dest[e] = entry_busy[e] ? home_stop(entry_line[e]) : home_stop(request_line[D]);
     assign number_txn[e] = 6'(e);
   end
 
