@@ -150,7 +150,8 @@ interface toward the consumer and an inject interface from the producer.
    * - ``ring_ready``
      - in
      - 1
-     - The ring domain is out of reset and every bank has cleared its sets
+     - The ring domain is out of reset and every bank has cleared its sets.
+       It is registered at the top from the banks' ``clearing`` flags.
    * - ``in_L``, ``in_L_v``
      - in
      - W, 1
@@ -253,10 +254,10 @@ the tag in bits 31:5. A way is valid while its presence is not zero.
      - 1
      - Registered. The write buffer has a free row for every lookup in cycles 3
        to 5 plus one more, and the clear after reset is done.
-   * - ``init_done``
+   * - ``clearing``
      - out
      - 1
-     - All 256 sets have been written to zero since reset
+     - The bank is writing zero rows to its sets after reset
    * - ``backinv_available``, ``snoop_available``
      - in
      - 1, 1
@@ -717,7 +718,9 @@ directly on the selects of the hit way and the allocated way. Two lookups of
 one set in consecutive cycles therefore need no special case.
 
 After reset each bank writes zero rows to all 256 sets (256 cycles) through the
-same path and then raises ``init_done``.
+same path and then lowers ``clearing``. The top registers ``ring_ready`` from
+the eight flags, so it rises in the cycle after the last bank's clear, as
+``init_done`` does inside each bank.
 
 Removed-line history
 ~~~~~~~~~~~~~~~~~~~~

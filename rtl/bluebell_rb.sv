@@ -248,9 +248,10 @@ module bluebell_rb
 
   // filter and tracker wiring
   logic ring_ready;
+  logic ring_ready_next;
   logic [TAG_W-1:0] hash_mask;
   logic [BANKS-1:0] bank_ready;
-  logic [BANKS-1:0] bank_init_done;
+  logic [BANKS-1:0] bank_clearing;
   logic issue_v;
   logic [2:0] issue_bank;
   logic [1:0] issue_kind;
@@ -670,7 +671,7 @@ module bluebell_rb
       .issue_busy_ways(issue_busy_ways),
       .issue_id(issue_id),
       .bank_ready(bank_ready[bank]),
-      .init_done(bank_init_done[bank]),
+      .clearing(bank_clearing[bank]),
       .backinv_available(backinv_available),
       .snoop_available(snoop_available),
       .hash_mask(hash_mask),
@@ -692,8 +693,17 @@ module bluebell_rb
     );
   end
 
-  // ring ready once every bank is cleared
-  assign ring_ready = &bank_init_done;
+  // Register ring ready a cycle ahead from the banks' clearing flags, because
+  // it gates every eject and grant of the ring stops.
+  assign ring_ready_next = ~|bank_clearing;
+
+  always_ff @(posedge ring_clk) begin
+    if (rst) begin
+      ring_ready <= 1'b0;
+    end else begin
+      ring_ready <= ring_ready_next;
+    end
+  end
 
   // total valid entries
   always_comb begin

@@ -19,7 +19,7 @@ module filter_bank
   input  logic [WAYS-1:0] issue_busy_ways,
   input  logic [5:0] issue_id,
   output logic bank_ready,
-  output logic init_done,
+  output logic clearing,
 
   // tracker state and bank hash
   input  logic backinv_available,
@@ -107,6 +107,7 @@ module filter_bank
 
   // clear after reset
   logic init_active;
+  logic init_done;
   logic [SET_W-1:0] init_set;
 
   // victim choice
@@ -136,6 +137,8 @@ module filter_bank
       init_done <= !init_active;
     end
   end
+
+  assign clearing = init_active;
 
   // Choose the SRAM access: clear write, lookup read or buffer drain
   assign launch = !init_active && !capture && buffer_valid[launch_pointer];
