@@ -220,6 +220,7 @@ module inbound_buffer
   logic written_unique;
 
   logic inflight_v;
+  logic inflight_frees;
   logic inflight_direction;
   logic [5:0] inflight_row;
   logic [5:0] inflight_entry;
@@ -327,13 +328,17 @@ module inbound_buffer
 
   // Keep a bit for each entry that holds a slot. A select by the ejected
   // entry then tells a second flit from a first without the 32 slot compares.
+  // A read gives the bit up a cycle late, from the read in flight, to keep
+  // the row pick and the slot's entry select off this path. No FILL for the
+  // entry is taken in that cycle, because its second flit was taken at least
+  // three cycles before, and read_open falls two cycles after that.
   assign read_entry = slot_entry[read_row[5:1]];
   assign cut_entry[0] = entry_of(head_flit[0][FLIT_CORE_LO +: 2], head_flit[0][FLIT_TAG_LO +: 4]);
   assign cut_entry[1] = entry_of(head_flit[1][FLIT_CORE_LO +: 2], head_flit[1][FLIT_TAG_LO +: 4]);
 
   for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : gen_holds
     assign slot_taken_by[e] = (allocate[0] && eject_entry[0] == 6'(e)) || (allocate[1] && eject_entry[1] == 6'(e));
-    assign slot_given_up_by[e] = ((read_slot & one_out) != '0 && read_entry == 6'(e)) || (cut[0] && one_out[head_slot[0]] && cut_entry[0] == 6'(e)) || (cut[1] && one_out[head_slot[1]] && cut_entry[1] == 6'(e));
+    assign slot_given_up_by[e] = (inflight_frees && inflight_entry == 6'(e)) || (cut[0] && one_out[head_slot[0]] && cut_entry[0] == 6'(e)) || (cut[1] && one_out[head_slot[1]] && cut_entry[1] == 6'(e));
   end
 
   always_ff @(posedge clk) begin
@@ -541,8 +546,10 @@ module inbound_buffer
   always_ff @(posedge clk) begin
     if (rst) begin
       inflight_v <= 1'b0;
+      inflight_frees <= 1'b0;
     end else begin
       inflight_v <= read_issue;
+      inflight_frees <= (read_slot & one_out) != '0;
     end
   end
 
