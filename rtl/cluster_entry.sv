@@ -173,6 +173,7 @@ module cluster_entry
       data_expected <= data_expected_next;
     end
   end
+
   // A refused FILL flit circulates, and a SNP that its home sent after it
   // could overtake it, so a refusal blocks snoops as an arrival does.
   // A WB blocks snoops of its line until the ring takes its request, so that

@@ -552,9 +552,8 @@ module tracker
     logic [1:0] flits;
     logic ended;
 
-    // Register whether the arriving request is aimed at this entry. Only the
-    // live busy bit is left after the register, because allocate reaches the
-    // cluster stops' grants through data_expected and the staging ready.
+    // Register whether the arriving request is aimed at this entry, so that
+    // allocation is that bit and the live busy bit.
     assign target_next = arriving_form[D] && cluster_req[D][SRC_LO +: 2] == core_of(e) && cluster_req[D][TXN_HI:TXN_LO] == tag_of(e);
 
     always_ff @(posedge clk) begin
