@@ -162,8 +162,8 @@ module ring_stop
     end
   end
 
-  assign grant = grant_from[eject_dat_ready][search_start];
-  assign last_granted = last_from[eject_dat_ready][search_start];
+  assign grant = eject_dat_ready ? grant_from[1][search_start] : grant_from[0][search_start];
+  assign last_granted = eject_dat_ready ? last_from[1][search_start] : last_from[0][search_start];
 
   always_ff @(posedge clk) begin
     if (rst) begin
