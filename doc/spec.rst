@@ -1562,7 +1562,7 @@ the macros.
    * - Path class
      - 8f5e348
      - 94e6d05
-     - 60fdb46
+     - c2dcc50
    * - Request register to the cluster stops' ``out_dat``
      - 222.4 ps, 28 cells
      - 378.7 ps, 21 cells
@@ -1570,31 +1570,31 @@ the macros.
    * - Any flop to the cluster stops' ``out_dat``
      - 222.4 ps, 28 cells
      - 345.5 ps, 22 cells
-     - 392.1 ps, 21 cells
+     - 414.3 ps, 19 cells
    * - Request register to the staging slots
      - 234.0 ps, 25 cells
      - 380.7 ps, 21 cells
-     - 446.2 ps, 17 cells
+     - 470.3 ps, 16 cells
    * - Global stops' input flop to their ``out_dat``
      - 392.4 ps, 19 cells
      - 341.8 ps, 22 cells
-     - 460.9 ps, 18 cells
+     - 492.3 ps, 17 cells
    * - Ejection queue pointer to the buffer SRAMs' write pins
      - 116.7 ps, 34 cells
      - 195.7 ps, 24 cells
-     - 219.7 ps, 22 cells
+     - 239.6 ps, 23 cells
    * - Ejection queue pointer to ``holds_slot``
      - 186.9 ps, 34 cells
      - 246.6 ps, 31 cells
-     - 340.8 ps, 22 cells
+     - 377.8 ps, 23 cells
    * - Record dirty bit to the credit count
      - 252.6 ps, 30 cells
      - 300.7 ps, 27 cells
-     - 334.4 ps, 28 cells
-   * - Bank ``init_done`` (``ring_ready`` at 60fdb46) to the error log register
+     - 346.2 ps, 28 cells
+   * - Bank ``init_done`` (``ring_ready`` at c2dcc50) to the error log register
      - 494.0 ps, 18 cells
      - 477.7 ps, 19 cells
-     - 428.0 ps, 19 cells
+     - 442.7 ps, 18 cells
    * - Entry busy bit to the cluster stops' ``out_dat`` and ``out_snp``
      - not measured
      - 345.5 ps, 22 cells
@@ -1602,35 +1602,35 @@ the macros.
    * - Entry busy bit to the staging slots
      - not measured
      - 352.9 ps, 23 cells
-     - 456.6 ps, 18 cells
+     - 476.7 ps, 19 cells
    * - Eastbound stop's input flop to its ``out_dat`` and ``out_req``
      - not measured
      - 316.4 ps, 22 cells
-     - 425.4 ps, 21 cells
+     - 467.0 ps, 16 cells
    * - Westbound stop's input flop to the entries' ``writeback_unsent``
      - not measured
      - 449.9 ps, 20 cells
-     - 416.9 ps, 23 cells
+     - 407.5 ps, 23 cells
    * - Global stops' input flop to the inbound slots' entry numbers
      - not measured
      - 407.4 ps, 20 cells
-     - 452.0 ps, 18 cells
+     - 421.4 ps, 18 cells
    * - Injection register valid bits to ``holds_slot``
      - not measured
      - 275.7 ps, 28 cells
-     - 416.2 ps, 18 cells
-   * - Bank ``init_done`` (``ring_ready`` at 60fdb46) to the staging clock gates' enables
+     - 421.8 ps, 20 cells
+   * - Bank ``init_done`` (``ring_ready`` at c2dcc50) to the staging clock gates' enables
      - not measured
      - 758.3 ps, 6 cells
-     - 749.6 ps, 6 cells
+     - 746.2 ps, 7 cells
    * - Worst ring-clock endpoint
      - 116.7 ps
      - 154.5 ps
-     - 176.1 ps
+     - 209.9 ps
    * - Ring-clock endpoints under 200 ps and 300 ps
      - 275 and 2,467
      - 30 and 1,446
-     - 29 and 333
+     - 0 and 307
 
 The global stops' class was not changed. Its path runs from the flit's
 transaction number through the ``read_open`` select of the inbound buffer's
@@ -1651,16 +1651,17 @@ Run place-a8 was then given the clock tree of clock tree study 6. Before
 repair, on placement parasitics at SS, setup missed by 200 ps at 3,032
 endpoints, and four path classes held most of the 3,000 worst. Four changes
 take them apart, again without changing any cycle at the ports, and the last
-column of the table above gives the figures of the last one:
+column of the table above gives the figures after all four (commit c2dcc50,
+which also writes the stop's grant select in a form that Icarus reads):
 
 * Each ring stop works out its grants twice, with the ``dat`` slot held and
   with it taken, and the ``dat`` ready selects (commit c2e50df). The global
   stops' input flop to their ``out_dat`` and ``out_req`` held 106 endpoints
   through the inbound buffer's ready.
 * Each cluster entry registers ``data_expected`` a cycle ahead (commit
-  39d016d), so no busy bit or allocation reaches the staging ready. The class
-  from an entry's busy bit to the cluster stops' ``out_dat`` and ``out_snp``
-  and to the staging slots held about 630 endpoints.
+  39d016d), so no cluster entry's busy bit or allocation reaches the staging
+  ready. The class from an entry's busy bit to the cluster stops' ``out_dat``
+  and ``out_snp`` and to the staging slots held about 630 endpoints.
 * ``ring_ready`` is registered from the banks' ``clearing`` flags (commit
   bd7dba7), which takes the gather of eight flops across the bank array off
   every eject and grant. Its class ended in the error log (20 endpoints) and
@@ -1672,10 +1673,10 @@ column of the table above gives the figures of the last one:
   entry in that cycle. The class from the injection registers' valid bits to
   ``holds_slot`` held 40 endpoints.
 
-Synthesis of commit 60fdb46 gives 146,332 cells and 42,343 um\ :sup:`2` with
-the macros. The westbound stop's writeback class reads 33 ps worse than at
+Synthesis of commit c2dcc50 gives 146,306 cells and 42,329 um\ :sup:`2` with
+the macros. The westbound stop's writeback class reads 42 ps worse than at
 94e6d05, with three cells more, which lies within the spread above. Timing on
-the tree has not been measured for 60fdb46.
+the tree has not been measured for c2dcc50.
 
 Derived sizes and margins
 -------------------------
