@@ -150,7 +150,8 @@ interface toward the consumer and an inject interface from the producer.
    * - ``ring_ready``
      - in
      - 1
-     - The ring domain is out of reset and every bank has cleared its sets
+     - The ring domain is out of reset and every bank has cleared its sets.
+       It is registered at the top from the banks' ``clearing`` flags.
    * - ``in_L``, ``in_L_v``
      - in
      - W, 1
@@ -192,6 +193,13 @@ was taken, and the two grants per cycle follow the round-robin rule of the
 interface specification (section Rings). The output flop takes the injected
 message if granted, else the passing message, else it is not valid. No grant is
 given, and no message is ejected, while ``ring_ready`` is 0.
+
+The ``dat`` lane's ready comes from the consumer's state late in the cycle,
+while the other lanes' readies are constant or follow from registers and the
+ejected message. The stop therefore works out the grants twice, once with the
+``dat`` slot held and once with it taken, and ``eject_dat_ready`` selects
+between them. Only that select and the output multiplexer's fanout then follow
+the ready.
 
 Filter bank
 ~~~~~~~~~~~
@@ -246,10 +254,10 @@ the tag in bits 31:5. A way is valid while its presence is not zero.
      - 1
      - Registered. The write buffer has a free row for every lookup in cycles 3
        to 5 plus one more, and the clear after reset is done.
-   * - ``init_done``
+   * - ``clearing``
      - out
      - 1
-     - All 256 sets have been written to zero since reset
+     - The bank is writing zero rows to its sets after reset
    * - ``backinv_available``, ``snoop_available``
      - in
      - 1, 1
@@ -329,10 +337,11 @@ records and snoop queues and drives the ``issue_*`` inputs of every bank.
 
 The form of a cluster request (source, opcode and tag) is checked as the ring
 stop ejects it, and each cluster entry registers whether the request entering
-the request register is its own. A ``WB`` flag is registered beside the
-opcode. An entry's allocation is then its registered bit and its own busy bit,
-because it reaches the cluster stops' grants through ``data_expected`` and the
-staging ready within the cycle.
+the request register is its own. An entry's allocation is then its registered
+bit and its own busy bit. Each entry also registers its ``data_expected`` a
+cycle ahead, from its own next state and from a ``WB`` for it entering the
+request register, because the staging ready reads ``data_expected`` and
+reaches the cluster stops' grants within the cycle.
 
 A read's ``RD`` is offered to its home's request lane only while at least two
 of the 32 line-slot credits are free. The credit is taken in the cycle in which
@@ -408,8 +417,8 @@ accepted at once.
      - out
      - 64
      - By number, the entry or record may still receive ``WBDAT`` flits. For
-       a writeback it is 1 from the cycle in which its ``WB`` is in the
-       request register until both flits are sent. For a snoop entry or a
+       a writeback it is registered, and 1 from the cycle in which its ``WB``
+       is in the request register until both flits are sent. For a snoop entry or a
        record of a unique line it is 1 from allocation until both flits are
        sent, or until every ``SACK`` is in and none was dirty.
    * - ``backinv_available``, ``snoop_available``
@@ -709,7 +718,9 @@ directly on the selects of the hit way and the allocated way. Two lookups of
 one set in consecutive cycles therefore need no special case.
 
 After reset each bank writes zero rows to all 256 sets (256 cycles) through the
-same path and then raises ``init_done``.
+same path and then lowers ``clearing``. The top registers ``ring_ready`` from
+the eight flags, so it rises in the cycle after the last bank's clear, as
+``init_done`` does inside each bank.
 
 Removed-line history
 ~~~~~~~~~~~~~~~~~~~~
@@ -1536,7 +1547,7 @@ changing any cycle at the ports. Each cluster entry registers whether the
 arriving request is its own (commit 7765566), staging finds its free slots by
 a parallel prefix (commit 08afd7a), and the inbound buffer decides its read
 and direction from the stored rows (commit 94e6d05). The table gives the worst
-slack of each class and its depth in cells after the launching flop. Both
+slack of each class and its depth in cells after the launching flop. The
 netlists come from ``make synth`` and are timed in OpenSTA with ideal clocks,
 the SS libraries and the functional constraints, without wires, so every slack
 is larger than at placement. Syntheses that differ only outside a class move
@@ -1551,36 +1562,75 @@ the macros.
    * - Path class
      - 8f5e348
      - 94e6d05
+     - c2dcc50
    * - Request register to the cluster stops' ``out_dat``
      - 222.4 ps, 28 cells
      - 378.7 ps, 21 cells
+     - no path
    * - Any flop to the cluster stops' ``out_dat``
      - 222.4 ps, 28 cells
      - 345.5 ps, 22 cells
+     - 414.3 ps, 19 cells
    * - Request register to the staging slots
      - 234.0 ps, 25 cells
      - 380.7 ps, 21 cells
+     - 470.3 ps, 16 cells
    * - Global stops' input flop to their ``out_dat``
      - 392.4 ps, 19 cells
      - 341.8 ps, 22 cells
+     - 492.3 ps, 17 cells
    * - Ejection queue pointer to the buffer SRAMs' write pins
      - 116.7 ps, 34 cells
      - 195.7 ps, 24 cells
+     - 239.6 ps, 23 cells
    * - Ejection queue pointer to ``holds_slot``
      - 186.9 ps, 34 cells
      - 246.6 ps, 31 cells
+     - 377.8 ps, 23 cells
    * - Record dirty bit to the credit count
      - 252.6 ps, 30 cells
      - 300.7 ps, 27 cells
-   * - Bank ``init_done`` to the error log register
+     - 346.2 ps, 28 cells
+   * - Bank ``init_done`` (``ring_ready`` at c2dcc50) to the error log register
      - 494.0 ps, 18 cells
      - 477.7 ps, 19 cells
+     - 442.7 ps, 18 cells
+   * - Entry busy bit to the cluster stops' ``out_dat`` and ``out_snp``
+     - not measured
+     - 345.5 ps, 22 cells
+     - no path
+   * - Entry busy bit to the staging slots
+     - not measured
+     - 352.9 ps, 23 cells
+     - 476.7 ps, 19 cells
+   * - Eastbound stop's input flop to its ``out_dat`` and ``out_req``
+     - not measured
+     - 316.4 ps, 22 cells
+     - 467.0 ps, 16 cells
+   * - Westbound stop's input flop to the entries' ``writeback_unsent``
+     - not measured
+     - 449.9 ps, 20 cells
+     - 407.5 ps, 23 cells
+   * - Global stops' input flop to the inbound slots' entry numbers
+     - not measured
+     - 407.4 ps, 20 cells
+     - 421.4 ps, 18 cells
+   * - Injection register valid bits to ``holds_slot``
+     - not measured
+     - 275.7 ps, 28 cells
+     - 421.8 ps, 20 cells
+   * - Bank ``init_done`` (``ring_ready`` at c2dcc50) to the staging clock gates' enables
+     - not measured
+     - 758.3 ps, 6 cells
+     - 746.2 ps, 7 cells
    * - Worst ring-clock endpoint
      - 116.7 ps
      - 154.5 ps
+     - 209.9 ps
    * - Ring-clock endpoints under 200 ps and 300 ps
      - 275 and 2,467
      - 30 and 1,446
+     - 0 and 307
 
 The global stops' class was not changed. Its path runs from the flit's
 transaction number through the ``read_open`` select of the inbound buffer's
@@ -1596,6 +1646,37 @@ break, is -40.0 ns against -230.3 ns. The worst path now starts at
 the registered writeback flag of a request and ends in ``u_cr_cw.out_dat``
 through the staging's acceptance. Timing on the tree has not been measured for
 this commit.
+
+Run place-a8 was then given the clock tree of clock tree study 6. Before
+repair, on placement parasitics at SS, setup missed by 200 ps at 3,032
+endpoints, and four path classes held most of the 3,000 worst. Four changes
+take them apart, again without changing any cycle at the ports, and the last
+column of the table above gives the figures after all four (commit c2dcc50,
+which also writes the stop's grant select in a form that Icarus reads):
+
+* Each ring stop works out its grants twice, with the ``dat`` slot held and
+  with it taken, and the ``dat`` ready selects (commit c2e50df). The global
+  stops' input flop to their ``out_dat`` and ``out_req`` held 106 endpoints
+  through the inbound buffer's ready.
+* Each cluster entry registers ``data_expected`` a cycle ahead (commit
+  39d016d), so no cluster entry's busy bit or allocation reaches the staging
+  ready. The class from an entry's busy bit to the cluster stops' ``out_dat``
+  and ``out_snp`` and to the staging slots held about 630 endpoints.
+* ``ring_ready`` is registered from the banks' ``clearing`` flags (commit
+  bd7dba7), which takes the gather of eight flops across the bank array off
+  every eject and grant. Its class ended in the error log (20 endpoints) and
+  in the staging clock gates' enables, where the worst reported path missed
+  by 192.5 ps.
+* The inbound buffer clears an entry's ``holds_slot`` bit from the read in
+  flight, a cycle after the read of the slot's last flit (commit 60fdb46).
+  Only an accepted ``FILL`` reads that bit, and none can be accepted for the
+  entry in that cycle. The class from the injection registers' valid bits to
+  ``holds_slot`` held 40 endpoints.
+
+Synthesis of commit c2dcc50 gives 146,306 cells and 42,329 um\ :sup:`2` with
+the macros. The westbound stop's writeback class reads 42 ps worse than at
+94e6d05, with three cells more, which lies within the spread above. Timing on
+the tree has not been measured for c2dcc50.
 
 Derived sizes and margins
 -------------------------
