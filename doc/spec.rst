@@ -1678,6 +1678,12 @@ the macros. The westbound stop's writeback class reads 42 ps worse than at
 94e6d05, with three cells more, which lies within the spread above. Timing on
 the tree has not been measured for c2dcc50.
 
+The RTL is frozen again at commit daeb463, which merges the four. It has not
+been placed yet. No bench assertion covers the argument behind the
+``holds_slot`` change. A lockstep simulation of c2dcc50 against 4fcd1e5, built
+outside the repository, compared every output at every edge over 84 bench runs
+(the twelve runs with seeds 1 to 7) without a difference.
+
 Derived sizes and margins
 -------------------------
 
