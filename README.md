@@ -69,7 +69,7 @@ Every open item is listed in `signoff/pending`.
 | Outbound flits per 1,000 cycles | >= 990 | 993 (1,233 from full caches) | bench, commit 00edb15 |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 145,877 after synthesis (42,300 um2 with the macros) for the RTL frozen at 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commit 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 146,306 after synthesis (42,329 um2 with the macros) for the RTL frozen at daeb463; 145,877 for 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commits c2dcc50 and 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS at the buffer SRAMs (sign-off of a2); grid reinforced over the buffer SRAM column since, estimated at 2.26% and 2.33% (not a sign-off figure) | `runs/a2.rst`, run signoff-a2; `doc/spec.rst`, Power grid and IR drop |
 
 ## Using the repository
