@@ -12,7 +12,7 @@ page comes from that older netlist and none is a figure of B0.
 ECO session
 -----------
 
-The session ran from a copy of ``eco/b0.tcl`` as committed in fa38b4c, with 4
+The session ran from a copy of ``eco/b0.tcl`` as committed in f367f5d, with 4
 threads and sign-off's SS and FF parasitics of route-a6, as ``make b0`` runs
 it::
 
@@ -20,7 +20,8 @@ it::
    ECO_SPEF=<route-a6>/signoff/a6/parasitics B0_PIN_EDGE=180 B0_PIN_SPAN='241 364' \
    openroad -threads 4 eco/b0.tcl
 
-RESULT_TIME
+The session took 12 min 29 s with a peak of 7.5 GB, and gave every net back its
+rule (``kept the rules of 131 nets as they were``).
 
 The pin move found 1,243 free M5 places and 901 free M7 places on y = 180 um
 between x = 241 and 364 um, beside 107 M5 and 36 M7 supply shapes, and spread
@@ -36,9 +37,41 @@ own on input paths, which the closing ECO repairs in A0::
 
 Repair was held to 5,336 instances and 6,240 nets of the global port paths::
 
-RESULT_LINES
+   [INFO RSZ-0038] Inserted 15 buffers in 56 nets.
+   [INFO RSZ-0051] Resized 43 instances: 1 up, 1 up match, 0 down, 41 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   ECO b0: after setup repair, with 3417 failing endpoints off the port paths hidden: global ports: setup -10.7 ps at SS (1 failing), hold -24.5 ps at FF (235 failing)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   ECO b0 (  655 s): repaired hold with 1326 failing endpoints off the port paths hidden, 350 new cells
+   ECO b0: after repair: global ports: setup -10.7 ps at SS (1 failing), hold -6.4 ps at FF (10 failing)
+   ECO b0 (  740 s): 350 cells added, 2 resized, 39 swapped to another threshold voltage, 349 moved or reconnected, 0 removed; freed the wires of 348 of 1052 changed nets
 
-RESULT_TABLE
+The slew repair added 15 buffers and hold repair the other 335 new cells,
+although its tool line reads 4, as in run eco-a6. Legalization placed them with
+146,535 cells locked.
+
+.. list-table:: B0 ECO session on route-a6 (ps; failing endpoints in parentheses)
+   :header-rows: 1
+
+   * - Figure
+     - After the pin move
+     - After repair
+   * - Global ports, setup at SS
+     - -64.1 (29)
+     - -10.7 (1)
+   * - Global ports, hold at FF
+     - -24.5 (235)
+     - -6.4 (10)
+   * - Whole block, setup at SS
+     - -153.5 (3,016)
+     - -153.5 (2,988)
+   * - Whole block, hold at FF
+     - -35.4 (685 at SS and FF)
+     - -35.4 (460)
+   * - Pins over the slew limit
+     - 58
+     - 57
 
 The whole block's misses are route-a6's own, which the closing ECO repairs in
 A0. The B0 session leaves them alone, and the figures after repair come from
@@ -73,6 +106,11 @@ before that. Three more faults were found and fixed in the script:
 * With the supply nets held as well, a buffer removal stopped the session:
   ``[ERROR ODB-0372] Attempt to disconnect iterm place31413/VSS of dont_touch
   net VSS``. The supply nets now stay free.
+* The closing ECO's ``mend_hold`` was tried on the port hold endpoints that
+  hold repair left, and stopped the session on a held net:
+  ``[ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before
+  load for load pin 'u_gr_eb.eject_snp\[38\]$_DFF_P_/D'``. Those endpoints are
+  left as they are and listed below.
 
 Sessions on global-route estimates alone, which stayed under 6 GB while
 another run's detailed route held 40 GB of the machine, gave port figures that
@@ -81,7 +119,13 @@ the clock trunk rule above made too good, and are not used here.
 Checks on the result
 --------------------
 
-RESULT_CHECK
+``make check-b0`` on the ECO's database against route-a6's final database::
+
+   350 added, 41 resized or swapped, 1 moved, 0 removed
+   ok    391 cells added, resized, moved or removed, limit 2,500
+   ok    SRAMs in place (12 macros)
+   ok    0 moved registers on their clock leaves, farthest move 0.0 um
+   ok    eastbound outputs: 452 of 452 pins at y = 180 um, x 241 to 364 um, on M5 and M7 in pin order and clear of the supply
 
 Sign-off's frozen check passed on the database of an earlier session (commit
 281e8a1, on estimates, 90 cells added, 16 resized, 1 moved) against
@@ -131,6 +175,13 @@ does. The same holds for the closing ECO's route step.
 
 Not run
 -------
+
+After repair one global port path still misses setup by 10.7 ps at SS and
+ten miss hold by up to 6.4 ps at FF, in the session. At least one of the hold
+endpoints (``u_gr_eb.eject_snp[38]``) sits behind a net that the scope holds,
+which neither repair may change. The hold misses on the port paths were route-a6's
+own, since B0 moves no input pin and keeps every minimum delay, and A0's
+closing ECO repairs them before B0 runs.
 
 The detailed route did not finish, so the final files, the clock-tree check on
 routed parasitics, the goals, equivalence and a sign-off run of B0 were not

@@ -300,13 +300,13 @@ at placement, and the final total at global route.
      - not run
      - not measured
    * - b0-a6
-     - route-a6's final database, B0 ECO of commit 281e8a1
-     - B0 ECO session with global-route estimates (pins moved, global port paths repaired); detailed route stopped twice at about 38 GB
-     - 90 cells added, 16 resized or swapped, 1 moved
+     - route-a6's final database, B0 ECO of commit f367f5d
+     - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
+     - 350 cells added, 41 resized or swapped, 1 moved
      - not measured
-     - +11.3 on the global port paths in the ECO session (estimates), not signed off; -105.0 on the whole block, route-a6's own
+     - -10.7 on the global port paths in the ECO session (1 endpoint), not signed off; -153.5 on the whole block, route-a6's own
      - not measured
-     - +10.0 on the global port paths at FF in the ECO session
+     - -6.4 on the global port paths at FF in the ECO session (10 endpoints)
      - not run
      - not run
      - not measured
