@@ -93,7 +93,7 @@ touch, and stopped after 1,200 iterations with three ports still at -9.2 ps::
 The session now gives the failing endpoints off the port paths a false path of
 its own during each repair and removes it afterwards
 (``unset_path_exceptions``). The constraints for the final stage are written
-before that. Three more faults were found and fixed in the script:
+before that. Four more faults were met on the way:
 
 * The net from an output flop's inverter also drives the next flop's scan
   input. It was counted among the port paths, so hold repair could put buffers
