@@ -35,7 +35,10 @@ tree clones each clock gate for every part of its flops and has one stage
 fewer: on route-a6's placement it estimates 342 ps of insertion and 67 ps of
 skew at SS before routing, and 291 ps and 48 ps on global-route parasitics
 (`runs/cts-study-6.rst`). Hand-off views and their check are in place
-(`doc/integration.rst`).
+(`doc/integration.rst`), and so are the B0 revision's ECO (`eco/b0.tcl`), its
+sign-off configuration and its own check. Both were tried on route-a6's
+database (`runs/views-a6.rst`, `runs/b0-a6.rst`). B0 has not been routed, and
+no view comes from a final database of A0 yet.
 
 The last database routed to convergence is still that of run route-a6 (first
 frozen netlist), whose sign-off checks left setup (-153 ps at SS), hold (-81 ps
