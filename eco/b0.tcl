@@ -320,26 +320,5 @@ if {$kept_out ne {}} {
   progress "[llength $kept_out] nets were kept out of repair: $kept_out"
 }
 
-# Follow the global route through legalization
-global_route -start_incremental
-
-# Legalize the repaired cells
-legalize
-check_placement -verbose
-
-# Free the wires of the nets whose pins changed or moved
-if {[catch {free_changed_nets} counts]} {
-  puts $::errorInfo
-  error "freeing the changed nets failed: $counts"
-}
-dict with counts {
-  progress "$added cells added, $resized resized, $swapped swapped to another threshold voltage, $moved moved or\
-    reconnected, $removed removed; freed the wires of $freed of $changed changed nets"
-}
-
-# Route the changed nets globally, and keep their guides for the detailed router
-global_route -end_incremental
-progress "routed the changed nets globally"
-
-write_db $::env(ECO_OUT)
-progress "wrote $::env(ECO_OUT)"
+# Legalize, free and route the changed nets globally, and write the database
+finish_round

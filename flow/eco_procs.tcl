@@ -227,3 +227,25 @@ proc free_changed_nets {} {
   }
   return $counts
 }
+
+# Legalize the repaired cells, free the wires of the nets whose pins changed or moved, route those globally, and
+# write the database
+proc finish_round {} {
+  global_route -start_incremental
+  legalize
+  check_placement -verbose
+  if {[catch {free_changed_nets} counts]} {
+    puts $::errorInfo
+    error "freeing the changed nets failed: $counts"
+  }
+  dict with counts {
+    progress "$added cells added, $resized resized, $swapped swapped to another threshold voltage, $moved moved or\
+      reconnected, $removed removed; freed the wires of $freed of $changed changed nets"
+  }
+
+  # keep the guides of the changed nets for the detailed router
+  global_route -end_incremental
+  progress "routed the changed nets globally"
+  write_db $::env(ECO_OUT)
+  progress "wrote $::env(ECO_OUT)"
+}
