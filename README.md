@@ -98,11 +98,11 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone with an empty HOME it took 37
-minutes on this machine (commit b36c901, RTL frozen at 4fcd1e5): the function
-checks with mutants and coverage 14, the flow through global placement 15, the
-scan shift 3 and `signoff --early` 6. The flow put the cells and taps at 49.6%
-of the L-shaped core at global placement.
+The test command is `make ci`. On a clean clone with an empty HOME it took 36
+minutes on this machine (commit daeb463, the RTL freeze): the function checks
+with mutants and coverage 13, the flow through global placement 14, the scan
+shift 3 and `signoff --early` 6. The flow put the cells and taps at 49.5% of
+the L-shaped core at global placement.
 
 ## Layout of the repository
 
