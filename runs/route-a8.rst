@@ -192,3 +192,18 @@ buffered the placement estimate of those wires. The cause is left to the next
 pass: the stop's pass or eject choice on a short cone from its own input
 registers (the second class of the RTL's path list), and the port registers
 held near their edges.
+
+Detailed route
+--------------
+
+The first iteration reached 60% of its work with 35,909 violations after
+31 minutes at 8 threads, with the router alone on the machine at 40.5 GB
+(route-a7 had 31,263 at 60%). At that pace the route would have ended after
+the session's time, so it was stopped there, and the machine went to the
+placement and tree of the RTL frozen at daeb463, which replaces this netlist.
+The same iteration gave route-a6 54,343 violations in 34 minutes, so the
+cloned gates and the trunk rule did not change the router's first-pass load
+noticeably.
+
+Not run on route-a8: detailed route to the end, the closing ECO and every
+sign-off check of the layout.

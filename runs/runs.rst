@@ -310,6 +310,17 @@ at placement, and the final total at global route.
      - 2,640 at placement, 0 at global route
      - router: 48,895 at 90% of the first iteration, 42.7 GB when killed; see ``route-a7.rst``
      - 49.6%
+   * - route-a8
+     - frozen at 4fcd1e5, flow of commit 7d0708e (tree of clock tree study 6)
+     - tree, repair (7,533 hold buffers, 843 for shift mode), global route (0 overflow, 14 min 4 s, 2.38 m); detailed route stopped at 60% of its first iteration
+     - 145,877 after synthesis, 8,805 added by repair
+     - 42,300
+     - -302.1 at global route; -0.5 after repair on placement parasitics
+     - -364,421 at global route (4,588 endpoints)
+     - -7.6 at global route (18 endpoints)
+     - 2,412 at placement, 0 at global route
+     - router: 35,909 at 60% of the first iteration, 40.5 GB; see ``route-a8.rst``
+     - 49.6%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
