@@ -1678,8 +1678,12 @@ the macros. The westbound stop's writeback class reads 42 ps worse than at
 94e6d05, with three cells more, which lies within the spread above. Timing on
 the tree has not been measured for c2dcc50.
 
-The RTL is frozen again at commit daeb463, which merges the four. It has not
-been placed yet. No bench assertion covers the argument behind the
+The RTL is frozen again at commit daeb463, which merges the four. Through
+detailed placement (run route-a9) the cells and taps take 22,626
+um\ :sup:`2`, 49.5% of the L-shaped core with the macros, and with ideal
+clocks the worst ring-clock endpoint misses by 82 ps (a scan output against
+its budget), with -6.5 ns of total negative slack less the SRAM write-clock
+bounds, against -40.0 ns at 4fcd1e5. No bench assertion covers the argument behind the
 ``holds_slot`` change. A lockstep simulation of c2dcc50 against 4fcd1e5, built
 outside the repository, compared every output at every edge over 84 bench runs
 (the twelve runs with seeds 1 to 7) without a difference.

@@ -355,7 +355,8 @@ route-a6).
 ``views-a6.rst`` tries the hand-off views and their check on the database of
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route, and
-``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6.
+``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6,
+and ``route-a9.rst`` the RTL frozen at daeb463 through placement and tree.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -13,8 +13,9 @@ the cluster's power-management controller.
 ![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
 
 **Status: not signed off.** The RTL is frozen again at commit daeb463, after
-four more changes for the path classes of run route-a8's tree, which have not
-been placed yet. After the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
+four more changes for the path classes of run route-a8's tree. At detailed
+placement its worst ring-clock endpoint misses by 82 ps with ideal clocks, and
+its total negative slack is -6.5 ns against -40.0 ns before (run route-a9). After the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
 entries, a pool of 32 line-slot credits, the filter bank's stage-5 row source
 off the lookup's outcome; review rows R39 to R45 in `doc/design_review.rst`),
 seven changes in two rounds take the longest path classes out of the RTL
@@ -50,7 +51,9 @@ route-a8 took the RTL frozen at 4fcd1e5 with the new tree through repair on the
 tree (-0.5 ps of setup on placement parasitics, insertion 334 ps and skew 55 ps
 at SS) and global route (no overflow), where its parasitics showed -302 ps at
 the global stops, whose one-cycle pass crosses the block
-(`runs/route-a8.rst`). No database of that RTL has been routed to the end yet.
+(`runs/route-a8.rst`). Run route-a9 takes the RTL frozen at daeb463 through
+the same flow (`runs/route-a9.rst`). No database of the current RTL has been
+routed to the end yet.
 Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
