@@ -12,20 +12,18 @@ the cluster's power-management controller.
 
 ![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
 
-**Status: not signed off.** The RTL is frozen again at commit daeb463, after
-four more changes for the path classes of run route-a8's tree. At detailed
-placement its worst ring-clock endpoint misses by 82 ps with ideal clocks, and
-its total negative slack is -6.5 ns against -40.0 ns before (run route-a9). After the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
+**Status: not signed off.** The RTL is frozen again at commit daeb463. After
+the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
 entries, a pool of 32 line-slot credits, the filter bank's stage-5 row source
 off the lookup's outcome; review rows R39 to R45 in `doc/design_review.rst`),
 seven changes in two rounds take the longest path classes out of the RTL
-without changing a cycle at the ports. After the first three (commit 4fcd1e5)
-the worst ring-clock path at detailed placement missed by 100 ps with ideal
-clocks, against 206 ps (run place-a8). After all seven, synthesis timed with
-ideal clocks and no wires leaves at least 210 ps on every ring-clock endpoint
-(`doc/spec.rst`, RTL freeze). The bench meets
-the workload goals and the full-cache flit goals, and the full-cache lookup
-goal stays open (642 against 990) with its cause.
+without changing a cycle at the ports. With ideal clocks at detailed
+placement, the worst ring-clock endpoint missed by 206 ps at 8f5e348 (run
+route-a7), 100 ps after the first three changes (commit 4fcd1e5, run
+place-a8) and 82 ps after all seven (run route-a9), and the total negative
+slack fell from -230.3 ns to -40.0 ns and -6.5 ns. The bench meets the
+workload goals and the full-cache flit goals, and the full-cache lookup goal
+stays open (642 against 990) with its cause.
 
 The flow now repairs hold in shift mode on the tree, routes the clock trunk on
 M5 to M7 with double width and spacing, and ends in a closing ECO that repairs
