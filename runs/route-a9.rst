@@ -69,3 +69,50 @@ The tree clones 393 clock gates into 1,440 and drives 7,013 ungated flops from
      - 298
      - 338
      - 316
+
+Repair on the tree
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Failing setup endpoints
+     - Hold WNS (ps)
+     - Cells added
+     - Time (s)
+   * - built tree
+     - -218.0 (TNS -59.7 ns)
+     - 2,055
+     - -65.9 (2,794 endpoints)
+     - 0
+     - 17
+   * - design rules
+     -
+     -
+     -
+     - 446
+     - 287
+   * - setup, worst 5% of endpoints
+     - +0.5 in the repair's own count
+     - 0
+     -
+     - 16 (291 resized)
+     - 447
+   * - hold, 10 ps margin
+     -
+     -
+     -
+     - 7,124
+     - 447
+   * - after repair and legalization
+     - +0.5
+     - 0
+     - +9.6
+     - 7,587
+     - 1,427
+
+Setup repair took 7 minutes, against 30 for route-a8's netlist, since the
+failing endpoints' total was a third as large. On placement parasitics the
+repaired tree meets setup and hold at both corners. Global routing follows.
