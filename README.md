@@ -50,7 +50,8 @@ tree (-0.5 ps of setup on placement parasitics, insertion 334 ps and skew 55 ps
 at SS) and global route (no overflow), where its parasitics showed -302 ps at
 the global stops, whose one-cycle pass crosses the block
 (`runs/route-a8.rst`). Run route-a9 takes the RTL frozen at daeb463 through
-the same flow (`runs/route-a9.rst`). No database of the current RTL has been
+the same flow, and its repair on the tree met setup (+0.5 ps) and hold with no
+failing endpoint on placement parasitics (`runs/route-a9.rst`). No database of the current RTL has been
 routed to the end yet.
 Every open item is listed in `signoff/pending`.
 
