@@ -115,4 +115,5 @@ Repair on the tree
 
 Setup repair took 7 minutes, against 30 for route-a8's netlist, since the
 failing endpoints' total was a third as large. On placement parasitics the
-repaired tree meets setup and hold at both corners. Global routing follows.
+repaired tree meets setup and hold at both corners. Hold repair in shift mode
+then found one endpoint at -54.8 ps and added 141 cells in 160 s.
