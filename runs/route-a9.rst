@@ -117,3 +117,12 @@ Setup repair took 7 minutes, against 30 for route-a8's netlist, since the
 failing endpoints' total was a third as large. On placement parasitics the
 repaired tree meets setup and hold at both corners. Hold repair in shift mode
 then found one endpoint at -54.8 ps and added 141 cells in 160 s.
+
+Global route
+------------
+
+The global route put the trunk rule on 177 nets and was in its second round
+of extra congestion iterations (24 of 50) after 34 minutes when the session's
+time ran out (route-a8 converged after 14 minutes). Its result, the detailed
+route, the closing ECO and sign-off were not reached.
+
