@@ -15,10 +15,12 @@ export SKIP_REPORT_METRICS = 1
 # flow/cts_tree.tcl builds the tree, and flow/cts_repair.tcl repairs timing on it.
 
 # Global route
-# ASAP7 has no antenna rules. Timing is repaired after routing by the closing ECO with sign-off's parasitics, since
-# setup repair on the tree of the current netlist took 30 minutes and a pass at global route would take as long.
+# ASAP7 has no antenna rules. Timing is repaired on the global route's parasitics (slew and capacitance, then setup on
+# the worst 5% of the failing endpoints and hold at a 10 ps margin, each followed by an incremental route), and what
+# is left by the closing ECO with sign-off's parasitics. Run route-a8 went from -0.5 ps on the tree's placement
+# parasitics to -302 ps on its global route with no repair there, at the global stops' request outputs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
