@@ -7,8 +7,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Keep the clock trunk on the upper layers
 # The router lays only clock nets that drive no register on the clock range. In run route-a6 the trunk and region
 # nets ran mostly on M3 to M5, at 19 to 36 ohm/um against 12 on M6 and M7, and the routed tree came 57 ps later than
-# its placement estimate at SS.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# its placement estimate at SS. M4 is in the range as well, at 20 ohm/um like M5, since M6 is the range's only
+# horizontal layer otherwise: with M5 to M7, the global route of run route-a10 had not converged after 34 of its 50
+# extra iterations (50 minutes), with the first pass's horizontal overflow over the buffer SRAM column, where M2 and
+# M4 are blocked and the grid's M6 rows are doubled.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Give the long trunk nets double width and spacing
 # Each net of the clk tree that drives only buffers, clock gates or the clock multiplexer cells and spans more than 20 um
