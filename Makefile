@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/bluebell_rb.toml
 SIGNOFF_OUT := build/signoff
+# Cores for a whole sign-off run, whose checks run side by side
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all help bench function early signoff ci clean
 
@@ -59,7 +61,7 @@ function:
 FINAL := build/flow/final
 signoff: $(FINAL)/final.gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb || failed=1; \
 	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb || failed=1; \
 	$(MAKE) --no-print-directory check-clock-tree DB=$(FINAL)/final.odb SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb/parasitics \
 	  CHECKS_BUILD=$(abspath build/checks/final) || failed=1; \

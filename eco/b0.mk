@@ -78,7 +78,7 @@ check-b0-test:
 # Sign off B0, then run the own checks on it with sign-off's parasitics
 signoff-b0: $(B0_OUT)/final.gds
 	@failed=0; \
-	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb_b0 || failed=1; \
+	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb_b0 || failed=1; \
 	$(MAKE) --no-print-directory check-b0 || failed=1; \
 	$(MAKE) --no-print-directory check-clock-tree DB=$(B0_OUT)/final.odb \
 	  SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb_b0/parasitics CHECKS_BUILD=$(abspath build/checks/b0) || failed=1; \
