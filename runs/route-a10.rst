@@ -78,3 +78,19 @@ below the column) was taken through the same stages: its first pass at
 placement overflowed on 1,641 edges instead of 1,875, and its global route
 converged after 11 extra iterations in 10 minutes instead of 13 in 11.5. The
 gain is small, and the pins stay where the specification places them.
+
+Detailed route
+--------------
+
+The detailed route ran at 8 threads with nothing else large on the machine
+but one CI run on a clean clone (which passed). Its pin access took 10 min
+42 s; its first iteration took 60 min 38 s and left 71,640 violations, with a
+peak of 42.2 GB of the machine's 48::
+
+   [INFO DRT-0199]   Number of violations = 71640.
+   [INFO DRT-0267] cpu time = 07:42:04, elapsed time = 01:00:38, memory = 38945.73 (MB), peak = 42192.66 (MB)
+
+Route-a6's first iteration left 54,343 in 36.5 minutes, and that route
+converged in six iterations and 1 h 58 min (``runs/route-study.rst``); this
+netlist has 12% more cells after synthesis (146,306 against 131,007) and 11%
+more global-route wire (2.32 m against 2.09 m).

@@ -321,6 +321,17 @@ at placement, and the final total at global route.
      - 2,412 at placement, 0 at global route
      - router: 35,909 at 60% of the first iteration, 40.5 GB; see ``route-a8.rst``
      - 49.6%
+   * - route-a10
+     - frozen at daeb463, flow of commit 5e4129a (repair at global route, clock range M4 to M7)
+     - tree and repair as route-a9 (7,587 cells, 141 for shift mode), global route (0 overflow, 11 min 29 s, 2.32 m) and repair on its parasitics (201 + 144 buffers, 411 hold buffers); detailed route in its second iteration when the session ended
+     - 146,306 after synthesis
+     - 42,329
+     - -55.1 at global route after its repair (-102.6 before it)
+     - -4,117 at global route (208 endpoints)
+     - +10.0 at global route (none failing)
+     - 1,875 at placement, 0 at global route
+     - router: 71,640 after the first iteration (60 min 38 s, 42.2 GB); see ``route-a10.rst``
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -356,7 +367,9 @@ route-a6).
 route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a7.rst`` takes the RTL frozen at 8f5e348 to global route, and
 ``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6,
-and ``route-a9.rst`` the RTL frozen at daeb463 through placement and tree.
+``route-a9.rst`` the RTL frozen at daeb463 through placement and tree, and
+``route-a10.rst`` the same RTL through global route with repair on its
+parasitics and into the detailed route.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -25,8 +25,9 @@ slack fell from -230.3 ns to -40.0 ns and -6.5 ns. The bench meets the
 workload goals and the full-cache flit goals, and the full-cache lookup goal
 stays open (642 against 990) with its cause.
 
-The flow now repairs hold in shift mode on the tree, routes the clock trunk on
-M5 to M7 with double width and spacing, and ends in a closing ECO that repairs
+The flow now repairs hold in shift mode on the tree, repairs slew, setup and
+hold on the global route's parasitics, routes the clock trunk on M4 to M7 with
+double width and spacing, and ends in a closing ECO that repairs
 the routed database with sign-off's parasitics (`flow/eco.tcl`; on route-a6's
 database its functional round took setup from -153.5 to +10.1 ps and hold at FF
 from -35.4 to +10.0 ps, read in the ECO session, before its route). The clock
@@ -49,10 +50,17 @@ route-a8 took the RTL frozen at 4fcd1e5 with the new tree through repair on the
 tree (-0.5 ps of setup on placement parasitics, insertion 334 ps and skew 55 ps
 at SS) and global route (no overflow), where its parasitics showed -302 ps at
 the global stops, whose one-cycle pass crosses the block
-(`runs/route-a8.rst`). Run route-a9 takes the RTL frozen at daeb463 through
+(`runs/route-a8.rst`). Run route-a9 took the RTL frozen at daeb463 through
 the same flow, and its repair on the tree met setup (+0.5 ps) and hold with no
-failing endpoint on placement parasitics (`runs/route-a9.rst`). No database of the current RTL has been
-routed to the end yet.
+failing endpoint on placement parasitics (`runs/route-a9.rst`); its global
+route did not converge in the session. Run route-a10 took the same RTL from an
+empty build folder: with M4 added to the clock range, its global route
+converged in 11.5 minutes, and repair on its parasitics took setup from
+-102.6 ps (1,499 endpoints) to -55.1 ps (208) with hold met at its 10 ps
+margin; its detailed route's first iteration left 71,640 violations after
+an hour at 42.2 GB (`runs/route-a10.rst`). No database of the current RTL has
+been routed to the end yet. Route-a9's build folder was gone when route-a10
+began, so each run so far has started from synthesis.
 Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -100,10 +108,11 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone with an empty HOME it took 36
-minutes on this machine (commit daeb463, the RTL freeze): the function checks
-with mutants and coverage 13, the flow through global placement 14, the scan
-shift 3 and `signoff --early` 6. The flow put the cells and taps at 49.5% of
+The test command is `make ci`. On a clean clone with an empty HOME it took 34
+minutes on this machine (commit 8a9499d, with the RTL frozen at daeb463, while
+a detailed route ran at 8 threads beside it): the function checks with mutants
+and coverage 13, the flow through global placement 13, the scan shift 2 and
+`signoff --early` 6. The flow put the cells and taps at 49.5% of
 the L-shaped core at global placement.
 
 ## Layout of the repository
