@@ -1,5 +1,5 @@
 Run route-a10: the RTL frozen at daeb463, global route with repair
-=================================================================
+==================================================================
 
 Run route-a10 takes the RTL frozen at commit daeb463 from an empty build
 folder through the flow of commit 5e4129a: that of route-a9 with timing
@@ -89,6 +89,15 @@ peak of 42.2 GB of the machine's 48::
 
    [INFO DRT-0199]   Number of violations = 71640.
    [INFO DRT-0267] cpu time = 07:42:04, elapsed time = 01:00:38, memory = 38945.73 (MB), peak = 42192.66 (MB)
+   [INFO DRT-0199]   Number of violations = 14137.
+   [INFO DRT-0267] cpu time = 08:37:22, elapsed time = 01:07:48, memory = 38691.65 (MB), peak = 42722.57 (MB)
+
+The second iteration took 67 min 48 s and left 14,137 (route-a6: 10,137 after
+42.3 minutes). The third had reached 60% of its work with 12,012 violations
+after 32 minutes (2 h 52 min into the route, 3 h 15 min with its pin
+access) when the session's time for runs ended, so this route's convergence
+and its total time are not known. At this pace the detailed route alone takes
+more than three hours, against 1 h 58 min for route-a6.
 
 Route-a6's first iteration left 54,343 in 36.5 minutes, and that route
 converged in six iterations and 1 h 58 min (``runs/route-study.rst``); this

@@ -323,14 +323,14 @@ at placement, and the final total at global route.
      - 49.6%
    * - route-a10
      - frozen at daeb463, flow of commit 5e4129a (repair at global route, clock range M4 to M7)
-     - tree and repair as route-a9 (7,587 cells, 141 for shift mode), global route (0 overflow, 11 min 29 s, 2.32 m) and repair on its parasitics (201 + 144 buffers, 411 hold buffers); detailed route in its second iteration when the session ended
+     - tree and repair as route-a9 (7,587 cells, 141 for shift mode), global route (0 overflow, 11 min 29 s, 2.32 m) and repair on its parasitics (201 + 144 buffers, 411 hold buffers); detailed route in its third iteration when the session ended
      - 146,306 after synthesis
      - 42,329
      - -55.1 at global route after its repair (-102.6 before it)
      - -4,117 at global route (208 endpoints)
      - +10.0 at global route (none failing)
      - 1,875 at placement, 0 at global route
-     - router: 71,640 after the first iteration (60 min 38 s, 42.2 GB); see ``route-a10.rst``
+     - router: 71,640 after the first iteration (60 min 38 s, 42.2 GB), 14,137 after the second (67 min 48 s), 12,012 at 60% of the third; see ``route-a10.rst``
      - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d

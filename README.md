@@ -58,7 +58,8 @@ empty build folder: with M4 added to the clock range, its global route
 converged in 11.5 minutes, and repair on its parasitics took setup from
 -102.6 ps (1,499 endpoints) to -55.1 ps (208) with hold met at its 10 ps
 margin; its detailed route's first iteration left 71,640 violations after
-an hour at 42.2 GB (`runs/route-a10.rst`). No database of the current RTL has
+an hour at 42.2 GB, the second 14,137 after another 68 minutes, and the third
+was at 12,012 when the session's time for runs ended (`runs/route-a10.rst`). No database of the current RTL has
 been routed to the end yet. Route-a9's build folder was gone when route-a10
 began, so each run so far has started from synthesis.
 Every open item is listed in `signoff/pending`.
