@@ -29,9 +29,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
 # The router runs to convergence. Run a2 stopped it after its first iteration (89,440 violations), which left shorts
 # that no sign-off could pass.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Write the violations after every iteration, the first one included, so that they can be mapped by region, layer
-# and kind (make route-map); the platform's arguments are otherwise those that ORFS gives, and the report of the
-# first iterations is large. Run route-a10's first iteration left 71,640 violations that no report gave.
+# Write the violations after every iteration, so that they can be mapped by region, layer and kind (make route-map);
+# the platform's arguments are otherwise those that ORFS gives. The router writes no report after its first iteration
+# (iteration 0) at any step: in run route-a11 the first came after the second iteration (14,137 violations).
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
 
 # Finishing

@@ -13,12 +13,16 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # M4 are blocked and the grid's M6 rows are doubled.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Give the long trunk nets double width and spacing
+# Give the long trunk nets double spacing
 # Each net of the clk tree that drives only buffers, clock gates or the clock multiplexer cells and spans more than 20 um
-# gets the rule, which halves its resistance.
+# gets the rule, which halves its coupling to its neighbours. The rule keeps each layer's default width: ASAP7 allows
+# only the widths of each layer's width table (0.024, 0.12, ... um on M4 and M5; 0.032, 0.16, ... on M6 and M7), and
+# requires every shape to be a rectangle. With double width (0.048 um on M4), the 177 rule nets of run route-a11 were
+# in 4,241 of the 14,137 violations left after the detailed router's second iteration, among them all 3,289 of the
+# kind 'Rect Only', where a wide wire meets a via or a pin.
 set block [ord::get_db_block]
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -spacing *2 -width *2
+  create_ndr -name clock_trunk -spacing *2
 }
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set dbu [$block getDbUnitsPerMicron]
@@ -57,4 +61,4 @@ while {[llength $pending]} {
   }
   lappend pending {*}$next
 }
-puts "Clock trunk: double width and spacing on $trunk_nets nets"
+puts "Clock trunk: double spacing on $trunk_nets nets"

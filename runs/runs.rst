@@ -332,6 +332,17 @@ at placement, and the final total at global route.
      - 1,875 at placement, 0 at global route
      - router: 71,640 after the first iteration (60 min 38 s, 42.2 GB), 14,137 after the second (67 min 48 s), 12,012 at 60% of the third; see ``route-a10.rst``
      - 49.5%
+   * - route-a11
+     - frozen at daeb463, route-a10's global-route database (flow of commit 5e4129a), router report every iteration
+     - detailed route only, stopped in its third iteration once the report after the second showed the cause
+     - 146,306 after synthesis
+     - 42,329
+     - as route-a10
+     - as route-a10
+     - as route-a10
+     - as route-a10
+     - router: 71,640 after the first iteration (53 min 14 s, 42.1 GB), 14,137 after the second (49 min 40 s); 4,241 of the 14,137 on the 177 double-width clock tree nets (all 3,289 'Rect Only'), 2,349 at the grid's via stacks; see ``route-a11.rst``
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -369,7 +380,9 @@ route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a8.rst`` the RTL frozen at 4fcd1e5 with the tree of clock tree study 6,
 ``route-a9.rst`` the RTL frozen at daeb463 through placement and tree, and
 ``route-a10.rst`` the same RTL through global route with repair on its
-parasitics and into the detailed route.
+parasitics and into the detailed route, and ``route-a11.rst`` maps what that
+route's violations touch (the clock tree's double-width nets, the grid's via
+stacks) and records a global route with layer adjustments by layer.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -1,5 +1,6 @@
 # Routing violation map by floorplan region
 
+import bisect
 import re
 import struct
 import sys
@@ -90,18 +91,37 @@ def classify(x, y, layout):
     return "notch"
 
 
+# Nets of the clock tree that flow/cts_tree.tcl builds: root, trunk, region, tap and leaf buffers' outputs
+TREE_NET = re.compile(r"net:clk(root|trunk|region|tap|leaf)")
+
+
+def source_class(sources):
+    """Name what a marker touches: the clock tree, a supply net, or only signal nets."""
+    if any(TREE_NET.match(source) for source in sources):
+        return "clock tree nets"
+    if any(source in ("net:VDD", "net:VSS") for source in sources):
+        return "supply and signal"
+    return "signal nets only"
+
+
 def read_markers(path):
-    """Each marker of a router or congestion report: (kind, layer, x, y)."""
+    """Each marker of a router or congestion report: (kind, layer, x, y), and the class of its sources."""
     markers = []
+    classes = []
     kind = None
+    sources = []
     with open(path) as report:
         for line in report:
             if line.startswith("violation type:"):
                 kind = line.split(":", 1)[1].strip()
+                sources = []
+            elif line.strip().startswith("srcs:"):
+                sources = line.split(":", 1)[1].split()
             elif match := MARKER.search(line):
                 left, bottom, right, top = (float(value) for value in match.groups()[:4])
                 markers.append((kind, match[5], (left + right) / 2, (bottom + top) / 2))
-    return markers
+                classes.append(source_class(sources))
+    return markers, classes
 
 
 def write_png(path, pixels, width, height):
@@ -169,11 +189,38 @@ def by_master(block, markers, dbu):
         print(f"   {name:20s} {hits[name]:7,d} markers on {cells[name]:7,d} cells, {hits[name] / cells[name]:.2f} a cell")
 
 
-def table(title, counts, columns, total):
-    """Print one RST list table of counts by region."""
+def strap_markers(block, markers, classes, dbu, reach=0.3):
+    """Count the supply markers that lie beside an M5 strap of the grid, where the M2-to-M5 via stacks stand."""
+    centres = set()
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia() and box.getTechLayer().getName() == "M5" and box.getDY() > box.getDX():
+                    centres.add((box.xMin() + box.xMax()) / 2 / dbu)
+    centres = sorted(centres)
+    if not centres:
+        sys.exit("FAIL  no M5 strap of the grid found")
+    near = Counter()
+    total = Counter()
+    for (kind, layer, x, _), source in zip(markers, classes):
+        if source != "supply and signal":
+            continue
+        total[layer] += 1
+        index = bisect.bisect_left(centres, x)
+        if min(abs(x - centres[i]) for i in (index - 1, index) if 0 <= i < len(centres)) <= reach:
+            near[layer] += 1
+    print(f"\nSupply markers within {reach} um of an M5 strap's centre ({len(centres):,} strap lines), by layer\n")
+    for layer, count in total.most_common():
+        print(f"   {layer:4s} {near[layer]:6,d} of {count:6,d}")
+
+
+def table(title, counts, columns, total, first="Region"):
+    """Print one RST list table of counts by region (or by another key, named by first)."""
     print(f"\n{title}\n")
     print(".. list-table::\n   :header-rows: 1\n")
-    print("   * - Region\n" + "".join(f"     - {column}\n" for column in columns) + "     - All")
+    print(f"   * - {first}\n" + "".join(f"     - {column}\n" for column in columns) + "     - All")
     regions = sorted(counts, key=lambda region: -sum(counts[region].values()))
     for region in regions:
         row = counts[region]
@@ -208,7 +255,7 @@ def main():
           f"{column[2]:.1f}, notch from ({notch[0]:.1f}, {notch[1]:.1f})")
 
     # Count the markers by region, layer and kind
-    markers = read_markers(sys.argv[2])
+    markers, classes = read_markers(sys.argv[2])
     if not markers:
         sys.exit(f"FAIL  no marker read from {sys.argv[2]}")
     by_layer = defaultdict(Counter)
@@ -222,6 +269,12 @@ def main():
     kinds = [kind for kind, _ in Counter(kind for kind, _, _, _ in markers).most_common(6)]
     table("Markers by region and layer", by_layer, layers, len(markers))
     table("Markers by region and kind (the six commonest kinds)", by_kind, kinds, len(markers))
+    by_source = defaultdict(Counter)
+    for (kind, _, _, _), source in zip(markers, classes):
+        by_source[source][kind] += 1
+    all_kinds = [kind for kind, _ in Counter(kind for kind, _, _, _ in markers).most_common()]
+    table("Markers by what they touch and kind", by_source, all_kinds, len(markers), "Sources")
+    strap_markers(block, markers, classes, dbu)
 
     # Count cells, hold buffers and cell area by region
     cells = Counter()
