@@ -2078,20 +2078,28 @@ one buffer beside the macro. Every flop is thus eight cells from the ``clk``
 pin. All clock cells are SLVT.
 
 The nets driven by the root, branch, region and tap buffers drive no
-register. Global routing must lay them on M5 to M7 with double width and
-spacing, because in run route-a6 they ran mostly on M2 to M5 and the routed
-tree came 57 ps later than its placement estimate at SS. Before repair and on
-the placement of run route-a6, the tree of commit df0e016 gives 342 ps of
-insertion and 67 ps of skew at SS on placement parasitics, and 291 ps and 48 ps
-on global-route parasitics under that rule (``runs/cts-study-6.rst``).
+register. Global routing lays them on M4 to M7 with double spacing, because
+in run route-a6 they ran mostly on M2 to M5 and the routed tree came 57 ps
+later than its placement estimate at SS. Before repair and on the placement of
+run route-a6, the tree of commit df0e016 gives 342 ps of insertion and 67 ps of
+skew at SS on placement parasitics, and 291 ps and 48 ps on global-route
+parasitics under the earlier rule of double width and spacing
+(``runs/cts-study-6.rst``).
 
 Routed on sign-off's parasitics, the same tree came 57 ps later (run
 route-a6), because its trunk and region nets ran mostly on M3 to M5, at 19 to
 36 ohm/um. Global routing therefore keeps every clock net that drives no
-register on M5 to M7, and gives the nets of the ``clk`` tree that drive only
-buffers, clock gates or the clock multiplexer and span more than 20 um a rule
-of double width and spacing. That covers the trunk, region and tap nets, 131
-nets in run route-a6.
+register on M4 to M7 (M4 joined M5 to M7 in commit 5e4129a, since with M6 as
+the range's only horizontal layer the global route did not converge), and
+gives the nets of the ``clk`` tree that drive only buffers, clock gates or the
+clock multiplexer and span more than 20 um a rule of double spacing at each
+layer's default width. That covers the trunk, region and tap nets, 131 nets in
+run route-a6 and 177 in route-a12. The rule had double width as well until
+commit 19bbf69; ASAP7 allows only the widths of each layer's width table and
+only rectangular shapes, and the double-width nets were in 30% of the
+violations left after the detailed router's second iteration in run route-a11
+(``runs/route-a11.rst``). Without it, the latest clock arrival on global-route
+parasitics rose from 315.9 to 381.0 ps at SS (route-a10 and route-a12).
 
 B0
 --

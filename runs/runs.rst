@@ -343,6 +343,17 @@ at placement, and the final total at global route.
      - as route-a10
      - router: 71,640 after the first iteration (53 min 14 s, 42.1 GB), 14,137 after the second (49 min 40 s); 4,241 of the 14,137 on the 177 double-width clock tree nets (all 3,289 'Rect Only'), 2,349 at the grid's via stacks; see ``route-a11.rst``
      - 49.5%
+   * - route-a12
+     - frozen at daeb463, route-a10's tree database, flow of commit 19bbf69 (clock trunk rule at default width)
+     - global route (0 overflow after 11 extra iterations, 7 min 10 s, 2.306 m) and repair on its parasitics (156 + 141 buffers, 1,642 hold buffers); detailed route
+     - 146,306 after synthesis
+     - 42,329
+     - -80.5 at global route after its repair (-86.6 before it)
+     - -20,594 at global route (1,247 endpoints)
+     - +3.0 at global route (none failing)
+     - 0 at global route
+     - router: 62,921, 9,691, 7,128, 209, 12 after its first five iterations (2 h 27 min with pin access, 42.7 GB), then 1 (M4 spacing to the notch's obstruction) from the eighth; see ``route-a12.rst``
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -382,7 +393,8 @@ route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 ``route-a10.rst`` the same RTL through global route with repair on its
 parasitics and into the detailed route, and ``route-a11.rst`` maps what that
 route's violations touch (the clock tree's double-width nets, the grid's via
-stacks) and records a global route with layer adjustments by layer.
+stacks) and records a global route with layer adjustments by layer;
+``route-a12.rst`` is the route with the clock trunk rule at default width.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -27,7 +27,7 @@ stays open (642 against 990) with its cause.
 
 The flow now repairs hold in shift mode on the tree, repairs slew, setup and
 hold on the global route's parasitics, routes the clock trunk on M4 to M7 with
-double width and spacing, and ends in a closing ECO that repairs
+double spacing, and ends in a closing ECO that repairs
 the routed database with sign-off's parasitics (`flow/eco.tcl`; on route-a6's
 database its functional round took setup from -153.5 to +10.1 ps and hold at FF
 from -35.4 to +10.0 ps, read in the ECO session, before its route). The clock
@@ -57,11 +57,20 @@ route did not converge in the session. Run route-a10 took the same RTL from an
 empty build folder: with M4 added to the clock range, its global route
 converged in 11.5 minutes, and repair on its parasitics took setup from
 -102.6 ps (1,499 endpoints) to -55.1 ps (208) with hold met at its 10 ps
-margin; its detailed route's first iteration left 71,640 violations after
-an hour at 42.2 GB, the second 14,137 after another 68 minutes, and the third
-was at 12,012 when the session's time for runs ended (`runs/route-a10.rst`). No database of the current RTL has
-been routed to the end yet. Route-a9's build folder was gone when route-a10
-began, so each run so far has started from synthesis.
+margin; its detailed route's first iterations took an hour each
+(`runs/route-a10.rst`). Run route-a11 repeated that detailed route with a
+report after every iteration: 30% of the 14,137 violations after the second
+iteration, and every 'Rect Only' marker, were on the 177 clock trunk nets,
+whose double width is not a width that ASAP7's layers allow, and 17% at the
+grid's M2-to-M5 via stacks (`runs/route-a11.rst`). Run route-a12 gave those
+nets double spacing at the default width (commit 19bbf69): its detailed route
+left 62,921, 9,691, 7,128, 209 and 12 violations after its first five
+iterations (40, 49, 35 and 17 minutes for the first four, peak 42.7 GB), and
+one spacing marker on M4 against the notch's obstruction (x 236.6 um,
+y 189.6 um) stayed after the eleventh; the price is a later clock (381 ps
+latest arrival at SS on global-route parasitics, against 316 ps), and setup
+-80.5 ps on those parasitics after repair (`runs/route-a12.rst`). No database
+of the current RTL has been through the closing ECO or a sign-off run yet.
 Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -76,7 +85,7 @@ Every open item is listed in `signoff/pending`.
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
 | Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 after six iterations, 1 h 58 min, peak 39.9 GB at 8 threads (route-a6); LVS found no short | `runs/route-study.rst`, run route-a6 |
+| Detailed route | no violation | current RTL: 1 left after eleven iterations (spacing to the notch's obstruction), the first five in 2 h 27 min with pin access, peak 42.7 GB at 8 threads (route-a12); first frozen netlist: 0 after six iterations, 1 h 58 min (route-a6), LVS found no short | `runs/route-a12.rst`, run route-a12, commit 19bbf69; `runs/route-study.rst`, run route-a6 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
 | Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
