@@ -104,9 +104,16 @@ x 236.531 to 236.6 um, y 189.6 um, in the north strip::
    	srcs: obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  obstruction:  net:net37372
    	bbox = (236.5310, 189.6000) - (236.6000, 189.6240) on Layer M4
 
-The router was still in its later iterations (it stops after the 64th or at
-no violation) when this record was written, so its end, the filler stage,
-the finished database and every sign-off check on it are not in this record.
+The marker stayed to the end: the router skipped its last iterations (61 to
+64) and ended with that one violation after 2 h 30 min (peak 42.7 GB in its
+own count, 43.7 GB for the process), with 1.987 m of wire and 2,068,494
+vias; the stage with the filler took 2 h 38 min::
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 18:45:34, elapsed time = 02:30:09, memory = 36309.55 (MB), peak = 42693.38 (MB)
+
+The finished database, its extraction by sign-off and every sign-off check on
+it came after this record and are not in it.
 
 .. list-table:: Markers after iteration 1 by what they touch (route-a12)
    :header-rows: 1

@@ -352,7 +352,7 @@ at placement, and the final total at global route.
      - -20,594 at global route (1,247 endpoints)
      - +3.0 at global route (none failing)
      - 0 at global route
-     - router: 62,921, 9,691, 7,128, 209, 12 after its first five iterations (2 h 27 min with pin access, 42.7 GB), then 1 (M4 spacing to the notch's obstruction) from the eighth; see ``route-a12.rst``
+     - router: 62,921, 9,691, 7,128, 209, 12 after its first five iterations (2 h 27 min with pin access, 42.7 GB), then 1 (M4 spacing to the notch's obstruction) from the eighth to the end (2 h 30 min); see ``route-a12.rst``
      - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d

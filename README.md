@@ -67,7 +67,7 @@ nets double spacing at the default width (commit 19bbf69): its detailed route
 left 62,921, 9,691, 7,128, 209 and 12 violations after its first five
 iterations (40, 49, 35 and 17 minutes for the first four, peak 42.7 GB), and
 one spacing marker on M4 against the notch's obstruction (x 236.6 um,
-y 189.6 um) stayed after the eleventh; the price is a later clock (381 ps
+y 189.6 um) stayed to the router's end, after 2 h 30 min; the price is a later clock (381 ps
 latest arrival at SS on global-route parasitics, against 316 ps), and setup
 -80.5 ps on those parasitics after repair (`runs/route-a12.rst`). No database
 of the current RTL has been through the closing ECO or a sign-off run yet.
@@ -85,7 +85,7 @@ Every open item is listed in `signoff/pending`.
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
 | Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | current RTL: 1 left after eleven iterations (spacing to the notch's obstruction), the first five in 2 h 27 min with pin access, peak 42.7 GB at 8 threads (route-a12); first frozen netlist: 0 after six iterations, 1 h 58 min (route-a6), LVS found no short | `runs/route-a12.rst`, run route-a12, commit 19bbf69; `runs/route-study.rst`, run route-a6 |
+| Detailed route | no violation | current RTL: 1 left at the router's end (M4 spacing to the notch's obstruction), 2 h 30 min, peak 43.7 GB at 8 threads (route-a12); first frozen netlist: 0 after six iterations, 1 h 58 min (route-a6), LVS found no short | `runs/route-a12.rst`, run route-a12, commit 19bbf69; `runs/route-study.rst`, run route-a6 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
 | Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
