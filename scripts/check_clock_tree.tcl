@@ -163,6 +163,16 @@ dict for {pin arrival} $port_arrivals {
 judge [expr {abs($worst_offset) <= 30}] [format "%d port registers within %.0f ps of their mean arrival %.0f ps at %s,\
   limit 30 ps (%s)" [dict size $port_arrivals] [expr {abs($worst_offset)}] $port_mean $corner \
   [get_full_name $worst_pin]] clock_tree_port_registers_$suffix
+set port_times [dict values $port_arrivals]
+set port_early 0
+set port_late 0
+foreach arrival $port_times {
+  if {$arrival < $port_mean - 30} { incr port_early }
+  if {$arrival > $port_mean + 30} { incr port_late }
+}
+puts [format "      port registers from %.0f to %.0f ps; %d more than 30 ps early and %d more than 30 ps late;\
+  the worst is %+.0f ps from the mean" [tcl::mathfunc::min {*}$port_times] [tcl::mathfunc::max {*}$port_times] \
+  $port_early $port_late $worst_offset]
 puts [format "      the mean arrival over all %d register clock pins is %.0f ps" [dict size $arrivals] $all_mean]
 
 # Mark every register and every buffer or inverter of the database
