@@ -10,7 +10,7 @@ B0_PIN_EDGE := 180
 B0_PIN_SPAN := 241 364
 
 KEY_b0 = $(FLOW_BUILD)/keys/final.key $(PROJECT_DIR)/eco/b0.tcl $(PROJECT_DIR)/eco/b0.mk $(FLOW_DIR)/eco_procs.tcl \
-  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
+  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
   $(PROJECT_DIR)/constraints/b0_func.sdc
 $(FLOW_BUILD)/keys/b0.key: $(FLOW_BUILD)/keys/final.key
 
@@ -35,10 +35,10 @@ $(B0_BUILD)/1_eco.odb: $(FLOW_BUILD)/keys/b0.key $(FLOW_BUILD)/final/final.gds $
 	cp $(FLOW_BUILD)/final/final.odb $(B0_BUILD)/0_a0.odb
 	ECO_IN=$(B0_BUILD)/0_a0.odb ECO_OUT=$@ $(B0_RUN) -log $(FLOW_BUILD)/logs/8_1_b0_eco.log $(PROJECT_DIR)/eco/b0.tcl
 
-# Route the changed nets with the closing ECO's route step
+# Route the changed nets with the closing ECO's route step, keeping every other wire
 $(B0_BUILD)/2_route.odb: $(B0_BUILD)/1_eco.odb
 	@echo "B0: route"
-	ECO_STEP=route ECO_IN=$< ECO_OUT=$@ $(B0_RUN) -log $(FLOW_BUILD)/logs/8_2_b0_route.log $(FLOW_DIR)/eco.tcl
+	ECO_ROUTE=changed ECO_IN=$< ECO_OUT=$@ $(B0_RUN) -log $(FLOW_BUILD)/logs/8_2_b0_route.log $(FLOW_DIR)/eco_route.tcl
 
 # Finish as a flow variant of its own, with the B0 constraints that the ECO wrote
 $(B0_OUT)/final.gds: $(B0_BUILD)/2_route.odb

@@ -3,87 +3,10 @@
 set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]
 set step $::env(ECO_STEP)
-source $project/flow/eco_procs.tcl
-
-# Detailed route, filler and supply connections
-# This last step reads only the edited database, since the router and the filler need no timing.
-if {$step eq "route"} {
-  read_db $::env(ECO_IN)
-  set block [ord::get_db_block]
-  progress "read $::env(ECO_IN)"
-
-  # Route the edited nets, with every other wire kept
-  # A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not touch, so such nets
-  # lose their wires as well and the route starts again, at most twice.
-  set_thread_count $::env(ROUTE_THREADS)
-  set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1]
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set lines [regexp -all -inline {DRT-1231\][^\n]*} $output]
-    if {$lines eq {} || $attempt == 3} {
-      error $message
-    }
-    set freed 0
-    foreach word [regexp -all -inline {[^\s,;:'"()]+} [join $lines " "]] {
-      set net [$block findNet $word]
-      if {$net eq "NULL"} {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-    if {$freed == 0} {
-      error "DRT-1231 named no routed net or pin: $lines"
-    }
-    progress "the router stopped with DRT-1231, freed the wires of $freed more nets, attempt [incr attempt]"
-  }
-  progress "routed in $attempt attempts, [drt::detailed_route_num_drvs] violations left"
-  if {[drt::detailed_route_num_drvs] > 0} {
-    write_db [file rootname $::env(ECO_OUT)]_failed.odb
-    error "detailed route left [drt::detailed_route_num_drvs] violations, see [file rootname $::env(ECO_OUT)]_failed.odb"
-  }
-
-  # Fill with every spacer of the libraries, as the flow does
-  set fillers {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[$master getType] eq "CORE_SPACER"} {
-        lappend fillers [$master getName]
-      }
-    }
-  }
-  filler_placement $fillers
-  check_placement
-  global_connect
-  progress "placed [llength $fillers] filler masters and connected the supplies"
-
-  # Check that every signal net with two pins or more is routed
-  set open 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1 && \
-      [$net getWire] eq "NULL"} {
-      incr open
-    }
-  }
-  if {$open > 0} {
-    error "$open nets have no wire after the route"
-  }
-
-  write_db $::env(ECO_OUT)
-  progress "wrote $::env(ECO_OUT)"
-  exit
+if {$step ni {func shift}} {
+  error "ECO_STEP is '$step', not func or shift; the route is flow/eco_route.tcl"
 }
+source $project/flow/eco_procs.tcl
 
 # Read the slow and fast libraries, as the clock tree repair does
 source $project/flow/libraries.tcl

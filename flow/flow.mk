@@ -38,7 +38,8 @@ KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
 KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl \
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
-KEY_final = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/draw.tcl
+KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl
+KEY_final = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/draw.tcl
 
 .PHONY: synth floorplan place cts grt route pre-eco eco final flow-ci flow-check-test FORCE
 
@@ -63,7 +64,8 @@ $(FLOW_BUILD)/keys/grt.key: $(FLOW_BUILD)/keys/cts.key
 $(FLOW_BUILD)/keys/route.key: $(FLOW_BUILD)/keys/grt.key
 $(FLOW_BUILD)/keys/pre_eco.key: $(FLOW_BUILD)/keys/route.key
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/keys/pre_eco.key
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco.key
+$(FLOW_BUILD)/keys/eco_route.key: $(FLOW_BUILD)/keys/eco.key
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_route.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -162,7 +164,7 @@ $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef: $(FLOW_BUILD)/pre_eco/final.gd
 	test -s $@
 	test -s $(@D)/FF.spef
 
-# Closing ECO with sign-off's parasitics: functional mode, shift mode, then the route of what both changed
+# Closing ECO with sign-off's parasitics: functional mode, shift mode, then the route (flow/eco_route.tcl)
 # Setup repair works through the given percentage of the failing endpoints, worst first.
 ECO_TNS_END_PERCENT ?= 100
 ECO_RUN = env ECO_SPEF=$(FLOW_BUILD)/pre_eco/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/eco \
@@ -178,9 +180,10 @@ $(FLOW_BUILD)/eco/2_shift.odb: $(FLOW_BUILD)/eco/1_func.odb
 	@echo "Flow: closing ECO in shift mode"
 	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_eco_shift.log $(FLOW_DIR)/eco.tcl
 
-$(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/eco/2_shift.odb
+$(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/keys/eco_route.key $(FLOW_BUILD)/eco/2_shift.odb
 	@echo "Flow: closing ECO route"
-	ECO_STEP=route ECO_IN=$< ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log $(FLOW_DIR)/eco.tcl
+	ECO_ROUTE=all ECO_IN=$(FLOW_BUILD)/eco/2_shift.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log \
+	  $(FLOW_DIR)/eco_route.tcl
 
 # Finish the repaired database as a flow variant of its own, with the constraints of the routed one
 ORFS_ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/eco
