@@ -1305,6 +1305,15 @@ to 315 um, and doubles the share of M6 taken by supply there (from 11% to 21%).
 In B0 the north-facing edge loses its M7 pin places over x 291 to 315 um, and
 M5 places remain.
 
+Every rail has an M2-to-M5 via stack on each M5 strap of its net that crosses
+it. pdngen ends the core's M5 straps one rail of their net short of a macro's
+halo, which leaves the last row below or above each macro with no stack: under
+banks 1 and 2 that rail ran 66 um between feeds, and sign-off read 7.00% of
+static drop on it (run signoff-a12). ``flow/grid_ends.tcl`` lengthens each
+strap over that rail and adds the stack (61 in all: 58 on VDD and 3 on VSS).
+The closing ECO's route stage runs it before it routes; the power grid stage
+is to run it too at the next full run of the flow.
+
 Feed points
 ^^^^^^^^^^^
 

@@ -27,6 +27,12 @@ if {$::env(ECO_ROUTE) eq "all"} {
     }
   }
   progress "destroyed the wires of $destroyed signal nets, keeping their guides"
+
+  # Join the rails that the grid left without a via stack at the ends of its M5 straps (flow/grid_ends.tcl), while
+  # no signal wire is in the way; databases whose grid had this at the power grid stage get nothing added
+  source $project/flow/grid_ends.tcl
+  source $::env(FLOW_BUILD)/vars.tcl
+  progress "added [join_grid_ends $block $::env(RAIL_PITCH)] via stacks at the ends of the grid's M5 straps"
 } elseif {$::env(ECO_ROUTE) ne "changed"} {
   error "ECO_ROUTE is '$::env(ECO_ROUTE)', not all or changed"
 }
