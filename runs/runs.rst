@@ -354,6 +354,28 @@ at placement, and the final total at global route.
      - 0 at global route
      - router: 62,921, 9,691, 7,128, 209, 12 after its first five iterations (2 h 27 min with pin access, 42.7 GB), then 1 (M4 spacing to the notch's obstruction) from the eighth to the end (2 h 30 min); see ``route-a12.rst``
      - 49.5%
+   * - signoff-a12
+     - route-a12's routed database before the closing ECO, checkout of 1f3420b
+     - whole sign-off run (``signoff-a12.rst``)
+     - 176,072 instances without filler (the ECO's count)
+     - 42,329
+     - -129.6 at SS in func (sign-off)
+     - -28,850 (1,704 endpoints)
+     - -1.7 at FF in func, -19.8 at SS in shift
+     - not run
+     - LVS clean; DRC 4 V1.S.2 markers in the deck's sample
+     - as route-a12
+   * - eco-a12
+     - route-a12's routed database, ``flow/eco.tcl`` of 1f3420b and 5dc9800
+     - functional and shift repair rounds with sign-off's parasitics; the route keeping the other wires stopped twice with DRT-1231 (``eco-a12.rst``)
+     - 844 + 28 cells added, 189 resized, 130 swapped to another threshold voltage
+     - not measured
+     - +10.0 at SS in the ECO session, not routed
+     - 0 in the ECO session
+     - +10.0 at FF in func, +10.1 in shift, in the ECO session
+     - not run
+     - not routed
+     - not measured
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -394,7 +416,9 @@ route-a6, and ``eco-a6.rst`` records the closing ECO on that database.
 parasitics and into the detailed route, and ``route-a11.rst`` maps what that
 route's violations touch (the clock tree's double-width nets, the grid's via
 stacks) and records a global route with layer adjustments by layer;
-``route-a12.rst`` is the route with the clock trunk rule at default width.
+``route-a12.rst`` is the route with the clock trunk rule at default width,
+``signoff-a12.rst`` the whole sign-off run of its routed database before the
+closing ECO, and ``eco-a12.rst`` the closing ECO on it.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -25,62 +25,45 @@ slack fell from -230.3 ns to -40.0 ns and -6.5 ns. The bench meets the
 workload goals and the full-cache flit goals, and the full-cache lookup goal
 stays open (642 against 990) with its cause.
 
-The flow now repairs hold in shift mode on the tree, repairs slew, setup and
+The flow repairs hold in shift mode on the tree, repairs slew, setup and
 hold on the global route's parasitics, routes the clock trunk on M4 to M7 with
-double spacing, and ends in a closing ECO that repairs
-the routed database with sign-off's parasitics (`flow/eco.tcl`; on route-a6's
-database its functional round took setup from -153.5 to +10.1 ps and hold at FF
-from -35.4 to +10.0 ps, read in the ECO session, before its route). The clock
-tree clones each clock gate for every part of its flops and has one stage
-fewer: on route-a6's placement it estimates 342 ps of insertion and 67 ps of
-skew at SS before routing, and 291 ps and 48 ps on global-route parasitics
-(`runs/cts-study-6.rst`). Hand-off views and their check are in place
+double spacing at the layers' default width, and ends in a closing ECO: two
+repair rounds with sign-off's parasitics of the routed database
+(`flow/eco.tcl`) and a route stage (`flow/eco_route.tcl`) that adds the grid's
+missing via stacks at the ends of its M5 straps and routes every signal net
+again from its guides. Hand-off views and their check are in place
 (`doc/integration.rst`), and so are the B0 revision's ECO (`eco/b0.tcl`), its
-sign-off configuration and its own check. Both were tried on route-a6's
-database (`runs/views-a6.rst`, `runs/b0-a6.rst`). B0 has not been routed, and
-no view comes from a final database of A0 yet.
+sign-off configuration and its own check; both were tried on route-a6's
+database (`runs/views-a6.rst`, `runs/b0-a6.rst`), and no view or B0 comes
+from a final database of A0 yet.
 
-The last database routed to convergence is still that of run route-a6 (first
-frozen netlist), whose sign-off checks left setup (-153 ps at SS), hold (-81 ps
-at FF in shift), electrical slew, clock insertion (455 ps at SS) and skew open.
-Run route-a7 took the netlist of 8f5e348 through global route (no overflow,
--207 ps on its parasitics), and its detailed route was stopped by the
-out-of-memory killer in the first iteration (`runs/route-a7.rst`). Run
-route-a8 took the RTL frozen at 4fcd1e5 with the new tree through repair on the
-tree (-0.5 ps of setup on placement parasitics, insertion 334 ps and skew 55 ps
-at SS) and global route (no overflow), where its parasitics showed -302 ps at
-the global stops, whose one-cycle pass crosses the block
-(`runs/route-a8.rst`). Run route-a9 took the RTL frozen at daeb463 through
-the same flow, and its repair on the tree met setup (+0.5 ps) and hold with no
-failing endpoint on placement parasitics (`runs/route-a9.rst`); its global
-route did not converge in the session. Run route-a10 took the same RTL from an
-empty build folder: with M4 added to the clock range, its global route
-converged in 11.5 minutes, and repair on its parasitics took setup from
--102.6 ps (1,499 endpoints) to -55.1 ps (208) with hold met at its 10 ps
-margin; its detailed route's first iterations took an hour each
-(`runs/route-a10.rst`). Run route-a11 repeated that detailed route with a
-report after every iteration: 30% of the 14,137 violations after the second
-iteration, and every 'Rect Only' marker, were on the 177 clock trunk nets,
-whose double width is not a width that ASAP7's layers allow, and 17% at the
-grid's M2-to-M5 via stacks (`runs/route-a11.rst`). Run route-a12 gave those
-nets double spacing at the default width (commit 19bbf69): its detailed route
-left 62,921, 9,691, 7,128, 209 and 12 violations after its first five
-iterations (40, 49, 35 and 17 minutes for the first four, peak 42.7 GB), and
-one spacing marker on M4 against the notch's obstruction (x 236.6 um,
-y 189.6 um) stayed to the router's end, after 2 h 30 min; the price is a later clock (381 ps
-latest arrival at SS on global-route parasitics, against 316 ps), and setup
--80.5 ps on those parasitics after repair (`runs/route-a12.rst`). No database
-of the current RTL has been through the closing ECO or a sign-off run yet.
-Every open item is listed in `signoff/pending`.
+The current RTL (frozen at daeb463) was routed in run route-a12: 1 router
+marker left after 2 h 30 min at 8 threads (`runs/route-a12.rst`). Its routed
+database, finished before the closing ECO, went through a whole sign-off run,
+signoff-a12 (`runs/signoff-a12.rst`), which the out-of-memory killer stopped
+in its last check (routing) beside the closing ECO's route, with no verdict. LVS, the grid, placement, macros,
+equivalence, gate-level simulation, crossings, constraints, exceptions and
+power pass, and every measured item of the clocks check passes (it failed only
+on two pending rows with nothing under them, now removed); the clock tree meets insertion and skew at every
+corner with sign-off's parasitics (318 ps and 65 ps at SS). Open are setup
+(-129.6 ps at SS on 1,704 endpoints, before the ECO), a few hold endpoints
+(-19.8 ps worst, in shift mode), slew (223 pins at SS), 4 via-spacing markers
+in the DRC deck's sample, one register of the RTL comparison, the port
+registers' spread at SS (33 ps against 30) and IR drop on one VDD rail (7.00%,
+a strap-end gap under banks 1 and 2). The closing ECO's repair rounds read
++10.0 ps of setup and +10.0 ps of hold on those parasitics (`runs/eco-a12.rst`);
+its route stage keeping the other wires stopped twice with DRT-1231, and now
+routes every signal net from the guides. The ECO'd database has not been
+routed and signed off yet. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -153 ps, 2,987 of 57,352 endpoints (sign-off of route-a6: first frozen netlist, converged route, repair on placement parasitics only); -250 ps in a2 | `runs/route-study.rst`, run route-a6, commit 7c1ef71 |
-| Hold at SS, TT and FF in both modes | >= 0 | func -35 ps at FF (547 endpoints), shift -81 ps at FF (668), sign-off of route-a6; -134 ps in a2 | `runs/route-study.rst`, run route-a6 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 121 / 107 / 102 ps and 455 / 386 / 353 ps at SS / TT / FF (route-a6, sign-off parasitics); the tree of commit df0e016 on route-a6's placement, not routed: 67 / 61 / 59 ps and 342 / 287 / 260 ps on placement parasitics, 48 and 291 ps at SS on global-route parasitics | `make check-clock-tree`, run route-a6; `runs/cts-study-6.rst` |
-| Port registers within their mean arrival | <= 30 ps | 33 / 34 / 35 ps at SS / TT / FF (route-a6, routed); 27 ps at SS on placement parasitics | `make check-clock-tree`, run route-a6 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -129.6 ps, 1,704 of 61,067 endpoints (signoff-a12: current RTL, routed, before the closing ECO); the ECO's functional round reads +10.0 ps after its repair on those parasitics, not routed yet; -153 ps in route-a6 | `runs/signoff-a12.rst`, `runs/eco-a12.rst`, run signoff-a12, commit 1f3420b |
+| Hold at SS, TT and FF in both modes | >= 0 | func -1.7 ps at FF (3 endpoints); shift -19.8 ps at SS (25), -2.9 ps at TT (8), -1.7 ps at FF (3) (signoff-a12, before the closing ECO, whose rounds read +10.0 and +10.1 ps at FF after repair); -81 ps in route-a6 | `runs/signoff-a12.rst`, run signoff-a12 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 65 / 60 / 60 ps and 318 / 267 / 243 ps at SS / TT / FF (route-a12's routed database, sign-off's parasitics; the closing ECO leaves the tree alone) | `make check-clock-tree`, run route-a12, commit 1f3420b |
+| Port registers within their mean arrival | <= 30 ps | 33 / 29 / 27 ps at SS / TT / FF (route-a12, routed, sign-off's parasitics): 40 of 3,616 more than 30 ps early at SS | `make check-clock-tree`, run route-a12, commit 16d16fe |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
 | Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
@@ -93,7 +76,7 @@ Every open item is listed in `signoff/pending`.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 146,306 after synthesis (42,329 um2 with the macros) for the RTL frozen at daeb463; 145,877 for 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commits c2dcc50 and 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
-| IR drop | <= 3% per rail | 3.66% on VDD, 4.00% on VSS at the buffer SRAMs (sign-off of a2); grid reinforced over the buffer SRAM column since, estimated at 2.26% and 2.33% (not a sign-off figure) | `runs/a2.rst`, run signoff-a2; `doc/spec.rst`, Power grid and IR drop |
+| IR drop | <= 3% per rail | VDD 7.00% on one rail (the top row under banks 1 and 2, whose M5 straps stop one rail short), 2.3% elsewhere; VSS 2.77% (signoff-a12); the closing ECO's route stage adds the 61 missing via stacks, not signed off yet; 3.66% and 4.00% in a2 | `runs/signoff-a12.rst`, run signoff-a12 |
 
 ## Using the repository
 
@@ -124,6 +107,20 @@ a detailed route ran at 8 threads beside it): the function checks with mutants
 and coverage 13, the flow through global placement 13, the scan shift 2 and
 `signoff --early` 6. The flow put the cells and taps at 49.5% of
 the L-shaped core at global placement.
+
+`make signoff` from an empty `build/` takes longer than one working session
+of this machine, so it resumes from the last stage whose inputs are unchanged.
+Measured stage by stage on the current RTL: synthesis to the repaired clock
+tree 43 minutes at 4 threads, the global route with its repair 54 minutes and
+the detailed route 2 h 38 min at 8 threads with a
+peak of 43.7 GB (route-a12), finishing and sign-off's extraction of the routed
+database about 15 minutes, the closing ECO's repair rounds 20 and 24 minutes
+(eco-a12), the closing ECO's route from the guides not yet measured to its end (it is
+a detailed route of the whole block again), and the whole sign-off run 2 h 44 min at
+`-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
+record after 2 h 2 min. The detailed routes need the machine's
+memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
+on a final database of A0 yet.
 
 ## Layout of the repository
 
