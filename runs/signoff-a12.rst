@@ -96,10 +96,19 @@ run of the flow, since a change there rebuilds every stage after it.
 The rtl item
 ------------
 
-The register ``u_cr_ccw.out_snp[1]`` of the counter-clockwise cluster ring
-stop is the flop of ``out_snp <= grant[1] ? inject_snp : snp_q``; synthesis
-mapped it as a flop with a synchronous set (``$_SDFF_PP1_``), as it did other
-bits of the same bus (``out_snp[12]`` set, ``out_snp[13]`` reset). The check
-found an input and state for which its next state differs from the RTL's. The
+The register ``u_cr_ccw.out_snp[1]`` is the westbound cluster ring stop's
+output flop of ``out_snp <= grant[1] ? inject_snp : snp_q``. Synthesis mapped
+it as a flop with a synchronous set (``$_SDFF_PP1_``), whose input in the
+synthesized netlist is the NAND of the ``snp_q[1]`` flop's inverted output and
+a term of the arbitration state (valid, grant pointer, queue counts), with no
+input from the injection queue's data. The snoop
+that the tracker injects carries the core number in its two low bits, and the
+core injection queue of each direction stores the high bit, which the RTL
+sets to a constant (``core[1] = d == 1`` in ``rtl/tracker.sv``). The
+synthesized netlist keeps 45 of the 46 bits of each of the four slots
+(``u_tracker.core_inject[d].injection.slots[s].value[0]`` to ``[44]``): the
+constant bit's flops were replaced by the constant. The comparison takes the
+RTL's flops of that bit as free, so it finds a next state that differs. The
 bench passed on the same netlist at gate level (gatesim, 24 of 24 items). The
-cause has not been found yet and the row stays open.
+fix belongs in the RTL, at the next synthesis: the constant bit stays out of
+the queue and is added at its output. The row stays open until then.
