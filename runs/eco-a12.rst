@@ -78,3 +78,14 @@ The repair rounds were run again with the new ``flow/eco.tcl``, whose repair
 is unchanged, so that the route starts from a database of the committed
 scripts. They repeated every figure above at 4 threads (func 1,160 s, shift
 1,473 s).
+
+Route from the guides
+---------------------
+
+The route stage of commit f481c15 (every signal wire destroyed, guides kept,
+the 61 via stacks of ``flow/grid_ends.tcl`` added) started on the repaired
+database at 8 threads after the repair rounds. Its pin access took 7 min
+45 s, and its first iteration reached 90% after 45 minutes with 43,375
+violations and 41.0 GB, the pace of route-a12's own first iteration (62,921
+after 40 minutes). It had not ended when this record was written; its end,
+the final database and their sign-off are the next entries of this record.

@@ -101,11 +101,11 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone with an empty HOME it took 34
-minutes on this machine (commit 8a9499d, with the RTL frozen at daeb463, while
-a detailed route ran at 8 threads beside it): the function checks with mutants
-and coverage 13, the flow through global placement 13, the scan shift 2 and
-`signoff --early` 6. The flow put the cells and taps at 49.5% of
+The test command is `make ci`. On a clean clone with an empty HOME it took 31
+minutes on this machine (commit 70e661a, while the closing ECO's route ran at
+8 threads beside it); on commit 8a9499d it took 34 minutes: the function
+checks with mutants and coverage 13, the flow through global placement 13, the
+scan shift 2 and `signoff --early` 6. The flow put the cells and taps at 49.5% of
 the L-shaped core at global placement.
 
 `make signoff` from an empty `build/` takes longer than one working session
