@@ -300,7 +300,8 @@ module tracker
   logic [SNOOP_ENTRIES-1:0] srsp_blocked;
   logic [1:0][CORE_OFFERS-1:0] core_offer;
   logic [1:0][CORE_OFFERS-1:0] core_pick;
-  logic [1:0][SNOOP_SLOT_W-1:0] core_data;
+  logic [1:0][SNOOP_SLOT_W-2:0] core_data;
+  logic [1:0][SNOOP_SLOT_W-2:0] core_queued;
   logic [1:0] core_loaded;
   logic [1:0] core_v;
   logic [1:0][SNOOP_SLOT_W-1:0] core_message;
@@ -952,10 +953,14 @@ module tracker
       core[1] = d == 1;
     end
 
-    assign core_data[d] = {core, number, line};
+    // The core number's high bit is the direction's constant: it stays out of
+    // the queue and is added at its output, so that no slot flop holds a
+    // constant that synthesis would replace and the RTL would leave free.
+    assign core_data[d] = {core[0], number, line};
+    assign core_message[d] = {d == 1, core_queued[d]};
 
     inject_queue #(
-      .WIDTH(SNOOP_SLOT_W),
+      .WIDTH(SNOOP_SLOT_W - 1),
       .GATED(1'b1)
     ) injection (
       .clk(clk),
@@ -966,7 +971,7 @@ module tracker
       .grant(core_grant[d]),
       .loaded(core_loaded[d]),
       .message_v(core_v[d]),
-      .message(core_message[d])
+      .message(core_queued[d])
     );
   end
 
