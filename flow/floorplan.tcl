@@ -44,6 +44,13 @@ foreach level {1 2 3 4 5 6 7} {
   create_obstruction -region $::env(NOTCH_AREA) -layer M$level
 }
 puts "Floorplan: blocked $::env(NOTCH_AREA) for placement and on M1 to M7"
+# Keep cells 1.08 um (20 sites) off the notch's west and south edges, so that no pin lies where its wire must end
+# against the notch's obstruction: route-a12 left its only marker there, M4 spacing between that obstruction and a
+# wire ending at its edge (x 236.6 um, y 189.6 um)
+set keep_out 1.08
+create_blockage -region [list [expr {$notch_left - $keep_out}] [expr {$notch_bottom - $keep_out}] $notch_left $notch_top]
+create_blockage -region [list $notch_left [expr {$notch_bottom - $keep_out}] $notch_right $notch_bottom]
+puts "Floorplan: kept cells $keep_out um off the notch's west and south edges"
 
 # Give each constant input a tie cell of its own
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {

@@ -29,7 +29,7 @@ KEY_synth = $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc
 KEY_floorplan = $(FLOW_BUILD)/keys/synth.key $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl
 KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
-KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl
+KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
 KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl \
   $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/cts_shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc

@@ -30,6 +30,11 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# Join the rail before each end of a core M5 strap at a macro's halo to that strap (flow/grid_ends.tcl): without
+# these via stacks sign-off read 7.00% of static drop on the rail under banks 1 and 2 (run signoff-a12)
+source [file join [file dirname [file normalize [info script]]] grid_ends.tcl]
+puts "Grid ends: [join_grid_ends [ord::get_db_block] $::env(RAIL_PITCH)] via stacks added at the ends of the M5 straps"
+
 # Reinforce the grid over the buffer SRAM column
 # pdngen makes a grid per core or per macro only, so the extra straps and rows are drawn here. They are not block
 # pins, so the chip's M8 straps still feed the block only at its own M7 straps.
