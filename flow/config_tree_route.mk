@@ -4,11 +4,7 @@
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
-# Repair the worst 5% of the violating endpoints: the first tree left 3,874 of them, and repairing all of them
-# left TNS near -98 ns after a quarter of an hour.
-export TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
@@ -21,6 +17,13 @@ export SKIP_REPORT_METRICS = 1
 # parasitics to -302 ps on its global route with no repair there, at the global stops' request outputs.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+# The repair at global route works on every failing endpoint, to 50 ps of setup margin on the global route's
+# parasitics. Run route-a12 repaired only the worst 5% with no margin and stopped at -80.5 ps (1,247 endpoints); its
+# routed database read -129.6 ps on 1,704 endpoints with sign-off's parasitics (signoff-a12), 49 ps worse, and the
+# closing ECO then changed 10,372 nets, whose route is a detailed route of the whole block again (eco-a12). The tree's
+# own repair (flow/cts_repair.tcl) keeps the worst 5% and no margin.
+export SETUP_SLACK_MARGIN = 50
+export TNS_END_PERCENT = 100
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
