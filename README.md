@@ -56,6 +56,15 @@ its route stage keeping the other wires stopped twice with DRT-1231, and now
 routes every signal net from the guides. The ECO'd database has not been
 routed and signed off yet. Every open item is listed in `signoff/pending`.
 
+Changes for the next run of the flow, committed after signoff-a12 and not yet
+routed or signed off: the fix of the rtl item in the tracker (commit 2dea93e;
+bench, mutants and coverage pass on it), the grid's via stacks at the M5 strap
+ends in the power grid stage (c5a2781), rows ending 1.08 um short of the
+notch's west and south edges (bf8552e; placement and the start of the tree
+passed with it, and the run was then stopped at the end of the session), and
+setup repair at global route on every failing endpoint to a 50 ps margin
+(dd82e03), so that the closing ECO has less to change.
+
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
