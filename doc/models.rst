@@ -57,6 +57,11 @@ takes about one more minute.
      - 2,920,774
      - 229 s
 
+``make model`` ran the three models again on commit c65d362, whose RTL
+changes the tracker's core injection queues but not the protocol or the
+models: the same state counts, with check times of 78, 35 and 200 s, all
+passed.
+
 The pipeline run is the closest to the limit. With two reads and one slot it
 took 27 s, but two fills could then never be in the pipe together, which the
 counterexample of ``FILL_HISTORY`` needs.
