@@ -58,7 +58,9 @@ routed and signed off yet. Every open item is listed in `signoff/pending`.
 
 Changes for the next run of the flow, committed after signoff-a12 and not yet
 routed or signed off: the fix of the rtl item in the tracker (commit 2dea93e;
-bench, mutants and coverage pass on it), the grid's via stacks at the M5 strap
+bench, mutants and coverage pass on it, and sign-off's rtl check passed on the
+placed netlist of run route-a13, `signoff run --only rtl` as run place-a13,
+so its pending row is removed), the grid's via stacks at the M5 strap
 ends in the power grid stage (c5a2781), rows ending 1.08 um short of the
 notch's west and south edges (bf8552e; placement and the start of the tree
 passed with it, and the run was then stopped at the end of the session), and
