@@ -79,6 +79,7 @@ SECTION_final = /^\# Finishing/,$$
 $(FLOW_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(KEY_$*); do echo "$$(basename $$file) $$(sha256sum < $$file)"; done; \
+	   if [ $* = eco_route ]; then echo 'ECO_ROUTE=$(ECO_ROUTE)'; fi; \
 	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; \
 	   if [ -n '$(SECTION_$*)' ]; then sed -n '$(SECTION_$*)p' $(FLOW_DIR)/config_tree_route.mk; fi; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Flow: inputs of $* changed"; fi
@@ -180,9 +181,12 @@ $(FLOW_BUILD)/eco/2_shift.odb: $(FLOW_BUILD)/eco/1_func.odb
 	@echo "Flow: closing ECO in shift mode"
 	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_eco_shift.log $(FLOW_DIR)/eco.tcl
 
+# ECO_ROUTE=all routes every signal net again from its guides; ECO_ROUTE=changed keeps the wires that the ECO left
+# alone (flow/eco_route.tcl). The key holds the choice.
+ECO_ROUTE ?= all
 $(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/keys/eco_route.key $(FLOW_BUILD)/eco/2_shift.odb
 	@echo "Flow: closing ECO route"
-	ECO_ROUTE=all ECO_IN=$(FLOW_BUILD)/eco/2_shift.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log \
+	ECO_ROUTE=$(ECO_ROUTE) ECO_IN=$(FLOW_BUILD)/eco/2_shift.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
 # Finish the repaired database as a flow variant of its own, with the constraints of the routed one
