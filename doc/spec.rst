@@ -1697,6 +1697,18 @@ bounds, against -40.0 ns at 4fcd1e5. No bench assertion covers the argument behi
 outside the repository, compared every output at every edge over 84 bench runs
 (the twelve runs with seeds 1 to 7) without a difference.
 
+One change follows that freeze, with sign-off's rtl check of run signoff-a12
+as its reason: the tracker's core injection queues no longer store the core
+number's high bit, which each direction holds constant, and add it at the
+queue's output (commit 2dea93e). Synthesis had replaced the stored constant
+by the constant itself, so that the netlist's ``u_cr_ccw.out_snp[1]`` took no
+input from the queue while the comparison with the RTL took the slot flops as
+free. No cycle at the ports changes (bench figures 993, 992 and 993 per 1,000
+cycles, as before). Synthesis gives 146,017 cells and 42,276 um\ :sup:`2`
+with the macros, placement puts the cells and taps at 49.5% of the L-shaped
+core, and sign-off's rtl check passes on the placed netlist (run route-a13).
+The RTL under sign-off is that of commit 2dea93e.
+
 Derived sizes and margins
 -------------------------
 

@@ -376,6 +376,17 @@ at placement, and the final total at global route.
      - not run
      - not routed
      - not measured
+   * - route-a13
+     - c65d362 (tracker queue fix), from an empty build folder; grid ends, notch keep-out rows, setup repair at global route on every failing endpoint to 50 ps
+     - synthesis to detailed route (``route-a13.rst``); sign-off's rtl check on the placed database passed (run place-a13)
+     - 146,017 after synthesis
+     - 42,276
+     - +10.0 at global route after its repair (-153.5 before it); -22.2 on the tree
+     - 0 at global route
+     - -1.2 at global route (1 endpoint)
+     - 0 at global route (10 extra iterations)
+     - router: 62,481, 9,689, 7,219, 187, 11, 8, 8, 0: no violation after 2 h 25 min (44.2 GB)
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -418,7 +429,9 @@ route's violations touch (the clock tree's double-width nets, the grid's via
 stacks) and records a global route with layer adjustments by layer;
 ``route-a12.rst`` is the route with the clock trunk rule at default width,
 ``signoff-a12.rst`` the whole sign-off run of its routed database before the
-closing ECO, and ``eco-a12.rst`` the closing ECO on it.
+closing ECO, and ``eco-a12.rst`` the closing ECO on it. ``route-a13.rst``
+is the route of the tracker queue fix with the grid ends, the notch keep-out
+rows and the setup margin at global route, to no router violation.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -1,0 +1,177 @@
+Run route-a13: the rtl fix, grid ends, notch keep-out and setup margin at global route
+=====================================================================================
+
+Run route-a13 takes commit c65d362 (flow and RTL; the commits after it up to
+this record change only documents and the pending list) from an empty build
+folder through synthesis, floorplan, placement, the clock tree with its
+repair, the global route with its repair, and the detailed route with filler
+(``make route``). It is the first run of four changes made after signoff-a12:
+
+* the tracker's core injection queues keep the core number's constant high
+  bit out of the queue and add it at its output (commit 2dea93e, the fix of
+  signoff-a12's rtl miss ``u_cr_ccw.out_snp[1]``);
+* the power grid stage adds the via stacks at the ends of the M5 straps
+  (``flow/grid_ends.tcl`` from ``flow/pdn.tcl``, commit c5a2781, the cause of
+  signoff-a12's 7.00% VDD drop);
+* the rows end 1.08 um short of the notch's west and south edges (commit
+  bf8552e, the cause of route-a12's last router marker, M4 spacing to the
+  notch's obstruction);
+* setup repair at global route works on every failing endpoint to a 50 ps
+  margin (commit dd82e03), instead of the worst 5% with no margin.
+
+Synthesis to placement ran at 4 threads, the global and detailed routes at 8,
+with nothing else large beside them.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 146,017 cells with 42,276 um2 of cells and macros (146,306 and
+42,329 um2 for route-a12's netlist). Placement put the cells and taps at
+49.5% of the L-shaped core, as before.
+
+Sign-off's rtl check on the placed database (run place-a13, ``signoff run
+signoff/bluebell_rb.toml --only rtl,ir -j 4`` with ``final`` pointing at the
+placed database) passed every item: 1,842 of 1,842 outputs and 28,982 of
+28,988 registers' next states proved equal to the RTL, the other six (the
+tracker's ``open_entries``) equal over 64 random runs of 20,000 cycles, and
+every clock, edge, reset and macro input proved. The pending row of the rtl
+item is removed. Its ir check could not run on a placed database (extraction
+found no routed net), so the grid-end fix is not measured by it yet.
+
+Clock tree
+----------
+
+On placement parasitics at SS, before repair, in ps (``flow/cts_tree.tcl``'s
+own report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Earliest
+     - Latest
+     - Mean
+   * - ungated flops (348 leaf buffers)
+     - 7,013
+     - 285
+     - 331
+     - 312
+   * - gated flops
+     - 21,501
+     - 281
+     - 336
+     - 310
+   * - clock gates
+     - 393
+     - 258
+     - 300
+     - 285
+   * - SRAM clock pins
+     - 16
+     - 296
+     - 328
+     - 314
+
+The tree's repair (``flow/cts_repair.tcl``, worst 5% of the failing endpoints,
+no margin) went from -217.2 ps (2,132 endpoints) to -22.2 ps (133 endpoints,
+TNS -0.65 ns, worst ``u_tracker.credits_two_free``), with 480 cells for slew
+and capacitance, 491 for setup and 6,755 hold buffers; hold +9.5 ps. It took
+35 minutes, 23 of them in setup repair (route-a9's netlist: +0.5 ps after 7
+minutes). Hold repair in shift mode found nothing failing.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Route-a13
+     - Route-a12
+   * - pin access
+     - 385
+     -
+     - 374 s
+   * - global route
+     - 343
+     - no overflow after 10 extra iterations, 2.312 m of wire, 166,815 nets
+     - 11 iterations, 430 s, 2.306 m
+   * - slew and capacitance repair
+     - 107
+     - 76 nets, 88 buffers, 55 resized
+     - 141 nets, 156 buffers, 99 resized
+   * - setup repair (every failing endpoint, 50 ps margin), then hold at 10 ps
+     - 2,192
+     - setup from -153.5 ps (7,971 endpoints within the margin) to +10.0 ps
+       in the repair's own count, 1,474 still within the margin (265 buffers,
+       1,706 resized, 1,405 of them to another threshold voltage, 9 cloned);
+       hold on 811 endpoints, 1,158 buffers
+     - -86.6 to +0.1 ps (worst 5%, no margin); 1,642 hold buffers
+   * - after the incremental routes, ``flow/grt_post.tcl``
+     - 79
+     - setup +10.0 ps, none failing; hold -1.2 ps, 1 endpoint
+     - setup -80.5 ps, 1,247 endpoints, TNS -20.6 ns; hold +3.0 ps
+
+The stage took 53 minutes with a peak of 6.3 GB (route-a12: 54 minutes). The
+margin moved the global route's result from -80.5 ps to +10.0 ps; the worst
+setup endpoint is now ``u_inbound_buffer.inflight_entry[1]``. On the global
+route's parasitics the setup skew that ``report_clock_skew`` gives is
+131.8 ps on clk and 107.9 ps on hclk.
+
+Detailed route
+--------------
+
+.. list-table:: Detailed route of route-a13 by iteration (8 threads)
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+     - Route-a12
+   * - pin access
+     -
+     - 6.7
+     - 6.3 minutes
+   * - 0
+     - 62,481
+     - 40.7
+     - 62,921 in 39.7 minutes
+   * - 1
+     - 9,689
+     - 49.4
+     - 9,691 in 48.6
+   * - 2
+     - 7,219
+     - 35.5
+     - 7,128 in 34.7
+   * - 3
+     - 187
+     - 16.9
+     - 209 in 16.6
+   * - 4
+     - 11
+     - 1.5
+     - 12 in 1.5
+   * - 5 to 7
+     - 8, 8, 0
+     - 1.5 in all
+     - 4, 4, 1, then 1 to the end
+
+The router ended with no violation after 2 h 25 min (peak 43.2 GB in its own
+count, 44.2 GB for the process, of the machine's 47), with 1.994 m of wire
+and 2,051,089 vias; the stage took 2 h 33 min::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 18:19:41, elapsed time = 02:25:32, memory = 35256.80 (MB), peak = 43184.39 (MB)
+
+Route-a12's last marker, M4 spacing between a wire and the notch's
+obstruction at x 236.6 um, does not recur with the rows ending 1.08 um short
+of the notch. The other iterations' counts and times are within 2% of
+route-a12's, so the setup margin's 265 buffers and 1,706 resized cells did
+not make the route harder by these figures.
+
+The finished database, its extraction by sign-off and the sign-off checks on
+it are in the sections below where they ran.

@@ -12,7 +12,9 @@ the cluster's power-management controller.
 
 ![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
 
-**Status: not signed off.** The RTL is frozen again at commit daeb463. After
+**Status: not signed off.** The RTL is frozen again at commit daeb463, with
+one change since for sign-off's rtl check (commit 2dea93e, `doc/spec.rst`,
+RTL freeze). After
 the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
 entries, a pool of 32 line-slot credits, the filter bank's stage-5 row source
 off the lookup's outcome; review rows R39 to R45 in `doc/design_review.rst`),
@@ -56,16 +58,20 @@ its route stage keeping the other wires stopped twice with DRT-1231, and now
 routes every signal net from the guides. The ECO'd database has not been
 routed and signed off yet. Every open item is listed in `signoff/pending`.
 
-Changes for the next run of the flow, committed after signoff-a12 and not yet
-routed or signed off: the fix of the rtl item in the tracker (commit 2dea93e;
-bench, mutants and coverage pass on it, and sign-off's rtl check passed on the
-placed netlist of run route-a13, `signoff run --only rtl` as run place-a13,
-so its pending row is removed), the grid's via stacks at the M5 strap
-ends in the power grid stage (c5a2781), rows ending 1.08 um short of the
-notch's west and south edges (bf8552e; placement and the start of the tree
-passed with it, and the run was then stopped at the end of the session), and
-setup repair at global route on every failing endpoint to a 50 ps margin
-(dd82e03), so that the closing ECO has less to change.
+Run route-a13 (`runs/route-a13.rst`, commit c65d362 from an empty build
+folder) takes four changes made after signoff-a12 through the detailed route:
+the fix of the rtl item in the tracker (commit 2dea93e; bench, mutants and
+coverage pass on it, and sign-off's rtl check passed on route-a13's placed
+netlist, run place-a13, so its pending row is removed), the grid's via stacks
+at the M5 strap ends in the power grid stage (c5a2781), rows ending 1.08 um
+short of the notch's west and south edges (bf8552e), and setup repair at
+global route on every failing endpoint to a 50 ps margin (dd82e03). Setup on
+the global route's parasitics went from -80.5 ps (route-a12) to +10.0 ps with
+hold at -1.2 ps on one endpoint, and the detailed route ended with no
+violation after 2 h 25 min at 8 threads (peak 44.2 GB): route-a12's last
+marker at the notch does not recur. The routed database of route-a13 has not
+been through the closing ECO or a whole sign-off run yet, so the figures of
+the other items below still come from route-a12 and signoff-a12.
 
 ## Targets and measured results
 
@@ -79,7 +85,7 @@ setup repair at global route on every failing endpoint to a 50 ps margin
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
 | Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | current RTL: 1 left at the router's end (M4 spacing to the notch's obstruction), 2 h 30 min, peak 43.7 GB at 8 threads (route-a12); first frozen netlist: 0 after six iterations, 1 h 58 min (route-a6), LVS found no short | `runs/route-a12.rst`, run route-a12, commit 19bbf69; `runs/route-study.rst`, run route-a6 |
+| Detailed route | no violation | 0 violations after 2 h 25 min, peak 44.2 GB at 8 threads (route-a13, the RTL of 2dea93e, before the closing ECO); route-a12: 1 left at the router's end (M4 spacing to the notch's obstruction); LVS found no short in signoff-a12 | `runs/route-a13.rst`, run route-a13, commit c65d362; `runs/route-a12.rst`, run route-a12 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
 | Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
@@ -103,7 +109,7 @@ every result and is rebuilt from the committed files.
 | `make bench` | The testbench alone (eleven runs, about 2 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
-| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides |
+| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone) |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
@@ -122,9 +128,10 @@ the L-shaped core at global placement.
 `make signoff` from an empty `build/` takes longer than one working session
 of this machine, so it resumes from the last stage whose inputs are unchanged.
 Measured stage by stage on the current RTL: synthesis to the repaired clock
-tree 43 minutes at 4 threads, the global route with its repair 54 minutes and
-the detailed route 2 h 38 min at 8 threads with a
-peak of 43.7 GB (route-a12), finishing and sign-off's extraction of the routed
+tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
+the detailed route with filler 2 h 34 min at 8 threads with a
+peak of 44.2 GB, 4 h 18 min for `make route` from an empty `build/` (route-a13;
+route-a12: 43 minutes, 54 minutes and 2 h 38 min), finishing and sign-off's extraction of the routed
 database about 15 minutes, the closing ECO's repair rounds 20 and 24 minutes
 (eco-a12), the closing ECO's route from the guides not yet measured to its end (it is
 a detailed route of the whole block again), and the whole sign-off run 2 h 44 min at
