@@ -173,5 +173,9 @@ of the notch. The other iterations' counts and times are within 2% of
 route-a12's, so the setup margin's 265 buffers and 1,706 resized cells did
 not make the route harder by these figures.
 
+``route-a13.png`` is the routed database finished as the router left it
+(``make pre-eco``), drawn by ``flow/draw.tcl`` with that database as input:
+signal wires only, without supply straps and filler.
+
 The finished database, its extraction by sign-off and the sign-off checks on
 it are in the sections below where they ran.

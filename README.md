@@ -10,7 +10,7 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0 after detailed routing to convergence (run route-a6)](runs/route-a6.png)
+![A0 after detailed routing to no violation, before the closing ECO (run route-a13); signal wires only, without supply straps and filler](runs/route-a13.png)
 
 **Status: not signed off.** The RTL is frozen again at commit daeb463, with
 one change since for sign-off's rtl check (commit 2dea93e, `doc/spec.rst`,
