@@ -179,3 +179,52 @@ signal wires only, without supply straps and filler.
 
 The finished database, its extraction by sign-off and the sign-off checks on
 it are in the sections below where they ran.
+
+Sign-off checks on the routed database before the closing ECO (pre-a13)
+------------------------------------------------------------------------
+
+Run pre-a13 is a partial sign-off run on route-a13's routed database,
+finished as the router left it (``make pre-eco``), from a checkout of commit
+bf566a8 (the flow and RTL of c65d362)::
+
+    signoff run signoff/bluebell_rb.toml -j 8 -D final=build/flow/pre_eco \
+        --only slack,electrical,clocks,ir,drc,routing,equiv --out <run folder>
+
+It ran beside the CI run of commit 58d24b2. The checks that had ended when
+this record was written are below; the others (clocks, ir with its power
+run, routing) had not ended and give no figure here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - pre-a13 (route-a13, before the ECO)
+     - signoff-a12 (route-a12, before the ECO)
+   * - equiv
+     - pass, 109 s
+     - pass
+   * - slack, setup at SS in func
+     - -32.2 ps, 80 of 61,116 endpoints, -0.78 ns in all; worst
+       ``u_tracker.cluster[42].entry.busy`` to ``u_gr_eb.out_dat[128]``
+     - -129.6 ps, 1,704 endpoints, -28.85 ns
+   * - slack, hold
+     - func -5.5 ps at FF (3 endpoints, bank 5's SRAM address); shift
+       -41.0 ps at SS (30), -20.1 at TT (14), -11.9 at FF (12), worst
+       ``u_config_regs.access_read_data[19]`` to ``u_ahb_slave.ahb_hrdata[19]``
+     - func -1.7 ps at FF (3); shift -19.8 ps at SS (25), -2.9 at TT (8),
+       -1.7 at FF (3)
+   * - electrical, slew
+     - 173 pins over at SS, 69 at TT, 138 at FF (both modes), worst 378 ps
+     - 223, 68 and 80, worst 393 ps
+   * - drc (222 of 1,110 windows)
+     - 5 markers of V1.S.2
+     - 4 markers of V1.S.2
+
+Setup repair at global route to a 50 ps margin left 80 endpoints failing at
+sign-off instead of 1,704, and the worst by 32 ps instead of 130: sign-off's
+parasitics read the routed block 42 ps worse than the global route's
+(+10.0 ps), against 49 ps in route-a12. The closing ECO's rounds have these
+misses to repair: setup on 80 endpoints, the slew pins, and hold in shift
+mode between the configuration registers and the AHB read data, which is
+worse than in signoff-a12 (-41.0 ps against -19.8 ps). The ECO has not run
+on this database in this record.

@@ -387,6 +387,17 @@ at placement, and the final total at global route.
      - 0 at global route (10 extra iterations)
      - router: 62,481, 9,689, 7,219, 187, 11, 8, 8, 0: no violation after 2 h 25 min (44.2 GB)
      - 49.5%
+   * - pre-a13
+     - route-a13's routed database before the closing ECO, checkout of bf566a8
+     - sign-off's slack, electrical, drc and equiv checks (clocks, ir and routing had not ended at the record; ``route-a13.rst``)
+     - as route-a13
+     - 42,276
+     - -32.2 at SS in func (sign-off)
+     - -777 (80 endpoints)
+     - -5.5 at FF in func, -41.0 at SS in shift
+     - not run
+     - DRC 5 V1.S.2 markers in the deck's sample
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB

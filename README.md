@@ -69,16 +69,20 @@ global route on every failing endpoint to a 50 ps margin (dd82e03). Setup on
 the global route's parasitics went from -80.5 ps (route-a12) to +10.0 ps with
 hold at -1.2 ps on one endpoint, and the detailed route ended with no
 violation after 2 h 25 min at 8 threads (peak 44.2 GB): route-a12's last
-marker at the notch does not recur. The routed database of route-a13 has not
-been through the closing ECO or a whole sign-off run yet, so the figures of
-the other items below still come from route-a12 and signoff-a12.
+marker at the notch does not recur. Sign-off's slack, electrical, drc and equiv
+checks on that database before the closing ECO (run pre-a13) read setup
+-32.2 ps on 80 endpoints (-129.6 ps on 1,704 in signoff-a12), hold -41.0 ps
+in shift mode at SS, 173 slew pins at SS and 5 V1.S.2 markers in the DRC
+deck's sample; equivalence holds. The closing ECO has not run on it, and no
+whole sign-off run has, so the figures of the other items below still come
+from route-a12 and signoff-a12.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -129.6 ps, 1,704 of 61,067 endpoints (signoff-a12: current RTL, routed, before the closing ECO); the ECO's functional round reads +10.0 ps after its repair on those parasitics, not routed yet; -153 ps in route-a6 | `runs/signoff-a12.rst`, `runs/eco-a12.rst`, run signoff-a12, commit 1f3420b |
-| Hold at SS, TT and FF in both modes | >= 0 | func -1.7 ps at FF (3 endpoints); shift -19.8 ps at SS (25), -2.9 ps at TT (8), -1.7 ps at FF (3) (signoff-a12, before the closing ECO, whose rounds read +10.0 and +10.1 ps at FF after repair); -81 ps in route-a6 | `runs/signoff-a12.rst`, run signoff-a12 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -32.2 ps, 80 of 61,116 endpoints (pre-a13: route-a13's routed database before the closing ECO, sign-off's slack check); -129.6 ps, 1,704 endpoints in signoff-a12 (route-a12, before the ECO) | `runs/route-a13.rst`, run pre-a13, commit bf566a8; `runs/signoff-a12.rst`, run signoff-a12, commit 1f3420b |
+| Hold at SS, TT and FF in both modes | >= 0 | func -5.5 ps at FF (3 endpoints); shift -41.0 ps at SS (30), -20.1 ps at TT (14), -11.9 ps at FF (12) (pre-a13, before the closing ECO); signoff-a12: func -1.7 ps, shift -19.8 ps | `runs/route-a13.rst`, run pre-a13; `runs/signoff-a12.rst`, run signoff-a12 |
 | Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 65 / 60 / 60 ps and 318 / 267 / 243 ps at SS / TT / FF (route-a12's routed database, sign-off's parasitics; the closing ECO leaves the tree alone) | `make check-clock-tree`, run route-a12, commit 1f3420b |
 | Port registers within their mean arrival | <= 30 ps | 33 / 29 / 27 ps at SS / TT / FF (route-a12, routed, sign-off's parasitics): 40 of 3,616 more than 30 ps early at SS | `make check-clock-tree`, run route-a12, commit 16d16fe |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
