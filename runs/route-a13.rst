@@ -228,3 +228,40 @@ misses to repair: setup on 80 endpoints, the slew pins, and hold in shift
 mode between the configuration registers and the AHB read data, which is
 worse than in signoff-a12 (-41.0 ps against -19.8 ps). The ECO has not run
 on this database in this record.
+
+Clock tree with sign-off's parasitics
+-------------------------------------
+
+``make check-clock-tree DB=build/flow/pre_eco/final.odb`` with the parasitics
+of run pre-a13 (commit 0ecc566), a session a corner: every item passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (limit 350 ps)
+     - Skew (limit 80 ps)
+     - Port registers from their mean (limit 30 ps)
+     - Route-a12
+   * - SS
+     - 314 ps
+     - 62 ps
+     - 22 ps (mean 293 ps)
+     - 318, 65, 33 ps
+   * - TT
+     - 264 ps
+     - 59 ps
+     - 21 ps (mean 244 ps)
+     - 267, 60, 29 ps
+   * - FF
+     - 241 ps
+     - 59 ps
+     - 22 ps (mean 220 ps)
+     - 243, 60, 27 ps
+
+The latest pin at every corner is ``u_tracker.cluster[14].entry.line[20]``,
+and no net below the 1,491 clock gates drives more than 42 flops. The port
+registers' spread at SS, open at 33 ps in route-a12, is within its limit, so
+its pending row is removed. Why the spread shrank was not analysed. The
+pre-a13 run was stopped before its clocks, ir and routing checks ended, to
+give the CI run of this record the machine's cores.

@@ -51,7 +51,7 @@ corner with sign-off's parasitics (318 ps and 65 ps at SS). Open are setup
 (-129.6 ps at SS on 1,704 endpoints, before the ECO), a few hold endpoints
 (-19.8 ps worst, in shift mode), slew (223 pins at SS), 4 via-spacing markers
 in the DRC deck's sample, one register of the RTL comparison, the port
-registers' spread at SS (33 ps against 30) and IR drop on one VDD rail (7.00%,
+registers' spread at SS (33 ps against 30; 22 ps on route-a13) and IR drop on one VDD rail (7.00%,
 a strap-end gap under banks 1 and 2). The closing ECO's repair rounds read
 +10.0 ps of setup and +10.0 ps of hold on those parasitics (`runs/eco-a12.rst`);
 its route stage keeping the other wires stopped twice with DRT-1231, and now
@@ -83,8 +83,8 @@ from route-a12 and signoff-a12.
 |---|---|---|---|
 | Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -32.2 ps, 80 of 61,116 endpoints (pre-a13: route-a13's routed database before the closing ECO, sign-off's slack check); -129.6 ps, 1,704 endpoints in signoff-a12 (route-a12, before the ECO) | `runs/route-a13.rst`, run pre-a13, commit bf566a8; `runs/signoff-a12.rst`, run signoff-a12, commit 1f3420b |
 | Hold at SS, TT and FF in both modes | >= 0 | func -5.5 ps at FF (3 endpoints); shift -41.0 ps at SS (30), -20.1 ps at TT (14), -11.9 ps at FF (12) (pre-a13, before the closing ECO); signoff-a12: func -1.7 ps, shift -19.8 ps | `runs/route-a13.rst`, run pre-a13; `runs/signoff-a12.rst`, run signoff-a12 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 65 / 60 / 60 ps and 318 / 267 / 243 ps at SS / TT / FF (route-a12's routed database, sign-off's parasitics; the closing ECO leaves the tree alone) | `make check-clock-tree`, run route-a12, commit 1f3420b |
-| Port registers within their mean arrival | <= 30 ps | 33 / 29 / 27 ps at SS / TT / FF (route-a12, routed, sign-off's parasitics): 40 of 3,616 more than 30 ps early at SS | `make check-clock-tree`, run route-a12, commit 16d16fe |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 62 / 59 / 59 ps and 314 / 264 / 241 ps at SS / TT / FF (route-a13's routed database before the closing ECO, sign-off's parasitics of run pre-a13; the closing ECO leaves the tree alone); route-a12: 65 / 60 / 60 and 318 / 267 / 243 | `make check-clock-tree`, run route-a13, commit 0ecc566 |
+| Port registers within their mean arrival | <= 30 ps | 22 / 21 / 22 ps at SS / TT / FF (route-a13, routed, sign-off's parasitics of pre-a13); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run route-a13, commit 0ecc566 |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
 | Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
