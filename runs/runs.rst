@@ -398,6 +398,17 @@ at placement, and the final total at global route.
      - not run
      - DRC 5 V1.S.2 markers in the deck's sample
      - 49.5%
+   * - ir-a13
+     - route-a13's routed database before the closing ECO, checkout of d72b797
+     - sign-off's ir check alone (``ir-a13.rst``): VDD 2.32%, VSS 2.60%
+     - as route-a13
+     - 42,276
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -442,7 +453,8 @@ stacks) and records a global route with layer adjustments by layer;
 ``signoff-a12.rst`` the whole sign-off run of its routed database before the
 closing ECO, and ``eco-a12.rst`` the closing ECO on it. ``route-a13.rst``
 is the route of the tracker queue fix with the grid ends, the notch keep-out
-rows and the setup margin at global route, to no router violation.
+rows and the setup margin at global route, to no router violation,
+and ``ir-a13.rst`` the ir check of its routed database with the grid ends.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -52,7 +52,7 @@ corner with sign-off's parasitics (318 ps and 65 ps at SS). Open are setup
 (-19.8 ps worst, in shift mode), slew (223 pins at SS), 4 via-spacing markers
 in the DRC deck's sample, one register of the RTL comparison, the port
 registers' spread at SS (33 ps against 30; 22 ps on route-a13) and IR drop on one VDD rail (7.00%,
-a strap-end gap under banks 1 and 2). The closing ECO's repair rounds read
+a strap-end gap under banks 1 and 2; 2.32% on route-a13 with the stacks, run ir-a13). The closing ECO's repair rounds read
 +10.0 ps of setup and +10.0 ps of hold on those parasitics (`runs/eco-a12.rst`);
 its route stage keeping the other wires stopped twice with DRT-1231, and now
 routes every signal net from the guides. The ECO'd database has not been
@@ -97,7 +97,7 @@ from route-a12 and signoff-a12.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
 | Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 146,306 after synthesis (42,329 um2 with the macros) for the RTL frozen at daeb463; 145,877 for 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commits c2dcc50 and 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
-| IR drop | <= 3% per rail | VDD 7.00% on one rail (the top row under banks 1 and 2, whose M5 straps stop one rail short), 2.3% elsewhere; VSS 2.77% (signoff-a12); the closing ECO's route stage adds the 61 missing via stacks, not signed off yet; 3.66% and 4.00% in a2 | `runs/signoff-a12.rst`, run signoff-a12 |
+| IR drop | <= 3% per rail | VDD 2.32% (16.2 mV at the buffer SRAM of slot 2), VSS 2.60% (18.2 mV), static with the same feed points, on route-a13's routed database with the via stacks at the M5 strap ends (before the closing ECO); signoff-a12: VDD 7.00% on the rail under banks 1 and 2 without them | `runs/ir-a13.rst`, run ir-a13, commit d72b797 |
 
 ## Using the repository
 
