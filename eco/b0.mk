@@ -10,7 +10,7 @@ B0_PIN_EDGE := 180
 B0_PIN_SPAN := 241 364
 
 KEY_b0 = $(FLOW_BUILD)/keys/final.key $(PROJECT_DIR)/eco/b0.tcl $(PROJECT_DIR)/eco/b0.mk $(FLOW_DIR)/eco_procs.tcl \
-  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
+  $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
   $(PROJECT_DIR)/constraints/b0_func.sdc
 $(FLOW_BUILD)/keys/b0.key: $(FLOW_BUILD)/keys/final.key
 

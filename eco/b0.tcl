@@ -7,6 +7,7 @@ source $project/flow/eco_procs.tcl
 
 # Read the slow and fast libraries and A0's final database
 source $project/flow/libraries.tcl
+source $project/flow/clock_gate_arcs.tcl
 define_corners slow fast
 read_libraries SS slow
 read_libraries FF fast

@@ -36,7 +36,7 @@ KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/cts
 KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
-KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl \
+KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl \
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_final = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/draw.tcl

@@ -44,7 +44,7 @@ $(VIEWS_DIR)/bluebell_rb.lef $(VIEWS_DIR)/bluebell_rb.v &: $(VIEWS_DB) $(VIEWS_P
 
 # Write each corner's timing model in a session of its own, and the functional SDC at SS
 # With several corners loaded, the fast model got the slow corner's clock-to-output.
-$(VIEWS_DIR)/bluebell_rb_%.lib: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/flow/views_timing.tcl \
+$(VIEWS_DIR)/bluebell_rb_%.lib: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/flow/views_timing.tcl $(VIEWS_PROJECT)/flow/clock_gate_arcs.tcl \
   $(VIEWS_SDC)/func_views.sdc $(VIEWS_SDC)/func.sdc
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SPEF=$(VIEWS_SPEF_DIR)/$*.spef VIEWS_LIB=$@ \
@@ -54,7 +54,7 @@ $(VIEWS_DIR)/bluebell_rb_%.lib: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PRO
 $(VIEWS_DIR)/bluebell_rb_func.sdc: $(VIEWS_DIR)/bluebell_rb_SS.lib
 	@test -f $@
 
-$(VIEWS_DIR)/bluebell_rb_shift.sdc: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_PROJECT)/flow/views_timing.tcl \
+$(VIEWS_DIR)/bluebell_rb_shift.sdc: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/SS.spef $(VIEWS_PROJECT)/flow/views_timing.tcl $(VIEWS_PROJECT)/flow/clock_gate_arcs.tcl \
   $(VIEWS_SDC)/shift_views.sdc $(VIEWS_SDC)/shift.sdc
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_DB=$(VIEWS_DB) VIEWS_CORNER=SS VIEWS_MODE=shift VIEWS_SPEF=$(VIEWS_SPEF_DIR)/SS.spef VIEWS_SDC=$@ \
@@ -66,7 +66,7 @@ views-check: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bluebell_rb_$(corner
 	python3 $(VIEWS_PROJECT)/scripts/check_views.py \
 	  $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_DIR)/bluebell_rb_$(corner).lib,$(VIEWS_CHECK)/flat_$(corner).tsv)
 
-$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/scripts/views_flat_timing.tcl \
+$(VIEWS_CHECK)/flat_%.tsv: $(VIEWS_DB) $(VIEWS_SPEF_DIR)/%.spef $(VIEWS_PROJECT)/scripts/views_flat_timing.tcl $(VIEWS_PROJECT)/flow/clock_gate_arcs.tcl \
   $(VIEWS_SDC)/func.sdc
 	@mkdir -p $(@D)
 	DB=$(VIEWS_DB) CORNER=$* SPEF=$(VIEWS_SPEF_DIR)/$*.spef FLAT_TIMING=$@ \

@@ -13,6 +13,7 @@ proc progress {text} {
 # Read the database and the libraries of the corner
 read_db $::env(VIEWS_DB)
 source $project/flow/libraries.tcl
+source $project/flow/clock_gate_arcs.tcl
 read_libraries ${corner}
 progress "read $::env(VIEWS_DB) and the $corner libraries"
 

@@ -12,6 +12,7 @@ proc progress {text} {
 # Read the database and the libraries of the corner
 read_db $::env(DB)
 source $project/flow/libraries.tcl
+source $project/flow/clock_gate_arcs.tcl
 read_libraries ${corner}
 progress "read $::env(DB) and the $corner libraries"
 
