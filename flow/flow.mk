@@ -39,7 +39,7 @@ KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
 KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl \
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
-KEY_final = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/draw.tcl
+KEY_final = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
 .PHONY: synth floorplan place cts grt route pre-eco eco final flow-ci flow-check-test FORCE
 
@@ -197,6 +197,8 @@ $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/3_
 	rm -f $(ORFS_ECO_RESULTS)/[56]_*
 	cp $(FLOW_BUILD)/eco/3_route.odb $(ORFS_ECO_RESULTS)/5_route.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_ECO_RESULTS)/5_route.sdc
+	EMPTY_SWIRES_DB=$(ORFS_ECO_RESULTS)/5_route.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/6_0_empty_swires.log \
+	  $(FLOW_DIR)/empty_swires.tcl
 	$(ORFS_LATE) FLOW_VARIANT=eco do-finish do-gds
 	mkdir -p $(@D)
 	cp $(ORFS_ECO_RESULTS)/6_final.odb $(@D)/final.odb
