@@ -409,6 +409,17 @@ at placement, and the final total at global route.
      - not run
      - not run
      - 49.5%
+   * - eco-a13 / final-a13
+     - route-a13's routed database, closing ECO of commit 8657be5, finished at dca144b
+     - ECO rounds (1,772 shift hold buffers), route from the guides to 0 violations, final database; sign-off's parasitics, slack, electrical, equiv, drc, lvs checks (``eco-a13.rst``)
+     - 166,633 standard cells
+     - 42,276 (synthesis)
+     - -251.7 at SS in func (sign-off)
+     - -109.7 ns (955 endpoints)
+     - passes in both modes at every corner
+     - 0 router violations
+     - DRC 5 V1.S.2 markers in the deck's sample, LVS passes
+     - 51.7% routed
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -454,7 +465,9 @@ stacks) and records a global route with layer adjustments by layer;
 closing ECO, and ``eco-a12.rst`` the closing ECO on it. ``route-a13.rst``
 is the route of the tracker queue fix with the grid ends, the notch keep-out
 rows and the setup margin at global route, to no router violation,
-and ``ir-a13.rst`` the ir check of its routed database with the grid ends.
+and ``ir-a13.rst`` the ir check of its routed database with the grid ends;
+``eco-a13.rst`` is the closing ECO on that database and the sign-off checks
+of its final database (run final-a13).
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

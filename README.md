@@ -10,7 +10,7 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0 after detailed routing to no violation, before the closing ECO (run route-a13); signal wires only, without supply straps and filler](runs/route-a13.png)
+![A0's final database after the closing ECO, routed to no violation (run eco-a13); signal wires only, without supply straps and filler](runs/eco-a13.png)
 
 **Status: not signed off.** The RTL is frozen again at commit daeb463, with
 one change since for sign-off's rtl check (commit 2dea93e, `doc/spec.rst`,
@@ -39,57 +39,48 @@ sign-off configuration and its own check; both were tried on route-a6's
 database (`runs/views-a6.rst`, `runs/b0-a6.rst`), and no view or B0 comes
 from a final database of A0 yet.
 
-The current RTL (frozen at daeb463) was routed in run route-a12: 1 router
-marker left after 2 h 30 min at 8 threads (`runs/route-a12.rst`). Its routed
-database, finished before the closing ECO, went through a whole sign-off run,
-signoff-a12 (`runs/signoff-a12.rst`), which the out-of-memory killer stopped
-in its last check (routing) beside the closing ECO's route, with no verdict. LVS, the grid, placement, macros,
-equivalence, gate-level simulation, crossings, constraints, exceptions and
-power pass, and every measured item of the clocks check passes (it failed only
-on two pending rows with nothing under them, now removed); the clock tree meets insertion and skew at every
-corner with sign-off's parasitics (318 ps and 65 ps at SS). Open are setup
-(-129.6 ps at SS on 1,704 endpoints, before the ECO), a few hold endpoints
-(-19.8 ps worst, in shift mode), slew (223 pins at SS), 4 via-spacing markers
-in the DRC deck's sample, one register of the RTL comparison, the port
-registers' spread at SS (33 ps against 30; 22 ps on route-a13) and IR drop on one VDD rail (7.00%,
-a strap-end gap under banks 1 and 2; 2.32% on route-a13 with the stacks, run ir-a13). The closing ECO's repair rounds read
-+10.0 ps of setup and +10.0 ps of hold on those parasitics (`runs/eco-a12.rst`);
-its route stage keeping the other wires stopped twice with DRT-1231, and now
-routes every signal net from the guides. The ECO'd database has not been
-routed and signed off yet. Every open item is listed in `signoff/pending`.
-
 Run route-a13 (`runs/route-a13.rst`, commit c65d362 from an empty build
-folder) takes four changes made after signoff-a12 through the detailed route:
-the fix of the rtl item in the tracker (commit 2dea93e; bench, mutants and
-coverage pass on it, and sign-off's rtl check passed on route-a13's placed
-netlist, run place-a13, so its pending row is removed), the grid's via stacks
-at the M5 strap ends in the power grid stage (c5a2781), rows ending 1.08 um
-short of the notch's west and south edges (bf8552e), and setup repair at
-global route on every failing endpoint to a 50 ps margin (dd82e03). Setup on
-the global route's parasitics went from -80.5 ps (route-a12) to +10.0 ps with
-hold at -1.2 ps on one endpoint, and the detailed route ended with no
-violation after 2 h 25 min at 8 threads (peak 44.2 GB): route-a12's last
-marker at the notch does not recur. Sign-off's slack, electrical, drc and equiv
-checks on that database before the closing ECO (run pre-a13) read setup
--32.2 ps on 80 endpoints (-129.6 ps on 1,704 in signoff-a12), hold -41.0 ps
-in shift mode at SS, 173 slew pins at SS and 5 V1.S.2 markers in the DRC
-deck's sample; equivalence holds. The closing ECO has not run on it, and no
-whole sign-off run has, so the figures of the other items below still come
-from route-a12 and signoff-a12.
+folder) takes the RTL with the tracker fix of sign-off's rtl item (commit
+2dea93e; sign-off's rtl check passed on its placed netlist, run place-a13),
+the grid's via stacks at the M5 strap ends (c5a2781), rows ending short of
+the notch (bf8552e) and setup repair at global route to a 50 ps margin
+(dd82e03) through the detailed route: no router violation after 2 h 25 min
+at 8 threads (peak 44.2 GB). On that database before the closing ECO,
+sign-off read setup -32.2 ps on 80 endpoints, shift-mode hold -41.0 ps at SS
+(run pre-a13) and IR drop of 2.32% on VDD and 2.60% on VSS (run ir-a13,
+7.00% in signoff-a12 without the stacks).
+
+The closing ECO on it (run eco-a13, `runs/eco-a13.rst`) first showed why the
+flow never saw the shift-mode hold misses: with the kit's sequential
+libraries, OpenSTA times no hold path through the AHB response gate in shift
+mode, while sign-off's STA reads the libraries without the condition on the
+ICG delay arc. The ECO now reads such copies (`flow/clock_gate_arcs.tcl`,
+commit 8657be5); its shift round then repaired 1,463 endpoints with 1,772
+hold buffers, its route from the guides ended with no violation after
+2 h 20 min, and the final stage deletes an empty supply wire that stopped
+the GDS merge (commit dca144b). Sign-off's checks on the final database
+(run final-a13, not the whole run): hold passes in both modes at every
+corner, LVS and equivalence pass, the clock tree meets insertion, skew and
+the port registers' spread at every corner; setup misses by 251.7 ps at SS
+on 955 endpoints, because every net was routed again after the repair and
+the new wires were not repaired; 136 pins are over the slew limit at SS, and
+the DRC deck's sample finds 5 V1.S.2 markers, all on ICGx8DC clock gates.
+Every open item is listed in `signoff/pending`. No whole sign-off run of a
+final database has ended yet.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -32.2 ps, 80 of 61,116 endpoints (pre-a13: route-a13's routed database before the closing ECO, sign-off's slack check); -129.6 ps, 1,704 endpoints in signoff-a12 (route-a12, before the ECO) | `runs/route-a13.rst`, run pre-a13, commit bf566a8; `runs/signoff-a12.rst`, run signoff-a12, commit 1f3420b |
-| Hold at SS, TT and FF in both modes | >= 0 | func -5.5 ps at FF (3 endpoints); shift -41.0 ps at SS (30), -20.1 ps at TT (14), -11.9 ps at FF (12) (pre-a13, before the closing ECO); signoff-a12: func -1.7 ps, shift -19.8 ps | `runs/route-a13.rst`, run pre-a13; `runs/signoff-a12.rst`, run signoff-a12 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 62 / 59 / 59 ps and 314 / 264 / 241 ps at SS / TT / FF (route-a13's routed database before the closing ECO, sign-off's parasitics of run pre-a13; the closing ECO leaves the tree alone); route-a12: 65 / 60 / 60 and 318 / 267 / 243 | `make check-clock-tree`, run route-a13, commit 0ecc566 |
-| Port registers within their mean arrival | <= 30 ps | 22 / 21 / 22 ps at SS / TT / FF (route-a13, routed, sign-off's parasitics of pre-a13); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run route-a13, commit 0ecc566 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -251.7 ps at SS on 955 of 61,116 endpoints, -7.4 ps at TT on 1 (final-a13: final database after the closing ECO, whose route replaced the repaired wires); -32.2 ps on 80 before the ECO (pre-a13) | `runs/eco-a13.rst`, run final-a13, commit dca144b; `runs/route-a13.rst`, run pre-a13 |
+| Hold at SS, TT and FF in both modes | >= 0 | passes in both modes at every corner (final-a13); before the ECO: func -5.5 ps at FF, shift -41.0 ps at SS (pre-a13) | `runs/eco-a13.rst`, run final-a13, commit dca144b |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 59 / 55 / 54 ps and 313 / 262 / 238 ps at SS / TT / FF (final database, sign-off's parasitics of final-a13); before the ECO 62 / 59 / 59 and 314 / 264 / 241 | `make check-clock-tree`, run final-a13, commit dca144b |
+| Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
-| SLVT share | <= 35% of cells | 8.8% (routed, run route-a6) | `make check-cells`, run route-a6 |
-| Utilization of the L-shaped core | 48% starting | 49.6% at detailed placement of the RTL frozen at 4fcd1e5 (run place-a8) and at global placement of 8f5e348; 49.0% routed in route-a6 (first frozen netlist) | `doc/spec.rst` (RTL freeze), run place-a8, commit 4fcd1e5; `scripts/check_floorplan.py`, run route-a6 |
+| SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
+| Utilization of the L-shaped core | 48% starting | 49.5% at placement (route-a13); 51.4% routed before the ECO and 51.7% on the final database, which the floorplan check fails against 48% within 2 points | `scripts/check_floorplan.py`, runs route-a13 and final-a13, commit dca144b |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 violations after 2 h 25 min, peak 44.2 GB at 8 threads (route-a13, the RTL of 2dea93e, before the closing ECO); route-a12: 1 left at the router's end (M4 spacing to the notch's obstruction); LVS found no short in signoff-a12 | `runs/route-a13.rst`, run route-a13, commit c65d362; `runs/route-a12.rst`, run route-a12 |
+| Detailed route | no violation | 0 violations: the closing ECO's route from the guides after 2 h 20 min, peak 42.0 GB at 8 threads (eco-a13), and route-a13's after 2 h 25 min; LVS passes on the final database (final-a13) | `runs/eco-a13.rst`, run eco-a13, commit 8657be5 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
 | Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
@@ -136,9 +127,9 @@ tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
 the detailed route with filler 2 h 34 min at 8 threads with a
 peak of 44.2 GB, 4 h 18 min for `make route` from an empty `build/` (route-a13;
 route-a12: 43 minutes, 54 minutes and 2 h 38 min), finishing and sign-off's extraction of the routed
-database about 15 minutes, the closing ECO's repair rounds 20 and 24 minutes
-(eco-a12), the closing ECO's route from the guides not yet measured to its end (it is
-a detailed route of the whole block again), and the whole sign-off run 2 h 44 min at
+database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
+and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
+route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
 `-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
 record after 2 h 2 min. The detailed routes need the machine's
 memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
