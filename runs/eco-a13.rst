@@ -154,8 +154,31 @@ The worst setup path runs from ``u_gr_eb.eject_dat[15]`` to
 worst slew pins are loads of net32517 (BUFx5 ``place32518``, 28 pins over a
 61.9 x 39.7 um box). The ECO repaired setup and slew on the wires of the
 routed database and then routed every signal net again from its guides; the
-new wires changed those figures, and the ECO did not see them. Which wires
-grew, and by how much, was not measured in this run. Repeating the repair
+new wires changed those figures, and the ECO did not see them. The routed
+lengths of the two nets named above, read from both databases with the
+OpenDB Python API (a script under the build folder, not part of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before the ECO (pre_eco)
+     - Final database
+   * - net36812 (``place36813``, worst setup path)
+     - 12 pins, 114.7 um
+     - 12 pins, 220.9 um
+   * - net32517 (``place32518``, worst slew pins)
+     - 6 pins, 79.1 um
+     - 28 pins, 206.6 um
+   * - every signal net
+     - 1,995,520 um
+     - 2,004,170 um (+0.4%)
+
+The route from the guides nearly doubled net36812 with its pins unchanged,
+while the whole wire grew by 0.4%, so the setup loss comes from detours on
+single nets rather than from the added cells' wire as a whole. net32517 was
+changed by the ECO itself (22 loads more); which repair moved them onto it
+was not traced. Repeating the repair
 on the new wires (a second round with ``ECO_ROUTE=changed``, or a first
 round that keeps the wires) is the next step.
 
