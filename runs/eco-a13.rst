@@ -176,9 +176,9 @@ OpenDB Python API (a script under the build folder, not part of the flow):
 
 The route from the guides nearly doubled net36812 with its pins unchanged,
 while the whole wire grew by 0.4%, so the setup loss comes from detours on
-single nets rather than from the added cells' wire as a whole. net32517 was
-changed by the ECO itself (22 loads more); which repair moved them onto it
-was not traced. Repeating the repair
+single nets rather than from the added cells' wire as a whole. net32517 has
+22 pins more in the final database than the net of that name before the ECO;
+how the ECO's rounds changed it was not traced. Repeating the repair
 on the new wires (a second round with ``ECO_ROUTE=changed``, or a first
 round that keeps the wires) is the next step.
 
