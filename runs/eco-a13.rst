@@ -120,7 +120,11 @@ build/signoff/final-a13`` on ``build/flow/final`` (commit dca144b), started
 at once after ``make final``, with CI's run beside it at 4 threads. It is
 not the whole sign-off run: the function, gate-level, power, grid,
 placement, macro, constraint and goal checks were left out to fit the
-session. Results by check as the run printed them:
+session. The ir, clocks and routing checks had not ended when the run was
+stopped at 04:53, 72 minutes after it started, to give CI the cores before
+the session's end; they give no figure here (ir-a13 holds the IR drop of the
+database before the ECO, with 4 VDD via stacks fewer). Results by check as
+the run printed them:
 
 .. list-table::
    :header-rows: 1
