@@ -52,19 +52,22 @@ sign-off read setup -32.2 ps on 80 endpoints, shift-mode hold -41.0 ps at SS
 
 The closing ECO on it (run eco-a13, `runs/eco-a13.rst`) first showed why the
 flow never saw the shift-mode hold misses: with the kit's sequential
-libraries, OpenSTA times no hold path through the AHB response gate in shift
-mode, while sign-off's STA reads the libraries without the condition on the
+libraries, OpenSTA timed no shift-mode hold path into the AHB read data
+registers, whose clock passes the AHB response gate, while sign-off's STA reads the libraries without the condition on the
 ICG delay arc. The ECO now reads such copies (`flow/clock_gate_arcs.tcl`,
 commit 8657be5); its shift round then repaired 1,463 endpoints with 1,772
 hold buffers, its route from the guides ended with no violation after
 2 h 20 min, and the final stage deletes an empty supply wire that stopped
 the GDS merge (commit dca144b). Sign-off's checks on the final database
-(run final-a13, not the whole run): hold passes in both modes at every
-corner, LVS and equivalence pass, the clock tree meets insertion, skew and
-the port registers' spread at every corner; setup misses by 251.7 ps at SS
-on 955 endpoints, because every net was routed again after the repair and
-the new wires were not repaired; 136 pins are over the slew limit at SS, and
-the DRC deck's sample finds 5 V1.S.2 markers, all on ICGx8DC clock gates.
+(run final-a13, not the whole run; its ir, clocks and routing checks had
+not ended when it was stopped): hold passes in both modes at every corner,
+LVS and equivalence pass; setup misses by 251.7 ps at SS on 955 endpoints
+after every net was routed again from the guides, a route that the repair
+never saw (the worst path's net36812 doubled in length); 136 pins are over the slew limit at SS, and
+the DRC deck's sample finds 5 V1.S.2 markers, all on ICGx8DC clock gates. The own checks on the final database: the clock
+tree meets insertion, skew and the port registers' spread at every corner,
+the scan chains shift and the SLVT share is 5.4%; the floorplan check fails
+on utilization (51.7% against 48% within 2 points).
 Every open item is listed in `signoff/pending`. No whole sign-off run of a
 final database has ended yet.
 
