@@ -39,9 +39,12 @@ KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
 KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl \
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
-KEY_final = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
+KEY_eco_finish = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl
+KEY_eco_swap = $(FLOW_BUILD)/keys/eco_finish.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
+  $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc
+KEY_final = $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
-.PHONY: synth floorplan place cts grt route pre-eco eco final flow-ci flow-check-test FORCE
+.PHONY: synth floorplan place cts grt route pre-eco eco eco-finish swap final eco-detours flow-ci flow-check-test FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
@@ -51,6 +54,8 @@ grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
 pre-eco: $(FLOW_BUILD)/pre_eco/final.gds
 eco: $(FLOW_BUILD)/eco/3_route.odb
+eco-finish: $(FLOW_BUILD)/eco/finished/final.gds
+swap: $(FLOW_BUILD)/eco/5_swap.odb
 final: $(FLOW_BUILD)/final/final.gds
 
 # Work out each key after the one before it
@@ -65,7 +70,9 @@ $(FLOW_BUILD)/keys/route.key: $(FLOW_BUILD)/keys/grt.key
 $(FLOW_BUILD)/keys/pre_eco.key: $(FLOW_BUILD)/keys/route.key
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/keys/pre_eco.key
 $(FLOW_BUILD)/keys/eco_route.key: $(FLOW_BUILD)/keys/eco.key
-$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_route.key
+$(FLOW_BUILD)/keys/eco_finish.key: $(FLOW_BUILD)/keys/eco_route.key
+$(FLOW_BUILD)/keys/eco_swap.key: $(FLOW_BUILD)/keys/eco_finish.key
+$(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_swap.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -189,23 +196,54 @@ $(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/keys/eco_route.key $(FLOW_BUILD)/ec
 	ECO_ROUTE=$(ECO_ROUTE) ECO_IN=$(FLOW_BUILD)/eco/2_shift.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
-# Finish the repaired database as a flow variant of its own, with the constraints of the routed one
-ORFS_ECO_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/eco
-$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/3_route.odb
+# Finish a routed database as a flow variant of its own, with the constraints of the routed one:
+# $(call finish_variant,database,variant,folder)
+define finish_variant
+	mkdir -p $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)
+	rm -f $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/[56]_*
+	cp $(1) $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.sdc
+	EMPTY_SWIRES_DB=$(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.odb $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/6_0_empty_swires_$(2).log $(FLOW_DIR)/empty_swires.tcl
+	$(ORFS_LATE) FLOW_VARIANT=$(2) do-finish do-gds
+	mkdir -p $(3)
+	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/6_final.odb $(3)/final.odb
+	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/6_final.v $(3)/final.v
+	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/6_final.sdc $(3)/final.sdc
+	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/6_final.gds $(3)/final.gds
+endef
+
+# The repaired and routed database, finished, and extracted as sign-off does
+$(FLOW_BUILD)/eco/finished/final.gds: $(FLOW_BUILD)/keys/eco_finish.key $(FLOW_BUILD)/eco/3_route.odb
+	@echo "Flow: the closing ECO's routed database, finished"
+	$(call finish_variant,$(FLOW_BUILD)/eco/3_route.odb,eco,$(@D))
+
+$(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finished/final.gds
+	@echo "Flow: sign-off's parasitics of the closing ECO's routed database"
+	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/eco/finished --only parasitics \
+	  --out $(FLOW_BUILD)/eco/finished/signoff
+	test -s $@
+	test -s $(@D)/FF.spef
+
+# Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl)
+$(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef
+	@echo "Flow: closing ECO, threshold-voltage swaps"
+	mkdir -p $(FLOW_BUILD)/eco/swap
+	ECO_IN=$(FLOW_BUILD)/eco/finished/final.odb ECO_SPEF=$(FLOW_BUILD)/eco/finished/signoff/parasitics \
+	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap ECO_OUT=$@ DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/7_4_eco_swap.log $(FLOW_DIR)/eco_swap.tcl
+
+# The final database, netlist and GDS
+$(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/5_swap.odb
 	@echo "Flow: final database and GDS after the closing ECO"
-	mkdir -p $(ORFS_ECO_RESULTS)
-	rm -f $(ORFS_ECO_RESULTS)/[56]_*
-	cp $(FLOW_BUILD)/eco/3_route.odb $(ORFS_ECO_RESULTS)/5_route.odb
-	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_ECO_RESULTS)/5_route.sdc
-	EMPTY_SWIRES_DB=$(ORFS_ECO_RESULTS)/5_route.odb $(OPENROAD) -log $(FLOW_BUILD)/logs/6_0_empty_swires.log \
-	  $(FLOW_DIR)/empty_swires.tcl
-	$(ORFS_LATE) FLOW_VARIANT=eco do-finish do-gds
-	mkdir -p $(@D)
-	cp $(ORFS_ECO_RESULTS)/6_final.odb $(@D)/final.odb
-	cp $(ORFS_ECO_RESULTS)/6_final.v $(@D)/final.v
-	cp $(ORFS_ECO_RESULTS)/6_final.sdc $(@D)/final.sdc
-	cp $(ORFS_ECO_RESULTS)/6_final.gds $@
+	$(call finish_variant,$(FLOW_BUILD)/eco/5_swap.odb,swap,$(@D))
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_draw.log $(FLOW_DIR)/draw.tcl
+
+# Nets that the closing ECO's route lengthened against the routed database before it, with the same pins
+# (flow/eco_detours.py); an analysis, not a stage of the flow
+eco-detours: $(FLOW_BUILD)/eco/3_route.odb $(FLOW_BUILD)/pre_eco/final.gds
+	BEFORE_DB=$(FLOW_BUILD)/pre_eco/final.odb AFTER_DB=$(FLOW_BUILD)/eco/3_route.odb NETS_OUT=$(FLOW_BUILD)/eco/detours.txt \
+	  openroad -python -exit $(FLOW_DIR)/eco_detours.py
 
 # Run through global placement for CI, which stops on unconstrained endpoints, constraints that match nothing,
 # illegal macros and unconnected supply pins

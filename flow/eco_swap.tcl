@@ -1,0 +1,123 @@
+# Closing ECO, last round: threshold-voltage swaps for setup on the routed wires, with no wire changed
+#
+# An LVT cell and its SLVT twin share their layout, so a swap between them keeps every pin shape and every wire, and
+# sign-off's parasitics stay those of the database. This round reads the routed and finished database with sign-off's
+# SS and FF parasitics in functional mode, lets the resizer swap cells on the failing setup paths to SLVT (and
+# nothing else), and swaps back each cell that lies on a hold path that then fails at either corner. It stops if
+# any instance changed in any other way than its threshold voltage.
+
+set project [file dirname [file dirname [file normalize [info script]]]]
+set start [clock seconds]
+set step swap
+source $project/flow/eco_procs.tcl
+
+source $project/flow/libraries.tcl
+source $project/flow/clock_gate_arcs.tcl
+define_corners slow fast
+read_libraries SS slow
+read_libraries FF fast
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"
+
+# The resizer needs the global router set up on a routed database (signal 11 in GlobalRouter::addDirtyNet when a
+# cell is swapped without it); the guides serve as its routes, as in the repair rounds (flow/eco.tcl)
+source $project/flow/grt_pre.tcl
+global_route -allow_congestion
+
+set ::clock_tree_built 1
+source $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -global_routing
+
+# Every net keeps its wires, so sign-off's parasitics hold for all of them, before and after the swaps
+proc read_signoff_parasitics {} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)/$name.spef
+  }
+}
+read_signoff_parasitics
+summary "before"
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [instance_record $inst]
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin 10 -sequence vt_swap
+read_signoff_parasitics
+summary "after the swaps, with sign-off's parasitics read again"
+
+# Check that only threshold voltages changed, and list the swapped cells
+proc swapped_cells {} {
+  set swapped {}
+  set now_names {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    dict set now_names $name 1
+    if {![dict exists $::before $name]} {
+      error "the swap round added $name"
+    }
+    set old [dict get $::before $name]
+    set now [instance_record $inst]
+    if {[lrange $now 1 end] ne [lrange $old 1 end] || [footprint [lindex $now 0]] ne [footprint [lindex $old 0]]} {
+      error "the swap round changed $name from $old to $now"
+    }
+    if {[lindex $now 0] ne [lindex $old 0]} {
+      dict set swapped $name [lindex $old 0]
+    }
+  }
+  if {[dict size $now_names] != [dict size $::before]} {
+    error "the swap round removed instances"
+  }
+  return $swapped
+}
+set swapped [swapped_cells]
+progress "[dict size $swapped] cells swapped to another threshold voltage"
+
+# Swap back each swapped cell with a pin on a failing hold path, at either corner, until none is left
+# A pin's minimum slack is that of the worst hold path through it, so a cell on a failing hold path has a pin below 0.
+proc hold_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set restored 0
+for {set pass 1} {1} {incr pass} {
+  set back {}
+  dict for {name master} $swapped {
+    if {[hold_slack $name] < 0} {
+      lappend back $name
+    }
+  }
+  if {$back eq {}} {
+    break
+  }
+  if {$pass > 10} {
+    error "after 10 passes [llength $back] swapped cells still lie on failing hold paths"
+  }
+  foreach name $back {
+    replace_cell [get_cells $name] [dict get $swapped $name]
+    dict unset swapped $name
+    incr restored
+  }
+  read_signoff_parasitics
+  progress "pass $pass: swapped [llength $back] cells on failing hold paths back"
+}
+summary "after the swaps, $restored swapped back for hold"
+progress "[dict size $swapped] cells keep their new threshold voltage"
+
+set out [open $::env(ECO_REPORTS)/swapped.txt w]
+dict for {name master} $swapped {
+  puts $out "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+write_db $::env(ECO_OUT)
+progress "wrote $::env(ECO_OUT)"
