@@ -23,6 +23,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # closing ECO then changed 10,372 nets, whose route is a detailed route of the whole block again (eco-a12). The tree's
 # own repair (flow/cts_repair.tcl) keeps the worst 5% and no margin.
 export SETUP_SLACK_MARGIN = 50
+# Slew is repaired to 20% under the limit on the global route's parasitics: sign-off read 173 pins over the limit at
+# SS on route-a13's routed database (worst 378 ps, run pre-a13), whose global route had repaired slew to the limit
+# itself (76 nets, 88 buffers).
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl

@@ -10,6 +10,9 @@ proc progress {text} {
 
 # Read the slow and fast libraries and the built tree
 source $project/flow/libraries.tcl
+# with the clock-gate arcs that sign-off's STA reads (flow/clock_gate_arcs.tcl), so that shift-mode hold paths
+# through the AHB response gate are repaired here rather than by the closing ECO (run eco-a13: 1,772 hold buffers)
+source $project/flow/clock_gate_arcs.tcl
 define_corners slow fast
 read_libraries SS slow
 read_libraries FF fast

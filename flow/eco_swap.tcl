@@ -1,10 +1,10 @@
-# Closing ECO, last round: threshold-voltage swaps for setup on the routed wires, with no wire changed
+# Closing ECO, last round: threshold-voltage swaps for setup and slew on the routed wires, with no wire changed
 #
 # An LVT cell and its SLVT twin share their layout, so a swap between them keeps every pin shape and every wire, and
 # sign-off's parasitics stay those of the database. This round reads the routed and finished database with sign-off's
 # SS and FF parasitics in functional mode, lets the resizer swap cells on the failing setup paths to SLVT (and
-# nothing else), and swaps back each cell that lies on a hold path that then fails at either corner. It stops if
-# any instance changed in any other way than its threshold voltage.
+# nothing else), swaps the drivers of nets over the slew limit to SLVT, and swaps back each cell that lies on a hold
+# path that then fails at either corner. It stops if any instance changed in any other way than its threshold voltage.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]
@@ -49,6 +49,56 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 10 -sequence vt_swap
 read_signoff_parasitics
 summary "after the swaps, with sign-off's parasitics read again"
+
+# Slew: swap the driver of each signal net with a pin over its slew limit at either corner to its SLVT twin
+# Sign-off read 173 pins over the limit at SS on route-a13's routed database (run pre-a13); a stronger driver of the
+# same layout shortens the transition on the same wires. Clock nets are left alone, so that the tree keeps its delays.
+proc slew_violators {} {
+  set pins {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        dict set pins $pin 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+proc swap_slew_drivers {} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      # a port: its net has no driving cell to swap
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $drivers] {
+    set master [[[$::block findInst $name] getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    replace_cell [get_cells $name] $twin
+    incr count
+  }
+  return $count
+}
+set slew_swaps [swap_slew_drivers]
+read_signoff_parasitics
+progress "$slew_swaps drivers of nets over the slew limit swapped to SLVT"
+summary "after the slew swaps"
 
 # Check that only threshold voltages changed, and list the swapped cells
 proc swapped_cells {} {

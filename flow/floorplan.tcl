@@ -5,7 +5,16 @@ source $::env(PLATFORM_TCL)
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(FLOW_BUILD)/1_synth.odb
+# Read the technology, the cells and the synthesized netlist, with the clock gate's V1 keep-out (flow/cell_lef.tcl)
+# This takes the place of ORFS's 1_synth.odb, which holds the same netlist with the kit's cell LEFs.
+source [file dirname [info script]]/cell_lef.tcl
+read_lef $::env(TECH_LEF)
+read_lef [cell_lef $::env(SC_LEF)]
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef [cell_lef $lef]
+}
+read_verilog $::env(RESULTS_DIR)/1_2_yosys.v
+link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -26,13 +26,13 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 # Inputs of each stage, each key chained to the one before
 KEY_synth = $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc
-KEY_floorplan = $(FLOW_BUILD)/keys/synth.key $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl
+KEY_floorplan = $(FLOW_BUILD)/keys/synth.key $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/cell_lef.tcl
 KEY_macros = $(FLOW_BUILD)/keys/floorplan.key $(FLOW_DIR)/macros.tcl
 KEY_pins = $(FLOW_BUILD)/keys/macros.key $(FLOW_DIR)/pins.tcl
 KEY_pdn = $(FLOW_BUILD)/keys/pins.key $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_place = $(FLOW_BUILD)/keys/pdn.key $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/flow_scan.sdc
 KEY_cts = $(FLOW_BUILD)/keys/place.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/cts_tree.tcl $(FLOW_DIR)/cts_repair.tcl \
-  $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/cts_shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
+  $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/cts_shift_hold.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(PROJECT_DIR)/constraints/shift.sdc
 KEY_grt = $(FLOW_BUILD)/keys/cts.key $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grt_post.tcl
 KEY_route = $(FLOW_BUILD)/keys/grt.key
 KEY_pre_eco = $(FLOW_BUILD)/keys/route.key
@@ -40,7 +40,12 @@ KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/c
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_eco_finish = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl
-KEY_eco_swap = $(FLOW_BUILD)/keys/eco_finish.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
+# The threshold-voltage swaps work on the routed database as the router left it (SWAP_FROM=pre_eco), or on the
+# closing ECO's routed database (SWAP_FROM=eco, after make eco-finish). The key holds the choice.
+SWAP_FROM ?= pre_eco
+SWAP_DIR = $(if $(filter eco,$(SWAP_FROM)),$(FLOW_BUILD)/eco/finished,$(FLOW_BUILD)/pre_eco)
+SWAP_BASE = $(if $(filter eco,$(SWAP_FROM)),eco_finish,pre_eco)
+KEY_eco_swap = $(FLOW_BUILD)/keys/$(SWAP_BASE).key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
   $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc
 KEY_final = $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
@@ -71,7 +76,7 @@ $(FLOW_BUILD)/keys/pre_eco.key: $(FLOW_BUILD)/keys/route.key
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/keys/pre_eco.key
 $(FLOW_BUILD)/keys/eco_route.key: $(FLOW_BUILD)/keys/eco.key
 $(FLOW_BUILD)/keys/eco_finish.key: $(FLOW_BUILD)/keys/eco_route.key
-$(FLOW_BUILD)/keys/eco_swap.key: $(FLOW_BUILD)/keys/eco_finish.key
+$(FLOW_BUILD)/keys/eco_swap.key: $(FLOW_BUILD)/keys/$(SWAP_BASE).key
 $(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_swap.key
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
@@ -87,6 +92,7 @@ $(FLOW_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
 	@{ for file in $(KEY_$*); do echo "$$(basename $$file) $$(sha256sum < $$file)"; done; \
 	   if [ $* = eco_route ]; then echo 'ECO_ROUTE=$(ECO_ROUTE)'; fi; \
+	   if [ $* = eco_swap ]; then echo 'SWAP_FROM=$(SWAP_FROM)'; fi; \
 	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; \
 	   if [ -n '$(SECTION_$*)' ]; then sed -n '$(SECTION_$*)p' $(FLOW_DIR)/config_tree_route.mk; fi; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Flow: inputs of $* changed"; fi
@@ -226,10 +232,10 @@ $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finishe
 	test -s $(@D)/FF.spef
 
 # Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl)
-$(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef
+$(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(SWAP_DIR)/signoff/parasitics/SS.spef
 	@echo "Flow: closing ECO, threshold-voltage swaps"
 	mkdir -p $(FLOW_BUILD)/eco/swap
-	ECO_IN=$(FLOW_BUILD)/eco/finished/final.odb ECO_SPEF=$(FLOW_BUILD)/eco/finished/signoff/parasitics \
+	ECO_IN=$(SWAP_DIR)/final.odb ECO_SPEF=$(SWAP_DIR)/signoff/parasitics \
 	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap ECO_OUT=$@ DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/7_4_eco_swap.log $(FLOW_DIR)/eco_swap.tcl
 
