@@ -65,7 +65,7 @@ FINAL := build/flow/final
 signoff: $(FINAL)/final.gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb || failed=1; \
-	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb || failed=1; \
+	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb build/flow/3_1_global_place.odb || failed=1; \
 	$(MAKE) --no-print-directory check-clock-tree DB=$(FINAL)/final.odb SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb/parasitics \
 	  CHECKS_BUILD=$(abspath build/checks/final) || failed=1; \
 	$(MAKE) --no-print-directory check-cells DB=$(FINAL)/final.odb || failed=1; \

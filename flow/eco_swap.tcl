@@ -70,11 +70,12 @@ proc slew_violators {} {
 proc swap_slew_drivers {} {
   set drivers {}
   foreach pin [slew_violators] {
-    set iterm [$::block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      # a port: its net has no driving cell to swap
+    # the report gives STA's names; a port has no instance pin, and its net no driving cell to swap
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} {
       continue
     }
+    set iterm [sta::sta_to_db_pin $sta_pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
       continue

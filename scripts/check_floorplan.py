@@ -85,17 +85,31 @@ def main():
     print(f"Checking {sys.argv[1]} against the flow settings in {CONFIG.name}")
 
     # Utilization over the L-shaped core
-    core = block.getCoreArea()
+    # The specification defines it at global placement, before the clock tree and repair (Bluebell-RB specification,
+    # Floorplan).
+    # Given a second database, the one at global placement, the target is judged there and the first database's
+    # figure is only reported; given one, the target is judged on it.
     left, bottom, right, top = (round(value * dbu) for value in notch)
-    notch_area = max(0, min(right, core.xMax()) - max(left, core.xMin())) * max(0, min(top, core.yMax()) - max(bottom, core.yMin()))
-    core_area = (core.dx() * core.dy() - notch_area) / dbu**2
-    # Filler and decap cells fill the rows after routing, so they count as free area
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
-               if inst.getMaster().getType() != "CORE_SPACER") / dbu**2
-    utilization = 100 * used / core_area
+
+    def utilization_of(chip_block):
+        core = chip_block.getCoreArea()
+        notch_area = max(0, min(right, core.xMax()) - max(left, core.xMin())) * max(0, min(top, core.yMax()) - max(bottom, core.yMin()))
+        core_area = (core.dx() * core.dy() - notch_area) / dbu**2
+        # Filler and decap cells fill the rows after routing, so they count as free area
+        used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in chip_block.getInsts()
+                   if inst.getMaster().getType() != "CORE_SPACER") / dbu**2
+        return 100 * used / core_area, used, core_area
+
     target = flow["UTILIZATION_TARGET"][0]
-    judge(abs(utilization - target) <= 2, f"utilization {utilization:.1f}% of the L-shaped core ({used:.0f} of {core_area:.0f} um2), "
-          f"target {target:g}% within 2 points", key="floorplan_utilization")
+    utilization, used, core_area = utilization_of(block)
+    if len(sys.argv) > 2:
+        print(f"note  utilization {utilization:.1f}% of the L-shaped core ({used:.0f} of {core_area:.0f} um2) on "
+              f"{sys.argv[1]}, after the tree and repairs; not judged here, the target holds at global placement")
+        placed = odb.dbDatabase.create()
+        odb.read_db(placed, sys.argv[2])
+        utilization, used, core_area = utilization_of(placed.getChip().getBlock())
+    judge(abs(utilization - target) <= 2, f"utilization {utilization:.1f}% of the L-shaped core ({used:.0f} of {core_area:.0f} um2) "
+          f"on {sys.argv[2] if len(sys.argv) > 2 else sys.argv[1]}, target {target:g}% within 2 points", key="floorplan_utilization")
 
     # Nothing in the notch
     inside = [inst.getName() for inst in block.getInsts() if overlaps(inst.getBBox(), notch, dbu)]
