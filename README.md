@@ -66,8 +66,10 @@ after every net was routed again from the guides, a route that the repair
 never saw (the worst path's net36812 doubled in length); 136 pins are over the slew limit at SS, and
 the DRC deck's sample finds 5 V1.S.2 markers, all on ICGx8DC clock gates. The own checks on the final database: the clock
 tree meets insertion, skew and the port registers' spread at every corner,
-the scan chains shift and the SLVT share is 5.4%; the floorplan check fails
-on utilization (51.7% against 48% within 2 points).
+the scan chains shift and the SLVT share is 5.4%; the floorplan check failed
+on utilization there (51.7% against 48% within 2 points), which the
+specification defines at global placement, where it is 49.5%; the check now
+judges it there (commit afa3f3c).
 Every open item is listed in `signoff/pending`. No whole sign-off run of a
 final database has ended yet.
 
@@ -81,7 +83,7 @@ final database has ended yet.
 | Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
 | SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
-| Utilization of the L-shaped core | 48% starting | 49.5% at placement (route-a13); 51.4% routed before the ECO and 51.7% on the final database, which the floorplan check fails against 48% within 2 points | `scripts/check_floorplan.py`, runs route-a13 and final-a13, commit dca144b |
+| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.5% at global placement (run a14, commit 842acb6; route-a13 the same); after the tree and repairs 51.4% routed and 51.7% on the final database (route-a13, final-a13), which the floorplan check now reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 violations: the closing ECO's route from the guides after 2 h 20 min, peak 42.0 GB at 8 threads (eco-a13), and route-a13's after 2 h 25 min; LVS passes on the final database (final-a13) | `runs/eco-a13.rst`, run eco-a13, commit 8657be5 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
@@ -107,7 +109,7 @@ every result and is rebuilt from the committed files.
 | `make bench` | The testbench alone (eleven runs, about 2 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
-| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off, and `make swap` (`flow/eco_swap.tcl`) swaps cells on failing setup paths to SLVT with sign-off's parasitics, changing no wire, and swaps back any that a failing hold path goes through; `make final` finishes the result |
+| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) swaps cells on failing setup paths and the drivers of nets over the slew limit to SLVT with sign-off's parasitics, changing no wire, and swaps back any that a failing hold path goes through, on the routed database as the router left it (`SWAP_FROM=pre_eco`, the default) or on the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
