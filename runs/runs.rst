@@ -420,6 +420,17 @@ at placement, and the final total at global route.
      - 0 router violations
      - DRC 5 V1.S.2 markers in the deck's sample, LVS passes
      - 51.7% routed
+   * - route-a14
+     - 842acb6 (RTL of route-a13), from an empty build folder; V1 keep-out on ICGx8DC, shift hold at the tree with sign-off's clock-gate arcs, 20% slew margin at global route
+     - synthesis to global route; detailed route stopped at 60% of iteration 0 (``route-a14.rst``)
+     - 146,017 after synthesis
+     - 42,276
+     - +10.3 at global route after its repair; -22.2 on the tree
+     - 0 at global route
+     - +9.7 at global route; shift-mode hold on the tree from -49.7 (642 endpoints) to +8.9
+     - 0 at global route
+     - router: 28,985 violations at 60% of iteration 0 when stopped
+     - 49.5%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -467,7 +478,11 @@ is the route of the tracker queue fix with the grid ends, the notch keep-out
 rows and the setup margin at global route, to no router violation,
 and ``ir-a13.rst`` the ir check of its routed database with the grid ends;
 ``eco-a13.rst`` is the closing ECO on that database and the sign-off checks
-of its final database (run final-a13).
+of its final database (run final-a13), and ``detours-a13.rst`` the nets that
+its route lengthened, a second route of them and the cause of the V1.S.2
+markers. ``route-a14.rst`` is the next run from an empty build folder, with
+the V1 keep-out, shift-mode hold at the tree and a slew margin at global
+route.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -70,6 +70,21 @@ the scan chains shift and the SLVT share is 5.4%; the floorplan check failed
 on utilization there (51.7% against 48% within 2 points), which the
 specification defines at global placement, where it is 49.5%; the check now
 judges it there (commit afa3f3c).
+The build folder with those databases was lost with the machine, and no
+database of route-a13 or eco-a13 is left. Run a14 (`runs/route-a14.rst`,
+commit 842acb6 from an empty build folder) carries three fixes of those
+misses at their cause: a V1 keep-out around the ICGx8DC clock gate's own cuts
+in the router's view of the cell (`flow/cell_lef.tcl`, the cause of the
+V1.S.2 markers, `runs/detours-a13.rst`), shift-mode hold repaired at the
+tree with the clock-gate arcs that sign-off reads (642 endpoints, -49.7 ps,
+repaired to +8.9 ps there), and a 20% slew margin at global route. It reached
+the global route with no overflow, setup +10.3 ps and hold +9.7 ps on the
+global route's parasitics; its detailed route was stopped at 60% of the
+first iteration (28,985 violations so far) to end the session between runs, so
+no routed database of that flow exists yet. The closing ECO now swaps threshold
+voltages on the routed wires by default (`make swap`, `SWAP_FROM=pre_eco`)
+instead of routing every net again, which cost final-a13 220 ps; it has not
+run on a routed database yet.
 Every open item is listed in `signoff/pending`. No whole sign-off run of a
 final database has ended yet.
 
@@ -131,6 +146,9 @@ Measured stage by stage on the current RTL: synthesis to the repaired clock
 tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
 the detailed route with filler 2 h 34 min at 8 threads with a
 peak of 44.2 GB, 4 h 18 min for `make route` from an empty `build/` (route-a13;
+run a14, with the clock-gate arcs in the tree's repair and a CI run beside
+part of it: synthesis to placement 25 minutes, the tree 69 minutes and the
+global route 2 h 11 min;
 route-a12: 43 minutes, 54 minutes and 2 h 38 min), finishing and sign-off's extraction of the routed
 database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
 and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
