@@ -189,6 +189,9 @@ Every message starts with the same 20-bit header. A line address has 38 bits
      - Data
      - data
 
+Bit 21 of a ``WBDAT`` from the bridge, and bits 21:20 of ``WBACK`` and
+``CEACK``, are sent as 0.
+
 Opcodes
 ~~~~~~~
 
@@ -394,15 +397,19 @@ Ordering and conflicts
        line. A ``FILL`` that arrives meanwhile can change a snoop's outcome,
        as in the row on an open ``RD`` above.
    * - Two ``SNP`` for one line
-     - Taken in arrival order, one at a time
+     - Taken in arrival order, one at a time. A home sends the second only
+       after the ``SRSP`` of the first.
    * - ``FILL`` lookup for a line under back-invalidation or snoop
      - The lookup waits until that record or entry ends
    * - Two fills into one set
-     - A way with an open read is never chosen as victim; the second fill
-       takes another way or waits
+     - A way is never chosen as victim from a read's fill lookup until that
+       read's second flit is granted. The second fill takes another way or
+       waits
    * - Fills that need a victim while all 16 records are busy
      - The lookup replays until a record is free. The read's second flit
-       leaves only after it, and its first may already have left.
+       leaves only after it, and its first may already have left. A record
+       that frees goes to the next fill lookup that needs one, and replaying
+       fills have no age order.
    * - Reads while 31 or 32 line-slot credits are taken
      - The ``RD`` waits in the bridge until two credits are free, then goes to
        its home. Reads of one direction alone therefore hold at most 31
@@ -505,6 +512,8 @@ access to a ring-domain register gets an ERROR response and changes nothing.
      - RO
      - Event counters, wrapping at 2^32
 
+Bits not named read 0, and writes to them are ignored.
+
 Counters: 0 completed filter lookups, 1 inbound flits (global ring to cluster
 ring), 2 outbound flits (cluster ring to global ring), 3 replayed lookups, 4
 ``BINV`` messages sent, 5 snoop hits, 6 snoop misses, 7 circulations (messages
@@ -514,9 +523,12 @@ Error codes: 1 ``HASH`` write refused, 2 unmapped offset, 3 write to a
 read-only register, 4 ring message with an unexpected opcode, tag, entry or record
 number, 5 ``SACK`` with dirty 1 for a line that no core held unique. Every
 error gets an ERROR response (codes 1 to 3) or is dropped (codes 4 and 5), and
-is logged. The log is in the ring domain, so an access refused while the ring
-domain is not ready is not logged. For codes 1 to 3, ``ERROR_INFO`` bits 7:0
-hold the byte offset of the access.
+is logged. Ring errors (codes 4 and 5) in the same cycle count as one, and the
+log keeps one of them. A ``SACK`` of code 5 counts as a clean answer. Its dirty
+bit is dropped, and any flits that follow it are dropped with code 4. The log
+is in the ring domain, so an access refused while the ring domain is not ready
+is not logged. For codes 1 to 3, ``ERROR_INFO`` bits 7:0 hold the word offset
+(``ahb_haddr[7:2]`` and two zero bits).
 
 Events and errors reach the counters and the log two ring cycles after they
 happen. A counter clear drops the events of its own cycle, and an error in the

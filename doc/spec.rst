@@ -909,7 +909,8 @@ and that the last ones depend on the cores and homes alone.
    lane and for both flits to pass through staging. A snoop entry waits for
    the same steps and for its ``SRSP``. No step of either waits on a cluster
    entry, a line slot, a credit or a lookup. A fill that needs a victim
-   replays until a record is free, so it proceeds.
+   replays until a record is free, so it proceeds. A record that frees goes to
+   the next fill lookup that needs one, and replaying fills have no age order.
 5. Line slots. A slot is held from a read's first ``FILL`` flit until its
    second flit leaves the slot for a cluster injection register. The home
    sends the second flit without waiting for the bridge, the fill lookup waits
@@ -1073,7 +1074,8 @@ registers are not.
    * - ``hresetn``
      - The AHB slave's state, its request and its view of the acknowledge
      - The whole ring domain, with every register and every transaction
-     - ``ahb_hreadyout`` is 1 and no transfer is captured while ``hrst`` is 1
+     - ``ahb_hreadyout`` is 1 from the first ``hclk`` edge after ``hresetn``
+       falls (the second at power-up)
 
 ``rst_n`` is the reset of the whole ring domain, with every stop of both rings
 and the cluster's caches (interface specification, section Resets). A reset of
@@ -1084,13 +1086,15 @@ The slave's request resets to 0, and it starts a new access only after it has
 seen the acknowledge low. The register side's record of the request resets to
 1, so a request left high by the slave after a ring reset is not taken as a new
 one. An access cut off by ``hresetn`` was either performed by the register side
-or not started. An access cut off by ``rst_n`` ends with ERROR, and the ring
-reset clears whatever it had written.
+or not started. An access cut off by ``rst_n`` before the register side
+acknowledged it ends with ERROR. One acknowledged before the reset completes
+with OKAY, and the reset clears what it wrote.
 
 An access whose address phase is driven in the first cycle after the reset
 ends, and so sampled at the third ``hclk`` edge after ``hresetn`` rises, is
 served normally, and so is any later one. An address phase sampled at the first
-or second edge meets a slave still in reset and is not captured. The bench
+or second edge after ``hresetn`` rises is held with wait states and served once
+the reset ends. The bench
 counts the first cycle after a reset from the end of the synchronized reset, for
 ``rst_n`` as for ``hresetn`` (row R21). The same holds for ring messages, which
 are captured from the third ``clk`` edge after ``rst_n`` rises.

@@ -96,7 +96,7 @@ final database has ended yet.
 | Hold at SS, TT and FF in both modes | >= 0 | passes in both modes at every corner (final-a13); before the ECO: func -5.5 ps at FF, shift -41.0 ps at SS (pre-a13) | `runs/eco-a13.rst`, run final-a13, commit dca144b |
 | Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 59 / 55 / 54 ps and 313 / 262 / 238 ps at SS / TT / FF (final database, sign-off's parasitics of final-a13); before the ECO 62 / 59 / 59 and 314 / 264 / 241 | `make check-clock-tree`, run final-a13, commit dca144b |
 | Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
-| Global port paths (A0 budget 500 ps) | design target 400 ps | input to flop 316 ps, flop to output 402 ps (ideal clocks) | `runs/place-a0.rst`, commit d753acd |
+| Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
 | SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
 | Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.5% at global placement (run a14, commit 842acb6; route-a13 the same); after the tree and repairs 51.4% routed and 51.7% on the final database (route-a13, final-a13), which the floorplan check now reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
