@@ -307,8 +307,10 @@ Writeback
 
 1. The core sends ``WB`` (line address, tag) and then two ``WBDAT`` flits with
    the same tag, one for each half, on the same direction and each in a later
-   cycle than the ``WB``. A flit that finds no
-   free staging slot circulates and is taken later, in any order.
+   cycle than the ``WB``. A flit that finds no staging slot open to it
+   circulates and is taken later, in any order. The flits for one global
+   direction hold at most six of the bridge's eight staging slots, so a slow
+   global lane never holds back the flits for the other one.
 2. The bridge sends ``WB`` to the home with its entry number, and then both
    flits with that number. The home may see the flits before the ``WB`` and
    must match them by source stop and transaction number. It may also see

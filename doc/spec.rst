@@ -507,7 +507,9 @@ from the entry number by a fixed table when the flit is accepted.
 
 A read reserves its injection register ahead of the queue heads, so the room
 left for a cut-through flit depends on whether a row is read and in which
-direction. The buffer works that out from the stored rows alone, once for both
+direction. A read reaches the injection registers two cycles after it is
+issued, so a register granted in that cycle into an empty ring slot counts as
+free for the read, and one direction can take a row every cycle. The buffer works that out from the stored rows alone, once for both
 directions open and once for each alone, and the free injection registers and
 the queue heads then select one result.
 
@@ -515,7 +517,8 @@ Outbound staging
 ~~~~~~~~~~~~~~~~
 
 Staging carries ``WBDAT`` flits from the cluster ring to the global ring in 8
-free slots of 280-bit flops. No slot is reserved or claimed. A flit from core
+free slots of 280-bit flops. No slot is reserved for a transaction or claimed
+before its flit arrives. A flit from core
 *src* with transaction number *txn* belongs to record number *txn* when *txn*
 is 48 to 63, to snoop entry *txn* - 32 when *txn* is 32 or 33, and to entry
 4 + *src* x *K* + *txn* when *txn* is below *K*. Any other number is
@@ -545,9 +548,14 @@ unexpected.
      - 
      - To the tracker
 
-A flit whose entry has ``data_expected`` set takes the lowest free slot, the
-clockwise flit first, so two flits can be taken in one cycle. With no free slot
-it is not ready and circulates. A flit whose entry has ``data_expected`` 0, or
+The flits of one global direction hold at most six slots, so two are always
+left to the other direction. A flit whose entry has ``data_expected`` set takes
+the lowest free slot when its direction holds fewer than six. Otherwise it is
+not ready and circulates. When both cluster flits of a cycle can be taken, the
+clockwise flit takes the lowest free slot and the counterclockwise one the
+next. When only one of them can (one free slot, or one slot left in the share
+of the direction that both go to), the two cluster directions take turns, and
+the one refused at the last such contest goes first. A flit whose entry has ``data_expected`` 0, or
 that is not a ``WBDAT`` from a core, is taken, dropped and logged with code 4.
 
 A slot records the number's ``entry_dest`` and ``entry_txn``, the half, and
@@ -897,8 +905,10 @@ and that the last ones depend on the cores and homes alone.
    taken on a later pass, and no flit circulates on a global data lane for
    want of anything but queue room.
 2. Outbound staging. Every full slot drains to the global ring by step 1,
-   whatever the cluster ring does, so a ``WBDAT`` flit that circulates on the
-   cluster data lane finds a free slot once the global data lanes have room.
+   whatever the cluster ring does. The other global direction holds at most
+   six slots, and contests between the two cluster directions alternate, so a
+   ``WBDAT`` flit that circulates on the cluster data lane finds a slot once
+   its own global data lane has room, however slow the other lane is.
    Staging holds no slot for a flit that has not arrived.
 3. Cluster lanes. The cores take every message on arrival, and the bridge
    always takes ``RD``, ``WB``, ``CE`` and ``SACK``. The cluster data

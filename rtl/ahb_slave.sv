@@ -45,6 +45,7 @@ module ahb_slave (
   logic transfer_start;
   logic id_read;
   logic started_in_reset;
+  logic load;
   logic launch;
   logic [5:0] address_offset;
   logic address_write;
@@ -89,7 +90,10 @@ module ahb_slave (
   end
 
   // Raise a request once the previous acknowledge is gone
-  assign launch = state == STATE_START && ready_sync && !acknowledge_sync && !hrst;
+  // The held registers load without hrst in their enable. hrst is asserted asynchronously, so a
+  // request flop that misses it must still find the new access held, never the previous one.
+  assign load = state == STATE_START && ready_sync && !acknowledge_sync;
+  assign launch = load && !hrst;
 
   // Choose the next state
   always_comb begin
@@ -159,7 +163,7 @@ module ahb_slave (
   // Load the access held for the ring side
   clock_gate access_gate (
     .clk(hclk),
-    .enable(launch),
+    .enable(load),
     .test_enable(scan_en),
     .gated_clk(access_clock)
   );

@@ -219,6 +219,7 @@ module bluebell_rb
   logic cr_cw_inject_dat_v;
   logic [DAT_W-1:0] cr_cw_inject_dat;
   logic cr_cw_inject_dat_grant;
+  logic cr_cw_inject_dat_grant_held;
   logic [2:0] cr_cw_circulated;
   logic cr_ccw_eject_req_v;
   logic [REQ_W-1:0] cr_ccw_eject_req;
@@ -244,6 +245,7 @@ module bluebell_rb
   logic cr_ccw_inject_dat_v;
   logic [DAT_W-1:0] cr_ccw_inject_dat;
   logic cr_ccw_inject_dat_grant;
+  logic cr_ccw_inject_dat_grant_held;
   logic [2:0] cr_ccw_circulated;
 
   // filter and tracker wiring
@@ -377,6 +379,7 @@ module bluebell_rb
     .inject_dat_v(gr_eb_inject_dat_v),
     .inject_dat(gr_eb_inject_dat),
     .inject_dat_grant(gr_eb_inject_dat_grant),
+    .inject_dat_grant_held(),
     .circulated(gr_eb_circulated)
   );
 
@@ -425,6 +428,7 @@ module bluebell_rb
     .inject_dat_v(gr_wb_inject_dat_v),
     .inject_dat(gr_wb_inject_dat),
     .inject_dat_grant(gr_wb_inject_dat_grant),
+    .inject_dat_grant_held(),
     .circulated(gr_wb_circulated)
   );
 
@@ -473,6 +477,7 @@ module bluebell_rb
     .inject_dat_v(cr_cw_inject_dat_v),
     .inject_dat(cr_cw_inject_dat),
     .inject_dat_grant(cr_cw_inject_dat_grant),
+    .inject_dat_grant_held(cr_cw_inject_dat_grant_held),
     .circulated(cr_cw_circulated)
   );
 
@@ -521,6 +526,7 @@ module bluebell_rb
     .inject_dat_v(cr_ccw_inject_dat_v),
     .inject_dat(cr_ccw_inject_dat),
     .inject_dat_grant(cr_ccw_inject_dat_grant),
+    .inject_dat_grant_held(cr_ccw_inject_dat_grant_held),
     .circulated(cr_ccw_circulated)
   );
 
@@ -729,9 +735,11 @@ module bluebell_rb
     .cw_inject_v(cr_cw_inject_dat_v),
     .cw_inject(cr_cw_inject_dat),
     .cw_inject_grant(cr_cw_inject_dat_grant),
+    .cw_inject_grant_held(cr_cw_inject_dat_grant_held),
     .ccw_inject_v(cr_ccw_inject_dat_v),
     .ccw_inject(cr_ccw_inject_dat),
     .ccw_inject_grant(cr_ccw_inject_dat_grant),
+    .ccw_inject_grant_held(cr_ccw_inject_dat_grant_held),
     .read_open(read_open),
     .fill_done_v(fill_done_v),
     .fill_done_entry(fill_done_entry),

@@ -21,9 +21,11 @@ module inbound_buffer
   output logic cw_inject_v,
   output logic [DAT_W-1:0] cw_inject,
   input  logic cw_inject_grant,
+  input  logic cw_inject_grant_held,
   output logic ccw_inject_v,
   output logic [DAT_W-1:0] ccw_inject,
   input  logic ccw_inject_grant,
+  input  logic ccw_inject_grant_held,
 
   // tracker
   input  logic [TRACKER_ENTRIES-1:0] read_open,
@@ -231,8 +233,13 @@ module inbound_buffer
   logic [1:0] inject_read_pointer;
   logic [1:0][1:0] reserved;
   logic [1:0] inflight_to;
-  logic [1:0] read_to;
   logic [1:0] read_room;
+  logic [1:0] read_room_held;
+  logic [1:0] leaving_held;
+  logic [1:0] read_open_held;
+  logic read_issue_held;
+  logic read_direction_held;
+  logic [1:0] read_to_held;
   logic [1:0] queue_pressed;
   logic [1:0] cut_room;
   logic [1:0] cut_to;
@@ -403,10 +410,16 @@ module inbound_buffer
   assign eligible = ~one_out | slot_done;
 
   // count injection entries held or promised
+  // An entry granted with its ring slot empty frees at this edge, before the read reaches the
+  // registers, so it leaves room for a read. The grant with the slot held keeps the eject ready
+  // of the outbound staging off the read address.
+  assign leaving_held = inject_v & {ccw_inject_grant_held, cw_inject_grant_held};
+
   for (genvar x = 0; x < 2; x++) begin : gen_room
     assign inflight_to[x] = inflight_v & (inflight_direction == 1'(x));
     assign reserved[x] = 2'(inject_valid[x][0]) + 2'(inject_valid[x][1]) + 2'(inflight_to[x]);
-    assign read_room[x] = reserved[x] < 2'd2;
+    assign read_room_held[x] = reserved[x] < 2'd2;
+    assign read_room[x] = read_room_held[x] | (reserved[x] == 2'd2 & leaving_held[x]);
   end
 
   // Hold reads off a direction that a full queue's head is waiting for, so the head can cut through.
@@ -446,9 +459,15 @@ module inbound_buffer
   assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
 
   // Reserve injection entries for the read first, then let queue heads cut through.
+  // The cut-through room assumes no entry leaves, which keeps the ring grants off the write port.
+  // A direction that a leaving entry opens had no room for a head anyway.
+  assign read_open_held = read_room_held & ~queue_pressed;
+  assign read_issue_held = |(read_open_held & direction_waiting);
+  assign read_direction_held = read_open_held[1] & (~read_open_held[0] | both_west);
+
   for (genvar x = 0; x < 2; x++) begin : gen_cut_room
-    assign read_to[x] = read_issue & (read_direction == 1'(x));
-    assign cut_room[x] = (reserved[x] + 2'(read_to[x])) < 2'd2;
+    assign read_to_held[x] = read_issue_held & (read_direction_held == 1'(x));
+    assign cut_room[x] = (reserved[x] + 2'(read_to_held[x])) < 2'd2;
   end
 
   // Keep a head in the queue while its other half is stored, so one cycle never commits two flits of a slot.

@@ -43,6 +43,7 @@ module outbound_staging
 
   localparam int TAGS_PER_CORE = (TRACKER_ENTRIES - RESERVED_ENTRIES) / CORES;
   localparam int SLOTS = 8;
+  localparam int SHARE = SLOTS - 2;
   localparam int TAG_SLOTS = 16;
   localparam int GATE_GROUPS = DATA_W / 64;
 
@@ -75,6 +76,9 @@ module outbound_staging
   endfunction
 
   logic [CORES*TAG_SLOTS-1:0] data_expected_tag;
+  logic [CORES*TAG_SLOTS-1:0] east_tag;
+  logic [SNOOP_ENTRIES-1:0] snoop_east;
+  logic [BACKINV_RECORDS-1:0] record_east;
 
   // slot state
   logic [SLOTS-1:0] full;
@@ -106,8 +110,15 @@ module outbound_staging
   logic [1:0] source_east;
   logic [SLOTS-1:0] free;
   logic [SLOTS-1:0] free_above;
-  logic [1:0][SLOTS-1:0] accept_slot;
-  logic [1:0] can_take;
+  logic [SLOTS-1:0] lowest_free;
+  logic [SLOTS-1:0] next_free;
+  logic [1:0][3:0] held;
+  logic [1:0] share_open;
+  logic [1:0] share_last;
+  logic [1:0] source_open;
+  logic both_fit;
+  logic contest;
+  logic ccw_first;
   logic [1:0] take;
   logic [1:0] drop;
 
@@ -121,20 +132,30 @@ module outbound_staging
   logic [1:0] sending;
   logic [1:0][DAT_W-1:0] inject_message;
 
-  // map data_expected onto core and tag
+  // map data_expected and the global direction onto core and tag
   for (genvar core = 0; core < CORES; core++) begin : gen_expected_core
     for (genvar tag = 0; tag < TAG_SLOTS; tag++) begin : gen_expected_tag
       if (tag < TAGS_PER_CORE) begin : gen_tag
         assign data_expected_tag[core * TAG_SLOTS + tag] = data_expected[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
+        assign east_tag[core * TAG_SLOTS + tag] = go_east(stop_id, entry_dest[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag]);
       end else begin : gen_unused_tag
         assign data_expected_tag[core * TAG_SLOTS + tag] = 1'b0;
+        assign east_tag[core * TAG_SLOTS + tag] = 1'b0;
       end
     end
   end
 
-  // data_expected of the snoop entries and records
+  // data_expected and direction of the snoop entries and records
   assign snoop_data_expected = data_expected[SNOOP_ENTRIES-1:0];
   assign record_data_expected = data_expected[RECORD_FIRST_NUMBER +: BACKINV_RECORDS];
+
+  for (genvar entry = 0; entry < SNOOP_ENTRIES; entry++) begin : gen_snoop_east
+    assign snoop_east[entry] = go_east(stop_id, entry_dest[entry]);
+  end
+
+  for (genvar record = 0; record < BACKINV_RECORDS; record++) begin : gen_record_east
+    assign record_east[record] = go_east(stop_id, entry_dest[RECORD_FIRST_NUMBER + record]);
+  end
 
   // decode cluster ejects
   assign eject_v = {ccw_eject_v, cw_eject_v};
@@ -165,24 +186,62 @@ module outbound_staging
     assign expected[c] = eject_wbdat[c] && (eject_txn[c][5] ? snoop_expected[c] : core_expected[c]);
     assign source_dest[c] = entry_dest[eject_entry[c]];
     assign source_txn[c] = entry_txn[eject_entry[c]];
-    assign source_east[c] = go_east(stop_id, source_dest[c]);
+
+    // Look up the global direction the same way, because it decides the ready.
+    always_comb begin
+      if (!eject_txn[c][5]) begin
+        source_east[c] = east_tag[{eject_source[c][1:0], eject_txn[c][3:0]}];
+      end else if (eject_txn[c][4]) begin
+        source_east[c] = record_east[eject_txn[c][RECORD_W-1:0]];
+      end else begin
+        source_east[c] = snoop_east[eject_txn[c][SNOOP_W-1:0]];
+      end
+    end
   end
 
-  // Give the clockwise flit the lowest free slot and the counterclockwise one
-  // the next, whether or not the clockwise one takes its slot. The data
-  // select of every slot then follows from the full bits alone, which keeps
-  // the eject decode off the 256-bit select.
+  // find the two lowest free slots
   assign free = ~full;
   assign free_above = free & below(free);
-  assign accept_slot[0] = free & ~below(free);
-  assign accept_slot[1] = free_above & ~below(free_above);
-  assign can_take[0] = |free;
-  assign can_take[1] = |free_above;
-  assign take = eject_v & expected & can_take;
+  assign lowest_free = free & ~below(free);
+  assign next_free = free_above & ~below(free_above);
 
-  // Take and drop an unexpected flit. Hold back an expected flit with no free slot, so it circulates.
-  assign cw_eject_ready = can_take[0] | ~expected[0];
-  assign ccw_eject_ready = can_take[1] | ~expected[1];
+  // count the slots of each global direction
+  always_comb begin
+    held = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      held[0] = held[0] + 4'(full[s] && slot_east[s]);
+      held[1] = held[1] + 4'(full[s] && !slot_east[s]);
+    end
+  end
+
+  for (genvar y = 0; y < 2; y++) begin : gen_share
+    assign share_open[y] = held[y] < 4'(SHARE);
+    assign share_last[y] = held[y] == 4'(SHARE - 1);
+  end
+
+  // A global direction holds at most SHARE slots, so a slow lane never shuts out the other one.
+  for (genvar c = 0; c < 2; c++) begin : gen_open
+    assign source_open[c] = eject_v[c] & expected[c] & (|free) & share_open[!source_east[c]];
+  end
+
+  // Let both flits in when two slots are free and their shares allow two.
+  // Otherwise the two sources take turns, the loser of the last contest going first.
+  assign both_fit = (|free_above) & ~(source_east[0] == source_east[1] & share_last[!source_east[0]]);
+  assign contest = &source_open & ~both_fit;
+  assign take[0] = source_open[0] & ~(contest & ccw_first);
+  assign take[1] = source_open[1] & ~(contest & ~ccw_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ccw_first <= 1'b0;
+    end else if (contest) begin
+      ccw_first <= ~ccw_first;
+    end
+  end
+
+  // Take and drop an unexpected flit. Hold back an expected flit with no slot open to it, so it circulates.
+  assign cw_eject_ready = take[0] | ~expected[0];
+  assign ccw_eject_ready = take[1] | ~expected[1];
   assign drop = eject_v & ~expected;
 
   // staging slots
@@ -191,8 +250,10 @@ module outbound_staging
     logic from_ccw;
 
     // Clock every free slot when a flit is offered, because full marks the real one.
+    // The clockwise flit takes the lowest free slot, and the counterclockwise one the next, or
+    // the lowest when the clockwise one is not taken.
     assign slot_load[s] = !full[s] && (eject_v[0] || eject_v[1]);
-    assign from_ccw = accept_slot[1][s];
+    assign from_ccw = take[0] ? next_free[s] : lowest_free[s];
     assign arriving = from_ccw ? eject_message[1][DAT_W-1:DAT_DATA_LO] : eject_message[0][DAT_W-1:DAT_DATA_LO];
 
     for (genvar group = 0; group < GATE_GROUPS; group++) begin : gen_group
@@ -215,7 +276,7 @@ module outbound_staging
 
     // record where the flit goes
     always_ff @(posedge clk) begin
-      if ((take[0] && accept_slot[0][s]) || (take[1] && from_ccw)) begin
+      if ((take[0] && lowest_free[s]) || (take[1] && from_ccw)) begin
         slot_entry[s] <= eject_entry[from_ccw];
         slot_dest[s] <= from_ccw ? source_dest[1] : source_dest[0];
         slot_txn[s] <= from_ccw ? source_txn[1] : source_txn[0];
@@ -231,7 +292,7 @@ module outbound_staging
         full[s] <= 1'b0;
       end else if (slot_granted[s]) begin
         full[s] <= 1'b0;
-      end else if ((take[0] && accept_slot[0][s]) || (take[1] && from_ccw)) begin
+      end else if ((take[0] && lowest_free[s]) || (take[1] && from_ccw)) begin
         full[s] <= 1'b1;
       end
     end
