@@ -39,6 +39,8 @@ help:
 	@echo "make check-cells DB=...       SLVT share of the standard cells"
 	@echo "make route-map DB=... REPORT=... IMAGE=...  router or congestion markers by floorplan region, and their picture"
 	@echo "make hold-classes DB=...      hold buffers by the class of path that they repair"
+	@echo "make check-reset-crossings    no asynchronously asserted reset in the load of a qualified crossing register"
+	@echo "make check-reset-crossings-test  that check on an AHB slave with hrst in its access gate enable, which must fail"
 	@echo "make views DB=... SPEF_DIR=... VIEWS=build/views/a0  hand-off views of a routed database"
 	@echo "make views-check DB=... SPEF_DIR=... VIEWS=...        timing models against the flat timing, a session a corner"
 	@echo "make views-check-test DB=... SPEF_DIR=... VIEWS=...   the view check on a model from the functional SDC, which must fail"

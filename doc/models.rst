@@ -390,9 +390,10 @@ to the RTL in two places. What follows is not model-checked.
 **Staging.** The message model still has one staging pair, which a writeback
 claims when its entry opens and a snoop entry or back-invalidation record of a unique
 line claims before its data, and it takes a writeback's data only after the
-``WB`` request and the claim. The RTL has eight free slots with no claims. A
-flit whose entry expects data takes any free slot, and with none free it
-circulates. This leaves unchecked:
+``WB`` request and the claim. The RTL has eight slots with no claims, of
+which the flits of one global direction hold at most six. A flit whose entry
+expects data takes a free slot when its direction holds fewer than six, and
+otherwise it circulates. This leaves unchecked:
 
 * freedom from deadlock between staging and the cluster data lane, which rests
   on ``test=staging`` and on the argument in Bluebell-RB specification, section

@@ -1,4 +1,4 @@
-# Layout checks of the clock tree and the cells
+# Design and layout checks
 
 CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD ?= $(CHECKS_PROJECT)/build/checks
@@ -62,3 +62,23 @@ route-map:
 # Count hold buffers by the class of path that they repair
 hold-classes:
 	openroad -python -exit $(CHECKS_PROJECT)/scripts/hold_classes.py $(abspath $(DB))
+
+.PHONY: check-reset-crossings check-reset-crossings-test
+
+# Keep hrst and rst out of the load of every qualified crossing register
+check-reset-crossings:
+	python3 $(CHECKS_PROJECT)/scripts/check_reset_crossings.py --out $(CHECKS_BUILD)/reset-crossings
+
+# Show that the reset crossing check fails on an AHB slave whose access gate enable holds hrst
+check-reset-crossings-test:
+	@mkdir -p $(CHECKS_BUILD)/tests
+	set -o pipefail; ! python3 $(CHECKS_PROJECT)/scripts/check_reset_crossings.py \
+	  --replace $(CHECKS_PROJECT)/tests/cases/ahb_slave_reset_launch.sv --out $(CHECKS_BUILD)/tests/reset-crossings \
+	  | tee $(CHECKS_BUILD)/tests/reset_crossings.log
+	@log=$(CHECKS_BUILD)/tests/reset_crossings.log; \
+	grep -q "^ok    Yosys elaborates" $$log && \
+	for register in access_offset access_write access_write_data; do \
+	  grep -q "^FAIL  u_ahb_slave\.$$register: u_ahb_slave\.access_gate enable .* is reached by hrst" $$log || exit 1; \
+	done && \
+	test $$(grep -c "^FAIL" $$log) -eq 3
+	@echo "The reset crossing check failed on hrst in the access gate enable, and only there, as it should"

@@ -27,6 +27,8 @@ step function signoff run signoff/bluebell_rb.toml -j 4 --only lock,design,bench
 step reset-x make sim-reset
 step reset-x-test make sim-reset-test
 step scan-shift-test make sim-scan-test
+step reset-crossings make check-reset-crossings
+step reset-crossings-test make check-reset-crossings-test
 step flow make flow-ci
 step scan-shift make sim-scan NETLIST=build/flow/3_1_global_place.v
 step early make early
