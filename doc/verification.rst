@@ -904,6 +904,30 @@ an assigned output. Chain 2 has an inverter between two flops, and in chain 3
 the scan input of a flop is tied low. The target passes only when chains 0 and
 1 pass, chain 2 fails with every bit inverted, and the trace of chain 3 fails.
 
+Reset crossing check
+--------------------
+
+Both resets are asserted asynchronously, so a reset edge near a clock edge can
+reach two flops of one access at different edges. A request flop that misses
+the reset while the registers it qualifies see it would then carry the previous
+access across. ``make check-reset-crossings`` keeps every asynchronously
+asserted reset out of the load of the registers that cross as qualified data.
+The script reads the RTL files of ``design.json`` with Yosys (``read_slang``,
+``proc``), with ``clock_gate``, ``reset_synchronizer`` and the SRAM wrappers
+as black boxes, and takes the registers from the ``qualified`` crossings of
+``signoff/bluebell_rb.toml``. For each register it walks back through logic
+from the enable and test enable of every clock gate on its clock path, and from
+its D input, and stops at flops, ports and black boxes. It fails when the
+output of a ``reset_synchronizer`` is reached, when a named register is missing
+or is not held in flops, or when a cell or net in the fan-in cannot be read.
+Output goes to ``build/checks/reset-crossings``.
+
+``make check-reset-crossings-test`` runs the check with
+``tests/cases/ahb_slave_reset_launch.sv`` in place of ``ahb_slave``. That copy
+keeps ``hrst`` in the enable of the access gate. The target passes only when
+the check fails on ``access_offset``, ``access_write`` and
+``access_write_data`` and on nothing else.
+
 Clock tree and cell checks
 --------------------------
 
