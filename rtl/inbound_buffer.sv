@@ -125,6 +125,13 @@ module inbound_buffer
     return rows;
   endfunction
 
+  // keep the first set row at or after a pointer, wrapping round
+  function automatic logic [ROWS-1:0] first_row(input logic [ROWS-1:0] rows, input logic [5:0] pointer);
+    logic [ROWS-1:0] upper;
+    upper = rows & rows_from(pointer);
+    return (|upper) ? lowest_row(upper) : lowest_row(rows);
+  endfunction
+
   // build the cluster FILL flit
   function automatic logic [DAT_W-1:0] fill_flit(input logic [FLIT_W-1:0] flit);
     logic [DAT_W-1:0] result;
@@ -203,13 +210,14 @@ module inbound_buffer
 
   logic [1:0] read_open_to;
   logic [ROWS-1:0] row_west;
-  logic [ROWS-1:0] read_candidate;
-  logic [ROWS-1:0] read_candidate_upper;
+  logic [2:0][ROWS-1:0] case_rows;
+  logic [2:0][ROWS-1:0] case_pick;
+  logic [2:0][5:0] case_row;
+  logic [2:0][5:0] case_entry;
+  logic [1:0] read_case;
   logic [ROWS-1:0] read_pick;
   logic [SLOTS-1:0] read_slot;
   logic [ROWS-1:0] row_ready;
-  logic [ROWS-1:0] ready_upper;
-  logic [ROWS-1:0] both_pick;
   logic [1:0] direction_waiting;
   logic both_west;
   logic [5:0] read_pointer;
@@ -339,7 +347,6 @@ module inbound_buffer
   // the row pick and the slot's entry select off this path. No FILL for the
   // entry is taken in that cycle, because its second flit was taken at least
   // three cycles before, and read_open falls two cycles after that.
-  assign read_entry = slot_entry[read_row[5:1]];
   assign cut_entry[0] = entry_of(head_flit[0][FLIT_CORE_LO +: 2], head_flit[0][FLIT_TAG_LO +: 4]);
   assign cut_entry[1] = entry_of(head_flit[1][FLIT_CORE_LO +: 2], head_flit[1][FLIT_TAG_LO +: 4]);
 
@@ -431,30 +438,39 @@ module inbound_buffer
   // a slot for core 2 or 3 go counterclockwise.
   assign read_open_to = read_room & ~queue_pressed;
 
-  for (genvar row = 0; row < ROWS; row++) begin : gen_candidate
+  for (genvar row = 0; row < ROWS; row++) begin : gen_row_ready
     assign row_west[row] = slot_west[row / 2];
     assign row_ready[row] = stored[row] & eligible[row / 2];
-    assign read_candidate[row] = row_ready[row] & read_open_to[row_west[row]];
   end
 
-  assign read_candidate_upper = read_candidate & rows_from(read_pointer);
-  assign read_pick = (|read_candidate_upper) ? lowest_row(read_candidate_upper) : lowest_row(read_candidate);
-  assign read_row = row_index(read_pick);
+  // Pick the row, its address and its entry from the stored rows alone, for both directions open
+  // and for each alone, and let read_open_to select. read_open_to waits on the ring grants.
+  assign case_rows[0] = row_ready;
+  assign case_rows[1] = row_ready & ~row_west;
+  assign case_rows[2] = row_ready & row_west;
+
+  for (genvar k = 0; k < 3; k++) begin : gen_case
+    assign case_pick[k] = first_row(case_rows[k], read_pointer);
+    assign case_row[k] = row_index(case_pick[k]);
+    assign case_entry[k] = slot_entry[case_row[k][5:1]];
+  end
+
+  assign read_case = read_open_to[0] ? {1'b0, ~read_open_to[1]} : 2'd2;
+  assign read_pick = read_issue ? case_pick[read_case] : '0;
+  assign read_row = case_row[read_case];
+  assign read_entry = case_entry[read_case];
 
   // mark the slot of the read
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_read_slot
     assign read_slot[slot] = read_pick[2 * slot] | read_pick[2 * slot + 1];
   end
 
-  // Decide whether a row is read, and which way, from the rows alone for
-  // both directions open and for each alone, and let read_open_to select.
+  // Decide whether a row is read, and which way, in the same manner.
   // read_open_to follows the queue heads, and the cut-through room waits on
   // this decision.
-  assign direction_waiting[0] = |(row_ready & ~row_west);
-  assign direction_waiting[1] = |(row_ready & row_west);
-  assign ready_upper = row_ready & rows_from(read_pointer);
-  assign both_pick = (|ready_upper) ? lowest_row(ready_upper) : lowest_row(row_ready);
-  assign both_west = |(both_pick & row_west);
+  assign direction_waiting[0] = |case_rows[1];
+  assign direction_waiting[1] = |case_rows[2];
+  assign both_west = |(case_pick[0] & row_west);
   assign read_issue = |(read_open_to & direction_waiting);
   assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
 
