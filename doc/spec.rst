@@ -1096,7 +1096,11 @@ The slave's request resets to 0, and it starts a new access only after it has
 seen the acknowledge low. The register side's record of the request resets to
 1, so a request left high by the slave after a ring reset is not taken as a new
 one. An access cut off by ``hresetn`` was either performed by the register side
-or not started. An access cut off by ``rst_n`` before the register side
+or not started. The slave loads the registers that hold the access without
+``hrst`` in their enable, so a request raised at an edge that ``hresetn``
+falls close to always carries the new access. No asynchronously asserted reset
+reaches the load of a register that crosses as qualified data
+(``make check-reset-crossings``). An access cut off by ``rst_n`` before the register side
 acknowledged it ends with ERROR. One acknowledged before the reset completes
 with OKAY, and the reset clears what it wrote.
 
@@ -1721,7 +1725,16 @@ free. No cycle at the ports changes (bench figures 993, 992 and 993 per 1,000
 cycles, as before). Synthesis gives 146,017 cells and 42,276 um\ :sup:`2`
 with the macros, placement puts the cells and taps at 49.5% of the L-shaped
 core, and sign-off's rtl check passes on the placed netlist (run route-a13).
-The RTL under sign-off is that of commit 2dea93e.
+
+Four faults found after that freeze change the RTL at commits 3ebbf83 and
+f9f0463: the share of each global direction in the staging slots and the turns
+between the cluster directions, the lowest free slot for a lone
+counterclockwise flit, an injection register granted into an empty ring slot
+counting as free for the buffer's read, and the AHB slave's access registers
+loaded without ``hrst`` in their enable (`Outbound staging`_, `Inbound
+buffer`_, `Resets`_). Synthesis of f9f0463 gives 148,872 cells and
+42,538 um\ :sup:`2` with the macros (run a15). The RTL under sign-off is that
+of commit f9f0463.
 
 Derived sizes and margins
 -------------------------
