@@ -266,7 +266,29 @@ Runs
        reverse order and in random order with clean evicts. Blocks the
        eastbound acknowledge lane so that snoops circulate too. Each of the
        eight rounds puts its lines in one bank, so that the lookups follow each
-       other there, and snoops every line afterwards, which must miss.
+       other there, and snoops every line afterwards, which must miss. The
+       same run then goes on with the three tests below, each from its own
+       reset (``+test=staging,staging_share,staging_lone,inbound_drain``).
+   * - ``test=staging_share``
+     - One global data lane carries passing traffic in seven of every eight
+       cycles and the other none, once each way round, while cores 2 and 3
+       write back lines homed on the slow side and cores 0 and 1 lines homed
+       on the free side. The free side must finish at least as many
+       writebacks in 1,200 cycles, and a ``SNP`` of a line that core 0 holds
+       modified must get its ``SRSP`` within 300 cycles. With half of every
+       core's tags reading random lines, every core must finish at least a
+       quarter of the reads of the fastest one.
+   * - ``test=staging_lone``
+     - Both global data lanes full of passing traffic and seven staging slots
+       full (four and three by direction). A lone ``WBDAT`` flit from either
+       cluster direction, for either global direction, must be taken at its
+       first arrival. With six slots eastbound, an eastbound flit must
+       circulate and a westbound one must still be taken.
+   * - ``test=inbound_drain``
+     - ``cr_cw_in_dat`` full of passing traffic while 32 ``FILL`` flits of
+       cores 0 and 1 wait in the buffer with their fill lookups done, then
+       empty slots. The 32nd flit must leave on ``cr_cw_out_dat`` within 35
+       cycles of the first empty slot.
    * - ``test=full_caches``
      - The workload of ``test=workload`` measured from full caches and a full
        filter. Each core first reads 4,096 lines, the size of its L2 cache,
@@ -764,7 +786,7 @@ Where the interface specification leaves room, the bench takes these readings.
 Open results
 ------------
 
-Two results on the current RTL are open.
+Three results on the current RTL are open.
 
 * The scenario ``review2_refused_messages`` fails, and it is not in the run
   list. A ``WB`` that the home turned away comes round the global ring after
@@ -785,6 +807,19 @@ Two results on the current RTL are open.
   outbound flits per 1,000 cycles on commit b1813a1, but 642 lookups against
   990, because nearly every lookup is then a fill and the line-slot credits
   bound the fills at 0.60 per cycle (see `Figures`_).
+* With both global data lanes carrying passing traffic in seven of every
+  eight cycles and every tag writing back, the staging slots split evenly
+  between the directions (73 writebacks each in 1,200 cycles), but cores 0
+  and 3, which reach the bridge last on their cluster ring directions, finish
+  one writeback each, and a ``SNP`` of core 0's dirty line is answered only
+  after 1,513 cycles, when core 1 upstream runs out of lines to write back.
+  Flits that circulate on the cluster data lane have priority over a core's
+  injection, so core 0 waits on core 1's traffic and not on a lane's rate.
+  This was seen in a probe of the bench (``+test=staging_share`` with both
+  lanes slow), not a bench run, and the deadlock argument of the
+  specification does not bound it. The slow side of ``test=staging_share``
+  shows the same effect (core 3 finishes 3 or 4 writebacks against core 2's
+  70).
 
 Reset and scan simulations
 --------------------------

@@ -11,6 +11,7 @@ class bench_env;
   localparam int MODE_POOL = 2;
   localparam int MODE_DRAIN = 3;
   localparam int MODE_FULL = 4;
+  localparam int MODE_STREAM = 5;
 
   bit [4:0] me;
   ring_segment rings[DIRECTIONS];
@@ -49,6 +50,16 @@ class bench_env;
   int quiet_cycles;
   longint unexpected_taken;
 
+  // WBDAT flits that the bridge took or let circulate, by port cycle, while a test logs them
+  typedef struct {
+    int direction;
+    payload_t p;
+    longint at;
+  } flit_event_t;
+  bit log_flits;
+  flit_event_t flits_taken[$];
+  flit_event_t flits_circulated[$];
+
   // open core tags and open reads, summed over the cycles of the measurement window
   longint tag_sum[CORES];
   longint read_sum;
@@ -84,6 +95,7 @@ class bench_env;
       ring_segment ring;
       ring = rings[cluster_direction_from_core(c)];
       cores[c] = new(c, model, ring);
+      cores[c].bridge_stop = me;
     end
     for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
       ring_segment ring;
@@ -109,6 +121,7 @@ class bench_env;
     snoop_circulations = 0;
     quiet_cycles = 0;
     unexpected_taken = 0;
+    log_flits = 0;
     for (int c = 0; c < CORES; c++) begin
       tag_sum[c] = 0;
     end
@@ -255,7 +268,8 @@ class bench_env;
     end
     for (int d = 0; d < DIRECTIONS; d++) begin
       foreach (monitors[d].circulated[i]) begin
-        circulated(d, monitors[d].circulated[i].lane, monitors[d].circulated[i].p);
+        circulated(d, monitors[d].circulated[i].lane, monitors[d].circulated[i].p,
+                   monitors[d].circulated[i].at);
       end
     end
     for (int d = 0; d < DIRECTIONS; d++) begin
@@ -300,10 +314,13 @@ class bench_env;
       end else if (!(lane == LANE_DAT && op == OP_WBDAT)) begin
         unexpected_taken++;
       end
+      if (log_flits && lane == LANE_DAT && op == OP_WBDAT) begin
+        flits_taken.push_back('{d, p, at});
+      end
     end
   endfunction
 
-  function void circulated(int d, int lane, payload_t p);
+  function void circulated(int d, int lane, payload_t p, longint at);
     model.event_at = cycle;
     if (!ready_seen) begin
       return;
@@ -320,6 +337,9 @@ class bench_env;
     end
     if (lane == LANE_DAT && msg_op(p) == OP_WBDAT) begin
       wbdat_circulations++;
+      if (log_flits) begin
+        flits_circulated.push_back('{d, p, at});
+      end
     end
     if (lane == LANE_SNP) begin
       snoop_circulations++;
@@ -417,6 +437,7 @@ class bench_env;
         MODE_POOL: cores[c].pool_step();
         MODE_DRAIN: cores[c].drain_step();
         MODE_FULL: cores[c].full_step();
+        MODE_STREAM: cores[c].stream_step();
         default: ;
       endcase
     end
@@ -506,6 +527,23 @@ class bench_env;
     return n;
   endfunction
 
+  // Give every agent and ring the settings that a test starts from, for a test that follows another
+  function void default_policy();
+    for (int c = 0; c < CORES; c++) begin
+      cores[c].default_policy();
+    end
+    for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
+      homes[s].default_policy();
+    end
+    clear_fillers();
+    mode = MODE_IDLE;
+    snoop_percent = 0;
+    log_flits = 0;
+    for (int d = 0; d < DIRECTIONS; d++) begin
+      expect_waiting[d] = '0;
+    end
+  endfunction
+
   function void set_fillers(int direction, int lane, int percent);
     rings[direction].filler_percent[lane] = percent;
   endfunction
@@ -515,6 +553,8 @@ class bench_env;
       for (int lane = 0; lane < LANES; lane++) begin
         rings[d].filler_percent[lane] = 0;
         rings[d].block_lane[lane] = 0;
+        rings[d].pattern_period[lane] = 0;
+        rings[d].pattern_busy[lane] = 0;
       end
     end
   endfunction

@@ -1623,6 +1623,503 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // Read lines into every core and write them, so that each core holds a stock of dirty lines whose homes
+  // lie on its side of the bridge (1 east, 0 west, -1 both in turn)
+  task automatic fill_dirty(input int counts[CORES], input int sides[CORES]);
+    longint start;
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 100;
+      env.cores[c].prefill.delete();
+      for (int i = 0; i < counts[c]; i++) begin
+        env.cores[c].prefill.push_back(line_toward((sides[c] < 0) ? 1'(i % 2) : 1'(sides[c])));
+      end
+      env.cores[c].prefill_only = 1;
+    end
+    for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
+      env.homes[s].round_trip = 0;
+    end
+    start = cycle;
+    env.mode = bench_env::MODE_FULL;
+    while (env.open_core_tags() != 0 || env.cores[0].prefill.size() + env.cores[1].prefill.size() +
+           env.cores[2].prefill.size() + env.cores[3].prefill.size() != 0) begin
+      wait_cycles(50);
+      if (cycle - start > 8000) begin
+        report_error("the stock of dirty lines was not read within 8,000 cycles");
+        finish();
+      end
+    end
+    env.mode = bench_env::MODE_IDLE;
+    wait_settled(2000, "dirty stock");
+    for (int s = 1; s < GLOBAL_STOPS; s += 2) begin
+      env.homes[s].round_trip = 36;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].prefill_only = 0;
+    end
+    $display("cycle %0d: cores hold %0d, %0d, %0d and %0d dirty lines after %0d cycles", cycle, dirty_lines(0, -1),
+             dirty_lines(1, -1), dirty_lines(2, -1), dirty_lines(3, -1), cycle - start);
+  endtask
+
+  // Count a core's dirty lines whose homes lie on a side (1 east, 0 west, -1 either)
+  function automatic int dirty_lines(int core, int side);
+    int n;
+    n = 0;
+    foreach (env.cores[core].cache[line]) begin
+      if (env.cores[core].cache[line].dirty && env.cores[core].on_side(line, side)) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Give a dirty line of a core whose home lies on a side and that no test has used yet
+  function automatic line_t dirty_line(int core, bit east);
+    foreach (env.cores[core].cache_order[i]) begin
+      line_t line;
+      line = env.cores[core].cache_order[i];
+      if (env.cores[core].cache[line].dirty && env.cores[core].on_side(line, east) &&
+          !env.cores[core].keep.exists(line)) begin
+        env.cores[core].keep[line] = 1;
+        return line;
+      end
+    end
+    report_error($sformatf("bench: core %0d has no dirty line homed %s left", core, east ? "east" : "west"));
+    return '0;
+  endfunction
+
+  // Give a global data lane passing traffic in seven of every eight cycles, or none
+  function automatic void slow_data_lane(int direction, bit on);
+    env.rings[direction].pattern_period[LANE_DAT] = on ? 8 : 0;
+    env.rings[direction].pattern_busy[LANE_DAT] = on ? 7 : 0;
+  endfunction
+
+  // Writebacks on every tag while one global data lane lets the bridge inject once in eight cycles and the
+  // other is empty. Cores 2 and 3, which reach the bridge clockwise, write back lines homed on the slow side
+  // and cores 0 and 1 lines homed on the free side. The free side's writebacks must finish at least as fast
+  // as the slow side's, and a snoop of a dirty line that core 0 keeps must be answered within
+  // SHARE_SNOOP_BOUND cycles.
+  //
+  // The bound: the SNP crosses at most 16 stops to the bridge, and its SINV, SACK and the two flits cross the
+  // cluster ring in under 20 cycles. Core 0 sends its flits behind at most 22 flits of its own open
+  // writebacks, and while core 1 upstream sends too, at least every second slot reaches core 0 empty when the
+  // bridge takes one flit a cycle for the free side, so 50 cycles cover them. The lookup, the staging slot,
+  // the global injection and the SRSP's 16 stops back add a few tens, about 120 in all; 300 leaves margin
+  // for the snoop waiting on lookups of the writebacks of its set.
+  localparam int SHARE_WINDOW = 1200;
+  localparam int SHARE_SNOOP_AT = 300;
+  localparam int SHARE_SNOOP_BOUND = 300;
+
+  task automatic share_episode(input bit slow_east);
+    int counts[CORES];
+    int sides[CORES];
+    int slow_lane;
+    longint start;
+    longint base[CORES];
+    longint done[CORES];
+    longint free_done;
+    longint slow_done;
+    line_t snooped;
+    home_agent home;
+    longint snoop_sent;
+    longint snoop_answered;
+    string slow_name;
+    string free_name;
+    slow_lane = slow_east ? DIR_EB : DIR_WB;
+    slow_name = slow_east ? "eastbound" : "westbound";
+    free_name = slow_east ? "westbound" : "eastbound";
+    sides = '{int'(!slow_east), int'(!slow_east), int'(slow_east), int'(slow_east)};
+    counts = '{100, 100, 80, 80};
+    fill_dirty(counts, sides);
+
+    // keep one line of core 0 for the snoop
+    snooped = dirty_line(0, !slow_east);
+    home = env.home_of_line(snooped);
+    $display("cycle %0d: core 0 keeps line %h modified for a snoop from home %0d", cycle, snooped, home_of(snooped));
+
+    slow_data_lane(slow_lane, 1'b1);
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].stream_writeback_tags = TAGS_PER_CORE;
+      env.cores[c].stream_side = sides[c];
+      base[c] = env.cores[c].completed[OP_WB];
+    end
+    start = cycle;
+    snoop_sent = -1;
+    snoop_answered = -1;
+    $display("cycle %0d: %s_in_dat carries passing flits in 7 of 8 cycles; every tag writes back, cores 2 and 3 to the %s side",
+             cycle, direction_name(slow_lane), slow_name);
+    env.mode = bench_env::MODE_STREAM;
+    while (cycle < start + SHARE_WINDOW) begin
+      wait_cycles(1);
+      if (cycle == start + SHARE_SNOOP_AT) begin
+        if (!home.snoop(snooped, 0, 1'b0)) begin
+          report_error("bench: the home has no snoop number free");
+        end
+        snoop_sent = cycle;
+        $display("cycle %0d: home %0d snoops line %h, which core 0 holds modified", cycle, home_of(snooped),
+                 snooped);
+      end
+      if (snoop_sent >= 0 && snoop_answered < 0 && !home.snooping(snooped)) begin
+        snoop_answered = cycle;
+        $display("cycle %0d: SRSP at home %0d, %0d cycles after the SNP was sent", cycle, home_of(snooped),
+                 snoop_answered - snoop_sent);
+      end
+      if ((cycle - start) % 200 == 0) begin
+        $display("cycle %0d: writebacks finished %s (cores 0, 1) %0d, %s (cores 2, 3) %0d, %0d WBDAT circulations",
+                 cycle, free_name, env.cores[0].completed[OP_WB] + env.cores[1].completed[OP_WB] - base[0] - base[1],
+                 slow_name, env.cores[2].completed[OP_WB] + env.cores[3].completed[OP_WB] - base[2] - base[3],
+                 env.wbdat_circulations);
+      end
+    end
+    for (int c = 0; c < CORES; c++) begin
+      done[c] = env.cores[c].completed[OP_WB] - base[c];
+    end
+    free_done = done[0] + done[1];
+    slow_done = done[2] + done[3];
+    $display("in %0d cycles: writebacks finished by cores 0 to 3: %0d %0d %0d %0d", SHARE_WINDOW, done[0], done[1],
+             done[2], done[3]);
+    env.mode = bench_env::MODE_IDLE;
+    slow_data_lane(slow_lane, 1'b0);
+    wait_settled(4000, "writeback drain");
+    if (snoop_answered < 0) begin
+      $display("cycle %0d: the SRSP came only after the %s lane was freed", cycle, slow_name);
+    end
+    if (slow_done == 0) begin
+      report_error($sformatf("no %s writeback finished, so the slow lane gave no room at all", slow_name));
+    end
+    if (free_done < slow_done) begin
+      report_error($sformatf("%0d writebacks to the %s side, which has room, finished in %0d cycles, fewer than the %0d to the slow %s side",
+                             free_done, free_name, SHARE_WINDOW, slow_done, slow_name));
+    end
+    if (snoop_answered < 0 || snoop_answered - snoop_sent > SHARE_SNOOP_BOUND) begin
+      report_error($sformatf("the SNP of core 0's dirty line, homed %s, got no SRSP within %0d cycles (%s)", free_name,
+                             SHARE_SNOOP_BOUND, snoop_answered < 0 ? $sformatf("none before the %s lane was freed",
+                             slow_name) : $sformatf("%0d cycles", snoop_answered - snoop_sent)));
+    end
+  endtask
+
+  // The staging slots are shared by the global directions, so a slow eastbound lane must not starve
+  // writebacks and dirty snoop data for the westbound lane, nor the other way round. Then, with the
+  // eastbound lane slow again, half of every core's tags write back as before and the other half read random
+  // lines, and every core's reads must progress. A core with five read tags whose reads take about 70 cycles
+  // finishes about 85 reads in the window; each core must finish a quarter of the fastest core's count.
+  task automatic test_staging_share();
+    int counts[CORES];
+    int sides[CORES];
+    longint start;
+    longint base[CORES];
+    longint done[CORES];
+    longint best;
+    bring_up();
+    share_episode(1'b1);
+    share_episode(1'b0);
+
+    // Half of the tags write back and half read. The eastbound cores get the larger stock, so that their
+    // writeback tags stay busy for the whole window at one flit in eight cycles.
+    sides = '{0, 0, 1, 1};
+    counts = '{40, 40, 120, 120};
+    fill_dirty(counts, sides);
+    slow_data_lane(DIR_EB, 1'b1);
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].stream_writeback_tags = (TAGS_PER_CORE + 1) / 2;
+      env.cores[c].stream_side = sides[c];
+      base[c] = env.cores[c].completed[OP_RD];
+    end
+    start = cycle;
+    $display("cycle %0d: gr_eb_in_dat slow again; %0d tags of each core write back and the others read random lines",
+             cycle, (TAGS_PER_CORE + 1) / 2);
+    env.mode = bench_env::MODE_STREAM;
+    while (cycle < start + SHARE_WINDOW) begin
+      wait_cycles(200);
+      $display("cycle %0d: reads finished by cores 0 to 3: %0d %0d %0d %0d", cycle,
+               env.cores[0].completed[OP_RD] - base[0], env.cores[1].completed[OP_RD] - base[1],
+               env.cores[2].completed[OP_RD] - base[2], env.cores[3].completed[OP_RD] - base[3]);
+    end
+    best = 0;
+    for (int c = 0; c < CORES; c++) begin
+      done[c] = env.cores[c].completed[OP_RD] - base[c];
+      if (done[c] > best) begin
+        best = done[c];
+      end
+    end
+    env.mode = bench_env::MODE_IDLE;
+    slow_data_lane(DIR_EB, 1'b0);
+    wait_settled(4000, "mixed drain");
+    for (int c = 0; c < CORES; c++) begin
+      if (done[c] * 4 < best || done[c] == 0) begin
+        report_error($sformatf("core %0d finished %0d reads in %0d cycles, against %0d for the fastest core",
+                               c, done[c], SHARE_WINDOW, best));
+      end
+    end
+
+    // write every line back, so that the snoop sweep of the final checks stays short
+    env.mode = bench_env::MODE_DRAIN;
+    wait_settled(4000, "cache drain");
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Count the WBDAT flits that the bridge took or let circulate since a cycle, and find one flit among them
+  function automatic int flits_since(input bit circulated, input longint since);
+    int n;
+    n = 0;
+    if (circulated) begin
+      foreach (env.flits_circulated[i]) begin
+        if (env.flits_circulated[i].at >= since) begin
+          n++;
+        end
+      end
+    end else begin
+      foreach (env.flits_taken[i]) begin
+        if (env.flits_taken[i].at >= since) begin
+          n++;
+        end
+      end
+    end
+    return n;
+  endfunction
+
+  function automatic longint flit_taken_at(payload_t p);
+    foreach (env.flits_taken[i]) begin
+      if (env.flits_taken[i].p == p) begin
+        return env.flits_taken[i].at;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int flit_passes(payload_t p);
+    int n;
+    n = 0;
+    foreach (env.flits_circulated[i]) begin
+      if (env.flits_circulated[i].p == p) begin
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // Block both global data lanes, fill seven staging slots with writeback flits, eastbound and westbound as
+  // given, and then send one flit alone. Each writeback is core, side (1 east) and whether its second half
+  // is held back; the lone flit is the held half of the last core named, or with 'fresh' set the first half
+  // of a new writeback of the lone core. Give whether the lone flit must be taken at its first arrival.
+  task automatic lone_episode(input string name, input int wb_core[$], input bit wb_east[$], input bit wb_split[$],
+                              input int lone_core, input bit lone_east, input bit fresh, input bit expect_taken,
+                              input int then_core = -1);
+    int east_flits;
+    int west_flits;
+    longint start;
+    longint arrival;
+    longint taken_at;
+    payload_t lone;
+    int tag;
+    int passes;
+    east_flits = 0;
+    west_flits = 0;
+    foreach (wb_core[i]) begin
+      if (wb_east[i]) begin
+        east_flits += wb_split[i] ? 1 : 2;
+      end else begin
+        west_flits += wb_split[i] ? 1 : 2;
+      end
+    end
+    $display("cycle %0d: episode %s: %0d eastbound and %0d westbound flits fill seven slots, then a lone %s flit from core %0d",
+             cycle, name, east_flits, west_flits, lone_east ? "eastbound" : "westbound", lone_core);
+    env.rings[DIR_EB].block_lane[LANE_DAT] = 1;
+    env.rings[DIR_WB].block_lane[LANE_DAT] = 1;
+    wait_cycles(4);
+    env.flits_taken.delete();
+    env.flits_circulated.delete();
+    start = cycle;
+
+    // the seven flits
+    foreach (wb_core[i]) begin
+      core_agent agent;
+      agent = env.cores[wb_core[i]];
+      agent.split_flits = wb_split[i];
+      tag = agent.free_tag();
+      agent.evict(tag, dirty_line(wb_core[i], wb_east[i]));
+      while (agent.gated.size() != 0) begin
+        @(negedge clk);
+      end
+      agent.split_flits = 0;
+    end
+    wait_cycles(40);
+    $display("cycle %0d: %0d flits taken into staging, %0d circulated", cycle, flits_since(1'b0, start),
+             flits_since(1'b1, start));
+    if (flits_since(1'b0, start) != 7 || flits_since(1'b1, start) != 0) begin
+      report_error($sformatf("episode %s: %0d of the seven flits were taken and %0d circulated with eight slots free",
+                             name, flits_since(1'b0, start), flits_since(1'b1, start)));
+    end
+
+    // the lone flit, on an input whose other cluster direction is empty
+    if (fresh) begin
+      core_agent agent;
+      agent = env.cores[lone_core];
+      agent.split_flits = 1;
+      tag = agent.free_tag();
+      agent.evict(tag, dirty_line(lone_core, lone_east));
+      while (agent.gated.size() != 0) begin
+        @(negedge clk);
+      end
+      agent.split_flits = 0;
+      lone = agent.ring.outbox[agent.position * LANES + LANE_DAT][0].p;
+    end else begin
+      lone = env.cores[lone_core].held_halves[0];
+      arrival = cycle + 12;
+      void'(env.cores[lone_core].release_half(arrival));
+    end
+    wait_cycles(60);
+    taken_at = flit_taken_at(lone);
+    passes = flit_passes(lone);
+    $display("cycle %0d: lone flit %s: %0d passes, %s", cycle, describe(lone), passes,
+             taken_at < 0 ? "not taken" : $sformatf("taken from the input of cycle %0d", taken_at));
+    if (expect_taken && (taken_at < 0 || passes != 0)) begin
+      report_error($sformatf("episode %s: the lone %s flit from core %0d %s with a slot free to its direction",
+                             name, lone_east ? "eastbound" : "westbound", lone_core,
+                             taken_at < 0 ? $sformatf("was not taken in 60 cycles and circulated %0d times", passes) :
+                             $sformatf("circulated %0d times before it was taken", passes)));
+    end
+    if (!expect_taken && taken_at >= 0) begin
+      report_error($sformatf("episode %s: the lone %s flit was taken while its direction held six slots", name,
+                             lone_east ? "eastbound" : "westbound"));
+    end
+
+    // with the lone flit refused, a held westbound half of the seven must still take the last slot
+    if (then_core >= 0 && taken_at < 0) begin
+      lone = env.cores[then_core].held_halves[0];
+      void'(env.cores[then_core].release_half(cycle + 12));
+      wait_cycles(60);
+      taken_at = flit_taken_at(lone);
+      passes = flit_passes(lone);
+      $display("cycle %0d: then flit %s: %0d passes, %s", cycle, describe(lone), passes,
+               taken_at < 0 ? "not taken" : $sformatf("taken from the input of cycle %0d", taken_at));
+      if (taken_at < 0 || passes != 0) begin
+        report_error($sformatf("episode %s: a westbound flit from core %0d was not taken at its first arrival with one slot free and one westbound slot held",
+                               name, then_core));
+      end
+    end
+
+    // a held half of the seven goes last, then the global lanes open
+    for (int c = 0; c < CORES; c++) begin
+      while (env.cores[c].held_halves.size() != 0) begin
+        void'(env.cores[c].release_half(cycle + 12));
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(20);
+    env.rings[DIR_EB].block_lane[LANE_DAT] = 0;
+    env.rings[DIR_WB].block_lane[LANE_DAT] = 0;
+    wait_settled(2000, "lone flit episode");
+  endtask
+
+  // A WBDAT flit alone on the cluster ring takes the free staging slot at its first arrival, from either cluster
+  // direction and for either global direction, while seven slots are full and no slot can drain. With six
+  // slots eastbound, an eastbound flit waits and a westbound one is still taken.
+  task automatic test_staging_lone();
+    int sides[CORES];
+    int counts[CORES];
+    bring_up();
+    env.log_flits = 1;
+    sides = '{-1, -1, -1, -1};
+    counts = '{16, 16, 16, 16};
+    fill_dirty(counts, sides);
+    lone_episode("ccw-west", '{2, 2, 0, 1}, '{1, 1, 0, 0}, '{0, 0, 0, 1}, 1, 1'b0, 1'b0, 1'b1);
+    lone_episode("cw-east", '{0, 0, 2, 3}, '{0, 0, 1, 1}, '{0, 0, 0, 1}, 3, 1'b1, 1'b0, 1'b1);
+    lone_episode("ccw-east", '{3, 3, 1, 0}, '{0, 0, 1, 1}, '{0, 0, 0, 1}, 0, 1'b1, 1'b0, 1'b1);
+    lone_episode("cw-west", '{1, 1, 2, 3}, '{1, 1, 0, 0}, '{0, 0, 0, 1}, 3, 1'b0, 1'b0, 1'b1);
+    lone_episode("ccw-west-fresh", '{2, 3, 0, 1}, '{1, 0, 1, 0}, '{0, 0, 0, 1}, 0, 1'b0, 1'b1, 1'b1);
+    lone_episode("cw-east-at-six", '{2, 3, 2, 0}, '{1, 1, 1, 0}, '{0, 0, 0, 1}, 3, 1'b1, 1'b1, 1'b0, 0);
+    env.log_flits = 0;
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Hold FILL flits for cores 0 and 1 in the inbound buffer while passing traffic fills cr_cw_in_dat, then
+  // empty the lane. The buffer reads one row per cycle, so one flit leaves on cr_cw_out_dat every cycle.
+  // A flit on cr_cw_in_dat in cycle c leaves in cycle c + 2 at the earliest, and so does a flit injected
+  // into the slot that arrives empty in cycle c. With the first empty slot in cycle T, the 32 flits must
+  // leave in cycles T + 2 to T + 33; INBOUND_SLACK cycles are allowed for the row read after the first grant.
+  localparam int INBOUND_READS = 16;
+  localparam int INBOUND_SLACK = 2;
+
+  task automatic test_inbound_drain();
+    line_t lines[INBOUND_READS];
+    int taken;
+    longint opened;
+    longint first;
+    longint last;
+    int count;
+    string pattern;
+    bring_up();
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      $display("cycle %0d: round %0d: cr_cw_in_dat full of passing traffic, %0d reads of cores 0 and 1", cycle,
+               round, INBOUND_READS);
+      env.rings[DIR_CW].block_lane[LANE_DAT] = 1;
+      wait_cycles(12);
+      for (int i = 0; i < INBOUND_READS; i++) begin
+        lines[i] = (round == 0) ? env.cores[0].random_line() : line_arriving(1'(i % 2));
+        env.cores[i % 2].read(i / 2, lines[i]);
+      end
+
+      // wait until the bridge has taken every flit and the fill lookups are long done
+      taken = 0;
+      for (int wait_round = 0; wait_round < 40 && taken != 2 * INBOUND_READS; wait_round++) begin
+        wait_cycles(25);
+        taken = 0;
+        for (int i = 0; i < INBOUND_READS; i++) begin
+          bit [1:0] halves;
+          halves = env.model.transactions[i % 2][i / 2].halves_taken;
+          taken += int'(halves[0]) + int'(halves[1]);
+        end
+      end
+      wait_cycles(100);
+      $display("cycle %0d: the bridge holds %0d FILL flits for cores 0 and 1", cycle, taken);
+      if (taken != 2 * INBOUND_READS) begin
+        report_error($sformatf("the bridge took %0d of %0d FILL flits within 1,000 cycles", taken,
+                               2 * INBOUND_READS));
+      end
+
+      // open the lane and watch the flits leave
+      env.rings[DIR_CW].block_lane[LANE_DAT] = 0;
+      opened = -1;
+      first = -1;
+      last = -1;
+      count = 0;
+      pattern = "";
+      while (count < 2 * INBOUND_READS && (opened < 0 || cycle < opened + 200)) begin
+        @(negedge clk);
+        if (opened < 0 && in_dat_v[DIR_CW] !== 1'b1) begin
+          opened = cycle;
+        end
+        if (opened >= 0 && cycle >= opened + 2) begin
+          if (out_dat_v[DIR_CW] === 1'b1 && out_dat[DIR_CW][13:10] == OP_FILL) begin
+            count++;
+            if (first < 0) begin
+              first = cycle;
+            end
+            last = cycle;
+            pattern = {pattern, "1"};
+          end else begin
+            pattern = {pattern, "0"};
+          end
+        end
+      end
+      $display("cycle %0d: first empty slot on cr_cw_in_dat in cycle %0d; %0d flits on cr_cw_out_dat from cycle %0d to %0d",
+               cycle, opened, count, first, last);
+      $display("cycle %0d: flits per cycle from cycle %0d: %s", cycle, opened + 2, pattern);
+      if (count != 2 * INBOUND_READS || last > opened + 2 * INBOUND_READS + 1 + INBOUND_SLACK) begin
+        report_error($sformatf("round %0d: %0d flits left on cr_cw_out_dat, the last %0d cycles after the first empty slot, bound %0d",
+                               round, count, last - opened, 2 * INBOUND_READS + 1 + INBOUND_SLACK));
+      end else begin
+        $display("cycle %0d: round %0d: 32 flits left in %0d cycles of the open lane, within the bound of %0d", cycle,
+                 round, last - opened - 1, 2 * INBOUND_READS + INBOUND_SLACK);
+      end
+      wait_settled(2000, "inbound drain");
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
   // Open a read on every tag with the answers held, from homes on one side (0 east, 1 west) or on both (2), and
   // count the RD messages that leave. Then send the second flits one at a time so that the slots free, and
   // answer each RD that a freed credit lets out.
@@ -1968,8 +2465,30 @@ module bluebell_tb;
     end
   endtask
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ring_reset": test_ring_reset();
+      "ahb_reset": test_ahb_reset();
+      "registers": test_registers();
+      "inject_order": test_inject_order();
+      "full_filter": test_full_filter();
+      "staging": test_staging();
+      "staging_share": test_staging_share();
+      "staging_lone": test_staging_lone();
+      "inbound_drain": test_inbound_drain();
+      "full_caches": test_full_caches();
+      "capacity": test_capacity();
+      "case": test_case();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // test selection and watchdog
   initial begin
+    string name;
+    int started;
     rst_n = 1'b0;
     hresetn = 1'b0;
     ahb_go = 1'b0;
@@ -2004,20 +2523,26 @@ module bluebell_tb;
     if (TAGS_PER_CORE < 5 || TAGS_PER_CORE > 11) begin
       report_error($sformatf("the bench supports 5 to 11 tags per core, not %0d", TAGS_PER_CORE));
     end
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ring_reset": test_ring_reset();
-      "ahb_reset": test_ahb_reset();
-      "registers": test_registers();
-      "inject_order": test_inject_order();
-      "full_filter": test_full_filter();
-      "staging": test_staging();
-      "full_caches": test_full_caches();
-      "capacity": test_capacity();
-      "case": test_case();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A comma-separated list runs its tests one after the other, each from its own reset
+    name = "";
+    started = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (name.len() != 0) begin
+          if (started != 0) begin
+            $display("cycle %0d: test %s starts from the default settings, %0d errors so far", cycle, name,
+                     error_count);
+            env.default_policy();
+          end
+          run_test(name);
+          started++;
+        end
+        name = "";
+      end else begin
+        name = {name, string'(test_name[i])};
+      end
+    end
     finish();
   end
 

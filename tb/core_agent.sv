@@ -56,6 +56,22 @@ class core_agent;
   line_t prefill[$];
   bit prefill_only;
 
+  // Streamed traffic: the lowest 'stream_writeback_tags' tags write back dirty lines whose home lies on
+  // 'stream_side' of the bridge (1 east, 0 west, -1 either), and the other tags read random lines. Lines in
+  // 'keep' stay in the cache.
+  bit [4:0] bridge_stop;
+  int stream_writeback_tags;
+  int stream_side;
+  bit keep[line_t];
+
+  // A core with 'split_flits' set sends the first half of a writeback at once and holds the second until
+  // the test releases it.
+  bit split_flits;
+  payload_t held_halves[$];
+
+  // responses received since the last reset, by opcode of the request
+  longint completed[4];
+
   // cycles from a request's creation to its response, by opcode, in the measurement window
   longint open_sum[4];
   longint open_count[4];
@@ -65,6 +81,13 @@ class core_agent;
     this.model = model;
     this.ring = ring;
     position = ring.position_of(id);
+    bridge_stop = '0;
+    default_policy();
+    reset();
+  endfunction
+
+  // Set the traffic policy that every test starts from
+  function void default_policy();
     tag_limit = TAGS_PER_CORE;
     flit_gap = 1;
     stock = 4;
@@ -76,7 +99,9 @@ class core_agent;
     writeback_first = 0;
     capacity = CACHE_LINES;
     prefill_only = 0;
-    reset();
+    stream_writeback_tags = 0;
+    stream_side = -1;
+    split_flits = 0;
   endfunction
 
   // Lose every line and open tag, as the ring-domain reset does
@@ -90,7 +115,10 @@ class core_agent;
     for (int i = 0; i < 4; i++) begin
       open_sum[i] = 0;
       open_count[i] = 0;
+      completed[i] = 0;
     end
+    keep.delete();
+    held_halves.delete();
     pool.delete();
     read_only.delete();
     answers_after.delete();
@@ -138,8 +166,9 @@ class core_agent;
   endfunction
 
   function bit idle();
-    return open_tags() == 0 && gated.size() == 0 && answers_after.num() == 0 && ring.queued(position, LANE_REQ) == 0 &&
-           ring.queued(position, LANE_ACK) == 0 && ring.queued(position, LANE_DAT) == 0;
+    return open_tags() == 0 && gated.size() == 0 && held_halves.size() == 0 && answers_after.num() == 0 &&
+           ring.queued(position, LANE_REQ) == 0 && ring.queued(position, LANE_ACK) == 0 &&
+           ring.queued(position, LANE_DAT) == 0;
   endfunction
 
   function bit holds(line_t line);
@@ -245,11 +274,24 @@ class core_agent;
     foreach (gated[i]) begin
       if (gated[i].lane == lane && gated[i].trigger == p) begin
         ring.send(position, LANE_DAT, gated[i].flits[0], cycle + gated[i].gap);
-        ring.send(position, LANE_DAT, gated[i].flits[1], cycle + gated[i].gap);
+        if (split_flits) begin
+          held_halves.push_back(gated[i].flits[1]);
+        end else begin
+          ring.send(position, LANE_DAT, gated[i].flits[1], cycle + gated[i].gap);
+        end
         gated.delete(i);
         return;
       end
     end
+  endfunction
+
+  // Send the oldest held second half so that it is on the bridge's input in a given cycle; give 0 if none
+  function bit release_half(longint arrival);
+    if (held_halves.size() == 0) begin
+      return 0;
+    end
+    ring.send(position, LANE_DAT, held_halves.pop_front(), arrival - ring.cycles_to_bridge(position));
+    return 1;
   endfunction
 
   // messages from the bridge --------------------------------------------------
@@ -282,6 +324,7 @@ class core_agent;
       open_sum[tags[tag].kind] += cycle - tags[tag].opened_at;
       open_count[tags[tag].kind]++;
     end
+    completed[tags[tag].kind]++;
     tags[tag].kind = 0;
     model.core_tag_closed(id, tag);
     if (answers_after.exists(tag)) begin
@@ -448,6 +491,40 @@ class core_agent;
         break;
       end
       tag = free_tag();
+    end
+  endfunction
+
+  // Tell whether a line's home lies on a side of the bridge (1 east, 0 west, -1 either)
+  function bit on_side(line_t line, int side);
+    return side < 0 || goes_east(bridge_stop, home_of(line)) == 1'(side);
+  endfunction
+
+  // Give the oldest dirty line on the stream's side that is not kept, or 0 when there is none
+  function bit stream_victim(output line_t line);
+    foreach (cache_order[i]) begin
+      if (cache[cache_order[i]].dirty && !keep.exists(cache_order[i]) && on_side(cache_order[i], stream_side)) begin
+        line = cache_order[i];
+        return 1;
+      end
+    end
+    line = '0;
+    return 0;
+  endfunction
+
+  // Keep the writeback tags busy with dirty lines of the stream's side and the other tags with reads
+  function void stream_step();
+    for (int t = 0; t < tag_limit; t++) begin
+      if (tags[t].kind != 0) begin
+        continue;
+      end
+      if (t < stream_writeback_tags) begin
+        line_t line;
+        if (stream_victim(line)) begin
+          evict(t, line);
+        end
+      end else begin
+        read(t, unused_line());
+      end
     end
   endfunction
 

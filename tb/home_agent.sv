@@ -42,11 +42,16 @@ class home_agent;
     this.ring = ring;
     position = ring.position_of(stop);
     hops = hops_between(stop, bridge);
+    default_policy();
+    reused_numbers = 0;
+    reset();
+  endfunction
+
+  // Set the answer policy that every test starts from
+  function void default_policy();
     round_trip = 36;
     force_unique = -1;
     random_order = 1;
-    reused_numbers = 0;
-    reset();
   endfunction
 
   // Drop every transaction in flight, as the ring-domain reset does

@@ -38,6 +38,11 @@ class ring_segment;
   payload_t filler_sent[int unsigned];
   longint fillers_delivered;
 
+  // The last stop before the bridge fills an empty slot in the first 'pattern_busy' cycles of every
+  // 'pattern_period', so that the bridge sees passing traffic in a fixed pattern.
+  int pattern_period[LANES];
+  int pattern_busy[LANES];
+
   // A hop is one stop register, after 'links' link registers; the last stop is followed by links too
   function new(int direction, int stops, int first_stop, int step, int links);
     int ring_stops;
@@ -67,6 +72,8 @@ class ring_segment;
     for (int lane = 0; lane < LANES; lane++) begin
       filler_percent[lane] = 0;
       block_lane[lane] = 0;
+      pattern_period[lane] = 0;
+      pattern_busy[lane] = 0;
     end
     ejected.delete();
     injected.delete();
@@ -206,6 +213,7 @@ class ring_segment;
             injected.push_back(e);
           end
           if (!s.v && (block_lane[lane] && k == stops ||
+                       pattern_period[lane] != 0 && k == stops && now % pattern_period[lane] < pattern_busy[lane] ||
                        filler_percent[lane] != 0 && k > 1 &&
                        int'($urandom_range(0, 99)) < filler_percent[lane])) begin
             s.v = 1;
