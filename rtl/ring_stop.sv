@@ -76,6 +76,7 @@ module ring_stop
   logic [LANES-1:0] waiting;
   logic [1:0][LANES-1:0] candidate;
   logic [LANES-1:0] grant;
+  logic [LANES-1:0] grant_held;
   logic [1:0][LANES-1:0][LANES-1:0] grant_from;
   logic [1:0][LANES-1:0][1:0] last_from;
   logic [1:0] search_start;
@@ -163,7 +164,8 @@ module ring_stop
     end
   end
 
-  assign grant = eject_dat_ready ? grant_from[1][search_start] : grant_from[0][search_start];
+  assign grant_held = grant_from[0][search_start];
+  assign grant = eject_dat_ready ? grant_from[1][search_start] : grant_held;
   assign last_granted = eject_dat_ready ? last_from[1][search_start] : last_from[0][search_start];
 
   always_ff @(posedge clk) begin
@@ -180,7 +182,7 @@ module ring_stop
   assign inject_dat_grant = grant[3];
 
   // A data grant with the slot held needs an empty slot, so it stands whatever the ready.
-  assign inject_dat_grant_held = grant_from[0][search_start][3];
+  assign inject_dat_grant_held = grant_held[3];
 
   // drive output port
   always_ff @(posedge clk) begin

@@ -55,6 +55,7 @@ module ring_stop
   input  logic inject_dat_v,
   input  logic [DAT_W-1:0] inject_dat,
   output logic inject_dat_grant,
+  output logic inject_dat_grant_held,
 
   output logic [2:0] circulated
 );
@@ -169,6 +170,7 @@ module ring_stop
   assign inject_snp_grant = grant[1];
   assign inject_ack_grant = grant[2];
   assign inject_dat_grant = grant[3];
+  assign inject_dat_grant_held = grant[3] & ~valid_q[3];
 
   // drive output port
   always_ff @(posedge clk) begin
