@@ -10,81 +10,32 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0's final database after the closing ECO, routed to no violation (run eco-a13); signal wires only, without supply straps and filler](runs/eco-a13.png)
+![A0's final database of the previous RTL after the closing ECO, routed to no violation (run eco-a13); signal wires only, without supply straps and filler](runs/eco-a13.png)
 
-**Status: not signed off.** The RTL is frozen again at commit daeb463, with
-one change since for sign-off's rtl check (commit 2dea93e, `doc/spec.rst`,
-RTL freeze). After
-the freeze of 8f5e348 (16 back-invalidation records beside the 48 tracker
-entries, a pool of 32 line-slot credits, the filter bank's stage-5 row source
-off the lookup's outcome; review rows R39 to R45 in `doc/design_review.rst`),
-seven changes in two rounds take the longest path classes out of the RTL
-without changing a cycle at the ports. With ideal clocks at detailed
-placement, the worst ring-clock endpoint missed by 206 ps at 8f5e348 (run
-route-a7), 100 ps after the first three changes (commit 4fcd1e5, run
-place-a8) and 82 ps after all seven (run route-a9), and the total negative
-slack fell from -230.3 ns to -40.0 ns and -6.5 ns. The bench meets the
-workload goals and the full-cache flit goals, and the full-cache lookup goal
-stays open (642 against 990) with its cause.
+**Status: not signed off.** The RTL under sign-off is that of commit e0c2868,
+logically the same as f9f0463 (`doc/spec.rst`, RTL freeze). It repairs four
+faults of the previous RTL (2dea93e): outbound staging lets each global
+direction hold at most six of its eight slots and alternates contests between
+the cluster directions, a lone counterclockwise `WBDAT` flit takes the lowest
+free slot, the inbound buffer reads a row every cycle for one cluster
+direction, and the AHB slave loads its held access registers without `hrst`
+in their enable (`make check-reset-crossings`). The bench meets the workload
+goals and the full-cache flit goals; the full-cache lookup goal stays open
+(645 against 990) with its cause.
 
-The flow repairs hold in shift mode on the tree, repairs slew, setup and
-hold on the global route's parasitics, routes the clock trunk on M4 to M7 with
-double spacing at the layers' default width, and ends in a closing ECO: two
-repair rounds with sign-off's parasitics of the routed database
-(`flow/eco.tcl`) and a route stage (`flow/eco_route.tcl`) that adds the grid's
-missing via stacks at the ends of its M5 straps and routes every signal net
-again from its guides. Hand-off views and their check are in place
-(`doc/integration.rst`), and so are the B0 revision's ECO (`eco/b0.tcl`), its
-sign-off configuration and its own check; both were tried on route-a6's
-database (`runs/views-a6.rst`, `runs/b0-a6.rst`), and no view or B0 comes
-from a final database of A0 yet.
-
-Run route-a13 (`runs/route-a13.rst`, commit c65d362 from an empty build
-folder) takes the RTL with the tracker fix of sign-off's rtl item (commit
-2dea93e; sign-off's rtl check passed on its placed netlist, run place-a13),
-the grid's via stacks at the M5 strap ends (c5a2781), rows ending short of
-the notch (bf8552e) and setup repair at global route to a 50 ps margin
-(dd82e03) through the detailed route: no router violation after 2 h 25 min
-at 8 threads (peak 44.2 GB). On that database before the closing ECO,
-sign-off read setup -32.2 ps on 80 endpoints, shift-mode hold -41.0 ps at SS
-(run pre-a13) and IR drop of 2.32% on VDD and 2.60% on VSS (run ir-a13,
-7.00% in signoff-a12 without the stacks).
-
-The closing ECO on it (run eco-a13, `runs/eco-a13.rst`) first showed why the
-flow never saw the shift-mode hold misses: with the kit's sequential
-libraries, OpenSTA timed no shift-mode hold path into the AHB read data
-registers, whose clock passes the AHB response gate, while sign-off's STA reads the libraries without the condition on the
-ICG delay arc. The ECO now reads such copies (`flow/clock_gate_arcs.tcl`,
-commit 8657be5); its shift round then repaired 1,463 endpoints with 1,772
-hold buffers, its route from the guides ended with no violation after
-2 h 20 min, and the final stage deletes an empty supply wire that stopped
-the GDS merge (commit dca144b). Sign-off's checks on the final database
-(run final-a13, not the whole run; its ir, clocks and routing checks had
-not ended when it was stopped): hold passes in both modes at every corner,
-LVS and equivalence pass; setup misses by 251.7 ps at SS on 955 endpoints
-after every net was routed again from the guides, a route that the repair
-never saw (the worst path's net36812 doubled in length); 136 pins are over the slew limit at SS, and
-the DRC deck's sample finds 5 V1.S.2 markers, all on ICGx8DC clock gates. The own checks on the final database: the clock
-tree meets insertion, skew and the port registers' spread at every corner,
-the scan chains shift and the SLVT share is 5.4%; the floorplan check failed
-on utilization there (51.7% against 48% within 2 points), which the
-specification defines at global placement, where it is 49.5%; the check now
-judges it there (commit afa3f3c).
-The build folder with those databases was lost with the machine, and no
-database of route-a13 or eco-a13 is left. Run a14 (`runs/route-a14.rst`,
-commit 842acb6 from an empty build folder) carries three fixes of those
-misses at their cause: a V1 keep-out around the ICGx8DC clock gate's own cuts
-in the router's view of the cell (`flow/cell_lef.tcl`, the cause of the
-V1.S.2 markers, `runs/detours-a13.rst`), shift-mode hold repaired at the
-tree with the clock-gate arcs that sign-off reads (642 endpoints, -49.7 ps,
-repaired to +8.9 ps there), and a 20% slew margin at global route. It reached
-the global route with no overflow, setup +10.3 ps and hold +9.7 ps on the
-global route's parasitics; its detailed route was stopped at 60% of the
-first iteration (28,985 violations so far) to end the session between runs, so
-no routed database of that flow exists yet. The closing ECO now swaps threshold
-voltages on the routed wires by default (`make swap`, `SWAP_FROM=pre_eco`)
-instead of routing every net again, which cost final-a13 220 ps; it has not
-run on a routed database yet.
+The current RTL has been laid out through STAGE_A15 (run a15,
+`runs/route-a15.rst`, from an empty build folder). No routed database of the
+current RTL has been signed off, so the layout figures in the table below,
+where they name runs a13 and earlier, are those of the previous RTL, whose last
+final database (final-a13, after the closing ECO) missed setup by 251.7 ps
+after its ECO routed every net again from the guides. The flow now ends in
+threshold-voltage swaps on the routed wires (`make swap`) instead, and reads
+the ICGx8DC clock gate with a V1 keep-out around its own cuts for the V1.S.2
+markers of final-a13; neither has run on a routed database yet. Hand-off views
+and their check are in place (`doc/integration.rst`), and so are the B0
+revision's ECO (`eco/b0.tcl`), its sign-off configuration and its own check;
+both were tried on route-a6's database (`runs/views-a6.rst`,
+`runs/b0-a6.rst`), and no view or B0 comes from a final database of A0 yet.
 Every open item is listed in `signoff/pending`. No whole sign-off run of a
 final database has ended yet.
 
@@ -98,16 +49,16 @@ final database has ended yet.
 | Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
 | SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
-| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.5% at global placement (run a14, commit 842acb6; route-a13 the same); after the tree and repairs 51.4% routed and 51.7% on the final database (route-a13, final-a13), which the floorplan check now reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
+| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | miss: 50.1% at global placement for the current RTL (CI of commit e0c2868), 49.5% for the previous RTL (run a14); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 violations: the closing ECO's route from the guides after 2 h 20 min, peak 42.0 GB at 8 threads (eco-a13), and route-a13's after 2 h 25 min; LVS passes on the final database (final-a13) | `runs/eco-a13.rst`, run eco-a13, commit 8657be5 |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=workload` (latency figure), commit 800cd82 |
-| Filter lookups per 1,000 cycles | >= 990 | 993 (642 from full caches, open) | bench `test=workload` (`test=full_caches`), commit 00edb15 |
-| Inbound flits per 1,000 cycles | >= 990 | 992 (1,200 from full caches) | bench, commit 00edb15 |
-| Outbound flits per 1,000 cycles | >= 990 | 993 (1,233 from full caches) | bench, commit 00edb15 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants`, commit 00edb15 |
-| Line and branch coverage | >= 90% | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, commit f17341b |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 146,306 after synthesis (42,329 um2 with the macros) for the RTL frozen at daeb463; 145,877 for 4fcd1e5; 144,610 for 8f5e348; 131,007 for the first frozen RTL | `make synth` of commits c2dcc50 and 94e6d05 (`doc/spec.rst`, RTL freeze); CI run of commit 8f5e348; commit 6b3a5b7 |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, CI of commit e0c2868 |
+| Filter lookups per 1,000 cycles | >= 990 | 993 (645 from full caches, open) | bench `test=workload` (`test=full_caches`), CI of commit e0c2868 |
+| Inbound flits per 1,000 cycles | >= 990 | 993 (1,226 from full caches) | bench, CI of commit e0c2868 |
+| Outbound flits per 1,000 cycles | >= 990 | 993 (1,257 from full caches) | bench, CI of commit e0c2868 |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit e0c2868 |
+| Line and branch coverage | >= 90% | 99.8% of lines (1,163 of 1,165), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit e0c2868 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,872 after synthesis (42,538 um2 with the macros) for the current RTL; 146,017 for the previous RTL (2dea93e); 131,007 for the first frozen RTL | run a15 (`runs/route-a15.rst`); run a14; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | VDD 2.32% (16.2 mV at the buffer SRAM of slot 2), VSS 2.60% (18.2 mV), static with the same feed points, on route-a13's routed database with the via stacks at the M5 strap ends (before the closing ECO); signoff-a12: VDD 7.00% on the rail under banks 1 and 2 without them | `runs/ir-a13.rst`, run ir-a13, commit d72b797 |
 
 ## Using the repository
@@ -120,8 +71,8 @@ every result and is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
-| `make bench` | The testbench alone (eleven runs, about 2 minutes with the build) |
+| `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the reset crossing check, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
+| `make bench` | The testbench alone (twelve runs, about 3 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
 | `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) swaps cells on failing setup paths and the drivers of nets over the slew limit to SLVT with sign-off's parasitics, changing no wire, and swaps back any that a failing hold path goes through, on the routed database as the router left it (`SWAP_FROM=pre_eco`, the default) or on the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
