@@ -786,7 +786,7 @@ Where the interface specification leaves room, the bench takes these readings.
 Open results
 ------------
 
-Three results on the current RTL are open.
+Four results on the current RTL are open.
 
 * The scenario ``review2_refused_messages`` fails, and it is not in the run
   list. A ``WB`` that the home turned away comes round the global ring after
@@ -820,6 +820,22 @@ Three results on the current RTL are open.
   specification does not bound it. The slow side of ``test=staging_share``
   shows the same effect (core 3 finishes 3 or 4 writebacks against core 2's
   70).
+* The sign-off mutant that holds the answer direction of the eastbound snoop
+  queue's head at westbound (``queue_east[head_queue]`` in ``tracker`` with
+  queue 0's bit at 0) passes every run. Because the bridge sits on an even
+  stop and the homes on odd ones, a ``SNP`` that comes the shorter way on
+  ``gr_eb_in`` always has its home to the west, and the RTL sends its
+  ``SRSP`` westbound too. Only a ``SNP`` sent the long way round tells the
+  two apart. The interface specification gives the shorter-way rule for the
+  bridge's messages, the specification gives it for a home's ``FILL`` flits,
+  and the row on a ``SNP`` injected after a ``FILL`` (interface
+  specification, section Ordering and conflicts) says that both take the same
+  way round, but no rule names a ``SNP`` alone. In a probe of the bench in
+  which the homes east of the bridge send their snoops eastbound,
+  ``test=full_filter`` and ``test=staging`` pass on the RTL and fail on the
+  mutant with ``bridge sent SRSP dest 11 src 6 txn 48 ... on gr_wb, which is
+  not the shorter way``. The bench runs no such snoop, because its homes keep
+  the ring's shorter-way rule for every message.
 
 Reset and scan simulations
 --------------------------
