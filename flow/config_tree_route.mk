@@ -23,6 +23,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # closing ECO then changed 10,372 nets, whose route is a detailed route of the whole block again (eco-a12). The tree's
 # own repair (flow/cts_repair.tcl) keeps the worst 5% and no margin.
 export SETUP_SLACK_MARGIN = 50
+# The repair ends after its passes on the worst endpoints, without the last gasp over every endpoint left within the
+# margin: in run a15 that phase made 200 passes in 12 minutes with the worst slack held at -0.15 ps and 4,193
+# endpoints within the margin, and was on course for hours.
+export SKIP_LAST_GASP = 1
 # Slew is repaired to 20% under the limit on the global route's parasitics: sign-off read 173 pins over the limit at
 # SS on route-a13's routed database (worst 378 ps, run pre-a13), whose global route had repaired slew to the limit
 # itself (76 nets, 88 buffers).
