@@ -539,10 +539,12 @@ unexpected.
      - out
      - 
      - To ``gr_eb`` and ``gr_wb``
-   * - ``data_expected``, ``entry_dest``, ``entry_txn``
+   * - ``data_expected``, ``entry_dest``, ``entry_dest_east``, ``entry_txn``
      - in
      - 
-     - From the tracker
+     - From the tracker. ``entry_dest_east`` is each entry's and record's own
+       east bit, which gives the global direction of ``entry_dest`` while the
+       entry is busy
    * - ``flit_sent_*``
      - out
      - 

@@ -287,6 +287,7 @@ module bluebell_rb
   logic [5:0] fill_done_entry;
   logic [NUMBERS-1:0] data_expected;
   logic [NUMBERS-1:0][4:0] entry_dest;
+  logic [NUMBERS-1:0] entry_dest_east;
   logic [NUMBERS-1:0][5:0] entry_txn;
   logic [1:0] fill_arrived_v;
   logic [1:0][5:0] fill_arrived_entry;
@@ -647,6 +648,7 @@ module bluebell_rb
     .flit_sent_entry(flit_sent_entry),
     .data_expected(data_expected),
     .entry_dest(entry_dest),
+    .entry_dest_east(entry_dest_east),
     .entry_txn(entry_txn),
     .tracker_empty(tracker_empty),
     .open_entries(open_entries),
@@ -766,6 +768,7 @@ module bluebell_rb
     .stop_id(strap_stop_id),
     .data_expected(data_expected),
     .entry_dest(entry_dest),
+    .entry_dest_east(entry_dest_east),
     .entry_txn(entry_txn),
     .cw_eject_v(cr_cw_eject_dat_v),
     .cw_eject(cr_cw_eject_dat),

@@ -210,11 +210,10 @@ module inbound_buffer
 
   logic [1:0] read_open_to;
   logic [ROWS-1:0] row_west;
-  logic [2:0][ROWS-1:0] case_rows;
-  logic [2:0][ROWS-1:0] case_pick;
-  logic [2:0][5:0] case_row;
-  logic [2:0][5:0] case_entry;
-  logic [1:0] read_case;
+  logic [1:0][ROWS-1:0] side_rows;
+  logic [1:0][ROWS-1:0] side_pick;
+  logic [1:0][5:0] side_row;
+  logic [1:0][5:0] side_distance;
   logic [ROWS-1:0] read_pick;
   logic [SLOTS-1:0] read_slot;
   logic [ROWS-1:0] row_ready;
@@ -443,22 +442,20 @@ module inbound_buffer
     assign row_ready[row] = stored[row] & eligible[row / 2];
   end
 
-  // Pick the row, its address and its entry from the stored rows alone, for both directions open
-  // and for each alone, and let read_open_to select. read_open_to waits on the ring grants.
-  assign case_rows[0] = row_ready;
-  assign case_rows[1] = row_ready & ~row_west;
-  assign case_rows[2] = row_ready & row_west;
+  // Pick the first row of each cluster direction from the pointer on, from the stored rows alone,
+  // and let the direction of the read select. read_open_to waits on the ring grants.
+  assign side_rows[0] = row_ready & ~row_west;
+  assign side_rows[1] = row_ready & row_west;
 
-  for (genvar k = 0; k < 3; k++) begin : gen_case
-    assign case_pick[k] = first_row(case_rows[k], read_pointer);
-    assign case_row[k] = row_index(case_pick[k]);
-    assign case_entry[k] = slot_entry[case_row[k][5:1]];
+  for (genvar x = 0; x < 2; x++) begin : gen_side
+    assign side_pick[x] = first_row(side_rows[x], read_pointer);
+    assign side_row[x] = row_index(side_pick[x]);
+    assign side_distance[x] = side_row[x] - read_pointer;
   end
 
-  assign read_case = read_open_to[0] ? {1'b0, ~read_open_to[1]} : 2'd2;
-  assign read_pick = read_issue ? case_pick[read_case] : '0;
-  assign read_row = case_row[read_case];
-  assign read_entry = case_entry[read_case];
+  assign read_pick = read_issue ? side_pick[read_direction] : '0;
+  assign read_row = side_row[read_direction];
+  assign read_entry = slot_entry[read_row[5:1]];
 
   // mark the slot of the read
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_read_slot
@@ -468,9 +465,10 @@ module inbound_buffer
   // Decide whether a row is read, and which way, in the same manner.
   // read_open_to follows the queue heads, and the cut-through room waits on
   // this decision.
-  assign direction_waiting[0] = |case_rows[1];
-  assign direction_waiting[1] = |case_rows[2];
-  assign both_west = |(case_pick[0] & row_west);
+  // With both directions open the row nearer the pointer goes first.
+  assign direction_waiting[0] = |side_rows[0];
+  assign direction_waiting[1] = |side_rows[1];
+  assign both_west = ~direction_waiting[0] | (direction_waiting[1] & (side_distance[1] < side_distance[0]));
   assign read_issue = |(read_open_to & direction_waiting);
   assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
 

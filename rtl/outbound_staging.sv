@@ -13,6 +13,7 @@ module outbound_staging
   // entries from the tracker
   input  logic [NUMBERS-1:0] data_expected,
   input  logic [NUMBERS-1:0][4:0] entry_dest,
+  input  logic [NUMBERS-1:0] entry_dest_east,
   input  logic [NUMBERS-1:0][5:0] entry_txn,
 
   // cluster data ejection
@@ -137,7 +138,7 @@ module outbound_staging
     for (genvar tag = 0; tag < TAG_SLOTS; tag++) begin : gen_expected_tag
       if (tag < TAGS_PER_CORE) begin : gen_tag
         assign data_expected_tag[core * TAG_SLOTS + tag] = data_expected[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
-        assign east_tag[core * TAG_SLOTS + tag] = go_east(stop_id, entry_dest[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag]);
+        assign east_tag[core * TAG_SLOTS + tag] = entry_dest_east[RESERVED_ENTRIES + core * TAGS_PER_CORE + tag];
       end else begin : gen_unused_tag
         assign data_expected_tag[core * TAG_SLOTS + tag] = 1'b0;
         assign east_tag[core * TAG_SLOTS + tag] = 1'b0;
@@ -149,13 +150,8 @@ module outbound_staging
   assign snoop_data_expected = data_expected[SNOOP_ENTRIES-1:0];
   assign record_data_expected = data_expected[RECORD_FIRST_NUMBER +: BACKINV_RECORDS];
 
-  for (genvar entry = 0; entry < SNOOP_ENTRIES; entry++) begin : gen_snoop_east
-    assign snoop_east[entry] = go_east(stop_id, entry_dest[entry]);
-  end
-
-  for (genvar record = 0; record < BACKINV_RECORDS; record++) begin : gen_record_east
-    assign record_east[record] = go_east(stop_id, entry_dest[RECORD_FIRST_NUMBER + record]);
-  end
+  assign snoop_east = entry_dest_east[SNOOP_ENTRIES-1:0];
+  assign record_east = entry_dest_east[RECORD_FIRST_NUMBER +: BACKINV_RECORDS];
 
   // decode cluster ejects
   assign eject_v = {ccw_eject_v, cw_eject_v};

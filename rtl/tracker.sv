@@ -128,6 +128,7 @@ module tracker
   input  logic [1:0][5:0] flit_sent_entry,
   output logic [NUMBERS-1:0] data_expected,
   output logic [NUMBERS-1:0][4:0] entry_dest,
+  output logic [NUMBERS-1:0] entry_dest_east,
   output logic [NUMBERS-1:0][5:0] entry_txn,
 
   // status, events and errors
@@ -193,6 +194,7 @@ module tracker
   logic [T-1:0][2:0] entry_bank;
   logic [T-1:0][2:0] entry_way;
   logic [T-1:0] entry_east;
+  logic [T-1:RESERVED_ENTRIES] number_east;
   logic [T-1:0] entry_read;
   logic [T-1:0] entry_clean_evict;
   logic [T-1:0] entry_unique;
@@ -620,6 +622,7 @@ module tracker
 
     // Take the home from the request register until the entry holds the line
     assign number_dest[e] = entry_busy[e] ? home_stop(entry_line[e]) : home_stop(request_line[D]);
+    assign number_east[e] = entry_busy[e] ? entry_east[e] : request_east[D];
     assign number_txn[e] = 6'(e);
   end
 
@@ -637,6 +640,19 @@ module tracker
 
   assign data_expected = number_data_expected;
   assign entry_dest = number_dest;
+
+  // Give the global direction of each number's destination as number_dest gives the stop.
+  for (genvar n = 0; n < NUMBERS; n++) begin : gen_dest_east
+    if (n < RESERVED_ENTRIES) begin : reserved
+      assign entry_dest_east[n] = entry_east[n];
+    end else if (n < T) begin : entry
+      assign entry_dest_east[n] = number_east[n];
+    end else if (n >= RECORD_FIRST_NUMBER && n < RECORD_FIRST_NUMBER + BACKINV_RECORDS) begin : record
+      assign entry_dest_east[n] = invalidation_east[SNOOP_ENTRIES + n - RECORD_FIRST_NUMBER];
+    end else begin : none
+      assign entry_dest_east[n] = 1'b0;
+    end
+  end
   assign entry_txn = number_txn;
 
   // Global snoop queues
