@@ -1728,15 +1728,16 @@ cycles, as before). Synthesis gives 146,017 cells and 42,276 um\ :sup:`2`
 with the macros, placement puts the cells and taps at 49.5% of the L-shaped
 core, and sign-off's rtl check passes on the placed netlist (run route-a13).
 
-Four faults found after that freeze change the RTL at commits 3ebbf83 and
-f9f0463: the share of each global direction in the staging slots and the turns
-between the cluster directions, the lowest free slot for a lone
-counterclockwise flit, an injection register granted into an empty ring slot
-counting as free for the buffer's read, and the AHB slave's access registers
-loaded without ``hrst`` in their enable (`Outbound staging`_, `Inbound
-buffer`_, `Resets`_). Synthesis of f9f0463 gives 148,872 cells and
-42,538 um\ :sup:`2` with the macros (run a15). The RTL under sign-off is that
-of commit f9f0463.
+Four faults found after that freeze change the RTL: the share of each global
+direction in the staging slots and the turns between the cluster directions,
+the lowest free slot for a lone counterclockwise flit, an injection register
+granted into an empty ring slot counting as free for the buffer's read, and
+the AHB slave's access registers loaded without ``hrst`` in their enable
+(`Outbound staging`_, `Inbound buffer`_, `Resets`_). Synthesis of commit
+186c45a gives 146,211 cells and 42,352 um\ :sup:`2` with the macros, and at
+global placement the cells and taps take 22,857 um\ :sup:`2`, 49.8% of the
+L-shaped core with the macros. The RTL under sign-off is that of commit
+186c45a.
 
 Derived sizes and margins
 -------------------------
