@@ -213,7 +213,7 @@ module inbound_buffer
   logic [1:0][ROWS-1:0] side_rows;
   logic [1:0][ROWS-1:0] side_pick;
   logic [1:0][5:0] side_row;
-  logic [1:0][5:0] side_distance;
+  logic [ROWS-1:0] both_pick;
   logic [ROWS-1:0] read_pick;
   logic [SLOTS-1:0] read_slot;
   logic [ROWS-1:0] row_ready;
@@ -450,7 +450,6 @@ module inbound_buffer
   for (genvar x = 0; x < 2; x++) begin : gen_side
     assign side_pick[x] = first_row(side_rows[x], read_pointer);
     assign side_row[x] = row_index(side_pick[x]);
-    assign side_distance[x] = side_row[x] - read_pointer;
   end
 
   assign read_pick = read_issue ? side_pick[read_direction] : '0;
@@ -465,10 +464,12 @@ module inbound_buffer
   // Decide whether a row is read, and which way, in the same manner.
   // read_open_to follows the queue heads, and the cut-through room waits on
   // this decision.
-  // With both directions open the row nearer the pointer goes first.
+  // With both directions open the first row from the pointer goes first. Its own pick keeps the
+  // row encoders off the cut-through room and the write port.
   assign direction_waiting[0] = |side_rows[0];
   assign direction_waiting[1] = |side_rows[1];
-  assign both_west = ~direction_waiting[0] | (direction_waiting[1] & (side_distance[1] < side_distance[0]));
+  assign both_pick = first_row(row_ready, read_pointer);
+  assign both_west = |(both_pick & row_west);
   assign read_issue = |(read_open_to & direction_waiting);
   assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
 

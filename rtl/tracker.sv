@@ -417,6 +417,8 @@ module tracker
     request_line[1] <= cluster_req[1][ADDR_HI:ADDR_LO];
     request_writeback[0] <= cluster_req[0][OP_HI:OP_LO] == OP_WB;
     request_writeback[1] <= cluster_req[1][OP_HI:OP_LO] == OP_WB;
+    request_east[0] <= go_east(stop_id, home_stop(cluster_req[0][ADDR_HI:ADDR_LO]));
+    request_east[1] <= go_east(stop_id, home_stop(cluster_req[1][ADDR_HI:ADDR_LO]));
   end
 
   // Check the form of an ejected request before its register, so that each
@@ -438,10 +440,9 @@ module tracker
     assign arriving_form[d] = cluster_req_v[d] && source_ok && opcode_ok && tag_ok;
   end
 
-  // precompute bank and home direction
+  // precompute bank
   for (genvar d = 0; d < 2; d++) begin : request_decode
     assign request_bank[d] = bank_of(request_line[d], hash_mask);
-    assign request_east[d] = go_east(stop_id, home_stop(request_line[d]));
   end
 
   // Decode entry numbers once for all entries
