@@ -1734,10 +1734,10 @@ the lowest free slot for a lone counterclockwise flit, an injection register
 granted into an empty ring slot counting as free for the buffer's read, and
 the AHB slave's access registers loaded without ``hrst`` in their enable
 (`Outbound staging`_, `Inbound buffer`_, `Resets`_). Synthesis of commit
-186c45a gives 146,211 cells and 42,352 um\ :sup:`2` with the macros, and at
-global placement the cells and taps take 22,857 um\ :sup:`2`, 49.8% of the
-L-shaped core with the macros. The RTL under sign-off is that of commit
-186c45a.
+5e2cb2a gives 148,780 cells and 42,545 um\ :sup:`2` with the macros, and at
+global placement the cells and taps take 22,960 um\ :sup:`2`, 49.9% of the
+L-shaped core with the macros (run a18). The RTL under sign-off is that of
+commit 5e2cb2a.
 
 Derived sizes and margins
 -------------------------

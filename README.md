@@ -12,7 +12,7 @@ the cluster's power-management controller.
 
 ![A0's final database of the previous RTL after the closing ECO, routed to no violation (run eco-a13); signal wires only, without supply straps and filler](runs/eco-a13.png)
 
-**Status: not signed off.** The RTL under sign-off is that of commit 186c45a
+**Status: not signed off.** The RTL under sign-off is that of commit 5e2cb2a
 (`doc/spec.rst`, RTL freeze). It repairs four
 faults of the previous RTL (2dea93e): outbound staging lets each global
 direction hold at most six of its eight slots and alternates contests between
@@ -23,7 +23,7 @@ in their enable (`make check-reset-crossings`). The bench meets the workload
 goals and the full-cache flit goals; the full-cache lookup goal stays open
 (645 against 990) with its cause.
 
-The current RTL has been laid out through STAGE_A17 (run a17,
+The current RTL has been laid out through STAGE_A18 (run a18,
 `runs/route-a15.rst`, from an empty build folder). No routed database of the
 current RTL has been signed off, so the layout figures in the table below,
 where they name runs a13 and earlier, are those of the previous RTL, whose last
@@ -49,16 +49,16 @@ final database has ended yet.
 | Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
 | SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
-| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.8% at global placement for the current RTL (flow through global placement of commit 186c45a's RTL); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
+| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for the current RTL (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 violations: the closing ECO's route from the guides after 2 h 20 min, peak 42.0 GB at 8 threads (eco-a13), and route-a13's after 2 h 25 min; LVS passes on the final database (final-a13) | `runs/eco-a13.rst`, run eco-a13, commit 8657be5 |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, CI of commit e0c2868 |
-| Filter lookups per 1,000 cycles | >= 990 | 993 (645 from full caches, open) | bench `test=workload` (`test=full_caches`), CI of commit e0c2868 |
-| Inbound flits per 1,000 cycles | >= 990 | 993 (1,226 from full caches) | bench, CI of commit e0c2868 |
-| Outbound flits per 1,000 cycles | >= 990 | 993 (1,257 from full caches) | bench, CI of commit e0c2868 |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit e0c2868 |
-| Line and branch coverage | >= 90% | 99.8% of lines (1,163 of 1,165), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit e0c2868 |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,872 after synthesis (42,538 um2 with the macros) for the current RTL; 146,017 for the previous RTL (2dea93e); 131,007 for the first frozen RTL | run a15 (`runs/route-a15.rst`); run a14; commit 6b3a5b7 |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, CI of commit 5e2cb2a |
+| Filter lookups per 1,000 cycles | >= 990 | 993 (645 from full caches, open) | bench `test=workload` (`test=full_caches`), CI of commit 5e2cb2a |
+| Inbound flits per 1,000 cycles | >= 990 | 993 (1,226 from full caches) | bench, CI of commit 5e2cb2a |
+| Outbound flits per 1,000 cycles | >= 990 | 993 (1,257 from full caches) | bench, CI of commit 5e2cb2a |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 5e2cb2a |
+| Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 5e2cb2a |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,780 after synthesis (42,545 um2 with the macros) for the current RTL; 146,017 for the previous RTL (2dea93e); 131,007 for the first frozen RTL | run a18 (`runs/route-a15.rst`); run a14; commit 6b3a5b7 |
 | IR drop | <= 3% per rail | VDD 2.32% (16.2 mV at the buffer SRAM of slot 2), VSS 2.60% (18.2 mV), static with the same feed points, on route-a13's routed database with the via stacks at the M5 strap ends (before the closing ECO); signoff-a12: VDD 7.00% on the rail under banks 1 and 2 without them | `runs/ir-a13.rst`, run ir-a13, commit d72b797 |
 
 ## Using the repository
