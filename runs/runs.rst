@@ -431,6 +431,50 @@ at placement, and the final total at global route.
      - 0 at global route
      - router: 28,985 violations at 60% of iteration 0 when stopped
      - 49.5%
+   * - route-a15
+     - f9f0463 (the four repairs), from an empty build folder, flow of route-a14
+     - synthesis to the global route's setup repair, stopped in its last gasp (``route-a15.rst``)
+     - 148,872 after synthesis
+     - 42,538
+     - -111.8 at placement (ideal clocks); -229.0 to -0.2 on the tree; -116.8 to -0.15 in the global route's repair when stopped
+     - -22.3 ns at placement
+     - +9.4 on the tree; shift-mode hold -44.9 (238 endpoints) to +10.0
+     - 0 at global route
+     - not reached
+     - 50.0%
+   * - route-a16
+     - e0c2868 (the same logic), global route without the last gasp
+     - synthesis to placement, stopped for the utilization of CI on e0c2868 (``route-a15.rst``)
+     - 151,099 after synthesis
+     - 42,745
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not reached
+     - 50.1% (CI)
+   * - route-a17
+     - 186c45a (repairs with less area)
+     - synthesis to the start of the tree's repair, stopped for its timing (``route-a15.rst``)
+     - 146,799 after synthesis
+     - 42,386
+     - -234.3 at placement (ideal clocks); -265.5 at the start of the tree's repair
+     - -533.5 ns at placement
+     - not run
+     - not run
+     - not reached
+     - 49.9%
+   * - route-a18
+     - 5e2cb2a (direction pick and request direction register restored to short paths)
+     - synthesis to the tree; global route started (``route-a15.rst``)
+     - 148,780 after synthesis
+     - 42,545
+     - -151.1 at placement (ideal clocks); -204.0 to -3.2 on the tree (1 endpoint)
+     - -23.2 ns at placement
+     - +9.5 on the tree; shift-mode hold -52.0 (43 endpoints) to +10.0
+     - not reached
+     - not reached
+     - 49.9%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -482,7 +526,9 @@ of its final database (run final-a13), and ``detours-a13.rst`` the nets that
 its route lengthened, a second route of them and the cause of the V1.S.2
 markers. ``route-a14.rst`` is the next run from an empty build folder, with
 the V1 keep-out, shift-mode hold at the tree and a slew margin at global
-route.
+route. ``route-a15.rst`` lays out the four RTL repairs of staging, the
+inbound read and the AHB slave in runs a15 to a18, with the area and timing
+of the repairs between them.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

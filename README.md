@@ -23,7 +23,7 @@ in their enable (`make check-reset-crossings`). The bench meets the workload
 goals and the full-cache flit goals; the full-cache lookup goal stays open
 (645 against 990) with its cause.
 
-The current RTL has been laid out through STAGE_A18 (run a18,
+The current RTL has been laid out through the clock tree and its repair (run a18,
 `runs/route-a15.rst`, from an empty build folder). No routed database of the
 current RTL has been signed off, so the layout figures in the table below,
 where they name runs a13 and earlier, are those of the previous RTL, whose last
