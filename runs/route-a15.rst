@@ -247,8 +247,47 @@ clock pins 299 to 333 ps).
        failing; 189 s
      - -44.9 ps, 238 failing, 571 buffers, then +10.0 ps; 145 s
 
-The global route started at 05:31 at 8 threads and had not ended when this
-record was written.
+The global route started at 05:31 at 8 threads. The figures below were read
+from its log while it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Run a18
+     - Run a15
+   * - pin access
+     - 507
+     - no standard-cell or macro pin without an access point
+     - 405 s, the same
+   * - global route
+     - 583
+     - no overflow after 11 extra iterations, 2.305 m of wire, 171,139 nets
+     - 387 s, no overflow, 2.336 m
+   * - slew and capacitance repair at a 20% slew margin
+     - 422
+     - 355 slew violations, 264 nets, 390 buffers, 186 resized
+     - 319 s, 240 nets, 341 buffers
+   * - setup repair (every failing endpoint, 50 ps margin, no last gasp)
+     - about 2,300
+     - from -144.3 ps with 11,880 endpoints within the margin to +29.5 ps
+       after 1,200 passes, 1,273 endpoints still within the margin; 227
+       buffers, 1,984 resized (1,694 to another threshold voltage), pins
+       swapped on 84, 4 cloned
+     - -116.8 ps to -0.15 ps, stopped in the last gasp
+   * - hold repair at a 10 ps margin
+     - running
+     - from -25.0 ps on 710 endpoints to -5.2 ps after 320 iterations
+       (612 buffers), with the worst endpoint
+       (``u_tracker.invalidation[4].entry.line_unique``) unchanged for the last
+       200 iterations
+     - not reached
+
+The hold repair had not ended when this record was written, and the session
+ended with it, so run a18 has no global-route database. A hold endpoint that
+the repair cannot move while it adds buffers is most likely held by setup on
+the same path; it is the first thing to read when the stage runs again.
 
 Still open from these runs
 --------------------------
