@@ -276,18 +276,18 @@ from its log while it ran.
        buffers, 1,984 resized (1,694 to another threshold voltage), pins
        swapped on 84, 4 cloned
      - -116.8 ps to -0.15 ps, stopped in the last gasp
-   * - hold repair at a 10 ps margin
-     - running
-     - from -25.0 ps on 710 endpoints to -5.2 ps after 320 iterations
-       (612 buffers), with the worst endpoint
-       (``u_tracker.invalidation[4].entry.line_unique``) unchanged for the last
-       200 iterations
+   * - hold repair at a 10 ps margin (setup and hold repair 3,717 s in all)
+     - from -25.0 ps on 710 endpoints, 1,058 hold buffers; the worst endpoint
+       (``u_tracker.invalidation[4].entry.line_unique``) held it at -5.2 ps
+       for about 200 iterations before it moved on
+     - not reached
+   * - after the incremental routes, ``flow/grt_post.tcl``
+     - 
+     - setup +8.4 ps, hold +10.0 ps, none failing
      - not reached
 
-The hold repair had not ended when this record was written, and the session
-ended with it, so run a18 has no global-route database. A hold endpoint that
-the repair cannot move while it adds buffers is most likely held by setup on
-the same path; it is the first thing to read when the stage runs again.
+The stage took 1 h 31 min (5,464 s, peak 6.6 GB) and wrote ``5_1_grt.odb`` at
+07:00, too late in the session for the detailed route, which has not run.
 
 Still open from these runs
 --------------------------

@@ -466,12 +466,12 @@ at placement, and the final total at global route.
      - 49.9%
    * - route-a18
      - 5e2cb2a (direction pick and request direction register restored to short paths)
-     - synthesis to the global route's hold repair, which had not ended at the session's end (``route-a15.rst``)
+     - synthesis to global route; detailed route not run (``route-a15.rst``)
      - 148,780 after synthesis
      - 42,545
-     - -151.1 at placement (ideal clocks); -204.0 to -3.2 on the tree (1 endpoint); -144.3 to +29.5 in the global route's setup repair
-     - -23.2 ns at placement
-     - +9.5 on the tree; shift-mode hold -52.0 (43 endpoints) to +10.0; -25.0 (710 endpoints) to -5.2 in the global route's hold repair when last read
+     - -151.1 at placement (ideal clocks); -204.0 to -3.2 on the tree (1 endpoint); +8.4 at global route after its repair (-144.3 before it)
+     - -23.2 ns at placement; 0 at global route
+     - +9.5 on the tree; shift-mode hold -52.0 (43 endpoints) to +10.0; +10.0 at global route (-25.0 on 710 endpoints before its repair)
      - 0 at global route (11 extra iterations)
      - not reached
      - 49.9%

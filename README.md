@@ -23,10 +23,10 @@ in their enable (`make check-reset-crossings`). The bench meets the workload
 goals and the full-cache flit goals; the full-cache lookup goal stays open
 (645 against 990) with its cause.
 
-The current RTL has been laid out into the global route from an empty build
-folder (run a18, `runs/route-a15.rst`). The global route has no overflow, and
-its repair brought setup to +29.5 ps on its parasitics, but the stage's hold
-repair had not ended when the session ended, so no database of it is kept.
+The current RTL has been laid out through the global route from an empty
+build folder (run a18, `runs/route-a15.rst`): no overflow, and after its
+repair setup +8.4 ps and hold +10.0 ps on the global route's parasitics (flow
+STA). Its detailed route has not run.
 No routed database of the current RTL exists, so the layout figures in the table below,
 where they name runs a13 and earlier, are those of the previous RTL, whose last
 final database (final-a13, after the closing ECO) missed setup by 251.7 ps
