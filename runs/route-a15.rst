@@ -289,15 +289,10 @@ from its log while it ran.
 The stage took 1 h 31 min (5,464 s, peak 6.6 GB) and wrote ``5_1_grt.odb`` at
 07:00, too late in the session for the detailed route, which has not run.
 
-Still open from these runs
---------------------------
+What followed
+-------------
 
-* The detailed route of run a18, the finishing, sign-off's extraction, the
-  swap round (``make swap``) and the final database, none of which has run on
-  the changed RTL.
-* Sign-off's slack, electrical, drc and routing checks on those, which decide
-  the setup, slew and V1.S.2 rows of the pending list, and the README's layout
-  figures, which are still those of the previous RTL's final database
-  (final-a13).
-* No layout figure here is a sign-off figure: the slacks are the flow's own
-  OpenSTA reports on placement and global-route parasitics.
+The detailed route of run a18, its finishing, the swap round, the final
+database and its whole sign-off run (final-a18) are in ``final-a18.rst``.
+No layout figure in this record is a sign-off figure: the slacks here are the
+flow's own OpenSTA reports on placement and global-route parasitics.

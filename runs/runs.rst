@@ -466,15 +466,26 @@ at placement, and the final total at global route.
      - 49.9%
    * - route-a18
      - 5e2cb2a (direction pick and request direction register restored to short paths)
-     - synthesis to global route; detailed route not run (``route-a15.rst``)
+     - synthesis to global route (``route-a15.rst``), then the detailed route to no violation (2 h 37 min 40 s, peak 42.8 GB) (``final-a18.rst``)
      - 148,780 after synthesis
      - 42,545
      - -151.1 at placement (ideal clocks); -204.0 to -3.2 on the tree (1 endpoint); +8.4 at global route after its repair (-144.3 before it)
      - -23.2 ns at placement; 0 at global route
      - +9.5 on the tree; shift-mode hold -52.0 (43 endpoints) to +10.0; +10.0 at global route (-25.0 on 710 endpoints before its repair)
      - 0 at global route (11 extra iterations)
-     - not reached
+     - 0 router violations
      - 49.9%
+   * - final-a18
+     - 5e2cb2a, flow of commit b7334c3
+     - route-a18's routed database finished, swap round (114 cells to SLVT), final database, whole sign-off run: SIGNOFF FAIL (``final-a18.rst``)
+     - 138,970 in sign-off's size check, buffers and ties aside
+     - 24,541 cells (sign-off)
+     - +11.8 at SS (sign-off, func); flow's -34.6 before the swaps and -3.8 after them on sign-off's parasitics
+     - 0 (sign-off)
+     - func -1.9 at FF (3 endpoints); shift -20.2 at SS (9), -5.6 at TT, -1.9 at FF
+     - not applicable
+     - no V1.S.2 marker; 251 open nets on the swapped cells (routing, lvs)
+     - 44.7% (utilisation figure of sign-off's placement check)
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -528,7 +539,9 @@ markers. ``route-a14.rst`` is the next run from an empty build folder, with
 the V1 keep-out, shift-mode hold at the tree and a slew margin at global
 route. ``route-a15.rst`` lays out the four RTL repairs of staging, the
 inbound read and the AHB slave in runs a15 to a18, with the area and timing
-of the repairs between them.
+of the repairs between them, and ``final-a18.rst`` takes run a18 through the
+detailed route, the swap round and the whole sign-off run of its final
+database (final-a18).
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -10,7 +10,7 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0's final database of the previous RTL after the closing ECO, routed to no violation (run eco-a13); signal wires only, without supply straps and filler](runs/eco-a13.png)
+![A0's final database of the current RTL after the swap round (run final-a18); signal wires only, without supply straps and filler](runs/final-a18.png)
 
 **Status: not signed off.** The RTL under sign-off is that of commit 5e2cb2a
 (`doc/spec.rst`, RTL freeze). It repairs four
@@ -23,37 +23,39 @@ in their enable (`make check-reset-crossings`). The bench meets the workload
 goals and the full-cache flit goals; the full-cache lookup goal stays open
 (645 against 990) with its cause.
 
-The current RTL has been laid out through the global route from an empty
-build folder (run a18, `runs/route-a15.rst`): no overflow, and after its
-repair setup +8.4 ps and hold +10.0 ps on the global route's parasitics (flow
-STA). Its detailed route has not run.
-No routed database of the current RTL exists, so the layout figures in the table below,
-where they name runs a13 and earlier, are those of the previous RTL, whose last
-final database (final-a13, after the closing ECO) missed setup by 251.7 ps
-after its ECO routed every net again from the guides. The flow now ends in
-threshold-voltage swaps on the routed wires (`make swap`) instead, and reads
-the ICGx8DC clock gate with a V1 keep-out around its own cuts for the V1.S.2
-markers of final-a13; neither has run on a routed database yet. Hand-off views
+The current RTL has been laid out from an empty build folder (run a18:
+`runs/route-a15.rst` to the global route, `runs/final-a18.rst` from the
+detailed route on). The router ended with no violation; the routed database
+was finished as the router left it and extracted whole by sign-off, and the
+swap round (`make swap`) then swapped 114 cells to SLVT for setup. The whole
+sign-off run of that final database (run final-a18) ended with **SIGNOFF
+FAIL**: setup passes at every corner (+11.8 ps at SS), slew, capacitance, IR
+drop and DRC pass (no V1.S.2 marker), but the swap round opened the 251 nets
+of the swapped cells (routing, lvs and parasitics fail), hold misses by up to
+20.2 ps in shift mode at SS, and 10 clock pins are over the clock slew limit
+at TT. The swap round is therefore not wire-neutral as written; its cause and
+fix are open. The closing ECO with a route of every signal net
+(`make eco`, `flow/eco.tcl`, `flow/eco_route.tcl`) is not part of run a18's
+flow; it last ran at commit dca144b on the previous RTL (eco-a13). Hand-off views
 and their check are in place (`doc/integration.rst`), and so are the B0
 revision's ECO (`eco/b0.tcl`), its sign-off configuration and its own check;
 both were tried on route-a6's database (`runs/views-a6.rst`,
 `runs/b0-a6.rst`), and no view or B0 comes from a final database of A0 yet.
-Every open item is listed in `signoff/pending`. No whole sign-off run of a
-final database has ended yet.
+Every open item is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | -251.7 ps at SS on 955 of 61,116 endpoints, -7.4 ps at TT on 1 (final-a13: final database after the closing ECO, whose route replaced the repaired wires); -32.2 ps on 80 before the ECO (pre-a13) | `runs/eco-a13.rst`, run final-a13, commit dca144b; `runs/route-a13.rst`, run pre-a13 |
-| Hold at SS, TT and FF in both modes | >= 0 | passes in both modes at every corner (final-a13); before the ECO: func -5.5 ps at FF, shift -41.0 ps at SS (pre-a13) | `runs/eco-a13.rst`, run final-a13, commit dca144b |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | 59 / 55 / 54 ps and 313 / 262 / 238 ps at SS / TT / FF (final database, sign-off's parasitics of final-a13); before the ECO 62 / 59 / 59 and 314 / 264 / 241 | `make check-clock-tree`, run final-a13, commit dca144b |
-| Port registers within their mean arrival | <= 30 ps | 21 / 20 / 21 ps at SS / TT / FF (final database, final-a13's parasitics); route-a12: 33 / 29 / 27 ps | `make check-clock-tree`, run final-a13, commit dca144b |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | +11.8 ps at SS, +137.8 at TT, +161.3 at FF in func, on a final database with 251 open nets (final-a18); the flow read -34.6 ps before the swap round and -3.8 ps after it on sign-off's parasitics | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
+| Hold at SS, TT and FF in both modes | >= 0 | miss: func -1.9 ps at FF (3 endpoints); shift -20.2 ps at SS (9), -5.6 ps at TT (1), -1.9 ps at FF (4) (final-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | not measured on final-a18 (`make check-clock-tree` not run on it); previous RTL: 59 / 55 / 54 ps and 313 / 262 / 238 ps at SS / TT / FF (final-a13); sign-off's clocks check on final-a18: port skew passes, 10 clock pins over 60 ps of slew at TT (worst 71.6 ps) | `make check-clock-tree`, run final-a13, commit dca144b; `runs/final-a18.rst` |
+| Port registers within their mean arrival | <= 30 ps | not measured on final-a18; previous RTL: 21 / 20 / 21 ps at SS / TT / FF (final-a13) | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
-| SLVT share | <= 35% of cells | 5.4% (9,053 of 166,633 cells, final database of eco-a13); 8.8% in route-a6 | `make check-cells`, run final-a13, commit dca144b |
+| SLVT share | <= 35% of cells | not measured on final-a18 (`make check-cells` not run on it); previous RTL: 5.4% (9,053 of 166,633 cells, eco-a13) | `make check-cells`, run final-a13, commit dca144b |
 | Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for the current RTL (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 violations: the closing ECO's route from the guides after 2 h 20 min, peak 42.0 GB at 8 threads (eco-a13), and route-a13's after 2 h 25 min; LVS passes on the final database (final-a13) | `runs/eco-a13.rst`, run eco-a13, commit 8657be5 |
+| Detailed route | no violation | 0 router violations after 2 h 37 min 40 s, peak 42.8 GB at 8 threads (route-a18); on the final database after the swap round, 251 open nets on the swapped cells, no short and no rule violation (sign-off's routing and lvs checks, final-a18) | `runs/final-a18.rst`, runs route-a18 and final-a18, commit b7334c3 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, CI of commit 5e2cb2a |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (645 from full caches, open) | bench `test=workload` (`test=full_caches`), CI of commit 5e2cb2a |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,226 from full caches) | bench, CI of commit 5e2cb2a |
@@ -61,7 +63,7 @@ final database has ended yet.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 5e2cb2a |
 | Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 5e2cb2a |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,780 after synthesis (42,545 um2 with the macros) for the current RTL; 146,017 for the previous RTL (2dea93e); 131,007 for the first frozen RTL | run a18 (`runs/route-a15.rst`); run a14; commit 6b3a5b7 |
-| IR drop | <= 3% per rail | VDD 2.32% (16.2 mV at the buffer SRAM of slot 2), VSS 2.60% (18.2 mV), static with the same feed points, on route-a13's routed database with the via stacks at the M5 strap ends (before the closing ECO); signoff-a12: VDD 7.00% on the rail under banks 1 and 2 without them | `runs/ir-a13.rst`, run ir-a13, commit d72b797 |
+| IR drop | <= 3% per rail | VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.71% (19.0 mV), static (final-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
 
 ## Using the repository
 
@@ -108,7 +110,7 @@ database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
 and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
 route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
 `-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
-record after 2 h 2 min. The detailed routes need the machine's
+record after 2 h 2 min. Run a18 on the current RTL: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The detailed routes need the machine's
 memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
 on a final database of A0 yet.
 
