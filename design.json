@@ -80,7 +80,7 @@
       "+test=registers",
       "+test=inject_order",
       "+test=full_filter",
-      "+test=staging,staging_share,staging_lone,inbound_drain",
+      "+test=staging,staging_share,staging_lone,inbound_drain,inbound_drain_taken",
       "+test=case +case=r2_snoop_victim,r6_two_fills,ce_binv,snoop_fill,snoop_refused_fill,bank_burst",
       "+test=case +case=review2_snoop_open_read,review2_dirty_backinv,review2_writeback_order,review2_victim_snoop,review2_writeback_flits,snoop_replay_set,record_writeback_stall",
       "+test=full_caches",

@@ -508,10 +508,14 @@ from the entry number by a fixed table when the flit is accepted.
 A read reserves its injection register ahead of the queue heads, so the room
 left for a cut-through flit depends on whether a row is read and in which
 direction. A read reaches the injection registers two cycles after it is
-issued, so a register granted in that cycle into an empty ring slot counts as
-free for the read, and one direction can take a row every cycle. The buffer works that out from the stored rows alone, once for both
-directions open and once for each alone, and the free injection registers and
-the queue heads then select one result.
+issued, so a register granted in that cycle counts as free for the read,
+whether its ring slot was empty or the bridge takes the message in that slot,
+and one direction can take a row every cycle. The buffer works out the row of
+each direction from the stored rows alone, with its entry, slot and next read
+pointer, and the decision to read and its direction once for each outcome of
+the two cluster stops' data readies. The stops give their data grant with the
+slot held and with it taken, and the readies select the outcome late, as in
+the stops themselves.
 
 Outbound staging
 ~~~~~~~~~~~~~~~~

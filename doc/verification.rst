@@ -267,8 +267,9 @@ Runs
        eastbound acknowledge lane so that snoops circulate too. Each of the
        eight rounds puts its lines in one bank, so that the lookups follow each
        other there, and snoops every line afterwards, which must miss. The
-       same run then goes on with the three tests below, each from its own
-       reset (``+test=staging,staging_share,staging_lone,inbound_drain``).
+       same run then goes on with the four tests below, each from its own
+       reset
+       (``+test=staging,staging_share,staging_lone,inbound_drain,inbound_drain_taken``).
    * - ``test=staging_share``
      - One global data lane carries passing traffic in seven of every eight
        cycles and the other none, once each way round, while cores 2 and 3
@@ -289,6 +290,16 @@ Runs
        cores 0 and 1 wait in the buffer with their fill lookups done, then
        empty slots. The 32nd flit must leave on ``cr_cw_out_dat`` within 35
        cycles of the first empty slot.
+   * - ``test=inbound_drain_taken``
+     - As ``test=inbound_drain``, but the passing traffic on ``cr_cw_in_dat``
+       is followed by the 44 ``WBDAT`` flits of 22 writebacks from cores 2
+       and 3, which were held back until then and whose homes lie on both
+       sides. Staging must take the flit of every slot in the 34 cycles from
+       the first ``WBDAT`` slot, none may circulate, and no ``FILL`` flit may
+       leave in an empty slot before them. The 32nd ``FILL`` flit must leave
+       within 35 cycles of that slot, because a slot whose flit is taken is
+       free for injection. The run is repeated counterclockwise with the two
+       pairs of cores swapped.
    * - ``test=full_caches``
      - The workload of ``test=workload`` measured from full caches and a full
        filter. Each core first reads 4,096 lines, the size of its L2 cache,

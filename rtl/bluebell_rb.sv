@@ -220,6 +220,7 @@ module bluebell_rb
   logic [DAT_W-1:0] cr_cw_inject_dat;
   logic cr_cw_inject_dat_grant;
   logic cr_cw_inject_dat_grant_held;
+  logic cr_cw_inject_dat_grant_taken;
   logic [2:0] cr_cw_circulated;
   logic cr_ccw_eject_req_v;
   logic [REQ_W-1:0] cr_ccw_eject_req;
@@ -246,6 +247,7 @@ module bluebell_rb
   logic [DAT_W-1:0] cr_ccw_inject_dat;
   logic cr_ccw_inject_dat_grant;
   logic cr_ccw_inject_dat_grant_held;
+  logic cr_ccw_inject_dat_grant_taken;
   logic [2:0] cr_ccw_circulated;
 
   // filter and tracker wiring
@@ -381,6 +383,7 @@ module bluebell_rb
     .inject_dat(gr_eb_inject_dat),
     .inject_dat_grant(gr_eb_inject_dat_grant),
     .inject_dat_grant_held(),
+    .inject_dat_grant_taken(),
     .circulated(gr_eb_circulated)
   );
 
@@ -430,6 +433,7 @@ module bluebell_rb
     .inject_dat(gr_wb_inject_dat),
     .inject_dat_grant(gr_wb_inject_dat_grant),
     .inject_dat_grant_held(),
+    .inject_dat_grant_taken(),
     .circulated(gr_wb_circulated)
   );
 
@@ -479,6 +483,7 @@ module bluebell_rb
     .inject_dat(cr_cw_inject_dat),
     .inject_dat_grant(cr_cw_inject_dat_grant),
     .inject_dat_grant_held(cr_cw_inject_dat_grant_held),
+    .inject_dat_grant_taken(cr_cw_inject_dat_grant_taken),
     .circulated(cr_cw_circulated)
   );
 
@@ -528,6 +533,7 @@ module bluebell_rb
     .inject_dat(cr_ccw_inject_dat),
     .inject_dat_grant(cr_ccw_inject_dat_grant),
     .inject_dat_grant_held(cr_ccw_inject_dat_grant_held),
+    .inject_dat_grant_taken(cr_ccw_inject_dat_grant_taken),
     .circulated(cr_ccw_circulated)
   );
 
@@ -738,10 +744,14 @@ module bluebell_rb
     .cw_inject(cr_cw_inject_dat),
     .cw_inject_grant(cr_cw_inject_dat_grant),
     .cw_inject_grant_held(cr_cw_inject_dat_grant_held),
+    .cw_inject_grant_taken(cr_cw_inject_dat_grant_taken),
+    .cw_eject_ready(cr_cw_eject_dat_ready),
     .ccw_inject_v(cr_ccw_inject_dat_v),
     .ccw_inject(cr_ccw_inject_dat),
     .ccw_inject_grant(cr_ccw_inject_dat_grant),
     .ccw_inject_grant_held(cr_ccw_inject_dat_grant_held),
+    .ccw_inject_grant_taken(cr_ccw_inject_dat_grant_taken),
+    .ccw_eject_ready(cr_ccw_eject_dat_ready),
     .read_open(read_open),
     .fill_done_v(fill_done_v),
     .fill_done_entry(fill_done_entry),

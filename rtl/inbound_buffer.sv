@@ -22,10 +22,14 @@ module inbound_buffer
   output logic [DAT_W-1:0] cw_inject,
   input  logic cw_inject_grant,
   input  logic cw_inject_grant_held,
+  input  logic cw_inject_grant_taken,
+  input  logic cw_eject_ready,
   output logic ccw_inject_v,
   output logic [DAT_W-1:0] ccw_inject,
   input  logic ccw_inject_grant,
   input  logic ccw_inject_grant_held,
+  input  logic ccw_inject_grant_taken,
+  input  logic ccw_eject_ready,
 
   // tracker
   input  logic [TRACKER_ENTRIES-1:0] read_open,
@@ -208,7 +212,6 @@ module inbound_buffer
   logic [DATA_W-1:0] sram_write_data;
   logic [DATA_W-1:0] sram_read_data;
 
-  logic [1:0] read_open_to;
   logic [ROWS-1:0] row_west;
   logic [1:0][ROWS-1:0] side_rows;
   logic [1:0][ROWS-1:0] side_pick;
@@ -240,9 +243,19 @@ module inbound_buffer
   logic [1:0] inject_read_pointer;
   logic [1:0][1:0] reserved;
   logic [1:0] inflight_to;
-  logic [1:0] read_room;
   logic [1:0] read_room_held;
   logic [1:0] leaving_held;
+  logic [1:0] leaving_taken;
+  logic [1:0][1:0] read_room;
+  logic [3:0][1:0] outcome_open;
+  logic [3:0] outcome_issue;
+  logic [3:0] outcome_direction;
+  logic [1:0] outcome;
+  logic [1:0][5:0] side_entry;
+  logic [1:0][5:0] side_next;
+  logic [1:0][SLOTS-1:0] side_slot;
+  logic [1:0] side_frees;
+  logic read_frees;
   logic [1:0] read_open_held;
   logic read_issue_held;
   logic read_direction_held;
@@ -416,16 +429,19 @@ module inbound_buffer
   assign eligible = ~one_out | slot_done;
 
   // count injection entries held or promised
-  // An entry granted with its ring slot empty frees at this edge, before the read reaches the
-  // registers, so it leaves room for a read. The grant with the slot held keeps the eject ready
-  // of the outbound staging off the read address.
+  // An entry granted in this cycle frees at this edge, before the read reaches the registers, so it
+  // leaves room for a read, whether its ring slot was empty or the bridge takes the message in it.
+  // The room is worked out for the grant with the slot held and for the grant with the slot taken,
+  // and the cluster stop's data ready selects late, as in the stop itself.
   assign leaving_held = inject_v & {ccw_inject_grant_held, cw_inject_grant_held};
+  assign leaving_taken = inject_v & {ccw_inject_grant_taken, cw_inject_grant_taken};
 
   for (genvar x = 0; x < 2; x++) begin : gen_room
     assign inflight_to[x] = inflight_v & (inflight_direction == 1'(x));
     assign reserved[x] = 2'(inject_valid[x][0]) + 2'(inject_valid[x][1]) + 2'(inflight_to[x]);
     assign read_room_held[x] = reserved[x] < 2'd2;
-    assign read_room[x] = read_room_held[x] | (reserved[x] == 2'd2 & leaving_held[x]);
+    assign read_room[0][x] = read_room_held[x] | (reserved[x] == 2'd2 & leaving_held[x]);
+    assign read_room[1][x] = read_room_held[x] | (reserved[x] == 2'd2 & leaving_taken[x]);
   end
 
   // Hold reads off a direction that a full queue's head is waiting for, so the head can cut through.
@@ -435,15 +451,13 @@ module inbound_buffer
 
   // Pick a stored row round-robin over both cluster directions. The rows of
   // a slot for core 2 or 3 go counterclockwise.
-  assign read_open_to = read_room & ~queue_pressed;
-
   for (genvar row = 0; row < ROWS; row++) begin : gen_row_ready
     assign row_west[row] = slot_west[row / 2];
     assign row_ready[row] = stored[row] & eligible[row / 2];
   end
 
   // Pick the first row of each cluster direction from the pointer on, from the stored rows alone,
-  // and let the direction of the read select. read_open_to waits on the ring grants.
+  // and let the direction of the read select. The direction waits on the ring grants.
   assign side_rows[0] = row_ready & ~row_west;
   assign side_rows[1] = row_ready & row_west;
 
@@ -452,17 +466,26 @@ module inbound_buffer
     assign side_row[x] = row_index(side_pick[x]);
   end
 
-  assign read_pick = read_issue ? side_pick[read_direction] : '0;
-  assign read_row = side_row[read_direction];
-  assign read_entry = slot_entry[read_row[5:1]];
+  // Work out the entry, slot and next pointer of each side's row, so the direction of the read only selects.
+  for (genvar x = 0; x < 2; x++) begin : gen_side_read
+    assign side_entry[x] = slot_entry[side_row[x][5:1]];
+    assign side_next[x] = side_row[x] + 6'd1;
 
-  // mark the slot of the read
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_read_slot
-    assign read_slot[slot] = read_pick[2 * slot] | read_pick[2 * slot + 1];
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
+      assign side_slot[x][slot] = side_pick[x][2 * slot] | side_pick[x][2 * slot + 1];
+    end
+
+    assign side_frees[x] = |(side_slot[x] & one_out);
   end
 
+  assign read_pick = read_issue ? side_pick[read_direction] : '0;
+  assign read_row = side_row[read_direction];
+  assign read_entry = side_entry[read_direction];
+  assign read_slot = read_issue ? side_slot[read_direction] : '0;
+  assign read_frees = read_issue & side_frees[read_direction];
+
   // Decide whether a row is read, and which way, in the same manner.
-  // read_open_to follows the queue heads, and the cut-through room waits on
+  // The open directions follow the queue heads, and the cut-through room waits on
   // this decision.
   // With both directions open the first row from the pointer goes first. Its own pick keeps the
   // row encoders off the cut-through room and the write port.
@@ -470,8 +493,18 @@ module inbound_buffer
   assign direction_waiting[1] = |side_rows[1];
   assign both_pick = first_row(row_ready, read_pointer);
   assign both_west = |(both_pick & row_west);
-  assign read_issue = |(read_open_to & direction_waiting);
-  assign read_direction = read_open_to[1] & (~read_open_to[0] | both_west);
+
+  // Decide for each outcome of the two cluster stops' data readies, and let the readies select.
+  for (genvar o = 0; o < 4; o++) begin : gen_outcome
+    assign outcome_open[o][0] = read_room[o % 2][0] & ~queue_pressed[0];
+    assign outcome_open[o][1] = read_room[o / 2][1] & ~queue_pressed[1];
+    assign outcome_issue[o] = |(outcome_open[o] & direction_waiting);
+    assign outcome_direction[o] = outcome_open[o][1] & (~outcome_open[o][0] | both_west);
+  end
+
+  assign outcome = {ccw_eject_ready, cw_eject_ready};
+  assign read_issue = outcome_issue[outcome];
+  assign read_direction = outcome_direction[outcome];
 
   // Reserve injection entries for the read first, then let queue heads cut through.
   // The cut-through room assumes no entry leaves, which keeps the ring grants off the write port.
@@ -543,9 +576,7 @@ module inbound_buffer
     if (rst) begin
       stored <= '0;
     end else begin
-      if (read_issue) begin
-        stored[read_row] <= 1'b0;
-      end
+      stored <= stored & ~read_pick;
       if (written_v) begin
         stored[written_row] <= 1'b1;
       end
@@ -572,7 +603,7 @@ module inbound_buffer
     if (rst) begin
       read_pointer <= '0;
     end else if (read_issue) begin
-      read_pointer <= read_row + 6'd1;
+      read_pointer <= side_next[read_direction];
     end
   end
 
@@ -583,7 +614,7 @@ module inbound_buffer
       inflight_frees <= 1'b0;
     end else begin
       inflight_v <= read_issue;
-      inflight_frees <= (read_slot & one_out) != '0;
+      inflight_frees <= read_frees;
     end
   end
 
@@ -679,7 +710,7 @@ module inbound_buffer
       fill_arrived_v <= accept;
       fill_refused_v <= refuse;
       fill_sent_v <= inject_v & grant;
-      slots_freed <= 2'((read_slot & one_out) != '0) + 2'(cut[0] && one_out[head_slot[0]]) + 2'(cut[1] && one_out[head_slot[1]]);
+      slots_freed <= 2'(read_frees) + 2'(cut[0] && one_out[head_slot[0]]) + 2'(cut[1] && one_out[head_slot[1]]);
     end
   end
 

@@ -56,6 +56,7 @@ module ring_stop
   input  logic [DAT_W-1:0] inject_dat,
   output logic inject_dat_grant,
   output logic inject_dat_grant_held,
+  output logic inject_dat_grant_taken,
 
   output logic [2:0] circulated
 );
@@ -181,8 +182,9 @@ module ring_stop
   assign inject_ack_grant = grant[2];
   assign inject_dat_grant = grant[3];
 
-  // A data grant with the slot held needs an empty slot, so it stands whatever the ready.
+  // Offer the data grant for both outcomes of the ready, so a consumer can let the ready select late.
   assign inject_dat_grant_held = grant_held[3];
+  assign inject_dat_grant_taken = grant_from[1][search_start][3];
 
   // drive output port
   always_ff @(posedge clk) begin

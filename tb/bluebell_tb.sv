@@ -2120,6 +2120,187 @@ module bluebell_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // Hold FILL flits in the inbound buffer as test_inbound_drain does, but end the passing traffic with WBDAT
+  // flits of the other two cores, which staging takes because both global data lanes are free. The bridge
+  // may put a FILL flit in the slot of every WBDAT that it takes, so the 32 flits must leave within the bound
+  // of the empty lane, counted from the first WBDAT slot. TAKEN_SLACK keeps the two cycles of INBOUND_SLACK
+  // for the row read after the first grant, since a taken slot frees its injection register at the same edge
+  // as an empty one. Cores 0 and 1 read and cores 2 and 3 write back clockwise, and the pairs swap
+  // counterclockwise.
+  localparam int TAKEN_SLACK = 2;
+
+  // Tell whether the bridge took a WBDAT flit from a direction's input in a cycle
+  function automatic bit wbdat_taken_at(int direction, longint at);
+    foreach (env.flits_taken[i]) begin
+      if (env.flits_taken[i].direction == direction && env.flits_taken[i].at == at) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic taken_episode(input int direction);
+    int readers[2];
+    int writers[2];
+    string name;
+    core_agent agent;
+    int taken;
+    int forwarded;
+    longint released;
+    longint opened;
+    longint first;
+    longint last;
+    int count;
+    int early;
+    int window;
+    int slots_taken;
+    string pattern;
+    if (direction == DIR_CW) begin
+      readers = '{0, 1};
+      writers = '{2, 3};
+    end else begin
+      readers = '{2, 3};
+      writers = '{0, 1};
+    end
+    name = direction_name(direction);
+    $display("cycle %0d: %s_in_dat full of passing traffic, %0d reads of cores %0d and %0d, %0d writebacks of cores %0d and %0d with their flits held",
+             cycle, name, INBOUND_READS, readers[0], readers[1], 2 * TAGS_PER_CORE, writers[0], writers[1]);
+    env.rings[direction].block_lane[LANE_DAT] = 1;
+    env.flits_taken.delete();
+    env.flits_circulated.delete();
+    wait_cycles(12);
+
+    // send reads and writebacks
+    for (int i = 0; i < INBOUND_READS; i++) begin
+      env.cores[readers[i % 2]].read(i / 2, env.cores[0].random_line());
+    end
+    for (int i = 0; i < 2 * TAGS_PER_CORE; i++) begin
+      agent = env.cores[writers[i % 2]];
+      agent.evict(i / 2, dirty_line(writers[i % 2], 1'((i / 2) % 2)));
+      if (agent.gated.size() == 0) begin
+        report_error($sformatf("bench: core %0d sent no WB on tag %0d", writers[i % 2], i / 2));
+        finish();
+      end
+
+      // Take both flits off the gate, so that they wait for the release below.
+      agent.held_halves.push_back(agent.gated[agent.gated.size() - 1].flits[0]);
+      agent.held_halves.push_back(agent.gated[agent.gated.size() - 1].flits[1]);
+      agent.gated.delete(agent.gated.size() - 1);
+    end
+
+    // wait for every FILL flit and every forwarded WB
+    taken = 0;
+    forwarded = 0;
+    for (int wait_round = 0; wait_round < 40 && (taken != 2 * INBOUND_READS || forwarded != 2 * TAGS_PER_CORE);
+         wait_round++) begin
+      wait_cycles(25);
+      taken = 0;
+      forwarded = 0;
+      for (int i = 0; i < INBOUND_READS; i++) begin
+        bit [1:0] halves;
+        halves = env.model.transactions[readers[i % 2]][i / 2].halves_taken;
+        taken += int'(halves[0]) + int'(halves[1]);
+      end
+      for (int i = 0; i < 2 * TAGS_PER_CORE; i++) begin
+        forwarded += int'(env.model.transactions[writers[i % 2]][i / 2].forwarded);
+      end
+    end
+    wait_cycles(100);
+    $display("cycle %0d: the bridge holds %0d FILL flits for cores %0d and %0d and has forwarded %0d WB", cycle, taken,
+             readers[0], readers[1], forwarded);
+    if (taken != 2 * INBOUND_READS || forwarded != 2 * TAGS_PER_CORE) begin
+      report_error($sformatf("%s: the bridge took %0d of %0d FILL flits and forwarded %0d of %0d WB within 1,000 cycles",
+                             name, taken, 2 * INBOUND_READS, forwarded, 2 * TAGS_PER_CORE));
+    end
+
+    // stop the passing traffic and release the flits behind it
+    env.rings[direction].block_lane[LANE_DAT] = 0;
+    released = cycle;
+    for (int w = 0; w < 2; w++) begin
+      agent = env.cores[writers[w]];
+      while (agent.held_halves.size() != 0) begin
+        void'(agent.release_half(cycle + agent.ring.cycles_to_bridge(agent.position)));
+      end
+    end
+
+    // watch the FILL flits leave in the slots of the WBDAT flits
+    opened = -1;
+    first = -1;
+    last = -1;
+    count = 0;
+    early = 0;
+    pattern = "";
+    while (count < 2 * INBOUND_READS && cycle < released + 200) begin
+      @(negedge clk);
+      if (opened < 0 && in_dat_v[direction] === 1'b1 && in_dat[direction][13:10] == OP_WBDAT) begin
+        opened = cycle;
+      end
+      if (opened < 0 || cycle < opened + 2) begin
+        if (out_dat_v[direction] === 1'b1 && out_dat[direction][13:10] == OP_FILL) begin
+          early++;
+        end
+        continue;
+      end
+      if (out_dat_v[direction] === 1'b1 && out_dat[direction][13:10] == OP_FILL) begin
+        count++;
+        if (first < 0) begin
+          first = cycle;
+        end
+        last = cycle;
+        pattern = {pattern, "1"};
+      end else begin
+        pattern = {pattern, "0"};
+      end
+    end
+
+    // Count the taken WBDAT slots that the bound covers. The monitor sees a flit taken only when the output of
+    // its slot is compared, two cycles later, so wait first.
+    wait_cycles(4);
+    window = 2 * INBOUND_READS + TAKEN_SLACK;
+    slots_taken = 0;
+    for (longint at = opened; opened >= 0 && at < opened + window; at++) begin
+      slots_taken += int'(wbdat_taken_at(direction, at));
+    end
+    $display("cycle %0d: first WBDAT on %s_in_dat in cycle %0d, %0d cycles after the release; %0d FILL flits on %s_out_dat from cycle %0d to %0d",
+             cycle, name, opened, opened - released, count, name, first, last);
+    $display("cycle %0d: flits per cycle from cycle %0d: %s", cycle, opened + 2, pattern);
+    $display("cycle %0d: WBDAT taken from %0d of the %0d slots of cycles %0d to %0d, %0d WBDAT circulated, %0d FILL flits left earlier",
+             cycle, slots_taken, window, opened, opened + window - 1, env.flits_circulated.size(), early);
+    if (opened < 0 || early != 0) begin
+      report_error($sformatf("%s: %s", name, opened < 0 ? "no WBDAT flit reached the bridge within 200 cycles of the release" :
+                             $sformatf("%0d FILL flits left in empty slots before the first WBDAT slot", early)));
+    end else if (slots_taken != window || env.flits_circulated.size() != 0) begin
+      report_error($sformatf("%s: the bridge took WBDAT flits from %0d of the %0d slots of the drain, and %0d circulated",
+                             name, slots_taken, window, env.flits_circulated.size()));
+    end
+    if (count != 2 * INBOUND_READS || last > opened + 2 * INBOUND_READS + 1 + TAKEN_SLACK) begin
+      report_error($sformatf("%s: %0d flits left on %s_out_dat, the last %0d cycles after the first WBDAT slot, bound %0d",
+                             name, count, name, last - opened, 2 * INBOUND_READS + 1 + TAKEN_SLACK));
+    end else begin
+      $display("cycle %0d: %s: 32 flits left in %0d cycles of WBDAT slots, within the bound of %0d", cycle, name,
+               last - opened - 1, 2 * INBOUND_READS + TAKEN_SLACK);
+    end
+    wait_settled(2000, "drain into taken slots");
+  endtask
+
+  // Drain the inbound buffer into slots whose WBDAT flits the bridge takes, on both cluster directions
+  task automatic test_inbound_drain_taken();
+    int counts[CORES];
+    int sides[CORES];
+    bring_up();
+    counts = '{12, 12, 12, 12};
+    sides = '{-1, -1, -1, -1};
+    fill_dirty(counts, sides);
+    for (int c = 0; c < CORES; c++) begin
+      env.cores[c].write_percent = 0;
+    end
+    env.log_flits = 1;
+    taken_episode(DIR_CW);
+    taken_episode(DIR_CCW);
+    env.log_flits = 0;
+    final_checks(1'b1, 1'b0);
+  endtask
+
   // Open a read on every tag with the answers held, from homes on one side (0 east, 1 west) or on both (2), and
   // count the RD messages that leave. Then send the second flits one at a time so that the slots free, and
   // answer each RD that a freed credit lets out.
@@ -2478,6 +2659,7 @@ module bluebell_tb;
       "staging_share": test_staging_share();
       "staging_lone": test_staging_lone();
       "inbound_drain": test_inbound_drain();
+      "inbound_drain_taken": test_inbound_drain_taken();
       "full_caches": test_full_caches();
       "capacity": test_capacity();
       "case": test_case();

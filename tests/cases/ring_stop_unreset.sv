@@ -56,6 +56,7 @@ module ring_stop
   input  logic [DAT_W-1:0] inject_dat,
   output logic inject_dat_grant,
   output logic inject_dat_grant_held,
+  output logic inject_dat_grant_taken,
 
   output logic [2:0] circulated
 );
@@ -171,6 +172,7 @@ module ring_stop
   assign inject_ack_grant = grant[2];
   assign inject_dat_grant = grant[3];
   assign inject_dat_grant_held = grant[3] & ~valid_q[3];
+  assign inject_dat_grant_taken = grant[3];
 
   // drive output port
   always_ff @(posedge clk) begin
