@@ -4,7 +4,8 @@
 # sign-off's parasitics stay those of the database. This round reads the routed and finished database with sign-off's
 # SS and FF parasitics in functional mode, lets the resizer swap cells on the failing setup paths to SLVT (and
 # nothing else), swaps the drivers of nets over the slew limit to SLVT, and swaps back each cell that lies on a hold
-# path that then fails at either corner. It stops if any instance changed in any other way than its threshold voltage.
+# path that then fails at either corner. It stops if any instance changed in any other way than its threshold voltage,
+# and lists the swaps for flow/eco_swap_apply.py.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]
@@ -45,10 +46,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_record $inst]
 }
 
+# Repeat the pass while it reduces the failing endpoints, at most four times
+# The resizer times a swapped cell's nets on estimates until sign-off's parasitics are read again, so a pass that
+# ends within its margin can still leave endpoints failing on them.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 10 -sequence vt_swap
-read_signoff_parasitics
-summary "after the swaps, with sign-off's parasitics read again"
+set failing [sta::endpoint_violation_count max]
+for {set pass 1} {$pass <= 4 && [sta::worst_slack -corner slow -max] < 0} {incr pass} {
+  repair_timing -setup -setup_margin 10 -sequence vt_swap
+  read_signoff_parasitics
+  summary "after setup pass $pass of the swaps, with sign-off's parasitics read again"
+  set now [sta::endpoint_violation_count max]
+  if {$now >= $failing && $pass > 1} {
+    break
+  }
+  set failing $now
+}
 
 # Slew: swap the driver of each signal net with a pin over its slew limit at either corner to its SLVT twin
 # Sign-off read 173 pins over the limit at SS on route-a13's routed database (run pre-a13); a stronger driver of the
@@ -165,10 +177,12 @@ for {set pass 1} {1} {incr pass} {
 summary "after the swaps, $restored swapped back for hold"
 progress "[dict size $swapped] cells keep their new threshold voltage"
 
+# List the swaps, which flow/eco_swap_apply.py makes on the routed database
+# The resizer's global router has taken the wires of every net of a swapped cell in this session, so its database is
+# not written.
 set out [open $::env(ECO_REPORTS)/swapped.txt w]
 dict for {name master} $swapped {
   puts $out "$name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $out
-write_db $::env(ECO_OUT)
-progress "wrote $::env(ECO_OUT)"
+progress "listed the swaps in $::env(ECO_REPORTS)/swapped.txt"

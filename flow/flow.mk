@@ -40,16 +40,27 @@ KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/c
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_eco_finish = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl
-# The threshold-voltage swaps work on the routed database as the router left it (SWAP_FROM=pre_eco), or on the
-# closing ECO's routed database (SWAP_FROM=eco, after make eco-finish). The key holds the choice.
-SWAP_FROM ?= pre_eco
-SWAP_DIR = $(if $(filter eco,$(SWAP_FROM)),$(FLOW_BUILD)/eco/finished,$(FLOW_BUILD)/pre_eco)
-SWAP_BASE = $(if $(filter eco,$(SWAP_FROM)),eco_finish,pre_eco)
+# The functional ECO of the current RTL works on A0's routed database in ECO_BASE, which holds final.odb as
+# make pre-eco left it and sign-off's SS and FF parasitics of it in signoff/parasitics (make eco-base copies them from
+# build/flow/pre_eco at the commit that routed A0). Its key covers the base and every script of its stages.
+ECO_BASE ?= $(FLOW_BUILD)/eco_base
+KEY_rtl_eco = $(ECO_BASE)/final.odb $(ECO_BASE)/signoff/parasitics/SS.spef $(ECO_BASE)/signoff/parasitics/FF.spef \
+  $(RTL_FILES) $(FLOW_DIR)/rtl_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl \
+  $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grid_ends.tcl \
+  $(FLOW_DIR)/empty_swires.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
+# The threshold-voltage swaps work on the functional ECO's routed database (SWAP_FROM=rtl_eco, after make rtl-eco),
+# on the routed database as the router left it (SWAP_FROM=pre_eco), or on the closing ECO's routed database
+# (SWAP_FROM=eco, after make eco-finish). The key holds the choice.
+SWAP_FROM ?= rtl_eco
+SWAP_DIR = $(FLOW_BUILD)/$(if $(filter eco,$(SWAP_FROM)),eco/finished,$(if $(filter rtl_eco,$(SWAP_FROM)),rtl_eco/finished,pre_eco))
+SWAP_BASE = $(if $(filter eco,$(SWAP_FROM)),eco_finish,$(SWAP_FROM))
 KEY_eco_swap = $(FLOW_BUILD)/keys/$(SWAP_BASE).key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
-  $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc
+  $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_swap_apply.py $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl \
+  $(PROJECT_DIR)/constraints/func.sdc
 KEY_final = $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
-.PHONY: synth floorplan place cts grt route pre-eco eco eco-finish swap final eco-detours flow-ci flow-check-test FORCE
+.PHONY: synth floorplan place cts grt route pre-eco eco eco-finish eco-base rtl-eco swap final eco-detours flow-ci \
+  flow-check-test FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_4_pdn.odb
@@ -60,6 +71,7 @@ route: $(FLOW_BUILD)/5_route.odb
 pre-eco: $(FLOW_BUILD)/pre_eco/final.gds
 eco: $(FLOW_BUILD)/eco/3_route.odb
 eco-finish: $(FLOW_BUILD)/eco/finished/final.gds
+rtl-eco: $(FLOW_BUILD)/rtl_eco/finished/final.gds
 swap: $(FLOW_BUILD)/eco/5_swap.odb
 final: $(FLOW_BUILD)/final/final.gds
 
@@ -231,13 +243,67 @@ $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finishe
 	test -s $@
 	test -s $(@D)/FF.spef
 
-# Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl)
+# Copy A0's routed database and its parasitics to the functional ECO's base
+eco-base:
+	test -s $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef
+	mkdir -p $(ECO_BASE)/signoff/parasitics
+	cp $(FLOW_BUILD)/pre_eco/final.odb $(FLOW_BUILD)/pre_eco/final.v $(ECO_BASE)/
+	cp $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef $(FLOW_BUILD)/pre_eco/signoff/parasitics/FF.spef \
+	  $(ECO_BASE)/signoff/parasitics/
+
+# Functional ECO: the RTL change as cells and connections on the base (flow/rtl_eco.tcl), the closing ECO's hold
+# repair in shift mode with the base's parasitics, the route of the changed nets, the finished database and its
+# extraction, and the synthesis of the current RTL that sign-off's equivalence check compares the netlist with.
+# The closing ECO's functional round is left out: on the edited base its slew repair met RSZ-0074 on 50 nets in turn
+# and stopped, with no pin over the slew or capacitance limit to repair, and setup is left to the swap round.
+RTL_ECO_RUN = env ECO_SPEF=$(ECO_BASE)/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/rtl_eco \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ECO_TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) $(OPENROAD)
+
+$(FLOW_BUILD)/rtl_eco/1_edit.odb: $(FLOW_BUILD)/keys/rtl_eco.key
+	@echo "Flow: functional ECO, the RTL change"
+	mkdir -p $(@D) $(FLOW_BUILD)/logs
+	ECO_IN=$(ECO_BASE)/final.odb ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_0_rtl_eco_edit.log \
+	  $(FLOW_DIR)/rtl_eco.tcl
+
+$(FLOW_BUILD)/rtl_eco/2_shift.odb: $(FLOW_BUILD)/rtl_eco/1_edit.odb
+	@echo "Flow: functional ECO, hold repair in shift mode"
+	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_rtl_eco_shift.log $(FLOW_DIR)/eco.tcl
+
+$(FLOW_BUILD)/rtl_eco/3_route.odb: $(FLOW_BUILD)/rtl_eco/2_shift.odb
+	@echo "Flow: functional ECO, route of the changed nets"
+	ECO_ROUTE=changed ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_rtl_eco_route.log \
+	  $(FLOW_DIR)/eco_route.tcl
+
+$(FLOW_BUILD)/rtl_eco/synth/1_synth.v: $(FLOW_BUILD)/keys/rtl_eco.key
+	@echo "Flow: synthesis of the current RTL for the functional ECO"
+	$(ORFS) FLOW_VARIANT=rtl_eco clean_synth
+	$(ORFS) FLOW_VARIANT=rtl_eco synth
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/rtl_eco/1_2_yosys.v $@
+
+$(FLOW_BUILD)/rtl_eco/finished/final.gds: $(FLOW_BUILD)/rtl_eco/3_route.odb $(FLOW_BUILD)/rtl_eco/synth/1_synth.v
+	@echo "Flow: the functional ECO's routed database, finished"
+	$(call finish_variant,$(FLOW_BUILD)/rtl_eco/3_route.odb,functional,$(@D))
+	mkdir -p $(FLOW_BUILD)/synth
+	cp $(FLOW_BUILD)/rtl_eco/synth/1_synth.v $(FLOW_BUILD)/synth/1_synth.v
+
+$(FLOW_BUILD)/rtl_eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/rtl_eco/finished/final.gds
+	@echo "Flow: sign-off's parasitics of the functional ECO's routed database"
+	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/rtl_eco/finished --only parasitics \
+	  --out $(FLOW_BUILD)/rtl_eco/finished/signoff
+	test -s $@
+	test -s $(@D)/FF.spef
+
+# Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl decides them
+# and flow/eco_swap_apply.py makes them)
 $(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(SWAP_DIR)/signoff/parasitics/SS.spef
 	@echo "Flow: closing ECO, threshold-voltage swaps"
 	mkdir -p $(FLOW_BUILD)/eco/swap
 	ECO_IN=$(SWAP_DIR)/final.odb ECO_SPEF=$(SWAP_DIR)/signoff/parasitics \
-	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap ECO_OUT=$@ DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
+	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/7_4_eco_swap.log $(FLOW_DIR)/eco_swap.tcl
+	ECO_IN=$(SWAP_DIR)/final.odb ECO_REPORTS=$(FLOW_BUILD)/eco/swap ECO_OUT=$@ openroad -python -exit \
+	  $(FLOW_DIR)/eco_swap_apply.py
 
 # The final database, netlist and GDS
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/5_swap.odb
