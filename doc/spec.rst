@@ -1732,16 +1732,11 @@ cycles, as before). Synthesis gives 146,017 cells and 42,276 um\ :sup:`2`
 with the macros, placement puts the cells and taps at 49.5% of the L-shaped
 core, and sign-off's rtl check passes on the placed netlist (run route-a13).
 
-Four faults found after that freeze change the RTL: the share of each global
-direction in the staging slots and the turns between the cluster directions,
-the lowest free slot for a lone counterclockwise flit, an injection register
-granted into an empty ring slot counting as free for the buffer's read, and
-the AHB slave's access registers loaded without ``hrst`` in their enable
-(`Outbound staging`_, `Inbound buffer`_, `Resets`_). Synthesis of commit
-5e2cb2a gives 148,780 cells and 42,545 um\ :sup:`2` with the macros, and at
-global placement the cells and taps take 22,960 um\ :sup:`2`, 49.9% of the
-L-shaped core with the macros (run a18). The RTL under sign-off is that of
-commit 5e2cb2a.
+The RTL under sign-off is that of commit 8d86b2f, with the rules of
+`Outbound staging`_, `Inbound buffer`_ and `Resets`_ as they stand.
+Synthesis of it gives 147,670 cells and 42,412 um\ :sup:`2` with the macros.
+Its layout is run a18's routed database of commit 5e2cb2a with the change made
+by a functional ECO (run rtl-eco-a18).
 
 Derived sizes and margins
 -------------------------

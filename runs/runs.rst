@@ -486,6 +486,17 @@ at placement, and the final total at global route.
      - not applicable
      - no V1.S.2 marker; 251 open nets on the swapped cells (routing, lvs)
      - 44.7% (utilisation figure of sign-off's placement check)
+   * - rtl-eco-a18
+     - 8d86b2f on route-a18's routed database, functional ECO of commit 43c77dc
+     - the RTL change as 13 cells, hold repair in shift mode (262 buffers), route of the changed nets (``rtl-eco-a18.rst``)
+     - 147,670 after synthesis of 8d86b2f; 180,302 instances in the database with filler removed
+     - 42,412
+     - -34.6 at SS before the swap round on the base's parasitics (48 endpoints); -145.5 with the change on the grant
+     - not measured
+     - shift-mode hold -20.2 to +10.9 at SS, +10.0 at FF
+     - not applicable
+     - see the record
+     - not measured
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -542,6 +553,9 @@ inbound read and the AHB slave in runs a15 to a18, with the area and timing
 of the repairs between them, and ``final-a18.rst`` takes run a18 through the
 detailed route, the swap round and the whole sign-off run of its final
 database (final-a18).
+``rtl-eco-a18.rst`` makes the inbound read-room change of 8d86b2f on
+route-a18's routed database by a functional ECO, and records the cause and
+fix of the swap round's open nets.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

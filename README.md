@@ -10,33 +10,27 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![A0's final database of the current RTL after the swap round (run final-a18); signal wires only, without supply straps and filler](runs/final-a18.png)
+![A0's final database of run a18 (RTL 5e2cb2a) after the swap round (run final-a18); signal wires only, without supply straps and filler](runs/final-a18.png)
 
-**Status: not signed off.** The RTL under sign-off is that of commit 5e2cb2a
-(`doc/spec.rst`, RTL freeze). It repairs four
-faults of the previous RTL (2dea93e): outbound staging lets each global
-direction hold at most six of its eight slots and alternates contests between
-the cluster directions, a lone counterclockwise `WBDAT` flit takes the lowest
-free slot, the inbound buffer reads a row every cycle for one cluster
-direction, and the AHB slave loads its held access registers without `hrst`
-in their enable (`make check-reset-crossings`). The bench meets the workload
-goals and the full-cache flit goals; the full-cache lookup goal stays open
-(645 against 990) with its cause.
+**Status: not signed off.** The RTL under sign-off is that of commit 8d86b2f
+(`doc/spec.rst`, RTL freeze). The bench meets the workload goals and the
+full-cache flit goals; the full-cache lookup goal stays open (654 against 990)
+with its cause.
 
-The current RTL has been laid out from an empty build folder (run a18:
-`runs/route-a15.rst` to the global route, `runs/final-a18.rst` from the
-detailed route on). The router ended with no violation; the routed database
-was finished as the router left it and extracted whole by sign-off, and the
-swap round (`make swap`) then swapped 114 cells to SLVT for setup. The whole
-sign-off run of that final database (run final-a18) ended with **SIGNOFF
-FAIL**: setup passes at every corner (+11.8 ps at SS), slew, capacitance, IR
-drop and DRC pass (no V1.S.2 marker), but the swap round opened the 251 nets
-of the swapped cells (routing, lvs and parasitics fail), hold misses by up to
-20.2 ps in shift mode at SS, and 10 clock pins are over the clock slew limit
-at TT. The swap round is therefore not wire-neutral as written; its cause and
-fix are open. The closing ECO with a route of every signal net
-(`make eco`, `flow/eco.tcl`, `flow/eco_route.tcl`) is not part of run a18's
-flow; it last ran at commit dca144b on the previous RTL (eco-a13). Hand-off views
+Its layout is A0's routed database of run a18, made from the RTL of commit
+5e2cb2a (`runs/route-a15.rst`, `runs/final-a18.rst`), with the RTL's change
+to the inbound buffer's read room made on it by a functional ECO of 13 cells
+(`make rtl-eco`, run rtl-eco-a18, `runs/rtl-eco-a18.rst`). Sign-off's equiv
+and rtl checks pass on the edited netlist, and on the base's parasitics it
+reads setup -34.6 ps at SS before the swap round, as the base did. The ECO's
+hold repair in shift mode took hold at SS from -20.2 ps to +10.9 ps. The
+route of its changed nets had not ended at this commit, so no final database
+of the current RTL exists yet and the last whole sign-off run is that of run
+a18's final database (run final-a18, SIGNOFF FAIL), whose figures the targets
+below give where no later one exists. The swap round's open nets of that run
+are mended in the flow (`flow/eco_swap_apply.py`). The closing ECO with a
+route of every signal net (`make eco`) last ran at commit dca144b on an
+earlier RTL (eco-a13). Hand-off views
 and their check are in place (`doc/integration.rst`), and so are the B0
 revision's ECO (`eco/b0.tcl`), its sign-off configuration and its own check;
 both were tried on route-a6's database (`runs/views-a6.rst`,
@@ -47,22 +41,22 @@ Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | +11.8 ps at SS, +137.8 at TT, +161.3 at FF in func, on a final database with 251 open nets (final-a18); the flow read -34.6 ps before the swap round and -3.8 ps after it on sign-off's parasitics | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
-| Hold at SS, TT and FF in both modes | >= 0 | miss: func -1.9 ps at FF (3 endpoints); shift -20.2 ps at SS (9), -5.6 ps at TT (1), -1.9 ps at FF (4) (final-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | +11.8 ps at SS, +137.8 at TT, +161.3 at FF in func, on run a18's final database (RTL 5e2cb2a) with 251 open nets (final-a18); -34.6 ps at SS before the swap round on the functional ECO's edited base (rtl-eco-a18); the flow read -34.6 ps before the swap round and -3.8 ps after it on sign-off's parasitics | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
+| Hold at SS, TT and FF in both modes | >= 0 | miss: func -1.9 ps at FF (3 endpoints); shift -20.2 ps at SS (9), -5.6 ps at TT (1), -1.9 ps at FF (4) (final-a18, RTL 5e2cb2a); the functional ECO's shift round read +10.9 ps at SS and +10.0 at FF on the base's parasitics (rtl-eco-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
 | Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | not measured on final-a18 (`make check-clock-tree` not run on it); previous RTL: 59 / 55 / 54 ps and 313 / 262 / 238 ps at SS / TT / FF (final-a13); sign-off's clocks check on final-a18: port skew passes, 10 clock pins over 60 ps of slew at TT (worst 71.6 ps) | `make check-clock-tree`, run final-a13, commit dca144b; `runs/final-a18.rst` |
 | Port registers within their mean arrival | <= 30 ps | not measured on final-a18; previous RTL: 21 / 20 / 21 ps at SS / TT / FF (final-a13) | `make check-clock-tree`, run final-a13, commit dca144b |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
 | SLVT share | <= 35% of cells | not measured on final-a18 (`make check-cells` not run on it); previous RTL: 5.4% (9,053 of 166,633 cells, eco-a13) | `make check-cells`, run final-a13, commit dca144b |
-| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for the current RTL (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
+| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for RTL 5e2cb2a, whose layout the current one keeps (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
 | Detailed route | no violation | 0 router violations after 2 h 37 min 40 s, peak 42.8 GB at 8 threads (route-a18); on the final database after the swap round, 251 open nets on the swapped cells, no short and no rule violation (sign-off's routing and lvs checks, final-a18) | `runs/final-a18.rst`, runs route-a18 and final-a18, commit b7334c3 |
-| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, CI of commit 5e2cb2a |
-| Filter lookups per 1,000 cycles | >= 990 | 993 (645 from full caches, open) | bench `test=workload` (`test=full_caches`), CI of commit 5e2cb2a |
-| Inbound flits per 1,000 cycles | >= 990 | 993 (1,226 from full caches) | bench, CI of commit 5e2cb2a |
-| Outbound flits per 1,000 cycles | >= 990 | 993 (1,257 from full caches) | bench, CI of commit 5e2cb2a |
+| Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, bench run of commit 8d86b2f |
+| Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
+| Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
+| Outbound flits per 1,000 cycles | >= 990 | 992 (1,271 from full caches) | bench, bench run of commit 8d86b2f |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 5e2cb2a |
 | Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 5e2cb2a |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,780 after synthesis (42,545 um2 with the macros) for the current RTL; 146,017 for the previous RTL (2dea93e); 131,007 for the first frozen RTL | run a18 (`runs/route-a15.rst`); run a14; commit 6b3a5b7 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 147,670 after synthesis (42,412 um2 with the macros) for the current RTL; 148,780 for 5e2cb2a, whose layout the ECO edits; 131,007 for the first frozen RTL | run rtl-eco-a18; run a18 (`runs/route-a15.rst`); commit 6b3a5b7 |
 | IR drop | <= 3% per rail | VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.71% (19.0 mV), static (final-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
 
 ## Using the repository
@@ -79,7 +73,8 @@ every result and is rebuilt from the committed files.
 | `make bench` | The testbench alone (twelve runs, about 3 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
-| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) swaps cells on failing setup paths and the drivers of nets over the slew limit to SLVT with sign-off's parasitics, changing no wire, and swaps back any that a failing hold path goes through, on the routed database as the router left it (`SWAP_FROM=pre_eco`, the default) or on the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
+| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
+| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes the changed nets (`flow/eco_route.tcl`, `ECO_ROUTE=changed`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
@@ -98,7 +93,7 @@ the L-shaped core at global placement.
 
 `make signoff` from an empty `build/` takes longer than one working session
 of this machine, so it resumes from the last stage whose inputs are unchanged.
-Measured stage by stage on the current RTL: synthesis to the repaired clock
+Measured stage by stage on the RTL of route-a13: synthesis to the repaired clock
 tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
 the detailed route with filler 2 h 34 min at 8 threads with a
 peak of 44.2 GB, 4 h 18 min for `make route` from an empty `build/` (route-a13;
@@ -110,7 +105,7 @@ database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
 and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
 route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
 `-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
-record after 2 h 2 min. Run a18 on the current RTL: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The detailed routes need the machine's
+record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The detailed routes need the machine's
 memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
 on a final database of A0 yet.
 
@@ -126,6 +121,6 @@ on a final database of A0 yet.
 | `flow/` | ORFS settings, the Tcl stages from floorplan to placement with scan stitching, and the clock-tree hooks |
 | `eco/` | The B0 ECO on A0's final database and its make rules |
 | `signoff/` | Sign-off configurations of A0 and B0, locked limits and the open items |
-| `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, and the IR feed points |
+| `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, the IR feed points, and the net finder of the functional ECO |
 | `doc/` | Specification, interface, design review, verification guide, model notes and integration notes |
 | `runs/` | Run table, run records and the layout picture |
