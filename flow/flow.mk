@@ -252,8 +252,7 @@ eco-base:
 	  $(ECO_BASE)/signoff/parasitics/
 
 # Functional ECO: the RTL change as cells and connections on the base (flow/rtl_eco.tcl), the closing ECO's hold
-# repair in shift mode with the base's parasitics, the route of the changed nets, the finished database and its
-# extraction, and the synthesis of the current RTL that sign-off's equivalence check compares the netlist with.
+# repair in shift mode with the base's parasitics, the route, the finished database and its extraction, and the synthesis of the current RTL that sign-off's equivalence check compares the netlist with.
 # The closing ECO's functional round is left out: on the edited base its slew repair met RSZ-0074 on 50 nets in turn
 # and stopped, with no pin over the slew or capacitance limit to repair, and setup is left to the swap round.
 RTL_ECO_RUN = env ECO_SPEF=$(ECO_BASE)/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/rtl_eco \
@@ -269,9 +268,11 @@ $(FLOW_BUILD)/rtl_eco/2_shift.odb: $(FLOW_BUILD)/rtl_eco/1_edit.odb
 	@echo "Flow: functional ECO, hold repair in shift mode"
 	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_rtl_eco_shift.log $(FLOW_DIR)/eco.tcl
 
+# Route every signal net again from its guides, as the closing ECO does: with the other wires kept, the router
+# stopped three times with DRT-1231 on scan pins that the ECO had not touched (run rtl-eco-a18).
 $(FLOW_BUILD)/rtl_eco/3_route.odb: $(FLOW_BUILD)/rtl_eco/2_shift.odb
-	@echo "Flow: functional ECO, route of the changed nets"
-	ECO_ROUTE=changed ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_rtl_eco_route.log \
+	@echo "Flow: functional ECO, route"
+	ECO_ROUTE=all ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_rtl_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
 $(FLOW_BUILD)/rtl_eco/synth/1_synth.v: $(FLOW_BUILD)/keys/rtl_eco.key

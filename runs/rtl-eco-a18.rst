@@ -100,6 +100,35 @@ Its functional round was left out: on the edited base its slew repair met
 RSZ-0074 on 50 nets in turn, each costing a pass, and stopped at that limit,
 with no pin over the slew or capacitance limit to repair.
 
+Route of the changed nets
+-------------------------
+
+The route (``flow/eco_route.tcl`` with ``ECO_ROUTE=changed``, 8 threads)
+kept the wires of every net that the ECO left alone and routed the rest from
+their guides. Three times the router stopped with DRT-1231 on a scan pin of a
+register that the ECO had not touched, and the script freed the wires of the
+named net and started again; after the third the script stops, as written::
+
+   [ERROR DRT-1231] Pin u_tracker.cluster\[7\].entry.line\[31\]$_DFF_P_/SE does not have access point
+   ECO route ( 1025 s): the router stopped with DRT-1231, freed the wires of 1 more nets, attempt 2
+   [ERROR DRT-1231] Pin g_bank\[1\].u_bank.history_slot\[2\].stored\[26\]$_DFF_P_/SE does not have access point
+   ECO route ( 3376 s): the router stopped with DRT-1231, freed the wires of 1 more nets, attempt 3
+   [ERROR DRT-1231] Pin g_bank\[0\].u_bank.stage5_line\[7\]$_DFF_P_/SI does not have access point
+   Error: eco_route.tcl, 73 DRT-1231
+
+The third attempt's first iteration took 41 min 30 s at a peak of 42.1 GB
+and left 6,081 violations, and its second left 3,186 after 40 min 11 s; it
+stopped 2 min 41 s into the third, 2 h 47 min after the start.
+The closing ECO of run eco-a12 met the same stop on the same kind of pin,
+which is why the closing ECO routes every signal net again
+(``ECO_ROUTE=all``, 2 h 28 min at eco-a13). ``pin_access`` alone on the
+ECO's database before the route (a scratch session, 4 threads) gives each of
+the three pins a preferred access point; 5,000 of its 569,191 signal pins have
+none, and the 40 that it listed are all SRAM pins. The cause within the
+router was not found. The functional ECO's route stage now routes every
+signal net again from its guides as well, which has not been run. No routed database of the current RTL exists, so the swap
+round, the final stage and a sign-off run of the ECO were not run.
+
 The swap round's open nets
 --------------------------
 

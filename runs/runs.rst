@@ -488,14 +488,14 @@ at placement, and the final total at global route.
      - 44.7% (utilisation figure of sign-off's placement check)
    * - rtl-eco-a18
      - 8d86b2f on route-a18's routed database, functional ECO of commit 43c77dc
-     - the RTL change as 13 cells, hold repair in shift mode (262 buffers), route of the changed nets (``rtl-eco-a18.rst``)
+     - the RTL change as 13 cells, hold repair in shift mode (262 buffers); the route of the changed nets stopped with DRT-1231 after three attempts (``rtl-eco-a18.rst``)
      - 147,670 after synthesis of 8d86b2f; 180,302 instances in the database with filler removed
      - 42,412
      - -34.6 at SS before the swap round on the base's parasitics (48 endpoints); -145.5 with the change on the grant
      - not measured
      - shift-mode hold -20.2 to +10.9 at SS, +10.0 at FF
      - not applicable
-     - see the record
+     - 3,186 router violations when the route stopped
      - not measured
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d

@@ -24,10 +24,14 @@ to the inbound buffer's read room made on it by a functional ECO of 13 cells
 and rtl checks pass on the edited netlist, and on the base's parasitics it
 reads setup -34.6 ps at SS before the swap round, as the base did. The ECO's
 hold repair in shift mode took hold at SS from -20.2 ps to +10.9 ps. The
-route of its changed nets had not ended at this commit, so no final database
-of the current RTL exists yet and the last whole sign-off run is that of run
-a18's final database (run final-a18, SIGNOFF FAIL), whose figures the targets
-below give where no later one exists. The swap round's open nets of that run
+route of its changed nets, which keeps every other wire, stopped three times
+with DRT-1231 on scan pins that the ECO had not touched and ended with the
+third, after 2 h 47 min, so no final database of the current RTL exists yet.
+`make rtl-eco` now routes every signal net again from its guides, as the
+closing ECO does, which has not been run on the ECO's database.
+The last whole sign-off run is that of run a18's final database (run
+final-a18, SIGNOFF FAIL), whose figures the targets below give where no later
+one exists. The swap round's open nets of that run
 are mended in the flow (`flow/eco_swap_apply.py`). The closing ECO with a
 route of every signal net (`make eco`) last ran at commit dca144b on an
 earlier RTL (eco-a13). Hand-off views
@@ -49,7 +53,7 @@ Every open item is listed in `signoff/pending`.
 | SLVT share | <= 35% of cells | not measured on final-a18 (`make check-cells` not run on it); previous RTL: 5.4% (9,053 of 166,633 cells, eco-a13) | `make check-cells`, run final-a13, commit dca144b |
 | Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for RTL 5e2cb2a, whose layout the current one keeps (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 router violations after 2 h 37 min 40 s, peak 42.8 GB at 8 threads (route-a18); on the final database after the swap round, 251 open nets on the swapped cells, no short and no rule violation (sign-off's routing and lvs checks, final-a18) | `runs/final-a18.rst`, runs route-a18 and final-a18, commit b7334c3 |
+| Detailed route | no violation | 0 router violations after 2 h 37 min 40 s, peak 42.8 GB at 8 threads (route-a18); on the final database after the swap round, 251 open nets on the swapped cells, no short and no rule violation (sign-off's routing and lvs checks, final-a18); miss for the current RTL: the functional ECO's route of its changed nets stopped with DRT-1231 at 3,186 violations (rtl-eco-a18) | `runs/final-a18.rst`, `runs/rtl-eco-a18.rst`, runs route-a18, final-a18 and rtl-eco-a18, commits b7334c3 and 43c77dc |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, bench run of commit 8d86b2f |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
@@ -74,7 +78,7 @@ every result and is rebuilt from the committed files.
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
 | `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
-| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes the changed nets (`flow/eco_route.tcl`, `ECO_ROUTE=changed`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
+| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
@@ -105,7 +109,7 @@ database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
 and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
 route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
 `-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
-record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The detailed routes need the machine's
+record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The functional ECO on it (rtl-eco-a18): the edit 83 s, the shift round 7 minutes and the route of the changed nets 2 h 47 min at 8 threads until it stopped (peak 42.1 GB). The detailed routes need the machine's
 memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
 on a final database of A0 yet.
 
