@@ -78,6 +78,7 @@ module ring_stop
   logic [1:0][LANES-1:0] candidate;
   logic [LANES-1:0] grant;
   logic [LANES-1:0] grant_held;
+  logic [LANES-1:0] grant_taken;
   logic [1:0][LANES-1:0][LANES-1:0] grant_from;
   logic [1:0][LANES-1:0][1:0] last_from;
   logic [1:0] search_start;
@@ -166,7 +167,8 @@ module ring_stop
   end
 
   assign grant_held = grant_from[0][search_start];
-  assign grant = eject_dat_ready ? grant_from[1][search_start] : grant_held;
+  assign grant_taken = grant_from[1][search_start];
+  assign grant = eject_dat_ready ? grant_taken : grant_held;
   assign last_granted = eject_dat_ready ? last_from[1][search_start] : last_from[0][search_start];
 
   always_ff @(posedge clk) begin
@@ -184,7 +186,7 @@ module ring_stop
 
   // Offer the data grant for both outcomes of the ready, so a consumer can let the ready select late.
   assign inject_dat_grant_held = grant_held[3];
-  assign inject_dat_grant_taken = grant_from[1][search_start][3];
+  assign inject_dat_grant_taken = grant_taken[3];
 
   // drive output port
   always_ff @(posedge clk) begin
