@@ -1732,9 +1732,11 @@ cycles, as before). Synthesis gives 146,017 cells and 42,276 um\ :sup:`2`
 with the macros, placement puts the cells and taps at 49.5% of the L-shaped
 core, and sign-off's rtl check passes on the placed netlist (run route-a13).
 
-The RTL under sign-off is that of commit 8d86b2f, with the rules of
-`Outbound staging`_, `Inbound buffer`_ and `Resets`_ as they stand.
-Synthesis of it gives 147,670 cells and 42,412 um\ :sup:`2` with the macros.
+The RTL under sign-off is that of commit 5f6ed17, with the rules of
+`Outbound staging`_, `Inbound buffer`_ and `Resets`_ as they stand. It
+writes one select of the ring stop of commit 8d86b2f in a form that Icarus
+reads, with the same function. Synthesis of 8d86b2f gives 147,670 cells and
+42,412 um\ :sup:`2` with the macros.
 Its layout is run a18's routed database of commit 5e2cb2a with the change made
 by a functional ECO (run rtl-eco-a18).
 

@@ -12,8 +12,8 @@ the cluster's power-management controller.
 
 ![A0's final database of run a18 (RTL 5e2cb2a) after the swap round (run final-a18); signal wires only, without supply straps and filler](runs/final-a18.png)
 
-**Status: not signed off.** The RTL under sign-off is that of commit 8d86b2f
-(`doc/spec.rst`, RTL freeze). The bench meets the workload goals and the
+**Status: not signed off.** The RTL under sign-off is that of commit 5f6ed17
+(`doc/spec.rst`, RTL freeze), which has the function of 8d86b2f. The bench meets the workload goals and the
 full-cache flit goals; the full-cache lookup goal stays open (654 against 990)
 with its cause.
 
