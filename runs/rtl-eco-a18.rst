@@ -72,7 +72,7 @@ slot held and with it taken, and the buffer decides the read for each outcome
 of the two stops' readies. Sign-off's rtl check proved the netlist of the
 first form equal to that RTL, so the two forms have the same cycles at the
 ports. Placements of both forms from an empty build folder (build folders of
-their own under ``/var/cache``, flow of this commit, ideal clocks) gave:
+their own under ``/var/cache``, the placement stages as committed, ideal clocks) gave:
 
 .. list-table::
    :header-rows: 1

@@ -58,8 +58,8 @@ Every open item is listed in `signoff/pending`.
 | Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
 | Outbound flits per 1,000 cycles | >= 990 | 992 (1,271 from full caches) | bench, bench run of commit 8d86b2f |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 5e2cb2a |
-| Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 5e2cb2a |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 0405aa8 (run ci33) |
+| Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 0405aa8 (run ci33) |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 147,670 after synthesis (42,412 um2 with the macros) for the current RTL; 148,780 for 5e2cb2a, whose layout the ECO edits; 131,007 for the first frozen RTL | run rtl-eco-a18; run a18 (`runs/route-a15.rst`); commit 6b3a5b7 |
 | IR drop | <= 3% per rail | VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.71% (19.0 mV), static (final-a18) | `runs/final-a18.rst`, run final-a18, commit b7334c3 |
 
@@ -88,8 +88,9 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone with an empty HOME it took 31
-minutes on this machine (commit 70e661a, while the closing ECO's route ran at
+The test command is `make ci`. On a clean clone of commit 0405aa8 with an
+empty HOME it passed its 10 steps in 35 minutes on this machine (run ci33);
+earlier it took 31 minutes (commit 70e661a, while the closing ECO's route ran at
 8 threads beside it); on commit 8a9499d it took 34 minutes: the function
 checks with mutants and coverage 13, the flow through global placement 13, the
 scan shift 2 and `signoff --early` 6. The flow put the cells and taps at 49.5% of
