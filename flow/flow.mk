@@ -183,12 +183,16 @@ $(FLOW_BUILD)/pre_eco/final.gds: $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_BUILD)/5_
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Extract it as sign-off does, in a sign-off run of its own that reads these files
+# $(call extract_variant,folder of final.gds): sign-off's SS, TT and FF parasitics in folder/signoff/parasitics
+define extract_variant
+	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(1) --only parasitics --out $(1)/signoff
+	test -s $(1)/signoff/parasitics/SS.spef
+	test -s $(1)/signoff/parasitics/FF.spef
+endef
+
 $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef: $(FLOW_BUILD)/pre_eco/final.gds
 	@echo "Flow: sign-off's parasitics of the routed database"
-	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/pre_eco --only parasitics \
-	  --out $(FLOW_BUILD)/pre_eco/signoff
-	test -s $@
-	test -s $(@D)/FF.spef
+	$(call extract_variant,$(FLOW_BUILD)/pre_eco)
 
 # Closing ECO with sign-off's parasitics: functional mode, shift mode, then the route (flow/eco_route.tcl)
 # Setup repair works through the given percentage of the failing endpoints, worst first.
@@ -238,10 +242,7 @@ $(FLOW_BUILD)/eco/finished/final.gds: $(FLOW_BUILD)/keys/eco_finish.key $(FLOW_B
 
 $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finished/final.gds
 	@echo "Flow: sign-off's parasitics of the closing ECO's routed database"
-	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/eco/finished --only parasitics \
-	  --out $(FLOW_BUILD)/eco/finished/signoff
-	test -s $@
-	test -s $(@D)/FF.spef
+	$(call extract_variant,$(FLOW_BUILD)/eco/finished)
 
 # Copy A0's routed database and its parasitics to the functional ECO's base
 eco-base:
@@ -290,10 +291,7 @@ $(FLOW_BUILD)/rtl_eco/finished/final.gds: $(FLOW_BUILD)/rtl_eco/3_route.odb $(FL
 
 $(FLOW_BUILD)/rtl_eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/rtl_eco/finished/final.gds
 	@echo "Flow: sign-off's parasitics of the functional ECO's routed database"
-	cd $(PROJECT_DIR) && signoff run signoff/bluebell_rb.toml -j 4 -D final=$(FLOW_BUILD)/rtl_eco/finished --only parasitics \
-	  --out $(FLOW_BUILD)/rtl_eco/finished/signoff
-	test -s $@
-	test -s $(@D)/FF.spef
+	$(call extract_variant,$(FLOW_BUILD)/rtl_eco/finished)
 
 # Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl decides them
 # and flow/eco_swap_apply.py makes them)
