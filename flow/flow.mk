@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
   WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/base
 ORFS_OBJECTS = $(FLOW_BUILD)/orfs/objects/asap7/bluebell_rb/base
-ORFS_LATE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
+ORFS_LATE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs RTL_DIR=$(RTL_DIR) NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   FLOW_SDC=$(PROJECT_DIR)/constraints/func.sdc
 OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(FLOW_THREADS)
