@@ -125,9 +125,163 @@ which is why the closing ECO routes every signal net again
 ECO's database before the route (a scratch session, 4 threads) gives each of
 the three pins a preferred access point; 5,000 of its 569,191 signal pins have
 none, and the 40 that it listed are all SRAM pins. The cause within the
-router was not found. The functional ECO's route stage now routes every
-signal net again from its guides as well, which has not been run. No routed database of the current RTL exists, so the swap
-round, the final stage and a sign-off run of the ECO were not run.
+router was not found.
+
+Route of every signal net
+-------------------------
+
+The route stage now destroys the wires of every signal net (171,588) and
+routes them again from their guides, as the closing ECO does
+(``ECO_ROUTE=all``, commit 28477aa). ``make rtl-eco`` at commit 4dcbb70 (the
+RTL text of 5f6ed17, so the key of the stages changed and the edit, the
+shift round and the synthesis ran again) started at 21:50 with ``-j2``, the
+synthesis beside the edit and the shift round, and nothing else heavy: the
+edit 69 s (13 cells, as before), the shift round
+385 s (262 hold buffers; hold in shift mode -20.2 ps at SS and -1.9 ps at FF
+before, +10.9 ps and +10.0 ps after, on the base's parasitics), and the
+route from 21:58 at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Elapsed
+     - Result
+   * - pin access
+     - 8 min 49 s
+     - no DRT-1231 stop
+   * - iteration 0
+     - 56 min 28 s
+     - 60,597 violations, peak 41.4 GB
+   * - iterations 1, 2, 3
+     - 1 h 0 min 58 s, 44 min 19 s, 18 min 29 s
+     - 9,208, 6,578, 159 violations; peak 42.0 GB
+   * - iterations 4 to 7
+     - 4 min 1 s
+     - 12, 2, 2, 0 violations
+
+The router ended with no violation after 3 h 4 min 24 s (peak 42.0 GB),
+with 1.982 m of signal wire (M2 348 mm, M3 615 mm, M4 451 mm, M5 273 mm, M6
+261 mm, M7 35 mm) and 2,073,971 vias, against 1.981 m and 2,068,228 vias in
+route-a18. With the filler the stage ended at 01:13 (11,679 s). The script
+joined 4 strap ends of the grid (``flow/grid_ends.tcl``) before the route.
+
+Timing of the routed database
+-----------------------------
+
+``make rtl-eco`` then finished the routed database (12 minutes; a first
+attempt under ``make -j2`` stopped when ORFS merged the GDS beside
+``do-finish``, before the DEF existed, so the late ORFS stages now run with
+``-j1``), and ``make swap`` extracted it by sign-off (into the build folder;
+the SPEF files were written in 2 minutes, and the parasitics check passed at
+SS, TT and FF with every net whole, 1,193 s). The swap round's summary of
+that database (OpenSTA in the flow, functional mode, sign-off's SS and FF
+parasitics)::
+
+   ECO swap: before: setup -160.9 ps at SS, 167.6 at FF; hold 13.1 ps at SS, 3.8 at FF;
+     failing endpoints 487 setup, 0 hold; pins over slew 10, over capacitance 0; 469033 instances
+
+Hold now passes in functional mode at both corners, but setup is 126 ps
+worse than on the base's parasitics. A session of OpenSTA on the same
+database and SS parasitics (a scratch script, SS alone) lists 487 failing
+endpoints: 263 in ``u_cr_ccw``, 178 in ``u_inbound_buffer``, 17 in
+``u_tracker`` and 29 elsewhere. The worst path runs from the
+counterclockwise stop's eject register through the staging's ready to the
+ECO's copy of the ready::
+
+   Startpoint: u_cr_ccw.eject_dat[14]$_DFF_P_
+   Endpoint: u_inbound_buffer.slots_freed[0]$_SDFF_PN0_
+   Fanout    Cap   Slew  Delay   Time
+        3    5.8   86.1   47.8  877.1 v _143570_/Y (AOI21x1_ASAP7_75t_SL)
+        5   24.6  314.4  152.8 1030.0 ^ _211374_/Y (INVx1_ASAP7_75t_L)
+        2    1.9   27.1   96.2 1126.1 ^ eco_rtl_1_ready/Y (OR2x2_ASAP7_75t_L)
+        2    1.9   27.7   31.5 1157.6 ^ eco_rtl_1_open/Y (AO21x1_ASAP7_75t_L)
+   1510.8 data arrival, 1349.8 required, slack -160.9
+
+``_211374_``, an INVx1, drives the counterclockwise ready (``_054592_``) to
+its four loads in the stop and the staging and to the ECO's
+``eco_rtl_1_ready``, which sits by the inbound buffer: routed, the net holds
+24.6 fF and its transition reaches 314 ps. The 10 pins over the slew limit
+at SS (320 ps) lie on three nets: ``eco_rtl_1_ready/A`` (324.4 ps) on that
+one; ``eco_rtl_1_extra/A`` (326.2 ps), ``_211643_/B``, ``place33781/A`` and
+``place33774/A`` on ``_054807_``, the counterclockwise grant into a taken
+slot, which a NOR2x1 drives and to which the ECO added ``eco_rtl_1_extra``;
+and five pins (worst 328.5 ps) on ``net40673``, a BUFx6f's net that the ECO
+did not touch, whose loads were not read further. On the base's parasitics
+the ECO's nets had only their global routes, which hid these loads. The edit
+needs stronger drivers for the two ECO nets, or buffers ahead of the ECO's
+loads, before the route; the swap round can only swap them to SLVT.
+
+Sign-off checks of the routed database
+--------------------------------------
+
+No final database after the swaps exists (below), so sign-off judged the
+routed and finished database of the functional ECO in two runs with
+``--only`` (``-D final=build/flow/rtl_eco/finished``; the synthesis of
+5f6ed17's RTL for equiv): run routed-rtl-eco-a18 (routing and ir, ``-j 4``,
+beside the swap round) and run routed-rtl-eco-a18-b (every layout and netlist
+check but routing, ir, clocks, exceptions, constrained and sdc, ``-j 8``).
+The bench, mutant and coverage checks of the same RTL ran in CI (run ci34).
+Clocks, exceptions, constrained and sdc read the timing audit, which took
+1 h 41 min in final-a18, and were left out for time; their last figures are
+final-a18's. Excerpts of both runs' output are in
+``rtl-eco2-a18-signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - every item passes: 0 of 173,136 signal nets open, no short, no rule
+       violation, 1.982 m of wire
+   * - ir
+     - VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.8 mV
+       at ``clkleaf_75``)
+   * - parasitics (in ``make swap``'s extraction)
+     - SS, TT and FF pass: every net whole
+   * - lvs
+     - every item passes (no open)
+   * - slack
+     - setup func -161.0 ps at SS (487 endpoints), +150.3 at TT, +172.7 at
+       FF; every hold item passes (func +21.1 / +16.9 / +6.0 ps, shift
+       +3.8 / +15.8 / +6.0 ps at SS / TT / FF)
+   * - equiv, rtl, gatesim, crossings, structure, size, grid, placement,
+       macros, power, corners
+     - pass
+   * - electrical
+     - slew fails at SS in both modes: 10 pins over 320 ps, worst
+       ``_158024_/A2`` 328.5 ps (the three nets named above); the other 11
+       items pass
+   * - drc
+     - every item passes (222 of 1,110 windows, as the check draws them)
+
+The own checks on the same database with sign-off's parasitics of it:
+``make check-cells`` passes (SLVT 5.3%, 8,981 of 168,923 standard cells);
+``make check-clock-tree`` fails the skew limit of 80 ps (89, 83 and 81 ps at
+SS, TT and FF, from ``g_bank[7].u_bank.sram_enable`` to
+``u_tracker.invalidation[15].entry.line[8]``) and the port register limit of
+30 ps (42, 36 and 34 ps, worst ``u_gr_eb.out_dat[278]``), with insertion at
+341, 289 and 265 ps within 350. The same check at SS on run a18's routed
+database (the ECO's base, its own parasitics) reads the same 89 ps, 42 ps
+and 341 ps, so the miss comes with a18's tree and not with the ECO's route;
+no earlier run measured a18's tree with this check.
+
+The swap round
+--------------
+
+``make swap`` on the routed database (``flow/eco_swap.tcl``) read setup at
+SS as -160.9 ps (487 endpoints), and after each of its four setup passes,
+with sign-off's parasitics read again, -65.6 (94), -47.3 (58), -32.6 (35) and
+-27.1 ps (34); one slew driver swap then left no pin over the slew limit.
+Its check of the instances then stopped it, as written, after 4,378 s::
+
+   Error: eco_swap.tcl, 140 the swap round changed _136280_ from INVx1_ASAP7_75t_L ... to INVx2_ASAP7_75t_L ...
+
+The resizer's ``-sequence vt_swap`` sized one inverter up, which changes its
+layout, so no swap list was written, and ``make final`` and a sign-off run of
+a final database did not run. Even with the swaps, setup stays 27 ps short
+until the ECO's two nets get stronger drivers.
 
 The swap round's open nets
 --------------------------

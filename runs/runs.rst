@@ -497,6 +497,17 @@ at placement, and the final total at global route.
      - not applicable
      - 3,186 router violations when the route stopped
      - not measured
+   * - rtl-eco2-a18
+     - 5f6ed17 (function of 8d86b2f) on route-a18's routed database, functional ECO of commit c5196f6
+     - the RTL change as 13 cells, hold repair in shift mode (262 buffers), every signal net routed again from its guides, finished and extracted, sign-off checks with ``--only``; the swap round stopped on a cell that the resizer sized up, so no final database (``rtl-eco-a18.rst``)
+     - 147,670 after synthesis of 8d86b2f; 469,033 instances with filler
+     - 42,412
+     - -160.9 at SS before the swap round on sign-off's parasitics (487 endpoints; the ECO's counterclockwise ready net); -161.0 at SS in sign-off (routed-rtl-eco-a18-b); the swap round's passes -65.6, -47.3, -32.6, -27.1
+     - not measured
+     - func +13.1 at SS, +3.8 at FF (flow, sign-off's parasitics); every hold item passes in sign-off, worst +3.8 (shift, SS)
+     - not applicable
+     - 0 router violations after 3 h 4 min 24 s (peak 42.0 GB); sign-off's routing check passes every item (routed-rtl-eco-a18)
+     - 44.7% (utilisation figure of sign-off's placement check, routed-rtl-eco-a18-b)
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -554,8 +565,11 @@ of the repairs between them, and ``final-a18.rst`` takes run a18 through the
 detailed route, the swap round and the whole sign-off run of its final
 database (final-a18).
 ``rtl-eco-a18.rst`` makes the inbound read-room change of 8d86b2f on
-route-a18's routed database by a functional ECO, and records the cause and
-fix of the swap round's open nets.
+route-a18's routed database by a functional ECO (rtl-eco-a18, whose route
+of the changed nets stopped, then rtl-eco2-a18 with every signal net routed
+again and the sign-off checks of its routed database, runs
+routed-rtl-eco-a18 and routed-rtl-eco-a18-b), and records the cause and fix
+of the swap round's open nets.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
