@@ -49,10 +49,30 @@ foreach inst [$block getInsts] {
 # Repeat the pass while it reduces the failing endpoints, at most four times
 # The resizer times a swapped cell's nets on estimates until sign-off's parasitics are read again, so a pass that
 # ends within its margin can still leave endpoints failing on them.
+# The resizer's other moves are switched off, and a cell that it still sizes to another footprint gets its own
+# master back: in run rtl-eco2-a18, -sequence vt_swap alone sized 26 cells up and swapped pins on 4 in its fourth
+# pass, and sizing changes a cell's layout under its wires.
 set_dont_use $::env(DONT_USE_CELLS)
+proc undo_resizes {} {
+  set undone 0
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::before [$inst getName]]} {
+      continue
+    }
+    set old [lindex [dict get $::before [$inst getName]] 0]
+    set now [[$inst getMaster] getName]
+    if {[footprint $now] ne [footprint $old]} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      incr undone
+    }
+  }
+  return $undone
+}
 set failing [sta::endpoint_violation_count max]
 for {set pass 1} {$pass <= 4 && [sta::worst_slack -corner slow -max] < 0} {incr pass} {
-  repair_timing -setup -setup_margin 10 -sequence vt_swap
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_size_down \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp
+  progress "pass $pass: [undo_resizes] cells sized to another footprint got their own master back"
   read_signoff_parasitics
   summary "after setup pass $pass of the swaps, with sign-off's parasitics read again"
   set now [sta::endpoint_violation_count max]

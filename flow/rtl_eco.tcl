@@ -70,13 +70,18 @@ proc move_loads {from to keep} {
 # flight) hold when the read room without the grant is closed and not all three hold. The grant is split at the
 # stop's late ready: the early part (taken) joins the room terms, and a copy of the gate that makes the ready
 # selects at the last gate, so that the staging's ready reaches the read decision through two gates.
+# The ready and taken inputs come from the cluster stop's logic, about 100 um from the read room's gates. The gates
+# that take them (the ready copy, and the taken NAND or a buffer of the single taken net) sit beside the driver of
+# their first input, so that each base net gains only a short branch and an SLVT cell of the ECO drives the long
+# wire; the gates on the ready path are SLVT. Placed beside the read room, the INVx1 that drives the
+# counterclockwise ready took 152.8 ps on 24.6 fF of routed load at SS (run rtl-eco2-a18).
 foreach {x valid_0 valid_1 no_inflight pressed room_held open closed taken_inputs ready_inputs ready_master} {
   0 {_000478_ u_inbound_buffer.inject_valid\\[0\\]$_SDFFE_PN0P_ QN} {_000479_ u_inbound_buffer.inject_valid\\[1\\]$_SDFFE_PN0P_ QN}
     {_090444_ _136604_ Y} {_090482_ _136642_ Y} {_090445_ _136605_ Y} {_090484_ _136644_ Y} {_090483_ _136643_ Y}
-    {{_055942_ _213155_ Y} {_055944_ _213157_ Y}} {{_096957_ _143686_ Y} {net33450 place33451 Y}} NAND2x1_ASAP7_75t_L
+    {{_055942_ _213155_ Y} {_055944_ _213157_ Y}} {{_096957_ _143686_ Y} {net33450 place33451 Y}} NAND2x2_ASAP7_75t_SL
   1 {_000676_ u_inbound_buffer.inject_valid\\[2\\]$_SDFFE_PN0P_ QN} {_000677_ u_inbound_buffer.inject_valid\\[3\\]$_SDFFE_PN0P_ QN}
     {_090520_ _136680_ Y} {_090488_ _136648_ Y} {_090521_ _136681_ Y} {_090525_ _136685_ Y} {_090524_ _136684_ Y}
-    {{_054807_ _211642_ Y}} {{_054592_ _211374_ Y} {_054595_ _211377_ Y}} OR2x2_ASAP7_75t_L
+    {{_054807_ _211642_ Y}} {{_054592_ _211374_ Y} {_054595_ _211377_ Y}} OR2x4_ASAP7_75t_SL
 } {
   foreach role {valid_0 valid_1 no_inflight pressed room_held open closed} {
     set $role [base_net {*}[set $role]]
@@ -90,26 +95,29 @@ foreach {x valid_0 valid_1 no_inflight pressed room_held open closed taken_input
     lappend ready_nets [base_net {*}$net]
   }
   set open_driver [[[$open getFirstOutput] getInst] getName]
+  set taken_driver [[[[lindex $taken_nets 0] getFirstOutput] getInst] getName]
+  set ready_driver [[[[lindex $ready_nets 0] getFirstOutput] getInst] getName]
 
-  # the grant into a taken slot, without the ready: the cell's own net for the counterclockwise stop, and the
-  # OR of the grant with the slot held and the taken term for the clockwise one (both inverted in the base)
+  # the grant into a taken slot, without the ready: the cell's own net (buffered) for the counterclockwise stop, and
+  # the OR of the grant with the slot held and the taken term for the clockwise one (both inverted in the base)
   if {[llength $taken_nets] == 1} {
-    set taken [lindex $taken_nets 0]
+    set taken [add_cell eco_rtl_${x}_taken BUFx4f_ASAP7_75t_SL eco_rtl_${x}_taken_net \
+      [list A [lindex $taken_nets 0]] $taken_driver]
   } else {
-    set taken [add_cell eco_rtl_${x}_taken NAND2x1_ASAP7_75t_L eco_rtl_${x}_taken_net \
-      [list A [lindex $taken_nets 0] B [lindex $taken_nets 1]] $open_driver]
+    set taken [add_cell eco_rtl_${x}_taken NAND2x2_ASAP7_75t_SL eco_rtl_${x}_taken_net \
+      [list A [lindex $taken_nets 0] B [lindex $taken_nets 1]] $taken_driver]
   }
   set ready [add_cell eco_rtl_${x}_ready $ready_master eco_rtl_${x}_ready_net \
-    [list A [lindex $ready_nets 0] B [lindex $ready_nets 1]] $open_driver]
+    [list A [lindex $ready_nets 0] B [lindex $ready_nets 1]] $ready_driver]
   set not_three [add_cell eco_rtl_${x}_not_three OR3x1_ASAP7_75t_L eco_rtl_${x}_not_three_net \
     [list A $valid_0 B $valid_1 C $no_inflight] $open_driver]
   set room_closed [add_cell eco_rtl_${x}_room_closed NOR2x1_ASAP7_75t_L eco_rtl_${x}_room_closed_net \
     [list A $pressed B $room_held] $open_driver]
   set extra [add_cell eco_rtl_${x}_extra AND3x1_ASAP7_75t_L eco_rtl_${x}_extra_net \
     [list A $taken B $room_closed C $not_three] $open_driver]
-  set widened [add_cell eco_rtl_${x}_open AO21x1_ASAP7_75t_L eco_rtl_${x}_open_net \
+  set widened [add_cell eco_rtl_${x}_open AO21x1_ASAP7_75t_SL eco_rtl_${x}_open_net \
     [list A1 $extra A2 $ready B $open] $open_driver]
-  set narrowed [add_cell eco_rtl_${x}_closed AOI21x1_ASAP7_75t_L eco_rtl_${x}_closed_net \
+  set narrowed [add_cell eco_rtl_${x}_closed AOI21x1_ASAP7_75t_SL eco_rtl_${x}_closed_net \
     [list A1 $extra A2 $ready B $open] $open_driver]
 
   # the inverter that makes the old net keeps it; every other load takes the new one
