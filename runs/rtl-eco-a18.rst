@@ -302,3 +302,156 @@ the swap session's database with the list reversed it stopped::
 
 The swap round also repeats its setup pass, with sign-off's parasitics read
 again, while the pass reduces the failing endpoints, at most four times.
+
+Drivers of the ECO's nets (run rtl-eco3-a18)
+--------------------------------------------
+
+``flow/rtl_eco.tcl`` at commit 79450d3 places the ready copy and the taken
+gate of each direction beside the driver of their first input, in the
+cluster stop's logic, instead of beside the read room about 100 um away, so
+each base net gains only a short branch and an ECO cell drives the long
+wire. Those cells are SLVT: an OR2x4 (counterclockwise) and a NAND2x2
+(clockwise) for the ready, a NAND2x2 for the clockwise taken grant and a
+BUFx4f on the counterclockwise one (``_054807_``); the read room's AO21 and
+AOI21 are SLVT as well. The edit makes 14 cells. The same commit keeps the
+swap round's resizer to threshold-voltage swaps (below).
+
+``make rtl-eco`` ran from 04:51 (``-j2``, the synthesis beside the edit):
+the edit 62 s, the shift round 320 s (262 hold buffers; hold in shift mode
+-20.2 ps at SS and -1.9 ps at FF before, +10.9 ps and +10.0 ps after, on the
+base's parasitics), and the route of every signal net from its guides at 8
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Elapsed
+     - Result
+   * - pin access
+     - 6 min 59 s
+     - no DRT-1231 stop
+   * - iteration 0
+     - 48 min 37 s
+     - 61,004 violations, peak 41.6 GB
+   * - iterations 1, 2, 3
+     - 55 min 47 s, 35 min 33 s, 16 min 9 s
+     - 9,143, 6,568, 153 violations; peak 42.2 GB
+   * - iterations 4 to 8
+     - about 3 min
+     - 5, 2, 1, 1, 0 violations
+
+The router ended with no violation after 2 h 39 min 21 s (peak 42.2 GB),
+with 1.982 m of signal wire (M2 348 mm, M3 615 mm, M4 451 mm, M5 273 mm, M6
+261 mm, M7 35 mm) and 2,072,519 vias; the stage took 10,055 s with the
+filler. Finishing took 12 min. ``make swap`` extracted the finished database
+by sign-off (parasitics 3 of 3 items passed, 826 s).
+
+Sign-off's routing and ir checks on that routed database (run
+routed-rtl-eco3, ``--only routing,ir``, ``-j 4``,
+``-D final=build/flow/rtl_eco/finished``) passed: 0 of 173,137 signal nets
+open, no short, no rule violation, nothing above M7 (2,070 s); IR drop VDD
+2.31% (16.2 mV at the buffer SRAM of slot 2) and VSS 2.69% (18.9 mV at
+``clkleaf_75``) (1,569 s).
+
+The swap round's summary of the routed database (functional mode, sign-off's
+SS and FF parasitics)::
+
+   ECO swap: before: setup -113.9 ps at SS, 165.2 at FF; hold 13.1 ps at SS, 3.6 at FF;
+     failing endpoints 253 setup, 0 hold; pins over slew 0, over capacitance 0; 469034 instances
+
+No pin is over the slew limit, and the counterclockwise ready path, whose
+endpoints in ``u_cr_ccw`` made 263 of the 487 in run rtl-eco2-a18, no
+longer fails. The worst path (OpenSTA, the scratch script of the section
+above on this database) now runs through the counterclockwise taken grant::
+
+   Startpoint: ring_ready$_SDFF_PN0_
+   Endpoint: u_inbound_buffer.slots_freed[0]$_SDFF_PN0_
+   Fanout    Cap   Slew  Delay   Time
+        4   13.9  130.2   64.8  956.8 v _211642_/Y (NOR2x1_ASAP7_75t_L)
+        1   23.0   56.3   46.3 1003.1 v eco_rtl_1_taken/Y (BUFx4f_ASAP7_75t_SL)
+        2    1.8   22.8   73.5 1076.6 v eco_rtl_1_extra/Y (AND3x1_ASAP7_75t_L)
+        2    1.9   22.9   28.2 1104.8 v eco_rtl_1_open/Y (AO21x1_ASAP7_75t_SL)
+   1457.5 data arrival, 1343.7 required, slack -113.9
+
+Of the 253 failing endpoints, 166 lie in the inbound buffer, 31 in the
+tracker, 24 in the filter banks and 8 in the westbound global stop.
+
+The swap round (``make swap`` at commit 79450d3, 1,600 s) read, after each
+setup pass with sign-off's parasitics read again, -69.1 ps (98 endpoints),
+-59.6 (93), -56.3 (90) and -56.4 ps (90). No cell was sized to another
+footprint, so none had to be given its master back, and no swap was undone
+for hold. It swapped 848 cells to SLVT, and ``flow/eco_swap_apply.py`` made
+the swaps on the routed database with all 1,723 nets of those cells keeping
+their wires. ``make final`` finished the result (``build/flow/final``).
+
+On that database with the same SS parasitics (the wires did not change), all
+90 failing endpoints lie behind the ECO's read room in the inbound buffer: 61
+stored rows, 17 read inputs of the buffer SRAMs, 6 ``inflight_entry``, 3
+``read_pointer``, 2 ``slots_freed`` and ``inflight_frees``. The worst path
+runs through the clockwise ready::
+
+   Startpoint: u_cr_cw.eject_dat[14]$_DFF_P_    clock at 363.4 ps (clktap_3_10: 98.6 ps on 49.5 fF)
+   Endpoint: u_inbound_buffer.inflight_entry[1]$_DFFE_PP_    clock at 278.5 ps
+   Fanout    Cap   Slew  Delay   Time
+        5    8.4   39.7   33.6  953.5 v _143686_/Y (AO31x2_ASAP7_75t_SL)
+        2   19.7  120.8   55.2 1008.7 ^ eco_rtl_0_ready/Y (NAND2x2_ASAP7_75t_SL)
+        2    1.8   26.9   53.1 1061.8 ^ eco_rtl_0_open/Y (AO21x1_ASAP7_75t_SL)
+   1397.0 data arrival, 1340.6 required, slack -56.4
+
+Every cell on it is SLVT. The ECO's NAND2x2 drives the 100 um wire to the
+read room with a 120.8 ps transition, on which the AO21 takes 53.1 ps, and
+the launch register's clock arrives 85 ps after the capture register's
+(9.0 ps of it removed as common path), the spread that ``make
+check-clock-tree`` reports for the tree of run a18. What is left needs a
+repeater on each long ECO wire (or the read room's gates moved to the
+ready's side), and the tree's spread narrowed; both change wires, so they
+need another route.
+
+``make check-clock-tree`` with sign-off's parasitics of the routed database
+(run rtl-eco3-a18; the swaps touch no clock cell) reads skew 88, 81 and 80 ps
+at SS, TT and FF (the check prints whole picoseconds, and the FF figure is
+over the limit before rounding), port registers within 42, 36 and 35 ps of
+their mean arrival, and insertion 340, 289 and 265 ps, against 89 / 83 / 81,
+42 / 36 / 34 and 341 / 289 / 265 in run rtl-eco2-a18. The earliest clock pin
+is still ``g_bank[7].u_bank.sram_enable`` (252 ps at SS) and the latest a
+tracker invalidation register.
+
+Sign-off checks of the final database (run final-rtl-eco3)
+----------------------------------------------------------
+
+Sign-off judged the final database (``build/flow/final``) with ``--only``
+and ``-j 10``: every check but bench, coverage, mutants, frozen, clocks, sdc,
+constrained, exceptions, rebuilt, levels, goals, faults and record, which
+were left out for time (the bench, mutants and coverage of the same RTL ran
+in CI, runs ci34 and ci36). It took 3,662 s, the routing check last. The
+output is in ``final-rtl-eco3-signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup func -56.4 ps at SS (90 of 60,994 endpoints, 2.359 ns in all),
+       +184.9 at TT, +280.8 at FF; every hold item passes (func +20.2 /
+       +17.4 / +3.7 ps, shift +2.2 / +15.3 / +3.7 ps at SS / TT / FF)
+   * - electrical
+     - every slew and capacitance item passes in both modes (worst slew
+       316.8 ps at SS against 320); the two rows of ``signoff/pending`` for
+       slew, under which nothing failed any more, failed as stale, and were
+       removed
+   * - routing
+     - every item passes: 0 of 173,137 signal nets open, no short, no rule
+       violation
+   * - ir
+     - VDD 2.31%, VSS 2.69%
+   * - lock, design, size, structure, placement (44.7%), equiv, grid, lvs,
+       gatesim, power (161.4 mW), macros, crossings, rtl, parasitics,
+       corners, drc
+     - pass
+   * - antenna
+     - not applicable: the kit has no antenna rules
+
+The setup miss is the one open item of these checks; its row in
+``signoff/pending`` gives the figure and the cause above.

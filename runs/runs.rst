@@ -508,6 +508,17 @@ at placement, and the final total at global route.
      - not applicable
      - 0 router violations after 3 h 4 min 24 s (peak 42.0 GB); sign-off's routing check passes every item (routed-rtl-eco-a18)
      - 44.7% (utilisation figure of sign-off's placement check, routed-rtl-eco-a18-b)
+   * - rtl-eco3-a18
+     - 5f6ed17 (function of 8d86b2f) on route-a18's routed database, functional ECO of commit 79450d3
+     - the RTL change as 14 cells with the ready and taken gates beside their inputs' drivers, hold repair in shift mode (262 buffers), every signal net routed again from its guides, 848 threshold-voltage swaps, final database; sign-off checks with ``--only`` (``rtl-eco-a18.rst``)
+     - 147,670 after synthesis of 8d86b2f; 469,034 instances with filler
+     - 42,412
+     - -113.9 at SS before the swap round on sign-off's parasitics (253 endpoints); -56.4 at SS after it (90 endpoints, all in the inbound buffer; final-rtl-eco3)
+     - -2.359 ns after the swap round (sign-off, final-rtl-eco3)
+     - func +20.2 at SS, +3.7 at FF; shift +2.2 at SS (sign-off, final-rtl-eco3)
+     - not applicable
+     - 0 router violations after 2 h 39 min 21 s (peak 42.2 GB); sign-off's routing check passes every item (routed-rtl-eco3, and final-rtl-eco3 after the swaps)
+     - 44.7% (utilisation figure of sign-off's placement check, final-rtl-eco3)
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -568,8 +579,10 @@ database (final-a18).
 route-a18's routed database by a functional ECO (rtl-eco-a18, whose route
 of the changed nets stopped, then rtl-eco2-a18 with every signal net routed
 again and the sign-off checks of its routed database, runs
-routed-rtl-eco-a18 and routed-rtl-eco-a18-b), and records the cause and fix
-of the swap round's open nets.
+routed-rtl-eco-a18 and routed-rtl-eco-a18-b), records the cause and fix
+of the swap round's open nets, and gives rtl-eco3-a18 with the ECO's gates
+beside their inputs' drivers, its swap round and the sign-off checks of its
+routed and final databases (runs routed-rtl-eco3 and final-rtl-eco3).
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).
