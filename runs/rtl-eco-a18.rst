@@ -409,7 +409,7 @@ ready's side), and the tree's spread narrowed; both change wires, so they
 need another route.
 
 ``make check-clock-tree`` with sign-off's parasitics of the routed database
-(run rtl-eco3-a18; the swaps touch no clock cell) reads skew 88, 81 and 80 ps
+(run rtl-eco3-a18; the swap list names no clock-tree buffer or clock gate) reads skew 88, 81 and 80 ps
 at SS, TT and FF (the check prints whole picoseconds, and the FF figure is
 over the limit before rounding), port registers within 42, 36 and 35 ps of
 their mean arrival, and insertion 340, 289 and 265 ps, against 89 / 83 / 81,

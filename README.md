@@ -43,9 +43,9 @@ Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: -56.4 ps at SS on 90 endpoints (2.359 ns in all), +184.9 ps at TT, +280.8 ps at FF in func, on the functional ECO's final database (final-rtl-eco3): every failing endpoint lies behind the ECO's read room in the inbound buffer, on paths whose cells are all SLVT, with the ECO's long wires to the read room and the tree's spread (`runs/rtl-eco-a18.rst`); -113.9 ps on 253 endpoints before the swap round; run a18's final database of RTL 5e2cb2a read +11.8 ps at SS (final-a18) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: -56.4 ps at SS on 90 endpoints (2.359 ns in all), +184.9 ps at TT, +280.8 ps at FF in func, on the functional ECO's final database (final-rtl-eco3): every failing endpoint lies behind the ECO's read room in the inbound buffer; the worst path, whose cells are all SLVT, loses its slack to the ECO's long wire to the read room and the tree's spread (`runs/rtl-eco-a18.rst`); -113.9 ps on 253 endpoints before the swap round; run a18's final database of RTL 5e2cb2a read +11.8 ps at SS (final-a18) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
 | Hold at SS, TT and FF in both modes | >= 0 | met on the functional ECO's final database: func +20.2 ps at SS, +17.4 at TT, +3.7 at FF; shift +2.2 ps at SS, +15.3 at TT, +3.7 at FF; no pin over the slew or capacitance limit in either mode (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | miss: skew 88 / 81 / 80 ps (the FF figure over the limit before rounding), insertion 340 / 289 / 265 ps at SS / TT / FF on the functional ECO's routed database (`make check-clock-tree` with sign-off's parasitics of it; the swaps touch no clock cell); run a18's routed database read 89 and 341 ps at SS, so the tree of a18 brings it; sign-off's clocks check was not run on the new database (final-a18: 10 clock pins over 60 ps of slew at TT, worst 71.6 ps) | `make check-clock-tree`, run rtl-eco3-a18, commit 79450d3 |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | miss: skew 88 / 81 / 80 ps (the FF figure over the limit before rounding), insertion 340 / 289 / 265 ps at SS / TT / FF on the functional ECO's routed database (`make check-clock-tree` with sign-off's parasitics of it; the swap list names no clock-tree buffer or clock gate); run a18's routed database read 89 and 341 ps at SS, so the tree of a18 brings it; sign-off's clocks check was not run on the new database (final-a18: 10 clock pins over 60 ps of slew at TT, worst 71.6 ps) | `make check-clock-tree`, run rtl-eco3-a18, commit 79450d3 |
 | Port registers within their mean arrival | <= 30 ps | miss: 42 / 36 / 35 ps at SS / TT / FF (3,616 port registers, worst u_gr_eb.out_dat[278] at SS and TT) on the functional ECO's routed database, 42 ps at SS on run a18's routed database | `make check-clock-tree`, run rtl-eco3-a18, commit 79450d3 |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
 | SLVT share | <= 35% of cells | 5.8% (9,837 of 168,924 standard cells) on the functional ECO's final database | `make check-cells`, run rtl-eco3-a18, commit 79450d3 |
