@@ -11,34 +11,8 @@ set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]
 set step swap
 source $project/flow/eco_procs.tcl
-
-source $project/flow/libraries.tcl
-source $project/flow/clock_gate_arcs.tcl
-define_corners slow fast
-read_libraries SS slow
-read_libraries FF fast
-read_db $::env(ECO_IN)
-set block [ord::get_db_block]
-progress "read $::env(ECO_IN) with [llength [$block getInsts]] instances"
-
-# The resizer needs the global router set up on a routed database (signal 11 in GlobalRouter::addDirtyNet when a
-# cell is swapped without it); the guides serve as its routes, as in the repair rounds (flow/eco.tcl)
-source $project/flow/grt_pre.tcl
-global_route -allow_congestion
-
-set ::clock_tree_built 1
-source $project/constraints/func.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -global_routing
-
-# Every net keeps its wires, so sign-off's parasitics hold for all of them, before and after the swaps
-proc read_signoff_parasitics {} {
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner $::env(ECO_SPEF)/$name.spef
-  }
-}
-read_signoff_parasitics
+source $project/flow/swap_procs.tcl
+open_swap_session $project/constraints/func.sdc
 summary "before"
 
 set before {}
@@ -82,6 +56,31 @@ for {set pass 1} {$pass <= 4 && [sta::worst_slack -corner slow -max] < 0} {incr 
   set failing $now
 }
 
+# Registers: the don't-use list keeps the scan flops out of the resizer's cells, so it leaves the LVT registers at both
+# ends of a failing path as they are; the launch and capture register of each path still failing at SS take their
+# SLVT twin here, with the same layout. The hold step below swaps back each one that then lies on a failing hold path.
+proc swap_path_registers {} {
+  set names {}
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [swap_to_slvt [dict keys $names]]
+}
+set register_swaps [swap_path_registers]
+read_signoff_parasitics
+progress "$register_swaps launch and capture registers of failing setup paths swapped to SLVT"
+summary "after the register swaps"
+
 # Slew: swap the driver of each signal net with a pin over its slew limit at either corner to its SLVT twin
 # Sign-off read 173 pins over the limit at SS on route-a13's routed database (run pre-a13); a stronger driver of the
 # same layout shortens the transition on the same wires. Clock nets are left alone, so that the tree keeps its delays.
@@ -117,16 +116,7 @@ proc swap_slew_drivers {} {
       dict set drivers [[$driver getInst] getName] 1
     }
   }
-  set count 0
-  foreach name [dict keys $drivers] {
-    set master [[[$::block findInst $name] getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} {
-      continue
-    }
-    replace_cell [get_cells $name] $twin
-    incr count
-  }
-  return $count
+  return [swap_to_slvt [dict keys $drivers]]
 }
 set slew_swaps [swap_slew_drivers]
 read_signoff_parasitics
@@ -162,38 +152,9 @@ progress "[dict size $swapped] cells swapped to another threshold voltage"
 
 # Swap back each swapped cell with a pin on a failing hold path, at either corner, until none is left
 # A pin's minimum slack is that of the worst hold path through it, so a cell on a failing hold path has a pin below 0.
-proc hold_slack {name} {
-  set worst 1e30
-  foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set restored 0
-for {set pass 1} {1} {incr pass} {
-  set back {}
-  dict for {name master} $swapped {
-    if {[hold_slack $name] < 0} {
-      lappend back $name
-    }
-  }
-  if {$back eq {}} {
-    break
-  }
-  if {$pass > 10} {
-    error "after 10 passes [llength $back] swapped cells still lie on failing hold paths"
-  }
-  foreach name $back {
-    replace_cell [get_cells $name] [dict get $swapped $name]
-    dict unset swapped $name
-    incr restored
-  }
-  read_signoff_parasitics
-  progress "pass $pass: swapped [llength $back] cells on failing hold paths back"
-}
+set kept [swap_back_on_hold $swapped]
+set restored [expr {[dict size $swapped] - [dict size $kept]}]
+set swapped $kept
 summary "after the swaps, $restored swapped back for hold"
 progress "[dict size $swapped] cells keep their new threshold voltage"
 

@@ -55,8 +55,9 @@ SWAP_FROM ?= rtl_eco
 SWAP_DIR = $(FLOW_BUILD)/$(if $(filter eco,$(SWAP_FROM)),eco/finished,$(if $(filter rtl_eco,$(SWAP_FROM)),rtl_eco/finished,pre_eco))
 SWAP_BASE = $(if $(filter eco,$(SWAP_FROM)),eco_finish,$(SWAP_FROM))
 KEY_eco_swap = $(FLOW_BUILD)/keys/$(SWAP_BASE).key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
-  $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_swap_apply.py $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl \
-  $(PROJECT_DIR)/constraints/func.sdc
+  $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_swap_shift.tcl $(FLOW_DIR)/swap_procs.tcl $(FLOW_DIR)/eco_swap_apply.py \
+  $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc \
+  $(PROJECT_DIR)/constraints/shift.sdc
 KEY_final = $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
 .PHONY: synth floorplan place cts grt route pre-eco eco eco-finish eco-base rtl-eco swap final eco-detours flow-ci \
@@ -294,13 +295,17 @@ $(FLOW_BUILD)/rtl_eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/rtl_eco
 	$(call extract_variant,$(FLOW_BUILD)/rtl_eco/finished)
 
 # Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl decides them
-# and flow/eco_swap_apply.py makes them)
+# in functional mode, flow/eco_swap_shift.tcl leaves off those that fail hold in shift mode, and
+# flow/eco_swap_apply.py makes them)
 $(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(SWAP_DIR)/signoff/parasitics/SS.spef
 	@echo "Flow: closing ECO, threshold-voltage swaps"
 	mkdir -p $(FLOW_BUILD)/eco/swap
 	ECO_IN=$(SWAP_DIR)/final.odb ECO_SPEF=$(SWAP_DIR)/signoff/parasitics \
 	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/7_4_eco_swap.log $(FLOW_DIR)/eco_swap.tcl
+	ECO_IN=$(SWAP_DIR)/final.odb ECO_SPEF=$(SWAP_DIR)/signoff/parasitics \
+	  ECO_REPORTS=$(FLOW_BUILD)/eco/swap DONT_USE_CELLS='$(FLOW_DONT_USE)' $(OPENROAD) \
+	  -log $(FLOW_BUILD)/logs/7_5_eco_swap_shift.log $(FLOW_DIR)/eco_swap_shift.tcl
 	ECO_IN=$(SWAP_DIR)/final.odb ECO_REPORTS=$(FLOW_BUILD)/eco/swap ECO_OUT=$@ openroad -python -exit \
 	  $(FLOW_DIR)/eco_swap_apply.py
 

@@ -75,8 +75,8 @@ every result and is rebuilt from the committed files.
 | `make bench` | The testbench alone (twelve runs, about 3 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
-| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
-| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
+| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths, the launch and capture registers of the paths still failing, and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through in functional mode, `flow/eco_swap_shift.tcl` drops those that a failing hold path goes through in shift mode, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
+| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it, with a repeater halfway along each long wire of the read room's grant terms and one on the base wire that brings them the cluster stop's ready (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
 | `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
