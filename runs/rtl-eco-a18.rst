@@ -455,3 +455,167 @@ output is in ``final-rtl-eco3-signoff.txt``.
 
 The setup miss is the one open item of these checks; its row in
 ``signoff/pending`` gives the figure and the cause above.
+
+Repeaters on the long wires and the registers of failing paths (run rtl-eco4-a18)
+--------------------------------------------------------------------------------
+
+``flow/rtl_eco.tcl`` at commit 312fb2e adds an SLVT buffer halfway along each
+of the four long wires of the ECO (a BUFx6f on each ready wire, a BUFx4f on
+each taken wire) and a BUFx6f halfway along the base wire of ``place33455``,
+which lay about 90 um from its five loads in the cluster stop's ready logic;
+the edit makes 19 cells. ``flow/eco_swap.tcl`` at that commit swaps, after
+the resizer's passes, the launch and capture registers of each path still
+failing at SS to SLVT (the don't-use list keeps the scan flops from the
+resizer), and ``flow/eco_swap_shift.tcl`` times the swap list in scan shift
+mode and leaves off any swapped cell on a failing shift-mode hold path. On
+run rtl-eco3-a18's list of 848 swaps (scratch run of the shift session, 481
+s) it read shift-mode hold +12.2 ps at SS and +3.7 ps at FF and kept every
+swap; sign-off's worst shift-mode hold item on that database (+2.2 ps at SS)
+is an input port path, which the flow's session does not time in the same
+way, and its second worst (+12.2 ps) equals the session's.
+
+``make rtl-eco`` ran from 11:20 (``-j2``, the synthesis beside the edit):
+the edit 62 s, the shift round 365 s (262 hold buffers; hold in shift mode
+-20.2 ps at SS and -1.9 ps at FF before, +10.9 ps and +10.0 ps after, on
+the base's parasitics), and the route of every signal net from its guides at
+8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Elapsed
+     - Result
+   * - pin access
+     - 9 min 34 s
+     - no DRT-1231 stop
+   * - iteration 0
+     - 50 min 11 s
+     - 60,916 violations
+   * - iterations 1, 2, 3
+     - 55 min 29 s, 38 min 5 s, 16 min 55 s
+     - 8,947, 6,336, 167 violations
+   * - iterations 4, 5, 6
+     - 2 min 38 s
+     - 11, 2, 0 violations
+
+The router ended with no violation after 2 h 43 min 26 s (peak 42.4 GB),
+with 1.981 m of signal wire (M2 348 mm, M3 614 mm, M4 451 mm, M5 272 mm, M6
+261 mm, M7 35 mm) and 2,072,131 vias; the stage took 10,475 s with the
+filler. Finishing took 11 min, and sign-off's extraction of the finished
+database 1,060 s (parasitics 3 of 3 items passed; a CI run beside it).
+
+The swap round's summary of the routed database (functional mode, sign-off's
+SS and FF parasitics)::
+
+   ECO swap: before: setup -115.2 ps at SS, 164.3 at FF; hold 12.0 ps at SS, 2.8 at FF;
+     failing endpoints 229 setup, 0 hold; pins over slew 8, over capacitance 0; 469041 instances
+
+The worst path through each long wire before the swaps (OpenSTA scratch
+session on that database with sign-off's SS parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Through
+     - Worst slack (ps)
+   * - counterclockwise taken grant (``eco_rtl_1_taken``)
+     - -115.2
+   * - clockwise ready (``eco_rtl_0_ready``)
+     - -87.9
+   * - counterclockwise ready (``eco_rtl_1_ready``)
+     - -79.4
+   * - clockwise taken grant (``eco_rtl_0_taken``)
+     - -50.3
+   * - the repeater on ``place33455``'s wire
+     - -35.2
+
+The repeaters on the ECO's wires gained little: from the output of
+``_211642_`` to that of the AND3 that takes the counterclockwise taken grant,
+the BUFx4f, its wire, the repeater, the second wire and the AND3 took 123.4
+ps, against 119.8 ps for the BUFx4f, the whole wire and the AND3 in run
+rtl-eco3-a18; from the input of the clockwise ready NAND2x2 to the output of
+the read room's AO21 the path took 101.5 ps, against 108.3. The routed wires
+were not resistive enough for a repeater's own delay to pay. The repeater on
+``place33455``'s wire took the paths through it off the top of the list (its
+worst was -35.2 ps before the swaps). The worst path starts at ``ring_ready``
+(147, 190 um) and crosses the block through base buffers at (223, 190),
+(223, 74), (276, 4) and gates at (344, 4) before it reaches the taken grant at
+(229, 23): the base placement of A0's cluster stop logic, which the ECO's
+grant term now joins to the read room at (251, 101).
+
+The swap round (``make swap`` at commit 312fb2e, 2,488 s for the functional
+session, with a CI run beside its first pass) read, after each setup pass
+with sign-off's parasitics read again, -44.3 ps (79 endpoints), -37.1 (57)
+and -37.1 ps (57), and it stopped after the third pass since the count did
+not fall. It then swapped 53 launch and capture registers to SLVT: -29.6 ps
+(30 endpoints). One driver of a net over the slew limit was swapped, which
+left 5 pins over the limit. No swap was undone for hold in functional mode;
+854 cells keep their SLVT twin.
+
+``flow/eco_swap_shift.tcl`` (396 s) read shift-mode hold +9.3 ps at SS and
++6.0 ps at FF before and with the 854 swaps, and kept them all;
+``flow/eco_swap_apply.py`` made them on the routed database with all 1,726
+nets of those cells keeping their wires, and ``make final`` finished the
+result (``build/flow/final``, 10 minutes). ``make check-cells`` on it: 5.8%
+SLVT (9,848 of 168,929 standard cells); ``scripts/check_floorplan.py``
+passes 28 of 28 items; ``make sim-scan`` on its netlist passes 21 of 21 and
+``make sim-reset`` passes.
+
+Sign-off of the final database (run final-rtl-eco4)
+----------------------------------------------------
+
+The whole sign-off run of the final database (``signoff run
+signoff/bluebell_rb.toml -j 12 --record``) started at 15:55. Its console
+output up to the time of writing is in ``final-rtl-eco4-signoff.txt``; the
+checks that had ended by then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup func -29.6 ps at SS (30 of 60,994 endpoints, 0.322 ns in all),
+       +146.7 ps at TT and +170.4 ps at FF (both an output port path to
+       ``scan_out[12]``); every hold item passes (func +20.0 / +16.7 /
+       +6.0 ps, shift +0.7 / +16.4 / +6.0 ps at SS / TT / FF; the shift
+       figure at SS is the input port path from ``ahb_hwdata[5]``)
+   * - electrical
+     - 4 pins over the slew limit at SS and 5 at FF in each mode, worst
+       ``_221700_/B`` at 321.5 ps against 320 at SS (323.1 ps at FF): loads
+       of ``net40781``, whose driver ``place40782`` (a BUFx6f, already SLVT)
+       reaches 41 AO21 inputs over about 36 by 17 um; the same base net read
+       316.8 ps at worst in run final-rtl-eco3, before the route laid it
+       again; every capacitance item passes
+   * - lock, size, structure, design, bench, grid, coverage, equiv,
+       placement, gatesim, lvs, mutants, power, rtl, crossings, drc, macros,
+       parasitics, corners
+     - pass
+   * - frozen, rebuilt, antenna
+     - not applicable (nothing frozen, no rebuilt view, no antenna rules in
+       the kit)
+
+The 30 failing endpoints (sign-off's SS timing table) all lie in the inbound
+buffer: 16 stored rows, 5 read inputs of the buffer SRAMs, 6
+``inflight_entry``, 2 ``slots_freed`` and ``inflight_frees``. 26 are
+launched by ``u_cr_cw.eject_dat[14]`` and 4 by ``u_cr_ccw.eject_dat[14]``,
+both still LVT: the register step swaps the registers of the worst path to
+each endpoint once, and these two became the worst launch registers only
+after the registers that it did swap. The worst path::
+
+   Startpoint: u_cr_cw.eject_dat[14]$_DFF_P_    clock at 361.7 ps (clktap_3_10: 97.2 ps on 49.4 fF)
+   Endpoint: u_inbound_buffer.inflight_entry[1]$_DFFE_PP_    clock at 278.3 ps (SLVT)
+   Fanout    Cap   Slew  Delay   Time
+        1    8.7   61.6   38.2  971.1 ^ eco_rtl_0_ready/Y (NAND2x2_ASAP7_75t_SL)
+        2   10.9   27.7   32.3 1003.4 ^ eco_rtl_0_ready_repeater/Y (BUFx6f_ASAP7_75t_SL)
+        2    1.8   23.4   33.1 1036.4 ^ eco_rtl_0_open/Y (AO21x1_ASAP7_75t_SL)
+   1374.5 data arrival, 1344.9 required, slack -29.6
+
+The scratch session on the final database shows the same path crossing
+from the base buffer ``place33452`` at (145, 22 um) to ``place33451`` at
+(224, 31 um) (28.4 ps of wire, then 47.3 ps in the BUFx3) before the ECO's
+ready crosses to the read room at (251, 101 um). What is left needs the two
+LVT launch registers swapped (a second register step), a repeater on
+``place33452``'s wire like the one on ``place33455``'s, and the tree's
+spread narrowed; the last two change wires and need another route.

@@ -519,6 +519,17 @@ at placement, and the final total at global route.
      - not applicable
      - 0 router violations after 2 h 39 min 21 s (peak 42.2 GB); sign-off's routing check passes every item (routed-rtl-eco3, and final-rtl-eco3 after the swaps)
      - 44.7% (utilisation figure of sign-off's placement check, final-rtl-eco3)
+   * - rtl-eco4-a18
+     - 5f6ed17 (function of 8d86b2f) on route-a18's routed database, functional ECO of commit 312fb2e
+     - the RTL change as 14 cells with a repeater halfway along each long ECO wire and one on a 90 um base wire, hold repair in shift mode (262 buffers), every signal net routed again from its guides, 854 threshold-voltage swaps (53 of them registers), final database; whole sign-off run with ``--record`` (``rtl-eco-a18.rst``)
+     - 147,670 after synthesis of 8d86b2f; 469,041 instances with filler
+     - 42,412
+     - -115.2 at SS before the swap round on sign-off's parasitics (229 endpoints); -29.6 at SS after it (30 endpoints, all in the inbound buffer; final-rtl-eco4)
+     - -0.322 ns after the swap round (sign-off, final-rtl-eco4)
+     - func +20.0 at SS, +6.0 at FF; shift +0.7 at SS (sign-off, final-rtl-eco4)
+     - not applicable
+     - 0 router violations after 2 h 43 min 26 s (peak 42.4 GB)
+     - passes sign-off's placement check (final-rtl-eco4)
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -582,7 +593,10 @@ again and the sign-off checks of its routed database, runs
 routed-rtl-eco-a18 and routed-rtl-eco-a18-b), records the cause and fix
 of the swap round's open nets, and gives rtl-eco3-a18 with the ECO's gates
 beside their inputs' drivers, its swap round and the sign-off checks of its
-routed and final databases (runs routed-rtl-eco3 and final-rtl-eco3).
+routed and final databases (runs routed-rtl-eco3 and final-rtl-eco3), and
+rtl-eco4-a18 with repeaters on the long wires, the registers of failing
+paths in the swap round and the whole sign-off run of its final database
+(final-rtl-eco4).
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

@@ -10,7 +10,7 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![The final database of the current RTL: the functional ECO on run a18's routed database after its route and swap round (run rtl-eco3-a18, RTL of 5f6ed17); signal wires only, without supply straps and filler](runs/final-rtl-eco3.png)
+![The final database of the current RTL: the functional ECO on run a18's routed database after its route and swap round (run rtl-eco4-a18, RTL of 5f6ed17); signal wires only, without supply straps and filler](runs/final-rtl-eco4.png)
 
 **Status: not signed off.** The RTL under sign-off is that of commit 5f6ed17
 (`doc/spec.rst`, RTL freeze), which has the function of 8d86b2f. The bench meets the workload goals and the
@@ -19,19 +19,19 @@ with its cause.
 
 Its layout is A0's routed database of run a18 (RTL of commit 5e2cb2a,
 `runs/route-a15.rst`, `runs/final-a18.rst`) with the RTL's change to the
-inbound buffer's read room made on it by a functional ECO of 14 cells, hold
-repair in shift mode (262 buffers), a route of every signal net from its
-guides and 848 threshold-voltage swaps for setup (`make rtl-eco`, `make swap`,
-`make final`; run rtl-eco3-a18, `runs/rtl-eco-a18.rst`). Sign-off judged its
-final database with `--only` (run final-rtl-eco3: every check but bench,
-coverage, mutants, frozen, clocks, sdc, constrained, exceptions, rebuilt,
-levels, goals, faults and record), so it has no verdict. There setup misses by 56.4 ps at SS on 90
-endpoints, all behind the ECO's read room in the inbound buffer, and every
-other check run passes, hold and slew included. The clock tree of run a18
-misses its skew and port-register limits (`make check-clock-tree`). The last
-whole sign-off run is that of run a18's final database (run final-a18,
-SIGNOFF FAIL), whose figures the targets below give where no later one
-exists.
+inbound buffer's read room made on it by a functional ECO of 14 cells and 5
+repeaters, hold repair in shift mode (262 buffers), a route of every signal
+net from its guides and 854 threshold-voltage swaps for setup (`make
+rtl-eco`, `make swap`, `make final`; run rtl-eco4-a18,
+`runs/rtl-eco-a18.rst`). The whole sign-off run of its final database with
+`--record` (run final-rtl-eco4) had not ended when this was written; of the
+checks it had ended, setup misses by 29.6 ps at SS on 30 endpoints, all
+behind the ECO's read room in the inbound buffer, and 4 to 5 pins of one
+base net exceed the slew limit by up to 3.1 ps; every other ended check
+passes, hold included. The clock tree of run a18 misses its skew and
+port-register limits (`make check-clock-tree`). The last whole sign-off run
+with a verdict is that of run a18's final database (run final-a18, SIGNOFF
+FAIL), whose figures the targets below give where no later one exists.
 Hand-off views
 and their check are in place (`doc/integration.rst`), and so are the B0
 revision's ECO (`eco/b0.tcl`), its sign-off configuration and its own check;
@@ -43,15 +43,15 @@ Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: -56.4 ps at SS on 90 endpoints (2.359 ns in all), +184.9 ps at TT, +280.8 ps at FF in func, on the functional ECO's final database (final-rtl-eco3): every failing endpoint lies behind the ECO's read room in the inbound buffer; the worst path, whose cells are all SLVT, loses its slack to the ECO's long wire to the read room and the tree's spread (`runs/rtl-eco-a18.rst`); -113.9 ps on 253 endpoints before the swap round; run a18's final database of RTL 5e2cb2a read +11.8 ps at SS (final-a18) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
-| Hold at SS, TT and FF in both modes | >= 0 | met on the functional ECO's final database: func +20.2 ps at SS, +17.4 at TT, +3.7 at FF; shift +2.2 ps at SS, +15.3 at TT, +3.7 at FF; no pin over the slew or capacitance limit in either mode (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | miss: skew 88 / 81 / 80 ps (the FF figure over the limit before rounding), insertion 340 / 289 / 265 ps at SS / TT / FF on the functional ECO's routed database (`make check-clock-tree` with sign-off's parasitics of it; the swap list names no clock-tree buffer or clock gate); run a18's routed database read 89 and 341 ps at SS, so the tree of a18 brings it; sign-off's clocks check was not run on the new database (final-a18: 10 clock pins over 60 ps of slew at TT, worst 71.6 ps) | `make check-clock-tree`, run rtl-eco3-a18, commit 79450d3 |
-| Port registers within their mean arrival | <= 30 ps | miss: 42 / 36 / 35 ps at SS / TT / FF (3,616 port registers, worst u_gr_eb.out_dat[278] at SS and TT) on the functional ECO's routed database, 42 ps at SS on run a18's routed database | `make check-clock-tree`, run rtl-eco3-a18, commit 79450d3 |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: -29.6 ps at SS on 30 endpoints (0.322 ns in all), +146.7 ps at TT, +170.4 ps at FF in func (both an output port path to scan_out[12]), on the functional ECO's final database (final-rtl-eco4): every failing endpoint lies behind the ECO's read room in the inbound buffer, launched by u_cr_cw.eject_dat[14] or u_cr_ccw.eject_dat[14]; the worst path crosses about 80 um twice and its launch clock arrives 83 ps after its capture clock (`runs/rtl-eco-a18.rst`); -115.2 ps on 229 endpoints before the swap round; run a18's final database of RTL 5e2cb2a read +11.8 ps at SS (final-a18) | `runs/rtl-eco-a18.rst`, run final-rtl-eco4, commit 312fb2e |
+| Hold at SS, TT and FF in both modes | >= 0 | met on the functional ECO's final database: func +20.0 ps at SS, +16.7 at TT, +6.0 at FF; shift +0.7 ps at SS (input port ahb_hwdata[5]), +16.4 at TT, +6.0 at FF (final-rtl-eco4) | `runs/rtl-eco-a18.rst`, run final-rtl-eco4, commit 312fb2e |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | miss: skew 87 / 81 / 79 ps, insertion 339 / 288 / 264 ps at SS / TT / FF on the functional ECO's final database (`make check-clock-tree` with sign-off's parasitics of run final-rtl-eco4; the swap list names no clock-tree buffer or clock gate); run a18's routed database read 89 and 341 ps at SS, so the tree of a18 brings it; sign-off's clocks check had not ended in final-rtl-eco4 (final-a18: 10 clock pins over 60 ps of slew at TT, worst 71.6 ps) | `make check-clock-tree`, run rtl-eco4-a18, commit 312fb2e |
+| Port registers within their mean arrival | <= 30 ps | miss: 42 / 36 / 34 ps at SS / TT / FF (3,616 port registers, worst u_gr_eb.out_dat[278]) on the functional ECO's final database, 42 ps at SS on run a18's routed database | `make check-clock-tree`, run rtl-eco4-a18, commit 312fb2e |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
-| SLVT share | <= 35% of cells | 5.8% (9,837 of 168,924 standard cells) on the functional ECO's final database | `make check-cells`, run rtl-eco3-a18, commit 79450d3 |
+| SLVT share | <= 35% of cells | 5.8% (9,848 of 168,929 standard cells) on the functional ECO's final database | `make check-cells`, run rtl-eco4-a18, commit 312fb2e |
 | Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for RTL 5e2cb2a, whose layout the current one keeps (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 router violations after 2 h 39 min 21 s, peak 42.2 GB at 8 threads, on the functional ECO's database with every signal net routed again from its guides (rtl-eco3-a18); sign-off's routing check passes every item on the routed database (routed-rtl-eco3; 1.982 m of wire, 0 of 173,137 signal nets open, no short and no rule violation); on the final database after the swaps too (final-rtl-eco3, 0 of 173,137 open) | `runs/rtl-eco-a18.rst`, runs rtl-eco3-a18, routed-rtl-eco3 and final-rtl-eco3, commit 79450d3 |
+| Detailed route | no violation | 0 router violations after 2 h 43 min 26 s, peak 42.4 GB at 8 threads, on the functional ECO's database with every signal net routed again from its guides (rtl-eco4-a18; 1.981 m of wire, 2,072,131 vias); sign-off's routing check had not ended on its final database in final-rtl-eco4; the previous layout of the same RTL passed every item (final-rtl-eco3, 0 of 173,137 signal nets open) | `runs/rtl-eco-a18.rst`, runs rtl-eco4-a18 and final-rtl-eco3, commit 312fb2e |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, bench run of commit 8d86b2f |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
@@ -59,7 +59,7 @@ Every open item is listed in `signoff/pending`.
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit b89e85d (run ci34) |
 | Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit b89e85d (run ci34) |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 147,670 after synthesis (42,412 um2 with the macros) for the current RTL; 148,780 for 5e2cb2a, whose layout the ECO edits; 131,007 for the first frozen RTL | run rtl-eco-a18; run a18 (`runs/route-a15.rst`); commit 6b3a5b7 |
-| IR drop | <= 3% per rail | VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.9 mV at clkleaf_75), static, on the functional ECO's final database (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
+| IR drop | <= 3% per rail | sign-off's ir check had not ended on the final database of rtl-eco4-a18 (final-rtl-eco4); the previous layout of the same RTL read VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.9 mV at clkleaf_75), static (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
 
 ## Using the repository
 
@@ -111,7 +111,7 @@ database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
 and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
 route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
 `-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
-record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The functional ECO on it: the edit 83 s, the shift round 7 minutes and the route of the changed nets 2 h 47 min at 8 threads until it stopped (peak 42.1 GB) in rtl-eco-a18; in rtl-eco2-a18 the edit 69 s, the shift round 6 min 25 s, the route of every signal net with filler 3 h 14 min 39 s at 8 threads (the router 3 h 4 min 24 s, peak 42.0 GB), finishing 12 minutes, sign-off's extraction 20 minutes and the swap round 74 minutes until its instance check stopped it; in rtl-eco3-a18 the edit 62 s, the shift round 5 min 20 s, the route of every signal net with filler 2 h 47 min 35 s at 8 threads (the router 2 h 39 min 21 s, peak 42.2 GB), finishing 12 minutes, sign-off's extraction 14 minutes, the swap round 27 minutes and the final stage 11 minutes. The detailed routes need the machine's
+record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The functional ECO on it: the edit 83 s, the shift round 7 minutes and the route of the changed nets 2 h 47 min at 8 threads until it stopped (peak 42.1 GB) in rtl-eco-a18; in rtl-eco2-a18 the edit 69 s, the shift round 6 min 25 s, the route of every signal net with filler 3 h 14 min 39 s at 8 threads (the router 3 h 4 min 24 s, peak 42.0 GB), finishing 12 minutes, sign-off's extraction 20 minutes and the swap round 74 minutes until its instance check stopped it; in rtl-eco3-a18 the edit 62 s, the shift round 5 min 20 s, the route of every signal net with filler 2 h 47 min 35 s at 8 threads (the router 2 h 39 min 21 s, peak 42.2 GB), finishing 12 minutes, sign-off's extraction 14 minutes, the swap round 27 minutes and the final stage 11 minutes; in rtl-eco4-a18 the edit 62 s, the shift round 6 min 5 s, the route of every signal net with filler 2 h 54 min 35 s at 8 threads (the router 2 h 43 min 26 s, peak 42.4 GB), finishing 11 minutes, sign-off's extraction 18 minutes, the swap round 41 minutes in functional mode and 7 minutes in shift mode (a CI run beside its first pass) and the final stage 10 minutes. The detailed routes need the machine's
 memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
 on a final database of A0 yet.
 
