@@ -8,7 +8,7 @@ SIGNOFF_OUT := build/signoff
 # Cores for a whole sign-off run, whose checks run side by side
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help bench function early signoff ci clean
+.PHONY: all help bench function early signoff check-targets check-targets-test ci clean
 
 all: place
 
@@ -24,6 +24,8 @@ help:
 	@echo "make grt        global route"
 	@echo "make route      detailed route and filler"
 	@echo "make pre-eco    final database and GDS of the routed database, before the closing ECO"
+	@echo "make eco-base   A0's routed database and its parasitics, by the flow of the commit that routed A0"
+	@echo "make rtl-eco    functional ECO of the current RTL on A0's routed database: edit, shift round, route, extraction"
 	@echo "make eco        closing ECO with sign-off's parasitics of that database: functional round, shift round, route"
 	@echo "make eco-finish the closing ECO's routed database finished, then extracted by sign-off"
 	@echo "make swap       threshold-voltage swaps for setup on that database's wires, with no wire changed"
@@ -45,6 +47,8 @@ help:
 	@echo "make views-check DB=... SPEF_DIR=... VIEWS=...        timing models against the flat timing, a session a corner"
 	@echo "make views-check-test DB=... SPEF_DIR=... VIEWS=...   the view check on a model from the functional SDC, which must fail"
 	@echo "make model      Murphi protocol models (outside CI)"
+	@echo "make check-targets  that every target named here and in the README resolves to rules from a clean checkout"
+	@echo "make check-targets-test  that check with the final folder named by a relative path, which must fail"
 	@echo "make ci         what CI runs"
 
 # testbench and function checks
@@ -62,21 +66,35 @@ function:
 -include flow/views.mk
 
 # Sign off the final database, then run the own checks on it with sign-off's parasitics
-# Every step runs even when one before it fails, and the target fails if any did.
-FINAL := build/flow/final
-signoff: $(FINAL)/final.gds
+# Every step runs even when one before it fails, and the target fails if any did. The checks are called through a
+# variable, so that make -n prints this recipe instead of running it.
+FINAL = $(FLOW_BUILD)/final
+CHECKS_MAKE = $(MAKE) --no-print-directory
+signoff: $(FINAL)/final.gds $(FLOW_BUILD)/3_1_global_place.odb
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb || failed=1; \
-	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb build/flow/3_1_global_place.odb || failed=1; \
-	$(MAKE) --no-print-directory check-clock-tree DB=$(FINAL)/final.odb SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb/parasitics \
+	openroad -python -exit scripts/check_floorplan.py $(FINAL)/final.odb $(FLOW_BUILD)/3_1_global_place.odb || failed=1; \
+	$(CHECKS_MAKE) check-clock-tree DB=$(FINAL)/final.odb SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb/parasitics \
 	  CHECKS_BUILD=$(abspath build/checks/final) || failed=1; \
-	$(MAKE) --no-print-directory check-cells DB=$(FINAL)/final.odb || failed=1; \
-	$(MAKE) --no-print-directory sim-scan NETLIST=$(FINAL)/final.v || failed=1; \
-	$(MAKE) --no-print-directory sim-reset || failed=1; \
+	$(CHECKS_MAKE) check-cells DB=$(FINAL)/final.odb || failed=1; \
+	$(CHECKS_MAKE) sim-scan NETLIST=$(FINAL)/final.v || failed=1; \
+	$(CHECKS_MAKE) sim-reset || failed=1; \
 	exit $$failed
 
-early: build/flow/3_1_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j 4 --early build/flow/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+early: $(FLOW_BUILD)/3_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(FLOW_BUILD)/3_1_global_place.odb --out $(SIGNOFF_OUT)/early
+
+# Dry-run every target from an empty build folder
+check-targets:
+	scripts/check_targets.sh
+
+# Show that the target check fails when the final folder is named by a relative path, which no rule makes
+check-targets-test:
+	@mkdir -p build/tests
+	! scripts/check_targets.sh FINAL=build/flow/final > build/tests/check_targets_relative.log 2>&1
+	grep "^FAIL  make signoff" build/tests/check_targets_relative.log
+	grep -q "No rule to make target 'build/flow/final/final.gds'" build/tests/check_targets_relative.log
+	@echo "Target check failed on the relative final folder, as it should"
 
 ci:
 	scripts/ci.sh

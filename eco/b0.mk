@@ -79,9 +79,9 @@ check-b0-test:
 signoff-b0: $(B0_OUT)/final.gds
 	@failed=0; \
 	signoff run $(B0_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bluebell_rb_b0 || failed=1; \
-	$(MAKE) --no-print-directory check-b0 || failed=1; \
-	$(MAKE) --no-print-directory check-clock-tree DB=$(B0_OUT)/final.odb \
+	$(CHECKS_MAKE) check-b0 || failed=1; \
+	$(CHECKS_MAKE) check-clock-tree DB=$(B0_OUT)/final.odb \
 	  SPEF_DIR=$(abspath $(SIGNOFF_OUT))/bluebell_rb_b0/parasitics CHECKS_BUILD=$(abspath build/checks/b0) || failed=1; \
-	$(MAKE) --no-print-directory check-cells DB=$(B0_OUT)/final.odb || failed=1; \
-	$(MAKE) --no-print-directory sim-scan NETLIST=$(B0_OUT)/final.v || failed=1; \
+	$(CHECKS_MAKE) check-cells DB=$(B0_OUT)/final.odb || failed=1; \
+	$(CHECKS_MAKE) sim-scan NETLIST=$(B0_OUT)/final.v || failed=1; \
 	exit $$failed

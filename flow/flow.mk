@@ -40,11 +40,13 @@ KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/c
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_eco_finish = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl
-# The functional ECO of the current RTL works on A0's routed database in ECO_BASE, which holds final.odb as
-# make pre-eco left it and sign-off's SS and FF parasitics of it in signoff/parasitics (make eco-base copies them from
-# build/flow/pre_eco at the commit that routed A0). Its key covers the base and every script of its stages.
+# The functional ECO of the current RTL works on A0's routed database in ECO_BASE, which holds final.odb and
+# final.sdc as make pre-eco left them and sign-off's SS and FF parasitics of it in signoff/parasitics (make eco-base).
+# Its key covers the base and every script of its stages.
 ECO_BASE ?= $(FLOW_BUILD)/eco_base
-KEY_rtl_eco = $(ECO_BASE)/final.odb $(ECO_BASE)/signoff/parasitics/SS.spef $(ECO_BASE)/signoff/parasitics/FF.spef \
+ECO_BASE_FILES = $(ECO_BASE)/final.odb $(ECO_BASE)/final.sdc $(ECO_BASE)/signoff/parasitics/SS.spef \
+  $(ECO_BASE)/signoff/parasitics/FF.spef
+KEY_rtl_eco = $(ECO_BASE_FILES) \
   $(RTL_FILES) $(FLOW_DIR)/rtl_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl \
   $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grid_ends.tcl \
   $(FLOW_DIR)/empty_swires.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
@@ -91,6 +93,7 @@ $(FLOW_BUILD)/keys/eco_route.key: $(FLOW_BUILD)/keys/eco.key
 $(FLOW_BUILD)/keys/eco_finish.key: $(FLOW_BUILD)/keys/eco_route.key
 $(FLOW_BUILD)/keys/eco_swap.key: $(FLOW_BUILD)/keys/$(SWAP_BASE).key
 $(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_swap.key
+$(FLOW_BUILD)/keys/rtl_eco.key: $(ECO_BASE_FILES)
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -103,7 +106,12 @@ SECTION_pre_eco = /^\# Finishing/,$$
 SECTION_final = /^\# Finishing/,$$
 $(FLOW_BUILD)/keys/%.key: FORCE
 	@mkdir -p $(@D)
-	@{ for file in $(KEY_$*); do echo "$$(basename $$file) $$(sha256sum < $$file)"; done; \
+	@set -o pipefail; \
+	{ for file in $(KEY_$*); do \
+	     test -f $$file || { echo "Flow: $$file, an input of $*, is missing" >&2; exit 1; }; \
+	     echo "$$(basename $$file) $$(sha256sum < $$file)"; \
+	   done; \
+	   if [ $* = eco_base ]; then echo 'A0_COMMIT=$(A0_COMMIT)'; fi; \
 	   if [ $* = eco_route ]; then echo 'ECO_ROUTE=$(ECO_ROUTE)'; fi; \
 	   if [ $* = eco_swap ]; then echo 'SWAP_FROM=$(SWAP_FROM)'; fi; \
 	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; \
@@ -214,18 +222,18 @@ $(FLOW_BUILD)/eco/2_shift.odb: $(FLOW_BUILD)/eco/1_func.odb
 # ECO_ROUTE=all routes every signal net again from its guides; ECO_ROUTE=changed keeps the wires that the ECO left
 # alone (flow/eco_route.tcl). The key holds the choice.
 ECO_ROUTE ?= all
-$(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/keys/eco_route.key $(FLOW_BUILD)/eco/2_shift.odb
+$(FLOW_BUILD)/eco/3_route.odb: $(FLOW_BUILD)/keys/eco_route.key $(FLOW_BUILD)/eco/2_shift.odb $(FLOW_BUILD)/vars.tcl
 	@echo "Flow: closing ECO route"
 	ECO_ROUTE=$(ECO_ROUTE) ECO_IN=$(FLOW_BUILD)/eco/2_shift.odb ECO_OUT=$@ $(ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
 
-# Finish a routed database as a flow variant of its own, with the constraints of the routed one:
-# $(call finish_variant,database,variant,folder)
+# Finish a routed database as a flow variant of its own, with the constraints of the finished database that it
+# started from: $(call finish_variant,database,variant,folder,constraints)
 define finish_variant
 	mkdir -p $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)
 	rm -f $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/[56]_*
 	cp $(1) $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.odb
-	cp $(ORFS_RESULTS)/5_route.sdc $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.sdc
+	cp $(4) $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.sdc
 	EMPTY_SWIRES_DB=$(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/$(2)/5_route.odb $(OPENROAD) \
 	  -log $(FLOW_BUILD)/logs/6_0_empty_swires_$(2).log $(FLOW_DIR)/empty_swires.tcl
 	$(ORFS_LATE) FLOW_VARIANT=$(2) do-finish do-gds
@@ -239,19 +247,37 @@ endef
 # The repaired and routed database, finished, and extracted as sign-off does
 $(FLOW_BUILD)/eco/finished/final.gds: $(FLOW_BUILD)/keys/eco_finish.key $(FLOW_BUILD)/eco/3_route.odb
 	@echo "Flow: the closing ECO's routed database, finished"
-	$(call finish_variant,$(FLOW_BUILD)/eco/3_route.odb,eco,$(@D))
+	$(call finish_variant,$(FLOW_BUILD)/eco/3_route.odb,eco,$(@D),$(FLOW_BUILD)/pre_eco/final.sdc)
 
 $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finished/final.gds
 	@echo "Flow: sign-off's parasitics of the closing ECO's routed database"
 	$(call extract_variant,$(FLOW_BUILD)/eco/finished)
 
-# Copy A0's routed database and its parasitics to the functional ECO's base
-eco-base:
-	test -s $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef
+# A0's routed database for the functional ECO's base: export the commit that routed A0 (run a18), run its own flow
+# through make pre-eco and sign-off's extraction there, and copy the results. The export starts afresh only when the
+# commit changes, and A0's stages resume on their own keys.
+A0_COMMIT := f14ef5179139b04b34dbddf8c55c4eb9d6ddf6e6
+A0_SOURCE = $(FLOW_BUILD)/a0_source
+A0_FLOW = $(A0_SOURCE)/build/flow
+# Called through a variable, so that make -n prints A0's flow instead of running it. A0's make gets none of this
+# make's command-line variables.
+A0_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(A0_SOURCE)
+
+$(A0_SOURCE)/Makefile: $(FLOW_BUILD)/keys/eco_base.key
+	@echo "Flow: A0's sources from commit $(A0_COMMIT)"
+	rm -rf $(A0_SOURCE)
+	mkdir -p $(A0_SOURCE)
+	set -o pipefail; git -C $(PROJECT_DIR) archive $(A0_COMMIT) | tar -x -m -C $(A0_SOURCE)
+
+$(ECO_BASE_FILES) &: $(A0_SOURCE)/Makefile
+	@echo "Flow: A0's routed database and its parasitics, by A0's flow"
+	$(A0_MAKE) pre-eco $(A0_FLOW)/pre_eco/signoff/parasitics/SS.spef
 	mkdir -p $(ECO_BASE)/signoff/parasitics
-	cp $(FLOW_BUILD)/pre_eco/final.odb $(FLOW_BUILD)/pre_eco/final.v $(ECO_BASE)/
-	cp $(FLOW_BUILD)/pre_eco/signoff/parasitics/SS.spef $(FLOW_BUILD)/pre_eco/signoff/parasitics/FF.spef \
+	cp $(A0_FLOW)/pre_eco/final.odb $(A0_FLOW)/pre_eco/final.sdc $(ECO_BASE)/
+	cp $(A0_FLOW)/pre_eco/signoff/parasitics/SS.spef $(A0_FLOW)/pre_eco/signoff/parasitics/FF.spef \
 	  $(ECO_BASE)/signoff/parasitics/
+
+eco-base: $(ECO_BASE_FILES)
 
 # Functional ECO: the RTL change as cells and connections on the base (flow/rtl_eco.tcl), the closing ECO's hold
 # repair in shift mode with the base's parasitics, the route, the finished database and its extraction, and the synthesis of the current RTL that sign-off's equivalence check compares the netlist with.
@@ -272,7 +298,7 @@ $(FLOW_BUILD)/rtl_eco/2_shift.odb: $(FLOW_BUILD)/rtl_eco/1_edit.odb
 
 # Route every signal net again from its guides, as the closing ECO does: with the other wires kept, the router
 # stopped three times with DRT-1231 on scan pins that the ECO had not touched (run rtl-eco-a18).
-$(FLOW_BUILD)/rtl_eco/3_route.odb: $(FLOW_BUILD)/rtl_eco/2_shift.odb
+$(FLOW_BUILD)/rtl_eco/3_route.odb: $(FLOW_BUILD)/rtl_eco/2_shift.odb $(FLOW_BUILD)/vars.tcl
 	@echo "Flow: functional ECO, route"
 	ECO_ROUTE=all ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_rtl_eco_route.log \
 	  $(FLOW_DIR)/eco_route.tcl
@@ -286,7 +312,7 @@ $(FLOW_BUILD)/rtl_eco/synth/1_synth.v: $(FLOW_BUILD)/keys/rtl_eco.key
 
 $(FLOW_BUILD)/rtl_eco/finished/final.gds: $(FLOW_BUILD)/rtl_eco/3_route.odb $(FLOW_BUILD)/rtl_eco/synth/1_synth.v
 	@echo "Flow: the functional ECO's routed database, finished"
-	$(call finish_variant,$(FLOW_BUILD)/rtl_eco/3_route.odb,functional,$(@D))
+	$(call finish_variant,$(FLOW_BUILD)/rtl_eco/3_route.odb,functional,$(@D),$(ECO_BASE)/final.sdc)
 	mkdir -p $(FLOW_BUILD)/synth
 	cp $(FLOW_BUILD)/rtl_eco/synth/1_synth.v $(FLOW_BUILD)/synth/1_synth.v
 
@@ -312,7 +338,7 @@ $(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(SWAP_DIR)/signof
 # The final database, netlist and GDS
 $(FLOW_BUILD)/final/final.gds: $(FLOW_BUILD)/keys/final.key $(FLOW_BUILD)/eco/5_swap.odb
 	@echo "Flow: final database and GDS after the closing ECO"
-	$(call finish_variant,$(FLOW_BUILD)/eco/5_swap.odb,swap,$(@D))
+	$(call finish_variant,$(FLOW_BUILD)/eco/5_swap.odb,swap,$(@D),$(SWAP_DIR)/final.sdc)
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/6_draw.log $(FLOW_DIR)/draw.tcl
 
 # Nets that the closing ECO's route lengthened against the routed database before it, with the same pins

@@ -29,6 +29,8 @@ step reset-x-test make sim-reset-test
 step scan-shift-test make sim-scan-test
 step reset-crossings make check-reset-crossings
 step reset-crossings-test make check-reset-crossings-test
+step make-targets make check-targets
+step make-targets-test make check-targets-test
 step flow make flow-ci
 step scan-shift make sim-scan NETLIST=build/flow/3_1_global_place.v
 step early make early

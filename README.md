@@ -71,14 +71,15 @@ every result and is rebuilt from the committed files.
 
 | Command | What it does |
 |---|---|
-| `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the reset crossing check, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
+| `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the reset crossing check, the make target check, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
 | `make bench` | The testbench alone (twelve runs, about 3 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
 | `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths, the launch and capture registers of the paths still failing, and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through in functional mode, `flow/eco_swap_shift.tcl` drops those that a failing hold path goes through in shift mode, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
-| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` copies the finished routed database and sign-off's SS and FF parasitics of it from `build/flow/pre_eco/` into `build/flow/eco_base/` (at the commit that routed A0), and `make rtl-eco` makes the RTL change as cells on it, with a repeater halfway along each long wire of the read room's grant terms and one on the base wire that brings them the cluster stop's ready (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
+| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` exports the commit that routed A0 (f14ef51, run a18) into `build/flow/a0_source/`, runs its own `make pre-eco` and sign-off's extraction there, and copies the finished routed database, its SDC and its SS and FF parasitics into `build/flow/eco_base/`, and `make rtl-eco` makes the RTL change as cells on it, with a repeater halfway along each long wire of the read room's grant terms and one on the base wire that brings them the cluster stop's ready (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
-| `make signoff` | The flow to GDS, the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | The flow to GDS (`make eco-base`, `make rtl-eco`, `make swap`, `make final`, and the current RTL through global placement for the floorplan check), the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make check-targets`, `make check-targets-test` | A dry run (`make -n`) of every target that `make help` or this README names, in a copy of the tracked files with no `build/` folder, and a check that each commit that the flow exports is in the clone; targets that need `DB=` or other variables are listed as not run. The test names the final folder by a relative path, for which no rule exists, and passes only when the check fails on `make signoff` |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
 | `make check-reset-crossings` | No asynchronously asserted reset in the load of a register that crosses between the clocks as qualified data |
 | `make check-clock-tree DB=...`, `make check-cells DB=...` | Skew, insertion, port registers and gated leaves of the clock tree at each corner; SLVT share |
@@ -99,6 +100,9 @@ the L-shaped core at global placement.
 
 `make signoff` from an empty `build/` takes longer than one working session
 of this machine, so it resumes from the last stage whose inputs are unchanged.
+It first runs A0's flow from commit f14ef51 in `build/flow/a0_source/` (its
+own synthesis, placement, clock tree, routes, finishing and extraction), then
+the functional ECO, the swap round, the final stage and the sign-off run.
 Measured stage by stage on the RTL of route-a13: synthesis to the repaired clock
 tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
 the detailed route with filler 2 h 34 min at 8 threads with a
