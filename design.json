@@ -77,7 +77,7 @@
       "+test=latency",
       "+test=ring_reset",
       "+test=ahb_reset",
-      "+test=registers",
+      "+test=registers,ahb_select",
       "+test=inject_order",
       "+test=full_filter",
       "+test=staging,staging_share,staging_lone,inbound_drain,inbound_drain_taken",

@@ -249,6 +249,22 @@ Runs
        From the homes on both sides it sends an ``RD``, an ``SINV`` and an
        ``SRSP``, which no home sends to the bridge, and five data flits that
        match no open read, and checks code 4 and ``ERROR_INFO``.
+   * - ``test=ahb_select``
+     - Runs after ``test=registers`` from its own reset
+       (``+test=registers,ahb_select``). Drives the AHB bus directly with
+       address phases that the slave must not sample, each a write of the
+       complement of ``HASH`` to ``HASH``. These are ``IDLE`` and ``BUSY``
+       with ``ahb_hsel`` high (also as a write's wait states end), ``NONSEQ``
+       and ``SEQ`` writes with ``ahb_hsel`` low (also to ``CONTROL``), and a
+       ``NONSEQ`` write with ``ahb_hsel`` high held for four cycles in which
+       another slave holds the bus ``ahb_hready`` low. The bench's
+       ``ahb_other_wait`` stands for that slave and is 0 in every other run.
+       Each ignored phase must get ``ahb_hreadyout`` 1 and OKAY in the next
+       cycle, and ``HASH`` and ``CONTROL`` must read back unchanged. The held
+       write must be taken once ``ahb_hready`` rises, with the data of its
+       own data phase. A read of the unmapped offset ``1C`` held the same way
+       must end with ERROR and be logged exactly once (count 1,
+       ``ERROR_INFO`` 1C).
    * - ``test=inject_order``
      - Blocks three lanes of one direction with fillers until each has a
        backlog, after priming the last granted lane to each of three values,
@@ -738,6 +754,18 @@ grant of its ``WB``. It failed on four of its five passes with ``SRSP for line
 0000020235 reached home 1 with version 2 there and no WB on its way, but a core
 wrote version 3 before the snoop was taken``.
 
+The run ``+test=registers,ahb_select`` was run on a copy of the RTL of commit
+5f6ed17 in which ``ahb_slave`` starts a transfer on
+``ahb_hsel || ahb_hready && ahb_htrans[1]``. It failed with 21 errors, the
+first ``ahb_select: HREADYOUT 0 HRESP 0 in the cycle after IDLE with HSEL
+high, a write of HASH, expected 1 and OKAY``, and the other 11 runs passed.
+Scratch builds of the bench with the term changed in other ways also failed:
+``ahb_hsel && ahb_hready || ahb_htrans[1]``, ``ahb_hsel && (ahb_hready ||
+ahb_htrans[1])``, ``(ahb_hsel || ahb_hready) && ahb_htrans[1]``, the term with
+one of its three inputs left out, and ``ahb_htrans != 0`` in place of
+``ahb_htrans[1]``. With ``ahb_hready`` left out, the read of ``1C`` is what
+fails, since the held write is written again with its own data.
+
 The checks changed for the line-slot credits were run on copies of the RTL of
 commit b1813a1 with one line changed, and failed as below.
 
@@ -1116,6 +1144,12 @@ The bench does not check the following.
 * That a first ``FILL`` flit is refused only for want of a slot or for a full
   ejection queue, beyond the exact counts of ``test=capacity``.
 * Scan, ``test_mode`` and clock gating behaviour, which other checks cover.
+* Address phases that the AHB slave must ignore, beyond those of
+  ``test=ahb_select``. That test drives word writes of ``HASH`` and
+  ``CONTROL`` and a read of offset ``1C`` only. It drives no read with
+  ``ahb_hsel`` low, no address phase that changes during another slave's
+  wait states, and no ``HBURST`` but SINGLE with ``BUSY``. ``ahb_hreadyout``
+  and ``ahb_hresp`` are sampled once a cycle.
 * Any ``TRACKER_ENTRIES`` but the one that the package and the RTL share in a
   build. Another size from 24 to 48 is run by changing both in a copy.
 * Other values of the stop number, and the eastbound tie, which no home at an

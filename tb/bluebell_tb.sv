@@ -47,6 +47,10 @@ module bluebell_tb;
   logic [31:0] ahb_hrdata;
   logic ahb_hreadyout;
   logic ahb_hresp;
+  // HREADY of the bus: the bridge's own HREADYOUT, held low while another slave (test=ahb_select only)
+  // stretches its data phase
+  logic ahb_hready;
+  bit ahb_other_wait;
   logic [15:0] scan_out;
 
   bench_env env;
@@ -138,7 +142,7 @@ module bluebell_tb;
     .ahb_hburst(3'b000),
     .ahb_hprot(4'b0011),
     .ahb_hmastlock(1'b0),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hwdata(ahb_hwdata),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
@@ -208,6 +212,8 @@ module bluebell_tb;
 
   // AHB-Lite master ---------------------------------------------------------
 
+  assign ahb_hready = ahb_hreadyout && !ahb_other_wait;
+
   localparam int AHB_IDLE = 0;
   localparam int AHB_ADDRESS = 1;
   localparam int AHB_DATA = 2;
@@ -224,6 +230,16 @@ module bluebell_tb;
   bit ahb_error_first;
   int ahb_waits;
 
+  // Direct drive of the bus while the master is idle (test=ahb_select): from the rising hclk edge after
+  // ahb_drive is set, the bus shows these values and the other slave's wait
+  bit ahb_drive;
+  bit ahb_drive_hsel;
+  bit [1:0] ahb_drive_htrans;
+  bit ahb_drive_hwrite;
+  bit [7:0] ahb_drive_offset;
+  bit [31:0] ahb_drive_hwdata;
+  bit ahb_drive_wait;
+
   // Run one transfer at a time; a reset of the master cuts the transfer off
   always @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -233,6 +249,7 @@ module bluebell_tb;
       ahb_haddr <= '0;
       ahb_hsize <= 3'b010;
       ahb_hwdata <= '0;
+      ahb_other_wait <= 1'b0;
       if (ahb_state != AHB_IDLE) begin
         ahb_result_cut = 1'b1;
         ahb_done = 1'b1;
@@ -250,6 +267,14 @@ module bluebell_tb;
             ahb_result_cut = 1'b0;
             ahb_waits = 0;
             ahb_state = AHB_ADDRESS;
+          end else if (ahb_drive) begin
+            ahb_hsel <= ahb_drive_hsel;
+            ahb_htrans <= ahb_drive_htrans;
+            ahb_hwrite <= ahb_drive_hwrite;
+            ahb_haddr <= {24'h0, ahb_drive_offset};
+            ahb_hsize <= 3'b010;
+            ahb_hwdata <= ahb_drive_hwdata;
+            ahb_other_wait <= ahb_drive_wait;
           end
         end
         AHB_ADDRESS: begin
@@ -1005,6 +1030,159 @@ module bluebell_tb;
       end
     end
     final_checks(1'b1, 1'b0);
+  endtask
+
+  // test=ahb_select: address phases that the slave must not sample ----------------------------------------
+
+  string bus_phases[$];
+
+  // At a falling hclk edge: check the data phase of the address phase set two calls before (the one the slave
+  // sampled at the last rising edge, or ignored), which must end at once with OKAY unless it is a transfer
+  // to this slave; then set what the bus shows from the next rising edge
+  task automatic bus_set(input string phase, input bit hsel, input bit [1:0] htrans, input bit hwrite,
+                         input bit [7:0] offset, input bit [31:0] hwdata, input bit other_wait);
+    if (bus_phases.size() >= 2 && bus_phases[bus_phases.size() - 2] != "" &&
+        (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      report_error($sformatf("ahb_select: HREADYOUT %b HRESP %b in the cycle after %s, expected 1 and OKAY",
+                             ahb_hreadyout, ahb_hresp, bus_phases[bus_phases.size() - 2]));
+    end
+    bus_phases.push_back(phase);
+    ahb_drive_hsel = hsel;
+    ahb_drive_htrans = htrans;
+    ahb_drive_hwrite = hwrite;
+    ahb_drive_offset = offset;
+    ahb_drive_hwdata = hwdata;
+    ahb_drive_wait = other_wait;
+    ahb_drive = 1'b1;
+  endtask
+
+  task automatic bus_step(input string phase, input bit hsel, input bit [1:0] htrans, input bit hwrite,
+                          input bit [7:0] offset, input bit [31:0] hwdata, input bit other_wait);
+    @(negedge hclk);
+    bus_set(phase, hsel, htrans, hwrite, offset, hwdata, other_wait);
+  endtask
+
+  // An idle bus for three cycles, checking the last address phases, then the master takes the bus back
+  task automatic bus_release(input bit [31:0] hwdata);
+    for (int i = 0; i < 3; i++) begin
+      bus_step("an idle bus", 1'b0, 2'b00, 1'b0, 8'h00, hwdata, 1'b0);
+    end
+    @(negedge hclk);
+    ahb_drive = 1'b0;
+    bus_phases.delete();
+  endtask
+
+  // Hold the current address phase until the bus HREADY is high at a falling edge; the slave samples it at the
+  // next rising edge. With the bridge's data phase in progress, HREADYOUT may be low meanwhile.
+  task automatic bus_hold_address(input string what);
+    int waited;
+    waited = 0;
+    @(negedge hclk);
+    while (ahb_hready !== 1'b1) begin
+      waited++;
+      if (waited > 40) begin
+        report_error($sformatf("ahb_select: bus HREADY still low 40 cycles into %s", what));
+        return;
+      end
+      @(negedge hclk);
+    end
+  endtask
+
+  // Address phases with HTRANS IDLE or BUSY, with HSEL low, or with HREADY low, each a write of the complement
+  // of HASH to HASH, must not write. The bus shows the address of a writable register throughout.
+  task automatic test_ahb_select();
+    bit [31:0] value;
+    bit [31:0] stray;
+    bring_up();
+    bus_phases.delete();
+
+    $display("cycle %0d: ahb_select: IDLE and BUSY with HSEL high", cycle);
+    value = 32'h02B4_C96A;
+    stray = ~value;
+    set_hash(value[26:0]);
+    bus_step("IDLE with HSEL high, a write of HASH", 1'b1, 2'b00, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("a second IDLE with HSEL high", 1'b1, 2'b00, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("BUSY with HSEL high, a write of HASH", 1'b1, 2'b01, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("a second BUSY with HSEL high", 1'b1, 2'b01, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("IDLE with HSEL high after BUSY", 1'b1, 2'b00, 1'b1, REG_HASH, stray, 1'b0);
+    bus_release(stray);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, value, "ahb_select: HASH after IDLE and BUSY with HSEL high");
+
+    $display("cycle %0d: ahb_select: BUSY and IDLE with HSEL high at the end of a write's wait states", cycle);
+    value = 32'h0159_A6C3;
+    stray = ~value;
+    bus_step("", 1'b1, 2'b10, 1'b1, REG_HASH, stray, 1'b0);
+    // the write's data phase, with a BUSY address phase held until it ends
+    bus_step("", 1'b1, 2'b01, 1'b1, REG_HASH, value, 1'b0);
+    bus_hold_address("the write of HASH");
+    if (ahb_hresp !== 1'b0) begin
+      report_error("ahb_select: the write of HASH ended with ERROR");
+    end
+    bus_phases.delete();
+    bus_phases.push_back("BUSY with HSEL high, sampled as the write ended");
+    bus_set("IDLE with HSEL high after that BUSY", 1'b1, 2'b00, 1'b1, REG_HASH, stray, 1'b0);
+    bus_release(stray);
+    env.model.set_hash(value[26:0]);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, value, "ahb_select: HASH after a write followed by BUSY and IDLE");
+
+    $display("cycle %0d: ahb_select: NONSEQ writes with HSEL low", cycle);
+    value = 32'h0465_1E9B;
+    stray = ~value;
+    set_hash(value[26:0]);
+    bus_step("NONSEQ write of HASH's offset with HSEL low", 1'b0, 2'b10, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("SEQ write of HASH's offset with HSEL low", 1'b0, 2'b11, 1'b1, REG_HASH, stray, 1'b0);
+    bus_step("NONSEQ write of CONTROL's offset with HSEL low", 1'b0, 2'b10, 1'b1, REG_CONTROL, stray, 1'b0);
+    bus_release(32'h0);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, value, "ahb_select: HASH after writes with HSEL low");
+    expect_reg(REG_CONTROL, 32'h0000_0003, 32'h1, "ahb_select: CONTROL after writes with HSEL low");
+
+    $display("cycle %0d: ahb_select: NONSEQ write with HSEL high while HREADY is low", cycle);
+    value = 32'h0723_5D0E;
+    stray = ~value;
+    set_hash(value[26:0]);
+    // another slave stretches its data phase (its write data on HWDATA) while the bus already shows the
+    // write of HASH; the bridge is not in a data phase and keeps HREADYOUT 1
+    for (int i = 0; i < 4; i++) begin
+      bus_step("a NONSEQ write of HASH with HSEL high and HREADY low", 1'b1, 2'b10, 1'b1, REG_HASH, stray, 1'b1);
+    end
+    bus_step("a NONSEQ write of HASH with HSEL high and HREADY low", 1'b1, 2'b10, 1'b1, REG_HASH, stray, 1'b0);
+    // from here the other slave is ready: the write of HASH is sampled once HREADY is high
+    value = 32'h0316_B4F1;
+    stray = ~value;
+    bus_hold_address("the NONSEQ write of HASH held over HREADY low");
+    bus_phases.delete();
+    bus_set("", 1'b0, 2'b00, 1'b0, 8'h00, value, 1'b0);
+    bus_hold_address("the data phase of the write of HASH after HREADY rose");
+    if (ahb_hresp !== 1'b0) begin
+      report_error("ahb_select: the write of HASH after HREADY rose ended with ERROR");
+    end
+    bus_phases.delete();
+    bus_release(stray);
+    env.model.set_hash(value[26:0]);
+    expect_reg(REG_HASH, 32'hFFFF_FFFF, value,
+               "ahb_select: HASH after a write held over HREADY low, expected the data of its own data phase");
+
+    // the same with a read of an unmapped offset, which the error log counts: sampled once, not also early
+    $display("cycle %0d: ahb_select: NONSEQ read of an unmapped offset with HSEL high while HREADY is low", cycle);
+    for (int i = 0; i < 4; i++) begin
+      bus_step("a NONSEQ read of offset 1C with HSEL high and HREADY low", 1'b1, 2'b10, 1'b0, 8'h1C, stray, 1'b1);
+    end
+    bus_step("a NONSEQ read of offset 1C with HSEL high and HREADY low", 1'b1, 2'b10, 1'b0, 8'h1C, stray, 1'b0);
+    bus_hold_address("the NONSEQ read of offset 1C held over HREADY low");
+    bus_phases.delete();
+    bus_set("", 1'b0, 2'b00, 1'b0, 8'h00, stray, 1'b0);
+    bus_hold_address("the data phase of the read of offset 1C after HREADY rose");
+    if (ahb_hresp !== 1'b1) begin
+      report_error("ahb_select: the read of unmapped offset 1C after HREADY rose ended with OKAY, expected ERROR");
+    end
+    bus_phases.delete();
+    bus_release(stray);
+    expect_reg(REG_ERROR_LOG, 32'h8000_FF0F, 32'h8000_0102,
+               "ahb_select: ERROR_LOG after one read of an unmapped offset held over HREADY low");
+    expect_reg(REG_ERROR_INFO, 32'hFFFF_FFFF, 32'h1C, "ahb_select: ERROR_INFO of that read");
+    write_reg(REG_ERROR_CLEAR, 32'h0);
+    expect_reg(REG_ERROR_LOG, 32'hFFFF_FFFF, 32'h0, "ahb_select: ERROR_LOG");
+    final_checks(1'b0, 1'b0);
   endtask
 
   // Check every register, the HASH write rule, the error log and the counters
@@ -2652,6 +2830,7 @@ module bluebell_tb;
       "latency": test_latency();
       "ring_reset": test_ring_reset();
       "ahb_reset": test_ahb_reset();
+      "ahb_select": test_ahb_select();
       "registers": test_registers();
       "inject_order": test_inject_order();
       "full_filter": test_full_filter();
@@ -2675,6 +2854,7 @@ module bluebell_tb;
     hresetn = 1'b0;
     ahb_go = 1'b0;
     ahb_done = 1'b0;
+    ahb_drive = 1'b0;
     ahb_state = AHB_IDLE;
     ahb_request_write = 1'b0;
     ahb_request_offset = '0;
