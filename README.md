@@ -56,8 +56,8 @@ Every open item is listed in `signoff/pending`.
 | Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
 | Outbound flits per 1,000 cycles | >= 990 | 992 (1,271 from full caches) | bench, bench run of commit 8d86b2f |
-| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit b89e85d (run ci34) |
-| Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit b89e85d (run ci34) |
+| Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 2c8a646 (run ci40) |
+| Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 2c8a646 (run ci40) |
 | Cells | about 50,000 (estimate), planned ceiling 100,000 | 147,670 after synthesis (42,412 um2 with the macros) for the current RTL; 148,780 for 5e2cb2a, whose layout the ECO edits; 131,007 for the first frozen RTL | run rtl-eco-a18; run a18 (`runs/route-a15.rst`); commit 6b3a5b7 |
 | IR drop | <= 3% per rail | sign-off's ir check had not ended on the final database of rtl-eco4-a18 (final-rtl-eco4); the previous layout of the same RTL read VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.9 mV at clkleaf_75), static (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
 
@@ -87,11 +87,11 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone of commit 79450d3 with an
-empty HOME it passed its 10 steps in 24 minutes on this machine (run ci36,
-beside sign-off's extraction and the swap round of the functional ECO's
-database); on b89e85d it took 34 minutes (run ci34) and on 0405aa8 35
-minutes (run ci33);
+The test command is `make ci`. On a clean clone of commit 2c8a646 with an
+empty HOME it passed its 12 steps in 31 minutes on this machine (run ci40,
+beside a `make signoff` of a clean clone in A0's clock tree and global route);
+on 79450d3 it passed 10 steps in 24 minutes (run ci36); on b89e85d it took 34
+minutes (run ci34) and on 0405aa8 35 minutes (run ci33);
 earlier it took 31 minutes (commit 70e661a, while the closing ECO's route ran at
 8 threads beside it); on commit 8a9499d it took 34 minutes: the function
 checks with mutants and coverage 13, the flow through global placement 13, the
