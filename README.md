@@ -103,6 +103,12 @@ of this machine, so it resumes from the last stage whose inputs are unchanged.
 It first runs A0's flow from commit f14ef51 in `build/flow/a0_source/` (its
 own synthesis, placement, clock tree, routes, finishing and extraction), then
 the functional ECO, the swap round, the final stage and the sign-off run.
+On a clean clone of commit 240f8d1 (run clean-a0), A0's flow repeated run
+a18 through the global route with the same figures (the tree's repair to
+-3.2 ps, 55 shift-mode hold buffers, then +8.4 ps setup and +10.0 ps hold
+with 1,058 hold buffers and 2,304,988 um of wire at global route) in 1 h
+59 min. It was stopped 24 minutes into A0's detailed route, so the stages
+after it have not run from a clean clone.
 Measured stage by stage on the RTL of route-a13: synthesis to the repaired clock
 tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
 the detailed route with filler 2 h 34 min at 8 threads with a
