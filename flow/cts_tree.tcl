@@ -252,9 +252,10 @@ proc split_load {items limit} {
 # Gated nets
 # Every gate is cloned once for each part of its flops and drives its part without a buffer. A gate and its buffer
 # took 80 ps at SS against about 30 ps for the gate alone, and the wide nets lose their extra stage. The flops are
-# grouped by squares of 40 um and cut where the estimated loads come closest until no part exceeds 28 fF, which an
-# ICGx8DC drives in about the delay of a leaf buffer on 32 flops. Parts of up to 33 fF left 169 flop clock pins over
-# 60 ps of slew at SS on global-route parasitics, where the leaf nets run on M2 and M3. The clones share the enable
+# grouped by squares of 40 um and cut where the estimated loads come closest until no part exceeds 24 fF, which an
+# ICGx8DC drives in less than the delay of a leaf buffer on 32 flops. Parts of up to 33 fF left 169 flop clock pins
+# over 60 ps of slew at SS on global-route parasitics, where the leaf nets run on M2 and M3, and parts of up to 28 fF
+# left 10 pins below staging gates over 60 ps at TT in sign-off of run a18's final database. The clones share the enable
 # and scan enable nets of their gate, so the enable of a widely spread net now reaches every part.
 set gated_flops {}
 set units {}
@@ -266,7 +267,7 @@ foreach gate $gates {
   dict set gated_flops $gate $pins
   set parts {}
   foreach square [group_items $items 40 [llength $items]] {
-    lappend parts {*}[split_load $square 28]
+    lappend parts {*}[split_load $square 24]
   }
 
   # keep the first part on the gate and give each other part a clone on a net of its own
@@ -439,6 +440,112 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf BU
 set_propagated_clock [all_clocks]
 progress "built the hclk tree"
 
+# Legalize the tree before it is measured
+# The H-tree's nodes over the notch move out of it, by up to 37 um on run a18's placement, which lengthens their
+# branches.
+detailed_placement
+progress "legalized the tree"
+
+# Balance the taps and the units
+# The H-tree gives every region the same wire, but not the same load: a region buffer drives 1 to 8 taps, and a tap
+# its units over wires of different length. On run a18's placement the units' inputs saw 259 to 330 ps at SS, the
+# units' own stage 18 to 34 ps, and the routed tree missed skew (89 ps) and the port registers (42 ps from their
+# mean). A pad buffer in front of each early tap, then in front of each early unit, brings its flops up to the
+# target, the 90th percentile of the units' mean arrivals; the later units are left alone, so insertion delay is
+# unchanged. Each round measures again, since a pad unloads the net that it leaves. The pads are SLVT like the rest
+# of the tree, so that they scale with it between corners.
+set pad_master BUFx4f_ASAP7_75t_SL
+proc unit_arrival {iterm} {
+  set times {}
+  foreach load [loads [output_net [$iterm getInst]]] {
+    set pin [sta::find_pin [$load getName]]
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc add_pad {iterm name} {
+  set net [$iterm getNet]
+  lassign [center [$iterm getInst]] x y
+  set buffer [add_buffer $::pad_master $name $x $y [list $iterm]]
+  [$buffer findITerm A] connect $net
+}
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no driver on [[$iterm getNet] getName]"
+}
+set unit_pins [lmap item $units {lindex $item 0}]
+set tap_units {}
+foreach iterm $unit_pins {
+  dict lappend tap_units [[driver_of $iterm] findITerm A] $iterm
+}
+proc measure_units {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+  set ::unit_times {}
+  foreach iterm $::unit_pins {
+    dict set ::unit_times $iterm [unit_arrival $iterm]
+  }
+  set times [lsort -real [dict values $::unit_times]]
+  return [list [lindex $times 0] [lindex $times [expr {[llength $times] / 2}]] [lindex $times end]]
+}
+lassign [measure_units] earliest median latest
+set sorted [lsort -real [dict values $unit_times]]
+set pad_target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+progress [format "units' mean arrivals from %.0f to %.0f ps, median %.0f ps, target %.0f ps" $earliest $latest $median \
+  $pad_target]
+
+# Pad whatever a round finds early by more than half a pad's delay, as last measured, and return the pads' mean gain
+set pad_count 0
+set pad_delay 12.0
+proc pad_round {kind} {
+  set padded {}
+  if {$kind eq "tap"} {
+    dict for {tap_pin members} $::tap_units {
+      set mean [expr {[tcl::mathop::+ {*}[lmap iterm $members {dict get $::unit_times $iterm}]] / [llength $members]}]
+      if {$::pad_target - $mean > $::pad_delay / 2} {
+        add_pad $tap_pin clkpad_[incr ::pad_count]
+        lappend padded [list $members $mean]
+      }
+    }
+  } else {
+    foreach iterm $::unit_pins {
+      set time [dict get $::unit_times $iterm]
+      if {$::pad_target - $time > $::pad_delay / 2} {
+        add_pad $iterm clkpad_[incr ::pad_count]
+        lappend padded [list [list $iterm] $time]
+      }
+    }
+  }
+  if {![llength $padded]} {
+    return 0
+  }
+  lassign [measure_units] earliest median latest
+  set gain 0.0
+  foreach item $padded {
+    lassign $item members before
+    set after [expr {[tcl::mathop::+ {*}[lmap iterm $members {dict get $::unit_times $iterm}]] / [llength $members]}]
+    set gain [expr {$gain + $after - $before}]
+  }
+  set gain [expr {$gain / [llength $padded]}]
+  if {$gain > 4.0} {
+    set ::pad_delay $gain
+  }
+  progress [format "padded %d %ss, %.1f ps each: units from %.0f to %.0f ps, median %.0f ps" [llength $padded] $kind \
+    $gain $earliest $latest $median]
+  return [llength $padded]
+}
+foreach kind {tap tap tap tap unit unit unit unit} {
+  pad_round $kind
+}
+progress "balanced the tree with $pad_count pad buffers"
+detailed_placement
+lassign [measure_units] earliest median latest
+progress [format "legalized the pads: units from %.0f to %.0f ps, median %.0f ps" $earliest $latest $median]
+
 # Shift clock
 # The shift clock's gate with the test mode feeds both clock muxes. Placed by the data flow and buffered by design
 # repair, it left 434 ps of slew at the AHB mux, and in shift mode the AHB flops came 220 ps after the ring flops
@@ -565,11 +672,11 @@ set_case_analysis 0 [get_ports test_mode]
 progress [format "added %d buffers after the AHB mux: shift mode mean arrival %.0f ps at the AHB flops and %.0f ps at\
   500 ring flops" $step $ahb_arrival $ring_arrival]
 
-# Legalize the tree
+# Legalize the tree's last buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement
-progress "legalized the tree"
+progress "legalized the AHB tree's balance buffers"
 
 write_db $::env(TREE_DB)
 progress "wrote $::env(TREE_DB)"
