@@ -24,8 +24,6 @@ help:
 	@echo "make grt        global route"
 	@echo "make route      detailed route and filler"
 	@echo "make pre-eco    final database and GDS of the routed database, before the closing ECO"
-	@echo "make eco-base   A0's routed database and its parasitics, by the flow of the commit that routed A0"
-	@echo "make rtl-eco    functional ECO of the current RTL on A0's routed database: edit, shift round, route, extraction"
 	@echo "make eco        closing ECO with sign-off's parasitics of that database: functional round, shift round, route"
 	@echo "make eco-finish the closing ECO's routed database finished, then extracted by sign-off"
 	@echo "make swap       threshold-voltage swaps for setup on that database's wires, with no wire changed"

@@ -1737,9 +1737,8 @@ The RTL under sign-off is that of commit 5f6ed17, with the rules of
 writes one select of the ring stop of commit 8d86b2f in a form that Icarus
 reads, with the same function. Synthesis of 8d86b2f gives 147,670 cells and
 42,412 um\ :sup:`2` with the macros.
-Its layout is run a18's routed database of commit 5e2cb2a with the change made
-by a functional ECO with repeaters on its long wires, every signal net routed
-again and threshold-voltage swaps for setup (run rtl-eco4-a18).
+Its layout is a run of the flow from synthesis of this RTL (run a19,
+``runs/a19.rst``), in which synthesis gives 148,741 cells.
 
 Derived sizes and margins
 -------------------------

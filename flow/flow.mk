@@ -40,21 +40,10 @@ KEY_eco = $(FLOW_BUILD)/keys/pre_eco.key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/c
   $(FLOW_DIR)/grt_pre.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
 KEY_eco_route = $(FLOW_BUILD)/keys/eco.key $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/grid_ends.tcl
 KEY_eco_finish = $(FLOW_BUILD)/keys/eco_route.key $(FLOW_DIR)/empty_swires.tcl
-# The functional ECO of the current RTL works on A0's routed database in ECO_BASE, which holds final.odb and
-# final.sdc as make pre-eco left them and sign-off's SS and FF parasitics of it in signoff/parasitics (make eco-base).
-# Its key covers the base and every script of its stages.
-ECO_BASE ?= $(FLOW_BUILD)/eco_base
-ECO_BASE_FILES = $(ECO_BASE)/final.odb $(ECO_BASE)/final.sdc $(ECO_BASE)/signoff/parasitics/SS.spef \
-  $(ECO_BASE)/signoff/parasitics/FF.spef
-KEY_rtl_eco = $(ECO_BASE_FILES) \
-  $(RTL_FILES) $(FLOW_DIR)/rtl_eco.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_procs.tcl $(FLOW_DIR)/eco_route.tcl \
-  $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl $(FLOW_DIR)/grt_pre.tcl $(FLOW_DIR)/grid_ends.tcl \
-  $(FLOW_DIR)/empty_swires.tcl $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc
-# The threshold-voltage swaps work on the functional ECO's routed database (SWAP_FROM=rtl_eco, after make rtl-eco),
-# on the routed database as the router left it (SWAP_FROM=pre_eco), or on the closing ECO's routed database
-# (SWAP_FROM=eco, after make eco-finish). The key holds the choice.
-SWAP_FROM ?= rtl_eco
-SWAP_DIR = $(FLOW_BUILD)/$(if $(filter eco,$(SWAP_FROM)),eco/finished,$(if $(filter rtl_eco,$(SWAP_FROM)),rtl_eco/finished,pre_eco))
+# The threshold-voltage swaps work on the routed database as the router left it (SWAP_FROM=pre_eco), or on the
+# closing ECO's routed database (SWAP_FROM=eco, after make eco-finish). The key holds the choice.
+SWAP_FROM ?= pre_eco
+SWAP_DIR = $(FLOW_BUILD)/$(if $(filter eco,$(SWAP_FROM)),eco/finished,pre_eco)
 SWAP_BASE = $(if $(filter eco,$(SWAP_FROM)),eco_finish,$(SWAP_FROM))
 KEY_eco_swap = $(FLOW_BUILD)/keys/$(SWAP_BASE).key $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/clock_gate_arcs.tcl \
   $(FLOW_DIR)/eco_swap.tcl $(FLOW_DIR)/eco_swap_shift.tcl $(FLOW_DIR)/swap_procs.tcl $(FLOW_DIR)/eco_swap_apply.py \
@@ -62,7 +51,7 @@ KEY_eco_swap = $(FLOW_BUILD)/keys/$(SWAP_BASE).key $(FLOW_DIR)/libraries.tcl $(F
   $(PROJECT_DIR)/constraints/shift.sdc
 KEY_final = $(FLOW_BUILD)/keys/eco_swap.key $(FLOW_DIR)/empty_swires.tcl $(FLOW_DIR)/draw.tcl
 
-.PHONY: synth floorplan place cts grt route pre-eco eco eco-finish eco-base rtl-eco swap final eco-detours flow-ci \
+.PHONY: synth floorplan place cts grt route pre-eco eco eco-finish swap final eco-detours flow-ci \
   flow-check-test FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -74,7 +63,6 @@ route: $(FLOW_BUILD)/5_route.odb
 pre-eco: $(FLOW_BUILD)/pre_eco/final.gds
 eco: $(FLOW_BUILD)/eco/3_route.odb
 eco-finish: $(FLOW_BUILD)/eco/finished/final.gds
-rtl-eco: $(FLOW_BUILD)/rtl_eco/finished/final.gds
 swap: $(FLOW_BUILD)/eco/5_swap.odb
 final: $(FLOW_BUILD)/final/final.gds
 
@@ -93,7 +81,6 @@ $(FLOW_BUILD)/keys/eco_route.key: $(FLOW_BUILD)/keys/eco.key
 $(FLOW_BUILD)/keys/eco_finish.key: $(FLOW_BUILD)/keys/eco_route.key
 $(FLOW_BUILD)/keys/eco_swap.key: $(FLOW_BUILD)/keys/$(SWAP_BASE).key
 $(FLOW_BUILD)/keys/final.key: $(FLOW_BUILD)/keys/eco_swap.key
-$(FLOW_BUILD)/keys/rtl_eco.key: $(ECO_BASE_FILES)
 
 # Hash the inputs of a stage, and touch its key only when the hash changes
 # Synthesis reads only the design and synthesis sections of config.mk, so its key leaves the later sections out and
@@ -111,7 +98,6 @@ $(FLOW_BUILD)/keys/%.key: FORCE
 	     test -f $$file || { echo "Flow: $$file, an input of $*, is missing" >&2; exit 1; }; \
 	     echo "$$(basename $$file) $$(sha256sum < $$file)"; \
 	   done; \
-	   if [ $* = eco_base ]; then echo 'A0_COMMIT=$(A0_COMMIT)'; fi; \
 	   if [ $* = eco_route ]; then echo 'ECO_ROUTE=$(ECO_ROUTE)'; fi; \
 	   if [ $* = eco_swap ]; then echo 'SWAP_FROM=$(SWAP_FROM)'; fi; \
 	   if [ $* = synth ]; then sed '/^# Floorplan/,$$d' $(FLOW_DIR)/config.mk; echo '$(FLOW_DONT_USE)'; fi; \
@@ -253,76 +239,9 @@ $(FLOW_BUILD)/eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/eco/finishe
 	@echo "Flow: sign-off's parasitics of the closing ECO's routed database"
 	$(call extract_variant,$(FLOW_BUILD)/eco/finished)
 
-# A0's routed database for the functional ECO's base: export the commit that routed A0 (run a18), run its own flow
-# through make pre-eco and sign-off's extraction there, and copy the results. The export starts afresh only when the
-# commit changes, and A0's stages resume on their own keys.
-A0_COMMIT := f14ef5179139b04b34dbddf8c55c4eb9d6ddf6e6
-A0_SOURCE = $(FLOW_BUILD)/a0_source
-A0_FLOW = $(A0_SOURCE)/build/flow
-# Called through a variable, so that make -n prints A0's flow instead of running it. A0's make gets none of this
-# make's command-line variables.
-A0_MAKE = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(A0_SOURCE)
-
-$(A0_SOURCE)/Makefile: $(FLOW_BUILD)/keys/eco_base.key
-	@echo "Flow: A0's sources from commit $(A0_COMMIT)"
-	rm -rf $(A0_SOURCE)
-	mkdir -p $(A0_SOURCE)
-	set -o pipefail; git -C $(PROJECT_DIR) archive $(A0_COMMIT) | tar -x -m -C $(A0_SOURCE)
-
-$(ECO_BASE_FILES) &: $(A0_SOURCE)/Makefile
-	@echo "Flow: A0's routed database and its parasitics, by A0's flow"
-	$(A0_MAKE) pre-eco $(A0_FLOW)/pre_eco/signoff/parasitics/SS.spef
-	mkdir -p $(ECO_BASE)/signoff/parasitics
-	cp $(A0_FLOW)/pre_eco/final.odb $(A0_FLOW)/pre_eco/final.sdc $(ECO_BASE)/
-	cp $(A0_FLOW)/pre_eco/signoff/parasitics/SS.spef $(A0_FLOW)/pre_eco/signoff/parasitics/FF.spef \
-	  $(ECO_BASE)/signoff/parasitics/
-
-eco-base: $(ECO_BASE_FILES)
-
-# Functional ECO: the RTL change as cells and connections on the base (flow/rtl_eco.tcl), the closing ECO's hold
-# repair in shift mode with the base's parasitics, the route, the finished database and its extraction, and the synthesis of the current RTL that sign-off's equivalence check compares the netlist with.
-# The closing ECO's functional round is left out: on the edited base its slew repair met RSZ-0074 on 50 nets in turn
-# and stopped, with no pin over the slew or capacitance limit to repair, and setup is left to the swap round.
-RTL_ECO_RUN = env ECO_SPEF=$(ECO_BASE)/signoff/parasitics ECO_REPORTS=$(FLOW_BUILD)/rtl_eco \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' ROUTE_THREADS=$(ROUTE_THREADS) ECO_TNS_END_PERCENT=$(ECO_TNS_END_PERCENT) $(OPENROAD)
-
-$(FLOW_BUILD)/rtl_eco/1_edit.odb: $(FLOW_BUILD)/keys/rtl_eco.key
-	@echo "Flow: functional ECO, the RTL change"
-	mkdir -p $(@D) $(FLOW_BUILD)/logs
-	ECO_IN=$(ECO_BASE)/final.odb ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_0_rtl_eco_edit.log \
-	  $(FLOW_DIR)/rtl_eco.tcl
-
-$(FLOW_BUILD)/rtl_eco/2_shift.odb: $(FLOW_BUILD)/rtl_eco/1_edit.odb
-	@echo "Flow: functional ECO, hold repair in shift mode"
-	ECO_STEP=shift ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_2_rtl_eco_shift.log $(FLOW_DIR)/eco.tcl
-
-# Route every signal net again from its guides, as the closing ECO does: with the other wires kept, the router
-# stopped three times with DRT-1231 on scan pins that the ECO had not touched (run rtl-eco-a18).
-$(FLOW_BUILD)/rtl_eco/3_route.odb: $(FLOW_BUILD)/rtl_eco/2_shift.odb $(FLOW_BUILD)/vars.tcl
-	@echo "Flow: functional ECO, route"
-	ECO_ROUTE=all ECO_IN=$< ECO_OUT=$@ $(RTL_ECO_RUN) -log $(FLOW_BUILD)/logs/7_3_rtl_eco_route.log \
-	  $(FLOW_DIR)/eco_route.tcl
-
-$(FLOW_BUILD)/rtl_eco/synth/1_synth.v: $(FLOW_BUILD)/keys/rtl_eco.key
-	@echo "Flow: synthesis of the current RTL for the functional ECO"
-	$(ORFS) FLOW_VARIANT=rtl_eco clean_synth
-	$(ORFS) FLOW_VARIANT=rtl_eco synth
-	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/orfs/results/asap7/bluebell_rb/rtl_eco/1_2_yosys.v $@
-
-$(FLOW_BUILD)/rtl_eco/finished/final.gds: $(FLOW_BUILD)/rtl_eco/3_route.odb $(FLOW_BUILD)/rtl_eco/synth/1_synth.v
-	@echo "Flow: the functional ECO's routed database, finished"
-	$(call finish_variant,$(FLOW_BUILD)/rtl_eco/3_route.odb,functional,$(@D),$(ECO_BASE)/final.sdc)
-	mkdir -p $(FLOW_BUILD)/synth
-	cp $(FLOW_BUILD)/rtl_eco/synth/1_synth.v $(FLOW_BUILD)/synth/1_synth.v
-
-$(FLOW_BUILD)/rtl_eco/finished/signoff/parasitics/SS.spef: $(FLOW_BUILD)/rtl_eco/finished/final.gds
-	@echo "Flow: sign-off's parasitics of the functional ECO's routed database"
-	$(call extract_variant,$(FLOW_BUILD)/rtl_eco/finished)
-
-# Last round: threshold-voltage swaps for setup on those wires, with no wire changed (flow/eco_swap.tcl decides them
-# in functional mode, flow/eco_swap_shift.tcl leaves off those that fail hold in shift mode, and
-# flow/eco_swap_apply.py makes them)
+# Last round: threshold-voltage swaps for setup on the routed database that SWAP_FROM names, with sign-off's parasitics
+# of it and no wire changed (flow/eco_swap.tcl decides them in functional mode, flow/eco_swap_shift.tcl leaves off
+# those that fail hold in shift mode, and flow/eco_swap_apply.py makes them)
 $(FLOW_BUILD)/eco/5_swap.odb: $(FLOW_BUILD)/keys/eco_swap.key $(SWAP_DIR)/signoff/parasitics/SS.spef
 	@echo "Flow: closing ECO, threshold-voltage swaps"
 	mkdir -p $(FLOW_BUILD)/eco/swap

@@ -1,4 +1,6 @@
 # Functional ECO on A0's routed database: an injection register granted in the cycle counts as free for the read
+# No stage of the build runs this script: the layout of the current RTL is a run of the flow from synthesis. It runs
+# as 'make rtl-eco' after 'make eco-base' at commit d2846ae, whose flow/flow.mk holds its rules.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]

@@ -1,4 +1,6 @@
 # Net finder for functional ECOs
+# No stage of the build or CI runs it; it found the nets of flow/rtl_eco.tcl, which runs as 'make rtl-eco' at commit
+# d2846ae.
 
 import argparse
 import collections

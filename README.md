@@ -74,11 +74,10 @@ every result and is rebuilt from the committed files.
 | `make ci` | What CI runs: lock, design, testbench, mutants and coverage through `signoff`, the four-state reset simulation, the reset crossing check, the make target check, the flow through global placement with its floorplan and scan check, the scan shift through every chain of that netlist, `signoff --early`, and the failing inputs of the project's own checks |
 | `make bench` | The testbench alone (twelve runs, about 3 minutes with the build) |
 | `make synth`, `make floorplan`, `make place` | Synthesis, floorplan with macros, pins and grid, placement with scan stitching; each stage reruns only when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`) and timing repair on it, global route, detailed route with filler, then the closing ECO and the final database and GDS |
-| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths, the launch and capture registers of the paths still failing, and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through in functional mode, `flow/eco_swap_shift.tcl` drops those that a failing hold path goes through in shift mode, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the functional ECO's database (`SWAP_FROM=rtl_eco`, the default), the routed database as the router left it (`SWAP_FROM=pre_eco`) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
-| `make eco-base`, `make rtl-eco` | The functional ECO of the current RTL on A0's routed database: `make eco-base` exports the commit that routed A0 (f14ef51, run a18) into `build/flow/a0_source/`, runs its own `make pre-eco` and sign-off's extraction there, and copies the finished routed database, its SDC and its SS and FF parasitics into `build/flow/eco_base/`, and `make rtl-eco` makes the RTL change as cells on it, with a repeater halfway along each long wire of the read room's grant terms and one on the base wire that brings them the cluster stop's ready (`flow/rtl_eco.tcl`, nets found with `scripts/eco_find_nets.py`), repairs hold in shift mode (`flow/eco.tcl`), routes every signal net again from its guides (`flow/eco_route.tcl`, `ECO_ROUTE=all`), finishes and extracts the result and synthesizes the current RTL for sign-off's equivalence check; `make swap` and `make final` then finish it (`SWAP_FROM=rtl_eco`, the default) |
+| `make cts`, `make grt`, `make route`, `make final` | Clock tree (`flow/cts_tree.tcl`: an H-tree with pad buffers in front of the early taps and units) and timing repair on it, global route, detailed route with filler, then the swap round and the final database and GDS |
+| `make pre-eco`, `make eco` | The routed database finished as the router left it (`build/flow/pre_eco/`) and extracted by sign-off, and the closing ECO on it: `flow/eco.tcl` repairs slew, setup and hold with those parasitics in a functional and a shift round, and `flow/eco_route.tcl` routes every signal net again from its guides (`ECO_ROUTE=changed` keeps the wires that the ECO left alone); `make eco-finish` finishes that database and extracts it by sign-off; `make swap` (`flow/eco_swap.tcl`) picks cells on failing setup paths, the launch and capture registers of the paths still failing, and the drivers of nets over the slew limit for SLVT with sign-off's parasitics, and drops any that a failing hold path goes through in functional mode, `flow/eco_swap_shift.tcl` drops those that a failing hold path goes through in shift mode, and `flow/eco_swap_apply.py` swaps them on the routed database with every wire kept, on the routed database as the router left it (`SWAP_FROM=pre_eco`, the default) or the closing ECO's (`SWAP_FROM=eco`); `make final` finishes the result |
 | `make b0`, `make signoff-b0` | B0 by ECO on a copy of A0's final database (`eco/b0.tcl`: the `gr_eb_out_*` pins onto the edge below the notch, repair of the global port paths at 610 ps, route, final files), and its sign-off run with the own checks (`make check-b0` for the ECO's limits) |
-| `make signoff` | The flow to GDS (`make eco-base`, `make rtl-eco`, `make swap`, `make final`, and the current RTL through global placement for the floorplan check), the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | The flow to GDS (`make route`, `make pre-eco`, `make swap`, `make final`, and global placement for the floorplan check), the whole sign-off run on the final database, and the own checks on it: floorplan and scan, clock tree with sign-off's parasitics, SLVT share, scan shift of the final netlist and the reset simulation (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make check-targets`, `make check-targets-test` | A dry run (`make -n`) of every target that `make help` or this README names, in a copy of the tracked files with no `build/` folder, and a check that each commit that the flow exports is in the clone; targets that need `DB=` or other variables are listed as not run. The test names the final folder by a relative path, for which no rule exists, and passes only when the check fails on `make signoff` |
 | `make sim-reset`, `make sim-scan NETLIST=...` | Four-state reset simulation of the RTL, scan shift through every chain of a netlist |
 | `make check-reset-crossings` | No asynchronously asserted reset in the load of a register that crosses between the clocks as qualified data |
@@ -98,32 +97,21 @@ checks with mutants and coverage 13, the flow through global placement 13, the
 scan shift 2 and `signoff --early` 6. The flow put the cells and taps at 49.5% of
 the L-shaped core at global placement.
 
-`make signoff` from an empty `build/` takes longer than one working session
-of this machine, so it resumes from the last stage whose inputs are unchanged.
-It first runs A0's flow from commit f14ef51 in `build/flow/a0_source/` (its
-own synthesis, placement, clock tree, routes, finishing and extraction), then
-the functional ECO, the swap round, the final stage and the sign-off run.
-On a clean clone of commit 240f8d1 (run clean-a0), A0's flow repeated run
-a18 through the global route with the same figures (the tree's repair to
--3.2 ps, 55 shift-mode hold buffers, then +8.4 ps setup and +10.0 ps hold
-with 1,058 hold buffers and 2,304,988 um of wire at global route) in 1 h
-59 min. It was stopped 24 minutes into A0's detailed route, so the stages
-after it have not run from a clean clone.
-Measured stage by stage on the RTL of route-a13: synthesis to the repaired clock
-tree 51 minutes at 4 threads, the global route with its repair 53 minutes and
-the detailed route with filler 2 h 34 min at 8 threads with a
-peak of 44.2 GB, 4 h 18 min for `make route` from an empty `build/` (route-a13;
-run a14, with the clock-gate arcs in the tree's repair and a CI run beside
-part of it: synthesis to placement 25 minutes, the tree 69 minutes and the
-global route 2 h 11 min;
-route-a12: 43 minutes, 54 minutes and 2 h 38 min), finishing and sign-off's extraction of the routed
-database about 15 minutes, the closing ECO's repair rounds 13 and 20 minutes
-and its route from the guides 2 h 28 min at 8 threads (eco-a13; a detailed
-route of the whole block again), the final stage 10 minutes, and the whole sign-off run 2 h 44 min at
-`-j 8` in run a2; signoff-a12 had ended every check but routing, goals and
-record after 2 h 2 min. Run a18 on RTL 5e2cb2a: the detailed route with filler 2 h 52 min at 8 threads (the router 2 h 37 min 40 s, peak 42.8 GB), finishing 15 minutes, sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The functional ECO on it: the edit 83 s, the shift round 7 minutes and the route of the changed nets 2 h 47 min at 8 threads until it stopped (peak 42.1 GB) in rtl-eco-a18; in rtl-eco2-a18 the edit 69 s, the shift round 6 min 25 s, the route of every signal net with filler 3 h 14 min 39 s at 8 threads (the router 3 h 4 min 24 s, peak 42.0 GB), finishing 12 minutes, sign-off's extraction 20 minutes and the swap round 74 minutes until its instance check stopped it; in rtl-eco3-a18 the edit 62 s, the shift round 5 min 20 s, the route of every signal net with filler 2 h 47 min 35 s at 8 threads (the router 2 h 39 min 21 s, peak 42.2 GB), finishing 12 minutes, sign-off's extraction 14 minutes, the swap round 27 minutes and the final stage 11 minutes; in rtl-eco4-a18 the edit 62 s, the shift round 6 min 5 s, the route of every signal net with filler 2 h 54 min 35 s at 8 threads (the router 2 h 43 min 26 s, peak 42.4 GB), finishing 11 minutes, sign-off's extraction 18 minutes, the swap round 41 minutes in functional mode and 7 minutes in shift mode (a CI run beside its first pass) and the final stage 10 minutes. The detailed routes need the machine's
-memory to themselves. B0's stages (`make b0`, `make signoff-b0`) have not run
-on a final database of A0 yet.
+`make signoff` from an empty `build/` runs the whole flow from synthesis
+(about 8 hours of this machine before the sign-off run), so it resumes from
+the last stage whose inputs are unchanged. Run a19, on the current RTL from
+an empty `build/` at 4 threads to the tree and 8 from the global route:
+synthesis to placement 14 minutes, the tree 4 minutes, its repair with the
+shift-mode hold round 22 minutes. Run a18, on the RTL before the read room's
+change with the same stages: the global route 1 h 31 min, the detailed route
+with filler 2 h 52 min at 8 threads (peak 42.8 GB), finishing 15 minutes,
+sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage
+11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The
+detailed route needs the machine's memory to itself. The functional ECO that
+laid out the current RTL on run a18's routed database before run a19
+(`flow/rtl_eco.tcl`, `scripts/eco_find_nets.py`) is no stage of the build;
+its make targets, eco-base and rtl-eco, are those of commit d2846ae. B0's stages
+(`make b0`, `make signoff-b0`) have not run on a final database of A0 yet.
 
 ## Layout of the repository
 
@@ -137,6 +125,6 @@ on a final database of A0 yet.
 | `flow/` | ORFS settings, the Tcl stages from floorplan to placement with scan stitching, and the clock-tree hooks |
 | `eco/` | The B0 ECO on A0's final database and its make rules |
 | `signoff/` | Sign-off configurations of A0 and B0, locked limits and the open items |
-| `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, the IR feed points, and the net finder of the functional ECO |
+| `scripts/` | CI steps, the floorplan, clock-tree and cell checks, the reset and scan simulations, the IR feed points, and the net finder of the functional ECO of commit d2846ae (outside the build) |
 | `doc/` | Specification, interface, design review, verification guide, model notes and integration notes |
 | `runs/` | Run table, run records and the layout picture |
