@@ -2,10 +2,11 @@
 #
 # An LVT cell and its SLVT twin share their layout, so a swap between them keeps every pin shape and every wire, and
 # sign-off's parasitics stay those of the database. This round reads the routed and finished database with sign-off's
-# SS and FF parasitics in functional mode, lets the resizer swap cells on the failing setup paths to SLVT (and
-# nothing else), swaps the drivers of nets over the slew limit to SLVT, and swaps back each cell that lies on a hold
-# path that then fails at either corner. It stops if any instance changed in any other way than its threshold voltage,
-# and lists the swaps for flow/eco_swap_apply.py.
+# SS and FF parasitics in functional mode, swaps every gate on the worst path to each endpoint near failing to SLVT,
+# lets the resizer swap more cells on the failing setup paths to SLVT (and nothing else), swaps the registers of the
+# paths still failing and the drivers of nets over the slew limit to SLVT, and swaps back each cell that lies on a
+# hold path that then fails at either corner. It stops if any instance changed in any other way than its threshold
+# voltage, and lists the swaps for flow/eco_swap_apply.py.
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set start [clock seconds]
@@ -19,6 +20,64 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [instance_record $inst]
 }
+
+# Bulk swaps: every LVT gate on the worst setup path to each endpoint within 20 ps of failing at SS takes its SLVT
+# twin at once, worst endpoint first, while SLVT stays within 30% of the standard cells (the limit is 35%)
+# The resizer's passes below pick a few cells a path: they took run rtl-eco4-a18 from -115 ps to -29.6 ps on 229
+# endpoints, while run a19's global route left 1,822 endpoints failing (-70 ps, -34.7 ns in all) and the flow had put
+# about 6% of the cells in SLVT.
+# Count the standard cells and the SLVT ones among them, as make check-cells does
+proc standard_cell_counts {} {
+  set cells 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || \
+      [string match ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt]
+}
+proc swap_near_critical {margin share} {
+  lassign [standard_cell_counts] cells slvt
+  set room [expr {int($share * $cells) - $slvt}]
+  set names {}
+  set endpoints 0
+  foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    set path_names {}
+    foreach point [get_property $end points] {
+      # a port has no instance pin
+      if {[catch {sta::sta_to_db_pin [get_property $point pin]} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] || \
+        ![string match *_ASAP7_75t_L [$master getName]] || [dict exists $names [$inst getName]]} {
+        continue
+      }
+      dict set path_names [$inst getName] 1
+    }
+    if {[dict size $names] + [dict size $path_names] > $room} {
+      progress "the bulk swaps stop at endpoint $endpoints, with SLVT at [format %.0f [expr {100 * $share}]]% of\
+        $cells standard cells"
+      break
+    }
+    set names [dict merge $names $path_names]
+    incr endpoints
+  }
+  progress "bulk swaps: [dict size $names] gates on the worst paths to $endpoints endpoints within $margin ps"
+  return [swap_to_slvt [dict keys $names]]
+}
+set bulk_swaps [swap_near_critical 20 0.30]
+read_signoff_parasitics
+summary "after $bulk_swaps bulk swaps"
 
 # Repeat the pass while it reduces the failing endpoints, at most four times
 # The resizer times a swapped cell's nets on estimates until sign-off's parasitics are read again, so a pass that
