@@ -530,6 +530,17 @@ at placement, and the final total at global route.
      - not applicable
      - 0 router violations after 2 h 43 min 26 s (peak 42.4 GB)
      - passes sign-off's placement check (final-rtl-eco4)
+   * - a19
+     - 5f6ed17 (function of 8d86b2f) from synthesis, flow of commit 81028f3 with the balanced clock tree of 1620e6e
+     - synthesis to the detailed route, not finished or signed off (``a19.rst``)
+     - 148,741 after synthesis
+     - 42,489
+     - -218.9 to -1.2 on the tree (1 endpoint, ``scan_out[14]``); -70.0 at global route after its repair (-121.5 before it; -23.7 in the repair's own count)
+     - -34.7 ns at global route (1,822 endpoints)
+     - +10.0 on the tree; shift-mode hold -48.8 (36 endpoints) to +10.0; +8.6 at global route (810 hold buffers)
+     - 0 at global route
+     - 0 router violations after 2 h 47 min 57 s (peak 43.1 GB)
+     - 49.7%
    * - b0-a6
      - route-a6's final database, B0 ECO of commit f367f5d
      - B0 ECO session with sign-off's parasitics of route-a6 (pins moved, global port paths repaired); detailed route stopped at about 38 GB
@@ -597,6 +608,8 @@ routed and final databases (runs routed-rtl-eco3 and final-rtl-eco3), and
 rtl-eco4-a18 with repeaters on the long wires, the registers of failing
 paths in the swap round and the whole sign-off run of its final database
 (final-rtl-eco4).
+``a19.rst`` lays out the current RTL from synthesis with the balanced clock
+tree, through global route and the detailed route.
 ``b0-a6.rst`` tries the B0 ECO on route-a6's database.
 ``signoff.csv`` holds the figures that the whole run of a2 recorded
 (``signoff run --record`` writes it).

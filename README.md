@@ -10,28 +10,26 @@ snoops, fills and back-invalidations. The block is implemented flat on ASAP7
 at 900 MHz at the SS corner, in an L-shaped outline whose northeast notch holds
 the cluster's power-management controller.
 
-![The final database of the current RTL: the functional ECO on run a18's routed database after its route and swap round (run rtl-eco4-a18, RTL of 5f6ed17); signal wires only, without supply straps and filler](runs/final-rtl-eco4.png)
+![The routed database of run a19, the current RTL laid out from synthesis with the balanced clock tree, before finishing and the swap round; signal wires only, without supply straps and filler](runs/route-a19.png)
 
 **Status: not signed off.** The RTL under sign-off is that of commit 5f6ed17
 (`doc/spec.rst`, RTL freeze), which has the function of 8d86b2f. The bench meets the workload goals and the
 full-cache flit goals; the full-cache lookup goal stays open (654 against 990)
 with its cause.
 
-Its layout is A0's routed database of run a18 (RTL of commit 5e2cb2a,
-`runs/route-a15.rst`, `runs/final-a18.rst`) with the RTL's change to the
-inbound buffer's read room made on it by a functional ECO of 14 cells and 5
-repeaters, hold repair in shift mode (262 buffers), a route of every signal
-net from its guides and 854 threshold-voltage swaps for setup (`make
-rtl-eco`, `make swap`, `make final`; run rtl-eco4-a18,
-`runs/rtl-eco-a18.rst`). The whole sign-off run of its final database with
-`--record` (run final-rtl-eco4) had not ended when this was written; of the
-checks it had ended, setup misses by 29.6 ps at SS on 30 endpoints, all
-behind the ECO's read room in the inbound buffer, and 4 to 5 pins of one
-base net exceed the slew limit by up to 3.1 ps; every other ended check
-passes, hold included. The clock tree of run a18 misses its skew and
-port-register limits (`make check-clock-tree`). The last whole sign-off run
-with a verdict is that of run a18's final database (run final-a18, SIGNOFF
-FAIL), whose figures the targets below give where no later one exists.
+Its layout is run a19 (`runs/a19.rst`), the flow from synthesis of that RTL
+(`make signoff`), whose clock tree gives the early taps and units pad buffers
+up to a common arrival. The run is routed to no router violation (2 h 48 min at 8 threads, peak 43.1 GB); it has not been finished, extracted
+by sign-off, swapped or signed off. At global route the flow's own timing
+missed setup at SS by 70.0 ps on 1,822 endpoints spread over the block. On
+the routed database with OpenRCX's parasitics (the flow's extractor, not
+sign-off's), `make check-clock-tree` reads skew 48 / 41 / 40 ps, insertion 344 / 285 / 259 ps and 3,616 port registers within 24 / 20 / 18 ps of their mean at SS / TT / FF, each within its limit. The layout of the same RTL
+before it, the functional ECO on run a18's routed database (run
+rtl-eco4-a18, whole sign-off run final-rtl-eco4 with no verdict), kept run
+a18's tree and missed skew, the port registers and setup; it is no stage of
+the build now. The last whole sign-off run with a verdict is that of run
+a18's final database (run final-a18, SIGNOFF FAIL). The targets below name
+the run of each figure.
 Hand-off views
 and their check are in place (`doc/integration.rst`), and so are the B0
 revision's ECO (`eco/b0.tcl`), its sign-off configuration and its own check;
@@ -43,23 +41,23 @@ Every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: -29.6 ps at SS on 30 endpoints (0.322 ns in all), +146.7 ps at TT, +170.4 ps at FF in func (both an output port path to scan_out[12]), on the functional ECO's final database (final-rtl-eco4): every failing endpoint lies behind the ECO's read room in the inbound buffer, launched by u_cr_cw.eject_dat[14] or u_cr_ccw.eject_dat[14]; the worst path crosses about 80 um twice and its launch clock arrives 83 ps after its capture clock (`runs/rtl-eco-a18.rst`); -115.2 ps on 229 endpoints before the swap round; run a18's final database of RTL 5e2cb2a read +11.8 ps at SS (final-a18) | `runs/rtl-eco-a18.rst`, run final-rtl-eco4, commit 312fb2e |
-| Hold at SS, TT and FF in both modes | >= 0 | met on the functional ECO's final database: func +20.0 ps at SS, +16.7 at TT, +6.0 at FF; shift +0.7 ps at SS (input port ahb_hwdata[5]), +16.4 at TT, +6.0 at FF (final-rtl-eco4) | `runs/rtl-eco-a18.rst`, run final-rtl-eco4, commit 312fb2e |
-| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | miss: skew 87 / 81 / 79 ps, insertion 339 / 288 / 264 ps at SS / TT / FF on the functional ECO's final database (`make check-clock-tree` with sign-off's parasitics of run final-rtl-eco4; the swap list names no clock-tree buffer or clock gate); run a18's routed database read 89 and 341 ps at SS, so the tree of a18 brings it; sign-off's clocks check had not ended in final-rtl-eco4 (final-a18: 10 clock pins over 60 ps of slew at TT, worst 71.6 ps) | `make check-clock-tree`, run rtl-eco4-a18, commit 312fb2e |
-| Port registers within their mean arrival | <= 30 ps | miss: 42 / 36 / 34 ps at SS / TT / FF (3,616 port registers, worst u_gr_eb.out_dat[278]) on the functional ECO's final database, 42 ps at SS on run a18's routed database | `make check-clock-tree`, run rtl-eco4-a18, commit 312fb2e |
+| Ring clock, setup at SS with 5% OCV and 33 ps uncertainty | 1.111 ns, slack >= 0 at sign-off | miss: run a19 -70.0 ps at SS on 1,822 endpoints (-34.7 ns in all) after the global route's repair, the flow's OpenSTA on global-route parasitics; its routed database has not been extracted by sign-off or swapped. The functional ECO before it read -29.6 ps at SS on 30 endpoints in sign-off (final-rtl-eco4) | `runs/a19.rst`, run a19, commit 81028f3; run final-rtl-eco4, commit 312fb2e |
+| Hold at SS, TT and FF in both modes | >= 0 | run a19: +8.6 ps in func after the global route's repair (flow, both corners), shift mode +10.0 ps on the tree's placement parasitics; not signed off. The functional ECO before it met every hold item in sign-off (final-rtl-eco4: func +20.0 ps at SS, +6.0 at FF; shift +0.7 at SS) | `runs/a19.rst`, run a19; run final-rtl-eco4, commit 312fb2e |
+| Clock skew, insertion at every corner | <= 80 ps, <= 350 ps | run a19: skew 48 / 41 / 40 ps, insertion 344 / 285 / 259 ps at SS / TT / FF on its routed database with OpenRCX's parasitics (one extraction, each corner's libraries; the flow's extractor, not sign-off's); on placement parasitics 31 ps and 339 ps at SS, at global route the clk register clock pins spread over 39.8 ps (305.0 to 344.9 ps); no sign-off parasitics yet. The functional ECO before it kept run a18's tree: skew 87 / 81 / 79 ps at SS / TT / FF (final-rtl-eco4); sign-off's clock slew at TT: 10 pins over 60 ps in final-a18 (worst 71.6 ps), not measured since | `make check-clock-tree`, `runs/a19.rst`, run a19, commit 1620e6e |
+| Port registers within their mean arrival | <= 30 ps | run a19: 24 / 20 / 18 ps at SS / TT / FF (3,616 port registers, worst u_gr_eb.out_dat[229]) on its routed database with OpenRCX's parasitics; 11 ps at SS on placement parasitics. The functional ECO before it: 42 / 36 / 34 ps at SS / TT / FF (final-rtl-eco4, run a18's tree) | `make check-clock-tree`, `runs/a19.rst`, run a19, commit 1620e6e |
 | Global port paths (500 ps external in A0, 610 ps in B0) | design target 360 ps before derate for both (specification, Port budgets) | no port-path figure of a database of the current RTL; miss: B0's only trial (b0-a6, ECO on route-a6) ended with one global port path 10.7 ps short at SS | `runs/b0-a6.rst` |
-| SLVT share | <= 35% of cells | 5.8% (9,848 of 168,929 standard cells) on the functional ECO's final database | `make check-cells`, run rtl-eco4-a18, commit 312fb2e |
-| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.9% at global placement for RTL 5e2cb2a, whose layout the current one keeps (run a18); after the tree and repairs 51.4% routed and 51.7% on the final database of the previous RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, commit afa3f3c |
+| SLVT share | <= 35% of cells | not measured on run a19; 5.8% (9,848 of 168,929 standard cells) on the functional ECO's final database (rtl-eco4-a18), 2.9% (4,561 of 156,541) on run a19's placement; the swap round stops its bulk swaps at 30% | `make check-cells`, run rtl-eco4-a18; `runs/a19.rst` |
+| Utilization of the L-shaped core | 48% starting, at global placement (specification, Floorplan) | 49.7% at global placement (46,135 of 92,734 um2, run a19 and the CI run ci42 of commit 81028f3); after the tree and repairs 51.4% routed and 51.7% on the final database of an earlier RTL (route-a13, final-a13), which the floorplan check reports without judging | `scripts/check_floorplan.py`, run a19 |
 | Routing layers | M1 to M7 | M2 to M7 signal, M7 top supply | `scripts/check_floorplan.py` |
-| Detailed route | no violation | 0 router violations after 2 h 43 min 26 s, peak 42.4 GB at 8 threads, on the functional ECO's database with every signal net routed again from its guides (rtl-eco4-a18; 1.981 m of wire, 2,072,131 vias); sign-off's routing check had not ended on its final database in final-rtl-eco4; the previous layout of the same RTL passed every item (final-rtl-eco3, 0 of 173,137 signal nets open) | `runs/rtl-eco-a18.rst`, runs rtl-eco4-a18 and final-rtl-eco3, commit 312fb2e |
+| Detailed route | no violation | run a19: 0 router violations after 2 h 47 min 57 s at 8 threads (peak 43.1 GB), 1.970 m of signal wire, 2,076,902 vias; sign-off's routing check has not run on it. The functional ECO before it passed every routing item (final-rtl-eco3) | `runs/a19.rst`, run a19 |
 | Request latency, cluster RD to global RD | <= 8 cycles | 5 cycles | bench `test=latency`, bench run of commit 8d86b2f |
 | Filter lookups per 1,000 cycles | >= 990 | 993 (654 from full caches, open) | bench `test=workload` (`test=full_caches`), bench run of commit 8d86b2f |
 | Inbound flits per 1,000 cycles | >= 990 | 993 (1,242 from full caches) | bench, bench run of commit 8d86b2f |
 | Outbound flits per 1,000 cycles | >= 990 | 992 (1,271 from full caches) | bench, bench run of commit 8d86b2f |
 | Mutants caught | >= 85% of 30, >= 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, CI of commit 2c8a646 (run ci40) |
 | Line and branch coverage | >= 90% | 99.8% of lines (1,165 of 1,167), 99.8% of branches (420 of 421) | `signoff --only coverage`, CI of commit 2c8a646 (run ci40) |
-| Cells | about 50,000 (estimate), planned ceiling 100,000 | 147,670 after synthesis (42,412 um2 with the macros) for the current RTL; 148,780 for 5e2cb2a, whose layout the ECO edits; 131,007 for the first frozen RTL | run rtl-eco-a18; run a18 (`runs/route-a15.rst`); commit 6b3a5b7 |
-| IR drop | <= 3% per rail | sign-off's ir check had not ended on the final database of rtl-eco4-a18 (final-rtl-eco4); the previous layout of the same RTL read VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.9 mV at clkleaf_75), static (final-rtl-eco3) | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
+| Cells | about 50,000 (estimate), planned ceiling 100,000 | 148,741 after synthesis (42,489 um2 with the macros) for the current RTL (run a19); 131,007 for the first frozen RTL | run a19; commit 6b3a5b7 |
+| IR drop | <= 3% per rail | not measured on run a19; the functional ECO's routed database of the same RTL read VDD 2.31% (16.2 mV at the buffer SRAM of slot 2), VSS 2.69% (18.9 mV at clkleaf_75), static (final-rtl-eco3), on the same grid | `runs/rtl-eco-a18.rst`, run final-rtl-eco3, commit 79450d3 |
 
 ## Using the repository
 
@@ -102,9 +100,9 @@ the L-shaped core at global placement.
 the last stage whose inputs are unchanged. Run a19, on the current RTL from
 an empty `build/` at 4 threads to the tree and 8 from the global route:
 synthesis to placement 14 minutes, the tree 4 minutes, its repair with the
-shift-mode hold round 22 minutes. Run a18, on the RTL before the read room's
-change with the same stages: the global route 1 h 31 min, the detailed route
-with filler 2 h 52 min at 8 threads (peak 42.8 GB), finishing 15 minutes,
+shift-mode hold round 22 minutes, the global route 1 h 10 min and the
+detailed route with filler 2 h 58 min (peak 44.2 GB). Run a18, on the RTL
+before the read room's change with the same later stages: finishing 15 minutes,
 sign-off's extraction 18 minutes, the swap round 14 minutes, the final stage
 11 minutes and the whole sign-off run 2 h 27 min at `-j 8` (final-a18). The
 detailed route needs the machine's memory to itself. The functional ECO that
