@@ -84,9 +84,9 @@ every result and is rebuilt from the committed files.
 | `make views-check VIEWS=...`, `make views-check-test VIEWS=...` | Timing models against the flat timing of the routed block at each corner; the same check on a model written from the functional SDC as it stands, which must fail |
 | `make model` | The Murphi protocol models (outside CI, about 4 minutes) |
 
-The test command is `make ci`. On a clean clone of commit 2c8a646 with an
-empty HOME it passed its 12 steps in 31 minutes on this machine (run ci40,
-beside a `make signoff` of a clean clone in A0's clock tree and global route);
+The test command is `make ci`. On a clean clone of commit 81028f3 with an
+empty HOME it passed its 12 steps in 28 minutes on this machine (run ci42,
+beside run a19's global route); on 2c8a646 in 31 minutes (run ci40);
 on 79450d3 it passed 10 steps in 24 minutes (run ci36); on b89e85d it took 34
 minutes (run ci34) and on 0405aa8 35 minutes (run ci33);
 earlier it took 31 minutes (commit 70e661a, while the closing ECO's route ran at
